@@ -1,0 +1,213 @@
+.. ===========================================================================
+.. design_review.rst : design review result
+.. ===========================================================================
+
+=====================
+reclaim design review
+=====================
+
+1 Result
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+failing cases through it step by step, recomputed its budgets and reported
+only the faults that they could show on a case. A fault that two of them
+found has one row. A second review, also made by reading the plan, brought
+five more cases. Each was judged against the plan as written, all five were
+found to hold, and they take the last five rows. Section numbers refer to
+the specification.
+
+The findings, their fixes and the checks that cover them are listed in the
+table below.
+
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Failing case                           | Severity | Fix or reason for none                   | Covered by                               |
++========================================+==========+==========================================+==========================================+
+| A repeater removal is timed on the     | high     | Each touched net is annotated from the   | not written yet:                         |
+| worker's old parasitics, so the merged |          | route model before the batch is timed,   | tool/tests/spec_annotation.rs,           |
+| net shows 62 ps where extraction later |          | and a batch is refused while a touched   | runs/image_pipeline_estimate.rst         |
+| gives 230 ps, 35 ps worse than the     |          | net is unannotated (section 14.2).       |                                          |
+| start and over the slew limit. Later   |          |                                          |                                          |
+| steps spend slack that is not there.   |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A test-mode hold endpoint at +1 ps     | high     | Back-off depends on the kind of miss,    | not written yet:                         |
+| loses a hold cell and gains a Vt swap  |          | and a hold miss reverts the edits that   | tool/tests/spec_backoff.rs,              |
+| in one batch. A setup back-off reverts |          | made its path faster or adds a delay     | tool/tests/spec_fallback.rs              |
+| only the swap, hold ends at -2 ps, and |          | buffer. The replayed deliverable is      |                                          |
+| nothing times the deliverable again.   |          | judged, with a fall-back to the last     |                                          |
+|                                        |          | passing list (sections 15 and 16).       |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Tree group 7 inserts buffer b2 and a   | high     | Reverting an edit also reverts any later | not written yet:                         |
+| later line swaps b2. The group is      |          | edit that names an object it created,    | tool/tests/spec_dependency.rs            |
+| reverted for a setup miss but the swap |          | and each list is replayed dry before     |                                          |
+| stays, so the next round stops at a    |          | routing (sections 15 and 15.1).          |                                          |
+| line naming a missing instance.        |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | not written yet:                         |
+| leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | tool/tests/spec_option_rank.rs,          |
+| bar. Sizing before swaps turns a       |          | to R is allowed, and the start's leakage | runs/image_pipeline_start.rst            |
+| BUFx4_SL with 17 ps to spare into      |          | is recorded by Vt and role before tuning |                                          |
+| BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 13.3).                          |                                          |
+| saves 21.5 nW.                         |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | not written yet:                         |
+| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | tool/tests/spec_floors.rs,               |
+| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  | runs/image_pipeline_noise.rst            |
+| noise alone reverts the swaps that     |          | no-edit noise (sections 12 and 15).      |                                          |
+| carry the bar.                         |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| OpenROAD's insert_buffer renames what  | high     | Objects are created and removed through  | not written yet:                         |
+| it creates (rc_net7 becomes            |          | the database with the listed names, a    | tool/tests/spec_replay_tree.rs           |
+| rc_net7_12), so later lines fail their |          | taken name stops the run, and            |                                          |
+| expected state and no rebuffered run   |          | remove_buffer records the surviving net  |                                          |
+| delivers. Its removal also picks the   |          | (section 7).                             |                                          |
+| surviving net by its own rule.         |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A legalized cell near the SRAM pins    | high     | Protected wires are held as special      | not written yet:                         |
+| causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | tool/tests/spec_protected_wires.rs,      |
+| reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | runs/image_pipeline_release.rst          |
+| hold check at FF then fails with no    |          | blocks a pin is backed off (section 15). |                                          |
+| edit to blame. Clock trunks can move   |          |                                          |                                          |
+| as well.                               |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| With the platform's 10 um halo each    | high     | The floorplan is derived in the block's  | not written yet:                         |
+| fakeram7_256x32 blocks 1,758 um2, and  |          | specification. Halos are cut to what the | runs/image_pipeline_start.rst            |
+| the twelve block 21,100 um2, more than |          | pins need, the SRAMs stand in rows at    |                                          |
+| a 65% core of 13,400 to 16,900 um2.    |          | the core edge with room for hold         |                                          |
+|                                        |          | buffers, and utilization counts the area |                                          |
+|                                        |          | outside macros and halos.                |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A start rerouted on the same           | medium   | The fingerprint covers dont_touch marks  | not written yet:                         |
+| placement, or one with a tree's net    |          | and signal wires, each line is checked   | tool/tests/spec_replay_fingerprint.rs    |
+| newly marked dont_touch, passes the    |          | before the first write, and the output   |                                          |
+| fingerprint. The second is left with a |          | is renamed into place only once the      |                                          |
+| tree that has no repeaters.            |          | whole list has applied (section 7).      |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| An SDC with only a late derate of 1.05 | medium   | The settings state the expected derates, | not written yet:                         |
+| times hold about 7 ps optimistic, and  |          | and the tool stops with exit code 3      | tool/tests/spec_errors.rs                |
+| one without the macro derate reads the |          | unless each scene sets early and late    |                                          |
+| SRAMs' 218 ps clock-to-output 22 ps    |          | derates on cells and nets and the macro  |                                          |
+| off.                                   |          | derate on each macro (sections 3 and     |                                          |
+|                                        |          | 17).                                     |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| An output port's buffer forms a tree   | medium   | A buffer on a net with a top-level port  | not written yet:                         |
+| whose empty solution is faster and     |          | is protected by its role (section 6).    | tool/tests/spec_protected_roles.rs       |
+| cheaper, so it is removed and sign-off |          |                                          |                                          |
+| fails the port.                        |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A 2,000-sink enable tree over about    | medium   | Trees are solved whole up to 64 sinks    | not written yet:                         |
+| 3,800 um of route has about 760 sites  |          | and 32 sites, larger ones are split at   | tool/tests/spec_tree_size.rs,            |
+| at a 5 um pitch, and with 63 buffer    |          | their repeaters, the library is cut to   | tool/tests/spec_tree_exhaustive.rs       |
+| types the programme needs about 2.3e9  |          | undominated types and leakage is binned  |                                          |
+| steps.                                 |          | (section 13.1).                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Building, running and judging the      | medium   | The reduced start and its figures are    | not written yet: runs/ci_timing.rst      |
+| reduced start and the faulted copies   |          | cached under a hash of all stock-flow    |                                          |
+| takes about 27 minutes before the unit |          | inputs and rebuilt when it changes. The  |                                          |
+| tests run.                             |          | constraints fault is caught by reclaim   |                                          |
+|                                        |          | check and signoff timing.                |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The worst endpoint starts at 30 ps, so | high     | A setup miss that no edit caused is      | not written yet:                         |
+| both its setup floors are 30 ps.       |          | accepted within the measured no-edit     | tool/tests/spec_final_noise.rs,          |
+| Reroute noise alone leaves it at 29 ps |          | noise, hold endpoints that start inside  | tool/tests/spec_hold_pad.rs,             |
+| with nothing to revert, and a hold     |          | the guard are padded before the first    | tool/tests/spec_fallback.rs              |
+| endpoint at +1 ps with 2 ps of noise   |          | route, and a failed final replay is      |                                          |
+| fails. The final replay then falls     |          | repaired and replayed once before the    |                                          |
+| back, to the empty list at worst.      |          | fall-back (section 16).                  |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A new buffer placed between held clock | high     | Each round and the final replay require  | not written yet:                         |
+| wires leaves one short on a touched    |          | legal placement and no more DRC          | tool/tests/spec_drc_backoff.rs,          |
+| net. All scenes meet their floors, so  |          | violations or opens than the start, and  | runs/image_pipeline_release.rst          |
+| the list passes and an illegal layout  |          | the edit nearest a new violation is      |                                          |
+| is delivered.                          |          | backed off (sections 15 and 16).         |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | not written yet:                         |
+| n1, B2, n2 are removed. Reverting the  |          | from the surviving edits with fresh      | tool/tests/spec_rebuild.rs               |
+| removal of B1 leaves the removal of B2 |          | expected state. An instance has one      |                                          |
+| expecting n0 as its kept net, so the   |          | master line, an edit that cannot be      |                                          |
+| dry replay stops. A swap and a later   |          | restated is reverted, and groups are     |                                          |
+| resize of one cell fail the same way.  |          | reverted whole (section 15.1).           |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The order of Vt flavors given to the   | high     | The stock flow is run with each flavor   | not written yet:                         |
+| stock flow is left free. Naming SL     |          | named first at the same clock. The start | runs/image_pipeline_vt_order.rst         |
+| first gives SL registers, which the    |          | is the run of least standard-cell        |                                          |
+| tool may swap back, so the measured    |          | leakage that meets the start's timing    |                                          |
+| saving can rest on a weakened start.   |          | condition, and all three runs are        |                                          |
+|                                        |          | recorded.                                |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A net with three repeaters feeds a     | medium   | Each sink gets an upper delay limit from | not written yet:                         |
+| sink with 80 ps of setup slack. One    |          | its setup headroom above the spending    | tool/tests/spec_tree_limits.rs           |
+| repeater in the middle would meet slew |          | floor in all four scenes and a lower     |                                          |
+| and capacitance and save two cells at  |          | limit from its hold headroom (section    |                                          |
+| 10 ps more delay, but the rule that no |          | 13.1).                                   |                                          |
+| sink may be later than today refuses   |          |                                          |                                          |
+| it.                                    |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+
+2 Planned tests
+===============
+
+The tests and run records named above are not written yet. They are listed
+below with what each must show, under the names by which they will be
+created. Unit tests belong to the Rust crate under ``tool/tests/`` and run
+records to ``runs/``.
+
+=====================================  ============================================================
+Name                                   Shows
+=====================================  ============================================================
+tool/tests/spec_annotation.rs          a removal batch with a touched net left unannotated is
+                                       refused, and its edits are declined with reason unannotated
+tool/tests/spec_backoff.rs             a test-mode-only hold miss restores its hold cell, a setup
+                                       miss reverts swaps first, and an electrical miss reverts the
+                                       structural edit on its net
+tool/tests/spec_fallback.rs            a failed final replay is repaired and replayed once, and a
+                                       second failure exits with code 1 and delivers the last
+                                       passing list
+tool/tests/spec_dependency.rs          reverting a tree group reverts a later swap on one of its
+                                       buffers, and the list then replays
+tool/tests/spec_option_rank.rs         for a BUFx4_SL with 17 ps to spare the queue keeps BUFx4_L
+                                       ahead of BUFx2_SL
+tool/tests/spec_floors.rs              bar and spending floors and ceilings follow section 12, and
+                                       guard.noise raises the guards
+tool/tests/spec_replay_tree.rs         a list with a rebuilt tree replays on a fresh start with the
+                                       listed names, and the canonical dumps of both databases
+                                       match
+tool/tests/spec_protected_wires.rs     after a round on the reduced block the wires of every
+                                       protected net equal the start's
+tool/tests/spec_replay_fingerprint.rs  replay on a start rerouted on the same placement, and on one
+                                       with a tree's net newly dont_touch, stops with exit code 5
+                                       and writes no output
+tool/tests/spec_errors.rs              each error of section 17 gives its exit code and leaves no
+                                       output, the SDC with only a late derate and the SDC without
+                                       a macro derate included
+tool/tests/spec_protected_roles.rs     a port buffer is declined with reason port_buffer, and roles
+                                       stay the same when every instance and net is renamed
+tool/tests/spec_tree_size.rs           a synthetic tree of 2,000 sinks is split and solved on one
+                                       core within 10 s
+tool/tests/spec_tree_exhaustive.rs     on trees of up to 4 sinks and 6 sites the programme finds
+                                       the same least leakage as exhaustive search
+tool/tests/spec_tree_limits.rs         three repeaters before a sink with 80 ps of setup headroom
+                                       become one near the middle, and a sink with no hold headroom
+                                       keeps its delay
+tool/tests/spec_final_noise.rs         a setup miss that no edit caused is accepted within the
+                                       measured noise and refused beyond it, and a new hold miss is
+                                       never accepted
+tool/tests/spec_hold_pad.rs            a hold endpoint at +1 ps with a 5 ps guard is padded to 5 ps
+                                       before the first route, and its spending floor is raised
+tool/tests/spec_drc_backoff.rs         a short beside an inserted buffer reverts that edit, and a
+                                       replay with more DRC violations than the start fails its
+                                       checks
+tool/tests/spec_rebuild.rs             the hold chain and the swap followed by a resize are rebuilt
+                                       and replay after the back-off
+runs/image_pipeline_start.rst          start figures, floorplan figures and placement picture, and
+                                       leakage by Vt and role
+runs/image_pipeline_vt_order.rst       the stock flow with each flavor named first at the same
+                                       clock, its leakage and timing, and the start chosen
+runs/image_pipeline_estimate.rst       the tool's estimate against post-extraction slack on touched
+                                       endpoints
+runs/image_pipeline_noise.rst          no-edit reroute noise per scene against the guards used
+runs/image_pipeline_release.rst        the full-size run judged by signoff, protected wires
+                                       unchanged and DRC against the start
+runs/ci_timing.rst                     CI's time by stage, with the cache held and with it missed
+=====================================  ============================================================

@@ -1,0 +1,483 @@
+.. ===========================================================================
+.. spec.rst : reclaim datasheet
+.. ===========================================================================
+
+=========================================
+reclaim: post-route leakage recovery tool
+=========================================
+
+1 Design
+========
+
+reclaim runs on a block that the stock flow has placed, routed and
+extracted. It removes standard-cell leakage that the block no longer needs:
+SLVT and LVT cells with slack to spare, oversized drivers, repeaters that the
+estimated parasitics asked for and hold cells sized for a pessimistic corner.
+It writes an ordered change list, applies it to a copy of the start database,
+reroutes the touched nets, extracts again, times every mode at every corner
+and backs off the edits whose slack did not survive the reroute. Every
+candidate that is not kept is written to the declined list with a reason.
+
+The decisions are made by a Rust program (``reclaim``). OpenROAD serves as
+timer, database, legalizer, router and extractor, driven by the Tcl scripts
+in ``tcl/``. The tool knows no block by name, never writes its input files
+and stops with a clear message, before any output is written, on bad or
+unsupported input.
+
+Units in every file that the tool reads or writes are picoseconds (ps),
+femtofarads (fF), nanowatts (nW), micrometres (um) and square micrometres
+(um2), unless a field says database units (DBU).
+
+2 Settings
+==========
+
+A run is described by one TOML file. Relative paths count from the folder
+that holds the settings file. ``$NAME`` and ``${NAME}`` in a path are
+replaced from the environment, and an unset variable is an error. A path
+field that holds a list may use ``*`` and ``?`` wildcards, and a pattern
+that matches no file is an error. An unknown key is an error.
+
+The keys are listed in the table below.
+
+======================  ========  ============  ==========================================================
+Key                     Unit      Default       Meaning
+======================  ========  ============  ==========================================================
+design.odb              path      (required)    routed start database
+design.netlist          path      (required)    Verilog netlist written from that database
+design.top              name      from the db   top module name
+corner.slow.liberty     paths     (required)    SS Liberty of every flavor in use
+corner.slow.spef        path      (required)    SPEF extracted for the slow corner
+corner.fast.liberty     paths     (required)    FF Liberty of every flavor in use
+corner.fast.spef        path      (required)    SPEF extracted for the fast corner
+corner.typical.liberty  paths     (required)    TT Liberty, used for leakage only
+macro.liberty           paths     []            one Liberty per macro, read at every corner
+mode[].name             name      (required)    mode name (``func``, ``test``)
+mode[].sdc              path      (required)    SDC of the mode, derates included
+derate.cell             fraction  0.05          least early and late cell derate each scene must set
+derate.net              fraction  0.05          least early and late net derate each scene must set
+derate.macro            fraction  0.10          least derate on every macro instance
+guard.setup             ps        10            setup guard, raised to the measured reroute noise
+guard.hold              ps        5             hold guard, raised to the measured reroute noise
+guard.noise             path      ""            noise.json of a ``replay --no-edits`` run; raises both guards
+protect.instances       patterns  []            instance names kept as dont_touch
+protect.nets            patterns  []            net names kept as dont_touch
+protect.dont_use        patterns  []            masters never chosen
+library.vt_suffix       table     see below     master name suffix of each Vt flavor
+library.fill            patterns  (required)    filler masters, placed again after legalization
+library.tap             patterns  (required)    tap and end-cap masters
+route.min_layer         layer     M2            lowest signal routing layer
+route.max_layer         layer     M7            highest signal routing layer
+route.threads           count     nproc         threads of the detailed router
+extract.rules           path      (required)    OpenRCX rules file for ``extract_parasitics``
+extract.corner.slow     index     0             rules corner used for the slow SPEF
+extract.corner.fast     index     0             rules corner used for the fast SPEF
+run.rounds              count     3             most ECO rounds
+run.output              path      (required)    output folder; must not exist, or be empty
+run.batch               count     200           most edits timed in one verification batch
+run.openroad            path      openroad      OpenROAD executable
+run.timeout             s         3600          longest wait for any one OpenROAD session
+======================  ========  ============  ==========================================================
+
+The default ``library.vt_suffix`` is ``{ R = "_R", L = "_L", SL = "_SL" }``
+and maps the ASAP7 master names (``INVx2_ASAP7_75t_SL``). A master whose
+name ends in none of the suffixes has no Vt flavor and is never swapped.
+
+A link and its target count as one Liberty file. A file that a pattern
+matches is skipped, and reported, when none of its masters ends in a Vt
+suffix, so ``asap7sc7p5t_*_SS_nldm_2*.lib*`` leaves out the ASAP7
+``_SRAM`` files. A file named without a wildcard is always read.
+``run.openroad`` without a slash is looked up on the ``PATH``. The paths
+handed to the workers (database, Liberty, SPEF, SDC and output) must hold
+no blank and no Tcl special character, because the workers receive them
+as Tcl lists.
+
+3 Scenes and timing
+===================
+
+A scene is one mode at one corner. Two modes and the two timed corners
+give four scenes, named ``MODE/CORNER`` (``func/slow``, ``test/fast``).
+Each scene is timed by its own OpenROAD process, a worker, which loads the
+database, its corner's Liberty and SPEF and its mode's SDC, with clocks
+propagated. Corners are never mixed in one session.
+
+Before anything else each worker reports the derates that its SDC set. The
+run stops with exit code 3 unless every scene sets early and late derates on
+cells and on nets of at least ``derate.cell`` and ``derate.net``, and a
+derate of at least ``derate.macro`` on every macro instance.
+
+Leakage is counted at the typical corner from the TT Liberty, on standard
+cells only. Macro leakage is reported apart and never counted. A master's
+leakage is its ``cell_leakage_power``, or else the sum of its
+``leakage_power`` groups without a ``when`` condition (the state average in
+the ASAP7 files, 102 pW for INVx2 in R), or else the mean over its
+conditions.
+
+4 Worker protocol
+=================
+
+A worker is ``openroad -no_splash -exit tcl/worker.tcl`` with its scene
+given in environment variables. It reads one request a line on standard
+input and answers each with exactly one line on standard output that begins
+with ``@@``. Every other line, on standard output or standard error, is log
+text and is copied to ``RECLAIM_DIR/logs/worker_MODE_CORNER.log``. Bulk data
+goes through files in the run folder, named in the request.
+
+The environment of a worker is listed in the table below.
+
+===================  ===================================================================
+Variable             Value
+===================  ===================================================================
+RECLAIM_SCENE        scene name (``func/slow``)
+RECLAIM_ODB          ``design.odb``
+RECLAIM_LIBS         the corner's Liberty files, then ``macro.liberty``, as a Tcl list
+RECLAIM_SPEF         the corner's SPEF
+RECLAIM_SDC          the mode's SDC
+RECLAIM_DIR          the run folder
+RECLAIM_SCRIPTS      the folder of ``worker.tcl``
+===================  ===================================================================
+
+Requests and replies have the form below. ``ID`` is a whole number that
+rises from 1 over the session, and a reply with another ``ID`` than its
+request's is a failed session.
+
+.. code-block:: text
+
+   ID COMMAND ARG ...
+   @@ ID ok TEXT
+   @@ ID err MESSAGE
+
+The commands are listed in the table below.
+
+==================  ======================  ==========================================================
+Command             Arguments               Does
+==================  ======================  ==========================================================
+ready               (none)                  replies ``ok SCENE`` once the scene is loaded and timed
+derates             FILE                    writes the derate table (section 5.4)
+dump_design         DIR                     writes the design dump (section 5.1)
+dump_timing         FILE                    writes per-pin timing (section 5.2)
+endpoints           FILE                    writes endpoint slacks only (section 5.3)
+apply               FILE                    applies a change list body (section 7) in memory
+annotate            FILE                    reads a partial SPEF for the named nets
+revert              FILE                    applies the inverse of a change list body, last line first
+unannotated         FILE                    writes the loaded nets that carry no parasitics, one a line
+quit                (none)                  replies ``ok`` and exits
+==================  ======================  ==========================================================
+
+An edit that fails in a worker is answered with ``err`` and leaves that
+worker's database as it was before the request. A worker that exits, or
+gives no reply within ``run.timeout``, stops the run with exit code 4.
+
+5 Dumps
+=======
+
+Every dump is a tab-separated text file whose first line names its
+columns. Boolean fields are ``0`` or ``1``. A missing value is ``-``. A
+row that does not read, a missing or unknown column and a repeated name
+stop the tool with the file and line. Names are the database's own, with
+its backslash escapes (``u_core\/n\[3\]``), so ``INST/PIN`` splits at
+its last slash.
+
+5.1 Design dump
+---------------
+
+``dump_design DIR`` writes four files.
+
+``DIR/instances.tsv``:
+
+===========  ==============================================================
+Column       Meaning
+===========  ==============================================================
+name         instance name
+master       master name
+x, y         origin in DBU
+orient       orientation (R0, MX, MY, R180, ...)
+status       PLACED, FIRM, LOCKED, FIXED, COVER or NONE
+dont_touch   1 if marked dont_touch in the database
+class        CORE, BLOCK, TAP, FILL, TIE, PAD, ENDCAP or OTHER (from LEF)
+width        master width in DBU
+height       master height in DBU
+===========  ==============================================================
+
+``DIR/pins.tsv`` has one row for each signal pin of an instance and each
+top-level port that is connected: ``inst`` (``-`` for a port), ``pin`` (the
+port name for a port), ``net``, ``dir`` (``in``, ``out``, ``inout``) and
+``clock`` (1 where the timer marks the pin as part of a clock network in
+the worker's mode). Power and ground pins are left out. The tool asks one
+worker of each mode for the dump and marks a pin as clock where any mode
+does.
+
+``DIR/nets.tsv``: ``name``, ``sigtype`` (SIGNAL, CLOCK, POWER, GROUND,
+...), ``dont_touch``, ``special`` (1 for special nets), ``wire_dbu``
+(routed wire length), ``vias`` and ``has_port``.
+
+``DIR/header.tsv`` holds ``key`` and ``value`` rows: ``top``, ``dbu``
+(database units per micrometre), ``die`` and ``core`` (four DBU numbers
+each, separated by blanks), ``site_width`` and ``row_height`` (``-`` in a
+block without rows).
+
+The netlist of ``design.netlist`` must be the same design: every instance
+with its master and every connection, nets matched by the pins they join.
+Fill, tap and end-cap cells may be missing from it, and a pin tied to a
+constant in the netlist must be on a ground or power net. Any other
+difference stops the tool with exit code 2 and a message that begins with
+``netlist is stale:``.
+
+5.2 Timing dump
+---------------
+
+``dump_timing FILE`` writes one row for each instance pin and port that the
+timer sees. Columns: ``pin`` (``INST/PIN`` or the port name),
+``setup_slack`` and ``hold_slack`` (worst over rise and fall and over all
+clocks, ``-`` where unconstrained), ``arrival_max``, ``arrival_min``,
+``slew_max`` (worst transition), ``cap`` (total load on an output pin,
+``-`` on inputs), ``max_slew`` and ``max_cap`` (the limits that apply,
+``-`` where none), ``fanout`` and ``max_fanout``.
+
+5.3 Endpoint dump
+-----------------
+
+``endpoints FILE`` writes one row for each timing endpoint: ``pin``,
+``setup_slack``, ``hold_slack``, and ``clock`` (the capturing clock).
+
+5.4 Derate table
+----------------
+
+``derates FILE`` writes rows ``object``, ``kind`` (``cell``, ``net``),
+``early`` and ``late`` as fractions (0.05 for a 5% derate). The object is
+``*`` for the global derate and an instance name for an instance derate.
+
+6 Protected objects
+===================
+
+The objects below are never edited and are not candidates. Each is written
+to the declined list once, with the reason code of its role.
+
+=============================  =================  ======================================================
+Object                         Reason code        How it is found
+=============================  =================  ======================================================
+dont_touch instance or net     dont_touch         database mark, or ``protect.instances``/``protect.nets``
+clock network cell or net      clock              the timer's clock network in any scene
+net with a macro pin           macro_net          any pin of a BLOCK instance on the net
+buffer at a top-level port     port_buffer        its input or output net has a port
+tap, fill, tie, fixed cell     physical           LEF class, or status FIXED
+macro                          macro              LEF class BLOCK
+=============================  =================  ======================================================
+
+The driver of a macro net may still take a Vt swap, since a swap moves no
+pin. Registers may take a Vt swap. A master matching ``protect.dont_use``
+is never chosen.
+
+7 Change list
+=============
+
+A change list is a tab-separated text file applied in order, one edit a
+line. Lines that begin with ``#`` are comments, and blank lines are
+ignored. The header lines come first.
+
+.. code-block:: text
+
+   reclaim-changes	1
+   start	FINGERPRINT
+   settings	HASH
+   dbu	DBU
+
+``FINGERPRINT`` is the SHA-256 of the canonical dump of the start database
+(section 7.2) and ``HASH`` the SHA-256 of the settings file's bytes. The
+edit lines follow, each ``KIND GROUP FIELD ...``. ``GROUP`` is 0 for an edit
+that stands alone, and the same positive number on every line of one
+rebuilt buffer tree or one removed repeater chain.
+
+===============  ================================================================================
+Kind             Fields after KIND and GROUP
+===============  ================================================================================
+swap             instance, old master, new master
+resize           instance, old master, new master, x, y, orient
+remove_buffer    instance, master, kept net, removed net
+insert_buffer    new instance, master, x, y, orient, driving net, new net, moved loads
+reroute          net
+===============  ================================================================================
+
+Moved loads are ``INST/PIN`` names (a port by its name) joined by commas.
+A ``resize`` keeps the cell's origin unless x and y differ, in DBU.
+
+Each line states the state it expects. ``swap`` and ``resize`` expect the
+instance to have the old master, and the new master to have all of its
+pins. A ``swap`` also expects the new master to differ from the old one
+and to have its footprint. ``remove_buffer`` expects a buffer of that
+master whose input is on the kept net and whose output is on the removed
+net, and moves every load of the removed net onto the kept net, which
+survives. The removed net must have no port. ``insert_buffer`` expects a
+buffer master, the new instance and new net names to be free and every
+moved load to be an instance input or an output port on the driving net.
+No edit may touch a dont_touch instance or net. ``reroute`` expects the
+net to exist. New instances and nets are created through the database with
+exactly the names in the list.
+
+7.1 Replay
+----------
+
+Replay reads the start database, checks the fingerprint, then checks every
+line's expected state against the list as applied so far, before it writes
+anything. At the first mismatch it stops with exit code 5 and names the line
+number. The output is written under a temporary name and renamed into place
+once the whole list has applied.
+
+7.2 Fingerprint
+---------------
+
+The canonical dump is the design dump's instances (name, master, x, y,
+orient, status, dont_touch), pins (instance, pin, net) and nets (name,
+dont_touch, and for signal nets the routed wire as DEF-style segments),
+each sorted by name, joined as text. Its SHA-256 is the fingerprint.
+
+7.3 Revert
+----------
+
+Reverting edits rebuilds the list from the start. The reverted lines go,
+with every other line of their groups, since a group is kept or reverted
+whole. The remaining lines are then applied in order to the start as it is
+in memory, each with its expected state taken afresh: a ``remove_buffer``
+takes the buffer's present master and the nets now on its input and
+output, and an ``insert_buffer`` takes as driving net the one net that now
+holds all of its moved loads. A ``swap`` or ``resize`` keeps its old master,
+because another one means that the option it was verified as no longer
+exists. A line whose expected state still fails is dropped with its group
+and the reason ``dependency``, and the rebuild starts again, until every
+remaining line applies. A line that names an object that a reverted line
+created is dropped in this way.
+
+8 Declined list
+===============
+
+``declined.tsv`` has one row for each candidate not kept. Columns:
+``object``, ``option`` (the edit that was tried, ``-`` for a protected
+object), ``reason``, ``scene`` (``-`` where none applies) and ``detail``
+(free text: the endpoint, the slack and the floor, for example).
+
+The reason codes are listed in the table below.
+
+=================  =============================================================
+Reason             Meaning
+=================  =============================================================
+dont_touch         protected by a dont_touch mark or pattern
+clock              part of the clock network
+macro_net          on a net with a macro pin
+port_buffer        buffer on a net with a top-level port
+physical           tap, fill, tie or fixed cell
+macro              a macro
+no_option          no sibling master that is smaller, slower or of a higher Vt
+dont_use           every option is on the dont_use list
+setup_floor        the estimate or the timer takes an endpoint below its setup spending floor
+hold_floor         the same for hold
+slew               a pin would pass its slew floor
+cap                a pin would pass its capacitance floor
+fanout             a pin would pass its fanout floor
+area               total cell area would pass the start's
+unannotated        a touched net could not be annotated
+backoff_setup      reverted after the reroute for a setup miss below the bar floor
+backoff_hold       reverted after the reroute for a hold miss below the bar floor
+backoff_electric   reverted after the reroute for a slew, capacitance or fanout miss
+backoff_route      reverted for a routing violation or a blocked pin
+dependency         reverted with an edit that it depends on
+final_replay       dropped when the final replay failed its floors
+=================  =============================================================
+
+9 Summary
+=========
+
+``summary.json`` and ``summary.txt`` hold the same figures: leakage of
+standard cells at the typical corner by Vt flavor before and after, macro
+leakage apart, setup WNS and TNS and worst hold slack and hold violation
+count per scene before and after, slew, capacitance and fanout violation
+counts, total cell area, edits by kind, declines by reason, rounds run,
+guards used, and time per phase (own work, routing, extraction). Its JSON
+keys are listed in section 11.
+
+10 Commands and exit codes
+==========================
+
+The commands are listed in the table below.
+
+==============================================  ================================================================
+Command                                         Does
+==============================================  ================================================================
+reclaim check SETTINGS                          reads and cross-checks every input and times the start
+reclaim run SETTINGS                            the whole job
+reclaim replay SETTINGS CHANGES OUT             applies a change list to a fresh copy of the start, reroutes and extracts
+reclaim replay --no-edits SETTINGS CHANGES OUT  reroutes the same nets with no edit and writes noise.json
+reclaim report FOLDER                           prints the summary of a run
+==============================================  ================================================================
+
+The exit codes are listed in the table below.
+
+====  ==========================================================
+Code  Meaning
+====  ==========================================================
+0     success
+1     the result misses a bar floor after the final replay; the last passing list was delivered
+2     bad or unsupported input: settings, Liberty, netlist, SDC or database
+3     derates below the settings' expected derates
+4     an OpenROAD session failed, exited or timed out
+5     a change list does not replay: format, fingerprint or expected state
+====  ==========================================================
+
+``reclaim check`` names the temporary folder that holds its worker logs
+and keeps it when the check fails. ``reclaim report`` reads
+``FOLDER/summary.json``.
+
+11 Summary and noise files
+==========================
+
+``summary.json`` is one JSON object. Slacks are in ps, leakage in nW,
+area in um2 and times in seconds. Its keys are listed in the table below.
+
+==================================  ===========================================================================
+Key                                 Meaning
+==================================  ===========================================================================
+format, version                     ``reclaim-summary`` and 1
+status                              ``passed`` (exit code 0) or ``fell_back`` (exit code 1)
+rounds                              ECO rounds run
+guards.setup, guards.hold           guards used
+leakage.before.R, .L, .SL, .other   standard-cell leakage at the typical corner by Vt flavor at the start
+leakage.before.total                their sum
+leakage.after.*                     the same for the delivered result
+leakage.reduction                   1 minus after total over before total
+macro_leakage.before, .after        macro leakage, never counted
+area.before, area.after             Liberty area of the standard cells
+scenes                              one object a scene: ``scene`` (``func/slow``), ``before`` and ``after``
+edits.KIND                          delivered edits of each kind
+declines.REASON                     rows of the declined list with each reason
+time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction
+==================================  ===========================================================================
+
+The ``before`` and ``after`` objects of a scene hold the figures below,
+taken from the timing dump (section 5.2) and the endpoint dump (section
+5.3).
+
+===================  ====================================================================
+Key                  Meaning
+===================  ====================================================================
+setup_wns            least setup slack over the endpoints, 0 when none is negative
+setup_tns            sum of the negative setup slacks
+hold_worst           least hold slack over the endpoints, 0 when none has a hold check
+hold_violations      endpoints with negative hold slack
+slew_violations      pins whose ``slew_max`` passes their ``max_slew``
+cap_violations       pins whose ``cap`` passes their ``max_cap``
+fanout_violations    pins whose ``fanout`` passes their ``max_fanout``
+endpoints            endpoints in the dump
+===================  ====================================================================
+
+``summary.txt`` prints the same figures as tables.
+
+``noise.json``, written by ``replay --no-edits``, holds the largest change
+of any endpoint's slack between the start and the replay, in ps. Its keys
+are listed in the table below.
+
+===================  ====================================================================
+Key                  Meaning
+===================  ====================================================================
+format, version      ``reclaim-noise`` and 1
+setup, hold          largest setup and hold slack change over every scene
+nets                 nets rerouted
+scenes.SCENE         ``setup`` and ``hold`` of one scene
+===================  ====================================================================
