@@ -68,6 +68,10 @@ library.tap             patterns  (required)    tap and end-cap masters
 route.min_layer         layer     M2            lowest signal routing layer
 route.max_layer         layer     M7            highest signal routing layer
 route.threads           count     nproc         threads of the detailed router
+route.clock_min_layer   layer     min_layer     lowest clock routing layer
+route.adjustment        fraction  0             global-route capacity reduction on the signal layers
+route.hold              mode      protected     wires held in the ECO route: ``protected``, ``all`` or ``none``
+route.fill_window       um        3             filler cleared to each side of a new or resized cell
 extract.rules           path      (required)    OpenRCX rules file for ``extract_parasitics``
 extract.corner.slow     index     0             rules corner used for the slow SPEF
 extract.corner.fast     index     0             rules corner used for the fast SPEF
@@ -134,6 +138,7 @@ RECLAIM_SPEF         the corner's SPEF
 RECLAIM_SDC          the mode's SDC
 RECLAIM_DIR          the run folder
 RECLAIM_SCRIPTS      the folder of ``worker.tcl``
+RECLAIM_THREADS      timer threads (optional)
 ===================  ===================================================================
 
 Requests and replies have the form below. ``ID`` is a whole number that
@@ -158,6 +163,7 @@ dump_timing         FILE                    writes per-pin timing (section 5.2)
 endpoints           FILE                    writes endpoint slacks only (section 5.3)
 apply               FILE                    applies a change list body (section 7) in memory
 annotate            FILE                    reads a partial SPEF for the named nets
+restore             FILE                    reads the named nets (one a line) again from the scene's SPEF
 revert              FILE                    applies the inverse of a change list body, last line first
 unannotated         FILE                    writes the loaded nets that carry no parasitics, one a line
 quit                (none)                  replies ``ok`` and exits
@@ -166,6 +172,40 @@ quit                (none)                  replies ``ok`` and exits
 An edit that fails in a worker is answered with ``err`` and leaves that
 worker's database as it was before the request. A worker that exits, or
 gives no reply within ``run.timeout``, stops the run with exit code 4.
+
+The ``TEXT`` of an ``ok`` reply is the scene name for ``ready``, the number
+of rows written for ``derates``, ``dump_timing``, ``endpoints`` and
+``unannotated``, the number of instances for ``dump_design``, the number of
+edit lines for ``apply`` and ``revert``, the number of nets for
+``restore`` and the file size in bytes for ``annotate``. A scene that does
+not load is answered with ``err`` to ``ready`` and to every later request.
+
+``apply`` and ``revert`` read a change list with or without its header,
+check every line against the state that the lines before it leave (section
+7) and edit nothing unless all pass. Swaps and resizes go through
+``dbInst::swapMaster``, which the timer follows incrementally. Removed and
+inserted buffers are edited through the database with exactly the listed
+names. ``revert`` applies the inverse of each line, last line first, and
+takes the moved loads of a ``remove_buffer`` and the former place of a
+``resize`` from the worker's record of the ``apply`` that made them, so a
+list is reverted only in a worker that applied it.
+
+A structural edit leaves the nets whose pins changed without parasitics,
+and a reverted one does the same. ``annotate FILE`` reads a SPEF that holds
+only the touched nets, in the start SPEF's units and name spelling, with or
+without a name map. The timer keeps the annotation of every net that the
+file does not name (checked on OpenROAD 26Q2: a partial SPEF changed only
+its own nets' delays and the unannotated count stayed the same).
+``restore FILE`` copies the named nets' sections out of ``RECLAIM_SPEF``
+and reads them in the same way, which returns a net whose pins are those of
+the start to its extracted parasitics. ``unannotated`` lists every net with
+at least one load whose driver the timer reports as unannotated or
+partially annotated (``report_parasitic_annotation``). Outputs without a
+load are left out.
+
+OpenSTA has no query for derates, so ``derates`` writes the scene's
+constraints with ``write_sdc`` and reads back its ``set_timing_derate``
+lines.
 
 5 Dumps
 =======
@@ -189,7 +229,7 @@ Column       Meaning
 ===========  ==============================================================
 name         instance name
 master       master name
-x, y         origin in DBU
+x, y         placement location in DBU (lower-left corner, as in DEF)
 orient       orientation (R0, MX, MY, R180, ...)
 status       PLACED, FIRM, LOCKED, FIXED, COVER or NONE
 dont_touch   1 if marked dont_touch in the database
@@ -233,11 +273,21 @@ clocks, ``-`` where unconstrained), ``arrival_max``, ``arrival_min``,
 ``-`` on inputs), ``max_slew`` and ``max_cap`` (the limits that apply,
 ``-`` where none), ``fanout`` and ``max_fanout``.
 
+``arrival_max`` is the later of the rise and fall arrivals and
+``arrival_min`` the earlier. On a clock pin they include the falling edge.
+``cap`` and ``fanout`` are given on driving pins only: the net's pin and
+wire capacitance, and the number of its instance inputs and output ports.
+The limits are those of the timer's own slew, capacitance and fanout
+checks, so Liberty attributes, library defaults and SDC limits all count.
+Times carry three decimals and capacitances four.
+
 5.3 Endpoint dump
 -----------------
 
 ``endpoints FILE`` writes one row for each timing endpoint: ``pin``,
-``setup_slack``, ``hold_slack``, and ``clock`` (the capturing clock).
+``setup_slack``, ``hold_slack``, and ``clock`` (the capturing clock of the
+endpoint's worst setup path, ``-`` where no path ends there). Recovery,
+removal and clock-gating checks count as setup and hold.
 
 5.4 Derate table
 ----------------
@@ -245,6 +295,13 @@ clocks, ``-`` where unconstrained), ``arrival_max``, ``arrival_min``,
 ``derates FILE`` writes rows ``object``, ``kind`` (``cell``, ``net``),
 ``early`` and ``late`` as fractions (0.05 for a 5% derate). The object is
 ``*`` for the global derate and an instance name for an instance derate.
+
+A fraction is 1 minus the early factor, or the late factor minus 1, and is
+the smallest over rise and fall and over clock and data paths, an unset
+combination counting as 0. Every macro (class BLOCK) gets a ``cell`` row,
+as does any other instance with a derate of its own. Its factors are taken
+combination by combination from the instance, else from its library cell,
+else from the global setting, as the timer takes them.
 
 6 Protected objects
 ===================
@@ -282,7 +339,10 @@ ignored. The header lines come first.
    dbu	DBU
 
 ``FINGERPRINT`` is the SHA-256 of the canonical dump of the start database
-(section 7.2) and ``HASH`` the SHA-256 of the settings file's bytes. The
+(section 7.2) and ``HASH`` the SHA-256 of the settings file's bytes. A
+fingerprint of ``-`` skips the check and is meant for hand-written test
+lists only. A ``dbu`` other than the database's stops the replay. Line
+numbers in messages count every line of the file, the header included. The
 edit lines follow, each ``KIND GROUP FIELD ...``. ``GROUP`` is 0 for an edit
 that stands alone, and the same positive number on every line of one
 rebuilt buffer tree or one removed repeater chain.
@@ -330,6 +390,26 @@ orient, status, dont_touch), pins (instance, pin, net) and nets (name,
 dont_touch, and for signal nets the routed wire as DEF-style segments),
 each sorted by name, joined as text. Its SHA-256 is the fingerprint.
 
+``tcl/canonical.tcl`` writes it, run as ``openroad -no_splash -exit
+tcl/canonical.tcl`` with ``RECLAIM_ODB`` and ``RECLAIM_OUT`` set. Each line
+is one of the three forms below, with tab-separated fields, and the lines
+are sorted as byte strings and end in a line feed.
+
+.. code-block:: text
+
+   instance  NAME  MASTER  X  Y  ORIENT  STATUS  DONT_TOUCH
+   pin       INST  PIN     NET                 (INST is - for a port)
+   net       NAME  DONT_TOUCH  WIRE
+
+Supply pins and ports are left out. ``WIRE`` is ``-`` for a supply net or
+a net without a wire, and otherwise the decoded wire in one line, each path
+as ``NEW LAYER TYPE`` followed by its points ``( X Y )`` or ``( X Y EXT )``,
+via names, patches ``RECT ( DX0 DY0 DX1 DY1 )`` and ``TAPERRULE NAME``,
+every coordinate written out in DBU. A path that branches from an earlier
+point starts with that point. The dump of a 39,500-instance placed block
+took 3.3 s, and decoding wires adds about 3 us an opcode (gcd: 18,650
+opcodes in 61 ms).
+
 7.3 Revert
 ----------
 
@@ -345,6 +425,123 @@ exists. A line whose expected state still fails is dropped with its group
 and the reason ``dependency``, and the rebuild starts again, until every
 remaining line applies. A line that names an object that a reverted line
 created is dropped in this way.
+
+7.4 ECO session
+---------------
+
+Each round and the final replay run ``openroad -no_splash -exit
+tcl/eco.tcl`` in a fresh process on a copy of the start database. The
+session reads the database, checks the fingerprint and every line (section
+7.1), and makes the swaps whose instance no earlier line names. The
+incremental global router is started only then, because it rips up every
+net of a cell whose master changes, and the remaining lines are applied
+under it. New and resized cells are legalized, filler is placed again, the
+wires of the rerouted nets are destroyed, and the router runs incrementally
+(global, then detailed) with the held wires in place. The outputs are
+written under ``NAME.tmp`` and renamed once extraction and the report are
+done. The session is set up by the environment listed in the table below.
+
+=======================  ==================================================================
+Variable                 Value
+=======================  ==================================================================
+RECLAIM_ODB              start database
+RECLAIM_CHANGES          change list
+RECLAIM_OUT              output folder, made if missing
+RECLAIM_FILL             filler masters, blank-separated (``library.fill``)
+RECLAIM_RULES            OpenRCX rules (``extract.rules``); no SPEF is written without it
+RECLAIM_SPEF_CORNERS     corner names and rules indices, ``slow 0 fast 0`` by default
+RECLAIM_MIN_LAYER        ``route.min_layer``
+RECLAIM_MAX_LAYER        ``route.max_layer``
+RECLAIM_CLOCK_MIN_LAYER  ``route.clock_min_layer``
+RECLAIM_LAYER_ADJUST     ``route.adjustment`` (optional)
+RECLAIM_HOLD             ``route.hold``
+RECLAIM_FILL_WINDOW      ``route.fill_window``
+RECLAIM_THREADS          ``route.threads``
+RECLAIM_PROTECTED_NETS   file of further protected nets, one a line (optional)
+RECLAIM_NO_EDITS         1 for a run with no edit (optional)
+RECLAIM_LIBS             Liberty files, to check masters against them too (optional)
+RECLAIM_ROUTE_RETRIES    most reroutes after DRT-1231, 3 by default
+RECLAIM_SCRIPTS          the folder of ``eco.tcl`` (optional)
+=======================  ==================================================================
+
+A new or resized cell is legalized with filler cleared from
+``route.fill_window`` to each side of it and one row above and below.
+Every other placed cell is LOCKED during ``detailed_placement`` and set
+back to PLACED after it. Filler is placed again with the prefix
+``RECLAIM_FILL_``.
+
+The rerouted nets are the kept net of each removal, the driving and new
+net of each insertion, every net of a resized or inserted cell, the nets
+of the ``reroute`` lines, and the nets of a swapped cell whose new master
+has other pin shapes. With ``RECLAIM_NO_EDITS`` set, the list is checked
+but not applied, and the same nets are rerouted as far as they exist in
+the start: both nets of a removal, the driving net of an insertion, the
+nets of a resized cell and the ``reroute`` nets.
+
+The protected nets are the nets of signal type CLOCK, the nets with a
+macro pin, the dont_touch nets and those of ``RECLAIM_PROTECTED_NETS``, in
+which the tool names the timer's clock network. With ``route.hold`` set to
+``protected`` their wires are held, with ``all`` every signal net outside
+the rerouted set is held, and with ``none`` nothing is. A held net's wire
+is detached, its segments, vias and patches stand in as special wiring,
+its guides are set aside and the net is marked special, so the detailed
+router neither moves nor routes it. The wire and guides are put back after
+the route, so a held wire is unchanged by construction. The stored pin
+access of every instance is cleared before the route, because the router
+otherwise crashes on a mix of old and new access points. A pin that the
+router cannot reach (DRT-1231) has its net released and routed again, up to
+``RECLAIM_ROUTE_RETRIES`` times. Every protected net is compared with the
+start afterwards, whether held or not.
+
+The outputs are listed in the table below.
+
+==============  ============================================================
+File            Contents
+==============  ============================================================
+design.odb      routed database, written before extraction
+design.def      DEF of the same
+design.v        Verilog netlist without fill, tap and end-cap cells
+CORNER.spef     one SPEF for each corner of ``RECLAIM_SPEF_CORNERS``
+drc.rpt         detailed router's violation report
+eco.tsv         ``key`` and ``value`` rows, listed below
+==============  ============================================================
+
+The rows of ``eco.tsv`` are listed in the table below.
+
+======================  ==================================================================
+Key                     Value
+======================  ==================================================================
+mode                    ``edits`` or ``no_edits``
+lines                   edit lines in the list
+instances_before/after  every instance, filler included
+cells_before/after      every instance but filler
+fillers_cleared         filler removed for legalization
+cells_moved             new or resized cells that the legalizer moved
+check_placement         ``ok`` or ``fail:`` and the message
+nets_rerouted           nets whose wires were destroyed and routed
+nets_held               nets held during the route
+pin_access_cleared      1 where the stored pin access was cleared
+access_retries          reroutes after DRT-1231
+nets_rerouted_extra     nets added by those reroutes
+route_violations        violations in ``drc.rpt``
+nets_unrouted           rerouted nets left without a wire (must be empty)
+protected_nets          protected nets compared
+protected_changed       protected nets whose wire differs from the start
+protected_changed_nets  their names
+seconds_PHASE           time of ``read``, ``edit``, ``legalize``, ``route``, ``write``, ``extract``
+======================  ==================================================================
+
+The session exits with 0 when the outputs are written, 5 when the list
+does not replay (the message begins ``reclaim-eco: line N:``), 2 for a
+missing setting or file and 1 when legalization or routing fails. Rules
+indices that repeat share one extraction; a second index extracts again,
+which has not been run with a rules file of several corners.
+
+On the gcd fixture (730 instances, 3 threads) a swap and a buffer removal
+took 23 to 33 s with protected wires held, nearly all of it the detailed
+route's pin access and repair passes, 16 to 19 s with every untouched wire
+held, and about 62 s with nothing held. Holding every untouched wire left
+every net but the two edited ones exactly as in the start.
 
 8 Declined list
 ===============
@@ -469,15 +666,55 @@ endpoints            endpoints in the dump
 
 ``summary.txt`` prints the same figures as tables.
 
-``noise.json``, written by ``replay --no-edits``, holds the largest change
-of any endpoint's slack between the start and the replay, in ps. Its keys
-are listed in the table below.
+``noise.json``, written by ``replay --no-edits``, holds the largest loss
+of any endpoint's slack between the start and the replay, in ps, where a
+loss is the start's slack less the replay's and a gain counts as none. Its
+keys are listed in the table below.
 
-===================  ====================================================================
-Key                  Meaning
-===================  ====================================================================
-format, version      ``reclaim-noise`` and 1
-setup, hold          largest setup and hold slack change over every scene
-nets                 nets rerouted
-scenes.SCENE         ``setup`` and ``hold`` of one scene
-===================  ====================================================================
+===================================  ====================================================================
+Key                                  Meaning
+===================================  ====================================================================
+format, version                      ``reclaim-noise`` and 1
+setup, hold                          largest setup and hold slack loss over every scene
+nets                                 nets rerouted
+changes                              the change list whose nets were rerouted
+scenes.SCENE                         ``setup`` and ``hold`` of one scene
+scenes.SCENE.endpoints               endpoints found in both timings
+scenes.SCENE.wns_start, .wns_replay  least setup slack over the endpoints, start and replay
+scenes.SCENE.tns_start, .tns_replay  sum of the negative setup slacks, start and replay
+scenes.SCENE.hold_worst_start, ...   least hold slack, start (``hold_worst_start``) and replay (``hold_worst_replay``)
+===================================  ====================================================================
+
+Only ``setup``, ``hold`` and ``nets`` and each scene's ``setup`` and
+``hold`` are required when the file is read back. A run whose settings
+name the file in ``guard.noise`` uses it twice. The guards become at least
+``setup`` and ``hold``. A scene whose setup misses its bar floors after the
+final replay is still accepted when its WNS is no more than
+``wns_start - wns_replay`` below the start's and its TNS no more than
+``tns_start - tns_replay`` below the start's, since the requirement is
+stated on those two figures. Hold and electrical misses are never accepted
+this way. A scene without the WNS and TNS keys accepts nothing.
+
+12 Run folder
+=============
+
+A run writes the files below into ``run.output``.
+
+======================================  ==============================================================
+File                                    Contents
+======================================  ==============================================================
+changes.tsv                             the delivered change list (section 7)
+declined.tsv                            the declined list (section 8)
+summary.json, summary.txt               the summary (sections 9 and 11)
+design.odb, design.def, design.v        the delivered database, DEF and netlist
+slow.spef, fast.spef                    parasitics of the delivered database, one a corner
+protected_nets.txt                      nets held in every ECO route, one a line
+start/                                  the start's dumps
+batches/                                bodies, partial SPEF and dumps of each verification batch
+rounds/round_N/                         each ECO round's list, its ECO outputs, timing and back-off
+final/, repair/, fallback/              the final replay, its one repair and the fall-back, when run
+logs/                                   worker and OpenROAD session logs
+======================================  ==============================================================
+
+Slacks within 0.01 ps of a floor count as meeting it, which absorbs the
+rounding of the dumps and of written parasitics.

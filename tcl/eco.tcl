@@ -1,0 +1,789 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : apply a change list, legalize, reroute, extract
+# ----------------------------------------------------------------------------
+
+set script_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(RECLAIM_SCRIPTS)] && $::env(RECLAIM_SCRIPTS) ne ""} {
+  set script_dir $::env(RECLAIM_SCRIPTS)
+}
+set ::reclaim_library 1
+source [file join $script_dir changes.tcl]
+source [file join $script_dir canonical.tcl]
+
+namespace eval eco {
+  variable report [dict create]
+  variable phases {}
+  variable phase_start 0
+  variable outputs {}
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc eco::say {text} {
+  puts "reclaim-eco: $text"
+  flush stdout
+}
+
+proc eco::stop {code text} {
+  variable outputs
+  foreach path $outputs {
+    file delete -force $path.tmp
+  }
+  say $text
+  exit $code
+}
+
+proc eco::setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc eco::required {name} {
+  set value [setting $name]
+  if {$value eq ""} {
+    stop 2 "$name is not set"
+  }
+  return $value
+}
+
+proc eco::note {key value} {
+  variable report
+  dict set report $key $value
+}
+
+proc eco::phase {name} {
+  variable phases
+  variable phase_start
+  set now [clock milliseconds]
+  if {$phases ne {}} {
+    lset phases end 1 [format %.1f [expr {($now - $phase_start) / 1000.0}]]
+  }
+  if {$name ne ""} {
+    lappend phases [list $name 0]
+    say "$name"
+  }
+  set phase_start $now
+}
+
+proc eco::output {name} {
+  variable outputs
+  set path [file join [required RECLAIM_OUT] $name]
+  lappend outputs $path
+  return $path
+}
+
+proc eco::is_fill {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+proc eco::signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc eco::pin_boxes {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+      lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $boxes]
+}
+
+# Whether two masters have the same pin shapes, so a swap needs no reroute
+proc eco::same_pins {old new} {
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_boxes $mterm] ne [pin_boxes $other]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets that a list reroutes when it is not applied (no-edit mode)
+proc eco::listed_nets {records} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach record $records {
+    set fields [lrange $record 3 end]
+    switch -- [lindex $record 1] {
+      swap {
+        set inst [$block findInst [lindex $fields 0]]
+        set new [[ord::get_db] findMaster [lindex $fields 2]]
+        if {$inst ne "NULL" && $new ne "NULL" && ![same_pins [$inst getMaster] $new]} {
+          lappend nets {*}[signal_nets $inst]
+        }
+      }
+      resize {
+        set inst [$block findInst [lindex $fields 0]]
+        if {$inst ne "NULL"} {
+          lappend nets {*}[signal_nets $inst]
+        }
+      }
+      remove_buffer {
+        lappend nets [lindex $fields 2] [lindex $fields 3]
+      }
+      insert_buffer {
+        lappend nets [lindex $fields 5]
+      }
+      reroute {
+        lappend nets [lindex $fields 0]
+      }
+    }
+  }
+  set existing {}
+  foreach name [lsort -unique $nets] {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend existing $name
+    }
+  }
+  return $existing
+}
+
+proc eco::destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco::count_instances {} {
+  set all 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr all
+    if {![is_fill $inst]} {
+      incr cells
+    }
+  }
+  return [list $all $cells]
+}
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+
+proc eco::path_width {layer rule} {
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      return [$layer_rule getWidth]
+    }
+  }
+  return [$layer getWidth]
+}
+
+# Rectangle of a straight segment with its end extensions
+proc eco::segment_box {from to width} {
+  lassign $from x0 y0 e0
+  lassign $to x1 y1 e1
+  set half [expr {$width / 2}]
+  if {$x0 > $x1 || $y0 > $y1} {
+    lassign [list $x1 $y1 $e1 $x0 $y0 $e0] x0 y0 e0 x1 y1 e1
+  }
+  if {$y0 == $y1} {
+    return [list [expr {$x0 - $e0}] [expr {$y0 - $half}] [expr {$x1 + $e1}] [expr {$y0 + $half}]]
+  }
+  if {$x0 == $x1} {
+    return [list [expr {$x0 - $half}] [expr {$y0 - $e0}] [expr {$x0 + $half}] [expr {$y1 + $e1}]]
+  }
+  error "diagonal segment from $from to $to"
+}
+
+# Shapes of a routed wire: {layer box} for wires and patches, {via object x y}
+proc eco::wire_shapes {wire} {
+  variable decoder
+  if {![info exists decoder]} {
+    set decoder [odb::dbWireDecoder]
+  }
+  $decoder begin $wire
+  set shapes {}
+  set points [dict create]
+  set rule NULL
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set rule NULL
+        set previous {}
+        if {$op == 1 || $op == 2} {
+          set previous [dict get $points [$decoder getJunctionValue]]
+        }
+      }
+      4 - 5 {
+        set layer [$decoder getLayer]
+        set width [path_width $layer $rule]
+        if {$op == 4} {
+          set point [concat [$decoder getPoint] [expr {$width / 2}]]
+        } else {
+          set point [$decoder getPoint_ext]
+        }
+        dict set points [$decoder getJunctionId] $point
+        if {$previous ne {} && [lrange $previous 0 1] ne [lrange $point 0 1]} {
+          lappend shapes [list box $layer [segment_box $previous $point $width]]
+        }
+        set previous $point
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend shapes [list via $via {*}[lrange $previous 0 1]]
+        set width [path_width [$decoder getLayer] $rule]
+        set previous [concat [lrange $previous 0 1] [expr {$width / 2}]]
+      }
+      8 {
+        set index [$decoder getJunctionId]
+        lassign $previous x y
+        set box {}
+        foreach k {0 1 2 3} {
+          lappend box [$wire getData [expr {$index + $k}]]
+        }
+        lassign $box dx0 dy0 dx1 dy1
+        lappend shapes [list box [$decoder getLayer] \
+                          [list [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                             [expr {$x + $dx1}] [expr {$y + $dy1}]]]
+      }
+      11 {
+        set rule [[$decoder getRule] getNonDefaultRule]
+      }
+      12 {
+        break
+      }
+    }
+  }
+  return $shapes
+}
+
+# Holds nets for the router: each wire is detached and its shapes stand in
+# as special wiring, which the router neither moves nor routes.
+proc eco::hold {names} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "box"} {
+        lassign $shape kind layer box
+        odb::dbSBox_create $swire $layer {*}$box NONE
+      } else {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      }
+    }
+    # The router stops on guides of a special net (DRT-0218), so they are
+    # kept aside and put back for the next incremental global route.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$guide isCongested] [$guide isConnectedToTerm] \
+                        [$guide isJumper]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held $net [list $wire $guides]
+  }
+  return $held
+}
+
+proc eco::release {held} {
+  set box [odb::Rect]
+  foreach {net kept} $held {
+    lassign $kept wire guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+      $box init $x0 $y0 $x1 $y1
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsConnectedToTerm $to_term
+      $made setIsJumper $jumper
+    }
+  }
+}
+
+# A swapped or new instance has no pin access index while the others keep
+# the start's, and the router then crashes writing access points back
+# (dbITerm::setAccessPoint). Clearing every index and catalog makes it
+# compute pin access afresh for all instances.
+proc eco::clear_pin_access {} {
+  set block [ord::get_db_block]
+  set fresh 0
+  set indexed 0
+  set slots 0
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    if {$index < 0} {
+      incr fresh
+    } else {
+      incr indexed
+      set slots [expr {max($slots, $index + 1)}]
+    }
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  if {$fresh == 0 || ($indexed == 0 && [llength [$block getAccessPoints]] == 0)} {
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  return 1
+}
+
+# Violations in a detailed-route DRC report
+proc eco::count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set start_odb   [eco::required RECLAIM_ODB]
+set list_path   [eco::required RECLAIM_CHANGES]
+set out_dir     [eco::required RECLAIM_OUT]
+set rules       [eco::setting RECLAIM_RULES]
+set corners     [eco::setting RECLAIM_SPEF_CORNERS "slow 0 fast 0"]
+set min_layer   [eco::setting RECLAIM_MIN_LAYER M2]
+set max_layer   [eco::setting RECLAIM_MAX_LAYER M7]
+set clock_min   [eco::setting RECLAIM_CLOCK_MIN_LAYER $min_layer]
+set adjustment  [eco::setting RECLAIM_LAYER_ADJUST ""]
+set fill_cells  [eco::setting RECLAIM_FILL]
+set threads     [eco::setting RECLAIM_THREADS 1]
+set no_edits    [expr {[eco::setting RECLAIM_NO_EDITS 0] ne "0"}]
+set window_um   [eco::setting RECLAIM_FILL_WINDOW 3]
+set retries     [eco::setting RECLAIM_ROUTE_RETRIES 3]
+set hold_mode   [eco::setting RECLAIM_HOLD protected]
+
+foreach path [list $start_odb $list_path] {
+  if {![file readable $path]} {
+    eco::stop 2 "cannot read $path"
+  }
+}
+if {$rules ne "" && ![file readable $rules]} {
+  eco::stop 2 "cannot read $rules"
+}
+if {$fill_cells eq ""} {
+  eco::stop 2 "RECLAIM_FILL names no filler master"
+}
+if {$hold_mode ni {none protected all}} {
+  eco::stop 2 "RECLAIM_HOLD must be none, protected or all"
+}
+file mkdir $out_dir
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Start database and change list
+# ----------------------------------------------------------------------------
+
+eco::phase read
+read_db $start_odb
+set block [ord::get_db_block]
+foreach path [eco::setting RECLAIM_LIBS] {
+  read_liberty $path
+}
+if {[eco::setting RECLAIM_LIBS] ne ""} {
+  set changes::liberty 1
+}
+lassign [eco::count_instances] all cells
+eco::note instances_before $all
+eco::note cells_before $cells
+
+if {[catch {changes::read_file $list_path} result]} {
+  eco::stop 5 $result
+}
+lassign $result header records
+eco::note lines [llength $records]
+
+# A fingerprint of "-" in the list skips the check, for hand-written lists
+if {[dict exists $header start] && [dict get $header start] ne "-"} {
+  set dump [file join $out_dir start.canonical]
+  canonical::write $dump
+  set digest [lindex [exec sha256sum $dump] 0]
+  file delete $dump
+  if {$digest ne [dict get $header start]} {
+    eco::stop 5 "line 1: start database fingerprint is $digest, the list wants [dict get $header start]"
+  }
+}
+if {[catch {changes::check_all $records} result]} {
+  eco::stop 5 $result
+}
+
+# Protected nets: clock, macro pins, dont_touch, and any named in a file
+set protected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    dict set protected [$net getName] 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+      dict set protected [$net getName] 1
+      break
+    }
+  }
+}
+set protected_file [eco::setting RECLAIM_PROTECTED_NETS]
+if {$protected_file ne ""} {
+  set channel [open $protected_file r]
+  foreach name [split [read $channel] "\n"] {
+    set name [string trim $name]
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      dict set protected $name 1
+    }
+  }
+  close $channel
+}
+set start_wires [dict create]
+foreach name [dict keys $protected] {
+  dict set start_wires $name [canonical::wire_text [$block findNet $name]]
+}
+eco::note protected_nets [dict size $protected]
+
+# ----------------------------------------------------------------------------
+# Edits and legalization
+# ----------------------------------------------------------------------------
+
+eco::phase edit
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min-$max_layer
+if {$adjustment ne ""} {
+  set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
+}
+
+# The incremental global router rips up every net of a cell whose master
+# changes, so Vt swaps that need no new wire are made before it starts.
+if {$no_edits} {
+  global_route -start_incremental
+  set reroute [eco::listed_nets $records]
+  set placed {}
+} else {
+  lassign [changes::split_swaps $records] early rest
+  if {[catch {changes::apply_all $early} result]} {
+    eco::stop 5 $result
+  }
+  global_route -start_incremental
+  if {[catch {changes::apply_all $rest} result]} {
+    eco::stop 5 $result
+  }
+  set reroute $changes::touched_nets
+  set placed $changes::placed_insts
+
+  # Vt swaps keep their wires only where the pin shapes match
+  foreach record $records {
+    if {[lindex $record 1] eq "swap"} {
+      lassign [lrange $record 3 end] name old new
+      set inst [$block findInst $name]
+      if {![eco::same_pins [[ord::get_db] findMaster $old] [$inst getMaster]]} {
+        lappend reroute {*}[eco::signal_nets $inst]
+      }
+    }
+  }
+}
+
+if {$placed ne {}} {
+  eco::phase legalize
+
+  # Filler is cleared from a window around each new or resized cell, so the
+  # legalizer has room there while every other cell stays where it is.
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($window_um * $dbu)}]
+  set windows {}
+  foreach name $placed {
+    set box [[$block findInst $name] getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $height}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $height}]]
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![eco::is_fill $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
+  }
+  eco::note fillers_cleared $cleared
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $placed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set placement_error [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$placement_error} {
+    eco::stop 1 "legalization failed: $message"
+  }
+
+  set moved 0
+  foreach record $records {
+    set fields [lrange $record 3 end]
+    switch -- [lindex $record 1] {
+      resize        { lassign $fields name - - x y }
+      insert_buffer { lassign $fields name - x y }
+      default       { continue }
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      incr moved
+      lappend reroute {*}[eco::signal_nets $inst]
+    }
+  }
+  eco::note cells_moved $moved
+
+  filler_placement -prefix RECLAIM_FILL_ $fill_cells
+}
+
+global_connect
+set placement_check ok
+if {[catch {check_placement -verbose} message]} {
+  set placement_check "fail: [string map {"\n" " "} $message]"
+}
+eco::note check_placement $placement_check
+lassign [eco::count_instances] all cells
+eco::note instances_after $all
+eco::note cells_after $cells
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+
+eco::phase route
+set reroute [lsort -unique $reroute]
+eco::note nets_rerouted [llength $reroute]
+eco::destroy_wires $reroute
+global_route -end_incremental
+
+# Held wires
+switch -- $hold_mode {
+  none {
+    set hold_nets {}
+  }
+  protected {
+    set hold_nets [dict keys $protected]
+  }
+  all {
+    set hold_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend hold_nets [$net getName]
+      }
+    }
+  }
+}
+set skip [dict create]
+foreach name $reroute {
+  dict set skip $name 1
+}
+set hold_list {}
+foreach name $hold_nets {
+  if {![dict exists $skip $name]} {
+    lappend hold_list $name
+  }
+}
+set held [eco::hold $hold_list]
+eco::note nets_held [expr {[llength $held] / 2}]
+eco::note pin_access_cleared [eco::clear_pin_access]
+
+# A pin that lost its access point (DRT-1231) stops the router, often on a
+# net that was not touched. That net is released if held, its wire is
+# destroyed and the route run again, and the report names it.
+set drc_report [eco::output drc.rpt]
+set extra {}
+set attempt 0
+while {1} {
+  set code [catch {
+    detailed_route -output_drc $drc_report.tmp -verbose 1
+  } message]
+  if {!$code} {
+    break
+  }
+  incr attempt
+  if {![regexp {DRT-1231} $message] || $attempt > $retries} {
+    eco::stop 1 "detailed route failed: $message"
+  }
+  set blocked {}
+  foreach {match term} [regexp -all -inline {Pin (\S+) does not have} $message] {
+    lassign [changes::split_term $term] inst_name pin
+    set object [expr {$inst_name eq "" ? [$block findBTerm $pin]
+                      : [[$block findInst $inst_name] findITerm $pin]}]
+    if {$object ne "NULL" && [$object getNet] ne "NULL"} {
+      lappend blocked [[$object getNet] getName]
+    }
+  }
+  if {$blocked eq {}} {
+    eco::stop 1 "detailed route failed and names no pin: $message"
+  }
+  eco::say "DRT-1231 on [join $blocked { }], routing them again"
+  lappend extra {*}$blocked
+  set still_held {}
+  set released {}
+  foreach {net kept} $held {
+    if {[$net getName] in $blocked} {
+      lappend released $net $kept
+    } else {
+      lappend still_held $net $kept
+    }
+  }
+  eco::release $released
+  set held $still_held
+  global_route -start_incremental
+  eco::destroy_wires $blocked
+  global_route -end_incremental
+}
+eco::release $held
+eco::note access_retries $attempt
+eco::note nets_rerouted_extra [lsort -unique $extra]
+eco::note route_violations [eco::count_violations $drc_report.tmp]
+
+set unrouted {}
+foreach name [lsort -unique [concat $reroute $extra]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+eco::note nets_unrouted $unrouted
+
+# Protected wires, compared with the start
+set changed {}
+dict for {name text} $start_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [canonical::wire_text $net] ne $text} {
+    lappend changed $name
+  }
+}
+eco::note protected_changed [llength $changed]
+eco::note protected_changed_nets $changed
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+eco::phase write
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db [eco::output design.odb].tmp
+write_def [eco::output design.def].tmp
+write_verilog -remove_cells $physical [eco::output design.v].tmp
+
+if {$rules ne ""} {
+  eco::phase extract
+  set last_index ""
+  set last_path ""
+  foreach {corner index} $corners {
+    set path [eco::output $corner.spef]
+    if {$index eq $last_index} {
+      file copy -force $last_path.tmp $path.tmp
+      continue
+    }
+    define_process_corner -ext_model_index $index $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $path.tmp
+    set last_index $index
+    set last_path $path
+  }
+}
+
+eco::phase ""
+set report_path [eco::output eco.tsv]
+set channel [open $report_path.tmp w]
+puts $channel "key\tvalue"
+puts $channel "mode\t[expr {$no_edits ? {no_edits} : {edits}}]"
+dict for {key value} $eco::report {
+  puts $channel "$key\t$value"
+}
+foreach item $eco::phases {
+  puts $channel "seconds_[lindex $item 0]\t[lindex $item 1]"
+}
+close $channel
+
+foreach path $eco::outputs {
+  file rename -force $path.tmp $path
+}
+eco::say "done: [dict get $eco::report route_violations] violations,\
+  [dict get $eco::report protected_changed] protected nets changed"

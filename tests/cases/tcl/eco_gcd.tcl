@@ -1,0 +1,243 @@
+#!/usr/bin/env tclsh
+# ----------------------------------------------------------------------------
+# eco_gcd.tcl : ECO session check on the gcd fixture
+# ----------------------------------------------------------------------------
+
+# Fixture and output folders
+set here [file dirname [file normalize [info script]]]
+set root [file normalize [file join $here .. .. ..]]
+set fixture [file join $root build tcl dev]
+if {[info exists env(RECLAIM_FIXTURE)]} {
+  set fixture $env(RECLAIM_FIXTURE)
+}
+set out [file join $root build tcl tests eco]
+if {[info exists env(RECLAIM_TEST_OUT)]} {
+  set out $env(RECLAIM_TEST_OUT)
+}
+
+# "--plant wrong-master" gives the swap line a wrong expected master, which
+# the checks below must catch
+set plant [expr {[lindex $argv 0] eq "--plant" ? [lindex $argv 1] : ""}]
+
+set failures 0
+proc check {name ok {detail ""}} {
+  global failures
+  if {$ok} {
+    puts "PASS  $name"
+  } else {
+    puts "FAIL  $name $detail"
+    incr failures
+  }
+}
+
+proc slurp {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc spit {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc report {dir} {
+  set values [dict create]
+  if {[file exists $dir/eco.tsv]} {
+    foreach line [lrange [split [string trim [slurp $dir/eco.tsv]] "\n"] 1 end] {
+      set fields [split $line "\t"]
+      dict set values [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  return $values
+}
+
+proc value {values key {default ""}} {
+  if {[dict exists $values $key]} {
+    return [dict get $values $key]
+  }
+  return $default
+}
+
+# Runs one OpenROAD script with extra environment; returns {status output seconds}
+proc run {script settings log} {
+  set assignments {}
+  foreach {name value} $settings {
+    lappend assignments $name=$value
+  }
+  set begin [clock milliseconds]
+  set status [catch {
+    exec env {*}$assignments openroad -no_splash -exit $script >& $log
+  } message options]
+  set code 0
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+  }
+  set output [slurp $log]
+  return [list $code $output [expr {([clock milliseconds] - $begin) / 1000.0}]]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set odb [file join $fixture results asap7 gcd base 6_final.odb]
+foreach path [list $odb $fixture/fill.cells] {
+  if {![file readable $path]} {
+    puts "FAIL  fixture: cannot read $path (run make -C tests/cases/tcl/gcd)"
+    exit 1
+  }
+}
+file delete -force $out
+file mkdir $out
+set eco [file join $root tcl eco.tcl]
+set canonical [file join $root tcl canonical.tcl]
+
+lassign [run $canonical [list RECLAIM_ODB $odb RECLAIM_OUT $out/start.txt] $out/canonical.log] \
+  code output seconds
+set fingerprint [lindex [exec sha256sum $out/start.txt] 0]
+check "canonical dump" [expr {$code == 0 && [string length $fingerprint] == 64}] $output
+puts [format "%-22s %6.1fs" "canonical dump" $seconds]
+lassign [run $canonical [list RECLAIM_ODB $odb RECLAIM_OUT $out/again.txt] $out/canonical.log] \
+  code output seconds
+check "canonical dump is repeatable" [expr {[slurp $out/again.txt] eq [slurp $out/start.txt]}]
+
+set swap_from INVx1_ASAP7_75t_SL
+if {$plant eq "wrong-master"} {
+  set swap_from INVx1_ASAP7_75t_L
+}
+set body "swap\t0\t_279_\t$swap_from\tINVx1_ASAP7_75t_R\nremove_buffer\t0\tplace133\tBUFx2_ASAP7_75t_L\t_164_\tnet133\n"
+spit $out/good.tsv "reclaim-changes\t1\nstart\t$fingerprint\ndbu\t1000\n$body"
+spit $out/stale.tsv "reclaim-changes\t1\nstart\t[string repeat 0 64]\ndbu\t1000\n$body"
+spit $out/bad.tsv "reclaim-changes\t1\nstart\t-\ndbu\t1000\n[string map {place133\tBUFx2_ASAP7_75t_L place133\tBUFx4_ASAP7_75t_L} $body]"
+
+set common [list \
+  RECLAIM_ODB              $odb \
+  RECLAIM_RULES            $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  RECLAIM_SPEF_CORNERS     "slow 0 fast 0" \
+  RECLAIM_FILL             [string trim [slurp $fixture/fill.cells]] \
+  RECLAIM_MIN_LAYER        M2 \
+  RECLAIM_MAX_LAYER        M7 \
+  RECLAIM_CLOCK_MIN_LAYER  M4 \
+  RECLAIM_LAYER_ADJUST     0.25 \
+  RECLAIM_THREADS          3 \
+  RECLAIM_SCRIPTS          [file join $root tcl]]
+
+# ----------------------------------------------------------------------------
+# Two-line list, protected wires held
+# ----------------------------------------------------------------------------
+
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/good.tsv RECLAIM_OUT $out/edits]] \
+           $out/edits.log] code output seconds
+set values [report $out/edits]
+puts [format "%-22s %6.1fs" "eco, two edits" $seconds]
+check "eco exits 0" [expr {$code == 0}] "exit $code: [lindex [split [string trim $output] \n] end]"
+foreach name {design.odb design.def design.v slow.spef fast.spef eco.tsv drc.rpt} {
+  check "writes $name" [file exists $out/edits/$name]
+}
+check "no temporary files" [expr {[glob -nocomplain $out/edits/*.tmp] eq {}}]
+check "no route violation" [expr {[value $values route_violations x] eq "0"}]
+check "no net left open" [expr {[dict exists $values nets_unrouted]
+                                && [value $values nets_unrouted] eq ""}]
+check "placement legal" [expr {[value $values check_placement x] eq "ok"}]
+check "one cell fewer" [expr {[value $values cells_after 0] == [value $values cells_before 0] - 1}]
+check "protected wires kept" [expr {[value $values protected_changed x] eq "0"}] \
+  [value $values protected_changed_nets ""]
+
+if {[file exists $out/edits/design.odb]} {
+  run $canonical [list RECLAIM_ODB $out/edits/design.odb RECLAIM_OUT $out/edits.txt] $out/canonical.log
+  set dump [slurp $out/edits.txt]
+  check "swap in result" [regexp {\ninstance\t_279_\tINVx1_ASAP7_75t_R\t} $dump]
+  check "buffer removed" [expr {![regexp {\ninstance\tplace133\t} $dump] && ![regexp {\nnet\tnet133\t} $dump]}]
+  check "loads moved" [regexp {\npin\t_407_\tA1\t_164_\n} $dump]
+}
+foreach item {read edit route write extract} {
+  puts [format "  %-20s %6ss" $item [value $values seconds_$item -]]
+}
+
+# ----------------------------------------------------------------------------
+# Inserted and resized cells, legalized among locked ones
+# ----------------------------------------------------------------------------
+
+spit $out/grow.tsv "reclaim-changes\t1\nstart\t-\ndbu\t1000
+insert_buffer\t1\trc_buf1\tBUFx2_ASAP7_75t_R\t3186\t3780\tR0\t_164_\trc_net1\t_387_/B,_388_/B,_414_/A,_425_/A1
+resize\t0\t_280_\tINVx1_ASAP7_75t_SL\tINVx2_ASAP7_75t_SL\t5130\t6210\tMX
+reroute\t0\t_049_
+"
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/grow.tsv RECLAIM_OUT $out/grow]] \
+           $out/grow.log] code output seconds
+set values [report $out/grow]
+puts [format "%-22s %6.1fs" "eco, insert and resize" $seconds]
+check "grow exits 0" [expr {$code == 0}] "exit $code: [lindex [split [string trim $output] \n] end]"
+check "grow placement legal" [expr {[value $values check_placement x] eq "ok"}] \
+  [value $values check_placement]
+check "grow no route violation" [expr {[value $values route_violations x] eq "0"}]
+check "one cell more" [expr {[value $values cells_after 0] == [value $values cells_before 0] + 1}]
+check "grow protected wires kept" [expr {[value $values protected_changed x] eq "0"}]
+if {[file exists $out/grow/design.odb]} {
+  run $canonical [list RECLAIM_ODB $out/grow/design.odb RECLAIM_OUT $out/grow.txt] $out/canonical.log
+  set dump [slurp $out/grow.txt]
+  check "buffer inserted" [regexp {\ninstance\trc_buf1\tBUFx2_ASAP7_75t_R\t} $dump]
+  check "loads on new net" [regexp {\npin\t_414_\tA\trc_net1\n} $dump]
+  check "cell resized" [regexp {\ninstance\t_280_\tINVx2_ASAP7_75t_SL\t} $dump]
+}
+
+# ----------------------------------------------------------------------------
+# Lists that must not replay
+# ----------------------------------------------------------------------------
+
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/bad.tsv RECLAIM_OUT $out/bad]] \
+           $out/bad.log] code output seconds
+check "wrong master stops" [expr {$code == 5 && [regexp {reclaim-eco: line 5: } $output]}] \
+  "exit $code"
+check "nothing written" [expr {[glob -nocomplain $out/bad/*] eq {}}]
+
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/stale.tsv RECLAIM_OUT $out/stale]] \
+           $out/stale.log] code output seconds
+check "stale fingerprint stops" [expr {$code == 5 && [regexp {fingerprint} $output]}] "exit $code"
+
+# ----------------------------------------------------------------------------
+# Same nets rerouted with no edit
+# ----------------------------------------------------------------------------
+
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/good.tsv RECLAIM_OUT $out/noedit \
+                                      RECLAIM_NO_EDITS 1]] $out/noedit.log] code output seconds
+set values [report $out/noedit]
+puts [format "%-22s %6.1fs" "eco, no edits" $seconds]
+check "no-edit run exits 0" [expr {$code == 0}] "exit $code"
+check "no-edit keeps cells" [expr {[value $values cells_after 0] == [value $values cells_before 1]}]
+check "no-edit reroutes both nets" [expr {[value $values nets_rerouted 0] == 2}]
+check "no-edit no route violation" [expr {[value $values route_violations x] eq "0"}]
+check "no-edit leaves no net open" [expr {[dict exists $values nets_unrouted]
+                                          && [value $values nets_unrouted] eq ""}]
+
+# ----------------------------------------------------------------------------
+# Every untouched wire held
+# ----------------------------------------------------------------------------
+
+lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/good.tsv RECLAIM_OUT $out/hold \
+                                      RECLAIM_HOLD all]] $out/hold.log] code output seconds
+set values [report $out/hold]
+puts [format "%-22s %6.1fs" "eco, all wires held" $seconds]
+check "hold-all run exits 0" [expr {$code == 0}] "exit $code"
+check "hold-all no route violation" [expr {[value $values route_violations x] eq "0"}]
+if {[file exists $out/hold/design.odb]} {
+  run $canonical [list RECLAIM_ODB $out/hold/design.odb RECLAIM_OUT $out/hold.txt] $out/canonical.log
+  set before [lsearch -all -inline -regexp [split [slurp $out/start.txt] "\n"] {^net\t}]
+  set after [lsearch -all -inline -regexp [split [slurp $out/hold.txt] "\n"] {^net\t}]
+  set moved {}
+  foreach line $before {
+    if {$line ni $after} {
+      lappend moved [lindex [split $line "\t"] 1]
+    }
+  }
+  check "only edited nets change" [expr {[lsort $moved] eq {_164_ net133}}] $moved
+}
+
+if {$failures} {
+  puts "eco_gcd: $failures check(s) failed"
+  exit 1
+}
+puts "eco_gcd: all checks passed"
