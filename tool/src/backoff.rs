@@ -1,0 +1,837 @@
+// ----------------------------------------------------------------------------
+// backoff.rs : back-off of edits after an ECO round
+// ----------------------------------------------------------------------------
+
+use std::collections::{HashMap, HashSet};
+
+use crate::changes::{self, ChangeList};
+use crate::estimate::{Effect, Estimator, Rc, RouteModel, FAST, SLOW};
+use crate::floors::{corner_index, Floors, Level, Miss};
+use crate::graph::{is_live, timing_view, Graph};
+use crate::model::{CellKind, Design, Edit, EditLine, Library, PinDir, SceneTiming};
+use crate::protect::{Decline, Patterns};
+
+// What the estimate said of one change list line, by name so that it
+// survives a new dump of the design.
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct LineInfo {
+    pub sites: Vec<String>,
+    pub late: [f64; 2],
+    pub speedup: [f64; 2],
+    pub nets: Vec<String>,
+    pub pins: Vec<String>,
+    pub at: Option<(i64, i64)>,
+}
+
+impl LineInfo {
+    pub fn from_effect(effect: &Effect, est: &Estimator, at: Option<(i64, i64)>) -> LineInfo {
+        let names = &est.graph.names;
+        let mut pins: Vec<String> = effect.electric.iter().flatten().map(|e| names[e.pin].clone()).collect();
+        pins.sort();
+        pins.dedup();
+        let mut nets: Vec<String> = effect.nets.iter().map(|&n| est.design.nets[n].name.clone()).collect();
+        nets.extend(effect.annotate.iter().map(|(n, _)| n.clone()));
+        nets.sort();
+        nets.dedup();
+        LineInfo {
+            sites: effect.sites().into_iter().map(|p| names[p].clone()).collect(),
+            late: [effect.delay_added(), effect.deltas[FAST].iter().map(|d| d.late).fold(0.0, f64::max)],
+            speedup: [effect.speedup(SLOW), effect.speedup(FAST)],
+            nets,
+            pins,
+            at,
+        }
+    }
+}
+
+// Routing trouble reported by an ECO round: DRC markers (DBU), and nets
+// whose pins the router could not reach until they were routed again.
+#[derive(Clone, Debug, Default)]
+pub struct RouteIssues {
+    pub start_violations: usize,
+    pub violations: Vec<(i64, i64)>,
+    pub blocked: Vec<String>,
+}
+
+pub fn line_object(line: &EditLine) -> String {
+    match &line.edit {
+        Edit::Swap { inst, .. }
+        | Edit::Resize { inst, .. }
+        | Edit::RemoveBuffer { inst, .. }
+        | Edit::InsertBuffer { inst, .. } => inst.clone(),
+        Edit::Reroute { net } => net.clone(),
+    }
+}
+
+pub fn line_option(line: &EditLine) -> String {
+    match &line.edit {
+        Edit::Swap { new, .. } => format!("swap {}", new),
+        Edit::Resize { new, .. } => format!("resize {}", new),
+        Edit::RemoveBuffer { .. } => "remove_buffer".into(),
+        Edit::InsertBuffer { master, .. } => format!("insert_buffer {}", master),
+        Edit::Reroute { .. } => "reroute".into(),
+    }
+}
+
+fn structural(line: &EditLine) -> bool {
+    !matches!(line.edit, Edit::Swap { .. } | Edit::Reroute { .. })
+}
+
+// ============================================================================
+// Plan
+// ============================================================================
+
+pub struct Context<'a> {
+    pub lib: &'a Library,
+    // the design as the round's list leaves it
+    pub design: &'a Design,
+    pub graph: &'a Graph,
+    pub floors: &'a Floors,
+    pub patterns: &'a Patterns,
+    pub issues: &'a RouteIssues,
+    pub est: Option<&'a Estimator<'a>>,
+    // how close to an endpoint's slack a pin must be to lie on its worst paths
+    pub margin: f64,
+    // DRC marker distance within which a structural edit is blamed, DBU
+    pub radius: i64,
+}
+
+#[derive(Default)]
+pub struct Plan {
+    pub revert: Vec<(usize, Decline)>,
+    pub inserts: Vec<(EditLine, LineInfo)>,
+    pub unexplained: Vec<Miss>,
+}
+
+impl Plan {
+    fn has(&self, index: usize) -> bool {
+        self.revert.iter().any(|(k, _)| *k == index)
+    }
+
+    pub fn is_empty(&self) -> bool {
+        self.revert.is_empty() && self.inserts.is_empty()
+    }
+}
+
+fn pin_slack(timing: &SceneTiming, name: &str, hold: bool) -> Option<f64> {
+    timing
+        .pins
+        .get(name)
+        .and_then(|t| if hold { t.hold_slack } else { t.setup_slack })
+}
+
+// Chooses what to revert for every endpoint below its bar floor and every
+// electrical or routing miss: a setup miss takes back the edits that slowed
+// its worst paths, Vt swaps first; a hold miss those that sped its paths
+// up, or gets a delay buffer of its own where none is to blame.
+pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[SceneTiming]) -> Plan {
+    let mut plan = Plan::default();
+    let mut names_taken: HashSet<String> = HashSet::new();
+
+    for (s, timing) in timings.iter().enumerate() {
+        let scene = ctx.floors.scenes[s].scene.name();
+        let corner = corner_index(&ctx.floors.scenes[s].scene);
+        for miss in ctx.floors.endpoint_misses(s, timing, Level::Bar) {
+            let Some(pin) = ctx.graph.pin(&miss.pin) else {
+                plan.unexplained.push(miss);
+                continue;
+            };
+            let hold = miss.hold;
+            let cone = ctx
+                .graph
+                .critical_cone(pin, &|p| pin_slack(timing, &ctx.graph.names[p], hold), ctx.margin.max(miss.floor - miss.slack));
+            let in_cone = |k: usize| info[k].sites.iter().any(|n| ctx.graph.pin(n).is_some_and(|p| cone[p]));
+            let weight = |k: usize| if hold { info[k].speedup[corner] } else { info[k].late[corner] };
+            let mut blamed: Vec<usize> = (0..list.lines.len()).filter(|&k| in_cone(k) && weight(k) > 0.0).collect();
+            blamed.sort_by(|&a, &b| {
+                let swap = |k: usize| matches!(list.lines[k].edit, Edit::Swap { .. });
+                let first = !hold && swap(a);
+                let second = !hold && swap(b);
+                second.cmp(&first).then(weight(b).total_cmp(&weight(a)))
+            });
+
+            let deficit = miss.floor - miss.slack;
+            let mut recovered: f64 = blamed.iter().filter(|&&k| plan.has(k)).map(|&k| weight(k)).sum();
+            let reason = if hold { "backoff_hold" } else { "backoff_setup" };
+            for k in blamed.iter().copied() {
+                if recovered >= deficit {
+                    break;
+                }
+                if plan.has(k) {
+                    continue;
+                }
+                recovered += weight(k);
+                let detail = format!("{} slack {:.3} bar {:.3}", miss.pin, miss.slack, miss.floor);
+                let line = &list.lines[k];
+                plan.revert.push((k, Decline::new(&line_object(line), &line_option(line), reason).at(&scene, detail)));
+            }
+            if recovered > 0.0 {
+                continue;
+            }
+            if hold {
+                if let Some(insert) = delay_buffer(ctx, pin, &miss, timings, &mut names_taken) {
+                    plan.inserts.push(insert);
+                    continue;
+                }
+            }
+            plan.unexplained.push(miss);
+        }
+
+        // slew, capacitance and fanout go with the structural edit on the net
+        for miss in ctx.floors.electric_misses(s, timing) {
+            let net = ctx
+                .graph
+                .pin(&miss.pin)
+                .map(|p| ctx.design.pin_net[p])
+                .map(|n| ctx.design.nets[n].name.clone());
+            let on_net = |k: usize| net.as_ref().is_some_and(|n| info[k].nets.contains(n));
+            let at_pin = |k: usize| info[k].pins.contains(&miss.pin) || info[k].sites.contains(&miss.pin);
+            let mut blamed: Vec<usize> = (0..list.lines.len())
+                .filter(|&k| structural(&list.lines[k]) && on_net(k))
+                .collect();
+            if blamed.is_empty() {
+                blamed = (0..list.lines.len()).filter(|&k| at_pin(k) || on_net(k)).collect();
+            }
+            for k in blamed {
+                if !plan.has(k) {
+                    let line = &list.lines[k];
+                    let detail = format!("{} {:?} {:.3} limit {:.3}", miss.pin, miss.check, miss.value, miss.limit);
+                    plan.revert.push((
+                        k,
+                        Decline::new(&line_object(line), &line_option(line), "backoff_electric").at(&scene, detail),
+                    ));
+                }
+            }
+        }
+    }
+
+    // routing: markers beyond the start's count, and blocked pins
+    let issues = ctx.issues;
+    let new_markers = issues.violations.len() > issues.start_violations;
+    for (k, line) in list.lines.iter().enumerate() {
+        if plan.has(k) || !structural(line) {
+            continue;
+        }
+        let object = line_object(line);
+        let near = new_markers
+            && info[k].at.is_some_and(|(x, y)| {
+                issues
+                    .violations
+                    .iter()
+                    .any(|&(vx, vy)| (vx - x).abs() <= ctx.radius && (vy - y).abs() <= ctx.radius)
+            });
+        let blocks = issues.blocked.iter().any(|net| info[k].nets.contains(net));
+        if near || blocks {
+            let detail = if blocks { "pin access lost".to_string() } else { "new DRC marker nearby".to_string() };
+            plan.revert.push((k, Decline::new(&object, &line_option(line), "backoff_route").at("-", detail)));
+        }
+    }
+    plan
+}
+
+fn free_name(design: &Design, list_names: &mut HashSet<String>, stem: &str) -> String {
+    let mut k = 1;
+    loop {
+        let name = format!("{}_{}", stem, k);
+        if !design.inst_by_name.contains_key(&name) && !design.net_by_name.contains_key(&name) && !list_names.contains(&name)
+        {
+            list_names.insert(name.clone());
+            return name;
+        }
+        k += 1;
+    }
+}
+
+// The least leaky buffer whose fast-corner delay covers the hold deficit
+// and whose slow-corner delay every scene's setup can carry.
+fn delay_buffer(
+    ctx: &Context,
+    pin: usize,
+    miss: &Miss,
+    timings: &[SceneTiming],
+    taken: &mut HashSet<String>,
+) -> Option<(EditLine, LineInfo)> {
+    let est = ctx.est?;
+    let design = ctx.design;
+    let inst = design.pins[pin].inst?;
+    let deficit = miss.floor - miss.slack;
+    let name = &ctx.graph.names[pin];
+    let corner = corner_index(&ctx.floors.scenes[miss.scene].scene);
+
+    let mut best: Option<(f64, usize, Effect)> = None;
+    for (m, master) in ctx.lib.masters.iter().enumerate() {
+        if master.kind != CellKind::Buffer || master.dont_use || ctx.patterns.dont_use(&master.name) {
+            continue;
+        }
+        let Some(effect) = est.insertion(m, pin, "reclaim_probe", "reclaim_probe_net") else { continue };
+        let at = |c: usize| effect.deltas[c].iter().find(|d| d.pin == pin).copied();
+        let Some(fast) = at(corner) else { continue };
+        if fast.early < deficit {
+            continue;
+        }
+        let setup_ok = ctx.floors.scenes.iter().enumerate().all(|(s, f)| {
+            let late = at(f.corner).map(|d| d.late).unwrap_or(0.0);
+            let slack = timings[s].endpoints.iter().find(|e| &e.pin == name).and_then(|e| e.setup_slack);
+            let bar = f.endpoints.get(name).and_then(|e| e.setup_bar);
+            match (slack, bar) {
+                (Some(slack), Some(bar)) => slack - late >= bar,
+                _ => true,
+            }
+        });
+        if !setup_ok {
+            continue;
+        }
+        let leak = effect.leakage;
+        if best.as_ref().is_none_or(|(l, _, _)| leak < *l) {
+            best = Some((leak, m, effect));
+        }
+    }
+    let (_, master, _) = best?;
+    let buffer = free_name(design, taken, "reclaim_hold_buffer");
+    let net = free_name(design, taken, "reclaim_hold_net");
+    let effect = est.insertion(master, pin, &buffer, &net)?;
+    let place = &design.instances[inst];
+    let line = EditLine {
+        group: 0,
+        edit: Edit::InsertBuffer {
+            inst: buffer,
+            master: ctx.lib.masters[master].name.clone(),
+            x: place.x,
+            y: place.y,
+            orient: "R0".into(),
+            driving_net: design.nets[design.pin_net[pin]].name.clone(),
+            new_net: net,
+            loads: vec![name.clone()],
+        },
+    };
+    let info = LineInfo::from_effect(&effect, est, Some((place.x, place.y)));
+    Some((line, info))
+}
+
+// ============================================================================
+// Revised list
+// ============================================================================
+
+pub struct Revised {
+    pub list: ChangeList,
+    pub info: Vec<LineInfo>,
+    pub declines: Vec<Decline>,
+}
+
+// Drops the planned lines, and every line that depends on them, then
+// rebuilds the rest from the start with fresh expected state and appends the
+// new delay buffers that still apply.
+pub fn revise(start: &Design, lib: &Library, list: &ChangeList, info: &[LineInfo], plan: &Plan) -> Revised {
+    let mut reverted: Vec<usize> = plan.revert.iter().map(|(k, _)| *k).collect();
+    reverted.sort_unstable();
+    reverted.dedup();
+    let rebuilt = changes::rebuild(start, lib, list, &reverted);
+    let mut declines: Vec<Decline> = plan.revert.iter().map(|(_, d)| d.clone()).collect();
+    for dropped in &rebuilt.dropped {
+        let detail = if dropped.detail.is_empty() { "depends on a reverted line".to_string() } else { dropped.detail.clone() };
+        declines.push(Decline::new(&line_object(&dropped.line), &line_option(&dropped.line), "dependency").at("-", detail));
+    }
+    let mut lines = rebuilt.list.lines.clone();
+    let mut kept_info: Vec<LineInfo> = rebuilt.kept.iter().map(|&k| info[k].clone()).collect();
+
+    let mut design = changes::dry_replay(start, lib, &rebuilt.list).unwrap_or_else(|_| start.clone());
+    for (line, line_info) in &plan.inserts {
+        let mut line = line.clone();
+        if let Edit::InsertBuffer { driving_net, loads, .. } = &mut line.edit {
+            if let Some(net) = loads.first().and_then(|l| design.find_pin(l)).and_then(|p| design.net_of(p)) {
+                *driving_net = design.nets[net].name.clone();
+            }
+        }
+        match design.apply(lib, &line.edit) {
+            Ok(()) => {
+                lines.push(line);
+                kept_info.push(line_info.clone());
+            }
+            Err(message) => declines.push(
+                Decline::new(&line_object(&line), &line_option(&line), "hold_floor").at("-", message),
+            ),
+        }
+    }
+    Revised { list: ChangeList::new(list.header.clone(), lines), info: kept_info, declines }
+}
+
+// ============================================================================
+// Moving loaded timers from one list to another
+// ============================================================================
+
+fn input_output(design: &Design, inst: usize) -> (Option<usize>, Option<usize>) {
+    let pins: Vec<usize> = crate::graph::signal_pins(design, inst).collect();
+    let input = pins.iter().copied().find(|&p| design.pins[p].dir == PinDir::Input);
+    let output = pins.iter().copied().find(|&p| design.pins[p].dir == PinDir::Output);
+    (input, output)
+}
+
+fn net_pins(design: &Design, net: usize) -> Vec<String> {
+    let mut pins: Vec<String> = design.nets[net].pins.iter().map(|&p| design.pin_name(p)).collect();
+    pins.sort();
+    pins
+}
+
+// Edits that take a design from what one list leaves to what another
+// leaves, so that timers loaded on the first round's database can check a
+// back-off without a reroute. The result is checked by applying it.
+pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeList) -> Result<Vec<EditLine>, String> {
+    let mut state = changes::dry_replay(start, lib, from).map_err(|f| f.message)?;
+    let goal = changes::dry_replay(start, lib, to).map_err(|f| f.message)?;
+    let mut lines = Vec::new();
+    let mut push = |state: &mut Design, edit: Edit| -> Result<(), String> {
+        state.apply(lib, &edit)?;
+        lines.push(EditLine { group: 0, edit });
+        Ok(())
+    };
+
+    // buffers that the goal does not have
+    for inst in 0..state.instances.len() {
+        if !is_live(&state, inst) || goal.inst(&state.instances[inst].name).is_some() {
+            continue;
+        }
+        let (Some(a), Some(y)) = input_output(&state, inst) else {
+            return Err(format!("{} cannot be removed", state.instances[inst].name));
+        };
+        let edit = Edit::RemoveBuffer {
+            inst: state.instances[inst].name.clone(),
+            master: state.instances[inst].master.clone(),
+            kept_net: state.nets[state.pin_net[a]].name.clone(),
+            removed_net: state.nets[state.pin_net[y]].name.clone(),
+        };
+        push(&mut state, edit)?;
+    }
+
+    // masters
+    for inst in 0..state.instances.len() {
+        if !is_live(&state, inst) {
+            continue;
+        }
+        let name = state.instances[inst].name.clone();
+        let Some(g) = goal.inst(&name) else { continue };
+        let (old, new) = (state.instances[inst].master.clone(), goal.instances[g].master.clone());
+        if old == new {
+            continue;
+        }
+        let same_footprint = match (lib.by_name.get(&old), lib.by_name.get(&new)) {
+            (Some(a), Some(b)) => lib.vt_siblings.get(a).is_some_and(|v| v.contains(b)),
+            _ => false,
+        };
+        let edit = if same_footprint {
+            Edit::Swap { inst: name, old, new }
+        } else {
+            let place = &goal.instances[g];
+            Edit::Resize { inst: name, old, new, x: place.x, y: place.y, orient: place.orient.clone() }
+        };
+        push(&mut state, edit)?;
+    }
+
+    // buffers that the goal has, upstream first; each takes the loads that
+    // end up behind it, through buffers still to come
+    let missing: Vec<usize> = (0..goal.instances.len())
+        .filter(|&g| is_live(&goal, g) && state.inst(&goal.instances[g].name).is_none())
+        .collect();
+    let waiting: HashSet<usize> = missing.iter().copied().collect();
+    fn terminal(goal: &Design, net: usize, waiting: &HashSet<usize>, out: &mut Vec<String>, depth: usize) {
+        for &p in &goal.nets[net].pins {
+            if goal.is_driver(p) || depth > 64 {
+                continue;
+            }
+            match goal.pins[p].inst {
+                Some(i) if waiting.contains(&i) => {
+                    if let (_, Some(y)) = input_output(goal, i) {
+                        terminal(goal, goal.pin_net[y], waiting, out, depth + 1);
+                    }
+                }
+                _ => out.push(goal.pin_name(p)),
+            }
+        }
+    }
+    let mut left = missing.clone();
+    while !left.is_empty() {
+        let ready = left.iter().position(|&g| {
+            let (a, _) = input_output(&goal, g);
+            a.is_some_and(|a| state.net(&goal.nets[goal.pin_net[a]].name).is_some())
+        });
+        let Some(position) = ready else {
+            return Err("inserted buffers have no driving net to start from".into());
+        };
+        let g = left.remove(position);
+        let (Some(a), Some(y)) = input_output(&goal, g) else {
+            return Err(format!("{} is not a buffer", goal.instances[g].name));
+        };
+        let mut loads = Vec::new();
+        let remaining: HashSet<usize> = left.iter().copied().collect();
+        terminal(&goal, goal.pin_net[y], &remaining, &mut loads, 0);
+        let place = &goal.instances[g];
+        let edit = Edit::InsertBuffer {
+            inst: place.name.clone(),
+            master: place.master.clone(),
+            x: place.x,
+            y: place.y,
+            orient: place.orient.clone(),
+            driving_net: goal.nets[goal.pin_net[a]].name.clone(),
+            new_net: goal.nets[goal.pin_net[y]].name.clone(),
+            loads,
+        };
+        push(&mut state, edit)?;
+    }
+    let _ = waiting;
+
+    // the two designs must now agree net by net
+    for (n, net) in goal.nets.iter().enumerate() {
+        if net.sigtype == crate::design::REMOVED || crate::graph::is_power_net(&net.sigtype) {
+            continue;
+        }
+        let Some(m) = state.net(&net.name) else {
+            return Err(format!("net {} is missing after the transform", net.name));
+        };
+        if net_pins(&goal, n) != net_pins(&state, m) {
+            return Err(format!("net {} differs after the transform", net.name));
+        }
+    }
+    Ok(lines)
+}
+
+// ============================================================================
+// Parasitics of a list
+// ============================================================================
+
+fn buffer_pin_names(lib: &Library, master: &str) -> Option<(String, String)> {
+    let view = timing_view(lib, *lib.by_name.get(master)?)?;
+    let input = view.pins.iter().find(|p| p.dir == PinDir::Input)?.name.clone();
+    let output = view.pins.iter().find(|p| p.dir == PinDir::Output)?.name.clone();
+    Some((input, output))
+}
+
+// The tool's RC of every net that a list changes, built from the start's
+// parasitics by splicing at each removed buffer; an inserted buffer's new
+// net is a short lumped wire. Nets the start has no RC for are left out.
+pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> RouteModel {
+    let mut model = RouteModel::default();
+    let get = |model: &RouteModel, net: &str| model.nets.get(net).or_else(|| start.nets.get(net)).cloned();
+    let mut gone: HashSet<String> = HashSet::new();
+    for line in lines {
+        match &line.edit {
+            Edit::RemoveBuffer { inst, master, kept_net, removed_net } => {
+                let Some((a, y)) = buffer_pin_names(lib, master) else { continue };
+                let (Some(kept), Some(removed)) = (get(&model, kept_net), get(&model, removed_net)) else { continue };
+                if let Some(merged) = kept.splice(&format!("{}/{}", inst, a), &removed, &format!("{}/{}", inst, y)) {
+                    model.nets.insert(kept_net.clone(), merged);
+                }
+                model.nets.remove(removed_net);
+                gone.insert(removed_net.clone());
+            }
+            Edit::InsertBuffer { inst, master, driving_net, new_net, loads, .. } => {
+                let Some((a, y)) = buffer_pin_names(lib, master) else { continue };
+                let input = format!("{}/{}", inst, a);
+                if let Some(mut driving) = get(&model, driving_net) {
+                    let at = loads.first().and_then(|l| driving.node_of(l)).unwrap_or(0);
+                    driving.pins.retain(|(p, _)| !loads.contains(p));
+                    driving.pins.push((input, at));
+                    model.nets.insert(driving_net.clone(), driving);
+                }
+                let mut pins = vec![format!("{}/{}", inst, y)];
+                pins.extend(loads.iter().cloned());
+                model.nets.insert(new_net.clone(), Rc::lumped(&pins, 0.2 * loads.len() as f64));
+                gone.remove(new_net);
+            }
+            _ => {}
+        }
+    }
+    model
+}
+
+pub fn annotation(start: &RouteModel, overlay: &RouteModel, net: &str) -> Option<Rc> {
+    overlay.nets.get(net).or_else(|| start.nets.get(net)).cloned()
+}
+
+// nets whose pins differ between two designs, by name
+pub fn changed_nets(before: &Design, after: &Design) -> Vec<String> {
+    let mut names = Vec::new();
+    for (n, net) in after.nets.iter().enumerate() {
+        if net.sigtype == crate::design::REMOVED || crate::graph::is_power_net(&net.sigtype) {
+            continue;
+        }
+        let same = before.net(&net.name).is_some_and(|m| net_pins(before, m) == net_pins(after, n));
+        if !same {
+            names.push(net.name.clone());
+        }
+    }
+    names
+}
+
+pub fn index_by_name(lines: &[EditLine]) -> HashMap<String, usize> {
+    lines.iter().enumerate().map(|(k, l)| (line_object(l), k)).collect()
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::batch::tests::start;
+    use crate::changes::Header;
+    use crate::estimate::{testlib, CornerData};
+    use crate::floors::Guards;
+    use crate::model::{Corner, Endpoint};
+
+    fn header() -> Header {
+        Header { start: "0".repeat(64), settings: "0".repeat(64), dbu: 1000 }
+    }
+
+    fn remove(inst: &str, master: &str, kept: &str, removed: &str) -> EditLine {
+        EditLine {
+            group: 0,
+            edit: Edit::RemoveBuffer {
+                inst: inst.into(),
+                master: master.into(),
+                kept_net: kept.into(),
+                removed_net: removed.into(),
+            },
+        }
+    }
+
+    fn swap(inst: &str, old: &str, new: &str) -> EditLine {
+        EditLine { group: 0, edit: Edit::Swap { inst: inst.into(), old: old.into(), new: new.into() } }
+    }
+
+    fn names(design: &Design, net: &str) -> Vec<String> {
+        net_pins(design, design.net(net).unwrap())
+    }
+
+    // n0 - B1 - n1 - B2 - n2: both hold buffers removed, then B1 reverted.
+    // The rebuilt list removes B2 from n1 rather than from n0.
+    #[test]
+    fn hold_chain_rebuilds_fresh_nets() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["HBx1p_SL", "HBx1p_SL"]);
+        let list = ChangeList::new(
+            header(),
+            vec![remove("u0", "HBx1p_SL", "n0", "n1"), remove("u1", "HBx1p_SL", "n0", "n2")],
+        );
+        changes::dry_replay(&design, &lib, &list).unwrap();
+        let info = vec![LineInfo::default(), LineInfo::default()];
+        let plan = Plan {
+            revert: vec![(0, Decline::new("u0", "remove_buffer", "backoff_hold"))],
+            ..Default::default()
+        };
+        let revised = revise(&design, &lib, &list, &info, &plan);
+        assert_eq!(revised.list.lines, vec![remove("u1", "HBx1p_SL", "n1", "n2")]);
+        assert_eq!(revised.declines.len(), 1);
+        let after = changes::dry_replay(&design, &lib, &revised.list).unwrap();
+        assert_eq!(names(&after, "n1"), vec!["r1/D", "u0/Y"]);
+
+        // the loaded timers go from the old list to the new one
+        let lines = transform(&design, &lib, &list, &revised.list).unwrap();
+        assert!(matches!(&lines[0].edit, Edit::InsertBuffer { inst, driving_net, new_net, loads, .. }
+            if inst == "u0" && driving_net == "n0" && new_net == "n1" && *loads == vec!["r1/D".to_string()]));
+    }
+
+    // A swap then a resize of the same cell: reverting the swap takes the
+    // resize with it, since its old master no longer exists.
+    #[test]
+    fn swap_then_resize() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx4_SL"]);
+        let resize = EditLine {
+            group: 0,
+            edit: Edit::Resize {
+                inst: "u0".into(),
+                old: "BUFx4_L".into(),
+                new: "BUFx2_L".into(),
+                x: 1000,
+                y: 0,
+                orient: "R0".into(),
+            },
+        };
+        let list = ChangeList::new(header(), vec![swap("u0", "BUFx4_SL", "BUFx4_L"), resize.clone()]);
+        let info = vec![LineInfo::default(); 2];
+
+        let plan = Plan { revert: vec![(0, Decline::new("u0", "swap", "backoff_setup"))], ..Default::default() };
+        let revised = revise(&design, &lib, &list, &info, &plan);
+        assert!(revised.list.lines.is_empty());
+        assert_eq!(revised.declines[1].reason, "dependency");
+
+        // reverting only the resize keeps the swap
+        let plan = Plan { revert: vec![(1, Decline::new("u0", "resize", "backoff_electric"))], ..Default::default() };
+        let revised = revise(&design, &lib, &list, &info, &plan);
+        assert_eq!(revised.list.lines, vec![swap("u0", "BUFx4_SL", "BUFx4_L")]);
+        let lines = transform(&design, &lib, &list, &revised.list).unwrap();
+        assert!(matches!(&lines[0].edit, Edit::Resize { old, new, .. } if old == "BUFx2_L" && new == "BUFx4_L"));
+    }
+
+    // A rebuffered group is reverted whole, and a later swap of one of its
+    // new buffers goes with it.
+    #[test]
+    fn group_reverts_whole() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL", "BUFx2_SL"]);
+        let mut list_lines = vec![remove("u0", "BUFx2_SL", "n0", "n1"), remove("u1", "BUFx2_SL", "n0", "n2")];
+        for l in list_lines.iter_mut() {
+            l.group = 7;
+        }
+        list_lines.push(EditLine {
+            group: 7,
+            edit: Edit::InsertBuffer {
+                inst: "rc_buf1".into(),
+                master: "BUFx4_SL".into(),
+                x: 1500,
+                y: 0,
+                orient: "R0".into(),
+                driving_net: "n0".into(),
+                new_net: "rc_net1".into(),
+                loads: vec!["u2/A".into()],
+            },
+        });
+        list_lines.push(swap("rc_buf1", "BUFx4_SL", "BUFx4_R"));
+        list_lines.push(swap("u2", "BUFx2_SL", "BUFx2_L"));
+        let list = ChangeList::new(header(), list_lines);
+        changes::dry_replay(&design, &lib, &list).unwrap();
+        let plan = Plan { revert: vec![(1, Decline::new("u1", "remove_buffer", "backoff_setup"))], ..Default::default() };
+        let revised = revise(&design, &lib, &list, &vec![LineInfo::default(); 5], &plan);
+        assert_eq!(revised.list.lines, vec![swap("u2", "BUFx2_SL", "BUFx2_L")]);
+        let reasons: Vec<&str> = revised.declines.iter().map(|d| d.reason).collect();
+        assert_eq!(reasons, vec!["backoff_setup", "dependency", "dependency", "dependency"]);
+
+        // the timers reinsert both buffers and drop the new one
+        let lines = transform(&design, &lib, &list, &revised.list).unwrap();
+        let kinds: Vec<&str> = lines.iter().map(|l| changes::kind_name(&l.edit)).collect();
+        assert_eq!(kinds, vec!["remove_buffer", "insert_buffer", "insert_buffer"]);
+    }
+
+    #[test]
+    fn setup_miss_reverts_swaps_first_and_hold_miss_gets_a_buffer() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "BUFx4_SL", "INVx2_SL"]);
+        let graph = Graph::build(&design, &lib);
+        // start: r1/D at 30 ps setup and 8 ps hold in every scene; WNS 0
+        let mut timing = start(&design, 30.0, 8.0);
+        for (_, t) in timing.iter_mut() {
+            t.endpoints.push(Endpoint { pin: "other".into(), setup_slack: Some(0.0), hold_slack: Some(0.0), clock: "c".into() });
+        }
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let list = ChangeList::new(
+            header(),
+            vec![
+                EditLine {
+                    group: 0,
+                    edit: Edit::Resize {
+                        inst: "u1".into(),
+                        old: "BUFx4_SL".into(),
+                        new: "BUFx2_SL".into(),
+                        x: 2000,
+                        y: 0,
+                        orient: "R0".into(),
+                    },
+                },
+                swap("u0", "BUFx2_SL", "BUFx2_L"),
+            ],
+        );
+        let info = vec![
+            LineInfo { sites: vec!["u1/Y".into()], late: [12.0, 6.0], ..Default::default() },
+            LineInfo { sites: vec!["u0/Y".into()], late: [8.0, 4.0], ..Default::default() },
+        ];
+
+        // setup falls to -4 at func/slow (bar 0): the swap goes first
+        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        for e in after[0].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
+            e.setup_slack = Some(-4.0);
+        }
+        for p in after[0].pins.values_mut() {
+            p.setup_slack = Some(-4.0);
+        }
+        let issues = RouteIssues::default();
+        let patterns = Patterns::default();
+        let ctx = Context {
+            lib: &lib,
+            design: &design,
+            graph: &graph,
+            floors: &floors,
+            patterns: &patterns,
+            issues: &issues,
+            est: None,
+            margin: 2.0,
+            radius: 2000,
+        };
+        let planned = plan(&ctx, &list, &info, &after);
+        let reverted: Vec<usize> = planned.revert.iter().map(|(k, _)| *k).collect();
+        assert_eq!(reverted, vec![1]);
+        assert_eq!(planned.revert[0].1.reason, "backoff_setup");
+        assert_eq!(planned.revert[0].1.scene, "func/slow");
+
+        // a hold miss with no edit to blame gets a delay buffer
+        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
+        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
+        let routes = RouteModel::default();
+        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let ctx = Context { est: Some(&est), ..ctx };
+        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        for e in after[3].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
+            e.hold_slack = Some(-3.0);
+        }
+        let planned = plan(&ctx, &list, &info, &after);
+        assert!(planned.revert.is_empty());
+        assert_eq!(planned.inserts.len(), 1);
+        let (line, _) = &planned.inserts[0];
+        assert!(matches!(&line.edit, Edit::InsertBuffer { loads, driving_net, .. }
+            if *loads == vec!["r1/D".to_string()] && driving_net == "n3"));
+        let revised = revise(&design, &lib, &list, &info, &planned);
+        assert_eq!(revised.list.lines.len(), 3);
+        changes::dry_replay(&design, &lib, &revised.list).unwrap();
+
+        // the parasitics of the new list cover the new net
+        let model = routes_for(&RouteModel::default(), &lib, &revised.list.lines);
+        assert!(model.nets.keys().any(|n| n.starts_with("reclaim_hold_net")));
+    }
+
+    #[test]
+    fn route_marker_near_a_resize_reverts_it() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx4_SL", "BUFx4_SL"]);
+        let graph = Graph::build(&design, &lib);
+        let timing = start(&design, 30.0, 8.0);
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let list = ChangeList::new(
+            header(),
+            vec![
+                swap("u0", "BUFx4_SL", "BUFx4_L"),
+                EditLine {
+                    group: 0,
+                    edit: Edit::Resize {
+                        inst: "u1".into(),
+                        old: "BUFx4_SL".into(),
+                        new: "BUFx2_SL".into(),
+                        x: 2000,
+                        y: 0,
+                        orient: "R0".into(),
+                    },
+                },
+            ],
+        );
+        let info = vec![
+            LineInfo { at: Some((1000, 0)), nets: vec!["n9".into()], ..Default::default() },
+            LineInfo { at: Some((2000, 0)), ..Default::default() },
+        ];
+        let issues = RouteIssues { start_violations: 0, violations: vec![(2300, 100)], blocked: vec!["n9".into()] };
+        let patterns = Patterns::default();
+        let ctx = Context {
+            lib: &lib,
+            design: &design,
+            graph: &graph,
+            floors: &floors,
+            patterns: &patterns,
+            issues: &issues,
+            est: None,
+            margin: 2.0,
+            radius: 500,
+        };
+        let timings: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        let planned = plan(&ctx, &list, &info, &timings);
+        // the swap moved nothing, so a lost pin on its net is not its doing
+        let reverted: Vec<(usize, &str)> = planned.revert.iter().map(|(k, d)| (*k, d.reason)).collect();
+        assert_eq!(reverted, vec![(1, "backoff_route")]);
+    }
+}

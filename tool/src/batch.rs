@@ -1,0 +1,901 @@
+// ----------------------------------------------------------------------------
+// batch.rs : batch choice by estimate, verification in the timers
+// ----------------------------------------------------------------------------
+
+use std::cmp::Reverse;
+use std::collections::{BinaryHeap, HashMap, HashSet};
+
+use crate::estimate::{Check, Effect, Rc};
+use crate::floors::{Floors, Level};
+use crate::graph::{EdgeKind, Graph};
+use crate::model::{EditLine, SceneTiming};
+use crate::protect::Decline;
+
+const EPS: f64 = 1e-6;
+
+// A set of lines that stands or falls together: one cell option, one
+// removal, or one chain.
+#[derive(Clone, Debug)]
+pub struct Candidate {
+    pub lines: Vec<EditLine>,
+    pub effect: Effect,
+    pub label: String,
+    pub option: String,
+    pub saved: f64,
+}
+
+impl Candidate {
+    pub fn decline(&self, reason: &'static str, scene: &str, detail: String) -> Decline {
+        Decline::new(&self.label, &self.option, reason).at(scene, detail)
+    }
+
+    // estimated loss at a corner: added delay for setup, lost delay for hold
+    pub fn loss(&self, corner: usize, hold: bool) -> f64 {
+        self.effect.deltas[corner]
+            .iter()
+            .map(|d| if hold { -d.early } else { d.late })
+            .fold(0.0, f64::max)
+    }
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct Refusal {
+    pub reason: &'static str,
+    pub scene: Option<usize>,
+    pub detail: String,
+}
+
+// ============================================================================
+// Slack budgets
+// ============================================================================
+
+// For one scene and one check: how much loss each pin can carry, the
+// estimated loss added at each pin, and the largest loss collected on any
+// path into (arr) and out of (req) each pin. A path through pin q loses at
+// most arr + req, so every modified path is covered by checking the pins
+// that carry a loss.
+struct Budget {
+    scene: usize,
+    corner: usize,
+    hold: bool,
+    slack: Vec<f64>,
+    budget: Vec<f64>,
+    loss: Vec<f64>,
+    arr: Vec<f64>,
+    req: Vec<f64>,
+}
+
+// A path from pin p to endpoint e has slack at least max(slack of p, slack
+// of e), so p can lose min over e of max(s_p, s_e) - floor_e. Endpoints fall
+// in two classes: those whose spending floor is their own start slack, and
+// those that share the scene's bar plus guard. Each class is summed up by
+// two figures per pin, which bounds that minimum from below:
+// max(s_p - highest floor, least margin) for the first class and
+// max(s_p, least slack) - highest floor for the second.
+fn pin_budgets(graph: &Graph, slack: &[f64], ends: &HashMap<usize, (f64, f64, bool)>) -> Vec<f64> {
+    let n = graph.names.len();
+    let mut own_floor = vec![f64::NEG_INFINITY; n];
+    let mut own_margin = vec![f64::INFINITY; n];
+    let mut shared_floor = vec![f64::NEG_INFINITY; n];
+    let mut shared_slack = vec![f64::INFINITY; n];
+    for &v in graph.order.iter().rev() {
+        if let Some(&(now, floor, own)) = ends.get(&v) {
+            if own {
+                own_floor[v] = own_floor[v].max(floor);
+                own_margin[v] = own_margin[v].min(now - floor);
+            } else {
+                shared_floor[v] = shared_floor[v].max(floor);
+                shared_slack[v] = shared_slack[v].min(now);
+            }
+        }
+        for e in graph.live_fanout(v) {
+            if e.kind == EdgeKind::Launch {
+                continue;
+            }
+            let w = e.to;
+            own_floor[v] = own_floor[v].max(own_floor[w]);
+            own_margin[v] = own_margin[v].min(own_margin[w]);
+            shared_floor[v] = shared_floor[v].max(shared_floor[w]);
+            shared_slack[v] = shared_slack[v].min(shared_slack[w]);
+        }
+    }
+    (0..n)
+        .map(|p| {
+            let s = if slack[p].is_nan() { f64::NEG_INFINITY } else { slack[p] };
+            let mut b = f64::INFINITY;
+            if own_floor[p].is_finite() {
+                b = b.min((s - own_floor[p]).max(own_margin[p]));
+            }
+            if shared_floor[p].is_finite() {
+                b = b.min(s.max(shared_slack[p]) - shared_floor[p]);
+            }
+            b
+        })
+        .collect()
+}
+
+#[derive(Clone, Copy)]
+enum Field {
+    Loss,
+    Arr,
+    Req,
+}
+
+pub struct Tracker<'a> {
+    graph: &'a Graph,
+    floors: &'a Floors,
+    timings: Vec<&'a SceneTiming>,
+    budgets: Vec<Budget>,
+    area: f64,
+    insts: HashSet<usize>,
+    nets: HashSet<usize>,
+    undo: Vec<(usize, Field, usize, f64)>,
+    stamp: Vec<u32>,
+    generation: u32,
+}
+
+impl<'a> Tracker<'a> {
+    // timings: the present timing of every scene, in the floors' order
+    pub fn new(graph: &'a Graph, floors: &'a Floors, timings: Vec<&'a SceneTiming>, area: f64) -> Tracker<'a> {
+        let n = graph.names.len();
+        let mut budgets = Vec::new();
+        for (s, scene) in floors.scenes.iter().enumerate() {
+            for hold in [false, true] {
+                let timing = timings[s];
+                let slack: Vec<f64> = graph
+                    .names
+                    .iter()
+                    .map(|name| {
+                        timing
+                            .pins
+                            .get(name)
+                            .and_then(|t| if hold { t.hold_slack } else { t.setup_slack })
+                            .unwrap_or(f64::NAN)
+                    })
+                    .collect();
+                let mut ends = HashMap::new();
+                for e in &timing.endpoints {
+                    let (Some(p), Some(f)) = (graph.pin(&e.pin), scene.endpoints.get(&e.pin)) else { continue };
+                    let (now, start, floor) = if hold {
+                        (e.hold_slack, f.hold_start, f.hold_spend)
+                    } else {
+                        (e.setup_slack, f.setup_start, f.setup_spend)
+                    };
+                    if let (Some(now), Some(start), Some(floor)) = (now, start, floor) {
+                        ends.insert(p, (now, floor, floor >= start - EPS));
+                    }
+                }
+                let budget = pin_budgets(graph, &slack, &ends);
+                budgets.push(Budget {
+                    scene: s,
+                    corner: scene.corner,
+                    hold,
+                    slack,
+                    budget,
+                    loss: vec![0.0; n],
+                    arr: vec![0.0; n],
+                    req: vec![0.0; n],
+                });
+            }
+        }
+        Tracker {
+            graph,
+            floors,
+            timings,
+            budgets,
+            area,
+            insts: HashSet::new(),
+            nets: HashSet::new(),
+            undo: Vec::new(),
+            stamp: vec![0; n],
+            generation: 0,
+        }
+    }
+
+    fn set(&mut self, b: usize, field: Field, pin: usize, value: f64) {
+        let budget = &mut self.budgets[b];
+        let slot = match field {
+            Field::Loss => &mut budget.loss[pin],
+            Field::Arr => &mut budget.arr[pin],
+            Field::Req => &mut budget.req[pin],
+        };
+        self.undo.push((b, field, pin, *slot));
+        *slot = value;
+    }
+
+    fn rollback(&mut self) {
+        while let Some((b, field, pin, old)) = self.undo.pop() {
+            let budget = &mut self.budgets[b];
+            match field {
+                Field::Loss => budget.loss[pin] = old,
+                Field::Arr => budget.arr[pin] = old,
+                Field::Req => budget.req[pin] = old,
+            }
+        }
+    }
+
+    fn next_generation(&mut self) -> u32 {
+        self.generation = self.generation.wrapping_add(1);
+        if self.generation == 0 {
+            self.stamp.iter_mut().for_each(|s| *s = 0);
+            self.generation = 1;
+        }
+        self.generation
+    }
+
+    fn forward(&mut self, b: usize, from: usize, changed: &mut Vec<usize>) {
+        let graph = self.graph;
+        let generation = self.next_generation();
+        let mut heap = BinaryHeap::new();
+        heap.push(Reverse((graph.rank[from], from)));
+        self.stamp[from] = generation;
+        while let Some(Reverse((_, v))) = heap.pop() {
+            self.stamp[v] = 0;
+            let budget = &self.budgets[b];
+            let upstream = graph.live_fanin(v).map(|e| budget.arr[e.from]).fold(0.0, f64::max);
+            let value = budget.loss[v] + upstream;
+            if value > budget.arr[v] + EPS || (v == from && value != budget.arr[v]) {
+                self.set(b, Field::Arr, v, value);
+                changed.push(v);
+                for e in graph.live_fanout(v) {
+                    if self.stamp[e.to] != generation {
+                        self.stamp[e.to] = generation;
+                        heap.push(Reverse((graph.rank[e.to], e.to)));
+                    }
+                }
+            }
+        }
+    }
+
+    fn backward(&mut self, b: usize, from: usize, changed: &mut Vec<usize>) {
+        let graph = self.graph;
+        let generation = self.next_generation();
+        let mut heap = BinaryHeap::new();
+        for e in graph.live_fanin(from) {
+            if e.kind != EdgeKind::Launch && self.stamp[e.from] != generation {
+                self.stamp[e.from] = generation;
+                heap.push((graph.rank[e.from], e.from));
+            }
+        }
+        while let Some((_, u)) = heap.pop() {
+            self.stamp[u] = 0;
+            let budget = &self.budgets[b];
+            let value = graph
+                .live_fanout(u)
+                .filter(|e| e.kind != EdgeKind::Launch)
+                .map(|e| budget.loss[e.to] + budget.req[e.to])
+                .fold(0.0, f64::max);
+            if value > budget.req[u] + EPS {
+                self.set(b, Field::Req, u, value);
+                changed.push(u);
+                for e in graph.live_fanin(u) {
+                    if e.kind != EdgeKind::Launch && self.stamp[e.from] != generation {
+                        self.stamp[e.from] = generation;
+                        heap.push((graph.rank[e.from], e.from));
+                    }
+                }
+            }
+        }
+    }
+
+    fn check_electric(&self, effect: &Effect) -> Result<(), Refusal> {
+        for (s, scene) in self.floors.scenes.iter().enumerate() {
+            for e in &effect.electric[scene.corner] {
+                let name = &self.graph.names[e.pin];
+                let timer = self.timings[s].pins.get(name);
+                let timer_limit = timer.and_then(|t| match e.check {
+                    Check::Slew => t.max_slew,
+                    Check::Cap => t.max_cap,
+                    Check::Fanout => t.max_fanout.map(f64::from),
+                });
+                let limit = match (e.limit, timer_limit) {
+                    (Some(a), Some(b)) => a.min(b),
+                    (a, b) => match a.or(b) {
+                        Some(l) => l,
+                        None => continue,
+                    },
+                };
+                let allowed = scene.pins.get(name).map(|f| f.allowed(e.check)).unwrap_or(0.0);
+                if e.value - limit > allowed + EPS {
+                    let reason = match e.check {
+                        Check::Slew => "slew",
+                        Check::Cap => "cap",
+                        Check::Fanout => "fanout",
+                    };
+                    return Err(Refusal {
+                        reason,
+                        scene: Some(s),
+                        detail: format!("{} {:.3} limit {:.3} allowed excess {:.3}", name, e.value, limit, allowed),
+                    });
+                }
+            }
+        }
+        Ok(())
+    }
+
+    // Adds an edit's estimated losses, or refuses it and leaves every
+    // budget as it was.
+    pub fn try_add(&mut self, effect: &Effect) -> Result<(), Refusal> {
+        let busy = |reason: &str| Refusal { reason: "busy", scene: None, detail: reason.to_string() };
+        if effect.insts.iter().any(|i| self.insts.contains(i)) {
+            return Err(busy("instance already in the batch"));
+        }
+        if effect.nets.iter().any(|n| self.nets.contains(n)) {
+            return Err(busy("net already in the batch"));
+        }
+        if self.area + effect.area > self.floors.area + EPS {
+            return Err(Refusal {
+                reason: "area",
+                scene: None,
+                detail: format!("area {:.3} over the start's {:.3}", self.area + effect.area, self.floors.area),
+            });
+        }
+        self.check_electric(effect)?;
+
+        self.undo.clear();
+        for b in 0..self.budgets.len() {
+            let (corner, hold) = (self.budgets[b].corner, self.budgets[b].hold);
+            let mut changed = Vec::new();
+            let mut sites = Vec::new();
+            for d in &effect.deltas[corner] {
+                let loss = if hold { -d.early } else { d.late };
+                if loss <= EPS {
+                    continue;
+                }
+                let value = self.budgets[b].loss[d.pin] + loss;
+                self.set(b, Field::Loss, d.pin, value);
+                sites.push(d.pin);
+            }
+            for &pin in &sites {
+                self.forward(b, pin, &mut changed);
+                self.backward(b, pin, &mut changed);
+            }
+            changed.extend(sites);
+
+            let budget = &self.budgets[b];
+            for &q in &changed {
+                if budget.loss[q] <= EPS || budget.budget[q] == f64::INFINITY {
+                    continue;
+                }
+                let loss = budget.arr[q] + budget.req[q];
+                if loss > budget.budget[q] + EPS {
+                    let reason = if hold { "hold_floor" } else { "setup_floor" };
+                    let detail = format!(
+                        "{} slack {:.3} estimated loss {:.3} over its budget {:.3}",
+                        self.graph.names[q],
+                        budget.slack[q],
+                        loss,
+                        budget.budget[q].max(0.0)
+                    );
+                    let scene = budget.scene;
+                    self.rollback();
+                    return Err(Refusal { reason, scene: Some(scene), detail });
+                }
+            }
+        }
+
+        self.undo.clear();
+        self.area += effect.area;
+        self.insts.extend(effect.insts.iter().copied());
+        self.nets.extend(effect.nets.iter().copied());
+        Ok(())
+    }
+
+    pub fn area(&self) -> f64 {
+        self.area
+    }
+}
+
+// ============================================================================
+// Selection
+// ============================================================================
+
+#[derive(Default)]
+pub struct Selection {
+    pub chosen: Vec<Candidate>,
+    pub refused: Vec<(Candidate, Refusal)>,
+    pub deferred: Vec<Candidate>,
+}
+
+// Takes candidates in the order given until the batch is full.
+pub fn select(tracker: &mut Tracker, candidates: Vec<Candidate>, limit: usize) -> Selection {
+    let mut selection = Selection::default();
+    let mut lines = 0;
+    for candidate in candidates {
+        if lines >= limit.max(1) {
+            selection.deferred.push(candidate);
+            continue;
+        }
+        match tracker.try_add(&candidate.effect) {
+            Ok(()) => {
+                lines += candidate.lines.len();
+                selection.chosen.push(candidate);
+            }
+            Err(r) if r.reason == "busy" => selection.deferred.push(candidate),
+            Err(r) => selection.refused.push((candidate, r)),
+        }
+    }
+    selection
+}
+
+pub fn refusal_decline(floors: &Floors, candidate: &Candidate, refusal: &Refusal) -> Decline {
+    let scene = refusal.scene.map(|s| floors.scenes[s].scene.name()).unwrap_or_else(|| "-".into());
+    candidate.decline(refusal.reason, &scene, format!("estimate: {}", refusal.detail))
+}
+
+// ============================================================================
+// Verification
+// ============================================================================
+
+// The four scene timers, seen as one.
+pub trait Timer {
+    fn apply(&mut self, lines: &[EditLine]) -> crate::Result<()>;
+    fn revert(&mut self, lines: &[EditLine]) -> crate::Result<()>;
+    fn annotate(&mut self, nets: &[(String, [Rc; 2])]) -> crate::Result<()>;
+    fn unannotated(&mut self) -> crate::Result<HashSet<String>>;
+    // endpoint and pin timing of every scene, in the floors' order
+    fn timing(&mut self) -> crate::Result<Vec<SceneTiming>>;
+}
+
+pub struct Outcome {
+    pub kept: Vec<Candidate>,
+    pub declines: Vec<Decline>,
+    pub retry: Vec<Candidate>,
+    pub timing: Option<Vec<SceneTiming>>,
+}
+
+fn lines_of(batch: &[Candidate], which: &[usize]) -> Vec<EditLine> {
+    which.iter().flat_map(|&k| batch[k].lines.iter().cloned()).collect()
+}
+
+// A cell's own nets are loaded again on revert as well, in case the timer
+// dropped them when the master went back.
+fn restores_of(batch: &[Candidate], which: &[usize]) -> Vec<(String, [Rc; 2])> {
+    which
+        .iter()
+        .flat_map(|&k| batch[k].effect.restore.iter().chain(batch[k].effect.keep.iter()).cloned())
+        .collect()
+}
+
+// Applies a batch in every scene, annotates what it touched, and reverts
+// edits in the fan-in of each endpoint below its spending floor, largest
+// estimated loss first, until every endpoint and pin is back above its floor.
+pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<Candidate>) -> crate::Result<Outcome> {
+    let all: Vec<usize> = (0..batch.len()).collect();
+    let mut declines = Vec::new();
+    timer.apply(&lines_of(&batch, &all))?;
+
+    // Annotation: new and merged nets always; the nets of a swapped or
+    // resized cell only where the timer dropped what it had.
+    let annotate: Vec<(String, [Rc; 2])> = batch.iter().flat_map(|c| c.effect.annotate.iter().cloned()).collect();
+    if !annotate.is_empty() {
+        timer.annotate(&annotate)?;
+    }
+    let mut missing = timer.unannotated()?;
+    let dropped: Vec<(String, [Rc; 2])> = batch
+        .iter()
+        .flat_map(|c| c.effect.keep.iter())
+        .filter(|(n, _)| missing.contains(n))
+        .cloned()
+        .collect();
+    if !dropped.is_empty() {
+        timer.annotate(&dropped)?;
+        missing = timer.unannotated()?;
+    }
+    let bare: Vec<usize> = all
+        .iter()
+        .copied()
+        .filter(|&k| {
+            let effect = &batch[k].effect;
+            effect.annotate.iter().chain(effect.keep.iter()).any(|(n, _)| missing.contains(n))
+        })
+        .collect();
+    if !bare.is_empty() {
+        timer.revert(&lines_of(&batch, &all))?;
+        let restore = restores_of(&batch, &all);
+        if !restore.is_empty() {
+            timer.annotate(&restore)?;
+        }
+        let mut retry = Vec::new();
+        for (k, candidate) in batch.into_iter().enumerate() {
+            if bare.contains(&k) {
+                let nets: Vec<&str> = candidate
+                    .effect
+                    .annotate
+                    .iter()
+                    .chain(candidate.effect.keep.iter())
+                    .map(|(n, _)| n.as_str())
+                    .filter(|n| missing.contains(*n))
+                    .collect();
+                declines.push(candidate.decline("unannotated", "-", nets.join(",")));
+            } else {
+                retry.push(candidate);
+            }
+        }
+        return Ok(Outcome { kept: Vec::new(), declines, retry, timing: None });
+    }
+
+    let mut live: Vec<bool> = vec![true; batch.len()];
+    let mut timing;
+    loop {
+        timing = timer.timing()?;
+        let mut misses = Vec::new();
+        let mut electric = Vec::new();
+        for (s, t) in timing.iter().enumerate() {
+            misses.extend(floors.endpoint_misses(s, t, Level::Spend));
+            electric.extend(floors.electric_misses(s, t));
+        }
+        if misses.is_empty() && electric.is_empty() {
+            break;
+        }
+
+        let mut revert: Vec<(usize, Decline)> = Vec::new();
+        let mut chosen = vec![false; batch.len()];
+        for miss in &misses {
+            let Some(pin) = graph.pin(&miss.pin) else { continue };
+            let cone = graph.fanin_cone(&[pin]);
+            let corner = floors.scenes[miss.scene].corner;
+            let culprit = (0..batch.len())
+                .filter(|&k| live[k] && batch[k].effect.deltas[corner].iter().any(|d| cone[d.pin]))
+                .max_by(|&a, &b| batch[a].loss(corner, miss.hold).total_cmp(&batch[b].loss(corner, miss.hold)));
+            if let Some(k) = culprit {
+                if !chosen[k] {
+                    chosen[k] = true;
+                    let reason = if miss.hold { "hold_floor" } else { "setup_floor" };
+                    let detail = format!("{} slack {:.3} floor {:.3}", miss.pin, miss.slack, miss.floor);
+                    revert.push((k, batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail)));
+                }
+            }
+        }
+        for miss in &electric {
+            let Some(pin) = graph.pin(&miss.pin) else { continue };
+            for k in 0..batch.len() {
+                if !live[k] || chosen[k] {
+                    continue;
+                }
+                let touches = batch[k].effect.electric.iter().flatten().any(|e| e.pin == pin)
+                    || batch[k].effect.deltas.iter().flatten().any(|d| d.pin == pin);
+                if touches {
+                    chosen[k] = true;
+                    let reason = match miss.check {
+                        Check::Slew => "slew",
+                        Check::Cap => "cap",
+                        Check::Fanout => "fanout",
+                    };
+                    let detail = format!("{} {:.3} limit {:.3}", miss.pin, miss.value, miss.limit);
+                    revert.push((k, batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail)));
+                }
+            }
+        }
+
+        // A miss that no edit in its cone explains is still this batch's,
+        // because the timer saw nothing else change; the whole rest goes.
+        if revert.is_empty() {
+            let (reason, scene, detail) = match (misses.first(), electric.first()) {
+                (Some(m), _) => (
+                    if m.hold { "hold_floor" } else { "setup_floor" },
+                    floors.scenes[m.scene].scene.name(),
+                    format!("{} slack {:.3} floor {:.3}, not in any edit's cone", m.pin, m.slack, m.floor),
+                ),
+                (None, Some(e)) => (
+                    match e.check {
+                        Check::Slew => "slew",
+                        Check::Cap => "cap",
+                        Check::Fanout => "fanout",
+                    },
+                    floors.scenes[e.scene].scene.name(),
+                    format!("{} {:.3} limit {:.3}, not near any edit", e.pin, e.value, e.limit),
+                ),
+                (None, None) => unreachable!(),
+            };
+            for k in 0..batch.len() {
+                if live[k] {
+                    revert.push((k, batch[k].decline(reason, &scene, detail.clone())));
+                }
+            }
+        }
+        if revert.is_empty() {
+            break;
+        }
+
+        let which: Vec<usize> = revert.iter().map(|(k, _)| *k).collect();
+        timer.revert(&lines_of(&batch, &which))?;
+        let restore = restores_of(&batch, &which);
+        if !restore.is_empty() {
+            timer.annotate(&restore)?;
+        }
+        for (k, decline) in revert {
+            live[k] = false;
+            declines.push(decline);
+        }
+        if !live.iter().any(|&l| l) {
+            timing = timer.timing()?;
+            break;
+        }
+    }
+
+    let kept = batch
+        .into_iter()
+        .zip(live)
+        .filter_map(|(c, l)| l.then_some(c))
+        .collect();
+    Ok(Outcome { kept, declines, retry: Vec::new(), timing: Some(timing) })
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+pub mod tests {
+    use super::*;
+    use crate::estimate::{testlib, CornerData, Delta, Estimator, RouteModel, FAST, SLOW};
+    use crate::floors::Guards;
+    use crate::model::{Corner, Design, Endpoint, Library, Scene};
+
+    pub fn scenes() -> Vec<Scene> {
+        let mut v = Vec::new();
+        for mode in ["func", "test"] {
+            for corner in ["slow", "fast"] {
+                v.push(Scene { mode: mode.into(), corner: corner.into() });
+            }
+        }
+        v
+    }
+
+    // Every pin of a chain carries the same setup and hold slack; the one
+    // endpoint r1/D starts at those slacks.
+    pub fn start(design: &Design, setup: f64, hold: f64) -> Vec<(Scene, SceneTiming)> {
+        scenes()
+            .into_iter()
+            .map(|s| {
+                let mut t = testlib::flat_timing(design, 20.0, 4.0, setup, hold);
+                t.endpoints.push(Endpoint {
+                    pin: "r1/D".into(),
+                    setup_slack: Some(setup),
+                    hold_slack: Some(hold),
+                    clock: "clk".into(),
+                });
+                (s, t)
+            })
+            .collect()
+    }
+
+    fn effect_at(pin: usize, late: f64, early: f64) -> Effect {
+        let d = Delta { pin, late, early };
+        Effect { deltas: [vec![d], vec![d]], ..Default::default() }
+    }
+
+    fn fixture() -> (Library, Design, Graph, Vec<(Scene, SceneTiming)>) {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL", "BUFx2_SL"]);
+        let graph = Graph::build(&design, &lib);
+        // WNS 0 in every scene from a second endpoint, so r1/D at 30 ps has
+        // a spending floor of 10 ps: 20 ps to spend
+        let mut timing = start(&design, 30.0, 8.0);
+        for (_, t) in timing.iter_mut() {
+            t.endpoints.push(Endpoint {
+                pin: "other".into(),
+                setup_slack: Some(0.0),
+                hold_slack: Some(0.0),
+                clock: "clk".into(),
+            });
+        }
+        (lib, design, graph, timing)
+    }
+
+    #[test]
+    fn losses_add_along_a_path() {
+        let (_, _, graph, timing) = fixture();
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
+        let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
+        let u0 = graph.pin("u0/Y").unwrap();
+        let u2 = graph.pin("u2/Y").unwrap();
+        assert!(tracker.try_add(&effect_at(u0, 12.0, 0.0)).is_ok());
+        // 12 + 9 passes the 20 ps to spend, on the same path
+        let refusal = tracker.try_add(&effect_at(u2, 9.0, 0.0)).unwrap_err();
+        assert_eq!(refusal.reason, "setup_floor");
+        assert!(tracker.try_add(&effect_at(u2, 8.0, 0.0)).is_ok());
+
+        // hold: 8 ps of slack, floor min(8, 0 + 5) = 5, so 3 ps of speed-up
+        let u1 = graph.pin("u1/Y").unwrap();
+        let refusal = tracker.try_add(&effect_at(u1, -4.0, -4.0)).unwrap_err();
+        assert_eq!(refusal.reason, "hold_floor");
+        assert!(tracker.try_add(&effect_at(u1, -2.0, -2.0)).is_ok());
+        assert!(tracker.try_add(&effect_at(u1, 0.0, -1.5)).is_err());
+    }
+
+    // u0 feeds a critical endpoint (r1/D at 47.6, its own floor) through u1
+    // and a roomy one (r2/D at 200, floor 57.6) directly; u0's worst path
+    // has 50 ps. A path from u0 to r1/D has at least 50, so u0 can lose 2.4.
+    #[test]
+    fn budget_separates_critical_endpoints() {
+        use crate::estimate::testlib::Builder;
+        let lib = testlib::library();
+        let mut b = Builder::new();
+        b.inst("r0", "DFFx1_SL", 0)
+            .inst("u0", "BUFx2_SL", 0)
+            .inst("u1", "BUFx2_SL", 0)
+            .inst("r1", "DFFx1_SL", 0)
+            .inst("r2", "DFFx1_SL", 0);
+        b.net("a", &["r0/QN", "u0/A"]).net("b", &["u0/Y", "u1/A", "r2/D"]).net("c", &["u1/Y", "r1/D"]);
+        let design = b.build();
+        let graph = Graph::build(&design, &lib);
+        let make = |r1: f64, r2: f64| -> Vec<(Scene, SceneTiming)> {
+            scenes()
+                .into_iter()
+                .map(|s| {
+                    let mut t = testlib::flat_timing(&design, 20.0, 4.0, 300.0, 50.0);
+                    t.pins.get_mut("u0/Y").unwrap().setup_slack = Some(50.0);
+                    t.pins.get_mut("u1/Y").unwrap().setup_slack = Some(r1);
+                    for (pin, slack) in [("r1/D", r1), ("r2/D", r2)] {
+                        t.endpoints.push(Endpoint {
+                            pin: pin.into(),
+                            setup_slack: Some(slack),
+                            hold_slack: Some(50.0),
+                            clock: "clk".into(),
+                        });
+                    }
+                    (s, t)
+                })
+                .collect()
+        };
+        let timing = make(47.6, 200.0);
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        assert_eq!(floors.scenes[0].endpoints["r2/D"].setup_spend, Some(57.6));
+        let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
+        let mut tracker = Tracker::new(&graph, &floors, views.clone(), 0.0);
+        let u0 = graph.pin("u0/Y").unwrap();
+        assert!(tracker.try_add(&effect_at(u0, 2.5, 0.0)).is_err());
+        assert!(tracker.try_add(&effect_at(u0, 2.3, 0.0)).is_ok());
+        // u1 lies on the critical path itself and can lose nothing
+        let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
+        let u1 = graph.pin("u1/Y").unwrap();
+        assert!(tracker.try_add(&effect_at(u1, 0.1, 0.0)).is_err());
+    }
+
+    #[test]
+    fn refusal_leaves_budgets_untouched() {
+        let (_, _, graph, timing) = fixture();
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
+        let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
+        let u0 = graph.pin("u0/Y").unwrap();
+        assert!(tracker.try_add(&effect_at(u0, 25.0, 0.0)).is_err());
+        assert!(tracker.try_add(&effect_at(u0, 19.0, 0.0)).is_ok());
+        let mut area = effect_at(u0, 0.0, 0.0);
+        area.area = 11.0;
+        assert_eq!(tracker.try_add(&area).unwrap_err().reason, "area");
+    }
+
+    // A timer whose slack at r1/D falls by the late delta of every live edit
+    // in the batch, as the estimate says, plus a hidden extra for one.
+    pub struct FakeTimer {
+        pub base: Vec<(Scene, SceneTiming)>,
+        pub live: Vec<(EditLine, f64)>,
+        pub cost: Box<dyn Fn(&EditLine) -> f64>,
+        pub bare: HashSet<String>,
+        pub applied: usize,
+        pub reverted: usize,
+    }
+
+    impl Timer for FakeTimer {
+        fn apply(&mut self, lines: &[EditLine]) -> crate::Result<()> {
+            for l in lines {
+                let c = (self.cost)(l);
+                self.live.push((l.clone(), c));
+            }
+            self.applied += lines.len();
+            Ok(())
+        }
+        fn revert(&mut self, lines: &[EditLine]) -> crate::Result<()> {
+            self.live.retain(|(l, _)| !lines.contains(l));
+            self.reverted += lines.len();
+            Ok(())
+        }
+        fn annotate(&mut self, _: &[(String, [Rc; 2])]) -> crate::Result<()> {
+            Ok(())
+        }
+        fn unannotated(&mut self) -> crate::Result<HashSet<String>> {
+            Ok(self.bare.clone())
+        }
+        fn timing(&mut self) -> crate::Result<Vec<SceneTiming>> {
+            let loss: f64 = self.live.iter().map(|(_, c)| c).sum();
+            Ok(self
+                .base
+                .iter()
+                .map(|(_, t)| {
+                    let mut t = t.clone();
+                    for e in t.endpoints.iter_mut() {
+                        if e.pin == "r1/D" {
+                            e.setup_slack = e.setup_slack.map(|s| s - loss);
+                        }
+                    }
+                    t
+                })
+                .collect())
+        }
+    }
+
+    #[test]
+    fn verify_reverts_the_largest_in_the_cone() {
+        let (lib, design, graph, timing) = fixture();
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
+        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
+        let routes = RouteModel::default();
+        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+
+        let mut batch = Vec::new();
+        for name in ["u0", "u1", "u2"] {
+            let inst = design.inst_by_name[name];
+            let effect = est.master_change(inst, lib.by_name["BUFx2_L"]).unwrap();
+            batch.push(Candidate {
+                lines: vec![EditLine {
+                    group: 0,
+                    edit: crate::model::Edit::Swap { inst: name.into(), old: "BUFx2_SL".into(), new: "BUFx2_L".into() },
+                }],
+                effect,
+                label: name.into(),
+                option: "swap BUFx2_L".into(),
+                saved: 12.0,
+            });
+        }
+        // estimated about 8.6 ps each; the timer sees u1's as 14 ps, so the
+        // three cost 31 ps against 20 to spend
+        let mut timer = FakeTimer {
+            base: timing.clone(),
+            live: Vec::new(),
+            cost: Box::new(|l: &EditLine| match &l.edit {
+                crate::model::Edit::Swap { inst, .. } if inst == "u1" => 14.0,
+                _ => 8.5,
+            }),
+            bare: HashSet::new(),
+            applied: 0,
+            reverted: 0,
+        };
+        // u1 estimated largest by a hair so that it goes first
+        batch[1].effect.deltas[SLOW][0].late += 0.5;
+        batch[1].effect.deltas[FAST][0].late += 0.5;
+        let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
+        let kept: Vec<&str> = outcome.kept.iter().map(|c| c.label.as_str()).collect();
+        assert_eq!(kept, vec!["u0", "u2"]);
+        assert_eq!(outcome.declines.len(), 1);
+        assert_eq!(outcome.declines[0].object, "u1");
+        assert_eq!(outcome.declines[0].reason, "setup_floor");
+        assert_eq!(timer.reverted, 1);
+    }
+
+    #[test]
+    fn unannotated_net_refuses_the_batch() {
+        let (lib, design, graph, timing) = fixture();
+        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
+        let routes = RouteModel::default();
+        let est = Estimator::new(&lib, &design, &graph, [&slow, &slow], [&routes, &routes]);
+        let u1 = design.inst_by_name["u1"];
+        let effect = est.removal(&[u1]).unwrap();
+        let u0 = design.inst_by_name["u0"];
+        let swap = est.master_change(u0, lib.by_name["BUFx2_L"]).unwrap();
+        let batch = vec![
+            Candidate { lines: vec![], effect, label: "u1".into(), option: "remove".into(), saved: 13.0 },
+            Candidate { lines: vec![], effect: swap, label: "u0".into(), option: "swap".into(), saved: 12.0 },
+        ];
+        let mut bare = HashSet::new();
+        bare.insert("n1".to_string());
+        let mut timer = FakeTimer {
+            base: timing.clone(),
+            live: Vec::new(),
+            cost: Box::new(|_| 0.0),
+            bare,
+            applied: 0,
+            reverted: 0,
+        };
+        let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
+        assert!(outcome.kept.is_empty());
+        // u0's swap touches n0 and n1, the removal n1: both wait or go
+        assert_eq!(outcome.declines.len() + outcome.retry.len(), 2);
+        assert!(outcome.declines.iter().all(|d| d.reason == "unannotated"));
+    }
+}

@@ -1,0 +1,257 @@
+// ----------------------------------------------------------------------------
+// buffers.rs : buffer, repeater chain and hold cell removal
+// ----------------------------------------------------------------------------
+
+use std::collections::HashSet;
+
+use crate::estimate::{Effect, Estimator};
+use crate::graph::is_live;
+use crate::model::{CellKind, Edit, EditLine};
+use crate::options::score;
+use crate::protect::{Guard, Protection, Role};
+
+// Group numbers are shared by every pass that writes lines belonging
+// together: a removed repeater chain now, a rebuilt buffer tree later.
+#[derive(Clone, Debug)]
+pub struct Groups {
+    next: u32,
+}
+
+impl Groups {
+    pub fn after(used: u32) -> Groups {
+        Groups { next: used + 1 }
+    }
+
+    pub fn take(&mut self) -> u32 {
+        let g = self.next;
+        self.next += 1;
+        g
+    }
+}
+
+impl Default for Groups {
+    fn default() -> Groups {
+        Groups::after(0)
+    }
+}
+
+#[derive(Clone, Debug)]
+pub struct Removal {
+    pub chain: Vec<usize>,
+    pub hold: bool,
+    pub saved: f64,
+    pub delay: f64,
+    pub score: f64,
+    pub effect: Effect,
+}
+
+impl Removal {
+    pub fn label(&self, est: &Estimator) -> String {
+        self.chain
+            .iter()
+            .map(|&b| est.design.instances[b].name.as_str())
+            .collect::<Vec<_>>()
+            .join(",")
+    }
+
+    // Every line keeps the chain's first input net, which survives because
+    // its driver does; a chain takes one group number.
+    pub fn lines(&self, est: &Estimator, groups: &mut Groups) -> Vec<EditLine> {
+        let group = if self.chain.len() > 1 { groups.take() } else { 0 };
+        let design = est.design;
+        let kept = design.nets[self.effect.nets[0]].name.clone();
+        self.chain
+            .iter()
+            .enumerate()
+            .map(|(k, &b)| EditLine {
+                group,
+                edit: Edit::RemoveBuffer {
+                    inst: design.instances[b].name.clone(),
+                    master: design.instances[b].master.clone(),
+                    kept_net: kept.clone(),
+                    removed_net: design.nets[self.effect.nets[k + 1]].name.clone(),
+                },
+            })
+            .collect()
+    }
+}
+
+fn removable(est: &Estimator, protection: &Protection, inst: usize) -> bool {
+    if !is_live(est.design, inst) || protection.guard[inst] != Guard::Free {
+        return false;
+    }
+    let Some(m) = est.masters[inst] else { return false };
+    if est.lib.masters[m].kind != CellKind::Buffer {
+        return false;
+    }
+    let Some((a, y)) = est.buffer_pins(inst) else { return false };
+    let (input, output) = (est.design.pin_net[a], est.design.pin_net[y]);
+    if !protection.net_free(input) || !protection.net_free(output) {
+        return false;
+    }
+    if est.design.nets[input].has_port || est.design.nets[output].has_port {
+        return false;
+    }
+    // the kept net needs a cell to drive it
+    est.graph.driver[input].is_some_and(|d| est.design.pins[d].inst.is_some())
+}
+
+// Chains of repeaters, each link a net whose only load is the next one, and
+// every removable buffer on its own. A chain comes first so that it is
+// judged whole before its members are tried alone.
+pub fn candidates(est: &Estimator, protection: &Protection, roles: &[Role]) -> Vec<(Vec<usize>, bool)> {
+    let ok: Vec<bool> = (0..est.design.instances.len())
+        .map(|i| removable(est, protection, i))
+        .collect();
+    let repeater = |i: usize| ok[i] && roles.get(i) == Some(&Role::Repeater);
+    let next_in_chain = |i: usize| -> Option<usize> {
+        let (_, y) = est.buffer_pins(i)?;
+        let sinks = &est.graph.sinks[est.design.pin_net[y]];
+        match sinks.as_slice() {
+            [only] => est.design.pins[*only].inst.filter(|&j| repeater(j)),
+            _ => None,
+        }
+    };
+
+    let mut followed: HashSet<usize> = HashSet::new();
+    for i in 0..ok.len() {
+        if repeater(i) {
+            if let Some(j) = next_in_chain(i) {
+                followed.insert(j);
+            }
+        }
+    }
+
+    let mut result = Vec::new();
+    for i in 0..ok.len() {
+        if !repeater(i) || followed.contains(&i) {
+            continue;
+        }
+        let mut chain = vec![i];
+        while let Some(j) = next_in_chain(*chain.last().unwrap()) {
+            if chain.contains(&j) {
+                break;
+            }
+            chain.push(j);
+        }
+        if chain.len() > 1 {
+            result.push((chain, false));
+        }
+    }
+    for (i, _) in ok.iter().enumerate().filter(|(_, &free)| free) {
+        result.push((vec![i], roles.get(i) == Some(&Role::Hold)));
+    }
+    result
+}
+
+// Removals ranked like cell options, skipping those already declined by
+// label.
+pub fn removals(est: &Estimator, protection: &Protection, roles: &[Role], declined: &HashSet<String>) -> Vec<Removal> {
+    let mut found = Vec::new();
+    for (chain, hold) in candidates(est, protection, roles) {
+        let Some(effect) = est.removal(&chain) else { continue };
+        let saved = -effect.leakage;
+        let delay = effect.delay_added();
+        let removal = Removal { chain, hold, saved, delay, score: score(saved, delay), effect };
+        if declined.contains(&removal.label(est)) {
+            continue;
+        }
+        found.push(removal);
+    }
+    found.sort_by(|a, b| {
+        b.chain
+            .len()
+            .cmp(&a.chain.len())
+            .then(b.score.total_cmp(&a.score))
+            .then(a.chain.cmp(&b.chain))
+    });
+    found
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::estimate::testlib::{self, Builder};
+    use crate::estimate::{CornerData, RouteModel};
+    use crate::graph::Graph;
+    use crate::model::{Corner, Design, Library};
+    use crate::protect::Patterns;
+
+    fn run(design: &Design, lib: &Library, roles: impl Fn(&str) -> Role) -> Vec<(Vec<String>, bool)> {
+        let graph = Graph::build(design, lib);
+        let timing = testlib::flat_timing(design, 20.0, 4.0, 80.0, 30.0);
+        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
+        let routes = RouteModel::default();
+        let est = Estimator::new(lib, design, &graph, [&slow, &slow], [&routes, &routes]);
+        let protection = Protection::find(design, lib, &Patterns::default());
+        let roles: Vec<Role> = design.instances.iter().map(|i| roles(&i.name)).collect();
+        candidates(&est, &protection, &roles)
+            .into_iter()
+            .map(|(c, h)| (c.iter().map(|&i| design.instances[i].name.clone()).collect(), h))
+            .collect()
+    }
+
+    #[test]
+    fn repeater_chain_is_one_candidate() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["INVx2_SL", "BUFx2_SL", "BUFx4_SL", "BUFx2_SL", "INVx2_SL"]);
+        let found = run(&design, &lib, |n| if n.starts_with('u') { Role::Repeater } else { Role::Register });
+        assert_eq!(found[0].0, vec!["u1", "u2", "u3"]);
+        assert_eq!(found.len(), 4);
+
+        let graph = Graph::build(&design, &lib);
+        let timing = testlib::flat_timing(&design, 20.0, 4.0, 80.0, 30.0);
+        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
+        let routes = RouteModel::default();
+        let est = Estimator::new(&lib, &design, &graph, [&slow, &slow], [&routes, &routes]);
+        let chain: Vec<usize> = ["u1", "u2", "u3"].iter().map(|n| design.inst_by_name[*n]).collect();
+        let effect = est.removal(&chain).unwrap();
+        let removal = Removal { chain, hold: false, saved: 1.0, delay: 0.0, score: 1.0, effect };
+        let mut groups = Groups::after(6);
+        let lines = removal.lines(&est, &mut groups);
+        assert!(lines.iter().all(|l| l.group == 7));
+        let kept: Vec<&str> = lines
+            .iter()
+            .map(|l| match &l.edit {
+                Edit::RemoveBuffer { kept_net, removed_net, .. } => {
+                    assert!(removed_net.starts_with('n'));
+                    kept_net.as_str()
+                }
+                _ => unreachable!(),
+            })
+            .collect();
+        assert_eq!(kept, vec!["n1", "n1", "n1"]);
+
+        // the lines replay in order on the design
+        let mut copy = design.clone();
+        for line in &lines {
+            copy.apply(&lib, &line.edit).unwrap();
+        }
+        let n1 = copy.net_by_name["n1"];
+        assert!(copy.nets[n1].pins.iter().any(|&p| copy.pin_name(p) == "u4/A"));
+    }
+
+    #[test]
+    fn hold_cells_stay_single_and_port_buffers_never_show() {
+        let lib = testlib::library();
+        let mut b = Builder::new();
+        b.inst("r0", "DFFx1_SL", 0)
+            .inst("h0", "HBx1p_SL", 0)
+            .inst("h1", "HBx1p_SL", 0)
+            .inst("r1", "DFFx1_SL", 0)
+            .inst("out", "BUFx2_SL", 0);
+        b.net("n0", &["r0/QN", "h0/A", "out/A"])
+            .net("n1", &["h0/Y", "h1/A"])
+            .net("n2", &["h1/Y", "r1/D"])
+            .net("po", &["out/Y", "<po"]);
+        let design = b.build();
+        let found = run(&design, &lib, |n| if n.starts_with('h') { Role::Hold } else { Role::Logic });
+        let names: Vec<Vec<String>> = found.iter().map(|(c, _)| c.clone()).collect();
+        assert_eq!(names, vec![vec!["h0".to_string()], vec!["h1".to_string()]]);
+        assert!(found.iter().all(|(_, hold)| *hold));
+    }
+}

@@ -1,0 +1,521 @@
+// ----------------------------------------------------------------------------
+// floors.rs : bar and spending floors, guards and reroute noise
+// ----------------------------------------------------------------------------
+
+use std::collections::HashMap;
+
+use serde_json::{json, Value};
+
+use crate::estimate::{Check, FAST, SLOW};
+use crate::model::{Design, Library, Scene, SceneTiming};
+
+pub const TOLERANCE: f64 = 0.01;
+
+#[derive(Clone, Copy, Debug, PartialEq)]
+pub struct Guards {
+    pub setup: f64,
+    pub hold: f64,
+}
+
+// ============================================================================
+// Reroute noise
+// ============================================================================
+
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct SceneNoise {
+    pub scene: String,
+    pub endpoints: usize,
+    pub setup_loss: f64,
+    pub hold_loss: f64,
+    pub wns_start: f64,
+    pub wns_replay: f64,
+    pub tns_start: f64,
+    pub tns_replay: f64,
+    pub hold_worst_start: f64,
+    pub hold_worst_replay: f64,
+}
+
+impl SceneNoise {
+    pub fn wns_loss(&self) -> f64 {
+        if self.wns_start.is_finite() && self.wns_replay.is_finite() {
+            (self.wns_start - self.wns_replay).max(0.0)
+        } else {
+            f64::NEG_INFINITY
+        }
+    }
+
+    pub fn tns_loss(&self) -> f64 {
+        if self.tns_start.is_finite() && self.tns_replay.is_finite() {
+            (self.tns_start - self.tns_replay).max(0.0)
+        } else {
+            f64::NEG_INFINITY
+        }
+    }
+}
+
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct Noise {
+    pub changes: String,
+    pub nets: usize,
+    pub setup: f64,
+    pub hold: f64,
+    pub scenes: Vec<SceneNoise>,
+}
+
+pub fn wns_tns(timing: &SceneTiming) -> (f64, f64) {
+    let mut wns = f64::INFINITY;
+    let mut tns = 0.0;
+    for e in &timing.endpoints {
+        if let Some(s) = e.setup_slack {
+            wns = wns.min(s);
+            tns += s.min(0.0);
+        }
+    }
+    (if wns.is_finite() { wns } else { 0.0 }, tns)
+}
+
+pub fn worst_hold(timing: &SceneTiming) -> f64 {
+    let worst = timing
+        .endpoints
+        .iter()
+        .filter_map(|e| e.hold_slack)
+        .fold(f64::INFINITY, f64::min);
+    if worst.is_finite() {
+        worst
+    } else {
+        0.0
+    }
+}
+
+fn round3(x: f64) -> f64 {
+    (x * 1000.0).round() / 1000.0
+}
+
+impl Noise {
+    // Largest loss of any endpoint's slack between the start and a replay
+    // that rerouted the same nets with no edit, by scene.
+    pub fn measure(start: &[(Scene, SceneTiming)], replay: &[(Scene, SceneTiming)], changes: &str, nets: usize) -> Noise {
+        let mut noise = Noise { changes: changes.to_string(), nets, ..Default::default() };
+        for (scene, before) in start {
+            let Some((_, after)) = replay.iter().find(|(s, _)| s == scene) else { continue };
+            let after_by: HashMap<&str, _> = after.endpoints.iter().map(|e| (e.pin.as_str(), e)).collect();
+            let mut row = SceneNoise { scene: scene.name(), ..Default::default() };
+            for e in &before.endpoints {
+                let Some(a) = after_by.get(e.pin.as_str()) else { continue };
+                row.endpoints += 1;
+                if let (Some(x), Some(y)) = (e.setup_slack, a.setup_slack) {
+                    row.setup_loss = row.setup_loss.max(x - y);
+                }
+                if let (Some(x), Some(y)) = (e.hold_slack, a.hold_slack) {
+                    row.hold_loss = row.hold_loss.max(x - y);
+                }
+            }
+            (row.wns_start, row.tns_start) = wns_tns(before);
+            (row.wns_replay, row.tns_replay) = wns_tns(after);
+            row.hold_worst_start = worst_hold(before);
+            row.hold_worst_replay = worst_hold(after);
+            noise.setup = noise.setup.max(row.setup_loss);
+            noise.hold = noise.hold.max(row.hold_loss);
+            noise.scenes.push(row);
+        }
+        noise
+    }
+
+    pub fn to_json(&self) -> String {
+        let mut scenes = serde_json::Map::new();
+        for s in &self.scenes {
+            scenes.insert(
+                s.scene.clone(),
+                json!({
+                    "setup": round3(s.setup_loss),
+                    "hold": round3(s.hold_loss),
+                    "endpoints": s.endpoints,
+                    "wns_start": round3(s.wns_start),
+                    "wns_replay": round3(s.wns_replay),
+                    "tns_start": round3(s.tns_start),
+                    "tns_replay": round3(s.tns_replay),
+                    "hold_worst_start": round3(s.hold_worst_start),
+                    "hold_worst_replay": round3(s.hold_worst_replay),
+                }),
+            );
+        }
+        let value = json!({
+            "format": "reclaim-noise",
+            "version": 1,
+            "changes": self.changes,
+            "nets": self.nets,
+            "setup": round3(self.setup),
+            "hold": round3(self.hold),
+            "scenes": Value::Object(scenes),
+        });
+        serde_json::to_string_pretty(&value).unwrap_or_default() + "\n"
+    }
+
+    pub fn from_json(text: &str) -> Result<Noise, String> {
+        let value: Value = serde_json::from_str(text).map_err(|e| format!("noise file: {}", e))?;
+        if value.get("format").and_then(Value::as_str) != Some("reclaim-noise") {
+            return Err("noise file: format is not reclaim-noise".into());
+        }
+        if value.get("version").and_then(Value::as_u64) != Some(1) {
+            return Err("noise file: unsupported version".into());
+        }
+        let number = |v: &Value, key: &str| -> Result<f64, String> {
+            v.get(key)
+                .and_then(Value::as_f64)
+                .ok_or_else(|| format!("noise file: {} is missing or not a number", key))
+        };
+        let mut noise = Noise {
+            changes: value.get("changes").and_then(Value::as_str).unwrap_or("").to_string(),
+            nets: value.get("nets").and_then(Value::as_u64).unwrap_or(0) as usize,
+            setup: number(&value, "setup")?,
+            hold: number(&value, "hold")?,
+            scenes: Vec::new(),
+        };
+        let scenes = value
+            .get("scenes")
+            .and_then(Value::as_object)
+            .ok_or("noise file: scenes is missing")?;
+        // WNS and TNS may be absent, and then no miss is forgiven as noise
+        for (name, s) in scenes {
+            let optional = |key: &str| s.get(key).and_then(Value::as_f64);
+            let wns = optional("wns_start").zip(optional("wns_replay"));
+            let tns = optional("tns_start").zip(optional("tns_replay"));
+            let (wns_start, wns_replay) = wns.unwrap_or((f64::INFINITY, f64::NEG_INFINITY));
+            let (tns_start, tns_replay) = tns.unwrap_or((f64::INFINITY, f64::NEG_INFINITY));
+            noise.scenes.push(SceneNoise {
+                scene: name.clone(),
+                endpoints: s.get("endpoints").and_then(Value::as_u64).unwrap_or(0) as usize,
+                setup_loss: number(s, "setup")?,
+                hold_loss: number(s, "hold")?,
+                wns_start,
+                wns_replay,
+                tns_start,
+                tns_replay,
+                hold_worst_start: optional("hold_worst_start").unwrap_or(0.0),
+                hold_worst_replay: optional("hold_worst_replay").unwrap_or(0.0),
+            });
+        }
+        if noise.setup < 0.0 || noise.hold < 0.0 {
+            return Err("noise file: negative noise".into());
+        }
+        Ok(noise)
+    }
+
+    pub fn scene(&self, name: &str) -> Option<&SceneNoise> {
+        self.scenes.iter().find(|s| s.scene == name)
+    }
+}
+
+pub fn guards(setup: f64, hold: f64, noise: Option<&Noise>) -> Guards {
+    match noise {
+        Some(n) => Guards { setup: setup.max(n.setup), hold: hold.max(n.hold) },
+        None => Guards { setup, hold },
+    }
+}
+
+// ============================================================================
+// Floors
+// ============================================================================
+
+#[derive(Clone, Copy, Debug, Default, PartialEq)]
+pub struct EndFloor {
+    pub setup_start: Option<f64>,
+    pub setup_bar: Option<f64>,
+    pub setup_spend: Option<f64>,
+    pub hold_start: Option<f64>,
+    pub hold_bar: Option<f64>,
+    pub hold_spend: Option<f64>,
+}
+
+// How far past its limit each figure of a pin may go: zero for a pin that
+// passed at the start, the start's excess for one that did not.
+#[derive(Clone, Copy, Debug, Default, PartialEq)]
+pub struct PinFloor {
+    pub slew: Option<f64>,
+    pub cap: Option<f64>,
+    pub fanout: Option<f64>,
+}
+
+impl PinFloor {
+    pub fn allowed(&self, check: Check) -> f64 {
+        match check {
+            Check::Slew => self.slew,
+            Check::Cap => self.cap,
+            Check::Fanout => self.fanout,
+        }
+        .unwrap_or(0.0)
+    }
+}
+
+#[derive(Clone, Debug)]
+pub struct SceneFloors {
+    pub scene: Scene,
+    pub corner: usize,
+    pub wns: f64,
+    pub tns: f64,
+    pub endpoints: HashMap<String, EndFloor>,
+    pub pins: HashMap<String, PinFloor>,
+}
+
+#[derive(Clone, Debug)]
+pub struct Floors {
+    pub scenes: Vec<SceneFloors>,
+    pub area: f64,
+    pub guards: Guards,
+}
+
+#[derive(Clone, Copy, Debug, PartialEq, Eq)]
+pub enum Level {
+    Bar,
+    Spend,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct Miss {
+    pub scene: usize,
+    pub pin: String,
+    pub hold: bool,
+    pub slack: f64,
+    pub floor: f64,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct ElectricMiss {
+    pub scene: usize,
+    pub pin: String,
+    pub check: Check,
+    pub value: f64,
+    pub limit: f64,
+    pub allowed: f64,
+}
+
+pub fn corner_index(scene: &Scene) -> usize {
+    if scene.corner == "fast" {
+        FAST
+    } else {
+        SLOW
+    }
+}
+
+pub fn total_area(design: &Design, lib: &Library) -> f64 {
+    (0..design.instances.len())
+        .filter(|&i| crate::graph::is_live(design, i))
+        .filter_map(|i| lib.by_name.get(&design.instances[i].master))
+        .map(|&m| lib.masters[m].area)
+        .sum()
+}
+
+fn excess(value: Option<f64>, limit: Option<f64>) -> Option<f64> {
+    let limit = limit?;
+    Some(value.map(|v| (v - limit).max(0.0)).unwrap_or(0.0))
+}
+
+impl Floors {
+    pub fn new(start: &[(Scene, SceneTiming)], area: f64, guards: Guards) -> Floors {
+        let mut scenes = Vec::new();
+        for (scene, timing) in start {
+            let (wns, tns) = wns_tns(timing);
+            let mut endpoints = HashMap::new();
+            for e in &timing.endpoints {
+                let setup_bar = e.setup_slack.map(|s| s.min(wns.max(0.0)));
+                let hold_bar = e.hold_slack.map(|s| s.min(0.0));
+                endpoints.insert(
+                    e.pin.clone(),
+                    EndFloor {
+                        setup_start: e.setup_slack,
+                        setup_bar,
+                        setup_spend: e.setup_slack.zip(setup_bar).map(|(s, b)| s.min(b + guards.setup)),
+                        hold_start: e.hold_slack,
+                        hold_bar,
+                        hold_spend: e.hold_slack.zip(hold_bar).map(|(s, b)| s.min(b + guards.hold)),
+                    },
+                );
+            }
+            let mut pins = HashMap::new();
+            for (name, t) in &timing.pins {
+                let floor = PinFloor {
+                    slew: excess(t.slew, t.max_slew),
+                    cap: excess(t.cap, t.max_cap),
+                    fanout: excess(t.fanout.map(f64::from), t.max_fanout.map(f64::from)),
+                };
+                if floor != PinFloor::default() {
+                    pins.insert(name.clone(), floor);
+                }
+            }
+            scenes.push(SceneFloors { scene: scene.clone(), corner: corner_index(scene), wns, tns, endpoints, pins });
+        }
+        Floors { scenes, area, guards }
+    }
+
+    pub fn endpoint_misses(&self, scene: usize, timing: &SceneTiming, level: Level) -> Vec<Miss> {
+        let floors = &self.scenes[scene];
+        let mut misses = Vec::new();
+        for e in &timing.endpoints {
+            let Some(f) = floors.endpoints.get(&e.pin) else { continue };
+            let (setup, hold) = match level {
+                Level::Bar => (f.setup_bar, f.hold_bar),
+                Level::Spend => (f.setup_spend, f.hold_spend),
+            };
+            // Slacks within a hundredth of a ps of the floor pass, which
+            // absorbs the rounding of the dumps and of written parasitics.
+            if let (Some(s), Some(floor)) = (e.setup_slack, setup) {
+                if s < floor - TOLERANCE {
+                    misses.push(Miss { scene, pin: e.pin.clone(), hold: false, slack: s, floor });
+                }
+            }
+            if let (Some(s), Some(floor)) = (e.hold_slack, hold) {
+                if s < floor - TOLERANCE {
+                    misses.push(Miss { scene, pin: e.pin.clone(), hold: true, slack: s, floor });
+                }
+            }
+        }
+        misses
+    }
+
+    pub fn electric_misses(&self, scene: usize, timing: &SceneTiming) -> Vec<ElectricMiss> {
+        let floors = &self.scenes[scene];
+        let mut misses = Vec::new();
+        for (name, t) in &timing.pins {
+            let floor = floors.pins.get(name).copied().unwrap_or_default();
+            let checks = [
+                (Check::Slew, t.slew, t.max_slew),
+                (Check::Cap, t.cap, t.max_cap),
+                (Check::Fanout, t.fanout.map(f64::from), t.max_fanout.map(f64::from)),
+            ];
+            for (check, value, limit) in checks {
+                let (Some(value), Some(limit)) = (value, limit) else { continue };
+                let allowed = floor.allowed(check);
+                if value - limit > allowed + TOLERANCE {
+                    misses.push(ElectricMiss { scene, pin: name.clone(), check, value, limit, allowed });
+                }
+            }
+        }
+        misses.sort_by(|a, b| a.pin.cmp(&b.pin));
+        misses
+    }
+
+    // Setup misses below the bar are forgiven when the scene's WNS and TNS
+    // stay within the noise that a no-edit reroute showed, since the
+    // requirement is stated on those figures.
+    pub fn within_noise(&self, scene: usize, timing: &SceneTiming, noise: Option<&Noise>) -> bool {
+        let Some(noise) = noise else { return false };
+        let floors = &self.scenes[scene];
+        let Some(row) = noise.scene(&floors.scene.name()) else { return false };
+        let (wns, tns) = wns_tns(timing);
+        wns >= floors.wns - row.wns_loss() - TOLERANCE && tns >= floors.tns - row.tns_loss() - TOLERANCE
+    }
+
+    pub fn scene_index(&self, scene: &Scene) -> Option<usize> {
+        self.scenes.iter().position(|s| &s.scene == scene)
+    }
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::model::{Endpoint, PinTiming};
+
+    fn scene(mode: &str, corner: &str) -> Scene {
+        Scene { mode: mode.into(), corner: corner.into() }
+    }
+
+    fn timing(rows: &[(&str, f64, f64)]) -> SceneTiming {
+        let mut t = SceneTiming::default();
+        for (pin, setup, hold) in rows {
+            t.endpoints.push(Endpoint {
+                pin: pin.to_string(),
+                setup_slack: Some(*setup),
+                hold_slack: Some(*hold),
+                clock: "clk".into(),
+            });
+        }
+        t
+    }
+
+    #[test]
+    fn bar_and_spending_floors() {
+        let start = vec![(scene("func", "slow"), timing(&[("a/D", 20.0, 3.0), ("b/D", 40.0, -2.0), ("c/D", 26.0, 9.0)]))];
+        let floors = Floors::new(&start, 100.0, Guards { setup: 10.0, hold: 5.0 });
+        let f = &floors.scenes[0];
+        assert_eq!(f.wns, 20.0);
+        let a = f.endpoints["a/D"];
+        assert_eq!((a.setup_bar, a.setup_spend), (Some(20.0), Some(20.0)));
+        let b = f.endpoints["b/D"];
+        assert_eq!((b.setup_bar, b.setup_spend), (Some(20.0), Some(30.0)));
+        assert_eq!((b.hold_bar, b.hold_spend), (Some(-2.0), Some(-2.0)));
+        let c = f.endpoints["c/D"];
+        assert_eq!((c.setup_spend, c.hold_bar, c.hold_spend), (Some(26.0), Some(0.0), Some(5.0)));
+
+        let after = timing(&[("a/D", 20.0, 3.0), ("b/D", 25.0, -2.0), ("c/D", 26.0, 4.0)]);
+        let spend = floors.endpoint_misses(0, &after, Level::Spend);
+        assert_eq!(spend.len(), 2);
+        assert!(spend.iter().any(|m| m.pin == "b/D" && !m.hold));
+        assert!(spend.iter().any(|m| m.pin == "c/D" && m.hold));
+        assert!(floors.endpoint_misses(0, &after, Level::Bar).is_empty());
+    }
+
+    #[test]
+    fn negative_wns_keeps_each_endpoint() {
+        let start = vec![(scene("func", "slow"), timing(&[("a/D", -5.0, 1.0), ("b/D", 3.0, 1.0)]))];
+        let floors = Floors::new(&start, 0.0, Guards { setup: 10.0, hold: 5.0 });
+        let b = floors.scenes[0].endpoints["b/D"];
+        assert_eq!((b.setup_bar, b.setup_spend), (Some(0.0), Some(3.0)));
+        assert_eq!(floors.scenes[0].tns, -5.0);
+    }
+
+    #[test]
+    fn electric_floor_keeps_start_excess() {
+        let mut t = SceneTiming::default();
+        let pin = |slew: f64| PinTiming { slew: Some(slew), max_slew: Some(100.0), ..Default::default() };
+        t.pins.insert("bad/Y".into(), pin(130.0));
+        t.pins.insert("good/Y".into(), pin(90.0));
+        let floors = Floors::new(&[(scene("func", "slow"), t.clone())], 0.0, Guards { setup: 10.0, hold: 5.0 });
+        assert!(floors.electric_misses(0, &t).is_empty());
+        t.pins.insert("bad/Y".into(), pin(129.0));
+        t.pins.insert("good/Y".into(), pin(101.0));
+        t.pins.insert("new/Y".into(), pin(100.5));
+        let misses = floors.electric_misses(0, &t);
+        let names: Vec<&str> = misses.iter().map(|m| m.pin.as_str()).collect();
+        assert_eq!(names, vec!["good/Y", "new/Y"]);
+    }
+
+    #[test]
+    fn noise_round_trip_and_guards() {
+        let s = scene("test", "fast");
+        let start = vec![(s.clone(), timing(&[("a/D", 10.0, 2.0), ("b/D", -1.0, 8.0)]))];
+        let replay = vec![(s.clone(), timing(&[("a/D", 4.0, 2.5), ("b/D", -1.5, 1.0)]))];
+        let noise = Noise::measure(&start, &replay, "changes.tsv", 12);
+        assert_eq!((noise.setup, noise.hold), (6.0, 7.0));
+        let text = noise.to_json();
+        let back = Noise::from_json(&text).unwrap();
+        assert_eq!(back, noise);
+        assert_eq!(guards(10.0, 5.0, Some(&back)), Guards { setup: 10.0, hold: 7.0 });
+        assert!(Noise::from_json("{\"format\":\"other\"}").is_err());
+
+        // the summary's own reader takes the same file
+        let file = std::env::temp_dir().join(format!("reclaim-floors-noise-{}.json", std::process::id()));
+        std::fs::write(&file, &text).unwrap();
+        let theirs = crate::summary::read_noise(&file).unwrap();
+        std::fs::remove_file(&file).ok();
+        assert_eq!((theirs.setup, theirs.hold, theirs.nets), (6.0, 7.0, 12));
+        assert_eq!(theirs.scenes["test/fast"], (6.0, 7.0));
+
+        // a file with only the shared keys forgives nothing
+        let bare = Noise::from_json(
+            "{\"format\":\"reclaim-noise\",\"version\":1,\"setup\":1,\"hold\":1,\"nets\":0,\
+             \"scenes\":{\"test/fast\":{\"setup\":1,\"hold\":1}}}",
+        )
+        .unwrap();
+        let floors = Floors::new(&start, 0.0, guards(10.0, 5.0, Some(&bare)));
+        assert!(!floors.within_noise(0, &start[0].1, Some(&bare)));
+
+        let floors = Floors::new(&start, 0.0, guards(10.0, 5.0, Some(&back)));
+        assert!(floors.within_noise(0, &replay[0].1, Some(&back)));
+        let worse = timing(&[("a/D", 4.0, 2.5), ("b/D", -3.0, 1.0)]);
+        assert!(!floors.within_noise(0, &worse, Some(&back)));
+    }
+}

@@ -1,0 +1,983 @@
+// ----------------------------------------------------------------------------
+// settings.rs : run settings file reader
+// ----------------------------------------------------------------------------
+
+use std::collections::BTreeSet;
+use std::path::{Component, Path, PathBuf};
+
+use toml::{Table, Value};
+
+use crate::liberty::{self, glob_match};
+use crate::model::{Corner, Scene, Vt};
+use crate::{Failure, Result};
+
+// ============================================================================
+// Settings
+// ============================================================================
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct LibertyFile {
+    pub path: PathBuf,
+    pub from_pattern: bool,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct Mode {
+    pub name: String,
+    pub sdc: PathBuf,
+}
+
+#[derive(Clone, Debug, PartialEq)]
+pub struct Settings {
+    pub file: PathBuf,
+    pub hash: String,
+
+    // design
+    pub odb: PathBuf,
+    pub netlist: PathBuf,
+    pub top: Option<String>,
+
+    // corners and modes
+    pub slow_liberty: Vec<LibertyFile>,
+    pub slow_spef: PathBuf,
+    pub fast_liberty: Vec<LibertyFile>,
+    pub fast_spef: PathBuf,
+    pub typical_liberty: Vec<LibertyFile>,
+    pub macro_liberty: Vec<PathBuf>,
+    pub modes: Vec<Mode>,
+
+    // timing
+    pub derate_cell: f64,
+    pub derate_net: f64,
+    pub derate_macro: f64,
+    pub guard_setup: f64,
+    pub guard_hold: f64,
+    pub guard_noise: Option<PathBuf>,
+
+    // protection and library
+    pub protect_instances: Vec<String>,
+    pub protect_nets: Vec<String>,
+    pub dont_use: Vec<String>,
+    pub vt_suffix: Vec<(Vt, String)>,
+    pub fill: Vec<String>,
+    pub tap: Vec<String>,
+
+    // route and extraction
+    pub min_layer: String,
+    pub max_layer: String,
+    pub route_threads: usize,
+    pub extract_rules: PathBuf,
+    pub extract_slow: u32,
+    pub extract_fast: u32,
+
+    // run
+    pub rounds: u32,
+    pub output: PathBuf,
+    pub batch: usize,
+    pub openroad: PathBuf,
+    pub timeout: f64,
+}
+
+pub const CORNERS: [&str; 2] = ["slow", "fast"];
+
+impl Settings {
+    pub fn scenes(&self) -> Vec<Scene> {
+        let mut scenes = Vec::new();
+        for mode in &self.modes {
+            for corner in CORNERS {
+                scenes.push(Scene {
+                    mode: mode.name.clone(),
+                    corner: corner.to_string(),
+                });
+            }
+        }
+        scenes
+    }
+
+    pub fn mode(&self, name: &str) -> Option<&Mode> {
+        self.modes.iter().find(|mode| mode.name == name)
+    }
+
+    pub fn liberty_of(&self, corner: &str) -> &[LibertyFile] {
+        match corner {
+            "slow" => &self.slow_liberty,
+            "fast" => &self.fast_liberty,
+            _ => &self.typical_liberty,
+        }
+    }
+
+    pub fn spef_of(&self, corner: &str) -> &Path {
+        if corner == "fast" {
+            &self.fast_spef
+        } else {
+            &self.slow_spef
+        }
+    }
+
+    pub fn liberty_sources(&self) -> Vec<liberty::Source> {
+        let mut sources = Vec::new();
+        let corners = [
+            (Corner::Slow, &self.slow_liberty),
+            (Corner::Fast, &self.fast_liberty),
+            (Corner::Typical, &self.typical_liberty),
+        ];
+        for (corner, files) in corners {
+            for file in files {
+                sources.push(liberty::Source {
+                    path: file.path.clone(),
+                    corner: Some(corner),
+                    from_pattern: file.from_pattern,
+                });
+            }
+        }
+        for path in &self.macro_liberty {
+            sources.push(liberty::Source {
+                path: path.clone(),
+                corner: None,
+                from_pattern: false,
+            });
+        }
+        sources
+    }
+
+    pub fn liberty_options(&self) -> liberty::Options {
+        liberty::Options {
+            vt_suffix: self.vt_suffix.clone(),
+            dont_use: self.dont_use.clone(),
+            ..liberty::Options::default()
+        }
+    }
+
+    pub fn is_fill(&self, master: &str) -> bool {
+        self.fill.iter().any(|pattern| glob_match(pattern, master))
+    }
+
+    pub fn is_tap(&self, master: &str) -> bool {
+        self.tap.iter().any(|pattern| glob_match(pattern, master))
+    }
+
+    pub fn instance_protected(&self, name: &str) -> bool {
+        self.protect_instances
+            .iter()
+            .any(|pattern| glob_match(pattern, name))
+    }
+
+    pub fn net_protected(&self, name: &str) -> bool {
+        self.protect_nets
+            .iter()
+            .any(|pattern| glob_match(pattern, name))
+    }
+
+    // The output folder of a run must not exist, or be empty.
+    pub fn check_output(&self) -> Result<()> {
+        match std::fs::read_dir(&self.output) {
+            Err(_) => Ok(()),
+            Ok(mut entries) => {
+                if entries.next().is_some() {
+                    Err(Failure::input(format!(
+                        "{}: run.output {} exists and is not empty",
+                        self.file.display(),
+                        self.output.display()
+                    )))
+                } else {
+                    Ok(())
+                }
+            }
+        }
+    }
+}
+
+// ============================================================================
+// Reader
+// ============================================================================
+
+struct Reader<'a> {
+    file: &'a Path,
+    folder: PathBuf,
+    used: BTreeSet<String>,
+    root: &'a Table,
+}
+
+impl<'a> Reader<'a> {
+    fn error(&self, key: &str, message: impl AsRef<str>) -> Failure {
+        Failure::input(format!(
+            "{}: {} {}",
+            self.file.display(),
+            key,
+            message.as_ref()
+        ))
+    }
+
+    fn get(&mut self, key: &str) -> Option<&'a Value> {
+        let mut table = self.root;
+        let parts: Vec<&str> = key.split('.').collect();
+        for (index, part) in parts.iter().enumerate() {
+            let value = table.get(*part)?;
+            if index + 1 == parts.len() {
+                self.used.insert(key.to_string());
+                return Some(value);
+            }
+            table = value.as_table()?;
+        }
+        None
+    }
+
+    fn string(&mut self, key: &str) -> Result<Option<String>> {
+        match self.get(key) {
+            None => Ok(None),
+            Some(Value::String(text)) => Ok(Some(text.clone())),
+            Some(_) => Err(self.error(key, "must be a string")),
+        }
+    }
+
+    fn required_string(&mut self, key: &str) -> Result<String> {
+        self.string(key)?
+            .ok_or_else(|| self.error(key, "is required"))
+    }
+
+    fn strings(&mut self, key: &str) -> Result<Option<Vec<String>>> {
+        match self.get(key) {
+            None => Ok(None),
+            Some(Value::String(text)) => Ok(Some(vec![text.clone()])),
+            Some(Value::Array(items)) => {
+                let mut list = Vec::new();
+                for item in items {
+                    match item {
+                        Value::String(text) => list.push(text.clone()),
+                        _ => return Err(self.error(key, "must be a list of strings")),
+                    }
+                }
+                Ok(Some(list))
+            }
+            Some(_) => Err(self.error(key, "must be a list of strings")),
+        }
+    }
+
+    fn number(&mut self, key: &str, default: f64) -> Result<f64> {
+        match self.get(key) {
+            None => Ok(default),
+            Some(Value::Integer(value)) => Ok(*value as f64),
+            Some(Value::Float(value)) => Ok(*value),
+            Some(_) => Err(self.error(key, "must be a number")),
+        }
+    }
+
+    fn count(&mut self, key: &str, default: i64, least: i64) -> Result<i64> {
+        let value = match self.get(key) {
+            None => default,
+            Some(Value::Integer(value)) => *value,
+            Some(_) => return Err(self.error(key, "must be a whole number")),
+        };
+        if value < least {
+            return Err(self.error(key, format!("must be at least {} (found {})", least, value)));
+        }
+        Ok(value)
+    }
+
+    fn expand(&self, key: &str, text: &str) -> Result<String> {
+        let mut out = String::new();
+        let mut rest = text;
+        while let Some(start) = rest.find('$') {
+            out.push_str(&rest[..start]);
+            let after = &rest[start + 1..];
+            let (name, tail) = if let Some(braced) = after.strip_prefix('{') {
+                let end = braced
+                    .find('}')
+                    .ok_or_else(|| self.error(key, format!("has an unclosed ${{ in '{}'", text)))?;
+                (&braced[..end], &braced[end + 1..])
+            } else {
+                let end = after
+                    .find(|c: char| !(c.is_ascii_alphanumeric() || c == '_'))
+                    .unwrap_or(after.len());
+                (&after[..end], &after[end..])
+            };
+            if name.is_empty() {
+                return Err(self.error(key, format!("has a bare $ in '{}'", text)));
+            }
+            let value = std::env::var(name).map_err(|_| {
+                self.error(
+                    key,
+                    format!("names ${} , which is not set", name).replace(" ,", ","),
+                )
+            })?;
+            out.push_str(&value);
+            rest = tail;
+        }
+        out.push_str(rest);
+        Ok(out)
+    }
+
+    fn resolve(&self, key: &str, text: &str) -> Result<PathBuf> {
+        let expanded = self.expand(key, text)?;
+        if expanded.is_empty() {
+            return Err(self.error(key, "is an empty path"));
+        }
+        let path = Path::new(&expanded);
+        Ok(if path.is_absolute() {
+            path.to_path_buf()
+        } else {
+            self.folder.join(path)
+        })
+    }
+
+    fn input(&mut self, key: &str) -> Result<PathBuf> {
+        let text = self.required_string(key)?;
+        let path = self.resolve(key, &text)?;
+        if !path.is_file() {
+            return Err(self.error(
+                key,
+                format!("names {}, which is not a file", path.display()),
+            ));
+        }
+        Ok(path)
+    }
+
+    fn inputs(&mut self, key: &str, required: bool) -> Result<Vec<LibertyFile>> {
+        let patterns = match self.strings(key)? {
+            Some(list) => list,
+            None if required => return Err(self.error(key, "is required")),
+            None => Vec::new(),
+        };
+        if required && patterns.is_empty() {
+            return Err(self.error(key, "must name at least one file"));
+        }
+        let mut files: Vec<LibertyFile> = Vec::new();
+        for pattern in patterns {
+            let path = self.resolve(key, &pattern)?;
+            let text = path.to_string_lossy().to_string();
+            let from_pattern = text.contains('*') || text.contains('?');
+            let matches = if from_pattern {
+                let found = expand_glob(&path);
+                if found.is_empty() {
+                    return Err(self.error(key, format!("pattern {} matches no file", text)));
+                }
+                found
+            } else {
+                if !path.is_file() {
+                    return Err(self.error(key, format!("names {}, which is not a file", text)));
+                }
+                vec![path]
+            };
+
+            // A link and its target are one file.
+            for found in matches {
+                let canonical = std::fs::canonicalize(&found).unwrap_or(found);
+                if let Some(known) = files.iter_mut().find(|file| file.path == canonical) {
+                    known.from_pattern &= from_pattern;
+                } else {
+                    files.push(LibertyFile {
+                        path: canonical,
+                        from_pattern,
+                    });
+                }
+            }
+        }
+        Ok(files)
+    }
+
+    fn patterns(&mut self, key: &str, required: bool) -> Result<Vec<String>> {
+        match self.strings(key)? {
+            Some(list) => {
+                if list.iter().any(|pattern| pattern.is_empty()) {
+                    return Err(self.error(key, "holds an empty pattern"));
+                }
+                Ok(list)
+            }
+            None if required => Err(self.error(key, "is required")),
+            None => Ok(Vec::new()),
+        }
+    }
+
+    // Every key that the file holds must have been read.
+    fn unknown_keys(&self) -> Vec<String> {
+        let mut unknown = Vec::new();
+        collect_keys(self.root, "", &mut |key| {
+            if !self.used.contains(key) && !key.starts_with("mode.") && key != "mode" {
+                unknown.push(key.to_string());
+            }
+        });
+        unknown
+    }
+}
+
+fn collect_keys(table: &Table, prefix: &str, visit: &mut dyn FnMut(&str)) {
+    for (name, value) in table {
+        let key = if prefix.is_empty() {
+            name.clone()
+        } else {
+            format!("{}.{}", prefix, name)
+        };
+        match value {
+            Value::Table(inner) if key != "library.vt_suffix" => collect_keys(inner, &key, visit),
+            _ => visit(&key),
+        }
+    }
+}
+
+// Wildcards may stand in any component of the path.
+pub fn expand_glob(pattern: &Path) -> Vec<PathBuf> {
+    let mut current = vec![PathBuf::new()];
+    for component in pattern.components() {
+        let part = component.as_os_str().to_string_lossy().to_string();
+        let wild =
+            matches!(component, Component::Normal(_)) && (part.contains('*') || part.contains('?'));
+        let mut next = Vec::new();
+        for base in &current {
+            if !wild {
+                next.push(base.join(component.as_os_str()));
+                continue;
+            }
+            let folder = if base.as_os_str().is_empty() {
+                PathBuf::from(".")
+            } else {
+                base.clone()
+            };
+            let Ok(entries) = std::fs::read_dir(&folder) else {
+                continue;
+            };
+            let mut names: Vec<String> = entries
+                .filter_map(|entry| entry.ok())
+                .map(|entry| entry.file_name().to_string_lossy().to_string())
+                .filter(|name| !name.starts_with('.') || part.starts_with('.'))
+                .filter(|name| glob_match(&part, name))
+                .collect();
+            names.sort();
+            for name in names {
+                next.push(base.join(name));
+            }
+        }
+        current = next;
+    }
+    current.retain(|path| path.is_file());
+    current
+}
+
+fn check_fraction(reader: &Reader, key: &str, value: f64) -> Result<f64> {
+    if !(0.0..1.0).contains(&value) {
+        return Err(reader.error(
+            key,
+            format!("must be a fraction from 0 to 1 (found {})", value),
+        ));
+    }
+    Ok(value)
+}
+
+fn check_name(reader: &Reader, key: &str, name: &str) -> Result<()> {
+    let valid = !name.is_empty()
+        && name
+            .chars()
+            .all(|c| c.is_ascii_alphanumeric() || c == '_' || c == '-');
+    if !valid {
+        return Err(reader.error(
+            key,
+            format!("'{}' must be letters, digits, '_' or '-'", name),
+        ));
+    }
+    Ok(())
+}
+
+// The workers receive file lists as Tcl lists, so paths must be plain words.
+fn check_word(reader: &Reader, key: &str, path: &Path) -> Result<()> {
+    let text = path.to_string_lossy();
+    if text
+        .chars()
+        .any(|c| c.is_whitespace() || matches!(c, '{' | '}' | '"' | '\\' | '[' | ']' | '$'))
+    {
+        return Err(reader.error(
+            key,
+            format!("path {} holds a blank or a Tcl special character", text),
+        ));
+    }
+    Ok(())
+}
+
+pub fn read(file: &Path) -> Result<Settings> {
+    let bytes = std::fs::read(file)
+        .map_err(|error| Failure::input(format!("{}: {}", file.display(), error)))?;
+    parse(&bytes, file)
+}
+
+pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
+    let text = std::str::from_utf8(bytes)
+        .map_err(|_| Failure::input(format!("{}: not UTF-8 text", file.display())))?;
+    let root: Table = toml::from_str(text).map_err(|error| {
+        Failure::input(format!(
+            "{}: {}",
+            file.display(),
+            error.to_string().trim_end()
+        ))
+    })?;
+    let folder = file
+        .parent()
+        .map(|parent| {
+            if parent.as_os_str().is_empty() {
+                PathBuf::from(".")
+            } else {
+                parent.to_path_buf()
+            }
+        })
+        .unwrap_or_else(|| PathBuf::from("."));
+    let folder = std::fs::canonicalize(&folder).unwrap_or(folder);
+    let mut reader = Reader {
+        file,
+        folder,
+        used: BTreeSet::new(),
+        root: &root,
+    };
+
+    // design
+    let odb = reader.input("design.odb")?;
+    let netlist = reader.input("design.netlist")?;
+    let top = reader.string("design.top")?;
+    if let Some(top) = &top {
+        if top.is_empty() {
+            return Err(reader.error("design.top", "is empty"));
+        }
+    }
+
+    // corners
+    let slow_liberty = reader.inputs("corner.slow.liberty", true)?;
+    let slow_spef = reader.input("corner.slow.spef")?;
+    let fast_liberty = reader.inputs("corner.fast.liberty", true)?;
+    let fast_spef = reader.input("corner.fast.spef")?;
+    let typical_liberty = reader.inputs("corner.typical.liberty", true)?;
+    let macro_liberty: Vec<PathBuf> = reader
+        .inputs("macro.liberty", false)?
+        .into_iter()
+        .map(|file| file.path)
+        .collect();
+    for (key, list) in [
+        ("corner.slow.liberty", &slow_liberty),
+        ("corner.fast.liberty", &fast_liberty),
+        ("corner.typical.liberty", &typical_liberty),
+    ] {
+        for file in list {
+            check_word(&reader, key, &file.path)?;
+            if macro_liberty.contains(&file.path) {
+                return Err(reader.error(
+                    key,
+                    format!("and macro.liberty both name {}", file.path.display()),
+                ));
+            }
+        }
+    }
+    for path in &macro_liberty {
+        check_word(&reader, "macro.liberty", path)?;
+    }
+
+    // modes
+    let mut modes = Vec::new();
+    match root.get("mode") {
+        None => return Err(reader.error("mode", "is required (one [[mode]] table a mode)")),
+        Some(Value::Array(items)) => {
+            for (index, item) in items.iter().enumerate() {
+                let key = format!("mode[{}]", index);
+                let Value::Table(table) = item else {
+                    return Err(reader.error(&key, "must be a table"));
+                };
+                for name in table.keys() {
+                    if name != "name" && name != "sdc" {
+                        return Err(
+                            reader.error(&format!("{}.{}", key, name), "is not a known key")
+                        );
+                    }
+                }
+                let name = match table.get("name") {
+                    Some(Value::String(name)) => name.clone(),
+                    Some(_) => {
+                        return Err(reader.error(&format!("{}.name", key), "must be a string"))
+                    }
+                    None => return Err(reader.error(&format!("{}.name", key), "is required")),
+                };
+                check_name(&reader, &format!("{}.name", key), &name)?;
+                let sdc = match table.get("sdc") {
+                    Some(Value::String(sdc)) => reader.resolve(&format!("{}.sdc", key), sdc)?,
+                    Some(_) => {
+                        return Err(reader.error(&format!("{}.sdc", key), "must be a string"))
+                    }
+                    None => return Err(reader.error(&format!("{}.sdc", key), "is required")),
+                };
+                if !sdc.is_file() {
+                    return Err(reader.error(
+                        &format!("{}.sdc", key),
+                        format!("names {}, which is not a file", sdc.display()),
+                    ));
+                }
+                if modes.iter().any(|mode: &Mode| mode.name == name) {
+                    return Err(reader.error(
+                        &format!("{}.name", key),
+                        format!("'{}' is named twice", name),
+                    ));
+                }
+                modes.push(Mode { name, sdc });
+            }
+            if modes.is_empty() {
+                return Err(reader.error("mode", "must hold at least one mode"));
+            }
+        }
+        Some(_) => return Err(reader.error("mode", "must be an array of tables ([[mode]])")),
+    }
+
+    // derates and guards
+    let derate_cell = reader.number("derate.cell", 0.05)?;
+    let derate_cell = check_fraction(&reader, "derate.cell", derate_cell)?;
+    let derate_net = reader.number("derate.net", 0.05)?;
+    let derate_net = check_fraction(&reader, "derate.net", derate_net)?;
+    let derate_macro = reader.number("derate.macro", 0.10)?;
+    let derate_macro = check_fraction(&reader, "derate.macro", derate_macro)?;
+    let guard_setup = reader.number("guard.setup", 10.0)?;
+    let guard_hold = reader.number("guard.hold", 5.0)?;
+    for (key, value) in [("guard.setup", guard_setup), ("guard.hold", guard_hold)] {
+        if value.is_nan() || value < 0.0 {
+            return Err(reader.error(key, format!("must not be negative (found {})", value)));
+        }
+    }
+    let guard_noise = match reader.string("guard.noise")? {
+        None => None,
+        Some(text) if text.is_empty() => None,
+        Some(text) => {
+            let path = reader.resolve("guard.noise", &text)?;
+            if !path.is_file() {
+                return Err(reader.error(
+                    "guard.noise",
+                    format!("names {}, which is not a file", path.display()),
+                ));
+            }
+            Some(path)
+        }
+    };
+
+    // protection and library
+    let protect_instances = reader.patterns("protect.instances", false)?;
+    let protect_nets = reader.patterns("protect.nets", false)?;
+    let dont_use = reader.patterns("protect.dont_use", false)?;
+    let vt_suffix = match reader.get("library.vt_suffix") {
+        None => liberty::Options::default().vt_suffix,
+        Some(Value::Table(table)) => {
+            let mut list = Vec::new();
+            for (flavor, value) in table {
+                let key = format!("library.vt_suffix.{}", flavor);
+                let vt = match flavor.as_str() {
+                    "R" => Vt::Rvt,
+                    "L" => Vt::Lvt,
+                    "SL" => Vt::Slvt,
+                    _ => return Err(reader.error(&key, "is not a Vt flavor (R, L or SL)")),
+                };
+                match value {
+                    Value::String(suffix) if !suffix.is_empty() => list.push((vt, suffix.clone())),
+                    _ => return Err(reader.error(&key, "must be a non-empty string")),
+                }
+            }
+            if list.is_empty() {
+                return Err(reader.error("library.vt_suffix", "names no flavor"));
+            }
+            for (index, (_, suffix)) in list.iter().enumerate() {
+                if list[..index].iter().any(|(_, other)| other == suffix) {
+                    return Err(reader.error(
+                        "library.vt_suffix",
+                        format!("gives suffix '{}' to two flavors", suffix),
+                    ));
+                }
+            }
+            list
+        }
+        Some(_) => return Err(reader.error("library.vt_suffix", "must be a table")),
+    };
+    let fill = reader.patterns("library.fill", true)?;
+    let tap = reader.patterns("library.tap", true)?;
+
+    // route and extraction
+    let min_layer = reader
+        .string("route.min_layer")?
+        .unwrap_or_else(|| "M2".to_string());
+    let max_layer = reader
+        .string("route.max_layer")?
+        .unwrap_or_else(|| "M7".to_string());
+    for (key, layer) in [
+        ("route.min_layer", &min_layer),
+        ("route.max_layer", &max_layer),
+    ] {
+        check_name(&reader, key, layer)?;
+    }
+    if let (Some(low), Some(high)) = (layer_number(&min_layer), layer_number(&max_layer)) {
+        if low > high {
+            return Err(reader.error(
+                "route.min_layer",
+                format!("{} is above route.max_layer {}", min_layer, max_layer),
+            ));
+        }
+    }
+    let processors = std::thread::available_parallelism()
+        .map(|count| count.get())
+        .unwrap_or(1) as i64;
+    let route_threads = reader.count("route.threads", processors, 1)? as usize;
+    let extract_rules = reader.input("extract.rules")?;
+    let extract_slow = reader.count("extract.corner.slow", 0, 0)? as u32;
+    let extract_fast = reader.count("extract.corner.fast", 0, 0)? as u32;
+
+    // run
+    let rounds = reader.count("run.rounds", 3, 1)? as u32;
+    let output_text = reader.required_string("run.output")?;
+    let output = reader.resolve("run.output", &output_text)?;
+    let batch = reader.count("run.batch", 200, 1)? as usize;
+    let openroad_text = reader
+        .string("run.openroad")?
+        .unwrap_or_else(|| "openroad".to_string());
+    let openroad_expanded = reader.expand("run.openroad", &openroad_text)?;
+    let openroad = if openroad_expanded.contains('/') {
+        reader.resolve("run.openroad", &openroad_text)?
+    } else {
+        PathBuf::from(openroad_expanded)
+    };
+    let timeout = reader.number("run.timeout", 3600.0)?;
+    if timeout.is_nan() || timeout <= 0.0 {
+        return Err(reader.error(
+            "run.timeout",
+            format!("must be above 0 (found {})", timeout),
+        ));
+    }
+    for (key, path) in [
+        ("design.odb", &odb),
+        ("corner.slow.spef", &slow_spef),
+        ("corner.fast.spef", &fast_spef),
+    ] {
+        check_word(&reader, key, path)?;
+    }
+    for (index, mode) in modes.iter().enumerate() {
+        check_word(&reader, &format!("mode[{}].sdc", index), &mode.sdc)?;
+    }
+    check_word(&reader, "run.output", &output)?;
+
+    let unknown = reader.unknown_keys();
+    if let Some(first) = unknown.first() {
+        return Err(reader.error(first, "is not a known key"));
+    }
+
+    Ok(Settings {
+        file: file.to_path_buf(),
+        hash: crate::changes::sha256_hex(bytes),
+        odb,
+        netlist,
+        top,
+        slow_liberty,
+        slow_spef,
+        fast_liberty,
+        fast_spef,
+        typical_liberty,
+        macro_liberty,
+        modes,
+        derate_cell,
+        derate_net,
+        derate_macro,
+        guard_setup,
+        guard_hold,
+        guard_noise,
+        protect_instances,
+        protect_nets,
+        dont_use,
+        vt_suffix,
+        fill,
+        tap,
+        min_layer,
+        max_layer,
+        route_threads,
+        extract_rules,
+        extract_slow,
+        extract_fast,
+        rounds,
+        output,
+        batch,
+        openroad,
+        timeout,
+    })
+}
+
+fn layer_number(name: &str) -> Option<u32> {
+    name.strip_prefix('M').and_then(|rest| rest.parse().ok())
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    struct Folder(PathBuf);
+
+    impl Drop for Folder {
+        fn drop(&mut self) {
+            let _ = std::fs::remove_dir_all(&self.0);
+        }
+    }
+
+    fn folder(tag: &str) -> Folder {
+        let path =
+            std::env::temp_dir().join(format!("reclaim-settings-{}-{}", tag, std::process::id()));
+        let _ = std::fs::remove_dir_all(&path);
+        std::fs::create_dir_all(path.join("lib")).unwrap();
+        for name in [
+            "start.odb",
+            "start.v",
+            "slow.spef",
+            "fast.spef",
+            "func.sdc",
+            "test.sdc",
+            "rcx.rules",
+            "lib/cells_R_SS.lib",
+            "lib/cells_L_SS.lib",
+            "lib/cells_R_FF.lib",
+            "lib/cells_R_TT.lib",
+            "lib/cells_SRAM_SS.lib",
+            "lib/ram.lib",
+        ] {
+            std::fs::write(path.join(name), "").unwrap();
+        }
+        Folder(path)
+    }
+
+    const BASE: &str = r#"
+[design]
+odb = "start.odb"
+netlist = "start.v"
+
+[corner.slow]
+liberty = ["lib/cells_*_SS.lib"]
+spef = "slow.spef"
+
+[corner.fast]
+liberty = ["lib/cells_R_FF.lib"]
+spef = "fast.spef"
+
+[corner.typical]
+liberty = ["${RECLAIM_TEST_LIB}/tiny.lib"]
+
+[macro]
+liberty = ["lib/ram.lib"]
+
+[[mode]]
+name = "func"
+sdc = "func.sdc"
+
+[[mode]]
+name = "test"
+sdc = "test.sdc"
+
+[library]
+fill = ["FILLER*"]
+tap = ["TAPCELL*"]
+
+[extract]
+rules = "rcx.rules"
+
+[run]
+output = "out"
+"#;
+
+    fn parse_with(folder: &Folder, text: &str) -> Result<Settings> {
+        // One value for every test, since they run side by side.
+        std::env::set_var(
+            "RECLAIM_TEST_LIB",
+            Path::new(env!("CARGO_MANIFEST_DIR")).join("../tests/cases/liberty"),
+        );
+        let file = folder.0.join("settings.toml");
+        std::fs::write(&file, text).unwrap();
+        read(&file)
+    }
+
+    #[test]
+    fn defaults_and_paths() {
+        let folder = folder("defaults");
+        let settings = parse_with(&folder, BASE).unwrap();
+        let root = std::fs::canonicalize(&folder.0).unwrap();
+        assert_eq!(settings.odb, root.join("start.odb"));
+        assert_eq!(settings.slow_liberty.len(), 3);
+        assert!(settings.slow_liberty.iter().all(|file| file.from_pattern));
+        assert!(!settings.typical_liberty[0].from_pattern);
+        assert_eq!(settings.derate_cell, 0.05);
+        assert_eq!(settings.derate_macro, 0.10);
+        assert_eq!(settings.guard_setup, 10.0);
+        assert_eq!(settings.guard_hold, 5.0);
+        assert_eq!(settings.guard_noise, None);
+        assert_eq!(settings.min_layer, "M2");
+        assert_eq!(settings.max_layer, "M7");
+        assert_eq!(settings.rounds, 3);
+        assert_eq!(settings.batch, 200);
+        assert_eq!(settings.openroad, PathBuf::from("openroad"));
+        assert_eq!(settings.timeout, 3600.0);
+        assert_eq!(settings.vt_suffix.len(), 3);
+        assert_eq!(settings.output, root.join("out"));
+        assert_eq!(settings.hash.len(), 64);
+        let names: Vec<String> = settings.scenes().iter().map(Scene::name).collect();
+        assert_eq!(
+            names,
+            vec!["func/slow", "func/fast", "test/slow", "test/fast"]
+        );
+        assert!(settings.is_fill("FILLERxp5_ASAP7_75t_R"));
+    }
+
+    #[test]
+    fn errors_name_the_key() {
+        let folder = folder("errors");
+        let cases = [
+            ("[guard]\nsetpu = 3\n", "guard.setpu is not a known key"),
+            ("[derate]\ncell = 5\n", "derate.cell must be a fraction"),
+            ("[run.extra]\nx = 1\n", "run.extra.x is not a known key"),
+            (
+                "[library.vt_suffix]\nHVT = \"_H\"\n",
+                "library.vt_suffix.HVT is not a Vt flavor",
+            ),
+        ];
+        for (extra, expected) in cases {
+            let error = parse_with(&folder, &format!("{}{}", BASE, extra)).unwrap_err();
+            assert!(error.message.contains(expected), "{}", error.message);
+            assert!(error.message.contains("settings.toml"), "{}", error.message);
+        }
+        let missing = BASE.replace("rules = \"rcx.rules\"", "");
+        let error = parse_with(&folder, &missing).unwrap_err();
+        assert!(
+            error.message.contains("extract.rules is required"),
+            "{}",
+            error.message
+        );
+        let unmatched = BASE.replace("cells_R_FF", "cells_Q_*");
+        let error = parse_with(&folder, &unmatched).unwrap_err();
+        assert!(
+            error.message.contains("matches no file"),
+            "{}",
+            error.message
+        );
+        let unset = BASE.replace("${RECLAIM_TEST_LIB}", "$RECLAIM_NOT_SET_ANYWHERE");
+        let error = parse_with(&folder, &unset).unwrap_err();
+        assert!(
+            error.message.contains("RECLAIM_NOT_SET_ANYWHERE"),
+            "{}",
+            error.message
+        );
+        let twice = BASE.replace("name = \"test\"", "name = \"func\"");
+        let error = parse_with(&folder, &twice).unwrap_err();
+        assert!(error.message.contains("named twice"), "{}", error.message);
+        let error = parse_with(&folder, &format!("{}rounds = 0\n", BASE)).unwrap_err();
+        assert!(
+            error.message.contains("run.rounds must be at least 1"),
+            "{}",
+            error.message
+        );
+    }
+
+    #[test]
+    fn overrides() {
+        let folder = folder("overrides");
+        let text = format!(
+            "{}\n[route]\nthreads = 4\nmin_layer = \"M3\"\n[guard]\nsetup = 12.5\n[protect]\ndont_use = [\"*x1p*\"]\n",
+            BASE.replace("[library]", "[library]\nvt_suffix = { R = \"_R\", L = \"_L\" }")
+        );
+        let settings = parse_with(&folder, &text).unwrap();
+        assert_eq!(settings.route_threads, 4);
+        assert_eq!(settings.min_layer, "M3");
+        assert_eq!(settings.guard_setup, 12.5);
+        assert_eq!(settings.vt_suffix.len(), 2);
+        assert_eq!(settings.dont_use, vec!["*x1p*".to_string()]);
+    }
+}
