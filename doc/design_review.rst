@@ -27,7 +27,7 @@ table below.
 | A repeater removal is timed on the     | high     | Each touched net is annotated from the   | not written yet:                         |
 | worker's old parasitics, so the merged |          | route model before the batch is timed,   | tool/tests/spec_annotation.rs,           |
 | net shows 62 ps where extraction later |          | and a batch is refused while a touched   | runs/image_pipeline_estimate.rst         |
-| gives 230 ps, 35 ps worse than the     |          | net is unannotated (section 14.2).       |                                          |
+| gives 230 ps, 35 ps worse than the     |          | net is unannotated (section 15.2).       |                                          |
 | start and over the slew limit. Later   |          |                                          |                                          |
 | steps spend slack that is not there.   |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
@@ -36,25 +36,25 @@ table below.
 | in one batch. A setup back-off reverts |          | made its path faster or adds a delay     | tool/tests/spec_fallback.rs              |
 | only the swap, hold ends at -2 ps, and |          | buffer. The replayed deliverable is      |                                          |
 | nothing times the deliverable again.   |          | judged, with a fall-back to the last     |                                          |
-|                                        |          | passing list (sections 15 and 16).       |                                          |
+|                                        |          | passing list (sections 16 and 17).       |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Tree group 7 inserts buffer b2 and a   | high     | Reverting an edit also reverts any later | not written yet:                         |
 | later line swaps b2. The group is      |          | edit that names an object it created,    | tool/tests/spec_dependency.rs            |
 | reverted for a setup miss but the swap |          | and each list is replayed dry before     |                                          |
-| stays, so the next round stops at a    |          | routing (sections 15 and 15.1).          |                                          |
+| stays, so the next round stops at a    |          | routing (sections 16 and 16.1).          |                                          |
 | line naming a missing instance.        |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | not written yet:                         |
 | leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | tool/tests/spec_option_rank.rs,          |
 | bar. Sizing before swaps turns a       |          | to R is allowed, and the start's leakage | runs/image_pipeline_start.rst            |
 | BUFx4_SL with 17 ps to spare into      |          | is recorded by Vt and role before tuning |                                          |
-| BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 13.3).                          |                                          |
+| BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 14.3).                          |                                          |
 | saves 21.5 nW.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | not written yet:                         |
 | A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | tool/tests/spec_floors.rs,               |
 | 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  | runs/image_pipeline_noise.rst            |
-| noise alone reverts the swaps that     |          | no-edit noise (sections 12 and 15).      |                                          |
+| noise alone reverts the swaps that     |          | no-edit noise (sections 13 and 16).      |                                          |
 | carry the bar.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | OpenROAD's insert_buffer renames what  | high     | Objects are created and removed through  | not written yet:                         |
@@ -67,7 +67,7 @@ table below.
 | A legalized cell near the SRAM pins    | high     | Protected wires are held as special      | not written yet:                         |
 | causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | tool/tests/spec_protected_wires.rs,      |
 | reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | runs/image_pipeline_release.rst          |
-| hold check at FF then fails with no    |          | blocks a pin is backed off (section 15). |                                          |
+| hold check at FF then fails with no    |          | blocks a pin is backed off (section 16). |                                          |
 | edit to blame. Clock trunks can move   |          |                                          |                                          |
 | as well.                               |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
@@ -89,7 +89,7 @@ table below.
 | one without the macro derate reads the |          | unless each scene sets early and late    |                                          |
 | SRAMs' 218 ps clock-to-output 22 ps    |          | derates on cells and nets and the macro  |                                          |
 | off.                                   |          | derate on each macro (sections 3 and     |                                          |
-|                                        |          | 17).                                     |                                          |
+|                                        |          | 18).                                     |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | An output port's buffer forms a tree   | medium   | A buffer on a net with a top-level port  | not written yet:                         |
 | whose empty solution is faster and     |          | is protected by its role (section 6).    | tool/tests/spec_protected_roles.rs       |
@@ -100,7 +100,7 @@ table below.
 | 3,800 um of route has about 760 sites  |          | and 32 sites, larger ones are split at   | tool/tests/spec_tree_size.rs,            |
 | at a 5 um pitch, and with 63 buffer    |          | their repeaters, the library is cut to   | tool/tests/spec_tree_exhaustive.rs       |
 | types the programme needs about 2.3e9  |          | undominated types and leakage is binned  |                                          |
-| steps.                                 |          | (section 13.1).                          |                                          |
+| steps.                                 |          | (section 14.1).                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Building, running and judging the      | medium   | The reduced start and its figures are    | not written yet: runs/ci_timing.rst      |
 | reduced start and the faulted copies   |          | cached under a hash of all stock-flow    |                                          |
@@ -114,20 +114,20 @@ table below.
 | with nothing to revert, and a hold     |          | the guard are padded before the first    | tool/tests/spec_fallback.rs              |
 | endpoint at +1 ps with 2 ps of noise   |          | route, and a failed final replay is      |                                          |
 | fails. The final replay then falls     |          | repaired and replayed once before the    |                                          |
-| back, to the empty list at worst.      |          | fall-back (section 16).                  |                                          |
+| back, to the empty list at worst.      |          | fall-back (section 17).                  |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | A new buffer placed between held clock | high     | Each round and the final replay require  | not written yet:                         |
 | wires leaves one short on a touched    |          | legal placement and no more DRC          | tool/tests/spec_drc_backoff.rs,          |
 | net. All scenes meet their floors, so  |          | violations or opens than the start, and  | runs/image_pipeline_release.rst          |
 | the list passes and an illegal layout  |          | the edit nearest a new violation is      |                                          |
-| is delivered.                          |          | backed off (sections 15 and 16).         |                                          |
+| is delivered.                          |          | backed off (sections 16 and 17).         |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | not written yet:                         |
 | n1, B2, n2 are removed. Reverting the  |          | from the surviving edits with fresh      | tool/tests/spec_rebuild.rs               |
 | removal of B1 leaves the removal of B2 |          | expected state. An instance has one      |                                          |
 | expecting n0 as its kept net, so the   |          | master line, an edit that cannot be      |                                          |
 | dry replay stops. A swap and a later   |          | restated is reverted, and groups are     |                                          |
-| resize of one cell fail the same way.  |          | reverted whole (section 15.1).           |                                          |
+| resize of one cell fail the same way.  |          | reverted whole (section 16.1).           |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | The order of Vt flavors given to the   | high     | The stock flow is run with each flavor   | not written yet:                         |
 | stock flow is left free. Naming SL     |          | named first at the same clock. The start | runs/image_pipeline_vt_order.rst         |
@@ -140,7 +140,7 @@ table below.
 | sink with 80 ps of setup slack. One    |          | its setup headroom above the spending    | tool/tests/spec_tree_limits.rs           |
 | repeater in the middle would meet slew |          | floor in all four scenes and a lower     |                                          |
 | and capacitance and save two cells at  |          | limit from its hold headroom (section    |                                          |
-| 10 ps more delay, but the rule that no |          | 13.1).                                   |                                          |
+| 10 ps more delay, but the rule that no |          | 14.1).                                   |                                          |
 | sink may be later than today refuses   |          |                                          |                                          |
 | it.                                    |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
@@ -168,7 +168,7 @@ tool/tests/spec_dependency.rs          reverting a tree group reverts a later sw
                                        buffers, and the list then replays
 tool/tests/spec_option_rank.rs         for a BUFx4_SL with 17 ps to spare the queue keeps BUFx4_L
                                        ahead of BUFx2_SL
-tool/tests/spec_floors.rs              bar and spending floors and ceilings follow section 12, and
+tool/tests/spec_floors.rs              bar and spending floors and ceilings follow section 13, and
                                        guard.noise raises the guards
 tool/tests/spec_replay_tree.rs         a list with a rebuilt tree replays on a fresh start with the
                                        listed names, and the canonical dumps of both databases
@@ -178,7 +178,7 @@ tool/tests/spec_protected_wires.rs     after a round on the reduced block the wi
 tool/tests/spec_replay_fingerprint.rs  replay on a start rerouted on the same placement, and on one
                                        with a tree's net newly dont_touch, stops with exit code 5
                                        and writes no output
-tool/tests/spec_errors.rs              each error of section 17 gives its exit code and leaves no
+tool/tests/spec_errors.rs              each error of section 18 gives its exit code and leaves no
                                        output, the SDC with only a late derate and the SDC without
                                        a macro derate included
 tool/tests/spec_protected_roles.rs     a port buffer is declined with reason port_buffer, and roles

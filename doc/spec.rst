@@ -718,3 +718,433 @@ logs/                                   worker and OpenROAD session logs
 
 Slacks within 0.01 ps of a floor count as meeting it, which absorbs the
 rounding of the dumps and of written parasitics.
+
+13 Floors and guards
+====================
+
+Each endpoint has a setup floor and a hold floor in each scene, fixed from
+the start's timing before the first edit. The bar floor is what the
+requirements allow. The spending floor lies above it by a guard, so that the
+reroute can move slack by that much without taking the endpoint below its bar
+floor. The recovery steps never take an endpoint below its spending floor,
+and back-off acts only below the bar floor (section 16).
+
+For endpoint e in scene s, S is the start setup or hold slack of e and W the
+start WNS of s. The guards in use are ``guard_setup`` and ``guard_hold``
+(section 13.1). The floors are given in the table below.
+
+========  ===================================  ===================================
+Floor     Setup                                Hold
+========  ===================================  ===================================
+bar       ``B = min(S, max(W, 0))``            ``B = min(S, 0)``
+spending  ``F = min(S, B + guard_setup)``      ``F = min(S, B + guard_hold)``
+========  ===================================  ===================================
+
+With a positive WNS all setup bar floors are W, so the WNS of no scene can
+fall. With a negative WNS an endpoint that fails at the start keeps its start
+slack as its bar floor and the others keep zero, so neither WNS
+nor TNS can get worse.
+
+The steps judge an edit by the headroom of the pins whose timing it changes.
+The setup headroom of a pin in a scene is its setup slack minus the highest
+setup spending floor among the endpoints in its fan-out cone. The hold
+headroom is formed in the same way from hold slack and hold floors. A
+negative headroom counts as zero.
+
+13.1 Guards
+-----------
+
+Each guard is at least the slack movement that a reroute with no edit
+causes. It starts as the larger of its setting (``guard.setup``,
+``guard.hold``) and the noise read from ``guard.noise``. After the final
+replay (section 17) the run reroutes the same nets with no edit on a fresh
+copy of the start, extracts and times it in the four scenes and writes
+``noise.json`` to the output folder. This is the same computation as
+``reclaim replay --no-edits``. Where the measured noise is larger than the
+guard that was used, the rounds are run once more from the start with the
+guard raised to it, and no further time. The summary reports the guards
+used and the noise measured.
+
+The keys of ``noise.json`` are given in section 11.
+
+13.2 Electrical floors
+----------------------
+
+Slew and capacitance at each pin, and fanout at each output pin, have a
+bar ceiling and a spending ceiling in each scene, set from the start. The
+limit is the ``max_slew``, ``max_cap`` or ``max_fanout`` that applies to the
+pin (section 5.2) and V is the pin's start value. A pin with no limit has no
+ceiling. The ceilings are given in the table below.
+
+===========  =====================  ===============================
+Quantity     Bar ceiling            Spending ceiling
+===========  =====================  ===============================
+slew         ``max(limit, V)``      ``max(V, limit - margin)``
+capacitance  ``max(limit, V)``      ``max(V, limit - margin)``
+fanout       ``max(limit, V)``      ``max(limit, V)``
+===========  =====================  ===============================
+
+The margin is 5% of the limit, or the measured ``slew_noise`` or
+``cap_noise`` where that is larger. It covers the difference between the
+route model and extraction. A pin that violated at the start may therefore
+get no worse, and no other pin may start to violate.
+
+13.3 Area
+---------
+
+The total area of standard cells never exceeds the start's. The tool keeps
+the running total after each batch, and an edit that would pass it is
+declined with reason ``area``.
+
+14 Recovery steps and their order
+=================================
+
+The steps work on roles that the netlist and the timing give, never on
+instance or net names. The roles are listed in the table below.
+
+=============  ==============================================================================
+Role           Found as
+=============  ==============================================================================
+buffer         a cell whose Liberty function copies its one input to its one output
+inverter pair  an inverter whose output net drives only inverters, together with those inverters
+port buffer    a buffer whose input or output net has a top-level port (protected, section 6)
+hold cell      an unprotected buffer whose removal, on the tool's estimate, would take an
+               endpoint below its hold spending floor in some scene
+repeater       any other unprotected buffer or inverter pair
+=============  ==============================================================================
+
+The steps run in the order below. Each step's edits are verified in batches
+(section 15) before the next step starts.
+
+=====  ============  ===========================================================
+Order  Step          Edits
+=====  ============  ===========================================================
+1      buffer trees  ``insert_buffer``, ``remove_buffer`` and ``reroute``, one group per tree
+2      hold cells    ``remove_buffer``, ``swap`` or ``resize``, each standing alone
+3      hold pads     a slower ``swap`` or ``resize``, or an ``insert_buffer`` (section 17.2)
+4      cell options  ``swap`` or ``resize``
+=====  ============  ===========================================================
+
+Trees come first because they change the netlist. Pads come before the cell
+options to keep the setup headroom that they need from being spent first.
+
+14.1 Buffer trees
+-----------------
+
+A tree is a driver pin that is not a repeater, the repeaters reached from
+it through repeaters, and its sinks, which are the other pins so reached. A
+hold cell ends a tree, and its input is one of the tree's sinks. So is the
+input of a repeater that drives a protected net. A driver that reaches no
+repeater forms no tree.
+
+Each tree is rebuilt whole along its present route by the power-minimizing
+programme of Lillis, Cheng and Lin (Optimal Wire Sizing and Buffer Insertion
+for Low Power and a Generalized Delay Model, section 5), with the TT leakage
+of the chosen buffers as its cost in place of capacitance. Sinks and wires
+cost nothing. The route keeps its layers and widths, so the paper's wire
+sizing has a single width. The route's topology is taken from the routed
+wires of the tree's nets, joined at the present repeaters. Candidate sites
+are the present repeater locations and points every 5 um along the route,
+and the pitch is doubled until no more than 32 sites remain. Fanout points
+and sites become nodes of a binary tree, joined where needed by wires of
+zero length, as the paper allows in section 4.
+
+Wire delay is Elmore on the route's segments with the per-layer resistance
+and capacitance of the slow corner. A buffer's delay is the paper's
+``d_b + r_b c + lambda_b DL_prev``, where ``DL_prev`` is the RC delay of the
+stage before it, with ``d_b``, ``r_b`` and ``lambda_b`` fitted to its
+slow-corner NLDM table. Required times are therefore piecewise linear
+functions of ``DL_prev`` and are pruned by Property 6.1, as in section 6 of
+the paper. Solution sets are ordered by leakage, each holding load and
+required-time pairs, and are pruned by Properties 4.2 and 5.1 with the
+paper's search tree. The two signal polarities are kept in separate sets as
+in the paper's section 4, so an inverter may be placed wherever each sink
+still receives its own polarity. The empty tree, with all repeaters
+removed, is always among the candidates.
+
+Each sink has an upper and a lower delay limit, measured from the driver's
+input pin at the slow corner. The upper limit is the sink's present delay
+plus its least setup headroom over the four scenes, and serves as the
+paper's required time of that sink. The lower limit is the present delay
+minus the least hold headroom over the four scenes. The lower limit is an
+addition to the published programme. Each solution also carries the
+earliest arrival at its root that keeps each sink beneath it at or above its
+lower limit, reckoned at the smallest input slew of the tables so that no
+delay is overstated, and a solution prunes another only if it is no worse in
+this value as well. The headroom of the fast scenes is applied to slow-corner
+delays. A tree's delay changes are normally smaller at the fast corner, so
+this errs on the safe side, and the timer checks all four scenes (section 15).
+
+A buffered solution is discarded as it is formed if its load passes the
+buffer's capacitance ceiling, or if its output slew at that load, read from
+the NLDM table at the slew ceiling of its input, passes the slew ceiling of
+the pins it drives. At the root each solution is paired with the driver's
+NLDM table. The tree proposed is the one of least leakage that meets both
+limits of each sink and has no more buffer area than the tree has today. It is
+timed again stage by stage from the NLDM tables before it is proposed, and is
+declined if it then misses a limit.
+
+A tree is solved whole up to 64 sinks and 32 sites. A larger tree is split at
+its present repeaters into subtrees of no more than that size, each solved
+whole, deepest first, and the input of a solved subtree is a sink of the one
+above. Leakage is counted in bins of 1% of the tree's present repeater
+leakage, and at least 10 pW, which keeps the number of distinct costs small.
+The buffer library is cut to the buffers and inverters, outside
+``protect.dont_use``, that no other one beats in delay, input capacitance and
+leakage together. Trees are solved on the headroom that the batch has left
+(section 15.1).
+
+14.2 Hold cells
+---------------
+
+A buffer that hold does not need is a repeater by the rule above, so its
+removal falls to the tree step, whose lower limits keep the delay that hold
+needs. Each hold cell is offered each sibling master of less leakage (a
+smaller size, a higher Vt or both, each of them slower), and its removal
+where slower masters on the rest of its chain make up the delay. Cells are
+taken from the endpoint side. Each is given the option that saves most
+leakage while the endpoints stay at or above their hold spending floors in
+all scenes, on the fast-corner estimate, and within setup headroom on the
+slow-corner estimate. Each hold-cell edit stands alone (group 0), so one cell
+of a chain can be restored without the others.
+
+14.3 Cell options
+-----------------
+
+Each remaining unprotected cell with a sibling master is offered these
+options: SL to L, SL to R, L to R, a smaller size, and a smaller size in a
+higher Vt. They are ranked in one queue by TT leakage saved per ps of
+slow-corner delay added. The delay added is the largest increase over the
+cell's arcs at its present input slew and load, plus the change that its new
+input capacitance makes to its driver's delay. An option that adds no delay
+ranks ahead of all others, by leakage saved. A cell has one option in the
+queue at a time, and once an option is kept the next one from its new master
+enters. An option is proposed only within the headroom of its pins and the
+spending ceilings of the cell and its driver. A register that takes a swap is
+timed with its new clock-pin capacitance.
+
+15 Verification batches
+=======================
+
+The edits of a step are timed in batches of up to ``run.batch`` edits, in the
+order that the step gives them. A tree's group always goes into one batch.
+
+15.1 Estimate
+-------------
+
+A batch is filled from the tool's NLDM estimate. Each edit's delay and slew
+changes come from the NLDM tables of each corner at the present input slew
+and load, with wire delay from the route model, and its arrival changes are
+carried through its fan-out cone. Edits join the batch while no pin's
+estimated change passes its headroom or its spending ceiling in any scene
+and the total area stays within the start's. Each edit taken reduces the
+headroom left for the next, so two edits on one path never spend the same
+slack. An edit that does not fit waits for the next batch, whose headroom is
+taken again from the timer.
+
+15.2 Annotation
+---------------
+
+Before a batch is timed, each net whose driver, loads or route it changes is
+annotated in each worker with a partial SPEF written from the route model.
+The route model of a net is its routed wires, or, for a net that a rebuilt
+tree changes, the part of the tree's route that the net covers, with the
+per-layer resistance and capacitance of the worker's corner. A Vt swap or a
+resize in place changes no wire and needs no annotation. The workers then
+list their unannotated nets (``unannotated``), and the batch is refused while
+any touched net is among them. A refused batch is reverted in all workers.
+Its edits on the unannotated nets are declined with reason ``unannotated``,
+and the others return to their step.
+
+15.3 Timing and revert
+----------------------
+
+The batch is applied in all four workers, which retime incrementally and
+write their endpoint slacks and the timing of the touched pins. For each
+endpoint below its spending floor in any scene, the batch's edits in its
+fan-in cone are reverted one at a time, the one with the largest estimated
+effect on that endpoint first, until it is back at or above its floor. The
+reverted edits are declined with reason ``setup_floor`` or ``hold_floor``,
+and the detail gives the endpoint, scene, slack and floor. A touched pin
+above its spending ceiling reverts the edit on its net, with reason ``slew``,
+``cap`` or ``fanout``. Reverting one line of a group reverts the group.
+
+After each batch the workers' instance count is compared with the tool's,
+and a difference stops the run with exit code 4. An apply that one worker
+refuses is reverted in the others and also stops the run with exit code 4.
+
+16 ECO rounds and back-off
+==========================
+
+A round implements the list so far on a fresh copy of the start database in
+its own OpenROAD process. It runs the steps below:
+
+1. replays the list dry on a scratch copy, so that a line that does not
+   apply stops the run (exit code 5) before any routing
+2. applies the edits through the database with exactly the listed names
+3. legalizes new and resized cells with all unchanged cells locked, and
+   removes and places filler again around them
+4. destroys the wires of each net whose pins changed or moved, and routes
+   incrementally (global, then detailed) with the wires of protected nets
+   held as special wires
+5. checks placement, counts DRC violations and opens, and compares the
+   protected wires with the start
+6. writes the database, extracts parasitics per corner and reloads the
+   workers, which time all four scenes
+
+After extraction only misses against the bar floors, the bar ceilings and
+the start's routing counts are backed off, so a move inside the guard costs
+nothing. A setup miss that no edit caused has nothing to revert and is
+judged as in section 17.1. What is reverted depends on the kind of miss, as listed in
+the table below.
+
+===========  ============================================  ============================================  ================
+Kind         Miss                                          Reverted                                      Reason
+===========  ============================================  ============================================  ================
+setup        endpoint below its setup bar floor            the edits that added delay on its worst       backoff_setup
+                                                           paths, Vt swaps first because they need no
+                                                           reroute
+hold         endpoint below its hold bar floor             the edits that made its paths faster          backoff_hold
+                                                           (removed buffers, rebuilt trees, downsized
+                                                           loads), or, where no edit is to blame, a
+                                                           delay buffer is added as a new edit
+electrical   pin above its slew, capacitance or fanout     the structural edit on its net                backoff_electric
+             bar ceiling
+routing      illegal placement, more DRC violations or     the edit nearest the violation, measured      backoff_route
+             opens than the start, or a protected wire     from its cells and changed wires
+             moved
+blocked pin  a pin that the router cannot reach without    the edit whose legalized cell blocks it       backoff_route
+             moving a protected wire
+===========  ============================================  ============================================  ================
+
+A routing miss that the next round still shows reverts the next nearest edit.
+
+16.1 Dependent edits
+--------------------
+
+Reverting an edit also reverts any later edit that names an object it
+created, with reason ``dependency``. The lines of a group are always
+reverted together.
+
+After each back-off the list is rebuilt from the surviving edits in their
+order. Each edit is restated against the start and the surviving edits
+before it, with its expected state taken afresh (old master, kept and removed
+nets, moved loads and placement). For example, in a hold chain n0, B1, n1,
+B2, n2 whose two buffers were removed, reverting the removal of B1 restates
+the removal of B2 with n1 as its kept net. An edit that can no longer be
+restated is reverted with reason ``dependency``. An instance has at most one
+``swap`` or ``resize`` line, from its start master to its present one, and a
+later option on the same cell replaces that line.
+
+The rebuilt list is verified in all four scenes before the next round.
+Rounds end when one needs no back-off, or after ``run.rounds`` rounds.
+
+17 Final replay and fall-back
+=============================
+
+The deliverable is always made by replaying the final list on a fresh copy of
+the start database (section 7.1) in the steps of a round, so the run's output
+and a later replay are the same computation. The replay and the no-edit
+reroute of the same nets (section 13.1) are extracted and timed, and the
+replay is judged by the checks below.
+
+==========  ==============================================================================
+Check       Passes when
+==========  ==============================================================================
+setup       all endpoints are at or above their setup bar floors in all scenes, apart
+            from the noise misses of section 17.1
+hold        all endpoints are at or above their hold bar floors in all scenes
+electrical  no pin is above its bar ceiling
+routing     placement is legal, DRC violations and opens are no more than the start's, and
+            the protected wires are unchanged
+area        the total standard-cell area is no larger than the start's
+==========  ==============================================================================
+
+A list that passes is delivered, and the run exits with code 0.
+
+17.1 Reroute noise
+------------------
+
+A setup miss that no edit caused is accepted within the measured noise. No
+edit caused the miss when no ``swap``, ``resize``, ``remove_buffer`` or
+``insert_buffer`` line touches a cell or net in the endpoint's fan-in cone. It
+is accepted when its fall from the start is no more than the scene's
+``setup_noise``, and when the scene's WNS and TNS are below the start's by no
+more than the magnitude of ``wns_change`` and ``tns_change``. Before the noise
+has been measured, the guards stand in for it.
+
+Hold has no such allowance at an endpoint that met hold at the start, because
+the requirements allow no new hold violation. An endpoint that already failed
+hold at the start is judged like a setup endpoint.
+
+17.2 Hold endpoints inside the guard
+------------------------------------
+
+A hold endpoint whose start slack is at least zero but below the hold guard
+in some scene has its start slack as its spending floor, so noise alone could make it
+fail. Before the first route each such endpoint is padded up to the hold
+guard. The pad is a slower option (a higher Vt or a smaller size) on a cell
+of its fan-in cone where setup headroom allows it, or otherwise the buffer of
+least leakage that reaches the guard, inserted on the endpoint's net, or on
+the input net of its driver where that net is protected. The endpoint's hold
+spending floor is then raised to the hold guard. A pad that setup headroom
+does not allow is declined with reason ``setup_floor``, and the summary names
+the endpoint.
+
+17.3 Repair and fall-back
+-------------------------
+
+A final replay that fails is repaired once. Its misses are backed off as in
+section 16, a hold miss that no edit caused gets a delay buffer, and the
+rebuilt list is replayed and judged again with the noise already measured.
+If that replay fails too, the tool delivers the last list whose
+implementation passed these checks, which is the empty list (the start
+itself) at worst. It exits with code 1, declines the dropped edits with
+reason ``final_replay`` and reports the endpoints that forced it back.
+
+18 Errors
+=========
+
+Bad or unsupported input stops the tool before any output is written, and it
+never writes its input files. Each message names the input and, where one
+applies, the key, line, scene, object or count. The errors are listed in the
+table below.
+
+===========  ==========================================================  ====  ===================================
+Input        Error                                                       Code  Message gives
+===========  ==========================================================  ====  ===================================
+settings     unknown or missing key, a value of the wrong type or out    2     the key and its line
+             of range, an unset environment variable, a path pattern
+             that matches no file
+settings     output folder exists and is not empty                       2     the folder
+Liberty      a file that does not parse                                  2     file and line
+Liberty      a master of the database with no cell at the slow, fast or  2     master and corner
+             typical corner, no leakage at the typical corner, or a
+             missing time or capacitance unit
+Liberty      a macro with no macro library                               2     the macro's master
+netlist      instances, masters or connections that differ from the      2     the first difference and the count
+             database (a stale netlist)
+SPEF         a routed signal net of the database missing from a          2     corner, first missing net and count
+             corner's SPEF
+SPEF         a missing or unsupported ``*T_UNIT``, ``*C_UNIT`` or        2     corner and header line
+             ``*R_UNIT``, or a design name other than the top
+SDC          a command that the timer rejects, or an object that it      2     mode, file and line
+             does not find
+SDC          an early or late derate on cells or nets missing, or below  3     scene, kind and the value found
+             ``derate.cell`` or ``derate.net``
+SDC          a macro instance without a derate of at least               3     scene and instance
+             ``derate.macro``
+database     a file that OpenROAD cannot read, or a top other than       2     the worker's message
+             ``design.top``
+database     a signal net with two or more pins and no routed wire (a    2     first net and count
+             database without routing), or a cell not placed
+dont_use     ``protect.dont_use`` matches all masters that any option    2     the patterns
+             or tree could choose
+change list  unknown version, the fingerprint of another start, or a     5     line number and field
+             line whose expected state does not hold (a taken name
+             included)
+===========  ==========================================================  ====  ===================================
+
+A worker that exits or gives no reply while it loads these inputs stops the
+run with exit code 4. Where only some candidates have all their options on the
+dont_use list, they are declined with reason ``dont_use`` and the run goes on.
