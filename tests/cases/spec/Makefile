@@ -33,7 +33,7 @@ $(WORK)/late_only.sdc: $(ROOT)/tests/fixtures/gcd/constraint.sdc $(HERE)/sdc/der
 # Tests marked ignored because they need OpenROAD and the fixture
 openroad-tests: fixture
 	cd $(ROOT)/tool && CARGO_TARGET_DIR=$(ROOT)/build/cargo-tests RECLAIM_SPEC_GCD=$(WORK) \
-	  cargo test --release -j $(CORES) --test 'spec_*' -- --ignored --test-threads 1
+	  cargo test --release -j $(CORES) --no-fail-fast --test 'spec_*' -- --ignored --test-threads 1
 
 clean:
 	rm -rf $(WORK)
