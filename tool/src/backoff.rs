@@ -2,7 +2,7 @@
 // backoff.rs : back-off of edits after an ECO round
 // ----------------------------------------------------------------------------
 
-use std::collections::{HashMap, HashSet};
+use std::collections::HashSet;
 
 use crate::changes::{self, ChangeList};
 use crate::estimate::{Effect, Estimator, Rc, RouteModel, FAST, SLOW};
@@ -26,16 +26,35 @@ pub struct LineInfo {
 impl LineInfo {
     pub fn from_effect(effect: &Effect, est: &Estimator, at: Option<(i64, i64)>) -> LineInfo {
         let names = &est.graph.names;
-        let mut pins: Vec<String> = effect.electric.iter().flatten().map(|e| names[e.pin].clone()).collect();
+        let mut pins: Vec<String> = effect
+            .electric
+            .iter()
+            .flatten()
+            .map(|e| names[e.pin].clone())
+            .collect();
         pins.sort();
         pins.dedup();
-        let mut nets: Vec<String> = effect.nets.iter().map(|&n| est.design.nets[n].name.clone()).collect();
+        let mut nets: Vec<String> = effect
+            .nets
+            .iter()
+            .map(|&n| est.design.nets[n].name.clone())
+            .collect();
         nets.extend(effect.annotate.iter().map(|(n, _)| n.clone()));
         nets.sort();
         nets.dedup();
         LineInfo {
-            sites: effect.sites().into_iter().map(|p| names[p].clone()).collect(),
-            late: [effect.delay_added(), effect.deltas[FAST].iter().map(|d| d.late).fold(0.0, f64::max)],
+            sites: effect
+                .sites()
+                .into_iter()
+                .map(|p| names[p].clone())
+                .collect(),
+            late: [
+                effect.delay_added(),
+                effect.deltas[FAST]
+                    .iter()
+                    .map(|d| d.late)
+                    .fold(0.0, f64::max),
+            ],
             speedup: [effect.speedup(SLOW), effect.speedup(FAST)],
             nets,
             pins,
@@ -137,12 +156,27 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 continue;
             };
             let hold = miss.hold;
-            let cone = ctx
-                .graph
-                .critical_cone(pin, &|p| pin_slack(timing, &ctx.graph.names[p], hold), ctx.margin.max(miss.floor - miss.slack));
-            let in_cone = |k: usize| info[k].sites.iter().any(|n| ctx.graph.pin(n).is_some_and(|p| cone[p]));
-            let weight = |k: usize| if hold { info[k].speedup[corner] } else { info[k].late[corner] };
-            let mut blamed: Vec<usize> = (0..list.lines.len()).filter(|&k| in_cone(k) && weight(k) > 0.0).collect();
+            let cone = ctx.graph.critical_cone(
+                pin,
+                &|p| pin_slack(timing, &ctx.graph.names[p], hold),
+                ctx.margin.max(miss.floor - miss.slack),
+            );
+            let in_cone = |k: usize| {
+                info[k]
+                    .sites
+                    .iter()
+                    .any(|n| ctx.graph.pin(n).is_some_and(|p| cone[p]))
+            };
+            let weight = |k: usize| {
+                if hold {
+                    info[k].speedup[corner]
+                } else {
+                    info[k].late[corner]
+                }
+            };
+            let mut blamed: Vec<usize> = (0..list.lines.len())
+                .filter(|&k| in_cone(k) && weight(k) > 0.0)
+                .collect();
             blamed.sort_by(|&a, &b| {
                 let swap = |k: usize| matches!(list.lines[k].edit, Edit::Swap { .. });
                 let first = !hold && swap(a);
@@ -151,8 +185,16 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
             });
 
             let deficit = miss.floor - miss.slack;
-            let mut recovered: f64 = blamed.iter().filter(|&&k| plan.has(k)).map(|&k| weight(k)).sum();
-            let reason = if hold { "backoff_hold" } else { "backoff_setup" };
+            let mut recovered: f64 = blamed
+                .iter()
+                .filter(|&&k| plan.has(k))
+                .map(|&k| weight(k))
+                .sum();
+            let reason = if hold {
+                "backoff_hold"
+            } else {
+                "backoff_setup"
+            };
             for k in blamed.iter().copied() {
                 if recovered >= deficit {
                     break;
@@ -163,7 +205,10 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 recovered += weight(k);
                 let detail = format!("{} slack {:.3} bar {:.3}", miss.pin, miss.slack, miss.floor);
                 let line = &list.lines[k];
-                plan.revert.push((k, Decline::new(&line_object(line), &line_option(line), reason).at(&scene, detail)));
+                plan.revert.push((
+                    k,
+                    Decline::new(&line_object(line), &line_option(line), reason).at(&scene, detail),
+                ));
             }
             if recovered > 0.0 {
                 continue;
@@ -185,20 +230,27 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 .map(|p| ctx.design.pin_net[p])
                 .map(|n| ctx.design.nets[n].name.clone());
             let on_net = |k: usize| net.as_ref().is_some_and(|n| info[k].nets.contains(n));
-            let at_pin = |k: usize| info[k].pins.contains(&miss.pin) || info[k].sites.contains(&miss.pin);
+            let at_pin =
+                |k: usize| info[k].pins.contains(&miss.pin) || info[k].sites.contains(&miss.pin);
             let mut blamed: Vec<usize> = (0..list.lines.len())
                 .filter(|&k| structural(&list.lines[k]) && on_net(k))
                 .collect();
             if blamed.is_empty() {
-                blamed = (0..list.lines.len()).filter(|&k| at_pin(k) || on_net(k)).collect();
+                blamed = (0..list.lines.len())
+                    .filter(|&k| at_pin(k) || on_net(k))
+                    .collect();
             }
             for k in blamed {
                 if !plan.has(k) {
                     let line = &list.lines[k];
-                    let detail = format!("{} {:?} {:.3} limit {:.3}", miss.pin, miss.check, miss.value, miss.limit);
+                    let detail = format!(
+                        "{} {:?} {:.3} limit {:.3}",
+                        miss.pin, miss.check, miss.value, miss.limit
+                    );
                     plan.revert.push((
                         k,
-                        Decline::new(&line_object(line), &line_option(line), "backoff_electric").at(&scene, detail),
+                        Decline::new(&line_object(line), &line_option(line), "backoff_electric")
+                            .at(&scene, detail),
                     ));
                 }
             }
@@ -222,18 +274,27 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
             });
         let blocks = issues.blocked.iter().any(|net| info[k].nets.contains(net));
         if near || blocks {
-            let detail = if blocks { "pin access lost".to_string() } else { "new DRC marker nearby".to_string() };
-            plan.revert.push((k, Decline::new(&object, &line_option(line), "backoff_route").at("-", detail)));
+            let detail = if blocks {
+                "pin access lost".to_string()
+            } else {
+                "new DRC marker nearby".to_string()
+            };
+            plan.revert.push((
+                k,
+                Decline::new(&object, &line_option(line), "backoff_route").at("-", detail),
+            ));
         }
     }
     plan
 }
 
-fn free_name(design: &Design, list_names: &mut HashSet<String>, stem: &str) -> String {
+pub fn free_name(design: &Design, list_names: &mut HashSet<String>, stem: &str) -> String {
     let mut k = 1;
     loop {
         let name = format!("{}_{}", stem, k);
-        if !design.inst_by_name.contains_key(&name) && !design.net_by_name.contains_key(&name) && !list_names.contains(&name)
+        if !design.inst_by_name.contains_key(&name)
+            && !design.net_by_name.contains_key(&name)
+            && !list_names.contains(&name)
         {
             list_names.insert(name.clone());
             return name;
@@ -260,10 +321,13 @@ fn delay_buffer(
 
     let mut best: Option<(f64, usize, Effect)> = None;
     for (m, master) in ctx.lib.masters.iter().enumerate() {
-        if master.kind != CellKind::Buffer || master.dont_use || ctx.patterns.dont_use(&master.name) {
+        if master.kind != CellKind::Buffer || master.dont_use || ctx.patterns.dont_use(&master.name)
+        {
             continue;
         }
-        let Some(effect) = est.insertion(m, pin, "reclaim_probe", "reclaim_probe_net") else { continue };
+        let Some(effect) = est.insertion(m, pin, "reclaim_probe", "reclaim_probe_net") else {
+            continue;
+        };
         let at = |c: usize| effect.deltas[c].iter().find(|d| d.pin == pin).copied();
         let Some(fast) = at(corner) else { continue };
         if fast.early < deficit {
@@ -271,7 +335,11 @@ fn delay_buffer(
         }
         let setup_ok = ctx.floors.scenes.iter().enumerate().all(|(s, f)| {
             let late = at(f.corner).map(|d| d.late).unwrap_or(0.0);
-            let slack = timings[s].endpoints.iter().find(|e| &e.pin == name).and_then(|e| e.setup_slack);
+            let slack = timings[s]
+                .endpoints
+                .iter()
+                .find(|e| &e.pin == name)
+                .and_then(|e| e.setup_slack);
             let bar = f.endpoints.get(name).and_then(|e| e.setup_bar);
             match (slack, bar) {
                 (Some(slack), Some(bar)) => slack - late >= bar,
@@ -321,24 +389,49 @@ pub struct Revised {
 // Drops the planned lines, and every line that depends on them, then
 // rebuilds the rest from the start with fresh expected state and appends the
 // new delay buffers that still apply.
-pub fn revise(start: &Design, lib: &Library, list: &ChangeList, info: &[LineInfo], plan: &Plan) -> Revised {
+pub fn revise(
+    start: &Design,
+    lib: &Library,
+    list: &ChangeList,
+    info: &[LineInfo],
+    plan: &Plan,
+) -> Revised {
     let mut reverted: Vec<usize> = plan.revert.iter().map(|(k, _)| *k).collect();
     reverted.sort_unstable();
     reverted.dedup();
     let rebuilt = changes::rebuild(start, lib, list, &reverted);
     let mut declines: Vec<Decline> = plan.revert.iter().map(|(_, d)| d.clone()).collect();
     for dropped in &rebuilt.dropped {
-        let detail = if dropped.detail.is_empty() { "depends on a reverted line".to_string() } else { dropped.detail.clone() };
-        declines.push(Decline::new(&line_object(&dropped.line), &line_option(&dropped.line), "dependency").at("-", detail));
+        let detail = if dropped.detail.is_empty() {
+            "depends on a reverted line".to_string()
+        } else {
+            dropped.detail.clone()
+        };
+        declines.push(
+            Decline::new(
+                &line_object(&dropped.line),
+                &line_option(&dropped.line),
+                "dependency",
+            )
+            .at("-", detail),
+        );
     }
     let mut lines = rebuilt.list.lines.clone();
     let mut kept_info: Vec<LineInfo> = rebuilt.kept.iter().map(|&k| info[k].clone()).collect();
 
-    let mut design = changes::dry_replay(start, lib, &rebuilt.list).unwrap_or_else(|_| start.clone());
+    let mut design =
+        changes::dry_replay(start, lib, &rebuilt.list).unwrap_or_else(|_| start.clone());
     for (line, line_info) in &plan.inserts {
         let mut line = line.clone();
-        if let Edit::InsertBuffer { driving_net, loads, .. } = &mut line.edit {
-            if let Some(net) = loads.first().and_then(|l| design.find_pin(l)).and_then(|p| design.net_of(p)) {
+        if let Edit::InsertBuffer {
+            driving_net, loads, ..
+        } = &mut line.edit
+        {
+            if let Some(net) = loads
+                .first()
+                .and_then(|l| design.find_pin(l))
+                .and_then(|p| design.net_of(p))
+            {
                 *driving_net = design.nets[net].name.clone();
             }
         }
@@ -348,11 +441,16 @@ pub fn revise(start: &Design, lib: &Library, list: &ChangeList, info: &[LineInfo
                 kept_info.push(line_info.clone());
             }
             Err(message) => declines.push(
-                Decline::new(&line_object(&line), &line_option(&line), "hold_floor").at("-", message),
+                Decline::new(&line_object(&line), &line_option(&line), "hold_floor")
+                    .at("-", message),
             ),
         }
     }
-    Revised { list: ChangeList::new(list.header.clone(), lines), info: kept_info, declines }
+    Revised {
+        list: ChangeList::new(list.header.clone(), lines),
+        info: kept_info,
+        declines,
+    }
 }
 
 // ============================================================================
@@ -361,13 +459,23 @@ pub fn revise(start: &Design, lib: &Library, list: &ChangeList, info: &[LineInfo
 
 fn input_output(design: &Design, inst: usize) -> (Option<usize>, Option<usize>) {
     let pins: Vec<usize> = crate::graph::signal_pins(design, inst).collect();
-    let input = pins.iter().copied().find(|&p| design.pins[p].dir == PinDir::Input);
-    let output = pins.iter().copied().find(|&p| design.pins[p].dir == PinDir::Output);
+    let input = pins
+        .iter()
+        .copied()
+        .find(|&p| design.pins[p].dir == PinDir::Input);
+    let output = pins
+        .iter()
+        .copied()
+        .find(|&p| design.pins[p].dir == PinDir::Output);
     (input, output)
 }
 
 fn net_pins(design: &Design, net: usize) -> Vec<String> {
-    let mut pins: Vec<String> = design.nets[net].pins.iter().map(|&p| design.pin_name(p)).collect();
+    let mut pins: Vec<String> = design.nets[net]
+        .pins
+        .iter()
+        .map(|&p| design.pin_name(p))
+        .collect();
     pins.sort();
     pins
 }
@@ -375,7 +483,12 @@ fn net_pins(design: &Design, net: usize) -> Vec<String> {
 // Edits that take a design from what one list leaves to what another
 // leaves, so that timers loaded on the first round's database can check a
 // back-off without a reroute. The result is checked by applying it.
-pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeList) -> Result<Vec<EditLine>, String> {
+pub fn transform(
+    start: &Design,
+    lib: &Library,
+    from: &ChangeList,
+    to: &ChangeList,
+) -> Result<Vec<EditLine>, String> {
     let mut state = changes::dry_replay(start, lib, from).map_err(|f| f.message)?;
     let goal = changes::dry_replay(start, lib, to).map_err(|f| f.message)?;
     let mut lines = Vec::new();
@@ -409,7 +522,10 @@ pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeLi
         }
         let name = state.instances[inst].name.clone();
         let Some(g) = goal.inst(&name) else { continue };
-        let (old, new) = (state.instances[inst].master.clone(), goal.instances[g].master.clone());
+        let (old, new) = (
+            state.instances[inst].master.clone(),
+            goal.instances[g].master.clone(),
+        );
         if old == new {
             continue;
         }
@@ -418,10 +534,21 @@ pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeLi
             _ => false,
         };
         let edit = if same_footprint {
-            Edit::Swap { inst: name, old, new }
+            Edit::Swap {
+                inst: name,
+                old,
+                new,
+            }
         } else {
             let place = &goal.instances[g];
-            Edit::Resize { inst: name, old, new, x: place.x, y: place.y, orient: place.orient.clone() }
+            Edit::Resize {
+                inst: name,
+                old,
+                new,
+                x: place.x,
+                y: place.y,
+                orient: place.orient.clone(),
+            }
         };
         push(&mut state, edit)?;
     }
@@ -431,8 +558,13 @@ pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeLi
     let missing: Vec<usize> = (0..goal.instances.len())
         .filter(|&g| is_live(&goal, g) && state.inst(&goal.instances[g].name).is_none())
         .collect();
-    let waiting: HashSet<usize> = missing.iter().copied().collect();
-    fn terminal(goal: &Design, net: usize, waiting: &HashSet<usize>, out: &mut Vec<String>, depth: usize) {
+    fn terminal(
+        goal: &Design,
+        net: usize,
+        waiting: &HashSet<usize>,
+        out: &mut Vec<String>,
+        depth: usize,
+    ) {
         for &p in &goal.nets[net].pins {
             if goal.is_driver(p) || depth > 64 {
                 continue;
@@ -476,7 +608,6 @@ pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeLi
         };
         push(&mut state, edit)?;
     }
-    let _ = waiting;
 
     // the two designs must now agree net by net
     for (n, net) in goal.nets.iter().enumerate() {
@@ -499,8 +630,18 @@ pub fn transform(start: &Design, lib: &Library, from: &ChangeList, to: &ChangeLi
 
 fn buffer_pin_names(lib: &Library, master: &str) -> Option<(String, String)> {
     let view = timing_view(lib, *lib.by_name.get(master)?)?;
-    let input = view.pins.iter().find(|p| p.dir == PinDir::Input)?.name.clone();
-    let output = view.pins.iter().find(|p| p.dir == PinDir::Output)?.name.clone();
+    let input = view
+        .pins
+        .iter()
+        .find(|p| p.dir == PinDir::Input)?
+        .name
+        .clone();
+    let output = view
+        .pins
+        .iter()
+        .find(|p| p.dir == PinDir::Output)?
+        .name
+        .clone();
     Some((input, output))
 }
 
@@ -509,21 +650,46 @@ fn buffer_pin_names(lib: &Library, master: &str) -> Option<(String, String)> {
 // net is a short lumped wire. Nets the start has no RC for are left out.
 pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> RouteModel {
     let mut model = RouteModel::default();
-    let get = |model: &RouteModel, net: &str| model.nets.get(net).or_else(|| start.nets.get(net)).cloned();
+    let get = |model: &RouteModel, net: &str| {
+        model.nets.get(net).or_else(|| start.nets.get(net)).cloned()
+    };
     let mut gone: HashSet<String> = HashSet::new();
     for line in lines {
         match &line.edit {
-            Edit::RemoveBuffer { inst, master, kept_net, removed_net } => {
-                let Some((a, y)) = buffer_pin_names(lib, master) else { continue };
-                let (Some(kept), Some(removed)) = (get(&model, kept_net), get(&model, removed_net)) else { continue };
-                if let Some(merged) = kept.splice(&format!("{}/{}", inst, a), &removed, &format!("{}/{}", inst, y)) {
+            Edit::RemoveBuffer {
+                inst,
+                master,
+                kept_net,
+                removed_net,
+            } => {
+                let Some((a, y)) = buffer_pin_names(lib, master) else {
+                    continue;
+                };
+                let (Some(kept), Some(removed)) = (get(&model, kept_net), get(&model, removed_net))
+                else {
+                    continue;
+                };
+                if let Some(merged) = kept.splice(
+                    &format!("{}/{}", inst, a),
+                    &removed,
+                    &format!("{}/{}", inst, y),
+                ) {
                     model.nets.insert(kept_net.clone(), merged);
                 }
                 model.nets.remove(removed_net);
                 gone.insert(removed_net.clone());
             }
-            Edit::InsertBuffer { inst, master, driving_net, new_net, loads, .. } => {
-                let Some((a, y)) = buffer_pin_names(lib, master) else { continue };
+            Edit::InsertBuffer {
+                inst,
+                master,
+                driving_net,
+                new_net,
+                loads,
+                ..
+            } => {
+                let Some((a, y)) = buffer_pin_names(lib, master) else {
+                    continue;
+                };
                 let input = format!("{}/{}", inst, a);
                 if let Some(mut driving) = get(&model, driving_net) {
                     let at = loads.first().and_then(|l| driving.node_of(l)).unwrap_or(0);
@@ -533,7 +699,9 @@ pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> Rout
                 }
                 let mut pins = vec![format!("{}/{}", inst, y)];
                 pins.extend(loads.iter().cloned());
-                model.nets.insert(new_net.clone(), Rc::lumped(&pins, 0.2 * loads.len() as f64));
+                model
+                    .nets
+                    .insert(new_net.clone(), Rc::lumped(&pins, 0.2 * loads.len() as f64));
                 gone.remove(new_net);
             }
             _ => {}
@@ -543,7 +711,11 @@ pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> Rout
 }
 
 pub fn annotation(start: &RouteModel, overlay: &RouteModel, net: &str) -> Option<Rc> {
-    overlay.nets.get(net).or_else(|| start.nets.get(net)).cloned()
+    overlay
+        .nets
+        .get(net)
+        .or_else(|| start.nets.get(net))
+        .cloned()
 }
 
 // nets whose pins differ between two designs, by name
@@ -553,16 +725,14 @@ pub fn changed_nets(before: &Design, after: &Design) -> Vec<String> {
         if net.sigtype == crate::design::REMOVED || crate::graph::is_power_net(&net.sigtype) {
             continue;
         }
-        let same = before.net(&net.name).is_some_and(|m| net_pins(before, m) == net_pins(after, n));
+        let same = before
+            .net(&net.name)
+            .is_some_and(|m| net_pins(before, m) == net_pins(after, n));
         if !same {
             names.push(net.name.clone());
         }
     }
     names
-}
-
-pub fn index_by_name(lines: &[EditLine]) -> HashMap<String, usize> {
-    lines.iter().enumerate().map(|(k, l)| (line_object(l), k)).collect()
 }
 
 // ============================================================================
@@ -579,7 +749,11 @@ mod tests {
     use crate::model::{Corner, Endpoint};
 
     fn header() -> Header {
-        Header { start: "0".repeat(64), settings: "0".repeat(64), dbu: 1000 }
+        Header {
+            start: "0".repeat(64),
+            settings: "0".repeat(64),
+            dbu: 1000,
+        }
     }
 
     fn remove(inst: &str, master: &str, kept: &str, removed: &str) -> EditLine {
@@ -595,7 +769,14 @@ mod tests {
     }
 
     fn swap(inst: &str, old: &str, new: &str) -> EditLine {
-        EditLine { group: 0, edit: Edit::Swap { inst: inst.into(), old: old.into(), new: new.into() } }
+        EditLine {
+            group: 0,
+            edit: Edit::Swap {
+                inst: inst.into(),
+                old: old.into(),
+                new: new.into(),
+            },
+        }
     }
 
     fn names(design: &Design, net: &str) -> Vec<String> {
@@ -610,7 +791,10 @@ mod tests {
         let design = testlib::chain(&["HBx1p_SL", "HBx1p_SL"]);
         let list = ChangeList::new(
             header(),
-            vec![remove("u0", "HBx1p_SL", "n0", "n1"), remove("u1", "HBx1p_SL", "n0", "n2")],
+            vec![
+                remove("u0", "HBx1p_SL", "n0", "n1"),
+                remove("u1", "HBx1p_SL", "n0", "n2"),
+            ],
         );
         changes::dry_replay(&design, &lib, &list).unwrap();
         let info = vec![LineInfo::default(), LineInfo::default()];
@@ -619,15 +803,20 @@ mod tests {
             ..Default::default()
         };
         let revised = revise(&design, &lib, &list, &info, &plan);
-        assert_eq!(revised.list.lines, vec![remove("u1", "HBx1p_SL", "n1", "n2")]);
+        assert_eq!(
+            revised.list.lines,
+            vec![remove("u1", "HBx1p_SL", "n1", "n2")]
+        );
         assert_eq!(revised.declines.len(), 1);
         let after = changes::dry_replay(&design, &lib, &revised.list).unwrap();
         assert_eq!(names(&after, "n1"), vec!["r1/D", "u0/Y"]);
 
         // the loaded timers go from the old list to the new one
         let lines = transform(&design, &lib, &list, &revised.list).unwrap();
-        assert!(matches!(&lines[0].edit, Edit::InsertBuffer { inst, driving_net, new_net, loads, .. }
-            if inst == "u0" && driving_net == "n0" && new_net == "n1" && *loads == vec!["r1/D".to_string()]));
+        assert!(
+            matches!(&lines[0].edit, Edit::InsertBuffer { inst, driving_net, new_net, loads, .. }
+            if inst == "u0" && driving_net == "n0" && new_net == "n1" && *loads == vec!["r1/D".to_string()])
+        );
     }
 
     // A swap then a resize of the same cell: reverting the swap takes the
@@ -647,20 +836,31 @@ mod tests {
                 orient: "R0".into(),
             },
         };
-        let list = ChangeList::new(header(), vec![swap("u0", "BUFx4_SL", "BUFx4_L"), resize.clone()]);
+        let list = ChangeList::new(
+            header(),
+            vec![swap("u0", "BUFx4_SL", "BUFx4_L"), resize.clone()],
+        );
         let info = vec![LineInfo::default(); 2];
 
-        let plan = Plan { revert: vec![(0, Decline::new("u0", "swap", "backoff_setup"))], ..Default::default() };
+        let plan = Plan {
+            revert: vec![(0, Decline::new("u0", "swap", "backoff_setup"))],
+            ..Default::default()
+        };
         let revised = revise(&design, &lib, &list, &info, &plan);
         assert!(revised.list.lines.is_empty());
         assert_eq!(revised.declines[1].reason, "dependency");
 
         // reverting only the resize keeps the swap
-        let plan = Plan { revert: vec![(1, Decline::new("u0", "resize", "backoff_electric"))], ..Default::default() };
+        let plan = Plan {
+            revert: vec![(1, Decline::new("u0", "resize", "backoff_electric"))],
+            ..Default::default()
+        };
         let revised = revise(&design, &lib, &list, &info, &plan);
         assert_eq!(revised.list.lines, vec![swap("u0", "BUFx4_SL", "BUFx4_L")]);
         let lines = transform(&design, &lib, &list, &revised.list).unwrap();
-        assert!(matches!(&lines[0].edit, Edit::Resize { old, new, .. } if old == "BUFx2_L" && new == "BUFx4_L"));
+        assert!(
+            matches!(&lines[0].edit, Edit::Resize { old, new, .. } if old == "BUFx2_L" && new == "BUFx4_L")
+        );
     }
 
     // A rebuffered group is reverted whole, and a later swap of one of its
@@ -669,7 +869,10 @@ mod tests {
     fn group_reverts_whole() {
         let lib = testlib::library();
         let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL", "BUFx2_SL"]);
-        let mut list_lines = vec![remove("u0", "BUFx2_SL", "n0", "n1"), remove("u1", "BUFx2_SL", "n0", "n2")];
+        let mut list_lines = vec![
+            remove("u0", "BUFx2_SL", "n0", "n1"),
+            remove("u1", "BUFx2_SL", "n0", "n2"),
+        ];
         for l in list_lines.iter_mut() {
             l.group = 7;
         }
@@ -690,16 +893,25 @@ mod tests {
         list_lines.push(swap("u2", "BUFx2_SL", "BUFx2_L"));
         let list = ChangeList::new(header(), list_lines);
         changes::dry_replay(&design, &lib, &list).unwrap();
-        let plan = Plan { revert: vec![(1, Decline::new("u1", "remove_buffer", "backoff_setup"))], ..Default::default() };
+        let plan = Plan {
+            revert: vec![(1, Decline::new("u1", "remove_buffer", "backoff_setup"))],
+            ..Default::default()
+        };
         let revised = revise(&design, &lib, &list, &vec![LineInfo::default(); 5], &plan);
         assert_eq!(revised.list.lines, vec![swap("u2", "BUFx2_SL", "BUFx2_L")]);
         let reasons: Vec<&str> = revised.declines.iter().map(|d| d.reason).collect();
-        assert_eq!(reasons, vec!["backoff_setup", "dependency", "dependency", "dependency"]);
+        assert_eq!(
+            reasons,
+            vec!["backoff_setup", "dependency", "dependency", "dependency"]
+        );
 
         // the timers reinsert both buffers and drop the new one
         let lines = transform(&design, &lib, &list, &revised.list).unwrap();
         let kinds: Vec<&str> = lines.iter().map(|l| changes::kind_name(&l.edit)).collect();
-        assert_eq!(kinds, vec!["remove_buffer", "insert_buffer", "insert_buffer"]);
+        assert_eq!(
+            kinds,
+            vec!["remove_buffer", "insert_buffer", "insert_buffer"]
+        );
     }
 
     #[test]
@@ -710,9 +922,21 @@ mod tests {
         // start: r1/D at 30 ps setup and 8 ps hold in every scene; WNS 0
         let mut timing = start(&design, 30.0, 8.0);
         for (_, t) in timing.iter_mut() {
-            t.endpoints.push(Endpoint { pin: "other".into(), setup_slack: Some(0.0), hold_slack: Some(0.0), clock: "c".into() });
+            t.endpoints.push(Endpoint {
+                pin: "other".into(),
+                setup_slack: Some(0.0),
+                hold_slack: Some(0.0),
+                clock: "c".into(),
+            });
         }
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let list = ChangeList::new(
             header(),
             vec![
@@ -731,8 +955,16 @@ mod tests {
             ],
         );
         let info = vec![
-            LineInfo { sites: vec!["u1/Y".into()], late: [12.0, 6.0], ..Default::default() },
-            LineInfo { sites: vec!["u0/Y".into()], late: [8.0, 4.0], ..Default::default() },
+            LineInfo {
+                sites: vec!["u1/Y".into()],
+                late: [12.0, 6.0],
+                ..Default::default()
+            },
+            LineInfo {
+                sites: vec!["u0/Y".into()],
+                late: [8.0, 4.0],
+                ..Default::default()
+            },
         ];
 
         // setup falls to -4 at func/slow (bar 0): the swap goes first
@@ -767,7 +999,10 @@ mod tests {
         let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
         let routes = RouteModel::default();
         let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
-        let ctx = Context { est: Some(&est), ..ctx };
+        let ctx = Context {
+            est: Some(&est),
+            ..ctx
+        };
         let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
         for e in after[3].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
             e.hold_slack = Some(-3.0);
@@ -776,8 +1011,10 @@ mod tests {
         assert!(planned.revert.is_empty());
         assert_eq!(planned.inserts.len(), 1);
         let (line, _) = &planned.inserts[0];
-        assert!(matches!(&line.edit, Edit::InsertBuffer { loads, driving_net, .. }
-            if *loads == vec!["r1/D".to_string()] && driving_net == "n3"));
+        assert!(
+            matches!(&line.edit, Edit::InsertBuffer { loads, driving_net, .. }
+            if *loads == vec!["r1/D".to_string()] && driving_net == "n3")
+        );
         let revised = revise(&design, &lib, &list, &info, &planned);
         assert_eq!(revised.list.lines.len(), 3);
         changes::dry_replay(&design, &lib, &revised.list).unwrap();
@@ -793,7 +1030,14 @@ mod tests {
         let design = testlib::chain(&["BUFx4_SL", "BUFx4_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = start(&design, 30.0, 8.0);
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let list = ChangeList::new(
             header(),
             vec![
@@ -812,10 +1056,21 @@ mod tests {
             ],
         );
         let info = vec![
-            LineInfo { at: Some((1000, 0)), nets: vec!["n9".into()], ..Default::default() },
-            LineInfo { at: Some((2000, 0)), ..Default::default() },
+            LineInfo {
+                at: Some((1000, 0)),
+                nets: vec!["n9".into()],
+                ..Default::default()
+            },
+            LineInfo {
+                at: Some((2000, 0)),
+                ..Default::default()
+            },
         ];
-        let issues = RouteIssues { start_violations: 0, violations: vec![(2300, 100)], blocked: vec!["n9".into()] };
+        let issues = RouteIssues {
+            start_violations: 0,
+            violations: vec![(2300, 100)],
+            blocked: vec!["n9".into()],
+        };
         let patterns = Patterns::default();
         let ctx = Context {
             lib: &lib,
@@ -831,7 +1086,8 @@ mod tests {
         let timings: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
         let planned = plan(&ctx, &list, &info, &timings);
         // the swap moved nothing, so a lost pin on its net is not its doing
-        let reverted: Vec<(usize, &str)> = planned.revert.iter().map(|(k, d)| (*k, d.reason)).collect();
+        let reverted: Vec<(usize, &str)> =
+            planned.revert.iter().map(|(k, d)| (*k, d.reason)).collect();
         assert_eq!(reverted, vec![(1, "backoff_route")]);
     }
 }

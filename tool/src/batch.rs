@@ -101,7 +101,11 @@ fn pin_budgets(graph: &Graph, slack: &[f64], ends: &HashMap<usize, (f64, f64, bo
     }
     (0..n)
         .map(|p| {
-            let s = if slack[p].is_nan() { f64::NEG_INFINITY } else { slack[p] };
+            let s = if slack[p].is_nan() {
+                f64::NEG_INFINITY
+            } else {
+                slack[p]
+            };
             let mut b = f64::INFINITY;
             if own_floor[p].is_finite() {
                 b = b.min((s - own_floor[p]).max(own_margin[p]));
@@ -136,7 +140,12 @@ pub struct Tracker<'a> {
 
 impl<'a> Tracker<'a> {
     // timings: the present timing of every scene, in the floors' order
-    pub fn new(graph: &'a Graph, floors: &'a Floors, timings: Vec<&'a SceneTiming>, area: f64) -> Tracker<'a> {
+    pub fn new(
+        graph: &'a Graph,
+        floors: &'a Floors,
+        timings: Vec<&'a SceneTiming>,
+        area: f64,
+    ) -> Tracker<'a> {
         let n = graph.names.len();
         let mut budgets = Vec::new();
         for (s, scene) in floors.scenes.iter().enumerate() {
@@ -155,7 +164,10 @@ impl<'a> Tracker<'a> {
                     .collect();
                 let mut ends = HashMap::new();
                 for e in &timing.endpoints {
-                    let (Some(p), Some(f)) = (graph.pin(&e.pin), scene.endpoints.get(&e.pin)) else { continue };
+                    let (Some(p), Some(f)) = (graph.pin(&e.pin), scene.endpoints.get(&e.pin))
+                    else {
+                        continue;
+                    };
                     let (now, start, floor) = if hold {
                         (e.hold_slack, f.hold_start, f.hold_spend)
                     } else {
@@ -232,7 +244,10 @@ impl<'a> Tracker<'a> {
         while let Some(Reverse((_, v))) = heap.pop() {
             self.stamp[v] = 0;
             let budget = &self.budgets[b];
-            let upstream = graph.live_fanin(v).map(|e| budget.arr[e.from]).fold(0.0, f64::max);
+            let upstream = graph
+                .live_fanin(v)
+                .map(|e| budget.arr[e.from])
+                .fold(0.0, f64::max);
             let value = budget.loss[v] + upstream;
             if value > budget.arr[v] + EPS || (v == from && value != budget.arr[v]) {
                 self.set(b, Field::Arr, v, value);
@@ -295,8 +310,9 @@ impl<'a> Tracker<'a> {
                         None => continue,
                     },
                 };
-                let allowed = scene.pins.get(name).map(|f| f.allowed(e.check)).unwrap_or(0.0);
-                if e.value - limit > allowed + EPS {
+                let floor = scene.pins.get(name).copied().unwrap_or_default();
+                let ceiling = floor.spend_ceiling(e.check, limit, self.floors.noise_for(e.check));
+                if e.value > ceiling + EPS {
                     let reason = match e.check {
                         Check::Slew => "slew",
                         Check::Cap => "cap",
@@ -305,7 +321,10 @@ impl<'a> Tracker<'a> {
                     return Err(Refusal {
                         reason,
                         scene: Some(s),
-                        detail: format!("{} {:.3} limit {:.3} allowed excess {:.3}", name, e.value, limit, allowed),
+                        detail: format!(
+                            "{} {:.3} limit {:.3} spending ceiling {:.3}",
+                            name, e.value, limit, ceiling
+                        ),
                     });
                 }
             }
@@ -316,7 +335,20 @@ impl<'a> Tracker<'a> {
     // Adds an edit's estimated losses, or refuses it and leaves every
     // budget as it was.
     pub fn try_add(&mut self, effect: &Effect) -> Result<(), Refusal> {
-        let busy = |reason: &str| Refusal { reason: "busy", scene: None, detail: reason.to_string() };
+        self.add(effect, true)
+    }
+
+    // Whether an edit would fit, leaving every budget as it was.
+    pub fn probe(&mut self, effect: &Effect) -> Result<(), Refusal> {
+        self.add(effect, false)
+    }
+
+    fn add(&mut self, effect: &Effect, keep: bool) -> Result<(), Refusal> {
+        let busy = |reason: &str| Refusal {
+            reason: "busy",
+            scene: None,
+            detail: reason.to_string(),
+        };
         if effect.insts.iter().any(|i| self.insts.contains(i)) {
             return Err(busy("instance already in the batch"));
         }
@@ -327,7 +359,11 @@ impl<'a> Tracker<'a> {
             return Err(Refusal {
                 reason: "area",
                 scene: None,
-                detail: format!("area {:.3} over the start's {:.3}", self.area + effect.area, self.floors.area),
+                detail: format!(
+                    "area {:.3} over the start's {:.3}",
+                    self.area + effect.area,
+                    self.floors.area
+                ),
             });
         }
         self.check_electric(effect)?;
@@ -369,11 +405,19 @@ impl<'a> Tracker<'a> {
                     );
                     let scene = budget.scene;
                     self.rollback();
-                    return Err(Refusal { reason, scene: Some(scene), detail });
+                    return Err(Refusal {
+                        reason,
+                        scene: Some(scene),
+                        detail,
+                    });
                 }
             }
         }
 
+        if !keep {
+            self.rollback();
+            return Ok(());
+        }
         self.undo.clear();
         self.area += effect.area;
         self.insts.extend(effect.insts.iter().copied());
@@ -419,8 +463,15 @@ pub fn select(tracker: &mut Tracker, candidates: Vec<Candidate>, limit: usize) -
 }
 
 pub fn refusal_decline(floors: &Floors, candidate: &Candidate, refusal: &Refusal) -> Decline {
-    let scene = refusal.scene.map(|s| floors.scenes[s].scene.name()).unwrap_or_else(|| "-".into());
-    candidate.decline(refusal.reason, &scene, format!("estimate: {}", refusal.detail))
+    let scene = refusal
+        .scene
+        .map(|s| floors.scenes[s].scene.name())
+        .unwrap_or_else(|| "-".into());
+    candidate.decline(
+        refusal.reason,
+        &scene,
+        format!("estimate: {}", refusal.detail),
+    )
 }
 
 // ============================================================================
@@ -445,7 +496,10 @@ pub struct Outcome {
 }
 
 fn lines_of(batch: &[Candidate], which: &[usize]) -> Vec<EditLine> {
-    which.iter().flat_map(|&k| batch[k].lines.iter().cloned()).collect()
+    which
+        .iter()
+        .flat_map(|&k| batch[k].lines.iter().cloned())
+        .collect()
 }
 
 // A cell's own nets are loaded again on revert as well, in case the timer
@@ -453,21 +507,36 @@ fn lines_of(batch: &[Candidate], which: &[usize]) -> Vec<EditLine> {
 fn restores_of(batch: &[Candidate], which: &[usize]) -> Vec<(String, [Rc; 2])> {
     which
         .iter()
-        .flat_map(|&k| batch[k].effect.restore.iter().chain(batch[k].effect.keep.iter()).cloned())
+        .flat_map(|&k| {
+            batch[k]
+                .effect
+                .restore
+                .iter()
+                .chain(batch[k].effect.keep.iter())
+                .cloned()
+        })
         .collect()
 }
 
 // Applies a batch in every scene, annotates what it touched, and reverts
 // edits in the fan-in of each endpoint below its spending floor, largest
 // estimated loss first, until every endpoint and pin is back above its floor.
-pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<Candidate>) -> crate::Result<Outcome> {
+pub fn verify(
+    timer: &mut dyn Timer,
+    floors: &Floors,
+    graph: &Graph,
+    batch: Vec<Candidate>,
+) -> crate::Result<Outcome> {
     let all: Vec<usize> = (0..batch.len()).collect();
     let mut declines = Vec::new();
     timer.apply(&lines_of(&batch, &all))?;
 
     // Annotation: new and merged nets always; the nets of a swapped or
     // resized cell only where the timer dropped what it had.
-    let annotate: Vec<(String, [Rc; 2])> = batch.iter().flat_map(|c| c.effect.annotate.iter().cloned()).collect();
+    let annotate: Vec<(String, [Rc; 2])> = batch
+        .iter()
+        .flat_map(|c| c.effect.annotate.iter().cloned())
+        .collect();
     if !annotate.is_empty() {
         timer.annotate(&annotate)?;
     }
@@ -487,7 +556,11 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
         .copied()
         .filter(|&k| {
             let effect = &batch[k].effect;
-            effect.annotate.iter().chain(effect.keep.iter()).any(|(n, _)| missing.contains(n))
+            effect
+                .annotate
+                .iter()
+                .chain(effect.keep.iter())
+                .any(|(n, _)| missing.contains(n))
         })
         .collect();
     if !bare.is_empty() {
@@ -512,7 +585,12 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
                 retry.push(candidate);
             }
         }
-        return Ok(Outcome { kept: Vec::new(), declines, retry, timing: None });
+        return Ok(Outcome {
+            kept: Vec::new(),
+            declines,
+            retry,
+            timing: None,
+        });
     }
 
     let mut live: Vec<bool> = vec![true; batch.len()];
@@ -523,7 +601,7 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
         let mut electric = Vec::new();
         for (s, t) in timing.iter().enumerate() {
             misses.extend(floors.endpoint_misses(s, t, Level::Spend));
-            electric.extend(floors.electric_misses(s, t));
+            electric.extend(floors.electric_misses_at(s, t, Level::Spend));
         }
         if misses.is_empty() && electric.is_empty() {
             break;
@@ -532,29 +610,57 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
         let mut revert: Vec<(usize, Decline)> = Vec::new();
         let mut chosen = vec![false; batch.len()];
         for miss in &misses {
-            let Some(pin) = graph.pin(&miss.pin) else { continue };
+            let Some(pin) = graph.pin(&miss.pin) else {
+                continue;
+            };
             let cone = graph.fanin_cone(&[pin]);
             let corner = floors.scenes[miss.scene].corner;
             let culprit = (0..batch.len())
                 .filter(|&k| live[k] && batch[k].effect.deltas[corner].iter().any(|d| cone[d.pin]))
-                .max_by(|&a, &b| batch[a].loss(corner, miss.hold).total_cmp(&batch[b].loss(corner, miss.hold)));
+                .max_by(|&a, &b| {
+                    batch[a]
+                        .loss(corner, miss.hold)
+                        .total_cmp(&batch[b].loss(corner, miss.hold))
+                });
             if let Some(k) = culprit {
                 if !chosen[k] {
                     chosen[k] = true;
-                    let reason = if miss.hold { "hold_floor" } else { "setup_floor" };
-                    let detail = format!("{} slack {:.3} floor {:.3}", miss.pin, miss.slack, miss.floor);
-                    revert.push((k, batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail)));
+                    let reason = if miss.hold {
+                        "hold_floor"
+                    } else {
+                        "setup_floor"
+                    };
+                    let detail = format!(
+                        "{} slack {:.3} floor {:.3}",
+                        miss.pin, miss.slack, miss.floor
+                    );
+                    revert.push((
+                        k,
+                        batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail),
+                    ));
                 }
             }
         }
         for miss in &electric {
-            let Some(pin) = graph.pin(&miss.pin) else { continue };
+            let Some(pin) = graph.pin(&miss.pin) else {
+                continue;
+            };
             for k in 0..batch.len() {
                 if !live[k] || chosen[k] {
                     continue;
                 }
-                let touches = batch[k].effect.electric.iter().flatten().any(|e| e.pin == pin)
-                    || batch[k].effect.deltas.iter().flatten().any(|d| d.pin == pin);
+                let touches = batch[k]
+                    .effect
+                    .electric
+                    .iter()
+                    .flatten()
+                    .any(|e| e.pin == pin)
+                    || batch[k]
+                        .effect
+                        .deltas
+                        .iter()
+                        .flatten()
+                        .any(|d| d.pin == pin);
                 if touches {
                     chosen[k] = true;
                     let reason = match miss.check {
@@ -563,7 +669,10 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
                         Check::Fanout => "fanout",
                     };
                     let detail = format!("{} {:.3} limit {:.3}", miss.pin, miss.value, miss.limit);
-                    revert.push((k, batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail)));
+                    revert.push((
+                        k,
+                        batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail),
+                    ));
                 }
             }
         }
@@ -575,7 +684,10 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
                 (Some(m), _) => (
                     if m.hold { "hold_floor" } else { "setup_floor" },
                     floors.scenes[m.scene].scene.name(),
-                    format!("{} slack {:.3} floor {:.3}, not in any edit's cone", m.pin, m.slack, m.floor),
+                    format!(
+                        "{} slack {:.3} floor {:.3}, not in any edit's cone",
+                        m.pin, m.slack, m.floor
+                    ),
                 ),
                 (None, Some(e)) => (
                     match e.check {
@@ -584,7 +696,10 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
                         Check::Fanout => "fanout",
                     },
                     floors.scenes[e.scene].scene.name(),
-                    format!("{} {:.3} limit {:.3}, not near any edit", e.pin, e.value, e.limit),
+                    format!(
+                        "{} {:.3} limit {:.3}, not near any edit",
+                        e.pin, e.value, e.limit
+                    ),
                 ),
                 (None, None) => unreachable!(),
             };
@@ -619,7 +734,12 @@ pub fn verify(timer: &mut dyn Timer, floors: &Floors, graph: &Graph, batch: Vec<
         .zip(live)
         .filter_map(|(c, l)| l.then_some(c))
         .collect();
-    Ok(Outcome { kept, declines, retry: Vec::new(), timing: Some(timing) })
+    Ok(Outcome {
+        kept,
+        declines,
+        retry: Vec::new(),
+        timing: Some(timing),
+    })
 }
 
 // ============================================================================
@@ -637,7 +757,10 @@ pub mod tests {
         let mut v = Vec::new();
         for mode in ["func", "test"] {
             for corner in ["slow", "fast"] {
-                v.push(Scene { mode: mode.into(), corner: corner.into() });
+                v.push(Scene {
+                    mode: mode.into(),
+                    corner: corner.into(),
+                });
             }
         }
         v
@@ -663,7 +786,10 @@ pub mod tests {
 
     fn effect_at(pin: usize, late: f64, early: f64) -> Effect {
         let d = Delta { pin, late, early };
-        Effect { deltas: [vec![d], vec![d]], ..Default::default() }
+        Effect {
+            deltas: [vec![d], vec![d]],
+            ..Default::default()
+        }
     }
 
     fn fixture() -> (Library, Design, Graph, Vec<(Scene, SceneTiming)>) {
@@ -687,7 +813,14 @@ pub mod tests {
     #[test]
     fn losses_add_along_a_path() {
         let (_, _, graph, timing) = fixture();
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
         let u0 = graph.pin("u0/Y").unwrap();
@@ -719,7 +852,9 @@ pub mod tests {
             .inst("u1", "BUFx2_SL", 0)
             .inst("r1", "DFFx1_SL", 0)
             .inst("r2", "DFFx1_SL", 0);
-        b.net("a", &["r0/QN", "u0/A"]).net("b", &["u0/Y", "u1/A", "r2/D"]).net("c", &["u1/Y", "r1/D"]);
+        b.net("a", &["r0/QN", "u0/A"])
+            .net("b", &["u0/Y", "u1/A", "r2/D"])
+            .net("c", &["u1/Y", "r1/D"]);
         let design = b.build();
         let graph = Graph::build(&design, &lib);
         let make = |r1: f64, r2: f64| -> Vec<(Scene, SceneTiming)> {
@@ -742,7 +877,14 @@ pub mod tests {
                 .collect()
         };
         let timing = make(47.6, 200.0);
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         assert_eq!(floors.scenes[0].endpoints["r2/D"].setup_spend, Some(57.6));
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views.clone(), 0.0);
@@ -758,7 +900,14 @@ pub mod tests {
     #[test]
     fn refusal_leaves_budgets_untouched() {
         let (_, _, graph, timing) = fixture();
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
         let u0 = graph.pin("u0/Y").unwrap();
@@ -821,7 +970,14 @@ pub mod tests {
     #[test]
     fn verify_reverts_the_largest_in_the_cone() {
         let (lib, design, graph, timing) = fixture();
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
         let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
         let routes = RouteModel::default();
@@ -834,7 +990,11 @@ pub mod tests {
             batch.push(Candidate {
                 lines: vec![EditLine {
                     group: 0,
-                    edit: crate::model::Edit::Swap { inst: name.into(), old: "BUFx2_SL".into(), new: "BUFx2_L".into() },
+                    edit: crate::model::Edit::Swap {
+                        inst: name.into(),
+                        old: "BUFx2_SL".into(),
+                        new: "BUFx2_L".into(),
+                    },
                 }],
                 effect,
                 label: name.into(),
@@ -870,7 +1030,14 @@ pub mod tests {
     #[test]
     fn unannotated_net_refuses_the_batch() {
         let (lib, design, graph, timing) = fixture();
-        let floors = Floors::new(&timing, 10.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
         let routes = RouteModel::default();
         let est = Estimator::new(&lib, &design, &graph, [&slow, &slow], [&routes, &routes]);
@@ -879,8 +1046,20 @@ pub mod tests {
         let u0 = design.inst_by_name["u0"];
         let swap = est.master_change(u0, lib.by_name["BUFx2_L"]).unwrap();
         let batch = vec![
-            Candidate { lines: vec![], effect, label: "u1".into(), option: "remove".into(), saved: 13.0 },
-            Candidate { lines: vec![], effect: swap, label: "u0".into(), option: "swap".into(), saved: 12.0 },
+            Candidate {
+                lines: vec![],
+                effect,
+                label: "u1".into(),
+                option: "remove".into(),
+                saved: 13.0,
+            },
+            Candidate {
+                lines: vec![],
+                effect: swap,
+                label: "u0".into(),
+                option: "swap".into(),
+                saved: 12.0,
+            },
         ];
         let mut bare = HashSet::new();
         bare.insert("n1".to_string());

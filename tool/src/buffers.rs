@@ -4,6 +4,7 @@
 
 use std::collections::HashSet;
 
+use crate::batch::Tracker;
 use crate::estimate::{Effect, Estimator};
 use crate::graph::is_live;
 use crate::model::{CellKind, Edit, EditLine};
@@ -57,7 +58,11 @@ impl Removal {
     // Every line keeps the chain's first input net, which survives because
     // its driver does; a chain takes one group number.
     pub fn lines(&self, est: &Estimator, groups: &mut Groups) -> Vec<EditLine> {
-        let group = if self.chain.len() > 1 { groups.take() } else { 0 };
+        let group = if self.chain.len() > 1 {
+            groups.take()
+        } else {
+            0
+        };
         let design = est.design;
         let kept = design.nets[self.effect.nets[0]].name.clone();
         self.chain
@@ -80,11 +85,15 @@ fn removable(est: &Estimator, protection: &Protection, inst: usize) -> bool {
     if !is_live(est.design, inst) || protection.guard[inst] != Guard::Free {
         return false;
     }
-    let Some(m) = est.masters[inst] else { return false };
+    let Some(m) = est.masters[inst] else {
+        return false;
+    };
     if est.lib.masters[m].kind != CellKind::Buffer {
         return false;
     }
-    let Some((a, y)) = est.buffer_pins(inst) else { return false };
+    let Some((a, y)) = est.buffer_pins(inst) else {
+        return false;
+    };
     let (input, output) = (est.design.pin_net[a], est.design.pin_net[y]);
     if !protection.net_free(input) || !protection.net_free(output) {
         return false;
@@ -99,7 +108,11 @@ fn removable(est: &Estimator, protection: &Protection, inst: usize) -> bool {
 // Chains of repeaters, each link a net whose only load is the next one, and
 // every removable buffer on its own. A chain comes first so that it is
 // judged whole before its members are tried alone.
-pub fn candidates(est: &Estimator, protection: &Protection, roles: &[Role]) -> Vec<(Vec<usize>, bool)> {
+pub fn candidates(
+    est: &Estimator,
+    protection: &Protection,
+    roles: &[Role],
+) -> Vec<(Vec<usize>, bool)> {
     let ok: Vec<bool> = (0..est.design.instances.len())
         .map(|i| removable(est, protection, i))
         .collect();
@@ -144,15 +157,58 @@ pub fn candidates(est: &Estimator, protection: &Protection, roles: &[Role]) -> V
     result
 }
 
+// A buffer is a hold cell when removing it alone would, on the estimate,
+// take some endpoint below its hold spending floor in some scene; every
+// other removable buffer is a repeater. Roles of other cells stay.
+pub fn classify(
+    est: &Estimator,
+    tracker: &mut Tracker,
+    protection: &Protection,
+    roles: &mut [Role],
+) {
+    for (inst, role) in roles.iter_mut().enumerate() {
+        if !removable(est, protection, inst) {
+            continue;
+        }
+        let Some(mut effect) = est.removal(&[inst]) else {
+            continue;
+        };
+        // only the hold side decides
+        for d in effect.deltas.iter_mut().flatten() {
+            d.late = 0.0;
+        }
+        effect.electric = Default::default();
+        effect.area = 0.0;
+        *role = match tracker.probe(&effect) {
+            Err(refusal) if refusal.reason == "hold_floor" => Role::Hold,
+            _ => Role::Repeater,
+        };
+    }
+}
+
 // Removals ranked like cell options, skipping those already declined by
 // label.
-pub fn removals(est: &Estimator, protection: &Protection, roles: &[Role], declined: &HashSet<String>) -> Vec<Removal> {
+pub fn removals(
+    est: &Estimator,
+    protection: &Protection,
+    roles: &[Role],
+    declined: &HashSet<String>,
+) -> Vec<Removal> {
     let mut found = Vec::new();
     for (chain, hold) in candidates(est, protection, roles) {
-        let Some(effect) = est.removal(&chain) else { continue };
+        let Some(effect) = est.removal(&chain) else {
+            continue;
+        };
         let saved = -effect.leakage;
-        let delay = effect.delay_added();
-        let removal = Removal { chain, hold, saved, delay, score: score(saved, delay), effect };
+        let delay = est.path_added(&effect, crate::estimate::SLOW);
+        let removal = Removal {
+            chain,
+            hold,
+            saved,
+            delay,
+            score: score(saved, delay),
+            effect,
+        };
         if declined.contains(&removal.label(est)) {
             continue;
         }
@@ -181,7 +237,11 @@ mod tests {
     use crate::model::{Corner, Design, Library};
     use crate::protect::Patterns;
 
-    fn run(design: &Design, lib: &Library, roles: impl Fn(&str) -> Role) -> Vec<(Vec<String>, bool)> {
+    fn run(
+        design: &Design,
+        lib: &Library,
+        roles: impl Fn(&str) -> Role,
+    ) -> Vec<(Vec<String>, bool)> {
         let graph = Graph::build(design, lib);
         let timing = testlib::flat_timing(design, 20.0, 4.0, 80.0, 30.0);
         let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
@@ -191,7 +251,14 @@ mod tests {
         let roles: Vec<Role> = design.instances.iter().map(|i| roles(&i.name)).collect();
         candidates(&est, &protection, &roles)
             .into_iter()
-            .map(|(c, h)| (c.iter().map(|&i| design.instances[i].name.clone()).collect(), h))
+            .map(|(c, h)| {
+                (
+                    c.iter()
+                        .map(|&i| design.instances[i].name.clone())
+                        .collect(),
+                    h,
+                )
+            })
             .collect()
     }
 
@@ -199,7 +266,13 @@ mod tests {
     fn repeater_chain_is_one_candidate() {
         let lib = testlib::library();
         let design = testlib::chain(&["INVx2_SL", "BUFx2_SL", "BUFx4_SL", "BUFx2_SL", "INVx2_SL"]);
-        let found = run(&design, &lib, |n| if n.starts_with('u') { Role::Repeater } else { Role::Register });
+        let found = run(&design, &lib, |n| {
+            if n.starts_with('u') {
+                Role::Repeater
+            } else {
+                Role::Register
+            }
+        });
         assert_eq!(found[0].0, vec!["u1", "u2", "u3"]);
         assert_eq!(found.len(), 4);
 
@@ -208,16 +281,30 @@ mod tests {
         let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
         let routes = RouteModel::default();
         let est = Estimator::new(&lib, &design, &graph, [&slow, &slow], [&routes, &routes]);
-        let chain: Vec<usize> = ["u1", "u2", "u3"].iter().map(|n| design.inst_by_name[*n]).collect();
+        let chain: Vec<usize> = ["u1", "u2", "u3"]
+            .iter()
+            .map(|n| design.inst_by_name[*n])
+            .collect();
         let effect = est.removal(&chain).unwrap();
-        let removal = Removal { chain, hold: false, saved: 1.0, delay: 0.0, score: 1.0, effect };
+        let removal = Removal {
+            chain,
+            hold: false,
+            saved: 1.0,
+            delay: 0.0,
+            score: 1.0,
+            effect,
+        };
         let mut groups = Groups::after(6);
         let lines = removal.lines(&est, &mut groups);
         assert!(lines.iter().all(|l| l.group == 7));
         let kept: Vec<&str> = lines
             .iter()
             .map(|l| match &l.edit {
-                Edit::RemoveBuffer { kept_net, removed_net, .. } => {
+                Edit::RemoveBuffer {
+                    kept_net,
+                    removed_net,
+                    ..
+                } => {
                     assert!(removed_net.starts_with('n'));
                     kept_net.as_str()
                 }
@@ -232,7 +319,10 @@ mod tests {
             copy.apply(&lib, &line.edit).unwrap();
         }
         let n1 = copy.net_by_name["n1"];
-        assert!(copy.nets[n1].pins.iter().any(|&p| copy.pin_name(p) == "u4/A"));
+        assert!(copy.nets[n1]
+            .pins
+            .iter()
+            .any(|&p| copy.pin_name(p) == "u4/A"));
     }
 
     #[test]
@@ -249,9 +339,59 @@ mod tests {
             .net("n2", &["h1/Y", "r1/D"])
             .net("po", &["out/Y", "<po"]);
         let design = b.build();
-        let found = run(&design, &lib, |n| if n.starts_with('h') { Role::Hold } else { Role::Logic });
+        let found = run(&design, &lib, |n| {
+            if n.starts_with('h') {
+                Role::Hold
+            } else {
+                Role::Logic
+            }
+        });
         let names: Vec<Vec<String>> = found.iter().map(|(c, _)| c.clone()).collect();
         assert_eq!(names, vec![vec!["h0".to_string()], vec!["h1".to_string()]]);
         assert!(found.iter().all(|(_, hold)| *hold));
+    }
+
+    #[test]
+    fn hold_role_comes_from_the_estimate() {
+        use crate::batch::tests::start;
+        use crate::floors::{Floors, Guards};
+        use crate::model::SceneTiming;
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "HBx1p_SL"]);
+        let graph = Graph::build(&design, &lib);
+        let protection = Protection::find(&design, &lib, &Patterns::default());
+        let role_of = |hold: f64| {
+            let timing = start(&design, 80.0, hold);
+            let floors = Floors::new(
+                &timing,
+                10.0,
+                Guards {
+                    setup: 10.0,
+                    hold: 5.0,
+                },
+            );
+            let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
+            let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
+            let routes = RouteModel::default();
+            let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+            let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
+            let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
+            let mut roles = vec![Role::Logic; design.instances.len()];
+            classify(&est, &mut tracker, &protection, &mut roles);
+            // probing leaves the budgets as they were
+            let u1 = design.inst_by_name["u1"];
+            let mut again = est.removal(&[u1]).unwrap();
+            for d in again.deltas.iter_mut().flatten() {
+                d.late = 0.0;
+            }
+            again.electric = Default::default();
+            let first = tracker.probe(&again).is_ok();
+            assert_eq!(tracker.probe(&again).is_ok(), first);
+            assert_eq!(!first, roles[u1] == Role::Hold);
+            roles[u1]
+        };
+        // 3 ps of hold slack cannot lose the delay cell, 100 ps can
+        assert_eq!(role_of(3.0), Role::Hold);
+        assert_eq!(role_of(100.0), Role::Repeater);
     }
 }

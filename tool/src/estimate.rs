@@ -5,7 +5,7 @@
 use std::collections::HashMap;
 
 use crate::graph::{signal_pins, timing_view, Graph};
-use crate::model::{Arc, ArcKind, Corner, Design, Library, LibPin, PinDir, SceneTiming, Table};
+use crate::model::{Arc, ArcKind, Corner, Design, LibPin, Library, PinDir, SceneTiming, Table};
 use crate::spef::{NetRc, NodeKind};
 
 pub const SLOW: usize = 0;
@@ -28,7 +28,11 @@ fn segment(index: &[f64], x: f64) -> (usize, usize, f64) {
         i += 1;
     }
     let span = index[i + 1] - index[i];
-    let t = if span.abs() > 0.0 { (x - index[i]) / span } else { 0.0 };
+    let t = if span.abs() > 0.0 {
+        (x - index[i]) / span
+    } else {
+        0.0
+    };
     (i, i + 1, t)
 }
 
@@ -68,10 +72,21 @@ fn pair(a: Option<f64>, b: Option<f64>) -> Option<(f64, f64)> {
 }
 
 pub fn eval_arc(arc: &Arc, slew: f64, load: f64) -> Option<ArcValue> {
-    let (late, early) = pair(lookup(&arc.rise_delay, slew, load), lookup(&arc.fall_delay, slew, load))?;
-    let (slew_late, slew_early) =
-        pair(lookup(&arc.rise_slew, slew, load), lookup(&arc.fall_slew, slew, load)).unwrap_or((slew, slew));
-    Some(ArcValue { late, early, slew_late, slew_early })
+    let (late, early) = pair(
+        lookup(&arc.rise_delay, slew, load),
+        lookup(&arc.fall_delay, slew, load),
+    )?;
+    let (slew_late, slew_early) = pair(
+        lookup(&arc.rise_slew, slew, load),
+        lookup(&arc.fall_slew, slew, load),
+    )
+    .unwrap_or((slew, slew));
+    Some(ArcValue {
+        late,
+        early,
+        slew_late,
+        slew_early,
+    })
 }
 
 // ============================================================================
@@ -167,7 +182,10 @@ impl Rc {
             }
         }
 
-        let mut result = Elmore { total_cap: total, ..Default::default() };
+        let mut result = Elmore {
+            total_cap: total,
+            ..Default::default()
+        };
         for (pin, node) in &self.pins {
             result.delay.insert(pin.clone(), delay[*node]);
             result.resistance.insert(pin.clone(), resistance[*node]);
@@ -184,9 +202,12 @@ impl Rc {
         let offset = self.cap.len();
         let mut merged = self.clone();
         merged.cap.extend(child.cap.iter().copied());
-        merged
-            .res
-            .extend(child.res.iter().map(|&(a, b, r)| (a + offset, b + offset, r)));
+        merged.res.extend(
+            child
+                .res
+                .iter()
+                .map(|&(a, b, r)| (a + offset, b + offset, r)),
+        );
         merged.res.push((here, there + offset, 0.0));
         merged.pins.retain(|(p, _)| p != at);
         merged.pins.extend(
@@ -245,7 +266,11 @@ pub fn spef_unescape(name: &str) -> String {
 // A net read from SPEF, with its pins renamed to the design's pin names;
 // pins the design does not know are dropped from the pin list.
 pub fn from_spef(net: &NetRc, design_pin: &dyn Fn(&str) -> Option<String>) -> Rc {
-    let mut rc = Rc { cap: vec![0.0; net.nodes.len()], res: net.res.clone(), pins: Vec::new() };
+    let mut rc = Rc {
+        cap: vec![0.0; net.nodes.len()],
+        res: net.res.clone(),
+        pins: Vec::new(),
+    };
     for &(node, c) in &net.ground {
         rc.cap[node] += c;
     }
@@ -369,6 +394,8 @@ pub struct Effect {
     // nets whose parasitics should survive the edit, with the ones to load
     // should the timer drop them
     pub keep: Vec<(String, [Rc; 2])>,
+    // delay added through a changed cell's own arcs and its driver's
+    pub local: [f64; 2],
 }
 
 impl Effect {
@@ -377,7 +404,10 @@ impl Effect {
     }
 
     pub fn speedup(&self, corner: usize) -> f64 {
-        self.deltas[corner].iter().map(|d| -d.early).fold(0.0, f64::max)
+        self.deltas[corner]
+            .iter()
+            .map(|d| -d.early)
+            .fold(0.0, f64::max)
     }
 
     pub fn sites(&self) -> Vec<usize> {
@@ -412,7 +442,11 @@ impl Acc {
             .iter()
             .map(|p| {
                 let (late, early) = self.map[p];
-                Delta { pin: *p, late, early }
+                Delta {
+                    pin: *p,
+                    late,
+                    early,
+                }
             })
             .collect()
     }
@@ -437,7 +471,15 @@ impl<'a> Estimator<'a> {
         routes: [&'a RouteModel; 2],
     ) -> Estimator<'a> {
         let masters = graph.master.clone();
-        Estimator { lib, design, graph, corners, routes, overlay: None, masters }
+        Estimator {
+            lib,
+            design,
+            graph,
+            corners,
+            routes,
+            overlay: None,
+            masters,
+        }
     }
 
     // nets that the change list so far has rebuilt, ahead of the start's
@@ -474,12 +516,19 @@ impl<'a> Estimator<'a> {
     pub fn pin_cap(&self, corner: usize, pin: usize, master: Option<usize>) -> f64 {
         let p = &self.design.pins[pin];
         let Some(inst) = p.inst else { return 0.0 };
-        let Some(m) = master.or(self.masters[inst]) else { return 0.0 };
-        self.lib_pin(m, corner, &p.pin).map(|lp| lp.cap).unwrap_or(0.0)
+        let Some(m) = master.or(self.masters[inst]) else {
+            return 0.0;
+        };
+        self.lib_pin(m, corner, &p.pin)
+            .map(|lp| lp.cap)
+            .unwrap_or(0.0)
     }
 
     pub fn pin_cap_by_name(&self, corner: usize, name: &str) -> f64 {
-        self.graph.pin(name).map(|p| self.pin_cap(corner, p, None)).unwrap_or(0.0)
+        self.graph
+            .pin(name)
+            .map(|p| self.pin_cap(corner, p, None))
+            .unwrap_or(0.0)
     }
 
     fn pin_named(&self, inst: usize, name: &str) -> Option<usize> {
@@ -487,7 +536,11 @@ impl<'a> Estimator<'a> {
     }
 
     fn net_pins(&self, net: usize) -> Vec<String> {
-        self.design.nets[net].pins.iter().map(|&p| self.graph.names[p].clone()).collect()
+        self.design.nets[net]
+            .pins
+            .iter()
+            .map(|&p| self.graph.names[p].clone())
+            .collect()
     }
 
     // the tool's RC for a net, or one lumped node holding the wire load
@@ -520,28 +573,44 @@ impl<'a> Estimator<'a> {
     }
 
     // Delay change at the outputs of a cell whose input pin sees a new slew.
-    fn slew_effect(&self, acc: &mut Acc, corner: usize, sink: usize, slew_change: f64, master: Option<usize>) {
+    fn slew_effect(
+        &self,
+        acc: &mut Acc,
+        corner: usize,
+        sink: usize,
+        slew_change: f64,
+        master: Option<usize>,
+    ) {
         if slew_change.abs() < 1e-3 {
             return;
         }
         let p = &self.design.pins[sink];
         let Some(inst) = p.inst else { return };
-        let Some(m) = master.or(self.masters[inst]) else { return };
+        let Some(m) = master.or(self.masters[inst]) else {
+            return;
+        };
         let data = self.corners[corner];
         let slew = data.slew[sink];
         let mut worst: HashMap<usize, (f64, f64)> = HashMap::new();
         for arc in self.arcs(m, corner) {
-            if arc.from != p.pin || !matches!(arc.kind, ArcKind::Combinational | ArcKind::ClockToOutput) {
+            if arc.from != p.pin
+                || !matches!(arc.kind, ArcKind::Combinational | ArcKind::ClockToOutput)
+            {
                 continue;
             }
-            let Some(out) = self.pin_named(inst, &arc.to) else { continue };
-            let load = data.load[out];
-            let (Some(before), Some(after)) =
-                (eval_arc(arc, slew, load), eval_arc(arc, slew + slew_change, load))
-            else {
+            let Some(out) = self.pin_named(inst, &arc.to) else {
                 continue;
             };
-            let e = worst.entry(out).or_insert((f64::NEG_INFINITY, f64::INFINITY));
+            let load = data.load[out];
+            let (Some(before), Some(after)) = (
+                eval_arc(arc, slew, load),
+                eval_arc(arc, slew + slew_change, load),
+            ) else {
+                continue;
+            };
+            let e = worst
+                .entry(out)
+                .or_insert((f64::NEG_INFINITY, f64::INFINITY));
             e.0 = e.0.max(after.late - before.late);
             e.1 = e.1.min(after.early - before.early);
         }
@@ -551,7 +620,13 @@ impl<'a> Estimator<'a> {
     }
 
     // Delay and slew change of a driver's arcs when its load moves.
-    fn driver_effect(&self, acc: &mut Acc, corner: usize, driver: usize, new_load: f64) -> Option<(f64, f64)> {
+    fn driver_effect(
+        &self,
+        acc: &mut Acc,
+        corner: usize,
+        driver: usize,
+        new_load: f64,
+    ) -> Option<(f64, f64)> {
         let p = &self.design.pins[driver];
         let inst = p.inst?;
         let m = self.masters[inst]?;
@@ -562,12 +637,17 @@ impl<'a> Estimator<'a> {
         let mut slew_late = f64::NEG_INFINITY;
         let mut new_slew = 0.0f64;
         for arc in self.arcs(m, corner) {
-            if arc.to != p.pin || !matches!(arc.kind, ArcKind::Combinational | ArcKind::ClockToOutput) {
+            if arc.to != p.pin
+                || !matches!(arc.kind, ArcKind::Combinational | ArcKind::ClockToOutput)
+            {
                 continue;
             }
-            let Some(from) = self.pin_named(inst, &arc.from) else { continue };
+            let Some(from) = self.pin_named(inst, &arc.from) else {
+                continue;
+            };
             let slew = data.slew[from];
-            let (Some(before), Some(after)) = (eval_arc(arc, slew, old_load), eval_arc(arc, slew, new_load))
+            let (Some(before), Some(after)) =
+                (eval_arc(arc, slew, old_load), eval_arc(arc, slew, new_load))
             else {
                 continue;
             };
@@ -600,6 +680,7 @@ impl<'a> Estimator<'a> {
         for corner in [SLOW, FAST] {
             let data = self.corners[corner];
             let mut acc = Acc::default();
+            let mut driver_late: Option<f64> = None;
             let mut input_slew: HashMap<usize, f64> = HashMap::new();
 
             // input pin capacitance seen by each driver
@@ -607,16 +688,22 @@ impl<'a> Estimator<'a> {
                 if self.design.pins[pin].dir != PinDir::Input {
                     continue;
                 }
-                let change = self.pin_cap(corner, pin, Some(new)) - self.pin_cap(corner, pin, Some(old));
+                let change =
+                    self.pin_cap(corner, pin, Some(new)) - self.pin_cap(corner, pin, Some(old));
                 if change.abs() < 1e-6 {
                     continue;
                 }
                 let net = self.design.pin_net[pin];
-                let Some(driver) = self.graph.driver[net] else { continue };
+                let Some(driver) = self.graph.driver[net] else {
+                    continue;
+                };
                 if let Some((slew_change, new_slew)) =
                     self.driver_effect(&mut acc, corner, driver, data.load[driver] + change)
                 {
                     input_slew.insert(pin, slew_change);
+                    if let Some(&(late, _)) = acc.map.get(&driver) {
+                        driver_late = Some(driver_late.map_or(late, |d: f64| d.max(late)));
+                    }
                     effect.electric[corner].push(Electric {
                         pin: driver,
                         check: Check::Cap,
@@ -637,7 +724,11 @@ impl<'a> Estimator<'a> {
                 }
                 let rc = self.rc(corner, net);
                 if let Some(elmore) = self.elmore(corner, &rc, &self.graph.names[driver]) {
-                    let r = elmore.resistance.get(&self.graph.names[pin]).copied().unwrap_or(0.0);
+                    let r = elmore
+                        .resistance
+                        .get(&self.graph.names[pin])
+                        .copied()
+                        .unwrap_or(0.0);
                     acc.add(pin, r * change, r * change);
                 }
             }
@@ -656,17 +747,24 @@ impl<'a> Estimator<'a> {
                 else {
                     continue;
                 };
-                let (Some(from), Some(to)) = (self.pin_named(inst, &arc.from), self.pin_named(inst, &arc.to)) else {
+                let (Some(from), Some(to)) = (
+                    self.pin_named(inst, &arc.from),
+                    self.pin_named(inst, &arc.to),
+                ) else {
                     continue;
                 };
                 let slew = data.slew[from];
                 let load = data.load[to];
                 let shifted = slew + input_slew.get(&from).copied().unwrap_or(0.0);
-                let (Some(before), Some(after)) = (eval_arc(before_arc, slew, load), eval_arc(arc, shifted, load))
-                else {
+                let (Some(before), Some(after)) = (
+                    eval_arc(before_arc, slew, load),
+                    eval_arc(arc, shifted, load),
+                ) else {
                     continue;
                 };
-                let e = worst.entry(to).or_insert((f64::NEG_INFINITY, f64::INFINITY));
+                let e = worst
+                    .entry(to)
+                    .or_insert((f64::NEG_INFINITY, f64::INFINITY));
                 e.0 = e.0.max(after.late - before.late);
                 e.1 = e.1.min(after.early - before.early);
                 let s = out_slew.entry(to).or_insert(f64::NEG_INFINITY);
@@ -675,6 +773,12 @@ impl<'a> Estimator<'a> {
             for (&out, &(late, early)) in &worst {
                 acc.add(out, late, early);
             }
+            let own_late = worst
+                .values()
+                .map(|w| w.0)
+                .fold(f64::NEG_INFINITY, f64::max);
+            effect.local[corner] =
+                driver_late.unwrap_or(0.0) + if own_late.is_finite() { own_late } else { 0.0 };
 
             // output slew into the loads, and the new pin limits
             for (&out, &slew_change) in &out_slew {
@@ -718,12 +822,16 @@ impl<'a> Estimator<'a> {
                 else {
                     continue;
                 };
-                let (Some(clock), Some(data_pin)) = (self.pin_named(inst, &arc.from), self.pin_named(inst, &arc.to))
-                else {
+                let (Some(clock), Some(data_pin)) = (
+                    self.pin_named(inst, &arc.from),
+                    self.pin_named(inst, &arc.to),
+                ) else {
                     continue;
                 };
                 let (cs, ds) = (data.slew[clock], data.slew[data_pin]);
-                let (Some(before), Some(after)) = (eval_arc(before_arc, cs, ds), eval_arc(arc, cs, ds)) else {
+                let (Some(before), Some(after)) =
+                    (eval_arc(before_arc, cs, ds), eval_arc(arc, cs, ds))
+                else {
                     continue;
                 };
                 let change = after.late - before.late;
@@ -749,8 +857,32 @@ impl<'a> Estimator<'a> {
         Some(effect)
     }
 
+    // Largest delay added along one path, summing the changes at every
+    // pin it passes: a downsize that lightens its driver gains there what
+    // it loses in its own arc.
+    pub fn path_added(&self, effect: &Effect, corner: usize) -> f64 {
+        let deltas = &effect.deltas[corner];
+        if deltas.is_empty() {
+            return 0.0;
+        }
+        let mut order: Vec<&Delta> = deltas.iter().collect();
+        order.sort_by_key(|d| self.graph.rank[d.pin]);
+        let mut total: Vec<f64> = Vec::with_capacity(order.len());
+        for (k, d) in order.iter().enumerate() {
+            let ancestors = self.graph.fanin_cone(&[d.pin]);
+            let before = (0..k)
+                .filter(|&j| ancestors[order[j].pin])
+                .map(|j| total[j])
+                .fold(0.0, f64::max);
+            total.push(d.late + before);
+        }
+        total.into_iter().fold(f64::NEG_INFINITY, f64::max)
+    }
+
     pub fn structural(&self, inst: usize) -> Vec<usize> {
-        let mut nets: Vec<usize> = signal_pins(self.design, inst).map(|p| self.design.pin_net[p]).collect();
+        let mut nets: Vec<usize> = signal_pins(self.design, inst)
+            .map(|p| self.design.pin_net[p])
+            .collect();
         nets.sort_unstable();
         nets.dedup();
         nets
@@ -776,7 +908,9 @@ impl<'a> Estimator<'a> {
 
     fn buffer_arc(&self, inst: usize, corner: usize) -> Option<&'a Arc> {
         let m = self.masters[inst]?;
-        self.arcs(m, corner).iter().find(|a| a.kind == ArcKind::Combinational)
+        self.arcs(m, corner)
+            .iter()
+            .find(|a| a.kind == ArcKind::Combinational)
     }
 
     // Removes a chain of buffers, each driving the next through its output
@@ -799,7 +933,11 @@ impl<'a> Estimator<'a> {
         let driver = self.graph.driver[nets[0]]?;
         self.design.pins[driver].inst?;
 
-        let mut effect = Effect { nets: nets.clone(), insts: chain.to_vec(), ..Default::default() };
+        let mut effect = Effect {
+            nets: nets.clone(),
+            insts: chain.to_vec(),
+            ..Default::default()
+        };
         for &b in chain {
             let m = self.masters[b]?;
             effect.area -= self.lib.masters[m].area;
@@ -827,7 +965,11 @@ impl<'a> Estimator<'a> {
             for (k, &b) in chain.iter().enumerate() {
                 let arc = self.buffer_arc(b, corner)?;
                 let value = eval_arc(arc, data.slew[ins[k]], data.load[outs[k]])?;
-                let wire = old_elmore[k].delay.get(&names[ins[k]]).copied().unwrap_or(0.0);
+                let wire = old_elmore[k]
+                    .delay
+                    .get(&names[ins[k]])
+                    .copied()
+                    .unwrap_or(0.0);
                 offset_late[k + 1] = offset_late[k] + wire + value.late;
                 offset_early[k + 1] = offset_early[k] + wire + value.early;
             }
@@ -849,7 +991,12 @@ impl<'a> Estimator<'a> {
                 value: new_elmore.total_cap,
                 limit: None,
             });
-            effect.electric[corner].push(Electric { pin: driver, check: Check::Slew, value: new_slew, limit: None });
+            effect.electric[corner].push(Electric {
+                pin: driver,
+                check: Check::Slew,
+                value: new_slew,
+                limit: None,
+            });
             effect.electric[corner].push(Electric {
                 pin: driver,
                 check: Check::Fanout,
@@ -859,7 +1006,11 @@ impl<'a> Estimator<'a> {
 
             // every surviving load of the chain
             for (k, &net) in nets.iter().enumerate() {
-                let old_root_slew = if k == 0 { data.slew[driver] } else { data.slew[outs[k - 1]] };
+                let old_root_slew = if k == 0 {
+                    data.slew[driver]
+                } else {
+                    data.slew[outs[k - 1]]
+                };
                 for &sink in &self.graph.sinks[net] {
                     if k < chain.len() && sink == ins[k] {
                         continue;
@@ -867,7 +1018,11 @@ impl<'a> Estimator<'a> {
                     let name = &names[sink];
                     let old_wire = old_elmore[k].delay.get(name).copied().unwrap_or(0.0);
                     let new_wire = new_elmore.delay.get(name).copied().unwrap_or(0.0);
-                    acc.add(sink, new_wire - old_wire - offset_late[k], new_wire - old_wire - offset_early[k]);
+                    acc.add(
+                        sink,
+                        new_wire - old_wire - offset_late[k],
+                        new_wire - old_wire - offset_early[k],
+                    );
 
                     let old_slew = old_root_slew.hypot(LN9 * old_wire);
                     let predicted = new_slew.hypot(LN9 * new_wire);
@@ -889,7 +1044,9 @@ impl<'a> Estimator<'a> {
             .annotate
             .push((self.design.nets[nets[0]].name.clone(), merged_rc));
         for (k, rcs) in before.into_iter().enumerate() {
-            effect.restore.push((self.design.nets[nets[k]].name.clone(), rcs));
+            effect
+                .restore
+                .push((self.design.nets[nets[k]].name.clone(), rcs));
         }
         Some(effect)
     }
@@ -899,12 +1056,28 @@ impl<'a> Estimator<'a> {
     // ------------------------------------------------------------------------
 
     // A new buffer of master in front of one load pin, placed at the load.
-    pub fn insertion(&self, master: usize, load: usize, new_inst: &str, new_net: &str) -> Option<Effect> {
+    pub fn insertion(
+        &self,
+        master: usize,
+        load: usize,
+        new_inst: &str,
+        new_net: &str,
+    ) -> Option<Effect> {
         let net = self.design.pin_net[load];
         let driver = self.graph.driver[net]?;
         let view = timing_view(self.lib, master)?;
-        let input = view.pins.iter().find(|p| p.dir == PinDir::Input)?.name.clone();
-        let output = view.pins.iter().find(|p| p.dir == PinDir::Output)?.name.clone();
+        let input = view
+            .pins
+            .iter()
+            .find(|p| p.dir == PinDir::Input)?
+            .name
+            .clone();
+        let output = view
+            .pins
+            .iter()
+            .find(|p| p.dir == PinDir::Output)?
+            .name
+            .clone();
         let input_name = format!("{}/{}", new_inst, input);
         let output_name = format!("{}/{}", new_inst, output);
         let load_name = self.graph.names[load].clone();
@@ -921,7 +1094,10 @@ impl<'a> Estimator<'a> {
         for corner in [SLOW, FAST] {
             let data = self.corners[corner];
             let mut acc = Acc::default();
-            let buffer_in = self.lib_pin(master, corner, &input).map(|p| p.cap).unwrap_or(0.0);
+            let buffer_in = self
+                .lib_pin(master, corner, &input)
+                .map(|p| p.cap)
+                .unwrap_or(0.0);
             let change = buffer_in - self.pin_cap(corner, load, None);
             self.driver_effect(&mut acc, corner, driver, data.load[driver] + change);
 
@@ -936,7 +1112,13 @@ impl<'a> Estimator<'a> {
                 .find(|a| a.kind == ArcKind::Combinational)?;
             let value = eval_arc(arc, data.slew[load], new_load)?;
             acc.add(load, value.late, value.early);
-            self.slew_effect(&mut acc, corner, load, value.slew_late - data.slew[load], None);
+            self.slew_effect(
+                &mut acc,
+                corner,
+                load,
+                value.slew_late - data.slew[load],
+                None,
+            );
             effect.electric[corner].push(Electric {
                 pin: load,
                 check: Check::Slew,
@@ -951,9 +1133,13 @@ impl<'a> Estimator<'a> {
             rcs[corner] = old;
             fresh[corner] = Rc::lumped(&[output_name.clone(), load_name.clone()], wire);
         }
-        effect.annotate.push((self.design.nets[net].name.clone(), rcs));
+        effect
+            .annotate
+            .push((self.design.nets[net].name.clone(), rcs));
         effect.annotate.push((new_net.to_string(), fresh));
-        effect.restore.push((self.design.nets[net].name.clone(), effect_restore));
+        effect
+            .restore
+            .push((self.design.nets[net].name.clone(), effect_restore));
         Some(effect)
     }
 }
@@ -979,7 +1165,11 @@ pub mod testlib {
                 values.push(intrinsic + slope * s + resistance * l);
             }
         }
-        Table { index1, index2, values }
+        Table {
+            index1,
+            index2,
+            values,
+        }
     }
 
     fn arc(from: &str, to: &str, kind: ArcKind, d0: f64, r: f64) -> Arc {
@@ -996,7 +1186,11 @@ pub mod testlib {
     }
 
     fn constraint(from: &str, to: &str, kind: ArcKind, value: f64) -> Arc {
-        let flat = |v: f64| Table { index1: vec![5.0, 160.0], index2: vec![5.0, 160.0], values: vec![v; 4] };
+        let flat = |v: f64| Table {
+            index1: vec![5.0, 160.0],
+            index2: vec![5.0, 160.0],
+            values: vec![v; 4],
+        };
         Arc {
             from: from.into(),
             to: to.into(),
@@ -1014,7 +1208,11 @@ pub mod testlib {
             name: name.into(),
             dir,
             cap,
-            max_cap: if dir == PinDir::Output { Some(60.0) } else { None },
+            max_cap: if dir == PinDir::Output {
+                Some(60.0)
+            } else {
+                None
+            },
             max_slew: Some(320.0),
             function: None,
             is_clock: clock,
@@ -1056,17 +1254,91 @@ pub mod testlib {
                 Vt::Lvt => l,
                 Vt::Rvt => r,
             };
-            specs.push(("BUF", "2", Spec { family: "BUF", kind: CellKind::Buffer, drive: 2.0, vt, area: 0.087, leakage: leak(13.63, 1.36, 0.14), d0: 21.0 * f, r: 2.0 * f, cap: 0.5 }));
-            specs.push(("BUF", "4", Spec { family: "BUF", kind: CellKind::Buffer, drive: 4.0, vt, area: 0.102, leakage: leak(23.83, 2.33, 0.24), d0: 20.0 * f, r: 1.0 * f, cap: 0.9 }));
-            specs.push(("INV", "2", Spec { family: "INV", kind: CellKind::Inverter, drive: 2.0, vt, area: 0.058, leakage: leak(10.13, 0.97, 0.10), d0: 8.0 * f, r: 1.5 * f, cap: 0.7 }));
-            specs.push(("HB", "1p", Spec { family: "HB", kind: CellKind::Buffer, drive: 1.0, vt, area: 0.087, leakage: leak(5.0, 0.5, 0.05), d0: 45.0 * f, r: 3.0 * f, cap: 0.4 }));
-            specs.push(("DFF", "1", Spec { family: "DFF", kind: CellKind::Register, drive: 1.0, vt, area: 0.29, leakage: leak(40.0, 4.0, 0.4), d0: 45.0 * f, r: 2.0 * f, cap: 0.6 }));
+            specs.push((
+                "BUF",
+                "2",
+                Spec {
+                    family: "BUF",
+                    kind: CellKind::Buffer,
+                    drive: 2.0,
+                    vt,
+                    area: 0.087,
+                    leakage: leak(13.63, 1.36, 0.14),
+                    d0: 21.0 * f,
+                    r: 2.0 * f,
+                    cap: 0.5,
+                },
+            ));
+            specs.push((
+                "BUF",
+                "4",
+                Spec {
+                    family: "BUF",
+                    kind: CellKind::Buffer,
+                    drive: 4.0,
+                    vt,
+                    area: 0.102,
+                    leakage: leak(23.83, 2.33, 0.24),
+                    d0: 20.0 * f,
+                    r: 1.0 * f,
+                    cap: 0.9,
+                },
+            ));
+            specs.push((
+                "INV",
+                "2",
+                Spec {
+                    family: "INV",
+                    kind: CellKind::Inverter,
+                    drive: 2.0,
+                    vt,
+                    area: 0.058,
+                    leakage: leak(10.13, 0.97, 0.10),
+                    d0: 8.0 * f,
+                    r: 1.5 * f,
+                    cap: 0.7,
+                },
+            ));
+            specs.push((
+                "HB",
+                "1p",
+                Spec {
+                    family: "HB",
+                    kind: CellKind::Buffer,
+                    drive: 1.0,
+                    vt,
+                    area: 0.087,
+                    leakage: leak(5.0, 0.5, 0.05),
+                    d0: 45.0 * f,
+                    r: 3.0 * f,
+                    cap: 0.4,
+                },
+            ));
+            specs.push((
+                "DFF",
+                "1",
+                Spec {
+                    family: "DFF",
+                    kind: CellKind::Register,
+                    drive: 1.0,
+                    vt,
+                    area: 0.29,
+                    leakage: leak(40.0, 4.0, 0.4),
+                    d0: 45.0 * f,
+                    r: 2.0 * f,
+                    cap: 0.6,
+                },
+            ));
         }
 
         let mut lib = Library::default();
         for (family, drive, spec) in specs {
             let mut views = HashMap::new();
-            for (corner, scale) in [(Corner::Slow, 1.0), (Corner::Fast, 0.5), (Corner::Typical, 0.7)] {
+            for (corner, scale) in [
+                (Corner::Slow, 1.0),
+                (Corner::Fast, 0.5),
+                (Corner::Typical, 0.7),
+            ] {
                 let (pins, arcs) = match spec.kind {
                     CellKind::Register => (
                         vec![
@@ -1075,17 +1347,44 @@ pub mod testlib {
                             pin("QN", PinDir::Output, 0.0, false),
                         ],
                         vec![
-                            arc("CLK", "QN", ArcKind::ClockToOutput, spec.d0 * scale, spec.r * scale),
-                            constraint("CLK", "D", ArcKind::Setup, 12.0 * scale * vt_factor(spec.vt)),
+                            arc(
+                                "CLK",
+                                "QN",
+                                ArcKind::ClockToOutput,
+                                spec.d0 * scale,
+                                spec.r * scale,
+                            ),
+                            constraint(
+                                "CLK",
+                                "D",
+                                ArcKind::Setup,
+                                12.0 * scale * vt_factor(spec.vt),
+                            ),
                             constraint("CLK", "D", ArcKind::Hold, 4.0 * scale * vt_factor(spec.vt)),
                         ],
                     ),
                     _ => (
-                        vec![pin("A", PinDir::Input, spec.cap, false), pin("Y", PinDir::Output, 0.0, false)],
-                        vec![arc("A", "Y", ArcKind::Combinational, spec.d0 * scale, spec.r * scale)],
+                        vec![
+                            pin("A", PinDir::Input, spec.cap, false),
+                            pin("Y", PinDir::Output, 0.0, false),
+                        ],
+                        vec![arc(
+                            "A",
+                            "Y",
+                            ArcKind::Combinational,
+                            spec.d0 * scale,
+                            spec.r * scale,
+                        )],
                     ),
                 };
-                views.insert(corner, MasterView { pins, arcs, leakage: spec.leakage });
+                views.insert(
+                    corner,
+                    MasterView {
+                        pins,
+                        arcs,
+                        leakage: spec.leakage,
+                    },
+                );
             }
             let name = name(family, drive, spec.vt);
             lib.by_name.insert(name.clone(), lib.masters.len());
@@ -1104,7 +1403,11 @@ pub mod testlib {
         // siblings
         let n = lib.masters.len();
         for i in 0..n {
-            let (mi_family, mi_drive, mi_vt) = (lib.masters[i].family.clone(), lib.masters[i].drive, lib.masters[i].vt);
+            let (mi_family, mi_drive, mi_vt) = (
+                lib.masters[i].family.clone(),
+                lib.masters[i].drive,
+                lib.masters[i].vt,
+            );
             let vt: Vec<usize> = (0..n)
                 .filter(|&j| lib.masters[j].family == mi_family && lib.masters[j].drive == mi_drive)
                 .collect();
@@ -1133,7 +1436,13 @@ pub mod testlib {
 
     impl Builder {
         pub fn new() -> Builder {
-            let design = Design { top: "top".into(), dbu: 1000, row_height: 270, site_width: 54, ..Default::default() };
+            let design = Design {
+                top: "top".into(),
+                dbu: 1000,
+                row_height: 270,
+                site_width: 54,
+                ..Default::default()
+            };
             Builder { design }
         }
 
@@ -1188,13 +1497,23 @@ pub mod testlib {
                     (None, port.to_string(), PinDir::Output)
                 } else {
                     let (i, pin) = p.split_once('/').unwrap();
-                    let dir = if is_output(pin) { PinDir::Output } else { PinDir::Input };
+                    let dir = if is_output(pin) {
+                        PinDir::Output
+                    } else {
+                        PinDir::Input
+                    };
                     (Some(self.design.inst_by_name[i]), pin.to_string(), dir)
                 };
                 let d = &mut self.design;
                 let index = d.pins.len();
-                d.pin_by_name.insert(p.trim_start_matches(['<', '>']).to_string(), index);
-                d.pins.push(PinRef { inst, pin, dir, clock: false });
+                d.pin_by_name
+                    .insert(p.trim_start_matches(['<', '>']).to_string(), index);
+                d.pins.push(PinRef {
+                    inst,
+                    pin,
+                    dir,
+                    clock: false,
+                });
                 d.pin_net.push(n);
                 d.nets[n].pins.push(index);
                 if let Some(i) = inst {
@@ -1219,8 +1538,16 @@ pub mod testlib {
         b.inst("r1", "DFFx1_SL", 1000 * (masters.len() as i64 + 1));
         b.net("clk", &[">clk", "r0/CLK", "r1/CLK"]);
         for k in 0..=masters.len() {
-            let from = if k == 0 { "r0/QN".to_string() } else { format!("u{}/Y", k - 1) };
-            let to = if k == masters.len() { "r1/D".to_string() } else { format!("u{}/A", k) };
+            let from = if k == 0 {
+                "r0/QN".to_string()
+            } else {
+                format!("u{}/Y", k - 1)
+            };
+            let to = if k == masters.len() {
+                "r1/D".to_string()
+            } else {
+                format!("u{}/A", k)
+            };
             b.net(&format!("n{}", k), &[&from, &to]);
         }
         let mut d = b.build();
@@ -1233,7 +1560,10 @@ pub mod testlib {
     // moves an existing instance pin onto another net
     pub fn connect(design: &mut Design, inst: &str, pin: &str, net: &str) {
         let i = design.inst_by_name[inst];
-        let p = *design.inst_pins[i].iter().find(|&&p| design.pins[p].pin == pin).unwrap();
+        let p = *design.inst_pins[i]
+            .iter()
+            .find(|&&p| design.pins[p].pin == pin)
+            .unwrap();
         let old = design.pin_net[p];
         design.nets[old].pins.retain(|&q| q != p);
         let n = design.net_by_name[net];
@@ -1243,11 +1573,18 @@ pub mod testlib {
 
     // a timing view in which every pin carries the given slew, every output
     // the given load and every pin the same slack
-    pub fn flat_timing(design: &Design, slew: f64, load: f64, setup: f64, hold: f64) -> SceneTiming {
+    pub fn flat_timing(
+        design: &Design,
+        slew: f64,
+        load: f64,
+        setup: f64,
+        hold: f64,
+    ) -> SceneTiming {
         let mut timing = SceneTiming::default();
         for p in 0..design.pins.len() {
             let name = crate::graph::pin_name(design, p);
-            let output = design.pins[p].dir == PinDir::Output || (design.pins[p].inst.is_none() && design.pins[p].dir == PinDir::Input);
+            let output = design.pins[p].dir == PinDir::Output
+                || (design.pins[p].inst.is_none() && design.pins[p].dir == PinDir::Input);
             timing.pins.insert(
                 name,
                 PinTiming {
@@ -1289,9 +1626,17 @@ mod tests {
         assert!((lookup(&table, 30.0, 5.0).unwrap() - 7.0).abs() < 1e-12);
         assert!((lookup(&table, 0.0, 1.0).unwrap() - 0.0).abs() < 1e-12);
 
-        let scalar = Table { index1: vec![], index2: vec![], values: vec![7.0] };
+        let scalar = Table {
+            index1: vec![],
+            index2: vec![],
+            values: vec![7.0],
+        };
         assert_eq!(lookup(&scalar, 3.0, 4.0), Some(7.0));
-        let row = Table { index1: vec![1.0, 2.0], index2: vec![], values: vec![1.0, 5.0] };
+        let row = Table {
+            index1: vec![1.0, 2.0],
+            index2: vec![],
+            values: vec![1.0, 5.0],
+        };
         assert_eq!(lookup(&row, 1.5, 99.0), Some(3.0));
         assert_eq!(lookup(&Table::default(), 1.0, 1.0), None);
     }
@@ -1331,7 +1676,13 @@ mod tests {
             res: vec![(0, 1, 0.5)],
             pins: vec![("u[1]/Y".into(), 0), ("r1/D".into(), 1), ("out".into(), 1)],
         };
-        let dir = |p: &str| if p.ends_with("/Y") { PinDir::Output } else { PinDir::Input };
+        let dir = |p: &str| {
+            if p.ends_with("/Y") {
+                PinDir::Output
+            } else {
+                PinDir::Input
+            }
+        };
         let net = to_spef("n[3]", &rc, &dir);
         let text = crate::spef::format("top", &[&net]);
         assert!(text.contains("*D_NET n\\[3\\] 0.3"), "{}", text);
@@ -1376,7 +1727,9 @@ mod tests {
         let u0y = graph.pin("u0/Y").unwrap();
         let driver = effect.deltas[SLOW].iter().find(|d| d.pin == u0y).unwrap();
         assert!((driver.late - 2.0 * (0.5 - 0.9)).abs() < 1e-9);
-        assert!(!effect.electric[SLOW].iter().any(|e| e.pin == y && e.check == Check::Cap && e.limit.is_some()));
+        assert!(!effect.electric[SLOW]
+            .iter()
+            .any(|e| e.pin == y && e.check == Check::Cap && e.limit.is_some()));
     }
 
     #[test]
@@ -1407,11 +1760,19 @@ mod tests {
         // n1: u0/Y - 1k - u1/A ; n2: u1/Y - 2k - u2/A
         routes.nets.insert(
             "n1".into(),
-            Rc { cap: vec![0.5, 0.5], res: vec![(0, 1, 1.0)], pins: vec![("u0/Y".into(), 0), ("u1/A".into(), 1)] },
+            Rc {
+                cap: vec![0.5, 0.5],
+                res: vec![(0, 1, 1.0)],
+                pins: vec![("u0/Y".into(), 0), ("u1/A".into(), 1)],
+            },
         );
         routes.nets.insert(
             "n2".into(),
-            Rc { cap: vec![0.5, 1.0], res: vec![(0, 1, 2.0)], pins: vec![("u1/Y".into(), 0), ("u2/A".into(), 1)] },
+            Rc {
+                cap: vec![0.5, 1.0],
+                res: vec![(0, 1, 2.0)],
+                pins: vec![("u1/Y".into(), 0), ("u2/A".into(), 1)],
+            },
         );
         let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
         let u1 = design.inst_by_name["u1"];
@@ -1425,7 +1786,9 @@ mod tests {
         assert_eq!(net, "n1");
         assert!(rcs[SLOW].has_pin("u2/A") && !rcs[SLOW].has_pin("u1/A"));
         assert!((effect.leakage + 23.83).abs() < 1e-9);
-        assert!(effect.electric[SLOW].iter().any(|e| e.check == Check::Fanout && e.value == 1.0));
+        assert!(effect.electric[SLOW]
+            .iter()
+            .any(|e| e.check == Check::Fanout && e.value == 1.0));
     }
 
     #[test]

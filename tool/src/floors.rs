@@ -7,7 +7,7 @@ use std::collections::HashMap;
 use serde_json::{json, Value};
 
 use crate::estimate::{Check, FAST, SLOW};
-use crate::model::{Design, Library, Scene, SceneTiming};
+use crate::model::{Scene, SceneTiming};
 
 pub const TOLERANCE: f64 = 0.01;
 
@@ -33,6 +33,8 @@ pub struct SceneNoise {
     pub tns_replay: f64,
     pub hold_worst_start: f64,
     pub hold_worst_replay: f64,
+    pub slew_noise: f64,
+    pub cap_noise: f64,
 }
 
 impl SceneNoise {
@@ -94,20 +96,52 @@ fn round3(x: f64) -> f64 {
 impl Noise {
     // Largest loss of any endpoint's slack between the start and a replay
     // that rerouted the same nets with no edit, by scene.
-    pub fn measure(start: &[(Scene, SceneTiming)], replay: &[(Scene, SceneTiming)], changes: &str, nets: usize) -> Noise {
-        let mut noise = Noise { changes: changes.to_string(), nets, ..Default::default() };
+    pub fn measure(
+        start: &[(Scene, SceneTiming)],
+        replay: &[(Scene, SceneTiming)],
+        changes: &str,
+        nets: usize,
+    ) -> Noise {
+        let mut noise = Noise {
+            changes: changes.to_string(),
+            nets,
+            ..Default::default()
+        };
         for (scene, before) in start {
-            let Some((_, after)) = replay.iter().find(|(s, _)| s == scene) else { continue };
-            let after_by: HashMap<&str, _> = after.endpoints.iter().map(|e| (e.pin.as_str(), e)).collect();
-            let mut row = SceneNoise { scene: scene.name(), ..Default::default() };
+            let Some((_, after)) = replay.iter().find(|(s, _)| s == scene) else {
+                continue;
+            };
+            let after_by: HashMap<&str, _> = after
+                .endpoints
+                .iter()
+                .map(|e| (e.pin.as_str(), e))
+                .collect();
+            let mut row = SceneNoise {
+                scene: scene.name(),
+                ..Default::default()
+            };
             for e in &before.endpoints {
-                let Some(a) = after_by.get(e.pin.as_str()) else { continue };
+                let Some(a) = after_by.get(e.pin.as_str()) else {
+                    continue;
+                };
                 row.endpoints += 1;
                 if let (Some(x), Some(y)) = (e.setup_slack, a.setup_slack) {
                     row.setup_loss = row.setup_loss.max(x - y);
                 }
                 if let (Some(x), Some(y)) = (e.hold_slack, a.hold_slack) {
                     row.hold_loss = row.hold_loss.max(x - y);
+                }
+            }
+            // largest rise of any pin's slew and load
+            for (pin, b) in &before.pins {
+                let Some(a) = after.pins.get(pin) else {
+                    continue;
+                };
+                if let (Some(x), Some(y)) = (b.slew, a.slew) {
+                    row.slew_noise = row.slew_noise.max(y - x);
+                }
+                if let (Some(x), Some(y)) = (b.cap, a.cap) {
+                    row.cap_noise = row.cap_noise.max(y - x);
                 }
             }
             (row.wns_start, row.tns_start) = wns_tns(before);
@@ -136,6 +170,12 @@ impl Noise {
                     "tns_replay": round3(s.tns_replay),
                     "hold_worst_start": round3(s.hold_worst_start),
                     "hold_worst_replay": round3(s.hold_worst_replay),
+                    "setup_noise": round3(s.setup_loss),
+                    "hold_noise": round3(s.hold_loss),
+                    "wns_change": round3(s.wns_replay - s.wns_start),
+                    "tns_change": round3(s.tns_replay - s.tns_start),
+                    "slew_noise": round3(s.slew_noise),
+                    "cap_noise": round3(s.cap_noise),
                 }),
             );
         }
@@ -165,7 +205,11 @@ impl Noise {
                 .ok_or_else(|| format!("noise file: {} is missing or not a number", key))
         };
         let mut noise = Noise {
-            changes: value.get("changes").and_then(Value::as_str).unwrap_or("").to_string(),
+            changes: value
+                .get("changes")
+                .and_then(Value::as_str)
+                .unwrap_or("")
+                .to_string(),
             nets: value.get("nets").and_then(Value::as_u64).unwrap_or(0) as usize,
             setup: number(&value, "setup")?,
             hold: number(&value, "hold")?,
@@ -193,6 +237,8 @@ impl Noise {
                 tns_replay,
                 hold_worst_start: optional("hold_worst_start").unwrap_or(0.0),
                 hold_worst_replay: optional("hold_worst_replay").unwrap_or(0.0),
+                slew_noise: optional("slew_noise").unwrap_or(0.0),
+                cap_noise: optional("cap_noise").unwrap_or(0.0),
             });
         }
         if noise.setup < 0.0 || noise.hold < 0.0 {
@@ -208,7 +254,10 @@ impl Noise {
 
 pub fn guards(setup: f64, hold: f64, noise: Option<&Noise>) -> Guards {
     match noise {
-        Some(n) => Guards { setup: setup.max(n.setup), hold: hold.max(n.hold) },
+        Some(n) => Guards {
+            setup: setup.max(n.setup),
+            hold: hold.max(n.hold),
+        },
         None => Guards { setup, hold },
     }
 }
@@ -227,13 +276,27 @@ pub struct EndFloor {
     pub hold_spend: Option<f64>,
 }
 
+// Slew and capacitance are spent only up to this fraction below their bar
+// ceiling, because the estimate of either is rougher than of delay.
+pub const SPEND_MARGIN: f64 = 0.05;
+
 // How far past its limit each figure of a pin may go: zero for a pin that
-// passed at the start, the start's excess for one that did not.
+// passed at the start, the start's excess for one that did not. The start's
+// own values are kept for the spending ceilings.
 #[derive(Clone, Copy, Debug, Default, PartialEq)]
 pub struct PinFloor {
     pub slew: Option<f64>,
     pub cap: Option<f64>,
     pub fanout: Option<f64>,
+    pub start: [Option<f64>; 3],
+}
+
+fn check_index(check: Check) -> usize {
+    match check {
+        Check::Slew => 0,
+        Check::Cap => 1,
+        Check::Fanout => 2,
+    }
 }
 
 impl PinFloor {
@@ -244,6 +307,23 @@ impl PinFloor {
             Check::Fanout => self.fanout,
         }
         .unwrap_or(0.0)
+    }
+
+    // The bar ceiling is the limit, or the start's value where that was
+    // already past it; the spending ceiling keeps a margin below the limit
+    // but never below the start's value. The margin is the larger of a
+    // fraction of the limit and the measured reroute noise.
+    pub fn bar_ceiling(&self, check: Check, limit: f64) -> f64 {
+        limit + self.allowed(check)
+    }
+
+    pub fn spend_ceiling(&self, check: Check, limit: f64, noise: f64) -> f64 {
+        let margin = match check {
+            Check::Fanout => 0.0,
+            _ => (SPEND_MARGIN * limit).max(noise),
+        };
+        let start = self.start[check_index(check)].unwrap_or(f64::NEG_INFINITY);
+        start.max(limit - margin)
     }
 }
 
@@ -262,6 +342,9 @@ pub struct Floors {
     pub scenes: Vec<SceneFloors>,
     pub area: f64,
     pub guards: Guards,
+    // measured slew and load noise, ps and fF
+    pub noise_slew: f64,
+    pub noise_cap: f64,
 }
 
 #[derive(Clone, Copy, Debug, PartialEq, Eq)]
@@ -297,14 +380,6 @@ pub fn corner_index(scene: &Scene) -> usize {
     }
 }
 
-pub fn total_area(design: &Design, lib: &Library) -> f64 {
-    (0..design.instances.len())
-        .filter(|&i| crate::graph::is_live(design, i))
-        .filter_map(|i| lib.by_name.get(&design.instances[i].master))
-        .map(|&m| lib.masters[m].area)
-        .sum()
-}
-
 fn excess(value: Option<f64>, limit: Option<f64>) -> Option<f64> {
     let limit = limit?;
     Some(value.map(|v| (v - limit).max(0.0)).unwrap_or(0.0))
@@ -324,34 +399,57 @@ impl Floors {
                     EndFloor {
                         setup_start: e.setup_slack,
                         setup_bar,
-                        setup_spend: e.setup_slack.zip(setup_bar).map(|(s, b)| s.min(b + guards.setup)),
+                        setup_spend: e
+                            .setup_slack
+                            .zip(setup_bar)
+                            .map(|(s, b)| s.min(b + guards.setup)),
                         hold_start: e.hold_slack,
                         hold_bar,
-                        hold_spend: e.hold_slack.zip(hold_bar).map(|(s, b)| s.min(b + guards.hold)),
+                        hold_spend: e
+                            .hold_slack
+                            .zip(hold_bar)
+                            .map(|(s, b)| s.min(b + guards.hold)),
                     },
                 );
             }
             let mut pins = HashMap::new();
             for (name, t) in &timing.pins {
+                let fanout = t.fanout.map(f64::from);
                 let floor = PinFloor {
                     slew: excess(t.slew, t.max_slew),
                     cap: excess(t.cap, t.max_cap),
-                    fanout: excess(t.fanout.map(f64::from), t.max_fanout.map(f64::from)),
+                    fanout: excess(fanout, t.max_fanout.map(f64::from)),
+                    start: [t.slew, t.cap, fanout],
                 };
                 if floor != PinFloor::default() {
                     pins.insert(name.clone(), floor);
                 }
             }
-            scenes.push(SceneFloors { scene: scene.clone(), corner: corner_index(scene), wns, tns, endpoints, pins });
+            scenes.push(SceneFloors {
+                scene: scene.clone(),
+                corner: corner_index(scene),
+                wns,
+                tns,
+                endpoints,
+                pins,
+            });
         }
-        Floors { scenes, area, guards }
+        Floors {
+            scenes,
+            area,
+            guards,
+            noise_slew: 0.0,
+            noise_cap: 0.0,
+        }
     }
 
     pub fn endpoint_misses(&self, scene: usize, timing: &SceneTiming, level: Level) -> Vec<Miss> {
         let floors = &self.scenes[scene];
         let mut misses = Vec::new();
         for e in &timing.endpoints {
-            let Some(f) = floors.endpoints.get(&e.pin) else { continue };
+            let Some(f) = floors.endpoints.get(&e.pin) else {
+                continue;
+            };
             let (setup, hold) = match level {
                 Level::Bar => (f.setup_bar, f.hold_bar),
                 Level::Spend => (f.setup_spend, f.hold_spend),
@@ -360,19 +458,56 @@ impl Floors {
             // absorbs the rounding of the dumps and of written parasitics.
             if let (Some(s), Some(floor)) = (e.setup_slack, setup) {
                 if s < floor - TOLERANCE {
-                    misses.push(Miss { scene, pin: e.pin.clone(), hold: false, slack: s, floor });
+                    misses.push(Miss {
+                        scene,
+                        pin: e.pin.clone(),
+                        hold: false,
+                        slack: s,
+                        floor,
+                    });
                 }
             }
             if let (Some(s), Some(floor)) = (e.hold_slack, hold) {
                 if s < floor - TOLERANCE {
-                    misses.push(Miss { scene, pin: e.pin.clone(), hold: true, slack: s, floor });
+                    misses.push(Miss {
+                        scene,
+                        pin: e.pin.clone(),
+                        hold: true,
+                        slack: s,
+                        floor,
+                    });
                 }
             }
         }
         misses
     }
 
+    pub fn noise_for(&self, check: Check) -> f64 {
+        match check {
+            Check::Slew => self.noise_slew,
+            Check::Cap => self.noise_cap,
+            Check::Fanout => 0.0,
+        }
+    }
+
+    // Raises the electrical margins to what a no-edit reroute showed.
+    pub fn take_noise(&mut self, noise: &Noise) {
+        for s in &noise.scenes {
+            self.noise_slew = self.noise_slew.max(s.slew_noise);
+            self.noise_cap = self.noise_cap.max(s.cap_noise);
+        }
+    }
+
     pub fn electric_misses(&self, scene: usize, timing: &SceneTiming) -> Vec<ElectricMiss> {
+        self.electric_misses_at(scene, timing, Level::Bar)
+    }
+
+    pub fn electric_misses_at(
+        &self,
+        scene: usize,
+        timing: &SceneTiming,
+        level: Level,
+    ) -> Vec<ElectricMiss> {
         let floors = &self.scenes[scene];
         let mut misses = Vec::new();
         for (name, t) in &timing.pins {
@@ -380,13 +515,30 @@ impl Floors {
             let checks = [
                 (Check::Slew, t.slew, t.max_slew),
                 (Check::Cap, t.cap, t.max_cap),
-                (Check::Fanout, t.fanout.map(f64::from), t.max_fanout.map(f64::from)),
+                (
+                    Check::Fanout,
+                    t.fanout.map(f64::from),
+                    t.max_fanout.map(f64::from),
+                ),
             ];
             for (check, value, limit) in checks {
-                let (Some(value), Some(limit)) = (value, limit) else { continue };
+                let (Some(value), Some(limit)) = (value, limit) else {
+                    continue;
+                };
                 let allowed = floor.allowed(check);
-                if value - limit > allowed + TOLERANCE {
-                    misses.push(ElectricMiss { scene, pin: name.clone(), check, value, limit, allowed });
+                let ceiling = match level {
+                    Level::Bar => floor.bar_ceiling(check, limit),
+                    Level::Spend => floor.spend_ceiling(check, limit, self.noise_for(check)),
+                };
+                if value > ceiling + TOLERANCE {
+                    misses.push(ElectricMiss {
+                        scene,
+                        pin: name.clone(),
+                        check,
+                        value,
+                        limit,
+                        allowed,
+                    });
                 }
             }
         }
@@ -400,13 +552,12 @@ impl Floors {
     pub fn within_noise(&self, scene: usize, timing: &SceneTiming, noise: Option<&Noise>) -> bool {
         let Some(noise) = noise else { return false };
         let floors = &self.scenes[scene];
-        let Some(row) = noise.scene(&floors.scene.name()) else { return false };
+        let Some(row) = noise.scene(&floors.scene.name()) else {
+            return false;
+        };
         let (wns, tns) = wns_tns(timing);
-        wns >= floors.wns - row.wns_loss() - TOLERANCE && tns >= floors.tns - row.tns_loss() - TOLERANCE
-    }
-
-    pub fn scene_index(&self, scene: &Scene) -> Option<usize> {
-        self.scenes.iter().position(|s| &s.scene == scene)
+        wns >= floors.wns - row.wns_loss() - TOLERANCE
+            && tns >= floors.tns - row.tns_loss() - TOLERANCE
     }
 }
 
@@ -420,7 +571,10 @@ mod tests {
     use crate::model::{Endpoint, PinTiming};
 
     fn scene(mode: &str, corner: &str) -> Scene {
-        Scene { mode: mode.into(), corner: corner.into() }
+        Scene {
+            mode: mode.into(),
+            corner: corner.into(),
+        }
     }
 
     fn timing(rows: &[(&str, f64, f64)]) -> SceneTiming {
@@ -438,8 +592,18 @@ mod tests {
 
     #[test]
     fn bar_and_spending_floors() {
-        let start = vec![(scene("func", "slow"), timing(&[("a/D", 20.0, 3.0), ("b/D", 40.0, -2.0), ("c/D", 26.0, 9.0)]))];
-        let floors = Floors::new(&start, 100.0, Guards { setup: 10.0, hold: 5.0 });
+        let start = vec![(
+            scene("func", "slow"),
+            timing(&[("a/D", 20.0, 3.0), ("b/D", 40.0, -2.0), ("c/D", 26.0, 9.0)]),
+        )];
+        let floors = Floors::new(
+            &start,
+            100.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let f = &floors.scenes[0];
         assert_eq!(f.wns, 20.0);
         let a = f.endpoints["a/D"];
@@ -448,7 +612,10 @@ mod tests {
         assert_eq!((b.setup_bar, b.setup_spend), (Some(20.0), Some(30.0)));
         assert_eq!((b.hold_bar, b.hold_spend), (Some(-2.0), Some(-2.0)));
         let c = f.endpoints["c/D"];
-        assert_eq!((c.setup_spend, c.hold_bar, c.hold_spend), (Some(26.0), Some(0.0), Some(5.0)));
+        assert_eq!(
+            (c.setup_spend, c.hold_bar, c.hold_spend),
+            (Some(26.0), Some(0.0), Some(5.0))
+        );
 
         let after = timing(&[("a/D", 20.0, 3.0), ("b/D", 25.0, -2.0), ("c/D", 26.0, 4.0)]);
         let spend = floors.endpoint_misses(0, &after, Level::Spend);
@@ -460,8 +627,18 @@ mod tests {
 
     #[test]
     fn negative_wns_keeps_each_endpoint() {
-        let start = vec![(scene("func", "slow"), timing(&[("a/D", -5.0, 1.0), ("b/D", 3.0, 1.0)]))];
-        let floors = Floors::new(&start, 0.0, Guards { setup: 10.0, hold: 5.0 });
+        let start = vec![(
+            scene("func", "slow"),
+            timing(&[("a/D", -5.0, 1.0), ("b/D", 3.0, 1.0)]),
+        )];
+        let floors = Floors::new(
+            &start,
+            0.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let b = floors.scenes[0].endpoints["b/D"];
         assert_eq!((b.setup_bar, b.setup_spend), (Some(0.0), Some(3.0)));
         assert_eq!(floors.scenes[0].tns, -5.0);
@@ -470,10 +647,21 @@ mod tests {
     #[test]
     fn electric_floor_keeps_start_excess() {
         let mut t = SceneTiming::default();
-        let pin = |slew: f64| PinTiming { slew: Some(slew), max_slew: Some(100.0), ..Default::default() };
+        let pin = |slew: f64| PinTiming {
+            slew: Some(slew),
+            max_slew: Some(100.0),
+            ..Default::default()
+        };
         t.pins.insert("bad/Y".into(), pin(130.0));
         t.pins.insert("good/Y".into(), pin(90.0));
-        let floors = Floors::new(&[(scene("func", "slow"), t.clone())], 0.0, Guards { setup: 10.0, hold: 5.0 });
+        let floors = Floors::new(
+            &[(scene("func", "slow"), t.clone())],
+            0.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         assert!(floors.electric_misses(0, &t).is_empty());
         t.pins.insert("bad/Y".into(), pin(129.0));
         t.pins.insert("good/Y".into(), pin(101.0));
@@ -493,11 +681,18 @@ mod tests {
         let text = noise.to_json();
         let back = Noise::from_json(&text).unwrap();
         assert_eq!(back, noise);
-        assert_eq!(guards(10.0, 5.0, Some(&back)), Guards { setup: 10.0, hold: 7.0 });
+        assert_eq!(
+            guards(10.0, 5.0, Some(&back)),
+            Guards {
+                setup: 10.0,
+                hold: 7.0
+            }
+        );
         assert!(Noise::from_json("{\"format\":\"other\"}").is_err());
 
         // the summary's own reader takes the same file
-        let file = std::env::temp_dir().join(format!("reclaim-floors-noise-{}.json", std::process::id()));
+        let file =
+            std::env::temp_dir().join(format!("reclaim-floors-noise-{}.json", std::process::id()));
         std::fs::write(&file, &text).unwrap();
         let theirs = crate::summary::read_noise(&file).unwrap();
         std::fs::remove_file(&file).ok();

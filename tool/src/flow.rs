@@ -14,8 +14,8 @@ use crate::buffers::{self, Groups};
 use crate::changes::{self, ChangeList, Header};
 use crate::declined::{self, Row};
 use crate::estimate::{self, CornerData, Estimator, Rc, RouteModel, FAST, SLOW};
-use crate::flow_api::{open_start, Outcome};
 use crate::floors::{self, ElectricMiss, Floors, Level, Miss, Noise};
+use crate::flow_api::{open_start, Outcome};
 use crate::graph::{self, Graph};
 use crate::model::{Corner, Design, Edit, EditLine, Library, PinDir, Scene, SceneTiming};
 use crate::options;
@@ -84,7 +84,13 @@ fn wait_for(mut child: std::process::Child, timeout: f64, what: &str, log: &Path
     }
 }
 
-fn openroad(settings: &Settings, script: &str, env: &[(&str, String)], log: &Path, what: &str) -> Result<i32> {
+fn openroad(
+    settings: &Settings,
+    script: &str,
+    env: &[(&str, String)],
+    log: &Path,
+    what: &str,
+) -> Result<i32> {
     if let Some(parent) = log.parent() {
         make_dir(parent)?;
     }
@@ -102,9 +108,14 @@ fn openroad(settings: &Settings, script: &str, env: &[(&str, String)], log: &Pat
     for (key, value) in env {
         command.env(key, value);
     }
-    let child = command
-        .spawn()
-        .map_err(|e| Failure::session(format!("{} could not start {}: {}", what, settings.openroad.display(), e)))?;
+    let child = command.spawn().map_err(|e| {
+        Failure::session(format!(
+            "{} could not start {}: {}",
+            what,
+            settings.openroad.display(),
+            e
+        ))
+    })?;
     wait_for(child, settings.timeout, what, log)
 }
 
@@ -118,7 +129,11 @@ fn fingerprint(settings: &Settings, folder: &Path) -> Result<String> {
     ];
     let code = openroad(settings, "canonical.tcl", &env, &log, "the canonical dump")?;
     if code != 0 {
-        return Err(Failure::session(format!("the canonical dump exited with {}; see {}", code, log.display())));
+        return Err(Failure::session(format!(
+            "the canonical dump exited with {}; see {}",
+            code,
+            log.display()
+        )));
     }
     let print = changes::fingerprint(&dump)?;
     let _ = fs::remove_file(&dump);
@@ -133,11 +148,22 @@ struct Eco {
 
 impl Eco {
     fn number(&self, key: &str) -> f64 {
-        self.report.get(key).and_then(|v| v.parse().ok()).unwrap_or(0.0)
+        self.report
+            .get(key)
+            .and_then(|v| v.parse().ok())
+            .unwrap_or(0.0)
     }
 
     fn protected_changed(&self) -> usize {
         self.number("protected_changed") as usize
+    }
+
+    // 1 when the session found the placement illegal
+    fn placement_fault(&self) -> usize {
+        match self.report.get("check_placement") {
+            Some(text) if text != "ok" => 1,
+            _ => 0,
+        }
     }
 
     fn routing_seconds(&self) -> f64 {
@@ -150,10 +176,14 @@ impl Eco {
 
 // Centres of the markers of a detailed-route DRC report, DBU.
 fn markers(path: &Path, dbu: i64) -> Vec<(i64, i64)> {
-    let Ok(text) = fs::read_to_string(path) else { return Vec::new() };
+    let Ok(text) = fs::read_to_string(path) else {
+        return Vec::new();
+    };
     let mut found = Vec::new();
     for line in text.lines() {
-        let Some(rest) = line.trim().strip_prefix("bbox =") else { continue };
+        let Some(rest) = line.trim().strip_prefix("bbox =") else {
+            continue;
+        };
         let numbers: Vec<f64> = rest
             .split(|c: char| !(c.is_ascii_digit() || c == '.' || c == '-'))
             .filter(|t| !t.is_empty() && *t != "-")
@@ -183,25 +213,49 @@ fn protected_file(folder: &Path, design: &Design, protection: &Protection) -> Re
 
 // Applies a list to a fresh copy of the start, legalizes, reroutes and
 // extracts into `out`.
-fn eco(settings: &Settings, list: &Path, out: &Path, no_edits: bool, protected: Option<&Path>, dbu: i64) -> Result<Eco> {
+fn eco(
+    settings: &Settings,
+    list: &Path,
+    out: &Path,
+    no_edits: bool,
+    protected: Option<&Path>,
+    dbu: i64,
+) -> Result<Eco> {
     make_dir(out)?;
     let mut libs: Vec<String> = settings
         .liberty_of("slow")
         .iter()
         .map(|f| f.path.to_string_lossy().to_string())
         .collect();
-    libs.extend(settings.macro_liberty.iter().map(|p| p.to_string_lossy().to_string()));
+    libs.extend(
+        settings
+            .macro_liberty
+            .iter()
+            .map(|p| p.to_string_lossy().to_string()),
+    );
     let mut env = vec![
         ("RECLAIM_ODB", settings.odb.to_string_lossy().to_string()),
         ("RECLAIM_CHANGES", list.to_string_lossy().to_string()),
         ("RECLAIM_OUT", out.to_string_lossy().to_string()),
-        ("RECLAIM_RULES", settings.extract_rules.to_string_lossy().to_string()),
-        ("RECLAIM_SPEF_CORNERS", format!("slow {} fast {}", settings.extract_slow, settings.extract_fast)),
+        (
+            "RECLAIM_RULES",
+            settings.extract_rules.to_string_lossy().to_string(),
+        ),
+        (
+            "RECLAIM_SPEF_CORNERS",
+            format!(
+                "slow {} fast {}",
+                settings.extract_slow, settings.extract_fast
+            ),
+        ),
         ("RECLAIM_MIN_LAYER", settings.min_layer.clone()),
         ("RECLAIM_MAX_LAYER", settings.max_layer.clone()),
         ("RECLAIM_FILL", settings.fill.join(" ")),
         ("RECLAIM_THREADS", settings.route_threads.to_string()),
-        ("RECLAIM_NO_EDITS", if no_edits { "1" } else { "0" }.to_string()),
+        (
+            "RECLAIM_NO_EDITS",
+            if no_edits { "1" } else { "0" }.to_string(),
+        ),
         ("RECLAIM_LIBS", libs.join(" ")),
     ];
     if let Some(p) = protected {
@@ -219,8 +273,18 @@ fn eco(settings: &Settings, list: &Path, out: &Path, no_edits: bool, protected: 
     };
     match code {
         0 => {}
-        5 => return Err(Failure::replay(format!("the change list does not replay: {}", tail()))),
-        2 => return Err(Failure::input(format!("the ECO session refused its inputs: {}", tail()))),
+        5 => {
+            return Err(Failure::replay(format!(
+                "the change list does not replay: {}",
+                tail()
+            )))
+        }
+        2 => {
+            return Err(Failure::input(format!(
+                "the ECO session refused its inputs: {}",
+                tail()
+            )))
+        }
         _ => {
             return Err(Failure::session(format!(
                 "the ECO session exited with {}: {}; see {}",
@@ -241,23 +305,44 @@ fn eco(settings: &Settings, list: &Path, out: &Path, no_edits: bool, protected: 
     }
     for needed in ["route_violations", "protected_changed"] {
         if !report.contains_key(needed) {
-            return Err(Failure::session(format!("{} has no {}", report_path.display(), needed)));
+            return Err(Failure::session(format!(
+                "{} has no {}",
+                report_path.display(),
+                needed
+            )));
         }
     }
     let blocked = report
         .get("nets_rerouted_extra")
         .map(|v| v.split_whitespace().map(str::to_string).collect())
         .unwrap_or_default();
-    let issues = RouteIssues { start_violations: 0, violations: markers(&out.join("drc.rpt"), dbu), blocked };
+    let issues = RouteIssues {
+        start_violations: 0,
+        violations: markers(&out.join("drc.rpt"), dbu),
+        blocked,
+    };
     for file in ["design.odb", "slow.spef", "fast.spef"] {
         if !out.join(file).is_file() {
-            return Err(Failure::session(format!("the ECO session wrote no {}", out.join(file).display())));
+            return Err(Failure::session(format!(
+                "the ECO session wrote no {}",
+                out.join(file).display()
+            )));
         }
     }
-    Ok(Eco { out: out.to_path_buf(), report, issues })
+    Ok(Eco {
+        out: out.to_path_buf(),
+        report,
+        issues,
+    })
 }
 
-fn timers_on(settings: &Settings, odb: &Path, slow: &Path, fast: &Path, folder: &Path) -> Result<Pool> {
+fn timers_on(
+    settings: &Settings,
+    odb: &Path,
+    slow: &Path,
+    fast: &Path,
+    folder: &Path,
+) -> Result<Pool> {
     let mut moved = settings.clone();
     moved.odb = odb.to_path_buf();
     moved.slow_spef = slow.to_path_buf();
@@ -268,7 +353,13 @@ fn timers_on(settings: &Settings, odb: &Path, slow: &Path, fast: &Path, folder: 
 }
 
 fn timers_on_eco(settings: &Settings, eco: &Eco, folder: &Path) -> Result<Pool> {
-    timers_on(settings, &eco.out.join("design.odb"), &eco.out.join("slow.spef"), &eco.out.join("fast.spef"), folder)
+    timers_on(
+        settings,
+        &eco.out.join("design.odb"),
+        &eco.out.join("slow.spef"),
+        &eco.out.join("fast.spef"),
+        folder,
+    )
 }
 
 fn read_timings(pool: &mut Pool, dir: &Path, tag: &str) -> Result<Vec<SceneTiming>> {
@@ -291,7 +382,12 @@ fn output_pins(lib: &Library) -> HashSet<String> {
     let mut names = HashSet::new();
     for (m, _) in lib.masters.iter().enumerate() {
         if let Some(view) = graph::timing_view(lib, m) {
-            names.extend(view.pins.iter().filter(|p| p.dir == PinDir::Output).map(|p| p.name.clone()));
+            names.extend(
+                view.pins
+                    .iter()
+                    .filter(|p| p.dir == PinDir::Output)
+                    .map(|p| p.name.clone()),
+            );
         }
     }
     names
@@ -318,13 +414,18 @@ impl PoolTimer<'_> {
         }
         let path = self.file(command, "tsv");
         write_file(&path, &changes::format_body(lines)?)?;
-        self.pool.each_ok(|_| format!("{} {}", command, path.display()))?;
+        self.pool
+            .each_ok(|_| format!("{} {}", command, path.display()))?;
         Ok(())
     }
 
     fn direction(&self, pin: &str) -> PinDir {
         if let Some(p) = self.design.find_pin(pin) {
-            return if self.design.is_driver(p) { PinDir::Output } else { PinDir::Input };
+            return if self.design.is_driver(p) {
+                PinDir::Output
+            } else {
+                PinDir::Input
+            };
         }
         match pin.rsplit_once('/') {
             Some((_, name)) if self.outputs.contains(name) => PinDir::Output,
@@ -348,18 +449,31 @@ impl Timer for PoolTimer<'_> {
             // a start net goes back exactly as the start's SPEF gave it
             let spef_nets: Vec<spef::NetRc> = nets
                 .iter()
-                .map(|(name, rcs)| match self.start.original(corner, name, &rcs[corner]) {
-                    Some(net) => net.clone(),
-                    None => estimate::to_spef(name, &rcs[corner], &|p| self.direction(p)),
-                })
+                .map(
+                    |(name, rcs)| match self.start.original(corner, name, &rcs[corner]) {
+                        Some(net) => net.clone(),
+                        None => estimate::to_spef(name, &rcs[corner], &|p| self.direction(p)),
+                    },
+                )
                 .collect();
             let refs: Vec<&spef::NetRc> = spef_nets.iter().collect();
-            let path = self.file(if corner == SLOW { "annotate_slow" } else { "annotate_fast" }, "spef");
+            let path = self.file(
+                if corner == SLOW {
+                    "annotate_slow"
+                } else {
+                    "annotate_fast"
+                },
+                "spef",
+            );
             write_file(&path, &spef::format(&self.design.top, &refs))?;
             files.push(path);
         }
         self.pool.each_ok(|scene| {
-            let file = if scene.ends_with("/fast") { &files[1] } else { &files[0] };
+            let file = if scene.ends_with("/fast") {
+                &files[1]
+            } else {
+                &files[0]
+            };
             format!("annotate {}", file.display())
         })?;
         Ok(())
@@ -368,12 +482,18 @@ impl Timer for PoolTimer<'_> {
     fn unannotated(&mut self) -> Result<HashSet<String>> {
         let dir = self.dir.clone();
         let file = |scene: &str| dir.join(format!("unannotated_{}.txt", slug(scene)));
-        self.pool.each_ok(|s| format!("unannotated {}", file(s).display()))?;
+        self.pool
+            .each_ok(|s| format!("unannotated {}", file(s).display()))?;
         let mut nets = HashSet::new();
         for scene in self.pool.scenes() {
             let path = file(&scene);
             let text = fs::read_to_string(&path).map_err(|e| io_error(&path, e))?;
-            nets.extend(text.lines().map(str::trim).filter(|l| !l.is_empty()).map(str::to_string));
+            nets.extend(
+                text.lines()
+                    .map(str::trim)
+                    .filter(|l| !l.is_empty())
+                    .map(str::to_string),
+            );
         }
         Ok(nets)
     }
@@ -398,7 +518,10 @@ impl Parasitics {
     fn load(settings: &Settings, design: &Design) -> Result<Parasitics> {
         let (slow, slow_nets) = load_routes(&settings.slow_spef, design)?;
         let (fast, fast_nets) = load_routes(&settings.fast_spef, design)?;
-        Ok(Parasitics { models: [slow, fast], originals: [slow_nets, fast_nets] })
+        Ok(Parasitics {
+            models: [slow, fast],
+            originals: [slow_nets, fast_nets],
+        })
     }
 
     fn original(&self, corner: usize, net: &str, rc: &Rc) -> Option<&spef::NetRc> {
@@ -422,11 +545,17 @@ fn load_routes(path: &Path, design: &Design) -> Result<(RouteModel, HashMap<Stri
     let mut model = RouteModel::default();
     let mut originals = HashMap::new();
     for net in parsed.nets {
-        let name = if design.net(&net.name).is_some() { net.name.clone() } else { estimate::spef_unescape(&net.name) };
+        let name = if design.net(&net.name).is_some() {
+            net.name.clone()
+        } else {
+            estimate::spef_unescape(&net.name)
+        };
         if design.net(&name).is_none() {
             continue;
         }
-        model.nets.insert(name.clone(), estimate::from_spef(&net, &pin_of));
+        model
+            .nets
+            .insert(name.clone(), estimate::from_spef(&net, &pin_of));
         originals.insert(name, net);
     }
     Ok((model, originals))
@@ -447,7 +576,10 @@ struct Verdict {
 
 impl Verdict {
     fn passes(&self) -> bool {
-        self.misses.is_empty() && self.electric.is_empty() && self.route == 0 && self.protected_changed == 0
+        self.misses.is_empty()
+            && self.electric.is_empty()
+            && self.route == 0
+            && self.protected_changed == 0
     }
 
     fn text(&self) -> String {
@@ -465,10 +597,13 @@ impl Verdict {
             parts.push(format!("{} more endpoints", self.misses.len() - 5));
         }
         if !self.electric.is_empty() {
-            parts.push(format!("{} slew, capacitance or fanout misses", self.electric.len()));
+            parts.push(format!(
+                "{} slew, capacitance or fanout misses",
+                self.electric.len()
+            ));
         }
         if self.route > 0 {
-            parts.push(format!("{} DRC markers near edits", self.route));
+            parts.push(format!("{} routing or placement faults", self.route));
         }
         if self.protected_changed > 0 {
             parts.push(format!("{} protected nets changed", self.protected_changed));
@@ -482,21 +617,127 @@ fn near_markers(eco: &Eco, info: &[LineInfo], radius: i64) -> usize {
         .violations
         .iter()
         .filter(|&&(x, y)| {
-            info.iter()
-                .any(|i| i.at.is_some_and(|(ax, ay)| (ax - x).abs() <= radius && (ay - y).abs() <= radius))
+            info.iter().any(|i| {
+                i.at.is_some_and(|(ax, ay)| (ax - x).abs() <= radius && (ay - y).abs() <= radius)
+            })
         })
         .count()
 }
 
-// Setup misses below the bar are forgiven in a scene whose WNS and TNS
-// stay within the measured no-edit noise; hold and electrical never are.
-fn judge(floors: &Floors, timings: &[SceneTiming], noise: Option<&Noise>) -> Verdict {
+// What a reroute with no edit may move in each scene: one endpoint's setup
+// and hold slack, and the scene's WNS and TNS. Before the noise is measured
+// the guards stand in for it.
+struct Allowance {
+    setup: Vec<f64>,
+    hold: Vec<f64>,
+    wns: Vec<f64>,
+    tns: Vec<f64>,
+}
+
+fn allowance(floors: &Floors, noise: Option<&Noise>) -> Allowance {
+    let n = floors.scenes.len();
+    let g = floors.guards;
+    let mut a = Allowance {
+        setup: vec![g.setup; n],
+        hold: vec![g.hold; n],
+        wns: vec![g.setup; n],
+        tns: vec![g.setup; n],
+    };
+    if let Some(noise) = noise {
+        for (s, f) in floors.scenes.iter().enumerate() {
+            if let Some(row) = noise.scene(&f.scene.name()) {
+                a.setup[s] = row.setup_loss;
+                a.hold[s] = row.hold_loss;
+                a.wns[s] = row.wns_loss().max(0.0);
+                a.tns[s] = row.tns_loss().max(0.0);
+            }
+        }
+    }
+    a
+}
+
+// Which endpoints an edit of the list can have moved: those whose fan-in
+// cone holds a cell or net that a line names.
+struct Blame {
+    graph: Graph,
+    touched: Vec<bool>,
+}
+
+impl Blame {
+    fn new(start: &Design, lib: &Library, list: &ChangeList) -> Result<Blame> {
+        let design = changes::dry_replay(start, lib, list)?;
+        let graph = Graph::build(&design, lib);
+        let mut insts = HashSet::new();
+        let mut nets = HashSet::new();
+        for line in &list.lines {
+            match &line.edit {
+                Edit::Swap { inst, .. } | Edit::Resize { inst, .. } => {
+                    insts.insert(inst.clone());
+                }
+                Edit::RemoveBuffer { kept_net, .. } => {
+                    nets.insert(kept_net.clone());
+                }
+                Edit::InsertBuffer {
+                    inst,
+                    driving_net,
+                    new_net,
+                    ..
+                } => {
+                    insts.insert(inst.clone());
+                    nets.insert(driving_net.clone());
+                    nets.insert(new_net.clone());
+                }
+                Edit::Reroute { .. } => {}
+            }
+        }
+        let touched = (0..design.pins.len())
+            .map(|p| {
+                let on_inst = design.pins[p]
+                    .inst
+                    .is_some_and(|i| insts.contains(&design.instances[i].name));
+                let net = design.pin_net[p];
+                on_inst || (net != crate::design::NO_NET && nets.contains(&design.nets[net].name))
+            })
+            .collect();
+        Ok(Blame { graph, touched })
+    }
+
+    fn caused(&self, endpoint: &str) -> bool {
+        let Some(pin) = self.graph.pin(endpoint) else {
+            return true;
+        };
+        let cone = self.graph.fanin_cone(&[pin]);
+        cone.iter().zip(&self.touched).any(|(&c, &t)| c && t)
+    }
+}
+
+// A miss below the bar is accepted as noise only where no edit can have
+// caused it, its fall is within one endpoint's noise and its scene's WNS
+// and TNS are within theirs. Hold is accepted this way only at an endpoint
+// that already failed hold at the start.
+fn judge(floors: &Floors, timings: &[SceneTiming], allow: &Allowance, blame: &Blame) -> Verdict {
+    let tolerance = floors::TOLERANCE;
     let mut verdict = Verdict::default();
     for (s, t) in timings.iter().enumerate() {
-        let misses = floors.endpoint_misses(s, t, Level::Bar);
-        let forgive = floors.within_noise(s, t, noise);
-        for m in misses {
-            if !m.hold && forgive {
+        let scene = &floors.scenes[s];
+        let (wns, tns) = floors::wns_tns(t);
+        let scene_ok = wns >= scene.wns - allow.wns[s] - tolerance
+            && tns >= scene.tns - allow.tns[s] - tolerance;
+        for m in floors.endpoint_misses(s, t, Level::Bar) {
+            let start = scene.endpoints.get(&m.pin).and_then(|e| {
+                if m.hold {
+                    e.hold_start
+                } else {
+                    e.setup_start
+                }
+            });
+            let fall = start.map(|x| x - m.slack).unwrap_or(f64::INFINITY);
+            let noise = if m.hold {
+                start.is_some_and(|x| x < 0.0) && fall <= allow.hold[s] + tolerance
+            } else {
+                scene_ok && fall <= allow.setup[s] + tolerance
+            };
+            if noise && !blame.caused(&m.pin) {
                 verdict.forgiven += 1;
             } else {
                 verdict.misses.push(m);
@@ -522,7 +763,7 @@ struct State<'a> {
     roles: Vec<Role>,
     floors: Floors,
     noise: Option<Noise>,
-    start_rc: Parasitics,
+    start_rc: &'a Parasitics,
     overlay: [RouteModel; 2],
     timing: Vec<SceneTiming>,
     lines: Vec<EditLine>,
@@ -530,6 +771,7 @@ struct State<'a> {
     declines: Vec<Decline>,
     declined_options: HashSet<(String, String)>,
     declined_removals: HashSet<String>,
+    declined_pads: HashSet<String>,
     retries: HashMap<String, u32>,
     groups: Groups,
     outputs: HashSet<String>,
@@ -538,7 +780,69 @@ struct State<'a> {
 
 enum Pass {
     Removals,
+    Hold,
+    Pads,
     Options,
+}
+
+fn option_candidate(
+    est: &Estimator,
+    option: options::CellOption,
+    info: &mut HashMap<String, LineInfo>,
+) -> Candidate {
+    let line = option.line(est);
+    let inst = &est.design.instances[option.inst];
+    let at = (option.kind != options::OptionKind::Swap).then_some((inst.x, inst.y));
+    let label = inst.name.clone();
+    info.insert(
+        format!("{}\t{}", label, option.label(est)),
+        LineInfo::from_effect(&option.effect, est, at),
+    );
+    Candidate {
+        lines: vec![line],
+        option: option.label(est),
+        label,
+        saved: option.saved,
+        effect: option.effect,
+    }
+}
+
+// Every option of one cell towards less leakage, as cell options.
+fn cell_options(
+    est: &Estimator,
+    inst: usize,
+    guard: protect::Guard,
+    patterns: &Patterns,
+) -> Vec<options::CellOption> {
+    let Some(from) = est.masters[inst] else {
+        return Vec::new();
+    };
+    let (targets, _) = options::targets(est.lib, from, guard, patterns);
+    let mut found = Vec::new();
+    for (to, kind) in targets {
+        let Some(mut effect) = est.master_change(inst, to) else {
+            continue;
+        };
+        if kind != options::OptionKind::Swap {
+            effect.nets = est.structural(inst);
+        }
+        let saved = -effect.leakage;
+        if saved <= 0.0 {
+            continue;
+        }
+        let delay = effect.local[SLOW];
+        found.push(options::CellOption {
+            inst,
+            from,
+            to,
+            kind,
+            saved,
+            delay,
+            score: options::score(saved, delay),
+            effect,
+        });
+    }
+    found
 }
 
 impl State<'_> {
@@ -560,42 +864,112 @@ impl State<'_> {
 
     // The candidates of one pass on the design as it stands, with what the
     // estimate says of each line.
-    fn candidates(&self, pass: &Pass, est: &Estimator, first: bool) -> (Vec<Candidate>, HashMap<String, LineInfo>, Vec<Decline>) {
+    fn candidates(
+        &self,
+        pass: &Pass,
+        est: &Estimator,
+        first: bool,
+    ) -> (Vec<Candidate>, HashMap<String, LineInfo>, Vec<Decline>) {
         let mut candidates = Vec::new();
         let mut info = HashMap::new();
         let mut declines = Vec::new();
         match pass {
             Pass::Options => {
-                let (queue, rows) = options::queue(est, &self.protection, &self.patterns, &self.declined_options, first);
+                let (queue, rows) = options::queue(
+                    est,
+                    &self.protection,
+                    &self.patterns,
+                    &self.declined_options,
+                    first,
+                );
                 declines = rows;
                 for option in queue {
-                    let line = option.line(est);
-                    let inst = &est.design.instances[option.inst];
-                    let at = (option.kind != options::OptionKind::Swap).then_some((inst.x, inst.y));
-                    let label = inst.name.clone();
-                    info.insert(format!("{}\t{}", label, option.label(est)), LineInfo::from_effect(&option.effect, est, at));
-                    candidates.push(Candidate {
-                        lines: vec![line],
-                        option: option.label(est),
-                        label,
-                        saved: option.saved,
-                        effect: option.effect,
-                    });
+                    if self.roles.get(option.inst) == Some(&Role::Hold) {
+                        continue;
+                    }
+                    candidates.push(option_candidate(est, option, &mut info));
                 }
+            }
+            Pass::Hold => {
+                // hold cells from the endpoint side, each offered its options
+                // by leakage saved, removal included
+                let mut cells: Vec<(usize, usize)> = (0..est.design.instances.len())
+                    .filter(|&i| self.roles.get(i) == Some(&Role::Hold) && self.protection.free(i))
+                    .filter(|&i| graph::is_live(est.design, i))
+                    .filter_map(|i| est.buffer_pins(i).map(|(_, y)| (i, est.graph.rank[y])))
+                    .collect();
+                cells.sort_by_key(|&(_, rank)| std::cmp::Reverse(rank));
+                for (cell, _) in cells {
+                    let name = est.design.instances[cell].name.clone();
+                    let mut mine: Vec<Candidate> = Vec::new();
+                    if !self.declined_removals.contains(&name) {
+                        if let Some(effect) = est.removal(&[cell]) {
+                            let lines = vec![EditLine {
+                                group: 0,
+                                edit: Edit::RemoveBuffer {
+                                    inst: name.clone(),
+                                    master: est.design.instances[cell].master.clone(),
+                                    kept_net: est.design.nets[effect.nets[0]].name.clone(),
+                                    removed_net: est.design.nets[effect.nets[1]].name.clone(),
+                                },
+                            }];
+                            let place = &est.design.instances[cell];
+                            info.insert(
+                                format!("{}\tremove_buffer", name),
+                                LineInfo::from_effect(&effect, est, Some((place.x, place.y))),
+                            );
+                            mine.push(Candidate {
+                                lines,
+                                option: "remove_buffer".into(),
+                                label: name.clone(),
+                                saved: -effect.leakage,
+                                effect,
+                            });
+                        }
+                    }
+                    for option in
+                        cell_options(est, cell, self.protection.guard[cell], &self.patterns)
+                    {
+                        let master = est.lib.masters[option.to].name.clone();
+                        if !self.declined_options.contains(&(name.clone(), master)) {
+                            mine.push(option_candidate(est, option, &mut info));
+                        }
+                    }
+                    mine.sort_by(|a, b| b.saved.total_cmp(&a.saved));
+                    candidates.extend(mine);
+                }
+            }
+            Pass::Pads => {
+                let (pads, rows) = self.pads(est, &mut info);
+                candidates = pads;
+                declines = rows;
             }
             Pass::Removals => {
                 let mut placeholder = Groups::after(0);
-                for removal in buffers::removals(est, &self.protection, &self.roles, &self.declined_removals) {
+                for removal in
+                    buffers::removals(est, &self.protection, &self.roles, &self.declined_removals)
+                {
+                    if removal.hold {
+                        continue;
+                    }
                     let mut lines = removal.lines(est, &mut placeholder);
                     for line in lines.iter_mut() {
                         line.group = 0;
                     }
                     let first_buffer = &est.design.instances[removal.chain[0]];
                     let label = removal.label(est);
-                    let option = if removal.chain.len() > 1 { "remove_chain" } else { "remove_buffer" };
+                    let option = if removal.chain.len() > 1 {
+                        "remove_chain"
+                    } else {
+                        "remove_buffer"
+                    };
                     info.insert(
                         format!("{}\t{}", label, option),
-                        LineInfo::from_effect(&removal.effect, est, Some((first_buffer.x, first_buffer.y))),
+                        LineInfo::from_effect(
+                            &removal.effect,
+                            est,
+                            Some((first_buffer.x, first_buffer.y)),
+                        ),
                     );
                     candidates.push(Candidate {
                         lines,
@@ -611,13 +985,211 @@ impl State<'_> {
     }
 
     fn remember_decline(&mut self, pass: &Pass, candidate_label: &str, option: &str) {
-        match pass {
-            Pass::Options => {
-                let master = option.split_whitespace().last().unwrap_or("").to_string();
-                self.declined_options.insert((candidate_label.to_string(), master));
+        let (option, endpoint) = match option.split_once(" for ") {
+            Some((o, e)) => (o, Some(e)),
+            None => (option, None),
+        };
+        if let (Pass::Pads, Some(endpoint)) = (pass, endpoint) {
+            if option.starts_with("insert_buffer") {
+                self.declined_pads.insert(endpoint.to_string());
+                return;
             }
-            Pass::Removals => {
-                self.declined_removals.insert(candidate_label.to_string());
+        }
+        if option.starts_with("remove_") {
+            self.declined_removals.insert(candidate_label.to_string());
+        } else {
+            let master = option.split_whitespace().last().unwrap_or("").to_string();
+            self.declined_options
+                .insert((candidate_label.to_string(), master));
+        }
+    }
+
+    // Endpoints whose start hold slack is at least zero but under the hold
+    // guard in some scene, with the pad each still needs.
+    fn pad_needs(&self) -> Vec<(String, f64)> {
+        let guard = self.floors.guards.hold;
+        let mut need: BTreeMap<String, f64> = BTreeMap::new();
+        for (s, scene) in self.floors.scenes.iter().enumerate() {
+            for e in &self.timing[s].endpoints {
+                let Some(f) = scene.endpoints.get(&e.pin) else {
+                    continue;
+                };
+                let (Some(start), Some(now)) = (f.hold_start, e.hold_slack) else {
+                    continue;
+                };
+                if start >= 0.0
+                    && start < guard - floors::TOLERANCE
+                    && now < guard - floors::TOLERANCE
+                {
+                    let entry = need.entry(e.pin.clone()).or_insert(0.0);
+                    *entry = entry.max(guard - now);
+                }
+            }
+        }
+        need.into_iter()
+            .filter(|(pin, _)| !self.declined_pads.contains(pin))
+            .collect()
+    }
+
+    // Pads for the endpoints inside the hold guard: a slower option on a
+    // cell that drives the endpoint's cone where it gains the whole pad,
+    // most leakage saved first, or else the least leaky buffer that reaches
+    // it, inserted in front of the endpoint.
+    fn pads(
+        &self,
+        est: &Estimator,
+        info: &mut HashMap<String, LineInfo>,
+    ) -> (Vec<Candidate>, Vec<Decline>) {
+        let mut candidates = Vec::new();
+        let mut declines = Vec::new();
+        let mut taken: HashSet<String> = self.lines.iter().map(backoff::line_object).collect();
+        for (endpoint, pad) in self.pad_needs() {
+            let Some(pin) = est.graph.pin(&endpoint) else {
+                continue;
+            };
+            let cone = est.graph.fanin_cone(&[pin]);
+            let mut mine: Vec<Candidate> = Vec::new();
+
+            // slower options within three cells of the endpoint
+            let mut cells: Vec<usize> = Vec::new();
+            let mut frontier = vec![pin];
+            for _ in 0..3 {
+                let mut next = Vec::new();
+                for p in frontier {
+                    for edge in est.graph.live_fanin(p) {
+                        if let Some(i) = est.design.pins[edge.from].inst {
+                            if !cells.contains(&i) && edge.kind != graph::EdgeKind::Launch {
+                                cells.push(i);
+                            }
+                        }
+                        next.push(edge.from);
+                    }
+                }
+                frontier = next;
+            }
+            for cell in cells {
+                if self.protection.guard[cell] == protect::Guard::Frozen
+                    || self.roles.get(cell) == Some(&Role::Hold)
+                {
+                    continue;
+                }
+                for option in cell_options(est, cell, self.protection.guard[cell], &self.patterns) {
+                    let gain = option.effect.deltas[FAST]
+                        .iter()
+                        .filter(|d| cone[d.pin] && est.design.pins[d.pin].inst == Some(cell))
+                        .map(|d| d.early)
+                        .fold(f64::NEG_INFINITY, f64::max);
+                    if gain >= pad {
+                        mine.push(option_candidate(est, option, info));
+                    }
+                }
+            }
+            mine.sort_by(|a, b| b.saved.total_cmp(&a.saved));
+
+            // or a delay buffer in front of the endpoint
+            let net = est.design.pin_net[pin];
+            let own_net = est.design.pins[pin].inst.is_some() && self.protection.net_free(net);
+            if own_net {
+                let mut best: Option<(f64, usize)> = None;
+                for (m, master) in est.lib.masters.iter().enumerate() {
+                    if master.kind != crate::model::CellKind::Buffer
+                        || master.dont_use
+                        || self.patterns.dont_use(&master.name)
+                    {
+                        continue;
+                    }
+                    let Some(effect) = est.insertion(m, pin, "reclaim_pad", "reclaim_pad_net")
+                    else {
+                        continue;
+                    };
+                    let reach = effect.deltas[FAST]
+                        .iter()
+                        .filter(|d| d.pin == pin)
+                        .map(|d| d.early)
+                        .fold(0.0, f64::max);
+                    if reach >= pad && best.is_none_or(|(leak, _)| effect.leakage < leak) {
+                        best = Some((effect.leakage, m));
+                    }
+                }
+                if let Some((_, m)) = best {
+                    let buffer = backoff::free_name(est.design, &mut taken, "reclaim_pad_buffer");
+                    let new_net = backoff::free_name(est.design, &mut taken, "reclaim_pad_net");
+                    if let Some(mut effect) = est.insertion(m, pin, &buffer, &new_net) {
+                        let inst = est.design.pins[pin].inst.expect("an instance pin");
+                        let place = &est.design.instances[inst];
+                        effect.nets = vec![net];
+                        let line = EditLine {
+                            group: 0,
+                            edit: Edit::InsertBuffer {
+                                inst: buffer.clone(),
+                                master: est.lib.masters[m].name.clone(),
+                                x: place.x,
+                                y: place.y,
+                                orient: "R0".into(),
+                                driving_net: est.design.nets[net].name.clone(),
+                                new_net,
+                                loads: vec![endpoint.clone()],
+                            },
+                        };
+                        let option = format!("insert_buffer {}", est.lib.masters[m].name);
+                        info.insert(
+                            format!("{}\t{}", endpoint, option),
+                            LineInfo::from_effect(&effect, est, Some((place.x, place.y))),
+                        );
+                        mine.push(Candidate {
+                            lines: vec![line],
+                            option,
+                            label: endpoint.clone(),
+                            saved: -effect.leakage,
+                            effect,
+                        });
+                    }
+                }
+            }
+            if mine.is_empty() {
+                declines.push(
+                    Decline::new(&endpoint, "pad", "setup_floor")
+                        .at("-", format!("no option or buffer gains {:.3} ps", pad)),
+                );
+            }
+            // every candidate of a pad carries the endpoint it serves, and
+            // its net, so that one pad a batch goes to each endpoint
+            for candidate in mine.iter_mut() {
+                candidate.effect.nets.push(net);
+                candidate.option = format!("{} for {}", candidate.option, endpoint);
+                let key_old = format!(
+                    "{}\t{}",
+                    candidate.label,
+                    candidate.option.split(" for ").next().unwrap_or("")
+                );
+                if let Some(i) = info.remove(&key_old) {
+                    info.insert(format!("{}\t{}", candidate.label, candidate.option), i);
+                }
+            }
+            candidates.extend(mine);
+        }
+        (candidates, declines)
+    }
+
+    // A kept pad raises its endpoint's hold spending floor to what it now
+    // has, up to the guard.
+    fn raise_pad_floors(&mut self, option: &str) {
+        let Some((_, endpoint)) = option.split_once(" for ") else {
+            return;
+        };
+        let guard = self.floors.guards.hold;
+        for (s, scene) in self.floors.scenes.iter_mut().enumerate() {
+            let now = self.timing[s]
+                .endpoints
+                .iter()
+                .find(|e| e.pin == endpoint)
+                .and_then(|e| e.hold_slack);
+            if let Some(f) = scene.endpoints.get_mut(endpoint) {
+                if let (Some(start), Some(now)) = (f.hold_start, now) {
+                    if start >= 0.0 && start < guard {
+                        f.hold_spend = Some(now.min(guard).max(f.hold_spend.unwrap_or(now)));
+                    }
+                }
             }
         }
     }
@@ -630,10 +1202,27 @@ impl State<'_> {
             let graph = Graph::build(&self.design, self.lib);
             let corners = self.corner_data(&graph);
             let overlay = [&self.overlay[SLOW], &self.overlay[FAST]];
-            let est = Estimator::new(self.lib, &self.design, &graph, [&corners[0], &corners[1]], [&self.start_rc.models[SLOW], &self.start_rc.models[FAST]])
-                .with_overlay(overlay);
+            let est = Estimator::new(
+                self.lib,
+                &self.design,
+                &graph,
+                [&corners[0], &corners[1]],
+                [&self.start_rc.models[SLOW], &self.start_rc.models[FAST]],
+            )
+            .with_overlay(overlay);
+            if round == 0 && matches!(pass, Pass::Removals) {
+                let area = summary::cell_area(&self.design, self.lib);
+                let timings: Vec<&SceneTiming> = self.timing.iter().collect();
+                let mut tracker = Tracker::new(&graph, &self.floors, timings, area);
+                buffers::classify(&est, &mut tracker, &self.protection, &mut self.roles);
+            }
             let (candidates, info, rows) = self.candidates(&pass, &est, round == 0);
             drop(est);
+            for row in &rows {
+                if row.option == "pad" {
+                    self.declined_pads.insert(row.object.clone());
+                }
+            }
             self.declines.extend(rows);
             if candidates.is_empty() {
                 return Ok(());
@@ -657,7 +1246,10 @@ impl State<'_> {
                     }
                     Err(r) if r.reason == "busy" => selection.deferred.push(candidate),
                     Err(r) => {
-                        let tries = self.retries.entry(format!("{}\t{}", candidate.label, candidate.option)).or_insert(0);
+                        let tries = self
+                            .retries
+                            .entry(format!("{}\t{}", candidate.label, candidate.option))
+                            .or_insert(0);
                         if crowded && *tries < RETRIES {
                             *tries += 1;
                             selection.deferred.push(candidate);
@@ -669,7 +1261,8 @@ impl State<'_> {
             }
             drop(tracker);
             for (candidate, refusal) in &selection.refused {
-                self.declines.push(batch::refusal_decline(&self.floors, candidate, refusal));
+                self.declines
+                    .push(batch::refusal_decline(&self.floors, candidate, refusal));
                 self.remember_decline(&pass, &candidate.label, &candidate.option);
             }
             if selection.chosen.is_empty() {
@@ -686,7 +1279,7 @@ impl State<'_> {
                     dir: dir.clone(),
                     design: &self.design,
                     outputs: &self.outputs,
-                    start: &self.start_rc,
+                    start: self.start_rc,
                     count: self.batch_count * 100,
                 };
                 batch::verify(&mut timer, &self.floors, &graph, selection.chosen)?
@@ -699,33 +1292,82 @@ impl State<'_> {
                 self.timing = t;
             }
             for candidate in outcome.kept {
+                if let Pass::Pads = pass {
+                    self.raise_pad_floors(&candidate.option);
+                }
                 self.keep(candidate, &info)?;
             }
         }
         Ok(())
     }
 
+    // Cells and nets that the list creates are free and play no role.
+    fn grow(&mut self) {
+        let (insts, nets) = (self.design.instances.len(), self.design.nets.len());
+        let p = &mut self.protection;
+        p.guard.resize(insts, protect::Guard::Free);
+        p.inst_reason.resize(insts, None);
+        p.clock_inst.resize(insts, false);
+        p.net_reason.resize(nets, None);
+        self.roles.resize(insts, Role::Logic);
+    }
+
     fn keep(&mut self, candidate: Candidate, info: &HashMap<String, LineInfo>) -> Result<()> {
-        let line_info = info.get(&format!("{}\t{}", candidate.label, candidate.option)).cloned().unwrap_or_default();
-        let group = if candidate.lines.len() > 1 { self.groups.take() } else { 0 };
+        let line_info = info
+            .get(&format!("{}\t{}", candidate.label, candidate.option))
+            .cloned()
+            .unwrap_or_default();
+        let group = if candidate.lines.len() > 1 {
+            self.groups.take()
+        } else {
+            0
+        };
         for mut line in candidate.lines {
             line.group = group;
-            self.design
-                .apply(self.lib, &line.edit)
-                .map_err(|m| Failure::replay(format!("a verified edit does not apply to the design: {}", m)))?;
+            self.design.apply(self.lib, &line.edit).map_err(|m| {
+                Failure::replay(format!(
+                    "a verified edit does not apply to the design: {}",
+                    m
+                ))
+            })?;
             if let Edit::RemoveBuffer { removed_net, .. } = &line.edit {
                 for corner in [SLOW, FAST] {
                     self.overlay[corner].nets.remove(removed_net);
                 }
             }
+            self.grow();
+            // a removed cell takes its earlier swap or resize with it
+            if let Edit::RemoveBuffer { inst, master, .. } = &mut line.edit {
+                let earlier = self
+                    .lines
+                    .iter()
+                    .position(|l| l.group == 0 && master_of(l) == Some(inst.as_str()));
+                if let Some(k) = earlier {
+                    if let Edit::Swap { old, .. } | Edit::Resize { old, .. } = &self.lines[k].edit {
+                        *master = old.clone();
+                    }
+                    self.lines.remove(k);
+                    self.info.remove(k);
+                }
+            }
+            if let Some(k) = master_line(&self.lines, &line) {
+                self.lines[k] = merge_master_lines(self.lib, &self.lines[k], &line);
+                self.info[k] = merge_info(&self.info[k], &line_info);
+                continue;
+            }
             self.lines.push(line);
             self.info.push(line_info.clone());
         }
-        let structural = matches!(self.lines.last().map(|l| &l.edit), Some(Edit::RemoveBuffer { .. } | Edit::InsertBuffer { .. }));
+        let structural = matches!(
+            self.lines.last().map(|l| &l.edit),
+            Some(Edit::RemoveBuffer { .. } | Edit::InsertBuffer { .. })
+        );
         if structural {
             for (net, rcs) in candidate.effect.annotate {
                 for corner in [SLOW, FAST] {
-                    self.overlay[corner].nets.insert(net.clone(), rcs[corner].clone());
+                    self.overlay[corner]
+                        .nets
+                        .insert(net.clone(), rcs[corner].clone());
                 }
             }
         }
@@ -734,6 +1376,83 @@ impl State<'_> {
 
     fn list(&self, header: &Header) -> ChangeList {
         ChangeList::new(header.clone(), self.lines.clone())
+    }
+}
+
+// An instance has one swap or resize line, from its start master to its
+// present one; a later option on the cell replaces it where it stands.
+fn master_of(line: &EditLine) -> Option<&str> {
+    match &line.edit {
+        Edit::Swap { inst, .. } | Edit::Resize { inst, .. } => Some(inst),
+        _ => None,
+    }
+}
+
+fn master_line(lines: &[EditLine], line: &EditLine) -> Option<usize> {
+    let inst = master_of(line)?;
+    lines
+        .iter()
+        .position(|l| l.group == 0 && master_of(l) == Some(inst))
+}
+
+fn merge_master_lines(lib: &Library, first: &EditLine, second: &EditLine) -> EditLine {
+    let (inst, old, place) = match &first.edit {
+        Edit::Swap { inst, old, .. } => (inst.clone(), old.clone(), None),
+        Edit::Resize {
+            inst,
+            old,
+            x,
+            y,
+            orient,
+            ..
+        } => (inst.clone(), old.clone(), Some((*x, *y, orient.clone()))),
+        _ => unreachable!("only master lines merge"),
+    };
+    let (new, later_place) = match &second.edit {
+        Edit::Swap { new, .. } => (new.clone(), None),
+        Edit::Resize {
+            new, x, y, orient, ..
+        } => (new.clone(), Some((*x, *y, orient.clone()))),
+        _ => unreachable!("only master lines merge"),
+    };
+    let same_footprint = match (lib.by_name.get(&old), lib.by_name.get(&new)) {
+        (Some(a), Some(b)) => lib.vt_siblings.get(a).is_some_and(|v| v.contains(b)),
+        _ => false,
+    };
+    let edit = match later_place.or(place) {
+        Some((x, y, orient)) if !same_footprint => Edit::Resize {
+            inst,
+            old,
+            new,
+            x,
+            y,
+            orient,
+        },
+        _ => Edit::Swap { inst, old, new },
+    };
+    EditLine { group: 0, edit }
+}
+
+fn merge_info(first: &LineInfo, second: &LineInfo) -> LineInfo {
+    let union = |a: &[String], b: &[String]| {
+        let mut v: Vec<String> = a.iter().chain(b).cloned().collect();
+        v.sort();
+        v.dedup();
+        v
+    };
+    LineInfo {
+        sites: union(&first.sites, &second.sites),
+        late: [
+            first.late[0] + second.late[0],
+            first.late[1] + second.late[1],
+        ],
+        speedup: [
+            first.speedup[0] + second.speedup[0],
+            first.speedup[1] + second.speedup[1],
+        ],
+        nets: union(&first.nets, &second.nets),
+        pins: union(&first.pins, &second.pins),
+        at: first.at.or(second.at),
     }
 }
 
@@ -787,9 +1506,19 @@ fn back_off(
             backoff::routes_for(&state.start_rc.models[SLOW], state.lib, &current.lines),
             backoff::routes_for(&state.start_rc.models[FAST], state.lib, &current.lines),
         ];
-        let est = Estimator::new(state.lib, &after, &graph, [&corners[0], &corners[1]], [&state.start_rc.models[SLOW], &state.start_rc.models[FAST]])
-            .with_overlay([&overlay[SLOW], &overlay[FAST]]);
-        let issues = if attempt == 0 { eco_run.issues.clone() } else { RouteIssues::default() };
+        let est = Estimator::new(
+            state.lib,
+            &after,
+            &graph,
+            [&corners[0], &corners[1]],
+            [&state.start_rc.models[SLOW], &state.start_rc.models[FAST]],
+        )
+        .with_overlay([&overlay[SLOW], &overlay[FAST]]);
+        let issues = if attempt == 0 {
+            eco_run.issues.clone()
+        } else {
+            RouteIssues::default()
+        };
         let ctx = Context {
             lib: state.lib,
             design: &after,
@@ -839,7 +1568,7 @@ fn back_off(
                 dir: dir.to_path_buf(),
                 design: &before,
                 outputs: &state.outputs,
-                start: &state.start_rc,
+                start: state.start_rc,
                 count: 1000 * (attempt + 1),
             };
             timer.apply(&moves)?;
@@ -850,11 +1579,19 @@ fn back_off(
         }
         current = revised.list;
         current_info = revised.info;
-        if judge(&state.floors, &timing, state.noise.as_ref()).misses.is_empty() {
+        let blame = Blame::new(state.start, state.lib, &current)?;
+        let allow = allowance(&state.floors, state.noise.as_ref());
+        if judge(&state.floors, &timing, &allow, &blame)
+            .misses
+            .is_empty()
+        {
             break;
         }
     }
-    Ok(Backed { list: current, info: current_info })
+    Ok(Backed {
+        list: current,
+        info: current_info,
+    })
 }
 
 // ============================================================================
@@ -864,13 +1601,21 @@ fn back_off(
 fn to_rows(declines: &[Decline]) -> Result<Vec<Row>> {
     let mut rows = declined::Declines::default();
     for d in declines {
-        rows.add(Row::from_fields(&d.object, &d.option, d.reason, &d.scene, &d.detail)?);
+        rows.add(Row::from_fields(
+            &d.object, &d.option, d.reason, &d.scene, &d.detail,
+        )?);
     }
     Ok(rows.rows)
 }
 
 fn copy_outputs(from: &Path, to: &Path) -> Result<()> {
-    for file in ["design.odb", "design.def", "design.v", "slow.spef", "fast.spef"] {
+    for file in [
+        "design.odb",
+        "design.def",
+        "design.v",
+        "slow.spef",
+        "fast.spef",
+    ] {
         let source = from.join(file);
         if source.is_file() {
             fs::copy(&source, to.join(file)).map_err(|e| io_error(&source, e))?;
@@ -882,78 +1627,268 @@ fn copy_outputs(from: &Path, to: &Path) -> Result<()> {
 fn edits_by_kind(list: &ChangeList) -> BTreeMap<String, usize> {
     let mut counts = BTreeMap::new();
     for line in &list.lines {
-        *counts.entry(changes::kind_name(&line.edit).to_string()).or_insert(0) += 1;
+        *counts
+            .entry(changes::kind_name(&line.edit).to_string())
+            .or_insert(0) += 1;
     }
     counts
 }
 
+struct Recovered {
+    delivered: ChangeList,
+    eco: Eco,
+    timing: Vec<SceneTiming>,
+    status: Status,
+    declines: Vec<Decline>,
+    rounds: u32,
+    measured: Option<Noise>,
+}
+
+// Bad input and short derates stop a run before it has written anything
+// it keeps, so its folder goes again; a later failure keeps the logs.
 pub fn run(settings: &Settings) -> Result<Outcome> {
     settings.check_output()?;
+    let existed = settings.output.exists();
+    let result = run_into(settings);
+    if let Err(failure) = &result {
+        if failure.code == crate::EXIT_INPUT || failure.code == crate::EXIT_DERATE {
+            clear_output(&settings.output, existed);
+        }
+    }
+    result
+}
+
+fn clear_output(output: &Path, existed: bool) {
+    if !existed {
+        let _ = fs::remove_dir_all(output);
+        return;
+    }
+    if let Ok(entries) = fs::read_dir(output) {
+        for entry in entries.flatten() {
+            let path = entry.path();
+            let _ = if path.is_dir() {
+                fs::remove_dir_all(&path)
+            } else {
+                fs::remove_file(&path)
+            };
+        }
+    }
+}
+
+fn run_into(settings: &Settings) -> Result<Outcome> {
     let clock = Instant::now();
     let folder = settings.output.clone();
     make_dir(&folder)?;
     let mut times = Times::default();
 
     // start
-    let (start, mut pool) = open_start(settings, &folder)?;
+    let (start, pool) = open_start(settings, &folder)?;
     let print = fingerprint(settings, &folder)?;
-    let header = Header { start: print, settings: settings.hash.clone(), dbu: start.design.dbu };
-    let noise = match &settings.guard_noise {
+    let header = Header {
+        start: print,
+        settings: settings.hash.clone(),
+        dbu: start.design.dbu,
+    };
+    let mut noise = match &settings.guard_noise {
         Some(path) => {
             let text = fs::read_to_string(path).map_err(|e| io_error(path, e))?;
-            Some(Noise::from_json(&text).map_err(|m| Failure::input(format!("{}: {}", path.display(), m)))?)
+            Some(
+                Noise::from_json(&text)
+                    .map_err(|m| Failure::input(format!("{}: {}", path.display(), m)))?,
+            )
         }
         None => None,
     };
-    let guards = floors::guards(settings.guard_setup, settings.guard_hold, noise.as_ref());
-    let start_pairs: Vec<(Scene, SceneTiming)> =
-        start.scenes.iter().map(|s| (s.scene.clone(), s.timing.clone())).collect();
-    let area = summary::cell_area(&start.design, &start.library);
-    let floors = Floors::new(&start_pairs, area, guards);
     let start_rc = Parasitics::load(settings, &start.design)?;
-
-    // protection and roles
     let patterns = Patterns {
         instances: settings.protect_instances.clone(),
         nets: settings.protect_nets.clone(),
         dont_use: settings.dont_use.clone(),
     };
     let protection = Protection::find(&start.design, &start.library, &patterns);
-    let start_graph = Graph::build(&start.design, &start.library);
-    let scene_refs: Vec<(&Scene, &SceneTiming)> = start.scenes.iter().map(|s| (&s.scene, &s.timing)).collect();
-    let limits = RoleLimits { hold_guard: guards.hold, ..RoleLimits::default() };
-    let roles = protect::roles(&start.design, &start.library, &start_graph, &protection, &scene_refs, &limits);
     let protected = protected_file(&folder, &start.design, &protection)?;
+
+    // A run whose guard proves smaller than the noise measured after its
+    // final replay runs once more from the start with the guard raised.
+    let mut pool = Some(pool);
+    let mut work = folder.clone();
+    let (result, guards) = loop {
+        let guards = floors::guards(settings.guard_setup, settings.guard_hold, noise.as_ref());
+        let timers = match pool.take() {
+            Some(p) => p,
+            None => timers_on(
+                settings,
+                &settings.odb,
+                &settings.slow_spef,
+                &settings.fast_spef,
+                &work,
+            )?,
+        };
+        let result = recover(
+            settings,
+            &work,
+            &start,
+            timers,
+            Setup {
+                header: &header,
+                noise: noise.clone(),
+                guards,
+                start_rc: &start_rc,
+                patterns: &patterns,
+                protection: &protection,
+                protected: &protected,
+            },
+            &mut times,
+        )?;
+        let raise = result.measured.as_ref().is_some_and(|m| {
+            m.setup > guards.setup + floors::TOLERANCE || m.hold > guards.hold + floors::TOLERANCE
+        });
+        if raise && work == folder {
+            let measured = result.measured.clone();
+            eprintln!(
+                "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards; running again",
+                measured.as_ref().map(|m| m.setup).unwrap_or(0.0),
+                measured.as_ref().map(|m| m.hold).unwrap_or(0.0)
+            );
+            noise = measured;
+            work = folder.join("rerun");
+            make_dir(&work)?;
+            continue;
+        }
+        break (result, guards);
+    };
+
+    // outputs
+    copy_outputs(&result.eco.out, &folder)?;
+    if let Some(measured) = &result.measured {
+        write_file(&folder.join("noise.json"), &measured.to_json())?;
+    }
+    changes::write(&folder.join("changes.tsv"), &result.delivered)?;
+    let rows = to_rows(&result.declines)?;
+    declined::write(&folder.join("declined.tsv"), &rows)?;
+    let after = changes::dry_replay(&start.design, &start.library, &result.delivered)?;
+    let (leakage_before, macro_before) = summary::leakage(&start.design, &start.library);
+    let (leakage_after, macro_after) = summary::leakage(&after, &start.library);
+    let scenes = start
+        .scenes
+        .iter()
+        .enumerate()
+        .map(|(s, scene)| SceneRow {
+            scene: scene.scene.name(),
+            before: timing::figures(&scene.timing),
+            after: timing::figures(&result.timing[s]),
+        })
+        .collect();
+    let total = clock.elapsed().as_secs_f64();
+    let record = Summary {
+        status: result.status,
+        rounds: result.rounds,
+        guard_setup: guards.setup,
+        guard_hold: guards.hold,
+        leakage_before,
+        leakage_after,
+        macro_leakage_before: macro_before,
+        macro_leakage_after: macro_after,
+        area_before: summary::cell_area(&start.design, &start.library),
+        area_after: summary::cell_area(&after, &start.library),
+        scenes,
+        edits: edits_by_kind(&result.delivered),
+        declines: declined::counts(&rows)
+            .into_iter()
+            .map(|(k, v)| (k.to_string(), v))
+            .collect(),
+        time_own: (total - times.routing - times.extraction).max(0.0),
+        time_routing: times.routing,
+        time_extraction: times.extraction,
+    };
+    summary::write(&folder, &record)?;
+    Ok(match result.status {
+        Status::Passed => Outcome::Passed,
+        Status::FellBack => Outcome::FellBack,
+    })
+}
+
+struct Setup<'a> {
+    header: &'a Header,
+    noise: Option<Noise>,
+    guards: floors::Guards,
+    start_rc: &'a Parasitics,
+    patterns: &'a Patterns,
+    protection: &'a Protection,
+    protected: &'a Path,
+}
+
+// Passes, ECO rounds, the final replay with its noise measurement, one
+// repair and the fall-back.
+fn recover(
+    settings: &Settings,
+    folder: &Path,
+    start: &crate::flow_api::Start,
+    mut pool: Pool,
+    setup: Setup,
+    times: &mut Times,
+) -> Result<Recovered> {
+    let start_pairs: Vec<(Scene, SceneTiming)> = start
+        .scenes
+        .iter()
+        .map(|s| (s.scene.clone(), s.timing.clone()))
+        .collect();
+    let area = summary::cell_area(&start.design, &start.library);
+    let mut floors = Floors::new(&start_pairs, area, setup.guards);
+    if let Some(n) = &setup.noise {
+        floors.take_noise(n);
+    }
+    let start_graph = Graph::build(&start.design, &start.library);
+    let scene_refs: Vec<(&Scene, &SceneTiming)> =
+        start.scenes.iter().map(|s| (&s.scene, &s.timing)).collect();
+    let limits = RoleLimits {
+        hold_guard: setup.guards.hold,
+        ..RoleLimits::default()
+    };
+    let roles = protect::roles(
+        &start.design,
+        &start.library,
+        &start_graph,
+        setup.protection,
+        &scene_refs,
+        &limits,
+    );
+    let radius = (MARKER_RADIUS_UM * start.design.dbu as f64) as i64;
+    let protected = setup.protected;
+    let header = setup.header;
 
     let mut state = State {
         settings,
-        folder: folder.clone(),
+        folder: folder.to_path_buf(),
         lib: &start.library,
         start: &start.design,
         design: start.design.clone(),
-        patterns,
-        declines: protection.declines(&start.design),
-        protection,
+        patterns: setup.patterns.clone(),
+        declines: setup.protection.declines(&start.design),
+        protection: setup.protection.clone(),
         roles,
         floors,
-        noise,
-        start_rc,
+        noise: setup.noise.clone(),
+        start_rc: setup.start_rc,
         overlay: Default::default(),
         timing: start.scenes.iter().map(|s| s.timing.clone()).collect(),
         lines: Vec::new(),
         info: Vec::new(),
         declined_options: HashSet::new(),
         declined_removals: HashSet::new(),
+        declined_pads: HashSet::new(),
         retries: HashMap::new(),
         groups: Groups::default(),
         outputs: output_pins(&start.library),
         batch_count: 0,
     };
 
-    // Passes: netlist changes first, then one queue of cell options. Rebuilt
-    // buffer trees belong ahead of the removals and number their lines from
-    // the same group counter.
+    // Steps in order: repeaters, hold cells, hold pads, cell options.
+    // Repeaters are removed singly or as whole chains until rebuilt buffer
+    // trees take that step; those number their lines from the same groups.
     state.pass(&mut pool, Pass::Removals)?;
+    state.pass(&mut pool, Pass::Hold)?;
+    state.pass(&mut pool, Pass::Pads)?;
     state.pass(&mut pool, Pass::Options)?;
     pool.quit()?;
     let mut reasons: BTreeMap<&str, usize> = BTreeMap::new();
@@ -968,7 +1903,7 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
     );
 
     // ECO rounds
-    let mut list = state.list(&header);
+    let mut list = state.list(header);
     let mut info = state.info.clone();
     let mut last_passing: Option<(ChangeList, PathBuf)> = None;
     let mut judged: Option<(ChangeList, Eco, Vec<SceneTiming>)> = None;
@@ -981,22 +1916,53 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
         changes::dry_replay(state.start, state.lib, &list)?;
         let list_path = dir.join("changes.tsv");
         changes::write(&list_path, &list)?;
-        let round_eco = eco(settings, &list_path, &dir.join("eco"), false, Some(&protected), state.start.dbu)?;
+        let round_eco = eco(
+            settings,
+            &list_path,
+            &dir.join("eco"),
+            false,
+            Some(protected),
+            state.start.dbu,
+        )?;
         times.routing += round_eco.routing_seconds();
         times.extraction += round_eco.number("seconds_extract");
         let mut round_pool = timers_on_eco(settings, &round_eco, &dir)?;
         let timing = read_timings(&mut round_pool, &dir, "eco")?;
-        let mut verdict = judge(&state.floors, &timing, state.noise.as_ref());
-        verdict.route = near_markers(&round_eco, &info, (MARKER_RADIUS_UM * state.start.dbu as f64) as i64);
+        let blame = Blame::new(state.start, state.lib, &list)?;
+        let mut verdict = judge(
+            &state.floors,
+            &timing,
+            &allowance(&state.floors, state.noise.as_ref()),
+            &blame,
+        );
+        verdict.route = near_markers(&round_eco, &info, radius);
         verdict.protected_changed = round_eco.protected_changed();
-        eprintln!("reclaim: round {}: {} lines, {}", rounds, list.lines.len(), if verdict.passes() { "passed".into() } else { verdict.text() });
+        verdict.route += round_eco.placement_fault();
+        eprintln!(
+            "reclaim: round {}: {} lines, {}",
+            rounds,
+            list.lines.len(),
+            if verdict.passes() {
+                "passed".into()
+            } else {
+                verdict.text()
+            }
+        );
         if verdict.passes() {
             round_pool.quit()?;
             last_passing = Some((list.clone(), round_eco.out.clone()));
             judged = Some((list.clone(), round_eco, timing));
             break;
         }
-        let backed = back_off(&mut state, &mut round_pool, &round_eco, &list, &info, timing.clone(), &dir.join("backoff"))?;
+        let backed = back_off(
+            &mut state,
+            &mut round_pool,
+            &round_eco,
+            &list,
+            &info,
+            timing.clone(),
+            &dir.join("backoff"),
+        )?;
         round_pool.quit()?;
         if backed.list.lines == list.lines {
             judged = Some((list.clone(), round_eco, timing));
@@ -1006,17 +1972,63 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
         info = backed.info;
     }
 
-    // final replay on a fresh start, judged against the bar floors
+    // final replay on a fresh start, and the same nets rerouted with no edit
     let final_dir = folder.join("final");
     let (mut delivered, mut final_eco, mut final_timing) = match judged {
         Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
             (judged_list, judged_eco, judged_timing)
         }
-        _ => replay_and_time(settings, state.start, state.lib, &list, &final_dir, &protected, &mut times)?,
+        _ => replay_and_time(
+            settings,
+            state.start,
+            state.lib,
+            &list,
+            &final_dir,
+            protected,
+            times,
+        )?,
     };
-    let mut verdict = judge(&state.floors, &final_timing, state.noise.as_ref());
-    verdict.route = near_markers(&final_eco, &info, (MARKER_RADIUS_UM * state.start.dbu as f64) as i64);
-    verdict.protected_changed = final_eco.protected_changed();
+    let mut measured = None;
+    let mut baseline = None;
+    if !delivered.lines.is_empty() {
+        let (noise, violations) = measure_noise(
+            settings,
+            &start_pairs,
+            &delivered,
+            &folder.join("noise"),
+            times,
+        )?;
+        eprintln!(
+            "reclaim: no-edit reroute of {} nets: noise {:.3} ps setup, {:.3} ps hold",
+            noise.nets, noise.setup, noise.hold
+        );
+        state.floors.take_noise(&noise);
+        measured = Some(noise);
+        baseline = Some(violations);
+    }
+    let judge_final = |state: &State,
+                       list: &ChangeList,
+                       eco_run: &Eco,
+                       timing: &[SceneTiming],
+                       info: &[LineInfo]|
+     -> Result<Verdict> {
+        let blame = Blame::new(state.start, state.lib, list)?;
+        let noise = measured.as_ref().or(state.noise.as_ref());
+        let mut verdict = judge(
+            &state.floors,
+            timing,
+            &allowance(&state.floors, noise),
+            &blame,
+        );
+        verdict.route = match baseline {
+            Some(base) => (eco_run.number("route_violations") as usize).saturating_sub(base),
+            None => near_markers(eco_run, info, radius),
+        };
+        verdict.protected_changed = eco_run.protected_changed();
+        verdict.route += eco_run.placement_fault();
+        Ok(verdict)
+    };
+    let mut verdict = judge_final(&state, &delivered, &final_eco, &final_timing, &info)?;
     let mut status = Status::Passed;
 
     if !verdict.passes() && !delivered.lines.is_empty() {
@@ -1025,14 +2037,28 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
         let repair_dir = folder.join("repair");
         make_dir(&repair_dir)?;
         let mut repair_pool = timers_on_eco(settings, &final_eco, &repair_dir)?;
-        let backed = back_off(&mut state, &mut repair_pool, &final_eco, &delivered, &info, final_timing.clone(), &repair_dir.join("backoff"))?;
+        let backed = back_off(
+            &mut state,
+            &mut repair_pool,
+            &final_eco,
+            &delivered,
+            &info,
+            final_timing.clone(),
+            &repair_dir.join("backoff"),
+        )?;
         repair_pool.quit()?;
         let mut repaired = false;
         if backed.list.lines != delivered.lines {
-            let (l, e, t) = replay_and_time(settings, state.start, state.lib, &backed.list, &repair_dir.join("replay"), &protected, &mut times)?;
-            let mut again = judge(&state.floors, &t, state.noise.as_ref());
-            again.route = near_markers(&e, &backed.info, (MARKER_RADIUS_UM * state.start.dbu as f64) as i64);
-            again.protected_changed = e.protected_changed();
+            let (l, e, t) = replay_and_time(
+                settings,
+                state.start,
+                state.lib,
+                &backed.list,
+                &repair_dir.join("replay"),
+                protected,
+                times,
+            )?;
+            let again = judge_final(&state, &l, &e, &t, &backed.info)?;
             if again.passes() {
                 delivered = l;
                 final_eco = e;
@@ -1043,26 +2069,54 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
             }
         }
         if !repaired {
-            eprintln!("reclaim: final replay still fails ({}); delivering the last passing list", verdict.text());
-            let fallback = last_passing.clone().map(|(l, _)| l).unwrap_or_else(|| ChangeList::new(header.clone(), Vec::new()));
+            eprintln!(
+                "reclaim: final replay still fails ({}); delivering the last passing list",
+                verdict.text()
+            );
+            let fallback = last_passing
+                .clone()
+                .map(|(l, _)| l)
+                .unwrap_or_else(|| ChangeList::new(header.clone(), Vec::new()));
             let kept: HashSet<String> = fallback.lines.iter().map(backoff::line_object).collect();
             for line in &delivered.lines {
                 if !kept.contains(&backoff::line_object(line)) {
                     state.declines.push(
-                        Decline::new(&backoff::line_object(line), &backoff::line_option(line), "final_replay")
-                            .at("-", verdict.text()),
+                        Decline::new(
+                            &backoff::line_object(line),
+                            &backoff::line_option(line),
+                            "final_replay",
+                        )
+                        .at("-", verdict.text()),
                     );
                 }
             }
             let (l, e, t) = match last_passing {
                 Some((l, out)) if l.lines == fallback.lines => {
-                    let mut pool = timers_on(settings, &out.join("design.odb"), &out.join("slow.spef"), &out.join("fast.spef"), &final_dir)?;
+                    let mut pool = timers_on(
+                        settings,
+                        &out.join("design.odb"),
+                        &out.join("slow.spef"),
+                        &out.join("fast.spef"),
+                        &final_dir,
+                    )?;
                     let t = read_timings(&mut pool, &final_dir, "fallback")?;
                     pool.quit()?;
-                    let report = Eco { out: out.clone(), report: HashMap::new(), issues: RouteIssues::default() };
+                    let report = Eco {
+                        out: out.clone(),
+                        report: HashMap::new(),
+                        issues: RouteIssues::default(),
+                    };
                     (l, report, t)
                 }
-                _ => replay_and_time(settings, state.start, state.lib, &fallback, &folder.join("fallback"), &protected, &mut times)?,
+                _ => replay_and_time(
+                    settings,
+                    state.start,
+                    state.lib,
+                    &fallback,
+                    &folder.join("fallback"),
+                    protected,
+                    times,
+                )?,
             };
             delivered = l;
             final_eco = e;
@@ -1071,49 +2125,49 @@ pub fn run(settings: &Settings) -> Result<Outcome> {
         }
     }
 
-    // outputs
-    copy_outputs(&final_eco.out, &folder)?;
-    changes::write(&folder.join("changes.tsv"), &delivered)?;
-    let rows = to_rows(&state.declines)?;
-    declined::write(&folder.join("declined.tsv"), &rows)?;
-    let after = changes::dry_replay(state.start, state.lib, &delivered)?;
-    let (leakage_before, macro_before) = summary::leakage(state.start, state.lib);
-    let (leakage_after, macro_after) = summary::leakage(&after, state.lib);
-    let scenes = state
-        .floors
-        .scenes
-        .iter()
-        .enumerate()
-        .map(|(s, f)| SceneRow {
-            scene: f.scene.name(),
-            before: timing::figures(&start.scenes[s].timing),
-            after: timing::figures(&final_timing[s]),
-        })
-        .collect();
-    let total = clock.elapsed().as_secs_f64();
-    let record = Summary {
+    Ok(Recovered {
+        delivered,
+        eco: final_eco,
+        timing: final_timing,
         status,
+        declines: state.declines,
         rounds,
-        guard_setup: guards.setup,
-        guard_hold: guards.hold,
-        leakage_before,
-        leakage_after,
-        macro_leakage_before: macro_before,
-        macro_leakage_after: macro_after,
-        area_before: summary::cell_area(state.start, state.lib),
-        area_after: summary::cell_area(&after, state.lib),
-        scenes,
-        edits: edits_by_kind(&delivered),
-        declines: declined::counts(&rows).into_iter().map(|(k, v)| (k.to_string(), v)).collect(),
-        time_own: (total - times.routing - times.extraction).max(0.0),
-        time_routing: times.routing,
-        time_extraction: times.extraction,
-    };
-    summary::write(&folder, &record)?;
-    Ok(match status {
-        Status::Passed => Outcome::Passed,
-        Status::FellBack => Outcome::FellBack,
+        measured,
     })
+}
+
+// Reroutes the nets of a list with no edit and compares every scene's
+// endpoints with the start's; also gives the DRC count of that reroute,
+// which stands for the start's.
+fn measure_noise(
+    settings: &Settings,
+    start: &[(Scene, SceneTiming)],
+    list: &ChangeList,
+    dir: &Path,
+    times: &mut Times,
+) -> Result<(Noise, usize)> {
+    make_dir(dir)?;
+    let path = dir.join("changes.tsv");
+    changes::write(&path, list)?;
+    let done = eco(
+        settings,
+        &path,
+        &dir.join("eco"),
+        true,
+        None,
+        list.header.dbu,
+    )?;
+    times.routing += done.routing_seconds();
+    times.extraction += done.number("seconds_extract");
+    let mut pool = timers_on_eco(settings, &done, dir)?;
+    let after = read_timings(&mut pool, dir, "noise")?;
+    pool.quit()?;
+    let after: Vec<(Scene, SceneTiming)> =
+        start.iter().map(|(s, _)| s.clone()).zip(after).collect();
+    let nets = done.number("nets_rerouted") as usize;
+    let noise = Noise::measure(start, &after, &path.to_string_lossy(), nets);
+    write_file(&dir.join("noise.json"), &noise.to_json())?;
+    Ok((noise, done.number("route_violations") as usize))
 }
 
 fn replay_and_time(
@@ -1129,7 +2183,14 @@ fn replay_and_time(
     changes::dry_replay(start, lib, list)?;
     let path = dir.join("changes.tsv");
     changes::write(&path, list)?;
-    let done = eco(settings, &path, &dir.join("eco"), false, Some(protected), start.dbu)?;
+    let done = eco(
+        settings,
+        &path,
+        &dir.join("eco"),
+        false,
+        Some(protected),
+        start.dbu,
+    )?;
     times.routing += done.routing_seconds();
     times.extraction += done.number("seconds_extract");
     let mut pool = timers_on_eco(settings, &done, dir)?;
@@ -1146,16 +2207,41 @@ fn check_empty(output: &Path) -> Result<()> {
     if output.exists() {
         let mut entries = fs::read_dir(output).map_err(|e| io_error(output, e))?;
         if entries.next().is_some() {
-            return Err(Failure::input(format!("output folder {} is not empty", output.display())));
+            return Err(Failure::input(format!(
+                "output folder {} is not empty",
+                output.display()
+            )));
         }
     }
     Ok(())
 }
 
-pub fn replay(settings: &Settings, changes_path: &Path, output: &Path, no_edits: bool) -> Result<Outcome> {
+// A replay that fails leaves no output folder behind, or an empty one where
+// it found one.
+pub fn replay(
+    settings: &Settings,
+    changes_path: &Path,
+    output: &Path,
+    no_edits: bool,
+) -> Result<Outcome> {
     check_empty(output)?;
-    make_dir(output)?;
     let list = changes::read(changes_path)?;
+    let existed = output.exists();
+    make_dir(output)?;
+    let result = replay_into(settings, changes_path, &list, output, no_edits);
+    if result.is_err() {
+        clear_output(output, existed);
+    }
+    result
+}
+
+fn replay_into(
+    settings: &Settings,
+    changes_path: &Path,
+    list: &ChangeList,
+    output: &Path,
+    no_edits: bool,
+) -> Result<Outcome> {
     let dbu = list.header.dbu;
     if !no_edits {
         let done = eco(settings, changes_path, output, false, None, dbu)?;
@@ -1178,12 +2264,19 @@ pub fn replay(settings: &Settings, changes_path: &Path, output: &Path, no_edits:
     let after = read_timings(&mut pool, &work, "replay")?;
     pool.quit()?;
     let scenes: Vec<Scene> = start.scenes.iter().map(|s| s.scene.clone()).collect();
-    let before: Vec<(Scene, SceneTiming)> = start.scenes.into_iter().map(|s| (s.scene, s.timing)).collect();
+    let before: Vec<(Scene, SceneTiming)> = start
+        .scenes
+        .into_iter()
+        .map(|s| (s.scene, s.timing))
+        .collect();
     let after: Vec<(Scene, SceneTiming)> = scenes.into_iter().zip(after).collect();
     let nets = done.number("nets_rerouted") as usize;
     let noise = Noise::measure(&before, &after, &changes_path.to_string_lossy(), nets);
     write_file(&output.join("noise.json"), &noise.to_json())?;
-    eprintln!("reclaim: reroute noise {:.3} ps setup, {:.3} ps hold over {} nets", noise.setup, noise.hold, nets);
+    eprintln!(
+        "reclaim: reroute noise {:.3} ps setup, {:.3} ps hold over {} nets",
+        noise.setup, noise.hold, nets
+    );
     Ok(Outcome::Passed)
 }
 
@@ -1197,7 +2290,8 @@ mod tests {
 
     #[test]
     fn drc_markers_are_centred() {
-        let file = std::env::temp_dir().join(format!("reclaim-flow-drc-{}.rpt", std::process::id()));
+        let file =
+            std::env::temp_dir().join(format!("reclaim-flow-drc-{}.rpt", std::process::id()));
         fs::write(
             &file,
             "violation type: Short\n    srcs: net1 net2\n    bbox = ( 1.5, 2 ) - ( 2.5, 3 ) on Layer M2\n\
@@ -1210,16 +2304,37 @@ mod tests {
     }
 
     #[test]
-    fn noise_forgives_setup_only() {
+    fn noise_forgives_only_what_no_edit_caused() {
+        use crate::estimate::testlib;
         use crate::floors::Guards;
         use crate::model::Endpoint;
-        let scene = Scene { mode: "func".into(), corner: "slow".into() };
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL"]);
+        let scene = Scene {
+            mode: "func".into(),
+            corner: "slow".into(),
+        };
         let mut t = SceneTiming::default();
-        t.endpoints.push(Endpoint { pin: "a/D".into(), setup_slack: Some(5.0), hold_slack: Some(1.0), clock: "c".into() });
-        let floors = Floors::new(&[(scene.clone(), t.clone())], 0.0, Guards { setup: 10.0, hold: 5.0 });
-        let mut worse = t.clone();
-        worse.endpoints[0].setup_slack = Some(4.0);
-        worse.endpoints[0].hold_slack = Some(-1.0);
+        t.endpoints.push(Endpoint {
+            pin: "r1/D".into(),
+            setup_slack: Some(3.5),
+            hold_slack: Some(1.0),
+            clock: "c".into(),
+        });
+        t.endpoints.push(Endpoint {
+            pin: "u1/A".into(),
+            setup_slack: Some(3.0),
+            hold_slack: Some(-2.0),
+            clock: "c".into(),
+        });
+        let floors = Floors::new(
+            &[(scene.clone(), t.clone())],
+            0.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
         let noise = Noise {
             setup: 2.0,
             hold: 0.5,
@@ -1235,9 +2350,44 @@ mod tests {
             }],
             ..Default::default()
         };
-        let verdict = judge(&floors, &[worse], Some(&noise));
+        let allow = allowance(&floors, Some(&noise));
+        let header = Header {
+            start: "-".into(),
+            settings: "-".into(),
+            dbu: 1000,
+        };
+        let empty = Blame::new(&design, &lib, &ChangeList::new(header.clone(), vec![])).unwrap();
+
+        // setup down 1 ps and a new hold miss: the first is noise, the second never
+        let mut worse = t.clone();
+        worse.endpoints[0].setup_slack = Some(2.0);
+        worse.endpoints[0].hold_slack = Some(-1.0);
+        let verdict = judge(&floors, &[worse.clone()], &allow, &empty);
         assert_eq!(verdict.forgiven, 1);
         assert_eq!(verdict.misses.len(), 1);
         assert!(verdict.misses[0].hold);
+
+        // an endpoint failing hold at the start may move within the noise
+        let mut old_fail = t.clone();
+        old_fail.endpoints[1].hold_slack = Some(-2.4);
+        assert!(judge(&floors, &[old_fail], &allow, &empty).passes());
+
+        // the same setup loss with a swap in the endpoint's fan-in is not noise
+        let swap = EditLine {
+            group: 0,
+            edit: Edit::Swap {
+                inst: "u1".into(),
+                old: "BUFx2_SL".into(),
+                new: "BUFx2_L".into(),
+            },
+        };
+        let edited = Blame::new(&design, &lib, &ChangeList::new(header, vec![swap])).unwrap();
+        worse.endpoints[0].hold_slack = Some(1.0);
+        let verdict = judge(&floors, &[worse.clone()], &allow, &edited);
+        assert_eq!((verdict.forgiven, verdict.misses.len()), (0, 1));
+
+        // beyond one endpoint's noise it is a miss as well
+        worse.endpoints[0].setup_slack = Some(1.0);
+        assert_eq!(judge(&floors, &[worse], &allow, &empty).misses.len(), 1);
     }
 }

@@ -137,13 +137,16 @@ impl Graph {
         // cell arcs
         for (i, _) in design.instances.iter().enumerate() {
             let Some(m) = graph.master[i] else { continue };
-            let Some(view) = timing_view(lib, m) else { continue };
+            let Some(view) = timing_view(lib, m) else {
+                continue;
+            };
             let pins: HashMap<&str, usize> = signal_pins(design, i)
                 .map(|p| (design.pins[p].pin.as_str(), p))
                 .collect();
             let kind = lib.masters[m].kind;
             for arc in &view.arcs {
-                let (Some(&from), Some(&to)) = (pins.get(arc.from.as_str()), pins.get(arc.to.as_str()))
+                let (Some(&from), Some(&to)) =
+                    (pins.get(arc.from.as_str()), pins.get(arc.to.as_str()))
                 else {
                     continue;
                 };
@@ -300,7 +303,12 @@ impl Graph {
 
     // Fan-in restricted to pins whose slack lies within margin of the
     // endpoint's, which keeps the cone to the endpoint's worst paths.
-    pub fn critical_cone(&self, endpoint: usize, slack: &dyn Fn(usize) -> Option<f64>, margin: f64) -> Vec<bool> {
+    pub fn critical_cone(
+        &self,
+        endpoint: usize,
+        slack: &dyn Fn(usize) -> Option<f64>,
+        margin: f64,
+    ) -> Vec<bool> {
         let limit = slack(endpoint).unwrap_or(f64::INFINITY) + margin;
         let mut seen = vec![false; self.fanin.len()];
         let mut queue = VecDeque::from([endpoint]);
@@ -318,10 +326,6 @@ impl Graph {
             }
         }
         seen
-    }
-
-    pub fn endpoints_in(&self, cone: &[bool]) -> Vec<usize> {
-        (0..cone.len()).filter(|&p| cone[p] && self.end[p]).collect()
     }
 
     pub fn inst_pin(&self, design: &Design, inst: usize, name: &str) -> Option<usize> {

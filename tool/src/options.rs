@@ -4,7 +4,7 @@
 
 use std::collections::HashSet;
 
-use crate::estimate::{Effect, Estimator};
+use crate::estimate::{Effect, Estimator, SLOW};
 use crate::graph::is_live;
 use crate::model::{Edit, EditLine, Library};
 use crate::protect::{Decline, Guard, Patterns, Protection};
@@ -36,6 +36,26 @@ pub fn score(saved: f64, delay: f64) -> f64 {
     saved / delay.max(DELAY_FLOOR)
 }
 
+// Options that add no delay come first, by leakage saved, then the rest by
+// leakage saved per ps.
+fn order(a: &CellOption, b: &CellOption) -> std::cmp::Ordering {
+    let free = |o: &CellOption| o.delay <= 0.0;
+    free(b)
+        .cmp(&free(a))
+        .then_with(|| {
+            if free(a) {
+                b.saved.total_cmp(&a.saved)
+            } else {
+                b.score.total_cmp(&a.score)
+            }
+        })
+        .then(b.saved.total_cmp(&a.saved))
+}
+
+fn ahead(a: &CellOption, b: &CellOption) -> bool {
+    order(a, b) == std::cmp::Ordering::Less
+}
+
 fn higher_vt(lib: &Library, from: usize, to: usize) -> bool {
     match (lib.masters[from].vt, lib.masters[to].vt) {
         (Some(a), Some(b)) => b.rank() > a.rank(),
@@ -50,7 +70,12 @@ fn same_vt(lib: &Library, a: usize, b: usize) -> bool {
 // Masters a cell may move to: a higher Vt of the same size, a smaller size
 // of the same Vt, or a smaller size in a higher Vt. The flag tells whether
 // dont_use took any away.
-pub fn targets(lib: &Library, from: usize, guard: Guard, patterns: &Patterns) -> (Vec<(usize, OptionKind)>, bool) {
+pub fn targets(
+    lib: &Library,
+    from: usize,
+    guard: Guard,
+    patterns: &Patterns,
+) -> (Vec<(usize, OptionKind)>, bool) {
     let mut found: Vec<(usize, OptionKind)> = Vec::new();
     let vt_siblings = lib.vt_siblings.get(&from).cloned().unwrap_or_default();
     for &v in &vt_siblings {
@@ -61,11 +86,25 @@ pub fn targets(lib: &Library, from: usize, guard: Guard, patterns: &Patterns) ->
     if guard == Guard::Free {
         let drive = lib.masters[from].drive;
         let mut bases = vec![from];
-        bases.extend(vt_siblings.iter().copied().filter(|&v| higher_vt(lib, from, v)));
+        bases.extend(
+            vt_siblings
+                .iter()
+                .copied()
+                .filter(|&v| higher_vt(lib, from, v)),
+        );
         for base in bases {
-            for &s in lib.size_siblings.get(&base).map(Vec::as_slice).unwrap_or(&[]) {
+            for &s in lib
+                .size_siblings
+                .get(&base)
+                .map(Vec::as_slice)
+                .unwrap_or(&[])
+            {
                 if lib.masters[s].drive < drive && same_vt(lib, base, s) {
-                    let kind = if base == from { OptionKind::Downsize } else { OptionKind::DownsizeVt };
+                    let kind = if base == from {
+                        OptionKind::Downsize
+                    } else {
+                        OptionKind::DownsizeVt
+                    };
                     if !found.iter().any(|&(t, _)| t == s) {
                         found.push((s, kind));
                     }
@@ -85,7 +124,11 @@ impl CellOption {
         let old = est.lib.masters[self.from].name.clone();
         let new = est.lib.masters[self.to].name.clone();
         let edit = match self.kind {
-            OptionKind::Swap => Edit::Swap { inst: inst.name.clone(), old, new },
+            OptionKind::Swap => Edit::Swap {
+                inst: inst.name.clone(),
+                old,
+                new,
+            },
             OptionKind::Downsize | OptionKind::DownsizeVt => Edit::Resize {
                 inst: inst.name.clone(),
                 old,
@@ -123,7 +166,9 @@ pub fn queue(
         if !is_live(est.design, inst) || protection.guard[inst] == Guard::Frozen {
             continue;
         }
-        let Some(from) = est.masters[inst] else { continue };
+        let Some(from) = est.masters[inst] else {
+            continue;
+        };
         let name = &est.design.instances[inst].name;
         let (targets, lost) = targets(est.lib, from, protection.guard[inst], patterns);
         if targets.is_empty() {
@@ -133,11 +178,16 @@ pub fn queue(
             }
             continue;
         }
+        // A cell holds one place, with its best option; the next one comes
+        // up once that is taken or declined.
+        let mut best: Option<CellOption> = None;
         for (to, kind) in targets {
             if declined.contains(&(name.clone(), est.lib.masters[to].name.clone())) {
                 continue;
             }
-            let Some(mut effect) = est.master_change(inst, to) else { continue };
+            let Some(mut effect) = est.master_change(inst, to) else {
+                continue;
+            };
             if kind != OptionKind::Swap {
                 effect.nets = est.structural(inst);
             }
@@ -145,17 +195,24 @@ pub fn queue(
             if saved <= 0.0 {
                 continue;
             }
-            let delay = effect.delay_added();
-            options.push(CellOption { inst, from, to, kind, saved, delay, score: score(saved, delay), effect });
+            let delay = effect.local[SLOW];
+            let option = CellOption {
+                inst,
+                from,
+                to,
+                kind,
+                saved,
+                delay,
+                score: score(saved, delay),
+                effect,
+            };
+            if best.as_ref().is_none_or(|b| ahead(&option, b)) {
+                best = Some(option);
+            }
         }
+        options.extend(best);
     }
-    options.sort_by(|a, b| {
-        b.score
-            .total_cmp(&a.score)
-            .then(b.saved.total_cmp(&a.saved))
-            .then(a.inst.cmp(&b.inst))
-            .then(a.to.cmp(&b.to))
-    });
+    options.sort_by(|a, b| order(a, b).then(a.inst.cmp(&b.inst)).then(a.to.cmp(&b.to)));
     (options, declines)
 }
 
@@ -190,26 +247,33 @@ mod tests {
         let u1 = design.inst_by_name["u1"];
         let mine: Vec<&CellOption> = options.iter().filter(|o| o.inst == u1).collect();
         let name = |o: &CellOption| lib.masters[o.to].name.clone();
+        assert_eq!(mine.len(), 1);
         assert_eq!(name(mine[0]), "BUFx4_L");
-        let x2 = mine.iter().find(|o| name(o) == "BUFx2_SL").unwrap();
-        assert!((mine[0].saved - 21.5).abs() < 1e-9 && (x2.saved - 10.2).abs() < 1e-9);
+        assert!((mine[0].saved - 21.5).abs() < 1e-9);
+
+        // BUFx2_SL comes up once the other options are declined, and ranks lower
+        let mut declined = HashSet::new();
+        for taken in ["BUFx4_L", "BUFx4_R", "BUFx2_L", "BUFx2_R"] {
+            declined.insert(("u1".to_string(), taken.to_string()));
+        }
+        let (second, _) = queue(&est, &protection, &patterns, &declined, false);
+        let x2 = second.iter().find(|o| o.inst == u1).unwrap();
+        assert_eq!(name(x2), "BUFx2_SL");
+        assert!((x2.saved - 10.2).abs() < 1e-9);
         assert!(mine[0].score > x2.score);
 
-        // spend 17 ps in queue order, one option per cell
+        // 17 ps to spare take BUFx4_L, and what is left fits nothing more
         let mut spare = 17.0;
-        let mut chosen = None;
-        for o in &mine {
-            if chosen.is_none() && o.delay <= spare {
-                spare -= o.delay;
-                chosen = Some(name(o));
-            }
-        }
-        assert_eq!(chosen.as_deref(), Some("BUFx4_L"));
+        assert!(mine[0].delay <= spare);
+        spare -= mine[0].delay;
 
         // after the swap, the next options start from BUFx4_L and none fits
         let from = lib.by_name["BUFx4_L"];
         let (next, _) = targets(&lib, from, Guard::Free, &patterns);
-        let names: Vec<String> = next.iter().map(|&(t, _)| lib.masters[t].name.clone()).collect();
+        let names: Vec<String> = next
+            .iter()
+            .map(|&(t, _)| lib.masters[t].name.clone())
+            .collect();
         assert_eq!(names, vec!["BUFx4_R", "BUFx2_L", "BUFx2_R"]);
         let mut swapped = design.clone();
         swapped.instances[u1].master = "BUFx4_L".into();
@@ -224,7 +288,12 @@ mod tests {
         patterns.dont_use.push("BUFx4_L".into());
         let (t, lost) = targets(&lib, lib.by_name["BUFx4_SL"], Guard::Free, &patterns);
         assert!(lost && !t.iter().any(|&(m, _)| m == lib.by_name["BUFx4_L"]));
-        let (t, _) = targets(&lib, lib.by_name["BUFx4_SL"], Guard::SwapOnly, &Patterns::default());
+        let (t, _) = targets(
+            &lib,
+            lib.by_name["BUFx4_SL"],
+            Guard::SwapOnly,
+            &Patterns::default(),
+        );
         assert!(t.iter().all(|&(_, k)| k == OptionKind::Swap));
     }
 
@@ -247,6 +316,8 @@ mod tests {
         let patterns = Patterns::default();
         let protection = Protection::find(&design, &lib, &patterns);
         let (_, declines) = queue(&est, &protection, &patterns, &HashSet::new(), true);
-        assert!(declines.iter().any(|d| d.object == "u0" && d.reason == "no_option"));
+        assert!(declines
+            .iter()
+            .any(|d| d.object == "u0" && d.reason == "no_option"));
     }
 }

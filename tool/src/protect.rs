@@ -71,7 +71,9 @@ fn kind_of(design: &Design, lib: &Library, inst: usize) -> Option<CellKind> {
 }
 
 fn is_liberty_clock(lib: &Library, master: &str, pin: &str) -> bool {
-    let Some(&m) = lib.by_name.get(master) else { return false };
+    let Some(&m) = lib.by_name.get(master) else {
+        return false;
+    };
     lib.masters[m]
         .views
         .values()
@@ -94,13 +96,17 @@ impl Protection {
                 continue;
             }
             let kind = kind_of(design, lib, i);
-            let sequential = matches!(kind, Some(CellKind::Register | CellKind::Latch | CellKind::Macro))
-                || inst.class == InstClass::Block;
+            let sequential = matches!(
+                kind,
+                Some(CellKind::Register | CellKind::Latch | CellKind::Macro)
+            ) || inst.class == InstClass::Block;
             p.clock_inst[i] = kind == Some(CellKind::ClockGate)
                 || signal_pins(design, i).any(|pin| {
                     let r = &design.pins[pin];
                     r.clock
-                        && (r.dir != PinDir::Input || !sequential || !is_liberty_clock(lib, &inst.master, &r.pin))
+                        && (r.dir != PinDir::Input
+                            || !sequential
+                            || !is_liberty_clock(lib, &inst.master, &r.pin))
                 });
         }
 
@@ -109,11 +115,14 @@ impl Protection {
             if net.sigtype == crate::design::REMOVED {
                 continue;
             }
-            let dont_touch = net.dont_touch || patterns.nets.iter().any(|pat| glob_match(pat, &net.name));
-            let clock = net.sigtype == "CLOCK" || net.pins.iter().any(|&pin| design.pins[pin].clock);
+            let dont_touch =
+                net.dont_touch || patterns.nets.iter().any(|pat| glob_match(pat, &net.name));
+            let clock =
+                net.sigtype == "CLOCK" || net.pins.iter().any(|&pin| design.pins[pin].clock);
             let macro_pin = net.pins.iter().any(|&pin| {
                 design.pins[pin].inst.is_some_and(|i| {
-                    design.instances[i].class == InstClass::Block || kind_of(design, lib, i) == Some(CellKind::Macro)
+                    design.instances[i].class == InstClass::Block
+                        || kind_of(design, lib, i) == Some(CellKind::Macro)
                 })
             });
             p.net_reason[n] = if dont_touch {
@@ -135,17 +144,27 @@ impl Protection {
             }
             let kind = kind_of(design, lib, i);
             let pinned = |want: &dyn Fn(&str) -> bool| {
-                signal_pins(design, i).any(|pin| p.net_reason[design.pin_net[pin]].is_some_and(want))
+                signal_pins(design, i)
+                    .any(|pin| p.net_reason[design.pin_net[pin]].is_some_and(want))
             };
-            let port_buffer =
-                kind == Some(CellKind::Buffer) && signal_pins(design, i).any(|pin| design.nets[design.pin_net[pin]].has_port);
-            let frozen = if inst.dont_touch || patterns.instances.iter().any(|pat| glob_match(pat, &inst.name)) {
+            let port_buffer = kind == Some(CellKind::Buffer)
+                && signal_pins(design, i).any(|pin| design.nets[design.pin_net[pin]].has_port);
+            let frozen = if inst.dont_touch
+                || patterns
+                    .instances
+                    .iter()
+                    .any(|pat| glob_match(pat, &inst.name))
+            {
                 Some("dont_touch")
             } else if inst.class == InstClass::Block || kind == Some(CellKind::Macro) {
                 Some("macro")
             } else if matches!(
                 inst.class,
-                InstClass::Tap | InstClass::Fill | InstClass::Tie | InstClass::Endcap | InstClass::Pad
+                InstClass::Tap
+                    | InstClass::Fill
+                    | InstClass::Tie
+                    | InstClass::Endcap
+                    | InstClass::Pad
             ) || matches!(kind, Some(CellKind::Tie | CellKind::Physical))
                 || inst.status == "FIXED"
             {
@@ -187,7 +206,11 @@ impl Protection {
         let mut rows = Vec::new();
         for (i, inst) in design.instances.iter().enumerate() {
             if self.guard[i] == Guard::Frozen && self.inst_reason[i].is_some() {
-                rows.push(Decline::new(&inst.name, "-", self.inst_reason[i].unwrap_or("dont_touch")));
+                rows.push(Decline::new(
+                    &inst.name,
+                    "-",
+                    self.inst_reason[i].unwrap_or("dont_touch"),
+                ));
             }
         }
         for (n, net) in design.nets.iter().enumerate() {
@@ -248,7 +271,11 @@ pub struct RoleLimits {
 
 impl Default for RoleLimits {
     fn default() -> RoleLimits {
-        RoleLimits { hold_guard: 5.0, long_wire_um: 15.0, fanout: 6 }
+        RoleLimits {
+            hold_guard: 5.0,
+            long_wire_um: 15.0,
+            fanout: 6,
+        }
     }
 }
 
@@ -300,21 +327,29 @@ fn buffer_role(
 ) -> Role {
     let input = signal_pins(design, inst).find(|&p| design.pins[p].dir == PinDir::Input);
     let output = signal_pins(design, inst).find(|&p| design.pins[p].dir == PinDir::Output);
-    let (Some(input), Some(output)) = (input, output) else { return Role::Logic };
+    let (Some(input), Some(output)) = (input, output) else {
+        return Role::Logic;
+    };
     let (a, y) = (&graph.names[input], &graph.names[output]);
 
     let mut setup_room = true;
     let mut hold_need = false;
     let mut timed = false;
     for (_, timing) in timings {
-        let (Some(ta), Some(ty)) = (timing.pins.get(a), timing.pins.get(y)) else { continue };
-        if let (Some(max_a), Some(max_y), Some(setup)) = (ta.arrival_max, ty.arrival_max, ty.setup_slack) {
+        let (Some(ta), Some(ty)) = (timing.pins.get(a), timing.pins.get(y)) else {
+            continue;
+        };
+        if let (Some(max_a), Some(max_y), Some(setup)) =
+            (ta.arrival_max, ty.arrival_max, ty.setup_slack)
+        {
             timed = true;
             if setup <= max_y - max_a {
                 setup_room = false;
             }
         }
-        if let (Some(min_a), Some(min_y), Some(hold)) = (ta.arrival_min, ty.arrival_min, ty.hold_slack) {
+        if let (Some(min_a), Some(min_y), Some(hold)) =
+            (ta.arrival_min, ty.arrival_min, ty.hold_slack)
+        {
             timed = true;
             if hold < (min_y - min_a) + limits.hold_guard {
                 hold_need = true;
@@ -329,11 +364,17 @@ fn buffer_role(
     let out_net = design.pin_net[output];
     let long = |n: usize| design.nets[n].wire_dbu as f64 / dbu >= limits.long_wire_um;
     let buffer_at = |p: usize| {
-        design.pins[p].inst.is_some_and(|i| i != inst && kind_of(design, lib, i) == Some(CellKind::Buffer))
+        design.pins[p]
+            .inst
+            .is_some_and(|i| i != inst && kind_of(design, lib, i) == Some(CellKind::Buffer))
     };
     let drives_buffer = graph.sinks[out_net].iter().any(|&p| buffer_at(p));
     let driven_by_buffer = graph.driver[in_net].is_some_and(buffer_at);
-    if long(in_net) || long(out_net) || graph.sinks[out_net].len() >= limits.fanout || drives_buffer || driven_by_buffer
+    if long(in_net)
+        || long(out_net)
+        || graph.sinks[out_net].len() >= limits.fanout
+        || drives_buffer
+        || driven_by_buffer
     {
         Role::Repeater
     } else {
@@ -343,15 +384,25 @@ fn buffer_role(
 
 // Standard-cell leakage at the typical corner by role group and Vt, in nW;
 // macros are kept apart under their own group.
-pub fn leakage_split(design: &Design, lib: &Library, roles: &[Role]) -> BTreeMap<(&'static str, &'static str), f64> {
+pub fn leakage_split(
+    design: &Design,
+    lib: &Library,
+    roles: &[Role],
+) -> BTreeMap<(&'static str, &'static str), f64> {
     let mut split = BTreeMap::new();
     for (i, inst) in design.instances.iter().enumerate() {
         if !is_live(design, i) {
             continue;
         }
-        let Some(&m) = lib.by_name.get(&inst.master) else { continue };
+        let Some(&m) = lib.by_name.get(&inst.master) else {
+            continue;
+        };
         let master = &lib.masters[m];
-        let leakage = master.views.get(&Corner::Typical).map(|v| v.leakage).unwrap_or(0.0);
+        let leakage = master
+            .views
+            .get(&Corner::Typical)
+            .map(|v| v.leakage)
+            .unwrap_or(0.0);
         let vt = master.vt.map(|v| v.tag()).unwrap_or("-");
         *split.entry((roles[i].category(), vt)).or_insert(0.0) += leakage;
     }
@@ -369,7 +420,10 @@ mod tests {
     use crate::model::{PinTiming, Scene};
 
     fn scene(mode: &str, corner: &str) -> Scene {
-        Scene { mode: mode.into(), corner: corner.into() }
+        Scene {
+            mode: mode.into(),
+            corner: corner.into(),
+        }
     }
 
     #[test]
@@ -400,7 +454,10 @@ mod tests {
         let tap = design.inst_by_name["tap"];
         design.instances[tap].class = InstClass::Tap;
 
-        let patterns = Patterns { instances: vec!["ke*".into()], ..Default::default() };
+        let patterns = Patterns {
+            instances: vec!["ke*".into()],
+            ..Default::default()
+        };
         let p = Protection::find(&design, &lib, &patterns);
         let reason = |n: &str| p.inst_reason[design.inst_by_name[n]];
         let guard = |n: &str| p.guard[design.inst_by_name[n]];
@@ -415,7 +472,9 @@ mod tests {
 
         let rows = p.declines(&design);
         assert_eq!(rows.iter().filter(|r| r.object == "pin_buf").count(), 1);
-        assert!(rows.iter().any(|r| r.object == "clk_buf" && r.reason == "clock"));
+        assert!(rows
+            .iter()
+            .any(|r| r.object == "clk_buf" && r.reason == "clock"));
         assert!(!rows.iter().any(|r| r.object == "r0"));
     }
 
@@ -423,8 +482,11 @@ mod tests {
     fn macro_net_driver_may_swap() {
         let lib = testlib::library();
         let mut b = Builder::new();
-        b.inst("drv", "BUFx4_SL", 0).inst("ram", "INVx2_SL", 0).inst("r0", "DFFx1_SL", 0);
-        b.net("x", &["r0/QN", "drv/A"]).net("m", &["drv/Y", "ram/A"]);
+        b.inst("drv", "BUFx4_SL", 0)
+            .inst("ram", "INVx2_SL", 0)
+            .inst("r0", "DFFx1_SL", 0);
+        b.net("x", &["r0/QN", "drv/A"])
+            .net("m", &["drv/Y", "ram/A"]);
         let mut design = b.build();
         let ram = design.inst_by_name["ram"];
         design.instances[ram].class = InstClass::Block;
@@ -453,7 +515,14 @@ mod tests {
         set(&mut timing, "u0/A", 10.0, 52.0);
         set(&mut timing, "u0/Y", 50.0, 12.0);
         let fast = scene("test", "fast");
-        let roles = roles(&design, &lib, &graph, &p, &[(&fast, &timing)], &RoleLimits::default());
+        let roles = roles(
+            &design,
+            &lib,
+            &graph,
+            &p,
+            &[(&fast, &timing)],
+            &RoleLimits::default(),
+        );
         assert_eq!(roles[design.inst_by_name["u0"]], Role::Hold);
         assert_eq!(roles[design.inst_by_name["u1"]], Role::Repeater);
         assert_eq!(roles[design.inst_by_name["r0"]], Role::Register);
