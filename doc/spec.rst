@@ -95,6 +95,14 @@ handed to the workers (database, Liberty, SPEF, SDC and output) must hold
 no blank and no Tcl special character, because the workers receive them
 as Tcl lists.
 
+The derates are fractions of at least 0 and below 1. ``run.batch`` and
+``run.rounds`` are at least 1, ``run.timeout`` is above 0 and the guards
+are not negative. A ``guard.noise`` file must read as a noise file
+(section 11). Every error in the settings names the key and its line in
+the file. A missing key is named with the line of its table, where the
+file has that table. Line numbers in every message of the tool count the
+physical lines of the file, comments and blank lines included.
+
 3 Scenes and timing
 ===================
 
@@ -110,11 +118,11 @@ cells and on nets of at least ``derate.cell`` and ``derate.net``, and a
 derate of at least ``derate.macro`` on every macro instance.
 
 Leakage is counted at the typical corner from the TT Liberty, on standard
-cells only. Macro leakage is reported apart and never counted. A master's
-leakage is its ``cell_leakage_power``, or else the sum of its
-``leakage_power`` groups without a ``when`` condition (the state average in
-the ASAP7 files, 102 pW for INVx2 in R), or else the mean over its
-conditions.
+cells only, as the state average. Macro leakage is reported apart and never
+counted. A master's leakage is its ``cell_leakage_power``, or else the sum
+of its ``leakage_power`` groups without a ``when`` condition (the state
+average in the ASAP7 files, 102 pW for INVx2 in R, where the single states
+lie between 98 and 107 pW), or else the mean over its conditions.
 
 4 Worker protocol
 =================
@@ -342,10 +350,11 @@ ignored. The header lines come first.
 (section 7.2) and ``HASH`` the SHA-256 of the settings file's bytes. A
 fingerprint of ``-`` skips the check and is meant for hand-written test
 lists only. A ``dbu`` other than the database's stops the replay. Line
-numbers in messages count every line of the file, the header included. The
-edit lines follow, each ``KIND GROUP FIELD ...``. ``GROUP`` is 0 for an edit
-that stands alone, and the same positive number on every line of one
-rebuilt buffer tree or one removed repeater chain.
+numbers in messages count every physical line of the file, the header,
+comments and blank lines included. The edit lines follow, each ``KIND
+GROUP FIELD ...``. ``GROUP`` is 0 for an edit that stands alone, and the
+same positive number on every line of one rebuilt buffer tree or one
+removed repeater chain.
 
 ===============  ================================================================================
 Kind             Fields after KIND and GROUP
@@ -370,7 +379,8 @@ survives. The removed net must have no port. ``insert_buffer`` expects a
 buffer master, the new instance and new net names to be free and every
 moved load to be an instance input or an output port on the driving net.
 No edit may touch a dont_touch instance or net. ``reroute`` expects the
-net to exist. New instances and nets are created through the database with
+net to exist and not to be dont_touch, since a reroute destroys the net's
+wires. New instances and nets are created through the database with
 exactly the names in the list.
 
 7.1 Replay
@@ -426,16 +436,29 @@ and the reason ``dependency``, and the rebuild starts again, until every
 remaining line applies. A line that names an object that a reverted line
 created is dropped in this way.
 
+A rebuilt list holds at most one ``swap`` or ``resize`` line for each
+instance. A later standalone line on an instance that already has one is
+folded into it where it stands: the line goes from the first old master to
+the last new master, and it is a ``resize`` at the later place when either
+line is a ``resize``. A ``swap`` followed by a ``resize`` of one cell
+therefore becomes one ``resize``. Two swaps that bring a cell back to its
+start master leave no line.
+
 7.4 ECO session
 ---------------
 
 Each round and the final replay run ``openroad -no_splash -exit
 tcl/eco.tcl`` in a fresh process on a copy of the start database. The
 session reads the database, checks the fingerprint and every line (section
-7.1), and makes the swaps whose instance no earlier line names. The
-incremental global router is started only then, because it rips up every
-net of a cell whose master changes, and the remaining lines are applied
-under it. New and resized cells are legalized, filler is placed again, the
+7.1), and makes every swap whose instance no earlier resize, removal or
+insertion names, two or more swaps of one cell included. The incremental
+global router is started only then, and the remaining lines are applied
+under it. When it ends, that router destroys the wire of every net on a
+cell whose master changed while it ran, and a destroyed wire can no longer
+be held, so a swap made under it would reroute the clock net of a
+register. A swap changes nothing but a master and a Vt sibling has the same
+pins, so the lines left meet exactly the state that they were checked
+against. New and resized cells are legalized, filler is placed again, the
 wires of the rerouted nets are destroyed, and the router runs incrementally
 (global, then detailed) with the held wires in place. The outputs are
 written under ``NAME.tmp`` and renamed once extraction and the report are
@@ -473,7 +496,15 @@ back to PLACED after it. Filler is placed again with the prefix
 The rerouted nets are the kept net of each removal, the driving and new
 net of each insertion, every net of a resized or inserted cell, the nets
 of the ``reroute`` lines, and the nets of a swapped cell whose new master
-has other pin shapes. With ``RECLAIM_NO_EDITS`` set, the list is checked
+has other pin shapes or other obstructions on the routing and cut layers.
+A net whose wire the incremental router destroyed although no line
+reroutes it is routed as well and named in ``nets_ripped``. ASAP7's R, L
+and SL siblings have the same pins and the same obstructions apart from
+their implant layers (RVTN, LVTN, SLVTN), which the router ignores, so a
+Vt swap reroutes nothing there and every protected wire on a swapped cell
+stays held. On a library whose siblings differ, the nets of such a swap
+are rerouted, and a protected net among them is reported as changed and
+backed off (section 16). With ``RECLAIM_NO_EDITS`` set, the list is checked
 but not applied, and the same nets are rerouted as far as they exist in
 the start: both nets of a removal, the driving net of an insertion, the
 nets of a resized cell and the ``reroute`` nets.
@@ -523,6 +554,7 @@ nets_held               nets held during the route
 pin_access_cleared      1 where the stored pin access was cleared
 access_retries          reroutes after DRT-1231
 nets_rerouted_extra     nets added by those reroutes
+nets_ripped             nets unrouted by the incremental router itself, then routed again
 route_violations        violations in ``drc.rpt``
 nets_unrouted           rerouted nets left without a wire (must be empty)
 protected_nets          protected nets compared
@@ -541,7 +573,9 @@ On the gcd fixture (730 instances, 3 threads) a swap and a buffer removal
 took 23 to 33 s with protected wires held, nearly all of it the detailed
 route's pin access and repair passes, 16 to 19 s with every untouched wire
 held, and about 62 s with nothing held. Holding every untouched wire left
-every net but the two edited ones exactly as in the start.
+every net but the two edited ones exactly as in the start. A list of 48
+register swaps alone, two of them on each of 22 registers, left all six
+protected nets and every other wire exactly as in the start.
 
 8 Declined list
 ===============
@@ -587,8 +621,9 @@ standard cells at the typical corner by Vt flavor before and after, macro
 leakage apart, setup WNS and TNS and worst hold slack and hold violation
 count per scene before and after, slew, capacitance and fanout violation
 counts, total cell area, edits by kind, declines by reason, rounds run,
-guards used, and time per phase (own work, routing, extraction). Its JSON
-keys are listed in section 11.
+guards used, time per phase (own work, routing, extraction), and the setup
+endpoints that the final judgement accepted as reroute noise (section
+17.1). Its JSON keys are listed in section 11.
 
 10 Commands and exit codes
 ==========================
@@ -618,9 +653,16 @@ Code  Meaning
 5     a change list does not replay: format, fingerprint or expected state
 ====  ==========================================================
 
-``reclaim check`` names the temporary folder that holds its worker logs
-and keeps it when the check fails. ``reclaim report`` reads
-``FOLDER/summary.json``.
+``reclaim check`` makes the input checks of a run (section 18), the
+``guard.noise`` file, the ``protect.dont_use`` patterns and the nets of
+each corner's SPEF included, and times the start. It names the temporary folder that
+holds its worker logs and keeps it when the check fails.
+
+A refused command leaves no output folder. A refusal is exit code 2 or 3,
+or 5 for a replay, and an output folder that was given empty is left
+empty. A replay reads and checks its change list before it makes its
+output folder. Logs written before a refusal are moved to a temporary
+folder that the message names. ``reclaim report`` reads ``FOLDER/summary.json``.
 
 11 Summary and noise files
 ==========================
@@ -645,6 +687,8 @@ scenes                              one object a scene: ``scene`` (``func/slow``
 edits.KIND                          delivered edits of each kind
 declines.REASON                     rows of the declined list with each reason
 time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction
+noise_allowance.SCENE               ``wns`` and ``tns``, how far the scene's setup WNS and TNS may fall below the start's (section 17.1), ``null`` where nothing may
+noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack`` and ``bar``
 ==================================  ===========================================================================
 
 The ``before`` and ``after`` objects of a scene hold the figures below,
@@ -676,24 +720,28 @@ Key                                  Meaning
 ===================================  ====================================================================
 format, version                      ``reclaim-noise`` and 1
 setup, hold                          largest setup and hold slack loss over every scene
-nets                                 nets rerouted
+nets                                 names of the rerouted nets, a list
+net_count                            number of rerouted nets
 changes                              the change list whose nets were rerouted
 scenes.SCENE                         ``setup`` and ``hold`` of one scene
 scenes.SCENE.endpoints               endpoints found in both timings
 scenes.SCENE.wns_start, .wns_replay  least setup slack over the endpoints, start and replay
 scenes.SCENE.tns_start, .tns_replay  sum of the negative setup slacks, start and replay
 scenes.SCENE.hold_worst_start, ...   least hold slack, start (``hold_worst_start``) and replay (``hold_worst_replay``)
+scenes.SCENE.setup_noise, ...        the scene's ``setup`` and ``hold`` again, as ``setup_noise`` and ``hold_noise``
+scenes.SCENE.wns_change, tns_change  replay less start, for WNS and for TNS
+scenes.SCENE.slew_noise, .cap_noise  largest rise of any pin's slew and load, ps and fF
 ===================================  ====================================================================
 
-Only ``setup``, ``hold`` and ``nets`` and each scene's ``setup`` and
-``hold`` are required when the file is read back. A run whose settings
-name the file in ``guard.noise`` uses it twice. The guards become at least
-``setup`` and ``hold``. A scene whose setup misses its bar floors after the
-final replay is still accepted when its WNS is no more than
-``wns_start - wns_replay`` below the start's and its TNS no more than
-``tns_start - tns_replay`` below the start's, since the requirement is
-stated on those two figures. Hold and electrical misses are never accepted
-this way. A scene without the WNS and TNS keys accepts nothing.
+The rerouted nets are those whose wires the session destroyed and routed
+again, the reroutes after DRT-1231 included (section 7.4), in the
+database's spelling. Only ``setup``, ``hold`` and ``nets`` and each
+scene's ``setup`` and ``hold`` are required when the file is read back.
+A run whose settings name the file in ``guard.noise`` raises its guards
+to at least ``setup`` and ``hold``, and its rounds take the file's scene
+figures as the noise of section 16. The final replay is judged on the
+noise that the run measures on the final list's nets, with each scene's
+``setup`` as that scene's setup noise (section 17.1).
 
 12 Run folder
 =============
@@ -708,11 +756,14 @@ declined.tsv                            the declined list (section 8)
 summary.json, summary.txt               the summary (sections 9 and 11)
 design.odb, design.def, design.v        the delivered database, DEF and netlist
 slow.spef, fast.spef                    parasitics of the delivered database, one a corner
+noise.json                              reroute noise measured after the final replay (section 11)
 protected_nets.txt                      nets held in every ECO route, one a line
 start/                                  the start's dumps
 batches/                                bodies, partial SPEF and dumps of each verification batch
 rounds/round_N/                         each ECO round's list, its ECO outputs, timing and back-off
 final/, repair/, fallback/              the final replay, its one repair and the fall-back, when run
+noise/                                  the no-edit reroute of the final list, with its timing
+rerun/                                  the run again with raised guards, when the noise passed them
 logs/                                   worker and OpenROAD session logs
 ======================================  ==============================================================
 
@@ -765,7 +816,8 @@ guard that was used, the rounds are run once more from the start with the
 guard raised to it, and no further time. The summary reports the guards
 used and the noise measured.
 
-The keys of ``noise.json`` are given in section 11.
+``noise.json`` is defined in section 11, which lists its keys, and is the
+same file whether a run or ``reclaim replay --no-edits`` writes it.
 
 13.2 Electrical floors
 ----------------------
@@ -994,9 +1046,15 @@ its own OpenROAD process. It runs the steps below:
 
 After extraction only misses against the bar floors, the bar ceilings and
 the start's routing counts are backed off, so a move inside the guard costs
-nothing. A setup miss that no edit caused has nothing to revert and is
-judged as in section 17.1. What is reverted depends on the kind of miss, as listed in
-the table below.
+nothing. Back-off in the rounds acts per endpoint. An endpoint below its
+setup bar floor whose fan-in cone holds no edited cell or net has nothing
+to revert, and it does not fail the round when its fall from the start is
+within the scene's setup noise and the scene's WNS and TNS fell by no more
+than the no-edit reroute moved them. A hold endpoint passes this way only
+where it already failed hold at the start. The guards stand in for noise
+that has not been measured. The final replay is judged by section 17.1
+instead. What is reverted depends on the kind of miss, as listed in the
+table below.
 
 ===========  ============================================  ============================================  ================
 Kind         Miss                                          Reverted                                      Reason
@@ -1051,8 +1109,8 @@ replay is judged by the checks below.
 ==========  ==============================================================================
 Check       Passes when
 ==========  ==============================================================================
-setup       all endpoints are at or above their setup bar floors in all scenes, apart
-            from the noise misses of section 17.1
+setup       in every scene, all endpoints are at or above their setup bar floors, or
+            the scene's WNS and TNS are within the noise allowance of section 17.1
 hold        all endpoints are at or above their hold bar floors in all scenes
 electrical  no pin is above its bar ceiling
 routing     placement is legal, DRC violations and opens are no more than the start's, and
@@ -1065,17 +1123,32 @@ A list that passes is delivered, and the run exits with code 0.
 17.1 Reroute noise
 ------------------
 
-A setup miss that no edit caused is accepted within the measured noise. No
-edit caused the miss when no ``swap``, ``resize``, ``remove_buffer`` or
-``insert_buffer`` line touches a cell or net in the endpoint's fan-in cone. It
-is accepted when its fall from the start is no more than the scene's
-``setup_noise``, and when the scene's WNS and TNS are below the start's by no
-more than the magnitude of ``wns_change`` and ``tns_change``. Before the noise
-has been measured, the guards stand in for it.
+The requirement on setup is stated on each scene's WNS and TNS, which may
+be no worse than the start's beyond the noise of a rerun with no edits. The
+final replay is judged on those two figures. N is the scene's setup noise,
+the largest loss of any endpoint's setup slack in the no-edit reroute of the
+final list's nets (``setup`` of the scene in ``noise.json``), and S is an
+endpoint's start setup slack. The allowance of each scene is given in the
+table below.
 
-Hold has no such allowance at an endpoint that met hold at the start, because
-the requirements allow no new hold violation. An endpoint that already failed
-hold at the start is judged like a setup endpoint.
+======  ==================================================================
+Figure  May fall below the start's by
+======  ==================================================================
+WNS     N
+TNS     the sum of ``min(N, N - S)`` over the endpoints with S below N
+======  ==================================================================
+
+The TNS allowance is the most that a fall of N at every endpoint could cost.
+In a scene whose WNS and TNS are within the allowance, every setup endpoint
+below its bar floor is accepted, whatever edit lies in its fan-in cone, and
+is listed in the summary (``noise_accepted``, section 11). In any other
+scene each such endpoint is a miss. Before the noise has been measured the
+setup guard stands in for N, and a scene that the measured noise does not
+name is allowed nothing.
+
+Hold and electrical misses are never accepted this way, because the
+requirements allow no hold violation that the start did not already have
+and no new electrical violation.
 
 17.2 Hold endpoints inside the guard
 ------------------------------------
@@ -1095,20 +1168,21 @@ the endpoint.
 -------------------------
 
 A final replay that fails is repaired once. Its misses are backed off as in
-section 16, a hold miss that no edit caused gets a delay buffer, and the
-rebuilt list is replayed and judged again with the noise already measured.
-If that replay fails too, the tool delivers the last list whose
-implementation passed these checks, which is the empty list (the start
-itself) at worst. It exits with code 1, declines the dropped edits with
-reason ``final_replay`` and reports the endpoints that forced it back.
+section 16, the accepted setup endpoints excepted, and a hold miss that no
+edit caused gets a delay buffer. The rebuilt list is replayed and judged
+again with the noise already measured. If that replay fails too, the tool
+delivers the last list whose round passed (section 16), which is the empty
+list (the start itself) at worst. It exits with code 1, declines the
+dropped edits with reason ``final_replay`` and reports the endpoints that
+forced it back.
 
 18 Errors
 =========
 
 Bad or unsupported input stops the tool before any output is written, and it
-never writes its input files. Each message names the input and, where one
-applies, the key, line, scene, object or count. The errors are listed in the
-table below.
+never writes its input files. A refused command leaves no output folder
+(section 10). Each message names the input and, where one applies, the key,
+line, scene, object or count. The errors are listed in the table below.
 
 ===========  ==========================================================  ====  ===================================
 Input        Error                                                       Code  Message gives
@@ -1117,6 +1191,7 @@ settings     unknown or missing key, a value of the wrong type or out    2     t
              of range, an unset environment variable, a path pattern
              that matches no file
 settings     output folder exists and is not empty                       2     the folder
+settings     a ``guard.noise`` file that does not read as a noise file   2     the key, its line and the file
 Liberty      a file that does not parse                                  2     file and line
 Liberty      a master of the database with no cell at the slow, fast or  2     master and corner
              typical corner, no leakage at the typical corner, or a
@@ -1124,8 +1199,8 @@ Liberty      a master of the database with no cell at the slow, fast or  2     m
 Liberty      a macro with no macro library                               2     the macro's master
 netlist      instances, masters or connections that differ from the      2     the first difference and the count
              database (a stale netlist)
-SPEF         a routed signal net of the database missing from a          2     corner, first missing net and count
-             corner's SPEF
+SPEF         a loaded signal net of the database (one with a driver and  2     corner, first missing net and count
+             a load) missing from a corner's SPEF
 SPEF         a missing or unsupported ``*T_UNIT``, ``*C_UNIT`` or        2     corner and header line
              ``*R_UNIT``, or a design name other than the top
 SDC          a command that the timer rejects, or an object that it      2     mode, file and line
@@ -1138,13 +1213,21 @@ database     a file that OpenROAD cannot read, or a top other than       2     t
              ``design.top``
 database     a signal net with two or more pins and no routed wire (a    2     first net and count
              database without routing), or a cell not placed
-dont_use     ``protect.dont_use`` matches all masters that any option    2     the patterns
-             or tree could choose
+dont_use     ``protect.dont_use`` leaves no master that a cell option,   2     the patterns
+             a rebuilt tree or a hold pad could choose
 change list  unknown version, the fingerprint of another start, or a     5     line number and field
              line whose expected state does not hold (a taken name
              included)
 ===========  ==========================================================  ====  ===================================
 
 A worker that exits or gives no reply while it loads these inputs stops the
-run with exit code 4. Where only some candidates have all their options on the
-dont_use list, they are declined with reason ``dont_use`` and the run goes on.
+run with exit code 4.
+
+The masters that could be chosen are the option targets of every cell that
+is not frozen by its role (section 6), which are a higher Vt, a smaller size
+or both (section 14.3), and every buffer and inverter with a Vt flavor,
+which trees and hold pads may place. The check fails only when that set is
+not empty and the dont_use list, with the Liberty ``dont_use`` marks,
+covers all of it. Where only some candidates have all their options on the
+dont_use list, they are declined with reason ``dont_use`` and the run goes
+on.

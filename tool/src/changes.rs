@@ -65,8 +65,9 @@ pub struct Header {
 pub struct ChangeList {
     pub header: Header,
     pub lines: Vec<EditLine>,
-    // file line of each edit, for messages
+    // file line of each edit and of the four header lines, for messages
     pub numbers: Vec<usize>,
+    pub header_numbers: [usize; HEADER_LINES],
 }
 
 impl ChangeList {
@@ -78,6 +79,7 @@ impl ChangeList {
             header,
             lines,
             numbers,
+            header_numbers: [1, 2, 3, 4],
         }
     }
 
@@ -285,6 +287,7 @@ pub fn parse(text: &str, file: &Path) -> Result<ChangeList> {
         Failure::replay(format!("{}:{}: {}", file.display(), line, message))
     };
     let mut header_values: Vec<String> = Vec::new();
+    let mut header_numbers: Vec<usize> = Vec::new();
     let mut lines = Vec::new();
     let mut numbers = Vec::new();
     let keys = [FORMAT, "start", "settings", "dbu"];
@@ -303,6 +306,7 @@ pub fn parse(text: &str, file: &Path) -> Result<ChangeList> {
                 return Err(error(number, format!("expected the header line '{}'", key)));
             }
             header_values.push(value.to_string());
+            header_numbers.push(number);
             continue;
         }
         let line = parse_line(raw).map_err(|message| error(number, message))?;
@@ -317,16 +321,20 @@ pub fn parse(text: &str, file: &Path) -> Result<ChangeList> {
     }
     if header_values[0] != VERSION.to_string() {
         return Err(error(
-            1,
+            header_numbers[0],
             format!("format version {} is not {}", header_values[0], VERSION),
         ));
     }
-    for (key, value) in [
-        ("start", &header_values[1]),
-        ("settings", &header_values[2]),
-    ] {
+    for field in [1, 2] {
+        let value = &header_values[field];
+        if field == 1 && value == "-" {
+            continue;
+        }
         if value.len() != 64 || !value.chars().all(|c| c.is_ascii_hexdigit()) {
-            return Err(error(0, format!("{} '{}' is not a SHA-256", key, value)));
+            return Err(error(
+                header_numbers[field],
+                format!("{} '{}' is not a SHA-256", keys[field], value),
+            ));
         }
     }
     let dbu: i64 = header_values[3]
@@ -335,7 +343,7 @@ pub fn parse(text: &str, file: &Path) -> Result<ChangeList> {
         .filter(|dbu| *dbu > 0)
         .ok_or_else(|| {
             error(
-                4,
+                header_numbers[3],
                 format!("dbu '{}' is not a positive number", header_values[3]),
             )
         })?;
@@ -347,6 +355,12 @@ pub fn parse(text: &str, file: &Path) -> Result<ChangeList> {
         },
         lines,
         numbers,
+        header_numbers: [
+            header_numbers[0],
+            header_numbers[1],
+            header_numbers[2],
+            header_numbers[3],
+        ],
     })
 }
 
@@ -363,16 +377,16 @@ pub fn read(path: &Path) -> Result<ChangeList> {
 // The settings hash is reported, not enforced, since a replay may run under
 // other settings on purpose.
 pub fn check_header(list: &ChangeList, fingerprint: &str, dbu: i64) -> Result<()> {
-    if list.header.start != fingerprint {
+    if list.header.start != "-" && list.header.start != fingerprint {
         return Err(Failure::replay(format!(
-            "the start database's fingerprint {} is not the list's {}",
-            fingerprint, list.header.start
+            "change list line {}: the start database's fingerprint {} is not the list's {}",
+            list.header_numbers[1], fingerprint, list.header.start
         )));
     }
     if list.header.dbu != dbu {
         return Err(Failure::replay(format!(
-            "the database has {} DBU per um, the list {}",
-            dbu, list.header.dbu
+            "change list line {}: the database has {} DBU per um, the list {}",
+            list.header_numbers[3], dbu, list.header.dbu
         )));
     }
     Ok(())
@@ -507,6 +521,10 @@ pub struct Rebuilt {
     pub kept: Vec<usize>,
     // lines dropped as dependents of the reverted ones (reason dependency)
     pub dropped: Vec<Dropped>,
+    // (later, earlier) old indices of a swap or resize folded into the
+    // earlier line of its instance; a fold back to the start master leaves
+    // the earlier line out of `kept`
+    pub merged: Vec<(usize, usize)>,
 }
 
 // Expected state taken afresh from the design as rebuilt so far. Masters of
@@ -579,6 +597,62 @@ fn refresh(edit: &Edit, design: &Design) -> Edit {
     }
 }
 
+fn master_inst(edit: &Edit) -> Option<&str> {
+    match edit {
+        Edit::Swap { inst, .. } | Edit::Resize { inst, .. } => Some(inst),
+        _ => None,
+    }
+}
+
+// Standalone swap or resize line already kept for the instance of `edit`.
+fn master_line(lines: &[EditLine], edit: &Edit) -> Option<usize> {
+    let inst = master_inst(edit)?;
+    lines
+        .iter()
+        .position(|line| line.group == 0 && master_inst(&line.edit) == Some(inst))
+}
+
+// One line from the first old master to the last new one, a resize at the
+// later place when either line is a resize. None when two swaps take the
+// cell back to its first master.
+pub fn fold_masters(first: &Edit, second: &Edit) -> Option<Edit> {
+    let (inst, old, first_place) = match first {
+        Edit::Swap { inst, old, .. } => (inst, old, None),
+        Edit::Resize {
+            inst,
+            old,
+            x,
+            y,
+            orient,
+            ..
+        } => (inst, old, Some((*x, *y, orient))),
+        _ => return None,
+    };
+    let (new, second_place) = match second {
+        Edit::Swap { new, .. } => (new, None),
+        Edit::Resize {
+            new, x, y, orient, ..
+        } => (new, Some((*x, *y, orient))),
+        _ => return None,
+    };
+    match second_place.or(first_place) {
+        Some((x, y, orient)) => Some(Edit::Resize {
+            inst: inst.clone(),
+            old: old.clone(),
+            new: new.clone(),
+            x,
+            y,
+            orient: orient.clone(),
+        }),
+        None if old == new => None,
+        None => Some(Edit::Swap {
+            inst: inst.clone(),
+            old: old.clone(),
+            new: new.clone(),
+        }),
+    }
+}
+
 // Drops the reverted lines, and with them the rest of their groups, then
 // replays the rest on the start with fresh expected state. A line that no
 // longer applies is dropped with its group, and the replay starts over.
@@ -625,25 +699,41 @@ pub fn rebuild(
 
     loop {
         let mut design = start.clone();
-        let mut lines = Vec::new();
+        let mut lines: Vec<EditLine> = Vec::new();
         let mut kept = Vec::new();
+        let mut merged = Vec::new();
         let mut failure = None;
         for (index, line) in list.lines.iter().enumerate() {
             if excluded.contains(&index) {
                 continue;
             }
             let edit = refresh(&line.edit, &design);
-            match design.apply(library, &edit) {
-                Ok(()) => {
+            if let Err(message) = design.apply(library, &edit) {
+                failure = Some((index, message));
+                break;
+            }
+
+            // one swap or resize line an instance
+            let earlier = (line.group == 0)
+                .then(|| master_line(&lines, &edit))
+                .flatten();
+            match earlier {
+                Some(position) => {
+                    merged.push((index, kept[position]));
+                    match fold_masters(&lines[position].edit, &edit) {
+                        Some(folded) => lines[position].edit = folded,
+                        None => {
+                            lines.remove(position);
+                            kept.remove(position);
+                        }
+                    }
+                }
+                None => {
                     lines.push(EditLine {
                         group: line.group,
                         edit,
                     });
                     kept.push(index);
-                }
-                Err(message) => {
-                    failure = Some((index, message));
-                    break;
                 }
             }
         }
@@ -654,6 +744,7 @@ pub fn rebuild(
                     list: ChangeList::new(list.header.clone(), lines),
                     kept,
                     dropped,
+                    merged,
                 };
             }
             Some((index, message)) => {

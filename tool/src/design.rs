@@ -768,7 +768,7 @@ impl Design {
                 Ok(())
             }
             Edit::Reroute { net } => {
-                self.live_net(net)?;
+                self.editable_net(net)?;
                 Ok(())
             }
         }

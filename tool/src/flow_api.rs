@@ -7,10 +7,14 @@ use std::path::{Path, PathBuf};
 use std::time::Instant;
 
 use crate::design::{self, Netlist};
+use crate::graph::is_live;
 use crate::liberty::{self, LoadReport};
-use crate::model::{Design, InstClass, Library, Scene, SceneTiming};
+use crate::model::{CellKind, Design, InstClass, Library, Scene, SceneTiming};
+use crate::options;
 use crate::pool::{slug, Pool};
+use crate::protect::{Guard, Patterns, Protection};
 use crate::settings::Settings;
+use crate::spef;
 use crate::timing::{self, Derate, Expected};
 use crate::{Failure, Result, EXIT_BAR, EXIT_OK};
 
@@ -78,6 +82,91 @@ pub fn check_masters(design: &Design, library: &Library) -> Result<()> {
                 instance.master, instance.name
             )));
         }
+    }
+    Ok(())
+}
+
+// Every net with a driver and a load must have parasitics in each corner's
+// SPEF, or the timer would take it as an ideal wire.
+pub fn check_spef_nets(settings: &Settings, design: &Design) -> Result<()> {
+    let loaded: Vec<&str> = (0..design.nets.len())
+        .filter(|&net| {
+            let record = &design.nets[net];
+            !design.is_removed_net(net)
+                && !record.special
+                && !matches!(record.sigtype.as_str(), "POWER" | "GROUND")
+                && design.driver(net).is_some()
+                && !design.loads(net).is_empty()
+        })
+        .map(|net| design.nets[net].name.as_str())
+        .collect();
+    for corner in crate::settings::CORNERS {
+        let file = settings.spef_of(corner);
+        let names = spef::net_names(file)?;
+        let missing: Vec<&str> = loaded
+            .iter()
+            .copied()
+            .filter(|name| !names.contains(*name))
+            .collect();
+        if let Some(first) = missing.first() {
+            return Err(Failure::input(format!(
+                "{} SPEF {} lacks {} loaded signal net(s) of the database, the first {}",
+                corner,
+                file.display(),
+                missing.len(),
+                first
+            )));
+        }
+    }
+    Ok(())
+}
+
+// protect.dont_use must leave at least one master that a cell option, a
+// rebuilt tree or a hold pad could choose. Where some remain, the cells
+// without one are declined later with reason dont_use.
+pub fn check_dont_use(settings: &Settings, design: &Design, library: &Library) -> Result<()> {
+    if settings.dont_use.is_empty() {
+        return Ok(());
+    }
+    let patterns = Patterns {
+        instances: settings.protect_instances.clone(),
+        nets: settings.protect_nets.clone(),
+        dont_use: settings.dont_use.clone(),
+    };
+    let mut covered = false;
+
+    // cell options
+    let protection = Protection::find(design, library, &patterns);
+    for inst in 0..design.instances.len() {
+        if !is_live(design, inst) || protection.guard[inst] == Guard::Frozen {
+            continue;
+        }
+        let Some(&from) = library.by_name.get(&design.instances[inst].master) else {
+            continue;
+        };
+        let (targets, lost) = options::targets(library, from, protection.guard[inst], &patterns);
+        if !targets.is_empty() {
+            return Ok(());
+        }
+        covered |= lost;
+    }
+
+    // buffers and inverters of trees and pads
+    for master in &library.masters {
+        if master.vt.is_none() || !matches!(master.kind, CellKind::Buffer | CellKind::Inverter) {
+            continue;
+        }
+        if !master.dont_use && !patterns.dont_use(&master.name) {
+            return Ok(());
+        }
+        covered = true;
+    }
+
+    if covered {
+        return Err(Failure::input(format!(
+            "protect.dont_use ({}) matches every master that a cell option, buffer tree or hold pad could choose",
+            settings.dont_use.join(", ")
+        )));
     }
     Ok(())
 }
@@ -178,6 +267,8 @@ pub fn open_start(settings: &Settings, folder: &Path) -> Result<(Start, Pool)> {
     let netlist = design::read_netlist(&settings.netlist, top)?;
     check_masters(&design, &library)?;
     design::cross_check(&design, &netlist, &library)?;
+    check_spef_nets(settings, &design)?;
+    check_dont_use(settings, &design, &library)?;
 
     // timing
     let timing_file = |scene: &str| files.join(format!("timing_{}.tsv", slug(scene)));

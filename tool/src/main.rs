@@ -5,7 +5,9 @@
 use std::path::{Path, PathBuf};
 
 use reclaim::flow_api::{open_start, Outcome};
-use reclaim::{report, settings, Failure, Result, EXIT_INPUT, EXIT_OK};
+use reclaim::{
+    changes, report, settings, Failure, Result, EXIT_DERATE, EXIT_INPUT, EXIT_OK, EXIT_REPLAY,
+};
 
 const USAGE: &str = "\
 usage:
@@ -18,18 +20,30 @@ fn usage(message: &str) -> Failure {
     Failure::input(format!("{}\n{}", message, USAGE))
 }
 
-fn check(file: &Path) -> Result<()> {
-    let settings = settings::read(file)?;
-    let folder = std::env::temp_dir().join(format!("reclaim-check-{}", std::process::id()));
+fn temporary_folder(command: &str) -> Result<PathBuf> {
+    let folder = std::env::temp_dir().join(format!("reclaim-{}-{}", command, std::process::id()));
     if folder.exists() {
         std::fs::remove_dir_all(&folder)
             .map_err(|error| Failure::input(format!("{}: {}", folder.display(), error)))?;
     }
+    Ok(folder)
+}
+
+fn check(file: &Path) -> Result<()> {
+    let settings = settings::read(file)?;
+    let folder = temporary_folder("check")?;
     eprintln!(
         "reclaim: worker logs go to {}",
         folder.join("logs").display()
     );
-    let (start, pool) = open_start(&settings, &folder)?;
+    let (start, pool) = open_start(&settings, &folder).map_err(|failure| Failure {
+        message: format!(
+            "{}\nworker logs are kept in {}",
+            failure.message,
+            folder.join("logs").display()
+        ),
+        ..failure
+    })?;
     pool.quit()?;
     print!("{}", report::start_text(&start));
     println!("check passed in {:.1} s", start.seconds);
@@ -37,6 +51,106 @@ fn check(file: &Path) -> Result<()> {
     // The logs are kept only when the check fails.
     let _ = std::fs::remove_dir_all(&folder);
     Ok(())
+}
+
+// ============================================================================
+// Refused commands
+// ============================================================================
+
+#[derive(Clone, Copy, Debug, PartialEq)]
+enum Before {
+    Absent,
+    Empty,
+    Full,
+}
+
+fn state_of(output: &Path) -> Before {
+    match std::fs::read_dir(output) {
+        Err(_) => Before::Absent,
+        Ok(mut entries) => match entries.next() {
+            None => Before::Empty,
+            Some(_) => Before::Full,
+        },
+    }
+}
+
+fn copy_tree(from: &Path, to: &Path) -> std::io::Result<()> {
+    if from.is_dir() {
+        std::fs::create_dir_all(to)?;
+        for entry in std::fs::read_dir(from)? {
+            let entry = entry?;
+            copy_tree(&entry.path(), &to.join(entry.file_name()))?;
+        }
+        Ok(())
+    } else {
+        std::fs::copy(from, to).map(|_| ())
+    }
+}
+
+// A rename, or a copy where the two lie on different file systems.
+fn move_tree(from: &Path, to: &Path) -> std::io::Result<()> {
+    if std::fs::rename(from, to).is_ok() {
+        return Ok(());
+    }
+    copy_tree(from, to)?;
+    if from.is_dir() {
+        std::fs::remove_dir_all(from)
+    } else {
+        std::fs::remove_file(from)
+    }
+}
+
+// A refused command leaves no output folder, or leaves it empty where it was
+// given empty. Whatever the command had written there by then, worker and
+// OpenROAD logs mostly, is moved to a temporary folder that the message
+// names. A folder that held files before is never touched.
+fn clear_refused(
+    command: &str,
+    output: &Path,
+    before: Before,
+    refusals: &[i32],
+    result: Result<i32>,
+) -> Result<i32> {
+    let failure = match result {
+        Err(failure) if refusals.contains(&failure.code) => failure,
+        other => return other,
+    };
+    match (before, state_of(output)) {
+        (Before::Full, _) | (_, Before::Absent) | (Before::Empty, Before::Empty) => {
+            return Err(failure)
+        }
+        (Before::Absent, Before::Empty) => {
+            let _ = std::fs::remove_dir(output);
+            return Err(failure);
+        }
+        _ => {}
+    }
+    let moved = temporary_folder(command).and_then(|keep| {
+        let io = |error: std::io::Error| Failure::input(format!("{}: {}", output.display(), error));
+        match before {
+            Before::Absent => move_tree(output, &keep).map_err(io)?,
+            _ => {
+                std::fs::create_dir_all(&keep).map_err(io)?;
+                for entry in std::fs::read_dir(output).map_err(io)? {
+                    let entry = entry.map_err(io)?;
+                    move_tree(&entry.path(), &keep.join(entry.file_name())).map_err(io)?;
+                }
+            }
+        }
+        Ok(keep)
+    });
+    let note = match moved {
+        Ok(keep) => format!(
+            "logs of the refused {} are kept in {}",
+            command,
+            keep.display()
+        ),
+        Err(error) => format!("the partial output could not be cleared: {}", error.message),
+    };
+    Err(Failure {
+        message: format!("{}\n{}", failure.message, note),
+        ..failure
+    })
 }
 
 fn execute(args: &[String]) -> Result<i32> {
@@ -52,7 +166,15 @@ fn execute(args: &[String]) -> Result<i32> {
         "run" => match rest {
             [file] => {
                 let settings = settings::read(Path::new(file))?;
-                reclaim::flow::run(&settings).map(Outcome::exit_code)
+                let before = state_of(&settings.output);
+                let result = reclaim::flow::run(&settings).map(Outcome::exit_code);
+                clear_refused(
+                    "run",
+                    &settings.output,
+                    before,
+                    &[EXIT_INPUT, EXIT_DERATE],
+                    result,
+                )
             }
             _ => Err(usage("run takes one settings file")),
         },
@@ -60,17 +182,29 @@ fn execute(args: &[String]) -> Result<i32> {
             let no_edits = rest.first().map(String::as_str) == Some("--no-edits");
             let operands = if no_edits { &rest[1..] } else { rest };
             match operands {
-                [file, changes, output] => {
+                [file, list, output] => {
                     let settings = settings::read(Path::new(file))?;
-                    let changes = PathBuf::from(changes);
-                    if !changes.is_file() {
+                    let list = PathBuf::from(list);
+                    if !list.is_file() {
                         return Err(Failure::input(format!(
                             "change list {} does not exist",
-                            changes.display()
+                            list.display()
                         )));
                     }
-                    reclaim::flow::replay(&settings, &changes, Path::new(output), no_edits)
-                        .map(Outcome::exit_code)
+
+                    // the list must read before any output is made
+                    changes::read(&list)?;
+                    let output = Path::new(output);
+                    let before = state_of(output);
+                    let result = reclaim::flow::replay(&settings, &list, output, no_edits)
+                        .map(Outcome::exit_code);
+                    clear_refused(
+                        "replay",
+                        output,
+                        before,
+                        &[EXIT_INPUT, EXIT_DERATE, EXIT_REPLAY],
+                        result,
+                    )
                 }
                 _ => Err(usage(
                     "replay takes a settings file, a change list and an output folder",
@@ -177,22 +311,67 @@ timeout = 30
         }
     }
 
+    #[test]
+    fn refused_commands_leave_no_output() {
+        let root = std::env::temp_dir().join(format!("reclaim-refused-{}", std::process::id()));
+        let _ = std::fs::remove_dir_all(&root);
+        let output = root.join("out");
+        let refusal = || Err(Failure::derate("derates below the settings"));
+
+        // made by the command: moved away whole, and the message names where
+        std::fs::create_dir_all(output.join("logs")).unwrap();
+        std::fs::write(output.join("logs/worker_func_slow.log"), "loaded\n").unwrap();
+        let failure = clear_refused("run", &output, Before::Absent, &[3], refusal()).unwrap_err();
+        assert_eq!(failure.code, 3);
+        assert!(!output.exists());
+        let keep = failure
+            .message
+            .lines()
+            .last()
+            .unwrap()
+            .rsplit(' ')
+            .next()
+            .unwrap();
+        let moved = Path::new(keep).join("logs/worker_func_slow.log");
+        assert_eq!(std::fs::read_to_string(&moved).unwrap(), "loaded\n");
+
+        // given empty: left empty
+        std::fs::create_dir_all(output.join("logs")).unwrap();
+        let failure = clear_refused("run", &output, Before::Empty, &[3], refusal()).unwrap_err();
+        assert!(failure.message.contains("kept in"), "{}", failure.message);
+        assert_eq!(state_of(&output), Before::Empty);
+
+        // given full, or another failure: untouched
+        std::fs::write(output.join("keep.txt"), "earlier\n").unwrap();
+        let failure = clear_refused("run", &output, Before::Full, &[3], refusal()).unwrap_err();
+        assert_eq!(failure.message, "derates below the settings");
+        assert!(output.join("keep.txt").is_file());
+        let failure = clear_refused("run", &output, Before::Empty, &[2], refusal()).unwrap_err();
+        assert_eq!(failure.message, "derates below the settings");
+        assert!(output.join("keep.txt").is_file());
+        let _ = std::fs::remove_dir_all(&root);
+        let _ = std::fs::remove_dir_all(keep);
+    }
+
     // One test, because the fake worker is chosen through the environment.
     #[test]
     fn commands_and_exit_codes() {
         let folder = std::env::temp_dir().join(format!("reclaim-cli-{}", std::process::id()));
         let _ = std::fs::remove_dir_all(&folder);
         std::fs::create_dir_all(&folder).unwrap();
-        for name in [
-            "start.odb",
-            "slow.spef",
-            "fast.spef",
-            "func.sdc",
-            "test.sdc",
-            "rcx.rules",
-        ] {
+        for name in ["start.odb", "func.sdc", "test.sdc", "rcx.rules"] {
             std::fs::write(folder.join(name), "").unwrap();
         }
+        let spef = |nets: &[&str]| {
+            let mut text = "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"chain\"\n".to_string();
+            for net in nets {
+                text.push_str(&format!("*D_NET {} 0.1\n*END\n", net));
+            }
+            text
+        };
+        let nets = ["din", "dout", "n1", "n2"];
+        std::fs::write(folder.join("slow.spef"), spef(&nets)).unwrap();
+        std::fs::write(folder.join("fast.spef"), spef(&nets)).unwrap();
         std::env::set_var("RECLAIM_SCRIPTS", cases().join("pool"));
         std::env::remove_var("RECLAIM_FAKE_DERATES");
         let settings = folder.join("settings.toml");
@@ -201,6 +380,17 @@ timeout = 30
 
         // a clean start
         assert_eq!(code(&["check", &settings_arg]), (0, String::new()));
+
+        // a loaded net missing from one corner's SPEF
+        std::fs::write(folder.join("fast.spef"), spef(&nets[..3])).unwrap();
+        let (exit, message) = code(&["check", &settings_arg]);
+        assert_eq!(exit, 2, "{}", message);
+        assert!(
+            message.starts_with("fast SPEF") && message.contains("first n2"),
+            "{}",
+            message
+        );
+        std::fs::write(folder.join("fast.spef"), spef(&nets)).unwrap();
 
         // derates short of the settings
         std::env::set_var("RECLAIM_FAKE_DERATES", cases().join("timing/derates.tsv"));

@@ -2,9 +2,10 @@
 // settings.rs : run settings file reader
 // ----------------------------------------------------------------------------
 
-use std::collections::BTreeSet;
+use std::collections::{BTreeSet, HashMap};
 use std::path::{Component, Path, PathBuf};
 
+use toml::de::{DeTable, DeValue};
 use toml::{Table, Value};
 
 use crate::liberty::{self, glob_match};
@@ -196,16 +197,34 @@ struct Reader<'a> {
     folder: PathBuf,
     used: BTreeSet<String>,
     root: &'a Table,
+    // file line of every key and list item (mode[0].sdc, protect.nets[2])
+    lines: HashMap<String, usize>,
 }
 
 impl<'a> Reader<'a> {
+    // A key that the file does not hold is placed at its table's line.
+    fn line(&self, key: &str) -> Option<usize> {
+        let mut key = key;
+        loop {
+            if let Some(&line) = self.lines.get(key) {
+                return Some(line);
+            }
+            let parent = key.rfind(['.', '['])?;
+            key = &key[..parent];
+        }
+    }
+
     fn error(&self, key: &str, message: impl AsRef<str>) -> Failure {
-        Failure::input(format!(
-            "{}: {} {}",
-            self.file.display(),
-            key,
-            message.as_ref()
-        ))
+        self.error_at(key, key, message)
+    }
+
+    // Names `key` at the line of `place`, a list item for one bad entry.
+    fn error_at(&self, place: &str, key: &str, message: impl AsRef<str>) -> Failure {
+        let at = match self.line(place) {
+            Some(line) => format!("{}:{}", self.file.display(), line),
+            None => self.file.display().to_string(),
+        };
+        Failure::input(format!("{}: {} {}", at, key, message.as_ref()))
     }
 
     fn get(&mut self, key: &str) -> Option<&'a Value> {
@@ -241,10 +260,16 @@ impl<'a> Reader<'a> {
             Some(Value::String(text)) => Ok(Some(vec![text.clone()])),
             Some(Value::Array(items)) => {
                 let mut list = Vec::new();
-                for item in items {
+                for (index, item) in items.iter().enumerate() {
                     match item {
                         Value::String(text) => list.push(text.clone()),
-                        _ => return Err(self.error(key, "must be a list of strings")),
+                        _ => {
+                            return Err(self.error_at(
+                                &item_key(key, index),
+                                key,
+                                "must be a list of strings",
+                            ))
+                        }
                     }
                 }
                 Ok(Some(list))
@@ -275,15 +300,19 @@ impl<'a> Reader<'a> {
     }
 
     fn expand(&self, key: &str, text: &str) -> Result<String> {
+        self.expand_at(key, key, text)
+    }
+
+    fn expand_at(&self, place: &str, key: &str, text: &str) -> Result<String> {
         let mut out = String::new();
         let mut rest = text;
         while let Some(start) = rest.find('$') {
             out.push_str(&rest[..start]);
             let after = &rest[start + 1..];
             let (name, tail) = if let Some(braced) = after.strip_prefix('{') {
-                let end = braced
-                    .find('}')
-                    .ok_or_else(|| self.error(key, format!("has an unclosed ${{ in '{}'", text)))?;
+                let end = braced.find('}').ok_or_else(|| {
+                    self.error_at(place, key, format!("has an unclosed ${{ in '{}'", text))
+                })?;
                 (&braced[..end], &braced[end + 1..])
             } else {
                 let end = after
@@ -292,13 +321,10 @@ impl<'a> Reader<'a> {
                 (&after[..end], &after[end..])
             };
             if name.is_empty() {
-                return Err(self.error(key, format!("has a bare $ in '{}'", text)));
+                return Err(self.error_at(place, key, format!("has a bare $ in '{}'", text)));
             }
             let value = std::env::var(name).map_err(|_| {
-                self.error(
-                    key,
-                    format!("names ${} , which is not set", name).replace(" ,", ","),
-                )
+                self.error_at(place, key, format!("names ${}, which is not set", name))
             })?;
             out.push_str(&value);
             rest = tail;
@@ -308,9 +334,13 @@ impl<'a> Reader<'a> {
     }
 
     fn resolve(&self, key: &str, text: &str) -> Result<PathBuf> {
-        let expanded = self.expand(key, text)?;
+        self.resolve_at(key, key, text)
+    }
+
+    fn resolve_at(&self, place: &str, key: &str, text: &str) -> Result<PathBuf> {
+        let expanded = self.expand_at(place, key, text)?;
         if expanded.is_empty() {
-            return Err(self.error(key, "is an empty path"));
+            return Err(self.error_at(place, key, "is an empty path"));
         }
         let path = Path::new(&expanded);
         Ok(if path.is_absolute() {
@@ -342,19 +372,28 @@ impl<'a> Reader<'a> {
             return Err(self.error(key, "must name at least one file"));
         }
         let mut files: Vec<LibertyFile> = Vec::new();
-        for pattern in patterns {
-            let path = self.resolve(key, &pattern)?;
+        for (index, pattern) in patterns.into_iter().enumerate() {
+            let item = item_key(key, index);
+            let path = self.resolve_at(&item, key, &pattern)?;
             let text = path.to_string_lossy().to_string();
             let from_pattern = text.contains('*') || text.contains('?');
             let matches = if from_pattern {
                 let found = expand_glob(&path);
                 if found.is_empty() {
-                    return Err(self.error(key, format!("pattern {} matches no file", text)));
+                    return Err(self.error_at(
+                        &item,
+                        key,
+                        format!("pattern {} matches no file", text),
+                    ));
                 }
                 found
             } else {
                 if !path.is_file() {
-                    return Err(self.error(key, format!("names {}, which is not a file", text)));
+                    return Err(self.error_at(
+                        &item,
+                        key,
+                        format!("names {}, which is not a file", text),
+                    ));
                 }
                 vec![path]
             };
@@ -378,8 +417,12 @@ impl<'a> Reader<'a> {
     fn patterns(&mut self, key: &str, required: bool) -> Result<Vec<String>> {
         match self.strings(key)? {
             Some(list) => {
-                if list.iter().any(|pattern| pattern.is_empty()) {
-                    return Err(self.error(key, "holds an empty pattern"));
+                if let Some(empty) = list.iter().position(|pattern| pattern.is_empty()) {
+                    return Err(self.error_at(
+                        &item_key(key, empty),
+                        key,
+                        "holds an empty pattern",
+                    ));
                 }
                 Ok(list)
             }
@@ -398,6 +441,59 @@ impl<'a> Reader<'a> {
         });
         unknown
     }
+}
+
+fn item_key(key: &str, index: usize) -> String {
+    format!("{}[{}]", key, index)
+}
+
+// Lines count every line of the file, comments and blank lines included.
+fn key_lines(text: &str) -> HashMap<String, usize> {
+    let mut lines = HashMap::new();
+    let Ok(root) = DeTable::parse(text) else {
+        return lines;
+    };
+    let line_at = |offset: usize| text[..offset.min(text.len())].matches('\n').count() + 1;
+    fn walk(
+        table: &DeTable,
+        prefix: &str,
+        line_at: &dyn Fn(usize) -> usize,
+        lines: &mut HashMap<String, usize>,
+    ) {
+        for (name, value) in table.iter() {
+            let key = if prefix.is_empty() {
+                name.get_ref().to_string()
+            } else {
+                format!("{}.{}", prefix, name.get_ref())
+            };
+            lines
+                .entry(key.clone())
+                .or_insert(line_at(name.span().start));
+            visit_value(value.get_ref(), &key, line_at, lines);
+        }
+    }
+    fn visit_value(
+        value: &DeValue,
+        key: &str,
+        line_at: &dyn Fn(usize) -> usize,
+        lines: &mut HashMap<String, usize>,
+    ) {
+        match value {
+            DeValue::Table(inner) => walk(inner, key, line_at, lines),
+            DeValue::Array(items) => {
+                for (index, item) in items.iter().enumerate() {
+                    let item_name = item_key(key, index);
+                    lines
+                        .entry(item_name.clone())
+                        .or_insert(line_at(item.span().start));
+                    visit_value(item.get_ref(), &item_name, line_at, lines);
+                }
+            }
+            _ => {}
+        }
+    }
+    walk(root.get_ref(), "", &line_at, &mut lines);
+    lines
 }
 
 fn collect_keys(table: &Table, prefix: &str, visit: &mut dyn FnMut(&str)) {
@@ -456,7 +552,10 @@ fn check_fraction(reader: &Reader, key: &str, value: f64) -> Result<f64> {
     if !(0.0..1.0).contains(&value) {
         return Err(reader.error(
             key,
-            format!("must be a fraction from 0 to 1 (found {})", value),
+            format!(
+                "must be a fraction of at least 0 and below 1 (found {})",
+                value
+            ),
         ));
     }
     Ok(value)
@@ -523,6 +622,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         folder,
         used: BTreeSet::new(),
         root: &root,
+        lines: key_lines(text),
     };
 
     // design
@@ -641,6 +741,12 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
                 return Err(reader.error(
                     "guard.noise",
                     format!("names {}, which is not a file", path.display()),
+                ));
+            }
+            if let Err(failure) = crate::summary::read_noise(&path) {
+                return Err(reader.error(
+                    "guard.noise",
+                    format!("does not read as a noise file: {}", failure.message),
                 ));
             }
             Some(path)
@@ -934,6 +1040,20 @@ output = "out"
             assert!(error.message.contains(expected), "{}", error.message);
             assert!(error.message.contains("settings.toml"), "{}", error.message);
         }
+        let text = format!("{}[guard]\n# noise measured later\n\nsetpu = 3\n", BASE);
+        let line = text
+            .lines()
+            .position(|line| line.starts_with("setpu"))
+            .unwrap()
+            + 1;
+        let error = parse_with(&folder, &text).unwrap_err();
+        assert!(
+            error
+                .message
+                .contains(&format!("settings.toml:{}: guard.setpu", line)),
+            "{}",
+            error.message
+        );
         let missing = BASE.replace("rules = \"rcx.rules\"", "");
         let error = parse_with(&folder, &missing).unwrap_err();
         assert!(

@@ -2,7 +2,7 @@
 // spef.rs : SPEF reader, writer and RC reductions
 // ----------------------------------------------------------------------------
 
-use std::collections::{HashMap, VecDeque};
+use std::collections::{HashMap, HashSet, VecDeque};
 use std::fmt::Write as _;
 use std::path::Path;
 
@@ -325,22 +325,67 @@ fn dir_of(text: &str) -> Option<PinDir> {
     }
 }
 
-pub fn read(file: &Path) -> Result<Spef> {
+fn read_text(file: &Path) -> Result<String> {
     let bytes = std::fs::read(file)
         .map_err(|error| Failure::input(format!("{}: {}", file.display(), error)))?;
-    let text = if bytes.starts_with(&[0x1f, 0x8b]) {
+    if bytes.starts_with(&[0x1f, 0x8b]) {
         let mut out = String::new();
         std::io::Read::read_to_string(
             &mut flate2::read::MultiGzDecoder::new(bytes.as_slice()),
             &mut out,
         )
         .map_err(|error| Failure::input(format!("{}: {}", file.display(), error)))?;
-        out
+        Ok(out)
     } else {
         String::from_utf8(bytes)
-            .map_err(|_| Failure::input(format!("{}: not UTF-8 text", file.display())))?
-    };
-    parse(&text, file)
+            .map_err(|_| Failure::input(format!("{}: not UTF-8 text", file.display())))
+    }
+}
+
+pub fn read(file: &Path) -> Result<Spef> {
+    parse(&read_text(file)?, file)
+}
+
+// Names of the nets that a SPEF holds, in the database's form, read from its
+// name map and *D_NET lines only.
+pub fn net_names(file: &Path) -> Result<HashSet<String>> {
+    let text = read_text(file)?;
+    let mut map: HashMap<u64, String> = HashMap::new();
+    let mut in_map = false;
+    let mut names = HashSet::new();
+    for (index, raw) in text.lines().enumerate() {
+        let error = |message: String| {
+            Failure::input(format!("{}:{}: {}", file.display(), index + 1, message))
+        };
+        let line = raw.split("//").next().unwrap_or("");
+        let mut tokens = line.split_whitespace();
+        let Some(first) = tokens.next() else {
+            continue;
+        };
+        if first == "*NAME_MAP" {
+            in_map = true;
+        } else if first == "*D_NET" {
+            in_map = false;
+            let name = tokens
+                .next()
+                .ok_or_else(|| error("*D_NET names no net".to_string()))?;
+            names.insert(design_name(&resolve(&map, name).map_err(error)?));
+        } else if in_map {
+            match (
+                first
+                    .strip_prefix('*')
+                    .and_then(|digits| digits.parse::<u64>().ok()),
+                tokens.next(),
+            ) {
+                (Some(number), Some(name)) => {
+                    map.insert(number, name.to_string());
+                }
+                _ if first.starts_with('*') => in_map = false,
+                _ => return Err(error("a name map line holds *INDEX NAME".to_string())),
+            }
+        }
+    }
+    Ok(names)
 }
 
 pub fn parse(text: &str, file: &Path) -> Result<Spef> {
@@ -928,6 +973,29 @@ mod tests {
         assert_eq!(n1.coupling[0].1, "n2:1");
         let n2 = spef.net("n2").unwrap();
         assert_eq!(n2.pin_name(n2.driver().unwrap()), "b2/Y");
+    }
+
+    #[test]
+    fn net_names_follow_the_reader() {
+        let names = net_names(&case()).unwrap();
+        let spef = read(&case()).unwrap();
+        let mut read_names: Vec<&str> = spef.nets.iter().map(|net| net.name.as_str()).collect();
+        let mut scanned: Vec<&str> = names.iter().map(String::as_str).collect();
+        read_names.sort();
+        scanned.sort();
+        assert_eq!(scanned, read_names);
+
+        let file = std::env::temp_dir().join(format!("reclaim-names-{}.spef", std::process::id()));
+        std::fs::write(
+            &file,
+            "*SPEF \"IEEE 1481-1998\"\n*NAME_MAP\n*1 u_a\\/n\\[0\\]\n*2 n\\.3\n\n\
+             *PORTS\n*D_NET *1 0.5\n*END\n*D_NET *2 0.5\n*END\n",
+        )
+        .unwrap();
+        let names = net_names(&file).unwrap();
+        std::fs::remove_file(&file).ok();
+        assert!(names.contains("u_a\\/n\\[0\\]"), "{:?}", names);
+        assert!(names.contains("n.3"), "{:?}", names);
     }
 
     #[test]

@@ -467,12 +467,13 @@ pub fn read(file: &Path) -> Result<Summary> {
 // ============================================================================
 
 // Largest slack movement at any endpoint between the start and a replay with
-// no edits, ps, over every scene.
+// no edits, ps, over every scene, and the nets that the replay rerouted.
 #[derive(Clone, Debug, PartialEq)]
 pub struct Noise {
     pub setup: f64,
     pub hold: f64,
     pub nets: usize,
+    pub net_names: Vec<String>,
     pub scenes: BTreeMap<String, (f64, f64)>,
 }
 
@@ -492,7 +493,8 @@ pub fn noise_to_json(noise: &Noise) -> Value {
         "version": VERSION,
         "setup": round(noise.setup),
         "hold": round(noise.hold),
-        "nets": noise.nets,
+        "nets": noise.net_names,
+        "net_count": noise.nets,
         "scenes": scenes,
     })
 }
@@ -517,10 +519,32 @@ pub fn read_noise(file: &Path) -> Result<Noise> {
         let hold = reader.number(entry, &format!("{}.hold", scene))?;
         scenes.insert(scene.clone(), (setup, hold));
     }
+
+    // nets is the list of rerouted nets; a bare count is taken as written by
+    // earlier releases of the file
+    let (nets, net_names) = match value.get("nets") {
+        Some(Value::Array(items)) => {
+            let mut names = Vec::new();
+            for item in items {
+                let name = item
+                    .as_str()
+                    .ok_or_else(|| reader.error("nets", "is not a list of net names"))?;
+                names.push(name.to_string());
+            }
+            let count = match value.get("net_count") {
+                Some(_) => reader.count(&value, "net_count")?,
+                None => names.len(),
+            };
+            (count, names)
+        }
+        Some(_) => (reader.count(&value, "nets")?, Vec::new()),
+        None => return Err(reader.error("nets", "is missing")),
+    };
     let noise = Noise {
         setup: reader.number(&value, "setup")?,
         hold: reader.number(&value, "hold")?,
-        nets: reader.count(&value, "nets")?,
+        nets,
+        net_names,
         scenes,
     };
     if noise.setup < 0.0 || noise.hold < 0.0 {
@@ -610,12 +634,21 @@ mod tests {
         let noise = Noise {
             setup: 6.5,
             hold: 1.0,
-            nets: 420,
+            nets: 3,
+            net_names: vec![
+                "n1".to_string(),
+                "n3".to_string(),
+                "u_a\\/n\\[0\\]".to_string(),
+            ],
             scenes,
         };
         let file = std::env::temp_dir().join(format!("reclaim-noise-{}.json", std::process::id()));
         write_noise(&file, &noise).unwrap();
         assert_eq!(read_noise(&file).unwrap(), noise);
+        let written: Value =
+            serde_json::from_str(&std::fs::read_to_string(&file).unwrap()).unwrap();
+        assert_eq!(written["nets"].as_array().map(Vec::len), Some(3));
+        assert_eq!(written["net_count"], 3);
         std::fs::write(
             &file,
             "{\"format\": \"reclaim-noise\", \"version\": 1, \"setup\": 1}",
