@@ -503,8 +503,8 @@ and SL siblings have the same pins and the same obstructions apart from
 their implant layers (RVTN, LVTN, SLVTN), which the router ignores, so a
 Vt swap reroutes nothing there and every protected wire on a swapped cell
 stays held. On a library whose siblings differ, the nets of such a swap
-are rerouted, and a protected net among them is reported as changed and
-backed off (section 16). With ``RECLAIM_NO_EDITS`` set, the list is checked
+are rerouted, and a protected net among them is reported as changed, which
+fails the round (section 16). With ``RECLAIM_NO_EDITS`` set, the list is checked
 but not applied, and the same nets are rerouted as far as they exist in
 the start: both nets of a removal, the driving net of an insertion, the
 nets of a resized cell and the ``reroute`` nets.
@@ -1139,7 +1139,9 @@ TNS     the sum of ``min(N, N - S)`` over the endpoints with S below N
 ======  ==================================================================
 
 The TNS allowance is the most that a fall of N at every endpoint could cost.
-In a scene whose WNS and TNS are within the allowance, every setup endpoint
+WNS is taken here as the least setup slack over the endpoints, as in section
+13, even where it is positive, and TNS as the sum of the negative ones. In a
+scene whose WNS and TNS are within the allowance, every setup endpoint
 below its bar floor is accepted, whatever edit lies in its fan-in cone, and
 is listed in the summary (``noise_accepted``, section 11). In any other
 scene each such endpoint is a miss. Before the noise has been measured the

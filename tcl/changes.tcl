@@ -646,25 +646,23 @@ proc changes::apply_all {records} {
 }
 
 # Splits a checked list into the swaps that may go first and the rest. A
-# swap goes first when no earlier line names its instance, so the rest then
-# meets exactly the state that it was checked against.
+# swap goes first unless an earlier resize, removal or insertion names its
+# instance. Swaps change only a master, and a Vt sibling has the same pins,
+# so the rest then meets exactly the state that it was checked against.
 proc changes::split_swaps {records} {
   set named [dict create]
   set early {}
   set rest {}
   foreach record $records {
     set kind [lindex $record 1]
-    set fields [lrange $record 3 end]
-    set name [lindex $fields 0]
+    set name [lindex $record 3]
     if {$kind eq "swap" && ![dict exists $named $name]} {
       lappend early $record
-    } else {
-      lappend rest $record
+      continue
     }
-    switch -- $kind {
-      swap - resize - remove_buffer - insert_buffer {
-        dict set named $name 1
-      }
+    lappend rest $record
+    if {$kind in {resize remove_buffer insert_buffer}} {
+      dict set named $name 1
     }
   }
   return [list $early $rest]

@@ -103,7 +103,28 @@ proc eco::pin_boxes {mterm} {
   return [lsort $boxes]
 }
 
-# Whether two masters have the same pin shapes, so a swap needs no reroute
+# Obstructions on the layers that the router sees. ASAP7's Vt siblings
+# differ only in their implant layers (RVTN, LVTN, SLVTN), which it ignores.
+proc eco::obstruction_boxes {master} {
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      set via [$box getTechVia]
+      if {$via ne "NULL"} {
+        lappend boxes [list [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      continue
+    }
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $boxes]
+}
+
+# Whether two masters have the same pin shapes and obstructions, so a swap
+# needs no reroute
 proc eco::same_pins {old new} {
   foreach mterm [$old getMTerms] {
     set other [$new findMTerm [$mterm getName]]
@@ -111,7 +132,23 @@ proc eco::same_pins {old new} {
       return 0
     }
   }
-  return 1
+  return [expr {[obstruction_boxes $old] eq [obstruction_boxes $new]}]
+}
+
+proc eco::same_masters {old new} {
+  set db [ord::get_db]
+  return [same_pins [$db findMaster $old] [$db findMaster $new]]
+}
+
+# Signal nets that have a wire, as a dict
+proc eco::wired_nets {} {
+  set wired [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
+  }
+  return $wired
 }
 
 # Nets that a list reroutes when it is not applied (no-edit mode)
@@ -122,9 +159,9 @@ proc eco::listed_nets {records} {
     set fields [lrange $record 3 end]
     switch -- [lindex $record 1] {
       swap {
-        set inst [$block findInst [lindex $fields 0]]
-        set new [[ord::get_db] findMaster [lindex $fields 2]]
-        if {$inst ne "NULL" && $new ne "NULL" && ![same_pins [$inst getMaster] $new]} {
+        lassign $fields name old new
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![same_masters $old $new]} {
           lappend nets {*}[signal_nets $inst]
         }
       }
@@ -513,8 +550,10 @@ if {$adjustment ne ""} {
   set_global_routing_layer_adjustment $min_layer-$max_layer $adjustment
 }
 
-# The incremental global router rips up every net of a cell whose master
-# changes, so Vt swaps that need no new wire are made before it starts.
+# The incremental global router destroys, at its end, the wire of every net
+# on a cell whose master changes while it runs. Vt swaps are therefore made
+# before it starts, and only a swap after a resize, removal or insertion of
+# the same cell is left under it.
 if {$no_edits} {
   global_route -start_incremental
   set reroute [eco::listed_nets $records]
@@ -531,16 +570,26 @@ if {$no_edits} {
   set reroute $changes::touched_nets
   set placed $changes::placed_insts
 
-  # Vt swaps keep their wires only where the pin shapes match
+  # Vt swaps keep their wires only where the pin shapes match. A cell that
+  # a later line removes has no nets left to reroute.
   foreach record $records {
     if {[lindex $record 1] eq "swap"} {
       lassign [lrange $record 3 end] name old new
       set inst [$block findInst $name]
-      if {![eco::same_pins [[ord::get_db] findMaster $old] [$inst getMaster]]} {
+      if {$inst ne "NULL" && ![eco::same_masters $old $new]} {
         lappend reroute {*}[eco::signal_nets $inst]
       }
     }
   }
+
+  # Only cells that the whole list leaves in place are legalized
+  set present {}
+  foreach name [lsort -unique $placed] {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend present $name
+    }
+  }
+  set placed $present
 }
 
 if {$placed ne {}} {
@@ -629,7 +678,19 @@ eco::phase route
 set reroute [lsort -unique $reroute]
 eco::note nets_rerouted [llength $reroute]
 eco::destroy_wires $reroute
+
+# Nets that the incremental router rips up on its own are routed afresh and
+# named in the report, because a held wire cannot be kept once it is gone.
+set wired [eco::wired_nets]
 global_route -end_incremental
+set ripped {}
+dict for {name -} $wired {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend ripped $name
+  }
+}
+eco::note nets_ripped [lsort $ripped]
+lappend reroute {*}$ripped
 
 # Held wires
 switch -- $hold_mode {

@@ -113,6 +113,8 @@ pub struct Context<'a> {
     pub margin: f64,
     // DRC marker distance within which a structural edit is blamed, DBU
     pub radius: i64,
+    // setup misses that the final judgement accepted as reroute noise
+    pub accepted: &'a [Miss],
 }
 
 #[derive(Default)]
@@ -139,10 +141,11 @@ fn pin_slack(timing: &SceneTiming, name: &str, hold: bool) -> Option<f64> {
         .and_then(|t| if hold { t.hold_slack } else { t.setup_slack })
 }
 
-// Chooses what to revert for every endpoint below its bar floor and every
-// electrical or routing miss: a setup miss takes back the edits that slowed
-// its worst paths, Vt swaps first; a hold miss those that sped its paths
-// up, or gets a delay buffer of its own where none is to blame.
+// Chooses what to revert for every endpoint below its bar floor, apart from
+// the accepted ones, and every electrical or routing miss: a setup miss takes
+// back the edits that slowed its worst paths, Vt swaps first; a hold miss
+// those that sped its paths up, or gets a delay buffer of its own where none
+// is to blame.
 pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[SceneTiming]) -> Plan {
     let mut plan = Plan::default();
     let mut names_taken: HashSet<String> = HashSet::new();
@@ -151,6 +154,13 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
         let scene = ctx.floors.scenes[s].scene.name();
         let corner = corner_index(&ctx.floors.scenes[s].scene);
         for miss in ctx.floors.endpoint_misses(s, timing, Level::Bar) {
+            let accepted = ctx
+                .accepted
+                .iter()
+                .any(|a| a.scene == s && a.hold == miss.hold && a.pin == miss.pin);
+            if accepted {
+                continue;
+            }
             let Some(pin) = ctx.graph.pin(&miss.pin) else {
                 plan.unexplained.push(miss);
                 continue;
@@ -987,6 +997,7 @@ mod tests {
             est: None,
             margin: 2.0,
             radius: 2000,
+            accepted: &[],
         };
         let planned = plan(&ctx, &list, &info, &after);
         let reverted: Vec<usize> = planned.revert.iter().map(|(k, _)| *k).collect();
@@ -1082,6 +1093,7 @@ mod tests {
             est: None,
             margin: 2.0,
             radius: 500,
+            accepted: &[],
         };
         let timings: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
         let planned = plan(&ctx, &list, &info, &timings);

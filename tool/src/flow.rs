@@ -570,6 +570,7 @@ struct Verdict {
     misses: Vec<Miss>,
     electric: Vec<ElectricMiss>,
     forgiven: usize,
+    accepted: Vec<Miss>,
     route: usize,
     protected_changed: usize,
 }
@@ -711,10 +712,10 @@ impl Blame {
     }
 }
 
-// A miss below the bar is accepted as noise only where no edit can have
-// caused it, its fall is within one endpoint's noise and its scene's WNS
-// and TNS are within theirs. Hold is accepted this way only at an endpoint
-// that already failed hold at the start.
+// The rounds' judgement. A miss below the bar is let pass as noise only
+// where no edit can have caused it, its fall is within one endpoint's noise
+// and its scene's WNS and TNS are within theirs. Hold is let pass this way
+// only at an endpoint that already failed hold at the start.
 fn judge(floors: &Floors, timings: &[SceneTiming], allow: &Allowance, blame: &Blame) -> Verdict {
     let tolerance = floors::TOLERANCE;
     let mut verdict = Verdict::default();
@@ -746,6 +747,137 @@ fn judge(floors: &Floors, timings: &[SceneTiming], allow: &Allowance, blame: &Bl
         verdict.electric.extend(floors.electric_misses(s, t));
     }
     verdict
+}
+
+// What the final replay's setup may lose in a scene: its WNS the scene's
+// setup noise N, its TNS the most that a fall of N at every endpoint could
+// cost. Before the noise is measured the setup guard stands in for N, and a
+// scene that the measured noise does not name is allowed nothing.
+#[derive(Clone, Copy, Debug, PartialEq)]
+struct SetupAllowance {
+    wns: f64,
+    tns: f64,
+}
+
+fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> Vec<Option<SetupAllowance>> {
+    floors
+        .scenes
+        .iter()
+        .map(|f| {
+            let n = match noise {
+                Some(noise) => noise.scene(&f.scene.name())?.setup_loss.max(0.0),
+                None => floors.guards.setup,
+            };
+            let tns = f
+                .endpoints
+                .values()
+                .filter_map(|e| e.setup_start)
+                .filter(|&s| s < n)
+                .fold(0.0, |total, s| total + n.min(n - s));
+            Some(SetupAllowance { wns: n, tns })
+        })
+        .collect()
+}
+
+// The final judgement. The requirement on setup is stated on each scene's
+// WNS and TNS, so every setup miss of a scene whose WNS and TNS stay within
+// its allowance is accepted, whatever edit lies in its cone. Hold and
+// electrical misses are never accepted.
+fn judge_replay(
+    floors: &Floors,
+    timings: &[SceneTiming],
+    allow: &[Option<SetupAllowance>],
+) -> Verdict {
+    let tolerance = floors::TOLERANCE;
+    let mut verdict = Verdict::default();
+    for (s, t) in timings.iter().enumerate() {
+        let scene = &floors.scenes[s];
+        let (wns, tns) = floors::wns_tns(t);
+        let within = allow[s].is_some_and(|a| {
+            wns >= scene.wns - a.wns - tolerance && tns >= scene.tns - a.tns - tolerance
+        });
+        for m in floors.endpoint_misses(s, t, Level::Bar) {
+            if within && !m.hold {
+                verdict.accepted.push(m);
+            } else {
+                verdict.misses.push(m);
+            }
+        }
+        verdict.electric.extend(floors.electric_misses(s, t));
+    }
+    verdict
+}
+
+// Setup endpoints that the delivered result leaves below their bar floor,
+// with the allowance that accepted them, for the summary.
+struct Acceptance {
+    allowance: Vec<(String, Option<SetupAllowance>)>,
+    endpoints: Vec<(String, Miss)>,
+}
+
+fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
+    let json_path = folder.join("summary.json");
+    let text = fs::read_to_string(&json_path).map_err(|e| io_error(&json_path, e))?;
+    let mut value: serde_json::Value = serde_json::from_str(&text)
+        .map_err(|e| Failure::session(format!("{}: {}", json_path.display(), e)))?;
+    let round = |x: f64| (x * 1000.0).round() / 1000.0;
+    let mut allowance = serde_json::Map::new();
+    for (scene, a) in &acceptance.allowance {
+        let entry = match a {
+            Some(a) => serde_json::json!({ "wns": round(a.wns), "tns": round(a.tns) }),
+            None => serde_json::Value::Null,
+        };
+        allowance.insert(scene.clone(), entry);
+    }
+    let endpoints: Vec<serde_json::Value> = acceptance
+        .endpoints
+        .iter()
+        .map(|(scene, m)| {
+            serde_json::json!({
+                "scene": scene,
+                "endpoint": m.pin,
+                "slack": round(m.slack),
+                "bar": round(m.floor),
+            })
+        })
+        .collect();
+    if let Some(object) = value.as_object_mut() {
+        object.insert(
+            "noise_allowance".into(),
+            serde_json::Value::Object(allowance),
+        );
+        object.insert("noise_accepted".into(), serde_json::Value::Array(endpoints));
+    }
+    let pretty = serde_json::to_string_pretty(&value).unwrap_or_default();
+    write_file(&json_path, &format!("{}\n", pretty))?;
+
+    let text_path = folder.join("summary.txt");
+    let mut text = fs::read_to_string(&text_path).map_err(|e| io_error(&text_path, e))?;
+    text.push_str("\nSetup allowed by reroute noise (ps)\n");
+    text.push_str(&format!("{:<12} {:>12} {:>12}\n", "scene", "WNS", "TNS"));
+    for (scene, a) in &acceptance.allowance {
+        match a {
+            Some(a) => text.push_str(&format!("{:<12} {:>12.3} {:>12.3}\n", scene, a.wns, a.tns)),
+            None => text.push_str(&format!("{:<12} {:>12} {:>12}\n", scene, "-", "-")),
+        }
+    }
+    text.push_str(&format!(
+        "\nSetup endpoints below their bar floor, accepted as noise: {}\n",
+        acceptance.endpoints.len()
+    ));
+    if !acceptance.endpoints.is_empty() {
+        text.push_str(&format!(
+            "{:<12} {:<40} {:>12} {:>12}\n",
+            "scene", "endpoint", "slack", "bar"
+        ));
+        for (scene, m) in &acceptance.endpoints {
+            text.push_str(&format!(
+                "{:<12} {:<40} {:>12.3} {:>12.3}\n",
+                scene, m.pin, m.slack, m.floor
+            ));
+        }
+    }
+    write_file(&text_path, &text)
 }
 
 // ============================================================================
@@ -1475,6 +1607,7 @@ fn back_off(
     list: &ChangeList,
     info: &[LineInfo],
     timing: Vec<SceneTiming>,
+    accepted: &[Miss],
     dir: &Path,
 ) -> Result<Backed> {
     let mut current = list.clone();
@@ -1529,6 +1662,7 @@ fn back_off(
             est: Some(&est),
             margin: CRITICAL_MARGIN,
             radius,
+            accepted,
         };
         let plan = backoff::plan(&ctx, &current, &current_info, &timing);
         drop(est);
@@ -1642,6 +1776,7 @@ struct Recovered {
     declines: Vec<Decline>,
     rounds: u32,
     measured: Option<Noise>,
+    acceptance: Acceptance,
 }
 
 // Bad input and short derates stop a run before it has written anything
@@ -1802,6 +1937,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
         time_extraction: times.extraction,
     };
     summary::write(&folder, &record)?;
+    add_acceptance(&folder, &result.acceptance)?;
     Ok(match result.status {
         Status::Passed => Outcome::Passed,
         Status::FellBack => Outcome::FellBack,
@@ -1961,6 +2097,7 @@ fn recover(
             &list,
             &info,
             timing.clone(),
+            &[],
             &dir.join("backoff"),
         )?;
         round_pool.quit()?;
@@ -2006,30 +2143,30 @@ fn recover(
         measured = Some(noise);
         baseline = Some(violations);
     }
-    let judge_final = |state: &State,
-                       list: &ChangeList,
-                       eco_run: &Eco,
-                       timing: &[SceneTiming],
-                       info: &[LineInfo]|
-     -> Result<Verdict> {
-        let blame = Blame::new(state.start, state.lib, list)?;
-        let noise = measured.as_ref().or(state.noise.as_ref());
-        let mut verdict = judge(
-            &state.floors,
-            timing,
-            &allowance(&state.floors, noise),
-            &blame,
-        );
-        verdict.route = match baseline {
-            Some(base) => (eco_run.number("route_violations") as usize).saturating_sub(base),
-            None => near_markers(eco_run, info, radius),
+    let judge_final =
+        |state: &State, eco_run: &Eco, timing: &[SceneTiming], info: &[LineInfo]| -> Verdict {
+            let noise = measured.as_ref().or(state.noise.as_ref());
+            let mut verdict = judge_replay(
+                &state.floors,
+                timing,
+                &setup_allowance(&state.floors, noise),
+            );
+            verdict.route = match baseline {
+                Some(base) => (eco_run.number("route_violations") as usize).saturating_sub(base),
+                None => near_markers(eco_run, info, radius),
+            };
+            verdict.protected_changed = eco_run.protected_changed();
+            verdict.route += eco_run.placement_fault();
+            verdict
         };
-        verdict.protected_changed = eco_run.protected_changed();
-        verdict.route += eco_run.placement_fault();
-        Ok(verdict)
-    };
-    let mut verdict = judge_final(&state, &delivered, &final_eco, &final_timing, &info)?;
+    let mut verdict = judge_final(&state, &final_eco, &final_timing, &info);
     let mut status = Status::Passed;
+    if !verdict.accepted.is_empty() {
+        eprintln!(
+            "reclaim: final replay: {} setup endpoints below their bar floor, within the reroute noise",
+            verdict.accepted.len()
+        );
+    }
 
     if !verdict.passes() && !delivered.lines.is_empty() {
         // one repair, then the replay again
@@ -2044,6 +2181,7 @@ fn recover(
             &delivered,
             &info,
             final_timing.clone(),
+            &verdict.accepted,
             &repair_dir.join("backoff"),
         )?;
         repair_pool.quit()?;
@@ -2058,7 +2196,7 @@ fn recover(
                 protected,
                 times,
             )?;
-            let again = judge_final(&state, &l, &e, &t, &backed.info)?;
+            let again = judge_final(&state, &e, &t, &backed.info);
             if again.passes() {
                 delivered = l;
                 final_eco = e;
@@ -2125,6 +2263,22 @@ fn recover(
         }
     }
 
+    // the delivered result's setup misses that the noise accepts
+    let allow = setup_allowance(&state.floors, measured.as_ref().or(state.noise.as_ref()));
+    let names: Vec<String> = state.floors.scenes.iter().map(|f| f.scene.name()).collect();
+    let accepted = if delivered.lines.is_empty() {
+        Vec::new()
+    } else {
+        judge_replay(&state.floors, &final_timing, &allow).accepted
+    };
+    let acceptance = Acceptance {
+        allowance: names.iter().cloned().zip(allow).collect(),
+        endpoints: accepted
+            .into_iter()
+            .map(|m| (names[m.scene].clone(), m))
+            .collect(),
+    };
+
     Ok(Recovered {
         delivered,
         eco: final_eco,
@@ -2133,6 +2287,7 @@ fn recover(
         declines: state.declines,
         rounds,
         measured,
+        acceptance,
     })
 }
 
@@ -2389,5 +2544,89 @@ mod tests {
         // beyond one endpoint's noise it is a miss as well
         worse.endpoints[0].setup_slack = Some(1.0);
         assert_eq!(judge(&floors, &[worse], &allow, &empty).misses.len(), 1);
+    }
+
+    #[test]
+    fn final_replay_accepts_setup_within_scene_noise() {
+        use crate::floors::{Guards, SceneNoise};
+        use crate::model::Endpoint;
+        let scene = Scene {
+            mode: "func".into(),
+            corner: "slow".into(),
+        };
+        let timing = |rows: &[(&str, f64, f64)]| {
+            let mut t = SceneTiming::default();
+            for (pin, setup, hold) in rows {
+                t.endpoints.push(Endpoint {
+                    pin: pin.to_string(),
+                    setup_slack: Some(*setup),
+                    hold_slack: Some(*hold),
+                    clock: "c".into(),
+                });
+            }
+            t
+        };
+        let guards = Guards {
+            setup: 10.0,
+            hold: 5.0,
+        };
+        let noise = |setup_loss: f64| Noise {
+            setup: setup_loss,
+            hold: 1.0,
+            scenes: vec![SceneNoise {
+                scene: "func/slow".into(),
+                setup_loss,
+                hold_loss: 1.0,
+                ..Default::default()
+            }],
+            ..Default::default()
+        };
+
+        // positive WNS: the worst endpoint may fall by the scene's noise
+        let start = timing(&[("out", 47.626, 30.0), ("r1/D", 60.0, 2.0)]);
+        let floors = Floors::new(&[(scene.clone(), start)], 0.0, guards);
+        let allow = setup_allowance(&floors, Some(&noise(1.251)));
+        assert_eq!(
+            allow[0],
+            Some(SetupAllowance {
+                wns: 1.251,
+                tns: 0.0
+            })
+        );
+        let drift = timing(&[("out", 47.172, 30.0), ("r1/D", 59.0, 2.0)]);
+        let verdict = judge_replay(&floors, &[drift], &allow);
+        assert!(verdict.passes());
+        assert_eq!(verdict.accepted.len(), 1);
+        assert_eq!(verdict.accepted[0].pin, "out");
+        let beyond = timing(&[("out", 46.3, 30.0), ("r1/D", 59.0, 2.0)]);
+        assert_eq!(judge_replay(&floors, &[beyond], &allow).misses.len(), 1);
+
+        // a new hold violation is never accepted
+        let hold = timing(&[("out", 47.5, 30.0), ("r1/D", 60.0, -0.2)]);
+        let verdict = judge_replay(&floors, &[hold], &allow);
+        assert_eq!((verdict.accepted.len(), verdict.misses.len()), (1, 1));
+        assert!(verdict.misses[0].hold);
+
+        // negative WNS: TNS may lose what a fall of N at each endpoint costs
+        let start = timing(&[("a", -2.0, 1.0), ("b", 0.5, 1.0), ("c", 9.0, 1.0)]);
+        let floors = Floors::new(&[(scene.clone(), start)], 0.0, guards);
+        let allow = setup_allowance(&floors, Some(&noise(1.0)));
+        assert_eq!(allow[0], Some(SetupAllowance { wns: 1.0, tns: 1.5 }));
+        let within = timing(&[("a", -2.8, 1.0), ("b", -0.6, 1.0), ("c", 8.5, 1.0)]);
+        let verdict = judge_replay(&floors, &[within], &allow);
+        assert!(verdict.passes());
+        assert_eq!(verdict.accepted.len(), 2);
+        let past = timing(&[("a", -2.9, 1.0), ("b", -0.7, 1.0), ("c", 8.5, 1.0)]);
+        let verdict = judge_replay(&floors, &[past], &allow);
+        assert_eq!((verdict.accepted.len(), verdict.misses.len()), (0, 2));
+
+        // a scene that the measured noise does not name accepts nothing, and
+        // before any measurement the guard stands in
+        let other = Noise {
+            scenes: vec![],
+            ..noise(1.0)
+        };
+        assert_eq!(setup_allowance(&floors, Some(&other)), vec![None]);
+        assert_eq!(setup_allowance(&floors, None)[0].map(|a| a.wns), Some(10.0));
     }
 }
