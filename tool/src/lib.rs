@@ -31,6 +31,7 @@ pub mod flow;
 pub mod graph;
 pub mod options;
 pub mod protect;
+pub mod tree;
 
 // ============================================================================
 // Exit codes
