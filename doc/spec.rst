@@ -550,6 +550,7 @@ fillers_cleared         filler removed for legalization
 cells_moved             new or resized cells that the legalizer moved
 check_placement         ``ok`` or ``fail:`` and the message
 nets_rerouted           nets whose wires were destroyed and routed
+rerouted_nets           their names, as a Tcl list
 nets_held               nets held during the route
 pin_access_cleared      1 where the stored pin access was cleared
 access_retries          reroutes after DRT-1231
@@ -735,8 +736,10 @@ scenes.SCENE.slew_noise, .cap_noise  largest rise of any pin's slew and load, ps
 
 The rerouted nets are those whose wires the session destroyed and routed
 again, the reroutes after DRT-1231 included (section 7.4), in the
-database's spelling. Only ``setup``, ``hold`` and ``nets`` and each
-scene's ``setup`` and ``hold`` are required when the file is read back.
+database's spelling. They are read from the ``rerouted_nets``,
+``nets_ripped`` and ``nets_rerouted_extra`` rows of ``eco.tsv``. Only
+``setup``, ``hold`` and ``nets`` and each scene's ``setup`` and ``hold``
+are required when the file is read back.
 A run whose settings name the file in ``guard.noise`` raises its guards
 to at least ``setup`` and ``hold``, and its rounds take the file's scene
 figures as the noise of section 16. The final replay is judged on the

@@ -30,7 +30,8 @@ namespace eval changes {
 # Reading
 # ----------------------------------------------------------------------------
 
-# Returns {header records}. A record is {line kind group field ...}.
+# Returns {header records lines}. A record is {line kind group field ...},
+# and lines gives the line number of each header key.
 proc changes::read_file {path} {
   variable arity
   set channel [open $path r]
@@ -38,6 +39,7 @@ proc changes::read_file {path} {
   close $channel
 
   set header [dict create]
+  set lines [dict create]
   set records {}
   set number 0
   foreach line [split $text "\n"] {
@@ -57,6 +59,7 @@ proc changes::read_file {path} {
           fail $number "header line $kind after the first edit"
         }
         dict set header $kind [lindex $fields 1]
+        dict set lines $kind $number
         continue
       }
     }
@@ -75,15 +78,16 @@ proc changes::read_file {path} {
 
   if {[dict exists $header reclaim-changes]
       && [dict get $header reclaim-changes] ne "1"} {
-    fail 1 "format version [dict get $header reclaim-changes] is not supported"
+    fail [dict get $lines reclaim-changes] \
+      "format version [dict get $header reclaim-changes] is not supported"
   }
   if {[dict exists $header dbu]} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     if {[dict get $header dbu] != $dbu} {
-      fail 1 "list is in [dict get $header dbu] DBU per um, the database in $dbu"
+      fail [dict get $lines dbu] "list is in [dict get $header dbu] DBU per um, the database in $dbu"
     }
   }
-  return [list $header $records]
+  return [list $header $records $lines]
 }
 
 proc changes::fail {number reason} {
@@ -435,6 +439,9 @@ proc changes::check {record} {
       lassign $fields net_name
       if {![net_exists $net_name]} {
         fail $number "net $net_name does not exist"
+      }
+      if {[net_dont_touch $net_name]} {
+        fail $number "net $net_name is dont_touch"
       }
       return {}
     }

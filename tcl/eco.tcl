@@ -489,7 +489,7 @@ eco::note cells_before $cells
 if {[catch {changes::read_file $list_path} result]} {
   eco::stop 5 $result
 }
-lassign $result header records
+lassign $result header records header_lines
 eco::note lines [llength $records]
 
 # A fingerprint of "-" in the list skips the check, for hand-written lists
@@ -499,7 +499,8 @@ if {[dict exists $header start] && [dict get $header start] ne "-"} {
   set digest [lindex [exec sha256sum $dump] 0]
   file delete $dump
   if {$digest ne [dict get $header start]} {
-    eco::stop 5 "line 1: start database fingerprint is $digest, the list wants [dict get $header start]"
+    eco::stop 5 "line [dict get $header_lines start]: start database fingerprint is $digest,\
+      the list wants [dict get $header start]"
   }
 }
 if {[catch {changes::check_all $records} result]} {
@@ -675,8 +676,16 @@ eco::note cells_after $cells
 # ----------------------------------------------------------------------------
 
 eco::phase route
-set reroute [lsort -unique $reroute]
+# A net that a later line removed has no wire left to route
+set present {}
+foreach name [lsort -unique $reroute] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend present $name
+  }
+}
+set reroute $present
 eco::note nets_rerouted [llength $reroute]
+eco::note rerouted_nets $reroute
 eco::destroy_wires $reroute
 
 # Nets that the incremental router rips up on its own are routed afresh and

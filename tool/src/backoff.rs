@@ -61,6 +61,27 @@ impl LineInfo {
             at,
         }
     }
+
+    // Info of one line folded from this one and a later one on its cell
+    pub fn merge(&self, later: &LineInfo) -> LineInfo {
+        let union = |a: &[String], b: &[String]| {
+            let mut v: Vec<String> = a.iter().chain(b).cloned().collect();
+            v.sort();
+            v.dedup();
+            v
+        };
+        LineInfo {
+            sites: union(&self.sites, &later.sites),
+            late: [self.late[0] + later.late[0], self.late[1] + later.late[1]],
+            speedup: [
+                self.speedup[0] + later.speedup[0],
+                self.speedup[1] + later.speedup[1],
+            ],
+            nets: union(&self.nets, &later.nets),
+            pins: union(&self.pins, &later.pins),
+            at: self.at.or(later.at),
+        }
+    }
 }
 
 // Routing trouble reported by an ECO round: DRC markers (DBU), and nets
@@ -428,6 +449,13 @@ pub fn revise(
     }
     let mut lines = rebuilt.list.lines.clone();
     let mut kept_info: Vec<LineInfo> = rebuilt.kept.iter().map(|&k| info[k].clone()).collect();
+
+    // a folded line carries what the estimate said of both of its lines
+    for &(later, earlier) in &rebuilt.merged {
+        if let Some(position) = rebuilt.kept.iter().position(|&k| k == earlier) {
+            kept_info[position] = kept_info[position].merge(&info[later]);
+        }
+    }
 
     let mut design =
         changes::dry_replay(start, lib, &rebuilt.list).unwrap_or_else(|_| start.clone());
@@ -870,6 +898,77 @@ mod tests {
         let lines = transform(&design, &lib, &list, &revised.list).unwrap();
         assert!(
             matches!(&lines[0].edit, Edit::Resize { old, new, .. } if old == "BUFx2_L" && new == "BUFx4_L")
+        );
+    }
+
+    // A swap and a later resize of one cell that the rebuild folds into one
+    // line keep the estimate of both.
+    #[test]
+    fn folded_line_keeps_both_infos() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx4_SL", "BUFx2_SL"]);
+        let list = ChangeList::new(
+            header(),
+            vec![
+                swap("u0", "BUFx4_SL", "BUFx4_L"),
+                swap("u1", "BUFx2_SL", "BUFx2_L"),
+                EditLine {
+                    group: 0,
+                    edit: Edit::Resize {
+                        inst: "u0".into(),
+                        old: "BUFx4_L".into(),
+                        new: "BUFx2_L".into(),
+                        x: 1000,
+                        y: 0,
+                        orient: "R0".into(),
+                    },
+                },
+            ],
+        );
+        let info = vec![
+            LineInfo {
+                sites: vec!["u0/Y".into()],
+                late: [4.0, 2.0],
+                speedup: [0.5, 0.25],
+                nets: vec!["n1".into()],
+                pins: vec!["u0/Y".into()],
+                at: None,
+            },
+            LineInfo {
+                sites: vec!["u1/Y".into()],
+                late: [3.0, 1.0],
+                ..Default::default()
+            },
+            LineInfo {
+                sites: vec!["u0/A".into(), "u0/Y".into()],
+                late: [6.0, 3.0],
+                speedup: [1.0, 0.5],
+                nets: vec!["n0".into(), "n1".into()],
+                pins: vec!["u1/A".into()],
+                at: Some((1000, 0)),
+            },
+        ];
+        let plan = Plan {
+            revert: vec![(1, Decline::new("u1", "swap", "backoff_setup"))],
+            ..Default::default()
+        };
+        let revised = revise(&design, &lib, &list, &info, &plan);
+        assert_eq!(revised.list.lines.len(), 1);
+        assert!(matches!(
+            &revised.list.lines[0].edit,
+            Edit::Resize { old, new, .. } if old == "BUFx4_SL" && new == "BUFx2_L"
+        ));
+        assert_eq!(revised.info, vec![info[0].merge(&info[2])]);
+        assert_eq!(
+            revised.info[0],
+            LineInfo {
+                sites: vec!["u0/A".into(), "u0/Y".into()],
+                late: [10.0, 5.0],
+                speedup: [1.5, 0.75],
+                nets: vec!["n0".into(), "n1".into()],
+                pins: vec!["u0/Y".into(), "u1/A".into()],
+                at: Some((1000, 0)),
+            }
         );
     }
 

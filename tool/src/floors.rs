@@ -58,7 +58,8 @@ impl SceneNoise {
 #[derive(Clone, Debug, Default, PartialEq)]
 pub struct Noise {
     pub changes: String,
-    pub nets: usize,
+    pub nets: Vec<String>,
+    pub net_count: usize,
     pub setup: f64,
     pub hold: f64,
     pub scenes: Vec<SceneNoise>,
@@ -100,11 +101,11 @@ impl Noise {
         start: &[(Scene, SceneTiming)],
         replay: &[(Scene, SceneTiming)],
         changes: &str,
-        nets: usize,
+        net_count: usize,
     ) -> Noise {
         let mut noise = Noise {
             changes: changes.to_string(),
-            nets,
+            net_count,
             ..Default::default()
         };
         for (scene, before) in start {
@@ -184,6 +185,7 @@ impl Noise {
             "version": 1,
             "changes": self.changes,
             "nets": self.nets,
+            "net_count": self.net_count,
             "setup": round3(self.setup),
             "hold": round3(self.hold),
             "scenes": Value::Object(scenes),
@@ -204,13 +206,40 @@ impl Noise {
                 .and_then(Value::as_f64)
                 .ok_or_else(|| format!("noise file: {} is missing or not a number", key))
         };
+        // A bare count in nets is read as the summary's reader reads it, so
+        // a file that reclaim check accepts is never refused by the run.
+        let (nets, net_count) = match value.get("nets") {
+            Some(Value::Array(items)) => {
+                let nets: Vec<String> = items
+                    .iter()
+                    .map(|v| v.as_str().map(str::to_string))
+                    .collect::<Option<_>>()
+                    .ok_or("noise file: nets is not a list of net names")?;
+                let count = match value.get("net_count") {
+                    Some(count) => count
+                        .as_u64()
+                        .ok_or("noise file: net_count is not a count")?
+                        as usize,
+                    None => nets.len(),
+                };
+                (nets, count)
+            }
+            Some(count) => {
+                let count = count
+                    .as_u64()
+                    .ok_or("noise file: nets is not a list of net names")?;
+                (Vec::new(), count as usize)
+            }
+            None => return Err("noise file: nets is missing".into()),
+        };
         let mut noise = Noise {
             changes: value
                 .get("changes")
                 .and_then(Value::as_str)
                 .unwrap_or("")
                 .to_string(),
-            nets: value.get("nets").and_then(Value::as_u64).unwrap_or(0) as usize,
+            nets,
+            net_count,
             setup: number(&value, "setup")?,
             hold: number(&value, "hold")?,
             scenes: Vec::new(),
@@ -676,8 +705,10 @@ mod tests {
         let s = scene("test", "fast");
         let start = vec![(s.clone(), timing(&[("a/D", 10.0, 2.0), ("b/D", -1.0, 8.0)]))];
         let replay = vec![(s.clone(), timing(&[("a/D", 4.0, 2.5), ("b/D", -1.5, 1.0)]))];
-        let noise = Noise::measure(&start, &replay, "changes.tsv", 12);
+        let mut noise = Noise::measure(&start, &replay, "changes.tsv", 12);
         assert_eq!((noise.setup, noise.hold), (6.0, 7.0));
+        assert_eq!((noise.net_count, noise.nets.len()), (12, 0));
+        noise.nets = vec!["_164_".into(), "dpath.a\\[3\\]".into()];
         let text = noise.to_json();
         let back = Noise::from_json(&text).unwrap();
         assert_eq!(back, noise);
@@ -689,6 +720,8 @@ mod tests {
             }
         );
         assert!(Noise::from_json("{\"format\":\"other\"}").is_err());
+        assert!(Noise::from_json(&text.replace("\"nets\": [", "\"nets\": {}, \"x\": [")).is_err());
+        assert!(Noise::from_json(&text.replace("\"nets\": [", "\"x\": [")).is_err());
 
         // the summary's own reader takes the same file
         let file =
@@ -697,14 +730,25 @@ mod tests {
         let theirs = crate::summary::read_noise(&file).unwrap();
         std::fs::remove_file(&file).ok();
         assert_eq!((theirs.setup, theirs.hold, theirs.nets), (6.0, 7.0, 12));
+        assert_eq!(theirs.net_names, back.nets);
         assert_eq!(theirs.scenes["test/fast"], (6.0, 7.0));
 
         // a file with only the shared keys forgives nothing
         let bare = Noise::from_json(
-            "{\"format\":\"reclaim-noise\",\"version\":1,\"setup\":1,\"hold\":1,\"nets\":0,\
+            "{\"format\":\"reclaim-noise\",\"version\":1,\"setup\":1,\"hold\":1,\"nets\":[\"_164_\"],\
              \"scenes\":{\"test/fast\":{\"setup\":1,\"hold\":1}}}",
         )
         .unwrap();
+        assert_eq!(
+            (bare.nets.clone(), bare.net_count),
+            (vec!["_164_".to_string()], 1)
+        );
+        let counted = Noise::from_json(
+            "{\"format\":\"reclaim-noise\",\"version\":1,\"setup\":1,\"hold\":1,\"nets\":5,\
+             \"scenes\":{}}",
+        )
+        .unwrap();
+        assert_eq!((counted.nets.len(), counted.net_count), (0, 5));
         let floors = Floors::new(&start, 0.0, guards(10.0, 5.0, Some(&bare)));
         assert!(!floors.within_noise(0, &start[0].1, Some(&bare)));
 

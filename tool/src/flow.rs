@@ -140,6 +140,89 @@ fn fingerprint(settings: &Settings, folder: &Path) -> Result<String> {
     Ok(print)
 }
 
+// Words of a Tcl list as eco.tcl writes them, braces, quotes and
+// backslashes undone, so that escaped net names come back whole.
+fn tcl_words(text: &str) -> std::result::Result<Vec<String>, String> {
+    let mut words = Vec::new();
+    let mut chars = text.chars().peekable();
+    let unescape = |c: char| match c {
+        'n' => '\n',
+        't' => '\t',
+        'r' => '\r',
+        other => other,
+    };
+    loop {
+        while chars.peek().is_some_and(|c| c.is_whitespace()) {
+            chars.next();
+        }
+        let Some(&first) = chars.peek() else {
+            return Ok(words);
+        };
+        let mut word = String::new();
+        match first {
+            '{' => {
+                chars.next();
+                let mut depth = 1;
+                loop {
+                    match chars.next() {
+                        None => return Err(format!("unbalanced brace in '{}'", text)),
+                        Some('\\') => {
+                            word.push('\\');
+                            if let Some(c) = chars.next() {
+                                word.push(c);
+                            }
+                        }
+                        Some('{') => {
+                            depth += 1;
+                            word.push('{');
+                        }
+                        Some('}') => {
+                            depth -= 1;
+                            if depth == 0 {
+                                break;
+                            }
+                            word.push('}');
+                        }
+                        Some(c) => word.push(c),
+                    }
+                }
+            }
+            '"' => {
+                chars.next();
+                loop {
+                    match chars.next() {
+                        None => return Err(format!("unbalanced quote in '{}'", text)),
+                        Some('\\') => word.extend(chars.next().map(unescape)),
+                        Some('"') => break,
+                        Some(c) => word.push(c),
+                    }
+                }
+            }
+            _ => {
+                while let Some(&c) = chars.peek() {
+                    if c.is_whitespace() {
+                        break;
+                    }
+                    chars.next();
+                    if c == '\\' {
+                        word.extend(chars.next().map(unescape));
+                    } else {
+                        word.push(c);
+                    }
+                }
+            }
+        }
+        if chars.peek().is_some_and(|c| !c.is_whitespace()) {
+            return Err(format!(
+                "list element in '{}' is followed by '{}'",
+                text,
+                chars.peek().unwrap()
+            ));
+        }
+        words.push(word);
+    }
+}
+
 struct Eco {
     out: PathBuf,
     report: HashMap<String, String>,
@@ -152,6 +235,28 @@ impl Eco {
             .get(key)
             .and_then(|v| v.parse().ok())
             .unwrap_or(0.0)
+    }
+
+    // Net names of a report row; a missing or unreadable row is an error
+    fn names(&self, key: &str) -> Result<Vec<String>> {
+        let path = self.out.join("eco.tsv");
+        let value = self
+            .report
+            .get(key)
+            .ok_or_else(|| Failure::session(format!("{} has no {}", path.display(), key)))?;
+        tcl_words(value)
+            .map_err(|m| Failure::session(format!("{}: {}: {}", path.display(), key, m)))
+    }
+
+    // Every net whose wire the session destroyed and routed again, the
+    // reroutes after DRT-1231 included, sorted
+    fn rerouted(&self) -> Result<Vec<String>> {
+        let mut nets = self.names("rerouted_nets")?;
+        nets.extend(self.names("nets_ripped")?);
+        nets.extend(self.names("nets_rerouted_extra")?);
+        nets.sort();
+        nets.dedup();
+        Ok(nets)
     }
 
     fn protected_changed(&self) -> usize {
@@ -312,10 +417,16 @@ fn eco(
             )));
         }
     }
-    let blocked = report
-        .get("nets_rerouted_extra")
-        .map(|v| v.split_whitespace().map(str::to_string).collect())
-        .unwrap_or_default();
+    let blocked = match report.get("nets_rerouted_extra") {
+        Some(value) => tcl_words(value).map_err(|m| {
+            Failure::session(format!(
+                "{}: nets_rerouted_extra: {}",
+                report_path.display(),
+                m
+            ))
+        })?,
+        None => Vec::new(),
+    };
     let issues = RouteIssues {
         start_violations: 0,
         violations: markers(&out.join("drc.rpt"), dbu),
@@ -1484,7 +1595,7 @@ impl State<'_> {
             }
             if let Some(k) = master_line(&self.lines, &line) {
                 self.lines[k] = merge_master_lines(self.lib, &self.lines[k], &line);
-                self.info[k] = merge_info(&self.info[k], &line_info);
+                self.info[k] = self.info[k].merge(&line_info);
                 continue;
             }
             self.lines.push(line);
@@ -1563,29 +1674,6 @@ fn merge_master_lines(lib: &Library, first: &EditLine, second: &EditLine) -> Edi
         _ => Edit::Swap { inst, old, new },
     };
     EditLine { group: 0, edit }
-}
-
-fn merge_info(first: &LineInfo, second: &LineInfo) -> LineInfo {
-    let union = |a: &[String], b: &[String]| {
-        let mut v: Vec<String> = a.iter().chain(b).cloned().collect();
-        v.sort();
-        v.dedup();
-        v
-    };
-    LineInfo {
-        sites: union(&first.sites, &second.sites),
-        late: [
-            first.late[0] + second.late[0],
-            first.late[1] + second.late[1],
-        ],
-        speedup: [
-            first.speedup[0] + second.speedup[0],
-            first.speedup[1] + second.speedup[1],
-        ],
-        nets: union(&first.nets, &second.nets),
-        pins: union(&first.pins, &second.pins),
-        at: first.at.or(second.at),
-    }
 }
 
 // ============================================================================
@@ -2137,7 +2225,7 @@ fn recover(
         )?;
         eprintln!(
             "reclaim: no-edit reroute of {} nets: noise {:.3} ps setup, {:.3} ps hold",
-            noise.nets, noise.setup, noise.hold
+            noise.net_count, noise.setup, noise.hold
         );
         state.floors.take_noise(&noise);
         measured = Some(noise);
@@ -2319,8 +2407,9 @@ fn measure_noise(
     pool.quit()?;
     let after: Vec<(Scene, SceneTiming)> =
         start.iter().map(|(s, _)| s.clone()).zip(after).collect();
-    let nets = done.number("nets_rerouted") as usize;
-    let noise = Noise::measure(start, &after, &path.to_string_lossy(), nets);
+    let nets = done.rerouted()?;
+    let mut noise = Noise::measure(start, &after, &path.to_string_lossy(), nets.len());
+    noise.nets = nets;
     write_file(&dir.join("noise.json"), &noise.to_json())?;
     Ok((noise, done.number("route_violations") as usize))
 }
@@ -2425,12 +2514,13 @@ fn replay_into(
         .map(|s| (s.scene, s.timing))
         .collect();
     let after: Vec<(Scene, SceneTiming)> = scenes.into_iter().zip(after).collect();
-    let nets = done.number("nets_rerouted") as usize;
-    let noise = Noise::measure(&before, &after, &changes_path.to_string_lossy(), nets);
+    let nets = done.rerouted()?;
+    let mut noise = Noise::measure(&before, &after, &changes_path.to_string_lossy(), nets.len());
+    noise.nets = nets;
     write_file(&output.join("noise.json"), &noise.to_json())?;
     eprintln!(
         "reclaim: reroute noise {:.3} ps setup, {:.3} ps hold over {} nets",
-        noise.setup, noise.hold, nets
+        noise.setup, noise.hold, noise.net_count
     );
     Ok(Outcome::Passed)
 }
@@ -2456,6 +2546,36 @@ mod tests {
         let found = markers(&file, 1000);
         fs::remove_file(&file).ok();
         assert_eq!(found, vec![(2000, 2500), (50, 50)]);
+    }
+
+    #[test]
+    fn rerouted_nets_come_from_the_report_rows() {
+        assert_eq!(
+            tcl_words(r#"_164_ {dpath.a\[3\]} "x y" b\ c {a {b} c}"#).unwrap(),
+            vec!["_164_", r"dpath.a\[3\]", "x y", "b c", "a {b} c"]
+        );
+        assert!(tcl_words("{open").is_err());
+        assert!(tcl_words("{a}b").is_err());
+
+        let row = |pairs: &[(&str, &str)]| Eco {
+            out: PathBuf::from("eco"),
+            report: pairs
+                .iter()
+                .map(|(k, v)| (k.to_string(), v.to_string()))
+                .collect(),
+            issues: RouteIssues::default(),
+        };
+        let done = row(&[
+            ("rerouted_nets", r"net133 {dpath.a\[3\]}"),
+            ("nets_ripped", "_164_ net133"),
+            ("nets_rerouted_extra", ""),
+        ]);
+        assert_eq!(
+            done.rerouted().unwrap(),
+            vec!["_164_", r"dpath.a\[3\]", "net133"]
+        );
+        let old = row(&[("nets_ripped", ""), ("nets_rerouted_extra", "")]);
+        assert!(old.rerouted().is_err());
     }
 
     #[test]

@@ -15,8 +15,9 @@ if {[info exists env(RECLAIM_TEST_OUT)]} {
   set out $env(RECLAIM_TEST_OUT)
 }
 
-# "--plant wrong-master" gives the swap line a wrong expected master, which
-# the checks below must catch
+# "--plant wrong-master" gives the swap line a wrong expected master, and
+# "--plant case-master" the first swap of eco/mixed.changes, which the checks
+# below must catch
 set plant [expr {[lindex $argv 0] eq "--plant" ? [lindex $argv 1] : ""}]
 
 set failures 0
@@ -110,7 +111,7 @@ if {$plant eq "wrong-master"} {
 }
 set body "swap\t0\t_279_\t$swap_from\tINVx1_ASAP7_75t_R\nremove_buffer\t0\tplace133\tBUFx2_ASAP7_75t_L\t_164_\tnet133\n"
 spit $out/good.tsv "reclaim-changes\t1\nstart\t$fingerprint\ndbu\t1000\n$body"
-spit $out/stale.tsv "reclaim-changes\t1\nstart\t[string repeat 0 64]\ndbu\t1000\n$body"
+spit $out/stale.tsv "reclaim-changes\t1\n# stale start\n\nstart\t[string repeat 0 64]\ndbu\t1000\n$body"
 spit $out/bad.tsv "reclaim-changes\t1\nstart\t-\ndbu\t1000\n[string map {place133\tBUFx2_ASAP7_75t_L place133\tBUFx4_ASAP7_75t_L} $body]"
 
 set common [list \
@@ -197,6 +198,24 @@ check "nothing written" [expr {[glob -nocomplain $out/bad/*] eq {}}]
 lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/stale.tsv RECLAIM_OUT $out/stale]] \
            $out/stale.log] code output seconds
 check "stale fingerprint stops" [expr {$code == 5 && [regexp {fingerprint} $output]}] "exit $code"
+check "fingerprint names its line" [regexp {reclaim-eco: line 4: start database fingerprint} $output] \
+  [lindex [split [string trim $output] \n] end]
+
+# a reroute of a dont_touch net, on a copy of the start with _049_ marked
+spit $out/mark.tcl {
+  read_db $::env(RECLAIM_ODB)
+  [[ord::get_db_block] findNet _049_] setDoNotTouch 1
+  write_db $::env(RECLAIM_OUT)
+}
+run $out/mark.tcl [list RECLAIM_ODB $odb RECLAIM_OUT $out/dont_touch.odb] $out/mark.log
+spit $out/dont_touch.tsv "reclaim-changes\t1\nstart\t-\ndbu\t1000\nreroute\t0\t_049_\n"
+lassign [run $eco [concat $common [list RECLAIM_ODB $out/dont_touch.odb \
+                                      RECLAIM_CHANGES $out/dont_touch.tsv RECLAIM_OUT $out/dont_touch]] \
+           $out/dont_touch.log] code output seconds
+check "dont_touch reroute stops" \
+  [expr {$code == 5 && [regexp {reclaim-eco: line 4: net _049_ is dont_touch} $output]}] \
+  "exit $code: [lindex [split [string trim $output] \n] end]"
+check "dont_touch nothing written" [expr {[glob -nocomplain $out/dont_touch/*] eq {}}]
 
 # ----------------------------------------------------------------------------
 # Same nets rerouted with no edit
@@ -212,6 +231,35 @@ check "no-edit reroutes both nets" [expr {[value $values nets_rerouted 0] == 2}]
 check "no-edit no route violation" [expr {[value $values route_violations x] eq "0"}]
 check "no-edit leaves no net open" [expr {[dict exists $values nets_unrouted]
                                           && [value $values nets_unrouted] eq ""}]
+
+# ----------------------------------------------------------------------------
+# Hand-written lists
+# ----------------------------------------------------------------------------
+
+set cases [lsort [glob -nocomplain $here/eco/*.changes]]
+check "hand-written lists found" [expr {[llength $cases] > 0}] "none in $here/eco"
+foreach path $cases {
+  set name [file rootname [file tail $path]]
+  set text [slurp $path]
+  if {$plant eq "case-master" && $name eq "mixed"} {
+    set text [string map [list "input12\tBUFx2_ASAP7_75t_L\tBUFx2_ASAP7_75t_R" \
+                                "input12\tBUFx2_ASAP7_75t_SL\tBUFx2_ASAP7_75t_R"] $text]
+  }
+  spit $out/$name.tsv $text
+  lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/$name.tsv RECLAIM_OUT $out/$name]] \
+             $out/$name.log] code output seconds
+  set values [report $out/$name]
+  puts [format "%-22s %6.1fs" "eco, $name" $seconds]
+  check "$name exits 0" [expr {$code == 0}] "exit $code: [lindex [split [string trim $output] \n] end]"
+  check "$name protected wires kept" [expr {[value $values protected_changed x] eq "0"}] \
+    [value $values protected_changed_nets ""]
+  check "$name lists its rerouted nets" [expr {[dict exists $values rerouted_nets]
+      && [llength [value $values rerouted_nets]] == [value $values nets_rerouted -1]}] \
+    [value $values rerouted_nets ""]
+}
+set values [report $out/mixed]
+check "escaped names in rerouted_nets" \
+  [expr {"req_msg\[1\]" in [value $values rerouted_nets]}] [value $values rerouted_nets]
 
 # ----------------------------------------------------------------------------
 # Every untouched wire held
