@@ -25,6 +25,13 @@ foreach path $::env(RECLAIM_LIBS) {
 }
 
 # Constraints and parasitics
+# Variables that the settings give a mode are set globally before its SDC is
+# read, since an SDC may branch on them (a built clock tree, for example).
+if {[info exists ::env(RECLAIM_SDC_VARS)]} {
+  foreach {name value} $::env(RECLAIM_SDC_VARS) {
+    set ::$name $value
+  }
+}
 read_sdc $::env(RECLAIM_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RECLAIM_SPEF)

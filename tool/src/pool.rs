@@ -57,6 +57,15 @@ fn tcl_list(paths: &[PathBuf]) -> String {
         .join(" ")
 }
 
+// Each word braced, so blanks survive; settings refuse braces and backslashes.
+fn tcl_list_text(words: &[String]) -> String {
+    words
+        .iter()
+        .map(|word| format!("{{{}}}", word))
+        .collect::<Vec<_>>()
+        .join(" ")
+}
+
 // One worker a scene, started as `openroad -no_splash -exit worker.tcl`.
 pub fn specs(settings: &Settings, folder: &Path) -> (Launch, Vec<WorkerSpec>) {
     let scripts = scripts_dir();
@@ -77,10 +86,13 @@ pub fn specs(settings: &Settings, folder: &Path) -> (Launch, Vec<WorkerSpec>) {
             .map(|file| file.path.clone())
             .collect();
         libs.extend(settings.macro_liberty.iter().cloned());
-        let sdc = &settings
-            .mode(&scene.mode)
-            .expect("scene of a known mode")
-            .sdc;
+        let mode = settings.mode(&scene.mode).expect("scene of a known mode");
+        let sdc = &mode.sdc;
+        let sdc_vars: Vec<String> = mode
+            .vars
+            .iter()
+            .flat_map(|(name, value)| [name.clone(), value.clone()])
+            .collect();
         let env = vec![
             ("RECLAIM_SCENE".to_string(), name.clone()),
             (
@@ -96,6 +108,7 @@ pub fn specs(settings: &Settings, folder: &Path) -> (Launch, Vec<WorkerSpec>) {
                     .to_string(),
             ),
             ("RECLAIM_SDC".to_string(), sdc.to_string_lossy().to_string()),
+            ("RECLAIM_SDC_VARS".to_string(), tcl_list_text(&sdc_vars)),
             (
                 "RECLAIM_DIR".to_string(),
                 folder.to_string_lossy().to_string(),

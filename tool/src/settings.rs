@@ -26,6 +26,8 @@ pub struct LibertyFile {
 pub struct Mode {
     pub name: String,
     pub sdc: PathBuf,
+    // Tcl variables set before the SDC is read, in file order
+    pub vars: Vec<(String, String)>,
 }
 
 #[derive(Clone, Debug, PartialEq)]
@@ -75,6 +77,7 @@ pub struct Settings {
     pub rounds: u32,
     pub output: PathBuf,
     pub batch: usize,
+    pub trees: bool,
     pub openroad: PathBuf,
     pub timeout: f64,
 }
@@ -284,6 +287,14 @@ impl<'a> Reader<'a> {
             Some(Value::Integer(value)) => Ok(*value as f64),
             Some(Value::Float(value)) => Ok(*value),
             Some(_) => Err(self.error(key, "must be a number")),
+        }
+    }
+
+    fn flag(&mut self, key: &str, default: bool) -> Result<bool> {
+        match self.get(key) {
+            None => Ok(default),
+            Some(Value::Boolean(value)) => Ok(*value),
+            Some(_) => Err(self.error(key, "must be true or false")),
         }
     }
 
@@ -676,7 +687,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
                     return Err(reader.error(&key, "must be a table"));
                 };
                 for name in table.keys() {
-                    if name != "name" && name != "sdc" {
+                    if name != "name" && name != "sdc" && name != "vars" {
                         return Err(
                             reader.error(&format!("{}.{}", key, name), "is not a known key")
                         );
@@ -703,13 +714,46 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
                         format!("names {}, which is not a file", sdc.display()),
                     ));
                 }
+                let mut vars = Vec::new();
+                match table.get("vars") {
+                    None => {}
+                    Some(Value::Table(entries)) => {
+                        for (var, value) in entries {
+                            let var_key = format!("{}.vars.{}", key, var);
+                            if var.is_empty()
+                                || !var.chars().all(|c| c.is_ascii_alphanumeric() || c == '_')
+                            {
+                                return Err(reader.error(&var_key, "is not a plain Tcl variable name"));
+                            }
+                            let text = match value {
+                                Value::String(text) => text.clone(),
+                                Value::Integer(number) => number.to_string(),
+                                Value::Float(number) => number.to_string(),
+                                Value::Boolean(flag) => (if *flag { "1" } else { "0" }).to_string(),
+                                _ => {
+                                    return Err(reader.error(
+                                        &var_key,
+                                        "must be a string, a number or a boolean",
+                                    ))
+                                }
+                            };
+                            if text.contains(['{', '}', '\\']) {
+                                return Err(reader.error(&var_key, "may not hold braces or backslashes"));
+                            }
+                            vars.push((var.clone(), text));
+                        }
+                    }
+                    Some(_) => {
+                        return Err(reader.error(&format!("{}.vars", key), "must be a table"))
+                    }
+                }
                 if modes.iter().any(|mode: &Mode| mode.name == name) {
                     return Err(reader.error(
                         &format!("{}.name", key),
                         format!("'{}' is named twice", name),
                     ));
                 }
-                modes.push(Mode { name, sdc });
+                modes.push(Mode { name, sdc, vars });
             }
             if modes.is_empty() {
                 return Err(reader.error("mode", "must hold at least one mode"));
@@ -826,6 +870,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
     let output_text = reader.required_string("run.output")?;
     let output = reader.resolve("run.output", &output_text)?;
     let batch = reader.count("run.batch", 200, 1)? as usize;
+    let trees = reader.flag("run.trees", true)?;
     let openroad_text = reader
         .string("run.openroad")?
         .unwrap_or_else(|| "openroad".to_string());
@@ -893,6 +938,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         rounds,
         output,
         batch,
+        trees,
         openroad,
         timeout,
     })
@@ -1010,6 +1056,7 @@ output = "out"
         assert_eq!(settings.max_layer, "M7");
         assert_eq!(settings.rounds, 3);
         assert_eq!(settings.batch, 200);
+        assert!(settings.trees);
         assert_eq!(settings.openroad, PathBuf::from("openroad"));
         assert_eq!(settings.timeout, 3600.0);
         assert_eq!(settings.vt_suffix.len(), 3);
@@ -1078,6 +1125,12 @@ output = "out"
         let twice = BASE.replace("name = \"test\"", "name = \"func\"");
         let error = parse_with(&folder, &twice).unwrap_err();
         assert!(error.message.contains("named twice"), "{}", error.message);
+        let error = parse_with(&folder, &format!("{}trees = 1\n", BASE)).unwrap_err();
+        assert!(
+            error.message.contains("run.trees must be true or false"),
+            "{}",
+            error.message
+        );
         let error = parse_with(&folder, &format!("{}rounds = 0\n", BASE)).unwrap_err();
         assert!(
             error.message.contains("run.rounds must be at least 1"),
@@ -1099,5 +1152,7 @@ output = "out"
         assert_eq!(settings.guard_setup, 12.5);
         assert_eq!(settings.vt_suffix.len(), 2);
         assert_eq!(settings.dont_use, vec!["*x1p*".to_string()]);
+        let settings = parse_with(&folder, &format!("{}trees = false\n", BASE)).unwrap();
+        assert!(!settings.trees);
     }
 }
