@@ -67,7 +67,7 @@ library.fill            patterns  (required)    filler masters, placed again aft
 library.tap             patterns  (required)    tap and end-cap masters
 route.min_layer         layer     M2            lowest signal routing layer
 route.max_layer         layer     M7            highest signal routing layer
-route.threads           count     nproc         threads of the detailed router
+route.threads           count     nproc         threads of the detailed router and of the tree programme
 route.clock_min_layer   layer     min_layer     lowest clock routing layer
 route.adjustment        fraction  0             global-route capacity reduction on the signal layers
 route.hold              mode      protected     wires held in the ECO route: ``protected``, ``all`` or ``none``
@@ -78,6 +78,7 @@ extract.corner.fast     index     0             rules corner used for the fast S
 run.rounds              count     3             most ECO rounds
 run.output              path      (required)    output folder; must not exist, or be empty
 run.batch               count     200           most edits timed in one verification batch
+run.trees               flag      true          rebuild buffer trees (section 14.1)
 run.openroad            path      openroad      OpenROAD executable
 run.timeout             s         3600          longest wait for any one OpenROAD session
 ======================  ========  ============  ==========================================================
@@ -94,6 +95,9 @@ suffix, so ``asap7sc7p5t_*_SS_nldm_2*.lib*`` leaves out the ASAP7
 handed to the workers (database, Liberty, SPEF, SDC and output) must hold
 no blank and no Tcl special character, because the workers receive them
 as Tcl lists.
+
+With ``run.trees = false`` the first recovery step removes repeaters
+singly or as whole chains instead of rebuilding trees (section 14).
 
 The derates are fractions of at least 0 and below 1. ``run.batch`` and
 ``run.rounds`` are at least 1, ``run.timeout`` is above 0 and the guards
@@ -880,8 +884,15 @@ Order  Step          Edits
 4      cell options  ``swap`` or ``resize``
 =====  ============  ===========================================================
 
-Trees come first because they change the netlist. Pads come before the cell
-options to keep the setup headroom that they need from being spent first.
+Trees come first because they change the netlist, so the later steps see
+the rebuilt trees. Pads come before the cell options to keep the setup
+headroom that they need from being spent first.
+
+A chain of repeaters is a tree, and the empty tree is among each tree's
+candidates, so no repeater is offered for removal outside its tree. With
+``run.trees = false`` step 1 instead removes each repeater alone, or a
+chain of repeaters (each link a net whose only load is the next one) as one
+group, and no tree is rebuilt.
 
 14.1 Buffer trees
 -----------------
@@ -949,6 +960,18 @@ The buffer library is cut to the buffers and inverters, outside
 leakage together. Trees are solved on the headroom that the batch has left
 (section 15.1).
 
+Each rebuilt tree is one candidate, written in the declined list with its
+driver pin as object and ``rebuild_tree`` as option. Its lines share one
+group number and are in replay order: master changes of the repeaters that
+stay, removals deepest first, insertions deepest first, and a ``reroute`` of
+every remaining net of the tree whose loads changed. New cells and nets are
+named ``reclaim_treeG_bufK`` and ``reclaim_treeG_netK``, where G is the
+group number, with a suffix where the name is taken. Group numbers are
+counted up over the run, and a number is never given to two groups. A
+rebuilt tree that does not fit the present batch is solved again before the
+next one, on the headroom that the timer then reports. A tree that is kept,
+declined or left as it is, is not solved again.
+
 14.2 Hold cells
 ---------------
 
@@ -976,7 +999,9 @@ ranks ahead of all others, by leakage saved. A cell has one option in the
 queue at a time, and once an option is kept the next one from its new master
 enters. An option is proposed only within the headroom of its pins and the
 spending ceilings of the cell and its driver. A register that takes a swap is
-timed with its new clock-pin capacitance.
+timed with its new clock-pin capacitance. A repeater whose master its tree's
+group changed is offered no option and no hold pad, so that it keeps a single
+``swap`` or ``resize`` line.
 
 15 Verification batches
 =======================

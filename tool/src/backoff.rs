@@ -150,6 +150,18 @@ impl Plan {
         self.revert.iter().any(|(k, _)| *k == index)
     }
 
+    // A line of a group is covered once any line of the group is planned,
+    // since the group goes back whole.
+    fn covers(&self, list: &ChangeList, index: usize) -> bool {
+        let group = list.lines[index].group;
+        self.has(index)
+            || (group != 0
+                && self
+                    .revert
+                    .iter()
+                    .any(|(k, _)| list.lines[*k].group == group))
+    }
+
     pub fn is_empty(&self) -> bool {
         self.revert.is_empty() && self.inserts.is_empty()
     }
@@ -215,10 +227,15 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 second.cmp(&first).then(weight(b).total_cmp(&weight(a)))
             });
 
+            // The lines of a group carry the estimate of the whole group, so
+            // each group is counted once.
+            let mut groups = HashSet::new();
+            blamed.retain(|&k| list.lines[k].group == 0 || groups.insert(list.lines[k].group));
+
             let deficit = miss.floor - miss.slack;
             let mut recovered: f64 = blamed
                 .iter()
-                .filter(|&&k| plan.has(k))
+                .filter(|&&k| plan.covers(list, k))
                 .map(|&k| weight(k))
                 .sum();
             let reason = if hold {
@@ -230,7 +247,7 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 if recovered >= deficit {
                     break;
                 }
-                if plan.has(k) {
+                if plan.covers(list, k) {
                     continue;
                 }
                 recovered += weight(k);
@@ -272,7 +289,7 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                     .collect();
             }
             for k in blamed {
-                if !plan.has(k) {
+                if !plan.covers(list, k) {
                     let line = &list.lines[k];
                     let detail = format!(
                         "{} {:?} {:.3} limit {:.3}",
@@ -292,7 +309,7 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
     let issues = ctx.issues;
     let new_markers = issues.violations.len() > issues.start_violations;
     for (k, line) in list.lines.iter().enumerate() {
-        if plan.has(k) || !structural(line) {
+        if plan.covers(list, k) || !structural(line) {
             continue;
         }
         let object = line_object(line);
@@ -1200,5 +1217,93 @@ mod tests {
         let reverted: Vec<(usize, &str)> =
             planned.revert.iter().map(|(k, d)| (*k, d.reason)).collect();
         assert_eq!(reverted, vec![(1, "backoff_route")]);
+    }
+
+    // Every line of a rebuilt tree carries the estimate of the whole tree.
+    // A hold miss counts the tree once, so it also takes back the swap that
+    // the tree alone does not cover, and the tree goes back whole.
+    #[test]
+    fn tree_group_counts_once_and_reverts_whole() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL", "BUFx2_SL"]);
+        let graph = Graph::build(&design, &lib);
+        let timing = start(&design, 30.0, 8.0);
+        let floors = Floors::new(
+            &timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        );
+        let mut tree = vec![
+            remove("u0", "BUFx2_SL", "n0", "n1"),
+            EditLine {
+                group: 0,
+                edit: Edit::Reroute { net: "n0".into() },
+            },
+        ];
+        for line in tree.iter_mut() {
+            line.group = 4;
+        }
+        let mut lines = tree;
+        lines.push(swap("u2", "BUFx2_SL", "BUFx2_L"));
+        let list = ChangeList::new(header(), lines);
+        changes::dry_replay(&design, &lib, &list).unwrap();
+        let tree_info = LineInfo {
+            sites: vec!["u1/A".into()],
+            speedup: [2.0, 1.5],
+            ..Default::default()
+        };
+        let info = vec![
+            tree_info.clone(),
+            tree_info,
+            LineInfo {
+                sites: vec!["u2/Y".into()],
+                speedup: [1.0, 1.0],
+                ..Default::default()
+            },
+        ];
+
+        // hold at test/fast falls 2.5 ps below its bar of 0
+        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        for e in after[3].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
+            e.hold_slack = Some(-2.5);
+        }
+        for p in after[3].pins.values_mut() {
+            p.hold_slack = Some(-2.5);
+        }
+        let issues = RouteIssues::default();
+        let patterns = Patterns::default();
+        let ctx = Context {
+            lib: &lib,
+            design: &design,
+            graph: &graph,
+            floors: &floors,
+            patterns: &patterns,
+            issues: &issues,
+            est: None,
+            margin: 2.0,
+            radius: 500,
+            accepted: &[],
+        };
+        let planned = plan(&ctx, &list, &info, &after);
+        let mut reverted: Vec<usize> = planned.revert.iter().map(|(k, _)| *k).collect();
+        reverted.sort_unstable();
+        assert_eq!(reverted, vec![0, 2]);
+        assert!(planned
+            .revert
+            .iter()
+            .all(|(_, d)| d.reason == "backoff_hold"));
+
+        let revised = revise(&design, &lib, &list, &info, &planned);
+        assert!(revised.list.lines.is_empty());
+        let dropped: Vec<(&str, &str)> = revised
+            .declines
+            .iter()
+            .map(|d| (d.object.as_str(), d.reason))
+            .collect();
+        assert_eq!(dropped.len(), 3);
+        assert!(dropped.contains(&("n0", "dependency")));
     }
 }

@@ -12,7 +12,8 @@ use crate::options::score;
 use crate::protect::{Guard, Protection, Role};
 
 // Group numbers are shared by every pass that writes lines belonging
-// together: a removed repeater chain now, a rebuilt buffer tree later.
+// together: a rebuilt buffer tree, or a removed repeater chain where trees
+// are not rebuilt.
 #[derive(Clone, Debug)]
 pub struct Groups {
     next: u32,
@@ -27,6 +28,15 @@ impl Groups {
         let g = self.next;
         self.next += 1;
         g
+    }
+
+    pub fn next(&self) -> u32 {
+        self.next
+    }
+
+    // a number handed out elsewhere, such as by the tree programme
+    pub fn claim(&mut self, used: u32) {
+        self.next = self.next.max(used + 1);
     }
 }
 
@@ -323,6 +333,17 @@ mod tests {
             .pins
             .iter()
             .any(|&p| copy.pin_name(p) == "u4/A"));
+    }
+
+    // Numbers that the tree programme handed out are never given again.
+    #[test]
+    fn claimed_groups_are_skipped() {
+        let mut groups = Groups::default();
+        assert_eq!(groups.next(), 1);
+        groups.claim(5);
+        assert_eq!(groups.take(), 6);
+        groups.claim(3);
+        assert_eq!(groups.take(), 7);
     }
 
     #[test]

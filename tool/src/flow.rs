@@ -25,6 +25,7 @@ use crate::settings::Settings;
 use crate::spef;
 use crate::summary::{self, SceneRow, Status, Summary};
 use crate::timing;
+use crate::tree::{self, TreeContext, TreeSettings};
 use crate::{Failure, Result};
 
 // A DRC marker this close to a structural edit is blamed on it, um.
@@ -799,7 +800,9 @@ impl Blame {
                     nets.insert(driving_net.clone());
                     nets.insert(new_net.clone());
                 }
-                Edit::Reroute { .. } => {}
+                Edit::Reroute { net } => {
+                    nets.insert(net.clone());
+                }
             }
         }
         let touched = (0..design.pins.len())
@@ -1017,15 +1020,43 @@ struct State<'a> {
     declined_pads: HashSet<String>,
     retries: HashMap<String, u32>,
     groups: Groups,
+    // driver pins of the rebuilt trees still waiting for a batch
+    tree_drivers: Option<HashSet<String>>,
     outputs: HashSet<String>,
     batch_count: usize,
 }
 
 enum Pass {
+    Trees,
     Removals,
     Hold,
     Pads,
     Options,
+}
+
+impl Pass {
+    fn name(&self) -> &'static str {
+        match self {
+            Pass::Trees => "buffer trees",
+            Pass::Removals => "repeater removal",
+            Pass::Hold => "hold cells",
+            Pass::Pads => "hold pads",
+            Pass::Options => "cell options",
+        }
+    }
+}
+
+// Where a line puts or takes away a cell, for blame by DRC markers; None
+// for a line that moves no cell.
+fn line_place(design: &Design, line: &EditLine) -> Option<(i64, i64)> {
+    match &line.edit {
+        Edit::Resize { x, y, .. } | Edit::InsertBuffer { x, y, .. } => Some((*x, *y)),
+        Edit::RemoveBuffer { inst, .. } => design.inst(inst).map(|i| {
+            let place = &design.instances[i];
+            (place.x, place.y)
+        }),
+        Edit::Swap { .. } | Edit::Reroute { .. } => None,
+    }
 }
 
 fn option_candidate(
@@ -1126,8 +1157,11 @@ impl State<'_> {
                     first,
                 );
                 declines = rows;
+                let grouped = self.grouped_masters();
                 for option in queue {
-                    if self.roles.get(option.inst) == Some(&Role::Hold) {
+                    if self.roles.get(option.inst) == Some(&Role::Hold)
+                        || grouped.contains(&est.design.instances[option.inst].name)
+                    {
                         continue;
                     }
                     candidates.push(option_candidate(est, option, &mut info));
@@ -1187,6 +1221,64 @@ impl State<'_> {
                 candidates = pads;
                 declines = rows;
             }
+            Pass::Trees => {
+                let timings: Vec<&SceneTiming> = self.timing.iter().collect();
+                let headroom = tree::headrooms(est.graph, &self.floors, &timings);
+                let context = TreeContext {
+                    estimator: est,
+                    protection: &self.protection,
+                    roles: &self.roles,
+                    patterns: &self.patterns,
+                    headroom: &headroom,
+                    timings: &timings,
+                    settings: TreeSettings {
+                        slew_noise: self.floors.noise_slew,
+                        cap_noise: self.floors.noise_cap,
+                        threads: self.settings.route_threads.max(1),
+                        ..TreeSettings::default()
+                    },
+                    drivers: self.tree_drivers.as_ref(),
+                };
+                let result = tree::rebuild_trees(&context, self.groups.next());
+                let stats = &result.stats;
+                eprintln!(
+                    "reclaim: tree programme: {} trees ({} pieces, {} solved), {} rebuilt saving {:.3} nW, {:.1} s",
+                    stats.trees,
+                    stats.subtrees,
+                    stats.subtrees_solved,
+                    stats.rebuilt,
+                    stats.leakage_saved,
+                    stats.seconds
+                );
+
+                // a deferred tree is solved again next batch, and its
+                // declined pieces are written once
+                let written: HashSet<(&str, &str)> = self
+                    .declines
+                    .iter()
+                    .filter(|d| d.option == "rebuild_tree")
+                    .map(|d| (d.object.as_str(), d.reason))
+                    .collect();
+                declines = result
+                    .declines
+                    .into_iter()
+                    .filter(|d| !written.contains(&(d.object.as_str(), d.reason)))
+                    .collect();
+                for rebuilt in result.trees {
+                    info.insert(
+                        format!("{}\trebuild_tree", rebuilt.label),
+                        LineInfo::from_effect(&rebuilt.effect, est, None),
+                    );
+                    candidates.push(Candidate {
+                        lines: rebuilt.lines,
+                        option: "rebuild_tree".into(),
+                        label: rebuilt.label,
+                        saved: rebuilt.leakage_before - rebuilt.leakage_after,
+                        effect: rebuilt.effect,
+                    });
+                }
+                candidates.sort_by(|a, b| b.saved.total_cmp(&a.saved));
+            }
             Pass::Removals => {
                 let mut placeholder = Groups::after(0);
                 for removal in
@@ -1228,6 +1320,12 @@ impl State<'_> {
     }
 
     fn remember_decline(&mut self, pass: &Pass, candidate_label: &str, option: &str) {
+        if option == "rebuild_tree" {
+            if let Some(waiting) = self.tree_drivers.as_mut() {
+                waiting.remove(candidate_label);
+            }
+            return;
+        }
         let (option, endpoint) = match option.split_once(" for ") {
             Some((o, e)) => (o, Some(e)),
             None => (option, None),
@@ -1286,6 +1384,7 @@ impl State<'_> {
         let mut candidates = Vec::new();
         let mut declines = Vec::new();
         let mut taken: HashSet<String> = self.lines.iter().map(backoff::line_object).collect();
+        let grouped = self.grouped_masters();
         for (endpoint, pad) in self.pad_needs() {
             let Some(pin) = est.graph.pin(&endpoint) else {
                 continue;
@@ -1313,6 +1412,7 @@ impl State<'_> {
             for cell in cells {
                 if self.protection.guard[cell] == protect::Guard::Frozen
                     || self.roles.get(cell) == Some(&Role::Hold)
+                    || grouped.contains(&est.design.instances[cell].name)
                 {
                     continue;
                 }
@@ -1453,7 +1553,7 @@ impl State<'_> {
                 [&self.start_rc.models[SLOW], &self.start_rc.models[FAST]],
             )
             .with_overlay(overlay);
-            if round == 0 && matches!(pass, Pass::Removals) {
+            if round == 0 && matches!(pass, Pass::Trees | Pass::Removals) {
                 let area = summary::cell_area(&self.design, self.lib);
                 let timings: Vec<&SceneTiming> = self.timing.iter().collect();
                 let mut tracker = Tracker::new(&graph, &self.floors, timings, area);
@@ -1461,6 +1561,9 @@ impl State<'_> {
             }
             let (candidates, info, rows) = self.candidates(&pass, &est, round == 0);
             drop(est);
+            if let Pass::Trees = pass {
+                self.tree_drivers = Some(candidates.iter().map(|c| c.label.clone()).collect());
+            }
             for row in &rows {
                 if row.option == "pad" {
                     self.declined_pads.insert(row.object.clone());
@@ -1535,8 +1638,14 @@ impl State<'_> {
                 self.timing = t;
             }
             for candidate in outcome.kept {
-                if let Pass::Pads = pass {
-                    self.raise_pad_floors(&candidate.option);
+                match pass {
+                    Pass::Pads => self.raise_pad_floors(&candidate.option),
+                    Pass::Trees => {
+                        if let Some(waiting) = self.tree_drivers.as_mut() {
+                            waiting.remove(&candidate.label);
+                        }
+                    }
+                    _ => {}
                 }
                 self.keep(candidate, &info)?;
             }
@@ -1560,13 +1669,25 @@ impl State<'_> {
             .get(&format!("{}\t{}", candidate.label, candidate.option))
             .cloned()
             .unwrap_or_default();
-        let group = if candidate.lines.len() > 1 {
-            self.groups.take()
-        } else {
-            0
+        // a rebuilt tree brings the group number it was named with
+        let group = match candidate.lines.iter().map(|l| l.group).find(|&g| g != 0) {
+            Some(g) => {
+                self.groups.claim(g);
+                g
+            }
+            None if candidate.lines.len() > 1 => self.groups.take(),
+            None => 0,
         };
+        let structural = candidate.lines.iter().any(|l| {
+            matches!(
+                l.edit,
+                Edit::RemoveBuffer { .. } | Edit::InsertBuffer { .. }
+            )
+        });
         for mut line in candidate.lines {
             line.group = group;
+            let mut line_info = line_info.clone();
+            line_info.at = line_place(&self.design, &line).or(line_info.at);
             self.design.apply(self.lib, &line.edit).map_err(|m| {
                 Failure::replay(format!(
                     "a verified edit does not apply to the design: {}",
@@ -1599,12 +1720,8 @@ impl State<'_> {
                 continue;
             }
             self.lines.push(line);
-            self.info.push(line_info.clone());
+            self.info.push(line_info);
         }
-        let structural = matches!(
-            self.lines.last().map(|l| &l.edit),
-            Some(Edit::RemoveBuffer { .. } | Edit::InsertBuffer { .. })
-        );
         if structural {
             for (net, rcs) in candidate.effect.annotate {
                 for corner in [SLOW, FAST] {
@@ -1619,6 +1736,17 @@ impl State<'_> {
 
     fn list(&self, header: &Header) -> ChangeList {
         ChangeList::new(header.clone(), self.lines.clone())
+    }
+
+    // Cells whose master a group changed. They take no later option,
+    // because that would give them a second master line.
+    fn grouped_masters(&self) -> HashSet<String> {
+        self.lines
+            .iter()
+            .filter(|l| l.group != 0)
+            .filter_map(master_of)
+            .map(str::to_string)
+            .collect()
     }
 }
 
@@ -2103,17 +2231,32 @@ fn recover(
         declined_pads: HashSet::new(),
         retries: HashMap::new(),
         groups: Groups::default(),
+        tree_drivers: None,
         outputs: output_pins(&start.library),
         batch_count: 0,
     };
 
-    // Steps in order: repeaters, hold cells, hold pads, cell options.
-    // Repeaters are removed singly or as whole chains until rebuilt buffer
-    // trees take that step; those number their lines from the same groups.
-    state.pass(&mut pool, Pass::Removals)?;
-    state.pass(&mut pool, Pass::Hold)?;
-    state.pass(&mut pool, Pass::Pads)?;
-    state.pass(&mut pool, Pass::Options)?;
+    // Steps in order: buffer trees, hold cells, hold pads, cell options.
+    // A chain of repeaters is a tree, so with trees rebuilt no repeater is
+    // also offered for removal alone.
+    let first = if settings.trees {
+        Pass::Trees
+    } else {
+        Pass::Removals
+    };
+    for step in [first, Pass::Hold, Pass::Pads, Pass::Options] {
+        let clock = Instant::now();
+        let batches = state.batch_count;
+        let name = step.name();
+        state.pass(&mut pool, step)?;
+        eprintln!(
+            "reclaim: step {}: {} batches, list at {} lines, {:.1} s",
+            name,
+            state.batch_count - batches,
+            state.lines.len(),
+            clock.elapsed().as_secs_f64()
+        );
+    }
     pool.quit()?;
     let mut reasons: BTreeMap<&str, usize> = BTreeMap::new();
     for d in &state.declines {

@@ -90,6 +90,8 @@ pub struct TreeContext<'a> {
     // timer views whose max_slew and max_cap limits apply
     pub timings: &'a [&'a SceneTiming],
     pub settings: TreeSettings,
+    // driver pins of the trees to solve; every tree when None
+    pub drivers: Option<&'a HashSet<String>>,
 }
 
 #[derive(Clone, Debug)]
@@ -520,6 +522,12 @@ fn find_trees(ctx: &TreeContext) -> Vec<Vec<Stage>> {
         if est.graph.driver.get(net) != Some(&Some(pin))
             || !ctx.protection.net_free(net)
             || design.nets[net].has_port
+        {
+            continue;
+        }
+        if ctx
+            .drivers
+            .is_some_and(|only| !only.contains(&est.graph.names[pin]))
         {
             continue;
         }
@@ -3855,7 +3863,8 @@ impl<'c> Tree<'c> {
 // parasitics and the overlay of nets rebuilt so far), the protection and
 // roles (hold cells and port buffers end a tree), the dont_use patterns,
 // each pin's least setup and hold headroom over the four scenes (see
-// `headrooms`) and the timer views whose max_slew and max_cap apply.
+// `headrooms`), the timer views whose max_slew and max_cap apply, and
+// optionally the driver pins of the only trees to solve.
 //
 // Each rebuilt tree comes back with its own group number, counted up from
 // group_start, its lines in replay order (master changes, removals deepest
@@ -4147,6 +4156,7 @@ mod tests {
                 headroom: &headroom,
                 timings: &timings,
                 settings: self.settings.clone(),
+                drivers: None,
             };
             f(&ctx)
         }
