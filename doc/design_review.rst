@@ -24,8 +24,8 @@ table below.
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Failing case                           | Severity | Fix or reason for none                   | Covered by                               |
 +========================================+==========+==========================================+==========================================+
-| A repeater removal is timed on the     | high     | Each touched net is annotated from the   | not written yet:                         |
-| worker's old parasitics, so the merged |          | route model before the batch is timed,   | tool/tests/spec_annotation.rs,           |
+| A repeater removal is timed on the     | high     | Each touched net is annotated from the   | tool/tests/spec_annotation.rs; not       |
+| worker's old parasitics, so the merged |          | route model before the batch is timed,   | written yet:                             |
 | net shows 62 ps where extraction later |          | and a batch is refused while a touched   | runs/image_pipeline_estimate.rst         |
 | gives 230 ps, 35 ps worse than the     |          | net is unannotated (section 15.2).       |                                          |
 | start and over the slew limit. Later   |          |                                          |                                          |
@@ -38,27 +38,27 @@ table below.
 | nothing times the deliverable again.   |          | judged, with a fall-back to the last     |                                          |
 |                                        |          | passing list (sections 16 and 17).       |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| Tree group 7 inserts buffer b2 and a   | high     | Reverting an edit also reverts any later | not written yet:                         |
-| later line swaps b2. The group is      |          | edit that names an object it created,    | tool/tests/spec_dependency.rs            |
+| Tree group 7 inserts buffer b2 and a   | high     | Reverting an edit also reverts any later | tool/tests/spec_dependency.rs            |
+| later line swaps b2. The group is      |          | edit that names an object it created,    |                                          |
 | reverted for a setup miss but the swap |          | and each list is replayed dry before     |                                          |
 | stays, so the next round stops at a    |          | routing (sections 16 and 16.1).          |                                          |
 | line naming a missing instance.        |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | not written yet:                         |
-| leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | tool/tests/spec_option_rank.rs,          |
+| SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | tool/tests/spec_option_rank.rs; not      |
+| leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | written yet:                             |
 | bar. Sizing before swaps turns a       |          | to R is allowed, and the start's leakage | runs/image_pipeline_start.rst            |
 | BUFx4_SL with 17 ps to spare into      |          | is recorded by Vt and role before tuning |                                          |
 | BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 14.3).                          |                                          |
 | saves 21.5 nW.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | not written yet:                         |
-| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | tool/tests/spec_floors.rs,               |
-| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  | runs/image_pipeline_noise.rst            |
+| Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | tool/tests/spec_floors.rs; not written   |
+| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | yet: runs/image_pipeline_noise.rst       |
+| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  |                                          |
 | noise alone reverts the swaps that     |          | no-edit noise (sections 13 and 16).      |                                          |
 | carry the bar.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| OpenROAD's insert_buffer renames what  | high     | Objects are created and removed through  | not written yet:                         |
-| it creates (rc_net7 becomes            |          | the database with the listed names, a    | tool/tests/spec_replay_tree.rs           |
+| OpenROAD's insert_buffer renames what  | high     | Objects are created and removed through  | tool/tests/spec_replay_tree.rs           |
+| it creates (rc_net7 becomes            |          | the database with the listed names, a    |                                          |
 | rc_net7_12), so later lines fail their |          | taken name stops the run, and            |                                          |
 | expected state and no rebuffered run   |          | remove_buffer records the surviving net  |                                          |
 | delivers. Its removal also picks the   |          | (section 7).                             |                                          |
@@ -78,27 +78,27 @@ table below.
 |                                        |          | buffers, and utilization counts the area |                                          |
 |                                        |          | outside macros and halos.                |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A start rerouted on the same           | medium   | The fingerprint covers dont_touch marks  | not written yet:                         |
-| placement, or one with a tree's net    |          | and signal wires, each line is checked   | tool/tests/spec_replay_fingerprint.rs    |
+| A start rerouted on the same           | medium   | The fingerprint covers dont_touch marks  | tool/tests/spec_replay_fingerprint.rs    |
+| placement, or one with a tree's net    |          | and signal wires, each line is checked   |                                          |
 | newly marked dont_touch, passes the    |          | before the first write, and the output   |                                          |
 | fingerprint. The second is left with a |          | is renamed into place only once the      |                                          |
 | tree that has no repeaters.            |          | whole list has applied (section 7).      |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| An SDC with only a late derate of 1.05 | medium   | The settings state the expected derates, | not written yet:                         |
-| times hold about 7 ps optimistic, and  |          | and the tool stops with exit code 3      | tool/tests/spec_errors.rs                |
+| An SDC with only a late derate of 1.05 | medium   | The settings state the expected derates, | tool/tests/spec_errors.rs                |
+| times hold about 7 ps optimistic, and  |          | and the tool stops with exit code 3      |                                          |
 | one without the macro derate reads the |          | unless each scene sets early and late    |                                          |
 | SRAMs' 218 ps clock-to-output 22 ps    |          | derates on cells and nets and the macro  |                                          |
 | off.                                   |          | derate on each macro (sections 3 and     |                                          |
 |                                        |          | 18).                                     |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| An output port's buffer forms a tree   | medium   | A buffer on a net with a top-level port  | not written yet:                         |
-| whose empty solution is faster and     |          | is protected by its role (section 6).    | tool/tests/spec_protected_roles.rs       |
+| An output port's buffer forms a tree   | medium   | A buffer on a net with a top-level port  | tool/tests/spec_protected_roles.rs       |
+| whose empty solution is faster and     |          | is protected by its role (section 6).    |                                          |
 | cheaper, so it is removed and sign-off |          |                                          |                                          |
 | fails the port.                        |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A 2,000-sink enable tree over about    | medium   | Trees are solved whole up to 64 sinks    | not written yet:                         |
-| 3,800 um of route has about 760 sites  |          | and 32 sites, larger ones are split at   | tool/tests/spec_tree_size.rs,            |
-| at a 5 um pitch, and with 63 buffer    |          | their repeaters, the library is cut to   | tool/tests/spec_tree_exhaustive.rs       |
+| A 2,000-sink enable tree over about    | medium   | Trees are solved whole up to 64 sinks    | tool/tests/spec_tree_size.rs,            |
+| 3,800 um of route has about 760 sites  |          | and 32 sites, larger ones are split at   | tool/tests/spec_tree_exhaustive.rs       |
+| at a 5 um pitch, and with 63 buffer    |          | their repeaters, the library is cut to   |                                          |
 | types the programme needs about 2.3e9  |          | undominated types and leakage is binned  |                                          |
 | steps.                                 |          | (section 14.1).                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
@@ -122,8 +122,8 @@ table below.
 | the list passes and an illegal layout  |          | the edit nearest a new violation is      |                                          |
 | is delivered.                          |          | backed off (sections 16 and 17).         |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | not written yet:                         |
-| n1, B2, n2 are removed. Reverting the  |          | from the surviving edits with fresh      | tool/tests/spec_rebuild.rs               |
+| Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | tool/tests/spec_rebuild.rs               |
+| n1, B2, n2 are removed. Reverting the  |          | from the surviving edits with fresh      |                                          |
 | removal of B1 leaves the removal of B2 |          | expected state. An instance has one      |                                          |
 | expecting n0 as its kept net, so the   |          | master line, an edit that cannot be      |                                          |
 | dry replay stops. A swap and a later   |          | restated is reverted, and groups are     |                                          |
@@ -136,8 +136,8 @@ table below.
 | saving can rest on a weakened start.   |          | condition, and all three runs are        |                                          |
 |                                        |          | recorded.                                |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A net with three repeaters feeds a     | medium   | Each sink gets an upper delay limit from | not written yet:                         |
-| sink with 80 ps of setup slack. One    |          | its setup headroom above the spending    | tool/tests/spec_tree_limits.rs           |
+| A net with three repeaters feeds a     | medium   | Each sink gets an upper delay limit from | tool/tests/spec_tree_limits.rs           |
+| sink with 80 ps of setup slack. One    |          | its setup headroom above the spending    |                                          |
 | repeater in the middle would meet slew |          | floor in all four scenes and a lower     |                                          |
 | and capacitance and save two cells at  |          | limit from its hold headroom (section    |                                          |
 | 10 ps more delay, but the rule that no |          | 14.1).                                   |                                          |
@@ -145,12 +145,12 @@ table below.
 | it.                                    |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
-2 Planned tests
-===============
+2 Tests and records
+===================
 
-The tests and run records named above are not written yet. They are listed
-below with what each must show, under the names by which they will be
-created. Unit tests belong to the Rust crate under ``tool/tests/`` and run
+The tests and run records named above are listed below with what each
+must show. Those that the table marks as not written yet will be created
+under these names. Unit tests belong to the Rust crate under ``tool/tests/`` and run
 records to ``runs/``.
 
 =====================================  ============================================================

@@ -53,6 +53,7 @@ corner.typical.liberty  paths     (required)    TT Liberty, used for leakage onl
 macro.liberty           paths     []            one Liberty per macro, read at every corner
 mode[].name             name      (required)    mode name (``func``, ``test``)
 mode[].sdc              path      (required)    SDC of the mode, derates included
+mode[].vars             table     {}            Tcl variables set globally before the mode's SDC is read
 derate.cell             fraction  0.05          least early and late cell derate each scene must set
 derate.net              fraction  0.05          least early and late net derate each scene must set
 derate.macro            fraction  0.10          least derate on every macro instance
