@@ -338,21 +338,31 @@ impl PinFloor {
         .unwrap_or(0.0)
     }
 
-    // The bar ceiling is the limit, or the start's value where that was
-    // already past it; the spending ceiling keeps a margin below the limit
+    // The bar ceiling is the limit for a pin that passed at the start. A pin
+    // already past its limit counts as no new violation, so it may drift by
+    // the margin below as well, since rerouting its untouched wire alone
+    // moves its slew. The spending ceiling keeps a margin below the limit
     // but never below the start's value. The margin is the larger of a
     // fraction of the limit and the measured reroute noise.
-    pub fn bar_ceiling(&self, check: Check, limit: f64) -> f64 {
-        limit + self.allowed(check)
+    pub fn bar_ceiling(&self, check: Check, limit: f64, noise: f64) -> f64 {
+        let allowed = self.allowed(check);
+        if allowed > 0.0 {
+            limit + allowed + margin(check, limit, noise)
+        } else {
+            limit
+        }
     }
 
     pub fn spend_ceiling(&self, check: Check, limit: f64, noise: f64) -> f64 {
-        let margin = match check {
-            Check::Fanout => 0.0,
-            _ => (SPEND_MARGIN * limit).max(noise),
-        };
         let start = self.start[check_index(check)].unwrap_or(f64::NEG_INFINITY);
-        start.max(limit - margin)
+        start.max(limit - margin(check, limit, noise))
+    }
+}
+
+fn margin(check: Check, limit: f64, noise: f64) -> f64 {
+    match check {
+        Check::Fanout => 0.0,
+        _ => (SPEND_MARGIN * limit).max(noise),
     }
 }
 
@@ -556,7 +566,7 @@ impl Floors {
                 };
                 let allowed = floor.allowed(check);
                 let ceiling = match level {
-                    Level::Bar => floor.bar_ceiling(check, limit),
+                    Level::Bar => floor.bar_ceiling(check, limit, self.noise_for(check)),
                     Level::Spend => floor.spend_ceiling(check, limit, self.noise_for(check)),
                 };
                 if value > ceiling + TOLERANCE {
