@@ -353,26 +353,117 @@ fn spending_ceilings_keep_a_margin_below_the_limit() {
     problems.finish();
 }
 
-#[test]
-fn bar_ceilings_allow_the_limit_or_the_start_value() {
-    let block = electric_block();
-    let floors = block.floors();
-    let after = |pin: &str, slew: f64, cap: f64, fanout: u32| {
+// One scene's wide reroute noise, with every other figure small
+const WIDE_NOISE: &str = r#"{
+  "format": "reclaim-noise",
+  "version": 1,
+  "setup": 7.2,
+  "hold": 2.6,
+  "nets": ["n1", "n3"],
+  "scenes": {
+    "func/slow": {"setup": 7.2, "hold": 0.4, "slew_noise": 30.0, "cap_noise": 3.0},
+    "func/fast": {"setup": 2.2, "hold": 2.6, "slew_noise": 1.5, "cap_noise": 0.3},
+    "test/slow": {"setup": 6.8, "hold": 0.3, "slew_noise": 4.0, "cap_noise": 0.3},
+    "test/fast": {"setup": 1.9, "hold": 2.1, "slew_noise": 1.2, "cap_noise": 0.2}
+  }
+}
+"#;
+
+type Case = (Level, &'static str, Check, f64, bool);
+
+fn check_ceilings(block: &Block, floors: &Floors, cases: &[Case]) {
+    let mut problems = common::Problems::default();
+    for &(level, pin, check, value, fits) in cases {
         let mut timing = block.start[0].1.clone();
         let entry = timing.pins.get_mut(pin).unwrap();
-        entry.slew = Some(slew);
-        if entry.cap.is_some() {
-            entry.cap = Some(cap);
-            entry.fanout = Some(fanout);
+        match check {
+            Check::Slew => entry.slew = Some(value),
+            Check::Cap => entry.cap = Some(value),
+            Check::Fanout => entry.fanout = Some(value as u32),
         }
-        floors.electric_misses(0, &timing).iter().map(|miss| (miss.pin.clone(), miss.check)).collect::<Vec<_>>()
-    };
-    assert!(after("k1/Y", 319.0, 46.0, 16).is_empty());
-    assert_eq!(after("k1/Y", 321.0, 46.0, 16), vec![("k1/Y".to_string(), Check::Slew)]);
-    assert_eq!(after("k1/Y", 300.0, 47.0, 16), vec![("k1/Y".to_string(), Check::Cap)]);
-    assert_eq!(after("k1/Y", 300.0, 40.0, 17), vec![("k1/Y".to_string(), Check::Fanout)]);
-    assert!(after("out/A", 399.0, 0.0, 0).is_empty());
-    assert_eq!(after("out/A", 401.0, 0.0, 0), vec![("out/A".to_string(), Check::Slew)]);
-    assert!(after("g1/Y", 60.0, 50.0, 18).is_empty());
-    assert_eq!(after("g1/Y", 60.0, 50.5, 18), vec![("g1/Y".to_string(), Check::Cap)]);
+        let misses: Vec<(String, Check)> = floors
+            .electric_misses_at(0, &timing, level)
+            .iter()
+            .map(|miss| (miss.pin.clone(), miss.check))
+            .collect();
+        let expected = if fits { vec![] } else { vec![(pin.to_string(), check)] };
+        problems.check(misses == expected, || {
+            format!("{:?} {} {:?} {}: misses {:?}, expected {:?}", level, pin, check, value, misses, expected)
+        });
+    }
+    problems.finish();
+}
+
+#[test]
+fn bar_ceilings_allow_the_limit_or_a_drift_by_the_margin() {
+    let block = electric_block();
+    let floors = block.floors();
+
+    // margins of 16 ps on 320 ps and 2.304 fF on 46.08 fF
+    check_ceilings(
+        &block,
+        &floors,
+        &[
+            (Level::Bar, "k1/Y", Check::Slew, 319.0, true),
+            (Level::Bar, "k1/Y", Check::Slew, 321.0, false),
+            (Level::Bar, "k1/Y", Check::Cap, 46.0, true),
+            (Level::Bar, "k1/Y", Check::Cap, 46.2, false),
+            (Level::Bar, "k1/Y", Check::Fanout, 16.0, true),
+            (Level::Bar, "k1/Y", Check::Fanout, 17.0, false),
+            (Level::Bar, "out/A", Check::Slew, 399.0, true),
+            (Level::Bar, "out/A", Check::Slew, 401.0, true),
+            (Level::Bar, "out/A", Check::Slew, 415.0, true),
+            (Level::Bar, "out/A", Check::Slew, 415.9, true),
+            (Level::Bar, "out/A", Check::Slew, 416.5, false),
+            (Level::Bar, "out/A", Check::Slew, 430.0, false),
+            (Level::Bar, "g1/Y", Check::Cap, 50.5, true),
+            (Level::Bar, "g1/Y", Check::Cap, 52.2, true),
+            (Level::Bar, "g1/Y", Check::Cap, 52.4, false),
+            (Level::Bar, "g1/Y", Check::Fanout, 18.0, true),
+            (Level::Bar, "g1/Y", Check::Fanout, 19.0, false),
+            (Level::Spend, "out/A", Check::Slew, 400.0, true),
+            (Level::Spend, "out/A", Check::Slew, 401.0, false),
+            (Level::Spend, "g1/Y", Check::Cap, 50.5, false),
+        ],
+    );
+}
+
+#[test]
+fn reroute_noise_widens_the_bar_margin_only_where_larger() {
+    let block = electric_block();
+
+    // noise below 5% of the limit leaves the margin as it is
+    let mut floors = block.floors();
+    let small = Noise::from_json(&read(&common::case("noise/noise.json")))
+        .unwrap_or_else(|message| panic!("noise.json refused: {}", message));
+    floors.take_noise(&small);
+    check_ceilings(
+        &block,
+        &floors,
+        &[
+            (Level::Bar, "out/A", Check::Slew, 415.9, true),
+            (Level::Bar, "out/A", Check::Slew, 416.5, false),
+            (Level::Bar, "g1/Y", Check::Cap, 52.2, true),
+            (Level::Bar, "g1/Y", Check::Cap, 52.4, false),
+        ],
+    );
+
+    // 30 ps and 3 fF measured, so a violating pin may reach 430 ps and 53 fF
+    let mut floors = block.floors();
+    let wide = Noise::from_json(WIDE_NOISE).unwrap_or_else(|message| panic!("noise refused: {}", message));
+    floors.take_noise(&wide);
+    check_ceilings(
+        &block,
+        &floors,
+        &[
+            (Level::Bar, "out/A", Check::Slew, 416.5, true),
+            (Level::Bar, "out/A", Check::Slew, 429.5, true),
+            (Level::Bar, "out/A", Check::Slew, 430.5, false),
+            (Level::Bar, "g1/Y", Check::Cap, 52.9, true),
+            (Level::Bar, "g1/Y", Check::Cap, 53.1, false),
+            (Level::Bar, "k1/Y", Check::Slew, 321.0, false),
+            (Level::Bar, "k1/Y", Check::Cap, 46.2, false),
+            (Level::Bar, "g1/Y", Check::Fanout, 19.0, false),
+        ],
+    );
 }
