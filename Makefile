@@ -35,7 +35,7 @@ baseline-full: start-full
 	$(MAKE) signoff-baseline-full
 
 signoff-baseline-full:
-	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D run=build/imgpipe/full/baseline \
+	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=baseline -D run=build/imgpipe/full/results/asap7/imgpipe/baseline \
 	  --out $(SIGNOFF_OUT)/imgpipe-baseline
 
 freeze-imgpipe:
