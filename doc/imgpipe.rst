@@ -339,11 +339,11 @@ Quantity                Full                   Reduced
 SRAMs                   12, two rows of six    2, one row of two
 Width of an SRAM row    104.16 um              34.72 um
 Blocked area            5,646 um2              1,000 um2
-Cell area (synthesis)   6,612 um2              965 um2
-Core                    125.82 x 125.82 um     46.06 x 54.00 um
-Die                     130.14 x 130.14 um     50.38 x 58.32 um
-Core area outside SRAMs 10,185 um2             1,488 um2
-Utilization             64.9%                  64.9%
+Cell area (synthesis)   6,842 um2              1,127 um2
+Core                    127.22 x 127.17 um     50.65 x 54.00 um
+Die                     131.54 x 131.49 um     54.97 x 58.32 um
+Core area outside SRAMs 10,533 um2             1,736 um2
+Utilization             65.0%                  64.9%
 ======================  =====================  ====================
 
 The reduced core is set by the height of its SRAM row and 10 um of rows below

@@ -7,6 +7,7 @@ import re
 import pya
 
 LAYERS = {
+    "die": (9, 0x000000),
     "sram": (1, 0x808080),
     "R": (2, 0x2f7ed8),
     "L": (3, 0xf0a030),
@@ -34,6 +35,8 @@ def components(path):
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     yield units
+    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)", text).groups()]
+    yield die
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     pattern = re.compile(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
     for entry in section.split(";"):
@@ -61,6 +64,10 @@ indices = {name: layout.layer(number, 0) for name, (number, _) in LAYERS.items()
 
 entries = components(layout_def)
 units = next(entries)
+die = [value / units for value in next(entries)]
+outline = pya.DBox(*die)
+top.shapes(indices["die"]).insert(pya.DPath([outline.p1, pya.DPoint(die[0], die[3]), outline.p2,
+                                             pya.DPoint(die[2], die[1]), outline.p1], 0.2))
 for master, x, y, orient in entries:
     kind = flavor(master)
     if kind is None or master not in sizes:
@@ -84,6 +91,7 @@ for name, (number, color) in LAYERS.items():
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(out, int(pixels), int(pixels))

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 5000
+cells = 6100
 
 [timing]
 max_delay_ns = 1.6

@@ -95,8 +95,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing and power recovery
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(IMGPIPE_FLOW)/grt_pre.tcl
-export RECOVER_POWER        = 100
+export PRE_GLOBAL_ROUTE_TCL  = $(IMGPIPE_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(IMGPIPE_FLOW)/grt_post.tcl
+export RECOVER_POWER         = 100
 
 # ============================================================================
 # Every stage
