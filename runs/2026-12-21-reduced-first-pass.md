@@ -1,0 +1,44 @@
+# Reduced image pipeline: first passing run
+
+Run of `reclaim run` at commit ef82bba on the reduced image pipeline start
+of 16:12 UTC (17,691 instances, 800 ps processing clock, built before the
+reset-net repair of commit fff6812), with the settings of
+`tests/cases/imgpipe_ci.toml` pointed at that start, one round, 2,000
+edits a batch and three router threads on a loaded machine. All figures
+are the tool's own timing in its four scene workers; this result was not
+judged by signoff.
+
+## Result
+
+The round passed first time, so the round's database is the delivered one,
+and the no-edit reroute of the same 504 nets gave the noise below.
+
+    reclaim: round 1: 1597 lines, passed
+    reclaim: no-edit reroute of 504 nets: noise 3.223 ps setup, 3.523 ps hold
+
+Standard-cell leakage at TT, before and after, is given in the table below.
+
+| Vt | Before (nW) | After (nW) | Change |
+|---|---|---|---|
+| SL | 26,904.3 | 9,341.6 | -65.3% |
+| L | 650.0 | 1,298.7 | +99.8% |
+| R | 1,031.8 | 1,139.0 | +10.4% |
+| Total | 28,586.1 | 11,779.2 | -58.8% |
+
+Cell area stayed at 1,185.43 um2. No scene has a negative setup slack
+before or after (the processing clock has a wide margin on the reduced
+block), worst hold went from 39.6 to 34.0 ps in test mode at the slow
+corner and is unchanged elsewhere, and the 343 slew misses of the start's
+reset nets are neither more nor worse.
+
+The kept edits were 1,378 swaps, 175 resizes, 20 buffer removals and 4
+insertions in rebuilt trees, and 20 reroute lines. The tool's own work
+took 380 s, routing 1,858 s (the round and the no-edit reroute) and
+extraction 6 s.
+
+## Not checked
+
+No sign-off run judged this result, and the start it ran on was replaced
+by the one with repaired reset nets. The protected wires were held (the
+round's ECO report gives protected_changed 0) but not compared by an
+independent check.
