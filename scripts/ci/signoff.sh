@@ -15,8 +15,9 @@ start=build/ci/start
 [ -f "$start/6_final.odb" ] || ci_fail "no cached start in $start (make ci-start)"
 
 signoff_on() {
-  local run=$1 out=$2
-  signoff run "$config" --only "$checks" -j "${CI_CORES:-3}" -D start="$start" -D run="$run" --out "$out"
+  local run=$1 out=$2 only=${3:-$checks} stage=${4:-start}
+  signoff run "$config" --only "$only" -j "${CI_CORES:-3}" -D start="$start" -D run="$run" \
+    -D stage="$stage" --out "$out"
 }
 
 if [ "$which" = start ]; then
@@ -33,19 +34,21 @@ rm -rf "$result"
 mkdir -p "$result"
 ln -s ../run/design.odb "$result/6_final.odb"
 status=0
-signoff_on "$result" build/signoff/imgpipe_ci-reclaim || status=$?
+signoff_on "$result" build/signoff/imgpipe_ci-reclaim "$checks" reclaim || status=$?
 
-# The start's verdicts on the same checks, cached with the start
+# The start's verdicts on the same checks, cached with the start. frozen
+# compares the start with itself, which signoff refuses.
+start_checks=$(tr ',' '\n' <<< "$checks" | grep -vx frozen | paste -sd, -)
 inputs=()
 for file in signoff/imgpipe_ci.toml signoff/imgpipe_ci.limits.toml designs/imgpipe_ci.json \
             flow/imgpipe/func.sdc flow/imgpipe/test.sdc signoff/pending; do
   [ -f "$file" ] && inputs+=(--file "$file")
 done
-key=$(ci_key build/ci/signoff.inputs "${inputs[@]}" --text "$(signoff --version)" --text "$checks")
+key=$(ci_key build/ci/signoff.inputs "${inputs[@]}" --text "$(signoff --version)" --text "$start_checks")
 cached=$(readlink -f "$start")/signoff-$key
 if [ ! -f "$cached/report.json" ]; then
   temporary=build/ci/signoff-start
-  signoff_on "$start" "$temporary" || true
+  signoff_on "$start" "$temporary" "$start_checks" || true
   if [ -f "$temporary/report.json" ]; then
     mkdir -p "$cached.tmp.$$"
     cp "$temporary/report.json" "$cached.tmp.$$/"
