@@ -40,10 +40,12 @@ process, and that judgement has not yet been made on a full-size block.
 On the reduced image pipeline (17,691 instances) one round cut
 standard-cell leakage at TT by 58.8% by the tool's own timing, with no
 negative setup slack, no hold miss, no new electrical miss and the same
-cell area (`runs/2026-12-21-reduced-first-pass.md`). That result was not
-judged by signoff. CI runs the same flow on the reduced block and judges
-its result with signoff on timing, placement, routing, equivalence and
-the frozen start.
+cell area (`runs/2026-12-21-reduced-first-pass.md`). Signoff then passed
+its slack in both modes at both corners, placement and equivalence, found
+only the start's own slew misses, and found 2 shorts and 3 spacing markers
+beside held clock wires (known issue 13). CI runs the same flow on the
+reduced block and judges its result with signoff on timing, placement,
+routing, equivalence and the frozen start.
 
 ## Building and testing
 

@@ -4,9 +4,8 @@ Run of `reclaim run` at commit ef82bba on the reduced image pipeline start
 of 16:12 UTC (17,691 instances, 800 ps processing clock, built before the
 reset-net repair of commit fff6812), with the settings of
 `tests/cases/imgpipe_ci.toml` pointed at that start, one round, 2,000
-edits a batch and three router threads on a loaded machine. All figures
-are the tool's own timing in its four scene workers; this result was not
-judged by signoff.
+edits a batch and three router threads on a loaded machine. Figures in
+the first part are the tool's own timing in its four scene workers.
 
 ## Result
 
@@ -36,9 +35,32 @@ insertions in rebuilt trees, and 20 reroute lines. The tool's own work
 took 380 s, routing 1,858 s (the round and the no-edit reroute) and
 extraction 6 s.
 
+## Sign-off of the result
+
+The delivered database was judged afterwards by signoff in fresh
+processes (`signoff run signoff/imgpipe_ci.toml --only routing` and
+`--only timing,placement,equiv`, with `run` pointed at the result):
+
+| Check | Result |
+|---|---|
+| slack (setup, hold, recovery, removal; both modes, both corners) | pass, 48 of 48 items |
+| placement | pass |
+| equiv (result against the synthesized netlist) | pass, 6 of 6 items |
+| clocks, sdc, constrained, exceptions, corners, parasitics | pass |
+| electrical | fail: the same 343 reset-net pins at 0.504 ns as the start, no other |
+| routing | fail: 2 shorts and 3 corner-spacing markers, all beside held clock nets |
+
+    fail shorts: 2 shorts: _00968_ to clknet_4_8_0_u_imgpipe.pix_clock on M2 at 39.825 50.409 um,
+      _03643_ to clknet_leaf_30_u_imgpipe.proc_clock on M2 at 50.903 16.659 um
+
+The ECO session's own router had reported no violation, so the shorts lie
+against the held wires, which are recreated as special wiring for the
+route. This stands as an open item in `signoff/pending` and in the
+README's known issues.
+
 ## Not checked
 
-No sign-off run judged this result, and the start it ran on was replaced
-by the one with repaired reset nets. The protected wires were held (the
-round's ECO report gives protected_changed 0) but not compared by an
-independent check.
+Leakage here is the tool's own figure from the TT Liberty; signoff's power
+check, which gives leakage per instance, was not run. The start this run
+used was replaced by one with repaired reset nets, so frozen could not be
+judged against it.
