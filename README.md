@@ -18,9 +18,10 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below come from commit COMMIT-PLACEHOLDER and the runs that its
-records in `runs/` name. reclaim is judged on what signoff finds in a fresh
-process, and that judgement has not yet been made on a full-size block.
+Figures below come from the runs recorded in `runs/`, each of which names
+its commit (the reduced-block run was made at commit ef82bba). reclaim is
+judged on what signoff finds in a fresh process, and that judgement has
+not yet been made on a full-size block.
 
 | Item | State |
 |---|---|
@@ -32,7 +33,7 @@ process, and that judgement has not yet been made on a full-size block.
 | Final replay, noise rule, fall-back, `replay --no-edits` | built; exercised on gcd |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built |
-| Full-size image pipeline start | stock flow still running at this revision (global route, about +30 ps setup) |
+| Full-size image pipeline start | not yet built (known issue 1); its global route reached about +30 ps setup |
 | Full-size baseline and reclaim result judged by signoff | not yet run |
 | Bars (leakage -20%, setup, hold, electrical, area) at full size | not yet measured |
 | Entropy coder and the second image pipeline netlist | not started |
@@ -142,7 +143,11 @@ Each open item below is listed with its reason.
 10. **Run time.** The tool's own work on the reduced block (17,691
     instances) is about five minutes a round; the ECO route took 14
     minutes on three loaded cores. Neither is measured at full size.
-11. **CI time.** CI_TIME-PLACEHOLDER
+11. **CI time.** CI takes well over its 20-minute aim: on a warm cache the
+    unit and specification tests took 9 minutes, the Tcl tests 3, and the
+    reduced end-to-end run routes at least twice (about 15 minutes each on
+    three cores). The commit that landed was not run through CI end to end
+    beforehand; the parts up to the reduced start passed on it.
 12. **Entropy coder and the image pipeline with one more stage.** Not
     started.
 13. **Shorts against held clock wires.** Signoff's routing check on a
@@ -153,3 +158,10 @@ Each open item below is listed with its reason.
     clear of all of them. The rows stand in `signoff/pending`, so CI judges
     the result with them open; no fix is made yet, and the reroute of
     every other net is legal.
+14. **Clock slew at two registers of the reduced start.** Signoff passes
+    the reduced start except `clocks`: two register clock pins see 63 ps
+    against the 60 ps TT limit, because both SRAM clock pins (25 fF each)
+    were hung on one leaf net after the tree. A flow change that gives each
+    SRAM its own leaf buffer is being tried and is not part of this
+    revision, and `runs/signoff.csv` for signoff's record check is not
+    written yet.
