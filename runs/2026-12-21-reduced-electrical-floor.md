@@ -46,7 +46,7 @@ start to violate and the steps still never make a violating pin worse.
 
 The round's figures are the tool's own timing. This run was stopped after
 the round, so it has no final replay, noise figure or sign-off. The worker
-timing of the reduced start was first compared with sign-off's in the same
-session: before the mode variables of commit 66a71e2 the workers showed 218
-hold misses at the slow corner that sign-off did not, because the SDC's
-port budgets were read without the built clock tree.
+timing of the reduced start had been compared with sign-off's just before
+this run: without the mode variables of commit 66a71e2 the workers showed
+218 hold misses at the slow corner that sign-off did not, because the
+SDC's port budgets were read without the built clock tree.
