@@ -36,6 +36,18 @@ ln -s ../run/design.odb "$result/6_final.odb"
 status=0
 signoff_on "$result" build/signoff/imgpipe_ci-reclaim "$checks" reclaim || status=$?
 
+# A named check that had nothing to judge did not run, and fails here
+report=build/signoff/imgpipe_ci-reclaim/report.json
+[ -f "$report" ] || ci_fail "signoff wrote no $report"
+for check in $(tr ',' ' ' <<< "$checks" | sed 's/\btiming\b/slack electrical/'); do
+  verdict=$(jq -r --arg check "$check" '.checks[$check].status // "missing"' "$report")
+  if [ "$verdict" = n/a ] || [ "$verdict" = missing ]; then
+    echo "signoff.sh: $check is $verdict: $(jq -r --arg check "$check" \
+      '.checks[$check].notes // [] | join("; ")' "$report")"
+    status=1
+  fi
+done
+
 # The start's verdicts on the same checks, cached with the start. frozen
 # compares the start with itself, which signoff refuses.
 start_checks=$(tr ',' '\n' <<< "$checks" | grep -vx frozen | paste -sd, -)

@@ -16,11 +16,19 @@ export CARGO_TARGET_DIR=${CI_TARGET:-$root/build/ci/target}
 export RUST_TEST_THREADS=${CI_CORES:-3}
 flags=(--release --locked --manifest-path tool/Cargo.toml -j "${CI_CORES:-3}" --no-fail-fast)
 
+listed=$(grep -v '^#' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
+
+# Failed tests in the log that tests/known_misses.tsv does not name
+unlisted() {
+  sed -n -E 's/^test (.*) \.\.\. FAILED$/\1/p' "$log" | sort -u | grep -vxF "$listed"
+}
+
+# With CI_FAIL_FAST (planted faults) the OpenROAD tests are left out once
+# another test has failed.
 log=$(mktemp)
-status=0
-cargo test "${flags[@]}" 2>&1 | tee "$log" || status=1
-if [ $status = 0 ] || [ -z "${CI_FAIL_FAST:-}" ]; then
-  cargo test "${flags[@]}" -- --ignored --test-threads 1 2>&1 | tee -a "$log" || status=1
+cargo test "${flags[@]}" 2>&1 | tee "$log"
+if [ -z "${CI_FAIL_FAST:-}" ] || [ -z "$(unlisted)" ]; then
+  cargo test "${flags[@]}" -- --ignored --test-threads 1 2>&1 | tee -a "$log"
 fi
 
 # Known misses
@@ -34,7 +42,6 @@ if grep -q '^error: could not compile' "$log"; then
 fi
 failed=$(sed -n -E 's/^test (.*) \.\.\. FAILED$/\1/p' "$log" | sort -u)
 passed=$(sed -n -E 's/^test (.*) \.\.\. ok$/\1/p' "$log" | sort -u)
-listed=$(grep -v '^#' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
 status=0
 for test in $failed; do
   if echo "$listed" | grep -qxF "$test"; then
@@ -53,6 +60,10 @@ for test in $listed; do
     status=1
   fi
 done
+if grep -q "process didn't exit successfully: .*(signal: " "$log"; then
+  echo "unit.sh: a test binary crashed"
+  status=1
+fi
 summary=$(grep -cE '^test result: ' "$log")
 [ "$summary" -gt 0 ] || { echo "unit.sh: no test results in the log"; status=1; }
 rm -f "$log"

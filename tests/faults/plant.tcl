@@ -72,6 +72,41 @@ proc joined {lines first last} {
   return $indent[join $parts " "]
 }
 
+# Length of the longest common subsequence of two strings
+proc common {a b} {
+  set previous [lrepeat [expr {[string length $b] + 1}] 0]
+  foreach x [split $a ""] {
+    set row [list 0]
+    set j 0
+    foreach y [split $b ""] {
+      incr j
+      if {$x eq $y} {
+        lappend row [expr {[lindex $previous [expr {$j - 1}]] + 1}]
+      } else {
+        lappend row [expr {max([lindex $row end], [lindex $previous $j])}]
+      }
+    }
+    set previous $row
+  }
+  return [lindex $previous end]
+}
+
+# How alike a line is to the drawn one: by edit distance, or, for a line
+# that grew around it, by how much of the drawn text it keeps in order
+proc alike {line text} {
+  set longest [expr {max([string length $line], [string length $text])}]
+  set score [expr {1.0 - double([distance $line $text]) / $longest}]
+  set old [fault::normal $text]
+  set new [fault::normal $line]
+  if {[string length $old] >= 20 && [string length $new] > 0} {
+    set kept [common $old $new]
+    if {$kept >= 0.9 * [string length $old] && $kept >= 0.5 * [string length $new]} {
+      set score [expr {max($score, double($kept) / [string length $old])}]
+    }
+  }
+  return $score
+}
+
 proc distance {a b} {
   set previous {}
   for {set j 0} {$j <= [string length $b]} {incr j} {
@@ -142,9 +177,7 @@ if {$path eq "" && [file exists $full]} {
     if {[llength [fault::sites $line $language $operator $previous]] < $at} {
       continue
     }
-    set trimmed [string trim $line]
-    set longest [expr {max([string length $trimmed], [string length $text])}]
-    set score [expr {1.0 - double([distance $trimmed $text]) / $longest}]
+    set score [alike [string trim $line] $text]
     if {$score > $best_score} {
       set best $candidate
       set best_score $score
@@ -153,7 +186,7 @@ if {$path eq "" && [file exists $full]} {
   if {$best ne "" && $best_score >= 0.75} {
     set path $file
     set span [list $best $best]
-    set how [format "rewritten, %.0f%% alike" [expr {100 * $best_score}]]
+    set how [format "rewritten, %.0f%% match" [expr {100 * $best_score}]]
   }
 }
 if {$path eq ""} {

@@ -21,9 +21,10 @@ export CI_TARGET=$root/build/ci/faults-target
 export CARGO_INCREMENTAL=1
 export CI_FAIL_FAST=1
 
-# id, checks and note of each row
+# id, checks and note of each row, or of the rows named
 rows() {
-  awk -F '\t' '!/^#/ && NF && $1 != "id" { print $1 "\t" $6 "\t" $7 }' "$table"
+  awk -F '\t' -v wanted=" $* " '!/^#/ && NF && $1 != "id" && (wanted == "  " || index(wanted, " " $1 " ")) {
+    print $1 "\t" $6 "\t" $7 }' "$table"
 }
 
 # Files are written afresh with the current time, so cargo never takes a
@@ -50,7 +51,7 @@ judge() {
   case $check in
     unit)
       if grep -q 'could not compile' "$log"; then echo "no build"
-      elif grep -q '^test result: FAILED' "$log"; then echo caught
+      elif grep -q '^unit.sh: FAILED: ' "$log"; then echo caught
       else echo "crashed"; fi ;;
     tcl)
       if grep -q 'check(s) failed' "$log"; then echo caught; else echo "crashed"; fi ;;
@@ -85,7 +86,7 @@ note() {
 # nothing.
 declare -A clean
 fresh_copy
-for check in $(rows | cut -f2 | tr ',' '\n' | sort -u); do
+for check in $(rows "$@" | cut -f2 | tr ',' '\n' | sort -u); do
   if [[ ",${FAULTS_CLEAN:-}," == *",$check,"* ]]; then
     clean[$check]=passed
     note clean "$check" "passed in this CI run" ""
@@ -106,9 +107,6 @@ done
 # ----------------------------------------------------------------------------
 
 while IFS=$'\t' read -r id checks fault_note; do
-  if [ $# -gt 0 ] && [[ " $* " != *" $id "* ]]; then
-    continue
-  fi
   if [[ $fault_note == equivalent* ]]; then
     note "$id" - "equivalent, not run" ""
     continue
@@ -132,7 +130,7 @@ while IFS=$'\t' read -r id checks fault_note; do
     note "$id" "$check" "$result" $(( $(date +%s) - begin ))
     [ "$result" = caught ] || failed=1
   done
-done < <(rows)
+done < <(rows "$@")
 
 echo
 column -t -s $'\t' "$summary"
