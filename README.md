@@ -143,11 +143,12 @@ Each open item below is listed with its reason.
 10. **Run time.** The tool's own work on the reduced block (17,691
     instances) is about five minutes a round; the ECO route took 14
     minutes on three loaded cores. Neither is measured at full size.
-11. **CI time.** CI takes well over its 20-minute aim: on a warm cache the
-    unit and specification tests took 9 minutes, the Tcl tests 3, and the
-    reduced end-to-end run routes at least twice (about 15 minutes each on
-    three cores). The commit that landed was not run through CI end to end
-    beforehand; the parts up to the reduced start passed on it.
+11. **CI time.** CI takes about 75 minutes on a warm cache against its
+    20-minute aim (about 134 on a cold one, near the 180-minute limit).
+    Most of it is the ECO detailed route, which takes 10 to 15 minutes per
+    route on three cores and seems to iterate over the whole die: the
+    reduced run routes three times and the replay check once more. The
+    landed commit was not run through CI end to end beforehand.
 12. **Entropy coder and the image pipeline with one more stage.** Not
     started.
 13. **Shorts against held clock wires.** Signoff's routing check on a
@@ -163,5 +164,5 @@ Each open item below is listed with its reason.
     against the 60 ps TT limit, because both SRAM clock pins (25 fF each)
     were hung on one leaf net after the tree. A flow change that gives each
     SRAM its own leaf buffer is being tried and is not part of this
-    revision, and `runs/signoff.csv` for signoff's record check is not
-    written yet.
+    revision; the row stands in `signoff/pending`. `runs/signoff.csv` for
+    signoff's record check is not written yet.
