@@ -31,42 +31,63 @@ proc imgpipe_leaf_nets {root} {
   return $leaves
 }
 
-proc imgpipe_driver_xy {net} {
+proc imgpipe_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return ""
 }
 
 # SRAM clocks onto the register tree
-# Each SRAM clock pin joins the leaf net, under its own root, whose driver lies
-# nearest, so that the SRAM is clocked with the registers around it.
+# Each SRAM gets a buffer of its own, a copy of the nearest leaf buffer under
+# its root and fed from the same net, so that the SRAM is clocked with the
+# registers around it. Its 25 fF clock pin on a shared leaf would slow the
+# edges of every register there.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 dict for {name root_name} $::imgpipe_sram_clocks {
   set inst [$block findInst $name]
   set root [$block findNet $root_name]
   set pin_box [[$inst findITerm clk] getBBox]
-  set pin_xy [list [$pin_box xMin] [$pin_box yMin]]
   set best ""
   set best_distance 0
   foreach leaf [imgpipe_leaf_nets $root] {
-    set xy [imgpipe_driver_xy $leaf]
-    if {![llength $xy]} {
+    set driver [imgpipe_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
-    set distance [expr {abs([lindex $xy 0] - [lindex $pin_xy 0]) + abs([lindex $xy 1] - [lindex $pin_xy 1])}]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts_post.tcl: no leaf net found under $root_name for $name"
+    error "cts_post.tcl: no leaf buffer found under $root_name for $name"
   }
-  [$inst findITerm clk] connect $best
-  puts "cts_post: $name/clk on [$best getName]"
+
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+
+  # Beside the pin, just outside the 2 um halo; detailed placement legalizes it.
+  set offset [expr {int(2.5 * $dbu)}]
+  if {[$pin_box xMin] > [[$inst getBBox] xMin] + ([[$inst getBBox] getDX] / 2)} {
+    set x [expr {[[$inst getBBox] xMax] + $offset}]
+  } else {
+    set x [expr {[[$inst getBBox] xMin] - $offset - [[$best getMaster] getWidth]}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $name/clk on clkbuf_sram_$index, a copy of [$best getName]"
+  incr index
 }
 
 # Clock muxes
