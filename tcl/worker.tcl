@@ -339,7 +339,7 @@ proc worker::cmd_dump_design {dir} {
     set name [$inst getName]
     set master [$inst getMaster]
     set status [$inst getPlacementStatus]
-    if {$status eq "UNPLACED"} {
+    if {$status in {UNPLACED SUGGESTED}} {
       set status NONE
     }
     puts $insts [join [list $name [$master getName] {*}[$inst getLocation] \

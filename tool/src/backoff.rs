@@ -7,7 +7,7 @@ use std::collections::HashSet;
 use crate::changes::{self, ChangeList};
 use crate::estimate::{Effect, Estimator, Rc, RouteModel, FAST, SLOW};
 use crate::floors::{corner_index, Floors, Level, Miss};
-use crate::graph::{is_live, timing_view, Graph};
+use crate::graph::{buffer_pin_names, is_live, Graph};
 use crate::model::{CellKind, Design, Edit, EditLine, Library, PinDir, SceneTiming};
 use crate::protect::{Decline, Patterns};
 
@@ -683,21 +683,8 @@ pub fn transform(
 // Parasitics of a list
 // ============================================================================
 
-fn buffer_pin_names(lib: &Library, master: &str) -> Option<(String, String)> {
-    let view = timing_view(lib, *lib.by_name.get(master)?)?;
-    let input = view
-        .pins
-        .iter()
-        .find(|p| p.dir == PinDir::Input)?
-        .name
-        .clone();
-    let output = view
-        .pins
-        .iter()
-        .find(|p| p.dir == PinDir::Output)?
-        .name
-        .clone();
-    Some((input, output))
+fn named_buffer_pins(lib: &Library, master: &str) -> Option<(String, String)> {
+    buffer_pin_names(lib, *lib.by_name.get(master)?)
 }
 
 // The tool's RC of every net that a list changes, built from the start's
@@ -717,7 +704,7 @@ pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> Rout
                 kept_net,
                 removed_net,
             } => {
-                let Some((a, y)) = buffer_pin_names(lib, master) else {
+                let Some((a, y)) = named_buffer_pins(lib, master) else {
                     continue;
                 };
                 let (Some(kept), Some(removed)) = (get(&model, kept_net), get(&model, removed_net))
@@ -742,7 +729,7 @@ pub fn routes_for(start: &RouteModel, lib: &Library, lines: &[EditLine]) -> Rout
                 loads,
                 ..
             } => {
-                let Some((a, y)) = buffer_pin_names(lib, master) else {
+                let Some((a, y)) = named_buffer_pins(lib, master) else {
                     continue;
                 };
                 let input = format!("{}/{}", inst, a);
@@ -797,11 +784,10 @@ pub fn changed_nets(before: &Design, after: &Design) -> Vec<String> {
 #[cfg(test)]
 mod tests {
     use super::*;
-    use crate::batch::tests::start;
+    use crate::batch::tests::{add_zero_endpoint, floors, start};
     use crate::changes::Header;
-    use crate::estimate::{testlib, CornerData};
-    use crate::floors::Guards;
-    use crate::model::{Corner, Endpoint};
+    use crate::estimate::testlib;
+    use crate::model::Scene;
 
     fn header() -> Header {
         Header {
@@ -823,6 +809,21 @@ mod tests {
         }
     }
 
+    // A resize in place on the row at y = 0
+    fn resize(inst: &str, old: &str, new: &str, x: i64) -> EditLine {
+        EditLine {
+            group: 0,
+            edit: Edit::Resize {
+                inst: inst.into(),
+                old: old.into(),
+                new: new.into(),
+                x,
+                y: 0,
+                orient: "R0".into(),
+            },
+        }
+    }
+
     fn swap(inst: &str, old: &str, new: &str) -> EditLine {
         EditLine {
             group: 0,
@@ -832,6 +833,44 @@ mod tests {
                 new: new.into(),
             },
         }
+    }
+
+    static NO_PATTERNS: Patterns = Patterns {
+        instances: Vec::new(),
+        nets: Vec::new(),
+        dont_use: Vec::new(),
+    };
+    static NO_ISSUES: RouteIssues = RouteIssues {
+        start_violations: 0,
+        violations: Vec::new(),
+        blocked: Vec::new(),
+    };
+
+    // No protection patterns, no estimator, a 2 ps path margin
+    fn context<'a>(
+        lib: &'a Library,
+        design: &'a Design,
+        graph: &'a Graph,
+        floors: &'a Floors,
+        issues: &'a RouteIssues,
+        radius: i64,
+    ) -> Context<'a> {
+        Context {
+            lib,
+            design,
+            graph,
+            floors,
+            patterns: &NO_PATTERNS,
+            issues,
+            est: None,
+            margin: 2.0,
+            radius,
+            accepted: &[],
+        }
+    }
+
+    fn scene_timings(timing: &[(Scene, SceneTiming)]) -> Vec<SceneTiming> {
+        timing.iter().map(|(_, t)| t.clone()).collect()
     }
 
     fn names(design: &Design, net: &str) -> Vec<String> {
@@ -880,20 +919,12 @@ mod tests {
     fn swap_then_resize() {
         let lib = testlib::library();
         let design = testlib::chain(&["BUFx4_SL"]);
-        let resize = EditLine {
-            group: 0,
-            edit: Edit::Resize {
-                inst: "u0".into(),
-                old: "BUFx4_L".into(),
-                new: "BUFx2_L".into(),
-                x: 1000,
-                y: 0,
-                orient: "R0".into(),
-            },
-        };
         let list = ChangeList::new(
             header(),
-            vec![swap("u0", "BUFx4_SL", "BUFx4_L"), resize.clone()],
+            vec![
+                swap("u0", "BUFx4_SL", "BUFx4_L"),
+                resize("u0", "BUFx4_L", "BUFx2_L", 1000),
+            ],
         );
         let info = vec![LineInfo::default(); 2];
 
@@ -929,17 +960,7 @@ mod tests {
             vec![
                 swap("u0", "BUFx4_SL", "BUFx4_L"),
                 swap("u1", "BUFx2_SL", "BUFx2_L"),
-                EditLine {
-                    group: 0,
-                    edit: Edit::Resize {
-                        inst: "u0".into(),
-                        old: "BUFx4_L".into(),
-                        new: "BUFx2_L".into(),
-                        x: 1000,
-                        y: 0,
-                        orient: "R0".into(),
-                    },
-                },
+                resize("u0", "BUFx4_L", "BUFx2_L", 1000),
             ],
         );
         let info = vec![
@@ -1047,36 +1068,12 @@ mod tests {
         let graph = Graph::build(&design, &lib);
         // start: r1/D at 30 ps setup and 8 ps hold in every scene; WNS 0
         let mut timing = start(&design, 30.0, 8.0);
-        for (_, t) in timing.iter_mut() {
-            t.endpoints.push(Endpoint {
-                pin: "other".into(),
-                setup_slack: Some(0.0),
-                hold_slack: Some(0.0),
-                clock: "c".into(),
-            });
-        }
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        add_zero_endpoint(&mut timing);
+        let floors = floors(&timing);
         let list = ChangeList::new(
             header(),
             vec![
-                EditLine {
-                    group: 0,
-                    edit: Edit::Resize {
-                        inst: "u1".into(),
-                        old: "BUFx4_SL".into(),
-                        new: "BUFx2_SL".into(),
-                        x: 2000,
-                        y: 0,
-                        orient: "R0".into(),
-                    },
-                },
+                resize("u1", "BUFx4_SL", "BUFx2_SL", 2000),
                 swap("u0", "BUFx2_SL", "BUFx2_L"),
             ],
         );
@@ -1094,27 +1091,14 @@ mod tests {
         ];
 
         // setup falls to -4 at func/slow (bar 0): the swap goes first
-        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        let mut after = scene_timings(&timing);
         for e in after[0].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
             e.setup_slack = Some(-4.0);
         }
         for p in after[0].pins.values_mut() {
             p.setup_slack = Some(-4.0);
         }
-        let issues = RouteIssues::default();
-        let patterns = Patterns::default();
-        let ctx = Context {
-            lib: &lib,
-            design: &design,
-            graph: &graph,
-            floors: &floors,
-            patterns: &patterns,
-            issues: &issues,
-            est: None,
-            margin: 2.0,
-            radius: 2000,
-            accepted: &[],
-        };
+        let ctx = context(&lib, &design, &graph, &floors, &NO_ISSUES, 2000);
         let planned = plan(&ctx, &list, &info, &after);
         let reverted: Vec<usize> = planned.revert.iter().map(|(k, _)| *k).collect();
         assert_eq!(reverted, vec![1]);
@@ -1122,15 +1106,13 @@ mod tests {
         assert_eq!(planned.revert[0].1.scene, "func/slow");
 
         // a hold miss with no edit to blame gets a delay buffer
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let views = testlib::Views::new(&graph, &timing[0].1, &timing[1].1);
+        let est = views.estimator(&lib, &design, &graph);
         let ctx = Context {
             est: Some(&est),
             ..ctx
         };
-        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        let mut after = scene_timings(&timing);
         for e in after[3].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
             e.hold_slack = Some(-3.0);
         }
@@ -1157,29 +1139,12 @@ mod tests {
         let design = testlib::chain(&["BUFx4_SL", "BUFx4_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = start(&design, 30.0, 8.0);
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        let floors = floors(&timing);
         let list = ChangeList::new(
             header(),
             vec![
                 swap("u0", "BUFx4_SL", "BUFx4_L"),
-                EditLine {
-                    group: 0,
-                    edit: Edit::Resize {
-                        inst: "u1".into(),
-                        old: "BUFx4_SL".into(),
-                        new: "BUFx2_SL".into(),
-                        x: 2000,
-                        y: 0,
-                        orient: "R0".into(),
-                    },
-                },
+                resize("u1", "BUFx4_SL", "BUFx2_SL", 2000),
             ],
         );
         let info = vec![
@@ -1198,20 +1163,8 @@ mod tests {
             violations: vec![(2300, 100)],
             blocked: vec!["n9".into()],
         };
-        let patterns = Patterns::default();
-        let ctx = Context {
-            lib: &lib,
-            design: &design,
-            graph: &graph,
-            floors: &floors,
-            patterns: &patterns,
-            issues: &issues,
-            est: None,
-            margin: 2.0,
-            radius: 500,
-            accepted: &[],
-        };
-        let timings: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        let ctx = context(&lib, &design, &graph, &floors, &issues, 500);
+        let timings = scene_timings(&timing);
         let planned = plan(&ctx, &list, &info, &timings);
         // the swap moved nothing, so a lost pin on its net is not its doing
         let reverted: Vec<(usize, &str)> =
@@ -1228,14 +1181,7 @@ mod tests {
         let design = testlib::chain(&["BUFx2_SL", "BUFx2_SL", "BUFx2_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = start(&design, 30.0, 8.0);
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        let floors = floors(&timing);
         let mut tree = vec![
             remove("u0", "BUFx2_SL", "n0", "n1"),
             EditLine {
@@ -1266,27 +1212,14 @@ mod tests {
         ];
 
         // hold at test/fast falls 2.5 ps below its bar of 0
-        let mut after: Vec<SceneTiming> = timing.iter().map(|(_, t)| t.clone()).collect();
+        let mut after = scene_timings(&timing);
         for e in after[3].endpoints.iter_mut().filter(|e| e.pin == "r1/D") {
             e.hold_slack = Some(-2.5);
         }
         for p in after[3].pins.values_mut() {
             p.hold_slack = Some(-2.5);
         }
-        let issues = RouteIssues::default();
-        let patterns = Patterns::default();
-        let ctx = Context {
-            lib: &lib,
-            design: &design,
-            graph: &graph,
-            floors: &floors,
-            patterns: &patterns,
-            issues: &issues,
-            est: None,
-            margin: 2.0,
-            radius: 500,
-            accepted: &[],
-        };
+        let ctx = context(&lib, &design, &graph, &floors, &NO_ISSUES, 500);
         let planned = plan(&ctx, &list, &info, &after);
         let mut reverted: Vec<usize> = planned.revert.iter().map(|(k, _)| *k).collect();
         reverted.sort_unstable();

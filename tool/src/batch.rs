@@ -749,9 +749,9 @@ pub fn verify(
 #[cfg(test)]
 pub mod tests {
     use super::*;
-    use crate::estimate::{testlib, CornerData, Delta, Estimator, RouteModel, FAST, SLOW};
+    use crate::estimate::{testlib, Delta, FAST, SLOW};
     use crate::floors::Guards;
-    use crate::model::{Corner, Design, Endpoint, Library, Scene};
+    use crate::model::{Design, Endpoint, Library, Scene};
 
     pub fn scenes() -> Vec<Scene> {
         let mut v = Vec::new();
@@ -784,6 +784,30 @@ pub mod tests {
             .collect()
     }
 
+    // A second endpoint at zero slack holds every scene's WNS at 0.
+    pub fn add_zero_endpoint(timing: &mut [(Scene, SceneTiming)]) {
+        for (_, t) in timing.iter_mut() {
+            t.endpoints.push(Endpoint {
+                pin: "other".into(),
+                setup_slack: Some(0.0),
+                hold_slack: Some(0.0),
+                clock: "clk".into(),
+            });
+        }
+    }
+
+    // Guards of 10 ps for setup and 5 ps for hold, on a start of 10 um2
+    pub fn floors(timing: &[(Scene, SceneTiming)]) -> Floors {
+        Floors::new(
+            timing,
+            10.0,
+            Guards {
+                setup: 10.0,
+                hold: 5.0,
+            },
+        )
+    }
+
     fn effect_at(pin: usize, late: f64, early: f64) -> Effect {
         let d = Delta { pin, late, early };
         Effect {
@@ -799,28 +823,14 @@ pub mod tests {
         // WNS 0 in every scene from a second endpoint, so r1/D at 30 ps has
         // a spending floor of 10 ps: 20 ps to spend
         let mut timing = start(&design, 30.0, 8.0);
-        for (_, t) in timing.iter_mut() {
-            t.endpoints.push(Endpoint {
-                pin: "other".into(),
-                setup_slack: Some(0.0),
-                hold_slack: Some(0.0),
-                clock: "clk".into(),
-            });
-        }
+        add_zero_endpoint(&mut timing);
         (lib, design, graph, timing)
     }
 
     #[test]
     fn losses_add_along_a_path() {
         let (_, _, graph, timing) = fixture();
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        let floors = floors(&timing);
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
         let u0 = graph.pin("u0/Y").unwrap();
@@ -877,14 +887,7 @@ pub mod tests {
                 .collect()
         };
         let timing = make(47.6, 200.0);
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        let floors = floors(&timing);
         assert_eq!(floors.scenes[0].endpoints["r2/D"].setup_spend, Some(57.6));
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views.clone(), 0.0);
@@ -900,14 +903,7 @@ pub mod tests {
     #[test]
     fn refusal_leaves_budgets_untouched() {
         let (_, _, graph, timing) = fixture();
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
+        let floors = floors(&timing);
         let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
         let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
         let u0 = graph.pin("u0/Y").unwrap();
@@ -927,6 +923,19 @@ pub mod tests {
         pub bare: HashSet<String>,
         pub applied: usize,
         pub reverted: usize,
+    }
+
+    impl FakeTimer {
+        pub fn new(base: &[(Scene, SceneTiming)], cost: Box<dyn Fn(&EditLine) -> f64>) -> Self {
+            FakeTimer {
+                base: base.to_vec(),
+                live: Vec::new(),
+                cost,
+                bare: HashSet::new(),
+                applied: 0,
+                reverted: 0,
+            }
+        }
     }
 
     impl Timer for FakeTimer {
@@ -970,18 +979,9 @@ pub mod tests {
     #[test]
     fn verify_reverts_the_largest_in_the_cone() {
         let (lib, design, graph, timing) = fixture();
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let floors = floors(&timing);
+        let views = testlib::Views::new(&graph, &timing[0].1, &timing[1].1);
+        let est = views.estimator(&lib, &design, &graph);
 
         let mut batch = Vec::new();
         for name in ["u0", "u1", "u2"] {
@@ -1004,17 +1004,13 @@ pub mod tests {
         }
         // estimated about 8.6 ps each; the timer sees u1's as 14 ps, so the
         // three cost 31 ps against 20 to spend
-        let mut timer = FakeTimer {
-            base: timing.clone(),
-            live: Vec::new(),
-            cost: Box::new(|l: &EditLine| match &l.edit {
+        let mut timer = FakeTimer::new(
+            &timing,
+            Box::new(|l: &EditLine| match &l.edit {
                 crate::model::Edit::Swap { inst, .. } if inst == "u1" => 14.0,
                 _ => 8.5,
             }),
-            bare: HashSet::new(),
-            applied: 0,
-            reverted: 0,
-        };
+        );
         // u1 estimated largest by a hair so that it goes first
         batch[1].effect.deltas[SLOW][0].late += 0.5;
         batch[1].effect.deltas[FAST][0].late += 0.5;
@@ -1030,17 +1026,9 @@ pub mod tests {
     #[test]
     fn unannotated_net_refuses_the_batch() {
         let (lib, design, graph, timing) = fixture();
-        let floors = Floors::new(
-            &timing,
-            10.0,
-            Guards {
-                setup: 10.0,
-                hold: 5.0,
-            },
-        );
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &slow], [&routes, &routes]);
+        let floors = floors(&timing);
+        let views = testlib::Views::new(&graph, &timing[0].1, &timing[0].1);
+        let est = views.estimator(&lib, &design, &graph);
         let u1 = design.inst_by_name["u1"];
         let effect = est.removal(&[u1]).unwrap();
         let u0 = design.inst_by_name["u0"];
@@ -1061,16 +1049,8 @@ pub mod tests {
                 saved: 12.0,
             },
         ];
-        let mut bare = HashSet::new();
-        bare.insert("n1".to_string());
-        let mut timer = FakeTimer {
-            base: timing.clone(),
-            live: Vec::new(),
-            cost: Box::new(|_| 0.0),
-            bare,
-            applied: 0,
-            reverted: 0,
-        };
+        let mut timer = FakeTimer::new(&timing, Box::new(|_| 0.0));
+        timer.bare.insert("n1".to_string());
         let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
         assert!(outcome.kept.is_empty());
         // u0's swap touches n0 and n1, the removal n1: both wait or go

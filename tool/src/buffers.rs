@@ -374,8 +374,7 @@ mod tests {
 
     #[test]
     fn hold_role_comes_from_the_estimate() {
-        use crate::batch::tests::start;
-        use crate::floors::{Floors, Guards};
+        use crate::batch::tests::{floors, start};
         use crate::model::SceneTiming;
         let lib = testlib::library();
         let design = testlib::chain(&["BUFx2_SL", "HBx1p_SL"]);
@@ -383,18 +382,9 @@ mod tests {
         let protection = Protection::find(&design, &lib, &Patterns::default());
         let role_of = |hold: f64| {
             let timing = start(&design, 80.0, hold);
-            let floors = Floors::new(
-                &timing,
-                10.0,
-                Guards {
-                    setup: 10.0,
-                    hold: 5.0,
-                },
-            );
-            let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing[0].1]);
-            let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing[1].1]);
-            let routes = RouteModel::default();
-            let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+            let floors = floors(&timing);
+            let views = testlib::Views::new(&graph, &timing[0].1, &timing[1].1);
+            let est = views.estimator(&lib, &design, &graph);
             let views: Vec<&SceneTiming> = timing.iter().map(|(_, t)| t).collect();
             let mut tracker = Tracker::new(&graph, &floors, views, 0.0);
             let mut roles = vec![Role::Logic; design.instances.len()];

@@ -405,6 +405,61 @@ pub fn read_dump(folder: &Path) -> Result<Design> {
 }
 
 // ============================================================================
+// Placement and routing
+// ============================================================================
+
+// Fill, tap and end-cap cells are left out, since none of them holds a
+// signal pin.
+const PLACED: [&str; 5] = ["PLACED", "FIRM", "LOCKED", "FIXED", "COVER"];
+
+pub fn check_placed(design: &Design) -> Result<()> {
+    let unplaced: Vec<&Instance> = design
+        .live_instances()
+        .map(|inst| &design.instances[inst])
+        .filter(|instance| {
+            !matches!(
+                instance.class,
+                InstClass::Fill | InstClass::Tap | InstClass::Endcap
+            ) && !PLACED.contains(&instance.status.as_str())
+        })
+        .collect();
+    match unplaced.first() {
+        None => Ok(()),
+        Some(first) => Err(Failure::input(format!(
+            "database is not placed: instance {} ({}) has status {}, {} cell(s) in all",
+            first.name,
+            first.master,
+            first.status,
+            unplaced.len()
+        ))),
+    }
+}
+
+// A signal net that joins two or more pins needs a wire or at least a via.
+pub fn check_routed(design: &Design) -> Result<()> {
+    let unrouted: Vec<&Net> = (0..design.nets.len())
+        .filter(|&net| !design.is_removed_net(net))
+        .map(|net| &design.nets[net])
+        .filter(|net| {
+            !net.special
+                && !matches!(net.sigtype.as_str(), "POWER" | "GROUND")
+                && net.pins.len() >= 2
+                && net.wire_dbu == 0
+                && net.vias == 0
+        })
+        .collect();
+    match unrouted.first() {
+        None => Ok(()),
+        Some(first) => Err(Failure::input(format!(
+            "database is not routed: net {} joins {} pins and has no wire, {} net(s) in all",
+            first.name,
+            first.pins.len(),
+            unrouted.len()
+        ))),
+    }
+}
+
+// ============================================================================
 // Queries
 // ============================================================================
 
@@ -1683,6 +1738,41 @@ mod tests {
             error.message
         );
         let _ = std::fs::remove_dir_all(&folder);
+    }
+
+    #[test]
+    fn placement_and_routing_are_checked() {
+        let mut design = read_dump(&cases().join("design/dump")).unwrap();
+        check_placed(&design).unwrap();
+        check_routed(&design).unwrap();
+
+        // an unplaced filler is no fault, an unplaced buffer is
+        let fill = design.inst("fill1").unwrap();
+        design.instances[fill].status = "NONE".to_string();
+        check_placed(&design).unwrap();
+        for name in ["b2", "i1"] {
+            let inst = design.inst(name).unwrap();
+            design.instances[inst].status = "NONE".to_string();
+        }
+        let error = check_placed(&design).unwrap_err();
+        assert_eq!(error.code, crate::EXIT_INPUT);
+        assert_eq!(
+            error.message,
+            "database is not placed: instance b2 (BUFx2_ASAP7_75t_R) has status NONE, 2 cell(s) in all"
+        );
+
+        // n3 and n4 have one pin each and need no wire. n1 joins three
+        // pins, and vias alone count as a route.
+        let net = design.net("n1").unwrap();
+        design.nets[net].wire_dbu = 0;
+        check_routed(&design).unwrap();
+        design.nets[net].vias = 0;
+        let error = check_routed(&design).unwrap_err();
+        assert_eq!(error.code, crate::EXIT_INPUT);
+        assert_eq!(
+            error.message,
+            "database is not routed: net n1 joins 3 pins and has no wire, 1 net(s) in all"
+        );
     }
 
     #[test]

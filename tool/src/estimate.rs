@@ -4,7 +4,7 @@
 
 use std::collections::HashMap;
 
-use crate::graph::{signal_pins, timing_view, Graph};
+use crate::graph::{buffer_pin_names, signal_pins, timing_view, Graph};
 use crate::model::{Arc, ArcKind, Corner, Design, LibPin, Library, PinDir, SceneTiming, Table};
 use crate::spef::{NetRc, NodeKind};
 
@@ -535,6 +535,31 @@ impl<'a> Estimator<'a> {
         self.graph.inst_pin(self.design, inst, name)
     }
 
+    // Arcs of the new master of the given kinds, each with the same arc of
+    // the old master and the instance's pins at its two ends.
+    fn matched_arcs(
+        &self,
+        inst: usize,
+        old: usize,
+        new: usize,
+        corner: usize,
+        kinds: &[ArcKind],
+    ) -> Vec<(&'a Arc, &'a Arc, usize, usize)> {
+        let old_arcs = self.arcs(old, corner);
+        self.arcs(new, corner)
+            .iter()
+            .filter(|arc| kinds.contains(&arc.kind))
+            .filter_map(|arc| {
+                let before = old_arcs
+                    .iter()
+                    .find(|a| a.from == arc.from && a.to == arc.to && a.kind == arc.kind)?;
+                let from = self.pin_named(inst, &arc.from)?;
+                let to = self.pin_named(inst, &arc.to)?;
+                Some((before, arc, from, to))
+            })
+            .collect()
+    }
+
     fn net_pins(&self, net: usize) -> Vec<String> {
         self.design.nets[net]
             .pins
@@ -735,24 +760,11 @@ impl<'a> Estimator<'a> {
 
             // own arcs with the new master
             let mut out_slew: HashMap<usize, f64> = HashMap::new();
-            let old_arcs = self.arcs(old, corner);
             let mut worst: HashMap<usize, (f64, f64)> = HashMap::new();
-            for arc in self.arcs(new, corner) {
-                if !matches!(arc.kind, ArcKind::Combinational | ArcKind::ClockToOutput) {
-                    continue;
-                }
-                let Some(before_arc) = old_arcs
-                    .iter()
-                    .find(|a| a.from == arc.from && a.to == arc.to && a.kind == arc.kind)
-                else {
-                    continue;
-                };
-                let (Some(from), Some(to)) = (
-                    self.pin_named(inst, &arc.from),
-                    self.pin_named(inst, &arc.to),
-                ) else {
-                    continue;
-                };
+            let delay_kinds = [ArcKind::Combinational, ArcKind::ClockToOutput];
+            for (before_arc, arc, from, to) in
+                self.matched_arcs(inst, old, new, corner, &delay_kinds)
+            {
                 let slew = data.slew[from];
                 let load = data.load[to];
                 let shifted = slew + input_slew.get(&from).copied().unwrap_or(0.0);
@@ -812,22 +824,10 @@ impl<'a> Estimator<'a> {
             }
 
             // setup and hold time of a register's data pins
-            for arc in self.arcs(new, corner) {
-                if !matches!(arc.kind, ArcKind::Setup | ArcKind::Hold) {
-                    continue;
-                }
-                let Some(before_arc) = old_arcs
-                    .iter()
-                    .find(|a| a.from == arc.from && a.to == arc.to && a.kind == arc.kind)
-                else {
-                    continue;
-                };
-                let (Some(clock), Some(data_pin)) = (
-                    self.pin_named(inst, &arc.from),
-                    self.pin_named(inst, &arc.to),
-                ) else {
-                    continue;
-                };
+            let check_kinds = [ArcKind::Setup, ArcKind::Hold];
+            for (before_arc, arc, clock, data_pin) in
+                self.matched_arcs(inst, old, new, corner, &check_kinds)
+            {
                 let (cs, ds) = (data.slew[clock], data.slew[data_pin]);
                 let (Some(before), Some(after)) =
                     (eval_arc(before_arc, cs, ds), eval_arc(arc, cs, ds))
@@ -1065,19 +1065,7 @@ impl<'a> Estimator<'a> {
     ) -> Option<Effect> {
         let net = self.design.pin_net[load];
         let driver = self.graph.driver[net]?;
-        let view = timing_view(self.lib, master)?;
-        let input = view
-            .pins
-            .iter()
-            .find(|p| p.dir == PinDir::Input)?
-            .name
-            .clone();
-        let output = view
-            .pins
-            .iter()
-            .find(|p| p.dir == PinDir::Output)?
-            .name
-            .clone();
+        let (input, output) = buffer_pin_names(self.lib, master)?;
         let input_name = format!("{}/{}", new_inst, input);
         let output_name = format!("{}/{}", new_inst, output);
         let load_name = self.graph.names[load].clone();
@@ -1152,6 +1140,8 @@ impl<'a> Estimator<'a> {
 pub mod testlib {
     use std::collections::HashMap;
 
+    use super::{CornerData, Estimator, RouteModel};
+    use crate::graph::Graph;
     use crate::model::*;
 
     // delay = intrinsic + slope * slew + resistance * load, exact under
@@ -1603,6 +1593,39 @@ pub mod testlib {
         }
         timing
     }
+
+    // Corner data and parasitics for an estimator, from the timing of one
+    // slow and one fast scene.
+    pub struct Views {
+        pub slow: CornerData,
+        pub fast: CornerData,
+        pub routes: RouteModel,
+    }
+
+    impl Views {
+        pub fn new(graph: &Graph, slow: &SceneTiming, fast: &SceneTiming) -> Views {
+            Views {
+                slow: CornerData::from_timing(graph, Corner::Slow, &[slow]),
+                fast: CornerData::from_timing(graph, Corner::Fast, &[fast]),
+                routes: RouteModel::default(),
+            }
+        }
+
+        pub fn estimator<'a>(
+            &'a self,
+            lib: &'a Library,
+            design: &'a Design,
+            graph: &'a Graph,
+        ) -> Estimator<'a> {
+            Estimator::new(
+                lib,
+                design,
+                graph,
+                [&self.slow, &self.fast],
+                [&self.routes, &self.routes],
+            )
+        }
+    }
 }
 
 // ============================================================================
@@ -1707,10 +1730,8 @@ mod tests {
         let (lib, design) = setup(&["BUFx2_SL", "BUFx4_SL", "INVx2_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = testlib::flat_timing(&design, 20.0, 8.0, 50.0, 10.0);
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let views = testlib::Views::new(&graph, &timing, &timing);
+        let est = views.estimator(&lib, &design, &graph);
 
         let u1 = design.inst_by_name["u1"];
         let to_l = lib.by_name["BUFx4_L"];
@@ -1737,10 +1758,8 @@ mod tests {
         let (lib, design) = setup(&["BUFx2_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = testlib::flat_timing(&design, 20.0, 4.0, 50.0, 10.0);
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let views = testlib::Views::new(&graph, &timing, &timing);
+        let est = views.estimator(&lib, &design, &graph);
         let r1 = design.inst_by_name["r1"];
         let effect = est.master_change(r1, lib.by_name["DFFx1_R"]).unwrap();
         let d = graph.pin("r1/D").unwrap();
@@ -1754,11 +1773,9 @@ mod tests {
         let (lib, design) = setup(&["BUFx2_SL", "BUFx4_SL", "INVx2_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = testlib::flat_timing(&design, 20.0, 8.0, 50.0, 10.0);
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing]);
-        let mut routes = RouteModel::default();
+        let mut views = testlib::Views::new(&graph, &timing, &timing);
         // n1: u0/Y - 1k - u1/A ; n2: u1/Y - 2k - u2/A
-        routes.nets.insert(
+        views.routes.nets.insert(
             "n1".into(),
             Rc {
                 cap: vec![0.5, 0.5],
@@ -1766,7 +1783,7 @@ mod tests {
                 pins: vec![("u0/Y".into(), 0), ("u1/A".into(), 1)],
             },
         );
-        routes.nets.insert(
+        views.routes.nets.insert(
             "n2".into(),
             Rc {
                 cap: vec![0.5, 1.0],
@@ -1774,7 +1791,7 @@ mod tests {
                 pins: vec![("u1/Y".into(), 0), ("u2/A".into(), 1)],
             },
         );
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let est = views.estimator(&lib, &design, &graph);
         let u1 = design.inst_by_name["u1"];
         let effect = est.removal(&[u1]).unwrap();
         let u2a = graph.pin("u2/A").unwrap();
@@ -1796,10 +1813,8 @@ mod tests {
         let (lib, design) = setup(&["BUFx2_SL", "BUFx4_SL", "BUFx2_SL", "INVx2_SL"]);
         let graph = Graph::build(&design, &lib);
         let timing = testlib::flat_timing(&design, 20.0, 4.0, 50.0, 10.0);
-        let slow = CornerData::from_timing(&graph, Corner::Slow, &[&timing]);
-        let fast = CornerData::from_timing(&graph, Corner::Fast, &[&timing]);
-        let routes = RouteModel::default();
-        let est = Estimator::new(&lib, &design, &graph, [&slow, &fast], [&routes, &routes]);
+        let views = testlib::Views::new(&graph, &timing, &timing);
+        let est = views.estimator(&lib, &design, &graph);
         let chain = [design.inst_by_name["u1"], design.inst_by_name["u2"]];
         let effect = est.removal(&chain).unwrap();
         assert_eq!(effect.nets.len(), 3);

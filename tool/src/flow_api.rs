@@ -13,7 +13,7 @@ use crate::model::{CellKind, Design, InstClass, Library, Scene, SceneTiming};
 use crate::options;
 use crate::pool::{slug, Pool};
 use crate::protect::{Guard, Patterns, Protection};
-use crate::settings::Settings;
+use crate::settings::{Settings, CORNERS};
 use crate::spef;
 use crate::timing::{self, Derate, Expected};
 use crate::{Failure, Result, EXIT_BAR, EXIT_OK};
@@ -86,9 +86,38 @@ pub fn check_masters(design: &Design, library: &Library) -> Result<()> {
     Ok(())
 }
 
-// Every net with a driver and a load must have parasitics in each corner's
-// SPEF, or the timer would take it as an ideal wire.
-pub fn check_spef_nets(settings: &Settings, design: &Design) -> Result<()> {
+// Header and net names of each corner's SPEF, in the order of CORNERS. The
+// header is checked while the workers load, because the timer refuses a
+// file without units with a bare syntax error, which would end the run as
+// a failed session rather than as bad input.
+pub fn read_spef_outlines(settings: &Settings) -> Result<Vec<spef::Outline>> {
+    let mut outlines: Vec<spef::Outline> = Vec::new();
+    for corner in CORNERS {
+        let file = settings.spef_of(corner);
+        if let Some(first) = outlines.first() {
+            if file == settings.spef_of(CORNERS[0]) {
+                outlines.push(first.clone());
+                continue;
+            }
+        }
+        let outline = spef::outline(file)
+            .map_err(|failure| Failure::input(format!("{} SPEF {}", corner, failure.message)))?;
+        if outline.header.design.is_none() {
+            return Err(Failure::input(format!(
+                "{} SPEF {}: the header has no *DESIGN line",
+                corner,
+                file.display()
+            )));
+        }
+        outlines.push(outline);
+    }
+    Ok(outlines)
+}
+
+// Each corner's SPEF must be written for this block and hold parasitics for
+// every net with a driver and a load, or the timer would take that net as
+// an ideal wire.
+pub fn check_spef(settings: &Settings, design: &Design, outlines: &[spef::Outline]) -> Result<()> {
     let loaded: Vec<&str> = (0..design.nets.len())
         .filter(|&net| {
             let record = &design.nets[net];
@@ -100,13 +129,28 @@ pub fn check_spef_nets(settings: &Settings, design: &Design) -> Result<()> {
         })
         .map(|net| design.nets[net].name.as_str())
         .collect();
-    for corner in crate::settings::CORNERS {
+    for (corner, outline) in CORNERS.iter().zip(outlines) {
         let file = settings.spef_of(corner);
-        let names = spef::net_names(file)?;
+
+        // design name
+        if let Some((name, line)) = &outline.header.design {
+            if *name != design.top {
+                return Err(Failure::input(format!(
+                    "{} SPEF {}:{}: *DESIGN {} is not the database's block {}",
+                    corner,
+                    file.display(),
+                    line,
+                    name,
+                    design.top
+                )));
+            }
+        }
+
+        // loaded nets
         let missing: Vec<&str> = loaded
             .iter()
             .copied()
-            .filter(|name| !names.contains(*name))
+            .filter(|name| !outline.nets.contains(*name))
             .collect();
         if let Some(first) = missing.first() {
             return Err(Failure::input(format!(
@@ -203,6 +247,9 @@ pub fn open_start(settings: &Settings, folder: &Path) -> Result<(Start, Pool)> {
     std::fs::create_dir_all(&files).map_err(|error| folder_error(&files, error))?;
     let mut pool = Pool::start(settings, folder)?;
     let scenes: Vec<Scene> = settings.scenes();
+
+    // SPEF headers, read while the workers load
+    let outlines = read_spef_outlines(settings)?;
     pool.each_ok(|_| "ready".to_string())?;
 
     // derates
@@ -239,6 +286,8 @@ pub fn open_start(settings: &Settings, folder: &Path) -> Result<(Start, Pool)> {
         }
     }
     let design = design.expect("at least one mode");
+    design::check_placed(&design)?;
+    design::check_routed(&design)?;
     let widths: HashMap<String, i64> = design
         .instances
         .iter()
@@ -267,7 +316,7 @@ pub fn open_start(settings: &Settings, folder: &Path) -> Result<(Start, Pool)> {
     let netlist = design::read_netlist(&settings.netlist, top)?;
     check_masters(&design, &library)?;
     design::cross_check(&design, &netlist, &library)?;
-    check_spef_nets(settings, &design)?;
+    check_spef(settings, &design, &outlines)?;
     check_dont_use(settings, &design, &library)?;
 
     // timing

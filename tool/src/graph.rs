@@ -56,6 +56,18 @@ pub fn timing_view(lib: &Library, master: usize) -> Option<&MasterView> {
         .or_else(|| views.get(&Corner::Typical))
 }
 
+// Input and output pin of a one-input, one-output master such as a buffer.
+pub fn buffer_pin_names(lib: &Library, master: usize) -> Option<(String, String)> {
+    let view = timing_view(lib, master)?;
+    let first = |dir: PinDir| {
+        view.pins
+            .iter()
+            .find(|pin| pin.dir == dir)
+            .map(|pin| pin.name.clone())
+    };
+    Some((first(PinDir::Input)?, first(PinDir::Output)?))
+}
+
 pub fn is_power_net(sigtype: &str) -> bool {
     matches!(sigtype, "POWER" | "GROUND")
 }

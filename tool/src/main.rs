@@ -363,7 +363,9 @@ timeout = 30
             std::fs::write(folder.join(name), "").unwrap();
         }
         let spef = |nets: &[&str]| {
-            let mut text = "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"chain\"\n".to_string();
+            let mut text = "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"chain\"\n\
+                            *T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n"
+                .to_string();
             for net in nets {
                 text.push_str(&format!("*D_NET {} 0.1\n*END\n", net));
             }
@@ -391,6 +393,38 @@ timeout = 30
             message
         );
         std::fs::write(folder.join("fast.spef"), spef(&nets)).unwrap();
+
+        // SPEF of another block, and in a unit that the reader does not take
+        let good = std::fs::read_to_string(cases().join("check/chain.spef")).unwrap();
+        std::fs::write(folder.join("slow.spef"), &good).unwrap();
+        assert_eq!(code(&["check", &settings_arg]), (0, String::new()));
+        for (from, to, expected) in [
+            (
+                "*DESIGN \"chain\"",
+                "*DESIGN \"chain_old\"",
+                "slow.spef:6: *DESIGN chain_old is not the database's block chain",
+            ),
+            (
+                "*R_UNIT 1 KOHM",
+                "*R_UNIT 1 MOHM",
+                "slow.spef:17: *R_UNIT 1 MOHM is not supported",
+            ),
+            (
+                "*DESIGN \"chain\"\n",
+                "",
+                "slow.spef: the header has no *DESIGN line",
+            ),
+        ] {
+            std::fs::write(folder.join("slow.spef"), good.replace(from, to)).unwrap();
+            let (exit, message) = code(&["check", &settings_arg]);
+            assert_eq!(exit, 2, "{}", message);
+            assert!(
+                message.starts_with("slow SPEF ") && message.contains(expected),
+                "{}",
+                message
+            );
+        }
+        std::fs::write(folder.join("slow.spef"), spef(&nets)).unwrap();
 
         // derates short of the settings
         std::env::set_var("RECLAIM_FAKE_DERATES", cases().join("timing/derates.tsv"));

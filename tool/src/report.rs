@@ -8,7 +8,7 @@ use std::path::Path;
 use crate::flow_api::Start;
 use crate::model::{CellKind, Design, Library, Vt};
 use crate::summary::{self, cell_area, leakage};
-use crate::timing::figures;
+use crate::timing::{figures, Figures};
 use crate::{Failure, Result};
 
 // ============================================================================
@@ -61,6 +61,43 @@ pub fn role_leakage(design: &Design, library: &Library) -> RoleLeakage {
 // Start report
 // ============================================================================
 
+fn timing_table(rows: &[(String, Figures)]) -> String {
+    let mut text = String::new();
+    let _ = writeln!(
+        text,
+        "Start timing, slack in ps, violations as endpoint and pin counts"
+    );
+    let _ = writeln!(
+        text,
+        "{:<12}  {:>9}  {:>11}  {:>16}  {:>10}  {:>10}  {:>9}  {:>12}  {:>10}",
+        "scene",
+        "setup WNS",
+        "setup TNS",
+        "worst hold slack",
+        "hold viol.",
+        "slew viol.",
+        "cap viol.",
+        "fanout viol.",
+        "endpoints"
+    );
+    for (scene, figures) in rows {
+        let _ = writeln!(
+            text,
+            "{:<12}  {:>9.2}  {:>11.2}  {:>16.2}  {:>10}  {:>10}  {:>9}  {:>12}  {:>10}",
+            scene,
+            figures.setup_wns,
+            figures.setup_tns,
+            figures.hold_worst,
+            figures.hold_violations,
+            figures.slew_violations,
+            figures.cap_violations,
+            figures.fanout_violations,
+            figures.endpoints
+        );
+    }
+    text
+}
+
 fn share(part: f64, whole: f64) -> String {
     if whole > 0.0 {
         format!("{:.1}%", 100.0 * part / whole)
@@ -111,28 +148,12 @@ pub fn start_text(start: &Start) -> String {
     );
     let _ = writeln!(text);
 
-    let _ = writeln!(text, "Start timing (ps)");
-    let _ = writeln!(
-        text,
-        "{:<12} {:>9} {:>11} {:>10} {:>9} {:>6} {:>5} {:>7} {:>10}",
-        "scene", "WNS", "TNS", "worst hold", "hold viol", "slew", "cap", "fanout", "endpoints"
-    );
-    for scene in &start.scenes {
-        let figures = figures(&scene.timing);
-        let _ = writeln!(
-            text,
-            "{:<12} {:>9.2} {:>11.2} {:>10.2} {:>9} {:>6} {:>5} {:>7} {:>10}",
-            scene.scene.name(),
-            figures.setup_wns,
-            figures.setup_tns,
-            figures.hold_worst,
-            figures.hold_violations,
-            figures.slew_violations,
-            figures.cap_violations,
-            figures.fanout_violations,
-            figures.endpoints
-        );
-    }
+    let rows: Vec<(String, Figures)> = start
+        .scenes
+        .iter()
+        .map(|scene| (scene.scene.name(), figures(&scene.timing)))
+        .collect();
+    text.push_str(&timing_table(&rows));
     let _ = writeln!(text);
 
     let (split, macros) = leakage(design, library);
@@ -196,4 +217,60 @@ pub fn folder_text(folder: &Path) -> Result<String> {
     }
     let summary = summary::read(&file)?;
     Ok(summary::to_text(&summary))
+}
+
+// ============================================================================
+// Tests
+// ============================================================================
+
+#[cfg(test)]
+pub mod tests {
+    use super::*;
+
+    // Each title of the heading line stands over its own figure in the row
+    // of the scene, both right-aligned.
+    pub fn assert_columns(text: &str, scene: &str, columns: &[(&str, &str)]) {
+        let heading = text.lines().find(|line| line.starts_with("scene"));
+        let row = text.lines().find(|line| line.starts_with(scene));
+        let (Some(heading), Some(row)) = (heading, row) else {
+            panic!("no heading or no {} row\n{}", scene, text);
+        };
+        for (title, value) in columns {
+            let end = heading.find(title).expect("title in the heading") + title.len();
+            assert!(
+                row[..end].ends_with(value),
+                "{} over {}\n{}",
+                title,
+                value,
+                text
+            );
+        }
+    }
+
+    #[test]
+    fn start_table_headings_name_their_columns() {
+        let figures = Figures {
+            setup_wns: 62.464,
+            setup_tns: 0.0,
+            hold_worst: 37.259,
+            hold_violations: 0,
+            slew_violations: 3,
+            cap_violations: 0,
+            fanout_violations: 1,
+            endpoints: 1702,
+        };
+        let text = timing_table(&[("func/slow".to_string(), figures)]);
+        assert_columns(
+            &text,
+            "func/slow",
+            &[
+                ("setup WNS", "62.46"),
+                ("setup TNS", "0.00"),
+                ("worst hold slack", "37.26"),
+                ("slew viol.", "3"),
+                ("fanout viol.", "1"),
+                ("endpoints", "1702"),
+            ],
+        );
+    }
 }

@@ -187,17 +187,86 @@ impl Spef {
 // Reader
 // ============================================================================
 
-struct Units {
-    cap: f64,
-    res: f64,
+// One file unit in ps, fF and kilohms.
+#[derive(Clone, Copy, Debug, PartialEq)]
+pub struct Units {
+    pub time: f64,
+    pub cap: f64,
+    pub res: f64,
 }
 
-fn unit(value: &str, name: &str, table: &[(&str, f64)]) -> Option<f64> {
-    let count: f64 = value.parse().ok()?;
-    table
-        .iter()
-        .find(|(unit, _)| unit.eq_ignore_ascii_case(name))
-        .map(|(_, scale)| count * scale)
+// Only the unit names of IEEE 1481 are taken. Others, such as MOHM, which
+// one tool reads as milliohm and another as megaohm, are refused rather
+// than guessed.
+const TIME_UNITS: [(&str, f64); 2] = [("NS", 1e3), ("PS", 1.0)];
+const CAP_UNITS: [(&str, f64); 2] = [("PF", 1e3), ("FF", 1.0)];
+const RES_UNITS: [(&str, f64); 2] = [("OHM", 1e-3), ("KOHM", 1.0)];
+
+// Design name and units of a SPEF header, each with its line number.
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct Header {
+    pub design: Option<(String, usize)>,
+    pub time: Option<(f64, usize)>,
+    pub cap: Option<(f64, usize)>,
+    pub res: Option<(f64, usize)>,
+}
+
+impl Header {
+    // Takes a *DESIGN or unit line, and tells whether it was one.
+    fn take(&mut self, tokens: &[&str], number: usize, file: &Path) -> Result<bool> {
+        let (slot, table) = match tokens[0] {
+            "*DESIGN" => {
+                let name = tokens.get(1).unwrap_or(&"").trim_matches('"');
+                self.design = Some((name.to_string(), number));
+                return Ok(true);
+            }
+            "*T_UNIT" => (&mut self.time, &TIME_UNITS),
+            "*C_UNIT" => (&mut self.cap, &CAP_UNITS),
+            "*R_UNIT" => (&mut self.res, &RES_UNITS),
+            _ => return Ok(false),
+        };
+        let scale = match tokens {
+            [_, value, name] => value
+                .parse::<f64>()
+                .ok()
+                .filter(|count| count.is_finite() && *count > 0.0)
+                .and_then(|count| {
+                    table
+                        .iter()
+                        .find(|(unit, _)| unit.eq_ignore_ascii_case(name))
+                        .map(|(_, size)| count * size)
+                }),
+            _ => None,
+        };
+        let Some(scale) = scale else {
+            let names: Vec<&str> = table.iter().map(|(unit, _)| *unit).collect();
+            return Err(Failure::input(format!(
+                "{}:{}: {} is not supported, only a positive count of {} is read",
+                file.display(),
+                number,
+                tokens.join(" "),
+                names.join(" or ")
+            )));
+        };
+        *slot = Some((scale, number));
+        Ok(true)
+    }
+
+    // The units, once the header has named all three.
+    pub fn units(&self, file: &Path) -> Result<Units> {
+        let missing = |name: &str| {
+            Failure::input(format!(
+                "{}: the header has no {} line",
+                file.display(),
+                name
+            ))
+        };
+        Ok(Units {
+            time: self.time.ok_or_else(|| missing("*T_UNIT"))?.0,
+            cap: self.cap.ok_or_else(|| missing("*C_UNIT"))?.0,
+            res: self.res.ok_or_else(|| missing("*R_UNIT"))?.0,
+        })
+    }
 }
 
 #[derive(Clone, Copy, PartialEq)]
@@ -346,36 +415,51 @@ pub fn read(file: &Path) -> Result<Spef> {
     parse(&read_text(file)?, file)
 }
 
-// Names of the nets that a SPEF holds, in the database's form, read from its
-// name map and *D_NET lines only.
-pub fn net_names(file: &Path) -> Result<HashSet<String>> {
+// Header and net names of a SPEF, the names in the database's form, read
+// from the header, the name map and the *D_NET lines only.
+#[derive(Clone, Debug, Default)]
+pub struct Outline {
+    pub header: Header,
+    pub units: Option<Units>,
+    pub nets: HashSet<String>,
+}
+
+pub fn outline(file: &Path) -> Result<Outline> {
     let text = read_text(file)?;
     let mut map: HashMap<u64, String> = HashMap::new();
     let mut in_map = false;
-    let mut names = HashSet::new();
+    let mut outline = Outline::default();
     for (index, raw) in text.lines().enumerate() {
         let error = |message: String| {
             Failure::input(format!("{}:{}: {}", file.display(), index + 1, message))
         };
         let line = raw.split("//").next().unwrap_or("");
-        let mut tokens = line.split_whitespace();
-        let Some(first) = tokens.next() else {
+        let tokens: Vec<&str> = line.split_whitespace().collect();
+        let Some(&first) = tokens.first() else {
             continue;
         };
+        if outline.units.is_none() && outline.header.take(&tokens, index + 1, file)? {
+            continue;
+        }
         if first == "*NAME_MAP" {
             in_map = true;
         } else if first == "*D_NET" {
             in_map = false;
+            if outline.units.is_none() {
+                outline.units = Some(outline.header.units(file)?);
+            }
             let name = tokens
-                .next()
+                .get(1)
                 .ok_or_else(|| error("*D_NET names no net".to_string()))?;
-            names.insert(design_name(&resolve(&map, name).map_err(error)?));
+            outline
+                .nets
+                .insert(design_name(&resolve(&map, name).map_err(error)?));
         } else if in_map {
             match (
                 first
                     .strip_prefix('*')
                     .and_then(|digits| digits.parse::<u64>().ok()),
-                tokens.next(),
+                tokens.get(1),
             ) {
                 (Some(number), Some(name)) => {
                     map.insert(number, name.to_string());
@@ -385,14 +469,20 @@ pub fn net_names(file: &Path) -> Result<HashSet<String>> {
             }
         }
     }
-    Ok(names)
+    if outline.units.is_none() {
+        outline.units = Some(outline.header.units(file)?);
+    }
+    Ok(outline)
 }
 
 pub fn parse(text: &str, file: &Path) -> Result<Spef> {
     let mut spef = Spef::default();
+    let mut header = Header::default();
+    let mut header_read = false;
     let mut units = Units {
-        cap: 1e3,
-        res: 1e-3,
+        time: 1.0,
+        cap: 1.0,
+        res: 1.0,
     };
     let mut delimiter = ':';
     let mut map: HashMap<u64, String> = HashMap::new();
@@ -414,11 +504,11 @@ pub fn parse(text: &str, file: &Path) -> Result<Spef> {
         };
 
         if first.starts_with('*') && !first[1..].starts_with(|c: char| c.is_ascii_digit()) {
+            if !header_read && header.take(&tokens, number, file)? {
+                continue;
+            }
             match first {
                 "*SPEF" => seen_spef = true,
-                "*DESIGN" => {
-                    spef.design = tokens.get(1).unwrap_or(&"").trim_matches('"').to_string()
-                }
                 "*DATE" | "*VENDOR" | "*PROGRAM" | "*VERSION" | "*DESIGN_FLOW" | "*DIVIDER"
                 | "*BUS_DELIMITER" | "*L_UNIT" => {}
                 "*DELIMITER" => {
@@ -426,25 +516,6 @@ pub fn parse(text: &str, file: &Path) -> Result<Spef> {
                         .get(1)
                         .and_then(|token| token.chars().next())
                         .ok_or_else(|| error("*DELIMITER has no character".to_string()))?
-                }
-                "*T_UNIT" => {}
-                "*C_UNIT" => {
-                    units.cap = match tokens.as_slice() {
-                        [_, value, name] => {
-                            unit(value, name, &[("FF", 1.0), ("PF", 1e3), ("NF", 1e6)])
-                        }
-                        _ => None,
-                    }
-                    .ok_or_else(|| error(format!("*C_UNIT '{}' is not read", line.trim())))?
-                }
-                "*R_UNIT" => {
-                    units.res = match tokens.as_slice() {
-                        [_, value, name] => {
-                            unit(value, name, &[("OHM", 1e-3), ("KOHM", 1.0), ("MOHM", 1e3)])
-                        }
-                        _ => None,
-                    }
-                    .ok_or_else(|| error(format!("*R_UNIT '{}' is not read", line.trim())))?
                 }
                 "*NAME_MAP" => section = Section::NameMap,
                 "*PORTS" => section = Section::Ports,
@@ -460,6 +531,10 @@ pub fn parse(text: &str, file: &Path) -> Result<Spef> {
                     let [_, name, cap] = tokens.as_slice() else {
                         return Err(error("*D_NET needs a net and its total cap".to_string()));
                     };
+                    if !header_read {
+                        units = header.units(file)?;
+                        header_read = true;
+                    }
                     let name = design_name(&resolve(&map, name).map_err(error)?);
                     let mut rc = NetRc::new(&name);
                     rc.declared_cap = cap
@@ -597,6 +672,10 @@ pub fn parse(text: &str, file: &Path) -> Result<Spef> {
             file.display()
         )));
     }
+    if !header_read {
+        header.units(file)?;
+    }
+    spef.design = header.design.map(|(name, _)| name).unwrap_or_default();
     Ok(spef)
 }
 
@@ -975,9 +1054,13 @@ mod tests {
         assert_eq!(n2.pin_name(n2.driver().unwrap()), "b2/Y");
     }
 
+    fn check_case() -> PathBuf {
+        Path::new(env!("CARGO_MANIFEST_DIR")).join("../tests/cases/check/chain.spef")
+    }
+
     #[test]
     fn net_names_follow_the_reader() {
-        let names = net_names(&case()).unwrap();
+        let names = outline(&case()).unwrap().nets;
         let spef = read(&case()).unwrap();
         let mut read_names: Vec<&str> = spef.nets.iter().map(|net| net.name.as_str()).collect();
         let mut scanned: Vec<&str> = names.iter().map(String::as_str).collect();
@@ -988,11 +1071,12 @@ mod tests {
         let file = std::env::temp_dir().join(format!("reclaim-names-{}.spef", std::process::id()));
         std::fs::write(
             &file,
-            "*SPEF \"IEEE 1481-1998\"\n*NAME_MAP\n*1 u_a\\/n\\[0\\]\n*2 n\\.3\n\n\
+            "*SPEF \"IEEE 1481-1998\"\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n\
+             *NAME_MAP\n*1 u_a\\/n\\[0\\]\n*2 n\\.3\n\n\
              *PORTS\n*D_NET *1 0.5\n*END\n*D_NET *2 0.5\n*END\n",
         )
         .unwrap();
-        let names = net_names(&file).unwrap();
+        let names = outline(&file).unwrap().nets;
         std::fs::remove_file(&file).ok();
         assert!(names.contains("u_a\\/n\\[0\\]"), "{:?}", names);
         assert!(names.contains("n.3"), "{:?}", names);
@@ -1102,20 +1186,99 @@ mod tests {
 
     #[test]
     fn errors_name_the_line() {
-        let text = "*SPEF \"IEEE 1481-1998\"\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*D_NET x 1.0\n*CONN\n*I a:Y O\n*CAP\n1 a:Y abc\n*END\n";
+        let text = "*SPEF \"IEEE 1481-1998\"\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*D_NET x 1.0\n*CONN\n*I a:Y O\n*CAP\n1 a:Y abc\n*END\n";
         let error = parse(text, Path::new("bad.spef")).unwrap_err();
         assert!(
-            error.message.starts_with("bad.spef:8: cap 'abc'"),
+            error.message.starts_with("bad.spef:9: cap 'abc'"),
             "{}",
             error.message
         );
-        let text = "*SPEF \"x\"\n*D_NET *5 1.0\n*END\n";
+        let text = "*SPEF \"x\"\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*D_NET *5 1.0\n*END\n";
         let error = parse(text, Path::new("map.spef")).unwrap_err();
         assert!(
             error.message.contains("*5 is not in the name map"),
             "{}",
             error.message
         );
+    }
+
+    // The same nets in ns, pF and kilohms read as in ps, fF and ohms.
+    #[test]
+    fn units_convert() {
+        let scaled = read(&check_case()).unwrap();
+        let plain = read(&case()).unwrap();
+        assert_eq!(scaled.design, "chain");
+        for name in ["n1", "n2"] {
+            let (a, b) = (scaled.net(name).unwrap(), plain.net(name).unwrap());
+            assert!(close(a.declared_cap, b.declared_cap), "{}", name);
+            assert!(close(a.total_cap(), b.total_cap()), "{}", name);
+            assert!(close(a.total_res(), b.total_res()), "{}", name);
+            let (a, b) = (reduce(a).unwrap(), reduce(b).unwrap());
+            for (x, y) in a.elmore.iter().zip(&b.elmore) {
+                assert!(close(x.1, y.1), "{} {:?} {:?}", name, a.elmore, b.elmore);
+            }
+        }
+        let found = outline(&check_case()).unwrap();
+        assert_eq!(found.header.design, Some(("chain".to_string(), 6)));
+        assert_eq!(
+            found.units,
+            Some(Units {
+                time: 1e3,
+                cap: 1e3,
+                res: 1.0
+            })
+        );
+        assert_eq!(found.nets.len(), 4);
+    }
+
+    // Units outside IEEE 1481, and a header without one of them, stop both
+    // readers at the header line.
+    #[test]
+    fn unsupported_units_are_refused() {
+        let text = std::fs::read_to_string(check_case()).unwrap();
+        let file = std::env::temp_dir().join(format!("reclaim-units-{}.spef", std::process::id()));
+        for (from, to, message) in [
+            (
+                "*R_UNIT 1 KOHM",
+                "*R_UNIT 1 MOHM",
+                ":17: *R_UNIT 1 MOHM is not supported",
+            ),
+            (
+                "*C_UNIT 1 PF",
+                "*C_UNIT 1 NF",
+                ":16: *C_UNIT 1 NF is not supported",
+            ),
+            (
+                "*T_UNIT 1 NS",
+                "*T_UNIT 1 FS",
+                ":15: *T_UNIT 1 FS is not supported",
+            ),
+            (
+                "*C_UNIT 1 PF",
+                "*C_UNIT 0 PF",
+                ":16: *C_UNIT 0 PF is not supported",
+            ),
+            ("*T_UNIT 1 NS", "*T_UNIT", ":15: *T_UNIT is not supported"),
+            ("*T_UNIT 1 NS\n", "", ": the header has no *T_UNIT line"),
+            ("*R_UNIT 1 KOHM\n", "", ": the header has no *R_UNIT line"),
+        ] {
+            std::fs::write(&file, text.replace(from, to)).unwrap();
+            for error in [
+                parse(&text.replace(from, to), &file).unwrap_err(),
+                outline(&file).unwrap_err(),
+            ] {
+                assert_eq!(error.code, crate::EXIT_INPUT);
+                assert!(
+                    error
+                        .message
+                        .starts_with(&format!("{}{}", file.display(), message)),
+                    "{} for {}",
+                    error.message,
+                    to
+                );
+            }
+        }
+        let _ = std::fs::remove_file(&file);
     }
 
     // Reads an extracted SPEF named by RECLAIM_TEST_SPEF and reduces every

@@ -391,17 +391,25 @@ pub fn to_text(summary: &Summary) -> String {
     );
     let _ = writeln!(text);
 
-    let _ = writeln!(text, "Timing per scene (ps), before -> after");
     let _ = writeln!(
         text,
-        "{:<12} {:>19} {:>21} {:>19} {:>9} {:>13}",
-        "scene", "setup WNS", "setup TNS", "worst hold", "hold viol", "slew/cap/fan"
+        "Timing per scene, before -> after, slack in ps, violations as counts"
+    );
+    let _ = writeln!(
+        text,
+        "{:<12} {:>19} {:>21} {:>19} {:>10} {:>21}",
+        "scene",
+        "setup WNS",
+        "setup TNS",
+        "worst hold slack",
+        "hold viol.",
+        "slew/cap/fanout viol."
     );
     for row in &summary.scenes {
         let pair = |before: f64, after: f64| format!("{:.1} -> {:.1}", before, after);
         let _ = writeln!(
             text,
-            "{:<12} {:>19} {:>21} {:>19} {:>9} {:>13}",
+            "{:<12} {:>19} {:>21} {:>19} {:>10} {:>21}",
             row.scene,
             pair(row.before.setup_wns, row.after.setup_wns),
             pair(row.before.setup_tns, row.after.setup_tns),
@@ -625,6 +633,33 @@ mod tests {
         assert!(text.contains("total"), "{}", text);
         assert!(text.contains("func/slow"), "{}", text);
         let _ = std::fs::remove_dir_all(&folder);
+    }
+
+    // A scene with slack to spare keeps its least setup slack as WNS.
+    #[test]
+    fn positive_wns_is_stored_and_printed() {
+        let mut summary = sample();
+        summary.scenes[0].before.setup_wns = 62.464;
+        summary.scenes[0].before.setup_tns = 0.0;
+        summary.scenes[0].after.setup_wns = 55.0;
+        summary.scenes[0].after.setup_tns = 0.0;
+        let value = to_json(&summary);
+        assert_eq!(value["scenes"][0]["before"]["setup_wns"], 62.464);
+        assert_eq!(value["scenes"][0]["after"]["setup_wns"], 55.0);
+        let back = from_json(&value, Path::new("summary.json")).unwrap();
+        assert_eq!(back.scenes[0].before.setup_wns, 62.464);
+
+        crate::report::tests::assert_columns(
+            &to_text(&summary),
+            "func/slow",
+            &[
+                ("setup WNS", "62.5 -> 55.0"),
+                ("setup TNS", "0.0 -> 0.0"),
+                ("worst hold slack", "-0.5 -> -0.5"),
+                ("hold viol.", "1 -> 1"),
+                ("slew/cap/fanout viol.", "0/2/0 -> 0/2/0"),
+            ],
+        );
     }
 
     #[test]

@@ -100,12 +100,13 @@ pub struct Figures {
     pub endpoints: usize,
 }
 
-// WNS is the least setup slack, or 0 when none is negative, and TNS adds the
-// negative ones. The worst hold slack is the least hold slack as it is, and
-// 0 where no endpoint has a hold check.
+// WNS is the least setup slack, positive or not, and TNS adds the negative
+// ones. WNS and the worst hold slack are 0 where no endpoint has a setup or
+// a hold check.
 pub fn figures(timing: &SceneTiming) -> Figures {
     let mut figures = Figures {
         endpoints: timing.endpoints.len(),
+        setup_wns: f64::INFINITY,
         hold_worst: f64::INFINITY,
         ..Figures::default()
     };
@@ -123,8 +124,10 @@ pub fn figures(timing: &SceneTiming) -> Figures {
             figures.hold_worst = figures.hold_worst.min(slack);
         }
     }
-    if figures.hold_worst == f64::INFINITY {
-        figures.hold_worst = 0.0;
+    for slack in [&mut figures.setup_wns, &mut figures.hold_worst] {
+        if *slack == f64::INFINITY {
+            *slack = 0.0;
+        }
     }
     for pin in timing.pins.values() {
         if let (Some(value), Some(limit)) = (pin.slew, pin.max_slew) {
@@ -304,6 +307,30 @@ mod tests {
         assert_eq!(figures.hold_violations, 1);
         assert_eq!(figures.slew_violations, 1);
         assert_eq!(figures.cap_violations, 0);
+    }
+
+    // WNS stays the least slack where every endpoint has slack to spare.
+    #[test]
+    fn positive_wns_is_kept() {
+        let endpoint = |pin: &str, setup: Option<f64>, hold: Option<f64>| Endpoint {
+            pin: pin.to_string(),
+            setup_slack: setup,
+            hold_slack: hold,
+            clock: "clk".to_string(),
+        };
+        let mut scene = SceneTiming::default();
+        scene.endpoints = vec![
+            endpoint("r1/D", Some(62.464), Some(37.259)),
+            endpoint("r2/D", Some(80.0), Some(40.0)),
+            endpoint("dout", None, None),
+        ];
+        let found = figures(&scene);
+        assert_eq!(found.setup_wns, 62.464);
+        assert_eq!(found.setup_tns, 0.0);
+        assert_eq!(found.hold_worst, 37.259);
+        assert_eq!(found.hold_violations, 0);
+        scene.endpoints = vec![endpoint("dout", None, None)];
+        assert_eq!(figures(&scene).setup_wns, 0.0);
     }
 
     #[test]
