@@ -228,11 +228,12 @@ fn scene_figures_follow_their_definitions() {
 }
 
 #[test]
-fn clean_scene_figures_are_zero_or_least_slack() {
+fn clean_scene_figures_are_least_slack() {
     let mut timing = SceneTiming::default();
     timing.endpoints = vec![endpoint("r1/D", Some(5.0), Some(3.0)), endpoint("r2/D", Some(8.0), Some(7.0))];
     let found = timing::figures(&timing);
-    assert_eq!((found.setup_wns, found.setup_tns), (0.0, 0.0));
+    // Setup WNS is the least setup slack, positive or not (sections 11 and 17.1)
+    assert_eq!((found.setup_wns, found.setup_tns), (5.0, 0.0));
     assert_eq!(found.hold_worst, 3.0);
     timing.endpoints = vec![endpoint("dout", Some(5.0), None)];
     assert_eq!(timing::figures(&timing).hold_worst, 0.0);

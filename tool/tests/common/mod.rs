@@ -706,3 +706,154 @@ impl Problems {
         );
     }
 }
+
+// ============================================================================
+// Bench block on the scripted stand-in sessions
+// ============================================================================
+
+// The bench block and its stand-in OpenROAD, which times each scene from
+// fixed dumps shifted by the rules of a case, and answers ECO sessions with
+// the DRC markers those rules name.
+pub fn bench_block() -> PathBuf {
+    case("spec_fallback/block")
+}
+
+pub fn bench_standin() -> PathBuf {
+    case("spec_fallback/standin/openroad")
+}
+
+pub struct Bench {
+    pub folder: PathBuf,
+    pub settings: PathBuf,
+    pub output: PathBuf,
+    pub case: PathBuf,
+    pub log: PathBuf,
+}
+
+impl Bench {
+    // `extra` holds further settings tables, such as [guard].
+    pub fn new(name: &str, case_folder: &str, rounds: u32, extra: &str) -> Bench {
+        let folder = scratch(name);
+        let output = folder.join("out");
+        let settings = folder.join("settings.toml");
+        let block = bench_block();
+        let lib = cases().join("lib");
+        let text = format!(
+            r#"[design]
+odb     = "{block}/start.odb"
+netlist = "{block}/bench.v"
+
+[corner.slow]
+liberty = ["{lib}/spec_ss.lib"]
+spef    = "{block}/slow.spef"
+
+[corner.fast]
+liberty = ["{lib}/spec_ff.lib"]
+spef    = "{block}/fast.spef"
+
+[corner.typical]
+liberty = ["{lib}/spec_tt.lib"]
+
+[macro]
+liberty = ["{lib}/spec_ram.lib"]
+
+[[mode]]
+name = "func"
+sdc  = "{block}/func.sdc"
+
+[[mode]]
+name = "test"
+sdc  = "{block}/test.sdc"
+
+[library]
+fill = ["FILLER*"]
+tap  = ["TAPCELL*"]
+
+[extract]
+rules = "{block}/rcx.rules"
+
+[route]
+threads = 1
+
+[run]
+output   = "{output}"
+openroad = "{openroad}"
+timeout  = 60
+rounds   = {rounds}
+{extra}
+"#,
+            block = block.display(),
+            lib = lib.display(),
+            output = output.display(),
+            openroad = bench_standin().display(),
+            rounds = rounds,
+            extra = extra,
+        );
+        write(&settings, &text);
+        Bench {
+            log: folder.join("sessions.log"),
+            folder,
+            settings,
+            output,
+            case: case(case_folder),
+        }
+    }
+
+    pub fn run(&self) -> Exit {
+        let block = bench_block();
+        reclaim(
+            &["run", &self.settings.to_string_lossy()],
+            &[
+                ("STANDIN_DESIGN", &block.to_string_lossy()),
+                ("STANDIN_CASE", &self.case.to_string_lossy()),
+                ("STANDIN_LOG", &self.log.to_string_lossy()),
+            ],
+            &[],
+        )
+    }
+
+    pub fn file(&self, relative: &str) -> String {
+        read(&self.output.join(relative))
+    }
+
+    pub fn summary(&self) -> serde_json::Value {
+        serde_json::from_str(&self.file("summary.json")).expect("summary.json is JSON")
+    }
+
+    // Edit lines of a change list, tab-separated fields each
+    pub fn edits(&self, relative: &str) -> Vec<Vec<String>> {
+        edit_rows(&self.file(relative))
+    }
+
+    // declined.tsv rows as object, option, reason, scene, detail
+    pub fn declined(&self) -> Vec<Vec<String>> {
+        self.file("declined.tsv")
+            .lines()
+            .skip(1)
+            .map(|line| line.split('\t').map(str::to_string).collect())
+            .collect()
+    }
+
+    // ECO sessions in the order they ran: session name and mode
+    pub fn sessions(&self) -> Vec<(String, String)> {
+        read(&self.log)
+            .lines()
+            .filter_map(|line| {
+                let words: Vec<&str> = line.split_whitespace().collect();
+                (words.first() == Some(&"eco")).then(|| (words[1].to_string(), words[2].to_string()))
+            })
+            .collect()
+    }
+}
+
+pub fn edit_rows(text: &str) -> Vec<Vec<String>> {
+    text.lines()
+        .map(|line| line.split('\t').map(str::to_string).collect::<Vec<String>>())
+        .filter(|fields| {
+            matches!(
+                fields[0].as_str(),
+                "swap" | "resize" | "remove_buffer" | "insert_buffer" | "reroute"
+            )
+        })
+        .collect()
+}
