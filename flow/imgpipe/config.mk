@@ -74,8 +74,15 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
-export SETUP_SLACK_MARGIN  ?= 60
+# The power recovery at global route gives up about 30 ps of the slack that
+# repair leaves (5% of the effective period, less a guard), so 80 ps of margin
+# ends at 5 to 10% of the processing period after routing.
+export SETUP_SLACK_MARGIN  ?= 80
 export HOLD_SLACK_MARGIN   ?= 10
+
+# Global-route estimates fell short of the extracted slew on a few long nets
+# (334 ps against the 320 ps limit), so slew is repaired with 10% to spare.
+export SLEW_MARGIN         ?= 10
 
 # ============================================================================
 # Placement
