@@ -11,13 +11,18 @@ use crate::graph::{buffer_pin_names, is_live, Graph};
 use crate::model::{CellKind, Design, Edit, EditLine, Library, PinDir, SceneTiming};
 use crate::protect::{Decline, Patterns};
 
+// Estimated changes below this on an endpoint's paths blame no edit, ps.
+const BLAME_EPSILON: f64 = 1e-3;
+
 // What the estimate said of one change list line, by name so that it
 // survives a new dump of the design.
 #[derive(Clone, Debug, Default, PartialEq)]
 pub struct LineInfo {
     pub sites: Vec<String>,
+    // largest delay added at any site, slow and fast (ps)
     pub late: [f64; 2],
-    pub speedup: [f64; 2],
+    // estimated change at each site, slow and fast: pin, late, early (ps)
+    pub deltas: [Vec<(String, f64, f64)>; 2],
     pub nets: Vec<String>,
     pub pins: Vec<String>,
     pub at: Option<(i64, i64)>,
@@ -55,7 +60,12 @@ impl LineInfo {
                     .map(|d| d.late)
                     .fold(0.0, f64::max),
             ],
-            speedup: [effect.speedup(SLOW), effect.speedup(FAST)],
+            deltas: [SLOW, FAST].map(|corner| {
+                effect.deltas[corner]
+                    .iter()
+                    .map(|d| (names[d.pin].clone(), d.late, d.early))
+                    .collect()
+            }),
             nets,
             pins,
             at,
@@ -70,12 +80,25 @@ impl LineInfo {
             v.dedup();
             v
         };
+        let add = |a: &[(String, f64, f64)], b: &[(String, f64, f64)]| {
+            let mut v = a.to_vec();
+            for (pin, late, early) in b {
+                match v.iter_mut().find(|(p, _, _)| p == pin) {
+                    Some(entry) => {
+                        entry.1 += late;
+                        entry.2 += early;
+                    }
+                    None => v.push((pin.clone(), *late, *early)),
+                }
+            }
+            v
+        };
         LineInfo {
             sites: union(&self.sites, &later.sites),
             late: [self.late[0] + later.late[0], self.late[1] + later.late[1]],
-            speedup: [
-                self.speedup[0] + later.speedup[0],
-                self.speedup[1] + later.speedup[1],
+            deltas: [
+                add(&self.deltas[0], &later.deltas[0]),
+                add(&self.deltas[1], &later.deltas[1]),
             ],
             nets: union(&self.nets, &later.nets),
             pins: union(&self.pins, &later.pins),
@@ -132,7 +155,8 @@ pub struct Context<'a> {
     pub est: Option<&'a Estimator<'a>>,
     // how close to an endpoint's slack a pin must be to lie on its worst paths
     pub margin: f64,
-    // DRC marker distance within which a structural edit is blamed, DBU
+    // distance from a cell on a net that lost pin access within which a new
+    // or resized cell is taken to block it, DBU
     pub radius: i64,
     // setup misses that the final judgement accepted as reroute noise
     pub accepted: &'a [Miss],
@@ -204,21 +228,19 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
                 &|p| pin_slack(timing, &ctx.graph.names[p], hold),
                 ctx.margin.max(miss.floor - miss.slack),
             );
-            let in_cone = |k: usize| {
-                info[k]
-                    .sites
-                    .iter()
-                    .any(|n| ctx.graph.pin(n).is_some_and(|p| cone[p]))
-            };
+
+            // What a line added on these paths: delay for setup, speed for
+            // hold. A change on the cone's pins counts with its sign, so a
+            // cell that only lightens a shared net takes nothing away here.
             let weight = |k: usize| {
-                if hold {
-                    info[k].speedup[corner]
-                } else {
-                    info[k].late[corner]
-                }
+                info[k].deltas[corner]
+                    .iter()
+                    .filter(|(name, _, _)| ctx.graph.pin(name).is_some_and(|p| cone[p]))
+                    .map(|&(_, late, early)| if hold { -early } else { late })
+                    .sum::<f64>()
             };
             let mut blamed: Vec<usize> = (0..list.lines.len())
-                .filter(|&k| in_cone(k) && weight(k) > 0.0)
+                .filter(|&k| weight(k) > BLAME_EPSILON)
                 .collect();
             blamed.sort_by(|&a, &b| {
                 let swap = |k: usize| matches!(list.lines[k].edit, Edit::Swap { .. });
@@ -305,35 +327,188 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
         }
     }
 
-    // routing: markers beyond the start's count, and blocked pins
+    // routing: each marker beyond the start's count takes back the edit
+    // nearest to it, and a lost pin the structural edit on its net
     let issues = ctx.issues;
-    let new_markers = issues.violations.len() > issues.start_violations;
+    let excess = issues
+        .violations
+        .len()
+        .saturating_sub(issues.start_violations);
+    if excess > 0 {
+        let shapes: Vec<Shape> = list
+            .lines
+            .iter()
+            .zip(info)
+            .map(|(line, line_info)| Shape::of(ctx.design, line, line_info))
+            .collect();
+        let mut nearest: Vec<((i64, i64), usize, (i64, i64))> = issues
+            .violations
+            .iter()
+            .filter_map(|&marker| {
+                shapes
+                    .iter()
+                    .enumerate()
+                    .filter_map(|(k, shape)| shape.distance(marker).map(|d| (d, k, marker)))
+                    .min()
+            })
+            .collect();
+        nearest.sort();
+        for (distance, k, (x, y)) in nearest.into_iter().take(excess) {
+            if plan.covers(list, k) {
+                continue;
+            }
+            let line = &list.lines[k];
+            let dbu = ctx.design.dbu.max(1) as f64;
+            let detail = format!(
+                "new DRC marker at ({:.3}, {:.3}) um, {:.3} um away",
+                x as f64 / dbu,
+                y as f64 / dbu,
+                (distance.0 as f64).sqrt() / dbu
+            );
+            plan.revert.push((
+                k,
+                Decline::new(&line_object(line), &line_option(line), "backoff_route")
+                    .at("-", detail),
+            ));
+        }
+    }
+    let design = ctx.design;
+    let blocked: Vec<[i64; 4]> = issues
+        .blocked
+        .iter()
+        .filter_map(|name| design.net(name))
+        .flat_map(|net| design.nets[net].pins.iter())
+        .filter_map(|&p| design.pins[p].inst)
+        .filter(|&i| is_live(design, i))
+        .map(|i| cell_box(design, i))
+        .collect();
     for (k, line) in list.lines.iter().enumerate() {
         if plan.covers(list, k) || !structural(line) {
             continue;
         }
-        let object = line_object(line);
-        let near = new_markers
-            && info[k].at.is_some_and(|(x, y)| {
-                issues
-                    .violations
-                    .iter()
-                    .any(|&(vx, vy)| (vx - x).abs() <= ctx.radius && (vy - y).abs() <= ctx.radius)
-            });
-        let blocks = issues.blocked.iter().any(|net| info[k].nets.contains(net));
-        if near || blocks {
-            let detail = if blocks {
-                "pin access lost".to_string()
-            } else {
-                "new DRC marker nearby".to_string()
-            };
+        let placed = match &line.edit {
+            Edit::Resize { inst, .. } | Edit::InsertBuffer { inst, .. } => ctx.design.inst(inst),
+            _ => None,
+        };
+        let beside = placed.is_some_and(|i| {
+            let cell = cell_box(ctx.design, i);
+            let grown = [
+                cell[0] - ctx.radius,
+                cell[1] - ctx.radius,
+                cell[2] + ctx.radius,
+                cell[3] + ctx.radius,
+            ];
+            blocked.iter().any(|b| overlaps(&grown, b))
+        });
+        if beside || issues.blocked.iter().any(|net| info[k].nets.contains(net)) {
             plan.revert.push((
                 k,
-                Decline::new(&object, &line_option(line), "backoff_route").at("-", detail),
+                Decline::new(&line_object(line), &line_option(line), "backoff_route")
+                    .at("-", "pin access lost".to_string()),
             ));
         }
     }
     plan
+}
+
+// Where a line changes the layout: the boxes of its cells and of the wires
+// it reroutes, DBU. A wire is taken as the box of the cells on its net.
+struct Shape {
+    cells: Vec<[i64; 4]>,
+    wires: Vec<[i64; 4]>,
+}
+
+fn cell_box(design: &Design, inst: usize) -> [i64; 4] {
+    let cell = &design.instances[inst];
+    [cell.x, cell.y, cell.x + cell.width, cell.y + cell.height]
+}
+
+fn net_box(design: &Design, name: &str) -> Option<[i64; 4]> {
+    let net = design.net(name)?;
+    design.nets[net]
+        .pins
+        .iter()
+        .filter_map(|&p| design.pins[p].inst)
+        .filter(|&i| is_live(design, i))
+        .map(|i| cell_box(design, i))
+        .reduce(|a, b| {
+            [
+                a[0].min(b[0]),
+                a[1].min(b[1]),
+                a[2].max(b[2]),
+                a[3].max(b[3]),
+            ]
+        })
+}
+
+fn overlaps(a: &[i64; 4], b: &[i64; 4]) -> bool {
+    a[0] <= b[2] && b[0] <= a[2] && a[1] <= b[3] && b[1] <= a[3]
+}
+
+// Squared distance from a point to a box, DBU squared
+fn box_distance(area: &[i64; 4], (x, y): (i64, i64)) -> i64 {
+    let dx = (area[0] - x).max(x - area[2]).max(0);
+    let dy = (area[1] - y).max(y - area[3]).max(0);
+    dx * dx + dy * dy
+}
+
+impl Shape {
+    fn of(design: &Design, line: &EditLine, info: &LineInfo) -> Shape {
+        let placed = |inst: &str| {
+            design
+                .inst(inst)
+                .map(|i| cell_box(design, i))
+                .or(info.at.map(|(x, y)| [x, y, x, y]))
+        };
+        let (cells, nets): (Vec<[i64; 4]>, Vec<String>) = match &line.edit {
+            Edit::Swap { inst, .. } => (placed(inst).into_iter().collect(), Vec::new()),
+            Edit::Resize { inst, .. } => {
+                let nets = design
+                    .inst(inst)
+                    .map(|i| {
+                        crate::graph::signal_pins(design, i)
+                            .map(|p| design.nets[design.pin_net[p]].name.clone())
+                            .collect()
+                    })
+                    .unwrap_or_default();
+                (placed(inst).into_iter().collect(), nets)
+            }
+            Edit::RemoveBuffer { inst, kept_net, .. } => {
+                // the removed cell keeps its place in the design's records
+                let cell = design
+                    .instances
+                    .iter()
+                    .position(|c| &c.name == inst)
+                    .map(|i| cell_box(design, i))
+                    .or(info.at.map(|(x, y)| [x, y, x, y]));
+                (cell.into_iter().collect(), vec![kept_net.clone()])
+            }
+            Edit::InsertBuffer {
+                inst,
+                driving_net,
+                new_net,
+                ..
+            } => (
+                placed(inst).into_iter().collect(),
+                vec![driving_net.clone(), new_net.clone()],
+            ),
+            Edit::Reroute { net } => (Vec::new(), vec![net.clone()]),
+        };
+        let wires = nets.iter().filter_map(|n| net_box(design, n)).collect();
+        Shape { cells, wires }
+    }
+
+    // Distance to a marker from the nearer of the cells and the wires, then
+    // from the cells alone, which parts edits that share a wire.
+    fn distance(&self, marker: (i64, i64)) -> Option<(i64, i64)> {
+        let nearest = |boxes: &[[i64; 4]]| boxes.iter().map(|b| box_distance(b, marker)).min();
+        let cells = nearest(&self.cells);
+        let any = match (cells, nearest(&self.wires)) {
+            (Some(a), Some(b)) => Some(a.min(b)),
+            (a, b) => a.or(b),
+        }?;
+        Some((any, cells.unwrap_or(i64::MAX)))
+    }
 }
 
 pub fn free_name(design: &Design, list_names: &mut HashSet<String>, stem: &str) -> String {
@@ -967,7 +1142,10 @@ mod tests {
             LineInfo {
                 sites: vec!["u0/Y".into()],
                 late: [4.0, 2.0],
-                speedup: [0.5, 0.25],
+                deltas: [
+                    vec![("u0/Y".into(), 4.0, -0.5)],
+                    vec![("u0/Y".into(), 2.0, -0.25)],
+                ],
                 nets: vec!["n1".into()],
                 pins: vec!["u0/Y".into()],
                 at: None,
@@ -975,12 +1153,19 @@ mod tests {
             LineInfo {
                 sites: vec!["u1/Y".into()],
                 late: [3.0, 1.0],
+                deltas: [
+                    vec![("u1/Y".into(), 3.0, 0.0)],
+                    vec![("u1/Y".into(), 1.0, 0.0)],
+                ],
                 ..Default::default()
             },
             LineInfo {
                 sites: vec!["u0/A".into(), "u0/Y".into()],
                 late: [6.0, 3.0],
-                speedup: [1.0, 0.5],
+                deltas: [
+                    vec![("u0/A".into(), -1.0, -1.0), ("u0/Y".into(), 6.0, 0.0)],
+                    vec![("u0/A".into(), -0.5, -0.5), ("u0/Y".into(), 3.0, 0.0)],
+                ],
                 nets: vec!["n0".into(), "n1".into()],
                 pins: vec!["u1/A".into()],
                 at: Some((1000, 0)),
@@ -1002,7 +1187,10 @@ mod tests {
             LineInfo {
                 sites: vec!["u0/A".into(), "u0/Y".into()],
                 late: [10.0, 5.0],
-                speedup: [1.5, 0.75],
+                deltas: [
+                    vec![("u0/Y".into(), 10.0, -0.5), ("u0/A".into(), -1.0, -1.0)],
+                    vec![("u0/Y".into(), 5.0, -0.25), ("u0/A".into(), -0.5, -0.5)],
+                ],
                 nets: vec!["n0".into(), "n1".into()],
                 pins: vec!["u0/Y".into(), "u1/A".into()],
                 at: Some((1000, 0)),
@@ -1081,11 +1269,19 @@ mod tests {
             LineInfo {
                 sites: vec!["u1/Y".into()],
                 late: [12.0, 6.0],
+                deltas: [
+                    vec![("u1/Y".into(), 12.0, 0.0)],
+                    vec![("u1/Y".into(), 6.0, 0.0)],
+                ],
                 ..Default::default()
             },
             LineInfo {
                 sites: vec!["u0/Y".into()],
                 late: [8.0, 4.0],
+                deltas: [
+                    vec![("u0/Y".into(), 8.0, 0.0)],
+                    vec![("u0/Y".into(), 4.0, 0.0)],
+                ],
                 ..Default::default()
             },
         ];
@@ -1198,7 +1394,10 @@ mod tests {
         changes::dry_replay(&design, &lib, &list).unwrap();
         let tree_info = LineInfo {
             sites: vec!["u1/A".into()],
-            speedup: [2.0, 1.5],
+            deltas: [
+                vec![("u1/A".into(), 0.0, -2.0)],
+                vec![("u1/A".into(), 0.0, -1.5)],
+            ],
             ..Default::default()
         };
         let info = vec![
@@ -1206,7 +1405,10 @@ mod tests {
             tree_info,
             LineInfo {
                 sites: vec!["u2/Y".into()],
-                speedup: [1.0, 1.0],
+                deltas: [
+                    vec![("u2/Y".into(), 0.0, -1.0)],
+                    vec![("u2/Y".into(), 0.0, -1.0)],
+                ],
                 ..Default::default()
             },
         ];

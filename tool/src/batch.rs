@@ -60,6 +60,8 @@ struct Budget {
     hold: bool,
     slack: Vec<f64>,
     budget: Vec<f64>,
+    // each endpoint's slack over its spending floor
+    margin: HashMap<usize, f64>,
     loss: Vec<f64>,
     arr: Vec<f64>,
     req: Vec<f64>,
@@ -178,12 +180,17 @@ impl<'a> Tracker<'a> {
                     }
                 }
                 let budget = pin_budgets(graph, &slack, &ends);
+                let margin = ends
+                    .iter()
+                    .map(|(&p, &(now, floor, _))| (p, now - floor))
+                    .collect();
                 budgets.push(Budget {
                     scene: s,
                     corner: scene.corner,
                     hold,
                     slack,
                     budget,
+                    margin,
                     loss: vec![0.0; n],
                     arr: vec![0.0; n],
                     req: vec![0.0; n],
@@ -293,6 +300,83 @@ impl<'a> Tracker<'a> {
         }
     }
 
+    // Loss of the worst path into each endpoint behind the failing pins,
+    // the edit's gains counted with the losses already in the batch, and the
+    // first endpoint whose loss passes its margin. A path into e keeps at
+    // least e's own slack, so that bound needs no pin budget.
+    fn endpoint_losses(
+        &mut self,
+        b: usize,
+        signed: &[(usize, f64)],
+        failing: &[usize],
+    ) -> Option<(usize, f64, f64)> {
+        let graph = self.graph;
+        let budget = &self.budgets[b];
+
+        // arrival of the loss with this edit's gains, where it differs
+        let mut own: HashMap<usize, f64> = HashMap::new();
+        for &(pin, loss) in signed {
+            *own.entry(pin).or_insert(0.0) += loss;
+        }
+        let mut arr: HashMap<usize, f64> = HashMap::new();
+        let mut heap = BinaryHeap::new();
+        let mut queued: HashSet<usize> = HashSet::new();
+        for &pin in own.keys() {
+            if queued.insert(pin) {
+                heap.push(Reverse((graph.rank[pin], pin)));
+            }
+        }
+        while let Some(Reverse((_, v))) = heap.pop() {
+            queued.remove(&v);
+            // the batch's losses before this edit; add() took only its losses
+            let taken = own.get(&v).copied().filter(|&l| l > EPS).unwrap_or(0.0);
+            let prior = budget.loss[v] - taken;
+            let upstream = graph
+                .live_fanin(v)
+                .map(|e| arr.get(&e.from).copied().unwrap_or(budget.arr[e.from]))
+                .fold(None, |m: Option<f64>, x| Some(m.map_or(x, |m| m.max(x))))
+                .unwrap_or(0.0);
+            let value = prior + own.get(&v).copied().unwrap_or(0.0) + upstream;
+            let before = arr.get(&v).copied().unwrap_or(budget.arr[v]);
+            if (value - before).abs() <= EPS && !own.contains_key(&v) {
+                continue;
+            }
+            arr.insert(v, value);
+            for e in graph.live_fanout(v) {
+                if queued.insert(e.to) {
+                    heap.push(Reverse((graph.rank[e.to], e.to)));
+                }
+            }
+        }
+
+        // endpoints behind the failing pins
+        let generation = self.next_generation();
+        let mut stack: Vec<usize> = Vec::new();
+        for &q in failing {
+            if self.stamp[q] != generation {
+                self.stamp[q] = generation;
+                stack.push(q);
+            }
+        }
+        let budget = &self.budgets[b];
+        let mut worst: Option<(usize, f64, f64)> = None;
+        while let Some(v) = stack.pop() {
+            if let Some(&margin) = budget.margin.get(&v) {
+                let loss = arr.get(&v).copied().unwrap_or(budget.arr[v]);
+                if loss > margin + EPS && worst.is_none_or(|(_, l, m)| loss - margin > l - m) {
+                    worst = Some((v, loss, margin));
+                }
+            }
+            for e in graph.live_fanout(v) {
+                if self.stamp[e.to] != generation {
+                    self.stamp[e.to] = generation;
+                    stack.push(e.to);
+                }
+            }
+        }
+        worst
+    }
+
     fn check_electric(&self, effect: &Effect) -> Result<(), Refusal> {
         for (s, scene) in self.floors.scenes.iter().enumerate() {
             for e in &effect.electric[scene.corner] {
@@ -389,29 +473,58 @@ impl<'a> Tracker<'a> {
             changed.extend(sites);
 
             let budget = &self.budgets[b];
+            let mut failing = Vec::new();
             for &q in &changed {
                 if budget.loss[q] <= EPS || budget.budget[q] == f64::INFINITY {
                     continue;
                 }
                 let loss = budget.arr[q] + budget.req[q];
                 if loss > budget.budget[q] + EPS {
-                    let reason = if hold { "hold_floor" } else { "setup_floor" };
-                    let detail = format!(
-                        "{} slack {:.3} estimated loss {:.3} over its budget {:.3}",
-                        self.graph.names[q],
-                        budget.slack[q],
-                        loss,
-                        budget.budget[q].max(0.0)
-                    );
-                    let scene = budget.scene;
-                    self.rollback();
-                    return Err(Refusal {
-                        reason,
-                        scene: Some(scene),
-                        detail,
-                    });
+                    failing.push((q, loss));
                 }
             }
+            let Some(&(q, loss)) = failing.first() else {
+                continue;
+            };
+
+            // A pin's budget pairs the loss of any path through it with the
+            // tightest endpoint behind it. Where the edit also gains on some
+            // of those paths, as a hold pad does beyond the cell whose input
+            // got lighter, the endpoints are judged on their own paths.
+            let signed: Vec<(usize, f64)> = effect.deltas[corner]
+                .iter()
+                .map(|d| (d.pin, if hold { -d.early } else { d.late }))
+                .collect();
+            let mut detail = format!(
+                "{} slack {:.3} estimated loss {:.3} over its budget {:.3}",
+                self.graph.names[q],
+                budget.slack[q],
+                loss,
+                budget.budget[q].max(0.0)
+            );
+            if signed.iter().any(|&(_, l)| l < -EPS) {
+                let pins: Vec<usize> = failing.iter().map(|&(p, _)| p).collect();
+                match self.endpoint_losses(b, &signed, &pins) {
+                    None => continue,
+                    Some((e, loss, margin)) => {
+                        detail = format!(
+                            "{} slack {:.3} estimated loss {:.3} over its margin {:.3}",
+                            self.graph.names[e],
+                            self.budgets[b].slack[e],
+                            loss,
+                            margin.max(0.0)
+                        )
+                    }
+                }
+            }
+            let reason = if hold { "hold_floor" } else { "setup_floor" };
+            let scene = self.budgets[b].scene;
+            self.rollback();
+            return Err(Refusal {
+                reason,
+                scene: Some(scene),
+                detail,
+            });
         }
 
         if !keep {

@@ -403,13 +403,6 @@ impl Effect {
         self.deltas[SLOW].iter().map(|d| d.late).fold(0.0, f64::max)
     }
 
-    pub fn speedup(&self, corner: usize) -> f64 {
-        self.deltas[corner]
-            .iter()
-            .map(|d| -d.early)
-            .fold(0.0, f64::max)
-    }
-
     pub fn sites(&self) -> Vec<usize> {
         let mut pins: Vec<usize> = self.deltas.iter().flatten().map(|d| d.pin).collect();
         pins.sort_unstable();

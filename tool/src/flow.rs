@@ -2,6 +2,7 @@
 // flow.rs : recovery run, ECO rounds and replay
 // ----------------------------------------------------------------------------
 
+use std::cell::RefCell;
 use std::collections::{BTreeMap, HashMap, HashSet};
 use std::fs;
 use std::path::{Path, PathBuf};
@@ -28,8 +29,9 @@ use crate::timing;
 use crate::tree::{self, TreeContext, TreeSettings};
 use crate::{Failure, Result};
 
-// A DRC marker this close to a structural edit is blamed on it, um.
-const MARKER_RADIUS_UM: f64 = 2.0;
+// A new or resized cell this close to a cell whose pin lost access is
+// taken to block it, um.
+const BLOCKING_RADIUS_UM: f64 = 2.0;
 // Pins within this much of an endpoint's slack lie on its worst paths, ps.
 const CRITICAL_MARGIN: f64 = 3.0;
 const BACKOFF_TRIES: usize = 3;
@@ -725,16 +727,52 @@ impl Verdict {
     }
 }
 
-fn near_markers(eco: &Eco, info: &[LineInfo], radius: i64) -> usize {
-    eco.issues
-        .violations
-        .iter()
-        .filter(|&&(x, y)| {
-            info.iter().any(|i| {
-                i.at.is_some_and(|(ax, ay)| (ax - x).abs() <= radius && (ay - y).abs() <= radius)
-            })
-        })
-        .count()
+// DRC violations of the start, from a session that writes the start again
+// with no edit and checks it as it checks a round. It runs only once a
+// routed list shows violations, and once a run.
+struct StartRoute {
+    dir: PathBuf,
+    dbu: i64,
+    header: Header,
+    violations: Option<usize>,
+}
+
+impl StartRoute {
+    fn violations(&mut self, settings: &Settings, times: &mut Times) -> Result<usize> {
+        if let Some(count) = self.violations {
+            return Ok(count);
+        }
+        make_dir(&self.dir)?;
+        let path = self.dir.join("changes.tsv");
+        changes::write(&path, &ChangeList::new(self.header.clone(), Vec::new()))?;
+        let done = eco(settings, &path, &self.dir.join("eco"), true, None, self.dbu)?;
+        times.routing += done.routing_seconds();
+        times.extraction += done.number("seconds_extract");
+        let count = done.number("route_violations") as usize;
+        eprintln!("reclaim: the start has {} DRC violations", count);
+        self.violations = Some(count);
+        Ok(count)
+    }
+
+    // A routed result's routing issues, with the start's count where the
+    // result has any violation to compare
+    fn issues(
+        &mut self,
+        settings: &Settings,
+        eco_run: &Eco,
+        times: &mut Times,
+    ) -> Result<RouteIssues> {
+        let mut issues = eco_run.issues.clone();
+        if eco_run.number("route_violations") > 0.0 || !issues.violations.is_empty() {
+            issues.start_violations = self.violations(settings, times)?;
+        }
+        Ok(issues)
+    }
+}
+
+// Violations, opens aside, that a routed result has beyond the start's
+fn new_violations(eco_run: &Eco, issues: &RouteIssues) -> usize {
+    (eco_run.number("route_violations") as usize).saturating_sub(issues.start_violations)
 }
 
 // What a reroute with no edit may move in each scene: one endpoint's setup
@@ -1017,7 +1055,9 @@ struct State<'a> {
     declines: Vec<Decline>,
     declined_options: HashSet<(String, String)>,
     declined_removals: HashSet<String>,
-    declined_pads: HashSet<String>,
+    // endpoints that get no pad, and pad options declined for an endpoint
+    declined_pads: RefCell<HashSet<String>>,
+    declined_pad_options: HashSet<(String, String)>,
     retries: HashMap<String, u32>,
     groups: Groups,
     // driver pins of the rebuilt trees still waiting for a batch
@@ -1326,15 +1366,14 @@ impl State<'_> {
             }
             return;
         }
-        let (option, endpoint) = match option.split_once(" for ") {
-            Some((o, e)) => (o, Some(e)),
-            None => (option, None),
-        };
-        if let (Pass::Pads, Some(endpoint)) = (pass, endpoint) {
-            if option.starts_with("insert_buffer") {
-                self.declined_pads.insert(endpoint.to_string());
-                return;
+        if let (Pass::Pads, Some((kind, endpoint))) = (pass, option.split_once(" for ")) {
+            if kind.starts_with("insert_buffer") {
+                self.declined_pads.borrow_mut().insert(endpoint.to_string());
+            } else {
+                self.declined_pad_options
+                    .insert((candidate_label.to_string(), option.to_string()));
             }
+            return;
         }
         if option.starts_with("remove_") {
             self.declined_removals.insert(candidate_label.to_string());
@@ -1368,7 +1407,7 @@ impl State<'_> {
             }
         }
         need.into_iter()
-            .filter(|(pin, _)| !self.declined_pads.contains(pin))
+            .filter(|(pin, _)| !self.declined_pads.borrow().contains(pin))
             .collect()
     }
 
@@ -1391,6 +1430,7 @@ impl State<'_> {
             };
             let cone = est.graph.fanin_cone(&[pin]);
             let mut mine: Vec<Candidate> = Vec::new();
+            let mut tried = false;
 
             // slower options within three cells of the endpoint
             let mut cells: Vec<usize> = Vec::new();
@@ -1422,7 +1462,14 @@ impl State<'_> {
                         .filter(|d| cone[d.pin] && est.design.pins[d.pin].inst == Some(cell))
                         .map(|d| d.early)
                         .fold(f64::NEG_INFINITY, f64::max);
-                    if gain >= pad {
+                    if gain < pad {
+                        continue;
+                    }
+                    let label = format!("{} for {}", option.label(est), endpoint);
+                    let name = est.design.instances[cell].name.clone();
+                    if self.declined_pad_options.contains(&(name, label)) {
+                        tried = true;
+                    } else {
                         mine.push(option_candidate(est, option, info));
                     }
                 }
@@ -1489,7 +1536,11 @@ impl State<'_> {
                     }
                 }
             }
-            if mine.is_empty() {
+            // An endpoint whose every pad was declined on its own row is
+            // not declined again.
+            if mine.is_empty() && tried {
+                self.declined_pads.borrow_mut().insert(endpoint.clone());
+            } else if mine.is_empty() {
                 declines.push(
                     Decline::new(&endpoint, "pad", "setup_floor")
                         .at("-", format!("no option or buffer gains {:.3} ps", pad)),
@@ -1566,7 +1617,7 @@ impl State<'_> {
             }
             for row in &rows {
                 if row.option == "pad" {
-                    self.declined_pads.insert(row.object.clone());
+                    self.declined_pads.borrow_mut().insert(row.object.clone());
                 }
             }
             self.declines.extend(rows);
@@ -1819,7 +1870,7 @@ struct Backed {
 fn back_off(
     state: &mut State,
     pool: &mut Pool,
-    eco_run: &Eco,
+    route: &RouteIssues,
     list: &ChangeList,
     info: &[LineInfo],
     timing: Vec<SceneTiming>,
@@ -1829,7 +1880,7 @@ fn back_off(
     let mut current = list.clone();
     let mut current_info = info.to_vec();
     let mut timing = timing;
-    let radius = (MARKER_RADIUS_UM * state.start.dbu as f64) as i64;
+    let radius = (BLOCKING_RADIUS_UM * state.start.dbu as f64) as i64;
     make_dir(dir)?;
 
     for attempt in 0..BACKOFF_TRIES {
@@ -1864,7 +1915,7 @@ fn back_off(
         )
         .with_overlay([&overlay[SLOW], &overlay[FAST]]);
         let issues = if attempt == 0 {
-            eco_run.issues.clone()
+            route.clone()
         } else {
             RouteIssues::default()
         };
@@ -2058,6 +2109,12 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
     };
     let protection = Protection::find(&start.design, &start.library, &patterns);
     let protected = protected_file(&folder, &start.design, &protection)?;
+    let mut start_route = StartRoute {
+        dir: folder.join("start").join("drc"),
+        dbu: start.design.dbu,
+        header: header.clone(),
+        violations: None,
+    };
 
     // A run whose guard proves smaller than the noise measured after its
     // final replay runs once more from the start with the guard raised.
@@ -2082,6 +2139,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
             timers,
             Setup {
                 header: &header,
+                start_route: &mut start_route,
                 noise: noise.clone(),
                 guards,
                 start_rc: &start_rc,
@@ -2162,6 +2220,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
 
 struct Setup<'a> {
     header: &'a Header,
+    start_route: &'a mut StartRoute,
     noise: Option<Noise>,
     guards: floors::Guards,
     start_rc: &'a Parasitics,
@@ -2205,9 +2264,9 @@ fn recover(
         &scene_refs,
         &limits,
     );
-    let radius = (MARKER_RADIUS_UM * start.design.dbu as f64) as i64;
     let protected = setup.protected;
     let header = setup.header;
+    let start_route = setup.start_route;
 
     let mut state = State {
         settings,
@@ -2228,7 +2287,8 @@ fn recover(
         info: Vec::new(),
         declined_options: HashSet::new(),
         declined_removals: HashSet::new(),
-        declined_pads: HashSet::new(),
+        declined_pads: RefCell::new(HashSet::new()),
+        declined_pad_options: HashSet::new(),
         retries: HashMap::new(),
         groups: Groups::default(),
         tree_drivers: None,
@@ -2302,7 +2362,8 @@ fn recover(
             &allowance(&state.floors, state.noise.as_ref()),
             &blame,
         );
-        verdict.route = near_markers(&round_eco, &info, radius);
+        let round_issues = start_route.issues(settings, &round_eco, times)?;
+        verdict.route = new_violations(&round_eco, &round_issues);
         verdict.protected_changed = round_eco.protected_changed();
         verdict.route += round_eco.placement_fault();
         eprintln!(
@@ -2324,7 +2385,7 @@ fn recover(
         let backed = back_off(
             &mut state,
             &mut round_pool,
-            &round_eco,
+            &round_issues,
             &list,
             &info,
             timing.clone(),
@@ -2357,9 +2418,8 @@ fn recover(
         )?,
     };
     let mut measured = None;
-    let mut baseline = None;
     if !delivered.lines.is_empty() {
-        let (noise, violations) = measure_noise(
+        let noise = measure_noise(
             settings,
             &start_pairs,
             &delivered,
@@ -2372,25 +2432,21 @@ fn recover(
         );
         state.floors.take_noise(&noise);
         measured = Some(noise);
-        baseline = Some(violations);
     }
     let judge_final =
-        |state: &State, eco_run: &Eco, timing: &[SceneTiming], info: &[LineInfo]| -> Verdict {
+        |state: &State, eco_run: &Eco, timing: &[SceneTiming], issues: &RouteIssues| -> Verdict {
             let noise = measured.as_ref().or(state.noise.as_ref());
             let mut verdict = judge_replay(
                 &state.floors,
                 timing,
                 &setup_allowance(&state.floors, noise),
             );
-            verdict.route = match baseline {
-                Some(base) => (eco_run.number("route_violations") as usize).saturating_sub(base),
-                None => near_markers(eco_run, info, radius),
-            };
+            verdict.route = new_violations(eco_run, issues) + eco_run.placement_fault();
             verdict.protected_changed = eco_run.protected_changed();
-            verdict.route += eco_run.placement_fault();
             verdict
         };
-    let mut verdict = judge_final(&state, &final_eco, &final_timing, &info);
+    let final_issues = start_route.issues(settings, &final_eco, times)?;
+    let mut verdict = judge_final(&state, &final_eco, &final_timing, &final_issues);
     let mut status = Status::Passed;
     if !verdict.accepted.is_empty() {
         eprintln!(
@@ -2408,7 +2464,7 @@ fn recover(
         let backed = back_off(
             &mut state,
             &mut repair_pool,
-            &final_eco,
+            &final_issues,
             &delivered,
             &info,
             final_timing.clone(),
@@ -2427,7 +2483,8 @@ fn recover(
                 protected,
                 times,
             )?;
-            let again = judge_final(&state, &e, &t, &backed.info);
+            let issues = start_route.issues(settings, &e, times)?;
+            let again = judge_final(&state, &e, &t, &issues);
             if again.passes() {
                 delivered = l;
                 final_eco = e;
@@ -2446,9 +2503,20 @@ fn recover(
                 .clone()
                 .map(|(l, _)| l)
                 .unwrap_or_else(|| ChangeList::new(header.clone(), Vec::new()));
-            let kept: HashSet<String> = fallback.lines.iter().map(backoff::line_object).collect();
+            // a line already declined, by the repair for one, keeps its one row
+            let mut kept: HashSet<(String, String)> = fallback
+                .lines
+                .iter()
+                .map(|l| (backoff::line_object(l), backoff::line_option(l)))
+                .collect();
+            kept.extend(
+                state
+                    .declines
+                    .iter()
+                    .map(|d| (d.object.clone(), d.option.clone())),
+            );
             for line in &delivered.lines {
-                if !kept.contains(&backoff::line_object(line)) {
+                if !kept.contains(&(backoff::line_object(line), backoff::line_option(line))) {
                     state.declines.push(
                         Decline::new(
                             &backoff::line_object(line),
@@ -2523,15 +2591,14 @@ fn recover(
 }
 
 // Reroutes the nets of a list with no edit and compares every scene's
-// endpoints with the start's; also gives the DRC count of that reroute,
-// which stands for the start's.
+// endpoints with the start's.
 fn measure_noise(
     settings: &Settings,
     start: &[(Scene, SceneTiming)],
     list: &ChangeList,
     dir: &Path,
     times: &mut Times,
-) -> Result<(Noise, usize)> {
+) -> Result<Noise> {
     make_dir(dir)?;
     let path = dir.join("changes.tsv");
     changes::write(&path, list)?;
@@ -2554,7 +2621,7 @@ fn measure_noise(
     let mut noise = Noise::measure(start, &after, &path.to_string_lossy(), nets.len());
     noise.nets = nets;
     write_file(&dir.join("noise.json"), &noise.to_json())?;
-    Ok((noise, done.number("route_violations") as usize))
+    Ok(noise)
 }
 
 fn replay_and_time(
