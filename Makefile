@@ -87,8 +87,19 @@ signoff-result-full: result-full
 	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim \
 	  --out $(SIGNOFF_OUT)/imgpipe-reclaim
 
-# Every full-size result from committed files
-results: signoff-start-full baseline-full reclaim-full signoff-result-full noise-full
+# Reduced start with LVT and with SLVT named first, judged like the start
+.PHONY: vt-order
+vt-order:
+	scripts/vt_order.sh "LVT RVT SLVT" & scripts/vt_order.sh "SLVT RVT LVT" & wait
+	for first in LVT SLVT; do \
+	  signoff run signoff/imgpipe_ci.toml --only timing,power,placement,routing -j $(SIGNOFF_CORES) \
+	    -D run=$(abspath build/imgpipe/vt-$$first/results/asap7/imgpipe_ci/base) \
+	    -D start=$(abspath build/imgpipe/vt-$$first/results/asap7/imgpipe_ci/base) -D stage=vt-$$first \
+	    --out $(SIGNOFF_OUT)/imgpipe_ci-vt-$$first || exit 1; \
+	done
+
+# Every full-size result from committed files, and the Vt-order comparison
+results: signoff-start-full baseline-full reclaim-full signoff-result-full noise-full vt-order
 
 # ============================================================================
 # Tests and CI

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     set role rest
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$iterm ne "NULL" && $net ne "NULL" && [llength [$net getBTerms]]} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
         set role port_buffer
       }
     }
