@@ -6,11 +6,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 proc baseline_report {label} {
   puts "baseline: $label"
-  foreach corner $::env(CORNERS) {
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -corner $corner -digits 1
-  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
   report_power -corner slow
 }
 
@@ -49,43 +47,30 @@ repair_timing -recover_power 100 -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets of changed cells
-# A flavor swap keeps every pin, so only resized or moved cells lose the
-# wires on their nets.
-set swapped 0
-set moved 0
-set destroyed 0
+# ECO route
+# The detailed router does not repair a routed block in place here: with the
+# old wires kept it stopped with shorts everywhere. Every signal wire goes, the
+# global routes stay, and the detailed router runs as in the flow.
+global_route -end_incremental
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
-  }
-  lassign [dict get $before $name] master location orient
-  set new_master [[$inst getMaster] getName]
-  if {$new_master ne $master} {
-    incr swapped
-  }
-  set same_footprint [expr {[string map {_SL "" _L "" _R ""} $new_master] eq [string map {_SL "" _L "" _R ""} $master]}]
-  if {$same_footprint && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-    continue
-  }
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+  if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    incr changed
   }
 }
-puts "baseline: $swapped cells changed, $moved resized or moved, $destroyed nets to reroute"
-
-# ECO route
-global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "baseline: $changed cells changed, $destroyed nets to route again"
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/6_0_baseline_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
