@@ -244,7 +244,8 @@ name         instance name
 master       master name
 x, y         placement location in DBU (lower-left corner, as in DEF)
 orient       orientation (R0, MX, MY, R180, ...)
-status       PLACED, FIRM, LOCKED, FIXED, COVER or NONE
+status       PLACED, FIRM, LOCKED, FIXED, COVER or NONE (NONE also
+             stands for UNPLACED and SUGGESTED)
 dont_touch   1 if marked dont_touch in the database
 class        CORE, BLOCK, TAP, FILL, TIE, PAD, ENDCAP or OTHER (from LEF)
 width        master width in DBU
@@ -522,12 +523,39 @@ the rerouted set is held, and with ``none`` nothing is. A held net's wire
 is detached, its segments, vias and patches stand in as special wiring,
 its guides are set aside and the net is marked special, so the detailed
 router neither moves nor routes it. The wire and guides are put back after
-the route, so a held wire is unchanged by construction. The stored pin
-access of every instance is cleared before the route, because the router
-otherwise crashes on a mix of old and new access points. A pin that the
+the route, so a held wire is unchanged by construction. A pin that the
 router cannot reach (DRT-1231) has its net released and routed again, up to
 ``RECLAIM_ROUTE_RETRIES`` times. Every protected net is compared with the
 start afterwards, whether held or not.
+
+The router cannot move a held wire or a placed pin, and it does not report
+a pin shape of a new or resized cell that the legalizer put under a held
+wire of another net (ASAP7's XNOR2x1 has its A pin on M2, for example). Such
+overlaps are listed as ``blocked_pins`` before the route. The router also
+misses corner and end-of-line spacing between its own patches and the vias
+of held wires. The delivered database is therefore checked again after the
+held wires are put back (below), and its markers, not the router's, are the
+session's violations.
+
+A new, resized or swapped instance has no valid pin access, and the router
+crashes writing access points back when it meets one. Each such instance
+takes the pin access index and preferred access points of an unchanged
+instance of its access class (master, orientation and the origin's offset
+to the preferred tracks of its pin layers and the layer above), and the
+router runs with ``-no_pin_access``. A swapped cell keeps its wires and
+guides, so it takes the access point at the place of its old one, which
+some unchanged instance of the class must use. Where an instance has no
+such peer, or has a pin on a net with a non-default rule, the stored pin
+access of every instance is cleared and the router computes it afresh.
+
+The check runs ``drt::check_drc`` over the whole die in a fresh OpenROAD
+session on the written database, with ``RECLAIM_THREADS`` threads. The
+checker reports false markers where a tile's edge parts a via from its
+wire, so it runs twice, with the global-route cells set to tiles of 63 and
+79 rows, and a marker is kept only when the other pass has one of the same
+type, layer and sources that touches it. A check that exits, leaves no
+report, or whose report holds an unread line or another number of markers
+than the checker counted, fails the session with exit code 1.
 
 The outputs are listed in the table below.
 
@@ -538,7 +566,8 @@ design.odb      routed database, written before extraction
 design.def      DEF of the same
 design.v        Verilog netlist without fill, tap and end-cap cells
 CORNER.spef     one SPEF for each corner of ``RECLAIM_SPEF_CORNERS``
-drc.rpt         detailed router's violation report
+drc.rpt         markers of the check of the delivered database, in the router's format
+route.rpt       detailed router's own violation report
 eco.tsv         ``key`` and ``value`` rows, listed below
 ==============  ============================================================
 
@@ -557,21 +586,30 @@ check_placement         ``ok`` or ``fail:`` and the message
 nets_rerouted           nets whose wires were destroyed and routed
 rerouted_nets           their names, as a Tcl list
 nets_held               nets held during the route
+blocked_pins            pins of changed cells on held metal of another net, as a Tcl list
+                        of ``{INST/PIN net held_net layer x0 y0 x1 y1}`` (DBU)
+pin_access_copied       new or resized instances given a peer's pin access
 pin_access_cleared      1 where the stored pin access was cleared
 access_retries          reroutes after DRT-1231
 nets_rerouted_extra     nets added by those reroutes
 nets_ripped             nets unrouted by the incremental router itself, then routed again
-route_violations        violations in ``drc.rpt``
+router_violations       violations in ``route.rpt``
+route_violations        markers in ``drc.rpt``
+drc_markers             the same markers as a Tcl list of
+                        ``{type layer x0 y0 x1 y1 {source ...}}``, boxes in DBU and each
+                        source as the checker names it (``net:NAME``)
 nets_unrouted           rerouted nets left without a wire (must be empty)
 protected_nets          protected nets compared
 protected_changed       protected nets whose wire differs from the start
 protected_changed_nets  their names
-seconds_PHASE           time of ``read``, ``edit``, ``legalize``, ``route``, ``write``, ``extract``
+seconds_PHASE           time of ``read``, ``edit``, ``legalize``, ``route``, ``write``,
+                        ``check``, ``extract``
 ======================  ==================================================================
 
 The session exits with 0 when the outputs are written, 5 when the list
 does not replay (the message begins ``reclaim-eco: line N:``), 2 for a
-missing setting or file and 1 when legalization or routing fails. Rules
+missing setting or file and 1 when legalization, routing or the check of
+the routed database fails. Rules
 indices that repeat share one extraction; a second index extracts again,
 which has not been run with a rules file of several corners.
 
@@ -624,12 +662,13 @@ final_replay       dropped when the final replay failed its floors
 
 ``summary.json`` and ``summary.txt`` hold the same figures: leakage of
 standard cells at the typical corner by Vt flavor before and after, macro
-leakage apart, setup WNS and TNS and worst hold slack and hold violation
-count per scene before and after, slew, capacitance and fanout violation
-counts, total cell area, edits by kind, declines by reason, rounds run,
-guards used, time per phase (own work, routing, extraction), and the setup
-endpoints that the final judgement accepted as reroute noise (section
-17.1). Its JSON keys are listed in section 11.
+leakage apart, setup WNS (the least setup slack, also where it is
+positive) and TNS and worst hold slack and hold violation count per scene
+before and after, slew, capacitance and fanout violation counts, total
+cell area, edits by kind, declines by reason, rounds run, guards used,
+time per phase (own work, routing, extraction), and the setup endpoints
+that the final judgement accepted as reroute noise (section 17.1). Its
+JSON keys are listed in section 11.
 
 10 Commands and exit codes
 ==========================
@@ -704,7 +743,8 @@ taken from the timing dump (section 5.2) and the endpoint dump (section
 ===================  ====================================================================
 Key                  Meaning
 ===================  ====================================================================
-setup_wns            least setup slack over the endpoints, 0 when none is negative
+setup_wns            least setup slack over the endpoints, positive or not, 0 when none
+                     has a setup check
 setup_tns            sum of the negative setup slacks
 hold_worst           least hold slack over the endpoints, 0 when none has a hold check
 hold_violations      endpoints with negative hold slack
@@ -1239,7 +1279,8 @@ netlist      instances, masters or connections that differ from the      2     t
 SPEF         a loaded signal net of the database (one with a driver and  2     corner, first missing net and count
              a load) missing from a corner's SPEF
 SPEF         a missing or unsupported ``*T_UNIT``, ``*C_UNIT`` or        2     corner and header line
-             ``*R_UNIT``, or a design name other than the top
+             ``*R_UNIT`` (NS or PS, PF or FF, OHM or KOHM), or a
+             missing ``*DESIGN`` or one other than the database's block
 SDC          a command that the timer rejects, or an object that it      2     mode, file and line
              does not find
 SDC          an early or late derate on cells or nets missing, or below  3     scene, kind and the value found
@@ -1248,8 +1289,11 @@ SDC          a macro instance without a derate of at least               3     s
              ``derate.macro``
 database     a file that OpenROAD cannot read, or a top other than       2     the worker's message
              ``design.top``
-database     a signal net with two or more pins and no routed wire (a    2     first net and count
-             database without routing), or a cell not placed
+database     a cell other than fill, tap or end-cap whose status is      2     first instance and count
+             NONE (a database without placement)
+database     a net other than power, ground or special that joins two    2     first net and count
+             or more pins and has neither wire nor via (a database
+             without routing)
 dont_use     ``protect.dont_use`` leaves no master that a cell option,   2     the patterns
              a rebuilt tree or a hold pad could choose
 change list  unknown version, the fingerprint of another start, or a     5     line number and field

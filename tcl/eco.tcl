@@ -12,6 +12,10 @@ source [file join $script_dir canonical.tcl]
 
 namespace eval eco {
   variable report [dict create]
+  variable held_bins [dict create]
+  variable pin_levels [dict create]
+  variable remastered [dict create]
+  variable old_access [dict create]
   variable phases {}
   variable phase_start 0
   variable outputs {}
@@ -315,6 +319,67 @@ proc eco::wire_shapes {wire} {
   return $shapes
 }
 
+# Held metal in bins of 2 um, for the blocked-pin test
+proc eco::keep_held {name layer box} {
+  variable held_bins
+  lassign $box x0 y0 x1 y1
+  set layer_name [$layer getName]
+  for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+    for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+      dict lappend held_bins [list $layer_name $bx $by] [list $name {*}$box]
+    }
+  }
+}
+
+# Pins of the named cells that touch held metal of another net. The router
+# can move neither, so each is a short that only backing off the edit mends.
+proc eco::blocked_pins {names} {
+  variable held_bins
+  set block [ord::get_db_block]
+  set found {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set own [expr {$net eq "NULL" ? "" : [$net getName]}]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set x0 [$rect xMin]
+        set y0 [$rect yMin]
+        set x1 [$rect xMax]
+        set y1 [$rect yMax]
+        for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+          for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+            set key [list [$layer getName] $bx $by]
+            if {![dict exists $held_bins $key]} {
+              continue
+            }
+            foreach item [dict get $held_bins $key] {
+              lassign $item other hx0 hy0 hx1 hy1
+              if {$other eq $own || $hx0 > $x1 || $hx1 < $x0 || $hy0 > $y1 || $hy1 < $y0} {
+                continue
+              }
+              lappend found [list [$inst getName]/[[$iterm getMTerm] getName] $own $other \
+                               [$layer getName] [expr {max($x0, $hx0)}] [expr {max($y0, $hy0)}] \
+                               [expr {min($x1, $hx1)}] [expr {min($y1, $hy1)}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Holds nets for the router: each wire is detached and its shapes stand in
 # as special wiring, which the router neither moves nor routes.
 proc eco::hold {names} {
@@ -335,9 +400,17 @@ proc eco::hold {names} {
       if {[lindex $shape 0] eq "box"} {
         lassign $shape kind layer box
         odb::dbSBox_create $swire $layer {*}$box NONE
+        keep_held $name $layer $box
       } else {
         lassign $shape kind via x y
         odb::dbSBox_create $swire $via $x $y NONE
+        foreach part [$via getBoxes] {
+          set layer [$part getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            keep_held $name $layer [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                                      [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        }
       }
     }
     # The router stops on guides of a special net (DRT-0218), so they are
@@ -380,10 +453,197 @@ proc eco::release {held} {
   }
 }
 
-# A swapped or new instance has no pin access index while the others keep
-# the start's, and the router then crashes writing access points back
-# (dbITerm::setAccessPoint). Clearing every index and catalog makes it
-# compute pin access afresh for all instances.
+# Track spacings that set an instance's pin access class: the preferred
+# direction patterns of each routing layer, as {level axis spacing}
+proc eco::track_spacings {} {
+  set spacings {}
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    set layer [$grid getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getDirection] eq "VERTICAL"} {
+      for {set k 0} {$k < [$grid getNumGridPatternsX]} {incr k} {
+        lappend spacings [list [$layer getRoutingLevel] x [lindex [$grid getGridPatternX $k] 2]]
+      }
+    } else {
+      for {set k 0} {$k < [$grid getNumGridPatternsY]} {incr k} {
+        lappend spacings [list [$layer getRoutingLevel] y [lindex [$grid getGridPatternY $k] 2]]
+      }
+    }
+  }
+  return [lsort -unique $spacings]
+}
+
+# Highest routing level of a master's signal pins
+proc eco::pin_level {master} {
+  set level 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          set level [expr {max($level, [$layer getRoutingLevel])}]
+        }
+      }
+    }
+  }
+  return $level
+}
+
+# The router's pin access class of an instance: master, orientation and the
+# origin's offset to the tracks of the pin layers and the layer above
+proc eco::access_class {inst spacings} {
+  variable pin_levels
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $pin_levels $name]} {
+    dict set pin_levels $name [pin_level $master]
+  }
+  set top [expr {[dict get $pin_levels $name] + 1}]
+  lassign [$inst getOrigin] x y
+  set key [list $name [$inst getOrient]]
+  foreach item $spacings {
+    lassign $item level axis spacing
+    if {$level <= $top} {
+      lappend key [expr {$axis eq "x" ? $x % $spacing : $y % $spacing}]
+    }
+  }
+  return $key
+}
+
+# Preferred access points of a cell before its master changes, as
+# {pin x y layer}
+proc eco::keep_access {name} {
+  variable old_access
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [dict exists $old_access $name]} {
+    return
+  }
+  set points {}
+  foreach iterm [$inst getITerms] {
+    foreach point [$iterm getPrefAccessPoints] {
+      lappend points [list [[$iterm getMTerm] getName] {*}[$point getPoint] [[$point getLayer] getName]]
+    }
+  }
+  dict set old_access $name $points
+}
+
+# Signal pins of an instance that have a net
+proc eco::connected_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A swapped, resized or new instance has no valid pin access, and the router
+# crashes writing access points back when it meets one. Each takes the
+# access of an unchanged instance of its class instead, so the router can
+# skip pin access. Returns the number of instances given access, or -1 where
+# one has no peer, a swapped cell's old access point has no peer using the
+# same place, or a pin is on a net with a non-default rule.
+proc eco::copy_pin_access {} {
+  variable pin_levels
+  variable remastered
+  variable old_access
+  set pin_levels [dict create]
+  set block [ord::get_db_block]
+  if {[llength [$block getAccessPoints]] == 0} {
+    return -1
+  }
+  set spacings [track_spacings]
+  set peers [dict create]
+  set places [dict create]
+  set needed {}
+  foreach inst [$block getInsts] {
+    set pins [connected_pins $inst]
+    if {$pins eq {}} {
+      continue
+    }
+    set key [access_class $inst $spacings]
+    if {[$inst getPinAccessIdx] < 0 || [dict exists $remastered [$inst getName]]} {
+      lappend needed $inst $key $pins
+      continue
+    }
+    foreach iterm $pins {
+      set term [[$iterm getMTerm] getName]
+      if {[$iterm getPrefAccessPoints] eq {}} {
+        continue
+      }
+      if {![dict exists $peers $key $term]} {
+        dict set peers $key $term [list [$inst getPinAccessIdx] $iterm]
+      }
+      foreach point [$iterm getPrefAccessPoints] {
+        set place [list $key $term {*}[$point getPoint] [[$point getLayer] getName]]
+        if {![dict exists $places $place]} {
+          dict set places $place $point
+        }
+      }
+    }
+  }
+
+  set indices {}
+  set pin_copies {}
+  foreach {inst key pins} $needed {
+    set index ""
+    foreach iterm $pins {
+      set term [[$iterm getMTerm] getName]
+      if {[[$iterm getNet] getNonDefaultRule] ne "NULL" || ![dict exists $peers $key $term]} {
+        return -1
+      }
+      lassign [dict get $peers $key $term] peer_index peer
+      set points [$peer getPrefAccessPoints]
+
+      # A swapped cell keeps its wires and guides, so it keeps the places of
+      # its access points, which a peer must use as well
+      set name [$inst getName]
+      if {[dict exists $remastered $name] && [dict get $remastered $name] eq "swap"} {
+        set points {}
+        foreach old [dict get $old_access $name] {
+          lassign $old old_term x y layer
+          if {$old_term ne $term} {
+            continue
+          }
+          if {![dict exists $places [list $key $term $x $y $layer]]} {
+            return -1
+          }
+          lappend points [dict get $places [list $key $term $x $y $layer]]
+        }
+        if {$points eq {}} {
+          return -1
+        }
+      }
+
+      if {$index ne "" && $peer_index != $index} {
+        return -1
+      }
+      set index $peer_index
+      lappend pin_copies $iterm $points
+    }
+    lappend indices $inst $index
+  }
+  foreach {inst index} $indices {
+    $inst setPinAccessIdx $index
+  }
+  foreach {iterm points} $pin_copies {
+    $iterm clearPrefAccessPoints
+    foreach point $points {
+      $iterm setAccessPoint [$point getMPin] $point
+    }
+  }
+  return [expr {[llength $needed] / 3}]
+}
+
+# Where an instance has no peer, every index and catalog is cleared and the
+# router computes pin access afresh for all instances.
 proc eco::clear_pin_access {} {
   set block [ord::get_db_block]
   set fresh 0
@@ -419,6 +679,111 @@ proc eco::clear_pin_access {} {
     odb::dbAccessPoint_destroy $point
   }
   return 1
+}
+
+# Markers of a DRC report in the router's format, as
+# {type layer x0 y0 x1 y1 sources} in DBU
+proc eco::read_markers {path dbu} {
+  if {![file exists $path]} {
+    error "no report $path"
+  }
+  set channel [open $path r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set markers {}
+  set type ""
+  set sources {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^srcs: (.*)$} $line -> text]} {
+      set sources [lsort [regexp -all -inline {\S+} $text]]
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      lappend markers [list $type $layer {*}$box $sources]
+    } elseif {$line ne "" && ![string match comment:* $line]} {
+      error "unread line in $path: $line"
+    }
+  }
+  return $markers
+}
+
+# DRC of a written database in a fresh OpenROAD session, with the wires as
+# they are delivered. The checker reports false markers where a tile's edge
+# parts a via from its wire, so it runs with tiles of two sizes and only the
+# markers seen in both are kept. Any failure stops the session.
+proc eco::check_routes {odb report threads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set script [file tempfile script_path reclaim-drc.tcl]
+  puts $script [subst -nocommands {
+    read_db "$odb"
+    set_thread_count $threads
+    set block [ord::get_db_block]
+    set grid [\$block getGCellGrid]
+    if {\$grid eq "NULL"} {
+      set grid [odb::dbGCellGrid_create \$block]
+    }
+    set die [\$block getDieArea]
+    foreach {name rows} {first 63 second 79} {
+      set step [expr {\$rows * $row_height / 7}]
+      \$grid resetGrid
+      \$grid addGridPatternX [\$die xMin] [expr {[\$die dx] / \$step}] \$step
+      \$grid addGridPatternY [\$die yMin] [expr {[\$die dy] / \$step}] \$step
+      drt::check_drc -output_file "$report.\$name" -marker_name reclaim_\$name
+      puts "reclaim-drc: \$name [[\$block findMarkerCategory reclaim_\$name] getMarkerCount]"
+    }
+  }]
+  close $script
+  set log [file join [file dirname $report] check.log]
+  set failed [catch {exec openroad -no_splash -exit $script_path >& $log} message]
+  file delete $script_path
+  set channel [open $log r]
+  set text [read $channel]
+  close $channel
+  if {$failed} {
+    error "DRC check exited: $message; see $log"
+  }
+  set passes {}
+  foreach name {first second} {
+    if {![regexp "reclaim-drc: $name (\\d+)" $text -> count]} {
+      error "DRC check gave no $name count; see $log"
+    }
+    set markers [read_markers $report.$name $dbu]
+    if {[llength $markers] != $count} {
+      error "DRC check: $report.$name holds [llength $markers] markers, the checker counted $count"
+    }
+    lappend passes $markers
+    file delete $report.$name
+  }
+
+  lassign $passes first second
+  set kept {}
+  foreach marker $first {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    foreach other $second {
+      lassign $other type2 layer2 u0 v0 u1 v1 sources2
+      if {$type eq $type2 && $layer eq $layer2 && $sources eq $sources2
+          && $u0 <= $x1 && $u1 >= $x0 && $v0 <= $y1 && $v1 >= $y0} {
+        lappend kept $marker
+        break
+      }
+    }
+  }
+
+  set channel [open $report w]
+  foreach marker $kept {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    set box [lmap value [list $x0 $y0 $x1 $y1] {format %.4f [expr {double($value) / $dbu}]}]
+    puts $channel "violation type: $type"
+    puts $channel "\tsrcs: [join $sources { }]"
+    puts $channel [format "\tbbox = (%s, %s) - (%s, %s) on Layer %s" {*}$box $layer]
+  }
+  close $channel
+  return $kept
 }
 
 # Violations in a detailed-route DRC report
@@ -555,11 +920,18 @@ if {$adjustment ne ""} {
 # on a cell whose master changes while it runs. Vt swaps are therefore made
 # before it starts, and only a swap after a resize, removal or insertion of
 # the same cell is left under it.
+set changed_cells {}
 if {$no_edits} {
   global_route -start_incremental
   set reroute [eco::listed_nets $records]
   set placed {}
 } else {
+  foreach record $records {
+    if {[lindex $record 1] in {swap resize}} {
+      dict set eco::remastered [lindex $record 3] [lindex $record 1]
+      eco::keep_access [lindex $record 3]
+    }
+  }
   lassign [changes::split_swaps $records] early rest
   if {[catch {changes::apply_all $early} result]} {
     eco::stop 5 $result
@@ -579,6 +951,7 @@ if {$no_edits} {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && ![eco::same_masters $old $new]} {
         lappend reroute {*}[eco::signal_nets $inst]
+        lappend changed_cells $name
       }
     }
   }
@@ -591,6 +964,7 @@ if {$no_edits} {
     }
   }
   set placed $present
+  lappend changed_cells {*}$placed
 }
 
 if {$placed ne {}} {
@@ -730,34 +1104,56 @@ foreach name $hold_nets {
 }
 set held [eco::hold $hold_list]
 eco::note nets_held [expr {[llength $held] / 2}]
-eco::note pin_access_cleared [eco::clear_pin_access]
+eco::note blocked_pins [eco::blocked_pins $changed_cells]
+
+# Pin access is copied where every changed instance has a peer, and
+# computed afresh for all instances otherwise
+set copied [eco::copy_pin_access]
+set route_options {}
+if {$copied >= 0} {
+  eco::note pin_access_copied $copied
+  eco::note pin_access_cleared 0
+  lappend route_options -no_pin_access
+} else {
+  eco::note pin_access_copied 0
+  eco::note pin_access_cleared [eco::clear_pin_access]
+}
 
 # A pin that lost its access point (DRT-1231) stops the router, often on a
 # net that was not touched. That net is released if held, its wire is
 # destroyed and the route run again, and the report names it.
-set drc_report [eco::output drc.rpt]
+set route_report [eco::output route.rpt]
 set extra {}
 set attempt 0
 while {1} {
+  # The error carries only its code, so the pins are read from the messages
+  # that tee keeps while they go to the log.
+  set route_text ""
   set code [catch {
-    detailed_route -output_drc $drc_report.tmp -verbose 1
+    tee -variable route_text [list detailed_route -output_drc $route_report.tmp -verbose 1 {*}$route_options]
   } message]
   if {!$code} {
     break
   }
+
   incr attempt
   if {![regexp {DRT-1231} $message] || $attempt > $retries} {
     eco::stop 1 "detailed route failed: $message"
   }
   set blocked {}
-  foreach {match term} [regexp -all -inline {Pin (\S+) does not have} $message] {
-    lassign [changes::split_term $term] inst_name pin
-    set object [expr {$inst_name eq "" ? [$block findBTerm $pin]
-                      : [[$block findInst $inst_name] findITerm $pin]}]
+  foreach {match term} [regexp -all -inline {Pin (\S+) does not have} "$message\n$route_text"] {
+    lassign [changes::split_term [string map {\\ {}} $term]] inst_name pin
+    if {$inst_name eq ""} {
+      set object [$block findBTerm $pin]
+    } else {
+      set inst [$block findInst $inst_name]
+      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    }
     if {$object ne "NULL" && [$object getNet] ne "NULL"} {
       lappend blocked [[$object getNet] getName]
     }
   }
+  set blocked [lsort -unique $blocked]
   if {$blocked eq {}} {
     eco::stop 1 "detailed route failed and names no pin: $message"
   }
@@ -781,7 +1177,7 @@ while {1} {
 eco::release $held
 eco::note access_retries $attempt
 eco::note nets_rerouted_extra [lsort -unique $extra]
-eco::note route_violations [eco::count_violations $drc_report.tmp]
+eco::note router_violations [eco::count_violations $route_report.tmp]
 
 set unrouted {}
 foreach name [lsort -unique [concat $reroute $extra]] {
@@ -820,6 +1216,17 @@ foreach lib [[ord::get_db] getLibs] {
 write_db [eco::output design.odb].tmp
 write_def [eco::output design.def].tmp
 write_verilog -remove_cells $physical [eco::output design.v].tmp
+
+# The router's own count misses shorts between held wires and the pins of
+# cells placed under them, and spacing to held vias, so the delivered
+# database is checked again with every wire released
+eco::phase check
+set drc_report [eco::output drc.rpt]
+if {[catch {eco::check_routes [file normalize $out_dir/design.odb.tmp] $drc_report.tmp $threads} markers]} {
+  eco::stop 1 $markers
+}
+eco::note route_violations [llength $markers]
+eco::note drc_markers $markers
 
 if {$rules ne ""} {
   eco::phase extract

@@ -16,7 +16,8 @@ export CARGO_TARGET_DIR=${CI_TARGET:-$root/build/ci/target}
 export RUST_TEST_THREADS=${CI_CORES:-3}
 flags=(--release --locked --manifest-path tool/Cargo.toml -j "${CI_CORES:-3}" --no-fail-fast)
 
-listed=$(grep -v '^#' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
+# Rows of the Tcl tests start with tcl: and are read by those tests
+listed=$(grep -v -e '^#' -e '^tcl:' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
 
 # Failed tests in the log that tests/known_misses.tsv does not name
 unlisted() {

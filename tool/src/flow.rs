@@ -275,7 +275,7 @@ impl Eco {
     }
 
     fn routing_seconds(&self) -> f64 {
-        ["read", "edit", "legalize", "route", "write"]
+        ["read", "edit", "legalize", "route", "write", "check"]
             .iter()
             .map(|p| self.number(&format!("seconds_{}", p)))
             .sum()
@@ -420,16 +420,33 @@ fn eco(
             )));
         }
     }
-    let blocked = match report.get("nets_rerouted_extra") {
-        Some(value) => tcl_words(value).map_err(|m| {
-            Failure::session(format!(
-                "{}: nets_rerouted_extra: {}",
-                report_path.display(),
-                m
-            ))
-        })?,
-        None => Vec::new(),
+    let words = |key: &str| -> Result<Vec<String>> {
+        match report.get(key) {
+            Some(value) => tcl_words(value)
+                .map_err(|m| Failure::session(format!("{}: {}: {}", report_path.display(), key, m))),
+            None => Ok(Vec::new()),
+        }
     };
+    let mut blocked = words("nets_rerouted_extra")?;
+
+    // A pin of a new or resized cell under held metal of another net: the
+    // pin's own net is blamed, so the edit that put the cell there reverts.
+    for entry in words("blocked_pins")? {
+        let fields = tcl_words(&entry)
+            .map_err(|m| Failure::session(format!("{}: blocked_pins: {}", report_path.display(), m)))?;
+        match fields.get(1) {
+            Some(net) if fields.len() >= 3 => blocked.push(net.clone()),
+            _ => {
+                return Err(Failure::session(format!(
+                    "{}: blocked_pins entry without its net: {}",
+                    report_path.display(),
+                    entry
+                )))
+            }
+        }
+    }
+    blocked.sort();
+    blocked.dedup();
     let issues = RouteIssues {
         start_violations: 0,
         violations: markers(&out.join("drc.rpt"), dbu),

@@ -20,10 +20,28 @@ if {[info exists env(RECLAIM_TEST_OUT)]} {
 # below must catch
 set plant [expr {[lindex $argv 0] eq "--plant" ? [lindex $argv 1] : ""}]
 
+# Known misses: a listed check that fails is reported and not counted, and
+# one that passes fails the run, so that the list stays true.
+set known [dict create]
+set channel [open [file join [file dirname [info script]] .. .. known_misses.tsv] r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^tcl:eco_gcd::([^\t]+)\t} $line -> name]} {
+    dict set known $name 1
+  }
+}
+close $channel
+
 set failures 0
 proc check {name ok {detail ""}} {
-  global failures
-  if {$ok} {
+  global failures known
+  if {[dict exists $known $name]} {
+    if {$ok} {
+      puts "FAIL  $name passes but is listed in tests/known_misses.tsv"
+      incr failures
+    } else {
+      puts "MISS  $name $detail (listed in tests/known_misses.tsv)"
+    }
+  } elseif {$ok} {
     puts "PASS  $name"
   } else {
     puts "FAIL  $name $detail"
@@ -135,11 +153,16 @@ lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/good.tsv RECLAIM_OU
 set values [report $out/edits]
 puts [format "%-22s %6.1fs" "eco, two edits" $seconds]
 check "eco exits 0" [expr {$code == 0}] "exit $code: [lindex [split [string trim $output] \n] end]"
-foreach name {design.odb design.def design.v slow.spef fast.spef eco.tsv drc.rpt} {
+foreach name {design.odb design.def design.v slow.spef fast.spef eco.tsv drc.rpt route.rpt} {
   check "writes $name" [file exists $out/edits/$name]
 }
 check "no temporary files" [expr {[glob -nocomplain $out/edits/*.tmp] eq {}}]
-check "no route violation" [expr {[value $values route_violations x] eq "0"}]
+check "no route violation" [expr {[value $values route_violations x] eq "0"}] \
+  [value $values drc_markers ""]
+check "router and check both counted" [expr {[value $values router_violations x] eq "0"
+                                             && [dict exists $values drc_markers]}]
+check "no pin on held metal" [expr {[dict exists $values blocked_pins]
+                                    && [value $values blocked_pins] eq ""}]
 check "no net left open" [expr {[dict exists $values nets_unrouted]
                                 && [value $values nets_unrouted] eq ""}]
 check "placement legal" [expr {[value $values check_placement x] eq "ok"}]
@@ -270,7 +293,8 @@ lassign [run $eco [concat $common [list RECLAIM_CHANGES $out/good.tsv RECLAIM_OU
 set values [report $out/hold]
 puts [format "%-22s %6.1fs" "eco, all wires held" $seconds]
 check "hold-all run exits 0" [expr {$code == 0}] "exit $code"
-check "hold-all no route violation" [expr {[value $values route_violations x] eq "0"}]
+check "hold-all no route violation" [expr {[value $values route_violations x] eq "0"}] \
+  [value $values drc_markers ""]
 if {[file exists $out/hold/design.odb]} {
   run $canonical [list RECLAIM_ODB $out/hold/design.odb RECLAIM_OUT $out/hold.txt] $out/canonical.log
   set before [lsearch -all -inline -regexp [split [slurp $out/start.txt] "\n"] {^net\t}]
