@@ -31,9 +31,9 @@ table below.
 | start and over the slew limit. Later   |          |                                          |                                          |
 | steps spend slack that is not there.   |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A test-mode hold endpoint at +1 ps     | high     | Back-off depends on the kind of miss,    | not written yet:                         |
-| loses a hold cell and gains a Vt swap  |          | and a hold miss reverts the edits that   | tool/tests/spec_backoff.rs,              |
-| in one batch. A setup back-off reverts |          | made its path faster or adds a delay     | tool/tests/spec_fallback.rs              |
+| A test-mode hold endpoint at +1 ps     | high     | Back-off depends on the kind of miss,    | tool/tests/spec_backoff.rs,              |
+| loses a hold cell and gains a Vt swap  |          | and a hold miss reverts the edits that   | tool/tests/spec_fallback.rs              |
+| in one batch. A setup back-off reverts |          | made its path faster or adds a delay     |                                          |
 | only the swap, hold ends at -2 ps, and |          | buffer. The replayed deliverable is      |                                          |
 | nothing times the deliverable again.   |          | judged, with a fall-back to the last     |                                          |
 |                                        |          | passing list (sections 16 and 17).       |                                          |
@@ -44,9 +44,9 @@ table below.
 | stays, so the next round stops at a    |          | routing (sections 16 and 16.1).          |                                          |
 | line naming a missing instance.        |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | tool/tests/spec_option_rank.rs; not      |
-| leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | written yet:                             |
-| bar. Sizing before swaps turns a       |          | to R is allowed, and the start's leakage | runs/image_pipeline_start.rst            |
+| SL to L on cells carrying 22% of the   | high     | Sizing and Vt options compete in one     | tool/tests/spec_option_rank.rs;          |
+| leakage saves only 19.8%, under the    |          | queue ranked by leakage saved per ps, SL | runs/2026-12-21-imgpipe-start.md         |
+| bar. Sizing before swaps turns a       |          | to R is allowed, and the start's leakage | (leakage by Vt and role)                 |
 | BUFx4_SL with 17 ps to spare into      |          | is recorded by Vt and role before tuning |                                          |
 | BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 14.3).                          |                                          |
 | saves 21.5 nW.                         |          |                                          |                                          |
@@ -71,8 +71,8 @@ table below.
 | edit to blame. Clock trunks can move   |          |                                          |                                          |
 | as well.                               |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| With the platform's 10 um halo each    | high     | The floorplan is derived in the block's  | not written yet:                         |
-| fakeram7_256x32 blocks 1,758 um2, and  |          | specification. Halos are cut to what the | runs/image_pipeline_start.rst            |
+| With the platform's 10 um halo each    | high     | The floorplan is derived in the block's  | runs/2026-12-21-imgpipe-start.md         |
+| fakeram7_256x32 blocks 1,758 um2, and  |          | specification. Halos are cut to what the |                                          |
 | the twelve block 21,100 um2, more than |          | pins need, the SRAMs stand in rows at    |                                          |
 | a 65% core of 13,400 to 16,900 um2.    |          | the core edge with room for hold         |                                          |
 |                                        |          | buffers, and utilization counts the area |                                          |
@@ -108,9 +108,9 @@ table below.
 | tests run.                             |          | constraints fault is caught by reclaim   |                                          |
 |                                        |          | check and signoff timing.                |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| The worst endpoint starts at 30 ps, so | high     | A setup miss that no edit caused is      | not written yet:                         |
-| both its setup floors are 30 ps.       |          | accepted within the measured no-edit     | tool/tests/spec_final_noise.rs,          |
-| Reroute noise alone leaves it at 29 ps |          | noise, hold endpoints that start inside  | tool/tests/spec_hold_pad.rs,             |
+| The worst endpoint starts at 30 ps, so | high     | A setup miss that no edit caused is      | tool/tests/spec_final_noise.rs,          |
+| both its setup floors are 30 ps.       |          | accepted within the measured no-edit     | tool/tests/spec_hold_pad.rs (one test a  |
+| Reroute noise alone leaves it at 29 ps |          | noise, hold endpoints that start inside  | listed miss),                            |
 | with nothing to revert, and a hold     |          | the guard are padded before the first    | tool/tests/spec_fallback.rs              |
 | endpoint at +1 ps with 2 ps of noise   |          | route, and a failed final replay is      |                                          |
 | fails. The final replay then falls     |          | repaired and replayed once before the    |                                          |
@@ -129,9 +129,9 @@ table below.
 | dry replay stops. A swap and a later   |          | restated is reverted, and groups are     |                                          |
 | resize of one cell fail the same way.  |          | reverted whole (section 16.1).           |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| The order of Vt flavors given to the   | high     | The stock flow is run with each flavor   | not written yet:                         |
-| stock flow is left free. Naming SL     |          | named first at the same clock. The start | runs/image_pipeline_vt_order.rst         |
-| first gives SL registers, which the    |          | is the run of least standard-cell        |                                          |
+| The order of Vt flavors given to the   | high     | The stock flow is run with each flavor   | runs/2026-12-21-vt-order.md (reduced     |
+| stock flow is left free. Naming SL     |          | named first at the same clock. The start | block; the full-size block was not       |
+| first gives SL registers, which the    |          | is the run of least standard-cell        | compared)                                |
 | tool may swap back, so the measured    |          | leakage that meets the start's timing    |                                          |
 | saving can rest on a weakened start.   |          | condition, and all three runs are        |                                          |
 |                                        |          | recorded.                                |                                          |
@@ -200,9 +200,9 @@ tool/tests/spec_drc_backoff.rs         a short beside an inserted buffer reverts
                                        checks
 tool/tests/spec_rebuild.rs             the hold chain and the swap followed by a resize are rebuilt
                                        and replay after the back-off
-runs/image_pipeline_start.rst          start figures, floorplan figures and placement picture, and
+runs/2026-12-21-imgpipe-start.md       start figures, floorplan figures and placement picture, and
                                        leakage by Vt and role
-runs/image_pipeline_vt_order.rst       the stock flow with each flavor named first at the same
+runs/2026-12-21-vt-order.md            the stock flow with each flavor named first at the same
                                        clock, its leakage and timing, and the start chosen
 runs/image_pipeline_estimate.rst       the tool's estimate against post-extraction slack on touched
                                        endpoints

@@ -27,15 +27,15 @@ holds one stream word (30 of 32 bits in the full configuration). A stage
 reads and writes its SRAMs once a word and computes one output pixel a cycle,
 so it accepts a word at most every ``LANES`` processing cycles. The block
 keeps up with one word per pixel cycle while ``LANES`` processing periods are
-no longer than one pixel period. In the full configuration at 0.65 ns this is
-1.95 ns against 2.0 ns.
+no longer than one pixel period. In the full configuration, at a processing
+period of 0.8 ns and a pixel period of 2.4 ns, this is 2.4 ns against 2.4 ns.
 
 The stages never stall. A word enters the first stage only when the output
 FIFO has room for it and for every word still in the stages. A word spends 34
 processing cycles in the three stages of the full configuration (11 a stage,
 and one to enter). It can be read about three pixel cycles after it is
 written to the FIFO, and its entry is seen free about three processing cycles
-after it is read. This round trip of about 30 ns holds 15 words at the full
+after it is read. This round trip of about 37 ns holds 16 words at the full
 rate, so the 32-word output FIFO sustains it with margin.
 
 2 Ports
@@ -176,22 +176,22 @@ first stage and crosses to the register domain as a Gray code.
 The three clocks are unrelated. Each crossing is listed in the table below,
 with the bound its paths need so that the receiving side sees a coherent
 value. The bounds are given for the full configuration's processing period of
-0.65 ns, and they scale with it.
+0.8 ns, and they scale with it.
 
 ================================  ===========  ==========================================  ==================
 Signals                           Direction    Scheme                                      Bound
 ================================  ===========  ==========================================  ==================
-u_fifo_in write pointer           pix to proc  Gray code, 2-flop ``u_sync_wr_gray``         0.65 ns
-u_fifo_in read pointer            proc to pix  Gray code, 2-flop ``u_sync_rd_gray``         0.65 ns
-u_fifo_out write pointer          proc to pix  Gray code, 2-flop ``u_sync_wr_gray``         0.65 ns
-u_fifo_out read pointer           pix to proc  Gray code, 2-flop ``u_sync_rd_gray``         0.65 ns
+u_fifo_in write pointer           pix to proc  Gray code, 2-flop ``u_sync_wr_gray``         0.8 ns
+u_fifo_in read pointer            proc to pix  Gray code, 2-flop ``u_sync_rd_gray``         0.8 ns
+u_fifo_out write pointer          proc to pix  Gray code, 2-flop ``u_sync_wr_gray``         0.8 ns
+u_fifo_out read pointer           pix to proc  Gray code, 2-flop ``u_sync_rd_gray``         0.8 ns
 FIFO storage                      both         read under the synchronized pointers        receiving period
 processing side running           proc to pix  2-flop ``u_sync_proc_up``                    none
 update request                    reg to proc  2-flop ``u_proc.u_sync_update_req``          none
 update acknowledge                proc to reg  2-flop ``u_regs.u_sync_update_ack``          none
 status bits                       proc to reg  2-flop ``u_regs.u_sync_sticky``              none
-frame count                       proc to reg  Gray code, 2-flop ``u_regs.u_sync_frames``   0.65 ns
-staged registers                  reg to proc  held while the update request is high       1.3 ns
+frame count                       proc to reg  Gray code, 2-flop ``u_regs.u_sync_frames``   0.8 ns
+staged registers                  reg to proc  held while the update request is high       1.6 ns
 ================================  ===========  ==========================================  ==================
 
 Each synchronizer is a plain chain of two flip-flops named ``meta`` and

@@ -27,7 +27,8 @@ listing() {
 
 case ${1:-check} in
   write)
-    listing > "$manifest"
+    { echo "# Written by scripts/frozen.sh write; the start was built from these inputs."
+      listing; } > "$manifest"
     echo "frozen.sh: wrote $manifest ($(wc -l < "$manifest") entries)"
     ;;
   check)

@@ -77,6 +77,7 @@ clean() {
 # The crate's tests and the reduced run share no files, so they run side by
 # side. Faults come last, because they skip the clean runs already passed.
 (
+  run_part frozen
   run_part unit
   run_part tcl
 ) &
