@@ -360,6 +360,7 @@ fn eco(
         ("RECLAIM_MAX_LAYER", settings.max_layer.clone()),
         ("RECLAIM_FILL", settings.fill.join(" ")),
         ("RECLAIM_THREADS", settings.route_threads.to_string()),
+        ("RECLAIM_HOLD", settings.route_hold.clone()),
         (
             "RECLAIM_NO_EDITS",
             if no_edits { "1" } else { "0" }.to_string(),
@@ -2700,8 +2701,13 @@ pub fn replay(
     let existed = output.exists();
     make_dir(output)?;
     let result = replay_into(settings, changes_path, &list, output, no_edits);
-    if result.is_err() {
-        clear_output(output, existed);
+
+    // A list that does not replay leaves nothing; a session that failed
+    // keeps its logs, which the message names.
+    if let Err(failure) = &result {
+        if failure.code != crate::EXIT_SESSION {
+            clear_output(output, existed);
+        }
     }
     result
 }

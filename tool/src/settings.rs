@@ -69,6 +69,7 @@ pub struct Settings {
     pub min_layer: String,
     pub max_layer: String,
     pub route_threads: usize,
+    pub route_hold: String,
     pub extract_rules: PathBuf,
     pub extract_slow: u32,
     pub extract_fast: u32,
@@ -861,6 +862,15 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         .map(|count| count.get())
         .unwrap_or(1) as i64;
     let route_threads = reader.count("route.threads", processors, 1)? as usize;
+    let route_hold = reader
+        .string("route.hold")?
+        .unwrap_or_else(|| "protected".to_string());
+    if !["protected", "all", "none"].contains(&route_hold.as_str()) {
+        return Err(reader.error(
+            "route.hold",
+            format!("{} is not protected, all or none", route_hold),
+        ));
+    }
     let extract_rules = reader.input("extract.rules")?;
     let extract_slow = reader.count("extract.corner.slow", 0, 0)? as u32;
     let extract_fast = reader.count("extract.corner.fast", 0, 0)? as u32;
@@ -932,6 +942,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         min_layer,
         max_layer,
         route_threads,
+        route_hold,
         extract_rules,
         extract_slow,
         extract_fast,
@@ -1154,5 +1165,15 @@ output = "out"
         assert_eq!(settings.dont_use, vec!["*x1p*".to_string()]);
         let settings = parse_with(&folder, &format!("{}trees = false\n", BASE)).unwrap();
         assert!(!settings.trees);
+        assert_eq!(settings.route_hold, "protected");
+    }
+
+    #[test]
+    fn route_hold_is_one_of_three() {
+        let folder = folder("route_hold");
+        let settings = parse_with(&folder, &format!("{}\n[route]\nhold = \"none\"\n", BASE)).unwrap();
+        assert_eq!(settings.route_hold, "none");
+        let error = parse_with(&folder, &format!("{}\n[route]\nhold = \"some\"\n", BASE)).unwrap_err();
+        assert!(error.message.contains("route.hold"), "{}", error.message);
     }
 }
