@@ -154,9 +154,7 @@ ci-check: ci-build ci-start
 
 # One round and the final replay
 ci-e2e: ci-build ci-start
-	rm -rf $(CI_BUILD)/run
-	$(RECLAIM) run $(CI_SETTINGS)
-	$(RECLAIM) report $(CI_BUILD)/run
+	scripts/ci/e2e.sh
 
 ci-replay: ci-build
 	scripts/ci/replay.sh

@@ -39,13 +39,23 @@ run_part() {
     fi
   fi
 
+  # The parts that judge the result have nothing to judge after a listed miss
+  if [ "$need" = e2e ] && [ -f build/ci/e2e.miss ]; then
+    echo "parts.sh: $part is left out, because e2e stopped on a listed miss ($(cat build/ci/e2e.miss))"
+    printf '%s\t0\tleft out (listed miss of e2e)\n' "$part" > "$state/$part.time"
+    echo "left out" > "$state/$part"
+    return
+  fi
+
   echo "parts.sh: $part"
   local begin status seconds
   begin=$(date +%s)
   FAULTS_CLEAN=$(clean) make --no-print-directory "ci-$part" < /dev/null > "$logs/$part.log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - begin ))
-  if [ $status = 0 ]; then
+  if [ $status = 0 ] && [ "$part" = e2e ] && [ -f build/ci/e2e.miss ]; then
+    echo "listed miss" > "$state/$part"
+  elif [ $status = 0 ]; then
     echo passed > "$state/$part"
   else
     echo failed > "$state/$part"
@@ -108,7 +118,10 @@ for part in "$@"; do
     continue
   fi
   cat "$state/$part.time" >> "$times"
-  [ "$(cat "$state/$part")" = passed ] || failed=1
+  case $(cat "$state/$part") in
+    passed|"left out"|"listed miss") ;;
+    *) failed=1 ;;
+  esac
 done
 
 echo

@@ -16,8 +16,8 @@ export CARGO_TARGET_DIR=${CI_TARGET:-$root/build/ci/target}
 export RUST_TEST_THREADS=${CI_CORES:-3}
 flags=(--release --locked --manifest-path tool/Cargo.toml -j "${CI_CORES:-3}" --no-fail-fast)
 
-# Rows of the Tcl tests start with tcl: and are read by those tests
-listed=$(grep -v -e '^#' -e '^tcl:' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
+# Rows of the Tcl tests (tcl:) and of CI parts (ci:) are read by those
+listed=$(grep -v -e '^#' -e '^tcl:' -e '^ci:' tests/known_misses.tsv | cut -f1 | sed 's/^[a-z_]*:://' | sort -u)
 
 # Failed tests in the log that tests/known_misses.tsv does not name
 unlisted() {

@@ -147,3 +147,77 @@ directly with the later script, and the three sessions of the later run,
 exited with 0. With
 every untouched wire held (`route.hold = all`) the gcd test now fails on
 the three corner-spacing markers above.
+
+## Repair beside held wires (tried, not taken)
+
+A repair step was tried for the markers that an ordinary net shares with a
+held net. After the first check, the ordinary nets of those markers lose
+their wires and are routed again in a fresh OpenROAD session on the written
+database, with the held nets of the markers as ordinary wires and every
+other held net held as before. The database is then checked again, up to
+two passes. The ordinary net need not be one that the list reroutes: on
+the image pipeline `_06596_` is neither rerouted nor protected, and the
+router moved it during its own repair passes beside a held clock via.
+
+Three things had to be worked around. A second `detailed_route` in the
+same process does not read the design again and stopped with `[ERROR
+DRT-0053] updateGCWorker cannot find frNet in DRWorker` on gcd, so the
+repair route runs in its own process and the session reads the result back
+for its tests and extracts it in a fresh session as well. The guides of the
+held clock nets do not reach every pin (`[ERROR DRT-0218] Guide is not
+connected to design for net clknet_leaf_22_u_imgpipe.proc_clock`), so they
+are set aside during the repair, as for held nets. The stored pin access
+has no points on pins of held nets (`[ERROR DRT-1231] Pin clkload53/A does
+not have access point`), so it is computed afresh. The first full session
+with the repair stopped on the DRT-0218 error after 16 minutes, and its
+outputs were removed as for any failed session.
+
+The repair was measured on gcd in the session itself and on the image
+pipeline by running the same repair step on the database that the earlier
+session of the 1,546-line list delivered (15 markers), with its
+protected nets held, then checking it and running sign-off's routing
+check on it in a fresh process. The results are given in the table below (times in
+seconds on three threads).
+
+| Case | Markers before | Markers after | Protected wires moved | Repair time | Sign-off routing |
+|---|---|---|---|---|---|
+| gcd, every untouched wire held | 3 corner spacing | 0 | 0 | 18 to 22 | not run |
+| image pipeline, router's full schedule | 15 (9 shorts, 6 spacing) | 9 (8 shorts, 1 corner spacing) | 1 (`clknet_leaf_30_u_imgpipe.proc_clock`) | 982 | the same 9 |
+| image pipeline, three passes (kept) | 15 (9 shorts, 6 spacing) | 13 (9 shorts, 4 at `_05237_`) | 0 | 684 | the same 13 |
+
+The repair time covers the repair session alone. Each check after it took
+43 to 44 s on the image pipeline.
+
+The first image pipeline run still took only the listed rerouted nets as
+targets, so it missed `_06596_`. It repaired `_05237_` and `net797`, and
+the router cleared the end-of-line and spacing markers at `_05237_` only
+in its later passes, by moving the clock wire beside it. Its route took
+231 s for pin access, 218 and 210 s for the first two passes and about
+90 s for each later pass over the stubborn tiles, where 5 of the router's
+own violations never cleared. The kept version stops after three passes:
+
+    repair: targets _05237_ _06596_ net797, beside clknet_leaf_20, clknet_leaf_2, clknet_leaf_30
+    check: 13 markers, protected changed: none
+    Lef58EolKeepOut M2 49559 19890 49567 19908 {net:_05237_ net:clknet_leaf_30_u_imgpipe.proc_clock}
+
+Both corner-spacing markers went, `_06596_` among them, which is one of
+the three markers that made the final replay fall back. The four markers at
+`_05237_` stay, because the router cannot mend them without moving the
+clock wire, and the nine shorts stay, because they are pins under held
+metal that only back-off mends.
+
+## Not checked, repair
+
+The step is not part of this revision: no whole session ran with it, and
+it costs about as much as the route it follows. Holding no wire at all
+(`route.hold = "none"`), with the protected wires compared after the route,
+is the setting used instead; see below.
+
+No whole session of the image pipeline has run with the final repair, and
+`reclaim replay` was not run. The time above is the repair alone; a
+session would add it to the 15 minutes of its route. The final replay's
+three corner-spacing markers were not run through the repair, so whether it
+would then pass sign-off is not known. The repair costs about as much as
+the route it follows, nearly all of it pin access and two passes over the
+whole die for two or three nets, because the router has no way to work on
+a window of the die.
