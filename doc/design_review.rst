@@ -64,11 +64,11 @@ table below.
 | delivers. Its removal also picks the   |          | (section 7).                             |                                          |
 | surviving net by its own rule.         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A legalized cell near the SRAM pins    | high     | Protected wires are held as special      | not written yet:                         |
-| causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | tool/tests/spec_protected_wires.rs,      |
-| reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | runs/image_pipeline_release.rst          |
-| hold check at FF then fails with no    |          | blocks a pin is backed off (section 16). |                                          |
-| edit to blame. Clock trunks can move   |          |                                          |                                          |
+| A legalized cell near the SRAM pins    | high     | Protected wires are held as special      | tool/tests/spec_protected_wires.rs       |
+| causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | (gcd); open: DRT-1231 still stops a      |
+| reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | session, since the router cannot run     |
+| hold check at FF then fails with no    |          | blocks a pin is backed off (section 16). | twice in one process (README known       |
+| edit to blame. Clock trunks can move   |          |                                          | issues)                                  |
 | as well.                               |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | With the platform's 10 um halo each    | high     | The floorplan is derived in the block's  | runs/2026-12-21-imgpipe-start.md         |
@@ -116,10 +116,10 @@ table below.
 | fails. The final replay then falls     |          | repaired and replayed once before the    |                                          |
 | back, to the empty list at worst.      |          | fall-back (section 17).                  |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A new buffer placed between held clock | high     | Each round and the final replay require  | not written yet:                         |
-| wires leaves one short on a touched    |          | legal placement and no more DRC          | tool/tests/spec_drc_backoff.rs,          |
-| net. All scenes meet their floors, so  |          | violations or opens than the start, and  | runs/image_pipeline_release.rst          |
-| the list passes and an illegal layout  |          | the edit nearest a new violation is      |                                          |
+| A new buffer placed between held clock | high     | Each round and the final replay require  | tool/tests/spec_drc_backoff.rs;          |
+| wires leaves one short on a touched    |          | legal placement and no more DRC          | runs/2026-12-21-eco-route.md; open:      |
+| net. All scenes meet their floors, so  |          | violations or opens than the start, and  | markers beside held vias (README known   |
+| the list passes and an illegal layout  |          | the edit nearest a new violation is      | issues)                                  |
 | is delivered.                          |          | backed off (sections 16 and 17).         |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | tool/tests/spec_rebuild.rs               |

@@ -1,0 +1,29 @@
+name,figure,value
+imgpipe-start,bench_cycles,2541
+imgpipe-start,cell_area_um2,7339.83
+imgpipe-start,core_area_um2,16179.1
+imgpipe-start,die_area_um2,17296.7
+imgpipe-start,excepted_endpoints,2214
+imgpipe-start,exceptions,14
+imgpipe-start,hold_slack_ns,0.005307
+imgpipe-start,max_delays_ns,3.4
+imgpipe-start,period_ns,2.4
+imgpipe-start,power_mw,68.0044
+imgpipe-start,setup_slack_ns,0.049877
+imgpipe-start,synth_cells,51494
+imgpipe-start,timed_endpoints,17664
+imgpipe-start,wire_length_um,189225
+imgpipe_ci-start,bench_cycles,1300
+imgpipe_ci-start,cell_area_um2,1190.17
+imgpipe_ci-start,core_area_um2,2735.21
+imgpipe_ci-start,die_area_um2,3205.97
+imgpipe_ci-start,excepted_endpoints,556
+imgpipe_ci-start,exceptions,14
+imgpipe_ci-start,hold_slack_ns,0.008934
+imgpipe_ci-start,max_delays_ns,3.4
+imgpipe_ci-start,period_ns,2.4
+imgpipe_ci-start,power_mw,11.0885
+imgpipe_ci-start,setup_slack_ns,0.062464
+imgpipe_ci-start,synth_cells,8911
+imgpipe_ci-start,timed_endpoints,3182
+imgpipe_ci-start,wire_length_um,23833.7

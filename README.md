@@ -19,34 +19,42 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names
-its commit (the reduced-block run was made at commit ef82bba). reclaim is
-judged on what signoff finds in a fresh process, and that judgement has
-not yet been made on a full-size block.
+its commit and start. reclaim is judged on what signoff finds in a fresh
+process. This revision's figures were made between commits 354e64d and
+the commit that added this text.
 
 | Item | State |
 |---|---|
-| Tool: inputs, worker pool, protection by role, floors and guards | built, tested |
+| Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue | built, tested |
 | Verification batches with annotated touched nets | built, tested |
-| ECO rounds with held protected wires, back-off by kind | built; exercised on gcd and the reduced image pipeline |
-| Final replay, noise rule, fall-back, `replay --no-edits` | built; exercised on gcd |
+| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
+| Final replay, noise rule, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
-| Reduced image pipeline start (CI) | built |
-| Full-size image pipeline start | not yet built (known issue 1); its global route reached about +30 ps setup |
-| Full-size baseline and reclaim result judged by signoff | not yet run |
-| Bars (leakage -20%, setup, hold, electrical, area) at full size | not yet measured |
+| Reduced image pipeline start (CI) | built, signoff PASS |
+| Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own) |
+| Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
+| Full-size baseline (stock post-route recovery) | built on the frozen start; BASELINE_STATE |
+| Full-size reclaim result judged by signoff | no finished run; round 1's list, replayed and judged, cuts leakage by 42.4% with one hold miss and 186 routing markers (known issue 1) |
+| Bars at full size | not met as a whole; see known issue 1 |
 | Entropy coder and the second image pipeline netlist | not started |
 
-On the reduced image pipeline (17,691 instances) one round cut
-standard-cell leakage at TT by 58.8% by the tool's own timing, with no
-negative setup slack, no hold miss, no new electrical miss and the same
-cell area (`runs/2026-12-21-reduced-first-pass.md`). Signoff then passed
-its slack in both modes at both corners, placement and equivalence, found
-only the start's own slew misses, and found 2 shorts and 3 spacing markers
-beside held clock wires (known issue 13). CI runs the same flow on the
-reduced block and judges its result with signoff on timing, placement,
-routing, equivalence and the frozen start.
+On the reduced image pipeline start of commit 354e64d's flow inputs
+(17,633 instances at 800 ps), a run with one round, the ECO session of
+commit 194ad24 and an earlier build of the crate cut
+standard-cell leakage at TT by 49.3% by signoff's own per-instance table,
+with setup WNS and TNS and worst hold in all four scenes no worse than the
+start's beyond the measured reroute noise, no slew or capacitance miss,
+1.4 um2 less cell area, legal placement and proved equivalence
+(`runs/2026-12-21-eco-route.md`, judged afterwards with `scripts/bars.py`).
+Signoff's routing check found 3 corner-spacing markers beside held clock
+vias (known issue 2), so that result is not clean, and the present build,
+which compares markers with the start's count, would fall back on them. The
+stock tool's own post-route recovery on the same start cut 3.9% and lost
+33 ps of setup WNS at the slow corner. On the reduced start of the present
+flow inputs the round's route stops on DRT-1231 (known issue 3), which CI
+lists as a miss.
 
 ## Building and testing
 
@@ -54,14 +62,19 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean clone. It builds the crate, runs its unit
-and specification tests, the Tcl tests on a routed gcd fixture, builds (or
-takes from the cache under `/var/cache/alotau-pwr`) the reduced image
-pipeline through the stock flow, runs reclaim end to end on it with one
-round and the final replay, replays the change list on a fresh start and
-compares the databases, checks the protected wires, judges the result with
-signoff in a fresh process, and plants the faults of
-`tests/faults/faults.tsv`.
+which `.ci/run` calls on a clean clone. It checks the full-size start's
+inputs against `flow/imgpipe/frozen.sha256`, builds the crate, runs its
+unit and specification tests and the Tcl tests on a routed gcd fixture,
+and beside them builds (or takes from the cache under
+`/var/cache/alotau-pwr`) the reduced image pipeline through the stock flow
+and runs reclaim end to end on it with one round and the final replay.
+It then replays the change list on a fresh start and compares the
+databases, checks the protected wires, judges the result with signoff in a
+fresh process, and plants the faults of `tests/faults/faults.tsv`. Failing
+tests that stay in are listed with their reasons in
+`tests/known_misses.tsv`; at present the reduced end-to-end run is one of
+them (known issue 3), and the three parts that judge its result are left
+out and reported so.
 
 Every full-size result is rebuilt from committed files by
 
@@ -99,20 +112,61 @@ records in `runs/`.
 
 Each open item below is listed with its reason.
 
-1. **Bars at full size not measured.** The full-size start was rebuilt
-   three times in this revision (a lane-select path, then an adder-tree
-   path that missed 650 ps by 194 ps at placement, then reset-net slew
-   left by the stock power recovery), so no full-size reclaim run, baseline
-   or sign-off of a result exists yet. `make results` builds them all.
-2. **Processing clock at 800 ps.** The block specification first set 650
-   ps, which the stock flow could not close (`runs/` has the placement
-   figures). The period was moved before the block was frozen, with the
-   pixel clock at 2400 ps so that three lanes keep up.
-3. **Start order of Vt flavors.** Only RVT first was run. The other two
-   orders were not run, so the claim that RVT first gives the least-leakage
-   start rests on the kit's leakage figures (an SLVT inverter leaks about
-   100 times an RVT one at TT), not on a measured comparison.
-4. **Buffer-tree programme.** The change list inserts and removes buffers
+1. **No finished full-size run.** The first full-size run, on the start of
+   commit 354e64d (36.2 ps setup slack), kept 11,863 lines in two hours of
+   passes and stopped when round 1's ECO session passed its one-hour limit
+   (`runs/2026-12-21-full-first-run.md`). Round 1's list, replayed on a
+   fresh start and judged by signoff, cut standard-cell leakage at TT by
+   42.4% with no setup loss in any scene and 86.6 um2 less cell area, but
+   missed hold by 4.1 ps at one test-mode endpoint and left 186 routing
+   markers (92 shorts and 94 spacing markers beside held wires). No round
+   backed them off, so the bars for hold and routing are missed at full
+   size, and the frozen start of commit 8e495b9 has no reclaim run yet.
+2. **Routing not clean beside held clock vias.** The detailed router keeps
+   no corner spacing (and some end-of-line keep-out) to the vias of wires
+   held as special wiring. The check after the route finds such markers
+   (3 on the reduced block, 3 on gcd with every untouched wire held) and
+   so does signoff. They appear in the no-edit reroute too, so no back-off
+   of edits mends them. Since the final replay must have no more markers
+   than the start, a run that meets them falls back, to the start itself
+   at worst. The reduced result quoted above was delivered by an earlier
+   build that compared with the no-edit reroute's count. A repair step that
+   routes the marker nets again in a fresh session, with the held nets of
+   the markers as ordinary wires, cleared them on gcd but left 13 of 15 on
+   the reduced block (9 of them shorts under held metal, which back-off
+   handles) and is not taken (`runs/2026-12-21-eco-route.md`). The row
+   stands in `signoff/pending`, and the gcd check is a listed miss in
+   `tests/known_misses.tsv`.
+3. **DRT-1231 stops the ECO session.** On the reduced start of the present
+   flow inputs, the round's detailed route stops in its third pass with no
+   access point on the RESETN pin of an unchanged register
+   (`u_imgpipe.u_regs.u_sync_frames.meta[3]`), with or without held wires.
+   The router names the pin only in its log, and a second detailed route in
+   the same OpenROAD process stops with DRT-0053, so the in-process retry
+   of the datasheet (section 7.4) cannot work and reclaim exits 4. The
+   session should report the pin so that the edit that blocks it is backed
+   off (section 16), and route again in a fresh process. CI's end-to-end
+   part lists this stop as a miss (`ci:e2e` in `tests/known_misses.tsv`),
+   and its replay, protected-wire and sign-off parts are then left out.
+4. **ECO route time.** Each incremental detailed route covers the whole
+   die in every pass: 15 minutes on three cores for the reduced block, and
+   over an hour on four loaded cores at full size, where the first run
+   stopped at its 3,600 s session limit. Copying pin access from peer
+   cells saved nothing on the reduced list.
+5. **Timing dumps at full size.** A full timing dump of a scene takes 50
+   to 100 s at 107,000 instances, and each batch and revert dumps all four
+   scenes, so the passes took two hours at full size (cell options alone
+   72 minutes).
+6. **Start's own slew misses.** The full-size start has 4 pins at up to
+   330.7 ps against the 320 ps slew limit at SS, on nets repaired against
+   global-route estimates with 10% margin. Signoff's electrical check
+   fails on the start for them. reclaim may not make them worse (bar
+   ceiling, datasheet section 13.2).
+7. **Leakage figures of the tool and of signoff differ.** The tool ranks
+   by Liberty's state-averaged leakage, and signoff weighs each state by
+   the bench's activity, so the tool's total at full size is 36% above
+   signoff's. Bars are taken from signoff's table only.
+8. **Buffer-tree programme.** The change list inserts and removes buffers
    only, so inverter pairs are kept or swapped but never chosen. Its early
    arrival takes the lesser edge of each cell and its wire slew is fitted,
    so in 12 of 150 small trees a hold or setup limit is missed by up to
@@ -121,48 +175,38 @@ Each open item below is listed with its reason.
    catches such a tree in a run. Each tree spends its sinks' whole headroom
    before the Vt swaps, which save more per ps: on gcd trees on cut leakage
    by 61% against 75% with repeater-chain removal alone.
-5. **Tests not written.** `spec_backoff`, `spec_fallback`,
-   `spec_protected_wires`, `spec_final_noise`, `spec_hold_pad` and
-   `spec_drc_backoff` of the review table do not exist yet. Back-off,
-   noise acceptance and the fall-back have unit tests by the code's author
-   only, and were exercised end to end on gcd.
-6. **Checks of `reclaim check` not implemented.** A database without
-   routing or with unplaced cells, and a SPEF of the wrong design or units,
-   are not refused yet.
-7. **Protected wires under other libraries.** On ASAP7 every Vt sibling
-   has the same pins and obstructions, so a swap moves no wire. A library
-   whose siblings differ would make a round fail on a moved protected wire,
-   and nothing refuses such a swap before it is proposed.
-8. **TNS noise allowance.** A scene's TNS may fall by what a fall of the
-   measured noise at every endpoint could cost. The requirement does not
-   fix this figure; the rule is the project's own.
-9. **Start's own slew misses.** The reduced start's reset nets broke the
-   slow-corner slew limit after the stock power recovery at global route;
-   the flow now repairs them after global routing. A pin already past its
-   limit may drift by the margin after a round (section 13.2).
-10. **Run time.** The tool's own work on the reduced block (17,691
-    instances) is about five minutes a round; the ECO route took 14
-    minutes on three loaded cores. Neither is measured at full size.
-11. **CI time.** CI takes about 75 minutes on a warm cache against its
-    20-minute aim (about 134 on a cold one, near the 180-minute limit).
-    Most of it is the ECO detailed route, which takes 10 to 15 minutes per
-    route on three cores and seems to iterate over the whole die: the
-    reduced run routes three times and the replay check once more. The
-    landed commit was not run through CI end to end beforehand.
-12. **Entropy coder and the image pipeline with one more stage.** Not
+9. **Hold pad test.** `spec_hold_pad::padded_endpoint_keeps_the_guard_as_its_floor`
+   fails: the pad is made and the floor raised, but the queue then offers
+   the cell its next option after one is declined, and the test wants none.
+   The datasheet (section 14.3) does not say which is meant. Listed in
+   `tests/known_misses.tsv`.
+10. **Back-off gaps.** Opens are not counted in the routing check; illegal
+   placement and a moved protected wire fail a round but get no
+   nearest-edit back-off; a wire's place is taken as the box of its net's
+   cells; the summary does not name hold-pad endpoints that were declined,
+   and the pad on a driver's input net (for a protected endpoint net) is
+   not implemented.
+11. **Protected wires under other libraries.** On ASAP7 every Vt sibling
+    has the same pins and obstructions, so a swap moves no wire. A library
+    whose siblings differ would make a round fail on a moved protected
+    wire, and nothing refuses such a swap before it is proposed.
+12. **TNS noise allowance.** A scene's TNS may fall by what a fall of the
+    measured noise at every endpoint could cost. The requirement does not
+    fix this figure; the rule is the project's own.
+13. **CI time.** A clean-clone CI run of commit f55bc35 took 35 minutes
+    (crate and Tcl tests 15 minutes beside the reduced run's 23 minutes up to its
+    listed DRT-1231 stop, then 11 minutes of planted faults), against the
+    20-minute aim. With the end-to-end run working, its replay and
+    sign-off parts would add about 25 minutes.
+14. **Records not written.** The review table names records of the
+    estimate against extraction, the noise at full size, the full-size
+    release and CI time; they are not written yet.
+15. **Vt order at full size.** The order was measured on the reduced block
+    only. On the full block with RVT first the stock repair left the
+    registers in SL (19.7% of the leakage), which the reduced comparison
+    does not show; the other orders were not built at full size.
+16. **Bench mutants.** Signoff's mutants check passes with eight surviving
+    RTL mutants (reset and constant faults in control registers) that the
+    bench does not catch.
+17. **Entropy coder and the image pipeline with one more stage.** Not
     started.
-13. **Shorts against held clock wires.** Signoff's routing check on a
-    reduced-block result found 2 shorts and 3 corner-spacing markers on M2
-    and M3 between rerouted signal nets and held clock nets, where the
-    ECO session's own router reported none. The held wires are recreated
-    as special wiring for the route, and the detailed router does not keep
-    clear of all of them. The rows stand in `signoff/pending`, so CI judges
-    the result with them open; no fix is made yet, and the reroute of
-    every other net is legal.
-14. **Clock slew at two registers of the reduced start.** Signoff passes
-    the reduced start except `clocks`: two register clock pins see 63 ps
-    against the 60 ps TT limit, because both SRAM clock pins (25 fF each)
-    were hung on one leaf net after the tree. A flow change that gives each
-    SRAM its own leaf buffer is being tried and is not part of this
-    revision; the row stands in `signoff/pending`. `runs/signoff.csv` for
-    signoff's record check is not written yet.
