@@ -35,7 +35,7 @@ the commit that added this text.
 | Reduced image pipeline start (CI) | built, signoff PASS |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own) |
 | Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
-| Full-size baseline (stock post-route recovery) | built on the frozen start; BASELINE_STATE |
+| Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
 | Full-size reclaim result judged by signoff | no finished run; round 1's list, replayed and judged, cuts leakage by 42.4% with one hold miss and 186 routing markers (known issue 1) |
 | Bars at full size | not met as a whole; see known issue 1 |
 | Entropy coder and the second image pipeline netlist | not started |

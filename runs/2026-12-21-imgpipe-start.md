@@ -125,7 +125,39 @@ issue of the start. The record check failed on the first run because
 `runs/signoff.csv` had no rows for this start; they were written by a
 second run with `--record`.
 
-## 5 Not checked
+## 5 Baseline
+
+The baseline is the stock tool's own post-route recovery on the frozen
+start: `repair_timing -recover_power 100` with both corners loaded, then
+detailed placement and a full detailed route of every signal wire with the
+global routes kept (`scripts/baseline.sh full`, `scripts/baseline.tcl`;
+with the old wires kept the router had stopped with shorts everywhere). It
+changed 780 cells and rerouted 50,094 nets in 7,154 s on four loaded cores.
+It was judged by signoff in a fresh process on timing, power, placement,
+routing and equiv, and set against the start by `scripts/bars.py`.
+
+| Figure | Start | Baseline |
+|---|---:|---:|
+| Standard-cell leakage at TT (nW) | 155,610.8 | 150,244.2 (-3.4%) |
+| Setup WNS func/SS, func/FF (ps) | 49.9, 371.2 | 20.2, 365.8 |
+| Setup WNS test/SS, test/FF (ps) | 104.6, 636.0 | 37.8, 554.6 |
+| Setup TNS, every scene (ps) | 0 | 0 |
+| Worst hold func/SS, func/FF (ps) | 33.1, 5.3 | 33.3, 2.2 |
+| Slew pins over the limit at SS | 4 | 489 (worst 475.9 ps) |
+| Cell area (um2) | 7,339.83 | 7,312.09 |
+| Placement, routing, equiv | pass | pass |
+
+The stock recovery gives 3.4% of leakage for 30 ps of setup WNS at the
+slow corner, and leaves 489 pins over the slew limit at SS, because it
+downsizes drivers against estimated parasitics:
+
+    fail slew/func/SS: 489 pins over; worst _91871_/B2 0.4759 ns (at most 0.32)
+
+On the reduced start of commit 354e64d's flow inputs the same baseline cut
+3.9%, lost 33 ps of setup WNS at SS and passed signoff's electrical,
+routing, placement, slack and equiv checks.
+
+## 6 Not checked
 
 The start was built once, so the spread of a rebuild is unknown. The
 mutants check lists eight surviving RTL mutants (reset and constant
