@@ -73,6 +73,7 @@ route.clock_min_layer   layer     min_layer     lowest clock routing layer
 route.adjustment        fraction  0             global-route capacity reduction on the signal layers
 route.hold              mode      protected     wires held in the ECO route: ``protected``, ``all`` or ``none``
 route.fill_window       um        3             filler cleared to each side of a new or resized cell
+route.retries           count     3             fresh ECO sessions after a detailed route stopped by DRT-1231
 extract.rules           path      (required)    OpenRCX rules file for ``extract_parasitics``
 extract.corner.slow     index     0             rules corner used for the slow SPEF
 extract.corner.fast     index     0             rules corner used for the fast SPEF
@@ -80,6 +81,7 @@ run.rounds              count     3             most ECO rounds
 run.output              path      (required)    output folder; must not exist, or be empty
 run.batch               count     200           most edits timed in one verification batch
 run.trees               flag      true          rebuild buffer trees (section 14.1)
+options.resize_floor    nW        0             least TT leakage a resize must save (section 14.3)
 run.openroad            path      openroad      OpenROAD executable
 run.timeout             s         3600          longest wait for any one OpenROAD session
 ======================  ========  ============  ==========================================================
@@ -489,7 +491,8 @@ RECLAIM_THREADS          ``route.threads``
 RECLAIM_PROTECTED_NETS   file of further protected nets, one a line (optional)
 RECLAIM_NO_EDITS         1 for a run with no edit (optional)
 RECLAIM_LIBS             Liberty files, to check masters against them too (optional)
-RECLAIM_ROUTE_RETRIES    most reroutes after DRT-1231, 3 by default
+RECLAIM_ACCESS_TERMS     file of pins that lost their access point, one ``INST/PIN`` a line (optional)
+RECLAIM_ACCESS_RETRY     the number of the session after DRT-1231 (optional)
 RECLAIM_SCRIPTS          the folder of ``eco.tcl`` (optional)
 =======================  ==================================================================
 
@@ -523,10 +526,20 @@ the rerouted set is held, and with ``none`` nothing is. A held net's wire
 is detached, its segments, vias and patches stand in as special wiring,
 its guides are set aside and the net is marked special, so the detailed
 router neither moves nor routes it. The wire and guides are put back after
-the route, so a held wire is unchanged by construction. A pin that the
-router cannot reach (DRT-1231) has its net released and routed again, up to
-``RECLAIM_ROUTE_RETRIES`` times. Every protected net is compared with the
-start afterwards, whether held or not.
+the route, so a held wire is unchanged by construction. Every protected
+net is compared with the start afterwards, whether held or not.
+
+A pin that the detailed router finds without an access point (DRT-1231)
+stops the route, often on a net that no line touched. A second
+``detailed_route`` in the same process stops with DRT-0053, so the session
+exits with code 3 instead. The error names the pin only in the router's
+messages, so the tool reads every such pin from the session's log, keeps the
+log as ``eco.N.log`` and runs the session again in a fresh process with the
+pins in ``RECLAIM_ACCESS_TERMS``. That session reroutes the pins' nets as
+well, and releases them where they would be held. This is repeated up to
+``route.retries`` times, and a session that stops again with no new pin, or
+after the last retry, fails the run with exit code 4. A pin of that file
+that names no connected pin fails the session with exit code 1.
 
 The router cannot move a held wire or a placed pin, and it does not report
 a pin shape of a new or resized cell that the legalizer put under a held
@@ -590,8 +603,8 @@ blocked_pins            pins of changed cells on held metal of another net, as a
                         of ``{INST/PIN net held_net layer x0 y0 x1 y1}`` (DBU)
 pin_access_copied       new or resized instances given a peer's pin access
 pin_access_cleared      1 where the stored pin access was cleared
-access_retries          reroutes after DRT-1231
-nets_rerouted_extra     nets added by those reroutes
+access_retries          fresh sessions before this one after DRT-1231
+nets_rerouted_extra     nets of the pins in ``RECLAIM_ACCESS_TERMS``
 nets_ripped             nets unrouted by the incremental router itself, then routed again
 router_violations       violations in ``route.rpt``
 route_violations        markers in ``drc.rpt``
@@ -642,6 +655,7 @@ physical           tap, fill, tie or fixed cell
 macro              a macro
 no_option          no sibling master that is smaller, slower or of a higher Vt
 dont_use           every option is on the dont_use list
+resize_floor       every option is a resize that saves less than ``options.resize_floor``
 setup_floor        the estimate or the timer takes an endpoint below its setup spending floor
 hold_floor         the same for hold
 slew               a pin would pass its slew floor
@@ -1042,7 +1056,11 @@ higher Vt. They are ranked in one queue by TT leakage saved per ps of
 slow-corner delay added. The delay added is the largest increase over the
 cell's arcs at its present input slew and load, plus the change that its new
 input capacitance makes to its driver's delay. An option that adds no delay
-ranks ahead of all others, by leakage saved. A cell has one option in the
+ranks ahead of all others, by leakage saved. A resize changes the cell's
+footprint, so the cell is legalized again and every net on it is rerouted.
+A resize that saves less than ``options.resize_floor`` is therefore not
+offered, and a cell left with no option for that reason is declined with
+reason ``resize_floor``. A cell has one option in the
 queue at a time, and once an option is kept the next one from its new master
 enters. An option is proposed only within the headroom of its pins and the
 spending ceilings of the cell and its driver. A register that takes a swap is

@@ -814,7 +814,8 @@ set fill_cells  [eco::setting RECLAIM_FILL]
 set threads     [eco::setting RECLAIM_THREADS 1]
 set no_edits    [expr {[eco::setting RECLAIM_NO_EDITS 0] ne "0"}]
 set window_um   [eco::setting RECLAIM_FILL_WINDOW 3]
-set retries     [eco::setting RECLAIM_ROUTE_RETRIES 3]
+set access_file [eco::setting RECLAIM_ACCESS_TERMS]
+set access_try  [eco::setting RECLAIM_ACCESS_RETRY 0]
 set hold_mode   [eco::setting RECLAIM_HOLD protected]
 
 foreach path [list $start_odb $list_path] {
@@ -1050,6 +1051,36 @@ eco::note cells_after $cells
 # ----------------------------------------------------------------------------
 
 eco::phase route
+
+# Pins that lost their access point in an earlier session have their nets
+# rerouted, and released if held
+set extra {}
+if {$access_file ne ""} {
+  set channel [open $access_file r]
+  foreach term [split [read $channel] "\n"] {
+    set term [string trim $term]
+    if {$term eq ""} {
+      continue
+    }
+    lassign [changes::split_term $term] inst_name pin
+    if {$inst_name eq ""} {
+      set object [$block findBTerm $pin]
+    } else {
+      set inst [$block findInst $inst_name]
+      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    }
+    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
+      eco::stop 1 "$access_file: $term is no connected pin"
+    }
+    lappend extra [[$object getNet] getName]
+  }
+  close $channel
+  set extra [lsort -unique $extra]
+  lappend reroute {*}$extra
+}
+eco::note access_retries $access_try
+eco::note nets_rerouted_extra $extra
+
 # A net that a later line removed has no wire left to route
 set present {}
 foreach name [lsort -unique $reroute] {
@@ -1120,67 +1151,21 @@ if {$copied >= 0} {
 }
 
 # A pin that lost its access point (DRT-1231) stops the router, often on a
-# net that was not touched. That net is released if held, its wire is
-# destroyed and the route run again, and the report names it.
+# net that was not touched, and a second detailed_route in this process stops
+# with DRT-0053. The session exits with code 3, and the tool reads the pins
+# from the log and runs a fresh session with their nets rerouted.
 set route_report [eco::output route.rpt]
-set extra {}
-set attempt 0
-while {1} {
-  # The error carries only its code, so the pins are read from the messages
-  # that tee keeps while they go to the log.
-  set route_text ""
-  set code [catch {
-    tee -variable route_text [list detailed_route -output_drc $route_report.tmp -verbose 1 {*}$route_options]
-  } message]
-  if {!$code} {
-    break
+if {[catch {detailed_route -output_drc $route_report.tmp -verbose 1 {*}$route_options} message]} {
+  if {[regexp {DRT-1231} $message]} {
+    eco::stop 3 "detailed route stopped on a pin without access point (DRT-1231)"
   }
-
-  incr attempt
-  if {![regexp {DRT-1231} $message] || $attempt > $retries} {
-    eco::stop 1 "detailed route failed: $message"
-  }
-  set blocked {}
-  foreach {match term} [regexp -all -inline {Pin (\S+) does not have} "$message\n$route_text"] {
-    lassign [changes::split_term [string map {\\ {}} $term]] inst_name pin
-    if {$inst_name eq ""} {
-      set object [$block findBTerm $pin]
-    } else {
-      set inst [$block findInst $inst_name]
-      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-    }
-    if {$object ne "NULL" && [$object getNet] ne "NULL"} {
-      lappend blocked [[$object getNet] getName]
-    }
-  }
-  set blocked [lsort -unique $blocked]
-  if {$blocked eq {}} {
-    eco::stop 1 "detailed route failed and names no pin: $message"
-  }
-  eco::say "DRT-1231 on [join $blocked { }], routing them again"
-  lappend extra {*}$blocked
-  set still_held {}
-  set released {}
-  foreach {net kept} $held {
-    if {[$net getName] in $blocked} {
-      lappend released $net $kept
-    } else {
-      lappend still_held $net $kept
-    }
-  }
-  eco::release $released
-  set held $still_held
-  global_route -start_incremental
-  eco::destroy_wires $blocked
-  global_route -end_incremental
+  eco::stop 1 "detailed route failed: $message"
 }
 eco::release $held
-eco::note access_retries $attempt
-eco::note nets_rerouted_extra [lsort -unique $extra]
 eco::note router_violations [eco::count_violations $route_report.tmp]
 
 set unrouted {}
-foreach name [lsort -unique [concat $reroute $extra]] {
+foreach name [lsort -unique $reroute] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] eq "NULL"
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

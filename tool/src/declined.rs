@@ -23,6 +23,7 @@ pub enum Reason {
     Macro,
     NoOption,
     DontUse,
+    ResizeFloor,
     SetupFloor,
     HoldFloor,
     Slew,
@@ -39,7 +40,7 @@ pub enum Reason {
 }
 
 impl Reason {
-    pub const ALL: [Reason; 21] = [
+    pub const ALL: [Reason; 22] = [
         Reason::DontTouch,
         Reason::Clock,
         Reason::MacroNet,
@@ -48,6 +49,7 @@ impl Reason {
         Reason::Macro,
         Reason::NoOption,
         Reason::DontUse,
+        Reason::ResizeFloor,
         Reason::SetupFloor,
         Reason::HoldFloor,
         Reason::Slew,
@@ -73,6 +75,7 @@ impl Reason {
             Reason::Macro => "macro",
             Reason::NoOption => "no_option",
             Reason::DontUse => "dont_use",
+            Reason::ResizeFloor => "resize_floor",
             Reason::SetupFloor => "setup_floor",
             Reason::HoldFloor => "hold_floor",
             Reason::Slew => "slew",

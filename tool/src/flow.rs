@@ -122,6 +122,23 @@ fn openroad(
     wait_for(child, settings.timeout, what, log)
 }
 
+// Pins named by the router's DRT-1231 errors, as inst/pin
+fn access_terms(log: &str) -> Vec<String> {
+    let mut terms = Vec::new();
+    for line in log.lines() {
+        let Some(rest) = line.split("[ERROR DRT-1231] Pin ").nth(1) else {
+            continue;
+        };
+        let Some(term) = rest.split_whitespace().next() else {
+            continue;
+        };
+        if !terms.iter().any(|t| t == term) {
+            terms.push(term.to_string());
+        }
+    }
+    terms
+}
+
 // The start's fingerprint, from the canonical dump that the Tcl side writes.
 fn fingerprint(settings: &Settings, folder: &Path) -> Result<String> {
     let dump = folder.join("start.canonical");
@@ -371,7 +388,43 @@ fn eco(
         env.push(("RECLAIM_PROTECTED_NETS", p.to_string_lossy().to_string()));
     }
     let log = out.join("eco.log");
-    let code = openroad(settings, "eco.tcl", &env, &log, "the ECO session")?;
+    let mut terms: Vec<String> = Vec::new();
+    let mut attempt = 0;
+    let code = loop {
+        let mut session_env = env.clone();
+        if !terms.is_empty() {
+            let path = out.join("access_terms.txt");
+            write_file(&path, &(terms.join("\n") + "\n"))?;
+            session_env.push(("RECLAIM_ACCESS_TERMS", path.to_string_lossy().to_string()));
+            session_env.push(("RECLAIM_ACCESS_RETRY", attempt.to_string()));
+        }
+        let code = openroad(settings, "eco.tcl", &session_env, &log, "the ECO session")?;
+        if code != 3 || attempt >= settings.route_retries {
+            break code;
+        }
+
+        // DRT-1231: the pins come from the router's messages in the log
+        let text = fs::read_to_string(&log).map_err(|e| io_error(&log, e))?;
+        let found = access_terms(&text);
+        let before = terms.len();
+        for term in found {
+            if !terms.contains(&term) {
+                terms.push(term);
+            }
+        }
+        if terms.len() == before {
+            break code;
+        }
+        attempt += 1;
+        let kept = out.join(format!("eco.{}.log", attempt));
+        fs::rename(&log, &kept).map_err(|e| io_error(&kept, e))?;
+        eprintln!(
+            "reclaim: DRT-1231 on {} pins; ECO session again ({} of {})",
+            terms.len(),
+            attempt,
+            settings.route_retries
+        );
+    };
     let tail = || {
         fs::read_to_string(&log)
             .unwrap_or_default()
@@ -386,6 +439,14 @@ fn eco(
             return Err(Failure::replay(format!(
                 "the change list does not replay: {}",
                 tail()
+            )))
+        }
+        3 => {
+            return Err(Failure::session(format!(
+                "the ECO session's detailed route stopped on a pin without access point after {} retries: {}; see {}",
+                attempt,
+                terms.join(" "),
+                log.display()
             )))
         }
         2 => {
@@ -1207,12 +1268,13 @@ impl State<'_> {
         let mut declines = Vec::new();
         match pass {
             Pass::Options => {
-                let (queue, rows) = options::queue(
+                let (queue, rows) = options::queue_above(
                     est,
                     &self.protection,
                     &self.patterns,
                     &self.declined_options,
                     first,
+                    self.settings.resize_floor,
                 );
                 declines = rows;
                 let grouped = self.grouped_masters();
@@ -1265,6 +1327,11 @@ impl State<'_> {
                     for option in
                         cell_options(est, cell, self.protection.guard[cell], &self.patterns)
                     {
+                        if option.kind != options::OptionKind::Swap
+                            && option.saved < self.settings.resize_floor
+                        {
+                            continue;
+                        }
                         let master = est.lib.masters[option.to].name.clone();
                         if !self.declined_options.contains(&(name.clone(), master)) {
                             mine.push(option_candidate(est, option, &mut info));
@@ -2420,30 +2487,48 @@ fn recover(
     }
 
     // final replay on a fresh start, and the same nets rerouted with no edit
+    // The no-edit reroute needs only the list, so it runs beside the replay.
     let final_dir = folder.join("final");
-    let (mut delivered, mut final_eco, mut final_timing) = match judged {
-        Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
-            (judged_list, judged_eco, judged_timing)
+    let noise_dir = folder.join("noise");
+    let noise_run = |times: &mut Times| -> Result<Option<Noise>> {
+        if list.lines.is_empty() {
+            return Ok(None);
         }
-        _ => replay_and_time(
-            settings,
-            state.start,
-            state.lib,
-            &list,
-            &final_dir,
-            protected,
-            times,
-        )?,
+        measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some)
     };
+    let (replayed, noise_result) = match judged {
+        Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
+            (Ok((judged_list, judged_eco, judged_timing)), noise_run(times))
+        }
+        _ => std::thread::scope(|scope| {
+            let beside = scope.spawn(|| {
+                let mut noise_times = Times::default();
+                noise_run(&mut noise_times).map(|noise| (noise, noise_times))
+            });
+            let replayed = replay_and_time(
+                settings,
+                state.start,
+                state.lib,
+                &list,
+                &final_dir,
+                protected,
+                times,
+            );
+            let noise = match beside.join() {
+                Ok(result) => result.map(|(noise, noise_times)| {
+                    times.routing += noise_times.routing;
+                    times.extraction += noise_times.extraction;
+                    noise
+                }),
+                Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
+            };
+            (replayed, noise)
+        }),
+    };
+    let (mut delivered, mut final_eco, mut final_timing) = replayed?;
+    let noise_result = noise_result?;
     let mut measured = None;
-    if !delivered.lines.is_empty() {
-        let noise = measure_noise(
-            settings,
-            &start_pairs,
-            &delivered,
-            &folder.join("noise"),
-            times,
-        )?;
+    if let Some(noise) = noise_result {
         eprintln!(
             "reclaim: no-edit reroute of {} nets: noise {:.3} ps setup, {:.3} ps hold",
             noise.net_count, noise.setup, noise.hold

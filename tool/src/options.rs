@@ -160,6 +160,19 @@ pub fn queue(
     declined: &HashSet<(String, String)>,
     report: bool,
 ) -> (Vec<CellOption>, Vec<Decline>) {
+    queue_above(est, protection, patterns, declined, report, 0.0)
+}
+
+// A resize changes the footprint, so every net of the cell is rerouted.
+// Resizes that save less than the floor (nW at TT) are not offered.
+pub fn queue_above(
+    est: &Estimator,
+    protection: &Protection,
+    patterns: &Patterns,
+    declined: &HashSet<(String, String)>,
+    report: bool,
+    resize_floor: f64,
+) -> (Vec<CellOption>, Vec<Decline>) {
     let mut options = Vec::new();
     let mut declines = Vec::new();
     for inst in 0..est.design.instances.len() {
@@ -181,6 +194,7 @@ pub fn queue(
         // A cell holds one place, with its best option; the next one comes
         // up once that is taken or declined.
         let mut best: Option<CellOption> = None;
+        let mut below_floor = false;
         for (to, kind) in targets {
             if declined.contains(&(name.clone(), est.lib.masters[to].name.clone())) {
                 continue;
@@ -193,6 +207,10 @@ pub fn queue(
             }
             let saved = -effect.leakage;
             if saved <= 0.0 {
+                continue;
+            }
+            if kind != OptionKind::Swap && saved < resize_floor {
+                below_floor = true;
                 continue;
             }
             let delay = effect.local[SLOW];
@@ -209,6 +227,9 @@ pub fn queue(
             if best.as_ref().is_none_or(|b| ahead(&option, b)) {
                 best = Some(option);
             }
+        }
+        if best.is_none() && below_floor && report {
+            declines.push(Decline::new(name, "-", "resize_floor"));
         }
         options.extend(best);
     }

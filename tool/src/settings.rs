@@ -70,6 +70,7 @@ pub struct Settings {
     pub max_layer: String,
     pub route_threads: usize,
     pub route_hold: String,
+    pub route_retries: u32,
     pub extract_rules: PathBuf,
     pub extract_slow: u32,
     pub extract_fast: u32,
@@ -79,6 +80,7 @@ pub struct Settings {
     pub output: PathBuf,
     pub batch: usize,
     pub trees: bool,
+    pub resize_floor: f64,
     pub openroad: PathBuf,
     pub timeout: f64,
 }
@@ -871,6 +873,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
             format!("{} is not protected, all or none", route_hold),
         ));
     }
+    let route_retries = reader.count("route.retries", 3, 0)? as u32;
     let extract_rules = reader.input("extract.rules")?;
     let extract_slow = reader.count("extract.corner.slow", 0, 0)? as u32;
     let extract_fast = reader.count("extract.corner.fast", 0, 0)? as u32;
@@ -881,6 +884,13 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
     let output = reader.resolve("run.output", &output_text)?;
     let batch = reader.count("run.batch", 200, 1)? as usize;
     let trees = reader.flag("run.trees", true)?;
+    let resize_floor = reader.number("options.resize_floor", 0.0)?;
+    if resize_floor.is_nan() || resize_floor < 0.0 {
+        return Err(reader.error(
+            "options.resize_floor",
+            format!("must be 0 or more (found {})", resize_floor),
+        ));
+    }
     let openroad_text = reader
         .string("run.openroad")?
         .unwrap_or_else(|| "openroad".to_string());
@@ -943,6 +953,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         max_layer,
         route_threads,
         route_hold,
+        route_retries,
         extract_rules,
         extract_slow,
         extract_fast,
@@ -950,6 +961,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         output,
         batch,
         trees,
+        resize_floor,
         openroad,
         timeout,
     })
