@@ -103,8 +103,8 @@ With ``run.trees = false`` the first recovery step removes repeaters
 singly or as whole chains instead of rebuilding trees (section 14).
 
 The derates are fractions of at least 0 and below 1. ``run.batch`` and
-``run.rounds`` are at least 1, ``run.timeout`` is above 0 and the guards
-are not negative. A ``guard.noise`` file must read as a noise file
+``run.rounds`` are at least 1, ``run.timeout`` is above 0, and the guards,
+``route.retries`` and ``options.resize_floor`` are not negative. A ``guard.noise`` file must read as a noise file
 (section 11). Every error in the settings names the key and its line in
 the file. A missing key is named with the line of its table, where the
 file has that table. Line numbers in every message of the tool count the
@@ -533,9 +533,11 @@ A pin that the detailed router finds without an access point (DRT-1231)
 stops the route, often on a net that no line touched. A second
 ``detailed_route`` in the same process stops with DRT-0053, so the session
 exits with code 3 instead. The error names the pin only in the router's
-messages, so the tool reads every such pin from the session's log, keeps the
-log as ``eco.N.log`` and runs the session again in a fresh process with the
-pins in ``RECLAIM_ACCESS_TERMS``. That session reroutes the pins' nets as
+messages, so the tool reads every such pin from the session's log
+(``eco.log`` in its output folder), keeps that log as ``eco.N.log`` and
+runs the session again in a fresh process with the pins in
+``RECLAIM_ACCESS_TERMS``. The file holds the pins of every earlier session
+of the round, and the first session has none. That session reroutes the pins' nets as
 well, and releases them where they would be held. This is repeated up to
 ``route.retries`` times, and a session that stops again with no new pin, or
 after the last retry, fails the run with exit code 4. A pin of that file
@@ -544,7 +546,12 @@ that names no connected pin fails the session with exit code 1.
 The router cannot move a held wire or a placed pin, and it does not report
 a pin shape of a new or resized cell that the legalizer put under a held
 wire of another net (ASAP7's XNOR2x1 has its A pin on M2, for example). Such
-overlaps are listed as ``blocked_pins`` before the route. The router also
+overlaps are avoided where there is room: before filler is placed again,
+each legalized cell with a signal pin on a wire that will be held is moved
+to the nearest free sites, in its own row or the rows next to it and within
+``route.fill_window``, where no pin touches such a wire. Candidates are
+tried in a fixed order, so a replay moves the same cells to the same places.
+Overlaps that remain are listed as ``blocked_pins`` before the route. The router also
 misses corner and end-of-line spacing between its own patches and the vias
 of held wires. The delivered database is therefore checked again after the
 held wires are put back (below), and its markers, not the router's, are the
@@ -601,6 +608,8 @@ rerouted_nets           their names, as a Tcl list
 nets_held               nets held during the route
 blocked_pins            pins of changed cells on held metal of another net, as a Tcl list
                         of ``{INST/PIN net held_net layer x0 y0 x1 y1}`` (DBU)
+cells_off_held          legalized cells moved off wires that are held
+cells_on_held           legalized cells left with a pin on such a wire, as a Tcl list
 pin_access_copied       new or resized instances given a peer's pin access
 pin_access_cleared      1 where the stored pin access was cleared
 access_retries          fresh sessions before this one after DRT-1231
@@ -1211,7 +1220,9 @@ routing     placement is legal, DRC violations and opens are no more than the st
 area        the total standard-cell area is no larger than the start's
 ==========  ==============================================================================
 
-A list that passes is delivered, and the run exits with code 0.
+A list that passes is delivered, and the run exits with code 0. Where the
+last round passed with the final list, that round's session is the replay
+and is not run again.
 
 17.1 Reroute noise
 ------------------

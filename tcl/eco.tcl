@@ -380,6 +380,198 @@ proc eco::blocked_pins {names} {
   return [lsort -unique $found]
 }
 
+# Shapes of the named nets' wires on routing layers, binned as held_bins is
+proc eco::wire_bins {names} {
+  set block [ord::get_db_block]
+  set bins [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      set boxes {}
+      if {[lindex $shape 0] eq "box"} {
+        lassign $shape kind layer box
+        lappend boxes $layer $box
+      } else {
+        lassign $shape kind via x y
+        foreach part [$via getBoxes] {
+          set layer [$part getTechLayer]
+          if {$layer ne "NULL"} {
+            lappend boxes $layer [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                                    [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        }
+      }
+      foreach {layer box} $boxes {
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+          for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+            dict lappend bins [list [$layer getName] $bx $by] [list $name {*}$box]
+          }
+        }
+      }
+    }
+  }
+  return $bins
+}
+
+# 1 where a signal pin of the instance touches a binned shape of another net
+proc eco::pin_clash {inst bins} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set own [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set x0 [$rect xMin]
+      set y0 [$rect yMin]
+      set x1 [$rect xMax]
+      set y1 [$rect yMax]
+      for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
+        for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
+          set key [list [$layer getName] $bx $by]
+          if {![dict exists $bins $key]} {
+            continue
+          }
+          foreach item [dict get $bins $key] {
+            lassign $item other hx0 hy0 hx1 hy1
+            if {$other ne $own && $hx0 <= $x1 && $hx1 >= $x0 && $hy0 <= $y1 && $hy1 >= $y0} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The legalizer does not see held wires, and the router can move neither a
+# held wire nor a placed pin. A legalized cell with a pin on a wire that will
+# be held is moved to the nearest free sites, in its row or the next, where
+# no pin touches one. The search order is fixed, so a replay moves the same
+# cells to the same places.
+proc eco::clear_held_pins {names held_names reach_um} {
+  set block [ord::get_db_block]
+  set bins [wire_bins $held_names]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+
+  # Rows and the cells in them, by the rows' y
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$site getWidth] [$row getOrient] \
+                                 [$site getHeight]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y $row_ys {
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax] [$inst getName]]
+      }
+    }
+  }
+
+  set moved 0
+  set stuck {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![pin_clash $inst $bins]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x [$box xMin]
+    set y [$box yMin]
+    set index [lsearch -exact $row_ys $y]
+    if {$index < 0 || [[$inst getMaster] getHeight] != [lindex [dict get $rows $y] 4]} {
+      lappend stuck $name
+      continue
+    }
+    set old_location [$inst getLocation]
+    set old_orient [$inst getOrient]
+
+    # Candidates by distance: the row itself, then the rows below and above
+    set candidates {}
+    foreach row_index [list $index [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$row_index < 0 || $row_index >= [llength $row_ys]} {
+        continue
+      }
+      set row_y [lindex $row_ys $row_index]
+      lassign [dict get $rows $row_y] row_x0 row_x1 site row_orient
+      set base [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+      for {set step 0} {$step * $site <= $reach} {incr step} {
+        foreach sign {1 -1} {
+          if {$step == 0 && ($sign < 0 || $row_index == $index)} {
+            continue
+          }
+          set cx [expr {$base + $sign * $step * $site}]
+          if {$cx < $row_x0 || $cx + $width > $row_x1} {
+            continue
+          }
+          set distance [expr {abs($cx - $x) + abs($row_y - $y)}]
+          lappend candidates [list $distance $cx $row_y $row_orient]
+        }
+      }
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+
+    set placed_at ""
+    foreach candidate $candidates {
+      lassign $candidate distance cx cy orient
+      set free 1
+      if {[dict exists $taken $cy]} {
+        foreach item [dict get $taken $cy] {
+          lassign $item ox0 ox1 other
+          if {$other ne $name && $ox0 < $cx + $width && $ox1 > $cx} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      $inst setOrient [expr {$cy == $y ? $old_orient : $orient}]
+      $inst setLocation $cx $cy
+      if {![pin_clash $inst $bins]} {
+        set placed_at [list $cx $cy]
+        break
+      }
+    }
+    if {$placed_at eq ""} {
+      $inst setOrient $old_orient
+      $inst setLocation {*}$old_location
+      lappend stuck $name
+      continue
+    }
+
+    # The cell's old place is free again, its new one taken
+    dict set taken $y [lsearch -all -inline -not -index 2 -exact [dict get $taken $y] $name]
+    lassign $placed_at cx cy
+    dict lappend taken $cy [list $cx [expr {$cx + $width}] $name]
+    incr moved
+  }
+  return [list $moved $stuck]
+}
+
 # Holds nets for the router: each wire is detached and its shapes stand in
 # as special wiring, which the router neither moves nor routes.
 proc eco::hold {names} {
@@ -1012,6 +1204,22 @@ if {$placed ne {}} {
   }
   if {$placement_error} {
     eco::stop 1 "legalization failed: $message"
+  }
+
+  if {$hold_mode ne "none"} {
+    set skip [dict create]
+    foreach name $reroute {
+      dict set skip $name 1
+    }
+    set held_names {}
+    foreach name [dict keys $protected] {
+      if {![dict exists $skip $name]} {
+        lappend held_names $name
+      }
+    }
+    lassign [eco::clear_held_pins $placed $held_names $window_um] shifted stuck
+    eco::note cells_off_held $shifted
+    eco::note cells_on_held $stuck
   }
 
   set moved 0

@@ -2852,6 +2852,23 @@ mod tests {
     use super::*;
 
     #[test]
+    fn access_pins_come_from_the_router_errors() {
+        let log = "[INFO DRT-0195] Start 2nd optimization iteration.\n\
+                   [ERROR DRT-1231] Pin u_a.meta\\[3\\]$_DFF_PN0_/RESETN does not have access point\n\
+                   \x20   Completing 90% with 198 violations.\n\
+                   [ERROR DRT-1231] Pin u_a.meta\\[3\\]$_DFF_PN0_/RESETN does not have access point\n\
+                   [ERROR DRT-1231] Pin clk does not have access point\n";
+        assert_eq!(
+            access_terms(log),
+            vec![
+                "u_a.meta\\[3\\]$_DFF_PN0_/RESETN".to_string(),
+                "clk".to_string()
+            ]
+        );
+        assert!(access_terms("[ERROR DRT-0053] no pin\n").is_empty());
+    }
+
+    #[test]
     fn drc_markers_are_centred() {
         let file =
             std::env::temp_dir().join(format!("reclaim-flow-drc-{}.rpt", std::process::id()));
