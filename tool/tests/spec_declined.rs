@@ -15,7 +15,7 @@ use reclaim::protect::{Patterns, Protection};
 
 use common::{read, scratch, write};
 
-const REASONS: [&str; 21] = [
+const REASONS: [&str; 22] = [
     "dont_touch",
     "clock",
     "macro_net",
@@ -24,6 +24,7 @@ const REASONS: [&str; 21] = [
     "macro",
     "no_option",
     "dont_use",
+    "resize_floor",
     "setup_floor",
     "hold_floor",
     "slew",
