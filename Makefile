@@ -54,6 +54,7 @@ FULL_SETTINGS = flow/imgpipe/reclaim.toml
 RECLAIM_BIN   = build/cargo-release/release/reclaim
 
 .PHONY: reclaim-build spef-full reclaim-full noise-full result-full signoff-result-full results
+.PHONY: estimate
 
 reclaim-build:
 	CARGO_TARGET_DIR=$(abspath build/cargo-release) cargo build --release --locked \
@@ -86,6 +87,12 @@ result-full:
 signoff-result-full: result-full
 	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim \
 	  --out $(SIGNOFF_OUT)/imgpipe-reclaim
+
+# The passes' last estimate against round 1's extracted timing
+ESTIMATE_RUN ?= $(FULL_RECLAIM)
+
+estimate:
+	scripts/estimate_compare.py $(ESTIMATE_RUN)
 
 # Reduced start with LVT and with SLVT named first, judged like the start
 .PHONY: vt-order
