@@ -493,6 +493,7 @@ RECLAIM_NO_EDITS         1 for a run with no edit (optional)
 RECLAIM_LIBS             Liberty files, to check masters against them too (optional)
 RECLAIM_ACCESS_TERMS     file of pins that lost their access point, one ``INST/PIN`` a line (optional)
 RECLAIM_ACCESS_RETRY     the number of the session after DRT-1231 (optional)
+RECLAIM_REPAIR_BLOAT     um by which held shapes beside a marker are widened in the repair
 RECLAIM_SCRIPTS          the folder of ``eco.tcl`` (optional)
 =======================  ==================================================================
 
@@ -577,6 +578,19 @@ type, layer and sources that touches it. A check that exits, leaves no
 report, or whose report holds an unread line or another number of markers
 than the checker counted, fails the session with exit code 1.
 
+A marker between a protected net and another net is repaired once, in a
+fresh OpenROAD session (``tcl/repair.tcl``) on the written database, since
+a second ``detailed_route`` in the session stops with DRT-0053. It holds
+the protected wires as before, destroys the wires of the other nets of
+those markers, and blocks the held shapes of each marker's protected nets
+on the marker's layer within 0.1 um of it, each widened by
+``RECLAIM_REPAIR_BLOAT`` (0.04 um by default, 0 turns the repair off),
+for the detailed route. The blockages are then removed and the repaired
+database is checked as above. It is taken, with its netlist, DEF and SPEF,
+only where its protected wires are unchanged and it has fewer markers than
+the route it repairs. A repair session that fails leaves the route as it
+was.
+
 The outputs are listed in the table below.
 
 ==============  ============================================================
@@ -616,6 +630,11 @@ access_retries          fresh sessions before this one after DRT-1231
 nets_rerouted_extra     nets of the pins in ``RECLAIM_ACCESS_TERMS``
 nets_ripped             nets unrouted by the incremental router itself, then routed again
 router_violations       violations in ``route.rpt``
+markers_before_repair   markers of the check before any repair
+repair_markers          markers between a protected net and another net
+repair_nets             nets routed again by the repair, as a Tcl list
+repair_markers_after    markers of the repaired database, where the repair ran
+repair_taken            1 where the repaired database was taken
 route_violations        markers in ``drc.rpt``
 drc_markers             the same markers as a Tcl list of
                         ``{type layer x0 y0 x1 y1 {source ...}}``, boxes in DBU and each

@@ -989,6 +989,72 @@ proc eco::count_violations {path} {
   return $count
 }
 
+# Masters left out of the written netlist
+proc eco::physical_masters {} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  return $physical
+}
+
+# SPEF of each corner, written to PREFIX/CORNER.spef plus SUFFIX
+proc eco::extract_corners {rules corners prefix suffix} {
+  set last_index ""
+  set last_path ""
+  foreach {corner index} $corners {
+    set path [file join $prefix $corner.spef]$suffix
+    if {$index eq $last_index} {
+      file copy -force $last_path $path
+      continue
+    }
+    define_process_corner -ext_model_index $index $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $path
+    set last_index $index
+    set last_path $path
+  }
+}
+
+# Markers with a held net on one side and a routed net on the other, as
+# {layer x0 y0 x1 y1 held_nets routed_nets}
+proc eco::repairable {markers held_names} {
+  set held [dict create]
+  foreach name $held_names {
+    dict set held $name 1
+  }
+  set found {}
+  foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1 sources
+    set fixed {}
+    set free {}
+    foreach source $sources {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      if {[dict exists $held $name]} {
+        lappend fixed $name
+      } else {
+        lappend free $name
+      }
+    }
+    if {$fixed ne {} && $free ne {}} {
+      lappend found [list $layer $x0 $y0 $x1 $y1 $fixed $free]
+    }
+  }
+  return $found
+}
+
+# Scripts that want the procedures alone set ::reclaim_eco_library first
+if {[info exists ::reclaim_eco_library]} {
+  return
+}
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
@@ -1009,6 +1075,7 @@ set window_um   [eco::setting RECLAIM_FILL_WINDOW 3]
 set access_file [eco::setting RECLAIM_ACCESS_TERMS]
 set access_try  [eco::setting RECLAIM_ACCESS_RETRY 0]
 set hold_mode   [eco::setting RECLAIM_HOLD protected]
+set repair_bloat [eco::setting RECLAIM_REPAIR_BLOAT 0.04]
 
 foreach path [list $start_odb $list_path] {
   if {![file readable $path]} {
@@ -1398,17 +1465,9 @@ eco::note protected_changed_nets $changed
 # ----------------------------------------------------------------------------
 
 eco::phase write
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
 write_db [eco::output design.odb].tmp
 write_def [eco::output design.def].tmp
-write_verilog -remove_cells $physical [eco::output design.v].tmp
+write_verilog -remove_cells [eco::physical_masters] [eco::output design.v].tmp
 
 # The router's own count misses shorts between held wires and the pins of
 # cells placed under them, and spacing to held vias, so the delivered
@@ -1418,24 +1477,76 @@ set drc_report [eco::output drc.rpt]
 if {[catch {eco::check_routes [file normalize $out_dir/design.odb.tmp] $drc_report.tmp $threads} markers]} {
   eco::stop 1 $markers
 }
+eco::note markers_before_repair [llength $markers]
+
+# The router keeps no corner or end-of-line spacing to held vias. Nets on
+# such markers are routed again in a fresh session, since a second
+# detailed_route here stops with DRT-0053, with the held shapes beside each
+# marker blocked a little wider than drawn. The repaired result is taken
+# only when it has fewer markers.
+set spef_dir $out_dir
+set spef_suffix .tmp
+set plan [eco::repairable $markers [dict keys $protected]]
+eco::note repair_markers [llength $plan]
+eco::note repair_nets {}
+if {$plan ne {} && $repair_bloat > 0} {
+  eco::phase repair
+  set repair_dir [file normalize [file join $out_dir repair]]
+  file delete -force $repair_dir
+  file mkdir $repair_dir
+  set channel [open $repair_dir/plan.txt w]
+  foreach item $plan {
+    puts $channel $item
+  }
+  close $channel
+  set channel [open $repair_dir/protected.txt w]
+  puts $channel [join [dict keys $protected] "\n"]
+  close $channel
+  set ::env(RECLAIM_REPAIR_IN) [file normalize $out_dir/design.odb.tmp]
+  set ::env(RECLAIM_REPAIR_DIR) $repair_dir
+  set ::env(RECLAIM_REPAIR_BLOAT) $repair_bloat
+  set failed [catch {exec openroad -no_splash -exit [file join $script_dir repair.tcl] \
+                       >& $repair_dir/repair.log} message]
+  set done [expr {!$failed && [file exists $repair_dir/result.tsv]}]
+  if {$done} {
+    set channel [open $repair_dir/result.tsv r]
+    set result [dict create {*}[read $channel]]
+    close $channel
+    if {[catch {eco::check_routes $repair_dir/design.odb $repair_dir/drc.rpt $threads} repaired]} {
+      eco::stop 1 $repaired
+    }
+    eco::note repair_nets [dict get $result nets]
+    eco::note repair_markers_after [llength $repaired]
+    if {[dict get $result protected_changed] == 0 && [llength $repaired] < [llength $markers]} {
+      foreach name {design.odb design.def design.v drc.rpt} {
+        file copy -force $repair_dir/$name $out_dir/$name.tmp
+      }
+      set markers $repaired
+      set spef_dir $repair_dir
+      set spef_suffix ""
+      eco::note repair_taken 1
+    } else {
+      eco::note repair_taken 0
+    }
+  } else {
+    eco::note repair_taken 0
+    eco::say "repair session failed, the route is kept: see $repair_dir/repair.log"
+  }
+}
 eco::note route_violations [llength $markers]
 eco::note drc_markers $markers
 
 if {$rules ne ""} {
   eco::phase extract
-  set last_index ""
-  set last_path ""
   foreach {corner index} $corners {
-    set path [eco::output $corner.spef]
-    if {$index eq $last_index} {
-      file copy -force $last_path.tmp $path.tmp
-      continue
+    eco::output $corner.spef
+  }
+  if {$spef_dir eq $out_dir} {
+    eco::extract_corners $rules $corners $out_dir .tmp
+  } else {
+    foreach {corner index} $corners {
+      file copy -force $repair_dir/$corner.spef $out_dir/$corner.spef.tmp
     }
-    define_process_corner -ext_model_index $index $corner
-    extract_parasitics -ext_model_file $rules
-    write_spef $path.tmp
-    set last_index $index
-    set last_path $path
   }
 }
 
