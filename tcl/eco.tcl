@@ -420,7 +420,8 @@ proc eco::wire_bins {names} {
   return $bins
 }
 
-# 1 where a signal pin of the instance touches a binned shape of another net
+# 1 where a signal pin of the instance comes within the layer's minimum
+# spacing of a binned shape of another net
 proc eco::pin_clash {inst bins} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -433,10 +434,11 @@ proc eco::pin_clash {inst bins} {
       if {[$layer getType] ne "ROUTING"} {
         continue
       }
-      set x0 [$rect xMin]
-      set y0 [$rect yMin]
-      set x1 [$rect xMax]
-      set y1 [$rect yMax]
+      set spacing [$layer getSpacing]
+      set x0 [expr {[$rect xMin] - $spacing}]
+      set y0 [expr {[$rect yMin] - $spacing}]
+      set x1 [expr {[$rect xMax] + $spacing}]
+      set y1 [expr {[$rect yMax] + $spacing}]
       for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
         for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
           set key [list [$layer getName] $bx $by]
@@ -445,7 +447,7 @@ proc eco::pin_clash {inst bins} {
           }
           foreach item [dict get $bins $key] {
             lassign $item other hx0 hy0 hx1 hy1
-            if {$other ne $own && $hx0 <= $x1 && $hx1 >= $x0 && $hy0 <= $y1 && $hy1 >= $y0} {
+            if {$other ne $own && $hx0 < $x1 && $hx1 > $x0 && $hy0 < $y1 && $hy1 > $y0} {
               return 1
             }
           }
@@ -1287,6 +1289,26 @@ if {$placed ne {}} {
     lassign [eco::clear_held_pins $placed $held_names $window_um] shifted stuck
     eco::note cells_off_held $shifted
     eco::note cells_on_held $stuck
+
+    # The placer keeps its own grid from the last legalization, and the
+    # filler placed from it would overlap a moved cell. A pass with every
+    # cell locked moves nothing and reads the grid again.
+    if {$shifted > 0} {
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      set placement_error [catch {detailed_placement} message]
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      if {$placement_error} {
+        eco::stop 1 "legalization after moving cells off held wires failed: $message"
+      }
+    }
   }
 
   set moved 0
