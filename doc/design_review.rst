@@ -24,9 +24,9 @@ table below.
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Failing case                           | Severity | Fix or reason for none                   | Covered by                               |
 +========================================+==========+==========================================+==========================================+
-| A repeater removal is timed on the     | high     | Each touched net is annotated from the   | tool/tests/spec_annotation.rs; not       |
-| worker's old parasitics, so the merged |          | route model before the batch is timed,   | written yet:                             |
-| net shows 62 ps where extraction later |          | and a batch is refused while a touched   | runs/image_pipeline_estimate.rst         |
+| A repeater removal is timed on the     | high     | Each touched net is annotated from the   | tool/tests/spec_annotation.rs;           |
+| worker's old parasitics, so the merged |          | route model before the batch is timed,   | runs/2026-12-22-estimate.md (reduced     |
+| net shows 62 ps where extraction later |          | and a batch is refused while a touched   | block)                                   |
 | gives 230 ps, 35 ps worse than the     |          | net is unannotated (section 15.2).       |                                          |
 | start and over the slew limit. Later   |          |                                          |                                          |
 | steps spend slack that is not there.   |          |                                          |                                          |
@@ -65,10 +65,10 @@ table below.
 | surviving net by its own rule.         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | A legalized cell near the SRAM pins    | high     | Protected wires are held as special      | tool/tests/spec_protected_wires.rs       |
-| causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | (gcd); open: DRT-1231 still stops a      |
-| reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | session, since the router cannot run     |
-| hold check at FF then fails with no    |          | blocks a pin is backed off (section 16). | twice in one process (README known       |
-| edit to blame. Clock trunks can move   |          |                                          | issues)                                  |
+| causes DRT-1231, and the retry         |          | wires in the ECO route and compared with | (gcd), tool/tests/spec_access_retry.rs,  |
+| reroutes an SRAM input net whose 50 ps |          | the start after it, and an edit that     | runs/2026-12-22-drt1231-retry.md         |
+| hold check at FF then fails with no    |          | blocks a pin is backed off (section 16). | (DRT-1231 retried in a fresh session     |
+| edit to blame. Clock trunks can move   |          |                                          | with the pin's net rerouted)             |
 | as well.                               |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | With the platform's 10 um halo each    | high     | The floorplan is derived in the block's  | runs/2026-12-21-imgpipe-start.md         |
@@ -117,10 +117,10 @@ table below.
 | back, to the empty list at worst.      |          | fall-back (section 17).                  |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | A new buffer placed between held clock | high     | Each round and the final replay require  | tool/tests/spec_drc_backoff.rs;          |
-| wires leaves one short on a touched    |          | legal placement and no more DRC          | runs/2026-12-21-eco-route.md; open:      |
-| net. All scenes meet their floors, so  |          | violations or opens than the start, and  | markers beside held vias (README known   |
-| the list passes and an illegal layout  |          | the edit nearest a new violation is      | issues)                                  |
-| is delivered.                          |          | backed off (sections 16 and 17).         |                                          |
+| wires leaves one short on a touched    |          | legal placement and no more DRC          | runs/2026-12-21-eco-route.md; markers    |
+| net. All scenes meet their floors, so  |          | violations or opens than the start, and  | beside held vias repaired in a fresh     |
+| the list passes and an illegal layout  |          | the edit nearest a new violation is      | session (datasheet section 7.4, commit   |
+| is delivered.                          |          | backed off (sections 16 and 17).         | fb4dc85)                                 |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Both buffers of a hold chain n0, B1,   | high     | After each back-off the list is rebuilt  | tool/tests/spec_rebuild.rs               |
 | n1, B2, n2 are removed. Reverting the  |          | from the surviving edits with fresh      |                                          |
@@ -204,8 +204,10 @@ runs/2026-12-21-imgpipe-start.md       start figures, floorplan figures and plac
                                        leakage by Vt and role
 runs/2026-12-21-vt-order.md            the stock flow with each flavor named first at the same
                                        clock, its leakage and timing, and the start chosen
-runs/image_pipeline_estimate.rst       the tool's estimate against post-extraction slack on touched
-                                       endpoints
+runs/2026-12-22-estimate.md            the tool's estimate against post-extraction slack on touched
+                                       endpoints (reduced block)
+runs/2026-12-22-drt1231-retry.md       the ECO route stopped by DRT-1231 and run again in a fresh
+                                       session
 runs/image_pipeline_noise.rst          no-edit reroute noise per scene against the guards used
 runs/image_pipeline_release.rst        the full-size run judged by signoff, protected wires
                                        unchanged and DRC against the start

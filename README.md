@@ -27,34 +27,42 @@ the commit that added this text.
 |---|---|
 | Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
-| Hold cells, hold pads, one cell options queue | built, tested |
-| Verification batches with annotated touched nets | built, tested |
+| Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
+| Verification batches with annotated touched nets | built, tested; slow at full size (known issue 5) |
 | ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
-| Final replay, noise rule, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block |
+| DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session | built; exercised on the reduced image pipeline (`runs/2026-12-22-drt1231-retry.md`) |
+| Final replay beside the no-edit reroute, noise rule, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built, signoff PASS |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own) |
 | Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim result judged by signoff | no finished run; round 1's list, replayed and judged, cuts leakage by 42.4% with one hold miss and 186 routing markers (known issue 1) |
+| Full-size reclaim result judged by signoff | no finished run (known issue 1); round 1's list of an earlier start, replayed and judged, cut leakage by 42.4% with one hold miss and 186 routing markers |
 | Bars at full size | not met as a whole; see known issue 1 |
 | Entropy coder and the second image pipeline netlist | not started |
 
 On the reduced image pipeline start of commit 354e64d's flow inputs
 (17,633 instances at 800 ps), a run with one round, the ECO session of
-commit 194ad24 and an earlier build of the crate cut
-standard-cell leakage at TT by 49.3% by signoff's own per-instance table,
-with setup WNS and TNS and worst hold in all four scenes no worse than the
-start's beyond the measured reroute noise, no slew or capacitance miss,
-1.4 um2 less cell area, legal placement and proved equivalence
-(`runs/2026-12-21-eco-route.md`, judged afterwards with `scripts/bars.py`).
-Signoff's routing check found 3 corner-spacing markers beside held clock
-vias (known issue 2), so that result is not clean, and the present build,
-which compares markers with the start's count, would fall back on them. The
-stock tool's own post-route recovery on the same start cut 3.9% and lost
-33 ps of setup WNS at the slow corner. On the reduced start of the present
-flow inputs the round's route stops on DRT-1231 (known issue 3), which CI
-lists as a miss.
+commit 194ad24 and an earlier build of the crate cut standard-cell leakage
+at TT by 49.3% by signoff's own per-instance table, with setup WNS and TNS
+and worst hold in all four scenes no worse than the start's beyond the
+measured reroute noise, no slew or capacitance miss, 1.4 um2 less cell
+area, legal placement and proved equivalence, but 3 corner-spacing
+markers beside held clock vias (`runs/2026-12-21-eco-route.md`). The stock
+tool's own post-route recovery on the same start cut 3.9% and lost 33 ps
+of setup WNS at the slow corner.
+
+On the reduced start of the present flow inputs, CI's run of commit
+fb4dc85 kept 1,245 lines in its passes. The repair took round 1's markers
+from 7 to 4, the final replay's from 3 to 0, but the final replay failed
+placement (a filler placed over a cell moved off a held wire) and its
+repair kept one fault, so the run fell back to the start and CI failed.
+Commit c755b45 reads the placer's grid again after that move and also
+moves a pin that sits within spacing of a held wire (the last 4 markers
+were such a pin). A replay of round 1's list with it legalized cleanly
+with 2 cells moved, but was stopped before its route ended, and CI of
+c755b45 had not finished when this text was written. No reduced result of
+the present start has therefore been judged by signoff.
 
 ## Building and testing
 
@@ -72,9 +80,7 @@ It then replays the change list on a fresh start and compares the
 databases, checks the protected wires, judges the result with signoff in a
 fresh process, and plants the faults of `tests/faults/faults.tsv`. Failing
 tests that stay in are listed with their reasons in
-`tests/known_misses.tsv`; at present the reduced end-to-end run is one of
-them (known issue 3), and the three parts that judge its result are left
-out and reported so.
+`tests/known_misses.tsv`.
 
 Every full-size result is rebuilt from committed files by
 
@@ -112,51 +118,50 @@ records in `runs/`.
 
 Each open item below is listed with its reason.
 
-1. **No finished full-size run.** The first full-size run, on the start of
-   commit 354e64d (36.2 ps setup slack), kept 11,863 lines in two hours of
-   passes and stopped when round 1's ECO session passed its one-hour limit
-   (`runs/2026-12-21-full-first-run.md`). Round 1's list, replayed on a
-   fresh start and judged by signoff, cut standard-cell leakage at TT by
-   42.4% with no setup loss in any scene and 86.6 um2 less cell area, but
-   missed hold by 4.1 ps at one test-mode endpoint and left 186 routing
-   markers (92 shorts and 94 spacing markers beside held wires). No round
-   backed them off, so the bars for hold and routing are missed at full
-   size, and the frozen start of commit 8e495b9 has no reclaim run yet.
-2. **Routing not clean beside held clock vias.** The detailed router keeps
-   no corner spacing (and some end-of-line keep-out) to the vias of wires
-   held as special wiring. The check after the route finds such markers
-   (3 on the reduced block, 3 on gcd with every untouched wire held) and
-   so does signoff. They appear in the no-edit reroute too, so no back-off
-   of edits mends them. Since the final replay must have no more markers
-   than the start, a run that meets them falls back, to the start itself
-   at worst. The reduced result quoted above was delivered by an earlier
-   build that compared with the no-edit reroute's count. A repair step that
-   routes the marker nets again in a fresh session, with the held nets of
-   the markers as ordinary wires, cleared them on gcd but left 13 of 15 on
-   the reduced block (9 of them shorts under held metal, which back-off
-   handles) and is not taken (`runs/2026-12-21-eco-route.md`). The row
-   stands in `signoff/pending`, and the gcd check is a listed miss in
-   `tests/known_misses.tsv`.
-3. **DRT-1231 stops the ECO session.** On the reduced start of the present
-   flow inputs, the round's detailed route stops in its third pass with no
-   access point on the RESETN pin of an unchanged register
-   (`u_imgpipe.u_regs.u_sync_frames.meta[3]`), with or without held wires.
-   The router names the pin only in its log, and a second detailed route in
-   the same OpenROAD process stops with DRT-0053, so the in-process retry
-   of the datasheet (section 7.4) cannot work and reclaim exits 4. The
-   session should report the pin so that the edit that blocks it is backed
-   off (section 16), and route again in a fresh process. CI's end-to-end
-   part lists this stop as a miss (`ci:e2e` in `tests/known_misses.tsv`),
-   and its replay, protected-wire and sign-off parts are then left out.
+1. **No finished full-size run.** The first run, on the start of commit
+   354e64d, kept 11,863 lines in two hours of passes and stopped when round
+   1's ECO session passed its one-hour limit
+   (`runs/2026-12-21-full-first-run.md`). Round 1's list, replayed and
+   judged by signoff, cut standard-cell leakage at TT by 42.4% with no
+   setup loss in any scene and 86.6 um2 less cell area, but missed hold by
+   4.1 ps at one test-mode endpoint and left 186 routing markers. The second
+   run, on the frozen start of commit 8e495b9, was stopped after 2.6 hours
+   inside the cell options, because each iteration of a batch's revert loop
+   dumps every pin (known issue 5, `runs/2026-12-22-full-second-run.md`).
+   No reclaim result of the frozen start has been judged, so every bar at
+   full size is open.
+2. **Routing beside held wires.** The detailed router keeps no corner
+   spacing and no end-of-line keep-out to the vias of wires held as special
+   wiring, and cannot move a held wire off a pin that the legalizer put
+   under it. The session now moves such a cell to free sites where it can,
+   and routes the nets of every marker between a protected and another net
+   again in a fresh session with the held shapes beside the marker blocked
+   0.04 um wider (datasheet, section 7.4). On the CI run's final list that
+   took the check from 3 markers to 0. Markers between two unprotected
+   nets are not repaired, and the repair may reroute other unprotected
+   nets that cross its blockages without naming them. With every untouched
+   wire held (`route.hold = all`) the markers are not between protected
+   nets, so the gcd check of that mode stays a listed miss in
+   `tests/known_misses.tsv`. Not holding the wires (`route.hold = none`)
+   leaves no marker but changed 16 clock and SRAM-pin wires on the reduced
+   list, which the requirements forbid.
+3. **DRT-1231 costs a session.** On the reduced start of the present flow
+   inputs the detailed route of some lists stops with no access point on the
+   RESETN pin of an unchanged register. The session now exits with code 3,
+   and reclaim reads the pin from the log and runs the session again with
+   its net rerouted, which routed clean (`runs/2026-12-22-drt1231-retry.md`).
+   The first session is lost, about ten minutes on the reduced block. Why
+   the pin loses its access point was not traced.
 4. **ECO route time.** Each incremental detailed route covers the whole
-   die in every pass: 15 minutes on three cores for the reduced block, and
-   over an hour on four loaded cores at full size, where the first run
-   stopped at its 3,600 s session limit. Copying pin access from peer
-   cells saved nothing on the reduced list.
-5. **Timing dumps at full size.** A full timing dump of a scene takes 50
-   to 100 s at 107,000 instances, and each batch and revert dumps all four
-   scenes, so the passes took two hours at full size (cell options alone
-   72 minutes).
+   die in every pass: 12 to 15 minutes on four to six cores for the reduced
+   block, and an hour on eight cores at full size. The repair adds a second
+   route where it runs (10 minutes on the reduced block).
+5. **Passes at full size.** Each iteration of a batch's revert loop dumps
+   every pin of all four scenes (50 to 100 s a scene at 107,000 instances)
+   where the datasheet (section 15.3) asks only for endpoints and the
+   touched pins, and a batch takes 10 to 15 iterations. The batches of cell
+   options took 17 to 28 minutes each on a loaded machine, so the passes
+   alone take three hours or more.
 6. **Start's own slew misses.** The full-size start has 4 pins at up to
    330.7 ps against the 320 ps slew limit at SS, on nets repaired against
    global-route estimates with 10% margin. Signoff's electrical check
@@ -174,7 +179,10 @@ Each open item below is listed with its reason.
    `tests/known_misses.tsv`); the timer's batch check in all four scenes
    catches such a tree in a run. Each tree spends its sinks' whole headroom
    before the Vt swaps, which save more per ps: on gcd trees on cut leakage
-   by 61% against 75% with repeater-chain removal alone.
+   by 61% against 75% with repeater-chain removal alone. The route model
+   joins a rebuilt tree's sinks in another order than the router, so on
+   the reduced block the estimate was optimistic by up to 18 ps on the
+   endpoints of two trees (`runs/2026-12-22-estimate.md`).
 9. **Hold pad test.** `spec_hold_pad::padded_endpoint_keeps_the_guard_as_its_floor`
    fails: the pad is made and the floor raised, but the queue then offers
    the cell its next option after one is declined, and the test wants none.
@@ -193,14 +201,15 @@ Each open item below is listed with its reason.
 12. **TNS noise allowance.** A scene's TNS may fall by what a fall of the
     measured noise at every endpoint could cost. The requirement does not
     fix this figure; the rule is the project's own.
-13. **CI time.** A clean-clone CI run of commit f55bc35 took 35 minutes
-    (crate and Tcl tests 15 minutes beside the reduced run's 23 minutes up to its
-    listed DRT-1231 stop, then 11 minutes of planted faults), against the
-    20-minute aim. With the end-to-end run working, its replay and
-    sign-off parts would add about 25 minutes.
-14. **Records not written.** The review table names records of the
-    estimate against extraction, the noise at full size, the full-size
-    release and CI time; they are not written yet.
+13. **CI time.** A clean-clone run of commit fb4dc85 took 73 minutes and
+    failed: crate tests 10.4 minutes and Tcl tests 2 minutes beside the
+    end-to-end run's 59 minutes, then sign-off 6 and planted faults 8
+    minutes. The end-to-end run holds up to five ECO sessions (round, final
+    replay beside the no-edit reroute, repair, fall-back), each with a
+    whole-die route and now a repair route, against the 20-minute aim.
+14. **Records not written.** The review table names records of the noise
+    at full size, the full-size release and CI time. None is written,
+    since no full-size run has finished and CI's times stand in known issue 13 only.
 15. **Vt order at full size.** The order was measured on the reduced block
     only. On the full block with RVT first the stock repair left the
     registers in SL (19.7% of the leakage), which the reduced comparison
@@ -210,3 +219,13 @@ Each open item below is listed with its reason.
     bench does not catch.
 17. **Entropy coder and the image pipeline with one more stage.** Not
     started.
+18. **A run made twice.** Where the measured reroute noise exceeds the
+    setup or hold guard, the whole run is made again with the guard raised
+    (datasheet, section 13.1). On the reduced block the noise was 10.3 ps
+    against a 10 ps guard, which doubled the run, so CI's settings take a
+    12 ps setup guard. The full-size settings keep 10 ps, since no noise
+    has been measured there.
+19. **Resize floor.** Resizes that save less than `options.resize_floor`
+    (0.1 nW at TT in both settings files) are not offered, because a resize
+    reroutes every net of its cell. On the first full-size list the 2,718
+    resizes within one Vt saved 0.1% of the leakage.
