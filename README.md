@@ -59,10 +59,12 @@ placement (a filler placed over a cell moved off a held wire) and its
 repair kept one fault, so the run fell back to the start and CI failed.
 Commit c755b45 reads the placer's grid again after that move and also
 moves a pin that sits within spacing of a held wire (the last 4 markers
-were such a pin). A replay of round 1's list with it legalized cleanly
-with 2 cells moved, but was stopped before its route ended, and CI of
-c755b45 had not finished when this text was written. No reduced result of
-the present start has therefore been judged by signoff.
+were such a pin). In CI's run of c755b45, round 1 of the same 1,245 lines
+passed the tool's own checks: legal placement with 2 cells moved off held
+wires, 3 markers repaired to 0, no protected wire changed, and every scene
+within its floors. That CI run had not reached its replay and sign-off
+parts when this text was written, so no reduced result of the present
+start has yet been judged by signoff.
 
 ## Building and testing
 
