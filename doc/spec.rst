@@ -175,6 +175,7 @@ ready               (none)                  replies ``ok SCENE`` once the scene 
 derates             FILE                    writes the derate table (section 5.4)
 dump_design         DIR                     writes the design dump (section 5.1)
 dump_timing         FILE                    writes per-pin timing (section 5.2)
+dump_pins           FILE LIST               writes per-pin timing of the pins in LIST (section 5.2)
 endpoints           FILE                    writes endpoint slacks only (section 5.3)
 apply               FILE                    applies a change list body (section 7) in memory
 annotate            FILE                    reads a partial SPEF for the named nets
@@ -189,10 +190,10 @@ worker's database as it was before the request. A worker that exits, or
 gives no reply within ``run.timeout``, stops the run with exit code 4.
 
 The ``TEXT`` of an ``ok`` reply is the scene name for ``ready``, the number
-of rows written for ``derates``, ``dump_timing``, ``endpoints`` and
-``unannotated``, the number of instances for ``dump_design``, the number of
-edit lines for ``apply`` and ``revert``, the number of nets for
-``restore`` and the file size in bytes for ``annotate``. A scene that does
+of rows written for ``derates``, ``dump_timing``, ``dump_pins``,
+``endpoints`` and ``unannotated``, the number of instances for
+``dump_design``, the number of edit lines for ``apply`` and ``revert``, the
+number of nets for ``restore`` and the file size in bytes for ``annotate``. A scene that does
 not load is answered with ``err`` to ``ready`` and to every later request.
 
 ``apply`` and ``revert`` read a change list with or without its header,
@@ -296,6 +297,16 @@ wire capacitance, and the number of its instance inputs and output ports.
 The limits are those of the timer's own slew, capacitance and fanout
 checks, so Liberty attributes, library defaults and SDC limits all count.
 Times carry three decimals and capacitances four.
+
+``dump_pins FILE LIST`` writes the same columns for part of the design.
+``LIST`` holds one object a line, ``pin NAME`` or ``net NAME``, with names
+as in the dumps. A net stands for every instance pin and port that it has
+in the worker at the time of the request, so the pins of an inserted buffer
+can be asked for by its nets. A name that the timer does not know, such as
+a pin of a removed buffer, gives no row, and a pin asked for twice gives one.
+The limits come from the timer's checks of the nets of the listed pins only
+and are the same as those of ``dump_timing`` (checked on OpenROAD 26Q2,
+every pin of the reduced image pipeline giving the same row in both).
 
 5.3 Endpoint dump
 -----------------
@@ -1133,7 +1144,10 @@ and the others return to their step.
 ----------------------
 
 The batch is applied in all four workers, which retime incrementally and
-write their endpoint slacks and the timing of the touched pins. For each
+write their endpoint slacks (``endpoints``) and the timing of the touched
+pins (``dump_pins``). The touched pins of an edit are those that its
+estimate changes in delay, slew or load, the pins of the nets that it
+rebuilds, and every pin of the nets that it annotates or keeps. For each
 endpoint below its spending floor in any scene, the batch's edits in its
 fan-in cone are reverted one at a time, the one with the largest estimated
 effect on that endpoint first, until it is back at or above its floor. The
@@ -1141,6 +1155,18 @@ reverted edits are declined with reason ``setup_floor`` or ``hold_floor``,
 and the detail gives the endpoint, scene, slack and floor. A touched pin
 above its spending ceiling reverts the edit on its net, with reason ``slew``,
 ``cap`` or ``fanout``. Reverting one line of a group reverts the group.
+A miss that no edit of the batch explains reverts every edit left in it.
+After each revert the workers are asked again, for the touched pins of the
+edits still in the batch.
+
+Once nothing misses, the batch is timed in full (``dump_timing``), and the
+next batch is estimated from that timing. A pin outside the touched set
+that misses there is on no edit's net, so the edits left in the batch are
+reverted and the batch is timed in full again. The reverted nets of a
+rebuilt tree or a removed buffer get their previous parasitics back by
+``annotate``. The nets of a reverted swap or resize are annotated again only
+where ``unannotated`` lists them, because reading any SPEF makes the timer
+retime the whole design instead of the changed cone (seen on OpenROAD 26Q2).
 
 After each batch the workers' instance count is compared with the tool's,
 and a difference stops the run with exit code 4. An apply that one worker

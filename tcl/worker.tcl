@@ -449,23 +449,81 @@ proc worker::wire_length {wire} {
 }
 
 # ----------------------------------------------------------------------------
-# dump_timing, endpoints
+# dump_timing, dump_pins, endpoints
 # ----------------------------------------------------------------------------
+
+# Instance inputs and output ports on a database net
+proc worker::load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Slew, capacitance and fanout limits by timer pin name, from the timer's own
+# checks, so Liberty, SDC and defaults all count. net NULL checks every pin.
+proc worker::limits {net} {
+  set limits [dict create]
+  dict set limits max_slew [limit_rows [capture {
+    sta::report_slew_checks $net 100000000 0 0 [sta::scenes] max
+  }]]
+  dict set limits max_cap [limit_rows [capture {
+    sta::report_capacitance_checks $net 100000000 0 0 [sta::scenes] max
+  }]]
+  dict set limits max_fanout [limit_rows [capture {
+    sta::report_fanout_checks $net 100000000 0 0 [sta::scenes] max
+  }]]
+  return $limits
+}
+
+# One row of the timing dump; fanouts holds the load count by net name
+proc worker::timing_row {pin scene limits fanouts} {
+  set timer_name [get_full_name $pin]
+  set arrival_max [worst max [sta::pin_property $pin arrival_max_rise] \
+                     [sta::pin_property $pin arrival_max_fall]]
+  set arrival_min [worst min [sta::pin_property $pin arrival_min_rise] \
+                     [sta::pin_property $pin arrival_min_fall]]
+  set cap -
+  set fanout -
+  if {[$pin is_driver]} {
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      set cap [format %.4f [expr {[$net capacitance $scene max] * 1e15}]]
+      set net_name [[sta::sta_to_db_net $net] getName]
+      if {[dict exists $fanouts $net_name]} {
+        set fanout [dict get $fanouts $net_name]
+      }
+    }
+  }
+  foreach limit {max_slew max_cap max_fanout} {
+    set rows [dict get $limits $limit]
+    set $limit [expr {[dict exists $rows $timer_name] ? [dict get $rows $timer_name] : "-"}]
+  }
+  return [join [list [db_name $pin] \
+                  [number [sta::pin_property $pin slack_max]] \
+                  [number [sta::pin_property $pin slack_min]] \
+                  $arrival_max $arrival_min \
+                  [number [sta::pin_property $pin slew_max]] \
+                  $cap $max_slew $max_cap $fanout $max_fanout] "\t"]
+}
+
+proc worker::timing_header {channel} {
+  puts $channel [join {pin setup_slack hold_slack arrival_max arrival_min slew_max
+    cap max_slew max_cap fanout max_fanout} "\t"]
+}
 
 proc worker::cmd_dump_timing {path} {
   set scene [sta::cmd_scene]
   set block [ord::get_db_block]
-
-  # Limits from the timer's own checks, so Liberty, SDC and defaults all count
-  set slew_limits [limit_rows [capture {
-    sta::report_slew_checks NULL 100000000 0 0 [sta::scenes] max
-  }]]
-  set cap_limits [limit_rows [capture {
-    sta::report_capacitance_checks NULL 100000000 0 0 [sta::scenes] max
-  }]]
-  set fanout_limits [limit_rows [capture {
-    sta::report_fanout_checks NULL 100000000 0 0 [sta::scenes] max
-  }]]
+  set limits [limits NULL]
 
   # Fanout of each net from the database
   set fanouts [dict create]
@@ -473,57 +531,114 @@ proc worker::cmd_dump_timing {path} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT"} {
-        incr loads
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] ne "INPUT"} {
-        incr loads
-      }
-    }
-    dict set fanouts [$net getName] $loads
+    dict set fanouts [$net getName] [load_count $net]
   }
 
   set channel [open_out $path]
-  puts $channel [join {pin setup_slack hold_slack arrival_max arrival_min slew_max
-    cap max_slew max_cap fanout max_fanout} "\t"]
+  timing_header $channel
   set count 0
   foreach pin [timer_pins] {
-    set timer_name [get_full_name $pin]
-    set name [db_name $pin]
-    set arrival_max [worst max [sta::pin_property $pin arrival_max_rise] \
-                       [sta::pin_property $pin arrival_max_fall]]
-    set arrival_min [worst min [sta::pin_property $pin arrival_min_rise] \
-                       [sta::pin_property $pin arrival_min_fall]]
-    set cap -
-    set fanout -
-    if {[$pin is_driver]} {
-      set net [$pin net]
-      if {$net ne "NULL"} {
-        set cap [format %.4f [expr {[$net capacitance $scene max] * 1e15}]]
-        set net_name [[sta::sta_to_db_net $net] getName]
-        if {[dict exists $fanouts $net_name]} {
-          set fanout [dict get $fanouts $net_name]
-        }
-      }
-    }
-    foreach {limit rows} [list max_slew $slew_limits max_cap $cap_limits \
-                            max_fanout $fanout_limits] {
-      set $limit [expr {[dict exists $rows $timer_name] ? [dict get $rows $timer_name] : "-"}]
-    }
-    puts $channel [join [list $name \
-                           [number [sta::pin_property $pin slack_max]] \
-                           [number [sta::pin_property $pin slack_min]] \
-                           $arrival_max $arrival_min \
-                           [number [sta::pin_property $pin slew_max]] \
-                           $cap $max_slew $max_cap $fanout $max_fanout] "\t"]
+    puts $channel [timing_row $pin $scene $limits $fanouts]
     incr count
   }
   close_out $channel $path
   return $count
+}
+
+# Timer pin of a database pin or port name, NULL where the timer has none
+proc worker::find_db_pin {name} {
+  foreach candidate [list $name [plain_name $name]] {
+    if {[catch {sta::find_pin $candidate} pin] || $pin eq "NULL"} {
+      continue
+    }
+    if {![$pin is_hierarchical] && ![catch {db_name $pin} found] && $found eq $name} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# The list holds one object a line, "pin NAME" or "net NAME". A net stands
+# for every pin on it. Names that the timer does not know, such as the pins
+# of a removed buffer, are left out of the file.
+proc worker::cmd_dump_pins {path list} {
+  set scene [sta::cmd_scene]
+  set block [ord::get_db_block]
+  set channel [open $list r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # Timer pins by database name
+  set pins [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {$words eq {}} {
+      continue
+    }
+    lassign $words kind name
+    if {[llength $words] != 2 || $kind ni {pin net}} {
+      error "$list line $number: expected 'pin NAME' or 'net NAME'"
+    }
+    set names [list $name]
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set names {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+      }
+    }
+    foreach name $names {
+      if {![dict exists $pins $name]} {
+        set pin [find_db_pin $name]
+        if {$pin ne "NULL"} {
+          dict set pins $name $pin
+        }
+      }
+    }
+  }
+
+  # Limits and fanouts of the nets on those pins only. The timer checks a
+  # pin with no net only in its report over the whole design.
+  set limits [dict create max_slew {} max_cap {} max_fanout {}]
+  set fanouts [dict create]
+  set seen [dict create]
+  dict for {name pin} $pins {
+    set net [$pin net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    dict for {limit rows} [limits $net] {
+      dict for {timer_name value} $rows {
+        dict set limits $limit $timer_name $value
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ni {POWER GROUND}} {
+      dict set fanouts [$db_net getName] [load_count $db_net]
+    }
+  }
+
+  set channel [open_out $path]
+  timing_header $channel
+  dict for {name pin} $pins {
+    puts $channel [timing_row $pin $scene $limits $fanouts]
+  }
+  close_out $channel $path
+  return [dict size $pins]
 }
 
 proc worker::cmd_endpoints {path} {
@@ -708,18 +823,7 @@ proc worker::cmd_unannotated {path} {
       continue
     }
     set db_net [sta::sta_to_db_net $net]
-    set loads 0
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT"} {
-        incr loads
-      }
-    }
-    foreach bterm [$db_net getBTerms] {
-      if {[$bterm getIoType] ne "INPUT"} {
-        incr loads
-      }
-    }
-    if {$loads > 0} {
+    if {[load_count $db_net] > 0} {
       lappend nets [$db_net getName]
     }
   }
@@ -745,8 +849,8 @@ proc worker::reply {id status text} {
 proc worker::serve {} {
   variable load_error
   set commands {
-    ready 0 derates 1 dump_design 1 dump_timing 1 endpoints 1 apply 1
-    annotate 1 restore 1 revert 1 unannotated 1 quit 0
+    ready 0 derates 1 dump_design 1 dump_timing 1 dump_pins 2 endpoints 1
+    apply 1 annotate 1 restore 1 revert 1 unannotated 1 quit 0
   }
   while {[gets stdin line] >= 0} {
     set words [regexp -all -inline {\S+} $line]

@@ -6,9 +6,9 @@ use std::cmp::Reverse;
 use std::collections::{BinaryHeap, HashMap, HashSet};
 
 use crate::estimate::{Check, Effect, Rc};
-use crate::floors::{Floors, Level};
+use crate::floors::{ElectricMiss, Floors, Level, Miss};
 use crate::graph::{EdgeKind, Graph};
-use crate::model::{EditLine, SceneTiming};
+use crate::model::{Edit, EditLine, SceneTiming};
 use crate::protect::Decline;
 
 const EPS: f64 = 1e-6;
@@ -27,6 +27,30 @@ pub struct Candidate {
 impl Candidate {
     pub fn decline(&self, reason: &'static str, scene: &str, detail: String) -> Decline {
         Decline::new(&self.label, &self.option, reason).at(scene, detail)
+    }
+
+    // Whether a pin is this edit's: named by its estimate, on a net that it
+    // rebuilds, or on a buffer that it inserts.
+    pub fn touches(&self, graph: &Graph, name: &str) -> bool {
+        let effect = &self.effect;
+        if let Some(pin) = graph.pin(name) {
+            let on_net = |net: usize| {
+                net < graph.driver.len()
+                    && (graph.driver[net] == Some(pin) || graph.sinks[net].contains(&pin))
+            };
+            if effect.electric.iter().flatten().any(|e| e.pin == pin)
+                || effect.deltas.iter().flatten().any(|d| d.pin == pin)
+                || effect.nets.iter().any(|&net| on_net(net))
+            {
+                return true;
+            }
+        }
+        let Some((inst, _)) = name.rsplit_once('/') else {
+            return false;
+        };
+        self.lines
+            .iter()
+            .any(|line| matches!(&line.edit, Edit::InsertBuffer { inst: new, .. } if new == inst))
     }
 
     // estimated loss at a corner: added delay for setup, lost delay for hold
@@ -591,6 +615,14 @@ pub fn refusal_decline(floors: &Floors, candidate: &Candidate, refusal: &Refusal
 // Verification
 // ============================================================================
 
+// Pins whose timing a light request asks for, and nets that stand for
+// every pin on them after the edits
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct Touched {
+    pub pins: Vec<String>,
+    pub nets: Vec<String>,
+}
+
 // The four scene timers, seen as one.
 pub trait Timer {
     fn apply(&mut self, lines: &[EditLine]) -> crate::Result<()>;
@@ -599,6 +631,13 @@ pub trait Timer {
     fn unannotated(&mut self) -> crate::Result<HashSet<String>>;
     // endpoint and pin timing of every scene, in the floors' order
     fn timing(&mut self) -> crate::Result<Vec<SceneTiming>>;
+
+    // Every endpoint, but only the touched pins. A timer that cannot narrow
+    // its dump gives the full one, which holds the same rows and more.
+    fn timing_of(&mut self, touched: &Touched) -> crate::Result<Vec<SceneTiming>> {
+        let _ = touched;
+        self.timing()
+    }
 }
 
 pub struct Outcome {
@@ -629,6 +668,53 @@ fn restores_of(batch: &[Candidate], which: &[usize]) -> Vec<(String, [Rc; 2])> {
                 .cloned()
         })
         .collect()
+}
+
+// Pins of the live edits' estimates and of the nets they change, by name,
+// and the nets that the edits annotate or keep, which the timer expands with
+// the pins they have after the edits (a new buffer's among them).
+fn touched(graph: &Graph, batch: &[Candidate], live: &[bool]) -> Touched {
+    let mut pins: Vec<usize> = Vec::new();
+    let mut nets: Vec<String> = Vec::new();
+    for (candidate, _) in batch.iter().zip(live).filter(|(_, &l)| l) {
+        let effect = &candidate.effect;
+        pins.extend(effect.deltas.iter().flatten().map(|d| d.pin));
+        pins.extend(effect.electric.iter().flatten().map(|e| e.pin));
+        for &net in &effect.nets {
+            if net < graph.driver.len() {
+                pins.extend(graph.driver[net]);
+                pins.extend(graph.sinks[net].iter().copied());
+            }
+        }
+        nets.extend(
+            effect
+                .annotate
+                .iter()
+                .chain(effect.keep.iter())
+                .chain(effect.restore.iter())
+                .map(|(name, _)| name.clone()),
+        );
+    }
+    let mut pins: Vec<String> = pins
+        .into_iter()
+        .filter(|&p| p < graph.names.len())
+        .map(|p| graph.names[p].clone())
+        .collect();
+    pins.sort_unstable();
+    pins.dedup();
+    nets.sort_unstable();
+    nets.dedup();
+    Touched { pins, nets }
+}
+
+fn misses_of(floors: &Floors, timing: &[SceneTiming]) -> (Vec<Miss>, Vec<ElectricMiss>) {
+    let mut misses = Vec::new();
+    let mut electric = Vec::new();
+    for (s, t) in timing.iter().enumerate() {
+        misses.extend(floors.endpoint_misses(s, t, Level::Spend));
+        electric.extend(floors.electric_misses_at(s, t, Level::Spend));
+    }
+    (misses, electric)
 }
 
 // Applies a batch in every scene, annotates what it touched, and reverts
@@ -706,18 +792,29 @@ pub fn verify(
         });
     }
 
+    // The loop times every endpoint but only the touched pins. A batch that
+    // passes is timed in full once, and a miss that only the full timing
+    // shows keeps the loop on full timing from then on.
     let mut live: Vec<bool> = vec![true; batch.len()];
+    let mut full = false;
     let mut timing;
     loop {
-        timing = timer.timing()?;
-        let mut misses = Vec::new();
-        let mut electric = Vec::new();
-        for (s, t) in timing.iter().enumerate() {
-            misses.extend(floors.endpoint_misses(s, t, Level::Spend));
-            electric.extend(floors.electric_misses_at(s, t, Level::Spend));
-        }
+        timing = if full {
+            timer.timing()?
+        } else {
+            timer.timing_of(&touched(graph, &batch, &live))?
+        };
+        let (mut misses, mut electric) = misses_of(floors, &timing);
         if misses.is_empty() && electric.is_empty() {
-            break;
+            if full {
+                break;
+            }
+            full = true;
+            timing = timer.timing()?;
+            (misses, electric) = misses_of(floors, &timing);
+            if misses.is_empty() && electric.is_empty() {
+                break;
+            }
         }
 
         let mut revert: Vec<(usize, Decline)> = Vec::new();
@@ -755,26 +852,11 @@ pub fn verify(
             }
         }
         for miss in &electric {
-            let Some(pin) = graph.pin(&miss.pin) else {
-                continue;
-            };
             for k in 0..batch.len() {
                 if !live[k] || chosen[k] {
                     continue;
                 }
-                let touches = batch[k]
-                    .effect
-                    .electric
-                    .iter()
-                    .flatten()
-                    .any(|e| e.pin == pin)
-                    || batch[k]
-                        .effect
-                        .deltas
-                        .iter()
-                        .flatten()
-                        .any(|d| d.pin == pin);
-                if touches {
+                if batch[k].touches(graph, &miss.pin) {
                     chosen[k] = true;
                     let reason = match miss.check {
                         Check::Slew => "slew",
@@ -826,9 +908,25 @@ pub fn verify(
             break;
         }
 
+        // A cell's own nets are loaded again only where the revert dropped
+        // them, because every parasitics file read makes the timer start
+        // over on the whole design.
         let which: Vec<usize> = revert.iter().map(|(k, _)| *k).collect();
         timer.revert(&lines_of(&batch, &which))?;
-        let restore = restores_of(&batch, &which);
+        let mut restore: Vec<(String, [Rc; 2])> = which
+            .iter()
+            .flat_map(|&k| batch[k].effect.restore.iter().cloned())
+            .collect();
+        if which.iter().any(|&k| !batch[k].effect.keep.is_empty()) {
+            let missing = timer.unannotated()?;
+            restore.extend(
+                which
+                    .iter()
+                    .flat_map(|&k| batch[k].effect.keep.iter())
+                    .filter(|(n, _)| missing.contains(n))
+                    .cloned(),
+            );
+        }
         if !restore.is_empty() {
             timer.annotate(&restore)?;
         }
@@ -864,7 +962,7 @@ pub mod tests {
     use super::*;
     use crate::estimate::{testlib, Delta, FAST, SLOW};
     use crate::floors::Guards;
-    use crate::model::{Design, Endpoint, Library, Scene};
+    use crate::model::{Design, Endpoint, Library, PinTiming, Scene};
 
     pub fn scenes() -> Vec<Scene> {
         let mut v = Vec::new();
@@ -1028,14 +1126,23 @@ pub mod tests {
     }
 
     // A timer whose slack at r1/D falls by the late delta of every live edit
-    // in the batch, as the estimate says, plus a hidden extra for one.
+    // in the batch, as the estimate says, plus a hidden extra for one. While
+    // an edit of an instance in `slews` is live, the pin named beside it,
+    // on the net named next, has the slew given. The nets in `bare` never get parasitics, and a
+    // revert drops those of the nets in `dropped` until they are annotated.
     pub struct FakeTimer {
         pub base: Vec<(Scene, SceneTiming)>,
         pub live: Vec<(EditLine, f64)>,
         pub cost: Box<dyn Fn(&EditLine) -> f64>,
+        pub slews: Vec<(String, String, String, f64)>,
         pub bare: HashSet<String>,
+        pub dropped: HashSet<String>,
+        pub lost: HashSet<String>,
+        pub annotated: Vec<String>,
         pub applied: usize,
         pub reverted: usize,
+        pub full: usize,
+        pub light: Vec<Touched>,
     }
 
     impl FakeTimer {
@@ -1044,10 +1151,47 @@ pub mod tests {
                 base: base.to_vec(),
                 live: Vec::new(),
                 cost,
+                slews: Vec::new(),
                 bare: HashSet::new(),
+                dropped: HashSet::new(),
+                lost: HashSet::new(),
+                annotated: Vec::new(),
                 applied: 0,
                 reverted: 0,
+                full: 0,
+                light: Vec::new(),
             }
+        }
+
+        fn now(&self) -> Vec<SceneTiming> {
+            let loss: f64 = self.live.iter().map(|(_, c)| c).sum();
+            let edited = |name: &str| {
+                self.live.iter().any(|(l, _)| match &l.edit {
+                    Edit::Swap { inst, .. } | Edit::InsertBuffer { inst, .. } => inst == name,
+                    _ => false,
+                })
+            };
+            self.base
+                .iter()
+                .map(|(_, t)| {
+                    let mut t = t.clone();
+                    for e in t.endpoints.iter_mut() {
+                        if e.pin == "r1/D" {
+                            e.setup_slack = e.setup_slack.map(|s| s - loss);
+                        }
+                    }
+                    for (inst, pin, _, slew) in &self.slews {
+                        if edited(inst) {
+                            let row = t.pins.entry(pin.clone()).or_insert(PinTiming {
+                                max_slew: Some(320.0),
+                                ..Default::default()
+                            });
+                            row.slew = Some(*slew);
+                        }
+                    }
+                    t
+                })
+                .collect()
         }
     }
 
@@ -1063,30 +1207,49 @@ pub mod tests {
         fn revert(&mut self, lines: &[EditLine]) -> crate::Result<()> {
             self.live.retain(|(l, _)| !lines.contains(l));
             self.reverted += lines.len();
+            self.lost.extend(self.dropped.iter().cloned());
             Ok(())
         }
-        fn annotate(&mut self, _: &[(String, [Rc; 2])]) -> crate::Result<()> {
+        fn annotate(&mut self, nets: &[(String, [Rc; 2])]) -> crate::Result<()> {
+            for (net, _) in nets {
+                self.lost.remove(net);
+                self.annotated.push(net.clone());
+            }
             Ok(())
         }
         fn unannotated(&mut self) -> crate::Result<HashSet<String>> {
-            Ok(self.bare.clone())
+            Ok(self.bare.union(&self.lost).cloned().collect())
         }
         fn timing(&mut self) -> crate::Result<Vec<SceneTiming>> {
-            let loss: f64 = self.live.iter().map(|(_, c)| c).sum();
-            Ok(self
-                .base
-                .iter()
-                .map(|(_, t)| {
-                    let mut t = t.clone();
-                    for e in t.endpoints.iter_mut() {
-                        if e.pin == "r1/D" {
-                            e.setup_slack = e.setup_slack.map(|s| s - loss);
-                        }
-                    }
-                    t
-                })
-                .collect())
+            self.full += 1;
+            Ok(self.now())
         }
+        fn timing_of(&mut self, touched: &Touched) -> crate::Result<Vec<SceneTiming>> {
+            self.light.push(touched.clone());
+            let mut timing = self.now();
+            let on_nets: Vec<&String> = self
+                .slews
+                .iter()
+                .filter(|(_, _, net, _)| touched.nets.contains(net))
+                .map(|(_, pin, _, _)| pin)
+                .collect();
+            for t in timing.iter_mut() {
+                t.pins
+                    .retain(|name, _| touched.pins.contains(name) || on_nets.contains(&name));
+            }
+            Ok(timing)
+        }
+    }
+
+    fn swap(name: &str) -> Vec<EditLine> {
+        vec![EditLine {
+            group: 0,
+            edit: crate::model::Edit::Swap {
+                inst: name.into(),
+                old: "BUFx2_SL".into(),
+                new: "BUFx2_L".into(),
+            },
+        }]
     }
 
     #[test]
@@ -1127,6 +1290,7 @@ pub mod tests {
         // u1 estimated largest by a hair so that it goes first
         batch[1].effect.deltas[SLOW][0].late += 0.5;
         batch[1].effect.deltas[FAST][0].late += 0.5;
+        timer.dropped.insert("n2".to_string());
         let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
         let kept: Vec<&str> = outcome.kept.iter().map(|c| c.label.as_str()).collect();
         assert_eq!(kept, vec!["u0", "u2"]);
@@ -1134,6 +1298,132 @@ pub mod tests {
         assert_eq!(outcome.declines[0].object, "u1");
         assert_eq!(outcome.declines[0].reason, "setup_floor");
         assert_eq!(timer.reverted, 1);
+        // of u1's nets only the one that the revert dropped is read again
+        assert_eq!(timer.annotated, vec!["n2".to_string()]);
+
+        // the loop timed the touched pins only, twice, and the whole design
+        // once at the end
+        assert_eq!(timer.light.len(), 2);
+        assert_eq!(timer.full, 1);
+        let first = &timer.light[0];
+        for pin in ["u0/Y", "u1/Y", "u2/Y"] {
+            assert!(first.pins.iter().any(|p| p == pin), "{} not asked for", pin);
+        }
+        assert!(first.nets.iter().any(|n| n == "n1"));
+        assert!(timer.light[1].pins.iter().all(|p| first.pins.contains(p)));
+        assert_eq!(
+            outcome.timing.unwrap()[0].pins.len(),
+            timing[0].1.pins.len()
+        );
+    }
+
+    // u2 lifts the slew at r1/D, which no edit's estimate names, so only the
+    // full timing at the end of the loop shows it. u0 misses the setup
+    // floor first and goes in the light loop.
+    #[test]
+    fn verify_reverts_a_miss_seen_only_in_full_timing() {
+        let (_, _, graph, timing) = fixture();
+        let floors = floors(&timing);
+        let u0 = graph.pin("u0/Y").unwrap();
+        let u2 = graph.pin("u2/Y").unwrap();
+        let batch = vec![
+            Candidate {
+                lines: swap("u0"),
+                effect: effect_at(u0, 9.0, 0.0),
+                label: "u0".into(),
+                option: "swap BUFx2_L".into(),
+                saved: 12.0,
+            },
+            Candidate {
+                lines: swap("u2"),
+                effect: effect_at(u2, 1.0, 0.0),
+                label: "u2".into(),
+                option: "swap BUFx2_L".into(),
+                saved: 12.0,
+            },
+        ];
+        let mut timer = FakeTimer::new(
+            &timing,
+            Box::new(|l: &EditLine| match &l.edit {
+                crate::model::Edit::Swap { inst, .. } if inst == "u0" => 25.0,
+                _ => 0.0,
+            }),
+        );
+        timer
+            .slews
+            .push(("u2".into(), "r1/D".into(), "n3".into(), 400.0));
+        let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
+
+        assert!(outcome.kept.is_empty());
+        let reasons: Vec<(&str, &str)> = outcome
+            .declines
+            .iter()
+            .map(|d| (d.object.as_str(), d.reason))
+            .collect();
+        assert_eq!(reasons, vec![("u0", "setup_floor"), ("u2", "slew")]);
+        assert!(timer
+            .light
+            .iter()
+            .all(|t| !t.pins.iter().any(|p| p == "r1/D")));
+        assert_eq!(timer.light.len(), 2);
+        // once at the end of the light loop, once after the last revert
+        assert_eq!(timer.full, 2);
+        let last = outcome.timing.unwrap();
+        assert_eq!(last[0].pins["r1/D"].slew, Some(20.0));
+    }
+
+    // A buffer that a tree inserts is in no estimate; its output slew is
+    // asked for through its new net, and a miss there reverts the tree alone.
+    #[test]
+    fn verify_reverts_the_tree_of_an_inserted_buffer() {
+        let (_, _, graph, timing) = fixture();
+        let floors = floors(&timing);
+        let u0 = graph.pin("u0/Y").unwrap();
+        let u2 = graph.pin("u2/Y").unwrap();
+        let mut tree = effect_at(u2, 1.0, 0.0);
+        tree.annotate.push(("rb0_net".into(), Default::default()));
+        let batch = vec![
+            Candidate {
+                lines: swap("u0"),
+                effect: effect_at(u0, 1.0, 0.0),
+                label: "u0".into(),
+                option: "swap BUFx2_L".into(),
+                saved: 12.0,
+            },
+            Candidate {
+                lines: vec![EditLine {
+                    group: 1,
+                    edit: Edit::InsertBuffer {
+                        inst: "rb0".into(),
+                        master: "BUFx2_R".into(),
+                        x: 0,
+                        y: 0,
+                        orient: "R0".into(),
+                        driving_net: "n3".into(),
+                        new_net: "rb0_net".into(),
+                        loads: vec!["r1/D".into()],
+                    },
+                }],
+                effect: tree,
+                label: "u2".into(),
+                option: "tree".into(),
+                saved: 12.0,
+            },
+        ];
+        let mut timer = FakeTimer::new(&timing, Box::new(|_| 0.0));
+        timer
+            .slews
+            .push(("rb0".into(), "rb0/Y".into(), "rb0_net".into(), 400.0));
+        let outcome = verify(&mut timer, &floors, &graph, batch).unwrap();
+
+        let kept: Vec<&str> = outcome.kept.iter().map(|c| c.label.as_str()).collect();
+        assert_eq!(kept, vec!["u0"]);
+        assert_eq!(outcome.declines.len(), 1);
+        assert_eq!(outcome.declines[0].reason, "slew");
+        assert!(outcome.declines[0].detail.starts_with("rb0/Y"));
+        assert!(timer.light[0].nets.iter().any(|n| n == "rb0_net"));
+        assert_eq!(timer.light.len(), 2);
+        assert_eq!(timer.full, 1);
     }
 
     #[test]

@@ -10,7 +10,7 @@ use std::process::{Command, Stdio};
 use std::time::{Duration, Instant};
 
 use crate::backoff::{self, Context, LineInfo, RouteIssues};
-use crate::batch::{self, Candidate, Outcome as BatchOutcome, Timer, Tracker};
+use crate::batch::{self, Candidate, Outcome as BatchOutcome, Timer, Touched, Tracker};
 use crate::buffers::{self, Groups};
 use crate::changes::{self, ChangeList, Header};
 use crate::declined::{self, Row};
@@ -567,6 +567,19 @@ fn read_timings(pool: &mut Pool, dir: &Path, tag: &str) -> Result<Vec<SceneTimin
         .collect()
 }
 
+// Every endpoint, but the pin timing of a list of pins and nets only
+fn read_touched(pool: &mut Pool, dir: &Path, list: &Path) -> Result<Vec<SceneTiming>> {
+    make_dir(dir)?;
+    let pin_file = |scene: &str| dir.join(format!("pins_batch_{}.tsv", slug(scene)));
+    let endpoint_file = |scene: &str| dir.join(format!("endpoints_batch_{}.tsv", slug(scene)));
+    pool.each_ok(|s| format!("dump_pins {} {}", pin_file(s).display(), list.display()))?;
+    pool.each_ok(|s| format!("endpoints {}", endpoint_file(s).display()))?;
+    pool.scenes()
+        .iter()
+        .map(|s| timing::read_scene(&pin_file(s), &endpoint_file(s)))
+        .collect()
+}
+
 // ============================================================================
 // Timers as one
 // ============================================================================
@@ -694,6 +707,20 @@ impl Timer for PoolTimer<'_> {
     fn timing(&mut self) -> Result<Vec<SceneTiming>> {
         let dir = self.dir.clone();
         read_timings(self.pool, &dir, "batch")
+    }
+
+    fn timing_of(&mut self, touched: &Touched) -> Result<Vec<SceneTiming>> {
+        let mut list = String::new();
+        for pin in &touched.pins {
+            list.push_str(&format!("pin {}\n", pin));
+        }
+        for net in &touched.nets {
+            list.push_str(&format!("net {}\n", net));
+        }
+        let path = self.file("touched", "txt");
+        write_file(&path, &list)?;
+        let dir = self.dir.clone();
+        read_touched(self.pool, &dir, &path)
     }
 }
 

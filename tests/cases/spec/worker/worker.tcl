@@ -94,7 +94,7 @@ while {[gets stdin line] >= 0} {
       }
       reply $id ok 4
     }
-    dump_timing {
+    dump_timing - dump_pins {
       copy_into [file join $data timing.tsv] $target
       reply $id ok 1
     }

@@ -296,7 +296,7 @@ proc serve {} {
         }
         reply $id ok 4
       }
-      dump_timing {
+      dump_timing - dump_pins {
         reply $id ok [write_timing $target $session $scene]
       }
       endpoints {
