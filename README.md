@@ -28,13 +28,13 @@ the commit that added this text.
 | Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
-| Verification batches with annotated touched nets | built, tested; slow at full size (known issue 5) |
+| Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, and the full-size passes took 31 minutes (`runs/2026-12-22-full-third-run.md`) |
 | ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session | built; exercised on the reduced image pipeline (`runs/2026-12-22-drt1231-retry.md`) |
 | Final replay beside the no-edit reroute, noise rule, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
-| Reduced image pipeline start (CI) | built, signoff PASS |
-| Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own) |
+| Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
+| Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
 | Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
 | Full-size reclaim result judged by signoff | no finished run (known issue 1); round 1's list of an earlier start, replayed and judged, cut leakage by 42.4% with one hold miss and 186 routing markers |
@@ -52,19 +52,17 @@ markers beside held clock vias (`runs/2026-12-21-eco-route.md`). The stock
 tool's own post-route recovery on the same start cut 3.9% and lost 33 ps
 of setup WNS at the slow corner.
 
-On the reduced start of the present flow inputs, CI's run of commit
-fb4dc85 kept 1,245 lines in its passes. The repair took round 1's markers
-from 7 to 4, the final replay's from 3 to 0, but the final replay failed
-placement (a filler placed over a cell moved off a held wire) and its
-repair kept one fault, so the run fell back to the start and CI failed.
-Commit c755b45 reads the placer's grid again after that move and also
-moves a pin that sits within spacing of a held wire (the last 4 markers
-were such a pin). In CI's run of c755b45, round 1 of the same 1,245 lines
-passed the tool's own checks: legal placement with 2 cells moved off held
-wires, 3 markers repaired to 0, no protected wire changed, and every scene
-within its floors. That CI run had not reached its replay and sign-off
-parts when this text was written, so no reduced result of the present
-start has yet been judged by signoff.
+On the reduced start of the present flow inputs, CI's clean-clone run of
+commit eb5d4a6 kept 1,245 lines and cut standard-cell leakage at TT by
+49.5% by the tool's own figure (28,862 to 14,590 nW), with 6.6 um2 less
+cell area, setup WNS and TNS and worst hold in all four scenes no worse
+than the start's, and no slew or capacitance miss. The no-edit reroute
+measured 10.3 ps of setup noise, inside CI's 12 ps guard. Signoff in a
+fresh process passed placement, routing, equivalence, timing, electrical
+and constraint checks on that result; the run failed only on a pending
+routing row that nothing failed under any more, which commit 4706744
+removes (`runs/2026-12-22-ci-eb5d4a6.md`). signoff's power check is not
+among CI's checks, so the 49.5% is not signoff's figure.
 
 ## Building and testing
 
@@ -127,11 +125,14 @@ Each open item below is listed with its reason.
    judged by signoff, cut standard-cell leakage at TT by 42.4% with no
    setup loss in any scene and 86.6 um2 less cell area, but missed hold by
    4.1 ps at one test-mode endpoint and left 186 routing markers. The second
-   run, on the frozen start of commit 8e495b9, was stopped after 2.6 hours
-   inside the cell options, because each iteration of a batch's revert loop
-   dumps every pin (known issue 5, `runs/2026-12-22-full-second-run.md`).
-   No reclaim result of the frozen start has been judged, so every bar at
-   full size is open.
+   run, on the frozen start, was stopped after 2.6 hours inside the cell
+   options (`runs/2026-12-22-full-second-run.md`). The third, with the
+   touched-pin timing of commit eb5d4a6, finished its passes in 31 minutes
+   with 10,558 lines; round 1's route ended with 65 markers that its
+   repair could not take (known issue 3), and the run was stopped by hand
+   (`runs/2026-12-22-full-third-run.md`), since the frozen start had first
+   to be built again on a new machine. No reclaim result of the frozen
+   start has been judged, so every bar at full size is open.
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -153,17 +154,22 @@ Each open item below is listed with its reason.
    and reclaim reads the pin from the log and runs the session again with
    its net rerouted, which routed clean (`runs/2026-12-22-drt1231-retry.md`).
    The first session is lost, about ten minutes on the reduced block. Why
-   the pin loses its access point was not traced.
+   the pin loses its access point was not traced. The repair session has
+   no such retry: at full size its route stopped on DRT-1231, so round 1's
+   65 markers beside SRAM output and clock nets were not repaired
+   (`runs/2026-12-22-full-third-run.md`).
 4. **ECO route time.** Each incremental detailed route covers the whole
    die in every pass: 12 to 15 minutes on four to six cores for the reduced
-   block, and an hour on eight cores at full size. The repair adds a second
+   block, and an hour on eight cores at full size in the first run, 18
+   minutes on twelve threads in the third. The repair adds a second
    route where it runs (10 minutes on the reduced block).
-5. **Passes at full size.** Each iteration of a batch's revert loop dumps
-   every pin of all four scenes (50 to 100 s a scene at 107,000 instances)
-   where the datasheet (section 15.3) asks only for endpoints and the
-   touched pins, and a batch takes 10 to 15 iterations. The batches of cell
-   options took 17 to 28 minutes each on a loaded machine, so the passes
-   alone take three hours or more.
+5. **Passes at full size.** The revert loop now asks the workers for the
+   endpoints and the touched pins only, and times each batch in full once
+   at its end. The full-size passes took 31 minutes against more than 2.6
+   hours (`runs/2026-12-22-full-third-run.md`), but the loop still reverts
+   one edit per missing endpoint an iteration (175 reverts over 24
+   batches); reverting several culprits at once for a miss that persists
+   is not built.
 6. **Start's own slew misses.** The full-size start has 4 pins at up to
    330.7 ps against the 320 ps slew limit at SS, on nets repaired against
    global-route estimates with 10% margin. Signoff's electrical check
@@ -203,15 +209,17 @@ Each open item below is listed with its reason.
 12. **TNS noise allowance.** A scene's TNS may fall by what a fall of the
     measured noise at every endpoint could cost. The requirement does not
     fix this figure; the rule is the project's own.
-13. **CI time.** A clean-clone run of commit fb4dc85 took 73 minutes and
-    failed: crate tests 10.4 minutes and Tcl tests 2 minutes beside the
-    end-to-end run's 59 minutes, then sign-off 6 and planted faults 8
-    minutes. The end-to-end run holds up to five ECO sessions (round, final
-    replay beside the no-edit reroute, repair, fall-back), each with a
-    whole-die route and now a repair route, against the 20-minute aim.
+13. **CI time.** A clean-clone run of commit eb5d4a6 with the reduced
+    start cached took 28 minutes against the 20-minute aim: crate tests
+    5.8 minutes beside the end-to-end run's 16 minutes (passes, one round
+    with its repair, the final replay beside the no-edit reroute), then
+    replay 6.7, sign-off 2.9 and planted faults 5.2 minutes
+    (`runs/2026-12-22-ci-eb5d4a6.md`). A cold cache adds about 12 minutes
+    for the reduced start on four cores.
 14. **Records not written.** The review table names records of the noise
-    at full size, the full-size release and CI time. None is written,
-    since no full-size run has finished and CI's times stand in known issue 13 only.
+    at full size, the full-size release and CI time. CI time is in
+    `runs/2026-12-22-ci-eb5d4a6.md`; the other two are not written, since
+    no full-size run has finished.
 15. **Vt order at full size.** The order was measured on the reduced block
     only. On the full block with RVT first the stock repair left the
     registers in SL (19.7% of the leakage), which the reduced comparison
