@@ -505,6 +505,7 @@ RECLAIM_LIBS             Liberty files, to check masters against them too (optio
 RECLAIM_ACCESS_TERMS     file of pins that lost their access point, one ``INST/PIN`` a line (optional)
 RECLAIM_ACCESS_RETRY     the number of the session after DRT-1231 (optional)
 RECLAIM_REPAIR_BLOAT     um by which held shapes beside a marker are widened in the repair
+RECLAIM_ROUTE_RETRIES    ``route.retries``, for the repair session's own retries after DRT-1231
 RECLAIM_SCRIPTS          the folder of ``eco.tcl`` (optional)
 =======================  ==================================================================
 
@@ -602,6 +603,19 @@ only where its protected wires are unchanged and it has fewer markers than
 the route it repairs. A repair session that fails leaves the route as it
 was.
 
+The repair's detailed route can stop on DRT-1231 too, since it computes
+pin access afresh beside the blockages. The repair session then exits with
+code 3; the round's session reads the pins from its log (``repair.log`` in
+``repair/``), keeps that log as ``repair.N.log`` and runs the repair again
+in a fresh process with every pin found so far in the file named by
+``RECLAIM_REPAIR_ACCESS`` (``repair/access_terms.txt``). That session
+reroutes each such pin's net unless the net is protected, and puts no
+blockage within 0.1 um of the pin's cell. This is repeated up to
+``RECLAIM_ROUTE_RETRIES`` times; a repair that stops again with no new pin,
+or after the last retry, has failed. A pin of that file that names no
+connected pin fails the repair session with exit code 1. ``result.tsv``
+gives the nets so rerouted as ``access_nets``.
+
 The outputs are listed in the table below.
 
 ==============  ============================================================
@@ -646,6 +660,7 @@ repair_markers          markers between a protected net and another net
 repair_nets             nets routed again by the repair, as a Tcl list
 repair_markers_after    markers of the repaired database, where the repair ran
 repair_taken            1 where the repaired database was taken
+repair_access_retries   fresh repair sessions after DRT-1231
 route_violations        markers in ``drc.rpt``
 drc_markers             the same markers as a Tcl list of
                         ``{type layer x0 y0 x1 y1 {source ...}}``, boxes in DBU and each

@@ -1052,6 +1052,28 @@ proc eco::repairable {markers held_names} {
   return $found
 }
 
+# Text of a file, or "" where it cannot be read
+proc eco::slurp {path} {
+  if {[catch {open $path r} channel]} {
+    return ""
+  }
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Pins named by the router's DRT-1231 errors in a log, as INST/PIN, each once
+proc eco::access_terms {text} {
+  set terms {}
+  foreach {whole term} [regexp -all -inline -line \
+                          {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$term ni $terms} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
 # Scripts that want the procedures alone set ::reclaim_eco_library first
 if {[info exists ::reclaim_eco_library]} {
   return
@@ -1078,6 +1100,7 @@ set access_file [eco::setting RECLAIM_ACCESS_TERMS]
 set access_try  [eco::setting RECLAIM_ACCESS_RETRY 0]
 set hold_mode   [eco::setting RECLAIM_HOLD protected]
 set repair_bloat [eco::setting RECLAIM_REPAIR_BLOAT 0.04]
+set route_retries [eco::setting RECLAIM_ROUTE_RETRIES 3]
 
 foreach path [list $start_odb $list_path] {
   if {![file readable $path]} {
@@ -1527,8 +1550,38 @@ if {$plan ne {} && $repair_bloat > 0} {
   set ::env(RECLAIM_REPAIR_IN) [file normalize $out_dir/design.odb.tmp]
   set ::env(RECLAIM_REPAIR_DIR) $repair_dir
   set ::env(RECLAIM_REPAIR_BLOAT) $repair_bloat
-  set failed [catch {exec openroad -no_splash -exit [file join $script_dir repair.tcl] \
-                       >& $repair_dir/repair.log} message]
+  unset -nocomplain ::env(RECLAIM_REPAIR_ACCESS)
+
+  # DRT-1231 stops the repair's route as it stops the round's: the pins are
+  # read from the log and the repair runs again in a fresh process, with
+  # their nets rerouted and no blockage over their cells
+  set repair_terms {}
+  set repair_try 0
+  while 1 {
+    set failed [catch {exec openroad -no_splash -exit [file join $script_dir repair.tcl] \
+                         >& $repair_dir/repair.log} message]
+    if {!$failed || $repair_try >= $route_retries} {
+      break
+    }
+    set found [eco::access_terms [eco::slurp $repair_dir/repair.log]]
+    set before [llength $repair_terms]
+    foreach term $found {
+      if {$term ni $repair_terms} {
+        lappend repair_terms $term
+      }
+    }
+    if {[llength $repair_terms] == $before} {
+      break
+    }
+    incr repair_try
+    file rename -force $repair_dir/repair.log $repair_dir/repair.$repair_try.log
+    set channel [open $repair_dir/access_terms.txt w]
+    puts $channel [join $repair_terms "\n"]
+    close $channel
+    set ::env(RECLAIM_REPAIR_ACCESS) $repair_dir/access_terms.txt
+    eco::say "repair: DRT-1231 on [llength $repair_terms] pins; repair again ($repair_try of $route_retries)"
+  }
+  eco::note repair_access_retries $repair_try
   set done [expr {!$failed && [file exists $repair_dir/result.tsv]}]
   if {$done} {
     set channel [open $repair_dir/result.tsv r]

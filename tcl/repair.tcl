@@ -49,7 +49,45 @@ set reroute {}
 foreach item $plan {
   lappend reroute {*}[lindex $item 6]
 }
+
+# Pins that an earlier repair session's route found without access point
+# (DRT-1231): their nets are rerouted unless protected, and no blockage is
+# put within 0.1 um of their cells
+set access_file [eco::setting RECLAIM_REPAIR_ACCESS]
+set keep_clear {}
+set access_nets {}
+if {$access_file ne ""} {
+  if {![file readable $access_file]} {
+    eco::stop 2 "cannot read $access_file"
+  }
+  foreach term [split [eco::slurp $access_file] "\n"] {
+    set term [string trim $term]
+    if {$term eq ""} {
+      continue
+    }
+    lassign [changes::split_term $term] inst_name pin
+    if {$inst_name eq ""} {
+      set object [$block findBTerm $pin]
+      set box [expr {$object eq "NULL" ? "NULL" : [$object getBBox]}]
+    } else {
+      set inst [$block findInst $inst_name]
+      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      set box [expr {$inst eq "NULL" ? "NULL" : [$inst getBBox]}]
+    }
+    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
+      eco::stop 1 "$access_file: $term is no connected pin"
+    }
+    lappend keep_clear [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+                          [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+    set name [[$object getNet] getName]
+    if {$name ni $protected} {
+      lappend reroute $name
+      lappend access_nets $name
+    }
+  }
+}
 set reroute [lsort -unique $reroute]
+set access_nets [lsort -unique $access_nets]
 set wires [dict create]
 foreach name $protected {
   dict set wires $name [canonical::wire_text [$block findNet $name]]
@@ -87,6 +125,17 @@ foreach item $plan {
           continue
         }
         dict set seen $layer_name $shape 1
+        set clear 1
+        foreach area $keep_clear {
+          lassign $area kx0 ky0 kx1 ky1
+          if {$sx0 - $bloat < $kx1 && $sx1 + $bloat > $kx0 && $sy0 - $bloat < $ky1 && $sy1 + $bloat > $ky0} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} {
+          continue
+        }
         lappend blockages [odb::dbObstruction_create $block $layer \
                              [expr {$sx0 - $bloat}] [expr {$sy0 - $bloat}] \
                              [expr {$sx1 + $bloat}] [expr {$sy1 + $bloat}]]
@@ -96,7 +145,12 @@ foreach item $plan {
 }
 eco::say "repair: [llength $reroute] nets, [llength $blockages] blockages"
 
+# A pin without access point (DRT-1231) exits with code 3; the round's
+# session reads the pins from this session's log and runs it again
 if {[catch {detailed_route -output_drc $dir/route.rpt -verbose 1} message]} {
+  if {[regexp {DRT-1231} $message]} {
+    eco::stop 3 "repair route stopped on a pin without access point (DRT-1231)"
+  }
   eco::stop 1 "repair route failed: $message"
 }
 foreach blockage $blockages {
@@ -120,6 +174,7 @@ if {$rules ne ""} {
   eco::extract_corners $rules $corners $dir ""
 }
 set channel [open $dir/result.tsv w]
-puts $channel [list nets $reroute blockages [llength $blockages] protected_changed $changed]
+puts $channel [list nets $reroute blockages [llength $blockages] protected_changed $changed \
+                 access_nets $access_nets]
 close $channel
 eco::say "repair: done"

@@ -377,6 +377,7 @@ fn eco(
         ("RECLAIM_MAX_LAYER", settings.max_layer.clone()),
         ("RECLAIM_FILL", settings.fill.join(" ")),
         ("RECLAIM_THREADS", settings.route_threads.to_string()),
+        ("RECLAIM_ROUTE_RETRIES", settings.route_retries.to_string()),
         ("RECLAIM_HOLD", settings.route_hold.clone()),
         (
             "RECLAIM_NO_EDITS",
