@@ -613,8 +613,18 @@ reroutes each such pin's net unless the net is protected, and puts no
 blockage within 0.1 um of the pin's cell. This is repeated up to
 ``RECLAIM_ROUTE_RETRIES`` times; a repair that stops again with no new pin,
 or after the last retry, has failed. A pin of that file that names no
-connected pin fails the repair session with exit code 1. ``result.tsv``
-gives the nets so rerouted as ``access_nets``.
+connected pin fails the repair session with exit code 1. The repair
+clears the stored pin access before its route, since the router crashes or
+stops with DRT-0300 on the access that the round's session stored.
+
+The repair session reads the written database from ``RECLAIM_REPAIR_IN``
+and works in the folder ``RECLAIM_REPAIR_DIR``. There ``plan.txt`` holds one
+marker a line as the Tcl list ``{layer x0 y0 x1 y1 protected_nets
+other_nets}`` (DBU), and ``protected.txt`` one protected net a line. The
+session writes ``design.odb``, ``design.def``, ``design.v``, the SPEF of each
+corner and ``result.tsv``, a single Tcl dictionary with the keys ``nets``
+(rerouted), ``blockages``, ``protected_changed``, ``access_nets`` (nets of
+the pins in ``RECLAIM_REPAIR_ACCESS``) and ``pin_access_cleared``.
 
 The outputs are listed in the table below.
 

@@ -838,7 +838,7 @@ proc eco::copy_pin_access {} {
 
 # Where an instance has no peer, every index and catalog is cleared and the
 # router computes pin access afresh for all instances.
-proc eco::clear_pin_access {} {
+proc eco::clear_pin_access {{always 0}} {
   set block [ord::get_db_block]
   set fresh 0
   set indexed 0
@@ -854,7 +854,7 @@ proc eco::clear_pin_access {} {
     }
     dict set masters [[$inst getMaster] getName] [$inst getMaster]
   }
-  if {$fresh == 0 || ($indexed == 0 && [llength [$block getAccessPoints]] == 0)} {
+  if {(!$always && $fresh == 0) || ($indexed == 0 && [llength [$block getAccessPoints]] == 0)} {
     return 0
   }
   foreach inst [$block getInsts] {
@@ -1559,8 +1559,9 @@ if {$plan ne {} && $repair_bloat > 0} {
   set repair_try 0
   while 1 {
     set failed [catch {exec openroad -no_splash -exit [file join $script_dir repair.tcl] \
-                         >& $repair_dir/repair.log} message]
-    if {!$failed || $repair_try >= $route_retries} {
+                         >& $repair_dir/repair.log} message options]
+    set exit_code [expr {$failed ? [lindex [dict get $options -errorcode] end] : 0}]
+    if {$exit_code != 3 || $repair_try >= $route_retries} {
       break
     }
     set found [eco::access_terms [eco::slurp $repair_dir/repair.log]]

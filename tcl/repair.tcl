@@ -145,6 +145,11 @@ foreach item $plan {
 }
 eco::say "repair: [llength $reroute] nets, [llength $blockages] blockages"
 
+# The router computes pin access afresh beside the blockages, and it
+# crashes or stops with DRT-0300 where the database still holds the access
+# that the round's session stored, so that is cleared first.
+set cleared [eco::clear_pin_access 1]
+
 # A pin without access point (DRT-1231) exits with code 3; the round's
 # session reads the pins from this session's log and runs it again
 if {[catch {detailed_route -output_drc $dir/route.rpt -verbose 1} message]} {
@@ -175,6 +180,6 @@ if {$rules ne ""} {
 }
 set channel [open $dir/result.tsv w]
 puts $channel [list nets $reroute blockages [llength $blockages] protected_changed $changed \
-                 access_nets $access_nets]
+                 access_nets $access_nets pin_access_cleared $cleared]
 close $channel
 eco::say "repair: done"

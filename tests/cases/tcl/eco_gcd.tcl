@@ -308,6 +308,119 @@ if {[file exists $out/hold/design.odb]} {
   check "only edited nets change" [expr {[lsort $moved] eq {_164_ net133}}] $moved
 }
 
+# ----------------------------------------------------------------------------
+# Pins without access point, read from a log
+# ----------------------------------------------------------------------------
+
+set router_log {[INFO DRT-0195] Start 2nd optimization iteration.
+[ERROR DRT-1231] Pin _279_/Y does not have access point
+    Completing 90% with 12 violations.
+[ERROR DRT-1231] Pin ctrl.state.out\[0\]$_DFF_P_/CLK does not have access point
+[ERROR DRT-0073] No access point for _280_/A.
+[ERROR DRT-1231] Pin _279_/Y does not have access point
+}
+set escaped_pin {ctrl.state.out\[0\]$_DFF_P_/CLK}
+
+# eco.tcl loads in its own interpreter, to keep its globals out of this file
+set library [interp create]
+set loaded [expr {![catch {
+  $library eval {set ::reclaim_eco_library 1}
+  $library eval [list source $eco]
+  $library eval [list eco::access_terms $router_log]
+} terms]}]
+interp delete $library
+if {!$loaded} {
+  set terms "cannot run eco::access_terms: $terms"
+}
+check "access pins read once each" \
+  [expr {$loaded && [llength [lsearch -all -exact $terms _279_/Y]] == 1}] $terms
+check "access pins keep escaped names" [expr {$loaded && $escaped_pin in $terms}] $terms
+check "access pins from DRT-1231 only" \
+  [expr {$loaded && [lsort $terms] eq [lsort [list _279_/Y $escaped_pin]]}] $terms
+
+# ----------------------------------------------------------------------------
+# Repair after DRT-1231
+# ----------------------------------------------------------------------------
+
+set repair [file join $root tcl repair.tcl]
+set protected_nets {clk clknet_0_clk clknet_2_0__leaf_clk clknet_2_1__leaf_clk
+                    clknet_2_2__leaf_clk clknet_2_3__leaf_clk}
+
+# One M2 marker in the gap between a clock leaf and the signal wire beside
+# it, in DBU, with the protected net first
+set marker [list M2 1000 738 1018 756 clknet_2_0__leaf_clk net393]
+
+proc pin_net {dump inst pin} {
+  foreach line [split $dump "\n"] {
+    set fields [split $line "\t"]
+    if {[lrange $fields 0 2] eq [list pin $inst $pin]} {
+      return [lindex $fields 3]
+    }
+  }
+  return ""
+}
+
+# The repair writes result.tsv as one Tcl dict, the form in which the
+# round's session reads it back
+proc repair_result {dir} {
+  set text [expr {[file exists $dir/result.tsv] ? [slurp $dir/result.tsv] : ""}]
+  if {[catch {dict create {*}$text} values]} {
+    return [dict create]
+  }
+  return $values
+}
+
+# Runs repair.tcl on a copy of the hold-all result with the given access
+# pins; returns {status output result}
+proc repair_case {name pins} {
+  global out repair common marker protected_nets
+  set dir $out/repair_$name
+  file mkdir $dir
+  file copy -force $out/hold/design.odb $dir/input.odb
+  spit $dir/plan.txt "$marker\n"
+  spit $dir/protected.txt "[join $protected_nets \n]\n"
+  spit $dir/access_terms.txt "[join $pins \n]\n"
+  lassign [run $repair [concat $common [list RECLAIM_REPAIR_IN $dir/input.odb \
+                                            RECLAIM_REPAIR_DIR $dir \
+                                            RECLAIM_REPAIR_BLOAT 0.04 \
+                                            RECLAIM_REPAIR_ACCESS $dir/access_terms.txt]] \
+             $dir/repair.log] code output seconds
+  puts [format "%-22s %6.1fs" "repair, $name" $seconds]
+  return [list $code $output [repair_result $dir]]
+}
+
+check "repair input from the hold-all run" \
+  [expr {[file exists $out/hold/design.odb] && [file exists $out/hold.txt]}]
+if {[file exists $out/hold/design.odb] && [file exists $out/hold.txt]} {
+  set dump [slurp $out/hold.txt]
+  set signal_net [pin_net $dump _279_ Y]
+  set clock_net [pin_net $dump {ctrl.state.out\[0\]$_DFF_P_} CLK]
+
+  lassign [repair_case signal [list _279_/Y]] code output result
+  check "repair with an access pin exits 0" [expr {$code == 0}] \
+    "exit $code: [lindex [split [string trim $output] \n] end]"
+  check "access net in access_nets" \
+    [expr {$signal_net ne "" && $signal_net in [value $result access_nets]}] \
+    "$signal_net not in {[value $result access_nets]}"
+  check "access net routed again" \
+    [expr {$signal_net ne "" && $signal_net in [value $result nets]}] \
+    "$signal_net not in {[value $result nets]}"
+
+  lassign [repair_case missing [list _279_/Y reclaim_missing/A]] code output result
+  check "unknown access pin fails the repair" \
+    [expr {$code == 1 && [string match {*reclaim_missing/A*} $output]
+           && ![file exists $out/repair_missing/design.odb]}] \
+    "exit $code: [lindex [split [string trim $output] \n] end]"
+
+  lassign [repair_case protected [list $escaped_pin]] code output result
+  check "repair with a protected access pin exits 0" [expr {$code == 0}] \
+    "exit $code: [lindex [split [string trim $output] \n] end]"
+  check "protected access net not rerouted" \
+    [expr {$clock_net in $protected_nets && [dict exists $result access_nets]
+           && $clock_net ni [value $result access_nets] && $clock_net ni [value $result nets]}] \
+    "$clock_net in {[value $result access_nets]} or {[value $result nets]}"
+}
+
 if {$failures} {
   puts "eco_gcd: $failures check(s) failed"
   exit 1
