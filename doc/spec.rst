@@ -597,7 +597,8 @@ the protected wires as before, destroys the wires of the other nets of
 those markers, and blocks the held shapes of each marker's protected nets
 on the marker's layer within 0.1 um of it, each widened by
 ``RECLAIM_REPAIR_BLOAT`` (0.04 um by default, 0 turns the repair off),
-for the detailed route. The blockages are then removed and the repaired
+for the detailed route, which stops after its sixth iteration
+(``-droute_end_iter 5``). The blockages are then removed and the repaired
 database is checked as above. It is taken, with its netlist, DEF and SPEF,
 only where its protected wires are unchanged and it has fewer markers than
 the route it repairs. A repair session that fails leaves the route as it

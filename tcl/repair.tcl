@@ -152,7 +152,10 @@ set cleared [eco::clear_pin_access 1]
 
 # A pin without access point (DRT-1231) exits with code 3; the round's
 # session reads the pins from this session's log and runs it again
-if {[catch {detailed_route -output_drc $dir/route.rpt -verbose 1} message]} {
+# At full size the router's stubborn-tiles pass (from its sixth iteration)
+# grew past 30 GB and was killed, while the markers stayed the same from
+# the fourth, so the repair stops after the guides-tiles pass.
+if {[catch {detailed_route -output_drc $dir/route.rpt -verbose 1 -droute_end_iter 5} message]} {
   if {[regexp {DRT-1231} $message]} {
     eco::stop 3 "repair route stopped on a pin without access point (DRT-1231)"
   }
