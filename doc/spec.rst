@@ -614,7 +614,10 @@ reroutes each such pin's net unless the net is protected, and puts no
 blockage within 0.1 um of the pin's cell. This is repeated up to
 ``RECLAIM_ROUTE_RETRIES`` times; a repair that stops again with no new pin,
 or after the last retry, has failed. A pin of that file that names no
-connected pin fails the repair session with exit code 1. The repair
+connected pin fails the repair session with exit code 1. The repair runs
+with the kernel's out-of-memory score at its highest, so that where memory
+runs out the repair, which the round can lose, is killed before the
+round's own session. The repair
 clears the stored pin access before its route, since the router crashes or
 stops with DRT-0300 on the access that the round's session stored.
 

@@ -1558,8 +1558,10 @@ if {$plan ne {} && $repair_bloat > 0} {
   set repair_terms {}
   set repair_try 0
   while 1 {
-    set failed [catch {exec openroad -no_splash -exit [file join $script_dir repair.tcl] \
-                         >& $repair_dir/repair.log} message options]
+    # The repair is the one process of the round that can be lost, so it is
+    # the first that the kernel kills when memory runs out
+    set failed [catch {exec sh -c {echo 1000 > /proc/self/oom_score_adj; exec openroad -no_splash -exit "$0"} \
+                         [file join $script_dir repair.tcl] >& $repair_dir/repair.log} message options]
     set exit_code [expr {$failed ? [lindex [dict get $options -errorcode] end] : 0}]
     if {$exit_code != 3 || $repair_try >= $route_retries} {
       break
