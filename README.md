@@ -21,7 +21,9 @@ plan is [doc/design_review.rst](doc/design_review.rst).
 Figures below come from the runs recorded in `runs/`, each of which names
 its commit and start. reclaim is judged on what signoff finds in a fresh
 process. This revision's figures were made between commits 354e64d and
-the commit that added this text.
+the commit that added this text; the full-size figures come from the
+fourth run (`runs/2026-12-22-full-fourth-run.md`), made with the binary of
+commit 15e3fc5 and the repair session of 64971ea.
 
 | Item | State |
 |---|---|
@@ -30,15 +32,15 @@ the commit that added this text.
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
 | Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, and the full-size passes took 31 minutes (`runs/2026-12-22-full-third-run.md`) |
 | ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
-| DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session | built; exercised on the reduced image pipeline (`runs/2026-12-22-drt1231-retry.md`) |
+| DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the final replay's repair took 36 markers to 0 after one retry (`runs/2026-12-22-full-fourth-run.md`) |
 | Final replay beside the no-edit reroute, noise rule, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
 | Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim result judged by signoff | no finished run (known issue 1); round 1's list of an earlier start, replayed and judged, cut leakage by 42.4% with one hold miss and 186 routing markers |
-| Bars at full size | not met as a whole; see known issue 1 |
+| Full-size reclaim result judged by signoff | the fourth run's first pass, through its final replay: -29.7% standard-cell leakage at TT, setup and hold kept in all four scenes, 112.6 um2 less cell area, placement, routing and equiv pass; the start's 4 slew pins each 4.5 ps worse (known issue 6). The tool then began its second pass, since the measured noise exceeded the guards (known issue 18) |
+| Bars at full size | every bar met on the first pass's result (no new slew violation, but the datasheet's ceiling on the start's 4 slew pins missed by 4.5 ps); the tool's delivered output (second pass) is not finished (known issue 1) |
 | Entropy coder and the second image pipeline netlist | not started |
 
 On the reduced image pipeline start of commit 354e64d's flow inputs
@@ -118,7 +120,17 @@ records in `runs/`.
 
 Each open item below is listed with its reason.
 
-1. **No finished full-size run.** The first run, on the start of commit
+1. **No delivered full-size output.** The fourth run, with the touched-pin
+   timing and the repair's DRT-1231 retry, went through its passes (35
+   minutes), round 1, a back-off and the final replay beside the no-edit
+   reroute in 2.5 hours. Its final replay, judged by signoff, cut
+   standard-cell leakage at TT by 29.7% and met every bar of the
+   requirements, with 0 routing markers, but not the datasheet's stricter
+   slew ceiling (known issue 6). The measured noise
+   (22.8 ps setup, 11.8 ps hold) exceeded the 12 ps and 5 ps guards, so
+   the tool began the whole run again with raised guards, as its datasheet
+   requires, and that second pass was stopped unfinished
+   (`runs/2026-12-22-full-fourth-run.md`). Earlier runs: the first run, on the start of commit
    354e64d, kept 11,863 lines in two hours of passes and stopped when round
    1's ECO session passed its one-hour limit
    (`runs/2026-12-21-full-first-run.md`). Round 1's list, replayed and
@@ -131,8 +143,7 @@ Each open item below is listed with its reason.
    with 10,558 lines; round 1's route ended with 65 markers that its
    repair could not take (known issue 3), and the run was stopped by hand
    (`runs/2026-12-22-full-third-run.md`), since the frozen start had first
-   to be built again on a new machine. No reclaim result of the frozen
-   start has been judged, so every bar at full size is open.
+   to be built again on a new machine.
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -154,15 +165,25 @@ Each open item below is listed with its reason.
    and reclaim reads the pin from the log and runs the session again with
    its net rerouted, which routed clean (`runs/2026-12-22-drt1231-retry.md`).
    The first session is lost, about ten minutes on the reduced block. Why
-   the pin loses its access point was not traced. The repair session has
-   no such retry: at full size its route stopped on DRT-1231, so round 1's
-   65 markers beside SRAM output and clock nets were not repaired
-   (`runs/2026-12-22-full-third-run.md`).
+   the pin loses its access point was not traced. The repair session now
+   clears the stored pin access (its route crashed on it, seen on gcd) and
+   has a retry of its own: at full size it stopped twice on
+   `_57622_/A`, a resized XNOR2x1 with its A pin on M2, and the retry
+   routed past it. Its route stops after six iterations, since at full
+   size the stubborn-tiles pass outgrew the memory, and it runs with the
+   highest out-of-memory score so that it, not a round's session, is
+   killed. Round 1's repair and the no-edit reroute's repair were killed
+   in the fourth run, so their markers stayed (76 and 40). The retry
+   inside the round's session (`eco.tcl` reading `repair.log`) is
+   exercised only by the full-size run; the gcd tests drive
+   `repair.tcl` directly.
 4. **ECO route time.** Each incremental detailed route covers the whole
    die in every pass: 12 to 15 minutes on four to six cores for the reduced
-   block, and an hour on eight cores at full size in the first run, 18
-   minutes on twelve threads in the third. The repair adds a second
-   route where it runs (10 minutes on the reduced block).
+   block, and an hour on eight cores at full size in the first run, 15
+   to 20 minutes on twelve threads in the third and fourth. The repair
+   adds a second route where it runs (10 minutes on the reduced block, 15
+   at full size), and a round whose result has markers also needs the
+   start's own count from a no-edit session (30 minutes at full size).
 5. **Passes at full size.** The revert loop now asks the workers for the
    endpoints and the touched pins only, and times each batch in full once
    at its end. The full-size passes took 31 minutes against more than 2.6
@@ -170,11 +191,16 @@ Each open item below is listed with its reason.
    one edit per missing endpoint an iteration (175 reverts over 24
    batches); reverting several culprits at once for a miss that persists
    is not built.
-6. **Start's own slew misses.** The full-size start has 4 pins at up to
-   330.7 ps against the 320 ps slew limit at SS, on nets repaired against
+6. **Start's own slew misses, made worse.** The full-size start has 4
+   pins at up to 330.7 ps against the 320 ps slew limit at SS, all on the
+   net `u_proc.g_stage[1].u_stage.access_data[29]`, repaired against
    global-route estimates with 10% margin. Signoff's electrical check
    fails on the start for them. reclaim may not make them worse (bar
-   ceiling, datasheet section 13.2).
+   ceiling, datasheet section 13.2), but on the fourth run's first pass
+   signoff found each 4.5 ps worse (up to 335.4 ps), although no line
+   touches that net, its driver or its loads and none of them was
+   rerouted. The tool's own extraction let the result pass. The likely
+   cause, coupling from rerouted neighbours, was not traced.
 7. **Leakage figures of the tool and of signoff differ.** The tool ranks
    by Liberty's state-averaged leakage, and signoff weighs each state by
    the bench's activity, so the tool's total at full size is 36% above
@@ -218,8 +244,9 @@ Each open item below is listed with its reason.
     for the reduced start on four cores.
 14. **Records not written.** The review table names records of the noise
     at full size, the full-size release and CI time. CI time is in
-    `runs/2026-12-22-ci-eb5d4a6.md`; the other two are not written, since
-    no full-size run has finished.
+    `runs/2026-12-22-ci-eb5d4a6.md` and the full-size noise in
+    `runs/2026-12-22-full-fourth-run.md`; the release record is not
+    written, since no full-size run has delivered its output.
 15. **Vt order at full size.** The order was measured on the reduced block
     only. On the full block with RVT first the stock repair left the
     registers in SL (19.7% of the leakage), which the reduced comparison
@@ -232,9 +259,12 @@ Each open item below is listed with its reason.
 18. **A run made twice.** Where the measured reroute noise exceeds the
     setup or hold guard, the whole run is made again with the guard raised
     (datasheet, section 13.1). On the reduced block the noise was 10.3 ps
-    against a 10 ps guard, which doubled the run, so CI's settings take a
-    12 ps setup guard. The full-size settings keep 10 ps, since no noise
-    has been measured there.
+    against a 10 ps guard, which doubled the run, so both settings files
+    take a 12 ps setup guard. At full size the no-edit reroute of 8,853
+    nets moved one endpoint's setup slack by 22.8 ps and hold by 11.8 ps,
+    though no scene's WNS moved by more than 3.9 ps, so the fourth run was
+    made twice. The noise rule takes the largest fall at any endpoint,
+    however much slack it has.
 19. **Resize floor.** Resizes that save less than `options.resize_floor`
     (0.1 nW at TT in both settings files) are not offered, because a resize
     reroutes every net of its cell. On the first full-size list the 2,718
