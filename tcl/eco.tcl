@@ -1074,6 +1074,35 @@ proc eco::access_terms {text} {
   return $terms
 }
 
+# Pins of a file of INST/PIN lines, as {object box} with the box of the
+# pin's cell or port; a line that names no connected pin stops the session
+proc eco::access_pins {path} {
+  if {![file readable $path]} {
+    stop 2 "cannot read $path"
+  }
+  set block [ord::get_db_block]
+  set found {}
+  foreach term [split [slurp $path] "\n"] {
+    set term [string trim $term]
+    if {$term eq ""} {
+      continue
+    }
+    lassign [changes::split_term $term] inst_name pin
+    if {$inst_name eq ""} {
+      set object [$block findBTerm $pin]
+      set owner $object
+    } else {
+      set owner [$block findInst $inst_name]
+      set object [expr {$owner eq "NULL" ? "NULL" : [$owner findITerm $pin]}]
+    }
+    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
+      stop 1 "$path: $term is no connected pin"
+    }
+    lappend found [list $object [$owner getBBox]]
+  }
+  return $found
+}
+
 # Scripts that want the procedures alone set ::reclaim_eco_library first
 if {[info exists ::reclaim_eco_library]} {
   return
@@ -1376,25 +1405,9 @@ eco::phase route
 # rerouted, and released if held
 set extra {}
 if {$access_file ne ""} {
-  set channel [open $access_file r]
-  foreach term [split [read $channel] "\n"] {
-    set term [string trim $term]
-    if {$term eq ""} {
-      continue
-    }
-    lassign [changes::split_term $term] inst_name pin
-    if {$inst_name eq ""} {
-      set object [$block findBTerm $pin]
-    } else {
-      set inst [$block findInst $inst_name]
-      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-    }
-    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
-      eco::stop 1 "$access_file: $term is no connected pin"
-    }
-    lappend extra [[$object getNet] getName]
+  foreach item [eco::access_pins $access_file] {
+    lappend extra [[[lindex $item 0] getNet] getName]
   }
-  close $channel
   set extra [lsort -unique $extra]
   lappend reroute {*}$extra
 }

@@ -57,26 +57,8 @@ set access_file [eco::setting RECLAIM_REPAIR_ACCESS]
 set keep_clear {}
 set access_nets {}
 if {$access_file ne ""} {
-  if {![file readable $access_file]} {
-    eco::stop 2 "cannot read $access_file"
-  }
-  foreach term [split [eco::slurp $access_file] "\n"] {
-    set term [string trim $term]
-    if {$term eq ""} {
-      continue
-    }
-    lassign [changes::split_term $term] inst_name pin
-    if {$inst_name eq ""} {
-      set object [$block findBTerm $pin]
-      set box [expr {$object eq "NULL" ? "NULL" : [$object getBBox]}]
-    } else {
-      set inst [$block findInst $inst_name]
-      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-      set box [expr {$inst eq "NULL" ? "NULL" : [$inst getBBox]}]
-    }
-    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
-      eco::stop 1 "$access_file: $term is no connected pin"
-    }
+  foreach item [eco::access_pins $access_file] {
+    lassign $item object box
     lappend keep_clear [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
                           [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
     set name [[$object getNet] getName]
