@@ -51,9 +51,9 @@ table below.
 | BUFx2_SL (10.2 nW saved) where BUFx4_L |          | (section 14.3).                          |                                          |
 | saves 21.5 nW.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | tool/tests/spec_floors.rs; not written   |
-| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | yet: runs/image_pipeline_noise.rst       |
-| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  |                                          |
+| Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | tool/tests/spec_floors.rs;               |
+| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | runs/2026-12-22-full-fourth-run.md       |
+| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  | (noise of the full-size no-edit reroute) |
 | noise alone reverts the swaps that     |          | no-edit noise (sections 13 and 16).      |                                          |
 | carry the bar.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
@@ -102,8 +102,8 @@ table below.
 | types the programme needs about 2.3e9  |          | undominated types and leakage is binned  |                                          |
 | steps.                                 |          | (section 14.1).                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| Building, running and judging the      | medium   | The reduced start and its figures are    | not written yet: runs/ci_timing.rst      |
-| reduced start and the faulted copies   |          | cached under a hash of all stock-flow    |                                          |
+| Building, running and judging the      | medium   | The reduced start and its figures are    | runs/2026-12-22-ci-eb5d4a6.md (with the  |
+| reduced start and the faulted copies   |          | cached under a hash of all stock-flow    | reduced start cached)                    |
 | takes about 27 minutes before the unit |          | inputs and rebuilt when it changes. The  |                                          |
 | tests run.                             |          | constraints fault is caught by reclaim   |                                          |
 |                                        |          | check and signoff timing.                |                                          |
@@ -208,8 +208,9 @@ runs/2026-12-22-estimate.md            the tool's estimate against post-extracti
                                        endpoints (reduced block)
 runs/2026-12-22-drt1231-retry.md       the ECO route stopped by DRT-1231 and run again in a fresh
                                        session
-runs/image_pipeline_noise.rst          no-edit reroute noise per scene against the guards used
+runs/2026-12-22-full-fourth-run.md     no-edit reroute noise per scene against the guards used, and
+                                       the first pass of a full-size run judged by signoff
 runs/image_pipeline_release.rst        the full-size run judged by signoff, protected wires
                                        unchanged and DRC against the start
-runs/ci_timing.rst                     CI's time by stage, with the cache held and with it missed
+runs/2026-12-22-ci-eb5d4a6.md          CI's time by part, with the cache held
 =====================================  ============================================================
