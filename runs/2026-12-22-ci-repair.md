@@ -16,7 +16,10 @@ Every part passed in all three. The end-to-end run of 88a8e05 kept the
 same 1,245 lines as that of eb5d4a6 and gave the same figures by the
 tool's summary (28,862.4 to 14,589.5 nW, -49.5%; area 1,193.34 to 1,186.75
 um2; no timing loss in any scene), and its no-edit reroute of 695 nets
-measured 10.262 ps of setup and 3.136 ps of hold noise. Round 1 passed,
-so the repair session did not run on the reduced block, and its new
-DRT-1231 retry is exercised only by the full-size run and by the gcd
-checks that drive `repair.tcl` directly (part tcl).
+measured 10.262 ps of setup and 3.136 ps of hold noise. The repair
+session, now clearing the stored pin access and stopping after six
+iterations, ran in round 1 (3 markers) and in the no-edit reroute (4
+markers), and both repaired databases were taken (`eco.tsv`,
+`repair_taken 1`). No repair stopped on DRT-1231 here, so its retry is
+exercised only by the full-size run and by the gcd checks that drive
+`repair.tcl` directly (part tcl).
