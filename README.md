@@ -240,7 +240,9 @@ Each open item below is listed with its reason.
     5.8 minutes beside the end-to-end run's 16 minutes (passes, one round
     with its repair, the final replay beside the no-edit reroute), then
     replay 6.7, sign-off 2.9 and planted faults 5.2 minutes
-    (`runs/2026-12-22-ci-eb5d4a6.md`). A cold cache adds about 12 minutes
+    (`runs/2026-12-22-ci-eb5d4a6.md`). Clean-clone runs of af974d5,
+    409914e and 88a8e05 took 26, 29 and 32 minutes beside the full-size run
+    (`runs/2026-12-22-ci-repair.md`). A cold cache adds about 13 minutes
     for the reduced start on four cores.
 14. **Records not written.** The review table names records of the noise
     at full size, the full-size release and CI time. CI time is in
