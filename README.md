@@ -129,8 +129,10 @@ Each open item below is listed with its reason.
    slew ceiling (known issue 6). The measured noise
    (22.8 ps setup, 11.8 ps hold) exceeded the 12 ps and 5 ps guards, so
    the tool began the whole run again with raised guards, as its datasheet
-   requires, and that second pass was stopped unfinished
-   (`runs/2026-12-22-full-fourth-run.md`). Earlier runs: the first run, on the start of commit
+   requires. That second pass kept 4,352 lines, and its round 1 met every
+   timing floor but left 11 routing markers beyond the start's after its
+   repair; it was stopped there by hand, before its back-off and final
+   replay (`runs/2026-12-22-full-fourth-run.md`). Earlier runs: the first run, on the start of commit
    354e64d, kept 11,863 lines in two hours of passes and stopped when round
    1's ECO session passed its one-hour limit
    (`runs/2026-12-21-full-first-run.md`). Round 1's list, replayed and

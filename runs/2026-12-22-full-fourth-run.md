@@ -121,9 +121,30 @@ over its limit from getting worse, so this result misses that ceiling by
 
 ## Second pass
 
-The second pass started at 21:25 UTC with the guards at the measured
-noise. Its buffer trees kept 1,591 lines in 1,098 s, and its hold pads
-26 lines. Its outcome is given at the end of this record.
+The second pass started at 21:25 UTC with the guards raised to the
+measured noise (22.8 ps setup, 11.8 ps hold), beside two CI runs and the
+signoff run above. Its steps are given below.
+
+| Step | Batches | Lines after | Time (s) |
+|---|---:|---:|---:|
+| buffer trees | 4 | 1,591 | 1,098 |
+| hold cells | 1 | 1,600 | 67 |
+| hold pads | 1 | 1,626 | 48 |
+| cell options | 20 | 4,352 | 2,639 |
+
+The wider guards declined more: setup_floor 33,656, hold_floor 1,080,
+slew 951 and cap 1. Round 1's ECO session (22:27 to 23:01 UTC) rerouted
+5,537 nets in a 993 s route; the check kept 52 markers, and the repair,
+with no DRT-1231 this time, left 28 and was taken (747 s). Against the
+start's 17 the round was judged as failed on 11 routing faults, with no
+timing miss:
+
+    reclaim: round 1: 4352 lines, 11 routing or placement faults
+
+The run was stopped by hand at 23:13 UTC as its back-off began, so that
+the work could land with no run in flight. The second pass's final
+replay, its delivered output and its summary do not exist, and its round
+1 list was not judged by signoff.
 
 ## Note on the scripts
 
