@@ -893,7 +893,7 @@ batches/                                bodies, partial SPEF and dumps of each v
 rounds/round_N/                         each ECO round's list, its ECO outputs, timing and back-off
 final/, repair/, fallback/              the final replay, its one repair and the fall-back, when run
 noise/                                  the no-edit reroute of the final list, with its timing
-rerun/                                  the run again with raised guards, when the noise passed them
+rerun/                                  the run again with raised guards, when the noise passed them and the run fell back
 logs/                                   worker and OpenROAD session logs
 ======================================  ==============================================================
 
@@ -942,8 +942,12 @@ replay (section 17) the run reroutes the same nets with no edit on a fresh
 copy of the start, extracts and times it in the four scenes and writes
 ``noise.json`` to the output folder. This is the same computation as
 ``reclaim replay --no-edits``. Where the measured noise is larger than the
-guard that was used, the rounds are run once more from the start with the
-guard raised to it, and no further time. The summary reports the guards
+guard that was used and the run fell back to its last passing list
+(section 17.3), the rounds are run once more from the start with the guard
+raised to it, and no further time. A final replay that passed, after its
+repair or without one, is delivered even where the measured noise is larger
+than the guard: it was judged with that noise (section 17.1), and its routes
+are the ones that a replay of the list makes. The summary reports the guards
 used and the noise measured.
 
 ``noise.json`` is defined in section 11, which lists its keys, and is the

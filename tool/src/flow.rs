@@ -2262,13 +2262,19 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
             },
             &mut times,
         )?;
-        let raise = result.measured.as_ref().is_some_and(|m| {
-            m.setup > guards.setup + floors::TOLERANCE || m.hold > guards.hold + floors::TOLERANCE
-        });
-        if raise && work == folder {
+        if let Some(m) = &result.measured {
+            if passes_guards(m, guards) && result.status == Status::Passed {
+                eprintln!(
+                    "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards \
+                     ({:.3}, {:.3} ps); the final replay passed with it, so its list is delivered",
+                    m.setup, m.hold, guards.setup, guards.hold
+                );
+            }
+        }
+        if run_again(result.status, result.measured.as_ref(), guards) && work == folder {
             let measured = result.measured.clone();
             eprintln!(
-                "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards; running again",
+                "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards and the run fell back; running again",
                 measured.as_ref().map(|m| m.setup).unwrap_or(0.0),
                 measured.as_ref().map(|m| m.hold).unwrap_or(0.0)
             );
@@ -2329,6 +2335,19 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
         Status::Passed => Outcome::Passed,
         Status::FellBack => Outcome::FellBack,
     })
+}
+
+fn passes_guards(measured: &Noise, guards: floors::Guards) -> bool {
+    measured.setup > guards.setup + floors::TOLERANCE
+        || measured.hold > guards.hold + floors::TOLERANCE
+}
+
+// The rounds run again with the guards raised to the measured noise only
+// where that can change what is delivered: the run fell back to its last
+// passing list (section 17.3). A final replay that passed was judged with
+// the measured noise itself, and its routes are the ones that replay.
+pub fn run_again(status: Status, measured: Option<&Noise>, guards: floors::Guards) -> bool {
+    status == Status::FellBack && measured.is_some_and(|m| passes_guards(m, guards))
 }
 
 struct Setup<'a> {
