@@ -52,10 +52,12 @@ table below.
 | saves 21.5 nW.                         |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | Back-off acted at the spending floor.  | high     | Steps spend down to the spending floor,  | tool/tests/spec_floors.rs;               |
-| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | runs/2026-12-22-full-fourth-run.md       |
-| 7 ps and one swap costs about 6 ps, so |          | and each guard is at least the measured  | (noise of the full-size no-edit reroute) |
-| noise alone reverts the swaps that     |          | no-edit noise (sections 13 and 16).      |                                          |
-| carry the bar.                         |          |                                          |                                          |
+| A no-edit reroute moves slack by up to |          | back-off acts only below the bar floor,  | tool/tests/spec_rerun.rs;                |
+| 7 ps and one swap costs about 6 ps, so |          | and the final replay is judged with the  | runs/2026-12-22-full-fourth-run.md       |
+| noise alone reverts the swaps that     |          | measured no-edit noise. A run that falls | (noise of the full-size no-edit reroute) |
+| carry the bar.                         |          | back with a guard below that noise is    |                                          |
+|                                        |          | made again with the guard raised to it   |                                          |
+|                                        |          | (sections 13.1, 16 and 17).              |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 | OpenROAD's insert_buffer renames what  | high     | Objects are created and removed through  | tool/tests/spec_replay_tree.rs           |
 | it creates (rc_net7 becomes            |          | the database with the listed names, a    |                                          |
@@ -170,6 +172,8 @@ tool/tests/spec_option_rank.rs         for a BUFx4_SL with 17 ps to spare the qu
                                        ahead of BUFx2_SL
 tool/tests/spec_floors.rs              bar and spending floors and ceilings follow section 13, and
                                        guard.noise raises the guards
+tool/tests/spec_rerun.rs               a run is made again with raised guards only where it fell
+                                       back and the measured noise passed a guard
 tool/tests/spec_replay_tree.rs         a list with a rebuilt tree replays on a fresh start with the
                                        listed names, and the canonical dumps of both databases
                                        match

@@ -942,7 +942,8 @@ replay (section 17) the run reroutes the same nets with no edit on a fresh
 copy of the start, extracts and times it in the four scenes and writes
 ``noise.json`` to the output folder. This is the same computation as
 ``reclaim replay --no-edits``. Where the measured noise is larger than the
-guard that was used and the run fell back to its last passing list
+guard that was used, by more than the 0.01 ps that counts as meeting a
+floor (section 12), and the run fell back to its last passing list
 (section 17.3), the rounds are run once more from the start with the guard
 raised to it, and no further time. A final replay that passed, after its
 repair or without one, is delivered even where the measured noise is larger
