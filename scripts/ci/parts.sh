@@ -85,11 +85,17 @@ clean() {
 # ============================================================================
 
 # The crate's tests and the reduced run share no files, so they run side by
-# side. Faults come last, because they skip the clean runs already passed.
+# side. Faults follow the crate's tests, which they then skip, and run beside
+# the end-to-end run once the reduced start is in the cache, since a cold
+# cache must not be built twice at once.
 (
   run_part frozen
   run_part unit
   run_part tcl
+  case $wanted in
+    *" start "*) until [ -f "$state/start.time" ]; do sleep 5; done ;;
+  esac
+  run_part faults
 ) &
 (
   run_part start
@@ -103,7 +109,6 @@ clean() {
   wait
 ) &
 wait
-run_part faults
 
 # ============================================================================
 # Summary

@@ -104,7 +104,7 @@ the noise.
 | worst hold SS, func and test (ps) | 33.1 | 33.1 | met |
 | worst hold FF, func (ps) | 5.3 | 6.9 | met |
 | worst hold FF, test (ps) | 5.3 | 2.9 | met (no violation) |
-| slew pins over their limit | 4 | 4 (the same pins) | met, each pin 4.5 ps worse |
+| slew pins over their limit | 4 | 4 (the same pins) | met, each pin 4.5 ps worse, within the margin |
 | capacitance pins over their limit | 0 | 0 | met |
 | cell area (um2) | 7,339.83 | 7,227.23 | met |
 | placement, routing, equiv | pass | pass | met |
@@ -113,11 +113,15 @@ Signoff's electrical check fails on the result as on the start, for the
 same 4 pins on the net `u_proc.g_stage[1].u_stage.access_data[29]`. Their
 slews rose from 330.7, 322.0, 320.3 and 320.3 ps to 335.4, 326.5, 324.8 and
 324.8 ps. No line edits that net, its driver `_94421_` or its loads, and
-neither that net nor the driver's input net was rerouted. The rise was not
-traced further. Rerouted neighbours that add coupling to the net are the
-likely cause. The datasheet's bar ceiling (section 13.2) forbids a pin
-over its limit from getting worse, so this result misses that ceiling by
-4.5 ps as signoff measures it, while the tool's own extraction let it pass.
+neither that net nor the driver's input net was rerouted. The tool's own
+timing of the final replay gave the same 335.4 ps. Comparing the start's
+SPEF with the final replay's shows the net's load rising from 20.16 to
+20.44 fF at SS, with its coupling to `access_data[26]` up 0.51 fF, to
+`net8922` and `_00227_` (both rerouted) up 0.19 and 0.18 fF, and to
+`net9386` down 0.45 fF, so the rise comes from neighbouring wires that the
+ECO route moved. The datasheet's bar ceiling for a pin over its limit at
+the start is its start value plus the margin (section 13.2, 16 ps here),
+so the drift is within it and is no new violation.
 
 ## Second pass
 
