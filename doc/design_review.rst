@@ -214,7 +214,7 @@ runs/2026-12-22-drt1231-retry.md       the ECO route stopped by DRT-1231 and run
                                        session
 runs/2026-12-22-full-fourth-run.md     no-edit reroute noise per scene against the guards used, and
                                        the first pass of a full-size run judged by signoff
-runs/image_pipeline_release.rst        the full-size run judged by signoff, protected wires
+runs/2026-12-23-full-fifth-run.md      the full-size run judged by signoff, protected wires
                                        unchanged and DRC against the start
 runs/2026-12-22-ci-eb5d4a6.md          CI's time by part, with the cache held
 =====================================  ============================================================
