@@ -127,9 +127,21 @@ session, gave identical files.
 The summary gives 4,696 s of the tool's own work (timing workers included),
 5,158 s of routing and 16 s of extraction.
 
+## Layout checks
+
+A second signoff run on the result (`--only drc,lvs,antenna`,
+`build/signoff/imgpipe-reclaim-fifth-layout`) passed drc on 40 of the die's
+196 windows (441 s) and lvs (56 s), as on the start. Its antenna check is
+not applicable, since the kit has no antenna rules.
+
+    PASS  lvs          7 of 7 items passed, 56 s
+    PASS  drc          3 of 3 items passed, 441 s
+            note: the deck ran on 40 of the die's 196 windows; --seed draws others
+            note: 14031 markers lie in 14 rules that stock blocks break too, and are not judged
+
 ## Not checked here
 
-The bench, coverage, mutants, gate simulation, DRC, LVS, antenna and IR
-checks of signoff were not run on the result; they judge the RTL and the
-layout in ways that the ECO does not bear on, or, for DRC and LVS, stand
-as known issues of the flow.
+Signoff's bench, coverage and mutants checks judge the RTL and its bench,
+which the ECO does not change, and were not run on the result. Its gate
+simulation and IR checks were not run on it either, and the netlist rests
+on the equiv check alone. drc covered 40 of 196 windows.
