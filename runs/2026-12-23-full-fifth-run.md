@@ -112,6 +112,15 @@ changed. A dump of the wires of those 1,143 nets from the start and from the
 delivered database by `scripts/ci/protected.tcl`, apart from the ECO
 session, gave identical files.
 
+## Replay
+
+`reclaim replay flow/imgpipe/reclaim.toml` of the delivered list on a fresh
+copy of the start (02:59 to 03:32 UTC, with the same binary and scripts)
+replayed 8,089 lines with 0 DRC markers after its repair (which again
+retried once on DRT-1231 at `_57622_/A`) and 0 protected nets changed. The
+canonical dumps of the delivered and the replayed databases by
+`tcl/canonical.tcl` are identical (335,147 lines).
+
 ## Time
 
 | Phase | Time |
