@@ -129,9 +129,9 @@ Each open item below is listed with its reason.
    345 ps against 320 ps, on two nets whose two-repeater wire chains the
    buffer trees had removed. The same removal gave 15.0 fF of load in round
    1 and 18.9 fF in the final replay, because two ECO routes of a 100 um net
-   differed by 26%, while the passes spend slew only down to 16 ps (5% of
-   the limit) below it until the slew noise is measured (45.7 ps at SS).
-   The repair backed off both groups. Earlier runs did not deliver: the
+   differed by 26%, while the passes keep slew 16 ps (5% of the limit)
+   below the limit until the slew noise is measured (45.7 ps at SS). The
+   repair backed off both groups. Earlier runs did not deliver: the
    first stopped when round 1's ECO session passed its one-hour limit, the
    second inside the cell options, the third on 65 markers that its repair
    could not take, and the fourth was stopped by hand in the second pass
@@ -161,8 +161,9 @@ Each open item below is listed with its reason.
    clears the stored pin access (its route crashed on it, seen on gcd) and
    has a retry of its own: at full size it stopped on `_57622_/A`, a
    resized XNOR2x1 with its A pin on M2, in every repair of an edited list
-   in the fourth and fifth runs, and the retry routed past it each time. Its route stops after six iterations, since at full
-   size the stubborn-tiles pass outgrew the memory, and it runs with the
+   in the fourth and fifth runs, and the retry routed past it each time.
+   Its route stops after six iterations, since at full size the
+   stubborn-tiles pass outgrew the memory, and it runs with the
    highest out-of-memory score so that it, not a round's session, is
    killed. In the fifth run the repairs took 76 markers to 44 in round 1
    and 42 to 0 in the final replay and its repaired replay. The retry
@@ -172,7 +173,7 @@ Each open item below is listed with its reason.
 4. **ECO route time.** Each incremental detailed route covers the whole
    die in every pass: 12 to 15 minutes on four to six cores for the reduced
    block, and an hour on eight cores at full size in the first run, 15
-   to 20 minutes on twelve threads in the third and fourth. The repair
+   to 20 minutes on twelve threads in the third to fifth. The repair
    adds a second route where it runs (10 minutes on the reduced block, 15
    at full size), and a round whose result has markers also needs the
    start's own count from a no-edit session (18 minutes at full size).
