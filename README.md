@@ -242,8 +242,9 @@ Each open item below is listed with its reason.
     (`runs/2026-12-22-ci-eb5d4a6.md`). Clean-clone runs of af974d5,
     409914e and 88a8e05 took 26, 29 and 32 minutes beside the full-size run
     (`runs/2026-12-22-ci-repair.md`). Commit 2619362 runs the planted
-    faults beside the end-to-end run, and its clean-clone run took 21.2
-    minutes, beside the full-size run's passes
+    faults beside the end-to-end run. Its clean-clone runs took 21.2
+    minutes beside the full-size run's passes and 27.5 minutes on an idle
+    machine, the difference lying in the ECO routes' times
     (`runs/2026-12-23-ci-2619362.md`). A cold cache adds about 13 minutes
     for the reduced start on four cores.
 14. **Release record.** The review table's release record is the fifth

@@ -32,3 +32,20 @@ worst hold no worse in any scene). Its no-edit reroute of 695 nets measured
 10.262 ps of setup and 3.136 ps of hold noise, inside the 12 ps and 5 ps
 guards, so the new rerun rule (datasheet, section 13.1) was not exercised
 here.
+
+## A second run, on the records commit after it
+
+`.ci/run` on a clean clone of the README commit that followed the fifth
+full-size run (the same code and scripts as 2619362), with nothing else
+running on the machine, passed every part in 27.5 minutes:
+
+| Part | frozen | unit | tcl | start | e2e | replay | protected | signoff | faults | whole |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| Time (s) | 1 | 323 | 88 | 1 | 1,052 | 597 | 1 | 134 | 345 | 1,653 |
+
+The end-to-end run kept the same 1,245 lines and measured the same noise.
+Its round's route took 202 s and its repair 173 s, and the replay's route
+297 s and its repair 255 s, against about 200 s each in the earlier run of
+the same list, so CI time still varies by several minutes with the ECO
+routes. Whether the faults beside the end-to-end run slow its routes was
+not measured.
