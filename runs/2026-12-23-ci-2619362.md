@@ -45,7 +45,7 @@ running on the machine, passed every part in 27.5 minutes:
 
 The end-to-end run kept the same 1,245 lines and measured the same noise.
 Its round's route took 202 s and its repair 173 s, and the replay's route
-297 s and its repair 255 s, against about 200 s each in the earlier run of
-the same list, so CI time still varies by several minutes with the ECO
-routes. Whether the faults beside the end-to-end run slow its routes was
+297 s and its repair 255 s, against 204 and 164 s, and 199 and 167 s, in
+the earlier run of the same list, so CI time still varies by several
+minutes with the ECO routes. Whether the faults beside the end-to-end run slow its routes was
 not measured.
