@@ -53,7 +53,8 @@ FULL_RECLAIM  = build/imgpipe/reclaim
 FULL_SETTINGS = flow/imgpipe/reclaim.toml
 RECLAIM_BIN   = build/cargo-release/release/reclaim
 
-.PHONY: reclaim-build spef-full reclaim-full noise-full result-full signoff-result-full results
+.PHONY: reclaim-build spef-full noise-start-full reclaim-full result-full signoff-result-full
+.PHONY: noise-result-full signoff-noise-full bars-full drc-die-full results
 .PHONY: estimate
 
 reclaim-build:
@@ -71,22 +72,51 @@ spef-full: start-full
 	    && echo $$key > $(FULL_SPEF)/inputs.sha256; \
 	fi
 
+# Each endpoint's guard comes from a no-edit reroute of every net that a run
+# may reroute. It is measured again only when the start, its parasitics,
+# the settings or the ECO scripts change.
+NOISE_START = build/imgpipe/noise-start
+
+noise-start-full: reclaim-build spef-full
+	key=$$(cat $(FULL_RUN)/6_final.odb $(FULL_SPEF)/slow.spef $(FULL_SPEF)/fast.spef \
+	  $(FULL_SETTINGS) tcl/*.tcl | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(NOISE_START).sha256 2>/dev/null)" != "$$key" ]; then \
+	  rm -rf $(NOISE_START) $(NOISE_START).sha256; \
+	  $(RECLAIM_BIN) noise $(FULL_SETTINGS) $(NOISE_START) && echo $$key > $(NOISE_START).sha256; \
+	fi
+
 # The run folder is a derived result, so every run starts it afresh.
-reclaim-full: reclaim-build spef-full
+reclaim-full: reclaim-build spef-full noise-start-full
 	rm -rf $(FULL_RECLAIM)
 	$(RECLAIM_BIN) run $(FULL_SETTINGS)
 	$(RECLAIM_BIN) report $(FULL_RECLAIM)
-
-noise-full: reclaim-build
-	rm -rf $(FULL_RECLAIM)-noise
-	$(RECLAIM_BIN) replay --no-edits $(FULL_SETTINGS) $(FULL_RECLAIM)/changes.tsv $(FULL_RECLAIM)-noise
 
 result-full:
 	scripts/result.sh full $(FULL_RECLAIM)
 
 signoff-result-full: result-full
-	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim \
-	  --out $(SIGNOFF_OUT)/imgpipe-reclaim
+	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=reclaim \
+	  -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim --out $(SIGNOFF_OUT)/imgpipe-reclaim
+
+# The run's own no-edit reroute of its final list, judged by signoff for the
+# setup allowance of the bars
+noise-result-full:
+	scripts/result.sh full $(FULL_RECLAIM)/noise/eco noise
+
+signoff-noise-full: noise-result-full
+	signoff run signoff/imgpipe.toml --only timing -j $(SIGNOFF_CORES) -D stage=noise \
+	  -D run=build/imgpipe/full/results/asap7/imgpipe/noise --out $(SIGNOFF_OUT)/imgpipe-noise
+
+bars-full: signoff-result-full signoff-noise-full
+	scripts/bars.py $(SIGNOFF_OUT)/imgpipe-start $(SIGNOFF_OUT)/imgpipe-reclaim $(SIGNOFF_OUT)/imgpipe-noise \
+	  | tee $(SIGNOFF_OUT)/imgpipe-bars.md
+
+# The flow's KLayout deck on the whole die of the start and of the result;
+# signoff's drc covers sampled windows only
+drc-die-full: result-full
+	scripts/drc_die.sh $(FULL_RUN)/6_final.gds build/imgpipe/drc-die/start
+	scripts/drc_die.sh build/imgpipe/full/results/asap7/imgpipe/reclaim/6_final.gds build/imgpipe/drc-die/reclaim
+	scripts/drc_compare.py build/imgpipe/drc-die/start build/imgpipe/drc-die/reclaim | tee build/imgpipe/drc-die/compare.md
 
 # The passes' last estimate against round 1's extracted timing
 ESTIMATE_RUN ?= $(FULL_RECLAIM)
@@ -105,8 +135,19 @@ vt-order:
 	    --out $(SIGNOFF_OUT)/imgpipe_ci-vt-$$first || exit 1; \
 	done
 
+# Full-size start with LVT and with SLVT named first, judged like the start
+.PHONY: vt-order-full
+vt-order-full:
+	scripts/vt_order.sh "LVT RVT SLVT" full & scripts/vt_order.sh "SLVT RVT LVT" full & wait
+	for first in LVT SLVT; do \
+	  signoff run signoff/imgpipe.toml --only timing,power,placement,routing,electrical -j $(SIGNOFF_CORES) \
+	    -D run=$(abspath build/imgpipe/vt-$$first-full/results/asap7/imgpipe/base) \
+	    -D start=$(abspath build/imgpipe/vt-$$first-full/results/asap7/imgpipe/base) -D stage=vt-$$first \
+	    --out $(SIGNOFF_OUT)/imgpipe-vt-$$first || exit 1; \
+	done
+
 # Every full-size result from committed files, and the Vt-order comparison
-results: signoff-start-full baseline-full reclaim-full signoff-result-full noise-full vt-order
+results: signoff-start-full baseline-full reclaim-full bars-full drc-die-full vt-order vt-order-full
 
 # ============================================================================
 # Tests and CI

@@ -60,6 +60,7 @@ derate.macro            fraction  0.10          least derate on every macro inst
 guard.setup             ps        10            setup guard, raised to the measured reroute noise
 guard.hold              ps        5             hold guard, raised to the measured reroute noise
 guard.noise             path      ""            noise.json of a ``replay --no-edits`` run; raises both guards
+guard.endpoint_noise    path      ""            noise_endpoints.tsv of a no-edit reroute; raises each endpoint's guards
 protect.instances       patterns  []            instance names kept as dont_touch
 protect.nets            patterns  []            net names kept as dont_touch
 protect.dont_use        patterns  []            masters never chosen
@@ -105,7 +106,7 @@ singly or as whole chains instead of rebuilding trees (section 14).
 The derates are fractions of at least 0 and below 1. ``run.batch`` and
 ``run.rounds`` are at least 1, ``run.timeout`` is above 0, and the guards,
 ``route.retries`` and ``options.resize_floor`` are not negative. A ``guard.noise`` file must read as a noise file
-(section 11). Every error in the settings names the key and its line in
+and a ``guard.endpoint_noise`` file as an endpoint noise file (section 11). Every error in the settings names the key and its line in
 the file. A missing key is named with the line of its table, where the
 file has that table. Line numbers in every message of the tool count the
 physical lines of the file, comments and blank lines included.
@@ -764,6 +765,7 @@ reclaim check SETTINGS                          reads and cross-checks every inp
 reclaim run SETTINGS                            the whole job
 reclaim replay SETTINGS CHANGES OUT             applies a change list to a fresh copy of the start, reroutes and extracts
 reclaim replay --no-edits SETTINGS CHANGES OUT  reroutes the same nets with no edit and writes noise.json
+reclaim noise SETTINGS OUT                      reroutes with no edit every net that a run may reroute (section 13.1)
 reclaim report FOLDER                           prints the summary of a run
 ==============================================  ================================================================
 
@@ -803,7 +805,9 @@ Key                                 Meaning
 format, version                     ``reclaim-summary`` and 1
 status                              ``passed`` (exit code 0) or ``fell_back`` (exit code 1)
 rounds                              ECO rounds run
-guards.setup, guards.hold           guards used
+guards.setup, guards.hold           guards used, the common part where guards are set per endpoint
+guards.endpoints_raised             endpoints whose guards ``guard.endpoint_noise`` raised above them
+guards.below_noise                  ``endpoints`` whose loss in the final no-edit reroute passed their guard, and the ``worst`` excess
 leakage.before.R, .L, .SL, .other   standard-cell leakage at the typical corner by Vt flavor at the start
 leakage.before.total                their sum
 leakage.after.*                     the same for the delivered result
@@ -813,9 +817,9 @@ area.before, area.after             Liberty area of the standard cells
 scenes                              one object a scene: ``scene`` (``func/slow``), ``before`` and ``after``
 edits.KIND                          delivered edits of each kind
 declines.REASON                     rows of the declined list with each reason
-time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction
+time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction; routing counts each ECO and repair session's legalization, routes and checks
 noise_allowance.SCENE               ``wns`` and ``tns``, how far the scene's setup WNS and TNS may fall below the start's (section 17.1), ``null`` where nothing may
-noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack`` and ``bar``
+noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack``, ``bar`` and its own ``loss``
 ==================================  ===========================================================================
 
 The ``before`` and ``after`` objects of a scene hold the figures below,
@@ -870,8 +874,15 @@ are required when the file is read back.
 A run whose settings name the file in ``guard.noise`` raises its guards
 to at least ``setup`` and ``hold``, and its rounds take the file's scene
 figures as the noise of section 16. The final replay is judged on the
-noise that the run measures on the final list's nets, with each scene's
-``setup`` as that scene's setup noise (section 17.1).
+noise that the run measures on the final list's nets (section 17.1).
+
+``noise_endpoints.tsv`` is written beside ``noise.json``. It has the header
+line ``scene endpoint setup_loss hold_loss`` (tab separated) and one line
+for each endpoint and scene whose setup or hold slack fell by more than
+0.01 ps, with both losses in ps and none below zero. An endpoint that it
+does not name lost nothing. A file with another header, a short line, a
+loss that is not a number of at least zero or an endpoint given twice in
+one scene is refused.
 
 12 Run folder
 =============
@@ -886,7 +897,7 @@ declined.tsv                            the declined list (section 8)
 summary.json, summary.txt               the summary (sections 9 and 11)
 design.odb, design.def, design.v        the delivered database, DEF and netlist
 slow.spef, fast.spef                    parasitics of the delivered database, one a corner
-noise.json                              reroute noise measured after the final replay (section 11)
+noise.json, noise_endpoints.tsv         reroute noise measured after the final replay (section 11)
 protected_nets.txt                      nets held in every ECO route, one a line
 start/                                  the start's dumps
 batches/                                bodies, partial SPEF and dumps of each verification batch
@@ -911,7 +922,7 @@ floor. The recovery steps never take an endpoint below its spending floor,
 and back-off acts only below the bar floor (section 16).
 
 For endpoint e in scene s, S is the start setup or hold slack of e and W the
-start WNS of s. The guards in use are ``guard_setup`` and ``guard_hold``
+start WNS of s. The guards of e in s are ``guard_setup`` and ``guard_hold``
 (section 13.1). The floors are given in the table below.
 
 ========  ===================================  ===================================
@@ -936,23 +947,42 @@ negative headroom counts as zero.
 -----------
 
 Each guard is at least the slack movement that a reroute with no edit
-causes. It starts as the larger of its setting (``guard.setup``,
-``guard.hold``) and the noise read from ``guard.noise``. After the final
-replay (section 17) the run reroutes the same nets with no edit on a fresh
-copy of the start, extracts and times it in the four scenes and writes
-``noise.json`` to the output folder. This is the same computation as
-``reclaim replay --no-edits``. Where the measured noise is larger than the
-guard that was used, by more than the 0.01 ps that counts as meeting a
-floor (section 12), and the run fell back to its last passing list
-(section 17.3), the rounds are run once more from the start with the guard
-raised to it, and no further time. A final replay that passed, after its
-repair or without one, is delivered even where the measured noise is larger
-than the guard: it was judged with that noise (section 17.1), and its routes
-are the ones that a replay of the list makes. The summary reports the guards
-used and the noise measured.
+causes. The guards of an endpoint start as the larger of the settings
+(``guard.setup``, ``guard.hold``) and the noise read from ``guard.noise``.
+Where ``guard.endpoint_noise`` names a file, each endpoint's setup and hold
+guard in each scene is raised further to its own loss in that file. The
+spending floors follow from each endpoint's own guards, so an endpoint that
+the reroute moves little keeps the common guard, and one that it moves far
+keeps a guard as large as that movement.
 
-``noise.json`` is defined in section 11, which lists its keys, and is the
-same file whether a run or ``reclaim replay --no-edits`` writes it.
+The file comes from ``reclaim noise``, which writes a change list of one
+``reroute`` line for every routed signal net that is not protected (section
+6) and that joins two or more pins, and replays it with no edit as
+``replay --no-edits`` does. These are all the nets that a run may reroute,
+so each endpoint's loss there is taken as what any list's reroute can cost
+it. That a reroute of more nets moves an endpoint at least as far as a
+reroute of fewer is not proved, so the run measures its own noise as well.
+
+After the final replay (section 17) the run reroutes the final list's nets
+with no edit on a fresh copy of the start, extracts and times it in the four
+scenes and writes ``noise.json`` and ``noise_endpoints.tsv`` to the output
+folder. This is the same computation as ``reclaim replay --no-edits``. The
+guards used were no smaller than the noise where no endpoint's measured loss
+passes its own guard by more than the 0.01 ps that counts as meeting a floor
+(section 12). The summary gives the count of endpoints where it does, and the
+largest excess (``guards.below_noise``). Where the guards were smaller than
+the noise so measured and the run fell back to its last passing list
+(section 17.3), the rounds are run once more from the start, with each
+endpoint's guards raised to its measured loss (or, without
+``guard.endpoint_noise``, the common guards raised to the largest loss),
+and no further time. A final replay that passed, after its repair or
+without one, is delivered even where the measured noise passes a guard: it
+was judged with that noise (section 17.1), and its routes are the ones that
+a replay of the list makes.
+
+``noise.json`` and ``noise_endpoints.tsv`` are defined in section 11, and
+are the same files whether a run, ``reclaim replay --no-edits`` or
+``reclaim noise`` writes them.
 
 13.2 Electrical floors
 ----------------------
@@ -1134,8 +1164,11 @@ footprint, so the cell is legalized again and every net on it is rerouted.
 A resize that saves less than ``options.resize_floor`` is therefore not
 offered, and a cell left with no option for that reason is declined with
 reason ``resize_floor``. A cell has one option in the
-queue at a time, and once an option is kept the next one from its new master
-enters. An option is proposed only within the headroom of its pins and the
+queue at a time. Once an option is kept the next one from its new master
+enters, and once an option is declined the cell's next option from its
+present master enters, so a declined SL to R swap is followed by SL to L.
+A declined option never ends the cell's other options, because a lesser
+one may still fit. An option is proposed only within the headroom of its pins and the
 spending ceilings of the cell and its driver. A register that takes a swap is
 timed with its new clock-pin capacitance. A repeater whose master its tree's
 group changed is offered no option and no hold pad, so that it keeps a single
@@ -1183,8 +1216,15 @@ pins (``dump_pins``). The touched pins of an edit are those that its
 estimate changes in delay, slew or load, the pins of the nets that it
 rebuilds, and every pin of the nets that it annotates or keeps. For each
 endpoint below its spending floor in any scene, the batch's edits in its
-fan-in cone are reverted one at a time, the one with the largest estimated
-effect on that endpoint first, until it is back at or above its floor. The
+fan-in cone are reverted, the one with the largest estimated effect on that
+endpoint first, until it is back at or above its floor. One edit goes at the
+first miss, and each time the same endpoint misses again in the same scene
+twice as many go as the time before, so a miss that many edits share is
+mended in a few timings. Where no edit of its fan-in cone is left, its
+culprits are the swaps and resizes of registers on the clock nets of the
+endpoint's own register and of the registers that launch into its cone,
+because a register's new master changes its clock pin's load and with it
+the clock arrival at every register on that net. The
 reverted edits are declined with reason ``setup_floor`` or ``hold_floor``,
 and the detail gives the endpoint, scene, slack and floor. A touched pin
 above its spending ceiling reverts the edit on its net, with reason ``slew``,
@@ -1301,35 +1341,40 @@ area        the total standard-cell area is no larger than the start's
 
 A list that passes is delivered, and the run exits with code 0. Where the
 last round passed with the final list, that round's session is the replay
-and is not run again.
+and is not run again. The no-edit session starts when the replay's ECO
+session has ended, and runs beside the replay's timing, because two ECO
+sessions that route and repair at once outgrow a 48 GB machine at 45,000
+cells. It routes, checks and repairs in the same steps as the replay.
 
 17.1 Reroute noise
 ------------------
 
 The requirement on setup is stated on each scene's WNS and TNS, which may
 be no worse than the start's beyond the noise of a rerun with no edits. The
-final replay is judged on those two figures. N is the scene's setup noise,
-the largest loss of any endpoint's setup slack in the no-edit reroute of the
-final list's nets (``setup`` of the scene in ``noise.json``), and S is an
-endpoint's start setup slack. The allowance of each scene is given in the
-table below.
+final replay is judged on those two figures, against what the no-edit
+reroute of the final list's nets did to the same figures. W and T are the
+scene's WNS and TNS, at the start and after the no-edit reroute, and L is an
+endpoint's own setup loss in that reroute (section 11). The allowances are
+given in the table below.
 
-======  ==================================================================
-Figure  May fall below the start's by
-======  ==================================================================
-WNS     N
-TNS     the sum of ``min(N, N - S)`` over the endpoints with S below N
-======  ==================================================================
+=====================  ================================================================
+Figure                 May fall below the start's by
+=====================  ================================================================
+WNS of the scene       ``max(0, W_start - W_noedit)``
+TNS of the scene       ``max(0, T_start - T_noedit)``
+an endpoint's slack    its own ``L``, where its scene is within both figures above
+=====================  ================================================================
 
-The TNS allowance is the most that a fall of N at every endpoint could cost.
 WNS is taken here as the least setup slack over the endpoints, as in section
-13, even where it is positive, and TNS as the sum of the negative ones. In a
-scene whose WNS and TNS are within the allowance, every setup endpoint
-below its bar floor is accepted, whatever edit lies in its fan-in cone, and
-is listed in the summary (``noise_accepted``, section 11). In any other
-scene each such endpoint is a miss. Before the noise has been measured the
-setup guard stands in for N, and a scene that the measured noise does not
-name is allowed nothing.
+13, even where it is positive, and TNS as the sum of the negative ones, so a
+scene that no endpoint fails in either timing is allowed no TNS loss. In a
+scene whose WNS and TNS are within their allowance, a setup endpoint below
+its bar floor is accepted when its fall from its start slack is no more than
+its own L, and it is listed in the summary (``noise_accepted``, section 11).
+Any other setup endpoint below its bar floor is a miss, and goes to the
+repair of section 17.3. Before the noise has been measured the setup guard
+stands in for both the scene's figures and each endpoint's L, and a scene
+that the measured noise does not name is allowed nothing.
 
 Hold and electrical misses are never accepted this way, because the
 requirements allow no hold violation that the start did not already have
@@ -1338,14 +1383,14 @@ and no new electrical violation.
 17.2 Hold endpoints inside the guard
 ------------------------------------
 
-A hold endpoint whose start slack is at least zero but below the hold guard
+A hold endpoint whose start slack is at least zero but below its hold guard
 in some scene has its start slack as its spending floor, so noise alone could make it
-fail. Before the first route each such endpoint is padded up to the hold
-guard. The pad is a slower option (a higher Vt or a smaller size) on a cell
+fail. Before the first route each such endpoint is padded up to its own hold
+guard (section 13.1). The pad is a slower option (a higher Vt or a smaller size) on a cell
 of its fan-in cone where setup headroom allows it, or otherwise the buffer of
 least leakage that reaches the guard, inserted on the endpoint's net, or on
 the input net of its driver where that net is protected. The endpoint's hold
-spending floor is then raised to the hold guard. A pad that setup headroom
+spending floor is then raised to that guard. A pad that setup headroom
 does not allow is declined with reason ``setup_floor``, and the summary names
 the endpoint.
 

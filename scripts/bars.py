@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------------
 """Print the requirements' bars as a Markdown table.
 
-Usage: bars.py START_OUT RESULT_OUT [SUMMARY_JSON]
+Usage: bars.py START_OUT RESULT_OUT NOISE_OUT
 
-The first two arguments are signoff --out folders. The third is the
-reclaim summary of the run, whose noise allowance widens the setup bars
-(WNS and TNS may fall by the noise of a rerun with no edits). Standard-cell leakage comes from
+All three are signoff --out folders: the start, the result, and the
+no-edit reroute of the result's nets. A scene's setup WNS and TNS may fall
+below the start's by as much as signoff finds them fallen in the no-edit
+reroute, and no further. Standard-cell leakage comes from
 power/instances.tsv, timing from timing/<mode>/<corner>/sta.tsv, and the
 rest from report.json. A figure that a folder lacks stops the script.
 """
@@ -118,13 +119,8 @@ def unlimited(start_out, result_out, kind):
     return ("no limit", "no limit", "", "met (no limit is set)")
 
 
-def allowance(summary, mode, corner):
-    if summary is None:
-        return 0.0, 0.0
-    scene = summary.get("noise_allowance", {}).get(f"{mode}/{CORNERS[corner]}")
-    if scene is None:
-        return 0.0, 0.0
-    return scene.get("wns") or 0.0, scene.get("tns") or 0.0
+def allowance(start, noise):
+    return max(0.0, start["wns"] - noise["wns"]), max(0.0, start["tns"] - noise["tns"])
 
 
 def verdict(data, name):
@@ -137,10 +133,9 @@ def verdict(data, name):
 # ============================================================================
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        fail("usage: bars.py START_OUT RESULT_OUT [SUMMARY_JSON]")
-    start_out, result_out = Path(sys.argv[1]), Path(sys.argv[2])
-    summary = json.loads(Path(sys.argv[3]).read_text()) if len(sys.argv) == 4 else None
+    if len(sys.argv) != 4:
+        fail("usage: bars.py START_OUT RESULT_OUT NOISE_OUT")
+    start_out, result_out, noise_out = (Path(arg) for arg in sys.argv[1:4])
     start, result = report(start_out), report(result_out)
     rows = []
 
@@ -156,13 +151,13 @@ def main():
         old = scene_timing(start_out, mode, corner)
         new = scene_timing(result_out, mode, corner)
         scene = f"{mode}/{corner}"
-        wns_noise, tns_noise = allowance(summary, mode, corner)
+        wns_noise, tns_noise = allowance(old, scene_timing(noise_out, mode, corner))
         wns_ok = new["wns"] >= old["wns"] - wns_noise - 1e-6
         tns_ok = new["tns"] >= old["tns"] - tns_noise - 1e-6
         rows.append((f"{scene} setup WNS (ps)", f"{old['wns']:.1f}", f"{new['wns']:.1f}",
-                     f"noise {wns_noise:.1f}", "met" if wns_ok else "missed"))
+                     f"no-edit fall {wns_noise:.1f}", "met" if wns_ok else "missed"))
         rows.append((f"{scene} setup TNS (ps)", f"{old['tns']:.1f}", f"{new['tns']:.1f}",
-                     f"noise {tns_noise:.1f}", "met" if tns_ok else "missed"))
+                     f"no-edit fall {tns_noise:.1f}", "met" if tns_ok else "missed"))
         hold_ok = new["hold_viol"] <= old["hold_viol"] and (new["hold"] >= 0 or new["hold"] >= old["hold"])
         rows.append((f"{scene} worst hold (ps)", f"{old['hold']:.1f}", f"{new['hold']:.1f}", "",
                      "met" if hold_ok else "missed"))
@@ -190,6 +185,8 @@ def main():
     print("|---|---|---|---|---|")
     for row in rows:
         print("| " + " | ".join(row) + " |")
+    print()
+    print(f"Setup WNS and TNS may fall by what signoff finds them fallen in the no-edit reroute ({noise_out}).")
 
 
 if __name__ == "__main__":

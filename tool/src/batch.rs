@@ -707,6 +707,76 @@ fn touched(graph: &Graph, batch: &[Candidate], live: &[bool]) -> Touched {
     Touched { pins, nets }
 }
 
+// Clock pins of each register and the net of each sink pin, to find the
+// registers that share a clock net with an endpoint. A register's Vt swap
+// changes its clock pin's load, and with it the clock arrival at every
+// register on that net, which the endpoint's data cone does not show.
+struct ClockNets {
+    clock_pins: HashMap<String, Vec<usize>>,
+    net_of: Vec<usize>,
+}
+
+fn instance_of(name: &str) -> &str {
+    name.rsplit_once('/').map(|(inst, _)| inst).unwrap_or(name)
+}
+
+impl ClockNets {
+    fn new(graph: &Graph) -> ClockNets {
+        let mut clock_pins: HashMap<String, Vec<usize>> = HashMap::new();
+        for edge in &graph.edges {
+            if edge.kind == EdgeKind::Launch {
+                let pins = clock_pins
+                    .entry(instance_of(&graph.names[edge.from]).to_string())
+                    .or_default();
+                if !pins.contains(&edge.from) {
+                    pins.push(edge.from);
+                }
+            }
+        }
+        let mut net_of = vec![usize::MAX; graph.names.len()];
+        for (net, sinks) in graph.sinks.iter().enumerate() {
+            for &pin in sinks {
+                if pin < net_of.len() {
+                    net_of[pin] = net;
+                }
+            }
+        }
+        ClockNets { clock_pins, net_of }
+    }
+
+    // instances on the clock nets of the endpoint's own register and of the
+    // registers that launch into its cone
+    fn sharing(&self, graph: &Graph, endpoint: usize, cone: &[bool]) -> HashSet<String> {
+        let mut registers: HashSet<&str> = HashSet::new();
+        registers.insert(instance_of(&graph.names[endpoint]));
+        for (pin, &inside) in cone.iter().enumerate() {
+            if inside && graph.live_fanin(pin).any(|e| e.kind == EdgeKind::Launch) {
+                registers.insert(instance_of(&graph.names[pin]));
+            }
+        }
+        let mut nets: HashSet<usize> = HashSet::new();
+        for register in registers {
+            for &clock in self.clock_pins.get(register).into_iter().flatten() {
+                if self.net_of[clock] != usize::MAX {
+                    nets.insert(self.net_of[clock]);
+                }
+            }
+        }
+        nets.iter()
+            .flat_map(|&net| graph.sinks[net].iter())
+            .filter(|&&pin| pin < graph.names.len())
+            .map(|&pin| instance_of(&graph.names[pin]).to_string())
+            .collect()
+    }
+}
+
+fn swapped_instances(candidate: &Candidate) -> impl Iterator<Item = &str> {
+    candidate.lines.iter().filter_map(|line| match &line.edit {
+        Edit::Swap { inst, .. } | Edit::Resize { inst, .. } => Some(inst.as_str()),
+        _ => None,
+    })
+}
+
 fn misses_of(floors: &Floors, timing: &[SceneTiming]) -> (Vec<Miss>, Vec<ElectricMiss>) {
     let mut misses = Vec::new();
     let mut electric = Vec::new();
@@ -798,6 +868,12 @@ pub fn verify(
     let mut live: Vec<bool> = vec![true; batch.len()];
     let mut full = false;
     let mut timing;
+    let mut clock_nets: Option<ClockNets> = None;
+
+    // An endpoint that misses again after its culprit went reverts twice as
+    // many edits of its cone the next time, so a miss that several edits
+    // share takes a few iterations rather than one for each edit.
+    let mut repeats: HashMap<(usize, String, bool), usize> = HashMap::new();
     loop {
         timing = if full {
             timer.timing()?
@@ -825,30 +901,48 @@ pub fn verify(
             };
             let cone = graph.fanin_cone(&[pin]);
             let corner = floors.scenes[miss.scene].corner;
-            let culprit = (0..batch.len())
+            let mut culprits: Vec<usize> = (0..batch.len())
                 .filter(|&k| live[k] && batch[k].effect.deltas[corner].iter().any(|d| cone[d.pin]))
-                .max_by(|&a, &b| {
-                    batch[a]
-                        .loss(corner, miss.hold)
-                        .total_cmp(&batch[b].loss(corner, miss.hold))
-                });
-            if let Some(k) = culprit {
-                if !chosen[k] {
-                    chosen[k] = true;
-                    let reason = if miss.hold {
-                        "hold_floor"
-                    } else {
-                        "setup_floor"
-                    };
-                    let detail = format!(
-                        "{} slack {:.3} floor {:.3}",
-                        miss.pin, miss.slack, miss.floor
-                    );
-                    revert.push((
-                        k,
-                        batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail),
-                    ));
+                .collect();
+            if culprits.is_empty() {
+                let nets = clock_nets.get_or_insert_with(|| ClockNets::new(graph));
+                let sharing = nets.sharing(graph, pin, &cone);
+                culprits = (0..batch.len())
+                    .filter(|&k| {
+                        live[k] && swapped_instances(&batch[k]).any(|inst| sharing.contains(inst))
+                    })
+                    .collect();
+            }
+            culprits.sort_by(|&a, &b| {
+                batch[b]
+                    .loss(corner, miss.hold)
+                    .total_cmp(&batch[a].loss(corner, miss.hold))
+            });
+            let seen = repeats
+                .entry((miss.scene, miss.pin.clone(), miss.hold))
+                .or_insert(0);
+            let take = 1usize << (*seen).min(6);
+            *seen += 1;
+            // The same endpoint missing in several scenes names the same
+            // culprits, which go once.
+            for k in culprits.into_iter().take(take) {
+                if chosen[k] {
+                    continue;
                 }
+                chosen[k] = true;
+                let reason = if miss.hold {
+                    "hold_floor"
+                } else {
+                    "setup_floor"
+                };
+                let detail = format!(
+                    "{} slack {:.3} floor {:.3}",
+                    miss.pin, miss.slack, miss.floor
+                );
+                revert.push((
+                    k,
+                    batch[k].decline(reason, &floors.scenes[miss.scene].scene.name(), detail),
+                ));
             }
         }
         for miss in &electric {

@@ -11,6 +11,10 @@ use crate::model::{Scene, SceneTiming};
 
 pub const TOLERANCE: f64 = 0.01;
 
+// Slack and floor are read with three decimals, so a difference of exactly
+// the tolerance must not fail by the rounding of the subtraction.
+pub const ROUNDING: f64 = 1e-6;
+
 #[derive(Clone, Copy, Debug, PartialEq)]
 pub struct Guards {
     pub setup: f64,
@@ -35,6 +39,8 @@ pub struct SceneNoise {
     pub hold_worst_replay: f64,
     pub slew_noise: f64,
     pub cap_noise: f64,
+    // each endpoint's setup and hold loss, ps, none below zero
+    pub losses: HashMap<String, (f64, f64)>,
 }
 
 impl SceneNoise {
@@ -126,11 +132,17 @@ impl Noise {
                     continue;
                 };
                 row.endpoints += 1;
+                let mut loss = (0.0, 0.0);
                 if let (Some(x), Some(y)) = (e.setup_slack, a.setup_slack) {
                     row.setup_loss = row.setup_loss.max(x - y);
+                    loss.0 = (x - y).max(0.0);
                 }
                 if let (Some(x), Some(y)) = (e.hold_slack, a.hold_slack) {
                     row.hold_loss = row.hold_loss.max(x - y);
+                    loss.1 = (x - y).max(0.0);
+                }
+                if loss.0 > 0.0 || loss.1 > 0.0 {
+                    row.losses.insert(e.pin.clone(), loss);
                 }
             }
             // largest rise of any pin's slew and load
@@ -268,6 +280,7 @@ impl Noise {
                 hold_worst_replay: optional("hold_worst_replay").unwrap_or(0.0),
                 slew_noise: optional("slew_noise").unwrap_or(0.0),
                 cap_noise: optional("cap_noise").unwrap_or(0.0),
+                losses: HashMap::new(),
             });
         }
         if noise.setup < 0.0 || noise.hold < 0.0 {
@@ -278,6 +291,96 @@ impl Noise {
 
     pub fn scene(&self, name: &str) -> Option<&SceneNoise> {
         self.scenes.iter().find(|s| s.scene == name)
+    }
+
+    // noise_endpoints.tsv: the endpoints that lost more than the tolerance
+    pub fn endpoints_tsv(&self) -> String {
+        let mut rows = Vec::new();
+        for s in &self.scenes {
+            for (pin, &(setup, hold)) in &s.losses {
+                if setup > TOLERANCE || hold > TOLERANCE {
+                    rows.push((s.scene.clone(), pin.clone(), setup, hold));
+                }
+            }
+        }
+        rows.sort_by(|a, b| (&a.0, &a.1).cmp(&(&b.0, &b.1)));
+        let mut text = String::from(ENDPOINT_NOISE_HEADER);
+        text.push('\n');
+        for (scene, pin, setup, hold) in rows {
+            text.push_str(&format!("{}\t{}\t{:.3}\t{:.3}\n", scene, pin, setup, hold));
+        }
+        text
+    }
+
+    pub fn endpoint_noise(&self) -> EndpointNoise {
+        let mut noise = EndpointNoise::default();
+        for s in &self.scenes {
+            for (pin, &loss) in &s.losses {
+                noise.losses.insert((s.scene.clone(), pin.clone()), loss);
+            }
+        }
+        noise
+    }
+}
+
+// ============================================================================
+// Reroute noise per endpoint
+// ============================================================================
+
+pub const ENDPOINT_NOISE_HEADER: &str = "scene\tendpoint\tsetup_loss\thold_loss";
+
+// Setup and hold loss of each endpoint in a no-edit reroute, by scene. An
+// endpoint that the file does not name lost nothing.
+#[derive(Clone, Debug, Default, PartialEq)]
+pub struct EndpointNoise {
+    pub losses: HashMap<(String, String), (f64, f64)>,
+}
+
+impl EndpointNoise {
+    pub fn parse(text: &str) -> Result<EndpointNoise, String> {
+        let mut lines = text.lines().enumerate();
+        match lines.next() {
+            Some((_, header)) if header.trim_end() == ENDPOINT_NOISE_HEADER => {}
+            _ => return Err(format!("line 1: the header is not {}", ENDPOINT_NOISE_HEADER.replace('\t', " "))),
+        }
+        let mut noise = EndpointNoise::default();
+        for (index, line) in lines {
+            if line.trim().is_empty() {
+                continue;
+            }
+            let fields: Vec<&str> = line.split('\t').collect();
+            let number = |field: &str| -> Result<f64, String> {
+                match field.parse::<f64>() {
+                    Ok(x) if x.is_finite() && x >= 0.0 => Ok(x),
+                    _ => Err(format!("line {}: {} is not a loss in ps", index + 1, field)),
+                }
+            };
+            if fields.len() != 4 || fields[0].is_empty() || fields[1].is_empty() {
+                return Err(format!("line {}: expected scene, endpoint, setup_loss, hold_loss", index + 1));
+            }
+            let loss = (number(fields[2])?, number(fields[3])?);
+            let key = (fields[0].to_string(), fields[1].to_string());
+            if noise.losses.insert(key, loss).is_some() {
+                return Err(format!("line {}: {} {} is given twice", index + 1, fields[0], fields[1]));
+            }
+        }
+        Ok(noise)
+    }
+
+    pub fn get(&self, scene: &str, pin: &str) -> (f64, f64) {
+        self.losses
+            .get(&(scene.to_string(), pin.to_string()))
+            .copied()
+            .unwrap_or((0.0, 0.0))
+    }
+
+    // the larger loss of either file at each endpoint
+    pub fn merge(&mut self, other: &EndpointNoise) {
+        for (key, &(setup, hold)) in &other.losses {
+            let entry = self.losses.entry(key.clone()).or_insert((0.0, 0.0));
+            entry.0 = entry.0.max(setup);
+            entry.1 = entry.1.max(hold);
+        }
     }
 }
 
@@ -303,6 +406,9 @@ pub struct EndFloor {
     pub hold_start: Option<f64>,
     pub hold_bar: Option<f64>,
     pub hold_spend: Option<f64>,
+    // guards of this endpoint, ps
+    pub setup_guard: f64,
+    pub hold_guard: f64,
 }
 
 // Slew and capacitance are spent only up to this fraction below their bar
@@ -448,6 +554,8 @@ impl Floors {
                             .hold_slack
                             .zip(hold_bar)
                             .map(|(s, b)| s.min(b + guards.hold)),
+                        setup_guard: guards.setup,
+                        hold_guard: guards.hold,
                     },
                 );
             }
@@ -496,7 +604,7 @@ impl Floors {
             // Slacks within a hundredth of a ps of the floor pass, which
             // absorbs the rounding of the dumps and of written parasitics.
             if let (Some(s), Some(floor)) = (e.setup_slack, setup) {
-                if s < floor - TOLERANCE {
+                if s < floor - TOLERANCE - ROUNDING {
                     misses.push(Miss {
                         scene,
                         pin: e.pin.clone(),
@@ -507,7 +615,7 @@ impl Floors {
                 }
             }
             if let (Some(s), Some(floor)) = (e.hold_slack, hold) {
-                if s < floor - TOLERANCE {
+                if s < floor - TOLERANCE - ROUNDING {
                     misses.push(Miss {
                         scene,
                         pin: e.pin.clone(),
@@ -527,6 +635,50 @@ impl Floors {
             Check::Cap => self.noise_cap,
             Check::Fanout => 0.0,
         }
+    }
+
+    // Raises each endpoint's guards to its own loss in a no-edit reroute,
+    // and its spending floors with them.
+    pub fn raise_guards(&mut self, noise: &EndpointNoise) {
+        for floors in &mut self.scenes {
+            let scene = floors.scene.name();
+            for (pin, f) in floors.endpoints.iter_mut() {
+                let (setup, hold) = noise.get(&scene, pin);
+                f.setup_guard = f.setup_guard.max(setup);
+                f.hold_guard = f.hold_guard.max(hold);
+                f.setup_spend = f
+                    .setup_start
+                    .zip(f.setup_bar)
+                    .map(|(s, b)| s.min(b + f.setup_guard));
+                f.hold_spend = f
+                    .hold_start
+                    .zip(f.hold_bar)
+                    .map(|(s, b)| s.min(b + f.hold_guard));
+            }
+        }
+    }
+
+    // Endpoints whose measured loss passed their guard, and the largest
+    // excess, ps
+    pub fn below_noise(&self, measured: &Noise) -> (usize, f64) {
+        let mut count = 0;
+        let mut worst: f64 = 0.0;
+        for floors in &self.scenes {
+            let Some(row) = measured.scene(&floors.scene.name()) else {
+                continue;
+            };
+            for (pin, &(setup, hold)) in &row.losses {
+                let Some(f) = floors.endpoints.get(pin) else {
+                    continue;
+                };
+                let excess = (setup - f.setup_guard).max(hold - f.hold_guard);
+                if excess > TOLERANCE {
+                    count += 1;
+                    worst = worst.max(excess);
+                }
+            }
+        }
+        (count, worst)
     }
 
     // Raises the electrical margins to what a no-edit reroute showed.
@@ -569,7 +721,7 @@ impl Floors {
                     Level::Bar => floor.bar_ceiling(check, limit, self.noise_for(check)),
                     Level::Spend => floor.spend_ceiling(check, limit, self.noise_for(check)),
                 };
-                if value > ceiling + TOLERANCE {
+                if value > ceiling + TOLERANCE + ROUNDING {
                     misses.push(ElectricMiss {
                         scene,
                         pin: name.clone(),
@@ -721,6 +873,16 @@ mod tests {
         noise.nets = vec!["_164_".into(), "dpath.a\\[3\\]".into()];
         let text = noise.to_json();
         let back = Noise::from_json(&text).unwrap();
+
+        // each endpoint's losses travel in noise_endpoints.tsv, not the JSON
+        let endpoints = EndpointNoise::parse(&noise.endpoints_tsv()).unwrap();
+        assert_eq!(endpoints, noise.endpoint_noise());
+        assert_eq!(endpoints.get("test/fast", "a/D"), (6.0, 0.0));
+        assert_eq!(endpoints.get("test/fast", "b/D"), (0.5, 7.0));
+        assert_eq!(endpoints.get("test/fast", "c/D"), (0.0, 0.0));
+        for s in &mut noise.scenes {
+            s.losses.clear();
+        }
         assert_eq!(back, noise);
         assert_eq!(
             guards(10.0, 5.0, Some(&back)),

@@ -15,7 +15,7 @@ use crate::buffers::{self, Groups};
 use crate::changes::{self, ChangeList, Header};
 use crate::declined::{self, Row};
 use crate::estimate::{self, CornerData, Estimator, Rc, RouteModel, FAST, SLOW};
-use crate::floors::{self, ElectricMiss, Floors, Level, Miss, Noise};
+use crate::floors::{self, ElectricMiss, EndpointNoise, Floors, Level, Miss, Noise};
 use crate::flow_api::{open_start, Outcome};
 use crate::graph::{self, Graph};
 use crate::model::{Corner, Design, Edit, EditLine, Library, PinDir, Scene, SceneTiming};
@@ -291,8 +291,10 @@ impl Eco {
         }
     }
 
+    // The repair is a detailed route in a session of its own, which extracts
+    // its result as well, so it counts as routing.
     fn routing_seconds(&self) -> f64 {
-        ["read", "edit", "legalize", "route", "write", "check"]
+        ["read", "edit", "legalize", "route", "write", "check", "repair"]
             .iter()
             .map(|p| self.number(&format!("seconds_{}", p)))
             .sum()
@@ -1008,55 +1010,92 @@ fn judge(floors: &Floors, timings: &[SceneTiming], allow: &Allowance, blame: &Bl
     verdict
 }
 
-// What the final replay's setup may lose in a scene: its WNS the scene's
-// setup noise N, its TNS the most that a fall of N at every endpoint could
-// cost. Before the noise is measured the setup guard stands in for N, and a
-// scene that the measured noise does not name is allowed nothing.
+// What the final replay's setup may lose in a scene: its WNS and TNS the
+// fall that the no-edit reroute of the same nets made in them, and each
+// endpoint its own loss there. Before the noise is measured the setup
+// guard stands in, and a scene that the measured noise does not name is
+// allowed nothing.
 #[derive(Clone, Copy, Debug, PartialEq)]
 struct SetupAllowance {
     wns: f64,
     tns: f64,
 }
 
-fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> Vec<Option<SetupAllowance>> {
-    floors
-        .scenes
-        .iter()
-        .map(|f| {
-            let n = match noise {
-                Some(noise) => noise.scene(&f.scene.name())?.setup_loss.max(0.0),
-                None => floors.guards.setup,
-            };
-            let tns = f
-                .endpoints
-                .values()
-                .filter_map(|e| e.setup_start)
-                .filter(|&s| s < n)
-                .fold(0.0, |total, s| total + n.min(n - s));
-            Some(SetupAllowance { wns: n, tns })
-        })
-        .collect()
+struct FinalAllowance {
+    scenes: Vec<Option<SetupAllowance>>,
+    // each endpoint's measured setup loss by scene, or None where the guard
+    // stands in for it
+    losses: Vec<Option<HashMap<String, f64>>>,
+    guard: f64,
+}
+
+impl FinalAllowance {
+    fn endpoint(&self, scene: usize, pin: &str) -> f64 {
+        match &self.losses[scene] {
+            Some(losses) => losses.get(pin).copied().unwrap_or(0.0),
+            None => self.guard,
+        }
+    }
+}
+
+fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> FinalAllowance {
+    let guard = floors.guards.setup;
+    let mut allow = FinalAllowance {
+        scenes: Vec::new(),
+        losses: Vec::new(),
+        guard,
+    };
+    for f in &floors.scenes {
+        match noise {
+            Some(noise) => {
+                let row = noise.scene(&f.scene.name());
+                let scene = row.and_then(|r| {
+                    let (wns, tns) = (r.wns_loss(), r.tns_loss());
+                    (wns.is_finite() && tns.is_finite()).then_some(SetupAllowance { wns, tns })
+                });
+                allow.scenes.push(scene);
+                allow.losses.push(Some(
+                    row.map(|r| r.losses.iter().map(|(p, l)| (p.clone(), l.0)).collect())
+                        .unwrap_or_default(),
+                ));
+            }
+            None => {
+                let tns = f
+                    .endpoints
+                    .values()
+                    .filter_map(|e| e.setup_start)
+                    .filter(|&s| s < guard)
+                    .fold(0.0, |total, s| total + guard.min(guard - s));
+                allow.scenes.push(Some(SetupAllowance { wns: guard, tns }));
+                allow.losses.push(None);
+            }
+        }
+    }
+    allow
 }
 
 // The final judgement. The requirement on setup is stated on each scene's
-// WNS and TNS, so every setup miss of a scene whose WNS and TNS stay within
-// its allowance is accepted, whatever edit lies in its cone. Hold and
-// electrical misses are never accepted.
-fn judge_replay(
-    floors: &Floors,
-    timings: &[SceneTiming],
-    allow: &[Option<SetupAllowance>],
-) -> Verdict {
+// WNS and TNS, so a setup miss is accepted only in a scene whose WNS and TNS
+// stay within their allowance, and only where the endpoint fell no further
+// than the no-edit reroute moved it. Hold and electrical misses are never
+// accepted.
+fn judge_replay(floors: &Floors, timings: &[SceneTiming], allow: &FinalAllowance) -> Verdict {
     let tolerance = floors::TOLERANCE;
     let mut verdict = Verdict::default();
     for (s, t) in timings.iter().enumerate() {
         let scene = &floors.scenes[s];
         let (wns, tns) = floors::wns_tns(t);
-        let within = allow[s].is_some_and(|a| {
+        let within = allow.scenes[s].is_some_and(|a| {
             wns >= scene.wns - a.wns - tolerance && tns >= scene.tns - a.tns - tolerance
         });
         for m in floors.endpoint_misses(s, t, Level::Bar) {
-            if within && !m.hold {
+            let fall = scene
+                .endpoints
+                .get(&m.pin)
+                .and_then(|e| e.setup_start)
+                .map(|start| start - m.slack)
+                .unwrap_or(f64::INFINITY);
+            if within && !m.hold && fall <= allow.endpoint(s, &m.pin) + tolerance + floors::ROUNDING {
                 verdict.accepted.push(m);
             } else {
                 verdict.misses.push(m);
@@ -1071,7 +1110,11 @@ fn judge_replay(
 // with the allowance that accepted them, for the summary.
 struct Acceptance {
     allowance: Vec<(String, Option<SetupAllowance>)>,
-    endpoints: Vec<(String, Miss)>,
+    endpoints: Vec<(String, Miss, f64)>,
+    // endpoints whose guard a per-endpoint noise file raised, and those
+    // whose measured loss passed their guard with the largest excess
+    raised: usize,
+    below_noise: (usize, f64),
 }
 
 fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
@@ -1091,12 +1134,13 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
     let endpoints: Vec<serde_json::Value> = acceptance
         .endpoints
         .iter()
-        .map(|(scene, m)| {
+        .map(|(scene, m, loss)| {
             serde_json::json!({
                 "scene": scene,
                 "endpoint": m.pin,
                 "slack": round(m.slack),
                 "bar": round(m.floor),
+                "loss": round(*loss),
             })
         })
         .collect();
@@ -1106,6 +1150,16 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
             serde_json::Value::Object(allowance),
         );
         object.insert("noise_accepted".into(), serde_json::Value::Array(endpoints));
+        if let Some(guards) = object.get_mut("guards").and_then(|g| g.as_object_mut()) {
+            guards.insert("endpoints_raised".into(), acceptance.raised.into());
+            guards.insert(
+                "below_noise".into(),
+                serde_json::json!({
+                    "endpoints": acceptance.below_noise.0,
+                    "worst": round(acceptance.below_noise.1),
+                }),
+            );
+        }
     }
     let pretty = serde_json::to_string_pretty(&value).unwrap_or_default();
     write_file(&json_path, &format!("{}\n", pretty))?;
@@ -1126,16 +1180,21 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
     ));
     if !acceptance.endpoints.is_empty() {
         text.push_str(&format!(
-            "{:<12} {:<40} {:>12} {:>12}\n",
-            "scene", "endpoint", "slack", "bar"
+            "{:<12} {:<40} {:>12} {:>12} {:>12}\n",
+            "scene", "endpoint", "slack", "bar", "own loss"
         ));
-        for (scene, m) in &acceptance.endpoints {
+        for (scene, m, loss) in &acceptance.endpoints {
             text.push_str(&format!(
-                "{:<12} {:<40} {:>12.3} {:>12.3}\n",
-                scene, m.pin, m.slack, m.floor
+                "{:<12} {:<40} {:>12.3} {:>12.3} {:>12.3}\n",
+                scene, m.pin, m.slack, m.floor, loss
             ));
         }
     }
+    text.push_str(&format!(
+        "\nGuards raised to their own measured loss: {} endpoints\n\
+         Endpoints whose loss in the final no-edit reroute passed their guard: {} (worst by {:.3} ps)\n",
+        acceptance.raised, acceptance.below_noise.0, acceptance.below_noise.1
+    ));
     write_file(&text_path, &text)
 }
 
@@ -1500,13 +1559,13 @@ impl State<'_> {
     // Endpoints whose start hold slack is at least zero but under the hold
     // guard in some scene, with the pad each still needs.
     fn pad_needs(&self) -> Vec<(String, f64)> {
-        let guard = self.floors.guards.hold;
         let mut need: BTreeMap<String, f64> = BTreeMap::new();
         for (s, scene) in self.floors.scenes.iter().enumerate() {
             for e in &self.timing[s].endpoints {
                 let Some(f) = scene.endpoints.get(&e.pin) else {
                     continue;
                 };
+                let guard = f.hold_guard;
                 let (Some(start), Some(now)) = (f.hold_start, e.hold_slack) else {
                     continue;
                 };
@@ -1684,7 +1743,6 @@ impl State<'_> {
         let Some((_, endpoint)) = option.split_once(" for ") else {
             return;
         };
-        let guard = self.floors.guards.hold;
         for (s, scene) in self.floors.scenes.iter_mut().enumerate() {
             let now = self.timing[s]
                 .endpoints
@@ -1692,6 +1750,7 @@ impl State<'_> {
                 .find(|e| e.pin == endpoint)
                 .and_then(|e| e.hold_slack);
             if let Some(f) = scene.endpoints.get_mut(endpoint) {
+                let guard = f.hold_guard;
                 if let (Some(start), Some(now)) = (f.hold_start, now) {
                     if start >= 0.0 && start < guard {
                         f.hold_spend = Some(now.min(guard).max(f.hold_spend.unwrap_or(now)));
@@ -2214,6 +2273,17 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
         }
         None => None,
     };
+    let file_noise = noise.clone();
+    let mut endpoint_noise = match &settings.guard_endpoint_noise {
+        Some(path) => {
+            let text = fs::read_to_string(path).map_err(|e| io_error(path, e))?;
+            Some(
+                EndpointNoise::parse(&text)
+                    .map_err(|m| Failure::input(format!("{}: {}", path.display(), m)))?,
+            )
+        }
+        None => None,
+    };
     let start_rc = Parasitics::load(settings, &start.design)?;
     let patterns = Patterns {
         instances: settings.protect_instances.clone(),
@@ -2234,7 +2304,14 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
     let mut pool = Some(pool);
     let mut work = folder.clone();
     let (result, guards) = loop {
-        let guards = floors::guards(settings.guard_setup, settings.guard_hold, noise.as_ref());
+        // With guards per endpoint only the noise file's scene figures
+        // raise the common guards; measured noise raises each endpoint.
+        let common = if endpoint_noise.is_some() {
+            file_noise.as_ref()
+        } else {
+            noise.as_ref()
+        };
+        let guards = floors::guards(settings.guard_setup, settings.guard_hold, common);
         let timers = match pool.take() {
             Some(p) => p,
             None => timers_on(
@@ -2254,6 +2331,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
                 header: &header,
                 start_route: &mut start_route,
                 noise: noise.clone(),
+                endpoint_noise: endpoint_noise.as_ref(),
                 guards,
                 start_rc: &start_rc,
                 patterns: &patterns,
@@ -2262,22 +2340,30 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
             },
             &mut times,
         )?;
+        let below = result.acceptance.below_noise;
         if let Some(m) = &result.measured {
-            if passes_guards(m, guards) && result.status == Status::Passed {
+            if below.0 > 0 && result.status == Status::Passed {
                 eprintln!(
-                    "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards \
-                     ({:.3}, {:.3} ps); the final replay passed with it, so its list is delivered",
-                    m.setup, m.hold, guards.setup, guards.hold
+                    "reclaim: measured noise ({:.3} ps setup, {:.3} ps hold) passed the guards of {} \
+                     endpoints, by up to {:.3} ps; the final replay passed with it, so its list is delivered",
+                    m.setup, m.hold, below.0, below.1
                 );
             }
         }
-        if run_again(result.status, result.measured.as_ref(), guards) && work == folder {
+        let again = if endpoint_noise.is_some() {
+            result.status == Status::FellBack && below.0 > 0
+        } else {
+            run_again(result.status, result.measured.as_ref(), guards)
+        };
+        if again && work == folder {
             let measured = result.measured.clone();
             eprintln!(
-                "reclaim: measured noise {:.3} ps setup, {:.3} ps hold passes the guards and the run fell back; running again",
-                measured.as_ref().map(|m| m.setup).unwrap_or(0.0),
-                measured.as_ref().map(|m| m.hold).unwrap_or(0.0)
+                "reclaim: measured noise passed the guards of {} endpoints and the run fell back; running again",
+                below.0
             );
+            if let (Some(e), Some(m)) = (endpoint_noise.as_mut(), measured.as_ref()) {
+                e.merge(&m.endpoint_noise());
+            }
             noise = measured;
             work = folder.join("rerun");
             make_dir(&work)?;
@@ -2354,6 +2440,7 @@ struct Setup<'a> {
     header: &'a Header,
     start_route: &'a mut StartRoute,
     noise: Option<Noise>,
+    endpoint_noise: Option<&'a EndpointNoise>,
     guards: floors::Guards,
     start_rc: &'a Parasitics,
     patterns: &'a Patterns,
@@ -2380,6 +2467,9 @@ fn recover(
     let mut floors = Floors::new(&start_pairs, area, setup.guards);
     if let Some(n) = &setup.noise {
         floors.take_noise(n);
+    }
+    if let Some(e) = setup.endpoint_noise {
+        floors.raise_guards(e);
     }
     let start_graph = Graph::build(&start.design, &start.library);
     let scene_refs: Vec<(&Scene, &SceneTiming)> =
@@ -2534,7 +2624,10 @@ fn recover(
     }
 
     // final replay on a fresh start, and the same nets rerouted with no edit
-    // The no-edit reroute needs only the list, so it runs beside the replay.
+    // The no-edit session starts once the replay's ECO session has ended and
+    // runs beside its timing, because two sessions routing and repairing at
+    // once outgrow the memory (each keeps about 14 GB after its route at full
+    // size, and its repair takes as much again).
     let final_dir = folder.join("final");
     let noise_dir = folder.join("noise");
     let noise_run = |times: &mut Times| -> Result<Option<Noise>> {
@@ -2547,30 +2640,25 @@ fn recover(
         Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
             (Ok((judged_list, judged_eco, judged_timing)), noise_run(times))
         }
-        _ => std::thread::scope(|scope| {
-            let beside = scope.spawn(|| {
-                let mut noise_times = Times::default();
-                noise_run(&mut noise_times).map(|noise| (noise, noise_times))
-            });
-            let replayed = replay_and_time(
-                settings,
-                state.start,
-                state.lib,
-                &list,
-                &final_dir,
-                protected,
-                times,
-            );
-            let noise = match beside.join() {
-                Ok(result) => result.map(|(noise, noise_times)| {
-                    times.routing += noise_times.routing;
-                    times.extraction += noise_times.extraction;
-                    noise
-                }),
-                Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
-            };
-            (replayed, noise)
-        }),
+        _ => match replay_eco(settings, state.start, state.lib, &list, &final_dir, protected, times) {
+            Err(failure) => (Err(failure), Ok(None)),
+            Ok(replay_session) => std::thread::scope(|scope| {
+                let beside = scope.spawn(|| {
+                    let mut noise_times = Times::default();
+                    noise_run(&mut noise_times).map(|noise| (noise, noise_times))
+                });
+                let replayed = time_eco(settings, &list, replay_session, &final_dir);
+                let noise = match beside.join() {
+                    Ok(result) => result.map(|(noise, noise_times)| {
+                        times.routing += noise_times.routing;
+                        times.extraction += noise_times.extraction;
+                        noise
+                    }),
+                    Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
+                };
+                (replayed, noise)
+            }),
+        },
     };
     let (mut delivered, mut final_eco, mut final_timing) = replayed?;
     let noise_result = noise_result?;
@@ -2720,12 +2808,31 @@ fn recover(
     } else {
         judge_replay(&state.floors, &final_timing, &allow).accepted
     };
+    let raised = state
+        .floors
+        .scenes
+        .iter()
+        .flat_map(|f| f.endpoints.values())
+        .filter(|e| {
+            e.setup_guard > state.floors.guards.setup + floors::TOLERANCE
+                || e.hold_guard > state.floors.guards.hold + floors::TOLERANCE
+        })
+        .count();
+    let below_noise = measured
+        .as_ref()
+        .map(|m| state.floors.below_noise(m))
+        .unwrap_or((0, 0.0));
     let acceptance = Acceptance {
-        allowance: names.iter().cloned().zip(allow).collect(),
+        allowance: names.iter().cloned().zip(allow.scenes.iter().copied()).collect(),
         endpoints: accepted
             .into_iter()
-            .map(|m| (names[m.scene].clone(), m))
+            .map(|m| {
+                let loss = allow.endpoint(m.scene, &m.pin);
+                (names[m.scene].clone(), m, loss)
+            })
             .collect(),
+        raised,
+        below_noise,
     };
 
     Ok(Recovered {
@@ -2771,6 +2878,7 @@ fn measure_noise(
     let mut noise = Noise::measure(start, &after, &path.to_string_lossy(), nets.len());
     noise.nets = nets;
     write_file(&dir.join("noise.json"), &noise.to_json())?;
+    write_file(&dir.join("noise_endpoints.tsv"), &noise.endpoints_tsv())?;
     Ok(noise)
 }
 
@@ -2783,6 +2891,19 @@ fn replay_and_time(
     protected: &Path,
     times: &mut Times,
 ) -> Result<(ChangeList, Eco, Vec<SceneTiming>)> {
+    let done = replay_eco(settings, start, lib, list, dir, protected, times)?;
+    time_eco(settings, list, done, dir)
+}
+
+fn replay_eco(
+    settings: &Settings,
+    start: &Design,
+    lib: &Library,
+    list: &ChangeList,
+    dir: &Path,
+    protected: &Path,
+    times: &mut Times,
+) -> Result<Eco> {
     make_dir(dir)?;
     changes::dry_replay(start, lib, list)?;
     let path = dir.join("changes.tsv");
@@ -2797,6 +2918,15 @@ fn replay_and_time(
     )?;
     times.routing += done.routing_seconds();
     times.extraction += done.number("seconds_extract");
+    Ok(done)
+}
+
+fn time_eco(
+    settings: &Settings,
+    list: &ChangeList,
+    done: Eco,
+    dir: &Path,
+) -> Result<(ChangeList, Eco, Vec<SceneTiming>)> {
     let mut pool = timers_on_eco(settings, &done, dir)?;
     let timing = read_timings(&mut pool, dir, "replay")?;
     pool.quit()?;
@@ -2844,6 +2974,64 @@ pub fn replay(
     result
 }
 
+// Reroutes with no edit every net that a run may reroute, so that each
+// endpoint's loss bounds what any list's reroute moves it. Its
+// noise_endpoints.tsv is what guard.endpoint_noise reads.
+pub fn start_noise(settings: &Settings, output: &Path) -> Result<Outcome> {
+    check_empty(output)?;
+    let existed = output.exists();
+    make_dir(output)?;
+    let result = start_noise_into(settings, output);
+    if let Err(failure) = &result {
+        if failure.code != crate::EXIT_SESSION {
+            clear_output(output, existed);
+        }
+    }
+    result
+}
+
+fn start_noise_into(settings: &Settings, output: &Path) -> Result<Outcome> {
+    let work = output.join("start");
+    make_dir(&work)?;
+    let (start, pool) = open_start(settings, &work)?;
+    pool.quit()?;
+    let header = Header {
+        start: fingerprint(settings, &work)?,
+        settings: settings.hash.clone(),
+        dbu: start.design.dbu,
+    };
+    let patterns = Patterns {
+        instances: settings.protect_instances.clone(),
+        nets: settings.protect_nets.clone(),
+        dont_use: settings.dont_use.clone(),
+    };
+    let protection = Protection::find(&start.design, &start.library, &patterns);
+    let lines: Vec<EditLine> = start
+        .design
+        .nets
+        .iter()
+        .enumerate()
+        .filter(|(n, net)| {
+            protection.net_free(*n)
+                && !net.special
+                && net.sigtype == "SIGNAL"
+                && net.pins.len() >= 2
+                && (net.wire_dbu > 0 || net.vias > 0)
+        })
+        .map(|(_, net)| EditLine {
+            group: 0,
+            edit: Edit::Reroute {
+                net: net.name.clone(),
+            },
+        })
+        .collect();
+    eprintln!("reclaim: rerouting {} nets with no edit", lines.len());
+    let list = ChangeList::new(header, lines);
+    let path = output.join("changes.tsv");
+    changes::write(&path, &list)?;
+    replay_into(settings, &path, &list, output, true)
+}
+
 fn replay_into(
     settings: &Settings,
     changes_path: &Path,
@@ -2883,6 +3071,7 @@ fn replay_into(
     let mut noise = Noise::measure(&before, &after, &changes_path.to_string_lossy(), nets.len());
     noise.nets = nets;
     write_file(&output.join("noise.json"), &noise.to_json())?;
+    write_file(&output.join("noise_endpoints.tsv"), &noise.endpoints_tsv())?;
     eprintln!(
         "reclaim: reroute noise {:.3} ps setup, {:.3} ps hold over {} nets",
         noise.setup, noise.hold, noise.net_count
@@ -3049,7 +3238,7 @@ mod tests {
     }
 
     #[test]
-    fn final_replay_accepts_setup_within_scene_noise() {
+    fn final_replay_accepts_setup_within_scene_and_endpoint_noise() {
         use crate::floors::{Guards, SceneNoise};
         use crate::model::Endpoint;
         let scene = Scene {
@@ -3072,48 +3261,68 @@ mod tests {
             setup: 10.0,
             hold: 5.0,
         };
-        let noise = |setup_loss: f64| Noise {
-            setup: setup_loss,
+        // a no-edit reroute that moved WNS and TNS and each endpoint as given
+        let noise = |wns: (f64, f64), tns: (f64, f64), losses: &[(&str, f64)]| Noise {
+            setup: 23.0,
             hold: 1.0,
             scenes: vec![SceneNoise {
                 scene: "func/slow".into(),
-                setup_loss,
+                setup_loss: 23.0,
                 hold_loss: 1.0,
+                wns_start: wns.0,
+                wns_replay: wns.1,
+                tns_start: tns.0,
+                tns_replay: tns.1,
+                losses: losses.iter().map(|(p, l)| (p.to_string(), (*l, 0.0))).collect(),
                 ..Default::default()
             }],
             ..Default::default()
         };
 
-        // positive WNS: the worst endpoint may fall by the scene's noise
+        // positive WNS: the worst endpoint may fall by the scene's WNS fall,
+        // and no further than its own loss
         let start = timing(&[("out", 47.626, 30.0), ("r1/D", 60.0, 2.0)]);
         let floors = Floors::new(&[(scene.clone(), start)], 0.0, guards);
-        let allow = setup_allowance(&floors, Some(&noise(1.251)));
-        assert_eq!(
-            allow[0],
-            Some(SetupAllowance {
-                wns: 1.251,
-                tns: 0.0
-            })
-        );
+        let measured = noise((47.626, 47.1), (0.0, 0.0), &[("out", 0.6), ("far", 23.0)]);
+        let allow = setup_allowance(&floors, Some(&measured));
+        assert!((allow.scenes[0].unwrap().wns - 0.526).abs() < 1e-9);
         let drift = timing(&[("out", 47.172, 30.0), ("r1/D", 59.0, 2.0)]);
         let verdict = judge_replay(&floors, &[drift], &allow);
         assert!(verdict.passes());
         assert_eq!(verdict.accepted.len(), 1);
         assert_eq!(verdict.accepted[0].pin, "out");
-        let beyond = timing(&[("out", 46.3, 30.0), ("r1/D", 59.0, 2.0)]);
+
+        // past the scene's WNS fall, a miss
+        let beyond = timing(&[("out", 47.0, 30.0), ("r1/D", 59.0, 2.0)]);
         assert_eq!(judge_replay(&floors, &[beyond], &allow).misses.len(), 1);
 
+        // within the scene's fall but past the endpoint's own loss, a miss
+        let narrow = noise((47.626, 47.1), (0.0, 0.0), &[("out", 0.2)]);
+        let allow = setup_allowance(&floors, Some(&narrow));
+        let drift = timing(&[("out", 47.172, 30.0), ("r1/D", 59.0, 2.0)]);
+        assert_eq!(judge_replay(&floors, &[drift], &allow).misses.len(), 1);
+
+        // a scene whose WNS rose in the no-edit reroute is allowed nothing
+        let rose = noise((47.626, 48.0), (0.0, 0.0), &[("out", 0.6)]);
+        let allow = setup_allowance(&floors, Some(&rose));
+        assert_eq!(allow.scenes[0], Some(SetupAllowance { wns: 0.0, tns: 0.0 }));
+        let drift = timing(&[("out", 47.5, 30.0), ("r1/D", 59.0, 2.0)]);
+        assert_eq!(judge_replay(&floors, &[drift], &allow).misses.len(), 1);
+
         // a new hold violation is never accepted
+        let allow = setup_allowance(&floors, Some(&measured));
         let hold = timing(&[("out", 47.5, 30.0), ("r1/D", 60.0, -0.2)]);
         let verdict = judge_replay(&floors, &[hold], &allow);
         assert_eq!((verdict.accepted.len(), verdict.misses.len()), (1, 1));
         assert!(verdict.misses[0].hold);
 
-        // negative WNS: TNS may lose what a fall of N at each endpoint costs
+        // negative WNS: TNS may fall by the scene's TNS fall
         let start = timing(&[("a", -2.0, 1.0), ("b", 0.5, 1.0), ("c", 9.0, 1.0)]);
         let floors = Floors::new(&[(scene.clone(), start)], 0.0, guards);
-        let allow = setup_allowance(&floors, Some(&noise(1.0)));
-        assert_eq!(allow[0], Some(SetupAllowance { wns: 1.0, tns: 1.5 }));
+        let measured = noise((-2.0, -2.8), (-2.0, -3.5), &[("a", 0.8), ("b", 1.1)]);
+        let allow = setup_allowance(&floors, Some(&measured));
+        let a = allow.scenes[0].unwrap();
+        assert!((a.wns - 0.8).abs() < 1e-9 && (a.tns - 1.5).abs() < 1e-9);
         let within = timing(&[("a", -2.8, 1.0), ("b", -0.6, 1.0), ("c", 8.5, 1.0)]);
         let verdict = judge_replay(&floors, &[within], &allow);
         assert!(verdict.passes());
@@ -3126,9 +3335,11 @@ mod tests {
         // before any measurement the guard stands in
         let other = Noise {
             scenes: vec![],
-            ..noise(1.0)
+            ..noise((0.0, 0.0), (0.0, 0.0), &[])
         };
-        assert_eq!(setup_allowance(&floors, Some(&other)), vec![None]);
-        assert_eq!(setup_allowance(&floors, None)[0].map(|a| a.wns), Some(10.0));
+        assert_eq!(setup_allowance(&floors, Some(&other)).scenes, vec![None]);
+        let before = setup_allowance(&floors, None);
+        assert_eq!(before.scenes[0].map(|a| a.wns), Some(10.0));
+        assert_eq!(before.endpoint(0, "a"), 10.0);
     }
 }

@@ -14,6 +14,7 @@ usage:
   reclaim check SETTINGS
   reclaim run SETTINGS
   reclaim replay [--no-edits] SETTINGS CHANGES OUT
+  reclaim noise SETTINGS OUT
   reclaim report FOLDER";
 
 fn usage(message: &str) -> Failure {
@@ -211,6 +212,16 @@ fn execute(args: &[String]) -> Result<i32> {
                 )),
             }
         }
+        "noise" => match rest {
+            [file, output] => {
+                let settings = settings::read_for_noise(Path::new(file))?;
+                let output = Path::new(output);
+                let before = state_of(output);
+                let result = reclaim::flow::start_noise(&settings, output).map(Outcome::exit_code);
+                clear_refused("noise", output, before, &[EXIT_INPUT, EXIT_DERATE], result)
+            }
+            _ => Err(usage("noise takes a settings file and an output folder")),
+        },
         "report" => match rest {
             [folder] => {
                 print!("{}", report::folder_text(Path::new(folder))?);

@@ -56,6 +56,7 @@ pub struct Settings {
     pub guard_setup: f64,
     pub guard_hold: f64,
     pub guard_noise: Option<PathBuf>,
+    pub guard_endpoint_noise: Option<PathBuf>,
 
     // protection and library
     pub protect_instances: Vec<String>,
@@ -610,7 +611,19 @@ pub fn read(file: &Path) -> Result<Settings> {
     parse(&bytes, file)
 }
 
+// reclaim noise writes the file that guard.endpoint_noise names, so it
+// reads the settings without it.
+pub fn read_for_noise(file: &Path) -> Result<Settings> {
+    let bytes = std::fs::read(file)
+        .map_err(|error| Failure::input(format!("{}: {}", file.display(), error)))?;
+    parse_with(&bytes, file, false)
+}
+
 pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
+    parse_with(bytes, file, true)
+}
+
+fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Settings> {
     let text = std::str::from_utf8(bytes)
         .map_err(|_| Failure::input(format!("{}: not UTF-8 text", file.display())))?;
     let root: Table = toml::from_str(text).map_err(|error| {
@@ -799,6 +812,23 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
             Some(path)
         }
     };
+    let guard_endpoint_noise = match reader.string("guard.endpoint_noise")? {
+        None => None,
+        Some(text) if text.is_empty() || !endpoint_noise => None,
+        Some(text) => {
+            let path = reader.resolve("guard.endpoint_noise", &text)?;
+            let read = std::fs::read_to_string(&path)
+                .map_err(|error| error.to_string())
+                .and_then(|body| crate::floors::EndpointNoise::parse(&body));
+            if let Err(message) = read {
+                return Err(reader.error(
+                    "guard.endpoint_noise",
+                    format!("{} does not read as an endpoint noise file: {}", path.display(), message),
+                ));
+            }
+            Some(path)
+        }
+    };
 
     // protection and library
     let protect_instances = reader.patterns("protect.instances", false)?;
@@ -943,6 +973,7 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
         guard_setup,
         guard_hold,
         guard_noise,
+        guard_endpoint_noise,
         protect_instances,
         protect_nets,
         dont_use,
