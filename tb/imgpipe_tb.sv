@@ -18,6 +18,8 @@ module imgpipe_tb;
 
 `ifdef IMGPIPE_CI
   localparam int PIX_W = 8, LANES = 2, WIN = 3, STAGES = 1, COEF_W = 6, FRAC = 4;
+`elsif IMGPIPE4
+  localparam int PIX_W = 10, LANES = 3, WIN = 5, STAGES = 4, COEF_W = 6, FRAC = 4;
 `else
   localparam int PIX_W = 10, LANES = 3, WIN = 5, STAGES = 3, COEF_W = 6, FRAC = 4;
 `endif
@@ -75,6 +77,8 @@ module imgpipe_tb;
 
 `ifdef IMGPIPE_CI
   imgpipe_ci dut (
+`elsif IMGPIPE4
+  imgpipe4 dut (
 `else
   imgpipe dut (
 `endif
