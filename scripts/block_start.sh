@@ -37,10 +37,16 @@ platform=$(cd "$FLOW_HOME" && find Makefile scripts util platforms/common platfo
 tools=(--text "ORFS $platform" --text "$(openroad -version)" --text "$(yosys -V)"
        --text "$(klayout -v)" --text "DONT_USE_CELLS=$dont_use")
 
-# Every file of the block's flow folder is an input of synthesis, so a
-# changed hook runs the whole flow again. Later stages chain on its hash.
+# Every file of the block's flow folder, and of each flow folder that its
+# config includes, is an input of synthesis, so a changed hook runs the
+# whole flow again. Later stages chain on its hash.
+folders=("$flow_dir")
+for included in $(sed -n 's|^ *-\{0,1\}include .*/\.\./\([a-z0-9_]*\)/config\.mk *$|flow/\1|p' "$config"); do
+  [ -d "$included" ] || { echo "block_start.sh: $config includes $included, which is not a folder" >&2; exit 2; }
+  folders+=("$included")
+done
 inputs=(--file "$json" --config "$config")
-for file in $(jq -r '.files[]' "$json") $(find "$flow_dir" -type f | sort); do
+for file in $(jq -r '.files[]' "$json") $(find "${folders[@]}" -type f | sort -u); do
   inputs+=(--file "$file")
 done
 
