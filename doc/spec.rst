@@ -807,7 +807,7 @@ status                              ``passed`` (exit code 0) or ``fell_back`` (e
 rounds                              ECO rounds run
 guards.setup, guards.hold           guards used, the common part where guards are set per endpoint
 guards.endpoints_raised             endpoints whose guards ``guard.endpoint_noise`` raised above them
-guards.below_noise                  ``endpoints`` whose loss in the final no-edit reroute passed their guard, and the ``worst`` excess
+guards.below_noise                  ``endpoints`` whose noise in the final no-edit reroute passed their guard, and the ``worst`` excess
 leakage.before.R, .L, .SL, .other   standard-cell leakage at the typical corner by Vt flavor at the start
 leakage.before.total                their sum
 leakage.after.*                     the same for the delivered result
@@ -819,7 +819,7 @@ edits.KIND                          delivered edits of each kind
 declines.REASON                     rows of the declined list with each reason
 time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction; routing counts each ECO and repair session's legalization, routes and checks
 noise_allowance.SCENE               ``wns`` and ``tns``, how far the scene's setup WNS and TNS may fall below the start's (section 17.1), ``null`` where nothing may
-noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack``, ``bar`` and its own ``loss``
+noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack``, ``bar`` and its own noise as ``loss``
 ==================================  ===========================================================================
 
 The ``before`` and ``after`` objects of a scene hold the figures below,
@@ -876,13 +876,17 @@ to at least ``setup`` and ``hold``, and its rounds take the file's scene
 figures as the noise of section 16. The final replay is judged on the
 noise that the run measures on the final list's nets (section 17.1).
 
+``noise.json`` also gives ``markers``, the DRC markers that the no-edit
+database kept, and ``repair_failed``, whether its repair session failed.
+
 ``noise_endpoints.tsv`` is written beside ``noise.json``. It has the header
-line ``scene endpoint setup_loss hold_loss`` (tab separated) and one line
-for each endpoint and scene whose setup or hold slack fell by more than
-0.01 ps, with both losses in ps and none below zero. An endpoint that it
-does not name lost nothing. A file with another header, a short line, a
-loss that is not a number of at least zero or an endpoint given twice in
-one scene is refused.
+line ``scene endpoint setup_move hold_move`` (tab separated) and one line
+for each endpoint and scene whose setup or hold slack moved by more than
+0.01 ps either way, each move being the slack after the reroute less the
+slack before, in ps. A reroute moves slack either way, so an endpoint's
+noise is the size of its move, and an endpoint that the file does not name
+did not move. A file with another header, a short line, a move that is not
+a number or an endpoint given twice in one scene is refused.
 
 12 Run folder
 =============
@@ -950,7 +954,7 @@ Each guard is at least the slack movement that a reroute with no edit
 causes. The guards of an endpoint start as the larger of the settings
 (``guard.setup``, ``guard.hold``) and the noise read from ``guard.noise``.
 Where ``guard.endpoint_noise`` names a file, each endpoint's setup and hold
-guard in each scene is raised further to its own loss in that file. The
+guard in each scene is raised further to its own noise in that file. The
 spending floors follow from each endpoint's own guards, so an endpoint that
 the reroute moves little keeps the common guard, and one that it moves far
 keeps a guard as large as that movement.
@@ -959,21 +963,21 @@ The file comes from ``reclaim noise``, which writes a change list of one
 ``reroute`` line for every routed signal net that is not protected (section
 6) and that joins two or more pins, and replays it with no edit as
 ``replay --no-edits`` does. These are all the nets that a run may reroute,
-so each endpoint's loss there is taken as what any list's reroute can cost
-it. That a reroute of more nets moves an endpoint at least as far as a
+so each endpoint's noise there is taken as what any list's reroute can
+move it. That a reroute of more nets moves an endpoint at least as far as a
 reroute of fewer is not proved, so the run measures its own noise as well.
 
 After the final replay (section 17) the run reroutes the final list's nets
 with no edit on a fresh copy of the start, extracts and times it in the four
 scenes and writes ``noise.json`` and ``noise_endpoints.tsv`` to the output
 folder. This is the same computation as ``reclaim replay --no-edits``. The
-guards used were no smaller than the noise where no endpoint's measured loss
+guards used were no smaller than the noise where no endpoint's measured noise
 passes its own guard by more than the 0.01 ps that counts as meeting a floor
 (section 12). The summary gives the count of endpoints where it does, and the
 largest excess (``guards.below_noise``). Where the guards were smaller than
 the noise so measured and the run fell back to its last passing list
 (section 17.3), the rounds are run once more from the start, with each
-endpoint's guards raised to its measured loss (or, without
+endpoint's guards raised to its measured noise (or, without
 ``guard.endpoint_noise``, the common guards raised to the largest loss),
 and no further time. A final replay that passed, after its repair or
 without one, is delivered even where the measured noise passes a guard: it
@@ -1341,28 +1345,33 @@ area        the total standard-cell area is no larger than the start's
 
 A list that passes is delivered, and the run exits with code 0. Where the
 last round passed with the final list, that round's session is the replay
-and is not run again. The no-edit session starts when the replay's ECO
-session has ended, and runs beside the replay's timing, because two ECO
-sessions that route and repair at once outgrow a 48 GB machine at 45,000
-cells. It routes, checks and repairs in the same steps as the replay.
+and is not run again. The no-edit session routes, checks and repairs in
+the same steps as the replay. It runs beside the replay where three times
+the peak memory of the last round's ECO and repair sessions fits in nine
+tenths of the machine's memory, and otherwise starts when the replay's ECO
+session has ended and runs beside its timing, because each session keeps
+its route's memory while it repairs (about 14 GB at 45,000 cells, and the
+repair as much again). A no-edit session whose repair failed is run once
+more, and a second failure is reported in ``noise.json``.
 
 17.1 Reroute noise
 ------------------
 
 The requirement on setup is stated on each scene's WNS and TNS, which may
 be no worse than the start's beyond the noise of a rerun with no edits. The
-final replay is judged on those two figures, against what the no-edit
-reroute of the final list's nets did to the same figures. W and T are the
-scene's WNS and TNS, at the start and after the no-edit reroute, and L is an
-endpoint's own setup loss in that reroute (section 11). The allowances are
+final replay is judged on those two figures, against how far the no-edit
+reroute of the final list's nets moved the same figures. A reroute moves
+slack either way, so the noise is the size of the move. W and T are the
+scene's WNS and TNS, at the start and after the no-edit reroute, and M is an
+endpoint's own setup move in that reroute (section 11). The allowances are
 given in the table below.
 
 =====================  ================================================================
 Figure                 May fall below the start's by
 =====================  ================================================================
-WNS of the scene       ``max(0, W_start - W_noedit)``
-TNS of the scene       ``max(0, T_start - T_noedit)``
-an endpoint's slack    its own ``L``, where its scene is within both figures above
+WNS of the scene       ``|W_noedit - W_start|``
+TNS of the scene       ``|T_noedit - T_start|``
+an endpoint's slack    its own ``|M|``, where its scene is within both figures above
 =====================  ================================================================
 
 WNS is taken here as the least setup slack over the endpoints, as in section
@@ -1370,10 +1379,10 @@ WNS is taken here as the least setup slack over the endpoints, as in section
 scene that no endpoint fails in either timing is allowed no TNS loss. In a
 scene whose WNS and TNS are within their allowance, a setup endpoint below
 its bar floor is accepted when its fall from its start slack is no more than
-its own L, and it is listed in the summary (``noise_accepted``, section 11).
+its own ``|M|``, and it is listed in the summary (``noise_accepted``, section 11).
 Any other setup endpoint below its bar floor is a miss, and goes to the
 repair of section 17.3. Before the noise has been measured the setup guard
-stands in for both the scene's figures and each endpoint's L, and a scene
+stands in for both the scene's figures and each endpoint's ``|M|``, and a scene
 that the measured noise does not name is allowed nothing.
 
 Hold and electrical misses are never accepted this way, because the

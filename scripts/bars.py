@@ -8,8 +8,8 @@ Usage: bars.py START_OUT RESULT_OUT NOISE_OUT
 
 All three are signoff --out folders: the start, the result, and the
 no-edit reroute of the result's nets. A scene's setup WNS and TNS may fall
-below the start's by as much as signoff finds them fallen in the no-edit
-reroute, and no further. Standard-cell leakage comes from
+below the start's by as far as signoff finds them moved, either way, in the
+no-edit reroute, and no further. Standard-cell leakage comes from
 power/instances.tsv, timing from timing/<mode>/<corner>/sta.tsv, and the
 rest from report.json. A figure that a folder lacks stops the script.
 """
@@ -119,8 +119,9 @@ def unlimited(start_out, result_out, kind):
     return ("no limit", "no limit", "", "met (no limit is set)")
 
 
+# A reroute moves slack either way, so the noise is the size of the move.
 def allowance(start, noise):
-    return max(0.0, start["wns"] - noise["wns"]), max(0.0, start["tns"] - noise["tns"])
+    return abs(noise["wns"] - start["wns"]), abs(noise["tns"] - start["tns"])
 
 
 def verdict(data, name):
@@ -155,9 +156,9 @@ def main():
         wns_ok = new["wns"] >= old["wns"] - wns_noise - 1e-6
         tns_ok = new["tns"] >= old["tns"] - tns_noise - 1e-6
         rows.append((f"{scene} setup WNS (ps)", f"{old['wns']:.1f}", f"{new['wns']:.1f}",
-                     f"no-edit fall {wns_noise:.1f}", "met" if wns_ok else "missed"))
+                     f"no-edit move {wns_noise:.1f}", "met" if wns_ok else "missed"))
         rows.append((f"{scene} setup TNS (ps)", f"{old['tns']:.1f}", f"{new['tns']:.1f}",
-                     f"no-edit fall {tns_noise:.1f}", "met" if tns_ok else "missed"))
+                     f"no-edit move {tns_noise:.1f}", "met" if tns_ok else "missed"))
         hold_ok = new["hold_viol"] <= old["hold_viol"] and (new["hold"] >= 0 or new["hold"] >= old["hold"])
         rows.append((f"{scene} worst hold (ps)", f"{old['hold']:.1f}", f"{new['hold']:.1f}", "",
                      "met" if hold_ok else "missed"))
@@ -186,7 +187,7 @@ def main():
     for row in rows:
         print("| " + " | ".join(row) + " |")
     print()
-    print(f"Setup WNS and TNS may fall by what signoff finds them fallen in the no-edit reroute ({noise_out}).")
+    print(f"Setup WNS and TNS may fall by as far as signoff finds them moved in the no-edit reroute ({noise_out}).")
 
 
 if __name__ == "__main__":

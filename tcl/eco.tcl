@@ -1547,6 +1547,7 @@ set spef_suffix .tmp
 set plan [eco::repairable $markers [dict keys $protected]]
 eco::note repair_markers [llength $plan]
 eco::note repair_nets {}
+eco::note repair_failed 0
 if {$plan ne {} && $repair_bloat > 0} {
   eco::phase repair
   set repair_dir [file normalize [file join $out_dir repair]]
@@ -1621,6 +1622,7 @@ if {$plan ne {} && $repair_bloat > 0} {
     }
   } else {
     eco::note repair_taken 0
+    eco::note repair_failed 1
     eco::say "repair session failed, the route is kept: see $repair_dir/repair.log"
   }
 }

@@ -39,8 +39,8 @@ pub struct SceneNoise {
     pub hold_worst_replay: f64,
     pub slew_noise: f64,
     pub cap_noise: f64,
-    // each endpoint's setup and hold loss, ps, none below zero
-    pub losses: HashMap<String, (f64, f64)>,
+    // each endpoint's setup and hold slack after the reroute less before, ps
+    pub moves: HashMap<String, (f64, f64)>,
 }
 
 impl SceneNoise {
@@ -132,17 +132,17 @@ impl Noise {
                     continue;
                 };
                 row.endpoints += 1;
-                let mut loss = (0.0, 0.0);
+                let mut moved = (0.0, 0.0);
                 if let (Some(x), Some(y)) = (e.setup_slack, a.setup_slack) {
                     row.setup_loss = row.setup_loss.max(x - y);
-                    loss.0 = (x - y).max(0.0);
+                    moved.0 = y - x;
                 }
                 if let (Some(x), Some(y)) = (e.hold_slack, a.hold_slack) {
                     row.hold_loss = row.hold_loss.max(x - y);
-                    loss.1 = (x - y).max(0.0);
+                    moved.1 = y - x;
                 }
-                if loss.0 > 0.0 || loss.1 > 0.0 {
-                    row.losses.insert(e.pin.clone(), loss);
+                if moved != (0.0, 0.0) {
+                    row.moves.insert(e.pin.clone(), moved);
                 }
             }
             // largest rise of any pin's slew and load
@@ -280,7 +280,7 @@ impl Noise {
                 hold_worst_replay: optional("hold_worst_replay").unwrap_or(0.0),
                 slew_noise: optional("slew_noise").unwrap_or(0.0),
                 cap_noise: optional("cap_noise").unwrap_or(0.0),
-                losses: HashMap::new(),
+                moves: HashMap::new(),
             });
         }
         if noise.setup < 0.0 || noise.hold < 0.0 {
@@ -293,12 +293,13 @@ impl Noise {
         self.scenes.iter().find(|s| s.scene == name)
     }
 
-    // noise_endpoints.tsv: the endpoints that lost more than the tolerance
+    // noise_endpoints.tsv: the endpoints that moved by more than the
+    // tolerance either way
     pub fn endpoints_tsv(&self) -> String {
         let mut rows = Vec::new();
         for s in &self.scenes {
-            for (pin, &(setup, hold)) in &s.losses {
-                if setup > TOLERANCE || hold > TOLERANCE {
+            for (pin, &(setup, hold)) in &s.moves {
+                if setup.abs() > TOLERANCE || hold.abs() > TOLERANCE {
                     rows.push((s.scene.clone(), pin.clone(), setup, hold));
                 }
             }
@@ -315,8 +316,8 @@ impl Noise {
     pub fn endpoint_noise(&self) -> EndpointNoise {
         let mut noise = EndpointNoise::default();
         for s in &self.scenes {
-            for (pin, &loss) in &s.losses {
-                noise.losses.insert((s.scene.clone(), pin.clone()), loss);
+            for (pin, &moved) in &s.moves {
+                noise.moves.insert((s.scene.clone(), pin.clone()), moved);
             }
         }
         noise
@@ -327,13 +328,15 @@ impl Noise {
 // Reroute noise per endpoint
 // ============================================================================
 
-pub const ENDPOINT_NOISE_HEADER: &str = "scene\tendpoint\tsetup_loss\thold_loss";
+pub const ENDPOINT_NOISE_HEADER: &str = "scene\tendpoint\tsetup_move\thold_move";
 
-// Setup and hold loss of each endpoint in a no-edit reroute, by scene. An
-// endpoint that the file does not name lost nothing.
+// How far a no-edit reroute moved each endpoint's setup and hold slack, by
+// scene, after less before. A reroute moves slack either way, so an
+// endpoint's noise is the size of its move. An endpoint that the file does
+// not name did not move.
 #[derive(Clone, Debug, Default, PartialEq)]
 pub struct EndpointNoise {
-    pub losses: HashMap<(String, String), (f64, f64)>,
+    pub moves: HashMap<(String, String), (f64, f64)>,
 }
 
 impl EndpointNoise {
@@ -351,35 +354,40 @@ impl EndpointNoise {
             let fields: Vec<&str> = line.split('\t').collect();
             let number = |field: &str| -> Result<f64, String> {
                 match field.parse::<f64>() {
-                    Ok(x) if x.is_finite() && x >= 0.0 => Ok(x),
-                    _ => Err(format!("line {}: {} is not a loss in ps", index + 1, field)),
+                    Ok(x) if x.is_finite() => Ok(x),
+                    _ => Err(format!("line {}: {} is not a slack move in ps", index + 1, field)),
                 }
             };
             if fields.len() != 4 || fields[0].is_empty() || fields[1].is_empty() {
-                return Err(format!("line {}: expected scene, endpoint, setup_loss, hold_loss", index + 1));
+                return Err(format!("line {}: expected scene, endpoint, setup_move, hold_move", index + 1));
             }
-            let loss = (number(fields[2])?, number(fields[3])?);
+            let moved = (number(fields[2])?, number(fields[3])?);
             let key = (fields[0].to_string(), fields[1].to_string());
-            if noise.losses.insert(key, loss).is_some() {
+            if noise.moves.insert(key, moved).is_some() {
                 return Err(format!("line {}: {} {} is given twice", index + 1, fields[0], fields[1]));
             }
         }
         Ok(noise)
     }
 
+    // the endpoint's setup and hold noise, the size of each move
     pub fn get(&self, scene: &str, pin: &str) -> (f64, f64) {
-        self.losses
+        self.moves
             .get(&(scene.to_string(), pin.to_string()))
-            .copied()
+            .map(|&(setup, hold)| (setup.abs(), hold.abs()))
             .unwrap_or((0.0, 0.0))
     }
 
-    // the larger loss of either file at each endpoint
+    // the larger move of either file at each endpoint
     pub fn merge(&mut self, other: &EndpointNoise) {
-        for (key, &(setup, hold)) in &other.losses {
-            let entry = self.losses.entry(key.clone()).or_insert((0.0, 0.0));
-            entry.0 = entry.0.max(setup);
-            entry.1 = entry.1.max(hold);
+        for (key, &(setup, hold)) in &other.moves {
+            let entry = self.moves.entry(key.clone()).or_insert((0.0, 0.0));
+            if setup.abs() > entry.0.abs() {
+                entry.0 = setup;
+            }
+            if hold.abs() > entry.1.abs() {
+                entry.1 = hold;
+            }
         }
     }
 }
@@ -637,7 +645,7 @@ impl Floors {
         }
     }
 
-    // Raises each endpoint's guards to its own loss in a no-edit reroute,
+    // Raises each endpoint's guards to its own noise in a no-edit reroute,
     // and its spending floors with them.
     pub fn raise_guards(&mut self, noise: &EndpointNoise) {
         for floors in &mut self.scenes {
@@ -658,7 +666,7 @@ impl Floors {
         }
     }
 
-    // Endpoints whose measured loss passed their guard, and the largest
+    // Endpoints whose measured noise passed their guard, and the largest
     // excess, ps
     pub fn below_noise(&self, measured: &Noise) -> (usize, f64) {
         let mut count = 0;
@@ -667,11 +675,11 @@ impl Floors {
             let Some(row) = measured.scene(&floors.scene.name()) else {
                 continue;
             };
-            for (pin, &(setup, hold)) in &row.losses {
+            for (pin, &(setup, hold)) in &row.moves {
                 let Some(f) = floors.endpoints.get(pin) else {
                     continue;
                 };
-                let excess = (setup - f.setup_guard).max(hold - f.hold_guard);
+                let excess = (setup.abs() - f.setup_guard).max(hold.abs() - f.hold_guard);
                 if excess > TOLERANCE {
                     count += 1;
                     worst = worst.max(excess);
@@ -874,14 +882,15 @@ mod tests {
         let text = noise.to_json();
         let back = Noise::from_json(&text).unwrap();
 
-        // each endpoint's losses travel in noise_endpoints.tsv, not the JSON
+        // each endpoint's moves travel in noise_endpoints.tsv, not the JSON
         let endpoints = EndpointNoise::parse(&noise.endpoints_tsv()).unwrap();
         assert_eq!(endpoints, noise.endpoint_noise());
-        assert_eq!(endpoints.get("test/fast", "a/D"), (6.0, 0.0));
+        assert_eq!(endpoints.moves[&("test/fast".to_string(), "a/D".to_string())], (-6.0, 0.5));
+        assert_eq!(endpoints.get("test/fast", "a/D"), (6.0, 0.5));
         assert_eq!(endpoints.get("test/fast", "b/D"), (0.5, 7.0));
         assert_eq!(endpoints.get("test/fast", "c/D"), (0.0, 0.0));
         for s in &mut noise.scenes {
-            s.losses.clear();
+            s.moves.clear();
         }
         assert_eq!(back, noise);
         assert_eq!(

@@ -1010,11 +1010,11 @@ fn judge(floors: &Floors, timings: &[SceneTiming], allow: &Allowance, blame: &Bl
     verdict
 }
 
-// What the final replay's setup may lose in a scene: its WNS and TNS the
-// fall that the no-edit reroute of the same nets made in them, and each
-// endpoint its own loss there. Before the noise is measured the setup
-// guard stands in, and a scene that the measured noise does not name is
-// allowed nothing.
+// What the final replay's setup may lose in a scene: its WNS and TNS as far
+// as the no-edit reroute of the same nets moved them, either way, and each
+// endpoint as far as that reroute moved it. Before the noise is measured
+// the setup guard stands in, and a scene that the measured noise does not
+// name is allowed nothing.
 #[derive(Clone, Copy, Debug, PartialEq)]
 struct SetupAllowance {
     wns: f64,
@@ -1023,8 +1023,8 @@ struct SetupAllowance {
 
 struct FinalAllowance {
     scenes: Vec<Option<SetupAllowance>>,
-    // each endpoint's measured setup loss by scene, or None where the guard
-    // stands in for it
+    // the size of each endpoint's measured setup move by scene, or None
+    // where the guard stands in for it
     losses: Vec<Option<HashMap<String, f64>>>,
     guard: f64,
 }
@@ -1050,12 +1050,13 @@ fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> FinalAllowance {
             Some(noise) => {
                 let row = noise.scene(&f.scene.name());
                 let scene = row.and_then(|r| {
-                    let (wns, tns) = (r.wns_loss(), r.tns_loss());
+                    let wns = (r.wns_replay - r.wns_start).abs();
+                    let tns = (r.tns_replay - r.tns_start).abs();
                     (wns.is_finite() && tns.is_finite()).then_some(SetupAllowance { wns, tns })
                 });
                 allow.scenes.push(scene);
                 allow.losses.push(Some(
-                    row.map(|r| r.losses.iter().map(|(p, l)| (p.clone(), l.0)).collect())
+                    row.map(|r| r.moves.iter().map(|(p, m)| (p.clone(), m.0.abs())).collect())
                         .unwrap_or_default(),
                 ));
             }
@@ -2558,6 +2559,7 @@ fn recover(
     let mut judged: Option<(ChangeList, Eco, Vec<SceneTiming>)> = None;
     let rounds_dir = folder.join("rounds");
     let mut rounds = 0;
+    let mut last_round: Option<PathBuf> = None;
     while rounds < settings.rounds.max(1) {
         rounds += 1;
         let dir = rounds_dir.join(format!("round_{}", rounds));
@@ -2575,6 +2577,7 @@ fn recover(
         )?;
         times.routing += round_eco.routing_seconds();
         times.extraction += round_eco.number("seconds_extract");
+        last_round = Some(round_eco.out.clone());
         let mut round_pool = timers_on_eco(settings, &round_eco, &dir)?;
         let timing = read_timings(&mut round_pool, &dir, "eco")?;
         let blame = Blame::new(state.start, state.lib, &list)?;
@@ -2624,10 +2627,10 @@ fn recover(
     }
 
     // final replay on a fresh start, and the same nets rerouted with no edit
-    // The no-edit session starts once the replay's ECO session has ended and
-    // runs beside its timing, because two sessions routing and repairing at
-    // once outgrow the memory (each keeps about 14 GB after its route at full
-    // size, and its repair takes as much again).
+    // The no-edit session runs beside the replay where the round's peak
+    // memory shows that both fit, and otherwise starts once the replay's ECO
+    // session has ended, beside its timing: at full size each session keeps
+    // about 14 GB after its route, and its repair takes as much again.
     let final_dir = folder.join("final");
     let noise_dir = folder.join("noise");
     let noise_run = |times: &mut Times| -> Result<Option<Noise>> {
@@ -2636,28 +2639,45 @@ fn recover(
         }
         measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some)
     };
+    let beside_route = sessions_fit_beside(last_round.as_deref());
+    let in_parallel = |times: &mut Times, replay: &dyn Fn(&mut Times) -> Result<(ChangeList, Eco, Vec<SceneTiming>)>| {
+        std::thread::scope(|scope| {
+            let beside = scope.spawn(|| {
+                let mut noise_times = Times::default();
+                noise_run(&mut noise_times).map(|noise| (noise, noise_times))
+            });
+            let replayed = replay(times);
+            let noise = match beside.join() {
+                Ok(result) => result.map(|(noise, noise_times)| {
+                    times.routing += noise_times.routing;
+                    times.extraction += noise_times.extraction;
+                    noise
+                }),
+                Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
+            };
+            (replayed, noise)
+        })
+    };
+    eprintln!(
+        "reclaim: final replay, with the no-edit reroute beside its {}",
+        if beside_route { "route" } else { "timing" }
+    );
     let (replayed, noise_result) = match judged {
         Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
             (Ok((judged_list, judged_eco, judged_timing)), noise_run(times))
         }
+        _ if beside_route => in_parallel(times, &|times: &mut Times| {
+            replay_and_time(settings, state.start, state.lib, &list, &final_dir, protected, times)
+        }),
         _ => match replay_eco(settings, state.start, state.lib, &list, &final_dir, protected, times) {
             Err(failure) => (Err(failure), Ok(None)),
-            Ok(replay_session) => std::thread::scope(|scope| {
-                let beside = scope.spawn(|| {
-                    let mut noise_times = Times::default();
-                    noise_run(&mut noise_times).map(|noise| (noise, noise_times))
-                });
-                let replayed = time_eco(settings, &list, replay_session, &final_dir);
-                let noise = match beside.join() {
-                    Ok(result) => result.map(|(noise, noise_times)| {
-                        times.routing += noise_times.routing;
-                        times.extraction += noise_times.extraction;
-                        noise
-                    }),
-                    Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
-                };
-                (replayed, noise)
-            }),
+            Ok(session) => {
+                let session = std::cell::RefCell::new(Some(session));
+                in_parallel(times, &|_times: &mut Times| match session.borrow_mut().take() {
+                    Some(done) => time_eco(settings, &list, done, &final_dir),
+                    None => Err(Failure::session("the final replay was timed twice".to_string())),
+                })
+            }
         },
     };
     let (mut delivered, mut final_eco, mut final_timing) = replayed?;
@@ -2848,7 +2868,9 @@ fn recover(
 }
 
 // Reroutes the nets of a list with no edit and compares every scene's
-// endpoints with the start's.
+// endpoints with the start's. A session whose repair failed, which the
+// kernel does when memory runs out, leaves a database less clean than the
+// replay's, so it runs once more.
 fn measure_noise(
     settings: &Settings,
     start: &[(Scene, SceneTiming)],
@@ -2859,16 +2881,18 @@ fn measure_noise(
     make_dir(dir)?;
     let path = dir.join("changes.tsv");
     changes::write(&path, list)?;
-    let done = eco(
-        settings,
-        &path,
-        &dir.join("eco"),
-        true,
-        None,
-        list.header.dbu,
-    )?;
+    let mut done = eco(settings, &path, &dir.join("eco"), true, None, list.header.dbu)?;
     times.routing += done.routing_seconds();
     times.extraction += done.number("seconds_extract");
+    if done.number("repair_failed") > 0.0 {
+        eprintln!("reclaim: the no-edit session's repair failed; running the session again");
+        let first = dir.join("eco.failed");
+        let _ = fs::remove_dir_all(&first);
+        fs::rename(dir.join("eco"), &first).map_err(|e| io_error(&first, e))?;
+        done = eco(settings, &path, &dir.join("eco"), true, None, list.header.dbu)?;
+        times.routing += done.routing_seconds();
+        times.extraction += done.number("seconds_extract");
+    }
     let mut pool = timers_on_eco(settings, &done, dir)?;
     let after = read_timings(&mut pool, dir, "noise")?;
     pool.quit()?;
@@ -2877,9 +2901,61 @@ fn measure_noise(
     let nets = done.rerouted()?;
     let mut noise = Noise::measure(start, &after, &path.to_string_lossy(), nets.len());
     noise.nets = nets;
-    write_file(&dir.join("noise.json"), &noise.to_json())?;
+    write_file(&dir.join("noise.json"), &noise_json(&noise, &done))?;
     write_file(&dir.join("noise_endpoints.tsv"), &noise.endpoints_tsv())?;
+    if done.number("repair_failed") > 0.0 {
+        eprintln!(
+            "reclaim: the no-edit session's repair failed again; the noise is measured on a database with {} markers",
+            done.number("route_violations")
+        );
+    }
     Ok(noise)
+}
+
+// noise.json with the markers that the no-edit database kept and whether
+// its repair failed
+fn noise_json(noise: &Noise, done: &Eco) -> String {
+    let mut value: serde_json::Value = serde_json::from_str(&noise.to_json()).unwrap_or_default();
+    if let Some(object) = value.as_object_mut() {
+        object.insert("markers".into(), (done.number("route_violations") as u64).into());
+        object.insert("repair_failed".into(), (done.number("repair_failed") > 0.0).into());
+    }
+    serde_json::to_string_pretty(&value).unwrap_or_default() + "\n"
+}
+
+// Peak memory of the sessions in an ECO folder, MB, from the router's
+// messages
+fn session_peak(out: &Path) -> Option<f64> {
+    let mut peak: Option<f64> = None;
+    for log in [out.join("eco.log"), out.join("repair").join("repair.log")] {
+        let Ok(text) = fs::read_to_string(&log) else {
+            continue;
+        };
+        for line in text.lines() {
+            if let Some((_, rest)) = line.split_once("peak = ") {
+                if let Some(mb) = rest.split_whitespace().next().and_then(|x| x.parse::<f64>().ok()) {
+                    peak = Some(peak.map_or(mb, |p| p.max(mb)));
+                }
+            }
+        }
+    }
+    peak
+}
+
+fn memory_total() -> Option<f64> {
+    let text = fs::read_to_string("/proc/meminfo").ok()?;
+    let line = text.lines().find(|l| l.starts_with("MemTotal:"))?;
+    let kb: f64 = line.split_whitespace().nth(1)?.parse().ok()?;
+    Some(kb / 1024.0)
+}
+
+// Two ECO sessions side by side may each hold their route's memory while
+// one repairs, so they share the machine only where three such peaks fit.
+fn sessions_fit_beside(round: Option<&Path>) -> bool {
+    match (round.and_then(session_peak), memory_total()) {
+        (Some(peak), Some(total)) => 3.0 * peak < 0.9 * total,
+        _ => false,
+    }
 }
 
 fn replay_and_time(
@@ -3070,7 +3146,7 @@ fn replay_into(
     let nets = done.rerouted()?;
     let mut noise = Noise::measure(&before, &after, &changes_path.to_string_lossy(), nets.len());
     noise.nets = nets;
-    write_file(&output.join("noise.json"), &noise.to_json())?;
+    write_file(&output.join("noise.json"), &noise_json(&noise, &done))?;
     write_file(&output.join("noise_endpoints.tsv"), &noise.endpoints_tsv())?;
     eprintln!(
         "reclaim: reroute noise {:.3} ps setup, {:.3} ps hold over {} nets",
@@ -3273,7 +3349,7 @@ mod tests {
                 wns_replay: wns.1,
                 tns_start: tns.0,
                 tns_replay: tns.1,
-                losses: losses.iter().map(|(p, l)| (p.to_string(), (*l, 0.0))).collect(),
+                moves: losses.iter().map(|(p, l)| (p.to_string(), (-*l, 0.0))).collect(),
                 ..Default::default()
             }],
             ..Default::default()
@@ -3302,11 +3378,14 @@ mod tests {
         let drift = timing(&[("out", 47.172, 30.0), ("r1/D", 59.0, 2.0)]);
         assert_eq!(judge_replay(&floors, &[drift], &allow).misses.len(), 1);
 
-        // a scene whose WNS rose in the no-edit reroute is allowed nothing
-        let rose = noise((47.626, 48.0), (0.0, 0.0), &[("out", 0.6)]);
+        // a reroute moves slack either way, so a scene whose WNS rose in the
+        // no-edit reroute may fall as far, and so may an endpoint that rose
+        let rose = noise((47.626, 48.0), (0.0, 0.0), &[("out", -0.4)]);
         let allow = setup_allowance(&floors, Some(&rose));
-        assert_eq!(allow.scenes[0], Some(SetupAllowance { wns: 0.0, tns: 0.0 }));
-        let drift = timing(&[("out", 47.5, 30.0), ("r1/D", 59.0, 2.0)]);
+        assert!((allow.scenes[0].unwrap().wns - 0.374).abs() < 1e-9);
+        let drift = timing(&[("out", 47.3, 30.0), ("r1/D", 59.0, 2.0)]);
+        assert!(judge_replay(&floors, &[drift], &allow).passes());
+        let drift = timing(&[("out", 47.2, 30.0), ("r1/D", 59.0, 2.0)]);
         assert_eq!(judge_replay(&floors, &[drift], &allow).misses.len(), 1);
 
         // a new hold violation is never accepted
