@@ -52,7 +52,8 @@ first full-size reclaim run was made, is given beside it.
 | Registers | 7,054 | 7,054 |
 | Placed instances, fill and taps aside | 55,305 | 55,503 |
 | Standard-cell area | 7,339.83 um2 | 7,348.87 um2 |
-| Utilization (signoff, over the core outside macros) | 72.0% | 72.1% |
+| Utilization by signoff: cells, taps and SRAMs over the whole core | 72.0% | 72.1% |
+| Utilization by the floorplan's rule: standard cells over the core outside SRAMs and halos | 69.7% | 69.8% |
 | Wire length | 189,225 um | 188,792 um |
 | Standard-cell leakage at TT | 155,611 nW | 145,603 nW |
 | of it SL / L / R | 95.0% / 1.7% / 3.2% | 94.7% / 1.7% / 3.5% |
@@ -93,6 +94,14 @@ Nearly all other leakage is SL logic that synthesis and repair chose.
 
 The placement is shown in `runs/pictures/imgpipe_start.png` (R blue, L
 orange, SL red, SRAMs grey).
+
+The two utilization figures count different areas. The floorplan is sized
+so that the synthesized standard-cell area, 6,842 um2, is 65.0% of the core
+area outside the SRAMs and their halos, 10,533 um2 (the image pipeline's
+datasheet, section 9.2). After the clock tree, the repair steps and the hold
+buffers the standard cells take 7,339.83 um2, which is 69.7% of the same
+area. Signoff's figure divides the area of the cells, the taps and the
+SRAMs (4,213.44 um2) by the whole core, 16,179 um2, and gives 72.0%.
 
 ## 3 Time per stage
 
