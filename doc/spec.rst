@@ -1050,30 +1050,40 @@ and sites become nodes of a binary tree, joined where needed by wires of
 zero length, as the paper allows in section 4.
 
 Wire delay is Elmore on the route's segments with the per-layer resistance
-and capacitance of the slow corner. A buffer's delay is the paper's
-``d_b + r_b c + lambda_b DL_prev``, where ``DL_prev`` is the RC delay of the
-stage before it, with ``d_b``, ``r_b`` and ``lambda_b`` fitted to its
-slow-corner NLDM table. Required times are therefore piecewise linear
-functions of ``DL_prev`` and are pruned by Property 6.1, as in section 6 of
-the paper. Solution sets are ordered by leakage, each holding load and
-required-time pairs, and are pruned by Properties 4.2 and 5.1 with the
-paper's search tree. The two signal polarities are kept in separate sets as
-in the paper's section 4, so an inverter may be placed wherever each sink
-still receives its own polarity. The empty tree, with all repeaters
-removed, is always among the candidates.
+and capacitance of the slow corner. The rising and falling edges are timed
+apart, and an inverter exchanges them. The delay and output slew of each
+edge through a cell are read from its slow-corner NLDM tables at the load of
+the solution, and are linear in the input slew between the slew points of
+the tables. Along a wire a slew grows in proportion to the Elmore delay, at
+a rate fitted by least squares to the present tree's slews. Each solution
+therefore holds one required time for each edge, as a piecewise linear
+function of the slew at its root with at most 8 points. Where a function
+would need more, the point that changes it least is dropped in a way that
+never raises it. These functions take the place of the paper's linear buffer
+delay ``d_b + r_b c + lambda_b DL_prev`` and of its Property 6.1. Solution
+sets are ordered by leakage, each holding load and required-time pairs, and
+are pruned by Properties 4.2 and 5.1 with the paper's search tree. The two
+signal polarities are kept in separate sets as in the paper's section 4, so
+an inverter may be placed wherever each sink still receives its own
+polarity. The empty tree, with all repeaters removed, is always among the
+candidates.
 
 Each sink has an upper and a lower delay limit, measured from the driver's
 input pin at the slow corner. The upper limit is the sink's present delay
 plus its least setup headroom over the four scenes, and serves as the
-paper's required time of that sink. The lower limit is the present delay
-minus the least hold headroom over the four scenes. The lower limit is an
-addition to the published programme. Each solution also carries the
-earliest arrival at its root that keeps each sink beneath it at or above its
-lower limit, reckoned at the smallest input slew of the tables so that no
-delay is overstated, and a solution prunes another only if it is no worse in
-this value as well. The headroom of the fast scenes is applied to slow-corner
-delays. A tree's delay changes are normally smaller at the fast corner, so
-this errs on the safe side, and the timer checks all four scenes (section 15).
+paper's required time of that sink. This delay is taken through the sink's
+own cell (its arc delay or setup time at the pin's slew) on the later of the
+two edges. The lower limit is the present delay to the sink pin on the
+earlier edge, minus the least hold headroom over the four scenes. The lower
+limit is an addition to the published programme. Early arrivals take every
+cell at the smallest input slew of its tables, so that no delay is
+overstated, and give no credit for the sink's own cell. Each solution also
+carries, for each edge, the earliest arrival at its root that keeps each
+sink beneath it at or above its lower limit, and a solution prunes another
+only if it is no worse in both values as well. The headroom of the fast
+scenes is applied to slow-corner delays. A tree's delay changes are normally
+smaller at the fast corner, so this errs on the safe side, and the timer
+checks all four scenes (section 15).
 
 A buffered solution is discarded as it is formed if its load passes the
 buffer's capacitance ceiling, or if its output slew at that load, read from
@@ -1082,7 +1092,12 @@ the pins it drives. At the root each solution is paired with the driver's
 NLDM table. The tree proposed is the one of least leakage that meets both
 limits of each sink and has no more buffer area than the tree has today. It is
 timed again stage by stage from the NLDM tables before it is proposed, and is
-declined if it then misses a limit.
+declined if it then misses a limit. This timing follows each edge with its
+own slew, which at a pin is the root of the sum of the squares of the
+driving cell's output slew and ln 9 times the wire's Elmore delay, and
+reckons early arrivals as above. Because the programme fits the growth of a
+slew along a wire, it can offer a tree that this timing declines, and the
+next tree in order of leakage is then timed, up to 16 in all.
 
 A tree is solved whole up to 64 sinks and 32 sites. A larger tree is split at
 its present repeaters into subtrees of no more than that size, each solved

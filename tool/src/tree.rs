@@ -7,10 +7,12 @@ use std::sync::atomic::{AtomicUsize, Ordering};
 use std::sync::Mutex;
 use std::time::Instant;
 
-use crate::estimate::{eval_arc, Check, Delta, Effect, Electric, Estimator, Rc, FAST, SLOW};
+use crate::estimate::{
+    eval_arc, lookup, Check, Delta, Effect, Electric, Estimator, Rc, FAST, SLOW,
+};
 use crate::floors::{Floors, SPEND_MARGIN, TOLERANCE};
 use crate::graph::{is_live, EdgeKind, Graph};
-use crate::model::{Arc, ArcKind, CellKind, Corner, Edit, EditLine, PinDir, SceneTiming};
+use crate::model::{Arc, ArcKind, CellKind, Corner, Edit, EditLine, PinDir, SceneTiming, Sense};
 use crate::protect::{Decline, Patterns, Protection, Role};
 
 const NONE: usize = usize::MAX;
@@ -18,15 +20,17 @@ const NONE: usize = usize::MAX;
 // 10-90 ramp of a step through an RC line, as in the estimate
 const LN9: f64 = 2.197_224_577;
 
-// Slopes of required time against slew are held on this grid, rounded up,
-// so that lines from many sinks and loads share few distinct slopes.
-const SLOPE_STEP: f64 = 0.01;
-
 // Wire capacitance per micrometre, used for lengths only where a net has no
 // routed length in the design dump.
 const CAP_PER_UM: f64 = 0.2;
 
-const MAX_LINES: usize = 4;
+// Most points of a required-time function
+const MAX_POINTS: usize = 8;
+
+// Signal edges, indexed by the edge at a pin
+const RISE: usize = 0;
+const FALL: usize = 1;
+const EDGES: [usize; 2] = [RISE, FALL];
 
 // ============================================================================
 // Settings and interface
@@ -270,29 +274,65 @@ impl Cell {
         }
     }
 
-    fn early(&self, corner: usize, slew: f64, load: f64) -> f64 {
-        eval_arc(&self.arc[corner], slew, load)
-            .map(|v| v.early)
-            .unwrap_or(0.0)
+    // Input edge that makes output edge `edge`
+    fn input_edge(&self, edge: usize) -> usize {
+        if self.inverter {
+            1 - edge
+        } else {
+            edge
+        }
     }
 
-    // Early delay at the smallest slew of the tables, so that it is never
-    // overstated.
-    fn least(&self, load: f64) -> f64 {
-        self.early(SLOW, self.min_slew, load)
+    // Delay and slew of output edge `edge` for its input edge at `slew`.
+    fn edge(&self, corner: usize, edge: usize, slew: f64, load: f64) -> (f64, f64) {
+        arc_edge(&self.arc[corner], edge, slew, load).unwrap_or((0.0, slew))
+    }
+
+    // Arrival and slew of both output edges from those of both input edges
+    fn through(
+        &self,
+        corner: usize,
+        arr: [f64; 2],
+        slew: [f64; 2],
+        load: f64,
+    ) -> ([f64; 2], [f64; 2]) {
+        let mut out = ([0.0; 2], [0.0; 2]);
+        for e in EDGES {
+            let from = self.input_edge(e);
+            let (d, x) = self.edge(corner, e, slew[from], load);
+            out.0[e] = arr[from] + d;
+            out.1[e] = x;
+        }
+        out
+    }
+
+    // Early arrival of both output edges, each cell at its least slew
+    fn through_least(&self, early: [f64; 2], load: f64) -> [f64; 2] {
+        let mut out = [0.0; 2];
+        for e in EDGES {
+            out[e] = early[self.input_edge(e)] + self.edge(SLOW, e, self.min_slew, load).0;
+        }
+        out
+    }
+
+    // Input slew breakpoints of its slow tables
+    fn slews(&self) -> Vec<f64> {
+        let arc = &self.arc[SLOW];
+        breakpoints(
+            [
+                &arc.rise_delay,
+                &arc.fall_delay,
+                &arc.rise_slew,
+                &arc.fall_slew,
+            ]
+            .into_iter()
+            .map(|t| &t.index1),
+        )
     }
 
     // Steepest rise of the least delay with load, over the table.
     fn least_slope(&self) -> f64 {
         table_slope(&[&self.arc[SLOW].rise_delay, &self.arc[SLOW].fall_delay])
-    }
-
-    fn slope(&self, slew: f64, load: f64) -> f64 {
-        let step = 5.0;
-        let low = (slew - step).max(0.0);
-        let high = slew + step;
-        let rise = self.late(SLOW, high, load).0 - self.late(SLOW, low, load).0;
-        quantize(rise / (high - low))
     }
 }
 
@@ -311,11 +351,29 @@ fn table_slope(tables: &[&crate::model::Table]) -> f64 {
     steepest
 }
 
-fn quantize(slope: f64) -> f64 {
-    if !slope.is_finite() || slope <= 0.0 {
-        return 0.0;
-    }
-    (slope / SLOPE_STEP - 1e-9).ceil() * SLOPE_STEP
+// Delay and slew of one output edge of an arc; a missing table of one edge
+// is taken from the other, as in the estimate.
+fn arc_edge(arc: &Arc, edge: usize, slew: f64, load: f64) -> Option<(f64, f64)> {
+    let (delay, other, ramp, other_ramp) = if edge == RISE {
+        (
+            &arc.rise_delay,
+            &arc.fall_delay,
+            &arc.rise_slew,
+            &arc.fall_slew,
+        )
+    } else {
+        (
+            &arc.fall_delay,
+            &arc.rise_delay,
+            &arc.fall_slew,
+            &arc.rise_slew,
+        )
+    };
+    let d = lookup(delay, slew, load).or_else(|| lookup(other, slew, load))?;
+    let x = lookup(ramp, slew, load)
+        .or_else(|| lookup(other_ramp, slew, load))
+        .unwrap_or(slew);
+    Some((d, x))
 }
 
 // Buffers and inverters that may be chosen, cut to those that no other one
@@ -1046,7 +1104,7 @@ fn pitch_points(fine: &Fine, nodes: &[usize], pitch: f64) -> Vec<(usize, Vec<f64
         // A point on the node below is placed just above it, since a site
         // needs a node of its own.
         let mut at = Vec::new();
-        let mut step = (start / pitch).floor() + 1.0;
+        let mut step = ((start + 1e-9) / pitch).floor() + 1.0;
         while step * pitch <= start + len + 1e-9 {
             at.push(((step * pitch - start) / len).clamp(1e-9, 1.0 - 1e-6));
             step += 1.0;
@@ -1113,34 +1171,45 @@ impl Driver {
         Driver { arcs, slew }
     }
 
-    fn late(&self, corner: usize, load: f64) -> (f64, f64) {
-        let mut delay = f64::NEG_INFINITY;
-        let mut slew = f64::NEG_INFINITY;
+    // Latest arrival and slew of each output edge, over every arc at its
+    // present input slew
+    fn late_edges(&self, corner: usize, load: f64) -> ([f64; 2], [f64; 2]) {
+        let mut delay = [f64::NEG_INFINITY; 2];
+        let mut slew = [f64::NEG_INFINITY; 2];
         for (arc, input, _) in &self.arcs {
-            if let Some(v) = eval_arc(&arc[corner], input[corner], load) {
-                delay = delay.max(v.late);
-                slew = slew.max(v.slew_late);
+            for e in EDGES {
+                if let Some((d, x)) = arc_edge(&arc[corner], e, input[corner], load) {
+                    delay[e] = delay[e].max(d);
+                    slew[e] = slew[e].max(x);
+                }
             }
         }
-        if delay.is_finite() {
-            (delay, slew)
-        } else {
-            (0.0, self.slew[corner])
+        for e in EDGES {
+            if !delay[e].is_finite() {
+                delay[e] = 0.0;
+                slew[e] = self.slew[corner];
+            }
         }
+        (delay, slew)
     }
 
-    fn early(&self, corner: usize, load: f64) -> f64 {
-        let value = self
-            .arcs
-            .iter()
-            .filter_map(|(arc, input, _)| eval_arc(&arc[corner], input[corner], load))
-            .map(|v| v.early)
-            .fold(f64::INFINITY, f64::min);
-        if value.is_finite() {
-            value
-        } else {
-            0.0
+    // Earliest delay of each output edge, over every arc at its present
+    // input slew, or with `least` at the smallest slew of its tables
+    fn early_edges(&self, corner: usize, load: f64, least: bool) -> [f64; 2] {
+        let mut delay = [f64::INFINITY; 2];
+        for (arc, input, smallest) in &self.arcs {
+            let (arc, slew) = if least {
+                (&arc[SLOW], *smallest)
+            } else {
+                (&arc[corner], input[corner])
+            };
+            for e in EDGES {
+                if let Some((d, _)) = arc_edge(arc, e, slew, load) {
+                    delay[e] = delay[e].min(d);
+                }
+            }
         }
+        delay.map(|d| if d.is_finite() { d } else { 0.0 })
     }
 
     fn least_slope(&self) -> f64 {
@@ -1148,20 +1217,6 @@ impl Driver {
             .iter()
             .map(|(arc, _, _)| table_slope(&[&arc[SLOW].rise_delay, &arc[SLOW].fall_delay]))
             .fold(0.0, f64::max)
-    }
-
-    fn least(&self, load: f64) -> f64 {
-        let value = self
-            .arcs
-            .iter()
-            .filter_map(|(arc, _, least)| eval_arc(&arc[SLOW], *least, load))
-            .map(|v| v.early)
-            .fold(f64::INFINITY, f64::min);
-        if value.is_finite() {
-            value
-        } else {
-            0.0
-        }
     }
 }
 
@@ -1225,173 +1280,295 @@ fn sink_cell(est: &Estimator, corner: usize, pin: usize, slew: f64) -> (f64, f64
     )
 }
 
-fn sink_slope(est: &Estimator, pin: usize, slew: f64) -> f64 {
-    let step = 5.0;
-    let low = (slew - step).max(0.0);
-    let high = slew + step;
-    quantize((sink_cell(est, SLOW, pin, high).0 - sink_cell(est, SLOW, pin, low).0) / (high - low))
+// What a sink's own cell adds after each edge at the pin: the latest arc
+// delay that edge starts, or its setup time. Only differences are used.
+fn sink_late(est: &Estimator, corner: usize, pin: usize, slew: [f64; 2]) -> [f64; 2] {
+    let design = est.design;
+    let reference = &design.pins[pin];
+    let (Some(inst), name) = (reference.inst, &reference.pin) else {
+        return [0.0; 2];
+    };
+    let Some(m) = est.masters[inst] else {
+        return [0.0; 2];
+    };
+    let views = &est.lib.masters[m].views;
+    let Some(view) = views
+        .get(&crate::estimate::CORNERS[corner])
+        .or_else(|| views.get(&Corner::Slow))
+    else {
+        return [0.0; 2];
+    };
+    let mut late = [f64::NEG_INFINITY; 2];
+    for arc in &view.arcs {
+        match arc.kind {
+            ArcKind::Combinational if &arc.from == name => {
+                let Some(out) = est.graph.inst_pin(design, inst, &arc.to) else {
+                    continue;
+                };
+                let load = est.corners[corner].load[out];
+                for e in EDGES {
+                    let outputs: &[usize] = match arc.sense {
+                        Sense::Positive => &EDGES[e..=e],
+                        Sense::Negative => &EDGES[1 - e..=1 - e],
+                        Sense::NonUnate => &EDGES,
+                    };
+                    for &o in outputs {
+                        if let Some((d, _)) = arc_edge(arc, o, slew[e], load) {
+                            late[e] = late[e].max(d);
+                        }
+                    }
+                }
+            }
+            ArcKind::Setup if &arc.to == name => {
+                let clock = est
+                    .graph
+                    .inst_pin(design, inst, &arc.from)
+                    .map(|p| est.corners[corner].slew[p])
+                    .unwrap_or(0.0);
+                for e in EDGES {
+                    let table = if e == RISE {
+                        &arc.rise_delay
+                    } else {
+                        &arc.fall_delay
+                    };
+                    let other = if e == RISE {
+                        &arc.fall_delay
+                    } else {
+                        &arc.rise_delay
+                    };
+                    if let Some(v) =
+                        lookup(table, clock, slew[e]).or_else(|| lookup(other, clock, slew[e]))
+                    {
+                        late[e] = late[e].max(v);
+                    }
+                }
+            }
+            _ => {}
+        }
+    }
+    late.map(|v| if v.is_finite() { v } else { 0.0 })
 }
 
 // ============================================================================
 // Required-time functions
 // ============================================================================
 
-// Latest arrival at a node as a function of the slew arriving there: the
-// least of a few lines a - k s, held in order of slope. No line means no
-// limit.
+// Latest arrival at a node as a function of the slew arriving there,
+// linear between points on [0, dom], the first at 0 and the last at dom,
+// and extended past them along the end segments. No point means no limit.
 #[derive(Clone, Copy, Debug)]
 struct Req {
-    a: [f64; MAX_LINES],
-    k: [f64; MAX_LINES],
+    s: [f64; MAX_POINTS],
+    v: [f64; MAX_POINTS],
     n: u8,
 }
 
 impl Req {
     fn free() -> Req {
         Req {
-            a: [0.0; MAX_LINES],
-            k: [0.0; MAX_LINES],
+            s: [0.0; MAX_POINTS],
+            v: [0.0; MAX_POINTS],
             n: 0,
         }
     }
 
-    fn line(a: f64, k: f64) -> Req {
+    #[cfg(test)]
+    fn line(a: f64, k: f64, dom: f64) -> Req {
         if !a.is_finite() {
             return Req::free();
         }
+        Req::from_points(vec![(0.0, a), (dom, a - k * dom)])
+    }
+
+    // From points in order of slew. Points on a straight line go, and past
+    // MAX_POINTS the point that costs least is dropped in a way that never
+    // raises the function.
+    fn from_points(mut points: Vec<(f64, f64)>) -> Req {
+        points.dedup_by(|later, earlier| {
+            if later.0 - earlier.0 < 1e-9 {
+                earlier.1 = earlier.1.min(later.1);
+                true
+            } else {
+                false
+            }
+        });
+        let chord = |p: &[(f64, f64)], i: usize| {
+            let (a, b) = (p[i - 1], p[i + 1]);
+            a.1 + (b.1 - a.1) * (p[i].0 - a.0) / (b.0 - a.0)
+        };
+        let mut i = 1;
+        while i + 1 < points.len() {
+            if (points[i].1 - chord(&points, i)).abs() < 1e-9 {
+                points.remove(i);
+            } else {
+                i += 1;
+            }
+        }
+        while points.len() > MAX_POINTS {
+            // (cost, point, neighbour to lower and its new value)
+            let mut best = (f64::INFINITY, 0, 0, 0.0);
+            for i in 1..points.len() - 1 {
+                let c = chord(&points, i);
+                let (a, m, b) = (points[i - 1], points[i], points[i + 1]);
+                if m.1 >= c {
+                    if m.1 - c < best.0 {
+                        best = (m.1 - c, i, i, 0.0);
+                    }
+                    continue;
+                }
+                // A dip: the segment on one side is carried across instead.
+                let ahead = a.1 + (m.1 - a.1) * (b.0 - a.0) / (m.0 - a.0);
+                let behind = b.1 + (m.1 - b.1) * (a.0 - b.0) / (m.0 - b.0);
+                if b.1 - ahead < best.0 {
+                    best = (b.1 - ahead, i, i + 1, ahead);
+                }
+                if a.1 - behind < best.0 {
+                    best = (a.1 - behind, i, i - 1, behind);
+                }
+            }
+            let (_, i, lowered, value) = best;
+            if lowered != i {
+                points[lowered].1 = value;
+            }
+            points.remove(i);
+        }
         let mut req = Req::free();
-        req.a[0] = a;
-        req.k[0] = k;
-        req.n = 1;
+        for (i, &(x, y)) in points.iter().enumerate() {
+            req.s[i] = x;
+            req.v[i] = y;
+        }
+        req.n = points.len() as u8;
         req
     }
 
-    fn eval(&self, s: f64) -> f64 {
-        let mut value = f64::INFINITY;
-        for i in 0..self.n as usize {
-            value = value.min(self.a[i] - self.k[i] * s);
+    fn eval(&self, x: f64) -> f64 {
+        let n = self.n as usize;
+        if n == 0 {
+            return f64::INFINITY;
         }
-        value
+        let mut i = 0;
+        while i + 2 < n && x > self.s[i + 1] {
+            i += 1;
+        }
+        self.on_segment(i, x)
+    }
+
+    // value at x of the line through points i and i + 1
+    fn on_segment(&self, i: usize, x: f64) -> f64 {
+        if self.n < 2 {
+            return self.v[0];
+        }
+        let (s0, s1) = (self.s[i], self.s[i + 1]);
+        self.v[i] + (self.v[i + 1] - self.v[i]) * (x - s0) / (s1 - s0)
+    }
+
+    // values at 0 and at dom
+    fn ends(&self) -> (f64, f64) {
+        match self.n {
+            0 => (f64::INFINITY, f64::INFINITY),
+            n => (self.v[0], self.v[n as usize - 1]),
+        }
+    }
+
+    fn points(&self) -> impl Iterator<Item = (f64, f64)> + '_ {
+        (0..self.n as usize).map(|i| (self.s[i], self.v[i]))
     }
 
     // Up a wire of Elmore delay d: the slew below is larger by rise d and
     // the arrival later by d.
-    fn shift(&self, d: f64, rise: f64) -> Req {
-        let mut req = *self;
-        for i in 0..self.n as usize {
-            req.a[i] -= self.k[i] * rise * d + d;
+    fn shift(&self, d: f64, rise: f64, dom: f64) -> Req {
+        if self.n == 0 {
+            return *self;
         }
-        req
+        let t = rise * d;
+        let mut points = Vec::with_capacity(self.n as usize + 2);
+        points.push((0.0, self.eval(t) - d));
+        for (x, y) in self.points() {
+            if x - t > 1e-9 && x - t < dom - 1e-9 {
+                points.push((x - t, y - d));
+            }
+        }
+        points.push((dom, self.eval(dom + t) - d));
+        Req::from_points(points)
     }
 
-    fn meet(&self, other: &Req, dom: f64) -> Req {
+    fn meet(&self, other: &Req, _dom: f64) -> Req {
         if self.n == 0 {
             return *other;
         }
         if other.n == 0 {
             return *self;
         }
-        let mut lines: Vec<(f64, f64)> = Vec::with_capacity(2 * MAX_LINES);
-        for i in 0..self.n as usize {
-            lines.push((self.a[i], self.k[i]));
+        let (n, m) = (self.n as usize, other.n as usize);
+        let mut points = Vec::with_capacity(2 * (n + m));
+        let mut last: Option<(f64, f64)> = None;
+        let (mut a, mut b) = (0, 0);
+        let (mut i, mut j) = (0, 0);
+        while a < n || b < m {
+            let x = if b >= m || (a < n && self.s[a] <= other.s[b]) {
+                a += 1;
+                self.s[a - 1]
+            } else {
+                b += 1;
+                other.s[b - 1]
+            };
+            while i + 2 < n && x > self.s[i + 1] {
+                i += 1;
+            }
+            while j + 2 < m && x > other.s[j + 1] {
+                j += 1;
+            }
+            let (mine, theirs) = (self.on_segment(i, x), other.on_segment(j, x));
+            let gap = mine - theirs;
+            if let Some((p, before)) = last {
+                // Both are straight from p to x, so they cross once at most.
+                if before * gap < 0.0 {
+                    let t = before / (before - gap);
+                    let c = p + (x - p) * t;
+                    points.push((c, self.on_segment(i, c)));
+                }
+            }
+            points.push((x, mine.min(theirs)));
+            last = Some((x, gap));
         }
-        for i in 0..other.n as usize {
-            lines.push((other.a[i], other.k[i]));
-        }
-        Req::envelope(lines, dom)
+        Req::from_points(points)
     }
 
-    // Lines that are lowest somewhere on [0, dom], in order of slope. Past
-    // MAX_LINES the two lines of closest slope are replaced by the chord
-    // below both, which never raises the function on the domain.
-    fn envelope(mut lines: Vec<(f64, f64)>, dom: f64) -> Req {
-        loop {
-            lines.sort_by(|x, y| x.1.total_cmp(&y.1).then(x.0.total_cmp(&y.0)));
-            lines.dedup_by(|later, earlier| later.1 == earlier.1);
-            let mut kept: Vec<(f64, f64)> = Vec::with_capacity(lines.len());
-            for (i, &(ai, ki)) in lines.iter().enumerate() {
-                let mut low = 0.0f64;
-                let mut high = dom;
-                for (j, &(aj, kj)) in lines.iter().enumerate() {
-                    if i == j {
-                        continue;
-                    }
-                    // ai - ki s < aj - kj s
-                    let gap = aj - ai;
-                    let turn = kj - ki;
-                    if turn > 0.0 {
-                        high = high.min(gap / turn);
-                    } else if turn < 0.0 {
-                        low = low.max(gap / turn);
-                    } else if gap <= 0.0 {
-                        high = f64::NEG_INFINITY;
-                    }
-                }
-                if high > low + 1e-9 || (lines.len() == 1) {
-                    kept.push((ai, ki));
-                }
-            }
-            if kept.is_empty() {
-                // lines equal over the whole domain
-                kept.push(lines[0]);
-            }
-            if kept.len() <= MAX_LINES {
-                let mut req = Req::free();
-                for (i, &(a, k)) in kept.iter().enumerate() {
-                    req.a[i] = a;
-                    req.k[i] = k;
-                }
-                req.n = kept.len() as u8;
-                return req;
-            }
-            let mut best = 0;
-            for i in 1..kept.len() - 1 {
-                if kept[i + 1].1 - kept[i].1 < kept[best + 1].1 - kept[best].1 {
-                    best = i;
-                }
-            }
-            let (x, y) = (kept[best], kept[best + 1]);
-            let start = x.0.min(y.0);
-            let end = (x.0 - x.1 * dom).min(y.0 - y.1 * dom);
-            kept[best] = (start, (start - end) / dom);
-            kept.remove(best + 1);
-            lines = kept;
-        }
-    }
-
-    // Every crossing of two lines, since a shift can leave a line off the
-    // lowest envelope.
-    fn corners(&self, dom: f64, out: &mut Vec<f64>) {
-        let n = self.n as usize;
-        for i in 0..n {
-            for j in i + 1..n {
-                let turn = self.k[j] - self.k[i];
-                if turn != 0.0 {
-                    let s = (self.a[j] - self.a[i]) / turn;
-                    if s > 0.0 && s < dom {
-                        out.push(s);
-                    }
-                }
-            }
-        }
-    }
-
-    // No lower than other, within eps, anywhere on [0, dom].
-    fn covers(&self, other: &Req, eps: f64, dom: f64) -> bool {
+    // No lower than other, within eps, anywhere on [0, dom]; both are
+    // linear between their points, so those are enough.
+    fn covers(&self, other: &Req, eps: f64, _dom: f64) -> bool {
         if self.n == 0 {
             return true;
         }
         if other.n == 0 {
             return false;
         }
-        if self.n == 1 && other.n == 1 {
-            return self.a[0] >= other.a[0] - eps
-                && self.a[0] - self.k[0] * dom >= other.a[0] - other.k[0] * dom - eps;
+        let (n, m) = (self.n as usize, other.n as usize);
+        if self.v[0] < other.v[0] - eps || self.v[n - 1] < other.v[m - 1] - eps {
+            return false;
         }
-        let mut points = vec![0.0, dom];
-        self.corners(dom, &mut points);
-        other.corners(dom, &mut points);
-        points.iter().all(|&s| self.eval(s) >= other.eval(s) - eps)
+        // both point lists in order of slew, each valued on the other
+        let (mut a, mut b) = (0, 0);
+        let (mut i, mut j) = (0, 0);
+        while a < n || b < m {
+            let x = if b >= m || (a < n && self.s[a] <= other.s[b]) {
+                a += 1;
+                self.s[a - 1]
+            } else {
+                b += 1;
+                other.s[b - 1]
+            };
+            while i + 2 < n && x > self.s[i + 1] {
+                i += 1;
+            }
+            while j + 2 < m && x > other.s[j + 1] {
+                j += 1;
+            }
+            if self.on_segment(i, x) < other.on_segment(j, x) - eps {
+                return false;
+            }
+        }
+        true
     }
 }
 
@@ -1404,26 +1581,31 @@ enum Drive {
     Tree,
     Cell {
         cell: usize,
-        arr: f64,
-        early: f64,
-        slew: f64,
+        arr: [f64; 2],
+        early: [f64; 2],
+        soon: [f64; 2],
+        slew: [f64; 2],
     },
 }
 
-// Stage-by-stage timing from the NLDM tables, with Elmore wire delay and
-// the PERI slew at each pin.
+// Stage-by-stage timing from the NLDM tables, each edge on its own, with
+// Elmore wire delay and the PERI slew at each pin. `early` takes every
+// cell at its least slew, as the lower limits do, and `soon` at the slew
+// it sees, as the timer does.
 #[derive(Clone, Debug)]
 struct Timed {
     down: Vec<f64>,
     load: Vec<f64>,
     wire: Vec<f64>,
     drv: Vec<usize>,
-    arr: Vec<f64>,
-    early: Vec<f64>,
-    slew: Vec<f64>,
-    out_arr: Vec<f64>,
-    out_early: Vec<f64>,
-    out_slew: Vec<f64>,
+    arr: Vec<[f64; 2]>,
+    early: Vec<[f64; 2]>,
+    soon: Vec<[f64; 2]>,
+    slew: Vec<[f64; 2]>,
+    out_arr: Vec<[f64; 2]>,
+    out_early: Vec<[f64; 2]>,
+    out_soon: Vec<[f64; 2]>,
+    out_slew: Vec<[f64; 2]>,
 }
 
 impl Timed {
@@ -1433,14 +1615,24 @@ impl Timed {
             load: vec![0.0; n],
             wire: vec![0.0; n],
             drv: vec![NONE; n],
-            arr: vec![0.0; n],
-            early: vec![0.0; n],
-            slew: vec![0.0; n],
-            out_arr: vec![0.0; n],
-            out_early: vec![0.0; n],
-            out_slew: vec![0.0; n],
+            arr: vec![[0.0; 2]; n],
+            early: vec![[0.0; 2]; n],
+            soon: vec![[0.0; 2]; n],
+            slew: vec![[0.0; 2]; n],
+            out_arr: vec![[0.0; 2]; n],
+            out_early: vec![[0.0; 2]; n],
+            out_soon: vec![[0.0; 2]; n],
+            out_slew: vec![[0.0; 2]; n],
         }
     }
+}
+
+fn latest(pair: [f64; 2]) -> f64 {
+    pair[0].max(pair[1])
+}
+
+fn earliest(pair: [f64; 2]) -> f64 {
+    pair[0].min(pair[1])
 }
 
 // Result of timing a rebuilt piece against its present form.
@@ -1464,7 +1656,6 @@ struct Tree<'c> {
     regions: Vec<Region>,
     driver: Driver,
     s_max: f64,
-    s_ref: f64,
     rise: f64,
     dom: f64,
     root_ceiling: f64,
@@ -1626,7 +1817,6 @@ impl<'c> Tree<'c> {
             regions: Vec::new(),
             driver,
             s_max: f64::INFINITY,
-            s_ref: 20.0,
             rise: LN9,
             dom: 1000.0,
             root_ceiling: f64::INFINITY,
@@ -1741,11 +1931,10 @@ impl<'c> Tree<'c> {
         fine.preorder(root, &|v| fine.site[v] != NONE && sites[fine.site[v]].cut)
     }
 
-    // Slew ceiling shared by the whole tree. The programme's reference
-    // slew is the median slew of the present tree's pins, and its slew
-    // grows along a wire by `rise` ps for each ps of Elmore delay, fitted by
-    // least squares to the present tree's PERI slews, since the PERI form
-    // itself cannot be carried up a wire as a shift.
+    // Slew ceiling shared by the whole tree. In the programme a slew grows
+    // along a wire by `rise` ps for each ps of Elmore delay, fitted by least
+    // squares to the present tree's PERI slews of both edges, since the PERI
+    // form itself cannot be carried up a wire as a shift.
     fn limits(&mut self) {
         let mut ceiling = f64::INFINITY;
         for stage in &self.stages {
@@ -1773,27 +1962,23 @@ impl<'c> Tree<'c> {
         let present = self.present_config();
         let all = self.fine.preorder(0, &|_| false);
         let t = self.time(SLOW, &present, &all, Drive::Tree, false);
-        let mut slews = Vec::new();
         let (mut cross, mut square) = (0.0, 0.0);
         for &v in &all[1..] {
             let s = self.fine.site[v];
             if self.fine.pins[v].is_empty() && (s == NONE || present[s].is_none()) {
                 continue;
             }
-            slews.push(t.slew[v]);
             let w = t.wire[v];
-            cross += w * (t.slew[v] - t.out_slew[t.drv[v]]);
-            square += w * w;
+            for e in EDGES {
+                cross += w * (t.slew[v][e] - t.out_slew[t.drv[v]][e]);
+                square += w * w;
+            }
         }
         self.rise = if square > 0.0 {
             (cross / square).clamp(0.0, LN9)
         } else {
             LN9
         };
-        slews.retain(|s| s.is_finite() && *s > 0.0);
-        slews.sort_by(f64::total_cmp);
-        let median = slews.get(slews.len() / 2).copied().unwrap_or(20.0);
-        self.s_ref = median.clamp(1.0, if ceiling.is_finite() { ceiling } else { 1000.0 });
     }
 
     fn present_config(&self) -> Vec<Option<usize>> {
@@ -1855,28 +2040,31 @@ impl<'c> Tree<'c> {
         for &v in nodes {
             if v == root {
                 let load = t.load[v];
-                let (arr, early, delay, slew, least) = match drive {
+                match drive {
                     Drive::Tree => {
-                        let (d, s) = self.driver.late(corner, load);
-                        (0.0, 0.0, d, s, self.driver.early(corner, load))
+                        let (d, s) = self.driver.late_edges(corner, load);
+                        t.out_arr[v] = d;
+                        t.out_slew[v] = s;
+                        t.out_early[v] = self.driver.early_edges(corner, load, true);
+                        t.out_soon[v] = self.driver.early_edges(corner, load, false);
                     }
                     Drive::Cell {
                         cell,
                         arr,
                         early,
+                        soon,
                         slew,
                     } => {
                         let c = &cells[cell];
-                        let (d, s) = c.late(corner, slew, load);
-                        (arr, early, d, s, c.early(corner, slew, load))
+                        (t.out_arr[v], t.out_slew[v]) = c.through(corner, arr, slew, load);
+                        t.out_early[v] = c.through_least(early, load);
+                        t.out_soon[v] = c.through(corner, soon, slew, load).0;
                     }
-                };
-                t.out_arr[v] = arr + delay;
-                t.out_early[v] = early + least;
-                t.out_slew[v] = slew;
+                }
                 t.arr[v] = t.out_arr[v];
                 t.early[v] = t.out_early[v];
-                t.slew[v] = slew;
+                t.soon[v] = t.out_soon[v];
+                t.slew[v] = t.out_slew[v];
                 t.drv[v] = v;
                 continue;
             }
@@ -1887,16 +2075,19 @@ impl<'c> Tree<'c> {
             let wire = base + fine.r[v][corner] * t.down[v];
             t.wire[v] = wire;
             t.drv[v] = drv;
-            t.arr[v] = t.out_arr[drv] + wire;
-            t.early[v] = t.out_early[drv] + wire;
-            t.slew[v] = t.out_slew[drv].hypot(LN9 * wire);
+            for e in EDGES {
+                t.arr[v][e] = t.out_arr[drv][e] + wire;
+                t.early[v][e] = t.out_early[drv][e] + wire;
+                t.soon[v][e] = t.out_soon[drv][e] + wire;
+                t.slew[v][e] = t.out_slew[drv][e].hypot(LN9 * wire);
+            }
             if let Some(cell) = cell_at(v) {
                 if !self.stops(v, root, cuts) {
                     let c = &cells[cell];
-                    let (d, s) = c.late(corner, t.slew[v], t.load[v]);
-                    t.out_arr[v] = t.arr[v] + d;
-                    t.out_slew[v] = s;
-                    t.out_early[v] = t.early[v] + c.early(corner, t.slew[v], t.load[v]);
+                    let load = t.load[v];
+                    (t.out_arr[v], t.out_slew[v]) = c.through(corner, t.arr[v], t.slew[v], load);
+                    t.out_early[v] = c.through_least(t.early[v], load);
+                    t.out_soon[v] = c.through(corner, t.soon[v], t.slew[v], load).0;
                 }
             }
         }
@@ -1913,6 +2104,7 @@ impl<'c> Tree<'c> {
             cell: config[site].or(self.sites[site].present).unwrap(),
             arr: present.arr[r.root],
             early: present.early[r.root],
+            soon: present.soon[r.root],
             slew: present.slew[r.root],
         }
     }
@@ -1977,12 +2169,14 @@ impl<'c> Tree<'c> {
                 new_config[s]
             };
 
-            // sinks
+            // sinks, late through their own cells and early at the pin
             for &pin in &self.fine.pins[v] {
-                let (late_n, early_n) = sink_cell(self.est, SLOW, pin, n.slew[v]);
-                let (late_p, early_p) = sink_cell(self.est, SLOW, pin, p.slew[v]);
-                let later = (n.arr[v] + late_n) - (p.arr[v] + late_p);
-                let sooner = (p.early[v] + early_p) - (n.early[v] + early_n);
+                let after = |t: &Timed| {
+                    let own = sink_late(self.est, SLOW, pin, t.slew[v]);
+                    (t.arr[v][RISE] + own[RISE]).max(t.arr[v][FALL] + own[FALL])
+                };
+                let later = after(&n) - after(&p);
+                let sooner = earliest(p.early[v]) - earliest(n.early[v]);
                 let h = self.headroom(pin);
                 verdict.setup_room = verdict.setup_room.min(h.setup - later);
                 verdict.hold_room = verdict.hold_room.min(h.hold - sooner);
@@ -2007,13 +2201,15 @@ impl<'c> Tree<'c> {
                     );
                 }
                 let ceiling = self.pin_slew_ceiling(pin);
-                if n.slew[v] > ceiling + TOLERANCE {
+                if latest(n.slew[v]) > ceiling + TOLERANCE {
                     fail(
                         &mut verdict,
                         "slew",
                         format!(
                             "{} slew {:.3} ps, ceiling {:.3} ps",
-                            names[pin], n.slew[v], ceiling
+                            names[pin],
+                            latest(n.slew[v]),
+                            ceiling
                         ),
                     );
                 }
@@ -2022,25 +2218,29 @@ impl<'c> Tree<'c> {
 
             // cells and the cuts below
             let ceiling = self.input_ceiling(s, cell);
-            if n.slew[v] > ceiling + TOLERANCE {
+            if latest(n.slew[v]) > ceiling + TOLERANCE {
                 fail(
                     &mut verdict,
                     "slew",
                     format!(
                         "{} input slew {:.3} ps, ceiling {:.3} ps",
                         self.node_label(v),
-                        n.slew[v],
+                        latest(n.slew[v]),
                         ceiling
                     ),
                 );
             }
+            // The piece below was timed from the cut cell's present output,
+            // so the room it left holds for the worst shift of either edge.
             if self.stops(v, root, cuts) {
                 let c = &self.cells.list[cell];
                 let load = loads.get(&s).copied().unwrap_or(0.0);
-                let later = (n.arr[v] + c.late(SLOW, n.slew[v], load).0)
-                    - (p.arr[v] + c.late(SLOW, p.slew[v], load).0);
-                let sooner = (p.early[v] + c.early(SLOW, p.slew[v], load))
-                    - (n.early[v] + c.early(SLOW, n.slew[v], load));
+                let late_n = c.through(SLOW, n.arr[v], n.slew[v], load).0;
+                let late_p = c.through(SLOW, p.arr[v], p.slew[v], load).0;
+                let early_n = c.through_least(n.early[v], load);
+                let early_p = c.through_least(p.early[v], load);
+                let later = (late_n[RISE] - late_p[RISE]).max(late_n[FALL] - late_p[FALL]);
+                let sooner = (early_p[RISE] - early_n[RISE]).max(early_p[FALL] - early_n[FALL]);
                 let (setup, hold) = room
                     .get(&s)
                     .copied()
@@ -2125,34 +2325,143 @@ struct DpNode {
     children: Vec<usize>,
 }
 
+// Limits of a sink on the arrival of each edge at its pin, the upper one
+// as a function of that edge's slew
 #[derive(Clone, Debug)]
 struct DpSink {
     pin: usize,
     cut: usize,
     cap: f64,
-    slope: f64,
-    base: f64,
-    upper: f64,
-    lower: f64,
+    req: [Req; 2],
+    lower: [f64; 2],
 }
 
 impl DpSink {
-    // Latest arrival at the sink for a given slew: its upper limit, less
-    // what a slower slew adds in its own cell. A faster slew earns nothing.
-    fn req(&self, dom: f64) -> Req {
-        if !self.upper.is_finite() {
-            return Req::free();
-        }
-        let flat = Req::line(self.upper, 0.0);
-        if self.slope > 0.0 {
-            flat.meet(
-                &Req::line(self.upper + self.slope * self.base, self.slope),
-                dom,
-            )
-        } else {
-            flat
+    fn open(pin: usize, cut: usize, cap: f64) -> DpSink {
+        DpSink {
+            pin,
+            cut,
+            cap,
+            req: [Req::free(); 2],
+            lower: [f64::NEG_INFINITY; 2],
         }
     }
+
+    // Limits of a pin sink from its present arrivals, early arrivals and
+    // slews. The upper limit holds after the sink's own cell, where the
+    // later of the two edges sets the present delay, so each edge keeps
+    // what its own cell adds at each slew. The lower limit holds on the
+    // earlier edge at the pin.
+    fn limit_pin(
+        &mut self,
+        est: &Estimator,
+        h: Headroom,
+        arr: [f64; 2],
+        early: [f64; 2],
+        slew: [f64; 2],
+        dom: f64,
+    ) {
+        let own = sink_late(est, SLOW, self.pin, slew);
+        let after = (arr[RISE] + own[RISE]).max(arr[FALL] + own[FALL]);
+        let breaks = sink_slews(est, self.pin);
+        for e in EDGES {
+            let mut at = slew;
+            let added = |x: f64| {
+                at[e] = x;
+                sink_late(est, SLOW, self.pin, at)[e] - own[e]
+            };
+            self.req[e] = slowed(after + h.setup - own[e], slew[e], &breaks, dom, added);
+        }
+        self.lower = [earliest(early) - h.hold; 2];
+    }
+
+    // Limits of the input of a cut repeater from the room its own piece
+    // left, which holds for either edge at its output.
+    #[allow(clippy::too_many_arguments)]
+    fn limit_cut(
+        &mut self,
+        cell: &Cell,
+        load: f64,
+        room: (f64, f64),
+        arr: [f64; 2],
+        early: [f64; 2],
+        slew: [f64; 2],
+        dom: f64,
+    ) {
+        self.cap = cell.cap[SLOW];
+        let breaks = cell.slews();
+        for e in EDGES {
+            let out = if cell.inverter { 1 - e } else { e };
+            let base = cell.edge(SLOW, out, slew[e], load).0;
+            let added = |x: f64| cell.edge(SLOW, out, x, load).0 - base;
+            self.req[e] = slowed(arr[e] + room.0, slew[e], &breaks, dom, added);
+            self.lower[e] = early[e] - room.1;
+        }
+    }
+}
+
+// Latest arrival `upper` at the present slew `base`, less what a slower
+// slew adds, sampled at the table breakpoints. A faster slew earns
+// nothing.
+fn slowed(
+    upper: f64,
+    base: f64,
+    breaks: &[f64],
+    dom: f64,
+    mut added: impl FnMut(f64) -> f64,
+) -> Req {
+    if !upper.is_finite() {
+        return Req::free();
+    }
+    let mut points = vec![(0.0, upper)];
+    if base > 0.0 && base < dom {
+        points.push((base, upper));
+    }
+    for &x in breaks.iter().chain(&[dom]) {
+        if x > base + 1e-9 && x <= dom {
+            points.push((x, upper - added(x).max(0.0)));
+        }
+    }
+    if points.len() == 1 {
+        points.push((dom, upper));
+    }
+    Req::from_points(points)
+}
+
+// Slew breakpoints of a set of tables along one axis, in order
+fn breakpoints<'t>(axes: impl Iterator<Item = &'t Vec<f64>>) -> Vec<f64> {
+    let mut found: Vec<f64> = axes.flatten().copied().collect();
+    found.sort_by(f64::total_cmp);
+    found.dedup_by(|a, b| (*a - *b).abs() < 1e-9);
+    found
+}
+
+// Slew breakpoints of the tables a sink's own cell reads at the pin
+fn sink_slews(est: &Estimator, pin: usize) -> Vec<f64> {
+    let design = est.design;
+    let reference = &design.pins[pin];
+    let (Some(inst), name) = (reference.inst, &reference.pin) else {
+        return Vec::new();
+    };
+    let Some(m) = est.masters[inst] else {
+        return Vec::new();
+    };
+    let Some(view) = est.lib.masters[m].views.get(&Corner::Slow) else {
+        return Vec::new();
+    };
+    let mut axes: Vec<&Vec<f64>> = Vec::new();
+    for arc in &view.arcs {
+        match arc.kind {
+            ArcKind::Combinational if &arc.from == name => {
+                axes.extend([&arc.rise_delay.index1, &arc.fall_delay.index1]);
+            }
+            ArcKind::Setup if &arc.to == name => {
+                axes.extend([&arc.rise_delay.index2, &arc.fall_delay.index2]);
+            }
+            _ => {}
+        }
+    }
+    breakpoints(axes.into_iter())
 }
 
 #[derive(Clone, Copy, Debug)]
@@ -2170,6 +2479,9 @@ const BUCKETS: usize = 16;
 // Most pairs formed at one branch point before the two sets are coarsened.
 const MERGE_LIMIT: usize = 250_000;
 
+// A partial solution, with the earliest arrival of each edge at its root
+// that keeps every lower limit below, and the latest for the upper limits
+// as a function of that edge's slew
 #[derive(Clone, Copy, Debug)]
 struct Sol {
     cost: u32,
@@ -2177,10 +2489,17 @@ struct Sol {
     area: f64,
     cap: f64,
     wire: f64,
-    hold: f64,
-    req: Req,
+    hold: [f64; 2],
+    req: [Req; 2],
     id: u32,
     origin: Origin,
+}
+
+impl Sol {
+    // the lesser of the two required times at zero slew
+    fn top(&self) -> f64 {
+        self.req[RISE].ends().0.min(self.req[FALL].ends().0)
+    }
 }
 
 #[derive(Clone, Copy, Debug)]
@@ -2230,23 +2549,59 @@ struct RootChoice {
     margin: f64,
 }
 
-// What a cell does at one load: output slew and delay at the reference
-// slew, the slope of its delay in input slew, its least delay, and its
-// output slew when its input is at the slew ceiling.
-#[derive(Clone, Copy, Debug)]
+// What a cell does at one load: for each output edge, its delay and output
+// slew at each input slew breakpoint of its tables, between which both are
+// linear, and its least delay; and its output slew when its input is at the
+// slew ceiling.
+#[derive(Clone, Debug)]
 struct At {
-    x: f64,
-    d: f64,
-    g: f64,
-    least: f64,
+    s: Vec<f64>,
+    d: [Vec<f64>; 2],
+    x: [Vec<f64>; 2],
+    least: [f64; 2],
     worst: f64,
+}
+
+impl At {
+    // Latest arrival at the input, by input slew, that keeps `req` at the
+    // output of edge `edge`
+    fn before(&self, edge: usize, req: &Req) -> Req {
+        if req.n == 0 {
+            return Req::free();
+        }
+        let (d, x) = (&self.d[edge], &self.x[edge]);
+        let mut points = Vec::with_capacity(self.s.len() + 2 * MAX_POINTS);
+        let mut inner = Vec::with_capacity(MAX_POINTS);
+        for j in 0..self.s.len() {
+            if j > 0 {
+                // breakpoints of req that the output slew passes on the way
+                let (x0, x1) = (x[j - 1], x[j]);
+                let (low, high) = (x0.min(x1), x0.max(x1));
+                inner.clear();
+                for (b, _) in req.points() {
+                    if b > low + 1e-9 && b < high - 1e-9 {
+                        inner.push((b - x0) / (x1 - x0));
+                    }
+                }
+                inner.sort_by(f64::total_cmp);
+                for &t in &inner {
+                    let at = self.s[j - 1] + t * (self.s[j] - self.s[j - 1]);
+                    let out = x0 + t * (x1 - x0);
+                    let delay = d[j - 1] + t * (d[j] - d[j - 1]);
+                    points.push((at, req.eval(out) - delay));
+                }
+            }
+            points.push((self.s[j], req.eval(x[j]) - d[j]));
+        }
+        Req::from_points(points)
+    }
 }
 
 #[derive(Clone, Debug)]
 struct ModelRun {
-    arr: Vec<f64>,
-    early: Vec<f64>,
-    slew: Vec<f64>,
+    arr: Vec<[f64; 2]>,
+    early: Vec<[f64; 2]>,
+    slew: Vec<[f64; 2]>,
     setup: bool,
     hold: bool,
     electric: bool,
@@ -2265,7 +2620,8 @@ struct Programme {
     sinks: Vec<DpSink>,
     sites: Vec<usize>,
     root_site: usize,
-    root_in: (f64, f64, f64),
+    // arrival, early arrival and slew of each edge at a cut root's input
+    root_in: ([f64; 2], [f64; 2], [f64; 2]),
     bins: Vec<u32>,
 }
 
@@ -2274,13 +2630,16 @@ struct Programme {
 // that much to spare. With a lower limit that can bind outside the node's
 // subtree the loads must match, since those sinks gain nothing below.
 fn dominates(k: &Sol, c: &Sol, tol: Tolerance, dom: f64, (tie, sense): (bool, f64)) -> bool {
+    let spare = sense * (c.cap - k.cap).max(0.0);
     k.cost <= c.cost
         && k.area <= c.area + tol.area
         && k.cap <= c.cap + tol.cap
         && (!tie || k.cap >= c.cap - tol.cap)
-        && k.hold + sense * (c.cap - k.cap).max(0.0) <= c.hold + tol.time
+        && k.hold[RISE] + spare <= c.hold[RISE] + tol.time
+        && k.hold[FALL] + spare <= c.hold[FALL] + tol.time
         && k.wire <= c.wire + tol.time
-        && k.req.covers(&c.req, tol.time, dom)
+        && k.req[RISE].covers(&c.req[RISE], tol.time, dom)
+        && k.req[FALL].covers(&c.req[FALL], tol.time, dom)
 }
 
 impl Programme {
@@ -2339,29 +2698,17 @@ impl Programme {
             }
             for &pin in &fine.pins[v] {
                 node.sinks.push(sinks.len());
-                sinks.push(DpSink {
-                    pin,
-                    cut: NONE,
-                    cap: tree.pin_cap(SLOW, pin),
-                    slope: 0.0,
-                    base: 0.0,
-                    upper: f64::INFINITY,
-                    lower: f64::NEG_INFINITY,
-                });
+                sinks.push(DpSink::open(pin, NONE, tree.pin_cap(SLOW, pin)));
             }
             if v != root && fine.site[v] != NONE {
                 if stops(v) {
                     let s = fine.site[v];
                     node.sinks.push(sinks.len());
-                    sinks.push(DpSink {
-                        pin: NONE,
-                        cut: s,
-                        cap: tree.cells.list[tree.sites[s].present.unwrap()].cap[SLOW],
-                        slope: 0.0,
-                        base: 0.0,
-                        upper: f64::INFINITY,
-                        lower: f64::NEG_INFINITY,
-                    });
+                    sinks.push(DpSink::open(
+                        NONE,
+                        s,
+                        tree.cells.list[tree.sites[s].present.unwrap()].cap[SLOW],
+                    ));
                 } else {
                     node.site = fine.site[v];
                     sites.push(fine.site[v]);
@@ -2379,39 +2726,66 @@ impl Programme {
             sinks,
             sites,
             root_site: if r.stage == 0 { NONE } else { fine.site[root] },
-            root_in: (0.0, 0.0, 0.0),
+            root_in: ([0.0; 2], [0.0; 2], [0.0; 2]),
             bins: vec![0; tree.cells.list.len()],
         }
     }
 
     fn at(&self, tree: &Tree, cell: usize, load: f64) -> At {
         let c = &tree.cells.list[cell];
-        let (d, x) = c.late(SLOW, tree.s_ref, load);
+        let dom = tree.dom;
+        // with no slew ceiling the output slew at it is never checked
         let ceiling = if tree.s_max.is_finite() {
             tree.s_max
         } else {
-            tree.s_ref
+            dom
         };
-        At {
-            x,
-            d,
-            g: c.slope(tree.s_ref, load),
-            least: c.least(load),
+        let mut s = vec![0.0];
+        s.extend(
+            c.slews()
+                .into_iter()
+                .filter(|&x| x > 1e-9 && x < dom - 1e-9),
+        );
+        s.push(dom);
+        let mut at = At {
+            d: [vec![0.0; s.len()], vec![0.0; s.len()]],
+            x: [vec![0.0; s.len()], vec![0.0; s.len()]],
+            s,
+            least: [0.0; 2],
             worst: c.late(SLOW, ceiling, load).1,
+        };
+        for e in EDGES {
+            for j in 0..at.s.len() {
+                (at.d[e][j], at.x[e][j]) = c.edge(SLOW, e, at.s[j], load);
+            }
+            at.least[e] = c.edge(SLOW, e, c.min_slew, load).0;
         }
+        at
     }
 
-    // delay, output slew, least delay and load ceiling of the root
-    fn root_at(&self, tree: &Tree, cell: Option<usize>, load: f64) -> (f64, f64, f64, f64) {
+    // Arrival, output slew and early arrival of each edge at the root's
+    // output, and its load ceiling
+    fn root_at(
+        &self,
+        tree: &Tree,
+        cell: Option<usize>,
+        load: f64,
+    ) -> ([f64; 2], [f64; 2], [f64; 2], f64) {
         match cell {
             None => {
-                let (d, s) = tree.driver.late(SLOW, load);
-                (d, s, tree.driver.least(load), tree.root_ceiling)
+                let (d, s) = tree.driver.late_edges(SLOW, load);
+                (
+                    d,
+                    s,
+                    tree.driver.early_edges(SLOW, load, true),
+                    tree.root_ceiling,
+                )
             }
             Some(cell) => {
                 let c = &tree.cells.list[cell];
-                let (d, s) = c.late(SLOW, self.root_in.2, load);
-                (d, s, c.least(load), tree.cap_ceiling(self.root_site, cell))
+                let (arr, slew) = c.through(SLOW, self.root_in.0, self.root_in.2, load);
+                let early = c.through_least(self.root_in.1, load);
+                (arr, slew, early, tree.cap_ceiling(self.root_site, cell))
             }
         }
     }
@@ -2461,9 +2835,9 @@ impl Programme {
             };
         }
         let mut run = ModelRun {
-            arr: vec![0.0; self.sinks.len()],
-            early: vec![0.0; self.sinks.len()],
-            slew: vec![0.0; self.sinks.len()],
+            arr: vec![[0.0; 2]; self.sinks.len()],
+            early: vec![[0.0; 2]; self.sinks.len()],
+            slew: vec![[0.0; 2]; self.sinks.len()],
             setup: true,
             hold: true,
             electric: true,
@@ -2471,7 +2845,7 @@ impl Programme {
         // arrivals, slews and checks
         let mut wire = vec![0.0; n];
         let mut drv = vec![0usize; n];
-        let mut out = vec![(0.0, 0.0, 0.0); n];
+        let mut out = vec![([0.0; 2], [0.0; 2], [0.0; 2]); n];
         let mut worst = vec![0.0; n];
         let mut longest = vec![0.0f64; n];
         let root_cell = if self.root_site == NONE {
@@ -2479,9 +2853,9 @@ impl Programme {
         } else {
             config[self.root_site]
         };
-        let (d, s, least, ceiling) = self.root_at(tree, root_cell, stage[0]);
-        out[0] = (self.root_in.0 + d, self.root_in.1 + least, s);
-        worst[0] = s;
+        let (arr, s, early, ceiling) = self.root_at(tree, root_cell, stage[0]);
+        out[0] = (arr, early, s);
+        worst[0] = latest(s);
         if stage[0] > ceiling + 1e-9 {
             run.electric = false;
         }
@@ -2498,18 +2872,21 @@ impl Programme {
                 }
             }
             let (a, e, s) = out[drv[v]];
-            let (arr, early, slew) = (a + wire[v], e + wire[v], s + tree.rise * wire[v]);
+            let arr = a.map(|x| x + wire[v]);
+            let early = e.map(|x| x + wire[v]);
+            let slew = s.map(|x| x + tree.rise * wire[v]);
             for &k in &node.sinks {
                 let sink = &self.sinks[k];
                 run.arr[k] = arr;
                 run.early[k] = early;
                 run.slew[k] = slew;
-                let limit = sink.upper.min(sink.upper - sink.slope * (slew - sink.base));
-                if arr > limit + 1e-9 {
-                    run.setup = false;
-                }
-                if early < sink.lower - 1e-9 {
-                    run.hold = false;
+                for e in EDGES {
+                    if arr[e] > sink.req[e].eval(slew[e]) + 1e-9 {
+                        run.setup = false;
+                    }
+                    if early[e] < sink.lower[e] - 1e-9 {
+                        run.hold = false;
+                    }
                 }
             }
             if v == 0 {
@@ -2517,11 +2894,16 @@ impl Programme {
             }
             if let Some(cell) = cell_at(v) {
                 let at = self.at(tree, cell, stage[v]);
-                out[v] = (
-                    arr + at.d + at.g * (slew - tree.s_ref),
-                    early + at.least,
-                    at.x,
-                );
+                let c = &cells[cell];
+                let mut next = ([0.0; 2], [0.0; 2], [0.0; 2]);
+                for e in EDGES {
+                    let from = c.input_edge(e);
+                    let (d, x) = c.edge(SLOW, e, slew[from], stage[v]);
+                    next.0[e] = arr[from] + d;
+                    next.1[e] = early[from] + at.least[e];
+                    next.2[e] = x;
+                }
+                out[v] = next;
                 worst[v] = at.worst;
                 if stage[v] > tree.cap_ceiling(node.site, cell) + 1e-9 {
                     run.electric = false;
@@ -2550,9 +2932,9 @@ impl Programme {
                 .then(x.leak.total_cmp(&y.leak))
                 .then(x.area.total_cmp(&y.area))
                 .then(x.cap.total_cmp(&y.cap))
-                .then(x.hold.total_cmp(&y.hold))
+                .then(latest(x.hold).total_cmp(&latest(y.hold)))
                 .then(x.wire.total_cmp(&y.wire))
-                .then(y.req.eval(0.0).total_cmp(&x.req.eval(0.0)))
+                .then(Sol::top(y).total_cmp(&Sol::top(x)))
         });
     }
 
@@ -2595,12 +2977,15 @@ impl Programme {
             };
             let last = bin(c.cap + tol.cap, cap_low, cap_width);
             let widest = bin(c.area + tol.area, area_low, area_width);
-            let top = c.req.eval(0.0) - tol.time;
+            let ends = c.req.map(|r| r.ends());
             for i in (first..=last).rev() {
                 for bucket in buckets[i * BUCKETS..=i * BUCKETS + widest].iter().rev() {
                     if bucket.items.is_empty()
-                        || bucket.best_req < top
-                        || bucket.least_hold > c.hold + tol.time
+                        || EDGES.iter().any(|&e| {
+                            bucket.best_req[e].0 < ends[e].0 - tol.time
+                                || bucket.best_req[e].1 < ends[e].1 - tol.time
+                                || bucket.least_hold[e] > c.hold[e] + tol.time
+                        })
                         || bucket.least_wire > c.wire + tol.time
                     {
                         continue;
@@ -2666,11 +3051,10 @@ impl Programme {
         let roots = self.root_options(tree);
 
         // bounds every partial solution must keep
-        let earliest = self.root_in.0
-            + roots
-                .iter()
-                .map(|&c| self.root_at(tree, c, 0.0).0)
-                .fold(f64::INFINITY, f64::min);
+        let first = roots
+            .iter()
+            .map(|&c| earliest(self.root_at(tree, c, 0.0).0))
+            .fold(f64::INFINITY, f64::min);
         let mut cap_limit = roots
             .iter()
             .map(|&c| self.root_at(tree, c, 0.0).3)
@@ -2683,7 +3067,7 @@ impl Programme {
         let alive = |sol: &Sol| {
             sol.cap <= cap_limit + 1e-9
                 && LN9 * sol.wire <= tree.s_max + 1e-9
-                && sol.req.eval(0.0) >= earliest - 1e-9
+                && sol.top() >= first - 1e-9
         };
 
         let n = self.nodes.len();
@@ -2699,16 +3083,18 @@ impl Programme {
                 area: 0.0,
                 cap: node.cap,
                 wire: f64::NEG_INFINITY,
-                hold: f64::NEG_INFINITY,
-                req: Req::free(),
+                hold: [f64::NEG_INFINITY; 2],
+                req: [Req::free(); 2],
                 id: 0,
                 origin: Origin::Leaf,
             };
             for &k in &node.sinks {
                 let sink = &self.sinks[k];
                 base.cap += sink.cap;
-                base.req = base.req.meet(&sink.req(dom), dom);
-                base.hold = base.hold.max(lower[k]);
+                for e in EDGES {
+                    base.req[e] = base.req[e].meet(&sink.req[e], dom);
+                    base.hold[e] = base.hold[e].max(lower[k][e]);
+                }
                 base.wire = 0.0;
             }
             let mut set = if alive(&base) { vec![base] } else { Vec::new() };
@@ -2742,8 +3128,14 @@ impl Programme {
                             area,
                             cap: a.cap + b.cap,
                             wire: a.wire.max(b.wire),
-                            hold: a.hold.max(b.hold),
-                            req: a.req.meet(&b.req, dom),
+                            hold: [
+                                a.hold[RISE].max(b.hold[RISE]),
+                                a.hold[FALL].max(b.hold[FALL]),
+                            ],
+                            req: [
+                                a.req[RISE].meet(&b.req[RISE], dom),
+                                a.req[FALL].meet(&b.req[FALL], dom),
+                            ],
                             id: FRESH,
                             origin: Origin::Merge(a.id, b.id),
                         };
@@ -2775,8 +3167,10 @@ impl Programme {
                 for sol in set.iter_mut() {
                     let d = node.r * sol.cap + node.k;
                     sol.cap += node.c;
-                    sol.req = sol.req.shift(d, tree.rise);
-                    sol.hold -= d;
+                    for e in EDGES {
+                        sol.req[e] = sol.req[e].shift(d, tree.rise, dom);
+                        sol.hold[e] -= d;
+                    }
                     sol.wire += d;
                 }
                 set.retain(|sol| alive(sol));
@@ -2800,14 +3194,17 @@ impl Programme {
                 if cost > bound.0 || sol.area + area > bound.1 + 1e-9 {
                     continue;
                 }
-                let (d, s, least, ceiling) = self.root_at(tree, option, sol.cap);
-                if sol.cap > ceiling + 1e-9 || s.hypot(LN9 * sol.wire.max(0.0)) > tree.s_max + 1e-9
+                let (arrival, s, early, ceiling) = self.root_at(tree, option, sol.cap);
+                if sol.cap > ceiling + 1e-9
+                    || latest(s).hypot(LN9 * sol.wire.max(0.0)) > tree.s_max + 1e-9
                 {
                     continue;
                 }
-                let required = sol.req.eval(s);
-                let arrival = self.root_in.0 + d;
-                if arrival > required + 1e-9 || self.root_in.1 + least < sol.hold - 1e-9 {
+                let margin = EDGES
+                    .iter()
+                    .map(|&e| sol.req[e].eval(s[e]) - arrival[e])
+                    .fold(f64::INFINITY, f64::min);
+                if margin < -1e-9 || EDGES.iter().any(|&e| early[e] < sol.hold[e] - 1e-9) {
                     continue;
                 }
                 choices.push(RootChoice {
@@ -2816,7 +3213,7 @@ impl Programme {
                     area: sol.area + area,
                     cell: option,
                     id: sol.id,
-                    margin: required - arrival,
+                    margin,
                 });
             }
         }
@@ -2851,31 +3248,38 @@ impl Programme {
             let bins = self.bins[cell];
             let ceiling = tree.cap_ceiling(site, cell);
             let mut cache: HashMap<u64, At> = HashMap::new();
+            let mut last = u64::MAX;
             for sol in &set {
                 let cost = sol.cost + bins;
                 let area = sol.area + c.area;
                 if cost > bound.0 || area > bound.1 + 1e-9 || sol.cap > ceiling + 1e-9 {
                     continue;
                 }
-                let at = *cache
-                    .entry(sol.cap.to_bits())
-                    .or_insert_with(|| self.at(tree, cell, sol.cap));
+                let key = sol.cap.to_bits();
+                if key != last {
+                    cache
+                        .entry(key)
+                        .or_insert_with(|| self.at(tree, cell, sol.cap));
+                    last = key;
+                }
+                let at = &cache[&key];
                 if at.worst.hypot(LN9 * sol.wire.max(0.0)) > tree.s_max + 1e-9 {
                     continue;
                 }
-                let required = sol.req.eval(at.x);
-                let req = if required.is_finite() {
-                    Req::line(required - at.d + at.g * tree.s_ref, at.g)
-                } else {
-                    Req::free()
-                };
+                let mut req = [Req::free(); 2];
+                let mut hold = [0.0; 2];
+                for e in EDGES {
+                    let from = c.input_edge(e);
+                    req[from] = at.before(e, &sol.req[e]);
+                    hold[from] = sol.hold[e] - at.least[e];
+                }
                 let placed = Sol {
                     cost,
                     leak: sol.leak + c.leakage,
                     area,
                     cap: c.cap[SLOW],
                     wire: 0.0,
-                    hold: sol.hold - at.least,
+                    hold,
                     req,
                     id: FRESH,
                     origin: Origin::Cell(sol.id, site as u32, cell as u32),
@@ -2885,36 +3289,23 @@ impl Programme {
                 }
             }
 
-            // One cell's solutions share load and wire and each is a single
-            // line, so those of equal cost, area and slope are cut to the
-            // ones of best intercept and lower limit first.
-            let mut groups: HashMap<(u32, u64, u64), Vec<Sol>> = HashMap::new();
+            // One cell's solutions share load and wire, so those of equal
+            // cost and area are cut to the ones of best required times and
+            // lower limits first.
+            let covers = |g: &Sol, x: &Sol| {
+                EDGES.iter().all(|&e| {
+                    g.hold[e] <= x.hold[e] + tol.time
+                        && g.req[e].covers(&x.req[e], tol.time, tree.dom)
+                })
+            };
+            let mut groups: HashMap<(u32, u64), Vec<Sol>> = HashMap::new();
             for sol in mine {
-                let key = (
-                    sol.cost,
-                    sol.area.to_bits(),
-                    if sol.req.n == 0 {
-                        0
-                    } else {
-                        sol.req.k[0].to_bits()
-                    },
-                );
+                let key = (sol.cost, sol.area.to_bits());
                 let group = groups.entry(key).or_default();
-                let intercept = |x: &Sol| {
-                    if x.req.n == 0 {
-                        f64::INFINITY
-                    } else {
-                        x.req.a[0]
-                    }
-                };
-                if group.iter().any(|g| {
-                    g.hold <= sol.hold + tol.time && intercept(g) >= intercept(&sol) - tol.time
-                }) {
+                if group.iter().any(|g| covers(g, &sol)) {
                     continue;
                 }
-                group.retain(|g| {
-                    !(sol.hold <= g.hold + tol.time && intercept(&sol) >= intercept(g) - tol.time)
-                });
+                group.retain(|g| !covers(&sol, g));
                 group.push(sol);
             }
             let mut mine: Vec<Sol> = groups.into_values().flatten().collect();
@@ -2930,7 +3321,7 @@ impl Programme {
     // dropped. For each node, whether such a limit lies outside its
     // subtree, and how fast its arrival can fall with its load: the
     // steepest driver above it plus the wire resistance in between.
-    fn hold_reach(&self, tree: &Tree) -> (Vec<f64>, Vec<(bool, f64)>) {
+    fn hold_reach(&self, tree: &Tree) -> (Vec<[f64; 2]>, Vec<(bool, f64)>) {
         let n = self.nodes.len();
         let cells = &tree.cells.list;
         // least loads
@@ -2960,12 +3351,11 @@ impl Programme {
         }
         // earliest arrivals and their sensitivity to load
         let roots = self.root_options(tree);
-        let mut earliest = vec![0.0; n];
-        earliest[0] = self.root_in.1
-            + roots
-                .iter()
-                .map(|&c| self.root_at(tree, c, least_load[0]).2)
-                .fold(f64::INFINITY, f64::min);
+        let mut soonest = vec![0.0; n];
+        soonest[0] = roots
+            .iter()
+            .map(|&c| earliest(self.root_at(tree, c, least_load[0]).2))
+            .fold(f64::INFINITY, f64::min);
         let mut sense = vec![0.0; n];
         sense[0] = roots
             .iter()
@@ -2977,7 +3367,7 @@ impl Programme {
         for v in 1..n {
             let node = &self.nodes[v];
             let p = node.parent;
-            earliest[v] = earliest[p] + node.r * least_up[v] + node.k;
+            soonest[v] = soonest[p] + node.r * least_up[v] + node.k;
             let above = &self.nodes[p];
             let mut steepest = sense[p];
             if p != 0 && above.site != NONE {
@@ -2992,12 +3382,18 @@ impl Programme {
             sense[v] = steepest + node.r;
         }
         // limits that can bind
-        let mut lower = vec![f64::NEG_INFINITY; self.sinks.len()];
+        let mut lower = vec![[f64::NEG_INFINITY; 2]; self.sinks.len()];
         let mut binding = vec![0usize; n];
         for v in 0..n {
             for &k in &self.nodes[v].sinks {
-                if self.sinks[k].lower > earliest[v] - 1e-9 {
-                    lower[k] = self.sinks[k].lower;
+                let mut binds = false;
+                for e in EDGES {
+                    if self.sinks[k].lower[e] > soonest[v] - 1e-9 {
+                        lower[k][e] = self.sinks[k].lower[e];
+                        binds = true;
+                    }
+                }
+                if binds {
                     binding[v] += 1;
                 }
             }
@@ -3014,8 +3410,9 @@ impl Programme {
 
 struct Bucket {
     items: Vec<Sol>,
-    best_req: f64,
-    least_hold: f64,
+    // best required times at 0 and at dom
+    best_req: [(f64, f64); 2],
+    least_hold: [f64; 2],
     least_wire: f64,
 }
 
@@ -3023,15 +3420,19 @@ impl Bucket {
     fn new() -> Bucket {
         Bucket {
             items: Vec::new(),
-            best_req: f64::NEG_INFINITY,
-            least_hold: f64::INFINITY,
+            best_req: [(f64::NEG_INFINITY, f64::NEG_INFINITY); 2],
+            least_hold: [f64::INFINITY; 2],
             least_wire: f64::INFINITY,
         }
     }
 
     fn add(&mut self, sol: &Sol) {
-        self.best_req = self.best_req.max(sol.req.eval(0.0));
-        self.least_hold = self.least_hold.min(sol.hold);
+        for e in EDGES {
+            let (start, end) = sol.req[e].ends();
+            self.best_req[e].0 = self.best_req[e].0.max(start);
+            self.best_req[e].1 = self.best_req[e].1.max(end);
+            self.least_hold[e] = self.least_hold[e].min(sol.hold[e]);
+        }
         self.least_wire = self.least_wire.min(sol.wire);
         self.items.push(*sol);
     }
@@ -3123,8 +3524,9 @@ impl<'c> Tree<'c> {
         // present delays in the programme's model, top down
         let mut programmes: Vec<Programme> =
             (0..count).map(|r| Programme::build(self, r)).collect();
-        let mut cut_model: HashMap<usize, (f64, f64, f64)> = HashMap::new();
-        let mut pin_model: HashMap<usize, (f64, f64, f64)> = HashMap::new();
+        type Edges = ([f64; 2], [f64; 2], [f64; 2]);
+        let mut cut_model: HashMap<usize, Edges> = HashMap::new();
+        let mut pin_model: HashMap<usize, Edges> = HashMap::new();
         for (r, programme) in programmes.iter_mut().enumerate() {
             if self.regions[r].stage != 0 {
                 programme.root_in = cut_model[&programme.root_site];
@@ -3171,23 +3573,16 @@ impl<'c> Tree<'c> {
                     if sink.cut == NONE {
                         let (arr, early, slew) = pin_model[&sink.pin];
                         let h = self.headroom(sink.pin);
-                        sink.base = slew;
-                        sink.slope = sink_slope(self.est, sink.pin, slew);
-                        sink.upper = arr + h.setup;
-                        sink.lower = early - h.hold;
+                        sink.limit_pin(self.est, h, arr, early, slew, self.dom);
                     } else {
                         let (arr, early, slew) = cut_model[&sink.cut];
-                        let cell = config[sink.cut].unwrap();
+                        let cell = &self.cells.list[config[sink.cut].unwrap()];
                         let load = loads.get(&sink.cut).copied().unwrap_or(0.0);
-                        let (setup, hold) = room
+                        let room = room
                             .get(&sink.cut)
                             .copied()
                             .unwrap_or((f64::INFINITY, f64::INFINITY));
-                        sink.cap = self.cells.list[cell].cap[SLOW];
-                        sink.base = slew;
-                        sink.slope = self.cells.list[cell].slope(slew, load);
-                        sink.upper = arr + setup;
-                        sink.lower = early - hold;
+                        sink.limit_cut(cell, load, room, arr, early, slew, self.dom);
                     }
                 }
                 // leakage bins and bounds
@@ -3761,27 +4156,30 @@ impl<'c> Tree<'c> {
                 e.1 += early;
             };
             let driver = self.stages[0].pin;
-            let (drive_late, drive_early) =
-                (n.out_arr[0] - p.out_arr[0], n.out_early[0] - p.out_early[0]);
+            let (n_root, p_root) = (
+                (latest(n.out_arr[0]), earliest(n.out_soon[0])),
+                (latest(p.out_arr[0]), earliest(p.out_soon[0])),
+            );
+            let (drive_late, drive_early) = (n_root.0 - p_root.0, n_root.1 - p_root.1);
             add(driver, drive_late, drive_early);
             let mut local = drive_late.max(0.0);
             for &v in &all {
                 for &pin in &self.fine.pins[v] {
-                    let late = (n.arr[v] - n.out_arr[0]) - (p.arr[v] - p.out_arr[0]);
-                    let early = (n.early[v] - n.out_early[0]) - (p.early[v] - p.out_early[0]);
+                    let late = (latest(n.arr[v]) - n_root.0) - (latest(p.arr[v]) - p_root.0);
+                    let early = (earliest(n.soon[v]) - n_root.1) - (earliest(p.soon[v]) - p_root.1);
                     add(pin, late, early);
                     local = local.max(late + drive_late);
 
                     // The sink's own arcs at the new slew count at the sink pin
                     // itself, so that only paths through this input carry
                     // them.
-                    let (late_n, early_n) = sink_cell(self.est, corner, pin, n.slew[v]);
-                    let (late_p, early_p) = sink_cell(self.est, corner, pin, p.slew[v]);
+                    let (late_n, early_n) = sink_cell(self.est, corner, pin, latest(n.slew[v]));
+                    let (late_p, early_p) = sink_cell(self.est, corner, pin, latest(p.slew[v]));
                     add(pin, late_n - late_p, early_n - early_p);
                     effect.electric[corner].push(Electric {
                         pin,
                         check: Check::Slew,
-                        value: n.slew[v],
+                        value: latest(n.slew[v]),
                         limit: None,
                     });
                 }
@@ -3805,7 +4203,7 @@ impl<'c> Tree<'c> {
             effect.electric[corner].push(Electric {
                 pin: driver,
                 check: Check::Slew,
-                value: n.out_slew[0],
+                value: latest(n.out_slew[0]),
                 limit: None,
             });
             for &s in &members {
@@ -3823,7 +4221,7 @@ impl<'c> Tree<'c> {
                 effect.electric[corner].push(Electric {
                     pin: m.input,
                     check: Check::Slew,
-                    value: n.slew[v],
+                    value: latest(n.slew[v]),
                     limit: None,
                 });
             }
@@ -4287,36 +4685,53 @@ mod tests {
     #[test]
     fn pwl_functions() {
         let dom = 300.0;
-        let f = Req::line(100.0, 0.0).meet(&Req::line(110.0, 0.2), dom);
-        assert_eq!(f.n, 2);
+        let f = Req::line(100.0, 0.0, dom).meet(&Req::line(110.0, 0.2, dom), dom);
+        assert_eq!(f.n, 3);
         assert!((f.eval(0.0) - 100.0).abs() < 1e-12);
         assert!((f.eval(100.0) - 90.0).abs() < 1e-12);
-        // a line above the envelope on the whole domain goes
-        let g = f.meet(&Req::line(200.0, 0.1), dom);
-        assert_eq!(g.n, 2);
+        // a line above the function on the whole domain goes
+        let g = f.meet(&Req::line(200.0, 0.1, dom), dom);
+        assert_eq!(g.n, 3);
         // up a 10 ps wire: f(s + LN9 10) - 10
-        let h = f.shift(10.0, LN9);
-        assert!((h.eval(50.0) - (f.eval(50.0 + LN9 * 10.0) - 10.0)).abs() < 1e-9);
+        let h = f.shift(10.0, LN9, dom);
+        for s in [0.0, 20.0, 50.0, 150.0, 300.0] {
+            assert!((h.eval(s) - (f.eval(s + LN9 * 10.0) - 10.0)).abs() < 1e-9);
+        }
         assert!(f.covers(&h, 0.0, dom));
         assert!(!h.covers(&f, 0.0, dom));
         assert!(Req::free().covers(&f, 0.0, dom));
         assert!(!f.covers(&Req::free(), 0.0, dom));
-        // past the line budget the chord keeps the function no higher
-        let mut many = Req::free();
-        for k in 0..8 {
-            many = many.meet(
-                &Req::line(100.0 + 3.0 * k as f64, 0.01 * k as f64 * (k as f64)),
-                dom,
-            );
+        // a function that bends both ways is kept exactly up to the point
+        // budget, and past it is never raised
+        let curve = |s: f64| 100.0 - 0.1 * s + 8.0 * (s / 40.0).sin();
+        let points: Vec<(f64, f64)> = (0..=30)
+            .map(|k| (10.0 * k as f64, curve(10.0 * k as f64)))
+            .collect();
+        let few = Req::from_points(points[..MAX_POINTS].to_vec());
+        assert_eq!(few.n as usize, MAX_POINTS);
+        let many = Req::from_points(points.clone());
+        assert!(many.n as usize <= MAX_POINTS);
+        for &(s, value) in &points {
+            assert!(many.eval(s) <= value + 1e-9);
         }
-        assert!(many.n as usize <= MAX_LINES);
-        let exact = |s: f64| {
-            (0..8)
-                .map(|k| 100.0 + 3.0 * k as f64 - 0.01 * (k * k) as f64 * s)
-                .fold(f64::INFINITY, f64::min)
+        // through a cell whose output slew passes a breakpoint of the
+        // function, the break is kept
+        let at = At {
+            s: vec![0.0, 100.0, dom],
+            d: [vec![10.0, 20.0, 40.0], vec![10.0, 20.0, 40.0]],
+            x: [vec![20.0, 40.0, 80.0], vec![20.0, 40.0, 80.0]],
+            least: [10.0; 2],
+            worst: 80.0,
         };
-        for s in [0.0, 50.0, 150.0, 300.0] {
-            assert!(many.eval(s) <= exact(s) + 1e-9);
+        let knee = Req::from_points(vec![(0.0, 100.0), (30.0, 100.0), (dom, 73.0)]);
+        let before = at.before(RISE, &knee);
+        for s in [0.0, 25.0, 50.0, 75.0, 100.0, 200.0, 300.0] {
+            let (x, d) = if s <= 100.0 {
+                (20.0 + 0.2 * s, 10.0 + 0.1 * s)
+            } else {
+                (40.0 + 0.2 * (s - 100.0), 20.0 + 0.1 * (s - 100.0))
+            };
+            assert!((before.eval(s) - (knee.eval(x) - d)).abs() < 1e-9, "{}", s);
         }
     }
 
@@ -4543,10 +4958,7 @@ mod tests {
                 let run = programme.model(tree, &present);
                 for (k, sink) in programme.sinks.iter_mut().enumerate() {
                     let h = tree.headroom(sink.pin);
-                    sink.base = run.slew[k];
-                    sink.slope = sink_slope(tree.est, sink.pin, run.slew[k]);
-                    sink.upper = run.arr[k] + h.setup;
-                    sink.lower = run.early[k] - h.hold;
+                    sink.limit_pin(tree.est, h, run.arr[k], run.early[k], run.slew[k], tree.dom);
                 }
                 for (c, cell) in tree.cells.list.iter().enumerate() {
                     programme.bins[c] = ((cell.leakage / 0.05).round() as u32).max(1);
@@ -4842,12 +5254,14 @@ mod tests {
                 .copied()
                 .find(|&v| !tree.fine.pins[v].is_empty())
                 .unwrap();
-            assert!(
-                (run.arr[0] - t.arr[sink]).abs() < 0.01 * t.arr[sink],
-                "{} {}",
-                run.arr[0],
-                t.arr[sink]
-            );
+            for e in EDGES {
+                assert!(
+                    (run.arr[0][e] - t.arr[sink][e]).abs() < 0.01 * t.arr[sink][e],
+                    "{:?} {:?}",
+                    run.arr[0],
+                    t.arr[sink]
+                );
+            }
             assert!(tree.sites.len() > 6 && tree.sites.len() <= 32);
         });
         let started = Instant::now();

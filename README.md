@@ -205,17 +205,17 @@ Each open item below is listed with its reason.
    the bench's activity, so the tool's total at full size is 36% above
    signoff's. Bars are taken from signoff's table only.
 8. **Buffer-tree programme.** The change list inserts and removes buffers
-   only, so inverter pairs are kept or swapped but never chosen. Its early
-   arrival takes the lesser edge of each cell and its wire slew is fitted,
-   so in 12 of 150 small trees a hold or setup limit is missed by up to
-   5.4 ps (`spec_tree_exhaustive`, two failing tests listed in
-   `tests/known_misses.tsv`); the timer's batch check in all four scenes
-   catches such a tree in a run. Each tree spends its sinks' whole headroom
-   before the Vt swaps, which save more per ps: on gcd trees on cut leakage
-   by 61% against 75% with repeater-chain removal alone. The route model
-   joins a rebuilt tree's sinks in another order than the router, so on
-   the reduced block the estimate was optimistic by up to 18 ps on the
-   endpoints of two trees (`runs/2026-12-22-estimate.md`).
+   only, so inverter pairs are kept or swapped but never chosen, and in 2 of
+   50 small trees a pair of inverters would leak less than the tree chosen
+   (`spec_tree_exhaustive::inverter_pairs_match_exhaustive_search`, listed
+   in `tests/known_misses.tsv`). The programme fits the growth of a slew
+   along a wire, so it can offer a tree that its stage-by-stage timing then
+   declines, and the next one is timed. Each tree spends its sinks' whole
+   headroom before the Vt swaps, which save more per ps: on gcd trees on
+   cut leakage by 61% against 75% with repeater-chain removal alone. The
+   route model joins a rebuilt tree's sinks in another order than the
+   router, so on the reduced block the estimate was optimistic by up to
+   18 ps on the endpoints of two trees (`runs/2026-12-22-estimate.md`).
 9. **Hold pad test.** `spec_hold_pad::padded_endpoint_keeps_the_guard_as_its_floor`
    fails: the pad is made and the floor raised, but the queue then offers
    the cell its next option after one is declined, and the test wants none.
