@@ -1,0 +1,488 @@
+.. ===========================================================================
+.. user_guide.rst : reclaim guide for block owners
+.. ===========================================================================
+
+==================
+reclaim user guide
+==================
+
+1 Design
+========
+
+reclaim takes a block that the stock flow has placed, routed and extracted,
+and removes standard-cell leakage that the block no longer needs. It swaps
+cells to a higher Vt flavor, downsizes drivers, rebuilds repeater trees and
+removes or slows hold cells, while setup and hold are kept at the slow and
+fast corners in both modes. The edits are written to a change list, which is
+applied to a fresh copy of the start database, rerouted incrementally,
+extracted and timed again in four scenes (``func/slow`` to ``test/fast``).
+Edits whose slack did not survive the reroute are backed off, and every
+candidate that is not kept is written to the declined list with a reason.
+
+The inputs are never written. The delivered design is a new database, DEF,
+netlist and SPEF, made by replaying the final list, so a later replay of the
+list gives the same database. Protected objects are not edited (section 7).
+Leakage is counted at the typical corner on standard cells only, because the
+SRAM views carry no real power data. The `datasheet <spec.rst>`_ (reclaim:
+post-route leakage recovery tool) is the authority on every setting, file
+and rule.
+
+2 Quick start on the reduced block
+==================================
+
+The reduced image pipeline is the block that CI runs, with the settings
+``tests/cases/imgpipe_ci.toml``. OpenROAD, Yosys, KLayout and signoff must be
+on the ``PATH``, OpenROAD-flow-scripts with its asap7 platform under
+``FLOW_HOME``, ``/opt/signoff/sdc.tcl`` in place (the SDCs source it) and
+cargo with rustc 1.85 or later. From the top of a clean clone the parts of
+``make ci`` that build, run and judge reclaim are run as shown below.
+
+.. code-block:: sh
+
+   export FLOW_HOME=/opt/orfs/flow
+   make ci-build        # the crate, into build/ci/target
+   make ci-start        # build/ci/start, from the cache or the stock flow
+   make ci-check        # reclaim check on the reduced start
+   make ci-e2e          # reclaim run and report, into build/ci/run
+   make ci-replay       # replay into build/ci/replay, databases compared
+   make ci-protected    # protected wires against the start
+   make ci-signoff      # signoff on the result against the start
+
+The start is cached in ``/var/cache/alotau-pwr/ci-start`` under a hash of
+every stock-flow input and tool version, and a miss builds it by ``make
+start-ci`` and extracts its SPEF. The end-to-end part comes down to the
+commands below, with the run folder cleared first because reclaim refuses an
+output folder that is not empty. The sign-off part links
+``build/ci/result/6_final.odb`` to the run's ``design.odb`` and runs
+``signoff run signoff/imgpipe_ci.toml --only
+timing,placement,routing,equiv,frozen`` on it against ``build/ci/start``.
+
+.. code-block:: sh
+
+   rm -rf build/ci/run
+   build/ci/target/release/reclaim run tests/cases/imgpipe_ci.toml
+   build/ci/target/release/reclaim report build/ci/run
+
+``make ci`` runs the same parts beside the crate tests, the Tcl tests and
+the planted faults, and ``.ci/run`` checks the tools before it calls it.
+``CI_CORES`` (3) and ``CI_FLOW_CORES`` (4) set the cores. On a clean
+clone of commit 2619362 the run kept 1,245 lines, cut leakage at TT from
+28,862.4 to 14,589.5 nW (49.5%) by the tool's figure and measured
+10.262 ps of setup noise, inside its 12 ps guard
+(``runs/2026-12-23-ci-2619362.md``). CI does not run the power check of
+signoff, so the reduced block has no signoff leakage figure.
+
+3 Preparing a block
+===================
+
+3.1 Inputs
+----------
+
+reclaim reads what the stock flow leaves after its final stage, and one SDC
+per mode. The inputs are listed in the table below, each with the case in
+which it is refused (exit code 2).
+
+=============  ================================  ==============================================
+Input          Made by                           Refused when
+=============  ================================  ==============================================
+database       the stock flow (``6_final.odb``)  a cell other than fill, tap or end-cap is
+                                                 unplaced, or a net of two or more pins has no wire
+netlist        written from it (``6_final.v``)   an instance, master or connection differs
+SPEF           extraction, one file a corner     a loaded signal net, a unit or ``*DESIGN`` is
+                                                 missing or wrong
+cell Liberty   the kit, SS, FF, TT for R, L, SL  a master has no cell at a corner, or no leakage
+macro Liberty  one file for all corners          a macro has none
+SDC            one a mode, derates included      the timer rejects a command or an object
+=============  ================================  ==============================================
+
+The project extracts with ``scripts/ci/extract.tcl``, as shown below. The
+asap7 rules hold one corner, so the script writes ``slow.spef`` from rules
+index 0 and copies it to ``fast.spef``. The same rules file is named in
+``extract.rules``, so the start and every ECO round are extracted alike.
+``make spef-full`` and ``scripts/ci/cached_start.sh`` run it for the two
+image pipeline blocks.
+
+.. code-block:: sh
+
+   RECLAIM_ODB=6_final.odb RECLAIM_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+     RECLAIM_OUT=spef openroad -no_splash -exit scripts/ci/extract.tcl
+
+3.2 Constraints
+---------------
+
+The stock flow takes one merged SDC for both modes, while reclaim and
+signoff take one SDC a mode (in the image pipeline ``func.sdc`` holds
+``test_mode`` at 0 by case analysis and ``test.sdc`` at 1). Every scene must
+set early and late derates on cells and nets of at least ``derate.cell`` and
+``derate.net``, and at least ``derate.macro`` on every macro, or the run
+stops with exit code 3. The image pipeline SDCs set 0.95 and 1.05 on cells
+and nets, and 0.90 and 1.10 on ``*/fakeram7_256x32``.
+
+3.3 Marks and physical cells
+----------------------------
+
+Objects to be left alone are marked dont_touch in the database or named by
+the ``protect.instances`` and ``protect.nets`` patterns. The clock muxes of
+the image pipeline are marked on the database by the floorplan script,
+lifted for clock-tree synthesis and set again after it, because the tree
+builder cannot buffer through dont_touch instances.
+
+Filler and decap masters are named in ``library.fill`` and tap masters in
+``library.tap``. Filler around a new or resized cell is removed for
+legalization and placed again with the prefix ``RECLAIM_FILL_``. Taps are
+never edited. ``protect.dont_use`` should repeat the dont_use list of the
+stock flow, so that reclaim chooses no master that the flow would not.
+
+4 Settings
+==========
+
+A run is described by one TOML file. Paths count from the folder that holds
+it, ``$NAME`` is taken from the environment, a list of paths may use
+wildcards, and an unknown key is an error that names its line. No path
+handed to OpenROAD may hold a blank or a Tcl special character. The full
+table of keys, units and defaults is section 2 of the `datasheet
+<spec.rst>`_. The settings of the full-size image pipeline,
+``flow/imgpipe/reclaim.toml``, serve as the worked example, and the keys
+that a block owner sets are listed in the table below.
+
+=========================  ===========================  ============================================
+Key                        Example                      Note
+=========================  ===========================  ============================================
+design.odb, .netlist       ``.../base/6_final.odb``     the routed start, and ``6_final.v`` from it
+corner.NAME.liberty        ``*VT_SS`` patterns          five a corner (slow, fast, typical), where
+                                                        ``*VT`` takes the R, L and SL files
+corner.slow.spef, .fast    ``.../spef/slow.spef``       from ``make spef-full``
+macro.liberty              ``fakeram7_256x32.lib``      read at every corner
+mode[].name, .sdc, .vars   ``func``, ``func.sdc``       ``clock_tree_built = 1`` lets the SDC budget
+                                                        its ports on the built clock tree
+derate.cell, .net, .macro  0.05, 0.05, 0.10             least derates that every scene must set
+guard.setup, .hold         12 ps, 5 ps                  common guards (section 5.2)
+guard.endpoint_noise       ``.../noise_endpoints.tsv``  from ``make noise-start-full``
+protect.dont_use           the stock flow's list        as in ``scripts/start.sh``
+library.fill, .tap         ``FILLER*``, ``TAPCELL*``    ``DECAP*`` is filler too
+route.min_layer, .max      M2, M7                       signal layers of the ECO route
+route.threads              12                           6 in CI
+extract.rules              ``rcx_patterns.rules``       the rules that made the start's SPEF
+options.resize_floor       0.1 nW                       least TT leakage that a resize must save
+run.rounds, .batch         1, 2,000                     most ECO rounds, most edits in a batch
+run.output                 ``build/imgpipe/reclaim``    must not exist, or be empty
+run.timeout                14,400 s                     longest wait for one OpenROAD session
+=========================  ===========================  ============================================
+
+A Liberty file that a pattern matches is skipped when none of its masters
+has a Vt suffix, which leaves out the ``_SRAM`` files of the kit. The resize floor
+is there because a resize reroutes every net of its cell while a resize
+within one Vt saves little. One round is enough at full size, because the
+final replay and its repair add two more ECO routes. The four-hour timeout
+follows the first full-size run, which stopped when round 1's ECO session
+passed the one-hour default (``runs/2026-12-21-full-first-run.md``).
+
+5 Reroute noise and guards
+==========================
+
+5.1 Floors
+----------
+
+Rerouting moves slack on endpoints that no edit touched, so each endpoint has
+two floors in each scene, fixed from the start. The bar floor is what the
+requirements allow, and the spending floor lies above it by a guard. The
+passes never take an endpoint below its spending floor, and back-off after a
+reroute acts only below the bar floor (datasheet, section 13). Slew,
+capacitance and fanout have ceilings formed in the same way. A hold endpoint
+whose start slack lies between zero and its guard is padded up to the guard
+before the first route.
+
+5.2 Guards
+----------
+
+Every endpoint starts with the common guards ``guard.setup`` and
+``guard.hold``. ``guard.noise`` can name the ``noise.json`` of an earlier
+no-edit reroute, which raises both to its largest losses.
+``guard.endpoint_noise`` names the ``noise_endpoints.tsv`` of ``reclaim
+noise`` and raises each endpoint's guards in each scene to the size of its
+move there, so that only endpoints that the reroute moves far get wide
+guards.
+
+``reclaim noise SETTINGS OUT`` reroutes with no edit every routed,
+unprotected signal net that joins two or more pins, which are all the nets
+that a run may reroute, and writes ``noise.json`` and ``noise_endpoints.tsv``
+to ``OUT``. It reads the settings without ``guard.endpoint_noise``, so the
+file need not exist yet, but ``check``, ``run`` and ``replay`` refuse the
+settings until it does. ``make noise-start-full`` runs it for the full-size
+block whenever the start, its SPEF, the settings or the Tcl scripts change.
+
+5.3 Final judgement
+-------------------
+
+After the final replay the run reroutes the final list's nets with no edit
+on another fresh copy of the start, extracts and times it, and writes
+``noise.json`` and ``noise_endpoints.tsv`` to the run folder, as ``reclaim
+replay --no-edits`` does. The final replay is judged against that reroute. A
+scene's setup WNS may fall below the start's by as much as the no-edit
+reroute moved it either way, and its TNS likewise. In a scene within both
+allowances a setup endpoint below its bar floor is accepted when its fall is
+no more than its own move, and it is listed in ``noise_accepted``. Hold and
+electrical misses are never accepted. A replay that fails is repaired once,
+and the run falls back if the repaired replay fails too (section 9).
+
+``guards.below_noise`` in the summary gives the number of endpoints whose
+move in the final no-edit reroute passed their guard by more than 0.01 ps,
+and the largest excess. Where it is not zero and the run fell back, the
+rounds are run once more from the start in ``rerun/`` with the guards raised
+to the measured noise. A final replay that passed is delivered even so,
+because it was judged with that noise. In the fifth full-size run the
+no-edit reroute moved slack by up to 23.235 ps of setup and 11.735 ps of
+hold against guards of 12 and 5 ps, and the repaired replay passed and was
+delivered (``runs/2026-12-23-full-fifth-run.md``).
+
+6 Commands and exit codes
+=========================
+
+The commands are listed in the table below. ``reclaim check`` is worth
+running on a new block first, since it makes the input checks of a run and
+times the start without any routing.
+
+==============================================  ======================================================
+Command                                         Does
+==============================================  ======================================================
+reclaim check SETTINGS                          checks every input and times the start
+reclaim run SETTINGS                            the whole job, into ``run.output``
+reclaim replay SETTINGS CHANGES OUT             applies a change list to a fresh start (section 10)
+reclaim replay --no-edits SETTINGS CHANGES OUT  reroutes the list's nets with no edit, for the noise
+reclaim noise SETTINGS OUT                      reroutes with no edit every net that a run may reroute
+reclaim report FOLDER                           prints the summary of a finished run
+==============================================  ======================================================
+
+The exit codes are listed in the table below with the files to read.
+
+====  ===========================================  ========================================================
+Code  Meaning                                      Where to look
+====  ===========================================  ========================================================
+0     success                                      ``summary.txt``
+1     the final replay failed after its repair,    section 9
+      and the last passing list was delivered
+2     bad or unsupported input                     the message, which names the key and line, or the file
+                                                   and first object
+3     derates below the settings' derates          the message, which names scene, kind and value, and
+                                                   the SDC is fixed rather than the settings lowered
+4     an OpenROAD session failed or timed out,     ``logs/worker_MODE_CORNER.log``, and the ``eco.log``
+      DRT-1231 after the last retry included       that the message names, with ``eco.N.log`` and
+                                                   ``access_terms.txt`` of earlier tries beside it
+5     a change list does not replay                the line number in the message (section 10)
+====  ===========================================  ========================================================
+
+A refused command (code 2 or 3, or 5 for a replay) leaves no output folder,
+or leaves it empty where it was given empty, and moves its logs to a
+temporary folder that the message names.
+
+7 Protected objects
+===================
+
+The objects below are never edited, and each is written once to the declined
+list with the reason of its role.
+
+===========================  ===========  ============================================================
+Object                       Reason       Why
+===========================  ===========  ============================================================
+dont_touch instance or net   dont_touch   marked in the database or named by the ``protect`` patterns
+clock network cell or net    clock        an edit in the tree shifts latency at many registers at once
+net with a macro pin         macro_net    SRAM pins are left as the flow made them
+buffer at a top-level port   port_buffer  sign-off wants a buffer at each switching port
+tap, fill, tie, fixed cell   physical     no path to recover, or fixed by the floorplan
+macro                        macro        not a standard cell
+===========================  ===========  ============================================================
+
+The driver of a macro net may still take a Vt swap, since a swap moves no
+pin, and registers may take one too. The wires of protected nets, listed in
+``protected_nets.txt``, are held as special wiring during every ECO route,
+so the router neither moves nor reroutes them. They are compared with the
+start after every round, and a changed protected wire fails the round.
+``route.hold`` can hold every untouched wire (``all``) or none (``none``),
+and both have known problems (README, known issues).
+
+8 Reading the results
+=====================
+
+8.1 Summary
+-----------
+
+``summary.txt`` gives the status, rounds and guards, then before and after
+the leakage by Vt flavor (macros apart), cell area, and each scene's setup
+WNS and TNS, worst hold slack and violation counts. The edits by kind, the
+declines by reason and the time by phase follow, and its last part gives each
+scene's setup allowance, the endpoints accepted as noise and
+``guards.below_noise``. ``summary.json`` holds the same figures under the
+keys of section 11 of the datasheet, and ``reclaim report`` prints the text
+from it. The rest of the run folder is described in section 12 of the
+datasheet.
+
+The summary's leakage is Liberty's state average at TT, while signoff weighs
+each state by the bench's activity. At the full-size start the tool counts
+211,643 nW where signoff counts 155,610.8 nW
+(``runs/2026-12-23-full-fifth-run.md``), so the bars are taken from signoff
+only.
+
+8.2 Declined list
+-----------------
+
+``declined.tsv`` has a header line and the columns ``object``, ``option``
+(the edit tried, ``-`` for a protected object), ``reason``, ``scene`` and
+``detail``, which gives the endpoint, slack and floor of a floor miss. A
+rebuilt tree is one row with its driver pin as object and ``rebuild_tree``
+as option. The reasons fall into the groups listed in the table below, and
+section 8 of the datasheet defines each.
+
+============  ===============================================  ==========================================
+Group         Reasons                                          Read as
+============  ===============================================  ==========================================
+protected     dont_touch, clock, macro_net, port_buffer,       expected, one row an object
+              physical, macro
+no candidate  no_option, dont_use, resize_floor                nothing left to offer the cell
+passes        setup_floor, hold_floor, slew, cap, fanout,      a floor or ceiling was in the way, by the
+              area, unannotated                                estimate or by the timer
+back-off      backoff_setup, backoff_hold, backoff_electric,   kept by the passes, reverted after a
+              backoff_route, dependency                        reroute
+fall-back     final_replay                                     dropped when the run fell back
+============  ===============================================  ==========================================
+
+The first pass of the fourth full-size run declined 53,566 objects as
+physical, 26,703 for setup_floor, 21,600 for no_option, 13,304 for dont_use,
+446 for hold_floor and 177 for slew, with 1,332 clock, 665 macro_net and 106
+port_buffer rows (``runs/2026-12-22-full-fourth-run.md``). The counts are
+printed by ``awk -F '\t' 'NR > 1 { print $3 }' declined.tsv | sort | uniq -c``.
+
+8.3 Bars
+--------
+
+Signoff judges the start, the result and the run's no-edit reroute of the
+final list in a fresh process, and ``scripts/bars.py START_OUT RESULT_OUT
+NOISE_OUT`` turns the three folders into a table. At full size ``make
+signoff-start-full`` judges the start and ``make bars-full`` the other two,
+writing ``build/signoff/imgpipe-bars.md``. The rows are listed below.
+
+=========================  ======================================  =========================================
+Row                        Signoff file                            Met when
+=========================  ======================================  =========================================
+standard-cell leakage, TT  ``power/instances.tsv``, macros out     at least 20% below the start
+setup WNS, TNS per scene   ``timing/MODE/CORNER/sta.tsv``          no lower than the start by more than the
+                                                                   no-edit reroute moved it
+worst hold per scene       the same                                no more violations than the start, and
+                                                                   at least 0 or the start's value
+slew, capacitance, fanout  electrical items of ``report.json``     no more pins over the limit
+cell area                  ``report.json`` figures                 no larger than the start's
+placement, routing, equiv  ``report.json`` verdicts                pass
+=========================  ======================================  =========================================
+
+The fifth full-size run met every bar, with standard-cell leakage at TT cut
+from 155,610.8 to 109,336.1 nW (29.7%), 115.18 um2 less cell area and the
+same 4 slew pins as the start (``runs/2026-12-23-full-fifth-run.md``).
+
+9 When a run falls back
+=======================
+
+Exit code 1 means that the final replay and its one repair both missed a bar
+floor. The run delivered the last list whose round passed, the empty list
+(the start itself) at worst, declined the dropped edits with reason
+``final_replay`` and named the endpoints that forced it back. ``status`` in
+``summary.json`` is then ``fell_back``. The failed replay is in ``final/``,
+the repair's back-off and replay in ``repair/``, and the replay of the
+delivered list, where one was needed, in ``fallback/``. Where
+``guards.below_noise`` is not zero the tool has already made the run again
+in ``rerun/``.
+
+Higher guards make the passes spend less slack, and ``guard.noise`` can name
+the ``noise.json`` of the run to set them no smaller than the measured noise.
+In the fourth run guards raised to the noise kept 4,352 lines against 8,041
+(``runs/2026-12-22-full-fourth-run.md``). A repair that runs out of memory is
+the process that the kernel kills, since it runs with the highest
+out-of-memory score, and its round keeps the unrepaired route.
+
+10 Replaying a change list
+==========================
+
+``reclaim replay SETTINGS CHANGES OUT`` applies a delivered list to the start
+named by ``design.odb`` and writes ``design.odb``, ``design.def``,
+``design.v``, one SPEF per corner, ``drc.rpt``, ``route.rpt`` and
+``eco.tsv`` into ``OUT``, through the ECO session of a round.
+
+Before it writes anything the replay checks the list's format, the
+fingerprint in its header (a SHA-256 of a canonical dump of instances,
+masters, placements, connections, dont_touch marks and signal wires), the
+database units and every line's expected state against the list as applied
+so far. At the first mismatch it stops with exit code 5 and the line number,
+and leaves no output. A start that was rerouted or newly marked dont_touch
+fails the fingerprint. The settings hash in the header is not compared.
+
+The replay does not time or judge its result. It reports its markers and
+protected wires (``reclaim: replayed 11863 lines: 185 DRC markers, 0
+protected nets changed`` in ``runs/2026-12-21-full-first-run.md``), and the
+result is judged by signoff as in section 8.3. The list of the fifth run,
+replayed on a fresh start, gave a database identical to the delivered one
+by canonical dump, 335,147 lines (``runs/2026-12-23-full-fifth-run.md``).
+
+To take the replayed design into the finish stage of the stock flow, the
+project copies ``design.odb`` over the filled database of the flow, with the
+SDC of the start, and runs the final report and GDS merge of the flow on it
+(``scripts/result.sh``).
+
+11 Machine size and run time
+============================
+
+The fifth full-size run (107,602 instances) delivered its result in 2 hours
+44 minutes with twelve router threads, on a machine shared with a CI run
+(``runs/2026-12-23-full-fifth-run.md``). Its phases are listed in the table
+below.
+
+=========================================  ==========
+Phase                                      Time
+=========================================  ==========
+passes                                     37 min
+round 1 ECO session with its repair        33 min
+start's DRC count (no-edit session)        18 min
+back-off after round 1                     1 min
+final replay beside the no-edit reroute    41 min
+repair, back-off and replay                33 min
+=========================================  ==========
+
+The summary gave 4,696 s of work in the tool itself, 5,158 s of routing and
+16 s of extraction. The stock flow rebuilt the start in 2,969 s on ten cores
+(``runs/2026-12-22-full-third-run.md``). The fourth run shared a 15-core
+machine (``runs/2026-12-22-ci-repair.md``), and a repair's route in it grew
+past 30 GB and was killed (``runs/2026-12-22-full-fourth-run.md``), so that
+route now stops after six iterations. The datasheet (section 17) puts an ECO
+session at about 14 GB after its route at 45,000 cells and its repair at as
+much again, but no run record gives a measured peak or the memory of a machine.
+
+The times of CI on clean clones are listed in the table below. The first
+figure of each pair shared the machine with the passes of the fifth
+full-size run, and the second ran alone. The reduced start, where the cache misses, is built on
+four cores.
+
+=========================  ============  ==================================
+Part                       Time (s)      Record
+=========================  ============  ==================================
+end-to-end run             872, 1,052    ``runs/2026-12-23-ci-2619362.md``
+replay                     398, 597      ``runs/2026-12-23-ci-2619362.md``
+whole ``make ci``          1,272, 1,653  ``runs/2026-12-23-ci-2619362.md``
+reduced start, cold cache  691           ``runs/2026-12-22-ci-eb5d4a6.md``
+reduced start, cold cache  765           ``runs/2026-12-22-ci-repair.md``
+=========================  ============  ==================================
+
+12 Known limits
+===============
+
+The README's known issues list the open items with their reasons. Those that
+a block owner meets first are these:
+
+* A full-size run takes close to three hours, mostly in ECO routes over the
+  whole die, and DRT-1231 costs a fresh session each time it stops a route.
+* The router keeps no corner or end-of-line spacing to held vias, so markers
+  beside protected wires need the repair session. Markers between two
+  unprotected nets are not repaired.
+* Pins that violated slew at the start may drift by the margin after the
+  reroute, which the bar allows.
+* The tree programme never chooses inverter pairs and misses a limit in a
+  few small trees, which the batch check in the timer catches.
+* The fifth run was made with commit 1dc4e2d, before ``reclaim noise`` and
+  per-endpoint guards. No run record yet covers ``make noise-start-full`` or
+  a full-size run with ``guard.endpoint_noise``.

@@ -15,6 +15,10 @@ The decisions are made by a Rust program (`tool/`). OpenROAD is the timer,
 database, legalizer, router and extractor, driven by the Tcl scripts in
 `tcl/`. The datasheet is [doc/spec.rst](doc/spec.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst).
+A block owner new to the tool starts with the user guide,
+[doc/user_guide.rst](doc/user_guide.rst), which runs the reduced block from
+a clean clone and then covers preparing a block, its settings and reading
+the results.
 
 ## Status
 
