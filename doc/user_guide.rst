@@ -141,7 +141,7 @@ it, ``$NAME`` is taken from the environment, a list of paths may use
 wildcards, and an unknown key is an error that names its line. No path
 handed to OpenROAD may hold a blank or a Tcl special character. The full
 table of keys, units and defaults is section 2 of the `datasheet
-<spec.rst>`_. The settings of the full-size image pipeline,
+<spec.rst>`__. The settings of the full-size image pipeline,
 ``flow/imgpipe/reclaim.toml``, serve as the worked example, and the keys
 that a block owner sets are listed in the table below.
 
