@@ -410,7 +410,9 @@ Replay reads the start database, checks the fingerprint, then checks every
 line's expected state against the list as applied so far, before it writes
 anything. At the first mismatch it stops with exit code 5 and names the line
 number. The output is written under a temporary name and renamed into place
-once the whole list has applied.
+once the whole list has applied. A list written under other settings (its
+``settings`` hash differs from the settings file's) replays, and the
+difference is reported.
 
 7.2 Fingerprint
 ---------------
@@ -806,7 +808,7 @@ format, version                     ``reclaim-summary`` and 1
 status                              ``passed`` (exit code 0) or ``fell_back`` (exit code 1)
 rounds                              ECO rounds run
 guards.setup, guards.hold           guards used, the common part where guards are set per endpoint
-guards.endpoints_raised             endpoints whose guards ``guard.endpoint_noise`` raised above them
+guards.endpoints_raised             endpoint and scene pairs whose guards ``guard.endpoint_noise`` raised above the common ones
 guards.below_noise                  ``endpoints`` whose noise in the final no-edit reroute passed their guard, and the ``worst`` excess
 leakage.before.R, .L, .SL, .other   standard-cell leakage at the typical corner by Vt flavor at the start
 leakage.before.total                their sum
@@ -1239,7 +1241,9 @@ fan-in cone are reverted, the one with the largest estimated effect on that
 endpoint first, until it is back at or above its floor. One edit goes at the
 first miss, and each time the same endpoint misses again in the same scene
 twice as many go as the time before, so a miss that many edits share is
-mended in a few timings. Where no edit of its fan-in cone is left, its
+mended in a few timings. An endpoint that misses in several scenes at once
+is one miss, whose culprits are ranked by their largest estimate over the
+corners of those scenes. Where no edit of its fan-in cone is left, its
 culprits are the swaps and resizes of registers on the clock nets of the
 endpoint's own register and of the registers that launch into its cone,
 because a register's new master changes its clock pin's load and with it

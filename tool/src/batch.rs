@@ -895,14 +895,38 @@ pub fn verify(
 
         let mut revert: Vec<(usize, Decline)> = Vec::new();
         let mut chosen = vec![false; batch.len()];
+        // An endpoint that misses in several scenes is one miss: its
+        // culprits are ranked by their largest estimate over those scenes'
+        // corners, and go once.
+        let mut endpoints: Vec<(&str, bool, Vec<&Miss>)> = Vec::new();
         for miss in &misses {
-            let Some(pin) = graph.pin(&miss.pin) else {
+            match endpoints
+                .iter_mut()
+                .find(|(pin, hold, _)| *pin == miss.pin && *hold == miss.hold)
+            {
+                Some((_, _, scenes)) => scenes.push(miss),
+                None => endpoints.push((miss.pin.as_str(), miss.hold, vec![miss])),
+            }
+        }
+        for (name, hold, scenes) in &endpoints {
+            let Some(pin) = graph.pin(name) else {
                 continue;
             };
             let cone = graph.fanin_cone(&[pin]);
-            let corner = floors.scenes[miss.scene].corner;
+            let corners: Vec<usize> = scenes.iter().map(|m| floors.scenes[m.scene].corner).collect();
+            let loss = |k: usize| {
+                corners
+                    .iter()
+                    .map(|&c| batch[k].loss(c, *hold))
+                    .fold(f64::NEG_INFINITY, f64::max)
+            };
             let mut culprits: Vec<usize> = (0..batch.len())
-                .filter(|&k| live[k] && batch[k].effect.deltas[corner].iter().any(|d| cone[d.pin]))
+                .filter(|&k| {
+                    live[k]
+                        && corners
+                            .iter()
+                            .any(|&c| batch[k].effect.deltas[c].iter().any(|d| cone[d.pin]))
+                })
                 .collect();
             if culprits.is_empty() {
                 let nets = clock_nets.get_or_insert_with(|| ClockNets::new(graph));
@@ -913,18 +937,14 @@ pub fn verify(
                     })
                     .collect();
             }
-            culprits.sort_by(|&a, &b| {
-                batch[b]
-                    .loss(corner, miss.hold)
-                    .total_cmp(&batch[a].loss(corner, miss.hold))
-            });
-            let seen = repeats
-                .entry((miss.scene, miss.pin.clone(), miss.hold))
-                .or_insert(0);
-            let take = 1usize << (*seen).min(6);
-            *seen += 1;
-            // The same endpoint missing in several scenes names the same
-            // culprits, which go once.
+            culprits.sort_by(|&a, &b| loss(b).total_cmp(&loss(a)));
+            let mut take = 1usize;
+            for m in scenes {
+                let seen = repeats.entry((m.scene, m.pin.clone(), m.hold)).or_insert(0);
+                take = take.max(1usize << (*seen).min(6));
+                *seen += 1;
+            }
+            let miss = scenes[0];
             for k in culprits.into_iter().take(take) {
                 if chosen[k] {
                     continue;

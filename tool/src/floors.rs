@@ -299,7 +299,7 @@ impl Noise {
         let mut rows = Vec::new();
         for s in &self.scenes {
             for (pin, &(setup, hold)) in &s.moves {
-                if setup.abs() > TOLERANCE || hold.abs() > TOLERANCE {
+                if setup.abs() > TOLERANCE + ROUNDING || hold.abs() > TOLERANCE + ROUNDING {
                     rows.push((s.scene.clone(), pin.clone(), setup, hold));
                 }
             }
@@ -680,7 +680,7 @@ impl Floors {
                     continue;
                 };
                 let excess = (setup.abs() - f.setup_guard).max(hold.abs() - f.hold_guard);
-                if excess > TOLERANCE {
+                if excess > TOLERANCE + ROUNDING {
                     count += 1;
                     worst = worst.max(excess);
                 }

@@ -376,6 +376,8 @@ fn eco(
             ),
         ),
         ("RECLAIM_MIN_LAYER", settings.min_layer.clone()),
+        ("RECLAIM_CLOCK_MIN_LAYER", settings.clock_min_layer.clone()),
+        ("RECLAIM_FILL_WINDOW", settings.fill_window.to_string()),
         ("RECLAIM_MAX_LAYER", settings.max_layer.clone()),
         ("RECLAIM_FILL", settings.fill.join(" ")),
         ("RECLAIM_THREADS", settings.route_threads.to_string()),
@@ -387,6 +389,9 @@ fn eco(
         ),
         ("RECLAIM_LIBS", libs.join(" ")),
     ];
+    if settings.route_adjustment > 0.0 {
+        env.push(("RECLAIM_LAYER_ADJUST", settings.route_adjustment.to_string()));
+    }
     if let Some(p) = protected {
         env.push(("RECLAIM_PROTECTED_NETS", p.to_string_lossy().to_string()));
     }
@@ -1061,13 +1066,10 @@ fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> FinalAllowance {
                 ));
             }
             None => {
-                let tns = f
-                    .endpoints
-                    .values()
-                    .filter_map(|e| e.setup_start)
-                    .filter(|&s| s < guard)
-                    .fold(0.0, |total, s| total + guard.min(guard - s));
-                allow.scenes.push(Some(SetupAllowance { wns: guard, tns }));
+                allow.scenes.push(Some(SetupAllowance {
+                    wns: guard,
+                    tns: guard,
+                }));
                 allow.losses.push(None);
             }
         }
@@ -2377,6 +2379,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
     copy_outputs(&result.eco.out, &folder)?;
     if let Some(measured) = &result.measured {
         write_file(&folder.join("noise.json"), &measured.to_json())?;
+        write_file(&folder.join("noise_endpoints.tsv"), &measured.endpoints_tsv())?;
     }
     changes::write(&folder.join("changes.tsv"), &result.delivered)?;
     let rows = to_rows(&result.declines)?;
@@ -2425,8 +2428,8 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
 }
 
 fn passes_guards(measured: &Noise, guards: floors::Guards) -> bool {
-    measured.setup > guards.setup + floors::TOLERANCE
-        || measured.hold > guards.hold + floors::TOLERANCE
+    let margin = floors::TOLERANCE + floors::ROUNDING;
+    measured.setup > guards.setup + margin || measured.hold > guards.hold + margin
 }
 
 // The rounds run again with the guards raised to the measured noise only
@@ -3116,6 +3119,15 @@ fn replay_into(
     no_edits: bool,
 ) -> Result<Outcome> {
     let dbu = list.header.dbu;
+
+    // A list may replay under other settings, so a changed settings hash is
+    // reported and not refused.
+    if list.header.settings != settings.hash {
+        eprintln!(
+            "reclaim: the change list was written under settings {}, and replays under {}",
+            list.header.settings, settings.hash
+        );
+    }
     if !no_edits {
         let done = eco(settings, changes_path, output, false, None, dbu)?;
         eprintln!(

@@ -70,6 +70,9 @@ pub struct Settings {
     pub min_layer: String,
     pub max_layer: String,
     pub route_threads: usize,
+    pub clock_min_layer: String,
+    pub route_adjustment: f64,
+    pub fill_window: f64,
     pub route_hold: String,
     pub route_retries: u32,
     pub extract_rules: PathBuf,
@@ -904,6 +907,24 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         ));
     }
     let route_retries = reader.count("route.retries", 3, 0)? as u32;
+    let clock_min_layer = reader
+        .string("route.clock_min_layer")?
+        .unwrap_or_else(|| min_layer.clone());
+    check_name(&reader, "route.clock_min_layer", &clock_min_layer)?;
+    let route_adjustment = reader.number("route.adjustment", 0.0)?;
+    if !(0.0..1.0).contains(&route_adjustment) {
+        return Err(reader.error(
+            "route.adjustment",
+            format!("must be at least 0 and below 1 (found {})", route_adjustment),
+        ));
+    }
+    let fill_window = reader.number("route.fill_window", 3.0)?;
+    if fill_window.is_nan() || fill_window < 0.0 {
+        return Err(reader.error(
+            "route.fill_window",
+            format!("must not be negative (found {})", fill_window),
+        ));
+    }
     let extract_rules = reader.input("extract.rules")?;
     let extract_slow = reader.count("extract.corner.slow", 0, 0)? as u32;
     let extract_fast = reader.count("extract.corner.fast", 0, 0)? as u32;
@@ -981,6 +1002,9 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         fill,
         tap,
         min_layer,
+        clock_min_layer,
+        route_adjustment,
+        fill_window,
         max_layer,
         route_threads,
         route_hold,
