@@ -106,6 +106,22 @@ def over(data, kind):
     return max(counts) if counts else None
 
 
+# Pins that signoff's report of a limit marks as violated, over every scene
+REPORTS = {"slew": "max_slew.rpt", "capacitance": "max_capacitance.rpt", "fanout": "max_fanout.rpt"}
+
+
+def violating_pins(out, kind):
+    pins = set()
+    for mode, corner in SCENES:
+        path = out / "timing" / mode / corner / REPORTS[kind]
+        if not path.is_file():
+            fail(f"no {path}")
+        for line in path.read_text().splitlines():
+            if line.rstrip().endswith("(VIOLATED)"):
+                pins.add(line.split()[0])
+    return pins
+
+
 # Signoff lists no item for a limit that neither the SDC nor Liberty sets, and
 # leaves its report empty. That is taken as no limit, and anything else stops.
 def unlimited(start_out, result_out, kind):
@@ -171,8 +187,10 @@ def main():
             continue
         if old is None or new is None:
             fail(f"{kind} is judged in one run and not the other")
-        rows.append((f"{kind} pins over their limit", str(old), str(new), "",
-                     "met" if new <= old else "missed"))
+        fresh = violating_pins(result_out, kind) - violating_pins(start_out, kind)
+        rows.append((f"{kind} pins over their limit, worst scene", str(old), str(new), "", ""))
+        rows.append((f"{kind} pins over their limit that the start's are not", "", str(len(fresh)),
+                     " ".join(sorted(fresh)[:3]), "met" if not fresh else "missed"))
 
     area_before = start["figures"]["cell_area_um2"]
     area_after = result["figures"]["cell_area_um2"]

@@ -68,4 +68,7 @@ fi
 summary=$(grep -cE '^test result: ' "$log")
 [ "$summary" -gt 0 ] || { echo "unit.sh: no test results in the log"; status=1; }
 rm -f "$log"
+
+# Report scripts
+scripts/ci/scripts.sh || status=1
 exit $status
