@@ -15,7 +15,10 @@ failing cases through it step by step, recomputed its budgets and reported
 only the faults that they could show on a case. A fault that two of them
 found has one row. A second review, also made by reading the plan, brought
 five more cases. Each was judged against the plan as written, all five were
-found to hold, and they take the last five rows. Section numbers refer to
+found to hold, and they take the next five rows. A review of the release
+brought three more cases, on the final replay's noise allowance, the guards
+and the tree programme, and the review of their fixes before they were
+built brought seven, which take the last ten rows. Section numbers refer to
 the specification.
 
 The findings, their fixes and the checks that cover them are listed in the
@@ -145,6 +148,78 @@ table below.
 | 10 ps more delay, but the rule that no |          | 14.1).                                   |                                          |
 | sink may be later than today refuses   |          |                                          |                                          |
 | it.                                    |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The final replay's setup noise was the | high     | A scene's WNS and TNS may fall by the    | tool/tests/spec_noise_allowance.rs;      |
+| largest loss of any endpoint in the    |          | size of their own move in the no-edit    | scripts/bars.py; runs/2026-12-23-full-   |
+| no-edit reroute, 23.2 ps at full size, |          | reroute, and an endpoint by the size of  | sixth-run.md                             |
+| while no scene's WNS moved by more     |          | its own move. The no-edit session        |                                          |
+| than 3.9 ps. func/SS WNS could fall    |          | repairs as the replay does, and the bars |                                          |
+| from 49.9 to 27 ps and pass.           |          | take signoff's judgement of its database |                                          |
+|                                        |          | (sections 11 and 17.1).                  |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The delivered run used guards of 12    | high     | Each endpoint's guards are raised to its | tool/tests/spec_endpoint_guards.rs;      |
+| and 5 ps against 23.2 and 11.7 ps of   |          | own noise in a no-edit reroute of every  | runs/2026-12-23-full-sixth-run.md        |
+| measured noise. One guard at the noise |          | net that a run may reroute (reclaim      |                                          |
+| spends 23 ps of headroom at every      |          | noise, guard.endpoint_noise, section     |                                          |
+| endpoint to cover five that lie far    |          | 13.1).                                   |                                          |
+| from their floors, and kept about a    |          |                                          |                                          |
+| 16% cut.                               |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The tree programme missed its own hold | medium   | Rise and fall are timed apart, with      | tool/tests/spec_tree_exhaustive.rs       |
+| limit by 4.0 ps (it summed the lesser  |          | required times piecewise linear in slew, | (inverter pairs stay a listed miss)      |
+| edge of each cell) and its setup limit |          | and each tree is checked by the          |                                          |
+| by 5.4 ps (its check took the larger   |          | reference arithmetic before it is        |                                          |
+| edge at the larger slew), in 2 of 150  |          | proposed (section 14.1).                 |                                          |
+| small trees.                           |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A signed allowance, max(0, start less  | high     | The noise is the size of the move,       | tool/tests/spec_noise_allowance.rs; the  |
+| no-edit), gives a scene whose WNS rose |          | either way, for the scenes and for each  | unit test of flow.rs                     |
+| in the no-edit reroute nothing. In the |          | endpoint (section 17.1).                 |                                          |
+| fifth run test/FF rose 1.8 ps there,   |          |                                          |                                          |
+| and the delivered result fell 0.36 ps  |          |                                          |                                          |
+| there, so it would have fallen back to |          |                                          |                                          |
+| the empty list.                        |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The no-edit session's repair was       | medium   | A no-edit session whose repair failed    | runs/2026-12-23-full-sixth-run.md        |
+| killed by the kernel for memory in the |          | runs once more, and noise.json gives its |                                          |
+| fifth run (39 markers kept), and the   |          | markers and repair_failed. The session   |                                          |
+| noise was still taken from that        |          | runs beside the replay's timing rather   |                                          |
+| database without a word.               |          | than its route unless the memory fits    |                                          |
+|                                        |          | (section 17).                            |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Running the no-edit session after the  | low      | The session runs beside the replay's     | runs/2026-12-23-full-sixth-run.md; CI's  |
+| replay's route adds 20 to 31 minutes   |          | route where three times the last round's | time                                     |
+| to a full-size run, and would add      |          | peak session memory fits in nine tenths  |                                          |
+| about 6 to CI.                         |          | of the machine, which holds for the      |                                          |
+|                                        |          | reduced block (section 17).              |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A run whose guard proves below its     | medium   | None. A final replay that passed was     | tool/tests/spec_rerun.rs;                |
+| measured noise is repeated only when   |          | judged with its own measured noise, and  | tool/tests/spec_endpoint_guards.rs       |
+| it fell back, where the plan says it   |          | a repeat costs a whole run at full size. |                                          |
+| is repeated.                           |          | The summary counts the endpoints whose   |                                          |
+|                                        |          | noise passed their guard                 |                                          |
+|                                        |          | (guards.below_noise), and the README     |                                          |
+|                                        |          | lists the deviation.                     |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A reroute of more nets does not bound  | low      | The reroute of every net is taken as an  | runs/2026-12-23-full-sixth-run.md        |
+| each endpoint's move in a reroute of   |          | estimate, and the run measures its own   |                                          |
+| fewer. In the fifth run's no-edit      |          | noise and reports the endpoints past     |                                          |
+| reroute 169 func/SS endpoints moved    |          | their guard (section 13.1).              |                                          |
+| further than the guard that the        |          |                                          |                                          |
+| reroute of every net gives them, by up |          |                                          |                                          |
+| to 11.2 ps.                            |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The tree programme's limits are one    | medium   | None taken. A limit per edge is stricter | README known issue 8                     |
+| per sink over both edges, so a tree    |          | than the datasheet and the exhaustive    |                                          |
+| that slows the edge with less delay    |          | reference, and lost buffer case 87. The  |                                          |
+| past its headroom passes (exhaustive   |          | timer's batch check in all four scenes   |                                          |
+| cases 32, 57 and 87).                  |          | still catches such a tree.               |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Early arrival at the least table slew  | medium   | None taken. Early arrival at actual      | README known issue 8                     |
+| is an under-estimate used through a    |          | slews through the sink's arc lost 29 of  |                                          |
+| difference; at actual slews buffer     |          | 100 buffer cases on leakage. The batch   |                                          |
+| case 28 arrives 9.1 ps sooner against  |          | check in all four scenes catches such a  |                                          |
+| 5 ps of hold headroom.                 |          | tree.                                    |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 2 Tests and records
