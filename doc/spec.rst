@@ -820,6 +820,7 @@ scenes                              one object a scene: ``scene`` (``func/slow``
 edits.KIND                          delivered edits of each kind
 declines.REASON                     rows of the declined list with each reason
 time.own, .routing, .extraction     time spent in the tool's own work, in routing and in extraction; routing counts each ECO and repair session's legalization, routes and checks
+time.phases                         one object a phase (each pass step, each round with its back-off, the final replay with the no-edit reroute, the repair): ``phase``, ``wall``, ``own``, ``routing`` and ``extraction``
 noise_allowance.SCENE               ``wns`` and ``tns``, how far the scene's setup WNS and TNS may fall below the start's (section 17.1), ``null`` where nothing may
 noise_accepted                      the setup endpoints left below their bar floor within that allowance, each with ``scene``, ``endpoint``, ``slack``, ``bar`` and its own noise as ``loss``
 ==================================  ===========================================================================

@@ -56,10 +56,38 @@ fn write_file(path: &Path, text: &str) -> Result<()> {
 // Phase times
 // ============================================================================
 
-#[derive(Clone, Copy, Debug, Default)]
+#[derive(Clone, Debug, Default)]
 struct Times {
     routing: f64,
     extraction: f64,
+    // each phase's name, wall time, routing and extraction, s
+    phases: Vec<(String, f64, f64, f64)>,
+}
+
+// The routing and extraction totals when a phase began, and its clock
+struct PhaseStart {
+    clock: Instant,
+    routing: f64,
+    extraction: f64,
+}
+
+impl Times {
+    fn begin(&self) -> PhaseStart {
+        PhaseStart {
+            clock: Instant::now(),
+            routing: self.routing,
+            extraction: self.extraction,
+        }
+    }
+
+    fn end(&mut self, name: &str, start: PhaseStart) {
+        self.phases.push((
+            name.to_string(),
+            start.clock.elapsed().as_secs_f64(),
+            self.routing - start.routing,
+            self.extraction - start.extraction,
+        ));
+    }
 }
 
 // ============================================================================
@@ -1198,6 +1226,52 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
          Endpoints whose loss in the final no-edit reroute passed their guard: {} (worst by {:.3} ps)\n",
         acceptance.raised, acceptance.below_noise.0, acceptance.below_noise.1
     ));
+    write_file(&text_path, &text)
+}
+
+// Own work, routing and extraction of each phase, for the summary. Own work
+// is the phase's wall time less the routing and extraction inside it.
+fn add_phases(folder: &Path, phases: &[(String, f64, f64, f64)]) -> Result<()> {
+    let json_path = folder.join("summary.json");
+    let text = fs::read_to_string(&json_path).map_err(|e| io_error(&json_path, e))?;
+    let mut value: serde_json::Value = serde_json::from_str(&text)
+        .map_err(|e| Failure::session(format!("{}: {}", json_path.display(), e)))?;
+    let round = |x: f64| (x * 10.0).round() / 10.0;
+    let rows: Vec<serde_json::Value> = phases
+        .iter()
+        .map(|(name, wall, routing, extraction)| {
+            serde_json::json!({
+                "phase": name,
+                "wall": round(*wall),
+                "own": round((wall - routing - extraction).max(0.0)),
+                "routing": round(*routing),
+                "extraction": round(*extraction),
+            })
+        })
+        .collect();
+    if let Some(time) = value.get_mut("time").and_then(|t| t.as_object_mut()) {
+        time.insert("phases".into(), serde_json::Value::Array(rows));
+    }
+    let pretty = serde_json::to_string_pretty(&value).unwrap_or_default();
+    write_file(&json_path, &format!("{}\n", pretty))?;
+
+    let text_path = folder.join("summary.txt");
+    let mut text = fs::read_to_string(&text_path).map_err(|e| io_error(&text_path, e))?;
+    text.push_str("\nTime by phase (s)\n");
+    text.push_str(&format!(
+        "{:<36} {:>9} {:>9} {:>9} {:>10}\n",
+        "phase", "wall", "own", "routing", "extraction"
+    ));
+    for (name, wall, routing, extraction) in phases {
+        text.push_str(&format!(
+            "{:<36} {:>9.0} {:>9.0} {:>9.0} {:>10.0}\n",
+            name,
+            wall,
+            (wall - routing - extraction).max(0.0),
+            routing,
+            extraction
+        ));
+    }
     write_file(&text_path, &text)
 }
 
@@ -2421,6 +2495,7 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
     };
     summary::write(&folder, &record)?;
     add_acceptance(&folder, &result.acceptance)?;
+    add_phases(&folder, &times.phases)?;
     Ok(match result.status {
         Status::Passed => Outcome::Passed,
         Status::FellBack => Outcome::FellBack,
@@ -2532,9 +2607,11 @@ fn recover(
     };
     for step in [first, Pass::Hold, Pass::Pads, Pass::Options] {
         let clock = Instant::now();
+        let phase = times.begin();
         let batches = state.batch_count;
         let name = step.name();
         state.pass(&mut pool, step)?;
+        times.end(&format!("passes {}", name), phase);
         eprintln!(
             "reclaim: step {}: {} batches, list at {} lines, {:.1} s",
             name,
@@ -2565,6 +2642,7 @@ fn recover(
     let mut last_round: Option<PathBuf> = None;
     while rounds < settings.rounds.max(1) {
         rounds += 1;
+        let phase = times.begin();
         let dir = rounds_dir.join(format!("round_{}", rounds));
         make_dir(&dir)?;
         changes::dry_replay(state.start, state.lib, &list)?;
@@ -2608,6 +2686,7 @@ fn recover(
             round_pool.quit()?;
             last_passing = Some((list.clone(), round_eco.out.clone()));
             judged = Some((list.clone(), round_eco, timing));
+            times.end(&format!("round {}", rounds), phase);
             break;
         }
         let backed = back_off(
@@ -2621,6 +2700,7 @@ fn recover(
             &dir.join("backoff"),
         )?;
         round_pool.quit()?;
+        times.end(&format!("round {}", rounds), phase);
         if backed.list.lines == list.lines {
             judged = Some((list.clone(), round_eco, timing));
             break;
@@ -2643,6 +2723,7 @@ fn recover(
         measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some)
     };
     let beside_route = sessions_fit_beside(last_round.as_deref());
+    let phase = times.begin();
     let in_parallel = |times: &mut Times, replay: &dyn Fn(&mut Times) -> Result<(ChangeList, Eco, Vec<SceneTiming>)>| {
         std::thread::scope(|scope| {
             let beside = scope.spawn(|| {
@@ -2683,6 +2764,7 @@ fn recover(
             }
         },
     };
+    times.end("final replay and no-edit reroute", phase);
     let (mut delivered, mut final_eco, mut final_timing) = replayed?;
     let noise_result = noise_result?;
     let mut measured = None;
@@ -2718,6 +2800,7 @@ fn recover(
 
     if !verdict.passes() && !delivered.lines.is_empty() {
         // one repair, then the replay again
+        let phase = times.begin();
         eprintln!("reclaim: final replay: {}; repairing once", verdict.text());
         let repair_dir = folder.join("repair");
         make_dir(&repair_dir)?;
@@ -2755,6 +2838,7 @@ fn recover(
                 verdict = again;
             }
         }
+        times.end("repair and its replay", phase);
         if !repaired {
             eprintln!(
                 "reclaim: final replay still fails ({}); delivering the last passing list",
