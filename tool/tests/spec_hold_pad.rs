@@ -9,10 +9,23 @@ use common::{edit_rows, Bench, Exit};
 // ram0/D starts at +1 ps hold at test/fast, inside the 5 ps hold guard, and
 // its net is a macro net. Its fan-in is pb (a port buffer), u0 and u1.
 fn run(name: &str) -> (Bench, Exit) {
-    let bench = Bench::new(name, "spec_hold_pad", 1, "[guard]\nsetup = 10\nhold  = 5\n");
+    run_case(name, "spec_hold_pad")
+}
+
+fn run_case(name: &str, case: &str) -> (Bench, Exit) {
+    let bench = Bench::new(name, case, 1, "[guard]\nsetup = 10\nhold  = 5\n");
     let exit = bench.run();
     assert!(exit.code == 0 || exit.code == 1, "{}", exit.text());
     (bench, exit)
+}
+
+fn hold_at(endpoints: &str, pin: &str) -> f64 {
+    endpoints
+        .lines()
+        .find(|line| line.starts_with(&format!("{}\t", pin)))
+        .and_then(|line| line.split('\t').nth(2))
+        .and_then(|value| value.parse().ok())
+        .unwrap_or_else(|| panic!("{} not in the endpoints", pin))
 }
 
 // A pad is a slower master on u0 or u1, or a buffer on the input net of
@@ -63,27 +76,48 @@ fn endpoint_inside_the_guard_is_padded_before_the_first_route() {
     assert!(hold >= 5.0 - 0.01, "ram0/D is at {} ps after the pad", hold);
 }
 
-// Once padded, ram0/D's hold spending floor is the guard, so a later swap
-// of u0 that the timer puts at 4 ps (above the start's 1 ps, below the
-// guard) is reverted as a hold_floor decline naming the raised floor.
+// Once padded, ram0/D's hold spending floor is the 5 ps guard. The timer
+// puts u0 in R at 4 ps and in L at 4.5 ps, above the start's 1 ps and below
+// the guard. Whichever option the queue offers first is declined at the
+// raised floor, and the declined option leaves u0 its next one from its
+// start master, which is declined at the same floor, so u0 keeps SL.
 #[test]
 fn padded_endpoint_keeps_the_guard_as_its_floor() {
-    let (bench, _) = run("hold_pad_floor");
+    let (bench, exit) = run_case("hold_pad_floor", "spec_hold_pad_next");
+    let round = edit_rows(&bench.file("rounds/round_1/changes.tsv"));
+    assert!(
+        round.iter().any(|fields| is_pad(fields)),
+        "the first round routes no pad for ram0/D: {:?}\n{}",
+        round,
+        exit.stderr
+    );
+    let hold = hold_at(&bench.file("rounds/round_1/endpoints_eco_test_fast.tsv"), "ram0/D");
+    assert!(hold >= 5.0 - 0.01, "ram0/D is at {} ps after the pad", hold);
+
     let declined = bench.declined();
-    let row = declined
-        .iter()
-        .find(|row| row[0] == "u0" && row[2] == "hold_floor" && row[3] == "test/fast" && row[4].contains("ram0/D"))
-        .unwrap_or_else(|| {
-            panic!(
-                "the swap of u0 below the raised floor is not declined; u0 rows: {:?}",
-                declined.iter().filter(|row| row[0] == "u0").collect::<Vec<_>>()
-            )
-        });
-    assert!(row[4].contains("5.000"), "the floor named is not the 5 ps guard: {}", row[4]);
+    let u0: Vec<&Vec<String>> = declined.iter().filter(|row| row[0] == "u0").collect();
+    let at_floor = |master: &str| {
+        u0.iter().any(|row| {
+            row[1] == format!("swap {}", master)
+                && row[2] == "hold_floor"
+                && row[3] == "test/fast"
+                && row[4].contains("ram0/D")
+                && row[4].contains("5.000")
+        })
+    };
+    for master in ["INVx2_ASAP7_75t_R", "INVx2_ASAP7_75t_L"] {
+        assert!(
+            at_floor(master),
+            "u0's option {} is not declined at the raised 5 ps floor: {:?}",
+            master,
+            u0
+        );
+    }
+
     let delivered = bench.edits("changes.tsv");
     assert!(
         !delivered.iter().any(|fields| fields[0] == "swap" && fields[2] == "u0"),
-        "the swap of u0 was delivered: {:?}",
+        "a swap of u0 below the raised floor was delivered: {:?}",
         delivered
     );
 }
