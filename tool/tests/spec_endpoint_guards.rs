@@ -20,7 +20,7 @@ const GUARDS: Guards = Guards {
     hold: 5.0,
 };
 
-const HEADER: &str = "scene\tendpoint\tsetup_loss\thold_loss";
+const HEADER: &str = "scene\tendpoint\tsetup_move\thold_move";
 
 fn scene(name: &str) -> Scene {
     let (mode, corner) = name.split_once('/').expect("MODE/CORNER");
@@ -67,14 +67,15 @@ fn file_text(rows: &[&str]) -> String {
     text
 }
 
-// a/D raised in both scenes, b/D's losses below the common guards, c/D's
+// Moves are after less before, and a rise raises a guard as a fall does.
+// a/D raised in both scenes, b/D's moves below the common guards, c/D's
 // setup raised far in func/slow only.
 fn raising() -> EndpointNoise {
     parse(&file_text(&[
-        "func/slow a/D 14.000 6.000",
-        "func/slow b/D 3.000 1.000",
+        "func/slow a/D -14.000 6.000",
+        "func/slow b/D -3.000 1.000",
         "func/slow c/D 60.000 0.000",
-        "test/fast a/D 30.000 30.000",
+        "test/fast a/D -30.000 -30.000",
     ]))
 }
 
@@ -94,18 +95,21 @@ fn floor_of<'f>(floors: &'f Floors, scene: &str, pin: &str) -> &'f floors::EndFl
 // noise_endpoints.tsv
 // ============================================================================
 
+// The moves are signed, and an endpoint's noise is the size of its move.
 #[test]
-fn endpoint_noise_file_gives_each_endpoint_its_losses() {
+fn endpoint_noise_file_gives_each_endpoint_the_size_of_its_moves() {
     let noise = parse(&file_text(&[
-        "func/slow dout 2.500 0.000",
+        "func/slow dout -2.500 0.000",
         "test/fast dout 0.000 0.020",
-        "test/fast ram0/D 1.250 3.000",
+        "test/fast ram0/D 1.250 -3.000",
+        "test/slow ram0/D -0.500 -0.001",
     ]));
     assert_eq!(noise.get("func/slow", "dout"), (2.5, 0.0));
     assert_eq!(noise.get("test/fast", "dout"), (0.0, 0.02));
     assert_eq!(noise.get("test/fast", "ram0/D"), (1.25, 3.0));
+    assert_eq!(noise.get("test/slow", "ram0/D"), (0.5, 0.001));
 
-    // an endpoint or scene that the file does not name lost nothing
+    // an endpoint or scene that the file does not name did not move
     assert_eq!(noise.get("func/fast", "dout"), (0.0, 0.0));
     assert_eq!(noise.get("func/slow", "ram0/D"), (0.0, 0.0));
 
@@ -115,15 +119,17 @@ fn endpoint_noise_file_gives_each_endpoint_its_losses() {
 
 fn bad_files() -> Vec<(&'static str, String)> {
     vec![
-        ("another header", "scene\tpin\tsetup_loss\thold_loss\nfunc/slow\tdout\t1.0\t0.0\n".to_string()),
-        ("a header not tab separated", "scene endpoint setup_loss hold_loss\n".to_string()),
+        ("another header", "scene\tpin\tsetup_move\thold_move\nfunc/slow\tdout\t1.0\t0.0\n".to_string()),
+        (
+            "the header of losses",
+            "scene\tendpoint\tsetup_loss\thold_loss\nfunc/slow\tdout\t1.0\t0.0\n".to_string(),
+        ),
+        ("a header not tab separated", "scene endpoint setup_move hold_move\n".to_string()),
         ("no header", "func/slow\tdout\t1.0\t0.0\n".to_string()),
         ("an empty file", String::new()),
         ("a short line", file_text(&["func/slow dout 1.0"])),
-        ("a negative setup loss", file_text(&["func/slow dout -0.5 0.0"])),
-        ("a negative hold loss", file_text(&["test/fast dout 0.0 -0.001"])),
-        ("a loss that is not a number", file_text(&["func/slow dout fast 0.0"])),
-        ("a loss of nan", file_text(&["func/slow dout nan 0.0"])),
+        ("a move that is not a number", file_text(&["func/slow dout fast 0.0"])),
+        ("a move of nan", file_text(&["func/slow dout nan 0.0"])),
         (
             "an endpoint twice in one scene",
             file_text(&["func/slow dout 1.0 0.0", "test/fast dout 1.0 0.0", "func/slow dout 2.0 0.0"]),
@@ -183,10 +189,11 @@ fn settings_refuse_an_endpoint_noise_file_that_does_not_read() {
 // Guards and spending floors of each endpoint
 // ============================================================================
 
-// Each guard is max(common, own loss), and F = min(S, B + guard) with
-// B = 20 ps for setup and 0 for hold.
+// Each guard is max(common, |own move|), and F = min(S, B + guard) with
+// B = 20 ps for setup and 0 for hold. a/D's hold rise of 6 ps and c/D's
+// setup rise of 60 ps raise their guards as far as a fall would.
 #[test]
-fn each_endpoint_guard_is_the_larger_of_the_common_guard_and_its_loss() {
+fn each_endpoint_guard_is_the_larger_of_the_common_guard_and_the_size_of_its_move() {
     let mut floors = Floors::new(&start(), 1.0, GUARDS);
     floors.raise_guards(&raising());
 
@@ -227,10 +234,10 @@ fn each_endpoint_guard_is_the_larger_of_the_common_guard_and_its_loss() {
     problems.finish();
 }
 
-// guard.noise raises the common guards to 12 ps of setup; an endpoint loss
-// of 11 ps leaves that, one of 14 ps raises it.
+// guard.noise raises the common guards to 12 ps of setup; an endpoint move
+// of -11 ps leaves that, one of +14 ps raises it.
 #[test]
-fn endpoint_loss_below_the_noise_file_guard_keeps_the_common_guard() {
+fn endpoint_move_below_the_noise_file_guard_keeps_the_common_guard() {
     let measured = Noise {
         setup: 12.0,
         hold: 4.0,
@@ -240,7 +247,7 @@ fn endpoint_loss_below_the_noise_file_guard_keeps_the_common_guard() {
     assert_eq!(common, Guards { setup: 12.0, hold: 5.0 });
 
     let mut floors = Floors::new(&start(), 1.0, common);
-    floors.raise_guards(&parse(&file_text(&["func/slow a/D 11.000 0.000", "func/slow d/D 14.000 0.000"])));
+    floors.raise_guards(&parse(&file_text(&["func/slow a/D -11.000 0.000", "func/slow d/D 14.000 0.000"])));
     let a = floor_of(&floors, "func/slow", "a/D");
     assert_eq!((a.setup_guard, a.setup_spend), (12.0, Some(32.0)));
     let d = floor_of(&floors, "func/slow", "d/D");
@@ -302,6 +309,33 @@ fn below_noise_counts_losses_past_each_endpoint_own_guard() {
     assert!((worst - 2.5).abs() < 1e-6, "worst excess {}", worst);
 }
 
+// The same endpoints with rises instead of falls, since an endpoint's noise
+// is the size of its move. Counted: a/D's rise of 14.02 ps of setup against
+// its own 14 ps guard, and c/D's 7.5 ps of hold against the common 5 ps. Not
+// counted: rises of 10.01 ps of setup at b/D and at d/D against the common
+// 10 ps, and a/D's 29 ps in test/fast against its own 30 ps.
+#[test]
+fn below_noise_counts_rises_past_each_endpoint_own_guard() {
+    let start = start();
+    let mut floors = Floors::new(&start, 1.0, GUARDS);
+    floors.raise_guards(&raising());
+
+    let replay = vec![
+        (
+            scene("func/slow"),
+            timing(&[("a/D", 54.02, 7.0), ("b/D", 30.01, 2.0), ("c/D", 70.0, 37.5), ("d/D", 40.01, 30.0)]),
+        ),
+        (
+            scene("test/fast"),
+            timing(&[("a/D", 69.0, 7.0), ("b/D", 20.0, 2.0), ("c/D", 70.0, 30.0), ("d/D", 30.0, 30.0)]),
+        ),
+    ];
+    let measured = Noise::measure(&start, &replay, "changes.tsv", 2);
+    let (count, worst) = floors.below_noise(&measured);
+    assert_eq!(count, 2, "endpoints past their guard, worst excess {}", worst);
+    assert!((worst - 2.5).abs() < 1e-6, "worst excess {}", worst);
+}
+
 // ============================================================================
 // Runs on the bench block
 // ============================================================================
@@ -346,10 +380,13 @@ fn number(value: &Value, what: &str) -> f64 {
     value.as_f64().unwrap_or_else(|| panic!("{} is not a number: {}", what, value))
 }
 
-// The file raises dout's setup guard at func/slow to 35 ps, so its spending
-// floor there is min(60, 20 + 35) = 55 ps and u3 has 5 ps to spend. The
-// timer, like the estimate, puts u3 in L at 3 ps and in R at 7 ps, so u3
-// stops at L. With the common 10 ps guard, a floor of 30 ps, u3 takes R.
+// The file's setup move of -35 ps raises dout's setup guard at func/slow to
+// 35 ps, so its spending floor there is min(60, 20 + 35) = 55 ps and u3 has
+// 5 ps to spend. The timer, like the estimate, puts u3 in L at 3 ps and in R
+// at 7 ps, so u3 stops at L. With the common 10 ps guard, a floor of 30 ps,
+// u3 takes R. A rise of 12 ps raises dout's setup guard at test/slow as
+// well, and a move of 3 ps at func/fast stays below the common guard, so
+// dout is raised in two scenes, which count as two endpoint and scene pairs.
 #[test]
 fn endpoint_noise_file_raises_one_endpoint_spending_floor() {
     let (plain, _) = run("guards_plain", "spec_endpoint_guards/raised", None);
@@ -369,17 +406,18 @@ fn endpoint_noise_file_raises_one_endpoint_spending_floor() {
         declined.iter().filter(|row| row[0] == "u3").collect::<Vec<_>>()
     );
 
-    // the common part stays, and only dout at func/slow was raised above it
+    // the common part stays, and dout was raised above it at func/slow and
+    // at test/slow
     let guards = &bench.summary()["guards"];
     assert_eq!(number(&guards["setup"], "guards.setup"), 10.0);
     assert_eq!(number(&guards["hold"], "guards.hold"), 5.0);
-    assert_eq!(guards["endpoints_raised"], 1, "{}", guards);
+    assert_eq!(guards["endpoints_raised"], 2, "{}", guards);
 }
 
-// ram0/D starts at +1 ps hold at test/fast. Its own hold guard there is
-// 6 ps, so the pad must bring it to 6 ps, and its hold spending floor is
-// then 6 ps: u0's R option, which the timer puts at 4 ps, is declined at
-// that floor.
+// ram0/D starts at +1 ps hold at test/fast. The file's hold move of +6 ps
+// there, a rise, makes its own hold guard 6 ps, so the pad must bring it to
+// 6 ps, and its hold spending floor is then 6 ps: u0's R option, which the
+// timer puts at 4 ps, is declined at that floor.
 #[test]
 fn hold_pad_reaches_the_endpoint_own_hold_guard() {
     let (bench, _) = run("guards_pad", "spec_hold_pad", Some("pad_ram0.tsv"));
@@ -411,7 +449,8 @@ fn hold_pad_reaches_the_endpoint_own_hold_guard() {
 // Noise measured by the run
 // ============================================================================
 
-// (scene, endpoint) -> (setup_loss, hold_loss) of a noise_endpoints.tsv
+// (scene, endpoint, setup_move, hold_move) of a noise_endpoints.tsv, where a
+// move is after less before and may be negative
 fn rows_of(path: &Path) -> Vec<(String, String, f64, f64)> {
     let text = read(path);
     let mut lines = text.lines();
@@ -420,14 +459,12 @@ fn rows_of(path: &Path) -> Vec<(String, String, f64, f64)> {
         .map(|line| {
             let fields: Vec<&str> = line.split('\t').collect();
             assert_eq!(fields.len(), 4, "{}: short line {:?}", path.display(), line);
-            let loss = |field: &str| -> f64 {
-                let value: f64 = field
+            let moved = |field: &str| -> f64 {
+                field
                     .parse()
-                    .unwrap_or_else(|_| panic!("{}: {} is not a number", path.display(), field));
-                assert!(value >= 0.0, "{}: negative loss in {:?}", path.display(), line);
-                value
+                    .unwrap_or_else(|_| panic!("{}: {} is not a number", path.display(), field))
             };
-            (fields[0].to_string(), fields[1].to_string(), loss(fields[2]), loss(fields[3]))
+            (fields[0].to_string(), fields[1].to_string(), moved(fields[2]), moved(fields[3]))
         })
         .collect()
 }
@@ -445,7 +482,8 @@ fn names(rows: &[(String, String, f64, f64)], scene: &str, pin: &str) -> bool {
 // The no-edit reroute of the run takes 3 ps of setup from dout2 at
 // func/slow, 5.01 ps of hold from dout3 and exactly 0.01 ps from dout at
 // test/fast, 1.5 ps of setup and 7.25 ps of hold from dout at test/slow,
-// and lifts ram0/D at func/fast.
+// lifts ram0/D's setup by 4 ps at func/fast and its hold by 6.5 ps at
+// test/fast. A move either way of more than 0.01 ps is listed, signed.
 #[test]
 fn run_writes_noise_endpoints_beside_noise_json() {
     let (bench, exit) = run("guards_noise_rows", "spec_endpoint_guards/noise_rows", None);
@@ -454,23 +492,26 @@ fn run_writes_noise_endpoints_beside_noise_json() {
     let path = bench.output.join("noise_endpoints.tsv");
     assert!(path.is_file(), "the run folder holds no noise_endpoints.tsv");
     let rows = rows_of(&path);
-    assert!(has_row(&rows, "func/slow", "dout2", 3.0, 0.0), "{:?}", rows);
-    assert!(has_row(&rows, "test/fast", "dout3", 0.0, 5.01), "{:?}", rows);
-    assert!(has_row(&rows, "test/slow", "dout", 1.5, 7.25), "{:?}", rows);
-    assert!(!names(&rows, "func/fast", "ram0/D"), "a gain is listed: {:?}", rows);
-    assert!(!names(&rows, "test/fast", "dout"), "a loss of exactly 0.01 ps is listed: {:?}", rows);
+    assert!(has_row(&rows, "func/slow", "dout2", -3.0, 0.0), "{:?}", rows);
+    assert!(has_row(&rows, "test/fast", "dout3", 0.0, -5.01), "{:?}", rows);
+    assert!(has_row(&rows, "test/slow", "dout", -1.5, -7.25), "{:?}", rows);
+    assert!(has_row(&rows, "func/fast", "ram0/D", 4.0, 0.0), "a rise is not listed: {:?}", rows);
+    assert!(has_row(&rows, "test/fast", "ram0/D", 0.0, 6.5), "a rise is not listed: {:?}", rows);
+    assert!(!names(&rows, "test/fast", "dout"), "a move of exactly 0.01 ps is listed: {:?}", rows);
 }
 
-// Against the common 5 ps hold guard dout's 7.25 ps at test/slow passes by
-// 2.25 ps, and dout3's 5.01 ps at test/fast by exactly the tolerance, which
-// does not count. The run passed, so it is not run again.
+// Against the common 5 ps hold guard dout's 7.25 ps fall at test/slow
+// passes by 2.25 ps and ram0/D's 6.5 ps rise at test/fast by 1.5 ps, and
+// dout3's 5.01 ps fall at test/fast by exactly the tolerance, which does
+// not count. ram0/D's 4 ps setup rise at func/fast is inside the 10 ps
+// guard. The run passed, so it is not run again.
 #[test]
-fn summary_counts_the_endpoints_whose_loss_passed_their_guard() {
+fn summary_counts_the_endpoints_whose_noise_passed_their_guard() {
     let (bench, exit) = run("guards_below_noise", "spec_endpoint_guards/noise_rows", None);
     assert_eq!(exit.code, 0, "{}", exit.text());
     let summary = bench.summary();
     let below = &summary["guards"]["below_noise"];
-    assert_eq!(below["endpoints"], 1, "guards.below_noise: {}", below);
+    assert_eq!(below["endpoints"], 2, "guards.below_noise: {}", below);
     assert!((number(&below["worst"], "below_noise.worst") - 2.25).abs() < 1e-6, "guards.below_noise: {}", below);
     assert!(!bench.output.join("rerun").exists(), "a passing run was run again");
 }
@@ -495,6 +536,16 @@ fn loss_past_the_own_guard_runs_again_once() {
     let (bench, exit) = run("guards_rerun_past", "spec_endpoint_guards/rerun_past", Some("rerun_dout.tsv"));
     assert_eq!(exit.code, 1, "{}", exit.text());
     assert!(bench.output.join("rerun").is_dir(), "not run again for dout's 45.02 ps against its 45 ps guard");
+    assert_eq!(round_sessions(&bench), 2, "the rounds did not run exactly once more: {:?}", bench.sessions());
+}
+
+// The no-edit reroute lifts dout by 45.02 ps, a rise past its own 45 ps guard
+// by more than the tolerance, which counts as a fall would.
+#[test]
+fn rise_past_the_own_guard_runs_again_once() {
+    let (bench, exit) = run("guards_rerun_rise", "spec_endpoint_guards/rerun_rise", Some("rerun_dout.tsv"));
+    assert_eq!(exit.code, 1, "{}", exit.text());
+    assert!(bench.output.join("rerun").is_dir(), "not run again for dout's 45.02 ps rise against its 45 ps guard");
     assert_eq!(round_sessions(&bench), 2, "the rounds did not run exactly once more: {:?}", bench.sessions());
 }
 
@@ -590,26 +641,28 @@ fn noise_command_reroutes_every_unprotected_routed_net() {
 }
 
 #[test]
-fn noise_command_writes_each_endpoint_loss() {
+fn noise_command_writes_each_endpoint_move() {
     let (_, out) = noise_command("guards_noise_rows_command");
     let rows = rows_of(&out.join("noise_endpoints.tsv"));
-    assert!(has_row(&rows, "func/slow", "dout2", 3.0, 0.0), "{:?}", rows);
-    assert!(has_row(&rows, "test/fast", "dout3", 0.0, 0.02), "{:?}", rows);
-    assert!(has_row(&rows, "test/slow", "dout", 1.5, 2.25), "{:?}", rows);
-    assert!(!names(&rows, "func/fast", "ram0/D"), "a gain is listed: {:?}", rows);
+    assert!(has_row(&rows, "func/slow", "dout2", -3.0, 0.0), "{:?}", rows);
+    assert!(has_row(&rows, "test/fast", "dout3", 0.0, -0.02), "{:?}", rows);
+    assert!(has_row(&rows, "test/slow", "dout", -1.5, -2.25), "{:?}", rows);
+    assert!(has_row(&rows, "func/fast", "ram0/D", 4.0, 0.0), "a rise is not listed: {:?}", rows);
+    assert!(has_row(&rows, "func/fast", "dout3", 0.0, 0.02), "a rise is not listed: {:?}", rows);
 
     // the file reads back as the settings read it
     let noise = EndpointNoise::parse(&read(&out.join("noise_endpoints.tsv"))).expect("reads back");
     assert_eq!(noise.get("test/slow", "dout"), (1.5, 2.25));
 }
 
-// dout loses exactly 0.01 ps of hold at test/fast, which is not more than
-// the tolerance.
+// dout's hold falls by exactly 0.01 ps at test/fast and rises by exactly
+// 0.01 ps at func/fast, neither more than the tolerance.
 #[test]
-fn noise_endpoints_leave_out_a_loss_of_exactly_the_tolerance() {
+fn noise_endpoints_leave_out_a_move_of_exactly_the_tolerance() {
     let (_, out) = noise_command("guards_noise_tolerance");
     let rows = rows_of(&out.join("noise_endpoints.tsv"));
-    assert!(!names(&rows, "test/fast", "dout"), "a loss of exactly 0.01 ps is listed: {:?}", rows);
+    assert!(!names(&rows, "test/fast", "dout"), "a fall of exactly 0.01 ps is listed: {:?}", rows);
+    assert!(!names(&rows, "func/fast", "dout"), "a rise of exactly 0.01 ps is listed: {:?}", rows);
 }
 
 #[test]
@@ -632,6 +685,6 @@ fn replay_without_edits_writes_noise_endpoints_beside_noise_json() {
     assert_eq!(exit.code, 0, "{}", exit.text());
     assert!(out.join("noise.json").is_file(), "noise.json is missing");
     let rows = rows_of(&out.join("noise_endpoints.tsv"));
-    assert!(has_row(&rows, "func/slow", "dout2", 3.0, 0.0), "{:?}", rows);
-    assert!(has_row(&rows, "test/slow", "dout", 1.5, 2.25), "{:?}", rows);
+    assert!(has_row(&rows, "func/slow", "dout2", -3.0, 0.0), "{:?}", rows);
+    assert!(has_row(&rows, "test/slow", "dout", -1.5, -2.25), "{:?}", rows);
 }

@@ -156,8 +156,8 @@ fn endpoint_fall_past_its_own_loss_is_a_miss_inside_the_scene_allowance() {
 
 // dout2 and dout3 start at -5 ps in func/slow: WNS -5 and TNS -10 ps. The
 // no-edit reroute lifts dout3 to -4 and drops dout2 to -8, so WNS may fall
-// by 3 ps and TNS by max(0, -10 - (-12)) = 2 ps, and dout2's own loss is
-// 3 ps. A fall of 2.01 ps at dout2 moves TNS by 2.01.
+// by |-8 - (-5)| = 3 ps and TNS by |-12 - (-10)| = 2 ps, and dout2's own
+// move is 3 ps. A fall of 2.01 ps at dout2 moves TNS by 2.01.
 #[test]
 fn tns_fall_at_its_allowance_is_accepted() {
     let (bench, exit) = run("noise_allowance_tns_in", "tns_in");
@@ -175,14 +175,47 @@ fn tns_fall_past_its_allowance_refuses_an_endpoint_within_its_own_loss() {
     assert_allowance(&summary, "func/slow", 3.0, 2.0);
 }
 
-// The no-edit reroute lifts func/slow's WNS from 20 to 22 ps, so the scene
-// may lose nothing, and the setup guard does not stand in for the noise
-// once it is measured. dout2 falls 1 ps below its bar.
+// The no-edit reroute lifts func/slow's WNS from 20 to 22 ps. A reroute
+// moves slack either way, so the scene may lose |22 - 20| = 2 ps of WNS,
+// and dout2's own move is 2 ps. dout2 falls 2.01 ps below its bar: the
+// size of the move and the 0.01 ps that counts as meeting a floor.
 #[test]
-fn scene_whose_wns_rose_in_the_no_edit_reroute_is_allowed_nothing() {
-    let (bench, exit) = run("noise_allowance_wns_rose", "wns_rose");
+fn scene_whose_wns_rose_in_the_no_edit_reroute_is_allowed_the_size_of_the_rise() {
+    let (bench, exit) = run("noise_allowance_wns_rose", "wns_rose_in");
+    let summary = assert_passed(&bench, &exit);
+    assert_accepted(&summary, "func/slow", "dout2", 17.99, 20.0, 2.0);
+    assert_allowance(&summary, "func/slow", 2.0, 0.0);
+}
+
+// The same rise with a fall of 2.02 ps, past the 2 ps allowance by more
+// than the tolerance.
+#[test]
+fn fall_past_the_size_of_a_wns_rise_is_a_miss() {
+    let (bench, exit) = run("noise_allowance_wns_rose_out", "wns_rose_out");
     let summary = assert_refused(&bench, &exit, "dout2");
-    assert_allowance(&summary, "func/slow", 0.0, 0.0);
+    assert_allowance(&summary, "func/slow", 2.0, 0.0);
+}
+
+// dout2 and dout3 start at -5 ps in func/slow. The no-edit reroute drops
+// dout2 to -9 and lifts dout3 to +2, so WNS may fall by 4 ps and TNS, which
+// rose from -10 to -9 ps, by 1 ps. dout2's own move is 4 ps. A fall of
+// 1.01 ps at dout2 takes TNS to -11.01 ps, at its allowance and the
+// tolerance.
+#[test]
+fn scene_whose_tns_rose_in_the_no_edit_reroute_is_allowed_the_size_of_the_rise() {
+    let (bench, exit) = run("noise_allowance_tns_rose", "tns_rose_in");
+    let summary = assert_passed(&bench, &exit);
+    assert_accepted(&summary, "func/slow", "dout2", -6.01, -5.0, 4.0);
+    assert_allowance(&summary, "func/slow", 4.0, 1.0);
+}
+
+// A fall of 1.02 ps at dout2 is within its own move and the WNS allowance,
+// but takes TNS 0.02 ps past the size of its rise.
+#[test]
+fn tns_fall_past_the_size_of_a_tns_rise_refuses_an_endpoint_within_its_own_move() {
+    let (bench, exit) = run("noise_allowance_tns_rose_out", "tns_rose_out");
+    let summary = assert_refused(&bench, &exit, "dout2");
+    assert_allowance(&summary, "func/slow", 4.0, 1.0);
 }
 
 // WNS is the least setup slack even where it is positive. Every setup slack

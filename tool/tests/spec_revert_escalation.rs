@@ -323,6 +323,38 @@ fn endpoint_missing_in_two_scenes_reverts_one_edit_for_one_miss() {
     assert!(verified.kept.contains(&"u3".to_string()));
 }
 
+// rb/D misses in two scenes at once while both u1 and u2 are live, and
+// either one mends both. The one miss ranks its culprits by their largest
+// estimate over the corners of its scenes. At func/slow and func/fast u2's
+// 7 ps at the fast corner passes u1's 6 ps at the slow corner, so u2 goes.
+// At func/slow and test/slow only the slow corner counts, so u1 goes,
+// although u2 has the largest estimate of any corner.
+#[test]
+fn endpoint_missing_in_several_scenes_ranks_culprits_over_those_scenes_corners() {
+    let (_, _, graph) = block();
+    let batch = || {
+        vec![
+            swap(&graph, "u1", 6.0, 1.0),
+            swap(&graph, "u2", 1.0, 7.0),
+            swap(&graph, "u3", 0.5, 0.5),
+        ]
+    };
+    let missing_in = |first: &'static str, second: &'static str| -> Box<Slack> {
+        Box::new(move |scene, end, live| {
+            let both = live.contains("u1") && live.contains("u2");
+            ((scene == first || scene == second) && end == "rb/D" && both).then_some(5.0)
+        })
+    };
+
+    let verified = verify(&graph, batch(), missing_in("func/slow", "func/fast"));
+    assert_eq!(verified.reverts, vec![names(&["u2"])], "slow and fast corners");
+    assert_eq!(verified.kept, names(&["u1", "u3"]));
+
+    let verified = verify(&graph, batch(), missing_in("func/slow", "test/slow"));
+    assert_eq!(verified.reverts, vec![names(&["u1"])], "slow corner only");
+    assert_eq!(verified.kept, names(&["u2", "u3"]));
+}
+
 // ============================================================================
 // Tolerance of the spending floor
 // ============================================================================
