@@ -44,17 +44,21 @@ pub struct SceneNoise {
 }
 
 impl SceneNoise {
-    pub fn wns_loss(&self) -> f64 {
-        if self.wns_start.is_finite() && self.wns_replay.is_finite() {
-            (self.wns_start - self.wns_replay).max(0.0)
+    // how far the reroute moved the scene's WNS and TNS, either way; a scene
+    // whose figures were not read moved nothing that can be relied on
+    pub fn wns_move(&self) -> f64 {
+        let moved = (self.wns_replay - self.wns_start).abs();
+        if moved.is_finite() {
+            moved
         } else {
             f64::NEG_INFINITY
         }
     }
 
-    pub fn tns_loss(&self) -> f64 {
-        if self.tns_start.is_finite() && self.tns_replay.is_finite() {
-            (self.tns_start - self.tns_replay).max(0.0)
+    pub fn tns_move(&self) -> f64 {
+        let moved = (self.tns_replay - self.tns_start).abs();
+        if moved.is_finite() {
+            moved
         } else {
             f64::NEG_INFINITY
         }
@@ -755,8 +759,8 @@ impl Floors {
             return false;
         };
         let (wns, tns) = wns_tns(timing);
-        wns >= floors.wns - row.wns_loss() - TOLERANCE
-            && tns >= floors.tns - row.tns_loss() - TOLERANCE
+        wns >= floors.wns - row.wns_move() - TOLERANCE
+            && tns >= floors.tns - row.tns_move() - TOLERANCE
     }
 }
 

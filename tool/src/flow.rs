@@ -941,8 +941,8 @@ fn allowance(floors: &Floors, noise: Option<&Noise>) -> Allowance {
             if let Some(row) = noise.scene(&f.scene.name()) {
                 a.setup[s] = row.setup_loss;
                 a.hold[s] = row.hold_loss;
-                a.wns[s] = row.wns_loss().max(0.0);
-                a.tns[s] = row.tns_loss().max(0.0);
+                a.wns[s] = row.wns_move().max(0.0);
+                a.tns[s] = row.tns_move().max(0.0);
             }
         }
     }
@@ -1083,8 +1083,7 @@ fn setup_allowance(floors: &Floors, noise: Option<&Noise>) -> FinalAllowance {
             Some(noise) => {
                 let row = noise.scene(&f.scene.name());
                 let scene = row.and_then(|r| {
-                    let wns = (r.wns_replay - r.wns_start).abs();
-                    let tns = (r.tns_replay - r.tns_start).abs();
+                    let (wns, tns) = (r.wns_move(), r.tns_move());
                     (wns.is_finite() && tns.is_finite()).then_some(SetupAllowance { wns, tns })
                 });
                 allow.scenes.push(scene);
