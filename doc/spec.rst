@@ -1365,11 +1365,14 @@ area        the total standard-cell area is no larger than the start's
 
 A list that passes is delivered, and the run exits with code 0. Where the
 last round passed with the final list, that round's session is the replay
-and is not run again. The no-edit session routes, checks and repairs in
+and is not run again. Where the memory allows (below), each round's no-edit
+reroute runs beside its ECO session, and a round that passes with the final
+list brings its noise with it. The no-edit session routes, checks and repairs in
 the same steps as the replay. It runs beside the replay where three times
 the peak memory of the last round's ECO and repair sessions fits in nine
-tenths of the machine's memory, and otherwise starts when the replay's ECO
-session has ended and runs beside its timing, because each session keeps
+tenths of the machine's memory (before any session the peak is taken as
+0.162 MB an instance, as measured at full size), and otherwise starts when
+the replay's ECO session has ended and runs beside its timing, because each session keeps
 its route's memory while it repairs (about 14 GB at 45,000 cells, and the
 repair as much again). A no-edit session whose repair failed is run once
 more, and a second failure is reported in ``noise.json``.

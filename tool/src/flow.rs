@@ -2639,6 +2639,7 @@ fn recover(
     let rounds_dir = folder.join("rounds");
     let mut rounds = 0;
     let mut last_round: Option<PathBuf> = None;
+    let mut judged_noise: Option<(Noise, PathBuf)> = None;
     while rounds < settings.rounds.max(1) {
         rounds += 1;
         let phase = times.begin();
@@ -2647,14 +2648,47 @@ fn recover(
         changes::dry_replay(state.start, state.lib, &list)?;
         let list_path = dir.join("changes.tsv");
         changes::write(&list_path, &list)?;
-        let round_eco = eco(
-            settings,
-            &list_path,
-            &dir.join("eco"),
-            false,
-            Some(protected),
-            state.start.dbu,
-        )?;
+
+        // Where memory allows, the no-edit reroute of the round's list runs
+        // beside its ECO session, and serves as the final noise when the
+        // round passes with the list unchanged.
+        let beside = sessions_fit_beside(last_round.as_deref(), state.start);
+        let round_session = || {
+            eco(
+                settings,
+                &list_path,
+                &dir.join("eco"),
+                false,
+                Some(protected),
+                state.start.dbu,
+            )
+        };
+        let (round_eco, round_noise) = if beside {
+            std::thread::scope(|scope| {
+                let noise = scope.spawn(|| {
+                    let mut noise_times = Times::default();
+                    measure_noise(settings, &start_pairs, &list, &dir.join("noise"), &mut noise_times)
+                        .map(|noise| (noise, noise_times))
+                });
+                let done = round_session();
+                let noise = noise
+                    .join()
+                    .unwrap_or_else(|_| Err(Failure::session("the no-edit reroute stopped".to_string())));
+                (done, noise)
+            })
+        } else {
+            (round_session(), Err(Failure::session(String::new())))
+        };
+        let round_eco = round_eco?;
+        let round_noise = match round_noise {
+            Ok((noise, noise_times)) => {
+                times.routing += noise_times.routing;
+                times.extraction += noise_times.extraction;
+                Some(noise)
+            }
+            Err(failure) if beside => return Err(failure),
+            Err(_) => None,
+        };
         times.routing += round_eco.routing_seconds();
         times.extraction += round_eco.number("seconds_extract");
         last_round = Some(round_eco.out.clone());
@@ -2685,6 +2719,7 @@ fn recover(
             round_pool.quit()?;
             last_passing = Some((list.clone(), round_eco.out.clone()));
             judged = Some((list.clone(), round_eco, timing));
+            judged_noise = round_noise.map(|noise| (noise, dir.join("noise")));
             times.end(&format!("round {}", rounds), phase);
             break;
         }
@@ -2721,7 +2756,7 @@ fn recover(
         }
         measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some)
     };
-    let beside_route = sessions_fit_beside(last_round.as_deref());
+    let beside_route = sessions_fit_beside(last_round.as_deref(), state.start);
     let phase = times.begin();
     let in_parallel = |times: &mut Times, replay: &dyn Fn(&mut Times) -> Result<(ChangeList, Eco, Vec<SceneTiming>)>| {
         std::thread::scope(|scope| {
@@ -2747,7 +2782,15 @@ fn recover(
     );
     let (replayed, noise_result) = match judged {
         Some((judged_list, judged_eco, judged_timing)) if judged_list.lines == list.lines => {
-            (Ok((judged_list, judged_eco, judged_timing)), noise_run(times))
+            let noise = match judged_noise.take() {
+                Some((noise, from)) => {
+                    eprintln!("reclaim: the no-edit reroute beside the last round serves as the final noise");
+                    fs::rename(&from, &noise_dir).map_err(|e| io_error(&noise_dir, e))?;
+                    Ok(Some(noise))
+                }
+                None => noise_run(times),
+            };
+            (Ok((judged_list, judged_eco, judged_timing)), noise)
         }
         _ if beside_route => in_parallel(times, &|times: &mut Times| {
             replay_and_time(settings, state.start, state.lib, &list, &final_dir, protected, times)
@@ -3037,10 +3080,15 @@ fn memory_total() -> Option<f64> {
 
 // Two ECO sessions side by side may each hold their route's memory while
 // one repairs, so they share the machine only where three such peaks fit.
-fn sessions_fit_beside(round: Option<&Path>) -> bool {
-    match (round.and_then(session_peak), memory_total()) {
-        (Some(peak), Some(total)) => 3.0 * peak < 0.9 * total,
-        _ => false,
+// Before any session has run the peak is taken from the instance count, at
+// the 0.162 MB an instance that the full-size image pipeline's sessions
+// reached (17,397 MB at 107,714 instances).
+fn sessions_fit_beside(round: Option<&Path>, start: &Design) -> bool {
+    let estimate = 0.162 * start.instances.len() as f64;
+    let peak = round.and_then(session_peak).unwrap_or(estimate);
+    match memory_total() {
+        Some(total) => 3.0 * peak < 0.9 * total,
+        None => false,
     }
 }
 
