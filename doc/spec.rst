@@ -82,6 +82,7 @@ run.rounds              count     3             most ECO rounds
 run.output              path      (required)    output folder; must not exist, or be empty
 run.batch               count     200           most edits timed in one verification batch
 run.trees               flag      true          rebuild buffer trees (section 14.1)
+run.round_noise         flag      false         reroute each round's list with no edit beside its ECO session (section 17)
 options.resize_floor    nW        0             least TT leakage a resize must save (section 14.3)
 run.openroad            path      openroad      OpenROAD executable
 run.timeout             s         3600          longest wait for any one OpenROAD session
@@ -1365,9 +1366,10 @@ area        the total standard-cell area is no larger than the start's
 
 A list that passes is delivered, and the run exits with code 0. Where the
 last round passed with the final list, that round's session is the replay
-and is not run again. Where the memory allows (below), each round's no-edit
-reroute runs beside its ECO session, and a round that passes with the final
-list brings its noise with it. The no-edit session routes, checks and repairs in
+and is not run again. With ``run.round_noise = true`` and where the memory allows (below), each
+round's no-edit reroute runs beside its ECO session, and a round that passes
+with the final list brings its noise with it, which saves a session at the
+end of a run whose first round passes. The no-edit session routes, checks and repairs in
 the same steps as the replay. It runs beside the replay where three times
 the peak memory of the last round's ECO and repair sessions fits in nine
 tenths of the machine's memory (before any session the peak is taken as

@@ -2652,7 +2652,7 @@ fn recover(
         // Where memory allows, the no-edit reroute of the round's list runs
         // beside its ECO session, and serves as the final noise when the
         // round passes with the list unchanged.
-        let beside = sessions_fit_beside(last_round.as_deref(), state.start);
+        let beside = settings.round_noise && sessions_fit_beside(last_round.as_deref(), state.start);
         let round_session = || {
             eco(
                 settings,

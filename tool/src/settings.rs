@@ -84,6 +84,7 @@ pub struct Settings {
     pub output: PathBuf,
     pub batch: usize,
     pub trees: bool,
+    pub round_noise: bool,
     pub resize_floor: f64,
     pub openroad: PathBuf,
     pub timeout: f64,
@@ -935,6 +936,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
     let output = reader.resolve("run.output", &output_text)?;
     let batch = reader.count("run.batch", 200, 1)? as usize;
     let trees = reader.flag("run.trees", true)?;
+    let round_noise = reader.flag("run.round_noise", false)?;
     let resize_floor = reader.number("options.resize_floor", 0.0)?;
     if resize_floor.is_nan() || resize_floor < 0.0 {
         return Err(reader.error(
@@ -1016,6 +1018,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         output,
         batch,
         trees,
+        round_noise,
         resize_floor,
         openroad,
         timeout,
