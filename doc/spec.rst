@@ -846,16 +846,16 @@ endpoints            endpoints in the dump
 
 ``summary.txt`` prints the same figures as tables.
 
-``noise.json``, written by ``replay --no-edits``, holds the largest loss
-of any endpoint's slack between the start and the replay, in ps, where a
-loss is the start's slack less the replay's and a gain counts as none. Its
-keys are listed in the table below.
+``noise.json``, written by ``replay --no-edits``, holds the largest move
+of any endpoint's slack between the start and the replay, in ps, either way,
+since a reroute moves slack either way. Its keys are listed in the table
+below.
 
 ===================================  ====================================================================
 Key                                  Meaning
 ===================================  ====================================================================
 format, version                      ``reclaim-noise`` and 1
-setup, hold                          largest setup and hold slack loss over every scene
+setup, hold                          largest setup and hold slack move over every scene, either way
 nets                                 names of the rerouted nets, a list
 net_count                            number of rerouted nets
 changes                              the change list whose nets were rerouted
@@ -982,7 +982,7 @@ largest excess (``guards.below_noise``). Where the guards were smaller than
 the noise so measured and the run fell back to its last passing list
 (section 17.3), the rounds are run once more from the start, with each
 endpoint's guards raised to its measured noise (or, without
-``guard.endpoint_noise``, the common guards raised to the largest loss),
+``guard.endpoint_noise``, the common guards raised to the largest move),
 and no further time. A final replay that passed, after its repair or
 without one, is delivered even where the measured noise passes a guard: it
 was judged with that noise (section 17.1), and its routes are the ones that

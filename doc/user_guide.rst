@@ -197,7 +197,7 @@ before the first route.
 
 Every endpoint starts with the common guards ``guard.setup`` and
 ``guard.hold``. ``guard.noise`` can name the ``noise.json`` of an earlier
-no-edit reroute, which raises both to its largest losses.
+no-edit reroute, which raises both to its largest moves.
 ``guard.endpoint_noise`` names the ``noise_endpoints.tsv`` of ``reclaim
 noise`` and raises each endpoint's guards in each scene to the size of its
 move there, so that only endpoints that the reroute moves far get wide

@@ -105,8 +105,8 @@ fn round3(x: f64) -> f64 {
 }
 
 impl Noise {
-    // Largest loss of any endpoint's slack between the start and a replay
-    // that rerouted the same nets with no edit, by scene.
+    // Largest move of any endpoint's slack, either way, between the start
+    // and a replay that rerouted the same nets with no edit, by scene.
     pub fn measure(
         start: &[(Scene, SceneTiming)],
         replay: &[(Scene, SceneTiming)],
@@ -138,11 +138,11 @@ impl Noise {
                 row.endpoints += 1;
                 let mut moved = (0.0, 0.0);
                 if let (Some(x), Some(y)) = (e.setup_slack, a.setup_slack) {
-                    row.setup_loss = row.setup_loss.max(x - y);
+                    row.setup_loss = row.setup_loss.max((x - y).abs());
                     moved.0 = y - x;
                 }
                 if let (Some(x), Some(y)) = (e.hold_slack, a.hold_slack) {
-                    row.hold_loss = row.hold_loss.max(x - y);
+                    row.hold_loss = row.hold_loss.max((x - y).abs());
                     moved.1 = y - x;
                 }
                 if moved != (0.0, 0.0) {
