@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 
 `ifndef STREAM_NS
-`define STREAM_NS 2.4
+`define STREAM_NS 2.6
 `endif
 `ifndef TEST_NS
 `define TEST_NS 2.0
@@ -34,7 +34,7 @@ module entropy_tb;
   // clocks and resets
   // ==========================================================================
 
-  real code_ns   = 0.9;
+  real code_ns   = 0.95;
   real stream_ns = `STREAM_NS;
   real test_ns   = `TEST_NS;
 
