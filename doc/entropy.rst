@@ -297,6 +297,12 @@ The models are flip-flops, and they make up most of the block. A model costs
 about 65 cells and the rest of a lane about 4,000, so each step of
 ``TREE_BITS`` or ``LANES`` moves the count by several thousand cells.
 
+Only the full configuration is built. The bench's blocks, stalls, short,
+carry, stream_reset and test_mode runs also passed, with the bench's
+parameters edited to match, on five others. Their ``LANES``, ``TREE_BITS``
+and ``CONTEXT_BITS`` were 1, 8, 0 and 2, 7, 0 and 4, 5, 2 and 3, 6, 3 and
+5, 8, 1.
+
 10 Floorplan
 ============
 
