@@ -53,4 +53,4 @@ reason = "each domain reset is asserted at any time and released through the syn
 [[crossing]]
 scheme = "static"
 from   = ["test_mode"]
-reason = "test_mode is set before any clock runs and held for the whole session"
+reason = "test_mode is set before any clock runs and changes only while both resets are asserted"
