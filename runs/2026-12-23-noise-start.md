@@ -51,15 +51,15 @@ them; scene WNS and TNS are the timer's.
 
 Each endpoint's move, either way, is counted in the table below by size.
 
-| Scene | Setup up to 1 ps | 1 to 3 | 3 to 6 | 6 to 12 | over 12 | Hold over 5 ps |
+| Scene | Setup 0.01 to 1 ps | 1 to 3 | 3 to 6 | 6 to 12 | over 12 | Hold over 5 ps |
 |---|---:|---:|---:|---:|---:|---:|
 | func/slow | 2,841 | 2,925 | 1,850 | 952 | 247 | 104 |
 | func/fast | 4,202 | 2,678 | 1,240 | 498 | 174 | 21 |
 | test/slow | 2,740 | 2,938 | 1,926 | 1,003 | 208 | 126 |
 | test/fast | 4,136 | 2,795 | 1,211 | 479 | 174 | 21 |
 
-Endpoints that the file does not name (1,401 to 3,600 a scene of 9,242)
-moved by 0.01 ps or less. Of the 1,197 func/slow endpoints within 120 ps of
+The file names 8,792 to 8,815 of the 9,242 endpoints in each scene; the
+others moved by 0.01 ps or less. Of the 1,197 func/slow endpoints within 120 ps of
 setup slack, 14 moved by more than 12 ps.
 
 ## 3 Against the fifth run's own no-edit reroute
