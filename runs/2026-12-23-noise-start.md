@@ -49,9 +49,10 @@ them; scene WNS and TNS are the timer's.
 | test/slow | 28.9 | 17.2 | 99.2 | 86.4 | 0, 0 |
 | test/fast | 22.9 | 6.9 | 632.6 | 632.1 | 0, 0 |
 
-Each endpoint's move, either way, is counted in the table below by size.
+Each endpoint that the file names is counted in the table below by the size
+of its move, either way.
 
-| Scene | Setup 0.01 to 1 ps | 1 to 3 | 3 to 6 | 6 to 12 | over 12 | Hold over 5 ps |
+| Scene | Setup up to 1 ps | 1 to 3 | 3 to 6 | 6 to 12 | over 12 | Hold over 5 ps |
 |---|---:|---:|---:|---:|---:|---:|
 | func/slow | 2,841 | 2,925 | 1,850 | 952 | 247 | 104 |
 | func/fast | 4,202 | 2,678 | 1,240 | 498 | 174 | 21 |
