@@ -2680,10 +2680,13 @@ fn recover(
             (round_session(), Err(Failure::session(String::new())))
         };
         let round_eco = round_eco?;
+
+        // A session beside another adds only the time by which it outlasts it
         let round_noise = match round_noise {
             Ok((noise, noise_times)) => {
-                times.routing += noise_times.routing;
-                times.extraction += noise_times.extraction;
+                times.routing += (noise_times.routing - round_eco.routing_seconds()).max(0.0);
+                times.extraction +=
+                    (noise_times.extraction - round_eco.number("seconds_extract")).max(0.0);
                 Some(noise)
             }
             Err(failure) if beside => return Err(failure),
@@ -2764,11 +2767,13 @@ fn recover(
                 let mut noise_times = Times::default();
                 noise_run(&mut noise_times).map(|noise| (noise, noise_times))
             });
+            let before = (times.routing, times.extraction);
             let replayed = replay(times);
+            let (routed, extracted) = (times.routing - before.0, times.extraction - before.1);
             let noise = match beside.join() {
                 Ok(result) => result.map(|(noise, noise_times)| {
-                    times.routing += noise_times.routing;
-                    times.extraction += noise_times.extraction;
+                    times.routing += (noise_times.routing - routed).max(0.0);
+                    times.extraction += (noise_times.extraction - extracted).max(0.0);
                     noise
                 }),
                 Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
