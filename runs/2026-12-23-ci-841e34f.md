@@ -25,7 +25,7 @@ session's 463 and 336 s beside it, against 202 and 173 s for the round's
 route and repair on the idle machine of the earlier record
 (`runs/2026-12-23-ci-2619362.md`). The summary of this commit read its own
 work as 0 s, because both sessions' routing was subtracted from one wall
-time; commit after it counts a session beside another only for the time by
+time; commit 0e0efd8 counts a session beside another only for the time by
 which it outlasts it.
 
 An earlier clean clone of 2b82a44, with the round's no-edit reroute on by
