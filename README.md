@@ -95,9 +95,14 @@ Every full-size result is rebuilt from committed files by
 
 which runs the stock flow on the full-size image pipeline (`make
 start-full`), judges the start with signoff, builds and judges the baseline
-(the stock tool's own post-route recovery), runs reclaim (`make
-reclaim-full`), judges its result and measures the reroute noise. Stages
-are rerun only when the content of their inputs changes.
+(the stock tool's own post-route recovery), measures each endpoint's
+reroute noise on the start (`make noise-start-full`, `reclaim noise`), runs
+reclaim (`make reclaim-full`), judges its result and its own no-edit
+reroute with signoff and prints the bars (`make bars-full`), runs the
+flow's KLayout deck on the whole die of the start and of the result (`make
+drc-die-full`), and builds the start with LVT and with SLVT named first
+for the Vt-order comparison (`make vt-order-full`). Stages are rerun only
+when the content of their inputs changes.
 
 ## Commands
 
@@ -107,6 +112,7 @@ are rerun only when the content of their inputs changes.
 | `reclaim run SETTINGS` | the whole job |
 | `reclaim replay SETTINGS CHANGES OUT` | applies a change list to a fresh copy of the start |
 | `reclaim replay --no-edits SETTINGS CHANGES OUT` | reroutes the same nets with no edit, for the noise |
+| `reclaim noise SETTINGS OUT` | reroutes every net that a run may reroute with no edit, for each endpoint's guard |
 | `reclaim report FOLDER` | prints the summary of a run |
 
 The settings file is described in section 2 of the datasheet, and
@@ -120,6 +126,16 @@ convolution stages over twelve fakeram7_256x32 line buffers and a test mode
 that runs every register on one test clock. Its flow is in
 `flow/imgpipe`, its sign-off configuration in `signoff/`, and its run
 records in `runs/`.
+
+The image pipeline with a fourth processing stage (`rtl/imgpipe4`,
+[doc/imgpipe4.rst](doc/imgpipe4.rst)) is the same RTL with `STAGES = 4`
+and sixteen line buffers, built by `flow/imgpipe4`, which reuses the first
+block's settings, hooks and SDCs. The entropy coder (`rtl/entropy`,
+[doc/entropy.rst](doc/entropy.rst)) is an adaptive binary range coder in
+three lanes, with a stream and a coding clock crossed by Gray-pointer
+FIFOs, built by `flow/entropy`. Both go through the stock flow with
+`scripts/block_start.sh`. Neither start is built to the end or frozen yet
+(known issue 17).
 
 ## Known issues
 
