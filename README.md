@@ -236,11 +236,13 @@ Each open item below is listed with its reason.
    route model joins a rebuilt tree's sinks in another order than the
    router, so on the reduced block the estimate was optimistic by up to
    18 ps on the endpoints of two trees (`runs/2026-12-22-estimate.md`).
-9. **Hold pad test.** `spec_hold_pad::padded_endpoint_keeps_the_guard_as_its_floor`
-   fails: the pad is made and the floor raised, but the queue then offers
-   the cell its next option after one is declined, and the test wants none.
-   The datasheet (section 14.3) does not say which is meant. Listed in
-   `tests/known_misses.tsv`.
+9. **Replay holds the session's own protected set.** A run hands its ECO
+   sessions the tool's list of protected nets (`protected_nets.txt`), while
+   `reclaim replay` lets the ECO session find the clock, SRAM-pin and
+   dont_touch nets itself. A clock-network net that the timer reaches but
+   that the database does not mark as a clock would be held in the run and
+   not in a replay. The fifth run's replay gave the same database by
+   canonical dump, so no such net was seen.
 10. **Back-off gaps.** Opens are not counted in the routing check; illegal
    placement and a moved protected wire fail a round but get no
    nearest-edit back-off; a wire's place is taken as the box of its net's
@@ -251,9 +253,10 @@ Each open item below is listed with its reason.
     has the same pins and obstructions, so a swap moves no wire. A library
     whose siblings differ would make a round fail on a moved protected
     wire, and nothing refuses such a swap before it is proposed.
-12. **TNS noise allowance.** A scene's TNS may fall by what a fall of the
-    measured noise at every endpoint could cost. The requirement does not
-    fix this figure; the rule is the project's own.
+12. **Noise from one sample.** Each scene's WNS and TNS allowance and each
+    endpoint's noise come from one no-edit reroute, as the size of its move
+    either way (datasheet, section 17.1). A second reroute of the same nets
+    could move them differently, and its spread was not measured.
 13. **CI time.** A clean-clone run of commit eb5d4a6 with the reduced
     start cached took 28 minutes against the 20-minute aim: crate tests
     5.8 minutes beside the end-to-end run's 16 minutes (passes, one round
@@ -276,9 +279,19 @@ Each open item below is listed with its reason.
     does not show; the other orders were not built at full size.
 16. **Bench mutants.** Signoff's mutants check passes with eight surviving
     RTL mutants (reset and constant faults in control registers) that the
-    bench does not catch.
-17. **Entropy coder and the image pipeline with one more stage.** Not
-    started.
+    image pipeline's bench does not catch, and with three in the entropy
+    coder's.
+17. **Entropy coder and the image pipeline with one more stage.** Both
+    blocks are written, with their benches passing, and have been taken
+    through the stock flow to global routing only (four and three cores,
+    beside the full-size reclaim run). The four-stage image pipeline
+    synthesizes to 60,494 cells with buffers and ties aside and floorplans
+    at 64.9%; at global routing the flow's own timing still misses the
+    unchanged 800 ps processing clock by 67 ps. The entropy coder
+    synthesizes to 24,534 cells and floorplans at 64.9%
+    (`runs/2026-12-23-imgpipe4-floorplan.md`,
+    `runs/2026-12-23-entropy-size.md`). Neither start is routed, judged by
+    signoff or frozen, so reclaim has not run on either.
 18. **Guards below the measured noise.** A run is made again with its
     guards raised to the measured reroute noise only where it falls back
     (datasheet, section 13.1), since a final replay that passed was judged
