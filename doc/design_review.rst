@@ -222,6 +222,69 @@ table below.
 | 5 ps of hold headroom.                 |          | tree.                                    |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
+1.1 Test blocks of the second release
+-------------------------------------
+
+The entropy coder and the four-stage image pipeline were reviewed in the
+same way once their RTL, benches, SDCs and floorplans were written and
+before their starts were routed. The reviewer worked rates, buffer depths,
+crossings, resets and budgets through them, and timed the flow's own
+databases after the clock tree (entropy coder) and at global routing
+(four-stage image pipeline). The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 40 30
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Four-stage image pipeline: the test-mode register read runs from
+       ``reg_addr`` (500 ps budget on the test clock) through a 45-gate
+       priority chain of the coefficient read into ``reg_rdata``, and misses
+       setup by 91 ps at the slow corner. With negative slack the stock power
+       recovery stops early (576 resizes against 3,025 on the first block), so
+       the start would not be the stock flow's best.
+     - high
+     - Not yet made. The coefficient read is to become a balanced mux under a
+       parameter that the four-stage block sets, so that the first block's
+       frozen netlist stays as it is. The budget and the test period are
+       limits and are not eased.
+     - the four-stage start's record (not built yet)
+   * - Four-stage image pipeline: the func/SS slack that its datasheet expects
+       (40 to 80 ps) is unconfirmed, at 42 ps at global routing with repair
+       spent on the path above.
+     - medium
+     - Checked again once the read is fixed.
+     - the four-stage start's record
+   * - Four-stage image pipeline: 60,494 cells at synthesis, beyond the tool's
+       45,000-cell target size.
+     - low
+     - Recorded. The requirements name this block larger than the first.
+     - doc/imgpipe4.rst
+   * - Entropy coder: its datasheet's rate rule is false for runs of 0xFF.
+       148-byte blocks of 0xFF hold ``s_ready`` low on 26% of the stream
+       cycles, because each lane's pending 0xFF run is released at the flush
+       and the three runs share one output.
+     - medium
+     - Not yet made. The flush releases are to queue behind the run, and the
+       bench is to gain a rate run.
+     - a bench rate run (not written yet)
+   * - Entropy coder: repair after the clock tree ends at 79 ps, and the
+       stock power recovery gives back about 30 ps, which leaves about 49 ps
+       against the 47.5 ps floor of 5% of 950 ps.
+     - medium
+     - ``SETUP_SLACK_MARGIN`` is to be raised to about 100 ps before its start
+       is built and frozen.
+     - the entropy coder's start record (not built yet)
+   * - Entropy coder: its datasheet's allowance for wires and the clock tree
+       (75 to 115 ps) is below the 155 ps that the clock-tree log shows, and
+       it names RVT libraries where synthesis used all three flavors.
+     - low
+     - The derivation is to be made again from the measured figures.
+     - doc/entropy.rst
+
 2 Tests and records
 ===================
 
