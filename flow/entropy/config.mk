@@ -62,9 +62,10 @@ export ENTROPY_DIE_MARGIN   = 2.16
 export PRE_FLOORPLAN_TCL = $(ENTROPY_FLOW)/floorplan.tcl
 
 # The power recovery at global route gives up about 30 ps of the slack that
-# repair leaves, so 80 ps of margin ends at 5 to 10% of the coding period
-# after routing.
-export SETUP_SLACK_MARGIN ?= 80
+# repair leaves. Repair after the clock tree reached 79 ps with an 80 ps
+# margin, which would end near 49 ps against the 47.5 ps floor of 5% of the
+# coding period, so the margin is 100 ps.
+export SETUP_SLACK_MARGIN ?= 100
 export HOLD_SLACK_MARGIN  ?= 10
 
 # Global-route estimates fall short of the extracted slew on long nets, so
