@@ -335,6 +335,14 @@ tool/tests/spec_tree_limits.rs         three repeaters before a sink with 80 ps 
 tool/tests/spec_final_noise.rs         a setup miss that no edit caused is accepted within the
                                        measured noise and refused beyond it, and a new hold miss is
                                        never accepted
+tool/tests/spec_noise_allowance.rs     a scene's WNS and TNS may fall by the size of their no-edit
+                                       move and an endpoint by the size of its own, at the 0.01 ps
+                                       boundary, and a new slew violation is never accepted
+tool/tests/spec_endpoint_guards.rs     noise_endpoints.tsv and its refusals, each endpoint's guard
+                                       and floors from its own move, guards.below_noise, the rerun
+                                       rule per endpoint, hold pads to the own guard, reclaim noise
+tool/tests/spec_revert_escalation.rs   a repeated miss reverts 1, 2, 4 edits, one miss in two scenes
+                                       goes once, and registers on shared clock nets are culprits
 tool/tests/spec_hold_pad.rs            a hold endpoint at +1 ps with a 5 ps guard is padded to 5 ps
                                        before the first route, and its spending floor is raised
 tool/tests/spec_drc_backoff.rs         a short beside an inserted buffer reverts that edit, and a
@@ -354,5 +362,11 @@ runs/2026-12-22-full-fourth-run.md     no-edit reroute noise per scene against t
                                        the first pass of a full-size run judged by signoff
 runs/2026-12-23-full-fifth-run.md      the full-size run judged by signoff, protected wires
                                        unchanged and DRC against the start
+runs/2026-12-23-noise-start.md         the no-edit reroute of every net a run may reroute, and how
+                                       far it bounds a run's own no-edit reroute
+runs/2026-12-23-full-sixth-run.md      the full-size run with guards per endpoint and the final
+                                       noise allowance of each scene
+runs/2026-12-23-vt-order-full.md       the full-size start with SLVT first, judged by signoff
+runs/2026-12-23-ci-841e34f.md          CI with the round's no-edit reroute beside it
 runs/2026-12-22-ci-eb5d4a6.md          CI's time by part, with the cache held
 =====================================  ============================================================

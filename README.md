@@ -25,28 +25,34 @@ the results.
 Figures below come from the runs recorded in `runs/`, each of which names
 its commit and start. reclaim is judged on what signoff finds in a fresh
 process. This revision's figures were made between commits 354e64d and
-the commit that added this text; the full-size figures come from the
-fifth run (`runs/2026-12-23-full-fifth-run.md`), made with the binary and
-scripts of commit 1dc4e2d.
+the commit that added this text. The delivered full-size result is the
+fifth run's (`runs/2026-12-23-full-fifth-run.md`, binary and scripts of
+commit 1dc4e2d). The sixth run (`runs/2026-12-23-full-sixth-run.md`,
+commit 46318b3), with guards per endpoint and the final judgement by each
+scene's own no-edit move, reached -43.2% in its final replay but did not
+deliver.
 
 | Item | State |
 |---|---|
 | Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
-| Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, and the full-size passes took 31 minutes (`runs/2026-12-22-full-third-run.md`) |
+| Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets; the sixth run's passes took 44.5 minutes on a loaded machine and kept 10,355 lines (`runs/2026-12-23-full-sixth-run.md`) |
 | ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the delivered replay's repair took 42 markers to 0 after one retry (`runs/2026-12-23-full-fifth-run.md`) |
-| Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; exercised on gcd and the reduced block, and at full size, where the one repair backed off two buffer groups and its replay passed |
+| Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; each scene's WNS and TNS may fall by the size of their own no-edit move and each endpoint by the size of its own (datasheet, section 17.1); the no-edit session runs after the replay's route where memory requires; exercised on gcd, the reduced block and at full size |
+| Guards per endpoint, `reclaim noise` | built, tested; at full size from a no-edit reroute of 54,223 nets (`runs/2026-12-23-noise-start.md`) |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
-| Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`) |
+| Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`); at full size SLVT first leaks 88% more and misses the setup window, and LVT first is not finished (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | delivered in 2 h 44 min with exit code 0: passes, round 1, back-off, final replay beside the no-edit reroute, one repair and its replay (`runs/2026-12-23-full-fifth-run.md`) |
+| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
-| Bars at full size | every bar of the requirements met on the delivered result |
-| Entropy coder and the second image pipeline netlist | not started |
+| Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
+| Whole-die DRC by the flow's deck | script and comparison built (`make drc-die-full`); not run to the end (known issue 20) |
+| User guide | [doc/user_guide.rst](doc/user_guide.rst) |
+| Entropy coder and the image pipeline with a fourth stage | written, benches pass, through the stock flow to global routing; not routed, judged or frozen (known issue 17) |
 
 On the reduced image pipeline start of commit 354e64d's flow inputs
 (17,633 instances at 800 ps), a run with one round, the ECO session of
@@ -141,21 +147,19 @@ FIFOs, built by `flow/entropy`. Both go through the stock flow with
 
 Each open item below is listed with its reason.
 
-1. **Full-size run time and its one repair.** The fifth run delivered its
-   result in 2 hours 44 minutes (`runs/2026-12-23-full-fifth-run.md`):
-   passes 37 minutes, round 1 33, the start's no-edit count 18, the final
-   replay beside the no-edit reroute 41, and the one repair with its
-   replay 33. The final replay failed on 5 new slew misses per mode, up to
-   345 ps against 320 ps, on two nets whose two-repeater wire chains the
-   buffer trees had removed. The same removal gave 15.0 fF of load in round
-   1 and 18.9 fF in the final replay, because two ECO routes of a 100 um net
-   differed by 26%, while the passes keep slew 16 ps (5% of the limit)
-   below the limit until the slew noise is measured (45.7 ps at SS). The
-   repair backed off both groups. Earlier runs did not deliver: the
-   first stopped when round 1's ECO session passed its one-hour limit, the
-   second inside the cell options, the third on 65 markers that its repair
-   could not take, and the fourth was stopped by hand in the second pass
-   that its rerun rule then required (known issue 18).
+1. **Full-size run time and its repair.** The fifth run delivered its
+   result in 2 hours 44 minutes (`runs/2026-12-23-full-fifth-run.md`). The
+   sixth did not deliver (`runs/2026-12-23-full-sixth-run.md`): its final
+   replay failed on two new slew pins and two markers, its repair backed
+   those off, and the repaired replay failed on twelve test-mode
+   register-read endpoints that its reroute moved 0.2 to 0.7 ps further
+   than the one no-edit reroute of the first list had moved them. A
+   repaired replay is judged against the noise measured for the list
+   before the repair; judging it against a no-edit reroute of its own
+   list is the next change. Each phase took longer in the sixth run, on a
+   machine shared with two stock flows: passes 44.5 minutes, round 1 65,
+   the start's own marker count 22, final replay 34, the no-edit reroute
+   after it 25, the repair and its replay 36.
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -171,39 +175,35 @@ Each open item below is listed with its reason.
    `tests/known_misses.tsv`. Not holding the wires (`route.hold = none`)
    leaves no marker but changed 16 clock and SRAM-pin wires on the reduced
    list, which the requirements forbid.
-3. **DRT-1231 costs a session.** On the reduced start of the present flow
-   inputs the detailed route of some lists stops with no access point on the
-   RESETN pin of an unchanged register. The session now exits with code 3,
-   and reclaim reads the pin from the log and runs the session again with
-   its net rerouted, which routed clean (`runs/2026-12-22-drt1231-retry.md`).
-   The first session is lost, about ten minutes on the reduced block. Why
-   the pin loses its access point was not traced. The repair session now
-   clears the stored pin access (its route crashed on it, seen on gcd) and
-   has a retry of its own: at full size it stopped on `_57622_/A`, a
-   resized XNOR2x1 with its A pin on M2, in every repair of an edited list
-   in the fourth and fifth runs, and the retry routed past it each time.
-   Its route stops after six iterations, since at full size the
-   stubborn-tiles pass outgrew the memory, and it runs with the
-   highest out-of-memory score so that it, not a round's session, is
-   killed. In the fifth run the repairs took 76 markers to 44 in round 1
-   and 42 to 0 in the final replay and its repaired replay. The retry
-   inside the round's session (`eco.tcl` reading `repair.log`) is
-   exercised only by the full-size run; the gcd tests drive
-   `repair.tcl` directly.
+3. **DRT-1231 costs a session.** The detailed route of some lists stops
+   with no access point on a pin, on the reduced block on the RESETN pin of
+   an unchanged register. The session exits with code 3, and reclaim reads
+   the pin from the log and runs the session again with its net rerouted
+   (`runs/2026-12-22-drt1231-retry.md`). The repair session has a retry of
+   its own, and at full size every repair of an edited list in the
+   fourth, fifth and sixth runs stopped once on one pin and routed past it
+   in the retry, which costs 4 to 5 minutes each time. Why the pin loses
+   its access point was not traced. The repair runs with the highest
+   out-of-memory score so that it, not a round's session, is killed.
 4. **ECO route time.** Each incremental detailed route covers the whole
-   die in every pass: 12 to 15 minutes on four to six cores for the reduced
-   block, and an hour on eight cores at full size in the first run, 15
-   to 20 minutes on twelve threads in the third to fifth. The repair
-   adds a second route where it runs (10 minutes on the reduced block, 15
-   at full size), and a round whose result has markers also needs the
-   start's own count from a no-edit session (18 minutes at full size).
-5. **Passes at full size.** The revert loop now asks the workers for the
-   endpoints and the touched pins only, and times each batch in full once
-   at its end. The full-size passes took 31 minutes against more than 2.6
-   hours (`runs/2026-12-22-full-third-run.md`), but the loop still reverts
-   one edit per missing endpoint an iteration (175 reverts over 24
-   batches); reverting several culprits at once for a miss that persists
-   is not built.
+   die in every pass: 12 to 15 minutes on four to six cores for the
+   reduced block, and 12 to 30 minutes on twelve threads at full size in
+   the third to sixth runs, depending on the load. The repair adds a
+   second route (10 to 21 minutes at full size), and a round whose result
+   has markers also needs the start's own count from a no-edit session
+   (18 to 22 minutes). With guards per endpoint, `reclaim noise` adds one
+   reroute of every net per start (44 minutes at full size, cached by the
+   content of its inputs).
+5. **Own work at full size.** The aim is under 20 minutes of the tool's
+   own work a round. The passes took 37 minutes in the fifth run and 44.5
+   in the sixth (on a loaded machine), most of it waiting on the workers'
+   timing. A profile of the fifth run found six batches (875 s, about
+   53,600 nW of estimated savings) reverted whole on a miss outside every
+   data cone, from register swaps on a shared clock net, or on a slack
+   exactly 0.01 ps under its floor; both causes are fixed, and the revert
+   loop now doubles its reverts for a repeated miss. The sixth run kept
+   10,355 lines in 23 batches against 8,580 in 26. The summary now gives
+   own work by phase. The aim is not met.
 6. **Start's own slew misses drift.** The full-size start has 4 pins at
    up to 330.7 ps against the 320 ps slew limit at SS, all on the net
    `u_proc.g_stage[1].u_stage.access_data[29]`, repaired by the stock flow
@@ -257,26 +257,22 @@ Each open item below is listed with its reason.
     endpoint's noise come from one no-edit reroute, as the size of its move
     either way (datasheet, section 17.1). A second reroute of the same nets
     could move them differently, and its spread was not measured.
-13. **CI time.** A clean-clone run of commit eb5d4a6 with the reduced
-    start cached took 28 minutes against the 20-minute aim: crate tests
-    5.8 minutes beside the end-to-end run's 16 minutes (passes, one round
-    with its repair, the final replay beside the no-edit reroute), then
-    replay 6.7, sign-off 2.9 and planted faults 5.2 minutes
-    (`runs/2026-12-22-ci-eb5d4a6.md`). Clean-clone runs of af974d5,
-    409914e and 88a8e05 took 26, 29 and 32 minutes beside the full-size run
-    (`runs/2026-12-22-ci-repair.md`). Commit 2619362 runs the planted
-    faults beside the end-to-end run. Its clean-clone runs took 21.2
-    minutes beside the full-size run's passes and 27.5 minutes on an idle
-    machine, the difference lying in the ECO routes' times
-    (`runs/2026-12-23-ci-2619362.md`). A cold cache adds about 13 minutes
-    for the reduced start on four cores.
-14. **Release record.** The review table's release record is the fifth
-    run's record (`runs/2026-12-23-full-fifth-run.md`). Signoff's drc, lvs
-    and antenna checks on that result are given there with what they found.
-15. **Vt order at full size.** The order was measured on the reduced block
-    only. On the full block with RVT first the stock repair left the
-    registers in SL (19.7% of the leakage), which the reduced comparison
-    does not show; the other orders were not built at full size.
+13. **CI time.** Clean-clone runs took 21 and 27.5 minutes for commit
+    2619362 (`runs/2026-12-23-ci-2619362.md`), and 33.4 minutes for 841e34f
+    on a machine shared with a full-size run and two stock flows
+    (`runs/2026-12-23-ci-841e34f.md`). The reduced block's no-edit reroute
+    now runs beside its round (`run.round_noise`), which takes one route
+    and repair session off the end of the end-to-end run when its round
+    passes. CI on an idle machine was not measured after that change, so
+    the 20-minute aim is not shown to be met.
+14. **Release record.** No release run of `make results` from a clean clone
+    with an empty build folder has been made. The review table's release
+    record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
+15. **Vt order at full size.** The SLVT-first start leaks 88% more than the
+    frozen RVT-first start and ends at 4.8% setup slack
+    (`runs/2026-12-23-vt-order-full.md`). The LVT-first start was killed
+    twice by the kernel in detailed routing while the full-size reclaim
+    run routed beside it, so it is not judged yet.
 16. **Bench mutants.** Signoff's mutants check passes with eight surviving
     RTL mutants (reset and constant faults in control registers) that the
     image pipeline's bench does not catch, and with three in the entropy
@@ -291,21 +287,39 @@ Each open item below is listed with its reason.
     synthesizes to 24,534 cells and floorplans at 64.9%
     (`runs/2026-12-23-imgpipe4-floorplan.md`,
     `runs/2026-12-23-entropy-size.md`). Neither start is routed, judged by
-    signoff or frozen, so reclaim has not run on either.
-18. **Guards below the measured noise.** A run is made again with its
-    guards raised to the measured reroute noise only where it falls back
-    (datasheet, section 13.1), since a final replay that passed was judged
-    with that noise and is what a replay of its list makes. At full size the
-    no-edit reroute moved one endpoint's setup slack by 23.2 ps and hold by
-    11.7 ps (endpoints far from their floors; no scene's WNS moved by more
-    than 3.9 ps in the fourth run), against guards of 12 and 5 ps, so the
-    delivered run used guards below its noise, which the review's fix for
-    noise asks to be no smaller. A second pass of the fourth run with the
-    guards at the noise kept 4,352 of 8,041 lines. Its lines save 35,760 nW
-    against 67,030 nW by Liberty's state-averaged leakage, which puts it
-    near a 16% cut, short of the 20% bar. Guards per endpoint, from each
-    endpoint's measured loss, are not built.
+    signoff or frozen, so reclaim has not run on either. A review of both
+    (the design review's section 1.1) found the four-stage block's
+    test-mode register read 91 ps short at the slow corner, which stops the
+    stock power recovery early, and the entropy coder's setup margin too
+    small and its datasheet's rate rule false for runs of 0xFF; the
+    entropy coder's margin is now 100 ps, and the rest is open.
+18. **Guards and the measured noise.** Each endpoint's guards are the
+    larger of the common guards (12 and 5 ps) and its own move in a no-edit
+    reroute of every net that a run may reroute (`reclaim noise`,
+    `runs/2026-12-23-noise-start.md`). That reroute does not bound each
+    endpoint's move in a run's own no-edit reroute: against the fifth
+    run's, 169 func/SS endpoint figures moved further than their guard, by
+    up to 11.2 ps. The run reports such endpoints (`guards.below_noise`)
+    and, as before, runs again only where it fell back, although the plan
+    asks for a repeat whenever a guard proves below the noise, because a
+    final replay that passed was judged with its own measured noise and a
+    repeat costs a whole run. With these guards the sixth run's final
+    replay cut 43.2%, against about 16% estimated for a common guard at the
+    largest noise.
 19. **Resize floor.** Resizes that save less than `options.resize_floor`
     (0.1 nW at TT in both settings files) are not offered, because a resize
     reroutes every net of its cell. On the first full-size list the 2,718
     resizes within one Vt saved 0.1% of the leakage.
+20. **Whole-die DRC.** `scripts/drc_die.sh` runs the flow's KLayout deck as
+    its drc target does, and `scripts/drc_compare.py` compares the
+    result's markers with the start's by rule and shape. On the whole die
+    of the full-size start the deck had not passed its gate spacing rules
+    after 40 minutes in its own hierarchical mode, and a flat copy in 10 um
+    tiles spent as long on the rule that sizes gates by 1 mm. Neither run
+    was kept, because a full-size reclaim run needed the memory, so no
+    whole-die marker count exists for the start or a result. signoff's drc,
+    on 40 of the 196 windows, passed the fifth run's result.
+21. **Repaired replay and its noise.** The one repair of a failed final
+    replay is judged against the no-edit reroute of the list before the
+    repair, although its reroute moves the same endpoints anew; in the
+    sixth run that made twelve misses of 0.2 to 0.7 ps (known issue 1).
