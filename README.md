@@ -263,8 +263,9 @@ Each open item below is listed with its reason.
     (`runs/2026-12-23-ci-841e34f.md`). The reduced block's no-edit reroute
     now runs beside its round (`run.round_noise`), which takes one route
     and repair session off the end of the end-to-end run when its round
-    passes. CI on an idle machine was not measured after that change, so
-    the 20-minute aim is not shown to be met.
+    passes. A clean clone of 7d750bd then passed in 19.2 minutes with a
+    stock flow and a DRC run sharing the machine, under the 20-minute aim;
+    an idle machine was not measured.
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).

@@ -32,3 +32,13 @@ An earlier clean clone of 2b82a44, with the round's no-edit reroute on by
 default, failed the unit part: 23 scripted specification tests that count
 each session saw the extra session. The reroute beside the round was then
 put behind the `run.round_noise` setting, off by default.
+
+## A run of 7d750bd
+
+A clean clone of 7d750bd (the same code with the accounting of 0e0efd8)
+passed every part in 19.2 minutes, after the full-size run had been
+stopped, with a stock flow and a whole-die DRC sharing the machine:
+
+| Part | frozen | unit | tcl | start | e2e | replay | protected | signoff | faults | whole |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| Time (s) | 0 | 460 | 135 | 1 | 721 | 429 | 0 | 112 | 386 | 1,153 |

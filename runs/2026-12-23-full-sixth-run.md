@@ -93,3 +93,14 @@ protected-wire dump and a replay of the list were not run on either
 database. The own-work figures per phase that the summary now gives were
 added after this binary (commit 0e0efd8 and the one before it), so they are
 taken here from the log.
+
+## 5 The repaired replay, judged by signoff
+
+The repaired replay's database (9,850 lines) was judged afterwards on
+timing, power and placement: standard-cell leakage at TT 88,404.0 nW
+(-43.2%), cell area 7,226.36 um2 against 7,339.83, no slew pin over its
+limit that the start's are not, no hold violation, placement passed. Setup
+WNS was 51.4, 370.7, 102.2 and 635.5 ps at func/SS, func/FF, test/SS and
+test/FF, against the start's 49.9, 371.2, 104.6 and 636.0 ps; signoff's
+no-edit moves were 0.1, 2.0, 2.5 and 0.0 ps, so test/FF's 0.5 ps fall is
+beyond its measured move as well. Routing and equivalence were not run.
