@@ -911,7 +911,7 @@ start/                                  the start's dumps
 batches/                                bodies, partial SPEF and dumps of each verification batch
 rounds/round_N/                         each ECO round's list, its ECO outputs, timing and back-off
 final/, repair/, fallback/              the final replay, its one repair and the fall-back, when run
-noise/                                  the no-edit reroute of the final list, with its timing
+noise/                                  the no-edit reroute of the final list, or of the repaired one where its replay passed
 rerun/                                  the run again with raised guards, when the noise passed them and the run fell back
 logs/                                   worker and OpenROAD session logs
 ======================================  ==============================================================
@@ -1433,8 +1433,21 @@ the endpoint.
 
 A final replay that fails is repaired once. Its misses are backed off as in
 section 16, the accepted setup endpoints excepted, and a hold miss that no
-edit caused gets a delay buffer. The rebuilt list is replayed and judged
-again with the noise already measured. If that replay fails too, the tool
+edit caused gets a delay buffer. The rebuilt list reroutes other nets than
+the final list, and its route moves the same endpoints anew, so the noise
+measured for the final list does not serve it. The rebuilt list is replayed,
+and its own nets are rerouted with no edit on a fresh copy of the start,
+beside the replay or after its ECO session as for the final replay
+(section 17). The replay is judged by the checks of section 17, with the
+allowances of section 17.1 taken from that second no-edit reroute. The
+measured slew and load noise of both reroutes count (the larger of each).
+Where the repaired replay passes, its no-edit reroute is the run's measured
+noise: it is written to ``noise/``, ``noise.json`` and
+``noise_endpoints.tsv``, and the final list's no-edit reroute moves to
+``final/noise/``.
+
+Where the repaired replay fails too, the final list's reroute stays the
+run's measured noise, the second stays in ``repair/noise/``, and the tool
 delivers the last list whose round passed (section 16), which is the empty
 list (the start itself) at worst. It exits with code 1, declines the
 dropped edits with reason ``final_replay`` and reports the endpoints that
