@@ -133,7 +133,8 @@ proc holds {when} {
 
 # effect  SESSION WHEN SCENE PIN FIELD DELTA
 # drc     SESSION WHEN X Y            (marker centre in um)
-# SESSION is a glob on start, round_N, final, noise, repair, fallback
+# SESSION is a glob on start, round_N, final, noise, repair, repair_noise,
+# fallback
 proc rules {} {
   set rows {}
   set path [file join $::case rules.tsv]
@@ -149,8 +150,14 @@ proc rules {} {
   return $rows
 }
 
+# The no-edit reroute of a repaired list (repair/noise/) is repair_noise and
+# the final list's is noise, also where it lies in final/noise/. Note that
+# [rf]* matches repair_noise too, whose database holds no edits.
 proc session_of {out} {
-  foreach {pattern name} {*/rounds/round_* round *final/* final *noise/* noise
+  foreach {pattern name} {*/rounds/round_* round
+                          */repair/noise repair_noise */repair/noise/* repair_noise
+                          */final/noise noise */final/noise/* noise
+                          *final/* final *noise/* noise
                           *repair/* repair *fallback/* fallback} {
     if {[string match $pattern $out]} {
       if {$name eq "round"} {
