@@ -25,6 +25,7 @@ pub enum Reason {
     DontUse,
     ResizeFloor,
     SetupFloor,
+    RerouteFloor,
     HoldFloor,
     Slew,
     Cap,
@@ -40,7 +41,7 @@ pub enum Reason {
 }
 
 impl Reason {
-    pub const ALL: [Reason; 22] = [
+    pub const ALL: [Reason; 23] = [
         Reason::DontTouch,
         Reason::Clock,
         Reason::MacroNet,
@@ -51,6 +52,7 @@ impl Reason {
         Reason::DontUse,
         Reason::ResizeFloor,
         Reason::SetupFloor,
+        Reason::RerouteFloor,
         Reason::HoldFloor,
         Reason::Slew,
         Reason::Cap,
@@ -77,6 +79,7 @@ impl Reason {
             Reason::DontUse => "dont_use",
             Reason::ResizeFloor => "resize_floor",
             Reason::SetupFloor => "setup_floor",
+            Reason::RerouteFloor => "reroute_floor",
             Reason::HoldFloor => "hold_floor",
             Reason::Slew => "slew",
             Reason::Cap => "cap",

@@ -673,17 +673,30 @@ impl Floors {
     // Endpoints whose measured noise passed their guard, and the largest
     // excess, ps
     pub fn below_noise(&self, measured: &Noise) -> (usize, f64) {
+        self.below_any_noise(&[measured])
+    }
+
+    // As below_noise, with each endpoint's largest move over several reroutes
+    pub fn below_any_noise(&self, measured: &[&Noise]) -> (usize, f64) {
         let mut count = 0;
         let mut worst: f64 = 0.0;
         for floors in &self.scenes {
-            let Some(row) = measured.scene(&floors.scene.name()) else {
-                continue;
-            };
-            for (pin, &(setup, hold)) in &row.moves {
+            let mut largest: HashMap<&str, (f64, f64)> = HashMap::new();
+            for noise in measured {
+                let Some(row) = noise.scene(&floors.scene.name()) else {
+                    continue;
+                };
+                for (pin, &(setup, hold)) in &row.moves {
+                    let entry = largest.entry(pin.as_str()).or_insert((0.0, 0.0));
+                    entry.0 = entry.0.max(setup.abs());
+                    entry.1 = entry.1.max(hold.abs());
+                }
+            }
+            for (pin, (setup, hold)) in largest {
                 let Some(f) = floors.endpoints.get(pin) else {
                     continue;
                 };
-                let excess = (setup.abs() - f.setup_guard).max(hold.abs() - f.hold_guard);
+                let excess = (setup - f.setup_guard).max(hold - f.hold_guard);
                 if excess > TOLERANCE + ROUNDING {
                     count += 1;
                     worst = worst.max(excess);

@@ -1330,6 +1330,29 @@ impl Pass {
 
 // Where a line puts or takes away a cell, for blame by DRC markers; None
 // for a line that moves no cell.
+// Nets of the design that the ECO route of a line destroys and routes again
+fn rerouted_nets(design: &Design, line: &EditLine) -> Vec<usize> {
+    let named = |names: &[&String]| names.iter().filter_map(|n| design.net(n)).collect();
+    match &line.edit {
+        Edit::Swap { .. } => Vec::new(),
+        Edit::Resize { inst, .. } => design
+            .inst(inst)
+            .map(|i| {
+                graph::signal_pins(design, i)
+                    .map(|p| design.pin_net[p])
+                    .collect()
+            })
+            .unwrap_or_default(),
+        Edit::RemoveBuffer {
+            kept_net,
+            removed_net,
+            ..
+        } => named(&[kept_net, removed_net]),
+        Edit::InsertBuffer { driving_net, .. } => named(&[driving_net]),
+        Edit::Reroute { net } => named(&[net]),
+    }
+}
+
 fn line_place(design: &Design, line: &EditLine) -> Option<(i64, i64)> {
     match &line.edit {
         Edit::Resize { x, y, .. } | Edit::InsertBuffer { x, y, .. } => Some((*x, *y)),
@@ -1860,6 +1883,7 @@ impl State<'_> {
             }
             let (candidates, info, rows) = self.candidates(&pass, &est, round == 0);
             drop(est);
+            let candidates = self.reroute_floor(&pass, &graph, candidates);
             if let Pass::Trees = pass {
                 self.tree_drivers = Some(candidates.iter().map(|c| c.label.clone()).collect());
             }
@@ -1950,6 +1974,36 @@ impl State<'_> {
             }
         }
         Ok(())
+    }
+
+    // An edit that reroutes a net on the paths of a setup endpoint that lies
+    // within its guard of its bar floor is declined. The reroute can move
+    // that endpoint by as much as its guard, and its spending floor, its
+    // start slack, leaves no room for the move.
+    fn reroute_floor(&mut self, pass: &Pass, graph: &Graph, candidates: Vec<Candidate>) -> Vec<Candidate> {
+        let timings: Vec<&SceneTiming> = self.timing.iter().collect();
+        let rooms = tree::reroute_rooms(graph, &self.floors, &timings);
+        let mut kept = Vec::new();
+        for candidate in candidates {
+            let worst = candidate
+                .lines
+                .iter()
+                .flat_map(|line| rerouted_nets(&self.design, line))
+                .flat_map(|net| self.design.nets[net].pins.iter().copied())
+                .map(|pin| (rooms[pin], pin))
+                .min_by(|a, b| a.0.total_cmp(&b.0));
+            match worst {
+                Some((room, pin)) if room < -floors::TOLERANCE => {
+                    self.declines.push(
+                        Decline::new(&candidate.label, &candidate.option, "reroute_floor")
+                            .at("-", format!("{} {:.3} ps below its reroute floor", graph.names[pin], -room)),
+                    );
+                    self.remember_decline(pass, &candidate.label, &candidate.option);
+                }
+                _ => kept.push(candidate),
+            }
+        }
+        kept
     }
 
     // Cells and nets that the list creates are free and play no role.
@@ -2291,6 +2345,8 @@ struct Recovered {
     declines: Vec<Decline>,
     rounds: u32,
     measured: Option<Noise>,
+    // the repaired list's no-edit reroute, where its replay failed
+    other_noise: Option<Noise>,
     acceptance: Acceptance,
 }
 
@@ -2437,8 +2493,10 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
                 "reclaim: measured noise passed the guards of {} endpoints and the run fell back; running again",
                 below.0
             );
-            if let (Some(e), Some(m)) = (endpoint_noise.as_mut(), measured.as_ref()) {
-                e.merge(&m.endpoint_noise());
+            if let Some(e) = endpoint_noise.as_mut() {
+                for m in measured.iter().chain(result.other_noise.iter()) {
+                    e.merge(&m.endpoint_noise());
+                }
             }
             noise = measured;
             work = folder.join("rerun");
@@ -2747,40 +2805,10 @@ fn recover(
     }
 
     // final replay on a fresh start, and the same nets rerouted with no edit
-    // The no-edit session runs beside the replay where the round's peak
-    // memory shows that both fit, and otherwise starts once the replay's ECO
-    // session has ended, beside its timing: at full size each session keeps
-    // about 14 GB after its route, and its repair takes as much again.
     let final_dir = folder.join("final");
     let noise_dir = folder.join("noise");
-    let noise_run = |times: &mut Times| -> Result<Option<Noise>> {
-        if list.lines.is_empty() {
-            return Ok(None);
-        }
-        measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some)
-    };
     let beside_route = sessions_fit_beside(last_round.as_deref(), state.start);
     let phase = times.begin();
-    let in_parallel = |times: &mut Times, replay: &dyn Fn(&mut Times) -> Result<(ChangeList, Eco, Vec<SceneTiming>)>| {
-        std::thread::scope(|scope| {
-            let beside = scope.spawn(|| {
-                let mut noise_times = Times::default();
-                noise_run(&mut noise_times).map(|noise| (noise, noise_times))
-            });
-            let before = (times.routing, times.extraction);
-            let replayed = replay(times);
-            let (routed, extracted) = (times.routing - before.0, times.extraction - before.1);
-            let noise = match beside.join() {
-                Ok(result) => result.map(|(noise, noise_times)| {
-                    times.routing += (noise_times.routing - routed).max(0.0);
-                    times.extraction += (noise_times.extraction - extracted).max(0.0);
-                    noise
-                }),
-                Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
-            };
-            (replayed, noise)
-        })
-    };
     eprintln!(
         "reclaim: final replay, with the no-edit reroute beside its {}",
         if beside_route { "route" } else { "timing" }
@@ -2793,23 +2821,21 @@ fn recover(
                     fs::rename(&from, &noise_dir).map_err(|e| io_error(&noise_dir, e))?;
                     Ok(Some(noise))
                 }
-                None => noise_run(times),
+                None if list.lines.is_empty() => Ok(None),
+                None => measure_noise(settings, &start_pairs, &list, &noise_dir, times).map(Some),
             };
             (Ok((judged_list, judged_eco, judged_timing)), noise)
         }
-        _ if beside_route => in_parallel(times, &|times: &mut Times| {
-            replay_and_time(settings, state.start, state.lib, &list, &final_dir, protected, times)
-        }),
-        _ => match replay_eco(settings, state.start, state.lib, &list, &final_dir, protected, times) {
-            Err(failure) => (Err(failure), Ok(None)),
-            Ok(session) => {
-                let session = std::cell::RefCell::new(Some(session));
-                in_parallel(times, &|_times: &mut Times| match session.borrow_mut().take() {
-                    Some(done) => time_eco(settings, &list, done, &final_dir),
-                    None => Err(Failure::session("the final replay was timed twice".to_string())),
-                })
-            }
-        },
+        _ => replay_beside_noise(
+            settings,
+            &start_pairs,
+            (state.start, state.lib),
+            &list,
+            (&final_dir, &noise_dir),
+            protected,
+            beside_route,
+            times,
+        ),
     };
     times.end("final replay and no-edit reroute", phase);
     let (mut delivered, mut final_eco, mut final_timing) = replayed?;
@@ -2823,9 +2849,13 @@ fn recover(
         state.floors.take_noise(&noise);
         measured = Some(noise);
     }
-    let judge_final =
-        |state: &State, eco_run: &Eco, timing: &[SceneTiming], issues: &RouteIssues| -> Verdict {
-            let noise = measured.as_ref().or(state.noise.as_ref());
+    let judge_final = |state: &State,
+                       eco_run: &Eco,
+                       timing: &[SceneTiming],
+                       issues: &RouteIssues,
+                       noise: Option<&Noise>|
+     -> Verdict {
+            let noise = noise.or(state.noise.as_ref());
             let mut verdict = judge_replay(
                 &state.floors,
                 timing,
@@ -2836,7 +2866,7 @@ fn recover(
             verdict
         };
     let final_issues = start_route.issues(settings, &final_eco, times)?;
-    let mut verdict = judge_final(&state, &final_eco, &final_timing, &final_issues);
+    let mut verdict = judge_final(&state, &final_eco, &final_timing, &final_issues, measured.as_ref());
     let mut status = Status::Passed;
     if !verdict.accepted.is_empty() {
         eprintln!(
@@ -2845,6 +2875,7 @@ fn recover(
         );
     }
 
+    let mut repair_noise: Option<Noise> = None;
     if !verdict.passes() && !delivered.lines.is_empty() {
         // one repair, then the replay again
         let phase = times.begin();
@@ -2865,22 +2896,46 @@ fn recover(
         repair_pool.quit()?;
         let mut repaired = false;
         if backed.list.lines != delivered.lines {
-            let (l, e, t) = replay_and_time(
+            // The rebuilt list reroutes other nets, so it is judged against
+            // a no-edit reroute of its own nets.
+            let repair_noise_dir = repair_dir.join("noise");
+            let beside = sessions_fit_beside(Some(&final_eco.out), state.start);
+            let (replayed, repair_noise_result) = replay_beside_noise(
                 settings,
-                state.start,
-                state.lib,
+                &start_pairs,
+                (state.start, state.lib),
                 &backed.list,
-                &repair_dir.join("replay"),
+                (&repair_dir.join("replay"), &repair_noise_dir),
                 protected,
+                beside,
                 times,
-            )?;
+            );
+            let (l, e, t) = replayed?;
+            repair_noise = repair_noise_result?;
+            if let Some(noise) = &repair_noise {
+                eprintln!(
+                    "reclaim: no-edit reroute of the repaired list's {} nets: noise {:.3} ps setup, {:.3} ps hold",
+                    noise.net_count, noise.setup, noise.hold
+                );
+                state.floors.take_noise(noise);
+            }
             let issues = start_route.issues(settings, &e, times)?;
-            let again = judge_final(&state, &e, &t, &issues);
+            let judging = repair_noise.as_ref().or(measured.as_ref());
+            let again = judge_final(&state, &e, &t, &issues, judging);
             if again.passes() {
                 delivered = l;
                 final_eco = e;
                 final_timing = t;
                 repaired = true;
+                if let Some(mut noise) = repair_noise.take() {
+                    if noise_dir.exists() {
+                        make_dir(&final_dir)?;
+                        let moved = final_dir.join("noise");
+                        fs::rename(&noise_dir, &moved).map_err(|e| io_error(&moved, e))?;
+                    }
+                    move_noise(&repair_noise_dir, &noise_dir, &mut noise)?;
+                    measured = Some(noise);
+                }
             } else {
                 verdict = again;
             }
@@ -2972,10 +3027,8 @@ fn recover(
                 || e.hold_guard > state.floors.guards.hold + floors::TOLERANCE
         })
         .count();
-    let below_noise = measured
-        .as_ref()
-        .map(|m| state.floors.below_noise(m))
-        .unwrap_or((0, 0.0));
+    let noises: Vec<&Noise> = measured.iter().chain(repair_noise.iter()).collect();
+    let below_noise = state.floors.below_any_noise(&noises);
     let acceptance = Acceptance {
         allowance: names.iter().cloned().zip(allow.scenes.iter().copied()).collect(),
         endpoints: accepted
@@ -2997,6 +3050,7 @@ fn recover(
         declines: state.declines,
         rounds,
         measured,
+        other_noise: repair_noise,
         acceptance,
     })
 }
@@ -3146,6 +3200,82 @@ fn time_eco(
     let timing = read_timings(&mut pool, dir, "replay")?;
     pool.quit()?;
     Ok((list.clone(), done, timing))
+}
+
+type Replayed = (ChangeList, Eco, Vec<SceneTiming>);
+
+// The replay of a list and the no-edit reroute of its nets. The no-edit
+// session runs beside the replay where memory allows, and otherwise starts
+// once the replay's ECO session has ended, beside its timing: at full size
+// each session keeps about 14 GB after its route, and its repair takes as
+// much again.
+#[allow(clippy::too_many_arguments)]
+fn replay_beside_noise(
+    settings: &Settings,
+    start_pairs: &[(Scene, SceneTiming)],
+    (start, lib): (&Design, &Library),
+    list: &ChangeList,
+    (replay_dir, noise_dir): (&Path, &Path),
+    protected: &Path,
+    beside_route: bool,
+    times: &mut Times,
+) -> (Result<Replayed>, Result<Option<Noise>>) {
+    let noise_run = |times: &mut Times| -> Result<Option<Noise>> {
+        if list.lines.is_empty() {
+            return Ok(None);
+        }
+        measure_noise(settings, start_pairs, list, noise_dir, times).map(Some)
+    };
+    let in_parallel = |times: &mut Times,
+                       replay: &dyn Fn(&mut Times) -> Result<Replayed>| {
+        std::thread::scope(|scope| {
+            let beside = scope.spawn(|| {
+                let mut noise_times = Times::default();
+                noise_run(&mut noise_times).map(|noise| (noise, noise_times))
+            });
+            let before = (times.routing, times.extraction);
+            let replayed = replay(times);
+            let (routed, extracted) = (times.routing - before.0, times.extraction - before.1);
+            let noise = match beside.join() {
+                Ok(result) => result.map(|(noise, noise_times)| {
+                    times.routing += (noise_times.routing - routed).max(0.0);
+                    times.extraction += (noise_times.extraction - extracted).max(0.0);
+                    noise
+                }),
+                Err(_) => Err(Failure::session("the no-edit reroute stopped".to_string())),
+            };
+            (replayed, noise)
+        })
+    };
+    if beside_route {
+        return in_parallel(times, &|times: &mut Times| {
+            replay_and_time(settings, start, lib, list, replay_dir, protected, times)
+        });
+    }
+    match replay_eco(settings, start, lib, list, replay_dir, protected, times) {
+        Err(failure) => (Err(failure), Ok(None)),
+        Ok(session) => {
+            let session = std::cell::RefCell::new(Some(session));
+            in_parallel(times, &|_times: &mut Times| match session.borrow_mut().take() {
+                Some(done) => time_eco(settings, list, done, replay_dir),
+                None => Err(Failure::session("the replay was timed twice".to_string())),
+            })
+        }
+    }
+}
+
+// Moves a no-edit reroute's folder, and the list path that its noise names
+fn move_noise(from: &Path, to: &Path, noise: &mut Noise) -> Result<()> {
+    fs::rename(from, to).map_err(|e| io_error(to, e))?;
+    noise.changes = to.join("changes.tsv").to_string_lossy().into_owned();
+    let file = to.join("noise.json");
+    let text = fs::read_to_string(&file).map_err(|e| io_error(&file, e))?;
+    let mut value: serde_json::Value = serde_json::from_str(&text)
+        .map_err(|e| Failure::session(format!("{}: {}", file.display(), e)))?;
+    if let Some(object) = value.as_object_mut() {
+        object.insert("changes".into(), noise.changes.clone().into());
+    }
+    write_file(&file, &(serde_json::to_string_pretty(&value).unwrap_or_default() + "\n"))
 }
 
 // ============================================================================

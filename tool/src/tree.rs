@@ -10,7 +10,7 @@ use std::time::Instant;
 use crate::estimate::{
     eval_arc, lookup, Check, Delta, Effect, Electric, Estimator, Rc, FAST, SLOW,
 };
-use crate::floors::{Floors, SPEND_MARGIN, TOLERANCE};
+use crate::floors::{EndFloor, Floors, SPEND_MARGIN, TOLERANCE};
 use crate::graph::{is_live, EdgeKind, Graph};
 use crate::model::{Arc, ArcKind, CellKind, Corner, Edit, EditLine, PinDir, SceneTiming, Sense};
 use crate::protect::{Decline, Patterns, Protection, Role};
@@ -143,48 +143,65 @@ pub struct TreeResult {
 // the endpoints in its fan-out cone, least over the scenes, never below
 // zero. `timings` follow the order of the floors.
 pub fn headrooms(graph: &Graph, floors: &Floors, timings: &[&SceneTiming]) -> Vec<Headroom> {
+    let setup = least_room(graph, floors, timings, false, |f| f.setup_spend);
+    let hold = least_room(graph, floors, timings, true, |f| f.hold_spend);
+    setup
+        .into_iter()
+        .zip(hold)
+        .map(|(setup, hold)| Headroom {
+            setup: setup.max(0.0),
+            hold: hold.max(0.0),
+        })
+        .collect()
+}
+
+// Setup room of every pin above the reroute floors, the bar floor plus the
+// guard of each endpoint in its fan-out cone, least over the scenes. It is
+// negative on the paths of an endpoint that starts within its guard of its
+// bar floor.
+pub fn reroute_rooms(graph: &Graph, floors: &Floors, timings: &[&SceneTiming]) -> Vec<f64> {
+    least_room(graph, floors, timings, false, |f| {
+        f.setup_bar.map(|bar| bar + f.setup_guard)
+    })
+}
+
+// A pin's slack less the highest floor among the endpoints in its fan-out
+// cone, least over the scenes; infinite where no floor applies.
+fn least_room(
+    graph: &Graph,
+    floors: &Floors,
+    timings: &[&SceneTiming],
+    hold: bool,
+    floor_of: impl Fn(&EndFloor) -> Option<f64>,
+) -> Vec<f64> {
     let n = graph.names.len();
-    let mut result = vec![Headroom::OPEN; n];
+    let mut result = vec![f64::INFINITY; n];
     for (s, scene) in floors.scenes.iter().enumerate() {
         let Some(timing) = timings.get(s) else {
             continue;
         };
-        for hold in [false, true] {
-            let mut highest = vec![f64::NEG_INFINITY; n];
-            for (pin, floor) in &scene.endpoints {
-                let value = if hold {
-                    floor.hold_spend
-                } else {
-                    floor.setup_spend
-                };
-                if let (Some(p), Some(v)) = (graph.pin(pin), value) {
-                    highest[p] = highest[p].max(v);
+        let mut highest = vec![f64::NEG_INFINITY; n];
+        for (pin, floor) in &scene.endpoints {
+            if let (Some(p), Some(v)) = (graph.pin(pin), floor_of(floor)) {
+                highest[p] = highest[p].max(v);
+            }
+        }
+        for &v in graph.order.iter().rev() {
+            for e in graph.live_fanout(v) {
+                if e.kind != EdgeKind::Launch {
+                    highest[v] = highest[v].max(highest[e.to]);
                 }
             }
-            for &v in graph.order.iter().rev() {
-                for e in graph.live_fanout(v) {
-                    if e.kind != EdgeKind::Launch {
-                        highest[v] = highest[v].max(highest[e.to]);
-                    }
-                }
-            }
-            for (p, name) in graph.names.iter().enumerate() {
-                let slack =
-                    timing
-                        .pins
-                        .get(name)
-                        .and_then(|t| if hold { t.hold_slack } else { t.setup_slack });
-                let (Some(slack), true) = (slack, highest[p].is_finite()) else {
-                    continue;
-                };
-                let room = (slack - highest[p]).max(0.0);
-                let slot = if hold {
-                    &mut result[p].hold
-                } else {
-                    &mut result[p].setup
-                };
-                *slot = slot.min(room);
-            }
+        }
+        for (p, name) in graph.names.iter().enumerate() {
+            let slack = timing
+                .pins
+                .get(name)
+                .and_then(|t| if hold { t.hold_slack } else { t.setup_slack });
+            let (Some(slack), true) = (slack, highest[p].is_finite()) else {
+                continue;
+            };
+            result[p] = result[p].min(slack - highest[p]);
         }
     }
     result
