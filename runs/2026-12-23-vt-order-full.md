@@ -52,11 +52,43 @@ routing twice, and both times the kernel killed the router for memory
 while the full-size reclaim run routed beside it (signal 9 after 55 and 24
 minutes, 15.9 and 11.8 GB). At global routing the flow's own figures were
 like the other two orders' (no negative slack; power recovery resized 26
-cells against 38 and 47). It is to be routed again on a quieter machine.
+cells against 38 and 47). The third attempt finished (section 2).
 
-## 2 Choice
+## 2 LVT first
 
-Of the two orders judged at full size, RVT first leaks least by far and
-alone lands in the setup window, so the frozen start stays. The LVT-first
-start, which the reduced block put 24% above RVT first, is still to be
-judged before the comparison is complete.
+The LVT-first start was routed to the end on a third attempt (route stage
+2,053 s on six cores, finish 123 s) and judged afterwards by signoff 1.6d in
+a fresh process on timing, power, placement, routing and electrical, in the
+same way (`build/signoff/imgpipe-vt-LVT`, 11 checks passed). Roles come
+from `scripts/roles.tcl` on its own database. Its figures against the
+frozen start are given in the table below.
+
+| Figure | RVT LVT SLVT (frozen) | LVT RVT SLVT |
+|---|---:|---:|
+| Standard-cell leakage at TT (nW) | 155,611 | 156,438 |
+| Against RVT first | | +0.5% |
+| of it R / L / SL | 3.2% / 1.7% / 95.0% | 2.2% / 11.5% / 86.2% |
+| Registers (nW) | 30,581 | 33,226 |
+| Clock network (nW) | 2,202 | 4,941 |
+| func/SS setup WNS (ps) | 49.9 (6.2% of 800) | 49.0 (6.1%) |
+| func/FF setup WNS (ps) | 371.2 | 361.8 |
+| test/SS setup WNS (ps) | 104.6 | 112.7 |
+| test/FF setup WNS (ps) | 636.0 | 613.4 |
+| Worst hold func/SS, func/FF (ps) | 33.1, 5.3 | 37.2, 7.5 |
+| Slew misses at SS | 4 pins | 0 |
+| Cell area (um2) | 7,339.83 | 7,275.55 |
+
+With LVT named first the stock repair left 11.5% of the leakage in LVT,
+but the rest of the logic and half of the registers still went to SLVT,
+and the total is 827 nW (0.5%) above the frozen start's. Both land in the
+setup window and close hold. The LVT-first start has no slew miss, where
+the frozen start keeps 4 pins on one net.
+
+## 3 Choice
+
+The start is the order with the least standard-cell leakage at TT that
+lands in the 5 to 10% setup window and closes hold. RVT first leaks least
+of the three orders at full size (LVT first +0.5%, SLVT first +88.1%, the
+last outside the window), so the frozen start stays and no start is built
+again. The margin to LVT first is small, and the frozen start's 4 slew
+pins, which the LVT-first start does not have, are no part of the rule.
