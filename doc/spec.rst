@@ -729,7 +729,7 @@ no_option          no sibling master that is smaller, slower or of a higher Vt
 dont_use           every option is on the dont_use list
 resize_floor       every option is a resize that saves less than ``options.resize_floor``
 setup_floor        the estimate or the timer takes an endpoint below its setup spending floor
-reroute_floor      it reroutes a net on the paths of a setup endpoint within its guard of its bar floor (section 13.4)
+reroute_floor      it reroutes a net in the fan-in cone of a setup endpoint within its guard of its bar floor (section 13.4)
 hold_floor         the same for hold
 slew               a pin would pass its slew floor
 cap                a pin would pass its capacitance floor
@@ -1031,16 +1031,17 @@ declined with reason ``area``.
 13.4 Setup endpoints inside the guard
 -------------------------------------
 
-A setup endpoint whose start slack lies less than its guard above its bar
-floor has its start slack as its spending floor, so the steps never spend
-its slack, but a reroute of a net on its paths still moves it by up to its
-guard and can take it below the bar floor. No edit may therefore reroute
-such a net. Each endpoint has a reroute floor, its setup bar floor plus its
-setup guard, and a pin's reroute room is its setup slack less the highest
-reroute floor among the endpoints in its fan-out cone, least over the
-scenes. An edit is declined with reason ``reroute_floor`` where any pin of
-a net that it reroutes has a reroute room below zero. The nets that a line
-reroutes are given in the table below.
+A setup endpoint whose start slack lies more than 0.01 ps (section 12) below
+its bar floor plus its setup guard has its start slack as its spending floor, so the steps never
+take it lower, but a reroute of a net on its paths still moves it by up to
+its guard and can take it below the bar floor. Any path into it may also
+be spent later down to that start slack, so a net with slack to spare when
+it is judged can stand on a critical path once the list is complete. No
+edit may therefore reroute a net that has a pin in the fan-in cone of such
+an endpoint in any scene, whatever the net's own slack. The cone is taken
+on the design as it stands before each batch, back to the launching
+registers and the input ports. The nets that a line reroutes are given in
+the table below.
 
 =================  ==============================================================
 Line               Nets rerouted
@@ -1048,15 +1049,19 @@ Line               Nets rerouted
 ``swap``           none, since every Vt sibling has the same pins
 ``resize``         every signal net of the cell
 ``remove_buffer``  the kept net and the removed net
-``insert_buffer``  the driving net (the new net does not exist before the edit)
+``insert_buffer``  the driving net, whose loads include those of the new net
 ``reroute``        the named net
 =================  ==============================================================
 
-Where an endpoint's start slack is at least its reroute floor, the reroute
-floor equals its spending floor, so this rule adds nothing. Swaps stay
-open on every path, because the timer sees their whole effect. Hold needs
-no such rule, because hold endpoints inside their guard are padded up to
-it (section 17.2).
+A candidate that reroutes such a net is declined with reason
+``reroute_floor``, with the scene of the endpoint and, as detail, the net
+and the endpoint. Swaps stay open on every path, because the timer sees
+their whole effect. Hold pads (section 17.2) are exempt, because a hold
+endpoint inside its guard is padded before any route. The rule covers the
+nets that the list names. A reroute by the ECO session itself (nets that
+the router rips up, the retry of section 7.4, the repair of markers) and a
+change of coupling from a neighbouring wire can still move such an
+endpoint, and are judged by the reroute noise of section 17.1.
 
 14 Recovery steps and their order
 =================================

@@ -1976,34 +1976,76 @@ impl State<'_> {
         Ok(())
     }
 
-    // An edit that reroutes a net on the paths of a setup endpoint that lies
-    // within its guard of its bar floor is declined. The reroute can move
-    // that endpoint by as much as its guard, and its spending floor, its
-    // start slack, leaves no room for the move.
+    // An edit that reroutes a net in the fan-in cone of a setup endpoint
+    // that starts within its guard of its bar floor is declined, whatever
+    // the net's own slack. The steps may spend that cone down to the
+    // endpoint's start slack, and a reroute would then move the endpoint
+    // below its bar floor. Hold pads go first and are left to the timer.
     fn reroute_floor(&mut self, pass: &Pass, graph: &Graph, candidates: Vec<Candidate>) -> Vec<Candidate> {
-        let timings: Vec<&SceneTiming> = self.timing.iter().collect();
-        let rooms = tree::reroute_rooms(graph, &self.floors, &timings);
+        if matches!(pass, Pass::Pads) {
+            return candidates;
+        }
+        let owners = self.guarded_cones(graph);
         let mut kept = Vec::new();
         for candidate in candidates {
-            let worst = candidate
+            let reached = candidate
                 .lines
                 .iter()
                 .flat_map(|line| rerouted_nets(&self.design, line))
-                .flat_map(|net| self.design.nets[net].pins.iter().copied())
-                .map(|pin| (rooms[pin], pin))
-                .min_by(|a, b| a.0.total_cmp(&b.0));
-            match worst {
-                Some((room, pin)) if room < -floors::TOLERANCE => {
+                .find_map(|net| {
+                    self.design.nets[net]
+                        .pins
+                        .iter()
+                        .find_map(|&pin| owners[pin].map(|owner| (net, owner)))
+                });
+            match reached {
+                Some((net, (scene, endpoint))) => {
                     self.declines.push(
-                        Decline::new(&candidate.label, &candidate.option, "reroute_floor")
-                            .at("-", format!("{} {:.3} ps below its reroute floor", graph.names[pin], -room)),
+                        Decline::new(&candidate.label, &candidate.option, "reroute_floor").at(
+                            &self.floors.scenes[scene].scene.name(),
+                            format!("{} reaches {}", self.design.nets[net].name, graph.names[endpoint]),
+                        ),
                     );
                     self.remember_decline(pass, &candidate.label, &candidate.option);
                 }
-                _ => kept.push(candidate),
+                None => kept.push(candidate),
             }
         }
         kept
+    }
+
+    // Every pin in the fan-in cone of a setup endpoint that starts within
+    // its guard of its bar floor, with the first such endpoint and its scene
+    fn guarded_cones(&self, graph: &Graph) -> Vec<Option<(usize, usize)>> {
+        let mut owners: Vec<Option<(usize, usize)>> = vec![None; graph.names.len()];
+        for (s, scene) in self.floors.scenes.iter().enumerate() {
+            let mut inside: Vec<usize> = scene
+                .endpoints
+                .iter()
+                .filter(|(_, f)| {
+                    matches!((f.setup_start, f.setup_bar),
+                        (Some(start), Some(bar))
+                            if start < bar + f.setup_guard - floors::TOLERANCE - floors::ROUNDING)
+                })
+                .filter_map(|(name, _)| graph.pin(name))
+                .collect();
+            inside.sort_unstable();
+            for endpoint in inside {
+                let mut queue = vec![endpoint];
+                while let Some(pin) = queue.pop() {
+                    if owners[pin].is_some() {
+                        continue;
+                    }
+                    owners[pin] = Some((s, endpoint));
+                    for edge in graph.live_fanin(pin) {
+                        if edge.kind != graph::EdgeKind::Launch && owners[edge.from].is_none() {
+                            queue.push(edge.from);
+                        }
+                    }
+                }
+            }
+        }
+        owners
     }
 
     // Cells and nets that the list creates are free and play no role.
@@ -2482,13 +2524,22 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
                 );
             }
         }
+        // On a fall-back the repaired list's no-edit reroute counts as well
+        let largest = result.measured.as_ref().map(|m| {
+            let mut noise = m.clone();
+            if let Some(other) = &result.other_noise {
+                noise.setup = noise.setup.max(other.setup);
+                noise.hold = noise.hold.max(other.hold);
+            }
+            noise
+        });
         let again = if endpoint_noise.is_some() {
             result.status == Status::FellBack && below.0 > 0
         } else {
-            run_again(result.status, result.measured.as_ref(), guards)
+            run_again(result.status, largest.as_ref(), guards)
         };
         if again && work == folder {
-            let measured = result.measured.clone();
+            let measured = largest;
             eprintln!(
                 "reclaim: measured noise passed the guards of {} endpoints and the run fell back; running again",
                 below.0

@@ -155,16 +155,6 @@ pub fn headrooms(graph: &Graph, floors: &Floors, timings: &[&SceneTiming]) -> Ve
         .collect()
 }
 
-// Setup room of every pin above the reroute floors, the bar floor plus the
-// guard of each endpoint in its fan-out cone, least over the scenes. It is
-// negative on the paths of an endpoint that starts within its guard of its
-// bar floor.
-pub fn reroute_rooms(graph: &Graph, floors: &Floors, timings: &[&SceneTiming]) -> Vec<f64> {
-    least_room(graph, floors, timings, false, |f| {
-        f.setup_bar.map(|bar| bar + f.setup_guard)
-    })
-}
-
 // A pin's slack less the highest floor among the endpoints in its fan-out
 // cone, least over the scenes; infinite where no floor applies.
 fn least_room(
