@@ -18,6 +18,11 @@ mode are those of the image pipeline datasheet, sections 1 to 7, and every
 hierarchical name given there gains the prefix ``u_imgpipe.`` (for example
 ``u_imgpipe.u_regs.u_sync_frames``).
 
+The one source of its own besides the top is the register block
+(section 3). The design file lists ``rtl/imgpipe4/imgpipe_regs.sv`` in place
+of ``rtl/imgpipe/imgpipe_regs.sv``, with the same module name, parameters and
+ports, and every file of the first block stays as it was frozen.
+
 The stage count is set by a top of its own rather than by a parameter
 override in synthesis. The bench and sign-off then see the design under its
 own name with no parameter changed from outside, the netlist and build area
@@ -28,9 +33,9 @@ crossings work through such a prefix.
 2 Differences
 =============
 
-The figures that change with the fourth stage are listed in the table below.
-The first block's cell count and register count are those of its frozen
-start.
+The figures that change with the fourth stage and the register read are
+listed in the table below. The first block's cell count and register count
+are those of its frozen start.
 
 =============================  =======================  =======================
 Item                           imgpipe                  imgpipe4
@@ -40,12 +45,12 @@ SRAMs                          12                       16
 ``ID``                         0x353A                   0x453A
 ``CTRL`` bypass bits           [2:0]                    [3:0]
 Coefficient addresses          0x20 to 0x78             0x20 to 0x98
-Coefficient read               75-way                   100-way
+Coefficient read               75-way priority chain    100-way mux tree
 Cycles through the stages      34                       45
 Output FIFO round trip         about 37 ns, 16 words    about 46 ns, 19 words
-Cells (buffers, ties aside)    48,156                   60,494
+Cells (buffers, ties aside)    48,156                   95,665
 Registers                      7,054                    8,807
-Cell area at synthesis         6,842 um2                8,637 um2
+Cell area at synthesis         6,842 um2                11,938 um2
 =============================  =======================  =======================
 
 A word spends 11 processing cycles in each stage and one to enter, so the
@@ -53,7 +58,66 @@ round trip through the output FIFO grows by 9 ns. It holds 19 words at the
 full rate, and the 32-word output FIFO still sustains it, so ``OUT_ADDR_W``
 stays at 5. The coefficients of stage 3 lie at ``0x80 + WIN k + j``.
 
-3 Floorplan
+The cells grow far more than the fourth stage accounts for. The stock ABC
+area script recovers area only down to the delay of the slowest path in the
+flattened block, and with the priority chain that path was the register read,
+which let the stages be mapped for area. With the mux tree the slowest paths
+are the stages' own multipliers, and the stages are mapped for speed. With
+the chain the same block had 60,494 cells and 8,637 um2, and its processing
+clock had -167 ps of slow-corner setup slack on the floorplan database against
++225 ps now. The count is beyond the 90,000 cells that sign-off allows for the
+planned 60,000.
+
+3 Register read
+===============
+
+3.1 Structure
+-------------
+
+The registers, addresses and bus cycle are those of the image pipeline
+datasheet, sections 3.3 and 4. Only the decode and the read of the
+coefficients differ from the first block.
+
+The first block turns the address into an entry index,
+``((reg_addr - 0x20) >> 5) x 25 + reg_addr[4:0]``, compares it with every
+entry and picks the read data through one priority mux an entry. The path from
+``reg_addr`` therefore grows linearly with the number of coefficients. In
+imgpipe4 the address is split into a block (``reg_addr[7:5]``) and a tap
+(``reg_addr[4:0]``), and stage s lies in block s + 1. Each of the 8 x 32 slots
+holds its coefficient, or zero where none lies, and the read is a mux tree of
+five levels on the tap and three on the block. Its depth grows with the log of
+the slot count. The other readable registers lie in block 0, whose slots are
+all zero, so they are merged with the coefficient by an OR. The write enables
+decode the block and tap directly, without the index arithmetic.
+
+3.2 Timing budget
+-----------------
+
+In test mode the bus inputs arrive 500 ps after the mean clock arrival of the
+block, and the read must reach the ``reg_rdata`` register within the rest of
+the 2.0 ns test period. The budget at the slow corner is derived below.
+
+.. code-block:: text
+
+   test_clk period                          2,000.0 ps
+   reg_addr input delay                      -500.0 ps
+   setup uncertainty                          -20.0 ps
+   setup of DFFASRHQNx1_ASAP7_75t_R           -36.5 ps
+   logic, wires and clock offset            1,443.5 ps
+
+The register flops are clocked earlier than the mean arrival of the block,
+which takes a further share of the budget once the clock tree is built. The
+read logic of both structures, timed on the floorplan database with ideal
+clocks and without wires, is given in the table below.
+
+============================  =======================  ===========  ==========
+Read                          Cells, reg_addr to flop  Logic delay  Slack
+============================  =======================  ===========  ==========
+Priority chain, 100 entries   62                       894.9 ps     548.5 ps
+Mux tree, 256 slots           12                       370.4 ps     1,073.1 ps
+============================  =======================  ===========  ==========
+
+4 Floorplan
 ===========
 
 The SRAMs stand in two rows of eight along the core's top and bottom edges,
@@ -70,27 +134,27 @@ with ``n = 8``, ``w = 8.36 um``, ``H = 42.00 um`` and ``h = 2 um``:
 
    row width = 8 x 8.36 + 4 x 18                      = 138.88 um
    A_row     = (8 x 8.36 + 9 x 2) x (42 + 2)          = 3,734.7 um2
-   A_core    = 8,637.1 / 0.65 + 2 x 3,734.7           = 20,757 um2
+   A_core    = 11,938.2 / 0.65 + 2 x 3,734.7          = 25,836 um2
 
-The square core of 144.07 um is rounded to whole sites and rows. The
+The square core of 160.74 um is rounded to whole sites and rows. The
 results are given in the table below.
 
 =========================  ====================
 Quantity                   imgpipe4
 =========================  ====================
 Blocked area               7,469 um2
-Cell area (synthesis)      8,637 um2
-Core                       144.13 x 144.18 um
-Die                        148.45 x 148.50 um
-Core area outside SRAMs    13,311 um2
+Cell area (synthesis)      11,938 um2
+Core                       160.76 x 160.92 um
+Die                        165.08 x 165.24 um
+Core area outside SRAMs    18,400 um2
 Utilization                64.9%
 =========================  ====================
 
-The SRAM row fits the core with 5.2 um to spare at the right-hand end, where
-the back of the last SRAM faces 3.2 um of rows beyond its halo. Between the
-two SRAM rows lie 56.2 um of full-width rows.
+The SRAM row fits the core with 21.9 um to spare at the right-hand end,
+where the back of the last SRAM faces 19.9 um of rows beyond its halo. Between
+the two SRAM rows lie 73.0 um of full-width rows.
 
-4 Settings
+5 Settings
 ==========
 
 The flow takes every setting, hook and SDC of the first block by path, and
@@ -104,16 +168,16 @@ Setting                      imgpipe4                             Reason
 ``DESIGN_NAME``              ``imgpipe4``                         own top module, netlist and build area
 design file                  ``BLOCK_JSON`` (``IMGPIPE_JSON``)    set by the generic start script
 SRAMs a row                  8                                    follows from 16 SRAMs in ``IMGPIPE_SRAM_ROWS`` 2
-Planned cells (sign-off)     60,000                               the synthesized count of 60,494
+Planned cells (sign-off)     60,000                               the 60,494 cells synthesized with the chain
 Crossing names (sign-off)    prefix ``u_imgpipe.``                the wrapper's instance
 ===========================  ===================================  ==================================================
 
 The SDCs name only ports and clocks, so they apply unchanged. The test-mode
-budget of the register bus (500 ps of external delay on ``test_clk``) is
-kept, although the coefficient read behind it is now a 100-way mux in place
-of the 75-way mux for which the budget was set.
+budget of the register bus (500 ps of external delay on ``test_clk``) and the
+test period are kept. The budget was set for the first block's 75-way read,
+and the mux tree of section 3 holds the 100-way read within it.
 
-5 Expected timing
+6 Expected timing
 =================
 
 The processing clock stays at 800 ps, and slow-corner worst setup slack is
@@ -123,7 +187,13 @@ first block's start. Most paths on the processing clock lie inside a stage
 tree), and the fourth stage repeats that logic under the same setup margin
 and power recovery. The paths that span the block (the input FIFO's read
 side, the control that admits words into the first stage and the credit count
-from the output FIFO) run over a core that is 13% wider, which can cost a few
-picoseconds. The test-mode register bus is expected to lose some of the first
-start's 104.6 ps of test-mode setup slack to the wider read mux and the 25
-more write enables.
+from the output FIFO) run over a core that is 26% wider, which can cost a few
+picoseconds.
+
+The priority chain missed test-mode setup by 91 ps at global routing, where
+its floorplan slack of 548.5 ps had shrunk by about 640 ps to wires, the clock
+offset of the register flops and repair. The mux tree gains 524.6 ps of logic
+delay over the chain, so the register read is expected to pass at global
+routing with about 430 ps to spare if wires and the clock offset take the same
+share. The slowest path from ``reg_addr`` is then the coefficient write
+enable, with 1,043.4 ps of slack on the floorplan database.
