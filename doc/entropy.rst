@@ -244,32 +244,108 @@ change while both resets are asserted.
 8 Rates
 =======
 
+The rate is the number of bytes taken a stream cycle while the sender holds
+``s_valid`` high, which is the share of those cycles on which ``s_ready`` is
+high. It is given for blocks sent back to back with ``m_ready`` held high. A
+block of ``N`` bytes that its lanes code to ``C`` bytes in all is limited by
+the coding, by the output and by runs of 0xFF.
+
+8.1 Coding
+----------
+
 A lane codes one bit a coding cycle, so it takes 8 coding cycles a byte and
 the lanes together take ``LANES`` bytes every 8 coding cycles. The block keeps
 up with one byte per stream cycle while 8 coding periods are no longer than
 ``LANES`` stream periods. In the full configuration, at a coding period of
 0.95 ns and a stream period of 2.6 ns, this is 7.6 ns against 7.8 ns.
 
-Each block costs every lane 5 more coding cycles for its flush. A block of
-``N`` bytes therefore needs ``8 ceil(N / 3) + 5`` coding cycles of its busiest
-lane, against ``N`` stream cycles of input, and blocks of 148 bytes or more
-are taken at the full rate back to back. Shorter blocks hold ``s_ready`` low
-for a few cycles at their end, once the 8-word input FIFO is full.
+Each block costs every lane 5 more coding cycles for its flush, and the
+busiest lane can lose a few more at the end of a block while its flush
+releases wait for the output. The lanes keep up with a block when
+``8 ceil(N / 3) + 6`` coding periods are no longer than ``N`` stream periods,
+which in the full configuration holds for every block of 161 bytes or more.
+Without the extra cycle the limit would be 148 bytes, but blocks of one
+repeated byte lost up to 0.2% of the stream cycles at 148 bytes and 0.5% at
+160. Every byte value but 0xFF was taken at the full rate when repeated in
+blocks of each size from 161 to 175 bytes and of the sizes with the least
+margin up to 199. Shorter blocks hold ``s_ready`` low for a few cycles at
+their end, once the 8-word input FIFO is full.
+
+8.2 Output
+----------
 
 Coded bytes leave at one per stream cycle at most, which matches the input
-rate, so the block runs at the full rate while the coded stream is no longer
-than its input. Each lane adds 4 bytes a block (section 3.4), and bytes that
-code to more than 8 bits, as random data can, slow the input through the
-back-pressure below. A lane releases at most one byte a coding cycle, and the
-merge writes one a coding cycle into the output FIFO, taking the lanes in
-turn.
+rate. A lane releases at most one byte a coding cycle, and the merge writes
+one a coding cycle into the output FIFO, taking the lanes in turn. When the
+output falls behind, the output register and FIFO fill, the merge stops and
+the 4-byte queue of each lane fills. A lane's emitter then stops, and the
+lane itself stops once both of its job slots hold releases that are not yet
+written out. Its item buffer fills, the dealing stops at that lane and
+``s_ready`` falls once the input FIFO is full. This happens while ``m_ready``
+is held low and also while the coded stream is longer than its input, which
+then limits the rate to ``N / C``. Because each lane adds 4 bytes a block
+(section 3.4) and random bytes do not compress, random data is taken at this
+rate.
 
-When ``m_ready`` is held low, the output register and FIFO fill, the merge
-stops and the 4-byte queue of each lane fills. A lane's emitter then stops,
-and the lane itself stops once both of its job slots hold releases that are
-not yet written out. Its item buffer fills, the dealing stops at that lane and
-``s_ready`` falls once the input FIFO is full. A lane also stops while a long
-run of pending bytes is written out behind a carry, one byte a cycle.
+8.3 Runs of 0xFF
+----------------
+
+A run of 0xFF, which here means 0xFF bytes in a row among the bytes of one
+lane (every third byte of the block), holds back the lane's coded bytes until
+they can all leave at once. Every bit of the run is a 1, which keeps the
+upper part of the interval. The top end of the interval therefore stays near
+all ones while ``low`` climbs toward it, and the top byte of ``low`` is 0xFF
+at every renormalization, no byte settles, and nearly the whole coded
+block of the lane waits as one pending run (18 bytes a lane for a block of
+148 bytes of 0xFF, 80 for one of 8,192).
+
+The flush releases the run as a single job. The three lanes flush within a
+few coding cycles of each other, so their three runs share the one output and
+leave at one byte a stream cycle. Each lane stops once its run and the next
+release fill both of its job slots, and ``s_ready`` falls as in section 8.2.
+The coded bytes of the block therefore leave after its input instead of
+beside it, and a block of 0xFF takes 25 to 31 stream cycles fewer than
+``N + C``. At 148 bytes ``s_ready`` is low on 26% of the stream cycles, and at
+8,192 bytes on 2.8%. A run followed by other bytes in the same block is
+released where it ends, at about the same cost, and a run in one lane alone
+costs less, since the other lanes go on. Runs of up to 8 bytes a lane, set
+in text, were taken at the full rate in blocks of 161 bytes, but runs of 10
+already cost up to 4% of the stream cycles.
+
+8.4 Rate rule
+-------------
+
+The rule below holds for every input.
+
+- A block that the lanes keep up with (section 8.1), that codes to no more
+  bytes than it holds and that has no run of 0xFF is taken at the full rate,
+  and ``s_ready`` does not fall.
+- A block that codes to more bytes than it holds and has no run of 0xFF is
+  taken at ``N / C``. Measured over ten blocks the rate may lie up to 1% below
+  this, because of the coded bytes in flight at the two ends of the window.
+- Every block is taken at ``N / (N + C)`` or more, as if its coded bytes left
+  after its input.
+
+The bench's rate run (``+test=rate``) holds each class to this rule. The
+rates it measured, each over ten blocks after two that fill the pipeline
+(three blocks after two for 8,192 bytes), are listed in the table below with
+the floor that the rule sets.
+
+====================================  ======  ========  =======  ============  =======
+Data                                  N       C         Rate     s_ready low   Floor
+====================================  ======  ========  =======  ============  =======
+random bytes                          161     172.5     0.9339   6.6%          0.9240
+random bytes                          8,192   8,287.7   0.9885   1.2%          0.9786
+text                                  161     144.1     1.0000   0             1.0000
+bytes 60 to 67, one in 8 random       161     139.2     1.0000   0             1.0000
+0x00                                  161     80.0      1.0000   0             1.0000
+0x00 and 0xFF alternating             161     134.0     1.0000   0             1.0000
+0xFF                                  148     78.0      0.7382   26.2%         0.6549
+0xFF                                  161     80.0      0.7474   25.3%         0.6680
+0xFF                                  8,192   264.0     0.9722   2.8%          0.9688
+0xFF, then random for the last 1/3    161     129.4     0.7627   23.7%         0.5544
+0xFF every third byte, text between   161     122.0     0.8846   11.5%         0.5689
+====================================  ======  ========  =======  ============  =======
 
 9 Parameters
 ============
