@@ -251,6 +251,12 @@ module entropy_tb;
   longint plain_total = 0;
   longint coded_total = 0;
 
+  // The rate is taken over the last window_bytes bytes queued, counting the
+  // cycles on which one of them was offered and those on which it was taken.
+  int     window_bytes  = 0;
+  int     window_cycles = 0;
+  int     window_taken  = 0;
+
   // Byte i of a block belongs to lane i mod LANES.
   function automatic void queue_block(input bytes_t block);
     bytes_t share [SLOTS];
@@ -285,11 +291,16 @@ module entropy_tb;
   // A transfer is decided at a falling edge and happens at the next rising
   // edge, unless a reset is asserted in between (source_hit, sink_hit).
   initial begin
-    bit offered;
-    offered = 1'b0;
+    bit offered, in_window;
+    offered   = 1'b0;
+    in_window = 1'b0;
     forever begin
       @(negedge port_clk);
       port_cycles++;
+      if (in_window) begin
+        window_cycles++;
+        if (offered) window_taken++;
+      end
       if (offered && !source_hit) void'(sent_queue.pop_front());
       source_hit = 1'b0;
       if (source_stop) sent_queue.delete();
@@ -302,7 +313,8 @@ module entropy_tb;
         s_last  = 1'(random_word());
         s_data  = 8'(random_word());
       end
-      offered = s_valid && s_ready;
+      offered   = s_valid && s_ready;
+      in_window = s_valid && sent_queue.size() <= window_bytes;
     end
   end
 
@@ -375,7 +387,7 @@ module entropy_tb;
   // block contents
   // ==========================================================================
 
-  typedef enum {RANDOM, TEXT, SKEWED, RAMP, ZEROS, ONES, RUNS} flavour_t;
+  typedef enum {RANDOM, TEXT, SKEWED, RAMP, ZEROS, ONES, RUNS, ALTERNATE, ONES_FIRST, ONES_IN_LANE} flavour_t;
 
   function automatic bytes_t make_block(input int size, input flavour_t flavour);
     bytes_t block;
@@ -383,13 +395,16 @@ module entropy_tb;
     words = "the quick brown fox jumps over the lazy dog while a coder counts its bits ";
     for (int index = 0; index < size; index++)
       case (flavour)
-        RANDOM: block.push_back(8'(random_word()));
-        TEXT:   block.push_back(8'(words[random_range(0, 5) == 0 ? random_range(0, words.len() - 1) : index % words.len()]));
-        SKEWED: block.push_back(random_range(1, 8) == 1 ? 8'(random_word()) : 8'(random_range(60, 67)));
-        RAMP:   block.push_back(8'(index));
-        ZEROS:  block.push_back(8'h00);
-        ONES:   block.push_back(8'hff);
-        default: block.push_back(index % 97 < 70 ? 8'h55 : 8'(random_word()));
+        RANDOM:       block.push_back(8'(random_word()));
+        TEXT:         block.push_back(8'(words[random_range(0, 5) == 0 ? random_range(0, words.len() - 1) : index % words.len()]));
+        SKEWED:       block.push_back(random_range(1, 8) == 1 ? 8'(random_word()) : 8'(random_range(60, 67)));
+        RAMP:         block.push_back(8'(index));
+        ZEROS:        block.push_back(8'h00);
+        ONES:         block.push_back(8'hff);
+        ALTERNATE:    block.push_back(index % 2 == 0 ? 8'h00 : 8'hff);
+        ONES_FIRST:   block.push_back(index < size * 2 / 3 ? 8'hff : 8'(random_word()));
+        ONES_IN_LANE: block.push_back(index % LANES == 0 ? 8'hff : 8'(words[index % words.len()]));
+        default:      block.push_back(index % 97 < 70 ? 8'h55 : 8'(random_word()));
       endcase
     return block;
   endfunction
@@ -524,6 +539,60 @@ module entropy_tb;
     drain(40000);
   endtask
 
+  // Blocks go back to back with m_ready held high, and the first two fill the
+  // pipeline before the window opens. A block of N bytes coded to C bytes is
+  // held to the full rate when the lanes keep up, C <= N and no lane has a run
+  // of 0xFF, to 0.99 N/C when C > N and no lane has a run, and never to less
+  // than N / (N + C). The 1% covers the coded bytes in flight at the two ends
+  // of the window.
+  task automatic check_rate(input string name, input flavour_t flavour, input int size,
+                            input int count);
+    longint coded;
+    real    rate, coded_share, floor;
+    bit     ones_run, keeps_up, full;
+    coded = 0;
+    window_cycles = 0;
+    window_taken  = 0;
+    window_bytes  = (count - 2) * size;
+    for (int block = 0; block < count; block++) begin
+      send(size, flavour);
+      if (block >= 2)
+        for (int lane = 0; lane < LANES; lane++)
+          coded += coded_blocks[lane][coded_blocks[lane].size() - 1].size();
+    end
+    drain(100000);
+    window_bytes = 0;
+
+    coded_share = real'(coded) / real'(count - 2) / real'(size);
+    ones_run    = flavour inside {ONES, ONES_FIRST, ONES_IN_LANE};
+    keeps_up    = (8 * ((size + LANES - 1) / LANES) + 6) * code_ns <= size * stream_ns;
+    full        = keeps_up && !ones_run && coded_share <= 1.0;
+    floor       = 1.0 / (1.0 + coded_share);
+    if (!ones_run && coded_share > 1.0 && 0.99 / coded_share > floor) floor = 0.99 / coded_share;
+    if (full) floor = 1.0;
+    rate = window_cycles > 0 ? real'(window_taken) / real'(window_cycles) : 0.0;
+    $display("rate of %s, %0d bytes: %0.1f coded bytes a block, rate %0.4f, floor %0.4f",
+             name, size, coded_share * size, rate, floor);
+    if (window_taken != (count - 2) * size)
+      fail($sformatf("rate %s: window took %0d bytes of %0d", name, window_taken, (count - 2) * size));
+    if (rate < floor)
+      fail($sformatf("rate %s at %0d bytes: %0.4f below its floor of %0.4f", name, size, rate, floor));
+  endtask
+
+  task automatic test_rate();
+    check_rate("random",       RANDOM,       161,  12);
+    check_rate("random",       RANDOM,       8192, 5);
+    check_rate("text",         TEXT,         161,  12);
+    check_rate("skewed",       SKEWED,       161,  12);
+    check_rate("zeros",        ZEROS,        161,  12);
+    check_rate("alternate",    ALTERNATE,    161,  12);
+    check_rate("ones",         ONES,         148,  12);
+    check_rate("ones",         ONES,         161,  12);
+    check_rate("ones",         ONES,         8192, 5);
+    check_rate("ones_first",   ONES_FIRST,   161,  12);
+    check_rate("ones_in_lane", ONES_IN_LANE, 161,  12);
+  endtask
+
   // ==========================================================================
   // main
   // ==========================================================================
@@ -546,6 +615,7 @@ module entropy_tb;
       "stream_reset": reset_in_traffic(1'b0);
       "code_reset":   reset_in_traffic(1'b1);
       "test_mode":    test_scan_clock();
+      "rate":         test_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
