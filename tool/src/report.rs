@@ -2,6 +2,7 @@
 // report.rs : start report and run summary printing
 // ----------------------------------------------------------------------------
 
+use std::fs;
 use std::fmt::Write as _;
 use std::path::Path;
 
@@ -216,7 +217,13 @@ pub fn folder_text(folder: &Path) -> Result<String> {
         )));
     }
     let summary = summary::read(&file)?;
-    Ok(summary::to_text(&summary))
+
+    // The run appends its noise allowance and phase times to summary.txt,
+    // which summary.json alone does not render.
+    match fs::read_to_string(folder.join("summary.txt")) {
+        Ok(text) => Ok(text),
+        Err(_) => Ok(summary::to_text(&summary)),
+    }
 }
 
 // ============================================================================
