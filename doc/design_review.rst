@@ -18,8 +18,9 @@ five more cases. Each was judged against the plan as written, all five were
 found to hold, and they take the next five rows. A review of the release
 brought three more cases, on the final replay's noise allowance, the guards
 and the tree programme, and the review of their fixes before they were
-built brought seven, which take the last ten rows. Section numbers refer to
-the specification.
+built brought seven, which take the next ten rows. The repair's noise and
+the reroute floor, and the review of both before they were built, take the
+last seven rows. Section numbers refer to the specification.
 
 The findings, their fixes and the checks that cover them are listed in the
 table below.
@@ -221,6 +222,54 @@ table below.
 | case 28 arrives 9.1 ps sooner against  |          | check in all four scenes catches such a  |                                          |
 | 5 ps of hold headroom.                 |          | tree.                                    |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A failed final replay's repair is      | high     | The repaired list gets a no-edit reroute | tool/tests/spec_repair_noise.rs;         |
+| judged against the no-edit reroute of  |          | of its own nets, beside its replay or    | runs/2026-12-23-full-seventh-run.md      |
+| the list before the repair, although   |          | after its ECO session, and is judged by  |                                          |
+| its own route moves the same endpoints |          | it; on a pass it becomes the run's       |                                          |
+| anew. In the sixth run twelve test/SS  |          | measured noise (section 17.3).           |                                          |
+| register-read endpoints missed by 0.2  |          |                                          |                                          |
+| to 0.7 ps.                             |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Endpoints that start at their scene's  | high     | No edit reroutes a net in the fan-in     | tool/tests/spec_reroute_floor.rs;        |
+| WNS have their start slack as spending |          | cone of a setup endpoint that starts     | runs/2026-12-23-full-seventh-run.md      |
+| floor, but reroutes of side loads on   |          | within its guard of its bar floor; swaps |                                          |
+| their paths (a fan-out-11 rebuffered   |          | stay open (section 13.4).                |                                          |
+| net of the register read) moved them   |          |                                          |                                          |
+| by +4.7, -2.3 and -2.6 ps in three     |          |                                          |                                          |
+| routes of the sixth run.               |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of the first text of section    | high     | The rule is taken by fan-in cone,        | tool/tests/spec_reroute_floor.rs         |
+| 13.4: a net's room was judged before   |          | whatever a net's own slack, which also   |                                          |
+| the steps spent its path, so a tree    |          | ends the declines that floors of         |                                          |
+| kept at 120 ps on a side path into an  |          | endpoints outside their guard caused.    |                                          |
+| endpoint inside its guard could later  |          |                                          |                                          |
+| be spent to the endpoint's start slack |          |                                          |                                          |
+| and then rerouted below the bar floor. |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 13.4: nets that the  | medium   | Not held in the session. Section 13.4    | README known issues 21 and 22            |
+| ECO session reroutes itself (ripped    |          | says so, and such moves are judged by    |                                          |
+| nets, the DRT-1231 retry, the repair   |          | the reroute noise of section 17.1.       |                                          |
+| of markers), a change of coupling and  |          |                                          |                                          |
+| the back-off's delay buffers still     |          |                                          |                                          |
+| move endpoints inside their guard.     |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 17.3: the repair     | medium   | Not changed. With section 13.4 such an   | README known issue 21                    |
+| excepts setup endpoints accepted under |          | endpoint's cone carries no rerouted net  |                                          |
+| the first reroute, and the repaired    |          | of the list.                             |                                          |
+| replay is judged by the second, which  |          |                                          |                                          |
+| can then refuse what the repair was    |          |                                          |                                          |
+| never allowed to fix.                  |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 17.3: on a fall-     | medium   | Both reroutes count, each endpoint by    | not covered by a test                    |
+| back, guards.below_noise and the       |          | its larger move, and the common guards   |                                          |
+| rerun's raised guards took only the    |          | by the larger figures.                   |                                          |
+| final list's reroute.                  |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 17.3: the slew and   | low      | Kept, because the repair backed off      | README known issue 21                    |
+| load margins take the larger of two    |          | against the first reroute's margin. The  |                                          |
+| reroutes, which noise.json of the      |          | summary does not record the margin used. |                                          |
+| delivered result does not show.        |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 1.1 Test blocks of the second release
 -------------------------------------
@@ -247,11 +296,14 @@ databases after the clock tree (entropy coder) and at global routing
        recovery stops early (576 resizes against 3,025 on the first block), so
        the start would not be the stock flow's best.
      - high
-     - Not yet made. The coefficient read is to become a balanced mux under a
-       parameter that the four-stage block sets, so that the first block's
-       frozen netlist stays as it is. The budget and the test period are
-       limits and are not eased.
-     - the four-stage start's record (not built yet)
+     - The four-stage block has its own register block, whose read is a
+       mux tree on the address fields (12 cells against 62 on the path, 1,073
+       ps of slack at floorplan without wires), proved equal to the first
+       block's by Yosys. The first block's files are unchanged. The budget
+       and the test period are not eased. With the read no longer the
+       slowest path, the stock mapping sizes the multipliers for speed and
+       the block grows to 95,665 cells (README known issue 17).
+     - runs/2026-12-23-imgpipe4-read.md
    * - Four-stage image pipeline: the func/SS slack that its datasheet expects
        (40 to 80 ps) is unconfirmed, at 42 ps at global routing with repair
        spent on the path above.
@@ -268,9 +320,10 @@ databases after the clock tree (entropy coder) and at global routing
        cycles, because each lane's pending 0xFF run is released at the flush
        and the three runs share one output.
      - medium
-     - Not yet made. The flush releases are to queue behind the run, and the
-       bench is to gain a rate run.
-     - a bench rate run (not written yet)
+     - The RTL is kept, since its start was built from it. The datasheet's
+       rate rule now gives the 0xFF case and its cause with measured rates,
+       and the bench gained a rate run that fails below the rule.
+     - the bench's rate run (``+test=rate``)
    * - Entropy coder: repair after the clock tree ends at 79 ps, and the
        stock power recovery gives back about 30 ps, which leaves about 49 ps
        against the 47.5 ps floor of 5% of 950 ps.
