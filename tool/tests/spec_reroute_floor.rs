@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// spec_reroute_floor.rs : no reroute on the paths of a tight endpoint
+// spec_reroute_floor.rs : no reroute in the cone of a tight endpoint
 // ----------------------------------------------------------------------------
 
 mod common;
@@ -19,22 +19,21 @@ use common::{case, cases, edit_rows, read, reclaim, scratch, write, Exit, Proble
 //   in_w, pw, nW, ow, dw                              WNS of every scene
 //
 // pt, ot, ox, os, od, pl, ol, pw and ow are port buffers. dw starts at
-// 20 ps, so every setup bar floor is 20 ps, and with the 10 ps guard every
-// reroute floor is 30 ps. dx, ds, db and dl start at 150 ps. dt starts at
-// 40 ps unless a case moves its path. A smaller x or a faster s loads nT
-// less, and the removal of b2 moves od's 0.475 fF and 0.04 fF of wire onto
-// nT in place of b2's 0.550 fF, so no edit here slows dt's path and its
-// spending floor declines none of them.
+// 20 ps, so every setup bar floor is 20 ps, and with the 10 ps guard an
+// endpoint below 30 ps (less the 0.01 ps tolerance) is inside its guard.
+// dx, ds, db and dl start at 150 ps. dt starts at 40 ps unless a case moves
+// its path. dt's fan-in cone holds nI, nT, nB and nE, and no other net that
+// an edit here reroutes. A smaller x or a faster s loads nT less, and the
+// removal of b2 moves od's 0.475 fF and 0.04 fF of wire onto nT in place of
+// b2's 0.550 fF, so no edit here slows dt's path and its spending floor
+// declines none of them.
 
 const GUARDS: &str = "[guard]\nsetup = 10\nhold  = 5\n";
 
 // Keeps the repeaters out of the cell option tests.
 const FROZEN_REPEATERS: &str = "[protect]\ninstances = [\"b1\", \"b2\", \"b4\"]\n";
 
-// Pins of nT on dt's worst path, whose room is negative while dt is inside
-// its guard. x/A, s/A and b2/A lead to dx, ds and db only.
-const TIGHT_NT: [&str; 2] = ["t1/Y", "b1/A"];
-const TIGHT_NB: [&str; 2] = ["b1/Y", "t2/A"];
+const SCENES: [&str; 4] = ["func/slow", "func/fast", "test/slow", "test/fast"];
 
 const X_RESIZE: &str = "resize INVx2_ASAP7_75t_R";
 
@@ -194,25 +193,41 @@ impl Run {
     }
 }
 
-fn names_any(detail: &str, pins: &[&str]) -> bool {
-    pins.iter().any(|pin| detail.contains(pin))
+fn names(detail: &str, name: &str) -> bool {
+    detail
+        .split(|c: char| !(c.is_ascii_alphanumeric() || c == '_' || c == '/'))
+        .any(|word| word == name)
 }
 
-// The row of `object` and `option` declined with reroute_floor, whose detail
-// names one of `pins`.
-fn check_declined(run: &Run, object: &str, option: &str, pins: &[&str], problems: &mut Problems) {
+// The row of `object` and `option` declined with reroute_floor, whose
+// detail names one of `nets` and the endpoint dt, and whose scene is one of
+// `scenes`, those where dt starts inside its guard.
+fn check_declined(
+    run: &Run,
+    object: &str,
+    option: &str,
+    nets: &[&str],
+    scenes: &[&str],
+    problems: &mut Problems,
+) {
     let rows = run.rows_of(object);
     let found = rows
         .iter()
         .find(|row| row.len() == 5 && row[1] == option && row[2] == "reroute_floor");
-    match found {
-        None => problems.check(false, || {
+    let Some(row) = found else {
+        return problems.check(false, || {
             format!("{}: {} {} is not declined reroute_floor: {:?}", run.name, object, option, rows)
-        }),
-        Some(row) => problems.check(names_any(&row[4], pins), || {
-            format!("{}: the detail of {} names none of {:?}: {:?}", run.name, object, pins, row)
-        }),
-    }
+        });
+    };
+    problems.check(nets.iter().any(|net| names(&row[4], net)), || {
+        format!("{}: the detail of {} names none of the nets {:?}: {:?}", run.name, object, nets, row)
+    });
+    problems.check(names(&row[4], "dt"), || {
+        format!("{}: the detail of {} does not name the endpoint dt: {:?}", run.name, object, row)
+    });
+    problems.check(scenes.contains(&row[3].as_str()), || {
+        format!("{}: the scene of {} is not one of {:?}: {:?}", run.name, object, scenes, row)
+    });
 }
 
 fn check_resize_kept(run: &Run, problems: &mut Problems) {
@@ -226,20 +241,35 @@ fn check_resize_kept(run: &Run, problems: &mut Problems) {
     });
 }
 
+fn check_resize_declined(run: &Run, scenes: &[&str], problems: &mut Problems) {
+    check_declined(run, "x", X_RESIZE, &["nT"], scenes, problems);
+    problems.check(run.edits_of("resize", "x").is_empty(), || {
+        format!("x's resize is delivered:\n{}", run.context())
+    });
+}
+
 // ============================================================================
 // Resize
 // ============================================================================
 
-// dt at 25 ps: x's resize reroutes nT, whose driver t1/Y and load b1/A have
-// 25 - 30 = -5 ps of room.
+// dt at 25 ps lies 5 ps below 30 ps in every scene. x's resize reroutes nT,
+// whose driver t1/Y and load b1/A are in dt's fan-in cone.
 #[test]
 fn resize_on_a_net_toward_an_endpoint_inside_its_guard_is_declined() {
     let run = cell_options("resize_tight", "tight", "");
     let mut problems = Problems::default();
-    check_declined(&run, "x", X_RESIZE, &TIGHT_NT, &mut problems);
-    problems.check(run.edits_of("resize", "x").is_empty(), || {
-        format!("x's resize is delivered:\n{}", run.context())
-    });
+    check_resize_declined(&run, &SCENES, &mut problems);
+    problems.finish();
+}
+
+// nT's pins start at 150 ps and lead to dt at 25 ps. The net's own slack is
+// no defence, because later edits may spend any path of the cone down to
+// dt's start slack.
+#[test]
+fn resize_on_a_net_with_slack_to_spare_in_the_cone_is_declined() {
+    let run = cell_options("resize_spare", "spare", "");
+    let mut problems = Problems::default();
+    check_resize_declined(&run, &SCENES, &mut problems);
     problems.finish();
 }
 
@@ -251,7 +281,7 @@ fn same_resize_is_kept_above_the_reroute_floor() {
     problems.finish();
 }
 
-// dt at exactly 30 ps leaves a room of zero, which is not below zero.
+// dt at exactly 30 ps is at its bar floor plus its guard, not below it.
 #[test]
 fn resize_at_exactly_the_reroute_floor_is_kept() {
     let run = cell_options("resize_edge", "edge", "");
@@ -260,19 +290,17 @@ fn resize_at_exactly_the_reroute_floor_is_kept() {
     problems.finish();
 }
 
+// dt at 29.98 ps lies more than 0.01 ps below 30 ps.
 #[test]
 fn resize_002_ps_under_the_reroute_floor_is_declined() {
     let run = cell_options("resize_under", "under", "");
     let mut problems = Problems::default();
-    check_declined(&run, "x", X_RESIZE, &TIGHT_NT, &mut problems);
-    problems.check(run.edits_of("resize", "x").is_empty(), || {
-        format!("x's resize is delivered:\n{}", run.context())
-    });
+    check_resize_declined(&run, &SCENES, &mut problems);
     problems.finish();
 }
 
-// A slack within 0.01 ps of a floor meets it, so dt at 29.99 ps is taken to
-// meet its reroute floor.
+// dt at 29.99 ps lies no more than 0.01 ps below 30 ps, so it is not inside
+// its guard.
 #[test]
 fn resize_within_the_tolerance_of_the_reroute_floor_is_kept() {
     let run = cell_options("resize_tolerance", "tolerance", "");
@@ -306,15 +334,14 @@ fn swap_on_a_net_toward_an_endpoint_inside_its_guard_is_not_declined() {
 // ============================================================================
 
 // With run.trees = false each repeater is removed alone. b1's kept and
-// removed nets are both on dt's worst path, b2's kept net nT is, and b4's
-// nets lead to dl alone.
+// removed nets (nT and nB) are both in dt's fan-in cone, b2's kept net nT
+// is and its removed net nD is not, and b4's nets lead to dl alone.
 #[test]
 fn buffer_removal_toward_an_endpoint_inside_its_guard_is_declined() {
     let run = run("remove_tight", "tight", false, GUARDS);
     let mut problems = Problems::default();
-    let on_path: Vec<&str> = TIGHT_NT.iter().chain(TIGHT_NB.iter()).copied().collect();
-    check_declined(&run, "b1", "remove_buffer", &on_path, &mut problems);
-    check_declined(&run, "b2", "remove_buffer", &TIGHT_NT, &mut problems);
+    check_declined(&run, "b1", "remove_buffer", &["nT", "nB"], &SCENES, &mut problems);
+    check_declined(&run, "b2", "remove_buffer", &["nT"], &SCENES, &mut problems);
     for inst in ["b1", "b2"] {
         problems.check(run.edits_of("remove_buffer", inst).is_empty(), || {
             format!("{} is removed:\n{}", inst, run.context())
@@ -344,18 +371,75 @@ fn buffer_removal_above_the_reroute_floor_is_not_declined() {
     problems.finish();
 }
 
-// A rebuilt tree of t1/Y removes b1 or b2 and so reroutes nT.
+// A rebuilt tree of t1/Y removes b1 or b2 and so reroutes nT. Any buffer
+// that it inserts has nT or a net of its own as driving net, so no tree
+// here inserts without rerouting nT as well.
 #[test]
 fn tree_rebuild_toward_an_endpoint_inside_its_guard_is_declined() {
     let run = run("tree_tight", "tight", true, GUARDS);
     let mut problems = Problems::default();
-    let on_path: Vec<&str> = TIGHT_NT.iter().chain(TIGHT_NB.iter()).copied().collect();
     for inst in ["b1", "b2"] {
         problems.check(run.edits_of("remove_buffer", inst).is_empty(), || {
             format!("{} is removed:\n{}", inst, run.context())
         });
     }
-    check_declined(&run, "t1/Y", "rebuild_tree", &on_path, &mut problems);
+    problems.check(run.edits().iter().all(|fields| fields[0] != "insert_buffer"), || {
+        format!("a buffer is inserted:\n{}", run.context())
+    });
+    check_declined(&run, "t1/Y", "rebuild_tree", &["nT", "nB"], &SCENES, &mut problems);
+    problems.finish();
+}
+
+// ============================================================================
+// Endpoints outside their guard
+// ============================================================================
+
+// dt stays at 40 ps while nT's pins start at 22 ps, 8 ps below dt's bar
+// floor plus guard. Only an endpoint's own start slack closes its cone, and
+// no endpoint is inside its guard.
+#[test]
+fn low_slack_on_a_net_toward_an_endpoint_outside_its_guard_is_not_declined() {
+    let run = cell_options("resize_low", "low", "");
+    let mut problems = Problems::default();
+    check_resize_kept(&run, &mut problems);
+    problems.finish();
+}
+
+// dx's own setup guard at func/slow is 25 ps, which puts its bar floor plus
+// guard at 45 ps, above nT's 40 ps. dx at 150 ps and dt at 40 ps both lie
+// outside their guards, so x's resize is kept.
+#[test]
+fn net_below_a_guard_of_an_endpoint_outside_it_is_not_declined() {
+    let run = cell_options("guard_downstream", "open", &noise_file("dx_guard_25.tsv"));
+    let mut problems = Problems::default();
+    check_resize_kept(&run, &mut problems);
+    problems.finish();
+}
+
+// ============================================================================
+// Hold pads
+// ============================================================================
+
+// dx starts at 4 ps hold at test/fast, inside its 5 ps hold guard. Its pad
+// is x's slower size, since t1 has no setup headroom and ox is a port
+// buffer, and the resize reroutes nT in dt's fan-in cone. Hold pads are
+// exempt, so the pad is delivered, where the same resize as a cell option
+// is declined (resize_on_a_net_toward_an_endpoint_inside_its_guard_is_declined).
+#[test]
+fn hold_pad_in_the_cone_of_an_endpoint_inside_its_guard_is_not_declined() {
+    let run = cell_options("pad_tight", "pad", "");
+    let mut problems = Problems::default();
+    let lines = run.edits_of("resize", "x");
+    problems.check(
+        lines.len() == 1 && lines[0][4] == "INVx2_ASAP7_75t_R",
+        || format!("x's pad is not delivered:\n{}", run.context()),
+    );
+    let pad_rows: Vec<Vec<String>> = run
+        .declined()
+        .into_iter()
+        .filter(|row| row[1].ends_with("for dx") || (row[0] == "dx" && row[1] == "pad"))
+        .collect();
+    problems.check(pad_rows.is_empty(), || format!("dx's pad is declined: {:?}", pad_rows));
     problems.finish();
 }
 
@@ -363,39 +447,29 @@ fn tree_rebuild_toward_an_endpoint_inside_its_guard_is_declined() {
 // Guards and scenes
 // ============================================================================
 
-// dt's own setup guard at func/slow is raised to 25 ps, so its reroute floor
-// there is 45 ps, above its 40 ps start; with the common 10 ps guard the
-// same resize is kept (same_resize_is_kept_above_the_reroute_floor).
+// dt's own setup guard at func/slow is raised to 25 ps, so there it lies
+// 5 ps below its bar floor plus guard (45 ps). With the common 10 ps guard
+// the same resize is kept (same_resize_is_kept_above_the_reroute_floor).
 #[test]
 fn endpoint_own_guard_sets_its_reroute_floor() {
     let run = cell_options("guard_raised", "open", &noise_file("dt_guard_25.tsv"));
     let mut problems = Problems::default();
-    check_declined(&run, "x", X_RESIZE, &TIGHT_NT, &mut problems);
-    problems.check(run.edits_of("resize", "x").is_empty(), || {
-        format!("x's resize is delivered:\n{}", run.context())
-    });
-    let scenes: Vec<String> = run.reroute_floor_rows().iter().map(|row| row[3].clone()).collect();
-    problems.check(scenes.iter().all(|scene| scene == "func/slow" || scene == "-"), || {
-        format!("a reroute_floor row names a scene other than func/slow: {:?}", scenes)
-    });
+    check_resize_declined(&run, &["func/slow"], &mut problems);
     problems.finish();
 }
 
-// A common setup guard of 25 ps puts every reroute floor at 45 ps, so dt at
-// 40 ps lies inside it.
+// A common setup guard of 25 ps puts dt at 40 ps inside its guard in every
+// scene.
 #[test]
 fn common_setup_guard_sets_the_reroute_floor() {
     let guards = format!("[guard]\nsetup = 25\nhold  = 5\n\n{}", FROZEN_REPEATERS);
     let run = run("guard_common", "open", false, &guards);
     let mut problems = Problems::default();
-    check_declined(&run, "x", X_RESIZE, &TIGHT_NT, &mut problems);
-    problems.check(run.edits_of("resize", "x").is_empty(), || {
-        format!("x's resize is delivered:\n{}", run.context())
-    });
+    check_resize_declined(&run, &SCENES, &mut problems);
     problems.finish();
 }
 
-// A guard of exactly 20 ps puts dt's reroute floor at its 40 ps start.
+// A guard of exactly 20 ps puts dt's bar floor plus guard at its 40 ps start.
 #[test]
 fn endpoint_own_guard_reaching_its_slack_exactly_keeps_the_resize() {
     let run = cell_options("guard_edge", "open", &noise_file("dt_guard_20.tsv"));
@@ -404,28 +478,21 @@ fn endpoint_own_guard_reaching_its_slack_exactly_keeps_the_resize() {
     problems.finish();
 }
 
-// dt is inside its guard at test/fast only, so x's least room over the
-// scenes is -5 ps there.
+// dt is inside its guard at test/fast only, which closes nT and names that
+// scene.
 #[test]
-fn reroute_room_is_least_over_the_scenes() {
+fn endpoint_inside_its_guard_in_one_scene_is_enough() {
     let run = cell_options("one_scene", "one_scene", "");
     let mut problems = Problems::default();
-    check_declined(&run, "x", X_RESIZE, &TIGHT_NT, &mut problems);
-    problems.check(run.edits_of("resize", "x").is_empty(), || {
-        format!("x's resize is delivered:\n{}", run.context())
-    });
-    let scenes: Vec<String> = run.reroute_floor_rows().iter().map(|row| row[3].clone()).collect();
-    problems.check(scenes.iter().all(|scene| scene == "test/fast" || scene == "-"), || {
-        format!("a reroute_floor row names a scene other than test/fast: {:?}", scenes)
-    });
+    check_resize_declined(&run, &["test/fast"], &mut problems);
     problems.finish();
 }
 
-// Each scene's room is its own slack less its own floors: 10 ps in every
-// scene, although dt's least slack (25 ps at func/slow) lies below its
-// highest reroute floor (30 ps elsewhere).
+// In each scene dt lies 10 ps above its own bar floor plus guard, although
+// its least slack (25 ps at func/slow) lies below its highest bar floor plus
+// guard (30 ps elsewhere).
 #[test]
-fn reroute_room_takes_slack_and_floor_from_the_same_scene() {
+fn guard_takes_slack_and_floor_from_the_same_scene() {
     let run = cell_options("mixed_scenes", "mixed_scenes", "");
     let mut problems = Problems::default();
     check_resize_kept(&run, &mut problems);
