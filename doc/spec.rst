@@ -1058,7 +1058,9 @@ Line               Nets rerouted
 
 A candidate that reroutes such a net is declined with reason
 ``reroute_floor``, with the scene of the endpoint and, as detail, the net
-and the endpoint. Swaps stay open on every path, because the timer sees
+and the endpoint. Where several such endpoints reach the net, the row names
+the first scene in the order of section 3 and, within it, the endpoint that
+comes first in the design's pin order. Swaps stay open on every path, because the timer sees
 their whole effect. Hold pads (section 17.2) are exempt, because a hold
 endpoint inside its guard is padded before any route. The rule covers the
 nets that the list names. A reroute by the ECO session itself (nets that
