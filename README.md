@@ -45,7 +45,7 @@ deliver.
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
-| Order of Vt flavors | measured on the reduced block: RVT first leaks least (`runs/2026-12-21-vt-order.md`); at full size SLVT first leaks 88% more and misses the setup window, and LVT first is not finished (`runs/2026-12-23-vt-order-full.md`) |
+| Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
 | Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
@@ -269,11 +269,13 @@ Each open item below is listed with its reason.
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
-15. **Vt order at full size.** The SLVT-first start leaks 88% more than the
-    frozen RVT-first start and ends at 4.8% setup slack
-    (`runs/2026-12-23-vt-order-full.md`). The LVT-first start was killed
-    twice by the kernel in detailed routing while the full-size reclaim
-    run routed beside it, so it is not judged yet.
+15. **Vt order at full size.** Judged by signoff at full size, the
+    LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
+    against 155,611 nW) and the SLVT-first start 88% more, the latter at
+    4.8% setup slack, outside the window (`runs/2026-12-23-vt-order-full.md`).
+    The frozen start stays. The margin to LVT first is small, and the
+    LVT-first start has none of the frozen start's 4 slew pins, which the
+    choice rule does not weigh.
 16. **Bench mutants.** Signoff's mutants check passes with eight surviving
     RTL mutants (reset and constant faults in control registers) that the
     image pipeline's bench does not catch, and with three in the entropy
@@ -321,6 +323,19 @@ Each open item below is listed with its reason.
     whole-die marker count exists for the start or a result. signoff's drc,
     on 40 of the 196 windows, passed the fifth run's result.
 21. **Repaired replay and its noise.** The one repair of a failed final
-    replay is judged against the no-edit reroute of the list before the
-    repair, although its reroute moves the same endpoints anew; in the
-    sixth run that made twelve misses of 0.2 to 0.7 ps (known issue 1).
+    replay is now judged against a no-edit reroute of its own list
+    (datasheet, section 17.3), which costs one more ECO session. A review
+    of the change showed three weaknesses that stay: the repair still
+    excepts setup endpoints accepted under the first reroute, although the
+    second judges them; the slew and load margins take the larger of the
+    two reroutes, which the delivered `noise.json` does not show; and the
+    repaired list differs from the final one by a few lines, so its
+    reroute may move the same endpoints as the first.
+22. **Reroute floor.** No edit reroutes a net in the fan-in cone of a
+    setup endpoint that starts within its guard of its bar floor
+    (datasheet, section 13.4), because such endpoints cannot be guarded by
+    spending and the sixth run's reroutes moved them by up to 4.7 ps. The
+    rule covers the nets that the list names. Nets that the ECO session
+    reroutes by itself (ripped nets, the DRT-1231 retry, the repair of
+    markers), coupling from moved neighbours and the back-off's delay
+    buffers can still move them, and are judged by the reroute noise.
