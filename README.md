@@ -320,8 +320,13 @@ Each open item below is listed with its reason.
     after 40 minutes in its own hierarchical mode, and a flat copy in 10 um
     tiles spent as long on the rule that sizes gates by 1 mm. Neither run
     was kept, because a full-size reclaim run needed the memory, so no
-    whole-die marker count exists for the start or a result. signoff's drc,
-    on 40 of the 196 windows, passed the fifth run's result.
+    whole-die marker count exists for the start or a result. A third run of
+    the deck in its own mode on the start, beside the stock flow of the
+    entropy coder and a reclaim run's passes, grew to 20.6 GB and was
+    killed by the kernel for memory after about 35 minutes, still in its
+    early rules (its log ends at line 186 of the deck). The deck needs a
+    machine of its own for longer than that. signoff's drc, on 40 of the
+    196 windows, passed the fifth run's result.
 21. **Repaired replay and its noise.** The one repair of a failed final
     replay is now judged against a no-edit reroute of its own list
     (datasheet, section 17.3), which costs one more ECO session. A review
