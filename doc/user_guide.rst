@@ -10,14 +10,27 @@ reclaim user guide
 ========
 
 reclaim takes a block that the stock flow has placed, routed and extracted,
-and removes standard-cell leakage that the block no longer needs. It swaps
-cells to a higher Vt flavor, downsizes drivers, rebuilds repeater trees and
-removes or slows hold cells, while setup and hold are kept at the slow and
-fast corners in both modes. The edits are written to a change list, which is
-applied to a fresh copy of the start database, rerouted incrementally,
-extracted and timed again in four scenes (``func/slow`` to ``test/fast``).
-Edits whose slack did not survive the reroute are backed off, and every
-candidate that is not kept is written to the declined list with a reason.
+and removes standard-cell leakage that the block no longer needs, while
+setup and hold are kept at the slow and fast corners in both modes. The
+edits are written to a change list, which can hold the five kinds listed in
+the table below (datasheet, section 7).
+
+=================  ===================================================================
+Kind               Edit
+=================  ===================================================================
+``swap``           another Vt flavor of the same footprint
+``resize``         another size, smaller for a cell option, hold cell or hold pad,
+                   larger or smaller for a repeater that stays in a rebuilt tree
+``remove_buffer``  a repeater or hold cell taken out, its loads moved to its input net
+``insert_buffer``  a new buffer, in a rebuilt tree or as a hold pad
+``reroute``        a net of a rebuilt tree whose loads changed, rerouted
+=================  ===================================================================
+
+The list is applied to a fresh copy of the start database, rerouted
+incrementally, extracted and timed again in four scenes (``func/slow`` to
+``test/fast``). Edits whose slack did not survive the reroute are backed
+off, and every candidate that is not kept is written to the declined list
+with a reason.
 
 The inputs are never written. The delivered design is a new database, DEF,
 netlist and SPEF, made by replaying the final list, so a later replay of the
@@ -34,7 +47,10 @@ The reduced image pipeline is the block that CI runs, with the settings
 ``tests/cases/imgpipe_ci.toml``. OpenROAD, Yosys, KLayout and signoff must be
 on the ``PATH``, OpenROAD-flow-scripts with its asap7 platform under
 ``FLOW_HOME``, ``/opt/signoff/sdc.tcl`` in place (the SDCs source it) and
-cargo with rustc 1.85 or later. From the top of a clean clone the parts of
+cargo with rustc 1.85 or later. Where ``HOME`` is empty, a rustup cargo
+needs ``RUSTUP_HOME`` set to the folder of an installed toolchain
+(``.ci/run`` sets ``/root/.rustup`` where that answers, and otherwise
+installs the Debian cargo). From the top of a clean clone the parts of
 ``make ci`` that build, run and judge reclaim are run as shown below.
 
 .. code-block:: sh
@@ -52,9 +68,11 @@ The start is cached in ``/var/cache/alotau-pwr/ci-start`` under a hash of
 every stock-flow input and tool version, and a miss builds it by ``make
 start-ci`` and extracts its SPEF. The end-to-end part comes down to the
 commands below, with the run folder cleared first because reclaim refuses an
-output folder that is not empty. The sign-off part links
-``build/ci/result/6_final.odb`` to the run's ``design.odb`` and runs
-``signoff run signoff/imgpipe_ci.toml --only
+output folder that is not empty. ``reclaim report`` checks that the run's
+``summary.json`` reads and prints its ``summary.txt``, which is the whole
+summary of section 8.1 with the setup noise allowance and the time by
+phase. The sign-off part links ``build/ci/result/6_final.odb`` to the run's
+``design.odb`` and runs ``signoff run signoff/imgpipe_ci.toml --only
 timing,placement,routing,equiv,frozen`` on it against ``build/ci/start``.
 
 .. code-block:: sh
@@ -65,12 +83,53 @@ timing,placement,routing,equiv,frozen`` on it against ``build/ci/start``.
 
 ``make ci`` runs the same parts beside the crate tests, the Tcl tests and
 the planted faults, and ``.ci/run`` checks the tools before it calls it.
-``CI_CORES`` (3) and ``CI_FLOW_CORES`` (4) set the cores. On a clean
-clone of commit 2619362 the run kept 1,245 lines, cut leakage at TT from
-28,862.4 to 14,589.5 nW (49.5%) by the tool's figure and measured
-10.262 ps of setup noise, inside its 12 ps guard
-(``runs/2026-12-23-ci-2619362.md``). CI does not run the power check of
-signoff, so the reduced block has no signoff leakage figure.
+``CI_CORES`` (3) sets the cores of cargo, the crate tests and signoff, and
+``CI_FLOW_CORES`` (4) those of the stock flow. The router takes its threads
+from ``route.threads`` (6) in the settings instead, and twice that while a
+round's no-edit reroute runs beside it (``run.round_noise``, section 4).
+The targets that run reclaim (``ci-check``, ``ci-e2e`` and ``ci-replay``)
+read another settings file when given ``CI_SETTINGS=FILE``. Paths in it
+count from its own folder, and ``run.output`` must still name
+``build/ci/run``, since the replay, the protected-wire check and sign-off
+read the run from there.
+
+The reduced block runs without ``reclaim noise``. ``imgpipe_ci.toml`` names
+no ``guard.endpoint_noise``, so every endpoint has the common guards of
+12 ps for setup and 5 ps for hold.
+
+The figures of the end-to-end run vary by commit, with the passes and with
+the ECO routes. Those of three clean clones are listed in the table below,
+by the tool's summary, with a dash where the source gives no figure. The
+start held 28,862.4 nW at TT at 2619362 and at 4c8fa82.
+
+=======  ==========  ================  =========  =============  ==================================
+Commit   Lines kept  TT leakage after  Reduction  Noise, setup   Record
+                     (nW)                         and hold (ps)
+=======  ==========  ================  =========  =============  ==================================
+2619362  1,245       14,589.5          49.5%      10.262, 3.136  ``runs/2026-12-23-ci-2619362.md``
+841e34f  1,251       -                 49.4%      10.256, 9.335  ``runs/2026-12-23-ci-841e34f.md``
+4c8fa82  1,286       14,357.9          50.3%      -, 9.337       a walkthrough of this guide
+=======  ==========  ================  =========  =============  ==================================
+
+Every one of these runs passed with exit code 0. The guards do not bound
+the noise. At 4c8fa82 the no-edit reroute moved hold slack by up to
+9.337 ps against the 5 ps hold guard, and the summary gave 70 endpoints
+past their guard (``guards.below_noise``). A final replay that passed is
+delivered even so, because it was judged against the noise measured on its
+own nets (datasheet, section 13.1), and the rerun of section 5.3 follows a
+fall-back only. Guards for the next run can be raised in one of two ways
+(section 5.2), each in a copy of the settings given as ``CI_SETTINGS``:
+
+* ``guard.noise`` naming the run's ``noise.json``, which raises both common
+  guards to its largest moves. The file is copied out of ``build/ci/run``
+  first, because the next run clears that folder.
+* ``guard.endpoint_noise`` naming the ``noise_endpoints.tsv`` that ``reclaim
+  noise SETTINGS OUT`` writes for the start, which raises only the guards
+  of the endpoints that the reroute moves far.
+
+Higher guards leave the passes less slack to spend (section 9). CI does not
+run the power check of signoff, so the reduced block has no signoff leakage
+figure.
 
 3 Preparing a block
 ===================
@@ -115,8 +174,11 @@ signoff take one SDC a mode (in the image pipeline ``func.sdc`` holds
 ``test_mode`` at 0 by case analysis and ``test.sdc`` at 1). Every scene must
 set early and late derates on cells and nets of at least ``derate.cell`` and
 ``derate.net``, and at least ``derate.macro`` on every macro, or the run
-stops with exit code 3. The image pipeline SDCs set 0.95 and 1.05 on cells
-and nets, and 0.90 and 1.10 on ``*/fakeram7_256x32``.
+stops with exit code 3. The settings give a derate as its distance from 1,
+the early factor's below 1 and the late factor's above it. The image
+pipeline SDCs set 0.95 and 1.05 on cells and nets, which ``derate.cell`` and
+``derate.net`` of 0.05 require, and 0.90 and 1.10 on
+``*/fakeram7_256x32``, which ``derate.macro`` of 0.10 requires.
 
 3.3 Marks and physical cells
 ----------------------------
@@ -157,14 +219,18 @@ mode[].name, .sdc, .vars   ``func``, ``func.sdc``       ``clock_tree_built = 1``
                                                         its ports on the built clock tree
 derate.cell, .net, .macro  0.05, 0.05, 0.10             least derates that every scene must set
 guard.setup, .hold         12 ps, 5 ps                  common guards (section 5.2)
-guard.endpoint_noise       ``.../noise_endpoints.tsv``  from ``make noise-start-full``
+guard.endpoint_noise       ``.../noise_endpoints.tsv``  from ``make noise-start-full``, not set
+                                                        in CI, which keeps the common guards
 protect.dont_use           the stock flow's list        as in ``scripts/start.sh``
 library.fill, .tap         ``FILLER*``, ``TAPCELL*``    ``DECAP*`` is filler too
 route.min_layer, .max      M2, M7                       signal layers of the ECO route
-route.threads              12                           6 in CI
+route.threads              12                           6 in CI, doubled while ``round_noise``
+                                                        runs beside a round
 extract.rules              ``rcx_patterns.rules``       the rules that made the start's SPEF
 options.resize_floor       0.1 nW                       least TT leakage that a resize must save
 run.rounds, .batch         1, 2,000                     most ECO rounds, most edits in a batch
+run.round_noise            false                        ``true`` in CI, where the no-edit reroute
+                                                        runs beside each round's ECO session
 run.output                 ``build/imgpipe/reclaim``    must not exist, or be empty
 run.timeout                14,400 s                     longest wait for one OpenROAD session
 =========================  ===========================  ============================================
@@ -176,6 +242,13 @@ within one Vt saves little. One round is enough at full size, because the
 final replay and its repair add two more ECO routes. The four-hour timeout
 follows the first full-size run, which stopped when round 1's ECO session
 passed the one-hour default (``runs/2026-12-21-full-first-run.md``).
+
+``run.round_noise`` reroutes each round's list with no edit beside the
+round's ECO session where the memory allows (datasheet, section 17), so a
+round that passes with the final list brings its own noise and no session
+follows it. The two sessions route at the same time, each on
+``route.threads``, so the router then uses twice that many threads (12 in
+CI). The full-size settings leave it off.
 
 5 Reroute noise and guards
 ==========================
@@ -250,7 +323,7 @@ reclaim run SETTINGS                            the whole job, into ``run.output
 reclaim replay SETTINGS CHANGES OUT             applies a change list to a fresh start (section 10)
 reclaim replay --no-edits SETTINGS CHANGES OUT  reroutes the list's nets with no edit, for the noise
 reclaim noise SETTINGS OUT                      reroutes with no edit every net that a run may reroute
-reclaim report FOLDER                           prints the summary of a finished run
+reclaim report FOLDER                           checks ``summary.json`` and prints ``summary.txt``
 ==============================================  ======================================================
 
 The exit codes are listed in the table below with the files to read.
@@ -262,18 +335,27 @@ Code  Meaning                                      Where to look
 1     the final replay failed after its repair,    section 9
       and the last passing list was delivered
 2     bad or unsupported input                     the message, which names the key and line, or the file
-                                                   and first object
+                                                   and first object, or the output folder that is not
+                                                   empty
 3     derates below the settings' derates          the message, which names scene, kind and value, and
                                                    the SDC is fixed rather than the settings lowered
 4     an OpenROAD session failed or timed out,     ``logs/worker_MODE_CORNER.log``, and the ``eco.log``
       DRT-1231 after the last retry included       that the message names, with ``eco.N.log`` and
                                                    ``access_terms.txt`` of earlier tries beside it
-5     a change list does not replay                the line number in the message (section 10)
+5     a change list does not replay                the line number and field in the message (section 10)
 ====  ===========================================  ========================================================
 
+Two messages differ from the table's wording. An output folder that is not
+empty is named with its key and no line (``SETTINGS: run.output FOLDER
+exists and is not empty``), and a replay's or ``reclaim noise``'s
+``OUT`` as ``output folder OUT is not empty``. A change list that does not
+replay gives its line number and names no log folder, because a refused
+replay removes what it wrote, its logs included.
+
 A refused command (code 2 or 3, or 5 for a replay) leaves no output folder,
-or leaves it empty where it was given empty, and moves its logs to a
-temporary folder that the message names.
+or leaves it empty where it was given empty. ``reclaim check`` names the
+temporary folder of its worker logs and keeps it when the check fails, so it
+is the command to run for the worker logs behind a refused input.
 
 7 Protected objects
 ===================
@@ -309,12 +391,16 @@ and both have known problems (README, known issues).
 ``summary.txt`` gives the status, rounds and guards, then before and after
 the leakage by Vt flavor (macros apart), cell area, and each scene's setup
 WNS and TNS, worst hold slack and violation counts. The edits by kind, the
-declines by reason and the time by phase follow, and its last part gives each
-scene's setup allowance, the endpoints accepted as noise and
-``guards.below_noise``. ``summary.json`` holds the same figures under the
-keys of section 11 of the datasheet, and ``reclaim report`` prints the text
-from it. The rest of the run folder is described in section 12 of the
-datasheet.
+declines by reason and the total time in own work, routing and extraction
+follow. The run then adds each scene's setup allowance from the reroute
+noise, the endpoints accepted as noise, the count of endpoints whose guards
+were raised and ``guards.below_noise``, and last the time by phase.
+``summary.json`` holds the same figures under the keys of section 11 of the
+datasheet. ``reclaim report FOLDER`` checks that ``summary.json`` reads and
+prints ``summary.txt`` as it stands, or a text made from the JSON, without
+the allowance and the phase times, where the folder holds no
+``summary.txt``. The rest of the run folder is described in section 12 of
+the datasheet.
 
 The summary's leakage is Liberty's state average at TT, while signoff weighs
 each state by the bench's activity. At the full-size start the tool counts
@@ -329,8 +415,13 @@ only.
 (the edit tried, ``-`` for a protected object), ``reason``, ``scene`` and
 ``detail``, which gives the endpoint, slack and floor of a floor miss. A
 rebuilt tree is one row with its driver pin as object and ``rebuild_tree``
-as option. The reasons fall into the groups listed in the table below, and
-section 8 of the datasheet defines each.
+as option. A ``reroute_floor`` row is an edit that would reroute a net in
+the fan-in cone of a setup endpoint whose start slack lies within its guard
+of its bar floor (datasheet, sections 8 and 13.4). Its scene is that of the
+endpoint, and its detail names the net and the endpoint. Swaps are never
+declined for this reason, because a swap reroutes no net. The reasons fall
+into the groups listed in the table below, and section 8 of the datasheet
+defines each.
 
 ============  ===============================================  ==========================================
 Group         Reasons                                          Read as
@@ -338,8 +429,8 @@ Group         Reasons                                          Read as
 protected     dont_touch, clock, macro_net, port_buffer,       expected, one row an object
               physical, macro
 no candidate  no_option, dont_use, resize_floor                nothing left to offer the cell
-passes        setup_floor, hold_floor, slew, cap, fanout,      a floor or ceiling was in the way, by the
-              area, unannotated                                estimate or by the timer
+passes        setup_floor, reroute_floor, hold_floor, slew,    a floor or ceiling was in the way, by the
+              cap, fanout, area, unannotated                   estimate or by the timer
 back-off      backoff_setup, backoff_hold, backoff_electric,   kept by the passes, reverted after a
               backoff_route, dependency                        reroute
 fall-back     final_replay                                     dropped when the run fell back
@@ -354,11 +445,14 @@ printed by ``awk -F '\t' 'NR > 1 { print $3 }' declined.tsv | sort | uniq -c``.
 8.3 Bars
 --------
 
-Signoff judges the start, the result and the run's no-edit reroute of the
-final list in a fresh process, and ``scripts/bars.py START_OUT RESULT_OUT
-NOISE_OUT`` turns the three folders into a table. At full size ``make
-signoff-start-full`` judges the start and ``make bars-full`` the other two,
-writing ``build/signoff/imgpipe-bars.md``. The rows are listed below.
+Bars are made at full size only. Signoff judges the start, the result and
+the run's no-edit reroute of the final list in a fresh process, and
+``scripts/bars.py START_OUT RESULT_OUT NOISE_OUT`` turns the three folders
+into a table. It needs signoff's power check of the start and the result
+and the signoff timing of the no-edit reroute, which only the full-size
+targets make. ``make signoff-start-full`` judges the start and ``make
+bars-full`` the other two, writing ``build/signoff/imgpipe-bars.md``. The
+rows are listed below.
 
 =========================  ======================================  =========================================
 Row                        Signoff file                            Met when
@@ -376,6 +470,13 @@ placement, routing, equiv  ``report.json`` verdicts                pass
 The fifth full-size run met every bar, with standard-cell leakage at TT cut
 from 155,610.8 to 109,336.1 nW (29.7%), 115.18 um2 less cell area and the
 same 4 slew pins as the start (``runs/2026-12-23-full-fifth-run.md``).
+
+The reduced block has no bars target. There ``make ci-signoff`` judges the
+result with timing, placement, routing, equiv and frozen, and prints two
+tables: each check's verdict at the start and for the result, and every
+failed item of the result with its state at the start. The leakage is read
+from the tool's summary (section 8.1), since CI runs no power check, and
+the setup allowance from the summary's noise allowance.
 
 9 When a run falls back
 =======================
@@ -429,9 +530,9 @@ SDC of the start, and runs the final report and GDS merge of the flow on it
 ============================
 
 The fifth full-size run (107,602 instances) delivered its result in 2 hours
-44 minutes with twelve router threads, on a machine shared with a CI run
-(``runs/2026-12-23-full-fifth-run.md``). Its phases are listed in the table
-below.
+44 minutes with twelve router threads, on a 15-core machine shared with a
+CI run (``runs/2026-12-23-full-fifth-run.md``). Its phases are listed in the
+table below.
 
 =========================================  ==========
 Phase                                      Time
@@ -453,10 +554,12 @@ route now stops after six iterations. The datasheet (section 17) puts an ECO
 session at about 14 GB after its route at 45,000 cells and its repair at as
 much again, but no run record gives a measured peak or the memory of a machine.
 
-The times of CI on clean clones are listed in the table below. The first
-figure of each pair shared the machine with the passes of the fifth
-full-size run, and the second ran alone. The reduced start, where the cache misses, is built on
-four cores.
+The times of CI on clean clones of 2619362 are listed in the table below.
+They were measured on a 15-core machine, with ``CI_CORES`` at 3 for each
+part and ``route.threads`` at 6, before ``run.round_noise`` was set in CI.
+The first figure of each pair shared the machine
+with the passes of the fifth full-size run, and the second ran alone. The
+reduced start, where the cache misses, is built on four cores.
 
 =========================  ============  ==================================
 Part                       Time (s)      Record
@@ -467,6 +570,10 @@ whole ``make ci``          1,272, 1,653  ``runs/2026-12-23-ci-2619362.md``
 reduced start, cold cache  691           ``runs/2026-12-22-ci-eb5d4a6.md``
 reduced start, cold cache  765           ``runs/2026-12-22-ci-repair.md``
 =========================  ============  ==================================
+
+A walkthrough of this guide at 4c8fa82, with ``run.round_noise`` and so
+12 router threads, took 1,881 s for ``reclaim run`` alone on 3 cores. No
+run record holds that time.
 
 12 Known limits
 ===============
