@@ -794,8 +794,9 @@ holds its worker logs and keeps it when the check fails.
 A refused command leaves no output folder. A refusal is exit code 2 or 3,
 or 5 for a replay, and an output folder that was given empty is left
 empty. A replay reads and checks its change list before it makes its
-output folder. Logs written before a refusal are moved to a temporary
-folder that the message names. ``reclaim report`` checks
+output folder. Logs written before a refusal go with the output folder,
+so the logs of a refused input are read from ``reclaim check``, which
+keeps its worker logs in a temporary folder that it names. ``reclaim report`` checks
 ``FOLDER/summary.json`` and prints ``FOLDER/summary.txt``, which holds the
 noise allowance and the phase times as well, or the text of the JSON where
 the run wrote no text.
