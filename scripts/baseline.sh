@@ -7,15 +7,28 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-variant=${1:?usage: baseline.sh full|ci}
+variant=${1:?usage: baseline.sh full|ci|entropy}
 case $variant in
-  full) design=imgpipe;    config=flow/imgpipe/config.mk;    cores=${NUM_CORES:-10} ;;
-  ci)   design=imgpipe_ci; config=flow/imgpipe/config_ci.mk; cores=${NUM_CORES:-3} ;;
-  *)    echo "baseline.sh: unknown variant $variant" >&2; exit 2 ;;
+  full)    design=imgpipe;    config=flow/imgpipe/config.mk;    cores=${NUM_CORES:-10} ;;
+  ci)      design=imgpipe_ci; config=flow/imgpipe/config_ci.mk; cores=${NUM_CORES:-3} ;;
+  entropy) design=entropy;    config=flow/entropy/config.mk;    cores=${NUM_CORES:-3} ;;
+  *)       echo "baseline.sh: unknown variant $variant" >&2; exit 2 ;;
 esac
-json=${IMGPIPE_JSON:-$root/designs/$design.json}
-work=${IMGPIPE_WORK:-$root/build/imgpipe/$variant}
-start=$work/results/asap7/$design/base
+
+# Block files
+# The image pipeline's variants keep their own variable names, which its
+# config and start.sh read. The entropy coder takes block_start.sh's.
+if [ "$variant" = entropy ]; then
+  json=${BLOCK_JSON:-$root/designs/$design.json}
+  work=${BLOCK_WORK:-$root/build/entropy/full}
+  json_setting=BLOCK_JSON
+else
+  json=${IMGPIPE_JSON:-$root/designs/$design.json}
+  work=${IMGPIPE_WORK:-$root/build/imgpipe/$variant}
+  json_setting=IMGPIPE_JSON
+fi
+sdc=$root/$(dirname "$config")/flow.sdc
+start=${BASELINE_FROM:-$work/results/asap7/$design/base}
 results=$work/results/asap7/$design/baseline
 dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
@@ -25,7 +38,7 @@ mkdir -p "$results"
 orfs() {
   make -C "$FLOW_HOME" --no-print-directory \
     DESIGN_CONFIG="$root/$config" WORK_HOME="$work" NUM_CORES="$cores" FLOW_VARIANT=baseline \
-    IMGPIPE_JSON="$json" DONT_USE_CELLS="$dont_use" "$@"
+    "$json_setting=$json" BASELINE_SDC="$sdc" DONT_USE_CELLS="$dont_use" "$@"
 }
 
 # Inputs

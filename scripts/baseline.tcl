@@ -17,7 +17,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BASELINE_START)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(IMGPIPE_SDC)
+read_sdc $::env(BASELINE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
