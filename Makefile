@@ -45,6 +45,35 @@ check-frozen-imgpipe:
 	scripts/frozen.sh check
 
 # ============================================================================
+# Entropy coder: stock flow, sign-off and baseline
+# ============================================================================
+
+ENTROPY_RUN = build/entropy/full/results/asap7/entropy
+
+.PHONY: start-entropy signoff-start-entropy baseline-entropy signoff-baseline-entropy
+.PHONY: freeze-entropy check-frozen-entropy
+
+start-entropy:
+	scripts/block_start.sh flow/entropy/config.mk designs/entropy.json
+
+signoff-start-entropy: start-entropy
+	signoff run signoff/entropy.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/entropy-start
+
+baseline-entropy: start-entropy
+	scripts/baseline.sh entropy
+	$(MAKE) signoff-baseline-entropy
+
+signoff-baseline-entropy:
+	signoff run signoff/entropy.toml --only timing,power,placement,routing,equiv -j $(SIGNOFF_CORES) \
+	  -D stage=baseline -D run=$(ENTROPY_RUN)/baseline --out $(SIGNOFF_OUT)/entropy-baseline
+
+freeze-entropy:
+	scripts/frozen.sh write entropy
+
+check-frozen-entropy:
+	scripts/frozen.sh check entropy
+
+# ============================================================================
 # Image pipeline: reclaim at full size
 # ============================================================================
 
@@ -177,9 +206,12 @@ ci:
 ci-build:
 	$(CARGO) build $(CARGO_FLAGS)
 
-# The start's inputs against the frozen manifest
+# Each start's inputs against its frozen manifest
 ci-frozen:
-	scripts/frozen.sh check
+	status=0; \
+	scripts/frozen.sh check || status=1; \
+	scripts/frozen.sh check entropy || status=1; \
+	exit $$status
 
 # Unit and specification tests of the crate, OpenROAD ones included
 ci-unit:

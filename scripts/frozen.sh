@@ -1,19 +1,39 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# frozen.sh : writes or checks the image pipeline's frozen manifest
+# frozen.sh : writes or checks a test block's frozen manifest
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-manifest=${IMGPIPE_MANIFEST:-flow/imgpipe/frozen.sha256}
+
+usage="usage: frozen.sh write|check [imgpipe|entropy]"
+action=${1:-check}
+block=${2:-imgpipe}
+case $block in
+  imgpipe)
+    manifest=${IMGPIPE_MANIFEST:-flow/imgpipe/frozen.sha256}
+    designs="designs/imgpipe.json designs/imgpipe_ci.json"
+    builders="scripts/start.sh scripts/stage_hash.py"
+    ;;
+  entropy)
+    manifest=${ENTROPY_MANIFEST:-flow/entropy/frozen.sha256}
+    designs="designs/entropy.json"
+    builders="scripts/block_start.sh scripts/stage_hash.py"
+    ;;
+  *)
+    echo "$usage" >&2
+    exit 2
+    ;;
+esac
 
 listing() {
   local files
-  files=$( { jq -r '.files[]' designs/imgpipe.json designs/imgpipe_ci.json
-             echo designs/imgpipe.json designs/imgpipe_ci.json
-             ls flow/imgpipe/*.sdc flow/imgpipe/*.mk flow/imgpipe/*.tcl
-             echo scripts/start.sh scripts/stage_hash.py; } | tr ' ' '\n' | sort -u)
+  # shellcheck disable=SC2086
+  files=$( { jq -r '.files[]' $designs
+             echo $designs
+             ls flow/$block/*.sdc flow/$block/*.mk flow/$block/*.tcl
+             echo $builders; } | tr ' ' '\n' | sort -u)
   # shellcheck disable=SC2086
   sha256sum $files
   local platform
@@ -25,9 +45,11 @@ listing() {
   done
 }
 
-case ${1:-check} in
+case $action in
   write)
-    { echo "# Written by scripts/frozen.sh write; the start was built from these inputs."
+    command="scripts/frozen.sh write"
+    [ "$block" = imgpipe ] || command="$command $block"
+    { echo "# Written by $command; the start was built from these inputs."
       listing; } > "$manifest"
     echo "frozen.sh: wrote $manifest ($(wc -l < "$manifest") entries)"
     ;;
@@ -43,7 +65,7 @@ case ${1:-check} in
     echo "frozen.sh: every input matches $manifest"
     ;;
   *)
-    echo "usage: frozen.sh write|check" >&2
+    echo "$usage" >&2
     exit 2
     ;;
 esac
