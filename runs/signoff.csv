@@ -1,4 +1,18 @@
 name,figure,value
+entropy-start,bench_cycles,1819
+entropy-start,cell_area_um2,3294.39
+entropy-start,core_area_um2,4920.46
+entropy-start,die_area_um2,5545.18
+entropy-start,excepted_endpoints,130
+entropy-start,exceptions,10
+entropy-start,hold_slack_ns,0.009836
+entropy-start,max_delays_ns,1.95
+entropy-start,period_ns,0.95
+entropy-start,power_mw,12.5075
+entropy-start,setup_slack_ns,0.058142
+entropy-start,synth_cells,26251
+entropy-start,timed_endpoints,7004
+entropy-start,wire_length_um,82593
 imgpipe-start,bench_cycles,2541
 imgpipe-start,cell_area_um2,7339.83
 imgpipe-start,core_area_um2,16179.1
