@@ -52,7 +52,8 @@ deliver.
 | Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
 | Whole-die DRC by the flow's deck | script and comparison built (`make drc-die-full`); not run to the end (known issue 20) |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
-| Entropy coder and the image pipeline with a fourth stage | written, benches pass, through the stock flow to global routing; not routed, judged or frozen (known issue 17) |
+| Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
+| Image pipeline with a fourth stage | written, benches pass; register read rebuilt, start not built (known issue 17) |
 
 On the reduced image pipeline start of commit 354e64d's flow inputs
 (17,633 instances at 800 ps), a run with one round, the ECO session of
@@ -134,14 +135,15 @@ that runs every register on one test clock. Its flow is in
 records in `runs/`.
 
 The image pipeline with a fourth processing stage (`rtl/imgpipe4`,
-[doc/imgpipe4.rst](doc/imgpipe4.rst)) is the same RTL with `STAGES = 4`
-and sixteen line buffers, built by `flow/imgpipe4`, which reuses the first
+[doc/imgpipe4.rst](doc/imgpipe4.rst)) is the same RTL with `STAGES = 4`,
+sixteen line buffers and a register block of its own with a mux-tree read,
+built by `flow/imgpipe4`, which reuses the first
 block's settings, hooks and SDCs. The entropy coder (`rtl/entropy`,
 [doc/entropy.rst](doc/entropy.rst)) is an adaptive binary range coder in
 three lanes, with a stream and a coding clock crossed by Gray-pointer
 FIFOs, built by `flow/entropy`. Both go through the stock flow with
-`scripts/block_start.sh`. Neither start is built to the end or frozen yet
-(known issue 17).
+`scripts/block_start.sh`. The entropy coder's start is built and frozen;
+the four-stage block's is not built yet (known issue 17).
 
 ## Known issues
 
@@ -280,22 +282,24 @@ Each open item below is listed with its reason.
     RTL mutants (reset and constant faults in control registers) that the
     image pipeline's bench does not catch, and with three in the entropy
     coder's.
-17. **Entropy coder and the image pipeline with one more stage.** Both
-    blocks are written, with their benches passing, and have been taken
-    through the stock flow to global routing only (four and three cores,
-    beside the full-size reclaim run). The four-stage image pipeline
-    synthesizes to 60,494 cells with buffers and ties aside and floorplans
-    at 64.9%; at global routing the flow's own timing still misses the
-    unchanged 800 ps processing clock by 67 ps. The entropy coder
-    synthesizes to 24,534 cells and floorplans at 64.9%
-    (`runs/2026-12-23-imgpipe4-floorplan.md`,
-    `runs/2026-12-23-entropy-size.md`). Neither start is routed, judged by
-    signoff or frozen, so reclaim has not run on either. A review of both
-    (the design review's section 1.1) found the four-stage block's
-    test-mode register read 91 ps short at the slow corner, which stops the
-    stock power recovery early, and the entropy coder's setup margin too
-    small and its datasheet's rate rule false for runs of 0xFF; the
-    entropy coder's margin is now 100 ps, and the rest is open.
+17. **Entropy coder and the image pipeline with one more stage.** The
+    entropy coder's start is routed, judged by signoff in a fresh process
+    (25 checks pass, func/SS setup 58.1 ps or 6.1% of 0.95 ns, 60,221 nW
+    at TT) and frozen in `flow/entropy/frozen.sha256`, which CI checks; the
+    stock baseline saves 3.2% and leaves func/SS at 19.6 ps with 387 slew
+    misses (`runs/2026-12-23-entropy-start.md`). Its bench plusargs gained
+    the rate run after the start was built, so `designs/entropy.json`
+    differs from the file the flow read, in its bench section only.
+    reclaim has not run on it. The four-stage image pipeline's test-mode
+    register read, 91 ps short in the review, now has a register block of
+    its own with a mux-tree read (proved equal by Yosys, first block's
+    files unchanged), but with that path no longer the slowest the stock
+    mapping sizes the multipliers for speed and the block synthesizes to
+    95,665 cells against 60,494, past signoff's 90,000-cell size limit
+    (`runs/2026-12-23-imgpipe4-read.md`). Whether to map it for area or
+    take the larger block is open, so its start is not built. The entropy
+    coder's rate rule now gives runs of 0xFF as their own case, and its
+    bench checks the rule (design review, section 1.1).
 18. **Guards and the measured noise.** Each endpoint's guards are the
     larger of the common guards (12 and 5 ps) and its own move in a no-edit
     reroute of every net that a run may reroute (`reclaim noise`,
