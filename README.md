@@ -89,7 +89,8 @@ The test command is
     make ci
 
 which `.ci/run` calls on a clean clone. It checks the full-size start's
-inputs against `flow/imgpipe/frozen.sha256`, builds the crate, runs its
+inputs against `flow/imgpipe/frozen.sha256` and the entropy coder's
+against `flow/entropy/frozen.sha256`, builds the crate, runs its
 unit and specification tests and the Tcl tests on a routed gcd fixture,
 and beside them builds (or takes from the cache under
 `/var/cache/alotau-pwr`) the reduced image pipeline through the stock flow
