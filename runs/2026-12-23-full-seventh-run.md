@@ -11,9 +11,10 @@ spending could bring a kept reroute onto a critical path.
 
 The run shared the machine with a clean-clone CI run, the entropy coder's
 signoff and baseline, and a user-guide walkthrough on the reduced block.
-It was stopped by hand after its final replay and during its no-edit
-reroute, because its repair and the repaired list's reroute could not end
-before the work had to land. It did not deliver.
+It was stopped during the repair of its no-edit reroute, by a script
+that ended it when the machine's free memory fell to 2.5 GB beside the CI
+run, and its repair and the repaired list's reroute could not have ended
+before the work had to land anyway. It did not deliver.
 
 ## 1 What happened
 
