@@ -282,7 +282,9 @@ Each open item below is listed with its reason.
     and repair session off the end of the end-to-end run when its round
     passes. A clean clone of 7d750bd then passed in 19.2 minutes with a
     stock flow and a DRC run sharing the machine, under the 20-minute aim;
-    an idle machine was not measured.
+    an idle machine was not measured. With the reroute floor, clean clones
+    of 4c8fa82 and d0846f8 passed every part in 31.5 and 24.4 minutes
+    beside the full-size run (`runs/2026-12-23-ci-d0846f8.md`).
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
