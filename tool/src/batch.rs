@@ -419,7 +419,8 @@ impl<'a> Tracker<'a> {
                     },
                 };
                 let floor = scene.pins.get(name).copied().unwrap_or_default();
-                let ceiling = floor.spend_ceiling(e.check, limit, self.floors.noise_for(e.check));
+                let joined = e.joined || self.floors.joined.contains(name);
+                let ceiling = self.floors.spend_ceiling_at(&floor, e.check, limit, joined);
                 if e.value > ceiling + EPS {
                     let reason = match e.check {
                         Check::Slew => "slew",
@@ -430,8 +431,12 @@ impl<'a> Tracker<'a> {
                         reason,
                         scene: Some(s),
                         detail: format!(
-                            "{} {:.3} limit {:.3} spending ceiling {:.3}",
-                            name, e.value, limit, ceiling
+                            "{} {:.3} limit {:.3} spending ceiling {:.3}{}",
+                            name,
+                            e.value,
+                            limit,
+                            ceiling,
+                            if joined && e.check == Check::Slew { " on a joined net" } else { "" }
                         ),
                     });
                 }
@@ -777,14 +782,39 @@ fn swapped_instances(candidate: &Candidate) -> impl Iterator<Item = &str> {
     })
 }
 
-fn misses_of(floors: &Floors, timing: &[SceneTiming]) -> (Vec<Miss>, Vec<ElectricMiss>) {
+fn misses_of(
+    floors: &Floors,
+    timing: &[SceneTiming],
+    joining: &HashSet<String>,
+) -> (Vec<Miss>, Vec<ElectricMiss>) {
     let mut misses = Vec::new();
     let mut electric = Vec::new();
     for (s, t) in timing.iter().enumerate() {
         misses.extend(floors.endpoint_misses(s, t, Level::Spend));
-        electric.extend(floors.electric_misses_at(s, t, Level::Spend));
+        electric.extend(floors.electric_misses_joined(s, t, Level::Spend, joining));
     }
     (misses, electric)
+}
+
+// The pins of the nets that the batch's live buffer removals join, which
+// have the joined spending ceiling (section 13.2)
+fn joining_pins(graph: &Graph, batch: &[Candidate], live: &[bool]) -> HashSet<String> {
+    batch
+        .iter()
+        .zip(live)
+        .filter(|(_, &l)| l)
+        .flat_map(|(c, _)| joined_pins(graph, &c.effect))
+        .collect()
+}
+
+pub fn joined_pins(graph: &Graph, effect: &Effect) -> Vec<String> {
+    effect
+        .electric
+        .iter()
+        .flatten()
+        .filter(|e| e.joined && e.pin < graph.names.len())
+        .map(|e| graph.names[e.pin].clone())
+        .collect()
 }
 
 // Applies a batch in every scene, annotates what it touched, and reverts
@@ -880,14 +910,15 @@ pub fn verify(
         } else {
             timer.timing_of(&touched(graph, &batch, &live))?
         };
-        let (mut misses, mut electric) = misses_of(floors, &timing);
+        let joining = joining_pins(graph, &batch, &live);
+        let (mut misses, mut electric) = misses_of(floors, &timing, &joining);
         if misses.is_empty() && electric.is_empty() {
             if full {
                 break;
             }
             full = true;
             timing = timer.timing()?;
-            (misses, electric) = misses_of(floors, &timing);
+            (misses, electric) = misses_of(floors, &timing, &joining);
             if misses.is_empty() && electric.is_empty() {
                 break;
             }

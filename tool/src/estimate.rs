@@ -378,6 +378,8 @@ pub struct Electric {
     pub check: Check,
     pub value: f64,
     pub limit: Option<f64>,
+    // on a net that a buffer removal joins (section 13.2)
+    pub joined: bool,
 }
 
 #[derive(Clone, Debug, Default)]
@@ -727,12 +729,14 @@ impl<'a> Estimator<'a> {
                         check: Check::Cap,
                         value: data.load[driver] + change,
                         limit: None,
+                        joined: false,
                     });
                     effect.electric[corner].push(Electric {
                         pin: driver,
                         check: Check::Slew,
                         value: new_slew.max(data.slew[driver] + slew_change),
                         limit: None,
+                        joined: false,
                     });
                     for &sink in &self.graph.sinks[net] {
                         if self.design.pins[sink].inst != Some(inst) {
@@ -793,6 +797,7 @@ impl<'a> Estimator<'a> {
                     check: Check::Slew,
                     value: data.slew[out] + slew_change,
                     limit: None,
+                    joined: false,
                 });
                 let name = &self.design.pins[out].pin;
                 let old_limit = self.lib_pin(old, corner, name).and_then(|p| p.max_cap);
@@ -803,6 +808,7 @@ impl<'a> Estimator<'a> {
                         check: Check::Cap,
                         value: data.load[out],
                         limit: new_limit,
+                        joined: false,
                     });
                 }
                 for &sink in &self.graph.sinks[net] {
@@ -812,6 +818,7 @@ impl<'a> Estimator<'a> {
                         check: Check::Slew,
                         value: data.slew[sink] + slew_change,
                         limit: None,
+                        joined: false,
                     });
                 }
             }
@@ -983,18 +990,21 @@ impl<'a> Estimator<'a> {
                 check: Check::Cap,
                 value: new_elmore.total_cap,
                 limit: None,
+                joined: false,
             });
             effect.electric[corner].push(Electric {
                 pin: driver,
                 check: Check::Slew,
                 value: new_slew,
                 limit: None,
+                joined: true,
             });
             effect.electric[corner].push(Electric {
                 pin: driver,
                 check: Check::Fanout,
                 value: (merged.pins.len().saturating_sub(1)) as f64,
                 limit: None,
+                joined: false,
             });
 
             // every surviving load of the chain
@@ -1026,6 +1036,7 @@ impl<'a> Estimator<'a> {
                         check: Check::Slew,
                         value: data.slew[sink] + change,
                         limit: None,
+                        joined: true,
                     });
                 }
             }
@@ -1105,6 +1116,7 @@ impl<'a> Estimator<'a> {
                 check: Check::Slew,
                 value: value.slew_late,
                 limit: None,
+                joined: false,
             });
             effect.deltas[corner] = acc.into_deltas();
 

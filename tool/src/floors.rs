@@ -2,7 +2,7 @@
 // floors.rs : bar and spending floors, guards and reroute noise
 // ----------------------------------------------------------------------------
 
-use std::collections::HashMap;
+use std::collections::{HashMap, HashSet};
 
 use serde_json::{json, Value};
 
@@ -39,6 +39,9 @@ pub struct SceneNoise {
     pub hold_worst_replay: f64,
     pub slew_noise: f64,
     pub cap_noise: f64,
+    // largest rise of a pin's slew as a fraction of its start slew, over the
+    // pins whose start slew is at least half their limit
+    pub slew_noise_rel: f64,
     // each endpoint's setup and hold slack after the reroute less before, ps
     pub moves: HashMap<String, (f64, f64)>,
 }
@@ -156,6 +159,11 @@ impl Noise {
                 };
                 if let (Some(x), Some(y)) = (b.slew, a.slew) {
                     row.slew_noise = row.slew_noise.max(y - x);
+                    if let Some(limit) = b.max_slew {
+                        if x > 0.0 && x >= 0.5 * limit {
+                            row.slew_noise_rel = row.slew_noise_rel.max((y - x) / x);
+                        }
+                    }
                 }
                 if let (Some(x), Some(y)) = (b.cap, a.cap) {
                     row.cap_noise = row.cap_noise.max(y - x);
@@ -192,6 +200,7 @@ impl Noise {
                     "wns_change": round3(s.wns_replay - s.wns_start),
                     "tns_change": round3(s.tns_replay - s.tns_start),
                     "slew_noise": round3(s.slew_noise),
+                    "slew_noise_rel": round3(s.slew_noise_rel),
                     "cap_noise": round3(s.cap_noise),
                 }),
             );
@@ -284,6 +293,7 @@ impl Noise {
                 hold_worst_replay: optional("hold_worst_replay").unwrap_or(0.0),
                 slew_noise: optional("slew_noise").unwrap_or(0.0),
                 cap_noise: optional("cap_noise").unwrap_or(0.0),
+                slew_noise_rel: optional("slew_noise_rel").unwrap_or(0.0),
                 moves: HashMap::new(),
             });
         }
@@ -502,6 +512,10 @@ pub struct Floors {
     // measured slew and load noise, ps and fF
     pub noise_slew: f64,
     pub noise_cap: f64,
+    // relative slew noise of a net that a buffer removal joins (section
+    // 13.2), and the pins of the joined nets that the run has kept
+    pub join_slew: f64,
+    pub joined: HashSet<String>,
 }
 
 #[derive(Clone, Copy, Debug, PartialEq, Eq)]
@@ -599,6 +613,25 @@ impl Floors {
             guards,
             noise_slew: 0.0,
             noise_cap: 0.0,
+            join_slew: 0.0,
+            joined: HashSet::new(),
+        }
+    }
+
+    // The spending ceiling of a pin's slew on a net that a buffer removal
+    // joins: the router lays the joined net anew, and its slew may then rise
+    // by the measured relative slew noise.
+    pub fn joined_ceiling(&self, limit: f64) -> f64 {
+        limit / (1.0 + self.join_slew.max(0.0))
+    }
+
+    // The spending ceiling of a pin, joined or not
+    pub fn spend_ceiling_at(&self, floor: &PinFloor, check: Check, limit: f64, joined: bool) -> f64 {
+        let ceiling = floor.spend_ceiling(check, limit, self.noise_for(check));
+        if joined && check == Check::Slew {
+            ceiling.min(self.joined_ceiling(limit))
+        } else {
+            ceiling
         }
     }
 
@@ -711,6 +744,7 @@ impl Floors {
         for s in &noise.scenes {
             self.noise_slew = self.noise_slew.max(s.slew_noise);
             self.noise_cap = self.noise_cap.max(s.cap_noise);
+            self.join_slew = self.join_slew.max(s.slew_noise_rel);
         }
     }
 
@@ -723,6 +757,18 @@ impl Floors {
         scene: usize,
         timing: &SceneTiming,
         level: Level,
+    ) -> Vec<ElectricMiss> {
+        self.electric_misses_joined(scene, timing, level, &HashSet::new())
+    }
+
+    // As electric_misses_at, with the pins of joined nets that are not yet
+    // kept (a batch's own removals) given the joined spending ceiling too
+    pub fn electric_misses_joined(
+        &self,
+        scene: usize,
+        timing: &SceneTiming,
+        level: Level,
+        joining: &HashSet<String>,
     ) -> Vec<ElectricMiss> {
         let floors = &self.scenes[scene];
         let mut misses = Vec::new();
@@ -744,7 +790,12 @@ impl Floors {
                 let allowed = floor.allowed(check);
                 let ceiling = match level {
                     Level::Bar => floor.bar_ceiling(check, limit, self.noise_for(check)),
-                    Level::Spend => floor.spend_ceiling(check, limit, self.noise_for(check)),
+                    Level::Spend => self.spend_ceiling_at(
+                        &floor,
+                        check,
+                        limit,
+                        self.joined.contains(name) || joining.contains(name),
+                    ),
                 };
                 if value > ceiling + TOLERANCE + ROUNDING {
                     misses.push(ElectricMiss {

@@ -1970,6 +1970,9 @@ impl State<'_> {
                     }
                     _ => {}
                 }
+                for pin in batch::joined_pins(&graph, &candidate.effect) {
+                    self.floors.joined.insert(pin);
+                }
                 self.keep(candidate, &info)?;
             }
         }
@@ -2652,9 +2655,23 @@ fn recover(
         .collect();
     let area = summary::cell_area(&start.design, &start.library);
     let mut floors = Floors::new(&start_pairs, area, setup.guards);
+    floors.join_slew = settings.join_slew;
+    if let Some(path) = &settings.electrical_noise {
+        let text = fs::read_to_string(path).map_err(|e| io_error(path, e))?;
+        let measured = Noise::from_json(&text)
+            .map_err(|m| Failure::input(format!("{}: {}", path.display(), m)))?;
+        floors.take_noise(&measured);
+    }
     if let Some(n) = &setup.noise {
         floors.take_noise(n);
     }
+    eprintln!(
+        "reclaim: spending margins: slew {:.3} ps, load {:.3} fF measured (5% of each limit at least); \
+         pins of joined nets spend to the slew limit / {:.3}",
+        floors.noise_slew,
+        floors.noise_cap,
+        1.0 + floors.join_slew
+    );
     if let Some(e) = setup.endpoint_noise {
         floors.raise_guards(e);
     }

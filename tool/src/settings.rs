@@ -57,6 +57,9 @@ pub struct Settings {
     pub guard_hold: f64,
     pub guard_noise: Option<PathBuf>,
     pub guard_endpoint_noise: Option<PathBuf>,
+    // electrical margins (section 13.2)
+    pub electrical_noise: Option<PathBuf>,
+    pub join_slew: f64,
 
     // protection and library
     pub protect_instances: Vec<String>,
@@ -615,8 +618,8 @@ pub fn read(file: &Path) -> Result<Settings> {
     parse(&bytes, file)
 }
 
-// reclaim noise writes the file that guard.endpoint_noise names, so it
-// reads the settings without it.
+// reclaim noise writes the files that guard.endpoint_noise and
+// electrical.noise name, so it reads the settings without them.
 pub fn read_for_noise(file: &Path) -> Result<Settings> {
     let bytes = std::fs::read(file)
         .map_err(|error| Failure::input(format!("{}: {}", file.display(), error)))?;
@@ -816,6 +819,33 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
             Some(path)
         }
     };
+    let electrical_noise = match reader.string("electrical.noise")? {
+        None => None,
+        Some(text) if text.is_empty() || !endpoint_noise => None,
+        Some(text) => {
+            let path = reader.resolve("electrical.noise", &text)?;
+            if !path.is_file() {
+                return Err(reader.error(
+                    "electrical.noise",
+                    format!("names {}, which is not a file", path.display()),
+                ));
+            }
+            if let Err(failure) = crate::summary::read_noise(&path) {
+                return Err(reader.error(
+                    "electrical.noise",
+                    format!("does not read as a noise file: {}", failure.message),
+                ));
+            }
+            Some(path)
+        }
+    };
+    let join_slew = reader.number("electrical.join_slew", 0.3)?;
+    if join_slew.is_nan() || !(0.0..=1.0).contains(&join_slew) {
+        return Err(reader.error(
+            "electrical.join_slew",
+            format!("must be a fraction from 0 to 1 (found {})", join_slew),
+        ));
+    }
     let guard_endpoint_noise = match reader.string("guard.endpoint_noise")? {
         None => None,
         Some(text) if text.is_empty() || !endpoint_noise => None,
@@ -997,6 +1027,8 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         guard_hold,
         guard_noise,
         guard_endpoint_noise,
+        electrical_noise,
+        join_slew,
         protect_instances,
         protect_nets,
         dont_use,

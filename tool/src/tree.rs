@@ -4188,6 +4188,7 @@ impl<'c> Tree<'c> {
                         check: Check::Slew,
                         value: latest(n.slew[v]),
                         limit: None,
+                        joined: false,
                     });
                 }
             }
@@ -4206,12 +4207,14 @@ impl<'c> Tree<'c> {
                 check: Check::Cap,
                 value: n.load[0],
                 limit: None,
+                joined: false,
             });
             effect.electric[corner].push(Electric {
                 pin: driver,
                 check: Check::Slew,
                 value: latest(n.out_slew[0]),
                 limit: None,
+                joined: false,
             });
             for &s in &members {
                 if config[s].is_none() {
@@ -4224,12 +4227,14 @@ impl<'c> Tree<'c> {
                     check: Check::Cap,
                     value: n.load[v],
                     limit: None,
+                    joined: false,
                 });
                 effect.electric[corner].push(Electric {
                     pin: m.input,
                     check: Check::Slew,
                     value: latest(n.slew[v]),
                     limit: None,
+                    joined: false,
                 });
             }
         }

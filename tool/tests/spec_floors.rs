@@ -223,7 +223,7 @@ impl Block {
     }
 
     fn electric(&self, pin: &str, check: Check, value: f64) -> Effect {
-        let electric = Electric { pin: self.pin(pin), check, value, limit: None };
+        let electric = Electric { pin: self.pin(pin), check, value, limit: None, joined: false };
         Effect {
             electric: [vec![electric], vec![electric]],
             ..Effect::default()
