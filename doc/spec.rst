@@ -62,7 +62,7 @@ guard.hold              ps        5             hold guard, raised to the measur
 guard.noise             path      ""            noise.json of a ``replay --no-edits`` run; raises both guards
 guard.endpoint_noise    path      ""            noise_endpoints.tsv of a no-edit reroute; raises each endpoint's guards
 electrical.noise        path      ""            noise.json of a no-edit reroute; its slew and load noise set the spending margins (section 13.2)
-electrical.join_slew    fraction  0.3           relative slew noise of a net that a buffer removal joins (section 13.2)
+electrical.join_slew    fraction  0.35          relative slew noise of a net laid anew by a removal or a tree (section 13.2)
 protect.instances       patterns  []            instance names kept as dont_touch
 protect.nets            patterns  []            net names kept as dont_touch
 protect.dont_use        patterns  []            masters never chosen
@@ -1026,23 +1026,24 @@ scenes of a noise file that ``electrical.noise`` names, from the start of
 the run, and of every no-edit reroute that the run itself makes, from
 then on.
 
-A pin of a net that a buffer removal joins has a further spending ceiling
-on its slew, ``limit / (1 + r)``, where r is ``electrical.join_slew`` or the
-largest ``slew_noise_rel`` of those noise files where that is larger. The
-router lays the joined net anew, and its load can then differ from the
-splice of the two extracted nets that the estimate uses by more than any
-fixed margin covers: on the full-size image pipeline a net joined from a
-weak driver's short net and two wire repeaters' nets, spliced at 15.1 fF
-and 3.28 kOhm, was extracted at 19.4 fF and 3.20 kOhm after the ECO
-route, and its pins' slews rose from 264 to 273 ps by the estimate to 337
-to 353 ps, 28% to 29% above the estimate. In the no-edit reroute of every
-net of that start, the largest relative slew rise of a pin whose start
-slew was at least half its limit was 29.0% at func/SS, hence the default
-of 0.3. The ceiling holds for the estimate of the removal, for the timer's
-values in its batch, and for every later edit that moves a pin of a kept
-joined net, and is never raised to the pin's start value, since the
-whole net is routed again. Nets of rebuilt trees are laid by the tree's
-own route model and do not have it. No pin that passed at the start may start to
+A pin of a net that a buffer removal joins, and every pin of a rebuilt
+tree, has a further spending ceiling on its slew, ``limit / (1 + r)``,
+where r is ``electrical.join_slew`` or the largest ``slew_noise_rel`` of
+those noise files where that is larger. The router lays such a net anew,
+and its load can then differ from the splice of the extracted nets that
+the estimate and the tree programme use by more than any fixed margin
+covers. On the full-size image pipeline a net joined from a weak driver's
+short net and two wire repeaters' nets, spliced at 15.1 fF and 3.28 kOhm,
+was extracted at 19.4 fF and 3.20 kOhm after the ECO route, and its pins'
+slews rose from 264 to 273 ps by the estimate to 337 to 353 ps. Over the
+pins of rebuilt trees and joined nets at 120 ps or more by the estimate,
+in the final replays of two full-size runs, the largest rise from the
+estimate to extraction was 33% at the slow corner and 35% at the fast
+one, hence the default of 0.35. The ceiling holds for the estimate of the
+edit and its tree programme, for the timer's values in its batch, and for
+every later edit that moves a pin of a kept joined net or tree, and is
+never raised to the pin's start value, since the whole net is routed
+again. No pin that passed at the start may start to
 violate, and the steps never make a violating pin worse. A pin that
 violated at the start is no new violation, so after the reroute it may
 drift by the margin, since rerouting alone moves its slew (on

@@ -1545,6 +1545,7 @@ impl State<'_> {
                     settings: TreeSettings {
                         slew_noise: self.floors.noise_slew,
                         cap_noise: self.floors.noise_cap,
+                        join_slew: self.floors.join_slew,
                         threads: self.settings.route_threads.max(1),
                         ..TreeSettings::default()
                     },

@@ -839,7 +839,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
             Some(path)
         }
     };
-    let join_slew = reader.number("electrical.join_slew", 0.3)?;
+    let join_slew = reader.number("electrical.join_slew", 0.35)?;
     if join_slew.is_nan() || !(0.0..=1.0).contains(&join_slew) {
         return Err(reader.error(
             "electrical.join_slew",

@@ -45,6 +45,7 @@ pub struct TreeSettings {
     pub bin_floor: f64,       // smallest leakage bin, nW
     pub slew_noise: f64,      // measured reroute noise, ps
     pub cap_noise: f64,       // measured reroute noise, fF
+    pub join_slew: f64,       // relative slew noise of a net laid anew
     pub retimed: usize,       // root solutions timed again before a subtree is left as it is
     pub max_solutions: usize, // solutions kept at a node before dominance is coarsened
     pub exact: bool,          // dominance without tolerances
@@ -61,6 +62,7 @@ impl Default for TreeSettings {
             bin_floor: 0.01,
             slew_noise: 0.0,
             cap_noise: 0.0,
+            join_slew: 0.0,
             retimed: 16,
             max_solutions: 400,
             exact: false,
@@ -1736,26 +1738,28 @@ impl<'c> Tree<'c> {
         }
     }
 
+    // A rebuilt tree's nets are laid anew, so each slew also keeps below
+    // limit / (1 + join_slew), whatever its present value.
+    fn slew_spend(&self, limit: Option<f64>, present: Option<f64>) -> f64 {
+        let ceiling = spend(limit, present, self.settings().slew_noise);
+        match limit {
+            Some(limit) => ceiling.min(limit / (1.0 + self.settings().join_slew.max(0.0))),
+            None => ceiling,
+        }
+    }
+
     fn pin_slew_ceiling(&self, pin: usize) -> f64 {
         let limit = min_option(
             self.timer_limit(pin, Check::Slew),
             self.liberty_limit(pin, Check::Slew),
         );
-        spend(
-            limit,
-            Some(self.est.corners[SLOW].slew[pin]),
-            self.settings().slew_noise,
-        )
+        self.slew_spend(limit, Some(self.est.corners[SLOW].slew[pin]))
     }
 
     fn input_ceiling(&self, site: usize, cell: usize) -> f64 {
         match self.member(site) {
             Some(m) if self.sites[site].present == Some(cell) => self.pin_slew_ceiling(m.input),
-            _ => spend(
-                self.cells.list[cell].max_slew,
-                None,
-                self.settings().slew_noise,
-            ),
+            _ => self.slew_spend(self.cells.list[cell].max_slew, None),
         }
     }
 
@@ -1953,11 +1957,7 @@ impl<'c> Tree<'c> {
             }
         }
         for &cell in self.cells.buffers.iter().chain(&self.cells.inverters) {
-            ceiling = ceiling.min(spend(
-                self.cells.list[cell].max_slew,
-                None,
-                self.settings().slew_noise,
-            ));
+            ceiling = ceiling.min(self.slew_spend(self.cells.list[cell].max_slew, None));
         }
         self.s_max = ceiling;
         self.dom = if ceiling.is_finite() {
@@ -4188,7 +4188,7 @@ impl<'c> Tree<'c> {
                         check: Check::Slew,
                         value: latest(n.slew[v]),
                         limit: None,
-                        joined: false,
+                        joined: true,
                     });
                 }
             }
@@ -4214,7 +4214,7 @@ impl<'c> Tree<'c> {
                 check: Check::Slew,
                 value: latest(n.out_slew[0]),
                 limit: None,
-                joined: false,
+                joined: true,
             });
             for &s in &members {
                 if config[s].is_none() {
@@ -4234,7 +4234,7 @@ impl<'c> Tree<'c> {
                     check: Check::Slew,
                     value: latest(n.slew[v]),
                     limit: None,
-                    joined: false,
+                    joined: true,
                 });
             }
         }
