@@ -108,8 +108,12 @@ singly or as whole chains instead of rebuilding trees (section 14).
 
 The derates are fractions of at least 0 and below 1. ``run.batch`` and
 ``run.rounds`` are at least 1, ``run.timeout`` is above 0, and the guards,
-``route.retries`` and ``options.resize_floor`` are not negative. A ``guard.noise`` file must read as a noise file
-and a ``guard.endpoint_noise`` file as an endpoint noise file (section 11). Every error in the settings names the key and its line in
+``route.retries`` and ``options.resize_floor`` are not negative, and
+``electrical.join_slew`` lies from 0 to 1. A ``guard.noise`` or
+``electrical.noise`` file must read as a noise file and a
+``guard.endpoint_noise`` file as an endpoint noise file (section 11).
+``reclaim noise`` writes the files that ``guard.endpoint_noise`` and
+``electrical.noise`` name, so it reads its settings without those two keys. Every error in the settings names the key and its line in
 the file. A missing key is named with the line of its table, where the
 file has that table. Line numbers in every message of the tool count the
 physical lines of the file, comments and blank lines included.
@@ -789,7 +793,7 @@ Code  Meaning
 ====  ==========================================================
 
 ``reclaim check`` makes the input checks of a run (section 18), the
-``guard.noise`` file, the ``protect.dont_use`` patterns and the nets of
+``guard.noise`` and ``electrical.noise`` files, the ``protect.dont_use`` patterns and the nets of
 each corner's SPEF included, and times the start. It names the temporary folder that
 holds its worker logs and keeps it when the check fails.
 
@@ -882,7 +886,8 @@ again, the reroutes after DRT-1231 included (section 7.4), in the
 database's spelling. They are read from the ``rerouted_nets``,
 ``nets_ripped`` and ``nets_rerouted_extra`` rows of ``eco.tsv``. Only
 ``setup``, ``hold`` and ``nets`` and each scene's ``setup`` and ``hold``
-are required when the file is read back.
+are required when the file is read back, and an absent ``slew_noise``,
+``cap_noise`` or ``slew_noise_rel`` reads as 0.
 A run whose settings name the file in ``guard.noise`` raises its guards
 to at least ``setup`` and ``hold``, and its rounds take the file's scene
 figures as the noise of section 16. The final replay is judged on the
