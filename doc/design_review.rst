@@ -20,7 +20,8 @@ brought three more cases, on the final replay's noise allowance, the guards
 and the tree programme, and the review of their fixes before they were
 built brought seven, which take the next ten rows. The repair's noise and
 the reroute floor, and the review of both before they were built, take the
-last seven rows. Section numbers refer to the specification.
+next seven rows, and the slew ceiling of nets laid anew and its review the
+last three. Section numbers refer to the specification.
 
 The findings, their fixes and the checks that cover them are listed in the
 table below.
@@ -269,6 +270,33 @@ table below.
 | load margins take the larger of two    |          | against the first reroute's margin. The  |                                          |
 | reroutes, which noise.json of the      |          | summary does not record the margin used. |                                          |
 | delivered result does not show.        |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Pins of a net that a tree or a buffer  | high     | Such pins spend their slew only to limit | tool/tests/spec_joined_slew.rs; the      |
+| removal lays anew are estimated on the |          | / (1 + r), r = 0.35 or the measured      | eighth full-size run                     |
+| splice of the old nets' extracted RC.  |          | relative slew noise, in the estimate,    |                                          |
+| In the fifth to seventh runs one wire- |          | the tree programme, the batch and later  |                                          |
+| repeater chain each time was extracted |          | edits; the spending margins take the     |                                          |
+| 28 to 29% above that estimate          |          | slew and load noise of the start's no-   |                                          |
+| (access_data[9]: 15.1 to 19.4 fF), and |          | edit reroute from the start of a run     |                                          |
+| 2 to 10 pins passed the 320 ps limit.  |          | (section 13.2).                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 13.2: the first text | high     | Rebuilt trees have the ceiling too,      | tool/tests/spec_joined_slew.rs           |
+| exempted trees, yet every failing      |          | inside the tree programme, and r is      |                                          |
+| chain came from a tree group, and r =  |          | 0.35, the largest rise on such pins at   |                                          |
+| 0.3 was taken from a no-edit reroute   |          | 120 ps or more in two full-size final    |                                          |
+| rather than from joined nets, whose    |          | replays.                                 |                                          |
+| rises reached 32.5 and 35.1%.          |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 13.2: a ratio on     | medium   | Not changed. Each is listed in the       | README known issue 23                    |
+| slew cannot bound a net whose          |          | README's known issues with the cost that |                                          |
+| resistance rose as well                |          | the review measured.                     |                                          |
+| (access_data[2], +34% R and +25% C),   |          |                                          |                                          |
+| the rounds and the back-off judge      |          |                                          |                                          |
+| joined nets by the limit only, one     |          |                                          |                                          |
+| margin (61.8 ps, measured at the fast  |          |                                          |                                          |
+| corner) serves every scene, and a pin  |          |                                          |                                          |
+| that drifts off every edit's net       |          |                                          |                                          |
+| reverts the whole batch.               |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 1.1 Test blocks of the second release

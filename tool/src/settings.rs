@@ -630,6 +630,26 @@ pub fn parse(bytes: &[u8], file: &Path) -> Result<Settings> {
     parse_with(bytes, file, true)
 }
 
+// A noise.json named by a key, checked as the run will read it; `read`
+// false leaves the key unread for the command that writes the file.
+fn noise_file(reader: &mut Reader, key: &str, read: bool) -> Result<Option<PathBuf>> {
+    let text = match reader.string(key)? {
+        Some(text) if !text.is_empty() && read => text,
+        _ => return Ok(None),
+    };
+    let path = reader.resolve(key, &text)?;
+    if !path.is_file() {
+        return Err(reader.error(key, format!("names {}, which is not a file", path.display())));
+    }
+    if let Err(failure) = crate::summary::read_noise(&path) {
+        return Err(reader.error(
+            key,
+            format!("does not read as a noise file: {}", failure.message),
+        ));
+    }
+    Ok(Some(path))
+}
+
 fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Settings> {
     let text = std::str::from_utf8(bytes)
         .map_err(|_| Failure::input(format!("{}: not UTF-8 text", file.display())))?;
@@ -799,46 +819,8 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
             return Err(reader.error(key, format!("must not be negative (found {})", value)));
         }
     }
-    let guard_noise = match reader.string("guard.noise")? {
-        None => None,
-        Some(text) if text.is_empty() => None,
-        Some(text) => {
-            let path = reader.resolve("guard.noise", &text)?;
-            if !path.is_file() {
-                return Err(reader.error(
-                    "guard.noise",
-                    format!("names {}, which is not a file", path.display()),
-                ));
-            }
-            if let Err(failure) = crate::summary::read_noise(&path) {
-                return Err(reader.error(
-                    "guard.noise",
-                    format!("does not read as a noise file: {}", failure.message),
-                ));
-            }
-            Some(path)
-        }
-    };
-    let electrical_noise = match reader.string("electrical.noise")? {
-        None => None,
-        Some(text) if text.is_empty() || !endpoint_noise => None,
-        Some(text) => {
-            let path = reader.resolve("electrical.noise", &text)?;
-            if !path.is_file() {
-                return Err(reader.error(
-                    "electrical.noise",
-                    format!("names {}, which is not a file", path.display()),
-                ));
-            }
-            if let Err(failure) = crate::summary::read_noise(&path) {
-                return Err(reader.error(
-                    "electrical.noise",
-                    format!("does not read as a noise file: {}", failure.message),
-                ));
-            }
-            Some(path)
-        }
-    };
+    let guard_noise = noise_file(&mut reader, "guard.noise", true)?;
+    let electrical_noise = noise_file(&mut reader, "electrical.noise", endpoint_noise)?;
     let join_slew = reader.number("electrical.join_slew", 0.35)?;
     if join_slew.is_nan() || !(0.0..=1.0).contains(&join_slew) {
         return Err(reader.error(

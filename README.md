@@ -365,3 +365,23 @@ Each open item below is listed with its reason.
     reroutes by itself (ripped nets, the DRT-1231 retry, the repair of
     markers), coupling from moved neighbours and the back-off's delay
     buffers can still move them, and are judged by the reroute noise.
+23. **Slew of nets laid anew.** Pins of rebuilt trees and of nets that a
+    buffer removal joins spend their slew only to the limit / 1.35, and the
+    spending margins take the start's measured no-edit slew and load noise
+    (datasheet, section 13.2), because one wire-repeater chain in each of
+    the fifth to seventh runs was extracted 28 to 29% above its spliced
+    estimate. A review of the change left these weaknesses. The ratio on
+    slew stands for a rise of load; a net whose resistance also rises
+    (`access_data[2]`, +34% R and +25% C in the seventh run) can pass it.
+    The rounds, the back-off and the repair judge such nets by the limit
+    only, and one chain's pin was 313 ps after round 1 and 353 ps after the
+    final replay of the same list. One margin, the largest over the scenes
+    (61.8 ps, measured at the fast corner), serves every scene, although
+    func/SS measured 49.1 ps; on the seventh run's passes it would have
+    refused 900 more pins on 41 nets at the slow corner. A pin that drifts
+    above its ceiling off every edit's net reverts the whole batch, and the
+    batch selector does not see joins made by edits chosen before in the
+    same batch (the timer's check then reverts both). The load check has no
+    relative rule (joined loads stay below 64% of their limit). A noise file
+    is not matched to the run's scenes, so another block's file would be
+    taken without a message.
