@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// spec_joined_slew.rs : slew ceiling of nets that a buffer removal joins
+// spec_joined_slew.rs : slew ceiling of joined nets and rebuilt trees
 // ----------------------------------------------------------------------------
 
 mod common;
@@ -282,6 +282,37 @@ fn noise_file_without_relative_slew_noise_reads_as_zero() {
     assert!(near(floors.join_slew, 0.3), "join_slew {}", floors.join_slew);
 }
 
+// A noise file with only the keys that are required when it is read back
+#[test]
+fn noise_file_without_slew_and_load_noise_reads_them_as_zero() {
+    let text = "{\"format\": \"reclaim-noise\", \"version\": 1, \"setup\": 3.0, \"hold\": 1.0, \"nets\": [\"n1\"], \
+                \"scenes\": {\"func/slow\": {\"setup\": 3.0, \"hold\": 0.5}, \"test/fast\": {\"setup\": 1.0, \"hold\": 1.0}}}\n";
+    let noise = noise_of(text);
+    let mut problems = Problems::default();
+    problems.check(noise.scenes.len() == 2, || format!("{} scenes read", noise.scenes.len()));
+    for row in &noise.scenes {
+        problems.check(row.slew_noise == 0.0 && row.cap_noise == 0.0 && row.slew_noise_rel == 0.0, || {
+            format!(
+                "{} reads slew_noise {}, cap_noise {}, slew_noise_rel {}",
+                row.scene, row.slew_noise, row.cap_noise, row.slew_noise_rel
+            )
+        });
+    }
+
+    // the 5% margins and the set r stay
+    let mut floors = pin_floors(&[("p/Y", 100.0)], 0.35);
+    floors.take_noise(&noise);
+    let (plain, joined) = slew_ceilings(&floors, "p/Y");
+    problems.check(near(plain, SPEND), || format!("spending ceiling {} after the file, {} expected", plain, SPEND));
+    problems.check(near(joined, LIMIT / 1.35), || {
+        format!("joined ceiling {} after the file, {} expected", joined, LIMIT / 1.35)
+    });
+    let floor = floor_of(&floors, "p/Y");
+    let load = floors.spend_ceiling_at(&floor, Check::Cap, 46.08, false);
+    problems.check(near(load, 46.08 * 0.95), || format!("load ceiling {} after the file", load));
+    problems.finish();
+}
+
 // Start and replay slews, ps, and each pin's limit. At func/slow the pins
 // that count are b (exactly half its limit, up 20%) and c (up 25%). a, e
 // and h rise further but start below half their limit, and d falls. At
@@ -372,17 +403,17 @@ fn refused(small: &Small) -> reclaim::Failure {
 }
 
 #[test]
-fn join_slew_defaults_to_three_tenths_and_no_noise_file() {
+fn join_slew_defaults_to_thirty_five_hundredths_and_no_noise_file() {
     let small = Small::new("joined-defaults");
     let parsed = settings::read(&small.settings).unwrap_or_else(|failure| panic!("{}", failure.message));
-    assert_eq!(parsed.join_slew, 0.3);
+    assert_eq!(parsed.join_slew, 0.35);
     assert!(parsed.electrical_noise.is_none());
 }
 
 #[test]
 fn join_slew_is_read_as_given() {
     let mut problems = Problems::default();
-    for (text, value) in [("0", 0.0), ("0.45", 0.45), ("0.3", 0.3)] {
+    for (text, value) in [("0", 0.0), ("0.45", 0.45), ("0.3", 0.3), ("1", 1.0), ("1.0", 1.0)] {
         let small = Small::new("joined-given");
         with_electrical(&small, &format!("join_slew = {}", text));
         match settings::read(&small.settings) {
@@ -398,7 +429,7 @@ fn join_slew_is_read_as_given() {
 #[test]
 fn join_slew_that_is_no_fraction_is_refused_naming_the_key_and_line() {
     let mut problems = Problems::default();
-    for text in ["-0.1", "1.5", "nan", "inf", "\"0.3\""] {
+    for text in ["-0.1", "-0.001", "1.001", "1.5", "nan", "inf", "\"0.3\""] {
         let small = Small::new("joined-range");
         let settings_text = with_electrical(&small, &format!("join_slew = {}", text));
         let line = common::line_of(&settings_text, "join_slew");
@@ -531,6 +562,36 @@ fn noise_command_runs_while_electrical_noise_names_no_file() {
     assert!(out.join("noise.json").is_file(), "noise.json is missing");
 }
 
+// reclaim check reads the electrical.noise file as a run does.
+#[test]
+fn check_reads_the_electrical_noise_file() {
+    let mut problems = Problems::default();
+    for (name, body, code) in [
+        ("good", read(&case("noise/noise.json")), 0),
+        ("summary", "{\"format\": \"reclaim-summary\", \"version\": 1}\n".to_string(), 2),
+    ] {
+        let folder = scratch(&format!("joined-check-{}", name));
+        let file = folder.join("electrical.json");
+        write(&file, &body);
+        let bench = Bench::new(
+            &format!("joined_check_{}", name),
+            "spec_endpoint_guards/noise_command",
+            1,
+            &format!("\n[electrical]\nnoise = \"{}\"\n", file.display()),
+        );
+        let check = standin(&bench, &["check", &bench.settings.to_string_lossy()]);
+        problems.check(check.code == code, || {
+            format!("{}: reclaim check exits {}, {} expected: {}", name, check.code, code, check.text())
+        });
+        if code != 0 {
+            problems.check(check.stderr.contains("electrical.noise"), || {
+                format!("{}: the key is not named: {}", name, check.text())
+            });
+        }
+    }
+    problems.finish();
+}
+
 // The case folder replaces the block's timing.tsv with one whose slews at
 // u0/Y, u1/A, u3/Y and u5/Y start at 200, 100, 160 and 240 ps, and its rules
 // raise them by 50, 80, 32 and 24 ps in the no-edit session (replay). The
@@ -661,7 +722,7 @@ impl Block {
         self.graph.pin(name).unwrap_or_else(|| panic!("no graph pin {}", name))
     }
 
-    // r = 0.3, as the settings' default
+    // r = 0.3, which puts the joined ceiling at 246.15 ps
     fn floors(&self) -> Floors {
         let mut floors = Floors::new(&self.start, 10.0, GUARDS);
         floors.join_slew = 0.3;
@@ -1018,13 +1079,46 @@ fn later_edit_timed_past_the_joined_ceiling_on_a_kept_joined_net_is_reverted() {
 // Rebuilt trees
 // ============================================================================
 
+// The default r, its joined ceiling (237.04 ps), and slews above and below
+// that ceiling, both under the 304 ps spending ceiling
+const TREE_R: f64 = 0.35;
+const ABOVE: f64 = 270.0;
+const BELOW: f64 = 230.0;
+
+fn tree_ceiling() -> f64 {
+    LIMIT / (1.0 + TREE_R)
+}
+
+// Two nodes a net, `res` kOhm between driver and load and `cap` fF at each
+fn chain_routes(res: f64, cap: f64) -> RouteModel {
+    let mut routes = RouteModel::default();
+    for (net, driver, load) in [("n0", "drv/Y", "B1/A"), ("n1", "B1/Y", "B2/A"), ("n2", "B2/Y", "g1/A")] {
+        routes.nets.insert(
+            net.to_string(),
+            Rc {
+                cap: vec![cap, cap],
+                res: vec![(0, 1, res)],
+                pins: vec![(driver.to_string(), 0), (load.to_string(), 1)],
+            },
+        );
+    }
+    routes
+}
+
+// 0.5 kOhm and 10 fF a net: the empty tree puts g1/A at about 241 ps by
+// the programme's estimate, between the two ceilings.
+const HEAVY: (f64, f64) = (0.5, 5.0);
+
+// 2 kOhm and 30 fF a net: every tree of less leakage has a pin above
+// 237 ps by the programme's estimate.
+const HEAVIER: (f64, f64) = (2.0, 15.0);
+
 // The tree of drv/Y holds the repeaters B1 and B2 and the sink g1/A. Its
-// nets need parasitics (chain_routes), or the tree is declined as
-// unannotated.
-fn rebuilt_trees(block: &Block) -> Vec<tree::RebuiltTree> {
-    let floors = block.floors();
+// nets need parasitics, or the tree is declined as unannotated. The
+// programme takes r from the floors, as a run does.
+fn rebuilt_trees(block: &Block, floors: &Floors) -> tree::TreeResult {
     let views: Vec<&SceneTiming> = block.start.iter().map(|(_, timing)| timing).collect();
-    let headroom = tree::headrooms(&block.graph, &floors, &views);
+    let headroom = tree::headrooms(&block.graph, floors, &views);
     let estimator = block.estimator();
     let patterns = Patterns {
         instances: Vec::new(),
@@ -1051,80 +1145,354 @@ fn rebuilt_trees(block: &Block) -> Vec<tree::RebuiltTree> {
         timings: &views,
         settings: TreeSettings {
             threads: 1,
+            join_slew: floors.join_slew,
             ..TreeSettings::default()
         },
         drivers: None,
     };
-    tree::rebuild_trees(&ctx, 1).trees
+    tree::rebuild_trees(&ctx, 1)
 }
 
-// Two nodes a net, 0.05 kOhm between driver and load and 0.5 fF at each
-fn chain_routes() -> RouteModel {
-    let mut routes = RouteModel::default();
-    for (net, driver, load) in [("n0", "drv/Y", "B1/A"), ("n1", "B1/Y", "B2/A"), ("n2", "B2/Y", "g1/A")] {
-        routes.nets.insert(
-            net.to_string(),
-            Rc {
-                cap: vec![0.5, 0.5],
-                res: vec![(0, 1, 0.05)],
-                pins: vec![(driver.to_string(), 0), (load.to_string(), 1)],
-            },
-        );
+fn routed_block(routes: (f64, f64)) -> Block {
+    let mut block = block(&[]);
+    block.routes = chain_routes(routes.0, routes.1);
+    block
+}
+
+fn tree_floors(block: &Block) -> Floors {
+    let mut floors = block.floors();
+    floors.join_slew = TREE_R;
+    floors
+}
+
+fn removed(rebuilt: &tree::RebuiltTree) -> Vec<String> {
+    rebuilt
+        .lines
+        .iter()
+        .filter_map(|line| match &line.edit {
+            Edit::RemoveBuffer { inst, .. } => Some(inst.clone()),
+            _ => None,
+        })
+        .collect()
+}
+
+fn describe(result: &tree::TreeResult) -> String {
+    let trees: Vec<String> = result
+        .trees
+        .iter()
+        .map(|rebuilt| format!("{}: {:?}", rebuilt.label, rebuilt.lines))
+        .collect();
+    let declines: Vec<String> = result
+        .declines
+        .iter()
+        .map(|decline| format!("{} {} {}", decline.object, decline.reason, decline.detail))
+        .collect();
+    format!("trees {:?}, declines {:?}", trees, declines)
+}
+
+// Largest slew of a tree's estimate in either corner, with its pin
+fn worst_slew(block: &Block, rebuilt: &tree::RebuiltTree) -> (f64, String) {
+    rebuilt
+        .effect
+        .electric
+        .iter()
+        .flatten()
+        .filter(|electric| electric.check == Check::Slew)
+        .map(|electric| (electric.value, block.graph.names[electric.pin].clone()))
+        .fold((f64::NEG_INFINITY, String::new()), |worst, next| if next.0 > worst.0 { next } else { worst })
+}
+
+// On the heavy routes with r = 0.35 the tree of drv/Y is rebuilt with B1
+// kept and B2 removed, so its pins are drv/Y, B1/A, B1/Y and g1/A. No
+// removal joins n0, so drv/Y and B1/A are pins of the tree alone.
+fn kept_tree(block: &Block, floors: &Floors) -> tree::RebuiltTree {
+    let result = rebuilt_trees(block, floors);
+    let rebuilt = result
+        .trees
+        .iter()
+        .find(|rebuilt| rebuilt.label == "drv/Y")
+        .unwrap_or_else(|| panic!("the tree of drv/Y is not rebuilt: {}", describe(&result)))
+        .clone();
+    assert_eq!(removed(&rebuilt), vec!["B2".to_string()], "the rebuilt tree: {}", describe(&result));
+    rebuilt
+}
+
+fn tree_candidate(rebuilt: &tree::RebuiltTree) -> Candidate {
+    Candidate {
+        lines: rebuilt.lines.clone(),
+        effect: rebuilt.effect.clone(),
+        label: rebuilt.label.clone(),
+        option: "rebuild_tree".into(),
+        saved: 1.0,
     }
-    routes
+}
+
+// The estimated slew at one pin set to one value; whether the estimate has
+// a slew there
+fn set_slew_at(effect: &mut Effect, graph: &Graph, pin: &str, value: f64) -> bool {
+    let mut found = false;
+    for electric in effect.electric.iter_mut().flatten() {
+        if electric.check == Check::Slew && graph.names[electric.pin] == pin {
+            electric.value = value;
+            found = true;
+        }
+    }
+    found
+}
+
+const TREE_PINS: [&str; 3] = ["drv/Y", "B1/A", "g1/A"];
+
+// The light routes' tree removes both repeaters. 270 ps at every pin it
+// estimates is refused, and 230 ps is taken.
+#[test]
+fn rebuilt_tree_estimated_past_the_joined_ceiling_is_refused_with_reason_slew() {
+    let block = routed_block((0.05, 0.5));
+    let floors = tree_floors(&block);
+    let result = rebuilt_trees(&block, &floors);
+    let rebuilt = result
+        .trees
+        .iter()
+        .find(|rebuilt| rebuilt.label == "drv/Y")
+        .unwrap_or_else(|| panic!("the tree of drv/Y is not rebuilt: {}", describe(&result)));
+    let mut problems = Problems::default();
+    let as_estimated = block.tracker(&floors).try_add(&rebuilt.effect);
+    problems.check(as_estimated.is_ok(), || format!("the tree as estimated is refused: {:?}", as_estimated));
+
+    let mut below = rebuilt.effect.clone();
+    let pins = set_slews(&mut below, &block.graph, BELOW);
+    problems.check(pins.contains(&"g1/A".to_string()), || format!("the tree estimates no slew at g1/A: {:?}", pins));
+    let outcome = block.tracker(&floors).try_add(&below);
+    problems.check(outcome.is_ok(), || format!("the tree at {} ps on {:?} is refused: {:?}", BELOW, pins, outcome));
+
+    let mut above = rebuilt.effect.clone();
+    set_slews(&mut above, &block.graph, ABOVE);
+    let outcome = block.tracker(&floors).try_add(&above);
+    problems.check(matches!(&outcome, Err(refusal) if refusal.reason == "slew"), || {
+        format!("the tree at {} ps on {:?}: {:?}", ABOVE, pins, outcome)
+    });
+    problems.finish();
+}
+
+// One pin at a time, on the tree that keeps B1: drv/Y and B1/A lie on n0,
+// which no removal joins.
+#[test]
+fn every_estimated_pin_of_a_rebuilt_tree_has_the_joined_ceiling() {
+    let block = routed_block(HEAVY);
+    let floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    let mut problems = Problems::default();
+    for pin in TREE_PINS {
+        let mut effect = rebuilt.effect.clone();
+        if !set_slew_at(&mut effect, &block.graph, pin, ABOVE) {
+            problems.check(false, || format!("the tree estimates no slew at {}", pin));
+            continue;
+        }
+        let outcome = block.tracker(&floors).try_add(&effect);
+        problems.check(matches!(&outcome, Err(refusal) if refusal.reason == "slew"), || {
+            format!("{} at {} ps in the tree's estimate: {:?}", pin, ABOVE, outcome)
+        });
+        let mut effect = rebuilt.effect.clone();
+        set_slew_at(&mut effect, &block.graph, pin, BELOW);
+        let outcome = block.tracker(&floors).try_add(&effect);
+        problems.check(outcome.is_ok(), || format!("{} at {} ps in the tree's estimate: {:?}", pin, BELOW, outcome));
+    }
+    problems.finish();
 }
 
 #[test]
-fn rebuilt_tree_that_removes_repeaters_joins_no_net() {
-    let mut block = block(&[]);
-    block.routes = chain_routes();
-    let trees = rebuilt_trees(&block);
-    let removing: Vec<&tree::RebuiltTree> = trees
-        .iter()
-        .filter(|rebuilt| rebuilt.lines.iter().any(|line| matches!(line.edit, Edit::RemoveBuffer { .. })))
-        .collect();
-    assert!(!removing.is_empty(), "no rebuilt tree removes a repeater: {} trees", trees.len());
+fn rebuilt_tree_timed_past_the_joined_ceiling_is_reverted_with_reason_slew() {
+    let block = routed_block(HEAVY);
+    let floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
     let mut problems = Problems::default();
-    for rebuilt in removing {
-        let joined = batch::joined_pins(&block.graph, &rebuilt.effect);
-        problems.check(joined.is_empty(), || format!("tree {} marks joined pins {:?}", rebuilt.label, joined));
-
-        // a slew between the two ceilings at every pin the tree estimates
-        let candidate = Candidate {
-            lines: rebuilt.lines.clone(),
-            effect: rebuilt.effect.clone(),
-            label: rebuilt.label.clone(),
-            option: "rebuild_tree".into(),
-            saved: 1.0,
-        };
-        let mut effect = candidate.effect.clone();
-        let pins = set_slews(&mut effect, &block.graph, 270.0);
-        problems.check(!pins.is_empty(), || format!("tree {} estimates no slew", rebuilt.label));
-        let floors = block.floors();
-        let outcome = block.tracker(&floors).try_add(&effect);
-        problems.check(outcome.is_ok(), || {
-            format!("tree {} at 270 ps on {:?} is refused: {:?}", rebuilt.label, pins, outcome)
-        });
-        let removed = rebuilt
-            .lines
+    for pin in TREE_PINS {
+        let verified = verify(&block, &floors, vec![tree_candidate(&rebuilt)], &[("B2", pin, ABOVE)]);
+        let declined = verified
+            .declines
             .iter()
-            .find_map(|line| match &line.edit {
-                Edit::RemoveBuffer { inst, .. } => Some(inst.as_str()),
-                _ => None,
-            })
-            .unwrap();
-        let script: Vec<(&str, &str, f64)> = pins
-            .iter()
-            .filter(|pin| block.start[0].1.pins.contains_key(pin.as_str()))
-            .map(|pin| (removed, pin.as_str(), 270.0))
-            .collect();
-        problems.check(!script.is_empty(), || format!("tree {} has no timed pin to raise", rebuilt.label));
-        let verified = verify(&block, &floors, vec![candidate], &script);
-        problems.check(verified.kept.contains(&rebuilt.label), || {
-            format!("tree {} timed at 270 ps on {:?} is reverted: {:?}", rebuilt.label, pins, verified.declines)
+            .any(|decline| decline.object == "drv/Y" && decline.reason == "slew");
+        problems.check(verified.kept.is_empty() && declined, || {
+            format!("{} timed at {} ps: kept {:?}, declines {:?}", pin, ABOVE, verified.kept, verified.declines)
         });
     }
     problems.finish();
+}
+
+// B1/Y drives the net that the tree lays anew from n1 and n2.
+#[test]
+fn rebuilt_tree_timed_past_the_joined_ceiling_at_a_kept_repeater_output_is_reverted() {
+    let block = routed_block(HEAVY);
+    let floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    let verified = verify(&block, &floors, vec![tree_candidate(&rebuilt)], &[("B2", "B1/Y", ABOVE)]);
+    assert_reverted_for_slew(&verified, "drv/Y");
+}
+
+#[test]
+fn rebuilt_tree_timed_below_the_joined_ceiling_is_kept() {
+    let block = routed_block(HEAVY);
+    let floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    let mut problems = Problems::default();
+    for pin in ["drv/Y", "B1/A", "B1/Y", "g1/A"] {
+        let verified = verify(&block, &floors, vec![tree_candidate(&rebuilt)], &[("B2", pin, BELOW)]);
+        problems.check(verified.kept.contains(&"drv/Y".to_string()), || {
+            format!("{} timed at {} ps: declines {:?}", pin, BELOW, verified.declines)
+        });
+    }
+    problems.finish();
+}
+
+// After the tree is kept, its pins carry the joined ceiling into the later
+// steps; g1/Y lies beyond the tree's sink and does not.
+#[test]
+fn later_edit_estimated_past_the_joined_ceiling_on_a_kept_tree_is_refused() {
+    let block = routed_block(HEAVY);
+    let mut floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    floors.joined.extend(batch::joined_pins(&block.graph, &rebuilt.effect));
+
+    let mut problems = Problems::default();
+    for pin in TREE_PINS {
+        let refusal = block.tracker(&floors).try_add(&block.slew_at(pin, ABOVE));
+        problems.check(matches!(&refusal, Err(r) if r.reason == "slew"), || {
+            format!("{} at {} ps on the kept tree: {:?}", pin, ABOVE, refusal)
+        });
+        let below = block.tracker(&floors).try_add(&block.slew_at(pin, BELOW));
+        problems.check(below.is_ok(), || format!("{} at {} ps on the kept tree: {:?}", pin, BELOW, below));
+    }
+    let apart = block.tracker(&floors).try_add(&block.slew_at("g1/Y", ABOVE));
+    problems.check(apart.is_ok(), || format!("g1/Y at {} ps off the tree: {:?}", ABOVE, apart));
+    problems.finish();
+}
+
+#[test]
+fn later_edit_estimated_past_the_joined_ceiling_at_a_kept_repeater_output_is_refused() {
+    let block = routed_block(HEAVY);
+    let mut floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    floors.joined.extend(batch::joined_pins(&block.graph, &rebuilt.effect));
+    let refusal = block.tracker(&floors).try_add(&block.slew_at("B1/Y", ABOVE));
+    assert!(
+        matches!(&refusal, Err(r) if r.reason == "slew"),
+        "B1/Y at {} ps on the kept tree: {:?}",
+        ABOVE,
+        refusal
+    );
+}
+
+// Swaps of g1 and of B1 that the timer shows raising g1/A and B1/A to
+// 270 ps, after the tree was kept in an earlier batch, and with no tree
+#[test]
+fn later_edit_timed_past_the_joined_ceiling_on_a_kept_tree_is_reverted() {
+    let block = routed_block(HEAVY);
+    let mut floors = tree_floors(&block);
+    let rebuilt = kept_tree(&block, &floors);
+    floors.joined.extend(batch::joined_pins(&block.graph, &rebuilt.effect));
+    let apart = tree_floors(&block);
+
+    let mut problems = Problems::default();
+    for (inst, old, new, pin) in [
+        ("g1", "INVx2_ASAP7_75t_SL", "INVx2_ASAP7_75t_L", "g1/A"),
+        ("B1", "BUFx2_ASAP7_75t_SL", "BUFx2_ASAP7_75t_L", "B1/A"),
+    ] {
+        let swap = || block.swap(inst, old, new);
+        let verified = verify(&block, &floors, vec![swap()], &[(inst, pin, ABOVE)]);
+        let declined = verified.declines.iter().any(|decline| decline.object == inst && decline.reason == "slew");
+        problems.check(verified.kept.is_empty() && declined, || {
+            format!("swap of {} with {} at {} ps on the kept tree: declines {:?}", inst, pin, ABOVE, verified.declines)
+        });
+        let verified = verify(&block, &apart, vec![swap()], &[(inst, pin, ABOVE)]);
+        problems.check(verified.kept.contains(&inst.to_string()), || {
+            format!("swap of {} with {} at {} ps and no tree: declines {:?}", inst, pin, ABOVE, verified.declines)
+        });
+    }
+    problems.finish();
+}
+
+// With r = 0 the programme removes both repeaters and spends g1/A past
+// 237 ps. With r = 0.35 it still saves leakage, on a tree whose every
+// estimated slew stays below 237 ps, so the empty tree is not among them.
+#[test]
+fn tree_programme_spends_slew_only_to_the_joined_ceiling() {
+    let block = routed_block(HEAVY);
+    let mut floors = block.floors();
+    floors.join_slew = 0.0;
+    let free = rebuilt_trees(&block, &floors);
+    let Some(rebuilt) = free.trees.iter().find(|rebuilt| rebuilt.label == "drv/Y") else {
+        panic!("with r = 0 the tree of drv/Y is not rebuilt: {}", describe(&free));
+    };
+    let (worst, pin) = worst_slew(&block, rebuilt);
+    assert!(
+        worst > tree_ceiling() + 1.0 && worst < SPEND,
+        "with r = 0 the tree's worst slew is {} ps at {}, not between the ceilings: {}",
+        worst,
+        pin,
+        describe(&free)
+    );
+
+    let floors = tree_floors(&block);
+    let bound = rebuilt_trees(&block, &floors);
+    let Some(rebuilt) = bound.trees.iter().find(|rebuilt| rebuilt.label == "drv/Y") else {
+        panic!("with r = {} the tree of drv/Y is not rebuilt: {}", TREE_R, describe(&bound));
+    };
+    let (worst, pin) = worst_slew(&block, rebuilt);
+    assert!(
+        worst <= tree_ceiling() + 0.01,
+        "with r = {} the tree spends {} ps at {}, past {}: {}",
+        TREE_R,
+        worst,
+        pin,
+        tree_ceiling(),
+        describe(&bound)
+    );
+    assert!(
+        removed(rebuilt).len() < 2,
+        "with r = {} the tree still removes both repeaters: {}",
+        TREE_R,
+        describe(&bound)
+    );
+}
+
+// With r = 0 the programme rebuilds the tree with a pin between the two
+// ceilings. With r = 0.35 every solution passes 237 ps, so the tree is
+// left as it is.
+#[test]
+fn tree_whose_only_solutions_pass_the_joined_ceiling_is_not_rebuilt() {
+    let block = routed_block(HEAVIER);
+    let mut floors = block.floors();
+    floors.join_slew = 0.0;
+    let free = rebuilt_trees(&block, &floors);
+    let Some(rebuilt) = free.trees.iter().find(|rebuilt| rebuilt.label == "drv/Y") else {
+        panic!("with r = 0 the tree of drv/Y is not rebuilt: {}", describe(&free));
+    };
+    let (worst, pin) = worst_slew(&block, rebuilt);
+    assert!(
+        worst > tree_ceiling() + 1.0 && worst < SPEND,
+        "with r = 0 the tree's worst slew is {} ps at {}, not between the ceilings: {}",
+        worst,
+        pin,
+        describe(&free)
+    );
+
+    let floors = tree_floors(&block);
+    let bound = rebuilt_trees(&block, &floors);
+    let passing: Vec<String> = bound
+        .trees
+        .iter()
+        .filter(|rebuilt| rebuilt.label == "drv/Y")
+        .map(|rebuilt| {
+            let (worst, pin) = worst_slew(&block, rebuilt);
+            format!("{} ps at {}", worst, pin)
+        })
+        .collect();
+    assert!(
+        passing.is_empty(),
+        "with r = {} the tree of drv/Y is rebuilt with {:?}: {}",
+        TREE_R,
+        passing,
+        describe(&bound)
+    );
 }
 
 // ============================================================================
@@ -1367,15 +1735,58 @@ fn run_refuses_a_later_edit_past_the_joined_ceiling_on_a_kept_joined_net() {
     problems.finish();
 }
 
-// The tree of pl/Y, rebuilt without b4, lays its own net, which has no
-// joined ceiling.
+// The tree of pl/Y, rebuilt without b4, has u/A for its sink. At 270 ps
+// in the batch the tree is declined and b4 stays, and at 230 ps, below the
+// joined ceiling of 237.04 ps with the default r, the tree is kept.
 #[test]
-fn run_keeps_a_rebuilt_tree_whose_pin_lies_between_the_two_ceilings() {
+fn run_declines_a_rebuilt_tree_whose_pin_lies_between_the_two_ceilings() {
     let run = rr_run("run_tree", U_SLEW, true, "", &[]);
+    let mut problems = Problems::default();
+    problems.check(run.edits_of("remove_buffer", "b4").is_empty(), || {
+        format!("b4 is removed:\n{}", run.context())
+    });
+    problems.check(run.declined_for("pl/Y", "slew"), || {
+        format!("the tree of pl/Y is not declined with reason slew:\n{}", run.context())
+    });
+    problems.finish();
+}
+
+#[test]
+fn run_keeps_a_rebuilt_tree_whose_pin_lies_below_the_joined_ceiling() {
+    let run = rr_run("run_tree_below", "effect * b4=removed * u/A slew 210\n", true, "", &[]);
     let mut problems = Problems::default();
     check_removed(&run, "b4", &mut problems);
     problems.check(!run.declined_for("pl/Y", "slew"), || {
         format!("the tree of pl/Y is declined with reason slew:\n{}", run.context())
+    });
+    problems.finish();
+}
+
+// As for a kept joined net, with trees on: the tree of t1/Y, rebuilt
+// without b1 or b2, has s/A for its sink, so the later swap of s that
+// raises s/A to 270 ps is declined. With b1 and b2 protected t1/Y drives
+// no tree, and s is swapped.
+#[test]
+fn run_refuses_a_later_edit_past_the_joined_ceiling_on_a_kept_tree() {
+    let rules = "effect * s=INVx2* * s/A slew 250\n";
+    let kept = rr_run("run_later_tree", rules, true, "", &[]);
+    let mut problems = Problems::default();
+    let tree_lines = edit_rows(&read(&kept.output.join("changes.tsv")))
+        .into_iter()
+        .filter(|fields| fields[1] != "0")
+        .count();
+    problems.check(tree_lines > 0, || format!("no tree is kept:\n{}", kept.context()));
+    check_declined_for_slew(&kept, "s", "swap", &mut problems);
+
+    let apart = rr_run(
+        "run_later_tree_apart",
+        rules,
+        true,
+        "[protect]\ninstances = [\"b1\", \"b2\"]\n",
+        &[],
+    );
+    problems.check(apart.edits_of("swap", "s").len() == 1, || {
+        format!("s is not swapped where t1/Y drives no tree:\n{}", apart.context())
     });
     problems.finish();
 }
