@@ -4230,6 +4230,13 @@ impl<'c> Tree<'c> {
                     joined: false,
                 });
                 effect.electric[corner].push(Electric {
+                    pin: m.output,
+                    check: Check::Slew,
+                    value: latest(n.out_slew[v]),
+                    limit: None,
+                    joined: true,
+                });
+                effect.electric[corner].push(Electric {
                     pin: m.input,
                     check: Check::Slew,
                     value: latest(n.slew[v]),
