@@ -1048,7 +1048,11 @@ one, hence the default of 0.35. The ceiling holds for the estimate of the
 edit and its tree programme, for the timer's values in its batch, and for
 every later edit that moves a pin of a kept joined net or tree, and is
 never raised to the pin's start value, since the whole net is routed
-again. No pin that passed at the start may start to
+again. The pins of a rebuilt tree are its driver's output, its sinks and
+the input and output of each repeater that it keeps, whether or not the
+rebuild changes a net. A buffer that the tree inserts has no pin in the
+start, so its own pins are held by the tree programme's ceiling and by the
+ordinary spending ceiling in the batch. No pin that passed at the start may start to
 violate, and the steps never make a violating pin worse. A pin that
 violated at the start is no new violation, so after the reroute it may
 drift by the margin, since rerouting alone moves its slew (on
