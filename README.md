@@ -34,7 +34,12 @@ deliver. The seventh (`runs/2026-12-23-full-seventh-run.md`, commit
 23fb407), with the reroute floor and the repaired list's own no-edit
 reroute, kept every test/SS register-read endpoint above the start, but
 its final replay failed on four new slew pins and two markers, and it was
-stopped before its no-edit reroute and repair could end.
+stopped before its no-edit reroute and repair could end. The eighth
+(`runs/2026-12-23-full-eighth-run.md`, commit 2abefd6), with the slew
+ceiling of nets laid anew, had no new slew pin; signoff judged its final
+replay at -44.0% with one new marker and test/FF WNS 1.0 ps beyond its
+no-edit move, and its repair was killed for memory, so it did not deliver
+either.
 
 | Item | State |
 |---|---|
@@ -51,9 +56,9 @@ stopped before its no-edit reroute and repair could end.
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
+| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
-| Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
+| Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
 | Whole-die DRC by the flow's deck | script and comparison built (`make drc-die-full`); not run to the end (known issue 20) |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
@@ -160,23 +165,25 @@ Each open item below is listed with its reason.
    replay failed on two new slew pins and two markers, its repair backed
    those off, and the repaired replay failed on twelve test-mode
    register-read endpoints that its reroute moved 0.2 to 0.7 ps further
-   than the one no-edit reroute of the first list had moved them. A
-   repaired replay is judged against the noise measured for the list
-   before the repair; judging it against a no-edit reroute of its own
-   list is the next change. Each phase took longer in the sixth run, on a
+   than the one no-edit reroute of the first list had moved them, so a
+   repaired replay is now judged against a no-edit reroute of its own list
+   (known issue 21). Each phase took longer in the sixth run, on a
    machine shared with two stock flows: passes 44.5 minutes, round 1 65,
    the start's own marker count 22, final replay 34, the no-edit reroute
    after it 25, the repair and its replay 36. The seventh run, with the
    reroute floor (known issue 22), kept 10,024 lines in 21 minutes of
    passes on a less loaded machine, and its round 1 missed only two setup
-   endpoints against eleven; its final replay had every scene's WNS within
-   0.15 ps of the start or above it by the tool's timing, but failed on four
-   new slew pins of one wire-repeater chain, as the fifth and sixth runs'
-   did, and two markers (`runs/2026-12-23-full-seventh-run.md`). The run
-   was stopped during its no-edit reroute, so no run with the present
-   rules has delivered at full size. Removing placement repeaters on long
-   nets, whose slew the route model puts more than 16 ps low, is the next
-   cause to fix.
+   endpoints against eleven; its final replay failed on four new slew pins
+   of one wire-repeater chain, as the fifth and sixth runs' did, and two
+   markers (`runs/2026-12-23-full-seventh-run.md`). The eighth run, with
+   the slew ceiling of nets laid anew (known issue 23), had no new slew pin
+   in round 1 or in its final replay, which signoff judged at -44.0%
+   standard-cell leakage at TT with every bar met but one corner-spacing
+   marker and test/FF setup WNS 1.5 ps lower, against a no-edit move of
+   0.5 ps (`runs/2026-12-23-full-eighth-run.md`). Its repair's marker
+   session was killed by the kernel for memory when a CI run was started
+   beside it, so the repaired replay kept 38 markers, and the run was
+   stopped before it could fall back.
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -370,7 +377,11 @@ Each open item below is listed with its reason.
     spending margins take the start's measured no-edit slew and load noise
     (datasheet, section 13.2), because one wire-repeater chain in each of
     the fifth to seventh runs was extracted 28 to 29% above its spliced
-    estimate. A review of the change left these weaknesses. The ratio on
+    estimate. In the eighth run no pin of round 1 or of the final replay
+    passed its limit unless the start's did, and the passes kept 9,949
+    lines against the seventh run's 10,024
+    (`runs/2026-12-23-full-eighth-run.md`). A review of the change left
+    these weaknesses. The ratio on
     slew stands for a rise of load; a net whose resistance also rises
     (`access_data[2]`, +34% R and +25% C in the seventh run) can pass it.
     The rounds, the back-off and the repair judge such nets by the limit
