@@ -82,6 +82,16 @@ below gives its lines.
 | placement, equiv | pass | pass | met |
 | routing | pass | fail, 1 corner spacing on M2 (`clknet_leaf_5_pix_clock`, `net9643`) | missed |
 
+The signoff run of the final replay ended with these lines.
+
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    FAIL  electrical   11 of 13 items passed, 288 s
+    PASS  slack        48 of 48 items passed, 288 s
+    PASS  power        6 of 6 items passed, 555 s
+    FAIL  routing      3 of 4 items passed, 608 s
+      rules/Corner_Spacing/M2: clknet_leaf_5_pix_clock and net9643 at 89.202 121.563 um
+
 Signoff's electrical check fails on the start's own 4 slew pins, as on the
 start (worst `place7995/A` 333.8 ps against 330.7 ps at the start, within
 the margin of section 13.2).
