@@ -221,6 +221,9 @@ derate.cell, .net, .macro  0.05, 0.05, 0.10             least derates that every
 guard.setup, .hold         12 ps, 5 ps                  common guards (section 5.2)
 guard.endpoint_noise       ``.../noise_endpoints.tsv``  from ``make noise-start-full``, not set
                                                         in CI, which keeps the common guards
+electrical.noise           ``.../noise.json``           the same ``reclaim noise`` run; its slew and
+                                                        load noise set the spending margins
+electrical.join_slew       0.35 (default)               slew of nets laid anew spends to limit / 1.35
 protect.dont_use           the stock flow's list        as in ``scripts/start.sh``
 library.fill, .tap         ``FILLER*``, ``TAPCELL*``    ``DECAP*`` is filler too
 route.min_layer, .max      M2, M7                       signal layers of the ECO route
@@ -279,9 +282,13 @@ guards.
 ``reclaim noise SETTINGS OUT`` reroutes with no edit every routed,
 unprotected signal net that joins two or more pins, which are all the nets
 that a run may reroute, and writes ``noise.json`` and ``noise_endpoints.tsv``
-to ``OUT``. It reads the settings without ``guard.endpoint_noise``, so the
-file need not exist yet, but ``check``, ``run`` and ``replay`` refuse the
-settings until it does. ``make noise-start-full`` runs it for the full-size
+to ``OUT``. It reads the settings without ``guard.endpoint_noise`` and
+``electrical.noise``, so the files need not exist yet, but ``check``,
+``run`` and ``replay`` refuse the settings until they do. The same
+``noise.json``, named in ``electrical.noise``, sets the slew and load
+margins of the passes from the start of a run, and pins of rebuilt trees
+and joined nets keep their slew below the limit / 1.35, because the router
+lays those nets anew (datasheet, section 13.2). ``make noise-start-full`` runs it for the full-size
 block whenever the start, its SPEF, the settings or the Tcl scripts change.
 
 5.3 Final judgement
