@@ -291,7 +291,10 @@ Each open item below is listed with its reason.
     stock flow and a DRC run sharing the machine, under the 20-minute aim;
     an idle machine was not measured. With the reroute floor, clean clones
     of 4c8fa82 and d0846f8 passed every part in 31.5 and 24.4 minutes
-    beside the full-size run (`runs/2026-12-23-ci-d0846f8.md`).
+    beside the full-size run (`runs/2026-12-23-ci-d0846f8.md`). A clean
+    clone of b25997a, with the slew ceiling of nets laid anew, passed in
+    20.2 minutes on a machine with nothing else running
+    (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim.
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
