@@ -175,8 +175,19 @@ vt-order-full:
 	    --out $(SIGNOFF_OUT)/imgpipe-vt-$$first || exit 1; \
 	done
 
-# Every full-size result from committed files, and the Vt-order comparison
-results: signoff-start-full baseline-full reclaim-full bars-full drc-die-full vt-order vt-order-full
+# Every full-size result from committed files, and the Vt-order comparison.
+# Stages that bear on the bars come first. Two stages share the machine only
+# where their peaks fit in its memory together (about 10 GB for sign-off
+# timing, 18 GB for a full-size ECO session, 35 GB for a reclaim run).
+results:
+	$(MAKE) start-full
+	$(MAKE) -j 2 signoff-start-full noise-start-full
+	$(MAKE) reclaim-full
+	$(MAKE) -j 2 bars-full
+	$(MAKE) baseline-full
+	$(MAKE) drc-die-full
+	$(MAKE) vt-order
+	$(MAKE) vt-order-full
 
 # ============================================================================
 # Tests and CI

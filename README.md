@@ -118,8 +118,11 @@ reclaim (`make reclaim-full`), judges its result and its own no-edit
 reroute with signoff and prints the bars (`make bars-full`), runs the
 flow's KLayout deck on the whole die of the start and of the result (`make
 drc-die-full`), and builds the start with LVT and with SLVT named first
-for the Vt-order comparison (`make vt-order-full`). Stages are rerun only
-when the content of their inputs changes.
+for the Vt-order comparison (`make vt-order-full`), in that order. The
+start's sign-off runs beside its noise measurement and the result's
+sign-off beside that of its no-edit reroute; every other stage has the
+machine to itself. Stages are rerun only when the content of their inputs
+changes.
 
 ## Commands
 
