@@ -111,18 +111,17 @@ Every full-size result is rebuilt from committed files by
     make results
 
 which runs the stock flow on the full-size image pipeline (`make
-start-full`), judges the start with signoff, builds and judges the baseline
-(the stock tool's own post-route recovery), measures each endpoint's
-reroute noise on the start (`make noise-start-full`, `reclaim noise`), runs
-reclaim (`make reclaim-full`), judges its result and its own no-edit
-reroute with signoff and prints the bars (`make bars-full`), runs the
-flow's KLayout deck on the whole die of the start and of the result (`make
-drc-die-full`), and builds the start with LVT and with SLVT named first
-for the Vt-order comparison (`make vt-order-full`), in that order. The
-start's sign-off runs beside its noise measurement and the result's
-sign-off beside that of its no-edit reroute; every other stage has the
-machine to itself. Stages are rerun only when the content of their inputs
-changes.
+start-full`), judges the start with signoff beside measuring each
+endpoint's reroute noise on it (`make noise-start-full`, `reclaim noise`),
+runs reclaim (`make reclaim-full`), judges its result and its own no-edit
+reroute with signoff side by side and prints the bars (`make bars-full`),
+builds and judges the baseline (the stock tool's own post-route recovery),
+runs the flow's KLayout deck on the whole die of the start and of the
+result (`make drc-die-full`), and builds the start with LVT and with SLVT
+named first for the Vt-order comparison (`make vt-order-full`). Every
+other stage has the machine to itself, because the full-size ECO sessions
+and the deck need most of its memory. Stages are rerun only when the
+content of their inputs changes.
 
 ## Commands
 
