@@ -31,10 +31,17 @@ def markers(folder):
     if not path.is_file():
         fail(f"no {path}")
     found = Counter()
+    top = None
     try:
         for _, element in ElementTree.iterparse(path):
+            if element.tag == "top-cell":
+                top = (element.text or "").strip()
             if element.tag != "item":
                 continue
+            # A marker below the top cell stands for every placement of its
+            # cell, so it cannot be matched by place.
+            if (element.findtext("cell") or "").strip() != top:
+                fail(f"{path}: a marker in cell {element.findtext('cell')}, not the top cell {top}")
             rule = (element.findtext("category") or "").strip().strip("'")
             values = [v.text or "" for v in element.iter("value")]
             if not rule or not values:
