@@ -346,19 +346,20 @@ Each open item below is listed with its reason.
     (0.1 nW at TT in both settings files) are not offered, because a resize
     reroutes every net of its cell. On the first full-size list the 2,718
     resizes within one Vt saved 0.1% of the leakage.
-20. **Whole-die DRC.** `scripts/drc_die.sh` runs the flow's KLayout deck as
-    its drc target does, and `scripts/drc_compare.py` compares the
-    result's markers with the start's by rule and shape. On the whole die
-    of the full-size start the deck had not passed its gate spacing rules
-    after 40 minutes in its own hierarchical mode, and a flat copy in 10 um
-    tiles spent as long on the rule that sizes gates by 1 mm. Neither run
-    was kept, because a full-size reclaim run needed the memory, so no
-    whole-die marker count exists for the start or a result. A third run of
-    the deck in its own mode on the start, beside the stock flow of the
-    entropy coder and a reclaim run's passes, grew to 20.6 GB and was
-    killed by the kernel for memory after about 35 minutes, still in its
-    early rules (its log ends at line 186 of the deck). The deck needs a
-    machine of its own for longer than that. signoff's drc, on 40 of the
+20. **Whole-die DRC.** `scripts/drc_die.sh` runs every rule statement of
+    the flow's KLayout deck unchanged, in three processes: the two
+    latch-up statements (ACTIVE.LUP.1, which size by 30 um) and the two
+    rules that reach 1 mm flat on the whole die, and the rest in 10 um
+    tiles with a 1 um border. On the reduced start it gave the same marked
+    area as the deck's own hierarchical mode for every rule, in 14.6
+    minutes against 36.5. On the full-size start 263 of the deck's 265
+    statements finished (34 minutes, 2.3 GB, 54,733 markers, all of rules
+    that signoff lists as broken by stock blocks), but ACTIVE.LUP.1 did not
+    finish in any mode: hierarchical it grew past 8 GB, and flat it ran 70
+    minutes to an allocation failure under a 12 GB address-space limit
+    (`runs/2026-12-24-drc-die.md`). So no whole-die marker count exists for
+    that rule, `drc_die.sh` fails on the full die, and no result has been
+    compared with the start on the whole die. signoff's drc, on 40 of the
     196 windows, passed the fifth run's result.
 21. **Repaired replay and its noise.** The one repair of a failed final
     replay is now judged against a no-edit reroute of its own list
