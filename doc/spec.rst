@@ -552,6 +552,20 @@ router neither moves nor routes it. The wire and guides are put back after
 the route, so a held wire is unchanged by construction. Every protected
 net is compared with the start afterwards, whether held or not.
 
+The router spaces other nets from special wiring by the layer's own
+spacing, and it ignores the non-default rule of a held net. The clock tree
+is routed under such a rule (ASAP7's ``CTS_NDR_*`` double the spacing on
+every layer), so without a further step a rerouted net takes the track
+beside a clock trunk that the start kept free. In the no-edit reroute of
+every net of the full-size start, ``clknet_0_proc_clock`` gained 3.2 fF
+(from 7.9 fF) this way, mostly from one net on the next track, and the
+test-mode endpoints whose input delay is referenced to a register clock
+lost 2.8 ps with it. Each held segment drawn under a non-default rule is
+therefore widened on both long sides by the rule's spacing less the
+layer's, so a rerouted net keeps the rule's spacing to it. Segments drawn
+without a rule (the tapers at the pins), vias and patches are held as
+drawn.
+
 A pin that the detailed router finds without an access point (DRT-1231)
 stops the route, often on a net that no line touched. A second
 ``detailed_route`` in the same process stops with DRT-0053, so the session

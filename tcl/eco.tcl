@@ -255,7 +255,9 @@ proc eco::segment_box {from to width} {
   error "diagonal segment from $from to $to"
 }
 
-# Shapes of a routed wire: {layer box} for wires and patches, {via object x y}
+# Shapes of a routed wire: {box layer box rule axis} for wires and patches,
+# with the segment's non-default rule or NULL and its direction (x, y, or
+# empty for a patch), and {via object x y}
 proc eco::wire_shapes {wire} {
   variable decoder
   if {![info exists decoder]} {
@@ -286,7 +288,8 @@ proc eco::wire_shapes {wire} {
         }
         dict set points [$decoder getJunctionId] $point
         if {$previous ne {} && [lrange $previous 0 1] ne [lrange $point 0 1]} {
-          lappend shapes [list box $layer [segment_box $previous $point $width]]
+          set axis [expr {[lindex $previous 1] == [lindex $point 1] ? "x" : "y"}]
+          lappend shapes [list box $layer [segment_box $previous $point $width] $rule $axis]
         }
         set previous $point
       }
@@ -306,7 +309,7 @@ proc eco::wire_shapes {wire} {
         lassign $box dx0 dy0 dx1 dy1
         lappend shapes [list box [$decoder getLayer] \
                           [list [expr {$x + $dx0}] [expr {$y + $dy0}] \
-                             [expr {$x + $dx1}] [expr {$y + $dy1}]]]
+                             [expr {$x + $dx1}] [expr {$y + $dy1}]] NULL {}]
       }
       11 {
         set rule [[$decoder getRule] getNonDefaultRule]
@@ -574,6 +577,30 @@ proc eco::clear_held_pins {names held_names reach_um} {
   return [list $moved $stuck]
 }
 
+# A held segment drawn under a non-default rule is widened on its long sides
+# by the rule's spacing beyond the layer's. The router spaces other nets
+# from special wiring by the layer's rule only, so without this a rerouted
+# net takes the track beside a clock trunk that the start kept free, and the
+# trunk's coupling and latency move.
+proc eco::rule_keepout {layer box rule axis} {
+  if {$rule eq "NULL" || $axis eq ""} {
+    return $box
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return $box
+  }
+  set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  if {$extra <= 0} {
+    return $box
+  }
+  lassign $box x0 y0 x1 y1
+  if {$axis eq "x"} {
+    return [list $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]]
+  }
+  return [list [expr {$x0 - $extra}] $y0 [expr {$x1 + $extra}] $y1]
+}
+
 # Holds nets for the router: each wire is detached and its shapes stand in
 # as special wiring, which the router neither moves nor routes.
 proc eco::hold {names} {
@@ -592,8 +619,8 @@ proc eco::hold {names} {
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       if {[lindex $shape 0] eq "box"} {
-        lassign $shape kind layer box
-        odb::dbSBox_create $swire $layer {*}$box NONE
+        lassign $shape kind layer box rule axis
+        odb::dbSBox_create $swire $layer {*}[rule_keepout $layer $box $rule $axis] NONE
         keep_held $name $layer $box
       } else {
         lassign $shape kind via x y

@@ -1,0 +1,1002 @@
+#!/usr/bin/env tclsh
+# ----------------------------------------------------------------------------
+# keepout_gcd.tcl : keep-out of held rule-drawn wires on gcd
+# ----------------------------------------------------------------------------
+
+# Fixture and output folders
+set here [file dirname [file normalize [info script]]]
+set root [file normalize [file join $here .. .. ..]]
+set fixture [file join $root build tcl dev]
+if {[info exists env(RECLAIM_FIXTURE)]} {
+  set fixture $env(RECLAIM_FIXTURE)
+}
+set out [file join $root build tcl tests keepout]
+if {[info exists env(RECLAIM_TEST_OUT)]} {
+  set out $env(RECLAIM_TEST_OUT)
+}
+
+# "--plant NAME" puts a fault into the sessions named, after eco.tcl is
+# sourced there, and the checks named must then fail:
+#   no-keepout    rule_keepout returns its box as drawn (hold and ECO
+#                 sessions): "rule segments held widened", "rerouted wires
+#                 keep the rule spacing"
+#   bloat         rule_keepout widens every box on all four sides (hold
+#                 session): "rule segments held no longer than drawn",
+#                 "segments without a rule held as drawn", "patches held as
+#                 drawn", "nothing else held"
+#   via-shift     held vias are placed 1 DBU to the right (hold session):
+#                 "vias held as drawn", "nothing else held"
+#   no-release    release drops the held wire instead of putting it back
+#                 (hold session): "released wires equal the start", "rule nets
+#                 released as drawn", "no net left special"
+#   unwired-rule  the rule-drawn nets lose their wires before the hold, and
+#                 the ECO session runs on that copy: "rule-drawn segments
+#                 found", "neighbour nets found at the start", "neighbouring
+#                 shapes checked"
+set plant [expr {[lindex $argv 0] eq "--plant" ? [lindex $argv 1] : ""}]
+set plants {
+  no-keepout {
+    sessions {hold eco}
+    text {
+      proc eco::rule_keepout {layer box rule axis} {
+        return $box
+      }
+    }
+  }
+  bloat {
+    sessions hold
+    text {
+      proc eco::rule_keepout {layer box rule axis} {
+        set extra [$layer getSpacing]
+        lassign $box x0 y0 x1 y1
+        return [list [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+                  [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+      }
+    }
+  }
+  via-shift {
+    sessions hold
+    text {
+      rename odb::dbSBox_create odb::planted_sbox_create
+      proc odb::dbSBox_create {args} {
+        if {[llength $args] == 5} {
+          lset args 2 [expr {[lindex $args 2] + 1}]
+        }
+        return [odb::planted_sbox_create {*}$args]
+      }
+    }
+  }
+  no-release {
+    sessions hold
+    text {
+      proc eco::release {held} {
+        foreach {net kept} $held {
+          foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+          }
+          $net clearSpecial
+        }
+      }
+    }
+  }
+  unwired-rule {
+    sessions {}
+    text {}
+  }
+}
+if {$plant ne "" && ![dict exists $plants $plant]} {
+  puts "FAIL  unknown plant $plant (one of [join [dict keys $plants] {, }])"
+  exit 1
+}
+proc plant_text {session} {
+  global plant plants
+  if {$plant eq "" || $session ni [dict get $plants $plant sessions]} {
+    return ""
+  }
+  return [dict get $plants $plant text]
+}
+
+# Known misses: a listed check that fails is reported and not counted, and
+# one that passes fails the run, so that the list stays true.
+set known [dict create]
+set channel [open [file join [file dirname [info script]] .. .. known_misses.tsv] r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^tcl:keepout_gcd::([^\t]+)\t} $line -> name]} {
+    dict set known $name 1
+  }
+}
+close $channel
+
+set failures 0
+proc check {name ok {detail ""}} {
+  global failures known
+  if {[dict exists $known $name]} {
+    if {$ok} {
+      puts "FAIL  $name passes but is listed in tests/known_misses.tsv"
+      incr failures
+    } else {
+      puts "MISS  $name $detail (listed in tests/known_misses.tsv)"
+    }
+  } elseif {$ok} {
+    puts "PASS  $name"
+  } else {
+    puts "FAIL  $name $detail"
+    incr failures
+  }
+}
+
+proc slurp {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc spit {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc report {dir} {
+  set values [dict create]
+  if {[file exists $dir/eco.tsv]} {
+    foreach line [lrange [split [string trim [slurp $dir/eco.tsv]] "\n"] 1 end] {
+      set fields [split $line "\t"]
+      dict set values [lindex $fields 0] [lindex $fields 1]
+    }
+  }
+  return $values
+}
+
+proc value {values key {default ""}} {
+  if {[dict exists $values $key]} {
+    return [dict get $values $key]
+  }
+  return $default
+}
+
+# Runs one OpenROAD script with extra environment; returns {status output seconds}
+proc run {script settings log} {
+  set assignments {}
+  foreach {name value} $settings {
+    lappend assignments $name=$value
+  }
+  set begin [clock milliseconds]
+  set status [catch {
+    exec env {*}$assignments openroad -no_splash -exit $script >& $log
+  } message options]
+  set code 0
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+  }
+  set output [slurp $log]
+  return [list $code $output [expr {([clock milliseconds] - $begin) / 1000.0}]]
+}
+
+# Lines of a file written as Tcl lists
+proc rows {path} {
+  set table {}
+  foreach line [split [string trim [slurp $path]] "\n"] {
+    if {$line ne ""} {
+      lappend table $line
+    }
+  }
+  return $table
+}
+
+# ----------------------------------------------------------------------------
+# DEF wiring
+# ----------------------------------------------------------------------------
+
+# Nets of a DEF file as a dict: name -> {rule NAME paths {{layer taper items} ...}}.
+# The taper field is "net" for the net's own rule, "" for TAPER and a rule
+# name for TAPERRULE. Anything this reader does not know is an error.
+proc def_nets {path} {
+  set text [slurp $path]
+  set first [string first "\nNETS " $text]
+  set last [string first "\nEND NETS" $text $first]
+  if {$first < 0 || $last < 0} {
+    error "$path has no NETS section"
+  }
+  set tokens [regexp -all -inline {\S+} [string range $text $first $last]]
+  set count [lindex $tokens 1]
+  if {[lindex $tokens 0] ne "NETS" || ![string is integer -strict $count] || [lindex $tokens 2] ne ";"} {
+    error "$path: NETS section starts with '[lrange $tokens 0 2]'"
+  }
+  set tokens [lrange $tokens 3 end]
+  set size [llength $tokens]
+  set nets [dict create]
+  set i 0
+  while {$i < $size} {
+    if {[lindex $tokens $i] ne "-"} {
+      error "$path: a net starts with '[lindex $tokens $i]'"
+    }
+    set name [lindex $tokens [incr i]]
+    incr i
+    set rule ""
+    set paths {}
+    while {1} {
+      if {$i >= $size} {
+        error "$path: net $name has no closing ';'"
+      }
+      set token [lindex $tokens $i]
+      if {$token eq ";"} {
+        incr i
+        break
+      }
+      if {$token eq "("} {
+        set close [lsearch -exact -start $i $tokens ")"]
+        if {$close < 0} {
+          error "$path: net $name has an open connection"
+        }
+        set i [expr {$close + 1}]
+        continue
+      }
+      if {$token ne "+"} {
+        error "$path: net $name has '$token' where '+' belongs"
+      }
+      set keyword [lindex $tokens [incr i]]
+      incr i
+      switch -- $keyword {
+        USE - SOURCE - WEIGHT {
+          incr i
+        }
+        NONDEFAULTRULE {
+          set rule [lindex $tokens $i]
+          incr i
+        }
+        ROUTED - FIXED - COVER {
+          set i [def_wiring $tokens $i paths $name]
+        }
+        default {
+          error "$path: net $name has '+ $keyword', which this test does not read"
+        }
+      }
+    }
+    if {[dict exists $nets $name]} {
+      error "$path: net $name is listed twice"
+    }
+    dict set nets $name [dict create rule $rule paths $paths]
+  }
+  if {[dict size $nets] != $count} {
+    error "$path: NETS gives $count nets and lists [dict size $nets]"
+  }
+  return $nets
+}
+
+# Reads one wiring statement from index i; returns the index of the '+' or
+# ';' that ends it
+proc def_wiring {tokens i paths_name net} {
+  upvar 1 $paths_name paths
+  set layer ""
+  set taper net
+  set items {}
+  set expect layer
+  while {1} {
+    set token [lindex $tokens $i]
+    if {$token in {+ ; ""} || $token eq "NEW"} {
+      if {$layer eq ""} {
+        error "net $net has a path without a layer"
+      }
+      lappend paths [list $layer $taper $items]
+      if {$token ne "NEW"} {
+        return $i
+      }
+      set layer ""
+      set taper net
+      set items {}
+      set expect layer
+      incr i
+      continue
+    }
+    if {$expect eq "layer"} {
+      set layer $token
+      set expect taper
+      incr i
+      continue
+    }
+    if {$expect eq "taper" && $token eq "TAPER"} {
+      set taper ""
+      incr i
+      continue
+    }
+    if {$expect eq "taper" && $token eq "TAPERRULE"} {
+      set taper [lindex $tokens [expr {$i + 1}]]
+      incr i 2
+      continue
+    }
+    set expect items
+    if {$token eq "("} {
+      set close [lsearch -exact -start $i $tokens ")"]
+      set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+      if {$close < 0 || [llength $values] ni {2 3}} {
+        error "net $net has a point '[lrange $tokens $i [expr {$i + 4}]]'"
+      }
+      lappend items [list point {*}$values]
+      set i [expr {$close + 1}]
+      continue
+    }
+    if {$token eq "RECT"} {
+      set values [lrange $tokens [expr {$i + 1}] [expr {$i + 6}]]
+      if {[lindex $values 0] ne "(" || [lindex $values 5] ne ")"} {
+        error "net $net has a patch '$values'"
+      }
+      lappend items [list rect {*}[lrange $values 1 4]]
+      incr i 7
+      continue
+    }
+    if {$token in {VIRTUAL STYLE MASK SHAPE}} {
+      error "net $net has '$token', which this test does not read"
+    }
+    lappend items [list via $token]
+    incr i
+  }
+}
+
+# Rectangle of a straight segment with its end extensions
+proc segment_box {from to width} {
+  lassign $from x0 y0 e0
+  lassign $to x1 y1 e1
+  if {$x0 > $x1 || $y0 > $y1} {
+    lassign [list $x1 $y1 $e1 $x0 $y0 $e0] x0 y0 e0 x1 y1 e1
+  }
+  set half [expr {$width / 2}]
+  if {$y0 == $y1} {
+    return [list [expr {$x0 - $e0}] [expr {$y0 - $half}] [expr {$x1 + $e1}] [expr {$y0 + $half}]]
+  }
+  if {$x0 == $x1} {
+    return [list [expr {$x0 - $half}] [expr {$y0 - $e0}] [expr {$x0 + $half}] [expr {$y1 + $e1}]]
+  }
+  error "diagonal segment from $from to $to"
+}
+
+# Shapes of one DEF net, as drawn:
+#   segment LAYER RULE HORIZONTAL {x0 y0 x1 y1}
+#   patch LAYER {x0 y0 x1 y1}
+#   via NAME X Y
+proc net_shapes {name net} {
+  global layers rule_layers vias
+  set shapes {}
+  foreach path [dict get $net paths] {
+    lassign $path layer taper items
+    set rule [expr {$taper eq "net" ? [dict get $net rule] : $taper}]
+    if {![dict exists $layers $layer]} {
+      error "net $name: unknown layer $layer"
+    }
+    set previous {}
+    foreach item $items {
+      if {$rule ne "" && ![dict exists $rule_layers $rule $layer]} {
+        error "net $name: rule $rule has no layer $layer"
+      }
+      set width [expr {$rule eq "" ? [dict get $layers $layer width]
+                       : [dict get $rule_layers $rule $layer width]}]
+      switch -- [lindex $item 0] {
+        point {
+          lassign [lrange $item 1 end] x y extension
+          if {$x eq "*" || $y eq "*"} {
+            if {$previous eq {}} {
+              error "net $name: '*' in the first point of a path"
+            }
+            if {$x eq "*"} { set x [lindex $previous 0] }
+            if {$y eq "*"} { set y [lindex $previous 1] }
+          }
+          if {$extension eq ""} {
+            set extension [expr {$width / 2}]
+          }
+          foreach number [list $x $y $extension] {
+            if {![string is integer -strict $number]} {
+              error "net $name: point '$item' is not in DBU"
+            }
+          }
+          set point [list $x $y $extension]
+          if {$previous ne {} && [lrange $previous 0 1] ne [list $x $y]} {
+            lappend shapes [list segment $layer $rule [expr {[lindex $previous 1] == $y}] \
+                              [segment_box $previous $point $width]]
+          }
+          set previous $point
+        }
+        via {
+          set via [lindex $item 1]
+          if {![dict exists $vias $via] || $previous eq {}} {
+            error "net $name: via $via is unknown or has no point"
+          }
+          lassign $previous x y
+          lappend shapes [list via $via $x $y]
+          set bottom [dict get $vias $via bottom]
+          set top [dict get $vias $via top]
+          if {$layer eq $bottom} {
+            set layer $top
+          } elseif {$layer eq $top} {
+            set layer $bottom
+          } else {
+            error "net $name: via $via does not reach $layer"
+          }
+          set width [expr {$rule eq "" ? [dict get $layers $layer width]
+                           : [dict get $rule_layers $rule $layer width]}]
+          set previous [list $x $y [expr {$width / 2}]]
+        }
+        rect {
+          if {$previous eq {}} {
+            error "net $name: patch with no point"
+          }
+          lassign $previous x y
+          lassign [lrange $item 1 end] dx0 dy0 dx1 dy1
+          lappend shapes [list patch $layer [list [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                                               [expr {$x + $dx1}] [expr {$y + $dy1}]]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Metal of a net's shapes as {layer x0 y0 x1 y1}, via metal included
+proc net_metal {shapes} {
+  global vias
+  set metal {}
+  foreach shape $shapes {
+    switch -- [lindex $shape 0] {
+      segment {
+        lappend metal [list [lindex $shape 1] {*}[lindex $shape 4]]
+      }
+      patch {
+        lappend metal [list [lindex $shape 1] {*}[lindex $shape 2]]
+      }
+      via {
+        lassign $shape kind via x y
+        foreach box [dict get $vias $via boxes] {
+          lassign $box layer x0 y0 x1 y1
+          lappend metal [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+      }
+    }
+  }
+  return $metal
+}
+
+# Gap between a segment and a box on its layer that runs beside it, or ""
+# where they do not run side by side. A negative gap is an overlap.
+proc side_gap {horizontal segment box} {
+  lassign $segment sx0 sy0 sx1 sy1
+  lassign $box bx0 by0 bx1 by1
+  if {$horizontal} {
+    if {min($sx1, $bx1) - max($sx0, $bx0) <= 0} {
+      return ""
+    }
+    return [expr {max($by0 - $sy1, $sy0 - $by1)}]
+  }
+  if {min($sy1, $by1) - max($sy0, $by0) <= 0} {
+    return ""
+  }
+  return [expr {max($bx0 - $sx1, $sx0 - $bx1)}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set odb [file join $fixture results asap7 gcd base 6_final.odb]
+foreach path [list $odb $fixture/fill.cells] {
+  if {![file readable $path]} {
+    puts "FAIL  fixture: cannot read $path (run make -C tests/cases/tcl/gcd)"
+    exit 1
+  }
+}
+file delete -force $out
+file mkdir $out
+set eco [file join $root tcl eco.tcl]
+set canonical [file join $root tcl canonical.tcl]
+
+# ----------------------------------------------------------------------------
+# Hold and release in one session
+# ----------------------------------------------------------------------------
+
+set unwire [expr {$plant eq "unwired-rule" ? 1 : 0}]
+spit $out/hold.tcl [string map [list @ECO@ [list $eco] @PLANT@ [plant_text hold] @UNWIRE@ $unwire] {
+set ::reclaim_eco_library 1
+source @ECO@
+@PLANT@
+set out $::env(RECLAIM_OUT)
+read_db $::env(RECLAIM_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+if {@UNWIRE@} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+write_db $out/start.odb
+write_def $out/start.def
+
+# Layers, rules and vias
+set channel [open $out/layers.txt w]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $channel [list [$layer getName] [$layer getWidth] [$layer getSpacing] [$layer getPitch]]
+  }
+}
+close $channel
+set channel [open $out/rules.txt w]
+foreach rule [concat [$tech getNonDefaultRules] [$block getNonDefaultRules]] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      puts $channel [list [$rule getName] [$layer getName] [$layer_rule getWidth] [$layer_rule getSpacing]]
+    }
+  }
+}
+close $channel
+set channel [open $out/vias.txt w]
+foreach via [concat [$tech getVias] [$block getVias]] {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  puts $channel [list [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $boxes]
+}
+close $channel
+
+# Signal nets: name, rule, protected
+set channel [open $out/nets.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  set protected [expr {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]}]
+  foreach iterm [$net getITerms] {
+    if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+      set protected 1
+    }
+  }
+  puts $channel [list [$net getName] [expr {$rule eq "NULL" ? "" : [$rule getName]}] $protected]
+}
+close $channel
+
+# Every wired signal net held and its special shapes dumped
+set names {}
+set special_before 0
+set swires_before 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr special_before [$net isSpecial]
+  incr swires_before [llength [$net getSWires]]
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    lappend names [$net getName]
+  }
+}
+set held [eco::hold $names]
+set channel [open $out/held.txt w]
+foreach {net kept} $held {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        puts $channel [list [$net getName] via [$via getName] {*}[$sbox getViaXY]]
+      } else {
+        puts $channel [list [$net getName] box [[$sbox getTechLayer] getName] \
+                         [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+close $channel
+
+# Released
+eco::release $held
+set special_after 0
+set swires_after 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr special_after [$net isSpecial]
+    incr swires_after [llength [$net getSWires]]
+  }
+}
+set channel [open $out/counts.txt w]
+puts $channel [list [expr {[llength $held] / 2}] $special_before $special_after \
+                   $swires_before $swires_after]
+close $channel
+write_db $out/released.odb
+}]
+
+lassign [run $out/hold.tcl [list RECLAIM_ODB $odb RECLAIM_OUT $out] $out/hold.log] code output seconds
+puts [format "%-22s %6.1fs" "hold and release" $seconds]
+set hold_ok [expr {$code == 0 && [file exists $out/counts.txt] && [file exists $out/released.odb]}]
+check "hold session exits 0" $hold_ok "exit $code: [lindex [split [string trim $output] \n] end]"
+if {!$hold_ok} {
+  puts "keepout_gcd: the hold session failed, nothing else can be checked"
+  exit 1
+}
+
+# Tables of the session
+set layers [dict create]
+foreach row [rows $out/layers.txt] {
+  lassign $row name width spacing pitch
+  dict set layers $name [dict create width $width spacing $spacing pitch $pitch]
+}
+set rule_layers [dict create]
+foreach row [rows $out/rules.txt] {
+  lassign $row rule layer width spacing
+  dict set rule_layers $rule $layer [dict create width $width spacing $spacing]
+}
+set vias [dict create]
+foreach row [rows $out/vias.txt] {
+  lassign $row name bottom top boxes
+  dict set vias $name [dict create bottom $bottom top $top boxes $boxes]
+}
+set net_rules [dict create]
+set protected [dict create]
+foreach row [rows $out/nets.txt] {
+  lassign $row name rule guarded
+  dict set net_rules $name $rule
+  dict set protected $name $guarded
+}
+
+# ----------------------------------------------------------------------------
+# Held shapes against the start's wires
+# ----------------------------------------------------------------------------
+
+if {[catch {def_nets $out/start.def} start_nets]} {
+  check "start DEF read" 0 $start_nets
+  exit 1
+}
+set start_shapes [dict create]
+dict for {name net} $start_nets {
+  if {[catch {net_shapes $name $net} shapes]} {
+    check "start DEF read" 0 $shapes
+    exit 1
+  }
+  dict set start_shapes $name $shapes
+}
+check "start DEF read" [expr {[dict size $start_shapes] > 0}]
+
+# What each held net should show: widened rule segments, everything else as drawn
+set expected [dict create]
+set rule_segments {}
+set counts [dict create rule 0 plain 0 via 0 patch 0]
+dict for {name shapes} $start_shapes {
+  set items {}
+  foreach shape $shapes {
+    switch -- [lindex $shape 0] {
+      segment {
+        lassign $shape kind layer rule horizontal box
+        if {$rule eq ""} {
+          lappend items [list plain [list box $layer {*}$box]]
+          dict incr counts plain
+          continue
+        }
+        set extra [expr {[dict get $rule_layers $rule $layer spacing] - [dict get $layers $layer spacing]}]
+        lassign $box x0 y0 x1 y1
+        if {$horizontal} {
+          set wide [list $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]]
+        } else {
+          set wide [list [expr {$x0 - $extra}] $y0 [expr {$x1 + $extra}] $y1]
+        }
+        lappend items [list rule [list box $layer {*}$wide]]
+        lappend rule_segments [list $name $layer $rule $horizontal $box]
+        dict incr counts rule
+      }
+      patch {
+        lappend items [list patch [list box [lindex $shape 1] {*}[lindex $shape 2]]]
+        dict incr counts patch
+      }
+      via {
+        lappend items [list via [lrange $shape 0 end]]
+        dict incr counts via
+      }
+    }
+  }
+  if {$items ne {}} {
+    dict set expected $name $items
+  }
+}
+
+set held [dict create]
+foreach row [rows $out/held.txt] {
+  dict lappend held [lindex $row 0] [lrange $row 1 end]
+}
+
+# Each expected shape takes one matching held shape of its net
+set missing [dict create rule {} plain {} via {} patch {}]
+set extra_shapes {}
+dict for {name items} $expected {
+  set pool [dict create]
+  if {[dict exists $held $name]} {
+    foreach shape [dict get $held $name] {
+      dict incr pool $shape
+    }
+  }
+  foreach item $items {
+    lassign $item kind shape
+    if {[dict exists $pool $shape] && [dict get $pool $shape] > 0} {
+      dict incr pool $shape -1
+    } else {
+      dict lappend missing $kind [list $name {*}$shape]
+    }
+  }
+  dict for {shape left} $pool {
+    if {$left > 0} {
+      lappend extra_shapes [list $name {*}$shape]
+    }
+  }
+}
+dict for {name shapes} $held {
+  if {![dict exists $expected $name]} {
+    lappend extra_shapes [list $name {*}[lindex $shapes 0]]
+  }
+}
+
+lassign [rows $out/counts.txt] held_counts
+lassign $held_counts held_nets special_before special_after swires_before swires_after
+set rule_nets [lsort -unique [lmap item $rule_segments {lindex $item 0}]]
+puts [format "held: %d nets, %d rule segments (%s), %d segments without a rule, %d vias, %d patches" \
+        $held_nets [dict get $counts rule] [join $rule_nets " "] [dict get $counts plain] \
+        [dict get $counts via] [dict get $counts patch]]
+
+check "rule-drawn segments found" [expr {[dict get $counts rule] > 0}] \
+  "no net of the fixture is drawn under a non-default rule"
+check "every wired net held" [expr {$held_nets == [dict size $expected] && $held_nets > 0}] \
+  "$held_nets held, [dict size $expected] wired in the DEF"
+check "rule segments held widened" \
+  [expr {[dict get $counts rule] > 0 && [dict get $missing rule] eq {}}] \
+  "[llength [dict get $missing rule]] not found, first [lrange [dict get $missing rule] 0 2]"
+
+# A rule segment's held box spans exactly the drawn length, on any width
+set longer {}
+foreach segment $rule_segments {
+  lassign $segment name layer rule horizontal box
+  lassign $box x0 y0 x1 y1
+  set found 0
+  foreach shape [expr {[dict exists $held $name] ? [dict get $held $name] : {}}] {
+    lassign $shape kind held_layer hx0 hy0 hx1 hy1
+    if {$kind ne "box" || $held_layer ne $layer} {
+      continue
+    }
+    if {$horizontal && $hx0 == $x0 && $hx1 == $x1 && $hy0 <= $y0 && $hy1 >= $y1} {
+      set found 1
+    }
+    if {!$horizontal && $hy0 == $y0 && $hy1 == $y1 && $hx0 <= $x0 && $hx1 >= $x1} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend longer $segment
+  }
+}
+check "rule segments held no longer than drawn" \
+  [expr {[dict get $counts rule] > 0 && $longer eq {}}] \
+  "[llength $longer] without a held box of their length, first [lrange $longer 0 2]"
+check "segments without a rule held as drawn" \
+  [expr {[dict get $counts plain] > 0 && [dict get $missing plain] eq {}}] \
+  "[llength [dict get $missing plain]] not found, first [lrange [dict get $missing plain] 0 2]"
+check "vias held as drawn" [expr {[dict get $counts via] > 0 && [dict get $missing via] eq {}}] \
+  "[llength [dict get $missing via]] not found, first [lrange [dict get $missing via] 0 2]"
+check "patches held as drawn" [expr {[dict get $counts patch] > 0 && [dict get $missing patch] eq {}}] \
+  "[llength [dict get $missing patch]] not found, first [lrange [dict get $missing patch] 0 2]"
+check "nothing else held" [expr {$extra_shapes eq {}}] \
+  "[llength $extra_shapes] held shapes not drawn, first [lrange $extra_shapes 0 2]"
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+set start_odb [expr {$unwire ? "$out/start.odb" : $odb}]
+lassign [run $canonical [list RECLAIM_ODB $start_odb RECLAIM_OUT $out/start.txt] $out/canonical.log] \
+  code output seconds
+lassign [run $canonical [list RECLAIM_ODB $out/released.odb RECLAIM_OUT $out/released.txt] \
+           $out/canonical.log] code2 output2 seconds
+check "canonical dumps" [expr {$code == 0 && $code2 == 0}] "exit $code and $code2"
+set differ {}
+if {$code == 0 && $code2 == 0} {
+  set before [split [slurp $out/start.txt] "\n"]
+  set after [split [slurp $out/released.txt] "\n"]
+  set after_lines [dict create]
+  foreach line $after {
+    dict set after_lines $line 1
+  }
+  foreach line $before {
+    if {![dict exists $after_lines $line]} {
+      lappend differ [lindex [split $line "\t"] 1]
+    }
+  }
+  check "released wires equal the start" [expr {$before eq $after && [llength $before] > 0}] \
+    "[llength $differ] lines differ, first nets [lrange $differ 0 4]"
+  set net_lines [dict create]
+  foreach line $before {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "net"} {
+      dict set net_lines [lindex $fields 1] $line
+    }
+  }
+  set changed_rule_nets {}
+  foreach name $rule_nets {
+    if {![dict exists $net_lines $name] || ![dict exists $after_lines [dict get $net_lines $name]]} {
+      lappend changed_rule_nets $name
+    }
+  }
+  check "rule nets released as drawn" [expr {$rule_nets ne {} && $changed_rule_nets eq {}}] \
+    "changed: $changed_rule_nets"
+}
+check "no net left special" [expr {$special_after == $special_before && $swires_after == $swires_before}] \
+  "$special_after special nets and $swires_after special wires after the release,\
+   $special_before and $swires_before before"
+
+# ----------------------------------------------------------------------------
+# Reroute beside held rule segments
+# ----------------------------------------------------------------------------
+
+# Rule segments of protected nets, as drawn: {net layer rule horizontal box}
+proc rule_segments_of {shapes_of} {
+  global protected
+  set found {}
+  dict for {name shapes} $shapes_of {
+    if {![dict exists $protected $name] || ![dict get $protected $name]} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape kind layer rule horizontal box
+      if {$kind eq "segment" && $rule ne ""} {
+        lappend found [list $name $layer $rule $horizontal $box]
+      }
+    }
+  }
+  return $found
+}
+
+# Pairs of a net's metal and a rule segment that run side by side within
+# two pitches: {net rule_net layer gap rule_spacing box segment}
+proc neighbours {name metal segments} {
+  global layers rule_layers
+  set pairs {}
+  foreach box $metal {
+    set layer [lindex $box 0]
+    foreach segment $segments {
+      lassign $segment rule_net rule_layer rule horizontal drawn
+      if {$rule_layer ne $layer || $rule_net eq $name} {
+        continue
+      }
+      set gap [side_gap $horizontal $drawn [lrange $box 1 end]]
+      if {$gap ne "" && $gap < 2 * [dict get $layers $layer pitch]} {
+        lappend pairs [list $name $rule_net $layer $gap [dict get $rule_layers $rule $layer spacing] \
+                         [lrange $box 1 end] $drawn]
+      }
+    }
+  }
+  return $pairs
+}
+
+set held_rule_segments [rule_segments_of $start_shapes]
+set near {}
+dict for {name shapes} $start_shapes {
+  if {[dict get $protected $name] || [dict get $net_rules $name] ne ""} {
+    continue
+  }
+  if {[neighbours $name [net_metal $shapes] $held_rule_segments] ne {}} {
+    lappend near $name
+  }
+}
+puts "signal nets within two pitches of a held rule segment: [llength $near]"
+puts "  [join $near { }]"
+check "neighbour nets found at the start" [expr {[llength $near] > 0}]
+
+set body ""
+foreach name $near {
+  append body "reroute\t0\t$name\n"
+}
+spit $out/near.tsv "reclaim-changes\t1\nstart\t-\ndbu\t1000\n$body"
+
+set common [list \
+  RECLAIM_ODB              $start_odb \
+  RECLAIM_RULES            $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  RECLAIM_SPEF_CORNERS     "slow 0 fast 0" \
+  RECLAIM_FILL             [string trim [slurp $fixture/fill.cells]] \
+  RECLAIM_MIN_LAYER        M2 \
+  RECLAIM_MAX_LAYER        M7 \
+  RECLAIM_CLOCK_MIN_LAYER  M4 \
+  RECLAIM_LAYER_ADJUST     0.25 \
+  RECLAIM_THREADS          3 \
+  RECLAIM_NO_EDITS         1 \
+  RECLAIM_SCRIPTS          [file join $root tcl]]
+
+# A plant replaces procedures after eco.tcl is read as a library, and the
+# session is then read again with those procedures kept.
+set session $eco
+set plant_text [plant_text eco]
+if {$plant_text ne ""} {
+  set session $out/planted_eco.tcl
+  set planted_procs [lmap {line name} [regexp -all -inline -line {^\s*proc\s+(\S+)} $plant_text] \
+                       {set name}]
+  spit $session "set ::reclaim_eco_library 1
+source [list $eco]
+unset ::reclaim_eco_library
+$plant_text
+rename proc planted_proc
+planted_proc proc {name arguments body} {
+  if {\$name in {$planted_procs}} {
+    return
+  }
+  uplevel 1 \[list planted_proc \$name \$arguments \$body\]
+}
+source [list $eco]
+"
+}
+lassign [run $session [concat $common [list RECLAIM_CHANGES $out/near.tsv RECLAIM_OUT $out/near]] \
+           $out/near.log] code output seconds
+set values [report $out/near]
+puts [format "%-22s %6.1fs" "eco, near nets" $seconds]
+check "eco exits 0" [expr {$code == 0}] "exit $code: [lindex [split [string trim $output] \n] end]"
+set rerouted [lsort -unique [concat [value $values rerouted_nets] [value $values nets_ripped]]]
+set absent {}
+foreach name $near {
+  if {$name ni $rerouted} {
+    lappend absent $name
+  }
+}
+check "neighbour nets rerouted" [expr {$near ne {} && $absent eq {}}] "not rerouted: $absent"
+puts "route: [value $values route_violations -] violations, [value $values nets_held -] nets held,\
+  ripped [llength [value $values nets_ripped]]"
+
+set result_shapes [dict create]
+set read_error ""
+if {[file exists $out/near/design.def]} {
+  if {[catch {
+    dict for {name net} [def_nets $out/near/design.def] {
+      dict set result_shapes $name [net_shapes $name $net]
+    }
+  } read_error]} {
+    set result_shapes [dict create]
+  }
+}
+check "result DEF read" [expr {[dict size $result_shapes] > 0}] $read_error
+
+set result_rule_segments [rule_segments_of $result_shapes]
+check "held rule wires unchanged" \
+  [expr {[value $values protected_changed x] eq "0"
+         && [lsort $result_rule_segments] eq [lsort $held_rule_segments]}] \
+  "protected_changed [value $values protected_changed -]: [value $values protected_changed_nets]"
+
+set checked 0
+set close {}
+set by_layer [dict create]
+foreach name $rerouted {
+  if {![dict exists $result_shapes $name]} {
+    continue
+  }
+  foreach pair [neighbours $name [net_metal [dict get $result_shapes $name]] $held_rule_segments] {
+    lassign $pair net rule_net layer gap spacing
+    incr checked
+    dict lappend by_layer $layer $gap
+    if {$gap < $spacing} {
+      lappend close $pair
+    }
+  }
+}
+puts "neighbouring shapes checked: $checked, closer than the rule's spacing: [llength $close]"
+dict for {layer gaps} $by_layer {
+  puts [format "  %-4s %4d shapes, gaps %s DBU" $layer [llength $gaps] \
+          [join [lsort -integer -unique $gaps] ,]]
+}
+check "neighbouring shapes checked" [expr {$checked > 0}] \
+  "none of the rerouted nets runs beside a rule segment"
+check "rerouted wires keep the rule spacing" [expr {$checked > 0 && $close eq {}}] \
+  "[llength $close] shapes too close, first [lrange $close 0 2]"
+
+if {$failures} {
+  puts "keepout_gcd: $failures check(s) failed"
+  exit 1
+}
+puts "keepout_gcd: all checks passed"
