@@ -20,7 +20,9 @@ brought three more cases, on the final replay's noise allowance, the guards
 and the tree programme, and the review of their fixes before they were
 built brought seven, which take the next ten rows. The repair's noise and
 the reroute floor, and the review of both before they were built, take the
-next seven rows, and the slew ceiling of nets laid anew and its review the
+next seven rows, the slew ceiling of nets laid anew and its review the next
+three, and the clock trunks' spacing in the ECO route, the review of its fix
+and a back-off by coupling that a review stopped before it was built the
 last three. Section numbers refer to the specification.
 
 The findings, their fixes and the checks that cover them are listed in the
@@ -297,6 +299,35 @@ table below.
 | corner) serves every scene, and a pin  |          |                                          |                                          |
 | that drifts off every edit's net       |          |                                          |                                          |
 | reverts the whole batch.               |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The ECO session holds the clock tree   | high     | Beside each held segment drawn under a   | tests/cases/tcl/keepout_gcd.tcl;         |
+| as special wiring, which the router    |          | rule, a blockage as wide as the rule's   | runs/2026-12-24-clock-keepout.md         |
+| spaces by the layer's rule, not the    |          | spacing less the layer's is placed on    |                                          |
+| tree's double-spacing rule. In a       |          | each long side for the route, and taken  |                                          |
+| no-edit reroute of the full-size start |          | out before the database is written       |                                          |
+| clknet_0_proc_clock rose from 7.9 to   |          | (section 7.4).                           |                                          |
+| 11.1 fF from a net on the next track,  |          |                                          |                                          |
+| and m_data[25], the test/FF WNS        |          |                                          |                                          |
+| endpoint, fell 2.2 ps in three routes. |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of section 7.4: the first fix   | medium   | The segment is held as drawn and the     | tests/cases/tcl/keepout_gcd.tcl (nets    |
+| widened the held segment itself, so a  |          | keep-out is two blockages whose width    | that no line names keep their wires)     |
+| 72 nm M4 box took ASAP7's wide-metal   |          | for spacing is the layer's minimum.      |                                          |
+| spacing and kept nets two tracks away; |          |                                          |                                          |
+| on the reduced block 15 nets that no   |          |                                          |                                          |
+| line names were moved.                 |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A back-off that reverts the edits      | high     | Not built. The cone must take the clock  | README known issue 24                    |
+| whose nets gained coupling to a        |          | paths, the gain must be netted and set   |                                          |
+| missed path, proposed for a setup miss |          | against the same nets' move in the       |                                          |
+| with nothing in its cone: the cone     |          | no-edit reroute, and reverts must stop   |                                          |
+| stops at the clock, where the ninth    |          | at the deficit.                          |                                          |
+| run's aggressors of m_data[25] couple  |          |                                          |                                          |
+| (+2.0 and +1.6 fF on the trunk), and   |          |                                          |                                          |
+| it reverted 37 lines for a 0.48 ps     |          |                                          |                                          |
+| miss whose path nets lost coupling in  |          |                                          |                                          |
+| all, with gains no larger than the     |          |                                          |                                          |
+| no-edit reroute's own.                 |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 1.1 Test blocks of the second release

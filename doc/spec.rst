@@ -560,11 +560,17 @@ beside a clock trunk that the start kept free. In the no-edit reroute of
 every net of the full-size start, ``clknet_0_proc_clock`` gained 3.2 fF
 (from 7.9 fF) this way, mostly from one net on the next track, and the
 test-mode endpoints whose input delay is referenced to a register clock
-lost 2.8 ps with it. Each held segment drawn under a non-default rule is
-therefore widened on both long sides by the rule's spacing less the
-layer's, so a rerouted net keeps the rule's spacing to it. Segments drawn
-without a rule (the tapers at the pins), vias and patches are held as
-drawn.
+lost 2.8 ps with it. Beside each held segment drawn under a non-default
+rule, a routing blockage is therefore placed on both long sides of the
+segment (across its direction of travel), as long as the segment and as
+wide as the rule's spacing less the layer's, so a rerouted net keeps the
+rule's spacing to it. Each blockage has the layer's minimum width as its
+width for spacing, because a shape as wide as the segment and both strips
+would take ASAP7's wide-metal spacing on M4 to M7 and keep other nets two
+tracks away. The segments themselves, the segments drawn without a rule
+(the tapers at the pins), vias and patches are held as drawn. The
+blockages are removed with the held wiring after the route, so none
+reaches the written database.
 
 A pin that the detailed router finds without an access point (DRT-1231)
 stops the route, often on a net that no line touched. A second

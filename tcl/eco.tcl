@@ -13,6 +13,7 @@ source [file join $script_dir canonical.tcl]
 namespace eval eco {
   variable report [dict create]
   variable held_bins [dict create]
+  variable keepouts {}
   variable pin_levels [dict create]
   variable remastered [dict create]
   variable old_access [dict create]
@@ -577,33 +578,36 @@ proc eco::clear_held_pins {names held_names reach_um} {
   return [list $moved $stuck]
 }
 
-# A held segment drawn under a non-default rule is widened on its long sides
-# by the rule's spacing beyond the layer's. The router spaces other nets
-# from special wiring by the layer's rule only, so without this a rerouted
-# net takes the track beside a clock trunk that the start kept free, and the
-# trunk's coupling and latency move.
+# Beside a held segment drawn under a non-default rule, a strip as wide as
+# the rule's spacing beyond the layer's is blocked on each long side. The
+# router spaces other nets from special wiring by the layer's rule only, so
+# without this a rerouted net takes the track beside a clock trunk that the
+# start kept free, and the trunk's coupling and latency move. The strips are
+# blockages of the layer's own width for spacing, since a wider shape would
+# take the wide-metal spacing of M4 to M7 and keep nets two tracks away.
 proc eco::rule_keepout {layer box rule axis} {
   if {$rule eq "NULL" || $axis eq ""} {
-    return $box
+    return {}
   }
   set layer_rule [$rule getLayerRule $layer]
   if {$layer_rule eq "NULL"} {
-    return $box
+    return {}
   }
   set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
   if {$extra <= 0} {
-    return $box
+    return {}
   }
   lassign $box x0 y0 x1 y1
   if {$axis eq "x"} {
-    return [list $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]]
+    return [list [list $x0 [expr {$y0 - $extra}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $extra}]]]
   }
-  return [list [expr {$x0 - $extra}] $y0 [expr {$x1 + $extra}] $y1]
+  return [list [list [expr {$x0 - $extra}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $extra}] $y1]]
 }
 
 # Holds nets for the router: each wire is detached and its shapes stand in
 # as special wiring, which the router neither moves nor routes.
 proc eco::hold {names} {
+  variable keepouts
   set block [ord::get_db_block]
   set held {}
   foreach name $names {
@@ -620,7 +624,12 @@ proc eco::hold {names} {
     foreach shape $shapes {
       if {[lindex $shape 0] eq "box"} {
         lassign $shape kind layer box rule axis
-        odb::dbSBox_create $swire $layer {*}[rule_keepout $layer $box $rule $axis] NONE
+        odb::dbSBox_create $swire $layer {*}$box NONE
+        foreach strip [rule_keepout $layer $box $rule $axis] {
+          set blockage [odb::dbObstruction_create $block $layer {*}$strip]
+          $blockage setEffectiveWidth [$layer getWidth]
+          lappend keepouts $blockage
+        }
         keep_held $name $layer $box
       } else {
         lassign $shape kind via x y
@@ -653,6 +662,11 @@ proc eco::hold {names} {
 }
 
 proc eco::release {held} {
+  variable keepouts
+  foreach blockage $keepouts {
+    odb::dbObstruction_destroy $blockage
+  }
+  set keepouts {}
   set box [odb::Rect]
   foreach {net kept} $held {
     lassign $kept wire guides

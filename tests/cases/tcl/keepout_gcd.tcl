@@ -17,18 +17,30 @@ if {[info exists env(RECLAIM_TEST_OUT)]} {
 
 # "--plant NAME" puts a fault into the sessions named, after eco.tcl is
 # sourced there, and the checks named must then fail:
-#   no-keepout    rule_keepout returns its box as drawn (hold and ECO
-#                 sessions): "rule segments held widened", "rerouted wires
+#   no-keepout    rule_keepout returns no strip (hold and ECO sessions):
+#                 "two blockages beside each rule segment", "rerouted wires
 #                 keep the rule spacing"
-#   bloat         rule_keepout widens every box on all four sides (hold
-#                 session): "rule segments held no longer than drawn",
-#                 "segments without a rule held as drawn", "patches held as
-#                 drawn", "nothing else held"
+#   wide          each rule segment is held as one box widened by its strips,
+#                 with no blockage (hold and ECO sessions): "rule segments
+#                 held as drawn", "two blockages beside each rule segment",
+#                 "nothing else held"
+#   wide-spacing  each blockage takes the width of its segment and both
+#                 strips for spacing (hold and ECO sessions): "blockages take
+#                 the layer's minimum width for spacing"
+#   bloat         rule_keepout returns strips of the layer's spacing on all
+#                 four sides of every box (hold session): "no other blockage
+#                 added"
 #   via-shift     held vias are placed 1 DBU to the right (hold session):
 #                 "vias held as drawn", "nothing else held"
-#   no-release    release drops the held wire instead of putting it back
+#   no-release    release leaves the blockages in place (hold and ECO
+#                 sessions): "blockages removed on release", "no blockage
+#                 written"
+#   drop-wire     release drops the held wire instead of putting it back
 #                 (hold session): "released wires equal the start", "rule nets
-#                 released as drawn", "no net left special"
+#                 released as drawn"
+#   quiet-rip     the ECO session also destroys the wires of 20 signal nets
+#                 that no line names, and reports none of them: "unlisted nets
+#                 keep their wires"
 #   unwired-rule  the rule-drawn nets lose their wires before the hold, and
 #                 the ECO session runs on that copy: "rule-drawn segments
 #                 found", "neighbour nets found at the start", "neighbouring
@@ -39,8 +51,50 @@ set plants {
     sessions {hold eco}
     text {
       proc eco::rule_keepout {layer box rule axis} {
-        return $box
+        return {}
       }
+    }
+  }
+  wide {
+    sessions {hold eco}
+    text {
+      set lines [split [info body eco::hold] "\n"]
+      set first [lsearch -regexp $lines {foreach strip \[rule_keepout }]
+      if {$first < 1 || ![regexp {^\s*odb::dbSBox_create \$swire \$layer \{\*\}\$box NONE\s*$} \
+                            [lindex $lines [expr {$first - 1}]]]} {
+        error "plant wide does not apply: eco::hold draws no box followed by its strips"
+      }
+      regexp {^\s*} [lindex $lines $first] indent
+      set last [lsearch -exact -start $first $lines "$indent\}"]
+      if {$last < 0} {
+        error "plant wide does not apply: no end to the strips of eco::hold"
+      }
+      set lines [lreplace $lines [expr {$first - 1}] $last {
+        set wide $box
+        foreach strip [rule_keepout $layer $box $rule $axis] {
+          lassign $wide x0 y0 x1 y1
+          lassign $strip sx0 sy0 sx1 sy1
+          set wide [list [expr {min($x0, $sx0)}] [expr {min($y0, $sy0)}] \
+                      [expr {max($x1, $sx1)}] [expr {max($y1, $sy1)}]]
+        }
+        odb::dbSBox_create $swire $layer {*}$wide NONE
+      }]
+      proc eco::hold [info args eco::hold] [join $lines "\n"]
+    }
+  }
+  wide-spacing {
+    sessions {hold eco}
+    text {
+      set line {$blockage setEffectiveWidth [$layer getWidth]}
+      if {[string first $line [info body eco::hold]] < 0} {
+        error "plant wide-spacing does not apply: eco::hold sets no effective width"
+      }
+      proc eco::hold [info args eco::hold] [string map [list $line {
+        lassign $box x0 y0 x1 y1
+        lassign $strip sx0 sy0 sx1 sy1
+        $blockage setEffectiveWidth [expr {$axis eq "x" ? $y1 - $y0 + 2 * ($sy1 - $sy0)
+                                           : $x1 - $x0 + 2 * ($sx1 - $sx0)}]
+      }] [info body eco::hold]]
     }
   }
   bloat {
@@ -49,8 +103,10 @@ set plants {
       proc eco::rule_keepout {layer box rule axis} {
         set extra [$layer getSpacing]
         lassign $box x0 y0 x1 y1
-        return [list [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
-                  [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+        return [list [list $x0 [expr {$y0 - $extra}] $x1 $y0] \
+                  [list $x0 $y1 $x1 [expr {$y1 + $extra}]] \
+                  [list [expr {$x0 - $extra}] $y0 $x0 $y1] \
+                  [list $x1 $y0 [expr {$x1 + $extra}] $y1]]
       }
     }
   }
@@ -67,15 +123,42 @@ set plants {
     }
   }
   no-release {
+    sessions {hold eco}
+    text {
+      rename odb::dbObstruction_destroy odb::planted_obstruction_destroy
+      proc odb::dbObstruction_destroy {args} {
+      }
+    }
+  }
+  drop-wire {
     sessions hold
     text {
+      rename eco::release eco::planted_release
       proc eco::release {held} {
+        eco::planted_release $held
         foreach {net kept} $held {
-          foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
           }
-          $net clearSpecial
         }
+      }
+    }
+  }
+  quiet-rip {
+    sessions eco
+    text {
+      rename eco::destroy_wires eco::planted_destroy_wires
+      proc eco::destroy_wires {names} {
+        set count [eco::planted_destroy_wires $names]
+        set quiet 0
+        foreach net [[ord::get_db_block] getNets] {
+          if {$quiet < 20 && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+              && [$net getName] ni $names} {
+            odb::dbWire_destroy [$net getWire]
+            incr quiet
+          }
+        }
+        return $count
       }
     }
   }
@@ -108,8 +191,12 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 
 set failures 0
+set failed_checks {}
 proc check {name ok {detail ""}} {
-  global failures known
+  global failures known failed_checks
+  if {!$ok} {
+    lappend failed_checks $name
+  }
   if {[dict exists $known $name]} {
     if {$ok} {
       puts "FAIL  $name passes but is listed in tests/known_misses.tsv"
@@ -488,15 +575,51 @@ file mkdir $out
 set eco [file join $root tcl eco.tcl]
 set canonical [file join $root tcl canonical.tcl]
 
+# Obstructions of a block, one sorted list a line:
+#   layer x0 y0 x1 y1 effective_width min_spacing instance slot fill pushed_down
+set obstruction_lines {
+proc obstruction_lines {block} {
+  set lines {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    set instance [$obstruction getInstance]
+    lappend lines [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+                     [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                     [expr {[$obstruction hasEffectiveWidth] ? [$obstruction getEffectiveWidth] : "-"}] \
+                     [expr {[$obstruction hasMinSpacing] ? [$obstruction getMinSpacing] : "-"}] \
+                     [expr {$instance eq "NULL" ? "-" : [$instance getName]}] \
+                     [$obstruction isSlotObstruction] [$obstruction isFillObstruction] \
+                     [$obstruction isPushedDown]]
+  }
+  return [lsort $lines]
+}
+}
+
+# Canonical dump and obstructions of a written database
+set dump $out/dump.tcl
+spit $dump [string map [list @CANONICAL@ [list $canonical] @OBSTRUCTIONS@ $obstruction_lines] {
+set ::reclaim_library 1
+source @CANONICAL@
+@OBSTRUCTIONS@
+read_db $::env(RECLAIM_ODB)
+canonical::write $::env(RECLAIM_OUT).txt
+set channel [open $::env(RECLAIM_OUT).obstructions w]
+puts -nonewline $channel [join [obstruction_lines [ord::get_db_block]] "\n"]
+close $channel
+}]
+
 # ----------------------------------------------------------------------------
 # Hold and release in one session
 # ----------------------------------------------------------------------------
 
 set unwire [expr {$plant eq "unwired-rule" ? 1 : 0}]
-spit $out/hold.tcl [string map [list @ECO@ [list $eco] @PLANT@ [plant_text hold] @UNWIRE@ $unwire] {
+spit $out/hold.tcl [string map [list @ECO@ [list $eco] @PLANT@ [plant_text hold] @UNWIRE@ $unwire \
+                                  @OBSTRUCTIONS@ $obstruction_lines] {
 set ::reclaim_eco_library 1
 source @ECO@
 @PLANT@
+@OBSTRUCTIONS@
 set out $::env(RECLAIM_OUT)
 read_db $::env(RECLAIM_ODB)
 set block [ord::get_db_block]
@@ -515,7 +638,8 @@ write_def $out/start.def
 set channel [open $out/layers.txt w]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    puts $channel [list [$layer getName] [$layer getWidth] [$layer getSpacing] [$layer getPitch]]
+    puts $channel [list [$layer getName] [$layer getWidth] [$layer getSpacing] [$layer getPitch] \
+                     [$layer getMinWidth]]
   }
 }
 close $channel
@@ -576,7 +700,13 @@ foreach net [$block getNets] {
     lappend names [$net getName]
   }
 }
+set channel [open $out/obstructions.start w]
+puts -nonewline $channel [join [obstruction_lines $block] "\n"]
+close $channel
 set held [eco::hold $names]
+set channel [open $out/obstructions.held w]
+puts -nonewline $channel [join [obstruction_lines $block] "\n"]
+close $channel
 set channel [open $out/held.txt w]
 foreach {net kept} $held {
   foreach swire [$net getSWires] {
@@ -598,6 +728,9 @@ close $channel
 
 # Released
 eco::release $held
+set channel [open $out/obstructions.released w]
+puts -nonewline $channel [join [obstruction_lines $block] "\n"]
+close $channel
 set special_after 0
 set swires_after 0
 foreach net [$block getNets] {
@@ -624,9 +757,11 @@ if {!$hold_ok} {
 
 # Tables of the session
 set layers [dict create]
+set level 0
 foreach row [rows $out/layers.txt] {
-  lassign $row name width spacing pitch
-  dict set layers $name [dict create width $width spacing $spacing pitch $pitch]
+  lassign $row name width spacing pitch min_width
+  dict set layers $name [dict create width $width spacing $spacing pitch $pitch min_width $min_width \
+                           level [incr level]]
 }
 set rule_layers [dict create]
 foreach row [rows $out/rules.txt] {
@@ -664,7 +799,7 @@ dict for {name net} $start_nets {
 }
 check "start DEF read" [expr {[dict size $start_shapes] > 0}]
 
-# What each held net should show: widened rule segments, everything else as drawn
+# What each held net should show: every segment, via and patch as drawn
 set expected [dict create]
 set rule_segments {}
 set counts [dict create rule 0 plain 0 via 0 patch 0]
@@ -674,21 +809,12 @@ dict for {name shapes} $start_shapes {
     switch -- [lindex $shape 0] {
       segment {
         lassign $shape kind layer rule horizontal box
-        if {$rule eq ""} {
-          lappend items [list plain [list box $layer {*}$box]]
-          dict incr counts plain
-          continue
+        set kind [expr {$rule eq "" ? "plain" : "rule"}]
+        lappend items [list $kind [list box $layer {*}$box]]
+        dict incr counts $kind
+        if {$rule ne ""} {
+          lappend rule_segments [list $name $layer $rule $horizontal $box]
         }
-        set extra [expr {[dict get $rule_layers $rule $layer spacing] - [dict get $layers $layer spacing]}]
-        lassign $box x0 y0 x1 y1
-        if {$horizontal} {
-          set wide [list $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]]
-        } else {
-          set wide [list [expr {$x0 - $extra}] $y0 [expr {$x1 + $extra}] $y1]
-        }
-        lappend items [list rule [list box $layer {*}$wide]]
-        lappend rule_segments [list $name $layer $rule $horizontal $box]
-        dict incr counts rule
       }
       patch {
         lappend items [list patch [list box [lindex $shape 1] {*}[lindex $shape 2]]]
@@ -751,89 +877,172 @@ check "rule-drawn segments found" [expr {[dict get $counts rule] > 0}] \
   "no net of the fixture is drawn under a non-default rule"
 check "every wired net held" [expr {$held_nets == [dict size $expected] && $held_nets > 0}] \
   "$held_nets held, [dict size $expected] wired in the DEF"
-check "rule segments held widened" \
-  [expr {[dict get $counts rule] > 0 && [dict get $missing rule] eq {}}] \
-  "[llength [dict get $missing rule]] not found, first [lrange [dict get $missing rule] 0 2]"
-
-# A rule segment's held box spans exactly the drawn length, on any width
-set longer {}
-foreach segment $rule_segments {
-  lassign $segment name layer rule horizontal box
-  lassign $box x0 y0 x1 y1
-  set found 0
-  foreach shape [expr {[dict exists $held $name] ? [dict get $held $name] : {}}] {
-    lassign $shape kind held_layer hx0 hy0 hx1 hy1
-    if {$kind ne "box" || $held_layer ne $layer} {
-      continue
-    }
-    if {$horizontal && $hx0 == $x0 && $hx1 == $x1 && $hy0 <= $y0 && $hy1 >= $y1} {
-      set found 1
-    }
-    if {!$horizontal && $hy0 == $y0 && $hy1 == $y1 && $hx0 <= $x0 && $hx1 >= $x1} {
-      set found 1
-    }
-  }
-  if {!$found} {
-    lappend longer $segment
-  }
+foreach {kind label} {rule "rule segments" plain "segments without a rule" via vias patch patches} {
+  check "$label held as drawn" \
+    [expr {[dict get $counts $kind] > 0 && [dict get $missing $kind] eq {}}] \
+    "[llength [dict get $missing $kind]] not found, first [lrange [dict get $missing $kind] 0 2]"
 }
-check "rule segments held no longer than drawn" \
-  [expr {[dict get $counts rule] > 0 && $longer eq {}}] \
-  "[llength $longer] without a held box of their length, first [lrange $longer 0 2]"
-check "segments without a rule held as drawn" \
-  [expr {[dict get $counts plain] > 0 && [dict get $missing plain] eq {}}] \
-  "[llength [dict get $missing plain]] not found, first [lrange [dict get $missing plain] 0 2]"
-check "vias held as drawn" [expr {[dict get $counts via] > 0 && [dict get $missing via] eq {}}] \
-  "[llength [dict get $missing via]] not found, first [lrange [dict get $missing via] 0 2]"
-check "patches held as drawn" [expr {[dict get $counts patch] > 0 && [dict get $missing patch] eq {}}] \
-  "[llength [dict get $missing patch]] not found, first [lrange [dict get $missing patch] 0 2]"
 check "nothing else held" [expr {$extra_shapes eq {}}] \
   "[llength $extra_shapes] held shapes not drawn, first [lrange $extra_shapes 0 2]"
+
+# ----------------------------------------------------------------------------
+# Blockages beside held rule segments
+# ----------------------------------------------------------------------------
+
+# Obstructions added by the hold, as a pool of {layer x0 y0 x1 y1} with the
+# attributes of each
+proc obstructions {path} {
+  return [lmap line [split [string trim [slurp $path]] "\n"] {
+    if {$line eq ""} continue
+    set line
+  }]
+}
+set start_obstructions [obstructions $out/obstructions.start]
+set added [dict create]
+set remaining [dict create]
+foreach line $start_obstructions {
+  dict incr remaining $line
+}
+foreach line [obstructions $out/obstructions.held] {
+  if {[dict exists $remaining $line] && [dict get $remaining $line] > 0} {
+    dict incr remaining $line -1
+  } else {
+    dict lappend added [lrange $line 0 4] [lrange $line 5 end]
+  }
+}
+set removed {}
+dict for {line left} $remaining {
+  if {$left > 0} {
+    lappend removed $line
+  }
+}
+
+# Two strips per rule segment across its direction of travel, as long as the
+# segment and as wide as the rule's spacing less the layer's
+set blocked 0
+set unspaced 0
+set unblocked {}
+set attributes {}
+foreach segment $rule_segments {
+  lassign $segment name layer rule horizontal box
+  set extra [expr {[dict get $rule_layers $rule $layer spacing] - [dict get $layers $layer spacing]}]
+  if {$extra <= 0} {
+    incr unspaced
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  if {$horizontal} {
+    set strips [list [list $layer $x0 [expr {$y0 - $extra}] $x1 $y0] \
+                  [list $layer $x0 $y1 $x1 [expr {$y1 + $extra}]]]
+  } else {
+    set strips [list [list $layer [expr {$x0 - $extra}] $y0 $x0 $y1] \
+                  [list $layer $x1 $y0 [expr {$x1 + $extra}] $y1]]
+  }
+  set found 0
+  foreach strip $strips {
+    if {![dict exists $added $strip] || [dict get $added $strip] eq {}} {
+      continue
+    }
+    set taken [lindex [dict get $added $strip] 0]
+    dict set added $strip [lrange [dict get $added $strip] 1 end]
+    incr found
+    set wanted [list [dict get $layers $layer min_width] - - 0 0 0]
+    if {$taken ne $wanted} {
+      lappend attributes [list $name $strip $taken]
+    }
+  }
+  if {$found == 2} {
+    incr blocked
+  } else {
+    lappend unblocked [list $name $found $segment]
+  }
+}
+set others {}
+dict for {strip left} $added {
+  foreach item $left {
+    lappend others [concat $strip $item]
+  }
+}
+puts "blockages: [llength $start_obstructions] at the start, [expr {2 * $blocked}] beside $blocked\
+  rule segments, $unspaced rule segments whose rule adds no spacing"
+
+check "two blockages beside each rule segment" \
+  [expr {$blocked > 0 && $unblocked eq {}}] \
+  "[llength $unblocked] rule segments without both, first {net found segment} [lrange $unblocked 0 2]"
+check "blockages take the layer's minimum width for spacing" \
+  [expr {$blocked > 0 && $attributes eq {}}] \
+  [expr {$blocked == 0 ? "no blockage found beside a rule segment"
+         : "[llength $attributes] blockages with other attributes\
+            {net strip {effective_width min_spacing instance slot fill pushed_down}},\
+            first [lrange $attributes 0 2]"}]
+check "no other blockage added" [expr {$others eq {} && $removed eq {}}] \
+  "[llength $others] blockages beside no rule segment, first [lrange $others 0 2];\
+   [llength $removed] of the start's removed"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-set start_odb [expr {$unwire ? "$out/start.odb" : $odb}]
-lassign [run $canonical [list RECLAIM_ODB $start_odb RECLAIM_OUT $out/start.txt] $out/canonical.log] \
-  code output seconds
-lassign [run $canonical [list RECLAIM_ODB $out/released.odb RECLAIM_OUT $out/released.txt] \
-           $out/canonical.log] code2 output2 seconds
-check "canonical dumps" [expr {$code == 0 && $code2 == 0}] "exit $code and $code2"
-set differ {}
-if {$code == 0 && $code2 == 0} {
-  set before [split [slurp $out/start.txt] "\n"]
-  set after [split [slurp $out/released.txt] "\n"]
-  set after_lines [dict create]
-  foreach line $after {
-    dict set after_lines $line 1
-  }
-  foreach line $before {
-    if {![dict exists $after_lines $line]} {
-      lappend differ [lindex [split $line "\t"] 1]
-    }
-  }
-  check "released wires equal the start" [expr {$before eq $after && [llength $before] > 0}] \
-    "[llength $differ] lines differ, first nets [lrange $differ 0 4]"
-  set net_lines [dict create]
-  foreach line $before {
+# Canonical "net" lines of a dump by net name
+proc net_lines {lines} {
+  set found [dict create]
+  foreach line $lines {
     set fields [split $line "\t"]
     if {[lindex $fields 0] eq "net"} {
-      dict set net_lines [lindex $fields 1] $line
+      dict set found [lindex $fields 1] $line
     }
   }
-  set changed_rule_nets {}
-  foreach name $rule_nets {
-    if {![dict exists $net_lines $name] || ![dict exists $after_lines [dict get $net_lines $name]]} {
-      lappend changed_rule_nets $name
-    }
-  }
-  check "rule nets released as drawn" [expr {$rule_nets ne {} && $changed_rule_nets eq {}}] \
-    "changed: $changed_rule_nets"
+  return $found
 }
+
+set start_odb [expr {$unwire ? "$out/start.odb" : $odb}]
+lassign [run $dump [list RECLAIM_ODB $start_odb RECLAIM_OUT $out/dump_start] $out/dump_start.log] \
+  code output seconds
+lassign [run $dump [list RECLAIM_ODB $out/released.odb RECLAIM_OUT $out/dump_released] \
+           $out/dump_released.log] code2 output2 seconds
+set dumped [expr {$code == 0 && $code2 == 0 && [file exists $out/dump_start.txt]
+                  && [file exists $out/dump_released.txt]}]
+check "canonical dumps" $dumped "exit $code and $code2"
+if {!$dumped} {
+  puts "keepout_gcd: the start cannot be dumped, nothing else can be checked"
+  exit 1
+}
+set before [split [slurp $out/dump_start.txt] "\n"]
+set start_nets_text [net_lines $before]
+set after [split [slurp $out/dump_released.txt] "\n"]
+set after_lines [dict create]
+foreach line $after {
+  dict set after_lines $line 1
+}
+set differ {}
+foreach line $before {
+  if {![dict exists $after_lines $line]} {
+    lappend differ [lindex [split $line "\t"] 1]
+  }
+}
+check "released wires equal the start" [expr {$before eq $after && [llength $before] > 0}] \
+  "[llength $differ] lines differ, first nets [lrange $differ 0 4]"
+set changed_rule_nets {}
+foreach name $rule_nets {
+  if {![dict exists $start_nets_text $name]
+      || ![dict exists $after_lines [dict get $start_nets_text $name]]} {
+    lappend changed_rule_nets $name
+  }
+}
+check "rule nets released as drawn" [expr {$rule_nets ne {} && $changed_rule_nets eq {}}] \
+  "changed: $changed_rule_nets"
 check "no net left special" [expr {$special_after == $special_before && $swires_after == $swires_before}] \
   "$special_after special nets and $swires_after special wires after the release,\
    $special_before and $swires_before before"
+
+# Blockages left by the release, in the session and in the written copy
+set start_written [obstructions $out/dump_start.obstructions]
+set left_in_session [obstructions $out/obstructions.released]
+set left_written [obstructions $out/dump_released.obstructions]
+check "blockages removed on release" \
+  [expr {$left_in_session eq $start_obstructions && $left_written eq $start_written}] \
+  "[llength $left_in_session] obstructions after the release and [llength $left_written] in its\
+   database, [llength $start_obstructions] and [llength $start_written] at the start"
 
 # ----------------------------------------------------------------------------
 # Reroute beside held rule segments
@@ -880,6 +1089,11 @@ proc neighbours {name metal segments} {
 }
 
 set held_rule_segments [rule_segments_of $start_shapes]
+set segments_by_layer [dict create]
+foreach segment $held_rule_segments {
+  dict incr segments_by_layer [lindex $segment 1]
+}
+puts "held rule segments by layer: [join [lmap {layer count} $segments_by_layer {list $layer $count}] {, }]"
 set near {}
 dict for {name shapes} $start_shapes {
   if {[dict get $protected $name] || [dict get $net_rules $name] ne ""} {
@@ -995,6 +1209,79 @@ check "neighbouring shapes checked" [expr {$checked > 0}] \
 check "rerouted wires keep the rule spacing" [expr {$checked > 0 && $close eq {}}] \
   "[llength $close] shapes too close, first [lrange $close 0 2]"
 
+# Wide-metal spacing applies from M4 up, so a rule segment there must be
+# among the neighbours checked whenever the start has one
+set upper_segments 0
+dict for {layer count} $segments_by_layer {
+  if {[dict get $layers $layer level] >= 4} {
+    incr upper_segments $count
+  }
+}
+set upper_checked 0
+dict for {layer gaps} $by_layer {
+  if {[dict get $layers $layer level] >= 4} {
+    incr upper_checked [llength $gaps]
+  }
+}
+if {$upper_segments > 0} {
+  check "neighbouring shapes checked on M4 or above" [expr {$upper_checked > 0}] \
+    "the start has held rule segments on [join [dict keys $segments_by_layer] {, }], and no rerouted\
+     net runs beside one on M4 or above"
+} else {
+  puts "NOTE  the start has no held rule segment on M4 or above, so none is checked there"
+}
+
+# Blockages in the written database and its DEF
+proc def_blockages {path} {
+  if {[regexp -line {^BLOCKAGES\s+(\d+)\s*;} [slurp $path] -> count]} {
+    return $count
+  }
+  return 0
+}
+lassign [run $dump [list RECLAIM_ODB $out/near/design.odb RECLAIM_OUT $out/dump_result] \
+           $out/dump_result.log] code output seconds
+set result_dumped [expr {$code == 0 && [file exists $out/dump_result.txt]}]
+check "result dump" $result_dumped "exit $code: [lindex [split [string trim $output] \n] end]"
+if {$result_dumped} {
+  set written [obstructions $out/dump_result.obstructions]
+  set def_before [def_blockages $out/start.def]
+  set def_after [expr {[file exists $out/near/design.def] ? [def_blockages $out/near/design.def] : "-"}]
+  puts "obstructions written: [llength $written] in the database, $def_after DEF blockages;\
+    [llength $start_written] and $def_before at the start"
+  check "no blockage written" [expr {$written eq $start_written && $def_after eq $def_before}] \
+    "[llength $written] obstructions and $def_after DEF blockages written, first [lrange $written 0 2]"
+}
+
+# Signal nets that the session neither reroutes, rips, retries nor repairs
+set touched [dict create]
+foreach name [concat $near [value $values rerouted_nets] [value $values nets_ripped] \
+                [value $values nets_rerouted_extra] [value $values repair_nets]] {
+  dict set touched $name 1
+}
+set unlisted 0
+set moved {}
+if {$result_dumped} {
+  set result_nets_text [net_lines [split [slurp $out/dump_result.txt] "\n"]]
+  dict for {name rule} $net_rules {
+    if {[dict exists $touched $name]} {
+      continue
+    }
+    incr unlisted
+    if {![dict exists $start_nets_text $name] || ![dict exists $result_nets_text $name]
+        || [dict get $start_nets_text $name] ne [dict get $result_nets_text $name]} {
+      lappend moved $name
+    }
+  }
+}
+puts "unlisted signal nets compared: $unlisted, changed: [llength $moved];\
+  [dict size $touched] rerouted, ripped, retried or repaired\
+  (repair nets [llength [value $values repair_nets]], repair taken [value $values repair_taken -])"
+check "unlisted nets keep their wires" [expr {$unlisted > 0 && $moved eq {}}] \
+  "[llength $moved] of $unlisted changed, first [lrange $moved 0 4]"
+
+if {$plant ne ""} {
+  puts "plant $plant: failed checks: [join $failed_checks {, }]"
+}
 if {$failures} {
   puts "keepout_gcd: $failures check(s) failed"
   exit 1
