@@ -10,6 +10,7 @@ deck=$FLOW_HOME/platforms/asap7/drc/asap7.lydrc
 scripts=$(cd "$(dirname "$0")" && pwd)
 
 [ -f "$gds" ]  || { echo "drc_die.sh: no GDS at $gds" >&2; exit 1; }
+gds=$(realpath "$gds")
 [ -f "$deck" ] || { echo "drc_die.sh: no deck at $deck" >&2; exit 1; }
 command -v /usr/bin/time > /dev/null || { echo "drc_die.sh: GNU time is needed at /usr/bin/time" >&2; exit 1; }
 mkdir -p "$out"

@@ -200,7 +200,17 @@ Each open item below is listed with its reason.
    nets, so the gcd check of that mode stays a listed miss in
    `tests/known_misses.tsv`. Not holding the wires (`route.hold = none`)
    leaves no marker but changed 16 clock and SRAM-pin wires on the reduced
-   list, which the requirements forbid.
+   list, which the requirements forbid. The router spaces other nets from held wiring by the
+   layer's own rule, not by the clock tree's non-default rule of double
+   spacing, so a rerouted net could take the track beside a clock trunk
+   that the start kept free: in a no-edit reroute of the full-size start
+   `clknet_0_proc_clock` rose from 7.9 to 11.1 fF, and test-mode endpoints
+   whose input delay is referenced to a register clock lost 2 to 3 ps with
+   it. A blockage strip now keeps the rule's spacing beside each held
+   segment drawn under a rule during the route (datasheet, section 7.4;
+   `runs/2026-12-24-clock-keepout.md`). Tapers at the pins, vias and clock
+   nets routed without a rule (all but 8 nets on the reduced block) get no
+   keep-out.
 3. **DRT-1231 costs a session.** The detailed route of some lists stops
    with no access point on a pin, on the reduced block on the RESETN pin of
    an unchanged register. The session exits with code 3, and reclaim reads
@@ -402,3 +412,20 @@ Each open item below is listed with its reason.
     relative rule (joined loads stay below 64% of their limit). A noise file
     is not matched to the run's scenes, so another block's file would be
     taken without a message.
+24. **Setup misses with nothing in their cone.** A scene's WNS endpoint
+    whose cone holds no edited cell and no rerouted net can still fall
+    beyond its no-edit move, because the edits' rerouted wires couple to
+    its path. On the reduced block with the clock keep-out, the test/slow
+    WNS endpoint (`u_fifo_in.mem[3][10]`, an input-port path) fell 0.107
+    ps in the final replay against a 0.003 ps no-edit move, so the replay
+    failed, the repair had nothing to revert, and the run fell back and
+    ran again with raised guards, which passed. The route is repeatable:
+    two no-edit replays of one list wrote the same DEF. A back-off that
+    reverts the edits whose nets gained coupling to such a path was written
+    and reviewed before it was taken, and was not taken: the critical cone
+    stops at the clock, where the ninth run's aggressors of `m_data[25]`
+    couple (+2.0 and +1.6 fF on the trunk), and it blamed gains no larger
+    than the no-edit reroute's own, with no bound by the deficit (37 lines
+    for a 0.48 ps miss). A sound version must take the clock paths, net
+    the gains, set them against the same nets' no-edit move and stop at the
+    deficit (design review table).
