@@ -43,8 +43,8 @@ for spacing, blockages left in place, a quiet rip-up) each fail it.
 ## 3 Full-size no-edit reroute before and after
 
 `reclaim noise` rerouted the same 54,223 nets of the full-size start with no
-edit, with the scripts before (commit e703d92) and after the fix (commit
-6f9d245), each on a machine with nothing else of size running. The figures
+edit, with the scripts before (commit e703d92, beside the start's sign-off)
+and after the fix (commit 6f9d245, with nothing else of size running). The figures
 are given in the table below, in ps and fF.
 
 | Figure | Before | After |
