@@ -39,7 +39,16 @@ stopped before its no-edit reroute and repair could end. The eighth
 ceiling of nets laid anew, had no new slew pin; signoff judged its final
 replay at -44.0% with one new marker and test/FF WNS 1.0 ps beyond its
 no-edit move, and its repair was killed for memory, so it did not deliver
-either.
+either. On a new machine the start was rebuilt from its frozen inputs
+with the same signoff figures to the last digit
+(`runs/2026-12-24-start-rebuild.md`). The ninth run (commit e703d92) was
+stopped after round 1, where `m_data[25]` fell 2.2 ps again
+(`runs/2026-12-24-full-ninth-run.md`), because its cause had been found:
+the ECO route let rerouted nets take the track beside clock trunks that the
+clock tree's spacing rule kept free. With the keep-out that fixes it, no
+clock net gains 0.5 fF in a no-edit reroute of every net, against 3.2 fF
+before (`runs/2026-12-24-clock-keepout.md`). No full-size reclaim run has
+been made with it.
 
 | Item | State |
 |---|---|
@@ -47,19 +56,19 @@ either.
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
 | Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets; the sixth run's passes took 44.5 minutes on a loaded machine and kept 10,355 lines (`runs/2026-12-23-full-sixth-run.md`) |
-| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline |
+| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline; held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`) |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the delivered replay's repair took 42 markers to 0 after one retry (`runs/2026-12-23-full-fifth-run.md`) |
 | Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; each scene's WNS and TNS may fall by the size of their own no-edit move and each endpoint by the size of its own (datasheet, section 17.1); the no-edit session runs after the replay's route where memory requires; exercised on gcd, the reduced block and at full size |
 | Guards per endpoint, `reclaim noise` | built, tested; at full size from a no-edit reroute of 54,223 nets (`runs/2026-12-23-noise-start.md`) |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
 | Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
-| Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt from its inputs in 50 minutes on ten cores with the same wire length |
+| Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt on a new machine in 60 minutes on ten cores with the same signoff figures (`runs/2026-12-24-start-rebuild.md`) |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
 | Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
 | Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
-| Whole-die DRC by the flow's deck | script and comparison built (`make drc-die-full`); not run to the end (known issue 20) |
+| Whole-die DRC by the flow's deck | built (`make drc-die-full`); 263 of the deck's 265 statements finish on the full-size start, the latch-up rule does not (known issue 20, `runs/2026-12-24-drc-die.md`) |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
 | Image pipeline with a fourth stage | written, benches pass; register read rebuilt, start not built (known issue 17) |
@@ -185,7 +194,11 @@ Each open item below is listed with its reason.
    0.5 ps (`runs/2026-12-23-full-eighth-run.md`). Its repair's marker
    session was killed by the kernel for memory when a CI run was started
    beside it, so the repaired replay kept 38 markers, and the run was
-   stopped before it could fall back.
+   stopped before it could fall back. The ninth run, with the same tool on
+   the rebuilt start, took 13 minutes for its passes (9,899 lines) and 50
+   for round 1, whose `m_data[25]` fell 2.2 ps again, and was stopped there
+   once the clock trunks' spacing was found to be the cause
+   (`runs/2026-12-24-full-ninth-run.md`).
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -291,8 +304,13 @@ Each open item below is listed with its reason.
     wire, and nothing refuses such a swap before it is proposed.
 12. **Noise from one sample.** Each scene's WNS and TNS allowance and each
     endpoint's noise come from one no-edit reroute, as the size of its move
-    either way (datasheet, section 17.1). A second reroute of the same nets
-    could move them differently, and its spread was not measured.
+    either way (datasheet, section 17.1). The route is repeatable (two
+    no-edit replays of one list wrote the same DEF), so repeating the
+    reroute gives the same sample, and an edited list's wires move an
+    endpoint differently from the no-edit wires of the same nets. On the
+    reduced block an input-port endpoint at the scene's WNS moved 0.003 ps
+    in the final list's no-edit reroute and 0.107 ps in its replay, which
+    fails the replay (known issue 24).
 13. **CI time.** Clean-clone runs took 21 and 27.5 minutes for commit
     2619362 (`runs/2026-12-23-ci-2619362.md`), and 33.4 minutes for 841e34f
     on a machine shared with a full-size run and two stock flows
@@ -306,10 +324,18 @@ Each open item below is listed with its reason.
     beside the full-size run (`runs/2026-12-23-ci-d0846f8.md`). A clean
     clone of b25997a, with the slew ceiling of nets laid anew, passed in
     20.2 minutes on a machine with nothing else running
-    (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim.
+    (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim. A clean clone
+    of c8e7551, with the clock keep-out, passed in 17.3 minutes with the
+    reduced start cached and a DRC run beside it, and one of e703d92 with
+    an empty cache on a new machine in 29.9 minutes
+    (`runs/2026-12-24-ci-c8e7551.md`).
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
+    `make results` now runs its stages in the order of the bars, with the
+    two sign-off pairs side by side, but it stops where the start's own
+    sign-off fails (electrical, on the start's own four slew pins), as it
+    did on the new machine; the later stages were run by their own targets.
 15. **Vt order at full size.** Judged by signoff at full size, the
     LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
     against 155,611 nW) and the SLVT-first start 88% more, the latter at
@@ -328,7 +354,9 @@ Each open item below is listed with its reason.
     stock baseline saves 3.2% and leaves func/SS at 19.6 ps with 387 slew
     misses (`runs/2026-12-23-entropy-start.md`). Its bench plusargs gained
     the rate run after the start was built, so `designs/entropy.json`
-    differs from the file the flow read, in its bench section only.
+    differs from the file the flow read, in its bench section only. The
+    entropy coder's start was not rebuilt on the new machine, whose build
+    cache started empty.
     reclaim has not run on it. The four-stage image pipeline's test-mode
     register read, 91 ps short in the review, now has a register block of
     its own with a mux-tree read (proved equal by Yosys, first block's
@@ -415,11 +443,15 @@ Each open item below is listed with its reason.
 24. **Setup misses with nothing in their cone.** A scene's WNS endpoint
     whose cone holds no edited cell and no rerouted net can still fall
     beyond its no-edit move, because the edits' rerouted wires couple to
-    its path. On the reduced block with the clock keep-out, the test/slow
-    WNS endpoint (`u_fifo_in.mem[3][10]`, an input-port path) fell 0.107
-    ps in the final replay against a 0.003 ps no-edit move, so the replay
-    failed, the repair had nothing to revert, and the run fell back and
-    ran again with raised guards, which passed. The route is repeatable:
+    its path. On the reduced block with the first version of the clock
+    keep-out (a widened held segment), the test/slow WNS endpoint
+    (`u_fifo_in.mem[3][10]`, an input-port path) fell 0.107 ps in the
+    final replay against a 0.003 ps no-edit move, so the replay failed,
+    the repair had nothing to revert, and the run fell back and ran again
+    with raised guards, which passed. With the keep-out as built the same
+    list's replay passed at once, and the endpoint rose 0.1 ps, as it did
+    without any keep-out, so whether such a miss occurs turns on where the
+    router lays the edited nets. The route is repeatable:
     two no-edit replays of one list wrote the same DEF. A back-off that
     reverts the edits whose nets gained coupling to such a path was written
     and reviewed before it was taken, and was not taken: the critical cone
