@@ -27,8 +27,11 @@ start-full:
 signoff-start-ci: start-ci
 	signoff run signoff/imgpipe_ci.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/imgpipe_ci-start
 
+# A full-size verdict is a figure of the results, not a stop: the start
+# fails electrical on its own four slew pins, and bars.py judges the result
+# and the baseline against it. An error of signoff itself (exit 2) stops.
 signoff-start-full: start-full
-	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/imgpipe-start
+	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/imgpipe-start || [ $$? -eq 1 ]
 
 baseline-full: start-full
 	scripts/baseline.sh full
@@ -36,7 +39,7 @@ baseline-full: start-full
 
 signoff-baseline-full:
 	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=baseline -D run=build/imgpipe/full/results/asap7/imgpipe/baseline \
-	  --out $(SIGNOFF_OUT)/imgpipe-baseline
+	  --out $(SIGNOFF_OUT)/imgpipe-baseline || [ $$? -eq 1 ]
 
 freeze-imgpipe:
 	scripts/frozen.sh write
@@ -125,7 +128,7 @@ result-full:
 
 signoff-result-full: result-full
 	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=reclaim \
-	  -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim --out $(SIGNOFF_OUT)/imgpipe-reclaim
+	  -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim --out $(SIGNOFF_OUT)/imgpipe-reclaim || [ $$? -eq 1 ]
 
 # The run's own no-edit reroute of its final list, judged by signoff for the
 # setup allowance of the bars
@@ -134,7 +137,7 @@ noise-result-full:
 
 signoff-noise-full: noise-result-full
 	signoff run signoff/imgpipe.toml --only timing -j $(SIGNOFF_CORES) -D stage=noise \
-	  -D run=build/imgpipe/full/results/asap7/imgpipe/noise --out $(SIGNOFF_OUT)/imgpipe-noise
+	  -D run=build/imgpipe/full/results/asap7/imgpipe/noise --out $(SIGNOFF_OUT)/imgpipe-noise || [ $$? -eq 1 ]
 
 bars-full: signoff-result-full signoff-noise-full
 	scripts/bars.py $(SIGNOFF_OUT)/imgpipe-start $(SIGNOFF_OUT)/imgpipe-reclaim $(SIGNOFF_OUT)/imgpipe-noise \

@@ -333,9 +333,12 @@ Each open item below is listed with its reason.
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
     `make results` now runs its stages in the order of the bars, with the
-    two sign-off pairs side by side, but it stops where the start's own
-    sign-off fails (electrical, on the start's own four slew pins), as it
-    did on the new machine; the later stages were run by their own targets.
+    two sign-off pairs side by side. On the new machine it stopped where
+    the start's sign-off failed electrical on the start's own four slew
+    pins, and the later stages were run by their own targets. A full-size
+    sign-off verdict of FAIL no longer stops it, because `scripts/bars.py`
+    judges the result against the start; an error of signoff itself does.
+    `make results` has not been run to its end since.
 15. **Vt order at full size.** Judged by signoff at full size, the
     LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
     against 155,611 nW) and the SLVT-first start 88% more, the latter at
