@@ -19,29 +19,8 @@ if {[info exists env(RECLAIM_TEST_OUT)]} {
 # the checks below must catch
 set plant [expr {[lindex $argv 0] eq "--plant" ? [lindex $argv 1] : ""}]
 
-set failures 0
-proc check {name ok {detail ""}} {
-  global failures
-  if {$ok} {
-    puts "PASS  $name"
-  } else {
-    puts "FAIL  $name $detail"
-    incr failures
-  }
-}
-
-proc slurp {path} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc spit {path text} {
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-}
+set test_name worker_gcd
+source [file join $here harness.tcl]
 
 # Rows of a dump, keyed by their first column
 proc rows {path} {
