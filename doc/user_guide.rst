@@ -386,8 +386,8 @@ pin, and registers may take one too. The wires of protected nets, listed in
 ``protected_nets.txt``, are held as special wiring during every ECO route,
 so the router neither moves nor reroutes them. Where a held segment was
 drawn under a non-default rule, as the clock tree's trunks are, blockages
-beside it keep other nets at the rule's spacing during the route, so the
-clock latency does not move with the reroute. Held wires are compared with the
+beside it keep other nets at the rule's spacing during the route, so a
+reroute moves the clock latency far less. Held wires are compared with the
 start after every round, and a changed protected wire fails the round.
 ``route.hold`` can hold every untouched wire (``all``) or none (``none``),
 and both have known problems (README, known issues).
