@@ -326,7 +326,8 @@ Each open item below is listed with its reason.
     20.2 minutes on a machine with nothing else running
     (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim. A clean clone
     of c8e7551, with the clock keep-out, passed in 17.3 minutes with the
-    reduced start cached and a DRC run beside it, and one of e703d92 with
+    reduced start cached and a DRC run beside it (f98184a in 16.9), and
+    one of e703d92 with
     an empty cache on a new machine in 29.9 minutes
     (`runs/2026-12-24-ci-c8e7551.md`).
 14. **Release record.** No release run of `make results` from a clean clone

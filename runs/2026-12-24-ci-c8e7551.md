@@ -33,3 +33,8 @@ run passed only after falling back and running again (README known issue
 An earlier clean clone of e703d92, the first on the new machine, built the
 reduced start through the stock flow and passed in 29.9 minutes beside the
 full-size start (`runs/2026-12-24-start-rebuild.md`).
+
+A clean clone of f98184a, in which the three gcd Tcl tests share one
+harness, passed every part in 16.9 minutes under the same conditions
+(unit 367 s, tcl 147 s, e2e 615 s, replay 397 s, signoff 107 s, faults 425
+s). Later commits change only documents and records.
