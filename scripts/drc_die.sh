@@ -38,8 +38,10 @@ threads=${DRC_THREADS:-2}
 "$scripts/drc_deck.py" --mode tiles --threads "$threads" --tile 10 --border 1 --skip "$wide" "$deck" "$out/group-rest.drc"
 
 # A process past its address-space limit stops with an allocation failure,
-# and the run then fails as unfinished.
-memory_kb=${DRC_MEMORY_KB:-12000000}
+# and the run then fails as unfinished. Each latch-up statement maps far
+# more than it keeps: on the full-size die it died under a 12 GB limit at
+# 6 GB resident, and finished under 40 GB at 10 GB resident.
+memory_kb=${DRC_MEMORY_KB:-40000000}
 begin=$(date +%s)
 for group in wide latchup rest; do
   mkdir -p "$out/group-$group"

@@ -68,7 +68,7 @@ been made with it.
 | Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
 | Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
-| Whole-die DRC by the flow's deck | built (`make drc-die-full`); 263 of the deck's 265 statements finish on the full-size start, the latch-up rule does not (known issue 20, `runs/2026-12-24-drc-die.md`) |
+| Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`); no result run through it |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
 | Image pipeline with a fourth stage | written, benches pass; register read rebuilt, start not built (known issue 17) |
@@ -394,15 +394,14 @@ Each open item below is listed with its reason.
     rules that reach 1 mm flat on the whole die, and the rest in 10 um
     tiles with a 1 um border. On the reduced start it gave the same marked
     area as the deck's own hierarchical mode for every rule, in 14.6
-    minutes against 36.5. On the full-size start 263 of the deck's 265
-    statements finished (34 minutes, 2.3 GB, 54,733 markers, all of rules
-    that signoff lists as broken by stock blocks), but ACTIVE.LUP.1 did not
-    finish in any mode: hierarchical it grew past 8 GB, and flat it ran 70
-    minutes to an allocation failure under a 12 GB address-space limit
-    (`runs/2026-12-24-drc-die.md`). So no whole-die marker count exists for
-    that rule, `drc_die.sh` fails on the full die, and no result has been
-    compared with the start on the whole die. signoff's drc, on 40 of the
-    196 windows, passed the fifth run's result.
+    minutes against 36.5. On the full-size start all 265 statements
+    finished in 79 minutes with 54,733 markers, all of rules that signoff
+    lists as broken by stock blocks and none of ACTIVE.LUP.1; each latch-up
+    process kept 10 GB resident and needed a 40 GB address-space limit,
+    where a 12 GB limit had stopped it after 70 minutes
+    (`runs/2026-12-24-drc-die.md`). No reclaim result has been run through
+    it, so no result has been compared with the start on the whole die.
+    signoff's drc, on 40 of the 196 windows, passed the fifth run's result.
 21. **Repaired replay and its noise.** The one repair of a failed final
     replay is now judged against a no-edit reroute of its own list
     (datasheet, section 17.3), which costs one more ECO session. A review

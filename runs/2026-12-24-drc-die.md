@@ -1,7 +1,7 @@
 # Whole-die DRC by the flow's deck
 
 The flow's KLayout deck did not finish on the whole full-size die in its own
-hierarchical mode (known issue 20). This record finds where its time and
+hierarchical mode. This record finds where its time and
 memory go and gives the run mode of `scripts/drc_die.sh` (commit 42308d4),
 which keeps every rule statement as the deck has it and changes only the
 run mode, threads, tiling and grouping. All runs were made on the rebuilt
@@ -138,23 +138,26 @@ no `markers.lyrdb`, listed all 258 rules as unfinished and exited 1.
 
 ## 3 Whole-die result of the full-size start
 
-The whole die of the full-size start did not finish. 263 of the deck's 265
-rule statements finished within the limits, and the two ACTIVE.LUP.1
-statements did not finish in any mode. In deep mode the first was killed at
-8.1 GB (the 10 GB limit on this work, with the flat process beside it).
-Flat, it ran for 70 minutes and then failed to allocate under the 12 GB
-address-space limit at 6.1 GB resident, so its process wrote no report.
-Tiles would need a border as large as the die for that statement's
-`not_interacting` to see whole merged polygons, which is flat mode again.
-`drc_collect.py` over these groups therefore writes no `markers.lyrdb` and
-exits 1, naming ACTIVE.LUP.1 at lines 203 and 204, and `drc_die.sh` fails
-the same way on this die until the latch-up statements get more memory and
-time than this machine had free.
+Under the limits of the first runs the whole die did not finish: the two
+ACTIVE.LUP.1 statements were killed at 8.1 GB in deep mode, and flat they
+ran for 70 minutes and then failed to allocate under the 12 GB
+address-space limit at 6.1 GB resident. Tiles would need a border as large
+as the die for that statement's `not_interacting` to see whole merged
+polygons, which is flat mode again.
+
+`drc_die.sh` (commit f98184a, with `DRC_MEMORY_KB=40000000`, now the
+default, and two threads for the rest) then ran end to end on the
+full-size start beside a CI run, and every one of the 265 statements
+finished in 4,728 s. The latch-up statements took 4,710 and 4,449 s at a
+peak of 10.0 and 10.2 GB resident and found no marker. The tiled rest took
+3,214 s at 2.2 GB.
+
+    drc_collect.py: all 265 rule statements finished
+    drc_die.sh: 54733 markers in .../drc-die/start/markers.lyrdb, 4728 s
 
 GATE.AUX.2 and ACTIVE.AUX.3, run again flat on their own, found no marker.
 
-The markers of the tiled rest on the full-size start are counted by rule
-below. Every rule in it is in signoff's list of rules that stock blocks break.
+The markers of the full-size start are counted by rule below. Every rule in it is in signoff's list of rules that stock blocks break.
 
 | Rule | Markers |
 |---|---:|
@@ -183,10 +186,5 @@ below. Every rule in it is in signoff's list of rules that stock blocks break.
   1 um border. Operations with no fixed range (area, holes, bounding-box
   filters, interacting) see 1 um around a tile. They matched deep mode on
   the reduced start, which is evidence and not proof for other layouts.
-- `drc_die.sh` was not run end to end on the full die. Its groups were run
-  separately with the same decks, the rest on 3 threads and both latch-up
-  statements in one process. The split of the latch-up statements into two
-  processes ran only on the reduced start.
-- No whole-die marker count exists for ACTIVE.LUP.1 on the full-size start.
 - No reclaim result was run, so `drc_compare.py` between a start and a result
   on the whole die was not exercised.
