@@ -358,9 +358,10 @@ Each open item below is listed with its reason.
     stock baseline saves 3.2% and leaves func/SS at 19.6 ps with 387 slew
     misses (`runs/2026-12-23-entropy-start.md`). Its bench plusargs gained
     the rate run after the start was built, so `designs/entropy.json`
-    differs from the file the flow read, in its bench section only. The
-    entropy coder's start was not rebuilt on the new machine, whose build
-    cache started empty.
+    differs from the file the flow read, in its bench section only. On the
+    new machine, whose build cache started empty, the entropy coder's
+    start was built again by `make start-entropy` to refill it, and was not
+    judged again.
     reclaim has not run on it. The four-stage image pipeline's test-mode
     register read, 91 ps short in the review, now has a register block of
     its own with a mux-tree read (proved equal by Yosys, first block's
