@@ -363,6 +363,15 @@ databases after the clock tree (entropy coder) and at global routing
        slowest path, the stock mapping sizes the multipliers for speed and
        the block grows to 95,665 cells (README known issue 17).
      - runs/2026-12-23-imgpipe4-read.md
+   * - Four-stage image pipeline: 95,665 cells at synthesis with the first
+       block's settings, above the 90,000 that sign-off allows for the
+       planned 60,000.
+     - medium
+     - The adders take Yosys's Brent-Kung carry network in place of the
+       Kogge-Stone map that ORFS adds by default (``SYNTH_OPERATIONS_ARGS``),
+       79,501 cells with the same processing-clock slack at floorplan. The
+       multipliers keep their speed mapping.
+     - runs/2026-12-24-imgpipe4-map.md
    * - Four-stage image pipeline: the func/SS slack that its datasheet expects
        (40 to 80 ps) is unconfirmed, at 42 ps at global routing with repair
        spent on the path above.

@@ -48,9 +48,9 @@ Coefficient addresses          0x20 to 0x78             0x20 to 0x98
 Coefficient read               75-way priority chain    100-way mux tree
 Cycles through the stages      34                       45
 Output FIFO round trip         about 37 ns, 16 words    about 46 ns, 19 words
-Cells (buffers, ties aside)    48,156                   95,665
+Cells (buffers, ties aside)    48,156                   79,501
 Registers                      7,054                    8,807
-Cell area at synthesis         6,842 um2                11,938 um2
+Cell area at synthesis         6,842 um2                10,273 um2
 =============================  =======================  =======================
 
 A word spends 11 processing cycles in each stage and one to enter, so the
@@ -64,9 +64,32 @@ flattened block, and with the priority chain that path was the register read,
 which let the stages be mapped for area. With the mux tree the slowest paths
 are the stages' own multipliers, and the stages are mapped for speed. With
 the chain the same block had 60,494 cells and 8,637 um2, and its processing
-clock had -167 ps of slow-corner setup slack on the floorplan database against
-+225 ps now. The count is beyond the 90,000 cells that sign-off allows for the
-planned 60,000.
+clock had -167 ps of slow-corner setup slack on the floorplan database.
+
+With the first block's settings unchanged the block synthesized to 95,665
+cells (11,938 um2), beyond the 90,000 cells that sign-off allows for the
+planned 60,000. The carry network of the adders is therefore Yosys's own
+Brent-Kung network in place of the Kogge-Stone map that ORFS adds by
+default (section 5). The synthesis runs of the choice, each timed on its
+floorplan database at the slow corner with ideal clocks and no wires, are
+given in the table below.
+
+===============================================  =======  ==========  ===============
+Synthesis                                        Cells    Area (um2)  proc_clk slack
+===============================================  =======  ==========  ===============
+First block's settings (Kogge-Stone carry)       95,665   11,938.2    +225.5 ps
+Brent-Kung carry (adopted)                       79,501   10,273.0    +224.6 ps
+Brent-Kung carry, full and half adder cells      64,663   8,148.2     -82.9 ps
+Booth multipliers                                100,056  12,495.4    +149.9 ps
+Hierarchical synthesis                           109,935  13,303.6    +200.7 ps
+===============================================  =======  ==========  ===============
+
+The adder cells map half adders to a cell of the dont_use list and miss the
+period, and the other two grow the block. ORFS's wrapped operators, the only
+setting that moved the multipliers toward area mapping (69,199 cells), keep
+140 adder modules as hierarchy that every later stage must then take, and
+were not adopted. The 79,501 cells are 1.33 times the plan, because the
+multipliers keep their speed mapping.
 
 3 Register read
 ===============
@@ -134,25 +157,25 @@ with ``n = 8``, ``w = 8.36 um``, ``H = 42.00 um`` and ``h = 2 um``:
 
    row width = 8 x 8.36 + 4 x 18                      = 138.88 um
    A_row     = (8 x 8.36 + 9 x 2) x (42 + 2)          = 3,734.7 um2
-   A_core    = 11,938.2 / 0.65 + 2 x 3,734.7          = 25,836 um2
+   A_core    = 10,273.0 / 0.65 + 2 x 3,734.7          = 23,274 um2
 
-The square core of 160.74 um is rounded to whole sites and rows. The
+The square core of 152.56 um is rounded to whole sites and rows. The
 results are given in the table below.
 
 =========================  ====================
 Quantity                   imgpipe4
 =========================  ====================
 Blocked area               7,469 um2
-Cell area (synthesis)      11,938 um2
-Core                       160.76 x 160.92 um
-Die                        165.08 x 165.24 um
-Core area outside SRAMs    18,400 um2
-Utilization                64.9%
+Cell area (synthesis)      10,273 um2
+Core                       152.60 x 152.55 um
+Die                        156.92 x 156.87 um
+Core area outside SRAMs    15,810 um2
+Utilization                65.0%
 =========================  ====================
 
-The SRAM row fits the core with 21.9 um to spare at the right-hand end,
-where the back of the last SRAM faces 19.9 um of rows beyond its halo. Between
-the two SRAM rows lie 73.0 um of full-width rows.
+The SRAM row fits the core with 13.7 um to spare at the right-hand end,
+where the back of the last SRAM faces 11.7 um of rows beyond its halo. Between
+the two SRAM rows lie 64.6 um of full-width rows.
 
 5 Settings
 ==========
@@ -169,6 +192,7 @@ Setting                      imgpipe4                             Reason
 design file                  ``BLOCK_JSON`` (``IMGPIPE_JSON``)    set by the generic start script
 SRAMs a row                  8                                    follows from 16 SRAMs in ``IMGPIPE_SRAM_ROWS`` 2
 Planned cells (sign-off)     60,000                               the 60,494 cells synthesized with the chain
+``SYNTH_OPERATIONS_ARGS``    ``-noabc``                           drops the Kogge-Stone carry map (section 2)
 Crossing names (sign-off)    prefix ``u_imgpipe.``                the wrapper's instance
 ===========================  ===================================  ==================================================
 
@@ -187,7 +211,7 @@ first block's start. Most paths on the processing clock lie inside a stage
 tree), and the fourth stage repeats that logic under the same setup margin
 and power recovery. The paths that span the block (the input FIFO's read
 side, the control that admits words into the first stage and the credit count
-from the output FIFO) run over a core that is 26% wider, which can cost a few
+from the output FIFO) run over a core that is 20% wider, which can cost a few
 picoseconds.
 
 The priority chain missed test-mode setup by 91 ps at global routing, where
