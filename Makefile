@@ -86,7 +86,8 @@ FULL_SETTINGS = flow/imgpipe/reclaim.toml
 RECLAIM_BIN   = build/cargo-release/release/reclaim
 
 .PHONY: reclaim-build spef-full noise-start-full reclaim-full result-full signoff-result-full
-.PHONY: noise-result-full signoff-noise-full bars-full drc-die-full results
+.PHONY: noise-result-full signoff-noise-full bars-full drc-die-start-full drc-die-full
+.PHONY: replay-full protected-full results results-start results-reclaim results-compare
 .PHONY: estimate
 
 reclaim-build:
@@ -144,11 +145,26 @@ bars-full: signoff-result-full signoff-noise-full
 	  | tee $(SIGNOFF_OUT)/imgpipe-bars.md
 
 # The flow's KLayout deck on the whole die of the start and of the result;
-# signoff's drc covers sampled windows only
-drc-die-full: result-full
+# signoff's drc covers sampled windows only. A folder whose GDS, deck and
+# scripts are unchanged is kept.
+drc-die-start-full: start-full
 	scripts/drc_die.sh $(FULL_RUN)/6_final.gds build/imgpipe/drc-die/start
+
+drc-die-full: drc-die-start-full result-full
 	scripts/drc_die.sh build/imgpipe/full/results/asap7/imgpipe/reclaim/6_final.gds build/imgpipe/drc-die/reclaim
 	scripts/drc_compare.py build/imgpipe/drc-die/start build/imgpipe/drc-die/reclaim | tee build/imgpipe/drc-die/compare.md
+
+# The delivered list replayed on a fresh start and compared by canonical
+# dump, and the result's protected wires against the start's
+FULL_REPLAY = build/imgpipe/replay
+
+replay-full:
+	REPLAY_RUN=$(FULL_RECLAIM) REPLAY_OUT=$(FULL_REPLAY) CI_SETTINGS=$(FULL_SETTINGS) \
+	  RECLAIM=$(RECLAIM_BIN) scripts/ci/replay.sh
+
+protected-full:
+	PROTECTED_RUN=$(FULL_RECLAIM) PROTECTED_START=$(FULL_RUN)/6_final.odb \
+	  PROTECTED_REPLAY=$(FULL_REPLAY) PROTECTED_OUT=build/imgpipe scripts/ci/protected.sh
 
 # The passes' last estimate against round 1's extracted timing
 ESTIMATE_RUN ?= $(FULL_RECLAIM)
@@ -178,17 +194,28 @@ vt-order-full:
 	    --out $(SIGNOFF_OUT)/imgpipe-vt-$$first || exit 1; \
 	done
 
-# Every full-size result from committed files, and the Vt-order comparison.
-# Stages that bear on the bars come first. Two stages share the machine only
-# where their peaks fit in its memory together (about 10 GB for sign-off
-# timing, 18 GB for a full-size ECO session, 35 GB for a reclaim run).
-results:
+# Every full-size result from committed files, in three parts that each
+# fit in a working day: the start and what is judged on it alone, reclaim
+# and every bar of its result, then the stock comparisons. Two stages share
+# the machine only where their peaks fit in its memory together (about
+# 10 GB for sign-off timing, 18 GB for a full-size ECO session, 35 GB for a
+# reclaim run).
+results: results-start results-reclaim results-compare
+
+results-start:
 	$(MAKE) start-full
 	$(MAKE) -j 2 signoff-start-full noise-start-full
+	$(MAKE) drc-die-start-full
+
+results-reclaim:
 	$(MAKE) reclaim-full
 	$(MAKE) -j 2 bars-full
-	$(MAKE) baseline-full
 	$(MAKE) drc-die-full
+	$(MAKE) replay-full
+	$(MAKE) protected-full
+
+results-compare:
+	$(MAKE) baseline-full
 	$(MAKE) vt-order
 	$(MAKE) vt-order-full
 

@@ -15,6 +15,13 @@ gds=$(realpath "$gds")
 command -v /usr/bin/time > /dev/null || { echo "drc_die.sh: GNU time is needed at /usr/bin/time" >&2; exit 1; }
 mkdir -p "$out"
 out=$(realpath "$out")
+
+# A folder whose key matches the GDS, the deck and these scripts is current
+key=$(cat "$gds" "$deck" "$0" "$scripts/drc_deck.py" "$scripts/drc_collect.py" | sha256sum | cut -c1-64)
+if [ -f "$out/markers.lyrdb" ] && [ "$(cat "$out/drc.sha256" 2>/dev/null)" = "$key" ]; then
+  echo "drc_die.sh: $out is current ($(grep -c '<item>' "$out/markers.lyrdb") markers)"
+  exit 0
+fi
 rm -rf "$out/markers.lyrdb" "$out/drc.sha256" "$out"/group-*
 
 # ----------------------------------------------------------------------------
@@ -60,5 +67,5 @@ wait
 
 echo "$(( $(date +%s) - begin ))" > "$out/seconds.txt"
 "$scripts/drc_collect.py" "$deck" "$out" group-wide group-latchup group-rest
-sha256sum "$gds" | cut -c1-64 > "$out/drc.sha256"
+echo "$key" > "$out/drc.sha256"
 echo "drc_die.sh: $(grep -c '<item>' "$out/markers.lyrdb") markers in $out/markers.lyrdb, $(cat "$out/seconds.txt") s"

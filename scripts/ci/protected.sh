@@ -8,8 +8,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 source scripts/ci/common.sh
 
-run=build/ci/run
-start=build/ci/start/6_final.odb
+run=${PROTECTED_RUN:-build/ci/run}
+start=${PROTECTED_START:-build/ci/start/6_final.odb}
+replay=${PROTECTED_REPLAY:-build/ci/replay}
+dumps=${PROTECTED_OUT:-build/ci}
 for file in "$run/design.odb" "$run/protected_nets.txt" "$start"; do
   [ -f "$file" ] || ci_fail "no $file"
 done
@@ -24,7 +26,7 @@ for report in $(find "$run" -name eco.tsv | sort); do
   fi
 done
 [ ${#reports[@]} = 1 ] || ci_fail "no ECO folder under $run holds the delivered database"
-[ -f build/ci/replay/eco.tsv ] && reports+=(build/ci/replay/eco.tsv)
+[ -f "$replay/eco.tsv" ] && reports+=("$replay/eco.tsv")
 for report in "${reports[@]}"; do
   changed=$(awk -F '\t' '$1 == "protected_changed" { print $2 }' "$report")
   protected=$(awk -F '\t' '$1 == "protected_nets" { print $2 }' "$report")
@@ -40,10 +42,10 @@ dump() {
     openroad -no_splash -exit scripts/ci/protected.tcl > "$2.log" 2>&1 \
     || ci_fail "protected dump of $1 failed, see $2.log"
 }
-dump "$start" build/ci/protected.start
-dump "$run/design.odb" build/ci/protected.run
-if ! cmp -s build/ci/protected.start build/ci/protected.run; then
-  diff build/ci/protected.start build/ci/protected.run | grep '^[<>]' | cut -f1-2 | sort -u | head -n 20 >&2
+dump "$start" "$dumps/protected.start"
+dump "$run/design.odb" "$dumps/protected.run"
+if ! cmp -s "$dumps/protected.start" "$dumps/protected.run"; then
+  diff "$dumps/protected.start" "$dumps/protected.run" | grep '^[<>]' | cut -f1-2 | sort -u | head -n 20 >&2
   ci_fail "protected wires differ between the start and the result"
 fi
 echo "protected.sh: $(wc -l < "$run/protected_nets.txt") protected nets keep their wires"

@@ -9,8 +9,8 @@ cd "$root"
 source scripts/ci/common.sh
 
 settings=${CI_SETTINGS:-tests/cases/imgpipe_ci.toml}
-run=build/ci/run
-out=build/ci/replay
+run=${REPLAY_RUN:-build/ci/run}
+out=${REPLAY_OUT:-build/ci/replay}
 reclaim=${RECLAIM:?RECLAIM names the reclaim binary}
 for file in "$run/changes.tsv" "$run/design.odb"; do
   [ -f "$file" ] || ci_fail "the run left no $file"
@@ -34,11 +34,11 @@ dump() {
   RECLAIM_ODB=$1 RECLAIM_OUT=$2 openroad -no_splash -exit tcl/canonical.tcl > "$2.log" 2>&1 \
     || ci_fail "canonical dump of $1 failed, see $2.log"
 }
-dump "$run/design.odb" build/ci/run.canonical
-dump "$out/design.odb" build/ci/replay.canonical
-if ! cmp -s build/ci/run.canonical build/ci/replay.canonical; then
-  diff build/ci/run.canonical build/ci/replay.canonical | head -n 20 | cut -c1-200 >&2
+dump "$run/design.odb" "$out.run.canonical"
+dump "$out/design.odb" "$out.canonical"
+if ! cmp -s "$out.run.canonical" "$out.canonical"; then
+  diff "$out.run.canonical" "$out.canonical" | head -n 20 | cut -c1-200 >&2
   ci_fail "the replayed database differs from the run's own"
 fi
-echo "replay.sh: replay equals the run's database ($(wc -l < build/ci/run.canonical) canonical lines," \
-  "$(sha256sum build/ci/run.canonical | cut -c1-16))"
+echo "replay.sh: replay equals the run's database ($(wc -l < "$out.canonical") canonical lines," \
+  "$(sha256sum "$out.canonical" | cut -c1-16))"
