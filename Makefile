@@ -265,6 +265,7 @@ ci-tcl:
 	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/eco) tclsh tests/cases/tcl/eco_gcd.tcl || status=1; \
 	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/worker) tclsh tests/cases/tcl/worker_gcd.tcl || status=1; \
 	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/keepout) tclsh tests/cases/tcl/keepout_gcd.tcl || status=1; \
+	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/repair) tclsh tests/cases/tcl/repair_passes_gcd.tcl || status=1; \
 	exit $$status
 
 # Reduced start, from the cache or the stock flow

@@ -21,9 +21,9 @@ and the tree programme, and the review of their fixes before they were
 built brought seven, which take the next ten rows. The repair's noise and
 the reroute floor, and the review of both before they were built, take the
 next seven rows, the slew ceiling of nets laid anew and its review the next
-three, and the clock trunks' spacing in the ECO route, the review of its fix
-and a back-off by coupling that a review stopped before it was built the
-last three. Section numbers refer to the specification.
+three, the clock trunks' spacing in the ECO route, the review of its fix and a
+back-off by coupling that a review stopped before it was built the next
+three, and the repair passes and their review the last two. Section numbers refer to the specification.
 
 The findings, their fixes and the checks that cover them are listed in the
 table below.
@@ -328,6 +328,23 @@ table below.
 | miss whose path nets lost coupling in  |          |                                          |                                          |
 | all, with gains no larger than the     |          |                                          |                                          |
 | no-edit reroute's own.                 |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| The marker repair reroutes a net once. | high     | The repair runs again on its taken       | tests/cases/tcl/repair_passes_gcd.tcl;   |
+| In the tenth full-size run it laid     |          | result where such markers are left, up   | runs/2026-12-24-full-tenth-run.md        |
+| net9643 anew off one pix clock leaf    |          | to route.repair_passes passes, each with |                                          |
+| wire and onto the corner of another,   |          | its own markers and the earlier markers  |                                          |
+| and that one marker failed the final   |          | of the same nets (section 7.4).          |                                          |
+| replay and its repair, so the run fell |          |                                          |                                          |
+| back to the empty list.                |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of the repair passes: a later   | medium   | Any failed or unchecked pass sets        | tests/cases/tcl/repair_passes_gcd.tcl    |
+| pass that failed left repair_failed at |          | repair_failed to its number and leaves   |                                          |
+| 0, so the no-edit session was not run  |          | the pass before it; the limit is a       |                                          |
+| again; its check failing stopped the   |          | settings key passed to every session;    |                                          |
+| whole session; the limit came from the |          | earlier markers are cut to the shared    |                                          |
+| caller's environment; earlier markers  |          | nets; repair time is one phase.          |                                          |
+| rerouted nets that the pass did not    |          |                                          |                                          |
+| need; pass 1's time was lost.          |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 1.1 Test blocks of the second release

@@ -77,6 +77,7 @@ route.adjustment        fraction  0             global-route capacity reduction 
 route.hold              mode      protected     wires held in the ECO route: ``protected``, ``all`` or ``none``
 route.fill_window       um        3             filler cleared to each side of a new or resized cell
 route.retries           count     3             fresh ECO sessions after a detailed route stopped by DRT-1231
+route.repair_passes     count     2             repair passes at most after the check of a route, 0 for none (section 7.4)
 extract.rules           path      (required)    OpenRCX rules file for ``extract_parasitics``
 extract.corner.slow     index     0             rules corner used for the slow SPEF
 extract.corner.fast     index     0             rules corner used for the fast SPEF
@@ -108,8 +109,8 @@ singly or as whole chains instead of rebuilding trees (section 14).
 
 The derates are fractions of at least 0 and below 1. ``run.batch`` and
 ``run.rounds`` are at least 1, ``run.timeout`` is above 0, and the guards,
-``route.retries`` and ``options.resize_floor`` are not negative, and
-``electrical.join_slew`` lies from 0 to 1. A ``guard.noise`` or
+``route.retries``, ``route.repair_passes`` and ``options.resize_floor`` are
+not negative, and ``electrical.join_slew`` lies from 0 to 1. A ``guard.noise`` or
 ``electrical.noise`` file must read as a noise file and a
 ``guard.endpoint_noise`` file as an endpoint noise file (section 11).
 ``reclaim noise`` writes the files that ``guard.endpoint_noise`` and
@@ -515,6 +516,7 @@ RECLAIM_LIBS             Liberty files, to check masters against them too (optio
 RECLAIM_ACCESS_TERMS     file of pins that lost their access point, one ``INST/PIN`` a line (optional)
 RECLAIM_ACCESS_RETRY     the number of the session after DRT-1231 (optional)
 RECLAIM_REPAIR_BLOAT     um by which held shapes beside a marker are widened in the repair
+RECLAIM_REPAIR_PASSES    ``route.repair_passes``, 2 by default, 0 turns the repair off
 RECLAIM_ROUTE_RETRIES    ``route.retries``, for the repair session's own retries after DRT-1231
 RECLAIM_SCRIPTS          the folder of ``eco.tcl`` (optional)
 =======================  ==================================================================
@@ -620,29 +622,45 @@ type, layer and sources that touches it. A check that exits, leaves no
 report, or whose report holds an unread line or another number of markers
 than the checker counted, fails the session with exit code 1.
 
-A marker between a protected net and another net is repaired once, in a
-fresh OpenROAD session (``tcl/repair.tcl``) on the written database, since
-a second ``detailed_route`` in the session stops with DRT-0053. It holds
-the protected wires as before, destroys the wires of the other nets of
-those markers, and blocks the held shapes of each marker's protected nets
-on the marker's layer within 0.1 um of it, each widened by
-``RECLAIM_REPAIR_BLOAT`` (0.04 um by default, 0 turns the repair off),
-for the detailed route, which stops after its sixth iteration
+A marker between a protected net and another net is repaired in a fresh
+OpenROAD session (``tcl/repair.tcl``) on the written database, since a
+second ``detailed_route`` in the session stops with DRT-0053. It holds the
+protected wires as before, destroys the wires of the other nets of those
+markers, and blocks the held shapes of each marker's protected nets on the
+marker's layer within 0.1 um of it, each widened by
+``RECLAIM_REPAIR_BLOAT`` (0.04 um by default, 0 turns the repair off), for
+the detailed route, which stops after its sixth iteration
 (``-droute_end_iter 5``). The blockages are then removed and the repaired
 database is checked as above. It is taken, with its netlist, DEF and SPEF,
 only where its protected wires are unchanged and it has fewer markers than
 the route it repairs. A repair session that fails leaves the route as it
 was.
 
+A net that the repair lays anew can pass another held wire and make a
+marker there. Where a taken repair still has markers between a protected
+net and another net, the repair runs again on the taken database, up to
+``route.repair_passes`` passes in all (``RECLAIM_REPAIR_PASSES``, 2 by
+default, 0 turns the repair off). The plan of a later pass holds its own
+markers and each marker given to an earlier pass that names one of their
+other nets, with its other nets cut to those shared. Only the nets of the
+pass's own markers are routed again, and they keep clear of the held
+shapes that they met before. Each pass is checked and taken or refused as
+the first is. The passes end at the limit, at a pass that is refused or
+fails, or where no such marker is left, and the last taken pass is
+delivered. A later pass that fails or whose check cannot run sets
+``repair_failed`` to its number and leaves the pass before it. The first
+pass works in ``repair/`` and pass k in ``repair_k/``.
+
 The repair's detailed route can stop on DRT-1231 too, since it computes
 pin access afresh beside the blockages. The repair session then exits with
 code 3; the round's session reads the pins from its log (``repair.log`` in
-``repair/``), keeps that log as ``repair.N.log`` and runs the repair again
-in a fresh process with every pin found so far in the file named by
-``RECLAIM_REPAIR_ACCESS`` (``repair/access_terms.txt``). That session
+the pass's folder), keeps that log as ``repair.N.log`` and runs the pass
+again in a fresh process with every pin that the pass found so far in the
+file named by ``RECLAIM_REPAIR_ACCESS`` (``access_terms.txt`` in the pass's
+folder). That session
 reroutes each such pin's net unless the net is protected, and puts no
 blockage within 0.1 um of the pin's cell. This is repeated up to
-``RECLAIM_ROUTE_RETRIES`` times; a repair that stops again with no new pin,
+``RECLAIM_ROUTE_RETRIES`` times a pass; a repair that stops again with no new pin,
 or after the last retry, has failed. A pin of that file that names no
 connected pin fails the repair session with exit code 1. The repair runs
 with the kernel's out-of-memory score at its highest, so that where memory
@@ -700,11 +718,14 @@ nets_rerouted_extra     nets of the pins in ``RECLAIM_ACCESS_TERMS``
 nets_ripped             nets unrouted by the incremental router itself, then routed again
 router_violations       violations in ``route.rpt``
 markers_before_repair   markers of the check before any repair
-repair_markers          markers between a protected net and another net
-repair_nets             nets routed again by the repair, as a Tcl list
-repair_markers_after    markers of the repaired database, where the repair ran
-repair_taken            1 where the repaired database was taken
-repair_access_retries   fresh repair sessions after DRT-1231
+repair_markers          markers of the route's check between a protected net and another net
+repair_nets             nets routed again by the taken repair passes, as a Tcl list
+repair_markers_after    markers of the last checked repair pass, taken or not
+repair_taken            the last repair pass taken, 0 for none
+repair_passes           repair passes run
+repair_pass_limit       ``RECLAIM_REPAIR_PASSES``
+repair_failed           the repair pass that failed or could not be checked, 0 for none
+repair_access_retries   fresh repair sessions after DRT-1231, over every pass
 route_violations        markers in ``drc.rpt``
 drc_markers             the same markers as a Tcl list of
                         ``{type layer x0 y0 x1 y1 {source ...}}``, boxes in DBU and each
@@ -714,7 +735,7 @@ protected_nets          protected nets compared
 protected_changed       protected nets whose wire differs from the start
 protected_changed_nets  their names
 seconds_PHASE           time of ``read``, ``edit``, ``legalize``, ``route``, ``write``,
-                        ``check``, ``extract``
+                        ``check``, ``repair`` (every pass), ``extract``
 ======================  ==================================================================
 
 The session exits with 0 when the outputs are written, 5 when the list

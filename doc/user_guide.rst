@@ -594,8 +594,11 @@ a block owner meets first are these:
 * A full-size run takes close to three hours, mostly in ECO routes over the
   whole die, and DRT-1231 costs a fresh session each time it stops a route.
 * The router keeps no corner or end-of-line spacing to held vias, so markers
-  beside protected wires need the repair session. Markers between two
-  unprotected nets are not repaired.
+  beside protected wires need the repair session. A net that the repair
+  lays anew can meet another held wire, so the repair runs again where
+  markers are left, up to ``route.repair_passes`` passes (2 by default), each
+  a further whole-die route of 10 to 15 minutes at full size. Markers
+  between two unprotected nets are not repaired.
 * Pins that violated slew at the start may drift by the margin after the
   reroute, which the bar allows.
 * The tree programme never chooses inverter pairs and misses a limit in a

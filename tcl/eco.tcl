@@ -1093,6 +1093,32 @@ proc eco::repairable {markers held_names} {
   return $found
 }
 
+# A repair pass's markers, with every earlier marker that shares a routed
+# net with them, cut to the shared nets, so that a net laid anew keeps
+# clear of both and no other net is routed again
+proc eco::repair_plan {markers earlier} {
+  set nets [dict create]
+  foreach item $markers {
+    foreach name [lindex $item 6] {
+      dict set nets $name 1
+    }
+  }
+  set plan $markers
+  foreach item $earlier {
+    set shared {}
+    foreach name [lindex $item 6] {
+      if {[dict exists $nets $name]} {
+        lappend shared $name
+      }
+    }
+    set item [lreplace $item 6 6 $shared]
+    if {$shared ne {} && $item ni $plan} {
+      lappend plan $item
+    }
+  }
+  return $plan
+}
+
 # Text of a file, or "" where it cannot be read
 proc eco::slurp {path} {
   if {[catch {open $path r} channel]} {
@@ -1170,6 +1196,10 @@ set access_file [eco::setting RECLAIM_ACCESS_TERMS]
 set access_try  [eco::setting RECLAIM_ACCESS_RETRY 0]
 set hold_mode   [eco::setting RECLAIM_HOLD protected]
 set repair_bloat [eco::setting RECLAIM_REPAIR_BLOAT 0.04]
+set repair_passes [eco::setting RECLAIM_REPAIR_PASSES 2]
+if {![string is integer -strict $repair_passes] || $repair_passes < 0} {
+  eco::stop 2 "RECLAIM_REPAIR_PASSES must be a whole number, not $repair_passes"
+}
 set route_retries [eco::setting RECLAIM_ROUTE_RETRIES 3]
 
 foreach path [list $start_odb $list_path] {
@@ -1581,35 +1611,52 @@ eco::note markers_before_repair [llength $markers]
 # The router keeps no corner or end-of-line spacing to held vias. Nets on
 # such markers are routed again in a fresh session, since a second
 # detailed_route here stops with DRT-0053, with the held shapes beside each
-# marker blocked a little wider than drawn. The repaired result is taken
-# only when it has fewer markers.
+# marker blocked a little wider than drawn. A repaired result is taken only
+# when it has fewer markers. A net that the repair lays anew can meet
+# another held wire, so markers left between held and routed nets are
+# repaired again from the taken result, up to RECLAIM_REPAIR_PASSES passes,
+# with the earlier markers of the same nets still blocked.
 set spef_dir $out_dir
 set spef_suffix .tmp
 set plan [eco::repairable $markers [dict keys $protected]]
 eco::note repair_markers [llength $plan]
 eco::note repair_nets {}
 eco::note repair_failed 0
-if {$plan ne {} && $repair_bloat > 0} {
+eco::note repair_taken 0
+eco::note repair_pass_limit $repair_passes
+eco::note repair_passes 0
+set repair_in [file normalize $out_dir/design.odb.tmp]
+set repair_seen {}
+set repair_nets {}
+set repair_retries 0
+set pass 0
+if {$plan ne {} && $repair_bloat > 0 && $repair_passes > 0} {
   eco::phase repair
-  set repair_dir [file normalize [file join $out_dir repair]]
+}
+while {$plan ne {} && $repair_bloat > 0 && $pass < $repair_passes} {
+  incr pass
+  set repair_dir [file normalize [file join $out_dir [expr {$pass == 1 ? "repair" : "repair_$pass"}]]]
   file delete -force $repair_dir
   file mkdir $repair_dir
+  set pass_plan [eco::repair_plan $plan $repair_seen]
+  lappend repair_seen {*}$plan
   set channel [open $repair_dir/plan.txt w]
-  foreach item $plan {
+  foreach item $pass_plan {
     puts $channel $item
   }
   close $channel
   set channel [open $repair_dir/protected.txt w]
   puts $channel [join [dict keys $protected] "\n"]
   close $channel
-  set ::env(RECLAIM_REPAIR_IN) [file normalize $out_dir/design.odb.tmp]
+  set ::env(RECLAIM_REPAIR_IN) $repair_in
   set ::env(RECLAIM_REPAIR_DIR) $repair_dir
   set ::env(RECLAIM_REPAIR_BLOAT) $repair_bloat
   unset -nocomplain ::env(RECLAIM_REPAIR_ACCESS)
 
   # DRT-1231 stops the repair's route as it stops the round's: the pins are
   # read from the log and the repair runs again in a fresh process, with
-  # their nets rerouted and no blockage over their cells
+  # their nets rerouted and no blockage over their cells. Each pass starts
+  # without them, so that a later pass routes no more nets than it must.
   set repair_terms {}
   set repair_try 0
   while 1 {
@@ -1639,34 +1686,48 @@ if {$plan ne {} && $repair_bloat > 0} {
     set ::env(RECLAIM_REPAIR_ACCESS) $repair_dir/access_terms.txt
     eco::say "repair: DRT-1231 on [llength $repair_terms] pins; repair again ($repair_try of $route_retries)"
   }
-  eco::note repair_access_retries $repair_try
-  set done [expr {!$failed && [file exists $repair_dir/result.tsv]}]
-  if {$done} {
-    set channel [open $repair_dir/result.tsv r]
-    set result [dict create {*}[read $channel]]
-    close $channel
-    if {[catch {eco::check_routes $repair_dir/design.odb $repair_dir/drc.rpt $threads} repaired]} {
+  incr repair_retries $repair_try
+  eco::note repair_passes $pass
+  if {$failed || ![file exists $repair_dir/result.tsv]} {
+    eco::note repair_failed $pass
+    eco::say "repair pass $pass failed, the last taken route is kept: see $repair_dir/repair.log"
+    break
+  }
+  set channel [open $repair_dir/result.tsv r]
+  set result [dict create {*}[read $channel]]
+  close $channel
+
+  # A later pass whose check cannot run is refused, since the pass before
+  # it was checked in full
+  if {[catch {eco::check_routes $repair_dir/design.odb $repair_dir/drc.rpt $threads} repaired]} {
+    if {$pass == 1} {
       eco::stop 1 $repaired
     }
-    eco::note repair_nets [dict get $result nets]
-    eco::note repair_markers_after [llength $repaired]
-    if {[dict get $result protected_changed] == 0 && [llength $repaired] < [llength $markers]} {
-      foreach name {design.odb design.def design.v drc.rpt} {
-        file copy -force $repair_dir/$name $out_dir/$name.tmp
-      }
-      set markers $repaired
-      set spef_dir $repair_dir
-      set spef_suffix ""
-      eco::note repair_taken 1
-    } else {
-      eco::note repair_taken 0
-    }
-  } else {
-    eco::note repair_taken 0
-    eco::note repair_failed 1
-    eco::say "repair session failed, the route is kept: see $repair_dir/repair.log"
+    eco::note repair_failed $pass
+    eco::say "repair pass $pass could not be checked, the last taken route is kept: $repaired"
+    break
   }
+  eco::note repair_markers_after [llength $repaired]
+  if {[dict get $result protected_changed] != 0 || [llength $repaired] >= [llength $markers]} {
+    break
+  }
+  foreach name [dict get $result nets] {
+    if {$name ni $repair_nets} {
+      lappend repair_nets $name
+    }
+  }
+  eco::note repair_nets $repair_nets
+  foreach name {design.odb design.def design.v drc.rpt} {
+    file copy -force $repair_dir/$name $out_dir/$name.tmp
+  }
+  set markers $repaired
+  set spef_dir $repair_dir
+  set spef_suffix ""
+  set repair_in [file normalize $repair_dir/design.odb]
+  eco::note repair_taken $pass
+  set plan [eco::repairable $markers [dict keys $protected]]
 }
+eco::note repair_access_retries $repair_retries
 eco::note route_violations [llength $markers]
 eco::note drc_markers $markers
 
@@ -1679,7 +1740,7 @@ if {$rules ne ""} {
     eco::extract_corners $rules $corners $out_dir .tmp
   } else {
     foreach {corner index} $corners {
-      file copy -force $repair_dir/$corner.spef $out_dir/$corner.spef.tmp
+      file copy -force $spef_dir/$corner.spef $out_dir/$corner.spef.tmp
     }
   }
 }

@@ -410,6 +410,7 @@ fn eco(
         ("RECLAIM_FILL", settings.fill.join(" ")),
         ("RECLAIM_THREADS", settings.route_threads.to_string()),
         ("RECLAIM_ROUTE_RETRIES", settings.route_retries.to_string()),
+        ("RECLAIM_REPAIR_PASSES", settings.repair_passes.to_string()),
         ("RECLAIM_HOLD", settings.route_hold.clone()),
         (
             "RECLAIM_NO_EDITS",
@@ -3184,7 +3185,15 @@ fn noise_json(noise: &Noise, done: &Eco) -> String {
 // messages
 fn session_peak(out: &Path) -> Option<f64> {
     let mut peak: Option<f64> = None;
-    for log in [out.join("eco.log"), out.join("repair").join("repair.log")] {
+    let mut logs = vec![out.join("eco.log")];
+    if let Ok(entries) = fs::read_dir(out) {
+        for entry in entries.flatten() {
+            if entry.file_name().to_string_lossy().starts_with("repair") {
+                logs.push(entry.path().join("repair.log"));
+            }
+        }
+    }
+    for log in logs {
         let Ok(text) = fs::read_to_string(&log) else {
             continue;
         };

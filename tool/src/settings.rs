@@ -78,6 +78,7 @@ pub struct Settings {
     pub fill_window: f64,
     pub route_hold: String,
     pub route_retries: u32,
+    pub repair_passes: u32,
     pub extract_rules: PathBuf,
     pub extract_slow: u32,
     pub extract_fast: u32,
@@ -920,6 +921,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         ));
     }
     let route_retries = reader.count("route.retries", 3, 0)? as u32;
+    let repair_passes = reader.count("route.repair_passes", 2, 0)? as u32;
     let clock_min_layer = reader
         .string("route.clock_min_layer")?
         .unwrap_or_else(|| min_layer.clone());
@@ -1025,6 +1027,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         route_threads,
         route_hold,
         route_retries,
+        repair_passes,
         extract_rules,
         extract_slow,
         extract_fast,
