@@ -47,8 +47,16 @@ stopped after round 1, where `m_data[25]` fell 2.2 ps again
 the ECO route let rerouted nets take the track beside clock trunks that the
 clock tree's spacing rule kept free. With the keep-out that fixes it, no
 clock net gains 0.5 fF in a no-edit reroute of every net, against 3.2 fF
-before (`runs/2026-12-24-clock-keepout.md`). No full-size reclaim run has
-been made with it.
+before (`runs/2026-12-24-clock-keepout.md`). The tenth run (commit 63d516f),
+the first with the keep-out, did not deliver either
+(`runs/2026-12-24-full-tenth-run.md`): its final replay and its repaired
+replay kept one corner-spacing marker that the marker repair had made by
+rerouting a net onto another held clock wire, and the repaired replay's
+`m_data[25]` fell 0.21 ps against a no-edit move of 0.015 ps. The marker
+repair now runs in passes; a second pass on that database left no marker,
+and signoff judged the result at -44.0% with every bar met but func/SS setup
+WNS, which the run's own repair backs off. No full-size run has been made
+with the repair passes.
 
 | Item | State |
 |---|---|
@@ -56,7 +64,7 @@ been made with it.
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
 | Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets; the sixth run's passes took 44.5 minutes on a loaded machine and kept 10,355 lines (`runs/2026-12-23-full-sixth-run.md`) |
-| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline; held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`) |
+| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline; held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`); the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the delivered replay's repair took 42 markers to 0 after one retry (`runs/2026-12-23-full-fifth-run.md`) |
 | Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; each scene's WNS and TNS may fall by the size of their own no-edit move and each endpoint by the size of its own (datasheet, section 17.1); the no-edit session runs after the replay's route where memory requires; exercised on gcd, the reduced block and at full size |
 | Guards per endpoint, `reclaim noise` | built, tested; at full size from a no-edit reroute of 54,223 nets (`runs/2026-12-23-noise-start.md`) |
@@ -65,13 +73,13 @@ been made with it.
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt on a new machine in 60 minutes on ten cores with the same signoff figures (`runs/2026-12-24-start-rebuild.md`) |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
+| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the tenth, with the clock keep-out, fell back on one marker made by the repair and a 0.21 ps test/FF miss with nothing in its cone, and was stopped (`runs/2026-12-24-full-tenth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
 | Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
 | Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
 | Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`); no result run through it |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
-| Image pipeline with a fourth stage | written, benches pass; register read rebuilt, start not built (known issue 17) |
+| Image pipeline with a fourth stage | written, benches pass; register read rebuilt, adders mapped to 79,501 cells; start routed, fails test-mode port skew, not frozen (known issue 17) |
 
 On the reduced image pipeline start of commit 354e64d's flow inputs
 (17,633 instances at 800 ps), a run with one round, the ECO session of
@@ -198,7 +206,13 @@ Each open item below is listed with its reason.
    the rebuilt start, took 13 minutes for its passes (9,899 lines) and 50
    for round 1, whose `m_data[25]` fell 2.2 ps again, and was stopped there
    once the clock trunks' spacing was found to be the cause
-   (`runs/2026-12-24-full-ninth-run.md`).
+   (`runs/2026-12-24-full-ninth-run.md`). The tenth, with the keep-out,
+   took 24 minutes for its passes (9,930 lines), 30 for round 1's ECO
+   session, 20 for the start's own count, and 48 each for the final replay
+   and its repair with their no-edit reroutes. Both replays failed on one
+   marker and the repaired one on a 0.21 ps test/FF miss (known issues 2
+   and 24), so it fell back and was stopped before it could run again
+   (`runs/2026-12-24-full-tenth-run.md`).
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -223,7 +237,16 @@ Each open item below is listed with its reason.
    segment drawn under a rule during the route (datasheet, section 7.4;
    `runs/2026-12-24-clock-keepout.md`). Tapers at the pins, vias and clock
    nets routed without a rule (all but 8 nets on the reduced block) get no
-   keep-out.
+   keep-out. In the tenth run the repair rerouted `net9643` off one pix
+   clock leaf wire and onto the corner of another, where nothing was
+   blocked, and that marker failed both replays. The repair now runs again
+   on its taken result, up to `route.repair_passes` passes (2 by default),
+   with the earlier markers of the same nets still blocked; run by hand on
+   that database, a second pass left no marker
+   (`runs/2026-12-24-full-tenth-run.md`). A full-size replay with the passes
+   was killed for memory in its first pass and not repeated, so no
+   full-size session has run them end to end. Each pass is a further
+   whole-die route, and the last pass can still leave a marker of its own.
 3. **DRT-1231 costs a session.** The detailed route of some lists stops
    with no access point on a pin, on the reduced block on the RESETN pin of
    an unchanged register. The session exits with code 3, and reclaim reads
@@ -326,7 +349,10 @@ Each open item below is listed with its reason.
     20.2 minutes on a machine with nothing else running
     (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim. A clean clone
     of c8e7551, with the clock keep-out, passed in 17.3 minutes with the
-    reduced start cached and a DRC run beside it (f98184a in 16.9), and
+    reduced start cached and a DRC run beside it (f98184a in 16.9). With
+    the repair pass test (about 8 minutes of gcd sessions), a clean clone of
+    9a9d3cb passed in 20.7 minutes beside a sign-off run
+    (`runs/2026-12-24-ci-9a9d3cb.md`), and
     one of e703d92 with
     an empty cache on a new machine in 29.9 minutes
     (`runs/2026-12-24-ci-c8e7551.md`).
@@ -339,7 +365,16 @@ Each open item below is listed with its reason.
     pins, and the later stages were run by their own targets. A full-size
     sign-off verdict of FAIL no longer stops it, because `scripts/bars.py`
     judges the result against the start; an error of signoff itself does.
-    `make results` has not been run to its end since.
+    `make results` has not been run to its end since. Its serial time at
+    full size is about ten hours, past what one working day holds, so it
+    now runs as three targets that can each be run alone and keep their
+    stages by content: `results-start` (the start, its sign-off, its noise
+    and its whole-die DRC), `results-reclaim` (reclaim, the bars, the
+    result's whole-die DRC, the replay of its list on a fresh start by
+    `make replay-full` and the protected-wire comparison by `make
+    protected-full`) and `results-compare` (the stock baseline and both Vt
+    orders). The replay and protected-wire targets run the CI scripts on the
+    full-size folders and have not been run at full size.
 15. **Vt order at full size.** Judged by signoff at full size, the
     LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
     against 155,611 nW) and the SLVT-first start 88% more, the latter at
@@ -368,8 +403,16 @@ Each open item below is listed with its reason.
     files unchanged), but with that path no longer the slowest the stock
     mapping sizes the multipliers for speed and the block synthesizes to
     95,665 cells against 60,494, past signoff's 90,000-cell size limit
-    (`runs/2026-12-23-imgpipe4-read.md`). Whether to map it for area or
-    take the larger block is open, so its start is not built. The entropy
+    (`runs/2026-12-23-imgpipe4-read.md`). Its adders now take Yosys's
+    Brent-Kung carry network in place of the Kogge-Stone map that ORFS adds
+    by default, which gives 79,501 cells (1.33 times the plan) with the same
+    processing-clock slack at floorplan (`runs/2026-12-24-imgpipe4-map.md`).
+    Its start was then routed by the stock flow in 94 minutes (route 2,577 s
+    on six cores). A sign-off of it, stopped before its last checks,
+    passed size, equiv, placement, routing, slack, electrical, power, bench
+    and gate simulation among 20 checks and failed clocks on test-mode port
+    skew (110.3 ps against 100 ps, 234 of 942 port registers). The start is
+    not frozen and has no record yet. The entropy
     coder's rate rule now gives runs of 0xFF as their own case, and its
     bench checks the rule (design review, section 1.1).
 18. **Guards and the measured noise.** Each endpoint's guards are the
@@ -464,4 +507,7 @@ Each open item below is listed with its reason.
     than the no-edit reroute's own, with no bound by the deficit (37 lines
     for a 0.48 ps miss). A sound version must take the clock paths, net
     the gains, set them against the same nets' no-edit move and stop at the
-    deficit (design review table).
+    deficit (design review table). In the tenth run, with the keep-out, the
+    repaired replay differed from the final one by five lines, none in the
+    cone of `m_data[25]`, and that endpoint fell 0.21 ps against a no-edit
+    move of 0.015 ps, which failed the run (`runs/2026-12-24-full-tenth-run.md`).

@@ -87,12 +87,17 @@ below.
 | signoff placement, routing, equiv | pass | pass | met |
 
 Signoff's routing check passed. The func/SS miss is the final replay's own,
-which the run's repair backs off as it did here. A `reclaim replay` of the
-final list with the repair passes (binary and scripts of the change) is
-compared with the hand-run database in section 3.
+which the run's repair backs off as it did here.
+
+A `reclaim replay` of the final list with the binary and scripts of the
+change was started to compare its database with the hand-run one. Its
+first repair pass was killed by the kernel for memory, because the
+four-stage block's stock route had been started beside it, and the session
+kept the unrepaired route with `repair_failed 1` and 45 markers, as the
+datasheet gives. It was not run again.
 
 ## 3 Not done
 
 The run was not repeated with the repair passes, since a full-size run
-takes about three hours. No whole-die DRC was run on either replay. The
+takes about three hours, and no replay with them finished at full size. No whole-die DRC was run on either replay. The
 repaired replay's `m_data[25]` miss is not addressed.
