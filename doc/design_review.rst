@@ -346,6 +346,31 @@ table below.
 | rerouted nets that the pass did not    |          |                                          |                                          |
 | need; pass 1's time was lost.          |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| A scene's WNS endpoint keeps its start | high     | Setup pads (section 13.5): with          | tool/tests/spec_setup_pad.rs; the next   |
+| slack as its spending floor but no     |          | guard.setup_pad P, every endpoint under  | full-size run (not made yet)             |
+| margin against what a routed list does |          | B + P is raised to B + P by faster Vt    |                                          |
+| to it. In the tenth full-size run the  |          | swaps on its worst paths before the      |                                          |
+| repaired replay took the test/FF WNS   |          | first route, and every setup spending    |                                          |
+| endpoint (an input path referenced to  |          | floor is raised to its slack up to B +   |                                          |
+| the register nearest the mean clock    |          | P. P is 2.5 ps for the image pipeline.   |                                          |
+| arrival) 0.21 ps down with nothing in  |          |                                          |                                          |
+| its cone, because the replay delayed   |          |                                          |                                          |
+| the clock tree's mean by 0.53 ps and   |          |                                          |                                          |
+| its own register by 0.21 ps, against a |          |                                          |                                          |
+| 0.015 ps move of the scene in the no-  |          |                                          |                                          |
+| edit reroute; the run fell back.       |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
+| Review of the setup pads: P was        | high     | P derived from the padded endpoint's     | tool/tests/spec_setup_pad.rs             |
+| derived from a 14.4 ps func/SS fall of |          | falls (0.21, 1.86, 2.2 ps); floors of    |                                          |
+| an endpoint that started above its     |          | every endpoint raised after each batch;  |                                          |
+| guard, which no pad serves; an         |          | hold pads before setup pads, and cells a |                                          |
+| endpoint lifted by another's pad kept  |          | hold pad changed left out; gain carried  |                                          |
+| its old floor; setup pads ahead of     |          | through the worst paths taking each      |                                          |
+| hold pads took the headroom a hold pad |          | pin's least fall, 0.05 ps least gain and |                                          |
+| needs; gains summed over branches and  |          | 8 pad swaps an endpoint; setup decline   |                                          |
+| gains down to 0.001 ps left the        |          | rows use their own option name.          |                                          |
+| batches unbounded.                     |          |                                          |                                          |
++----------------------------------------+----------+------------------------------------------+------------------------------------------+
 
 1.1 Test blocks of the second release
 -------------------------------------

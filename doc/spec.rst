@@ -61,6 +61,7 @@ guard.setup             ps        10            setup guard, raised to the measu
 guard.hold              ps        5             hold guard, raised to the measured reroute noise
 guard.noise             path      ""            noise.json of a ``replay --no-edits`` run; raises both guards
 guard.endpoint_noise    path      ""            noise_endpoints.tsv of a no-edit reroute; raises each endpoint's guards
+guard.setup_pad         ps        0             least setup margin over the bar floor, reached by faster swaps before the first route (section 13.5)
 electrical.noise        path      ""            noise.json of a no-edit reroute; its slew and load noise set the spending margins (section 13.2)
 electrical.join_slew    fraction  0.35          relative slew noise of a net laid anew by a removal or a tree (section 13.2)
 protect.instances       patterns  []            instance names kept as dont_touch
@@ -776,6 +777,7 @@ no_option          no sibling master that is smaller, slower or of a higher Vt
 dont_use           every option is on the dont_use list
 resize_floor       every option is a resize that saves less than ``options.resize_floor``
 setup_floor        the estimate or the timer takes an endpoint below its setup spending floor
+setup_pad          no faster swap is left on the worst paths of an endpoint under its setup pad (section 13.5)
 reroute_floor      it reroutes a net in the fan-in cone of a setup endpoint within its guard of its bar floor (section 13.4)
 hold_floor         the same for hold
 slew               a pin would pass its slew floor
@@ -863,6 +865,7 @@ rounds                              ECO rounds run
 guards.setup, guards.hold           guards used, the common part where guards are set per endpoint
 guards.endpoints_raised             endpoint and scene pairs whose guards ``guard.endpoint_noise`` raised above the common ones
 guards.below_noise                  ``endpoints`` whose noise in the final no-edit reroute passed their guard, and the ``worst`` excess
+setup_pads                          ``endpoints`` (endpoint and scene pairs under the setup pad at the start), ``reached`` (pairs at their pad after the step), ``lines`` (pad swaps kept in the passes) and ``leakage`` (TT leakage they added, nW)
 leakage.before.R, .L, .SL, .other   standard-cell leakage at the typical corner by Vt flavor at the start
 leakage.before.total                their sum
 leakage.after.*                     the same for the delivered result
@@ -1144,6 +1147,79 @@ the router rips up, the retry of section 7.4, the repair of markers) and a
 change of coupling from a neighbouring wire can still move such an
 endpoint, and are judged by the reroute noise of section 17.1.
 
+13.5 Setup pads
+---------------
+
+An endpoint whose start setup slack lies less than ``guard.setup_pad`` (P)
+above its bar floor has a spending floor no higher than its start slack, so
+the steps take nothing from it. Its margin over the bar floor is still
+smaller than what a routed list can move it beyond the no-edit reroute of
+the same nets. In the tenth full-size run of the image pipeline, the
+repaired replay delayed the mean register clock arrival at test/FF by
+0.53 ps (0.14 ps in its no-edit reroute), through many small changes of
+coupling on the clock trunk. The test/FF WNS endpoint is an input path whose
+input delay is referenced to the register nearest that mean, and its own
+register's clock came only 0.21 ps later, so it fell 0.21 ps with no edit in
+its cone, against a move of 0.015 ps of its scene's WNS in the no-edit
+reroute. Before the clock keep-out of section 7.4 the same endpoint fell
+1.86 ps and 2.2 ps in the eighth and ninth runs. The largest of these falls
+sets P for the image pipeline at 2.5 ps. The endpoints that the pads serve
+are only those near their bar floor. A fall of an endpoint that started
+above its bar floor plus its guard, such as the 14.4 ps by which the tenth
+run's final replay took a func/SS endpoint from its spending floor to below
+its bar floor, is left to the back-off.
+
+Where P is positive, each endpoint and scene pair whose start setup slack S
+and bar floor B satisfy ``S < B + P - 0.01`` is raised to ``B + P`` before
+the first route by Vt swaps to a faster flavor of the same footprint. With a
+positive WNS these are the endpoints within P of their scene's WNS. With a
+negative WNS every failing endpoint has ``B = S`` and is padded by P, so the
+cost of the step grows with the failing endpoints. The step runs in batches
+as the others do (section 15), and before each batch the need of every pair
+is read again from the timer as ``B + P`` less its slack, the largest over
+the endpoint's scenes counting. An endpoint takes one candidate a batch,
+chosen as follows:
+
+1. The cells are those with a pin on the endpoint's worst paths in the
+   scene of the largest need, taken as the pins whose setup slack lies
+   within 0.5 ps of the endpoint's, back to the launching registers and the
+   input ports.
+2. Frozen cells, hold cells, cells that a hold pad changed, the cells of a
+   rebuilt tree's group and a cell that another endpoint took in the same
+   batch are left out.
+3. Each faster Vt sibling of a cell that is not on the dont_use list is
+   estimated. Its gain is the fall of the endpoint's late arrival, with the
+   estimate's changes carried through the worst paths in topological order
+   and each pin taking the least fall of its fan-in on them, because an
+   unchanged branch still sets its arrival. A swap that gains less than
+   0.05 ps, or less than the need where that is smaller, is no candidate.
+4. The candidate is the swap that adds the least TT leakage per ps of gain,
+   with the gain counted up to the need.
+
+A swap changes no wire, so a pad reroutes nothing and the rule of section
+13.4 leaves it open. The batch keeps a pad only where every endpoint stays
+at or above its spending floors, hold included, and no pin passes its
+ceilings. At the start of the step and after each batch, the setup spending
+floor of every endpoint in every scene is raised to its slack, up to
+``B + P``, so that no later step spends what the pads gained, and no
+endpoint is spent below ``B + P`` where a guard smaller than P would allow
+it. A cell that a pad changed is offered no cell option, because the option
+would give the pad back. A pad swap that a batch declines is not offered
+again for the same endpoint. An endpoint that still needs a pad when no
+candidate is left, or after 8 pad swaps, is declined with reason
+``setup_pad``, the scene of its largest need and, as detail, how far it is
+short.
+
+The pads are ordinary ``swap`` lines of the change list, so the back-off of
+sections 16 and 17.3 can revert them as any other line, and the judgement
+of the result is unchanged. The summary reports the pairs under the pad,
+those that reached it, the pad swaps kept and the TT leakage they added
+(section 11). P is a margin taken from one block's falls, not a bound, so a
+routed list can still move an endpoint by more. A pad swap is kept where the
+timer finds it within the floors even when the endpoint gained less than the
+estimate, and a pad that a batch refused because another endpoint had no
+headroom then stays closed for its own endpoint.
+
 14 Recovery steps and their order
 =================================
 
@@ -1170,12 +1246,16 @@ Order  Step          Edits
 1      buffer trees  ``insert_buffer``, ``remove_buffer`` and ``reroute``, one group per tree
 2      hold cells    ``remove_buffer``, ``swap`` or ``resize``, each standing alone
 3      hold pads     a slower ``swap`` or ``resize``, or an ``insert_buffer`` (section 17.2)
-4      cell options  ``swap`` or ``resize``
+4      setup pads    a faster ``swap`` (section 13.5)
+5      cell options  ``swap`` or ``resize``
 =====  ============  ===========================================================
 
 Trees come first because they change the netlist, so the later steps see
 the rebuilt trees. Pads come before the cell options to keep the setup
-headroom that they need from being spent first.
+headroom that they need from being spent first. Hold pads come before setup
+pads, because a setup pad raises setup spending floors and would take the
+headroom that a slower hold pad needs, and a hold endpoint is never allowed
+noise.
 
 A chain of repeaters is a tree, and the empty tree is among each tree's
 candidates, so no repeater is offered for removal outside its tree. With

@@ -221,6 +221,8 @@ derate.cell, .net, .macro  0.05, 0.05, 0.10             least derates that every
 guard.setup, .hold         12 ps, 5 ps                  common guards (section 5.2)
 guard.endpoint_noise       ``.../noise_endpoints.tsv``  from ``make noise-start-full``, not set
                                                         in CI, which keeps the common guards
+guard.setup_pad            2.5 ps                       endpoints nearer their bar floor are padded
+                                                        to it by faster swaps (section 5.2)
 electrical.noise           ``.../noise.json``           the same ``reclaim noise`` run; its slew and
                                                         load noise set the spending margins
 electrical.join_slew       0.35 (default)               slew of nets laid anew spends to limit / 1.35
@@ -278,6 +280,18 @@ no-edit reroute, which raises both to its largest moves.
 noise`` and raises each endpoint's guards in each scene to the size of its
 move there, so that only endpoints that the reroute moves far get wide
 guards.
+
+An endpoint near its scene's WNS keeps its start slack as its spending
+floor, so the passes take nothing from it, but the routed list can still
+move it further than the no-edit reroute moves its scene, and then the run
+fails its setup check. ``guard.setup_pad`` gives such endpoints a margin.
+Before the first route, every endpoint less than the pad above its bar floor
+is raised to it by Vt swaps to a faster flavor on its worst paths, and no
+later step spends that margin (datasheet, section 13.5). The swaps add
+leakage, which the summary reports under ``setup_pads`` with the endpoints
+that did not reach the pad. Choose the pad from the falls that earlier runs
+show for the endpoints near the WNS, and leave it at 0 where no run has
+failed that way.
 
 ``reclaim noise SETTINGS OUT`` reroutes with no edit every routed,
 unprotected signal net that joins two or more pins, which are all the nets

@@ -25,6 +25,7 @@ pub enum Reason {
     DontUse,
     ResizeFloor,
     SetupFloor,
+    SetupPad,
     RerouteFloor,
     HoldFloor,
     Slew,
@@ -41,7 +42,7 @@ pub enum Reason {
 }
 
 impl Reason {
-    pub const ALL: [Reason; 23] = [
+    pub const ALL: [Reason; 24] = [
         Reason::DontTouch,
         Reason::Clock,
         Reason::MacroNet,
@@ -52,6 +53,7 @@ impl Reason {
         Reason::DontUse,
         Reason::ResizeFloor,
         Reason::SetupFloor,
+        Reason::SetupPad,
         Reason::RerouteFloor,
         Reason::HoldFloor,
         Reason::Slew,
@@ -79,6 +81,7 @@ impl Reason {
             Reason::DontUse => "dont_use",
             Reason::ResizeFloor => "resize_floor",
             Reason::SetupFloor => "setup_floor",
+            Reason::SetupPad => "setup_pad",
             Reason::RerouteFloor => "reroute_floor",
             Reason::HoldFloor => "hold_floor",
             Reason::Slew => "slew",

@@ -40,6 +40,13 @@ const PASS_BATCHES: usize = 400;
 // tried again this many times before it is declined.
 const RETRIES: u32 = 2;
 
+// Setup pads act on the paths within this much of the endpoint's slack, a
+// swap that gains the endpoint less (or less than its need) is no pad, and
+// an endpoint takes at most this many pad swaps.
+const SETUP_PAD_MARGIN: f64 = 0.5;
+const SETUP_PAD_LEAST: f64 = 0.05;
+const SETUP_PAD_SWAPS: usize = 8;
+
 fn io_error(path: &Path, error: std::io::Error) -> Failure {
     Failure::input(format!("{}: {}", path.display(), error))
 }
@@ -1146,6 +1153,7 @@ struct Acceptance {
     // whose measured loss passed their guard with the largest excess
     raised: usize,
     below_noise: (usize, f64),
+    setup_pads: SetupPadCount,
 }
 
 fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
@@ -1181,6 +1189,16 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
             serde_json::Value::Object(allowance),
         );
         object.insert("noise_accepted".into(), serde_json::Value::Array(endpoints));
+        let pads = &acceptance.setup_pads;
+        object.insert(
+            "setup_pads".into(),
+            serde_json::json!({
+                "endpoints": pads.endpoints,
+                "reached": pads.reached,
+                "lines": pads.lines,
+                "leakage": round(pads.leakage),
+            }),
+        );
         if let Some(guards) = object.get_mut("guards").and_then(|g| g.as_object_mut()) {
             guards.insert("endpoints_raised".into(), acceptance.raised.into());
             guards.insert(
@@ -1225,6 +1243,11 @@ fn add_acceptance(folder: &Path, acceptance: &Acceptance) -> Result<()> {
         "\nGuards raised to their own measured loss: {} endpoints\n\
          Endpoints whose loss in the final no-edit reroute passed their guard: {} (worst by {:.3} ps)\n",
         acceptance.raised, acceptance.below_noise.0, acceptance.below_noise.1
+    ));
+    let pads = &acceptance.setup_pads;
+    text.push_str(&format!(
+        "Setup pads: {} endpoint and scene pairs under the pad, {} reached; {} swaps adding {:.3} nW in the passes\n",
+        pads.endpoints, pads.reached, pads.lines, pads.leakage
     ));
     write_file(&text_path, &text)
 }
@@ -1301,6 +1324,14 @@ struct State<'a> {
     // endpoints that get no pad, and pad options declined for an endpoint
     declined_pads: RefCell<HashSet<String>>,
     declined_pad_options: HashSet<(String, String)>,
+    // setup pads: endpoints declined, options declined for an endpoint,
+    // padded cells and what the step did
+    declined_setup_pads: HashSet<String>,
+    declined_setup_pad_options: HashSet<(String, String)>,
+    padded_cells: HashSet<String>,
+    hold_padded: HashSet<String>,
+    setup_pad_swaps: HashMap<String, usize>,
+    setup_pads: SetupPadCount,
     retries: HashMap<String, u32>,
     groups: Groups,
     // driver pins of the rebuilt trees still waiting for a batch
@@ -1313,8 +1344,18 @@ enum Pass {
     Trees,
     Removals,
     Hold,
+    SetupPads,
     Pads,
     Options,
+}
+
+// What the setup pad step did, for the summary
+#[derive(Clone, Copy, Debug, Default)]
+struct SetupPadCount {
+    endpoints: usize,
+    reached: usize,
+    lines: usize,
+    leakage: f64,
 }
 
 impl Pass {
@@ -1323,6 +1364,7 @@ impl Pass {
             Pass::Trees => "buffer trees",
             Pass::Removals => "repeater removal",
             Pass::Hold => "hold cells",
+            Pass::SetupPads => "setup pads",
             Pass::Pads => "hold pads",
             Pass::Options => "cell options",
         }
@@ -1425,6 +1467,68 @@ fn cell_options(
     found
 }
 
+// Swaps of one cell to a faster Vt of the same footprint, as setup pads.
+// Their saving is negative, the leakage they add.
+fn faster_swaps(est: &Estimator, inst: usize, patterns: &Patterns) -> Vec<options::CellOption> {
+    let Some(from) = est.masters[inst] else {
+        return Vec::new();
+    };
+    let lib = est.lib;
+    let mut found = Vec::new();
+    for &to in lib.vt_siblings.get(&from).map(Vec::as_slice).unwrap_or(&[]) {
+        let faster = match (lib.masters[from].vt, lib.masters[to].vt) {
+            (Some(a), Some(b)) => b.rank() < a.rank(),
+            _ => false,
+        };
+        if !faster || lib.masters[to].dont_use || patterns.dont_use(&lib.masters[to].name) {
+            continue;
+        }
+        let Some(effect) = est.master_change(inst, to) else {
+            continue;
+        };
+        let saved = -effect.leakage;
+        let delay = effect.local[SLOW];
+        found.push(options::CellOption {
+            inst,
+            from,
+            to,
+            kind: options::OptionKind::Swap,
+            saved,
+            delay,
+            score: options::score(saved, delay),
+            effect,
+        });
+    }
+    found
+}
+
+// Fall of an endpoint's late arrival from an edit's local changes, carried
+// through its worst paths in rank order. A pin takes the least fall of its
+// fan-in on those paths, because an unchanged branch still sets its arrival.
+fn endpoint_gain(
+    graph: &Graph,
+    cone: &[bool],
+    order: &[usize],
+    endpoint: usize,
+    deltas: &[estimate::Delta],
+) -> f64 {
+    let mut local: HashMap<usize, f64> = HashMap::new();
+    for d in deltas {
+        *local.entry(d.pin).or_insert(0.0) += d.late;
+    }
+    let mut change: HashMap<usize, f64> = HashMap::new();
+    for &p in order {
+        let inherited = graph
+            .live_fanin(p)
+            .filter(|e| e.kind != graph::EdgeKind::Launch && cone[e.from])
+            .map(|e| change.get(&e.from).copied().unwrap_or(0.0))
+            .fold(f64::NEG_INFINITY, f64::max);
+        let inherited = if inherited.is_finite() { inherited } else { 0.0 };
+        change.insert(p, inherited + local.get(&p).copied().unwrap_or(0.0));
+    }
+    -change.get(&endpoint).copied().unwrap_or(0.0)
+}
+
 impl State<'_> {
     fn corner_data(&self, graph: &Graph) -> [CornerData; 2] {
         let pick = |corner: &str| -> Vec<&SceneTiming> {
@@ -1466,8 +1570,11 @@ impl State<'_> {
                 declines = rows;
                 let grouped = self.grouped_masters();
                 for option in queue {
+                    let name = &est.design.instances[option.inst].name;
                     if self.roles.get(option.inst) == Some(&Role::Hold)
-                        || grouped.contains(&est.design.instances[option.inst].name)
+                        || grouped.contains(name)
+                        || self.padded_cells.contains(name)
+                        || self.hold_padded.contains(name)
                     {
                         continue;
                     }
@@ -1527,6 +1634,11 @@ impl State<'_> {
                     mine.sort_by(|a, b| b.saved.total_cmp(&a.saved));
                     candidates.extend(mine);
                 }
+            }
+            Pass::SetupPads => {
+                let (pads, rows) = self.setup_pads(est, &mut info);
+                candidates = pads;
+                declines = rows;
             }
             Pass::Pads => {
                 let (pads, rows) = self.pads(est, &mut info);
@@ -1639,6 +1751,11 @@ impl State<'_> {
             }
             return;
         }
+        if let Pass::SetupPads = pass {
+            self.declined_setup_pad_options
+                .insert((candidate_label.to_string(), option.to_string()));
+            return;
+        }
         if let (Pass::Pads, Some((kind, endpoint))) = (pass, option.split_once(" for ")) {
             if kind.starts_with("insert_buffer") {
                 self.declined_pads.borrow_mut().insert(endpoint.to_string());
@@ -1655,6 +1772,155 @@ impl State<'_> {
             self.declined_options
                 .insert((candidate_label.to_string(), master));
         }
+    }
+
+    // Endpoint and scene pairs whose start setup slack lies under the bar
+    // floor plus the setup pad, with the pad each still needs (zero or less
+    // once reached).
+    fn setup_pad_pairs(&self) -> Vec<(usize, String, f64)> {
+        let pad = self.settings.guard_setup_pad;
+        let mut pairs = Vec::new();
+        for (s, scene) in self.floors.scenes.iter().enumerate() {
+            for e in &self.timing[s].endpoints {
+                let Some(f) = scene.endpoints.get(&e.pin) else {
+                    continue;
+                };
+                let (Some(start), Some(bar), Some(now)) = (f.setup_start, f.setup_bar, e.setup_slack)
+                else {
+                    continue;
+                };
+                if start < bar + pad - floors::TOLERANCE - floors::ROUNDING {
+                    pairs.push((s, e.pin.clone(), bar + pad - now - floors::TOLERANCE));
+                }
+            }
+        }
+        pairs
+    }
+
+    // Every endpoint keeps what it now has up to the bar floor plus the
+    // pad, so that no later step spends what the pads gained.
+    fn raise_setup_floors(&mut self) {
+        let pad = self.settings.guard_setup_pad;
+        for (s, scene) in self.floors.scenes.iter_mut().enumerate() {
+            for e in &self.timing[s].endpoints {
+                let Some(f) = scene.endpoints.get_mut(&e.pin) else {
+                    continue;
+                };
+                if let (Some(bar), Some(now), Some(spend)) = (f.setup_bar, e.setup_slack, f.setup_spend) {
+                    f.setup_spend = Some(spend.max(now.min(bar + pad)));
+                }
+            }
+        }
+    }
+
+    // Setup pads: for each endpoint under its pad, the faster Vt swap on
+    // its worst paths that adds the least leakage per ps gained, one cell
+    // a batch for each endpoint.
+    fn setup_pads(
+        &self,
+        est: &Estimator,
+        info: &mut HashMap<String, LineInfo>,
+    ) -> (Vec<Candidate>, Vec<Decline>) {
+        let mut candidates = Vec::new();
+        let mut declines = Vec::new();
+        let grouped = self.grouped_masters();
+
+        // largest need of each endpoint over the scenes
+        let mut needs: BTreeMap<String, (f64, usize)> = BTreeMap::new();
+        for (s, pin, need) in self.setup_pad_pairs() {
+            if need <= 0.0 || self.declined_setup_pads.contains(&pin) {
+                continue;
+            }
+            let entry = needs.entry(pin).or_insert((need, s));
+            if need > entry.0 {
+                *entry = (need, s);
+            }
+        }
+
+        let mut cells_taken: HashSet<usize> = HashSet::new();
+        for (endpoint, (need, s)) in needs {
+            let Some(pin) = est.graph.pin(&endpoint) else {
+                continue;
+            };
+            let kept = self.setup_pad_swaps.get(&endpoint).copied().unwrap_or(0);
+            if kept >= SETUP_PAD_SWAPS {
+                declines.push(Decline::new(&endpoint, "setup_pad", "setup_pad").at(
+                    &self.floors.scenes[s].scene.name(),
+                    format!("{} pad swaps kept; {:.3} ps short", kept, need),
+                ));
+                continue;
+            }
+            let corner = floors::corner_index(&self.floors.scenes[s].scene);
+            let timing = &self.timing[s];
+            let slack = |p: usize| {
+                timing
+                    .pins
+                    .get(&est.graph.names[p])
+                    .and_then(|t| t.setup_slack)
+            };
+            let cone = est.graph.critical_cone(pin, &slack, SETUP_PAD_MARGIN);
+            let mut order: Vec<usize> = (0..cone.len()).filter(|&p| cone[p]).collect();
+            order.sort_by_key(|&p| est.graph.rank[p]);
+            let mut cells: Vec<usize> = order
+                .iter()
+                .filter_map(|&p| est.design.pins[p].inst)
+                .collect();
+            cells.sort_unstable();
+            cells.dedup();
+
+            let mut best: Option<(f64, Candidate)> = None;
+            let mut tried = false;
+            for cell in cells {
+                let name = &est.design.instances[cell].name;
+                if self.protection.guard[cell] == protect::Guard::Frozen
+                    || self.roles.get(cell) == Some(&Role::Hold)
+                    || grouped.contains(name)
+                    || self.hold_padded.contains(name)
+                    || cells_taken.contains(&cell)
+                    || !graph::is_live(est.design, cell)
+                {
+                    continue;
+                }
+                for option in faster_swaps(est, cell, &self.patterns) {
+                    let gain = endpoint_gain(est.graph, &cone, &order, pin, &option.effect.deltas[corner]);
+                    if gain < need.min(SETUP_PAD_LEAST) {
+                        continue;
+                    }
+                    let label = format!("{} for {}", option.label(est), endpoint);
+                    if self.declined_setup_pad_options.contains(&(name.clone(), label)) {
+                        tried = true;
+                        continue;
+                    }
+                    let cost = -option.saved / gain.min(need);
+                    if best.as_ref().is_some_and(|(c, _)| *c <= cost) {
+                        continue;
+                    }
+                    best = Some((cost, option_candidate(est, option, info)));
+                }
+            }
+
+            match best {
+                Some((_, mut candidate)) => {
+                    if let Some(cell) = est.design.inst(&candidate.label) {
+                        cells_taken.insert(cell);
+                    }
+                    let old_key = format!("{}\t{}", candidate.label, candidate.option);
+                    candidate.option = format!("{} for {}", candidate.option, endpoint);
+                    if let Some(row) = info.remove(&old_key) {
+                        info.insert(format!("{}\t{}", candidate.label, candidate.option), row);
+                    }
+                    candidates.push(candidate);
+                }
+                None if tried => {}
+                None => declines.push(
+                    Decline::new(&endpoint, "setup_pad", "setup_pad").at(
+                        &self.floors.scenes[s].scene.name(),
+                        format!("no faster swap on its worst paths; {:.3} ps short", need),
+                    ),
+                ),
+            }
+        }
+        (candidates, declines)
     }
 
     // Endpoints whose start hold slack is at least zero but under the hold
@@ -1726,6 +1992,7 @@ impl State<'_> {
                 if self.protection.guard[cell] == protect::Guard::Frozen
                     || self.roles.get(cell) == Some(&Role::Hold)
                     || grouped.contains(&est.design.instances[cell].name)
+                    || self.padded_cells.contains(&est.design.instances[cell].name)
                 {
                     continue;
                 }
@@ -1865,6 +2132,13 @@ impl State<'_> {
     fn pass(&mut self, pool: &mut Pool, pass: Pass) -> Result<()> {
         let dir = self.folder.join("batches");
         make_dir(&dir)?;
+        if let Pass::SetupPads = pass {
+            if self.settings.guard_setup_pad <= 0.0 {
+                return Ok(());
+            }
+            self.setup_pads.endpoints = self.setup_pad_pairs().len();
+            self.raise_setup_floors();
+        }
         for round in 0..PASS_BATCHES {
             let graph = Graph::build(&self.design, self.lib);
             let corners = self.corner_data(&graph);
@@ -1893,10 +2167,13 @@ impl State<'_> {
                 if row.option == "pad" {
                     self.declined_pads.borrow_mut().insert(row.object.clone());
                 }
+                if row.option == "setup_pad" {
+                    self.declined_setup_pads.insert(row.object.clone());
+                }
             }
             self.declines.extend(rows);
             if candidates.is_empty() {
-                return Ok(());
+                break;
             }
 
             let area = summary::cell_area(&self.design, self.lib);
@@ -1938,7 +2215,7 @@ impl State<'_> {
             }
             if selection.chosen.is_empty() {
                 if selection.refused.is_empty() {
-                    return Ok(());
+                    break;
                 }
                 continue;
             }
@@ -1964,7 +2241,22 @@ impl State<'_> {
             }
             for candidate in outcome.kept {
                 match pass {
-                    Pass::Pads => self.raise_pad_floors(&candidate.option),
+                    Pass::Pads => {
+                        self.raise_pad_floors(&candidate.option);
+                        if let Some(inst) = master_of(&candidate.lines[0]) {
+                            self.hold_padded.insert(inst.to_string());
+                        }
+                    }
+                    Pass::SetupPads => {
+                        if let Edit::Swap { inst, .. } = &candidate.lines[0].edit {
+                            self.padded_cells.insert(inst.clone());
+                        }
+                        if let Some((_, endpoint)) = candidate.option.split_once(" for ") {
+                            *self.setup_pad_swaps.entry(endpoint.to_string()).or_insert(0) += 1;
+                        }
+                        self.setup_pads.lines += 1;
+                        self.setup_pads.leakage -= candidate.saved;
+                    }
                     Pass::Trees => {
                         if let Some(waiting) = self.tree_drivers.as_mut() {
                             waiting.remove(&candidate.label);
@@ -1977,6 +2269,16 @@ impl State<'_> {
                 }
                 self.keep(candidate, &info)?;
             }
+            if let Pass::SetupPads = pass {
+                self.raise_setup_floors();
+            }
+        }
+        if let Pass::SetupPads = pass {
+            self.setup_pads.reached = self
+                .setup_pad_pairs()
+                .iter()
+                .filter(|&&(_, _, need)| need <= 0.0)
+                .count();
         }
         Ok(())
     }
@@ -2717,6 +3019,12 @@ fn recover(
         declined_removals: HashSet::new(),
         declined_pads: RefCell::new(HashSet::new()),
         declined_pad_options: HashSet::new(),
+        declined_setup_pads: HashSet::new(),
+        declined_setup_pad_options: HashSet::new(),
+        padded_cells: HashSet::new(),
+        hold_padded: HashSet::new(),
+        setup_pad_swaps: HashMap::new(),
+        setup_pads: SetupPadCount::default(),
         retries: HashMap::new(),
         groups: Groups::default(),
         tree_drivers: None,
@@ -2724,7 +3032,8 @@ fn recover(
         batch_count: 0,
     };
 
-    // Steps in order: buffer trees, hold cells, hold pads, cell options.
+    // Steps in order: buffer trees, hold cells, hold pads, setup pads, cell
+    // options.
     // A chain of repeaters is a tree, so with trees rebuilt no repeater is
     // also offered for removal alone.
     let first = if settings.trees {
@@ -2732,7 +3041,7 @@ fn recover(
     } else {
         Pass::Removals
     };
-    for step in [first, Pass::Hold, Pass::Pads, Pass::Options] {
+    for step in [first, Pass::Hold, Pass::Pads, Pass::SetupPads, Pass::Options] {
         let clock = Instant::now();
         let phase = times.begin();
         let batches = state.batch_count;
@@ -3110,6 +3419,7 @@ fn recover(
             .collect(),
         raised,
         below_noise,
+        setup_pads: state.setup_pads,
     };
 
     Ok(Recovered {

@@ -57,6 +57,7 @@ pub struct Settings {
     pub guard_hold: f64,
     pub guard_noise: Option<PathBuf>,
     pub guard_endpoint_noise: Option<PathBuf>,
+    pub guard_setup_pad: f64,
     // electrical margins (section 13.2)
     pub electrical_noise: Option<PathBuf>,
     pub join_slew: f64,
@@ -815,7 +816,12 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
     let derate_macro = check_fraction(&reader, "derate.macro", derate_macro)?;
     let guard_setup = reader.number("guard.setup", 10.0)?;
     let guard_hold = reader.number("guard.hold", 5.0)?;
-    for (key, value) in [("guard.setup", guard_setup), ("guard.hold", guard_hold)] {
+    let guard_setup_pad = reader.number("guard.setup_pad", 0.0)?;
+    for (key, value) in [
+        ("guard.setup", guard_setup),
+        ("guard.hold", guard_hold),
+        ("guard.setup_pad", guard_setup_pad),
+    ] {
         if value.is_nan() || value < 0.0 {
             return Err(reader.error(key, format!("must not be negative (found {})", value)));
         }
@@ -1011,6 +1017,7 @@ fn parse_with(bytes: &[u8], file: &Path, endpoint_noise: bool) -> Result<Setting
         guard_hold,
         guard_noise,
         guard_endpoint_noise,
+        guard_setup_pad,
         electrical_noise,
         join_slew,
         protect_instances,
@@ -1150,6 +1157,7 @@ output = "out"
         assert_eq!(settings.guard_setup, 10.0);
         assert_eq!(settings.guard_hold, 5.0);
         assert_eq!(settings.guard_noise, None);
+        assert_eq!(settings.guard_setup_pad, 0.0);
         assert_eq!(settings.min_layer, "M2");
         assert_eq!(settings.max_layer, "M7");
         assert_eq!(settings.rounds, 3);

@@ -15,7 +15,7 @@ use reclaim::protect::{Patterns, Protection};
 
 use common::{read, scratch, write};
 
-const REASONS: [&str; 23] = [
+const REASONS: [&str; 24] = [
     "dont_touch",
     "clock",
     "macro_net",
@@ -26,6 +26,7 @@ const REASONS: [&str; 23] = [
     "dont_use",
     "resize_floor",
     "setup_floor",
+    "setup_pad",
     "reroute_floor",
     "hold_floor",
     "slew",
