@@ -1206,9 +1206,9 @@ endpoint is spent below ``B + P`` where a guard smaller than P would allow
 it. A cell that a pad changed is offered no cell option, because the option
 would give the pad back. A pad swap that a batch declines is not offered
 again for the same endpoint. An endpoint that still needs a pad when no
-candidate is left, or after 8 pad swaps, is declined with reason
-``setup_pad``, the scene of its largest need and, as detail, how far it is
-short.
+candidate is left, or after 8 pad swaps, is declined once, with option and
+reason ``setup_pad``, the scene of its largest need and, as detail, how far
+it is short of ``B + P``.
 
 The pads are ordinary ``swap`` lines of the change list, so the back-off of
 sections 16 and 17.3 can revert them as any other line, and the judgement

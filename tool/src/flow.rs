@@ -1846,7 +1846,7 @@ impl State<'_> {
             if kept >= SETUP_PAD_SWAPS {
                 declines.push(Decline::new(&endpoint, "setup_pad", "setup_pad").at(
                     &self.floors.scenes[s].scene.name(),
-                    format!("{} pad swaps kept; {:.3} ps short", kept, need),
+                    format!("{} pad swaps kept; {:.3} ps short", kept, need + floors::TOLERANCE),
                 ));
                 continue;
             }
@@ -1869,7 +1869,6 @@ impl State<'_> {
             cells.dedup();
 
             let mut best: Option<(f64, Candidate)> = None;
-            let mut tried = false;
             for cell in cells {
                 let name = &est.design.instances[cell].name;
                 if self.protection.guard[cell] == protect::Guard::Frozen
@@ -1888,7 +1887,6 @@ impl State<'_> {
                     }
                     let label = format!("{} for {}", option.label(est), endpoint);
                     if self.declined_setup_pad_options.contains(&(name.clone(), label)) {
-                        tried = true;
                         continue;
                     }
                     let cost = -option.saved / gain.min(need);
@@ -1911,11 +1909,13 @@ impl State<'_> {
                     }
                     candidates.push(candidate);
                 }
-                None if tried => {}
                 None => declines.push(
                     Decline::new(&endpoint, "setup_pad", "setup_pad").at(
                         &self.floors.scenes[s].scene.name(),
-                        format!("no faster swap on its worst paths; {:.3} ps short", need),
+                        format!(
+                            "no faster swap left on its worst paths; {:.3} ps short",
+                            need + floors::TOLERANCE
+                        ),
                     ),
                 ),
             }
