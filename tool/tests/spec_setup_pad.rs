@@ -58,7 +58,7 @@ mod common;
 
 use std::path::{Path, PathBuf};
 
-use common::{case, cases, cell_block, edit_rows, names_line, read, reclaim, scratch, write, Exit};
+use common::{case, cases, settings_text, cell_block, edit_rows, names_line, read, reclaim, scratch, write, Exit};
 
 // The block of tests/cases/spec/spec_setup_pad/block, timed by the scripted
 // stand-in sessions:
@@ -110,55 +110,7 @@ fn design(chain: bool) -> (PathBuf, &'static str) {
 
 fn settings(output: &Path, chain: bool, extra: &str) -> String {
     let (block, netlist) = design(chain);
-    let lib = cases().join("lib");
-    format!(
-        r#"[design]
-odb     = "{block}/start.odb"
-netlist = "{block}/{netlist}"
-
-[corner.slow]
-liberty = ["{lib}/spec_ss.lib"]
-spef    = "{block}/slow.spef"
-
-[corner.fast]
-liberty = ["{lib}/spec_ff.lib"]
-spef    = "{block}/fast.spef"
-
-[corner.typical]
-liberty = ["{lib}/spec_tt.lib"]
-
-[[mode]]
-name = "func"
-sdc  = "{block}/func.sdc"
-
-[[mode]]
-name = "test"
-sdc  = "{block}/test.sdc"
-
-[library]
-fill = ["FILLER*"]
-tap  = ["TAPCELL*"]
-
-[extract]
-rules = "{block}/rcx.rules"
-
-[route]
-threads = 1
-
-[run]
-output   = "{output}"
-openroad = "{openroad}"
-timeout  = 60
-rounds   = 1
-
-{extra}"#,
-        block = block.display(),
-        netlist = netlist,
-        lib = lib.display(),
-        output = output.display(),
-        openroad = case("spec_fallback/standin/openroad").display(),
-        extra = extra,
-    )
+    settings_text(&block, netlist, false, output, 1, extra)
 }
 
 fn start(name: &str, chain: bool, case_folder: &str, extra: &str) -> (PathBuf, PathBuf, Exit) {

@@ -718,30 +718,19 @@ pub fn bench_block() -> PathBuf {
     case("spec_fallback/block")
 }
 
-pub fn bench_standin() -> PathBuf {
-    case("spec_fallback/standin/openroad")
-}
-
-pub struct Bench {
-    pub folder: PathBuf,
-    pub settings: PathBuf,
-    pub output: PathBuf,
-    pub case: PathBuf,
-    pub log: PathBuf,
-}
-
-impl Bench {
-    // `extra` holds further settings tables, such as [guard].
-    pub fn new(name: &str, case_folder: &str, rounds: u32, extra: &str) -> Bench {
-        let folder = scratch(name);
-        let output = folder.join("out");
-        let settings = folder.join("settings.toml");
-        let block = bench_block();
-        let lib = cases().join("lib");
-        let text = format!(
-            r#"[design]
+// Settings of a bench block run by the stand-in sessions; `extra` holds
+// further settings tables, such as [guard].
+pub fn settings_text(block: &Path, netlist: &str, macros: bool, output: &Path, rounds: u32, extra: &str) -> String {
+    let lib = cases().join("lib");
+    let macro_table = if macros {
+        format!("[macro]\nliberty = [\"{}/spec_ram.lib\"]\n\n", lib.display())
+    } else {
+        String::new()
+    };
+    format!(
+        r#"[design]
 odb     = "{block}/start.odb"
-netlist = "{block}/bench.v"
+netlist = "{block}/{netlist}"
 
 [corner.slow]
 liberty = ["{lib}/spec_ss.lib"]
@@ -754,10 +743,7 @@ spef    = "{block}/fast.spef"
 [corner.typical]
 liberty = ["{lib}/spec_tt.lib"]
 
-[macro]
-liberty = ["{lib}/spec_ram.lib"]
-
-[[mode]]
+{macro_table}[[mode]]
 name = "func"
 sdc  = "{block}/func.sdc"
 
@@ -782,13 +768,37 @@ timeout  = 60
 rounds   = {rounds}
 {extra}
 "#,
-            block = block.display(),
-            lib = lib.display(),
-            output = output.display(),
-            openroad = bench_standin().display(),
-            rounds = rounds,
-            extra = extra,
-        );
+        block = block.display(),
+        netlist = netlist,
+        lib = lib.display(),
+        macro_table = macro_table,
+        output = output.display(),
+        openroad = bench_standin().display(),
+        rounds = rounds,
+        extra = extra,
+    )
+}
+
+pub fn bench_standin() -> PathBuf {
+    case("spec_fallback/standin/openroad")
+}
+
+pub struct Bench {
+    pub folder: PathBuf,
+    pub settings: PathBuf,
+    pub output: PathBuf,
+    pub case: PathBuf,
+    pub log: PathBuf,
+}
+
+impl Bench {
+    // `extra` holds further settings tables, such as [guard].
+    pub fn new(name: &str, case_folder: &str, rounds: u32, extra: &str) -> Bench {
+        let folder = scratch(name);
+        let output = folder.join("out");
+        let settings = folder.join("settings.toml");
+        let block = bench_block();
+        let text = settings_text(&block, "bench.v", true, &output, rounds, extra);
         write(&settings, &text);
         Bench {
             log: folder.join("sessions.log"),
