@@ -346,8 +346,8 @@ table below.
 | rerouted nets that the pass did not    |          |                                          |                                          |
 | need; pass 1's time was lost.          |          |                                          |                                          |
 +----------------------------------------+----------+------------------------------------------+------------------------------------------+
-| A scene's WNS endpoint keeps its start | high     | Setup pads (section 13.5): with          | tool/tests/spec_setup_pad.rs; the next   |
-| slack as its spending floor but no     |          | guard.setup_pad P, every endpoint under  | full-size run (not made yet)             |
+| A scene's WNS endpoint keeps its start | high     | Setup pads (section 13.5): with          | tool/tests/spec_setup_pad.rs;            |
+| slack as its spending floor but no     |          | guard.setup_pad P, every endpoint under  | runs/2026-12-24-full-eleventh-run.md     |
 | margin against what a routed list does |          | B + P is raised to B + P by faster Vt    |                                          |
 | to it. In the tenth full-size run the  |          | swaps on its worst paths before the      |                                          |
 | repaired replay took the test/FF WNS   |          | first route, and every setup spending    |                                          |
@@ -532,4 +532,8 @@ runs/2026-12-23-full-sixth-run.md      the full-size run with guards per endpoin
 runs/2026-12-23-vt-order-full.md       the full-size start with SLVT first, judged by signoff
 runs/2026-12-23-ci-841e34f.md          CI with the round's no-edit reroute beside it
 runs/2026-12-22-ci-eb5d4a6.md          CI's time by part, with the cache held
+tool/tests/spec_setup_pad.rs           endpoints under the setup pad reach it by faster swaps, keep it
+                                       as their floor, and are declined setup_pad where no swap is left
+runs/2026-12-24-full-eleventh-run.md   the full-size run with setup pads, delivered and judged by
+                                       signoff against its own no-edit reroute
 =====================================  ============================================================

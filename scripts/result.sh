@@ -31,7 +31,9 @@ mkdir -p "$results"
 cp "$run/design.odb" "$results/6_1_fill.odb"
 cp "$start/6_final.sdc" "$results/6_1_fill.sdc"
 
-make -C "$FLOW_HOME" --no-print-directory \
+# A parallel make of the caller (make -j 2 bars-full) must not reach the
+# flow's own make, or the GDS merge starts before the final DEF is written.
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$FLOW_HOME" --no-print-directory \
   DESIGN_CONFIG="$root/$config" WORK_HOME="$work" NUM_CORES="$cores" FLOW_VARIANT="$flow_variant" \
   IMGPIPE_JSON="$json" DONT_USE_CELLS="$dont_use" do-6_report do-gds
 echo "result.sh: $variant $flow_variant in ${results#$root/}"

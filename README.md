@@ -26,8 +26,17 @@ Figures below come from the runs recorded in `runs/`, each of which names
 its commit and start. reclaim is judged on what signoff finds in a fresh
 process. This revision's figures were made between commits 354e64d and
 the commit that added this text. The delivered full-size result is the
-fifth run's (`runs/2026-12-23-full-fifth-run.md`, binary and scripts of
-commit 1dc4e2d). The sixth run (`runs/2026-12-23-full-sixth-run.md`,
+eleventh run's (`runs/2026-12-24-full-eleventh-run.md`, binary and scripts
+of commit 2b978aa), the first with setup pads: signoff judged it at -44.4%
+standard-cell leakage at TT (155,610.8 to 86,583.6 nW) with every bar of
+the requirements met under the datasheet's rules, the setup WNS of all
+four scenes above the start's, no hold violation, no new slew or
+capacitance pin, 99.1 um2 less cell area and placement, routing and
+equivalence passing. Its whole-die DRC, its replay on a fresh start and its
+protected-wire comparison were not run, and it is not a release run from a
+clean checkout (known issue 14). The fifth run's result
+(`runs/2026-12-23-full-fifth-run.md`, commit 1dc4e2d) was delivered under
+laxer noise rules. The sixth run (`runs/2026-12-23-full-sixth-run.md`,
 commit 46318b3), with guards per endpoint and the final judgement by each
 scene's own no-edit move, reached -43.2% in its final replay but did not
 deliver. The seventh (`runs/2026-12-23-full-seventh-run.md`, commit
@@ -55,14 +64,20 @@ rerouting a net onto another held clock wire, and the repaired replay's
 `m_data[25]` fell 0.21 ps against a no-edit move of 0.015 ps. The marker
 repair now runs in passes; a second pass on that database left no marker,
 and signoff judged the result at -44.0% with every bar met but func/SS setup
-WNS, which the run's own repair backs off. No full-size run has been made
-with the repair passes.
+WNS, which the run's own repair backs off. The tenth run's `m_data[25]`
+fell because the replay delayed the clock tree's mean arrival, to which its
+input delay is referenced, more than its own register's clock. Endpoints
+near their bar floor are now padded by faster swaps before the first route
+(datasheet, section 13.5), and the eleventh run, with the pads and the
+repair passes, delivered: its final replay passed the tool's checks with
+every scene's WNS above the start's and 0 markers after two repair passes.
 
 | Item | State |
 |---|---|
 | Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
+| Setup pads (endpoints near their bar floor raised by faster swaps) | built, tested (`tool/tests/spec_setup_pad.rs`); at full size 26 endpoint and scene pairs reached their 2.5 ps pad with 9 swaps adding 11.4 nW (`runs/2026-12-24-full-eleventh-run.md`) |
 | Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets; the sixth run's passes took 44.5 minutes on a loaded machine and kept 10,355 lines (`runs/2026-12-23-full-sixth-run.md`) |
 | ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline; held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`); the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the delivered replay's repair took 42 markers to 0 after one retry (`runs/2026-12-23-full-fifth-run.md`) |
@@ -73,9 +88,9 @@ with the repair passes.
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt on a new machine in 60 minutes on ten cores with the same signoff figures (`runs/2026-12-24-start-rebuild.md`) |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the tenth, with the clock keep-out, fell back on one marker made by the repair and a 0.21 ps test/FF miss with nothing in its cone, and was stopped (`runs/2026-12-24-full-tenth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
-| Full-size reclaim result judged by signoff | -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
-| Bars at full size | every bar of the requirements met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
+| Full-size reclaim run | eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`); fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the tenth, with the clock keep-out, fell back on one marker made by the repair and a 0.21 ps test/FF miss with nothing in its cone, and was stopped (`runs/2026-12-24-full-tenth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
+| Full-size reclaim result judged by signoff | eleventh run: -44.4% standard-cell leakage at TT (155,611 to 86,584 nW), setup WNS above the start's in all four scenes (func/SS 49.9 to 51.2 ps), TNS 0, no hold violation, 1 of the start's own 4 slew pins and no new one, 99.1 um2 less cell area, placement, routing, equiv, clocks, timing, drc (40 windows) and lvs pass; signoff's record check fails for want of a `runs/signoff.csv` row and its electrical check on the start's own pin (`runs/2026-12-24-full-eleventh-run.md`). Fifth run: -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
+| Bars at full size | every bar of the requirements met on the eleventh run's delivered result, judged against its own no-edit reroute (`build/signoff/imgpipe-bars.md`, excerpt in the run's record), with 59 endpoints whose no-edit move passed their guard by up to 8.5 ps; met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
 | Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`); no result run through it |
 | User guide | [doc/user_guide.rst](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
@@ -212,7 +227,11 @@ Each open item below is listed with its reason.
    and its repair with their no-edit reroutes. Both replays failed on one
    marker and the repaired one on a 0.21 ps test/FF miss (known issues 2
    and 24), so it fell back and was stopped before it could run again
-   (`runs/2026-12-24-full-tenth-run.md`).
+   (`runs/2026-12-24-full-tenth-run.md`). The eleventh, with setup pads,
+   took 21.5 minutes for its passes (9,971 lines), 72 for round 1 with the
+   start's own count, and 72 for the final replay with its no-edit reroute,
+   and delivered in 2 hours 47 minutes without a repair
+   (`runs/2026-12-24-full-eleventh-run.md`).
 2. **Routing beside held wires.** The detailed router keeps no corner
    spacing and no end-of-line keep-out to the vias of wires held as special
    wiring, and cannot move a held wire off a pin that the legalizer put
@@ -243,9 +262,11 @@ Each open item below is listed with its reason.
    on its taken result, up to `route.repair_passes` passes (2 by default),
    with the earlier markers of the same nets still blocked; run by hand on
    that database, a second pass left no marker
-   (`runs/2026-12-24-full-tenth-run.md`). A full-size replay with the passes
-   was killed for memory in its first pass and not repeated, so no
-   full-size session has run them end to end. Each pass is a further
+   (`runs/2026-12-24-full-tenth-run.md`). In the eleventh run two passes
+   took the final replay from 41 markers to 0 and its no-edit reroute from
+   39 to 0, but left round 1 at 24 of 64, all shorts of cells that
+   legalization put under held wires, which the back-off then reverted
+   (`runs/2026-12-24-full-eleventh-run.md`). Each pass is a further
    whole-die route, and the last pass can still leave a marker of its own.
 3. **DRT-1231 costs a session.** The detailed route of some lists stops
    with no access point on a pin, on the reduced block on the RESETN pin of
@@ -275,7 +296,9 @@ Each open item below is listed with its reason.
    exactly 0.01 ps under its floor; both causes are fixed, and the revert
    loop now doubles its reverts for a repeated miss. The sixth run kept
    10,355 lines in 23 batches against 8,580 in 26. The summary now gives
-   own work by phase. The aim is not met.
+   own work by phase. In the eleventh run, on a machine with nothing else
+   heavy, round 1 took 1,452 s of own work (24.2 minutes, 1,292 s of them
+   in the passes) and the final replay 72 s. The aim is not met.
 6. **Start's own slew misses drift.** The full-size start has 4 pins at
    up to 330.7 ps against the 320 ps slew limit at SS, all on the net
    `u_proc.g_stage[1].u_stage.access_data[29]`, repaired by the stock flow
@@ -352,8 +375,9 @@ Each open item below is listed with its reason.
     reduced start cached and a DRC run beside it (f98184a in 16.9). With
     the repair pass test (about 8 minutes of gcd sessions), a clean clone of
     9a9d3cb passed in 20.7 minutes beside a sign-off run
-    (`runs/2026-12-24-ci-9a9d3cb.md`), and
-    one of e703d92 with
+    (`runs/2026-12-24-ci-9a9d3cb.md`). With the setup pads a clean clone of
+    3be1843 passed in 22.1 minutes beside two signoff runs
+    (`runs/2026-12-24-ci-3be1843.md`). One of e703d92 with
     an empty cache on a new machine in 29.9 minutes
     (`runs/2026-12-24-ci-c8e7551.md`).
 14. **Release record.** No release run of `make results` from a clean clone
@@ -374,7 +398,10 @@ Each open item below is listed with its reason.
     `make replay-full` and the protected-wire comparison by `make
     protected-full`) and `results-compare` (the stock baseline and both Vt
     orders). The replay and protected-wire targets run the CI scripts on the
-    full-size folders and have not been run at full size.
+    full-size folders and have not been run at full size. The eleventh run
+    was judged by `make -j 2 bars-full`, whose first attempt failed because
+    the flow's make inside `scripts/result.sh` inherited the parallel jobs
+    and merged the GDS before writing the DEF; it now runs without them.
 15. **Vt order at full size.** Judged by signoff at full size, the
     LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
     against 155,611 nW) and the SLVT-first start 88% more, the latter at
@@ -511,3 +538,31 @@ Each open item below is listed with its reason.
     repaired replay differed from the final one by five lines, none in the
     cone of `m_data[25]`, and that endpoint fell 0.21 ps against a no-edit
     move of 0.015 ps, which failed the run (`runs/2026-12-24-full-tenth-run.md`).
+    The timing dumps of that run show the cause: the replay delayed the
+    mean register clock arrival at test/FF by 0.53 ps (0.14 ps in its
+    no-edit reroute), through small coupling changes on the clock trunk,
+    the endpoint's input delay is referenced to the register nearest that
+    mean, and its own register's clock came only 0.21 ps later. Such an
+    endpoint now gets a margin instead of a blame: endpoints less than
+    `guard.setup_pad` (2.5 ps for the image pipeline) above their bar floor
+    are raised to it by faster Vt swaps before the first route, and no later
+    step spends it (datasheet, section 13.5). On the reduced block 8 endpoint
+    and scene pairs were padded with 5 swaps that add 7.2 nW, and the run
+    passed. In the eleventh full-size run 26 pairs were padded with 9 swaps
+    (11.4 nW), `m_data[25]` ended 8.7 ps above its start slack, and every
+    scene's WNS came out above the start's by signoff. The pad is a margin
+    taken from the falls seen, not a bound. A pad is kept where the timer
+    finds it within the floors even when the endpoint gained less than the
+    estimate, a pad refused for another endpoint's floor stays closed, and
+    the cap of the gain at the need is not covered by a test.
+25. **Load of nets laid anew.** Round 1 of the eleventh run missed three
+    func/SS endpoints by up to 2.0 ps that started 13 to 22 ps above their
+    bar floor. `product[159]` lost 14.7 ps between the passes' timing and
+    the route, starting at a launching register's net laid anew by a
+    rebuilt tree (5.11 fF extracted against 3.82 fF in the route model).
+    Over the 6,933 nets that round 1 rerouted, the extracted load against
+    the model had a median ratio of 1.001 and a 99th percentile of 1.26,
+    against 1.042 for the nets it did not reroute. The back-off reverted
+    the edits and the final replay passed, but a load margin on nets laid
+    anew, like the slew margin of section 13.2, is not built
+    (`runs/2026-12-24-full-eleventh-run.md`).
