@@ -471,7 +471,10 @@ Each open item below is listed with its reason.
     process kept 10 GB resident and needed a 40 GB address-space limit,
     where a 12 GB limit had stopped it after 70 minutes
     (`runs/2026-12-24-drc-die.md`). No reclaim result has been run through
-    it, so no result has been compared with the start on the whole die.
+    it to the end, so no result has been compared with the start on the
+    whole die. On the eleventh run's result it was stopped after 86 minutes
+    with its tiled group done and the latch-up statements still running
+    (`runs/2026-12-24-full-eleventh-run.md`).
     signoff's drc, on 40 of the 196 windows, passed the fifth run's result.
 21. **Repaired replay and its noise.** The one repair of a failed final
     replay is now judged against a no-edit reroute of its own list

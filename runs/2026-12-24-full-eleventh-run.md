@@ -95,7 +95,12 @@ The first `make -j 2 bars-full` failed in both GDS merges. A `make
 drc-die-full` started beside it was writing the same result folder and was
 stopped, and the flow's own make inherited the parallel jobs and merged the
 GDS before the final DEF was written, which failed the no-edit result too. `scripts/result.sh` now runs the flow's make without
-the caller's job server, and the second attempt passed. A whole-die DRC of
-the result, its replay on a fresh start by `make replay-full` and the
-protected-wire comparison were not run in this record, so the release run
-of `make results` is still to be made.
+the caller's job server, and the second attempt passed. The whole-die DRC
+of the result (`scripts/drc_die.sh` on its GDS) was started at 18:37 UTC
+and stopped unfinished at 20:04 UTC, after 86 minutes, to end the working
+day without a run in flight. Its tiled group of all but the wide rules had
+finished in 6,826 s; the two latch-up statements, which took 77 and 79
+minutes on the start, had not, so no marker count was compared with the
+start's. The replay of the list on a fresh start by `make replay-full` and
+the protected-wire comparison were not run, so the release run of `make
+results` is still to be made.
