@@ -127,8 +127,10 @@ reclaim-full: reclaim-build spef-full noise-start-full
 result-full:
 	scripts/result.sh full $(FULL_RECLAIM)
 
+# The result's main figures are written to runs/signoff.csv (--record), for
+# its record check and for the commit that lands them.
 signoff-result-full: result-full
-	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=reclaim \
+	signoff run signoff/imgpipe.toml -j $(SIGNOFF_CORES) -D stage=reclaim --record \
 	  -D run=build/imgpipe/full/results/asap7/imgpipe/reclaim --out $(SIGNOFF_OUT)/imgpipe-reclaim || [ $$? -eq 1 ]
 
 # The run's own no-edit reroute of its final list, judged by signoff for the
@@ -194,18 +196,21 @@ vt-order-full:
 	    --out $(SIGNOFF_OUT)/imgpipe-vt-$$first || exit 1; \
 	done
 
-# Every full-size result from committed files, in three parts that each
-# fit in a working day: the start and what is judged on it alone, reclaim
-# and every bar of its result, then the stock comparisons. Two stages share
-# the machine only where their peaks fit in its memory together (about
-# 10 GB for sign-off timing, 18 GB for a full-size ECO session, 35 GB for a
-# reclaim run).
+# Every full-size result from committed files, in three parts: the start
+# and what is judged on it alone (about 2 hours), reclaim and every bar of
+# its result (about 7 hours, of which the two whole-die DRC runs take 3),
+# then the stock comparisons. Two stages share the machine only where their
+# peaks fit in its memory together (about 10 GB for sign-off timing, 18 GB
+# for a full-size ECO session, 22 GB for a whole-die DRC run, 37 GB for a
+# reclaim run). The start, its parasitics, its noise, the baseline and each
+# whole-die DRC keep a result whose inputs are unchanged; reclaim, its
+# result, the replay and every sign-off run start afresh. A part that
+# stopped is therefore run again from its stage's target.
 results: results-start results-reclaim results-compare
 
 results-start:
 	$(MAKE) start-full
 	$(MAKE) -j 2 signoff-start-full noise-start-full
-	$(MAKE) drc-die-start-full
 
 results-reclaim:
 	$(MAKE) reclaim-full
