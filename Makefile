@@ -263,15 +263,10 @@ ci-frozen:
 ci-unit:
 	scripts/ci/unit.sh
 
-# Tcl tests on the routed gcd fixture
+# Tcl tests on the routed gcd fixture, side by side
 ci-tcl:
 	scripts/ci/cached_gcd.sh
-	export RECLAIM_FIXTURE=$(abspath $(CI_BUILD)/gcd); status=0; \
-	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/eco) tclsh tests/cases/tcl/eco_gcd.tcl || status=1; \
-	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/worker) tclsh tests/cases/tcl/worker_gcd.tcl || status=1; \
-	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/keepout) tclsh tests/cases/tcl/keepout_gcd.tcl || status=1; \
-	RECLAIM_TEST_OUT=$(abspath $(CI_BUILD)/tcl/repair) tclsh tests/cases/tcl/repair_passes_gcd.tcl || status=1; \
-	exit $$status
+	scripts/ci/tcl_tests.sh
 
 # Reduced start, from the cache or the stock flow
 ci-start:

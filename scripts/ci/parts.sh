@@ -84,17 +84,21 @@ clean() {
 # Lanes
 # ============================================================================
 
-# The crate's tests and the reduced run share no files, so they run side by
-# side. Faults follow the crate's tests, which they then skip, and run beside
-# the end-to-end run once the reduced start is in the cache, since a cold
-# cache must not be built twice at once.
+# The crate's tests, the Tcl tests and the reduced run share no files, so
+# they run side by side. Faults follow the crate's and the Tcl tests, whose
+# checks they then skip, and run beside the end-to-end run once the reduced
+# start is in the cache, since a cold cache must not be built twice at once.
+(
+  run_part tcl
+) &
 (
   run_part frozen
   run_part unit
-  run_part tcl
-  case $wanted in
-    *" start "*) until [ -f "$state/start.time" ]; do sleep 5; done ;;
-  esac
+  for part in start tcl; do
+    case $wanted in
+      *" $part "*) until [ -f "$state/$part.time" ]; do sleep 5; done ;;
+    esac
+  done
   run_part faults
 ) &
 (
