@@ -194,12 +194,38 @@ SRAMs a row                  8                                    follows from 1
 Planned cells (sign-off)     60,000                               the 60,494 cells synthesized with the chain
 ``SYNTH_OPERATIONS_ARGS``    ``-noabc``                           drops the Kogge-Stone carry map (section 2)
 Crossing names (sign-off)    prefix ``u_imgpipe.``                the wrapper's instance
+``POST_CTS_TCL``             ``flow/imgpipe4/cts_post.tcl``       test clock branches balanced (section 5.1), then
+                                                                  the first block's hook unchanged
 ===========================  ===================================  ==================================================
 
 The SDCs name only ports and clocks, so they apply unchanged. The test-mode
 budget of the register bus (500 ps of external delay on ``test_clk``) and the
 test period are kept. The budget was set for the first block's 75-way read,
 and the mux tree of section 3 holds the 100-way read within it.
+
+5.1 Test clock branches
+-----------------------
+
+In test mode ``test_clk`` reaches every register through the three clock
+muxes, and signoff's clocks check wants each register at a port within 5% of
+the test period (100 ps) of the registers' mean arrival. That mean is close
+to the processing tree's, which holds 7,800 of the 8,807 registers. With the
+fourth stage that tree's insertion delay grew more than the other two, and
+the first routed start of this flow had the pixel port registers 110.3 ps
+before the mean (234 of 942 port registers over).
+
+Measured after the tree is built, with placement parasitics and signoff's
+own latency measure, the slow corner gave these mean arrivals of
+``test_clk``: 321.5 ps under the pixel mux, 438.1 ps under the processing
+mux and 346.6 ps under the register mux. The hook therefore puts a chain of
+``BUFx2_ASAP7_75t_R`` on the test clock's branch into each faster mux's
+``B1`` pin, one stage at a time, until that tree's mean at the slow corner
+is within half a stage of the slowest tree's. The chain is seen in test mode
+only: the functional clocks enter the muxes on ``A1``. On the database of
+the first start it took 5 stages for the pixel mux and 4 for the register
+mux, and left the three means at 438.2, 438.1 and 440.3 ps at the slow
+corner and 243.6, 248.6 and 238.2 ps at the fast corner. The routed start is
+judged by signoff like any other.
 
 6 Expected timing
 =================

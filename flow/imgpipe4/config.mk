@@ -22,3 +22,13 @@ include $(IMGPIPE4_FLOW)/../imgpipe/config.mk
 # its own Brent-Kung network. -noabc repeats a flag of SYNTH_ARGS, so it
 # changes nothing else.
 export SYNTH_OPERATIONS_ARGS = -noabc
+
+# Test clock branches
+# With the fourth stage the processing tree's insertion delay is about
+# 117 ps above the pixel tree's at the slow corner, and in test mode, where
+# test_clk reaches all three trees, the routed start had its pixel port
+# registers 110.3 ps from the mean arrival against signoff's 100 ps (5% of
+# the test period). This hook delays test_clk's branch into each faster
+# clock mux until the trees' mean arrivals agree, then runs the first
+# block's hook unchanged.
+export POST_CTS_TCL = $(IMGPIPE4_FLOW)/cts_post.tcl
