@@ -98,9 +98,9 @@ no ``guard.endpoint_noise``, so every endpoint has the common guards of
 12 ps for setup and 5 ps for hold.
 
 The figures of the end-to-end run vary by commit, with the passes and with
-the ECO routes. Those of three clean clones are listed in the table below,
-by the tool's summary, with a dash where the source gives no figure. The
-start held 28,862.4 nW at TT at 2619362 and at 4c8fa82.
+the ECO routes. Those of five clean clones are listed in the table below,
+by the tool's summary, with a dash where the record gives no figure. The
+start held 28,862.4 nW at TT wherever the record gives it.
 
 =======  ==========  ================  =========  =============  ==================================
 Commit   Lines kept  TT leakage after  Reduction  Noise, setup   Record
@@ -108,15 +108,19 @@ Commit   Lines kept  TT leakage after  Reduction  Noise, setup   Record
 =======  ==========  ================  =========  =============  ==================================
 2619362  1,245       14,589.5          49.5%      10.262, 3.136  ``runs/2026-12-23-ci-2619362.md``
 841e34f  1,251       -                 49.4%      10.256, 9.335  ``runs/2026-12-23-ci-841e34f.md``
-4c8fa82  1,286       14,357.9          50.3%      -, 9.337       a walkthrough of this guide
+d0846f8  1,267       14,472.2          49.9%      -              ``runs/2026-12-23-ci-d0846f8.md``
+c8e7551  1,268       14,473.6          49.9%      -              ``runs/2026-12-24-ci-c8e7551.md``
+3be1843  -           -                 51.1%      -              ``runs/2026-12-24-ci-3be1843.md``
 =======  ==========  ================  =========  =============  ==================================
 
-Every one of these runs passed with exit code 0. The guards do not bound
-the noise. At 4c8fa82 the no-edit reroute moved hold slack by up to
-9.337 ps against the 5 ps hold guard, and the summary gave 70 endpoints
-past their guard (``guards.below_noise``). A final replay that passed is
-delivered even so, because it was judged against the noise measured on its
-own nets (datasheet, section 13.1), and the rerun of section 5.3 follows a
+Every one of these runs passed with exit code 0. From 3be1843 on, the
+reduced block's settings pad endpoints near their bar floor to 2.5 ps
+(``guard.setup_pad``, section 5.2), which there took 8 endpoint and scene
+pairs with 5 faster swaps adding 7.2 nW. The guards do not bound the noise.
+At 841e34f the no-edit reroute moved hold slack by up to 9.335 ps against
+the 5 ps hold guard. A final replay that passed is delivered even so,
+because it was judged against the noise measured on its own nets
+(datasheet, section 13.1), and the rerun of section 5.3 follows a
 fall-back only. Guards for the next run can be raised in one of two ways
 (section 5.2), each in a copy of the settings given as ``CI_SETTINGS``:
 
@@ -491,9 +495,10 @@ cell area                  ``report.json`` figures                 no larger tha
 placement, routing, equiv  ``report.json`` verdicts                pass
 =========================  ======================================  =========================================
 
-The fifth full-size run met every bar, with standard-cell leakage at TT cut
-from 155,610.8 to 109,336.1 nW (29.7%), 115.18 um2 less cell area and the
-same 4 slew pins as the start (``runs/2026-12-23-full-fifth-run.md``).
+The eleventh full-size run met every bar, with standard-cell leakage at TT
+cut from 155,610.8 to 86,583.6 nW (44.4%), setup WNS above the start's in
+every scene, 99.1 um2 less cell area and 1 of the start's 4 slew pins left
+(``runs/2026-12-24-full-eleventh-run.md``).
 
 The reduced block has no bars target. There ``make ci-signoff`` judges the
 result with timing, placement, routing, equiv and frozen, and prints two
@@ -517,10 +522,10 @@ in ``rerun/``.
 
 Higher guards make the passes spend less slack, and ``guard.noise`` can name
 the ``noise.json`` of the run to set them no smaller than the measured noise.
-In the fourth run guards raised to the noise kept 4,352 lines against 8,041
-(``runs/2026-12-22-full-fourth-run.md``). A repair that runs out of memory is
-the process that the kernel kills, since it runs with the highest
-out-of-memory score, and its round keeps the unrepaired route.
+In the fourth run guards raised to the noise left the passes 4,352 lines
+against 8,580 (``runs/2026-12-22-full-fourth-run.md``). A repair that runs
+out of memory is the process that the kernel kills, since it runs with the
+highest out-of-memory score, and its round keeps the unrepaired route.
 
 10 Replaying a change list
 ==========================
@@ -553,30 +558,33 @@ SDC of the start, and runs the final report and GDS merge of the flow on it
 11 Machine size and run time
 ============================
 
-The fifth full-size run (107,602 instances) delivered its result in 2 hours
-44 minutes with twelve router threads, on a 15-core machine shared with a
-CI run (``runs/2026-12-23-full-fifth-run.md``). Its phases are listed in the
-table below.
+The eleventh full-size run (107,602 instances) delivered its result in 2
+hours 47 minutes with twelve router threads and nothing else heavy on the
+machine (``runs/2026-12-24-full-eleventh-run.md``). Its phases are listed in
+the table below.
 
-=========================================  ==========
-Phase                                      Time
-=========================================  ==========
-passes                                     37 min
-round 1 ECO session with its repair        33 min
-start's DRC count (no-edit session)        18 min
-back-off after round 1                     1 min
-final replay beside the no-edit reroute    41 min
-repair, back-off and replay                33 min
-=========================================  ==========
+====================================================  ==========
+Phase                                                 Time (s)
+====================================================  ==========
+passes                                                1,292
+round 1 with its repair passes and the start's count  4,298
+final replay and its no-edit reroute                  4,342
+====================================================  ==========
 
-The summary gave 4,696 s of work in the tool itself, 5,158 s of routing and
-16 s of extraction. The stock flow rebuilt the start in 2,969 s on ten cores
-(``runs/2026-12-22-full-third-run.md``). The fourth run shared a 15-core
-machine (``runs/2026-12-22-ci-repair.md``), and a repair's route in it grew
-past 30 GB and was killed (``runs/2026-12-22-full-fourth-run.md``), so that
-route now stops after six iterations. The datasheet (section 17) puts an ECO
+The fifth run, on a machine shared with a CI run, took 2 hours 44 minutes
+(``runs/2026-12-23-full-fifth-run.md``). The stock flow rebuilt the start
+in 2,969 s on ten cores (``runs/2026-12-22-full-third-run.md``). The fourth
+run shared a 15-core machine (``runs/2026-12-22-ci-repair.md``), and a
+repair's route in it grew past 30 GB and was killed
+(``runs/2026-12-22-full-fourth-run.md``), so that route now stops after six
+iterations. The datasheet (section 17) puts an ECO
 session at about 14 GB after its route at 45,000 cells and its repair at as
-much again, but no run record gives a measured peak or the memory of a machine.
+much again. A repair session of one net took about 16 GB at full size
+(``runs/2026-12-24-full-tenth-run.md``), a marker repair needs about 15 GB
+beside a 13 GB timing session (``runs/2026-12-23-full-eighth-run.md``), and
+each latch-up process of the whole-die DRC kept about 10 GB resident
+(``runs/2026-12-24-drc-die.md``). No record gives the memory of the
+machine.
 
 The times of CI on clean clones of 2619362 are listed in the table below.
 They were measured on a 15-core machine, with ``CI_CORES`` at 3 for each
@@ -595,10 +603,6 @@ reduced start, cold cache  691           ``runs/2026-12-22-ci-eb5d4a6.md``
 reduced start, cold cache  765           ``runs/2026-12-22-ci-repair.md``
 =========================  ============  ==================================
 
-A walkthrough of this guide at 4c8fa82, with ``run.round_noise`` and so
-12 router threads, took 1,881 s for ``reclaim run`` alone on 3 cores. No
-run record holds that time.
-
 12 Known limits
 ===============
 
@@ -611,12 +615,9 @@ a block owner meets first are these:
   beside protected wires need the repair session. A net that the repair
   lays anew can meet another held wire, so the repair runs again where
   markers are left, up to ``route.repair_passes`` passes (2 by default), each
-  a further whole-die route of 10 to 15 minutes at full size. Markers
+  a further whole-die route of 10 to 21 minutes at full size. Markers
   between two unprotected nets are not repaired.
 * Pins that violated slew at the start may drift by the margin after the
   reroute, which the bar allows.
 * The tree programme never chooses inverter pairs and misses a limit in a
   few small trees, which the batch check in the timer catches.
-* The fifth run was made with commit 1dc4e2d, before ``reclaim noise`` and
-  per-endpoint guards. No run record yet covers ``make noise-start-full`` or
-  a full-size run with ``guard.endpoint_noise``.

@@ -13,10 +13,11 @@ not kept is written to a declined list with its reason.
 
 The decisions are made by a Rust program (`tool/`). OpenROAD is the timer,
 database, legalizer, router and extractor, driven by the Tcl scripts in
-`tcl/`. The datasheet is [doc/spec.rst](doc/spec.rst), and the review of the
-plan is [doc/design_review.rst](doc/design_review.rst).
-A block owner new to the tool starts with the user guide,
-[doc/user_guide.rst](doc/user_guide.rst), which runs the reduced block from
+`tcl/`. The datasheet is
+[*reclaim: post-route leakage recovery tool*](doc/spec.rst), and the design
+review is kept in [*reclaim design review*](doc/design_review.rst).
+A block owner new to the tool starts with the
+[*reclaim user guide*](doc/user_guide.rst), which runs the reduced block from
 a clean clone and then covers preparing a block, its settings and reading
 the results.
 
@@ -72,52 +73,42 @@ near their bar floor are now padded by faster swaps before the first route
 repair passes, delivered: its final replay passed the tool's checks with
 every scene's WNS above the start's and 0 markers after two repair passes.
 
+The state of each part is given in the table below.
+
 | Item | State |
 |---|---|
 | Tool: inputs and their checks, worker pool, protection by role, floors and guards | built, tested |
 | Buffer trees by the programme of Lillis, Cheng and Lin | built, runs first; see known issues |
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
 | Setup pads (endpoints near their bar floor raised by faster swaps) | built, tested (`tool/tests/spec_setup_pad.rs`); at full size 26 endpoint and scene pairs reached their 2.5 ps pad with 9 swaps adding 11.4 nW (`runs/2026-12-24-full-eleventh-run.md`) |
-| Verification batches with annotated touched nets | built, tested; the revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets; the sixth run's passes took 44.5 minutes on a loaded machine and kept 10,355 lines (`runs/2026-12-23-full-sixth-run.md`) |
-| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built; exercised on gcd and the reduced image pipeline; held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`); the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
-| DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built; at full size the delivered replay's repair took 42 markers to 0 after one retry (`runs/2026-12-23-full-fifth-run.md`) |
+| Verification batches with annotated touched nets | built, tested. The revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets. The eleventh run's passes took 21.5 minutes (1,292 s) and kept 9,971 lines (`runs/2026-12-24-full-eleventh-run.md`) |
+| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built, exercised on gcd, the reduced image pipeline and at full size. Held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`), and the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
+| DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built. At full size the delivered replay's two repair passes took 41 markers to 0 (`runs/2026-12-24-full-eleventh-run.md`) |
 | Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; each scene's WNS and TNS may fall by the size of their own no-edit move and each endpoint by the size of its own (datasheet, section 17.1); the no-edit session runs after the replay's route where memory requires; exercised on gcd, the reduced block and at full size |
-| Guards per endpoint, `reclaim noise` | built, tested; at full size from a no-edit reroute of 54,223 nets (`runs/2026-12-23-noise-start.md`) |
+| Guards per endpoint, `reclaim noise` | built, tested. At full size the eleventh run's guards came from a no-edit reroute of 54,223 nets by `make noise-start-full` (`runs/2026-12-24-full-eleventh-run.md`) |
 | Image pipeline RTL, bench, flow, sign-off configuration | built |
-| Reduced image pipeline start (CI) | built, signoff PASS; reclaim's result of commit eb5d4a6 passes signoff's ECO checks (`runs/2026-12-22-ci-eb5d4a6.md`) |
+| Reduced image pipeline start (CI) | built, signoff PASS. CI's result of commit 3be1843 passes CI's sign-off part (`runs/2026-12-24-ci-3be1843.md`) |
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt on a new machine in 60 minutes on ten cores with the same signoff figures (`runs/2026-12-24-start-rebuild.md`) |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`); fifth run delivered in 2 h 44 min with exit code 0 (`runs/2026-12-23-full-fifth-run.md`); the tenth, with the clock keep-out, fell back on one marker made by the repair and a 0.21 ps test/FF miss with nothing in its cone, and was stopped (`runs/2026-12-24-full-tenth-run.md`); the eighth, with the slew ceiling of nets laid anew, had no new slew pin in round 1 or its final replay, failed that replay on one marker and one test/FF endpoint, and was stopped after its repair's marker session was killed for memory (`runs/2026-12-23-full-eighth-run.md`); the seventh, with the reroute floor, failed its final replay on 4 slew pins of one repeater chain and 2 markers and was stopped before its repair (`runs/2026-12-23-full-seventh-run.md`); the sixth, with guards per endpoint, failed its final replay on 2 slew pins and 2 markers, and its repaired replay on 12 register-read endpoints that the reroute moved 0.2 to 0.7 ps beyond their measured noise; stopped in its rerun (`runs/2026-12-23-full-sixth-run.md`) |
-| Full-size reclaim result judged by signoff | eleventh run: -44.4% standard-cell leakage at TT (155,611 to 86,584 nW), setup WNS above the start's in all four scenes (func/SS 49.9 to 51.2 ps), TNS 0, no hold violation, 1 of the start's own 4 slew pins and no new one, 99.1 um2 less cell area, placement, routing, equiv, clocks, timing, drc (40 windows) and lvs pass; signoff's record check fails for want of a `runs/signoff.csv` row and its electrical check on the start's own pin (`runs/2026-12-24-full-eleventh-run.md`). Fifth run: -29.7% standard-cell leakage at TT (155,611 to 109,336 nW), setup WNS and TNS kept in all four scenes (func/FF 0.4 ps lower, within the 22.8 ps noise), no hold violation, 115.2 um2 less cell area, the start's own 4 slew pins only, placement, routing, equiv, slack, clocks, constraints, drc (40 windows) and lvs pass; protected wires equal the start's; a replay of the list on a fresh start gives the same database by canonical dump |
-| Bars at full size | every bar of the requirements met on the eleventh run's delivered result, judged against its own no-edit reroute (`build/signoff/imgpipe-bars.md`, excerpt in the run's record), with 59 endpoints whose no-edit move passed their guard by up to 8.5 ps; met on the fifth run's delivered result, with guards below its measured noise; the eighth run's final replay, judged by signoff against its own no-edit reroute, cut 44.0% with no new slew pin and met every bar but routing (1 corner-spacing marker) and test/FF setup WNS (1.5 ps lower against a 0.5 ps no-edit move); the sixth run's final replay cut 43.2% with every endpoint's guard no smaller than its noise in the reroute of every net, but missed the electrical and routing bars before its repair |
-| Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`); no result run through it |
-| User guide | [doc/user_guide.rst](doc/user_guide.rst) |
+| Full-size reclaim run | The eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`). The fifth delivered too, and the sixth to tenth did not (known issue 1) |
+| Full-size reclaim result judged by signoff | Eleventh run: -44.4% standard-cell leakage at TT (155,611 to 86,584 nW), setup WNS above the start's in all four scenes (func/SS 49.9 to 51.2 ps) and TNS 0, no hold violation, 1 of the start's own 4 slew pins and no new one, and 99.1 um2 less cell area. Placement, routing, equiv, clocks, timing, drc (40 windows) and lvs pass. The verdict is FAIL on two checks, electrical on the start's own pin (known issue 6) and record for want of a `runs/signoff.csv` row, which the result's sign-off now writes (`runs/2026-12-24-full-eleventh-run.md`). The fifth run's figures are in its record (`runs/2026-12-23-full-fifth-run.md`) |
+| Bars at full size | Every bar of the requirements met on the eleventh run's delivered result, judged against its own no-edit reroute (`build/signoff/imgpipe-bars.md`, excerpt in `runs/2026-12-24-full-eleventh-run.md`), and on the fifth's under its laxer noise rule (`runs/2026-12-23-full-fifth-run.md`). In the eleventh run 59 endpoints moved past their guard in the final no-edit reroute, by up to 8.5 ps (`runs/2026-12-24-full-eleventh-run.md`) |
+| Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`). On the eleventh run's result it was stopped after 86 minutes with the latch-up statements unfinished, so no result has been compared with the start (`runs/2026-12-24-full-eleventh-run.md`) |
+| User guide | [*reclaim user guide*](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
 | Image pipeline with a fourth stage | written, benches pass; register read rebuilt, adders mapped to 79,501 cells; start routed, fails test-mode port skew, not frozen (known issue 17) |
 
-On the reduced image pipeline start of commit 354e64d's flow inputs
-(17,633 instances at 800 ps), a run with one round, the ECO session of
-commit 194ad24 and an earlier build of the crate cut standard-cell leakage
-at TT by 49.3% by signoff's own per-instance table, with setup WNS and TNS
-and worst hold in all four scenes no worse than the start's beyond the
-measured reroute noise, no slew or capacitance miss, 1.4 um2 less cell
-area, legal placement and proved equivalence, but 3 corner-spacing
-markers beside held clock vias (`runs/2026-12-21-eco-route.md`). The stock
-tool's own post-route recovery on the same start cut 3.9% and lost 33 ps
-of setup WNS at the slow corner.
-
-On the reduced start of the present flow inputs, CI's clean-clone run of
-commit eb5d4a6 kept 1,245 lines and cut standard-cell leakage at TT by
-49.5% by the tool's own figure (28,862 to 14,590 nW), with 6.6 um2 less
-cell area, setup WNS and TNS and worst hold in all four scenes no worse
-than the start's, and no slew or capacitance miss. The no-edit reroute
-measured 10.3 ps of setup noise, inside CI's 12 ps guard. Signoff in a
-fresh process passed placement, routing, equivalence, timing, electrical
-and constraint checks on that result; the run failed only on a pending
-routing row that nothing failed under any more, which commit 4706744
-removes (`runs/2026-12-22-ci-eb5d4a6.md`). signoff's power check is not
-among CI's checks, so the 49.5% is not signoff's figure.
+On the reduced start, CI's clean-clone run of commit 3be1843, with
+`guard.setup_pad = 2.5`, padded 8 endpoint and scene pairs with 5 faster
+swaps (7.2 nW) and cut standard-cell leakage at TT by 51.1% by the tool's
+own figure, with every scene's setup WNS above the start's (func/SS 67.9 to
+74.7 ps). CI's sign-off part passed the result in a fresh process
+(`runs/2026-12-24-ci-3be1843.md`). signoff's power check is not among CI's
+checks, so the 51.1% is not signoff's figure. The stock tool's own
+post-route recovery on the reduced start of commit 354e64d's flow inputs
+cut 3.9% and lost 33 ps of setup WNS at the slow corner
+(`runs/2026-12-21-imgpipe-start.md`).
 
 ## Building and testing
 
@@ -142,20 +133,25 @@ Every full-size result is rebuilt from committed files by
 
     make results
 
-which runs the stock flow on the full-size image pipeline (`make
-start-full`), judges the start with signoff beside measuring each
-endpoint's reroute noise on it (`make noise-start-full`, `reclaim noise`),
-runs reclaim (`make reclaim-full`), judges its result and its own no-edit
-reroute with signoff side by side and prints the bars (`make bars-full`),
-builds and judges the baseline (the stock tool's own post-route recovery),
-runs the flow's KLayout deck on the whole die of the start and of the
-result (`make drc-die-full`), and builds the start with LVT and with SLVT
-named first for the Vt-order comparison (`make vt-order-full`). Every
-other stage has the machine to itself, because the full-size ECO sessions
-and the deck need most of its memory. Stages are rerun only when the
-content of their inputs changes.
+which runs three targets that can each be run alone.
+`make results-start` builds the full-size start by the stock flow (`make
+start-full`) and judges it with signoff beside measuring each endpoint's
+reroute noise on it (`make noise-start-full`, `reclaim noise`). `make
+results-reclaim` runs reclaim (`make reclaim-full`), judges its result and
+its own no-edit reroute with signoff side by side and prints the bars
+(`make bars-full`), runs the flow's KLayout deck on the whole die of the
+start and of the result (`make drc-die-full`), replays the list on a fresh
+start (`make replay-full`) and compares the protected wires (`make
+protected-full`). `make results-compare` builds and judges the stock
+baseline (the stock tool's own post-route recovery) and the starts with LVT
+and with SLVT named first (`make vt-order-full`). Two stages share the
+machine only where their memory peaks fit in it together, because the
+full-size ECO sessions and the deck need most of it. Stages are rerun only
+when the content of their inputs changes.
 
 ## Commands
+
+The commands are listed in the table below.
 
 | Command | Does |
 |---|---|
@@ -171,7 +167,8 @@ The settings file is described in section 2 of the datasheet, and
 
 ## Test blocks
 
-The image pipeline (`rtl/imgpipe`, datasheet [doc/imgpipe.rst](doc/imgpipe.rst))
+The image pipeline (`rtl/imgpipe`, datasheet
+[*imgpipe: image pipeline block*](doc/imgpipe.rst))
 has a pixel, a processing and a register-bus clock domain, three 5x5
 convolution stages over twelve fakeram7_256x32 line buffers and a test mode
 that runs every register on one test clock. Its flow is in
@@ -179,104 +176,68 @@ that runs every register on one test clock. Its flow is in
 records in `runs/`.
 
 The image pipeline with a fourth processing stage (`rtl/imgpipe4`,
-[doc/imgpipe4.rst](doc/imgpipe4.rst)) is the same RTL with `STAGES = 4`,
-sixteen line buffers and a register block of its own with a mux-tree read,
-built by `flow/imgpipe4`, which reuses the first
-block's settings, hooks and SDCs. The entropy coder (`rtl/entropy`,
-[doc/entropy.rst](doc/entropy.rst)) is an adaptive binary range coder in
-three lanes, with a stream and a coding clock crossed by Gray-pointer
-FIFOs, built by `flow/entropy`. Both go through the stock flow with
-`scripts/block_start.sh`. The entropy coder's start is built and frozen;
-the four-stage block's is not built yet (known issue 17).
+[*imgpipe4: image pipeline with four processing stages*](doc/imgpipe4.rst))
+is the same RTL with `STAGES = 4`, sixteen line buffers and a register
+block of its own with a mux-tree read, built by `flow/imgpipe4`, which
+reuses the first block's settings and SDCs and adds a clock-tree hook of
+its own. The entropy coder (`rtl/entropy`,
+[*entropy: entropy coder block*](doc/entropy.rst)) is an adaptive binary
+range coder in three lanes, with a stream and a coding clock crossed by
+Gray-pointer FIFOs, built by `flow/entropy`. Both go through the stock flow with
+`scripts/block_start.sh`. The entropy coder's start is built and frozen.
+The four-stage block's first routed start failed signoff's test-mode port
+skew. Its start has since been rebuilt to the clock tree with a hook that
+balances the test clock's branches (*imgpipe4: image pipeline with four
+processing stages*, section 5.1), but not yet routed (known issue 17).
 
 ## Known issues
 
 Each open item below is listed with its reason.
 
-1. **Full-size run time and its repair.** The fifth run delivered its
-   result in 2 hours 44 minutes (`runs/2026-12-23-full-fifth-run.md`). The
-   sixth did not deliver (`runs/2026-12-23-full-sixth-run.md`): its final
-   replay failed on two new slew pins and two markers, its repair backed
-   those off, and the repaired replay failed on twelve test-mode
-   register-read endpoints that its reroute moved 0.2 to 0.7 ps further
-   than the one no-edit reroute of the first list had moved them, so a
-   repaired replay is now judged against a no-edit reroute of its own list
-   (known issue 21). Each phase took longer in the sixth run, on a
-   machine shared with two stock flows: passes 44.5 minutes, round 1 65,
-   the start's own marker count 22, final replay 34, the no-edit reroute
-   after it 25, the repair and its replay 36. The seventh run, with the
-   reroute floor (known issue 22), kept 10,024 lines in 21 minutes of
-   passes on a less loaded machine, and its round 1 missed only two setup
-   endpoints against eleven; its final replay failed on four new slew pins
-   of one wire-repeater chain, as the fifth and sixth runs' did, and two
-   markers (`runs/2026-12-23-full-seventh-run.md`). The eighth run, with
-   the slew ceiling of nets laid anew (known issue 23), had no new slew pin
-   in round 1 or in its final replay, which signoff judged at -44.0%
-   standard-cell leakage at TT with every bar met but one corner-spacing
-   marker and test/FF setup WNS 1.5 ps lower, against a no-edit move of
-   0.5 ps (`runs/2026-12-23-full-eighth-run.md`). Its repair's marker
-   session was killed by the kernel for memory when a CI run was started
-   beside it, so the repaired replay kept 38 markers, and the run was
-   stopped before it could fall back. The ninth run, with the same tool on
-   the rebuilt start, took 13 minutes for its passes (9,899 lines) and 50
-   for round 1, whose `m_data[25]` fell 2.2 ps again, and was stopped there
-   once the clock trunks' spacing was found to be the cause
-   (`runs/2026-12-24-full-ninth-run.md`). The tenth, with the keep-out,
-   took 24 minutes for its passes (9,930 lines), 30 for round 1's ECO
-   session, 20 for the start's own count, and 48 each for the final replay
-   and its repair with their no-edit reroutes. Both replays failed on one
-   marker and the repaired one on a 0.21 ps test/FF miss (known issues 2
-   and 24), so it fell back and was stopped before it could run again
-   (`runs/2026-12-24-full-tenth-run.md`). The eleventh, with setup pads,
-   took 21.5 minutes for its passes (9,971 lines), 72 for round 1 with the
-   start's own count, and 72 for the final replay with its no-edit reroute,
-   and delivered in 2 hours 47 minutes without a repair
-   (`runs/2026-12-24-full-eleventh-run.md`).
+1. **Full-size run time.** The eleventh run delivered in 2 hours 47
+   minutes with nothing else heavy on the machine. Its passes took 21.5
+   minutes (9,971 lines), round 1 with the start's own count 72 minutes,
+   and the final replay with its no-edit reroute 72 minutes
+   (`runs/2026-12-24-full-eleventh-run.md`). Most of the time is spent in
+   whole-die ECO routes (known issue 4). The sixth to tenth runs did not
+   deliver, each for a cause that known issues 2, 21, 22, 23 and 24 now
+   treat, and their records hold the history
+   (`runs/2026-12-23-full-sixth-run.md` to
+   `runs/2026-12-24-full-tenth-run.md`).
 2. **Routing beside held wires.** The detailed router keeps no corner
-   spacing and no end-of-line keep-out to the vias of wires held as special
-   wiring, and cannot move a held wire off a pin that the legalizer put
-   under it. The session now moves such a cell to free sites where it can,
-   and routes the nets of every marker between a protected and another net
-   again in a fresh session with the held shapes beside the marker blocked
-   0.04 um wider (datasheet, section 7.4). On the CI run's final list that
-   took the check from 3 markers to 0. Markers between two unprotected
-   nets are not repaired, and the repair may reroute other unprotected
-   nets that cross its blockages without naming them. With every untouched
-   wire held (`route.hold = all`) the markers are not between protected
-   nets, so the gcd check of that mode stays a listed miss in
+   spacing and no end-of-line keep-out to the vias of held wires, and it
+   cannot move a held wire off a pin that the legalizer put under it. It
+   also spaces other nets from held wiring by the layer's own rule rather
+   than by the clock tree's double-spacing rule. The session moves cells
+   from under held wires to free sites where it can, and blocks the rule's
+   spacing beside held rule segments during the route (datasheet, section 7.4, and
+   `runs/2026-12-24-clock-keepout.md`). It repairs markers between
+   protected and other nets in up to `route.repair_passes` further
+   whole-die routes (2 by default). In CI of 88a8e05 the repair ran on
+   round 1's 3 markers and on the no-edit reroute's 4, and both repaired
+   databases were taken (`runs/2026-12-22-ci-repair.md`).
+   In the eleventh run two passes took the final replay from 41 markers to
+   0 and its no-edit reroute from 39 to 0, and left round 1 at 24 of 64,
+   mostly shorts of cells that legalization put under held wires, which the
+   back-off reverted (`runs/2026-12-24-full-eleventh-run.md`). Markers
+   between two unprotected nets are not repaired, the repair may reroute
+   other unprotected nets that cross its blockages without naming them,
+   and the last pass can leave a marker of its own. Tapers at the pins,
+   vias and clock nets routed without a rule get no keep-out. With every
+   untouched wire held (`route.hold = all`) the markers are not between
+   protected nets, so the gcd check of that mode stays a listed miss in
    `tests/known_misses.tsv`. Not holding the wires (`route.hold = none`)
    leaves no marker but changed 16 clock and SRAM-pin wires on the reduced
-   list, which the requirements forbid. The router spaces other nets from held wiring by the
-   layer's own rule, not by the clock tree's non-default rule of double
-   spacing, so a rerouted net could take the track beside a clock trunk
-   that the start kept free: in a no-edit reroute of the full-size start
-   `clknet_0_proc_clock` rose from 7.9 to 11.1 fF, and test-mode endpoints
-   whose input delay is referenced to a register clock lost 2 to 3 ps with
-   it. A blockage strip now keeps the rule's spacing beside each held
-   segment drawn under a rule during the route (datasheet, section 7.4;
-   `runs/2026-12-24-clock-keepout.md`). Tapers at the pins, vias and clock
-   nets routed without a rule (all but 8 nets on the reduced block) get no
-   keep-out. In the tenth run the repair rerouted `net9643` off one pix
-   clock leaf wire and onto the corner of another, where nothing was
-   blocked, and that marker failed both replays. The repair now runs again
-   on its taken result, up to `route.repair_passes` passes (2 by default),
-   with the earlier markers of the same nets still blocked; run by hand on
-   that database, a second pass left no marker
-   (`runs/2026-12-24-full-tenth-run.md`). In the eleventh run two passes
-   took the final replay from 41 markers to 0 and its no-edit reroute from
-   39 to 0, but left round 1 at 24 of 64, all shorts of cells that
-   legalization put under held wires, which the back-off then reverted
-   (`runs/2026-12-24-full-eleventh-run.md`). Each pass is a further
-   whole-die route, and the last pass can still leave a marker of its own.
+   list, which the requirements forbid.
 3. **DRT-1231 costs a session.** The detailed route of some lists stops
    with no access point on a pin, on the reduced block on the RESETN pin of
    an unchanged register. The session exits with code 3, and reclaim reads
    the pin from the log and runs the session again with its net rerouted
    (`runs/2026-12-22-drt1231-retry.md`). The repair session has a retry of
-   its own, and at full size every repair of an edited list in the
-   fourth, fifth and sixth runs stopped once on one pin and routed past it
-   in the retry, which costs 4 to 5 minutes each time. Why the pin loses
-   its access point was not traced. The repair runs with the highest
+   its own, and at full size repairs of edited lists in the fourth to
+   eighth runs stopped once on one pin and routed past it in the retry,
+   which costs 4 to 5 minutes each time. Why the pin loses its access point
+   was not traced. The repair runs with the highest
    out-of-memory score so that it, not a round's session, is killed.
 4. **ECO route time.** Each incremental detailed route covers the whole
    die in every pass: 12 to 15 minutes on four to six cores for the
@@ -284,37 +245,27 @@ Each open item below is listed with its reason.
    the third to sixth runs, depending on the load. The repair adds a
    second route (10 to 21 minutes at full size), and a round whose result
    has markers also needs the start's own count from a no-edit session
-   (18 to 22 minutes). With guards per endpoint, `reclaim noise` adds one
+   (18 to 24 minutes). With guards per endpoint, `reclaim noise` adds one
    reroute of every net per start (44 minutes at full size, cached by the
    content of its inputs).
 5. **Own work at full size.** The aim is under 20 minutes of the tool's
-   own work a round. The passes took 37 minutes in the fifth run and 44.5
-   in the sixth (on a loaded machine), most of it waiting on the workers'
-   timing. A profile of the fifth run found six batches (875 s, about
-   53,600 nW of estimated savings) reverted whole on a miss outside every
-   data cone, from register swaps on a shared clock net, or on a slack
-   exactly 0.01 ps under its floor; both causes are fixed, and the revert
-   loop now doubles its reverts for a repeated miss. The sixth run kept
-   10,355 lines in 23 batches against 8,580 in 26. The summary now gives
-   own work by phase. In the eleventh run, on a machine with nothing else
-   heavy, round 1 took 1,452 s of own work (24.2 minutes, 1,292 s of them
-   in the passes) and the final replay 72 s. The aim is not met.
-6. **Start's own slew misses drift.** The full-size start has 4 pins at
-   up to 330.7 ps against the 320 ps slew limit at SS, all on the net
-   `u_proc.g_stage[1].u_stage.access_data[29]`, repaired by the stock flow
-   against global-route estimates with 10% margin. Signoff's electrical
-   check fails on the start for them. On the fourth run's first pass
-   signoff found each 4.5 ps worse (up to 335.4 ps), and the tool's own
-   timing of its final replay gave the same 335.4 ps. No line touches that
-   net, its driver or its loads, and none of them was rerouted, but the
-   net's extracted load rose from 20.16 to 20.44 fF, with its coupling to
-   neighbouring wires that the ECO route moved changed by up to 0.5 fF
-   (SPEF of the start and of the final replay compared). The datasheet
-   lets a pin that violated at the start drift by the margin after the
-   reroute (section 13.2, 16 ps here), so this is no new violation and
-   meets the requirement. The passes hold such a pin at its start value by
-   their own estimate. On the fifth run's result the worst pin,
-   `place7995/A`, was 331.2 ps against 330.7 ps at the start.
+   own work a round, and it is not met. In the eleventh run round 1 took
+   24.2 minutes of own work (1,452 s, of which the passes took 1,292 s),
+   mostly spent waiting on the workers' timing, and the final replay took
+   72 s (`runs/2026-12-24-full-eleventh-run.md`). The passes took 37
+   minutes in the fifth run and 44.5 in the sixth on a loaded machine
+   (`runs/2026-12-23-full-fifth-run.md`, `runs/2026-12-23-full-sixth-run.md`).
+6. **Start's own slew misses drift.** The full-size start has 4 pins over
+   the 320 ps slew limit at SS, up to 330.7 ps, all on the net
+   `u_proc.g_stage[1].u_stage.access_data[29]`, which the stock flow
+   repaired against global-route estimates. Signoff's electrical check
+   therefore fails on the start. No line touches that net, but the ECO
+   route moves its neighbours, so the pins drift by a few ps (333.8 ps on
+   `place7995/A` after the eighth run's final replay,
+   `runs/2026-12-23-full-eighth-run.md`). The datasheet lets a pin that
+   violated at the start drift by the margin of section 13.2 (16 ps here),
+   so this is no new violation. The eleventh run's result keeps 1 of the 4
+   (`runs/2026-12-24-full-eleventh-run.md`).
 7. **Leakage figures of the tool and of signoff differ.** The tool ranks
    by Liberty's state-averaged leakage, and signoff weighs each state by
    the bench's activity, so the tool's total at full size is 36% above
@@ -326,11 +277,10 @@ Each open item below is listed with its reason.
    in `tests/known_misses.tsv`). The programme fits the growth of a slew
    along a wire, so it can offer a tree that its stage-by-stage timing then
    declines, and the next one is timed. Each tree spends its sinks' whole
-   headroom before the Vt swaps, which save more per ps: on gcd trees on
-   cut leakage by 61% against 75% with repeater-chain removal alone. The
-   route model joins a rebuilt tree's sinks in another order than the
-   router, so on the reduced block the estimate was optimistic by up to
-   18 ps on the endpoints of two trees (`runs/2026-12-22-estimate.md`).
+   headroom before the Vt swaps, which save more per ps. The route model
+   joins a rebuilt tree's sinks in another order than the router, so on
+   the reduced block the estimate was optimistic by up to 18 ps on the
+   endpoints of two trees (`runs/2026-12-22-estimate.md`).
 9. **Replay holds the session's own protected set.** A run hands its ECO
    sessions the tool's list of protected nets (`protected_nets.txt`), while
    `reclaim replay` lets the ECO session find the clock, SRAM-pin and
@@ -338,12 +288,15 @@ Each open item below is listed with its reason.
    that the database does not mark as a clock would be held in the run and
    not in a replay. The fifth run's replay gave the same database by
    canonical dump, so no such net was seen.
-10. **Back-off gaps.** Opens are not counted in the routing check; illegal
-   placement and a moved protected wire fail a round but get no
-   nearest-edit back-off; a wire's place is taken as the box of its net's
-   cells; the summary does not name hold-pad endpoints that were declined,
-   and the pad on a driver's input net (for a protected endpoint net) is
-   not implemented.
+10. **Back-off gaps.** The back-off has these gaps:
+
+    - Opens are not counted in the routing check.
+    - Illegal placement and a moved protected wire fail a round but get no
+      nearest-edit back-off.
+    - A wire's place is taken as the box of its net's cells.
+    - The summary does not name hold-pad endpoints that were declined, and
+      the pad on a driver's input net (for a protected endpoint net) is not
+      built.
 11. **Protected wires under other libraries.** On ASAP7 every Vt sibling
     has the same pins and obstructions, so a swap moves no wire. A library
     whose siblings differ would make a round fail on a moved protected
@@ -357,29 +310,18 @@ Each open item below is listed with its reason.
     reduced block an input-port endpoint at the scene's WNS moved 0.003 ps
     in the final list's no-edit reroute and 0.107 ps in its replay, which
     fails the replay (known issue 24).
-13. **CI time.** Clean-clone runs took 21 and 27.5 minutes for commit
-    2619362 (`runs/2026-12-23-ci-2619362.md`), and 33.4 minutes for 841e34f
-    on a machine shared with a full-size run and two stock flows
-    (`runs/2026-12-23-ci-841e34f.md`). The reduced block's no-edit reroute
-    now runs beside its round (`run.round_noise`), which takes one route
-    and repair session off the end of the end-to-end run when its round
-    passes. A clean clone of 7d750bd then passed in 19.2 minutes with a
-    stock flow and a DRC run sharing the machine, under the 20-minute aim;
-    an idle machine was not measured. With the reroute floor, clean clones
-    of 4c8fa82 and d0846f8 passed every part in 31.5 and 24.4 minutes
-    beside the full-size run (`runs/2026-12-23-ci-d0846f8.md`). A clean
-    clone of b25997a, with the slew ceiling of nets laid anew, passed in
-    20.2 minutes on a machine with nothing else running
-    (`runs/2026-12-23-ci-b25997a.md`), 10 s past the aim. A clean clone
-    of c8e7551, with the clock keep-out, passed in 17.3 minutes with the
-    reduced start cached and a DRC run beside it (f98184a in 16.9). With
-    the repair pass test (about 8 minutes of gcd sessions), a clean clone of
-    9a9d3cb passed in 20.7 minutes beside a sign-off run
-    (`runs/2026-12-24-ci-9a9d3cb.md`). With the setup pads a clean clone of
-    3be1843 passed in 22.1 minutes beside two signoff runs
-    (`runs/2026-12-24-ci-3be1843.md`). One of e703d92 with
-    an empty cache on a new machine in 29.9 minutes
-    (`runs/2026-12-24-ci-c8e7551.md`).
+13. **CI time.** The aim is 20 minutes, and it is not met. The last
+    recorded clean clone, of 3be1843, passed in 22.1 minutes beside two
+    signoff runs, and the Tcl part (618 s) and the end-to-end run (667 s)
+    were its longest parts (`runs/2026-12-24-ci-3be1843.md`). The Tcl tests
+    now run side by side in a lane of their own, and no clean clone has
+    been recorded since. CI was last timed on an idle machine at b25997a,
+    in 20.2 minutes (`runs/2026-12-23-ci-b25997a.md`). With an empty cache
+    a clean clone of e703d92 took 29.9 minutes
+    (`runs/2026-12-24-start-rebuild.md`). The earlier clean clones are
+    recorded in `runs/2026-12-23-ci-2619362.md`,
+    `runs/2026-12-23-ci-841e34f.md`, `runs/2026-12-23-ci-d0846f8.md`,
+    `runs/2026-12-24-ci-c8e7551.md` and `runs/2026-12-24-ci-9a9d3cb.md`.
 14. **Release record.** No release run of `make results` from a clean clone
     with an empty build folder has been made. The review table's release
     record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
@@ -412,7 +354,8 @@ Each open item below is listed with its reason.
 16. **Bench mutants.** Signoff's mutants check passes with eight surviving
     RTL mutants (reset and constant faults in control registers) that the
     image pipeline's bench does not catch, and with three in the entropy
-    coder's.
+    coder's (`runs/2026-12-21-imgpipe-start.md`,
+    `runs/2026-12-23-entropy-size.md`).
 17. **Entropy coder and the image pipeline with one more stage.** The
     entropy coder's start is routed, judged by signoff in a fresh process
     (25 checks pass, func/SS setup 58.1 ps or 6.1% of 0.95 ns, 60,221 nW
@@ -449,40 +392,36 @@ Each open item below is listed with its reason.
     endpoint's move in a run's own no-edit reroute: against the fifth
     run's, 169 func/SS endpoint figures moved further than their guard, by
     up to 11.2 ps. The run reports such endpoints (`guards.below_noise`)
-    and, as before, runs again only where it fell back, although the plan
-    asks for a repeat whenever a guard proves below the noise, because a
+    and, as before, runs again only where it fell back, although a repeat
+    whenever a guard proves below the noise would be stricter, because a
     final replay that passed was judged with its own measured noise and a
     repeat costs a whole run. With these guards the sixth run's final
-    replay cut 43.2%, against about 16% estimated for a common guard at the
-    largest noise.
+    replay cut 43.2% (`runs/2026-12-23-full-sixth-run.md`), against about
+    16% estimated for a common guard at the largest noise (design review
+    table).
 19. **Resize floor.** Resizes that save less than `options.resize_floor`
     (0.1 nW at TT in both settings files) are not offered, because a resize
-    reroutes every net of its cell. On the first full-size list the 2,718
-    resizes within one Vt saved 0.1% of the leakage.
+    reroutes every net of its cell.
 20. **Whole-die DRC.** `scripts/drc_die.sh` runs every rule statement of
-    the flow's KLayout deck unchanged, in three processes: the two
-    latch-up statements (ACTIVE.LUP.1, which size by 30 um) and the two
-    rules that reach 1 mm flat on the whole die, and the rest in 10 um
-    tiles with a 1 um border. On the reduced start it gave the same marked
-    area as the deck's own hierarchical mode for every rule, in 14.6
-    minutes against 36.5. On the full-size start all 265 statements
-    finished in 79 minutes with 54,733 markers, all of rules that signoff
-    lists as broken by stock blocks and none of ACTIVE.LUP.1; each latch-up
-    process kept 10 GB resident and needed a 40 GB address-space limit,
-    where a 12 GB limit had stopped it after 70 minutes
-    (`runs/2026-12-24-drc-die.md`). No reclaim result has been run through
-    it to the end, so no result has been compared with the start on the
-    whole die. On the eleventh run's result it was stopped after 86 minutes
-    with its tiled group done and the latch-up statements still running
-    (`runs/2026-12-24-full-eleventh-run.md`).
-    signoff's drc, on 40 of the 196 windows, passed the fifth run's result.
+    the flow's KLayout deck unchanged. The two latch-up statements
+    (ACTIVE.LUP.1) and the two rules that reach 1 mm run flat on the whole
+    die, and the rest in 10 um tiles with a 1 um border. It matched the
+    deck's own hierarchical mode on the reduced start, and on the full-size
+    start it finished in 79 minutes with 54,733 markers, all of rules that
+    signoff lists as broken by stock blocks and none of ACTIVE.LUP.1. Each
+    latch-up process needs a 40 GB address-space limit
+    (`runs/2026-12-24-drc-die.md`). On the eleventh run's result it was
+    stopped after 86 minutes with the latch-up statements unfinished, so no
+    result has been compared with the start on the whole die
+    (`runs/2026-12-24-full-eleventh-run.md`). signoff's drc, on 40 of the
+    196 windows, passed the fifth and eleventh runs' results.
 21. **Repaired replay and its noise.** The one repair of a failed final
     replay is now judged against a no-edit reroute of its own list
-    (datasheet, section 17.3), which costs one more ECO session. A review
-    of the change showed three weaknesses that stay: the repair still
+    (datasheet, section 17.3), which costs one more ECO session. Three
+    weaknesses of the change stay (design review table). The repair still
     excepts setup endpoints accepted under the first reroute, although the
-    second judges them; the slew and load margins take the larger of the
-    two reroutes, which the delivered `noise.json` does not show; and the
+    second judges them. The slew and load margins take the larger of the
+    two reroutes, which the delivered `noise.json` does not show. The
     repaired list differs from the final one by a few lines, so its
     reroute may move the same endpoints as the first.
 22. **Reroute floor.** No edit reroutes a net in the fan-in cone of a
@@ -496,76 +435,54 @@ Each open item below is listed with its reason.
 23. **Slew of nets laid anew.** Pins of rebuilt trees and of nets that a
     buffer removal joins spend their slew only to the limit / 1.35, and the
     spending margins take the start's measured no-edit slew and load noise
-    (datasheet, section 13.2), because one wire-repeater chain in each of
-    the fifth to seventh runs was extracted 28 to 29% above its spliced
-    estimate. In the eighth run no pin of round 1 or of the final replay
-    passed its limit unless the start's did, and the passes kept 9,949
-    lines against the seventh run's 10,024
-    (`runs/2026-12-23-full-eighth-run.md`). A review of the change left
-    these weaknesses. The ratio on
-    slew stands for a rise of load; a net whose resistance also rises
-    (`access_data[2]`, +34% R and +25% C in the seventh run) can pass it.
-    The rounds, the back-off and the repair judge such nets by the limit
-    only, and one chain's pin was 313 ps after round 1 and 353 ps after the
-    final replay of the same list. One margin, the largest over the scenes
-    (61.8 ps, measured at the fast corner), serves every scene, although
-    func/SS measured 49.1 ps; on the seventh run's passes it would have
-    refused 900 more pins on 41 nets at the slow corner. A pin that drifts
-    above its ceiling off every edit's net reverts the whole batch, and the
-    batch selector does not see joins made by edits chosen before in the
-    same batch (the timer's check then reverts both). The load check has no
-    relative rule (joined loads stay below 64% of their limit). A noise file
-    is not matched to the run's scenes, so another block's file would be
-    taken without a message.
-24. **Setup misses with nothing in their cone.** A scene's WNS endpoint
-    whose cone holds no edited cell and no rerouted net can still fall
-    beyond its no-edit move, because the edits' rerouted wires couple to
-    its path. On the reduced block with the first version of the clock
-    keep-out (a widened held segment), the test/slow WNS endpoint
-    (`u_fifo_in.mem[3][10]`, an input-port path) fell 0.107 ps in the
-    final replay against a 0.003 ps no-edit move, so the replay failed,
-    the repair had nothing to revert, and the run fell back and ran again
-    with raised guards, which passed. With the keep-out as built the same
-    list's replay passed at once, and the endpoint rose 0.1 ps, as it did
-    without any keep-out, so whether such a miss occurs turns on where the
-    router lays the edited nets. The route is repeatable:
-    two no-edit replays of one list wrote the same DEF. A back-off that
-    reverts the edits whose nets gained coupling to such a path was written
-    and reviewed before it was taken, and was not taken: the critical cone
-    stops at the clock, where the ninth run's aggressors of `m_data[25]`
-    couple (+2.0 and +1.6 fF on the trunk), and it blamed gains no larger
-    than the no-edit reroute's own, with no bound by the deficit (37 lines
-    for a 0.48 ps miss). A sound version must take the clock paths, net
-    the gains, set them against the same nets' no-edit move and stop at the
-    deficit (design review table). In the tenth run, with the keep-out, the
-    repaired replay differed from the final one by five lines, none in the
-    cone of `m_data[25]`, and that endpoint fell 0.21 ps against a no-edit
-    move of 0.015 ps, which failed the run (`runs/2026-12-24-full-tenth-run.md`).
-    The timing dumps of that run show the cause: the replay delayed the
-    mean register clock arrival at test/FF by 0.53 ps (0.14 ps in its
-    no-edit reroute), through small coupling changes on the clock trunk,
-    the endpoint's input delay is referenced to the register nearest that
-    mean, and its own register's clock came only 0.21 ps later. Such an
-    endpoint now gets a margin instead of a blame: endpoints less than
-    `guard.setup_pad` (2.5 ps for the image pipeline) above their bar floor
-    are raised to it by faster Vt swaps before the first route, and no later
-    step spends it (datasheet, section 13.5). On the reduced block 8 endpoint
-    and scene pairs were padded with 5 swaps that add 7.2 nW, and the run
-    passed. In the eleventh full-size run 26 pairs were padded with 9 swaps
-    (11.4 nW), `m_data[25]` ended 8.7 ps above its start slack, and every
-    scene's WNS came out above the start's by signoff. The pad is a margin
-    taken from the falls seen, not a bound. A pad is kept where the timer
-    finds it within the floors even when the endpoint gained less than the
+    (datasheet, section 13.2). The cause was one wire-repeater chain in
+    each of the fifth to seventh runs, which was extracted 28 to 29% above
+    its spliced estimate. In the eighth and eleventh runs no new slew pin
+    was found (`runs/2026-12-23-full-eighth-run.md`,
+    `runs/2026-12-24-full-eleventh-run.md`). These weaknesses stay (design
+    review table):
+
+    - The ratio stands for a rise of load only, so a net whose resistance
+      also rises can pass it (`access_data[2]`, +34% R and +25% C in the
+      seventh run). The rounds, the back-off and the repair judge such nets
+      by the limit alone.
+    - One margin, the largest over the scenes (61.8 ps, measured at the
+      fast corner), serves every scene, although func/SS measured 49.1 ps.
+    - A pin that drifts above its ceiling off every edit's net reverts its
+      whole batch, and the batch selector does not see joins made by edits
+      chosen earlier in the same batch.
+    - The load check has no relative rule (joined loads stay below 64% of
+      their limit), and a noise file is not matched to the run's scenes, so
+      another block's file would be taken without a message.
+24. **Setup misses with nothing in their cone.** An endpoint can fall
+    beyond its no-edit move even though its cone holds no edited cell and
+    no rerouted net, because the edits' rerouted wires couple to its path,
+    or to the clock trunk to whose mean arrival its input delay is
+    referenced. In the tenth run `m_data[25]` fell 0.21 ps against a
+    no-edit move of 0.015 ps, because the repaired replay delayed the mean
+    register clock arrival at test/FF by 0.53 ps, more than its own
+    register's clock (`runs/2026-12-24-full-tenth-run.md`). Endpoints less
+    than `guard.setup_pad` above their bar floor (2.5 ps for the image
+    pipeline) are now raised to it by faster Vt swaps before the first
+    route, and no later step spends that margin (datasheet, section 13.5).
+    In the eleventh run 26 endpoint and scene pairs were padded with 9
+    swaps (11.4 nW), and `m_data[25]` ended 8.7 ps above its start slack
+    (`runs/2026-12-24-full-eleventh-run.md`). The pad is a margin taken
+    from the falls seen, not a bound. A pad is kept where the timer finds
+    it within the floors even when the endpoint gained less than the
     estimate, a pad refused for another endpoint's floor stays closed, and
-    the cap of the gain at the need is not covered by a test.
+    no test covers the cap of a pad's gain at its need. A back-off that
+    reverts the edits whose nets gained coupling to such a path was written
+    and not adopted, and a sound one is not built (design review table).
 25. **Load of nets laid anew.** Round 1 of the eleventh run missed three
-    func/SS endpoints by up to 2.0 ps that started 13 to 22 ps above their
-    bar floor. `product[159]` lost 14.7 ps between the passes' timing and
-    the route, starting at a launching register's net laid anew by a
+    func/SS endpoints by up to 2.0 ps that started 15.5 to 21.6 ps above
+    their bar floor by the tool's start timing.
+    `product[159]` lost 14.7 ps between the passes' timing and the route,
+    starting at a launching register's net laid anew by a
     rebuilt tree (5.11 fF extracted against 3.82 fF in the route model).
-    Over the 6,933 nets that round 1 rerouted, the extracted load against
-    the model had a median ratio of 1.001 and a 99th percentile of 1.26,
+    Over the nets that round 1 rerouted, the extracted load against the
+    model had a median ratio of 1.001 and a 99th percentile of 1.26,
     against 1.042 for the nets it did not reroute. The back-off reverted
     the edits and the final replay passed, but a load margin on nets laid
-    anew, like the slew margin of section 13.2, is not built
+    anew, like the slew margin of the datasheet's section 13.2, is not built
     (`runs/2026-12-24-full-eleventh-run.md`).

@@ -24,7 +24,7 @@ by stage.
 | synthesis | `ABC_AREA` | 1 | the ABC script that maps for delay; 46 ps better at placement than the speed script |
 | synthesis | `DONT_USE_CELLS` | platform list and `DFFHQx4_ASAP7*` | on make's command line, since the platform overwrites the variable |
 | synthesis | dont_touch attribute | removed from the netlist | OpenROAD's Verilog reader stops on `dont_touch = "true"`; the four clock-mux cells are marked on the database instead |
-| floorplan | core size | 65% of the core outside SRAMs and halos | derived in doc/imgpipe.rst, section 9 |
+| floorplan | core size | 65% of the core outside SRAMs and halos | derived in the image pipeline datasheet, section 9 |
 | floorplan | `SETUP_SLACK_MARGIN` | 80 ps | the stock power recovery at global route gives up about 30 ps of it (section 4) |
 | floorplan | `HOLD_SLACK_MARGIN` | 10 ps | the stock 0 leaves fast-corner endpoints a few ps above zero |
 | floorplan | `SLEW_MARGIN` | 10% | global-route estimates fell 14 ps short of extracted slew |

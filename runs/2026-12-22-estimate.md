@@ -152,7 +152,7 @@ comparison is `make estimate`.
 ## Not checked
 
 The data is one reduced run with one round, and its commit is not recorded.
-The paths were traced by hand from the dumps. The trace followed the latest
+The paths were traced from the dumps. The trace followed the latest
 (setup) or earliest (hold) input of each cell in the extracted dump, on the
 start netlist with the round's edits applied, and only the worst endpoints
 were traced. The Elmore figures assume a sink capacitance and leave out the

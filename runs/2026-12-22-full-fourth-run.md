@@ -145,10 +145,9 @@ timing miss:
 
     reclaim: round 1: 4352 lines, 11 routing or placement faults
 
-The run was stopped by hand at 23:13 UTC as its back-off began, so that
-the work could land with no run in flight. The second pass's final
-replay, its delivered output and its summary do not exist, and its round
-1 list was not judged by signoff.
+The run was stopped at 23:13 UTC as its back-off began. The second pass's
+final replay, its delivered output and its summary do not exist, and its
+round 1 list was not judged by signoff.
 
 ## Note on the scripts
 

@@ -6,7 +6,7 @@ instances, 49.9 ps setup slack at SS). The settings took one round, a
 resize floor of 0.1 nW, twelve router threads and a four-hour limit per
 OpenROAD session. The ECO script was to be that of commit 56ea5b3, put in
 place before any session ran. The run started at 04:26 UTC and was
-stopped by hand at 07:03, in the cell options, because at its pace the
+stopped at 07:03, in the cell options, because at its pace the
 passes would have ended after 11:00. The machine ran CI and reduced-block
 replays beside it (load 10 to 16 on 15 cores).
 

@@ -61,8 +61,8 @@ four minutes, so the repair was not taken and the round's session ended
 with 65 markers and no protected net changed (`eco.log`: "done: 65
 violations, 0 protected nets changed"). The repair session has no
 DRT-1231 retry of its own, unlike the round's route. The run was stopped
-by hand at 17:16 as the tool began to read the round's result, before
-this record was committed, so no round timing, final replay, noise run or
-signoff judgement of this run exists, and the bars at full size stay
-open. At this pace the passes and one round take about 1.3 hours; the
-final replay beside the no-edit reroute adds one more full-size ECO route.
+at 17:16 as the tool began to read the round's result, so no round
+timing, final replay, noise run or signoff judgement of this run exists,
+and the bars at full size stay open. At this pace the passes and one
+round take about 1.3 hours; the final replay beside the no-edit reroute
+adds one more full-size ECO route.

@@ -1,8 +1,9 @@
 # Entropy coder: size and coding period before the build
 
-The entropy coder (designs/entropy.json, doc/entropy.rst) was taken through
-the stock flow's synthesis and floorplan only, with `scripts/block_start.sh
-flow/entropy/config.mk designs/entropy.json floorplan` on four cores, to set
+The entropy coder (designs/entropy.json, datasheet *entropy: entropy coder
+block*) was taken through the stock flow's synthesis and floorplan only,
+with `scripts/block_start.sh flow/entropy/config.mk designs/entropy.json
+floorplan` on four cores, to set
 its lanes and models at about 25,000 cells and to choose the coding period.
 Placement and later stages were not run.
 

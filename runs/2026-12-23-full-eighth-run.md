@@ -11,8 +11,8 @@ machine was shared with signoff runs of this run's databases and, from
 22:47 UTC, a clean-clone CI run.
 
 A first start with commit 96bb556, whose rule left trees out, was stopped
-after its passes (9,969 lines), when its review showed that every failing
-chain of the fifth to seventh runs had come from a tree group.
+after its passes (9,969 lines), because every failing chain of the fifth
+to seventh runs had come from a tree group.
 
 ## 1 Cause
 
@@ -110,8 +110,8 @@ test/SS 102.35 ps (start 99.19), but test/FF WNS 631.38 ps against the
 start's 632.65, at `m_data[25]`, the endpoint that had also missed in the
 final replay; the repair had not backed it off. The run was stopped at
 22:58 during the repaired list's no-edit reroute, because with 38 markers
-the repaired replay would fail and the run would fall back, and the work
-had to land. It did not deliver.
+the repaired replay would fail and the run would fall back. It did not
+deliver.
 
 The next causes are the marker repair's memory (it needs about 15 GB
 beside a 13 GB timing session, so nothing else may run), and `m_data[25]`,

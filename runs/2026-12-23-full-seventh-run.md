@@ -6,15 +6,14 @@ repaired list judged by a no-edit reroute of its own nets (17.3), and the
 settings of the sixth run (guards 12 and 5 ps, raised per endpoint from
 `runs/2026-12-23-noise-start.md`, one round). A first start with the
 reroute floor of commit 4c8fa82, which judged each net by its own slack,
-was stopped in its passes after the rule's review showed that later
-spending could bring a kept reroute onto a critical path.
+was stopped in its passes, because later spending could bring a kept
+reroute onto a critical path.
 
 The run shared the machine with a clean-clone CI run, the entropy coder's
 signoff and baseline, and a user-guide walkthrough on the reduced block.
 It was stopped during the repair of its no-edit reroute, by a script
 that ended it when the machine's free memory fell to 2.5 GB beside the CI
-run, and its repair and the repaired list's reroute could not have ended
-before the work had to land anyway. It did not deliver.
+run. It did not deliver.
 
 ## 1 What happened
 

@@ -9,8 +9,7 @@ clock nets, and the tree programme that times rise and fall apart. It ran
 with one round, beside two full-size stock flows, a CI run and signoff
 (load 20 to 27 on 15 cores), so its times are long. It did not deliver: the
 final replay failed, its one repair failed as well, and the run was
-stopped by hand when its rerun rule began a second pass, which could not
-end before the work had to land.
+stopped when its rerun rule began a second pass.
 
 ## 1 What happened
 

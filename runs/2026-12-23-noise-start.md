@@ -15,7 +15,7 @@ commit 1dc4e2d:
     reclaim replay --no-edits flow/imgpipe/reclaim.toml changes.tsv out
 
 `reclaim noise`, which writes the same list and then replays it, was
-written later in the session (commit ce3af2a), so the list came from a
+written later (commit ce3af2a), so the list came from a
 one-off OpenROAD script that left out the run's 1,143 protected nets, and
 `noise_endpoints.tsv` was written afterwards from the start's and the
 replay's endpoint dumps by a one-off script with the same rule (moves of

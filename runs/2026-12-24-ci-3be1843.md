@@ -3,7 +3,8 @@
 A clean clone of commit 3be1843 (the setup pads of 2b978aa, 1b1e5a9 and
 3be1843) ran `.ci/run` with an empty HOME and the reduced start cached. Two
 signoff runs of the eleventh full-size result shared the machine with it.
-It passed every part in 1,327 s, 127 s past the 20-minute aim.
+It passed every part in 1,327 s, 127 s past the 20-minute aim. The parts
+are given in the table below.
 
 | Part | Time (s) | Result |
 |---|---:|---|

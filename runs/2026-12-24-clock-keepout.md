@@ -29,9 +29,9 @@ segment drawn under a rule, as long as the segment and as wide as the rule's
 spacing less the layer's, with the layer's minimum width as its width for
 spacing. The blockages go with the held wiring before the database is
 written (datasheet, section 7.4). A first version widened the held segment
-itself. A review showed that a 72 nm M4 box takes ASAP7's wide-metal
-spacing and keeps nets two tracks away, and that version moved 15 nets that
-no line names on the reduced block, so it was replaced before it was
+itself. A 72 nm M4 box takes ASAP7's wide-metal spacing and keeps nets
+two tracks away, and that version moved 15 nets that no line names on the
+reduced block, so it was replaced before it was
 measured at full size.
 
 `tests/cases/tcl/keepout_gcd.tcl` checks the blockages, their removal and

@@ -75,6 +75,12 @@ checks passed, among them clocks, timing, drc on 40 windows and lvs.
 
 ## 4 What the misses of round 1 show
 
+The three endpoints that round 1 missed started at 65.420, 66.584 and
+71.456 ps of func/SS setup slack by the tool's start timing
+(`start/endpoints_func_slow.tsv` of the run folder), 15.5 to 21.6 ps above
+their bar floor of 49.877 ps. The run's summary gives 59 endpoints whose
+loss in the final no-edit reroute passed their guard, the worst by 8.511 ps.
+
 `product[159]` had 63.042 ps in the passes' last timing, above its
 spending floor of 61.877 ps, and 48.348 ps after round 1's route. Along its
 path every pin arrived 9 to 16 ps later than in the passes. The loss starts
@@ -97,10 +103,9 @@ stopped, and the flow's own make inherited the parallel jobs and merged the
 GDS before the final DEF was written, which failed the no-edit result too. `scripts/result.sh` now runs the flow's make without
 the caller's job server, and the second attempt passed. The whole-die DRC
 of the result (`scripts/drc_die.sh` on its GDS) was started at 18:37 UTC
-and stopped unfinished at 20:04 UTC, after 86 minutes, to end the working
-day without a run in flight. Its tiled group of all but the wide rules had
-finished in 6,826 s; the two latch-up statements, which took 77 and 79
-minutes on the start, had not, so no marker count was compared with the
-start's. The replay of the list on a fresh start by `make replay-full` and
-the protected-wire comparison were not run, so the release run of `make
-results` is still to be made.
+and stopped unfinished at 20:04 UTC, after 86 minutes. Its tiled group of
+all but the wide rules had finished in 6,826 s. The two latch-up
+statements, which took 74 and 79 minutes on the start, had not, so no
+marker count was compared with the start's. The replay of the list on a
+fresh start by `make replay-full` and the protected-wire comparison were
+not run, so the release run of `make results` is still to be made.

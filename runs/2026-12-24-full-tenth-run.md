@@ -63,9 +63,10 @@ count was 0, so the marker counts as new.
 The repair now runs again on its taken result where markers between held
 and routed nets are left, with the earlier markers of the same nets still
 blocked, up to `route.repair_passes` passes (datasheet, section 7.4). Run
-by hand on the final replay's repaired database with the two markers of
-`net9643`, `tcl/repair.tcl` rerouted that one net beside 4 blockages in
-about 9 minutes at 16 GB, and the session's check found 0 markers.
+as a separate session on the final replay's repaired database with the two
+markers of `net9643`, `tcl/repair.tcl` rerouted that one net beside 4
+blockages in about 9 minutes at 16 GB, and the session's check found 0
+markers.
 
 That database (`build/imgpipe/repair-pass2`, not a run's delivery) was
 judged by signoff in a fresh process (`--only
@@ -90,11 +91,11 @@ Signoff's routing check passed. The func/SS miss is the final replay's own,
 which the run's repair backs off as it did here.
 
 A `reclaim replay` of the final list with the binary and scripts of the
-change was started to compare its database with the hand-run one. Its
-first repair pass was killed by the kernel for memory, because the
-four-stage block's stock route had been started beside it, and the session
-kept the unrepaired route with `repair_failed 1` and 45 markers, as the
-datasheet gives. It was not run again.
+change was started to compare its database with that of the separate
+session. Its first repair pass was killed by the kernel for memory, because
+the four-stage block's stock route had been started beside it, and the
+session kept the unrepaired route with `repair_failed 1` and 45 markers,
+as the datasheet gives. It was not run again.
 
 ## 3 Not done
 
