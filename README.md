@@ -97,7 +97,7 @@ The state of each part is given in the table below.
 | Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`). On the eleventh run's result it was stopped after 86 minutes with the latch-up statements unfinished, so no result has been compared with the start (`runs/2026-12-24-full-eleventh-run.md`) |
 | User guide | [*reclaim user guide*](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
-| Image pipeline with a fourth stage | written, benches pass; register read rebuilt, adders mapped to 79,501 cells; start routed, fails test-mode port skew, not frozen (known issue 17) |
+| Image pipeline with a fourth stage | written, benches pass; register read rebuilt, adders mapped to 79,501 cells; first routed start failed test-mode port skew (110.3 ps against 100); test clock branches now balanced after the tree, rebuilt to the tree, not routed, not frozen (`runs/2026-12-24-imgpipe4-start.md`, known issue 17) |
 
 On the reduced start, CI's clean-clone run of commit 3be1843, with
 `guard.setup_pad = 2.5`, padded 8 endpoint and scene pairs with 5 faster
@@ -377,14 +377,19 @@ Each open item below is listed with its reason.
     Brent-Kung carry network in place of the Kogge-Stone map that ORFS adds
     by default, which gives 79,501 cells (1.33 times the plan) with the same
     processing-clock slack at floorplan (`runs/2026-12-24-imgpipe4-map.md`).
-    Its start was then routed by the stock flow in 94 minutes (route 2,577 s
-    on six cores). A sign-off of it, stopped before its last checks,
-    passed size, equiv, placement, routing, slack, electrical, power, bench
-    and gate simulation among 20 checks and failed clocks on test-mode port
-    skew (110.3 ps against 100 ps, 234 of 942 port registers). The start is
-    not frozen and has no record yet. The entropy
-    coder's rate rule now gives runs of 0xFF as their own case, and its
-    bench checks the rule (design review, section 1.1).
+    Its first start was routed by the stock flow in 94 minutes. A
+    sign-off, stopped before its last checks, passed 20 checks and failed
+    clocks on test-mode port skew (110.3 ps against 100 ps, 234 of 942
+    port registers), because with the fourth stage the processing tree is
+    about 112 ps slower than the pixel tree and test_clk reaches both. A
+    hook of the block's own now delays test_clk's branch into the faster
+    muxes after the tree, which brings the three trees' mean arrivals to
+    within 2.2 ps of each other at the slow corner by placement
+    parasitics (`runs/2026-12-24-imgpipe4-start.md`). The start was
+    rebuilt to the clock tree with it, but not routed, so signoff has not
+    judged the fix, and the start is not frozen. The entropy coder's rate
+    rule now gives runs of 0xFF as their own case, and its bench checks the
+    rule (design review, section 1.1).
 18. **Guards and the measured noise.** Each endpoint's guards are the
     larger of the common guards (12 and 5 ps) and its own move in a no-edit
     reroute of every net that a run may reroute (`reclaim noise`,
