@@ -13,6 +13,20 @@ entropy-start,setup_slack_ns,0.058142
 entropy-start,synth_cells,26251
 entropy-start,timed_endpoints,7004
 entropy-start,wire_length_um,82593
+imgpipe-reclaim,bench_cycles,2541
+imgpipe-reclaim,cell_area_um2,7240.79
+imgpipe-reclaim,core_area_um2,16179.1
+imgpipe-reclaim,die_area_um2,17296.7
+imgpipe-reclaim,excepted_endpoints,2214
+imgpipe-reclaim,exceptions,14
+imgpipe-reclaim,hold_slack_ns,0.003786
+imgpipe-reclaim,max_delays_ns,3.4
+imgpipe-reclaim,period_ns,2.4
+imgpipe-reclaim,power_mw,67.544
+imgpipe-reclaim,setup_slack_ns,0.051477
+imgpipe-reclaim,synth_cells,51494
+imgpipe-reclaim,timed_endpoints,17664
+imgpipe-reclaim,wire_length_um,189331
 imgpipe-start,bench_cycles,2541
 imgpipe-start,cell_area_um2,7339.83
 imgpipe-start,core_area_um2,16179.1

@@ -26,52 +26,27 @@ the results.
 Figures below come from the runs recorded in `runs/`, each of which names
 its commit and start. reclaim is judged on what signoff finds in a fresh
 process. This revision's figures were made between commits 354e64d and
-the commit that added this text. The delivered full-size result is the
-eleventh run's (`runs/2026-12-24-full-eleventh-run.md`, binary and scripts
-of commit 2b978aa), the first with setup pads: signoff judged it at -44.4%
-standard-cell leakage at TT (155,610.8 to 86,583.6 nW) with every bar of
-the requirements met under the datasheet's rules, the setup WNS of all
-four scenes above the start's, no hold violation, no new slew or
-capacitance pin, 99.1 um2 less cell area and placement, routing and
-equivalence passing. Its whole-die DRC, its replay on a fresh start and its
-protected-wire comparison were not run, and it is not a release run from a
-clean checkout (known issue 14). The fifth run's result
-(`runs/2026-12-23-full-fifth-run.md`, commit 1dc4e2d) was delivered under
-laxer noise rules. The sixth run (`runs/2026-12-23-full-sixth-run.md`,
-commit 46318b3), with guards per endpoint and the final judgement by each
-scene's own no-edit move, reached -43.2% in its final replay but did not
-deliver. The seventh (`runs/2026-12-23-full-seventh-run.md`, commit
-23fb407), with the reroute floor and the repaired list's own no-edit
-reroute, kept every test/SS register-read endpoint above the start, but
-its final replay failed on four new slew pins and two markers, and it was
-stopped before its no-edit reroute and repair could end. The eighth
-(`runs/2026-12-23-full-eighth-run.md`, commit 2abefd6), with the slew
-ceiling of nets laid anew, had no new slew pin; signoff judged its final
-replay at -44.0% with one new marker and test/FF WNS 1.0 ps beyond its
-no-edit move, and its repair was killed for memory, so it did not deliver
-either. On a new machine the start was rebuilt from its frozen inputs
-with the same signoff figures to the last digit
-(`runs/2026-12-24-start-rebuild.md`). The ninth run (commit e703d92) was
-stopped after round 1, where `m_data[25]` fell 2.2 ps again
-(`runs/2026-12-24-full-ninth-run.md`), because its cause had been found:
-the ECO route let rerouted nets take the track beside clock trunks that the
-clock tree's spacing rule kept free. With the keep-out that fixes it, no
-clock net gains 0.5 fF in a no-edit reroute of every net, against 3.2 fF
-before (`runs/2026-12-24-clock-keepout.md`). The tenth run (commit 63d516f),
-the first with the keep-out, did not deliver either
-(`runs/2026-12-24-full-tenth-run.md`): its final replay and its repaired
-replay kept one corner-spacing marker that the marker repair had made by
-rerouting a net onto another held clock wire, and the repaired replay's
-`m_data[25]` fell 0.21 ps against a no-edit move of 0.015 ps. The marker
-repair now runs in passes; a second pass on that database left no marker,
-and signoff judged the result at -44.0% with every bar met but func/SS setup
-WNS, which the run's own repair backs off. The tenth run's `m_data[25]`
-fell because the replay delayed the clock tree's mean arrival, to which its
-input delay is referenced, more than its own register's clock. Endpoints
-near their bar floor are now padded by faster swaps before the first route
-(datasheet, section 13.5), and the eleventh run, with the pads and the
-repair passes, delivered: its final replay passed the tool's checks with
-every scene's WNS above the start's and 0 markers after two repair passes.
+the commit that added this text.
+
+The release run of `make results` at commit 5c445dd, from a clean clone
+with an empty build folder, has made its start and reclaim parts
+(`runs/2026-12-25-release-run.md`). It rebuilt the frozen start to the same
+netlist and DEF, and reclaim delivered a list of 9,626 lines with exit code
+0 in 2 hours 41 minutes. Signoff judged the result in fresh processes at
+-44.3% standard-cell leakage at TT (155,610.8 to 86,599.1 nW) with every
+bar of the requirements met under the datasheet's rules: setup WNS above
+the start's in all four scenes, TNS 0, no hold violation, no new slew or
+capacitance pin, 99.0 um2 less cell area, and placement, routing,
+equivalence, clocks, timing, drc on 40 windows and lvs passing. Its
+whole-die DRC, the replay of its list on a fresh start, its protected-wire
+comparison and the stock comparisons have not run yet, so release 1.0 is
+not yet recorded (known issue 14). The eleventh run
+(`runs/2026-12-24-full-eleventh-run.md`, binary and scripts of 2b978aa)
+had given the same passes and a result within 16 nW and 0.3 ps of it. The
+fifth run (`runs/2026-12-23-full-fifth-run.md`) delivered under laxer
+noise rules, and the sixth to tenth runs did not deliver, each for a cause
+that known issues 2 and 21 to 24 now treat; their records in `runs/` hold
+the history.
 
 The state of each part is given in the table below.
 
@@ -91,9 +66,9 @@ The state of each part is given in the table below.
 | Full-size image pipeline start | built and frozen (`runs/2026-12-21-imgpipe-start.md`); signoff passes all but electrical (4 slew pins of its own); rebuilt on a new machine in 60 minutes on ten cores with the same signoff figures (`runs/2026-12-24-start-rebuild.md`) |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the frozen start stays (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the frozen start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
-| Full-size reclaim run | The eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`). The fifth delivered too, and the sixth to tenth did not (known issue 1) |
-| Full-size reclaim result judged by signoff | Eleventh run: -44.4% standard-cell leakage at TT (155,611 to 86,584 nW), setup WNS above the start's in all four scenes (func/SS 49.9 to 51.2 ps) and TNS 0, no hold violation, 1 of the start's own 4 slew pins and no new one, and 99.1 um2 less cell area. Placement, routing, equiv, clocks, timing, drc (40 windows) and lvs pass. The verdict is FAIL on two checks, electrical on the start's own pin (known issue 6) and record for want of a `runs/signoff.csv` row, which the result's sign-off now writes (`runs/2026-12-24-full-eleventh-run.md`). The fifth run's figures are in its record (`runs/2026-12-23-full-fifth-run.md`) |
-| Bars at full size | Every bar of the requirements met on the eleventh run's delivered result, judged against its own no-edit reroute (`build/signoff/imgpipe-bars.md`, excerpt in `runs/2026-12-24-full-eleventh-run.md`), and on the fifth's under its laxer noise rule (`runs/2026-12-23-full-fifth-run.md`). In the eleventh run 59 endpoints moved past their guard in the final no-edit reroute, by up to 8.5 ps (`runs/2026-12-24-full-eleventh-run.md`) |
+| Full-size reclaim run | The release run at 5c445dd delivered 9,626 lines with exit code 0 in 2 h 41 min; round 1 failed on the same three func/SS endpoints as the eleventh run and on 25 markers, its second repair pass killed for memory, and the back-off and final replay passed (`runs/2026-12-25-release-run.md`). The eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`). The fifth delivered too, and the sixth to tenth did not (known issue 1) |
+| Full-size reclaim result judged by signoff | Release run at 5c445dd: -44.3% standard-cell leakage at TT (155,611 to 86,599 nW), setup WNS above the start in all four scenes, TNS 0, no hold violation, the start's own 4 slew pins and no new one, 99.0 um2 less cell area; 25 checks pass and electrical fails on the start's own pins (`runs/2026-12-25-release-run.md`). Eleventh run: -44.4% standard-cell leakage at TT (155,611 to 86,584 nW), setup WNS above the start's in all four scenes (func/SS 49.9 to 51.2 ps) and TNS 0, no hold violation, 1 of the start's own 4 slew pins and no new one, and 99.1 um2 less cell area. Placement, routing, equiv, clocks, timing, drc (40 windows) and lvs pass. The verdict is FAIL on two checks, electrical on the start's own pin (known issue 6) and record for want of a `runs/signoff.csv` row, which the result's sign-off now writes (`runs/2026-12-24-full-eleventh-run.md`). The fifth run's figures are in its record (`runs/2026-12-23-full-fifth-run.md`) |
+| Bars at full size | Every bar met on the release run's result at 5c445dd, judged against its own no-edit reroute (`runs/2026-12-25-release-run.md`), whole-die DRC not yet compared. Every bar of the requirements met on the eleventh run's delivered result, judged against its own no-edit reroute (`build/signoff/imgpipe-bars.md`, excerpt in `runs/2026-12-24-full-eleventh-run.md`), and on the fifth's under its laxer noise rule (`runs/2026-12-23-full-fifth-run.md`). In the eleventh run 59 endpoints moved past their guard in the final no-edit reroute, by up to 8.5 ps (`runs/2026-12-24-full-eleventh-run.md`) |
 | Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`). On the eleventh run's result it was stopped after 86 minutes with the latch-up statements unfinished, so no result has been compared with the start (`runs/2026-12-24-full-eleventh-run.md`) |
 | User guide | [*reclaim user guide*](doc/user_guide.rst) |
 | Entropy coder start | routed, signoff PASS, frozen; baseline judged (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
@@ -194,14 +169,17 @@ processing stages*, section 5.1), but not yet routed (known issue 17).
 
 Each open item below is listed with its reason.
 
-1. **Full-size run time.** The eleventh run delivered in 2 hours 47
-   minutes with nothing else heavy on the machine. Its passes took 21.5
-   minutes (9,971 lines), round 1 with the start's own count 72 minutes,
-   and the final replay with its no-edit reroute 72 minutes
-   (`runs/2026-12-24-full-eleventh-run.md`). Most of the time is spent in
-   whole-die ECO routes (known issue 4). The sixth to tenth runs did not
-   deliver, each for a cause that known issues 2, 21, 22, 23 and 24 now
-   treat, and their records hold the history
+1. **Full-size run time and memory.** The release run's reclaim delivered
+   in 2 hours 41 minutes: passes 22.9 minutes (9,971 lines), round 1 with
+   the start's own count 65 minutes and the final replay with its no-edit
+   reroute 71 minutes (`runs/2026-12-25-release-run.md`). Most of the time
+   is spent in whole-die ECO routes (known issue 4). In round 1 the second
+   repair pass reached 28.8 GB beside the start's own no-edit DRC session
+   (14.7 GB) and was killed by the kernel for memory, with 44.8 GB in use
+   on the 47 GB machine. The round kept its first pass's route, and the
+   back-off then took out the lines of its markers. The
+   sixth to tenth runs did not deliver, each for a cause that known issues
+   2, 21, 22, 23 and 24 now treat, and their records hold the history
    (`runs/2026-12-23-full-sixth-run.md` to
    `runs/2026-12-24-full-tenth-run.md`).
 2. **Routing beside held wires.** The detailed router keeps no corner
@@ -249,12 +227,14 @@ Each open item below is listed with its reason.
    reroute of every net per start (44 minutes at full size, cached by the
    content of its inputs).
 5. **Own work at full size.** The aim is under 20 minutes of the tool's
-   own work a round, and it is not met. In the eleventh run round 1 took
-   24.2 minutes of own work (1,452 s, of which the passes took 1,292 s),
+   own work a round, and it is not met. In the release run round 1 took
+   25.4 minutes of own work (1,521 s, of which the passes took 1,372 s),
    mostly spent waiting on the workers' timing, and the final replay took
-   72 s (`runs/2026-12-24-full-eleventh-run.md`). The passes took 37
-   minutes in the fifth run and 44.5 in the sixth on a loaded machine
-   (`runs/2026-12-23-full-fifth-run.md`, `runs/2026-12-23-full-sixth-run.md`).
+   60 s (`runs/2026-12-25-release-run.md`); the eleventh run took 24.2
+   minutes (`runs/2026-12-24-full-eleventh-run.md`). Read from that run's
+   worker logs, the full timing dump that closes each batch takes about
+   515 s of the passes and the touched-pin dumps about 360 s; faster dumps
+   with the same rows are not yet in the released tool.
 6. **Start's own slew misses drift.** The full-size start has 4 pins over
    the 320 ps slew limit at SS, up to 330.7 ps, all on the net
    `u_proc.g_stage[1].u_stage.access_data[29]`, which the stock flow
@@ -322,28 +302,23 @@ Each open item below is listed with its reason.
     recorded in `runs/2026-12-23-ci-2619362.md`,
     `runs/2026-12-23-ci-841e34f.md`, `runs/2026-12-23-ci-d0846f8.md`,
     `runs/2026-12-24-ci-c8e7551.md` and `runs/2026-12-24-ci-9a9d3cb.md`.
-14. **Release record.** No release run of `make results` from a clean clone
-    with an empty build folder has been made. The review table's release
-    record is still the fifth run's (`runs/2026-12-23-full-fifth-run.md`).
-    `make results` now runs its stages in the order of the bars, with the
-    two sign-off pairs side by side. On the new machine it stopped where
-    the start's sign-off failed electrical on the start's own four slew
-    pins, and the later stages were run by their own targets. A full-size
-    sign-off verdict of FAIL no longer stops it, because `scripts/bars.py`
-    judges the result against the start; an error of signoff itself does.
-    `make results` has not been run to its end since. Its serial time at
-    full size is about ten hours, past what one working day holds, so it
-    now runs as three targets that can each be run alone and keep their
-    stages by content: `results-start` (the start, its sign-off, its noise
-    and its whole-die DRC), `results-reclaim` (reclaim, the bars, the
-    result's whole-die DRC, the replay of its list on a fresh start by
-    `make replay-full` and the protected-wire comparison by `make
-    protected-full`) and `results-compare` (the stock baseline and both Vt
-    orders). The replay and protected-wire targets run the CI scripts on the
-    full-size folders and have not been run at full size. The eleventh run
-    was judged by `make -j 2 bars-full`, whose first attempt failed because
-    the flow's make inside `scripts/result.sh` inherited the parallel jobs
-    and merged the GDS before writing the DEF; it now runs without them.
+14. **Release record.** The release run of `make results` at commit
+    5c445dd, from a clean clone with an empty build folder, has made
+    `results-start` and the reclaim and bars stages of `results-reclaim`
+    (`runs/2026-12-25-release-run.md`). The whole-die DRC of start and
+    result (`make drc-die-full`, about 80 minutes each), the replay of the
+    list on a fresh start (`make replay-full`), the protected-wire
+    comparison (`make protected-full`) and `make results-compare` have not
+    run, so release 1.0 is not yet recorded and the review table's release
+    record is still the fifth run's. The replay and protected-wire targets
+    have never run at full size. `make results` runs as three targets,
+    `results-start` (the start, its sign-off and its noise, 1 hour 45
+    minutes), `results-reclaim` (reclaim, the bars, both whole-die DRC
+    runs, the replay and the protected-wire comparison, about 7 hours) and
+    `results-compare` (the stock baseline and both Vt orders). The start,
+    its parasitics, its noise, the baseline and each DRC keep a result
+    whose inputs are unchanged, so a stopped part is run again from its
+    stage's target.
 15. **Vt order at full size.** Judged by signoff at full size, the
     LVT-first start leaks 0.5% more than the frozen RVT-first start (156,438
     against 155,611 nW) and the SLVT-first start 88% more, the latter at
