@@ -290,14 +290,14 @@ Each open item below is listed with its reason.
     reduced block an input-port endpoint at the scene's WNS moved 0.003 ps
     in the final list's no-edit reroute and 0.107 ps in its replay, which
     fails the replay (known issue 24).
-13. **CI time.** The aim is 20 minutes, and it is not met. The last
-    recorded clean clone, of 3be1843, passed in 22.1 minutes beside two
-    signoff runs, and the Tcl part (618 s) and the end-to-end run (667 s)
-    were its longest parts (`runs/2026-12-24-ci-3be1843.md`). The Tcl tests
-    now run side by side in a lane of their own, and no clean clone has
-    been recorded since. CI was last timed on an idle machine at b25997a,
-    in 20.2 minutes (`runs/2026-12-23-ci-b25997a.md`). With an empty cache
-    a clean clone of e703d92 took 29.9 minutes
+13. **CI time.** The aim is 20 minutes. A clean clone of 29ee4ee, with
+    the Tcl tests in a lane of their own, passed every part in 18.6
+    minutes beside a signoff run (`runs/2026-12-25-ci-29ee4ee.md`); the
+    lane of the end-to-end run and the replay (about 1,116 s) now sets its
+    length. The one before, of 3be1843, took 22.1 minutes
+    (`runs/2026-12-24-ci-3be1843.md`). An idle machine was last measured at
+    b25997a, in 20.2 minutes (`runs/2026-12-23-ci-b25997a.md`), and a clean
+    clone with an empty cache took 29.9 minutes
     (`runs/2026-12-24-start-rebuild.md`). The earlier clean clones are
     recorded in `runs/2026-12-23-ci-2619362.md`,
     `runs/2026-12-23-ci-841e34f.md`, `runs/2026-12-23-ci-d0846f8.md`,
