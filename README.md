@@ -340,8 +340,8 @@ Each open item below is listed with its reason.
     the rate run after the start was built, so `designs/entropy.json`
     differs from the file the flow read, in its bench section only. On the
     new machine, whose build cache started empty, the entropy coder's
-    start was built again by `make start-entropy` to refill it, and was not
-    judged again.
+    start was built again by `make start-entropy` to refill it, and signoff
+    judged it again with the same figures and every check passing.
     reclaim has not run on it. The four-stage image pipeline's test-mode
     register read, 91 ps short in the review, now has a register block of
     its own with a mux-tree read (proved equal by Yosys, first block's

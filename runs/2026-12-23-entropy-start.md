@@ -235,3 +235,15 @@ only. Its DRC, LVS, drop and gate-level simulation were not run, and it was
 built once. The image pipeline's baseline was not run again after the
 change to `baseline.sh` and `baseline.tcl`. The Makefile's `results` target
 still covers the image pipeline only.
+
+## Judged again after the rebuild on a new machine
+
+The start that `make start-entropy` rebuilt on the new machine was judged
+by `signoff run signoff/entropy.toml` in a fresh process on 25 December
+(commit 62044c5, 22 minutes beside a CI run). It passed every check, and
+its main figures equal this record's: 60,220.6 nW of standard-cell leakage
+at TT, func/SS setup 58.142 ps, func/FF 433.116 ps, worst hold 9.836 ps and
+3,294.39 um2 of cell area. The record check passed against
+`runs/signoff.csv`.
+
+    SIGNOFF PASS entropy-start: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
