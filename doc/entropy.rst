@@ -319,11 +319,13 @@ already cost up to 4% of the stream cycles.
 
 The rule below holds for every input.
 
-- A block that the lanes keep up with (section 8.1), that has no run of
-  0xFF and in which no stretch of bytes codes to more than 5 bytes beyond its
-  own length is taken at the full rate, except that ``s_ready`` can fall for
-  up to 5 stream cycles about 14 bytes into a block while the flush of the
-  block before it leaves. At a block end the three lanes flush at once, their
+- A block that the lanes keep up with (section 8.1), that codes to no more
+  bytes than it holds, that has no run of 0xFF and in which no stretch of
+  bytes codes to more than 5 bytes beyond its own length is taken at the full
+  rate, except that ``s_ready`` can fall for up to 5 stream cycles about 14
+  bytes into a block while the flush of the block before it leaves. A stretch
+  codes to the renormalizations of its bytes in their lanes, each of which
+  becomes one coded byte, and the flush belongs to no stretch. At a block end the three lanes flush at once, their
   releases fill both job slots of a lane while the merge and the output FIFO
   drain at one byte a stream cycle, and a lane whose slots are full takes no
   byte of the next block until the input FIFO has filled. No byte is lost.
@@ -339,20 +341,22 @@ The rule below holds for every input.
 - Every block is taken at ``N / (N + C)`` or more, as if its coded bytes left
   after its input.
 
-The bench's rate run (``+test=rate``) holds each class to this rule. The
-rates it measured, each over ten blocks after two that fill the pipeline
-(three blocks after two for 8,192 bytes), are listed in the table below with
-the floor that the rule sets.
+The bench's rate run (``+test=rate``) holds each class to the floor that the
+rule sets, and the classes of the first clause to the full rate, which is
+stricter than the rule by the fall it allows. The rates it measured, each
+over ten blocks after two that fill the pipeline (three blocks after two for
+8,192 bytes), are listed in the table below with the floor that the rule
+sets. For a class of the first clause that floor is ``N / (N + 5)``.
 
 ====================================  ======  ========  =======  ============  =======
 Data                                  N       C         Rate     s_ready low   Floor
 ====================================  ======  ========  =======  ============  =======
 random bytes                          161     172.5     0.9339   6.6%          0.9240
 random bytes                          8,192   8,287.7   0.9885   1.2%          0.9786
-text                                  161     144.1     1.0000   0             1.0000
-bytes 60 to 67, one in 8 random       161     139.2     1.0000   0             1.0000
-0x00                                  161     80.0      1.0000   0             1.0000
-0x00 and 0xFF alternating             161     134.0     1.0000   0             1.0000
+text                                  161     144.1     1.0000   0             0.9699
+bytes 60 to 67, one in 8 random       161     139.2     1.0000   0             0.9699
+0x00                                  161     80.0      1.0000   0             0.9699
+0x00 and 0xFF alternating             161     134.0     1.0000   0             0.9699
 0xFF                                  148     78.0      0.7382   26.2%         0.6549
 0xFF                                  161     80.0      0.7474   25.3%         0.6680
 0xFF                                  8,192   264.0     0.9722   2.8%          0.9688
