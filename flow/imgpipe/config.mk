@@ -74,9 +74,10 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
-# The power recovery at global route gives up about 30 ps of the slack that
-# repair leaves (5% of the effective period, less a guard), so 80 ps of margin
-# ends at 5 to 10% of the processing period after routing.
+# Setup is repaired towards 10% of the processing period at global route,
+# before and after the stock power recovery (grt_post.tcl). On the full-size
+# block repair stops short of it, and detailed routing ends inside the window
+# of 5 to 10%.
 export SETUP_SLACK_MARGIN  ?= 80
 export HOLD_SLACK_MARGIN   ?= 10
 
