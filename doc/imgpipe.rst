@@ -215,8 +215,8 @@ never full (section 1). Its read side feeds an output register that drives
 The processing and register resets act asynchronously. Each is asserted at
 once and released through a two-flop synchronizer in every domain that it
 clears (``u_rst_pix_core`` and ``u_rst_proc_core`` for ``proc_rst_n``,
-``u_rst_reg`` for ``reg_rst_n``). The pixel reset acts only as a synchronous
-clear. Every reset must be asserted at power-up, since the registers of the
+``u_rst_reg`` for ``reg_rst_n``). The pixel reset closes the stream ports at
+once and clears the link only synchronously. Every reset must be asserted at power-up, since the registers of the
 pixel domain are initialized by the processing reset.
 
 ``proc_rst_n`` is asserted in the pixel and processing domains at once. It
@@ -225,16 +225,20 @@ the output register) and of the processing core, and ``s_ready`` and
 ``m_valid`` are low at once.
 
 ``pix_rst_n`` is asserted asynchronously only into ``u_rst_pix_link`` and
-``u_rst_proc_link``. The output of each passes a further two-flop synchronizer
+``u_rst_proc_link``. The output of ``u_rst_pix_link`` lowers ``s_ready`` and
+``m_valid`` at once, as ``proc_rst_n`` does, so no word is taken or delivered
+at any rising edge of ``pix_clk`` while ``pix_rst_n`` is low. The output of
+each synchronizer also passes a further two-flop synchronizer
 (``u_sync_pix_link`` and ``u_sync_proc_link``) and then acts as a synchronous
-clear of the link registers in its domain. In each of the pixel and processing
-domains the clear takes effect at the second rising edge of that domain's
-clock after ``pix_rst_n`` falls, or at the third where the fall meets the
-setup and hold window of the first flip-flop. Transfers at that edge and
-before it complete, ``s_ready`` and ``m_valid`` are low after it, and the next
-edge clears the link registers. The clear ends at the fourth rising edge of
-each domain's clock after ``pix_rst_n`` rises, or at the fifth where the rise
-meets that window. The registers of the processing
+clear of the link registers in its domain. In each of the pixel and
+processing domains the clear takes effect at the second rising edge of that
+domain's clock after ``pix_rst_n`` falls, or at the third where the fall
+meets the setup and hold window of the first flip-flop, and the next edge
+clears the link registers. A word that the input FIFO or the output register
+takes before then, with its port already low, is flushed by the clear. The
+clear ends at the fourth rising edge of each domain's clock after
+``pix_rst_n`` rises, or at the fifth where the rise meets that window, and the
+ports stay low until it has ended. The registers of the processing
 core (kernels, ``LINE``, status bits, ``FRAMES`` and the update handshake)
 never see it. Because the clear is synchronous, the logic in front of them
 changes only at clock edges, so an update that waits for a frame boundary is
@@ -258,8 +262,9 @@ The effect of each reset alone is given in the table below.
 ==========  ==================================================  ==================================================
 Reset       Cleared                                             Kept
 ==========  ==================================================  ==================================================
-pix_rst_n   both FIFOs, the stages, the line position of the    registers, applied kernels and LINE, status bits,
-            status check and the output register.               FRAMES and the update handshake
+pix_rst_n   ``s_ready`` and ``m_valid`` at once, then both      registers, applied kernels and LINE, status bits,
+            FIFOs, the stages, the line position of the status  FRAMES and the update handshake
+            check and the output register
 proc_rst_n  as ``pix_rst_n``, and also the applied kernels      registers, including the staged kernels
             (back to the reset kernel), the applied LINE
             (255), the status bits and FRAMES

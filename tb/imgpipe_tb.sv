@@ -392,6 +392,28 @@ module imgpipe_tb;
     sink_hit   = 1'b1;
   endtask
 
+  // Each port is sampled 10 ps ahead of every rising edge of pix_clk, which
+  // gives the value that edge acts on in RTL and in a netlist alike.
+  bit watch_ports   = 1'b0;
+  int watch_after   = 0;
+  int watched_edges = 0;
+
+  initial forever begin
+    string during;
+    @(negedge pix_clk);
+    #(pix_ns / 2.0 - 0.01);
+    if (watch_ports && (!pix_rst_n || watch_after > 0)) begin
+      during = "in";
+      if (pix_rst_n) begin
+        during = "just after";
+        watch_after--;
+      end
+      watched_edges++;
+      if (s_ready) fail($sformatf("s_ready high at a rising edge of pix_clk %s a pixel reset", during));
+      if (m_valid) fail($sformatf("m_valid high at a rising edge of pix_clk %s a pixel reset", during));
+    end
+  end
+
   task automatic start_up();
     reset_registers();
     reset_shadow();
@@ -575,21 +597,23 @@ module imgpipe_tb;
     send_frame(8, 6);
     repeat (24) @(negedge stream_clk);
     if (received == 0 || sent_queue.size() == 0) fail("pixel reset not in mid-frame");
-    // The reset takes effect at the second rising edge, and the transfers
-    // decided before it complete and are checked.
+    // The ports close at the fall, so the transfers decided at the last
+    // falling edge never happen.
+    watch_ports = 1'b1;
     #(0.37);
     pix_rst_n   = 1'b0;
     source_stop = 1'b1;
-    repeat (2) @(negedge stream_clk);
-    #(0.1);
+    hit_stream();
     expected.delete();
-    if (s_ready || m_valid) fail("pixel port active after the second edge of a pixel reset");
-    repeat (4) begin
+    #(0.1);
+    if (s_ready || m_valid) fail("pixel port open after the fall of a pixel reset");
+    repeat (6) begin
       @(negedge stream_clk);
       if (s_ready || m_valid) fail("pixel port active during pixel reset");
     end
     #(0.51);
     pix_rst_n   = 1'b1;
+    watch_after = 3;
     source_stop = 1'b0;
     // offered in the first cycle after the reset ends
     send_frame(6, 6);
@@ -597,6 +621,84 @@ module imgpipe_tb;
     reg_read(ADDR_FRAMES, data);
     if (data != 16'd2) fail($sformatf("frame count %0d after a pixel reset, expected 2", data));
     check_status(0, "after a pixel reset");
+    if (watched_edges != 9) fail($sformatf("%0d rising edges watched in a pixel reset, expected 9", watched_edges));
+    watch_ports = 1'b0;
+  endtask
+
+  task automatic test_pix_reset_ports();
+    for (int stage = 0; stage < STAGES; stage++) random_kernel(stage, 0);
+    set_line(6);
+    write_kernels();
+    apply();
+    watch_ports = 1'b1;
+
+    // one fall in each quarter of the pixel period, counted from a falling edge
+    for (int round = 0; round < 4; round++) begin
+      real   phase;
+      int    start, low_cycles, lines, watched;
+      bit    flowing, late, source_taken, sink_took;
+      word_t head;
+
+      phase = pix_ns * (0.05 + 0.25 * round + 0.15 * random_range(0, 1000) / 1000.0);
+      late  = phase > pix_ns / 2.0;
+
+      // full-rate traffic
+      start = received;
+      send_frame(12, 6, round % 3);
+      for (int cycle = 0; cycle < 200 && received < start + 2 + round; cycle++) @(negedge stream_clk);
+
+      flowing = 1'b0;
+      for (int cycle = 0; cycle < 20 && !flowing; cycle++) begin
+        @(negedge stream_clk);
+        #(0.01);
+        source_taken = s_valid && s_ready;
+        sink_took    = m_valid && m_ready;
+        #(phase - 0.01);
+        flowing = s_valid && s_ready && m_valid && m_ready;
+      end
+      if (!flowing) begin
+        fail($sformatf("round %0d: s_ready and m_valid not both high in traffic", round));
+        drain();
+        continue;
+      end
+
+      pix_rst_n = 1'b0;
+
+      // A fall ahead of the rising edge cancels the transfers decided for
+      // it. After the edge, a word that moved there is still to be popped
+      // and checked, so it stays at the head of its queue.
+      if (!late) hit_stream();
+      while (sent_queue.size() > (late && source_taken ? 1 : 0)) void'(sent_queue.pop_back());
+      while (expected.size() > (late && sink_took ? 1 : 0)) void'(expected.pop_back());
+
+      // new frame, its first word offered from the fall on
+      lines = random_range(2, 5);
+      send_frame(lines, 6, random_range(0, 2));
+      head    = sent_queue[late && source_taken ? 1 : 0];
+      s_valid = 1'b1;
+      s_sof   = head.sof;
+      s_eol   = head.eol;
+      s_data  = head.data;
+
+      #(0.01);
+      if (s_ready) fail($sformatf("round %0d: s_ready still high after pix_rst_n fell", round));
+      if (m_valid) fail($sformatf("round %0d: m_valid still high after pix_rst_n fell", round));
+
+      // Whole periods keep the rise at the phase of the fall, away from edges.
+      watched    = watched_edges;
+      low_cycles = random_range(6, 9);
+      #(pix_ns * low_cycles - 0.01);
+      pix_rst_n   = 1'b1;
+      watch_after = 3;
+
+      drain();
+      if (watched_edges - watched != low_cycles + 3)
+        fail($sformatf("round %0d: %0d rising edges watched, expected %0d", round,
+                       watched_edges - watched, low_cycles + 3));
+    end
+
+    watch_ports = 1'b0;
+    check_status(0, "after pixel resets in traffic");
   endtask
 
   task automatic test_proc_reset();
@@ -711,16 +813,17 @@ module imgpipe_tb;
 
     // Icarus selects the first item of a case on a string, so the test is
     // chosen by comparisons.
-    if      (test_name == "frames")      test_frames();
-    else if (test_name == "stalls")      test_stalls();
-    else if (test_name == "updates")     test_updates();
-    else if (test_name == "errors")      test_errors();
-    else if (test_name == "line_status") test_line_status();
-    else if (test_name == "pix_reset")   test_pix_reset();
-    else if (test_name == "proc_reset")  test_proc_reset();
-    else if (test_name == "reg_reset")   test_reg_reset();
-    else if (test_name == "test_mode")   test_scan_clock();
-    else                                 fail($sformatf("unknown test %s", test_name));
+    if      (test_name == "frames")          test_frames();
+    else if (test_name == "stalls")          test_stalls();
+    else if (test_name == "updates")         test_updates();
+    else if (test_name == "errors")          test_errors();
+    else if (test_name == "line_status")     test_line_status();
+    else if (test_name == "pix_reset")       test_pix_reset();
+    else if (test_name == "pix_reset_ports") test_pix_reset_ports();
+    else if (test_name == "proc_reset")      test_proc_reset();
+    else if (test_name == "reg_reset")       test_reg_reset();
+    else if (test_name == "test_mode")       test_scan_clock();
+    else                                     fail($sformatf("unknown test %s", test_name));
 
     if (expected.size() > 0) fail($sformatf("%0d output words never arrived", expected.size()));
     $display("%s: %0d output words checked, %0d errors", test_name, received, errors);

@@ -119,12 +119,19 @@ module imgpipe #(
     .clk(pix_clock), .rst_n(pix_core_rst_n), .d(proc_up), .q(proc_up_seen)
   );
 
-  assign s_ready = in_ready_raw && proc_up_seen && !pix_clear;
+  // Both stream ports close at the fall of pix_rst_n through the link reset,
+  // which is asserted at once. The write enable keeps the synchronous terms
+  // only, so no flop outside the pixel reset sees that edge. What the FIFO
+  // takes before the clear is flushed by it.
+  logic in_open;
+
+  assign in_open = in_ready_raw && proc_up_seen && !pix_clear;
+  assign s_ready = in_open && pix_link_rst_n;
 
   imgpipe_fifo #(.WIDTH(WORD_W + 2), .ADDR_W(IN_ADDR_W)) u_fifo_in (
     .wr_clk        (pix_clock),
     .wr_rst_n      (pix_core_rst_n),
-    .wr_valid      (s_valid && s_ready),
+    .wr_valid      (s_valid && in_open),
     .wr_ready      (in_ready_raw),
     .wr_data       ({s_sof, s_eol, s_data}),
     .wr_count      (),
@@ -197,11 +204,10 @@ module imgpipe #(
   );
 
   // output register
-  // The pixel clear lowers m_valid in the same cycle as s_ready.
   logic out_valid;
 
   assign tail_ready = !out_valid || m_ready;
-  assign m_valid    = out_valid && !pix_clear;
+  assign m_valid    = out_valid && !pix_clear && pix_link_rst_n;
 
   always_ff @(posedge pix_clock or negedge pix_core_rst_n)
     if (!pix_core_rst_n) out_valid <= 1'b0;
