@@ -623,6 +623,14 @@ type, layer and sources that touches it. A check that exits, leaves no
 report, or whose report holds an unread line or another number of markers
 than the checker counted, fails the session with exit code 1.
 
+The start's markers come from the same check, run once a run on the start
+database as it is, with no edit and no route, when a routed list first shows
+a marker (``start/drc/``). A marker of a routed list is the start's where
+the start has a marker of the same type, layer and sources that touches it.
+Every other marker is new, whatever the number of the start's markers. A
+start that sign-off passes has no marker, so every marker of a routed list
+is then new.
+
 A marker between a protected net and another net is repaired in a fresh
 OpenROAD session (``tcl/repair.tcl``) on the written database, since a
 second ``detailed_route`` in the session stops with DRT-0053. It holds the
@@ -1511,9 +1519,9 @@ hold         endpoint below its hold bar floor             the edits that made i
                                                            delay buffer is added as a new edit
 electrical   pin above its slew, capacitance or fanout     the structural edit on its net                backoff_electric
              bar ceiling
-routing      illegal placement, more DRC violations or     the edit nearest the violation, measured      backoff_route
-             opens than the start, or a protected wire     from its cells and changed wires
-             moved
+routing      illegal placement, a DRC marker that is not   the edit nearest each new marker or           backoff_route
+             the start's (section 7.4), more opens than    violation, measured from its cells and
+             the start, or a protected wire moved          changed wires
 blocked pin  a pin that the router cannot reach without    the edit whose legalized cell blocks it       backoff_route
              moving a protected wire
 ===========  ============================================  ============================================  ================
@@ -1556,8 +1564,8 @@ setup       in every scene, all endpoints are at or above their setup bar floors
             the scene's WNS and TNS are within the noise allowance of section 17.1
 hold        all endpoints are at or above their hold bar floors in all scenes
 electrical  no pin is above its bar ceiling
-routing     placement is legal, DRC violations and opens are no more than the start's, and
-            the protected wires are unchanged
+routing     placement is legal, every DRC marker is the start's (section 7.4), opens are no
+            more than the start's, and the protected wires are unchanged
 area        the total standard-cell area is no larger than the start's
 ==========  ==============================================================================
 

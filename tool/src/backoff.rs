@@ -107,12 +107,97 @@ impl LineInfo {
     }
 }
 
-// Routing trouble reported by an ECO round: DRC markers (DBU), and nets
-// whose pins the router could not reach until they were routed again.
+// ============================================================================
+// DRC markers
+// ============================================================================
+
+// One marker of the check of a routed database, box in DBU
+#[derive(Clone, Debug, PartialEq)]
+pub struct Marker {
+    pub kind: String,
+    pub layer: String,
+    pub bbox: [i64; 4],
+    pub sources: Vec<String>,
+}
+
+impl Marker {
+    pub fn centre(&self) -> (i64, i64) {
+        let middle = |a: i64, b: i64| ((a + b) as f64 / 2.0).round() as i64;
+        (
+            middle(self.bbox[0], self.bbox[2]),
+            middle(self.bbox[1], self.bbox[3]),
+        )
+    }
+
+    fn same_sources(&self, other: &Marker) -> bool {
+        fn set(sources: &[String]) -> Vec<&str> {
+            let mut names: Vec<&str> = sources.iter().map(String::as_str).collect();
+            names.sort_unstable();
+            names.dedup();
+            names
+        }
+        set(&self.sources) == set(&other.sources)
+    }
+}
+
+// The drc_markers row of eco.tsv: a Tcl list of
+// {type layer x0 y0 x1 y1 {source ...}}
+pub fn parse_markers(text: &str) -> Result<Vec<Marker>, String> {
+    let entries = crate::flow::tcl_words(text).map_err(|m| format!("not a Tcl list: {}", m))?;
+    entries.iter().map(|entry| parse_marker(entry)).collect()
+}
+
+fn parse_marker(entry: &str) -> Result<Marker, String> {
+    let malformed = |why: &str| format!("malformed DRC marker {{{}}}: {}", entry, why);
+    let fields = crate::flow::tcl_words(entry).map_err(|m| malformed(&m))?;
+    if fields.len() != 7 {
+        return Err(malformed(&format!("{} fields, not 7", fields.len())));
+    }
+    if fields[0].is_empty() || fields[1].is_empty() {
+        return Err(malformed("no type or no layer"));
+    }
+    let mut bbox = [0i64; 4];
+    for (value, field) in bbox.iter_mut().zip(&fields[2..6]) {
+        *value = field
+            .parse()
+            .map_err(|_| malformed(&format!("'{}' is not a whole number of DBU", field)))?;
+    }
+    if bbox[0] > bbox[2] || bbox[1] > bbox[3] {
+        return Err(malformed("box corners out of order"));
+    }
+    let sources = crate::flow::tcl_words(&fields[6]).map_err(|m| malformed(&m))?;
+    Ok(Marker {
+        kind: fields[0].clone(),
+        layer: fields[1].clone(),
+        bbox,
+        sources,
+    })
+}
+
+// Boxes are closed, so a shared edge or corner touches.
+pub fn is_start_marker(marker: &Marker, start: &[Marker]) -> bool {
+    start.iter().any(|other| {
+        other.kind == marker.kind
+            && other.layer == marker.layer
+            && other.same_sources(marker)
+            && overlaps(&other.bbox, &marker.bbox)
+    })
+}
+
+pub fn new_markers<'a>(markers: &'a [Marker], start: &[Marker]) -> Vec<&'a Marker> {
+    markers
+        .iter()
+        .filter(|marker| !is_start_marker(marker, start))
+        .collect()
+}
+
+// Routing trouble reported by an ECO round: its DRC markers and the start's,
+// and nets whose pins the router could not reach until they were routed
+// again.
 #[derive(Clone, Debug, Default)]
 pub struct RouteIssues {
-    pub start_violations: usize,
-    pub violations: Vec<(i64, i64)>,
+    pub start_markers: Vec<Marker>,
+    pub violations: Vec<Marker>,
     pub blocked: Vec<String>,
 }
 
@@ -327,33 +412,30 @@ pub fn plan(ctx: &Context, list: &ChangeList, info: &[LineInfo], timings: &[Scen
         }
     }
 
-    // routing: each marker beyond the start's count takes back the edit
+    // routing: each marker that is not the start's takes back the edit
     // nearest to it, and a lost pin the structural edit on its net
     let issues = ctx.issues;
-    let excess = issues
-        .violations
-        .len()
-        .saturating_sub(issues.start_violations);
-    if excess > 0 {
+    let fresh = new_markers(&issues.violations, &issues.start_markers);
+    if !fresh.is_empty() {
         let shapes: Vec<Shape> = list
             .lines
             .iter()
             .zip(info)
             .map(|(line, line_info)| Shape::of(ctx.design, line, line_info))
             .collect();
-        let mut nearest: Vec<((i64, i64), usize, (i64, i64))> = issues
-            .violations
+        let mut nearest: Vec<_> = fresh
             .iter()
-            .filter_map(|&marker| {
+            .filter_map(|marker| {
+                let centre = marker.centre();
                 shapes
                     .iter()
                     .enumerate()
-                    .filter_map(|(k, shape)| shape.distance(marker).map(|d| (d, k, marker)))
+                    .filter_map(|(k, shape)| shape.distance(centre).map(|d| (d, k, centre)))
                     .min()
             })
             .collect();
         nearest.sort();
-        for (distance, k, (x, y)) in nearest.into_iter().take(excess) {
+        for (distance, k, (x, y)) in nearest {
             if plan.covers(list, k) {
                 continue;
             }
@@ -1016,10 +1098,19 @@ mod tests {
         dont_use: Vec::new(),
     };
     static NO_ISSUES: RouteIssues = RouteIssues {
-        start_violations: 0,
+        start_markers: Vec::new(),
         violations: Vec::new(),
         blocked: Vec::new(),
     };
+
+    fn short(sources: &[&str], bbox: [i64; 4]) -> Marker {
+        Marker {
+            kind: "Short".into(),
+            layer: "M2".into(),
+            bbox,
+            sources: sources.iter().map(|s| s.to_string()).collect(),
+        }
+    }
 
     // No protection patterns, no estimator, a 2 ps path margin
     fn context<'a>(
@@ -1355,8 +1446,8 @@ mod tests {
             },
         ];
         let issues = RouteIssues {
-            start_violations: 0,
-            violations: vec![(2300, 100)],
+            start_markers: Vec::new(),
+            violations: vec![short(&["net:n1", "net:n2"], [2250, 50, 2350, 150])],
             blocked: vec!["n9".into()],
         };
         let ctx = context(&lib, &design, &graph, &floors, &issues, 500);
@@ -1366,6 +1457,116 @@ mod tests {
         let reverted: Vec<(usize, &str)> =
             planned.revert.iter().map(|(k, d)| (*k, d.reason)).collect();
         assert_eq!(reverted, vec![(1, "backoff_route")]);
+    }
+
+    #[test]
+    fn drc_markers_parse_from_the_report_row() {
+        assert_eq!(parse_markers("").unwrap(), Vec::new());
+        assert_eq!(parse_markers("  ").unwrap(), Vec::new());
+        let found = parse_markers(
+            r"{Short M2 1500 2000 2500 3000 {net:net773 net:net819}} {{Metal Spacing} M3 0 0 100 101 {}} {EOL M4 -10 5 10 7 {{net:a\[3\]}}}",
+        )
+        .unwrap();
+        assert_eq!(found.len(), 3);
+        assert_eq!(
+            found[0],
+            short(&["net:net773", "net:net819"], [1500, 2000, 2500, 3000])
+        );
+        assert_eq!(found[0].centre(), (2000, 2500));
+        assert_eq!(found[1].kind, "Metal Spacing");
+        assert!(found[1].sources.is_empty());
+        assert_eq!(found[1].centre(), (50, 51));
+        assert_eq!(found[2].sources, vec![r"net:a\[3\]".to_string()]);
+
+        // every malformed entry is refused and named
+        for bad in [
+            "{Short M2 1 2 3 {net:a}}",
+            "{Short M2 1 2 3 4 {net:a} extra}",
+            "{Short M2 1.5 2 3 4 {net:a}}",
+            "{Short M2 5 2 3 4 {net:a}}",
+            "{{} M2 1 2 3 4 {net:a}}",
+            "{Short M2 1 2 3 4 {net:a}",
+            "{Short M2 1 2 3 4 {net:a}}x",
+        ] {
+            assert!(parse_markers(bad).is_err(), "{} was read", bad);
+        }
+        let message =
+            parse_markers("{Short M2 1 2 3 4 {net:a}} {Short M2 1 2 x 4 {}}").unwrap_err();
+        assert!(message.contains("{Short M2 1 2 x 4 {}}"), "{}", message);
+    }
+
+    #[test]
+    fn a_start_marker_needs_its_type_layer_sources_and_a_touching_box() {
+        let start = vec![short(
+            &["net:net773", "net:net819"],
+            [1000, 1000, 2000, 2000],
+        )];
+        let same = short(&["net:net819", "net:net773"], [2000, 2000, 2100, 2100]);
+        assert!(is_start_marker(&same, &start));
+        assert!(is_start_marker(
+            &short(&["net:net773", "net:net819"], [1500, 1500, 1600, 1600]),
+            &start
+        ));
+
+        let apart = short(&["net:net773", "net:net819"], [2001, 1500, 2100, 1600]);
+        let other_nets = short(
+            &["net:_00906_", "net:clknet_leaf_3"],
+            [1500, 1500, 1600, 1600],
+        );
+        let one_net = short(&["net:net773"], [1500, 1500, 1600, 1600]);
+        let mut other_layer = same.clone();
+        other_layer.layer = "M3".into();
+        let mut other_kind = same.clone();
+        other_kind.kind = "EOL".into();
+        for marker in [&apart, &other_nets, &one_net, &other_layer, &other_kind] {
+            assert!(!is_start_marker(marker, &start), "{:?}", marker);
+        }
+
+        let markers = vec![same.clone(), other_nets.clone(), apart.clone()];
+        assert_eq!(new_markers(&markers, &start), vec![&other_nets, &apart]);
+        assert_eq!(new_markers(&markers, &[]).len(), 3);
+    }
+
+    // The start's short between two nets and a result's short between two
+    // others: the counts are equal, and the result's short still takes back
+    // the edit beside it. The start's own short reverts nothing.
+    #[test]
+    fn a_short_on_other_nets_is_new_whatever_the_count() {
+        let lib = testlib::library();
+        let design = testlib::chain(&["BUFx4_SL", "BUFx4_SL"]);
+        let graph = Graph::build(&design, &lib);
+        let timing = start(&design, 30.0, 8.0);
+        let floors = floors(&timing);
+        let list = ChangeList::new(header(), vec![resize("u1", "BUFx4_SL", "BUFx2_SL", 2000)]);
+        let info = vec![LineInfo {
+            at: Some((2000, 0)),
+            ..Default::default()
+        }];
+        let timings = scene_timings(&timing);
+        let start_short = short(&["net:a", "net:b"], [9000, 9000, 9100, 9100]);
+        let reverted = |violations: Vec<Marker>| {
+            let issues = RouteIssues {
+                start_markers: vec![start_short.clone()],
+                violations,
+                blocked: Vec::new(),
+            };
+            let ctx = context(&lib, &design, &graph, &floors, &issues, 500);
+            let planned = plan(&ctx, &list, &info, &timings);
+            planned
+                .revert
+                .iter()
+                .map(|(k, d)| (*k, d.reason, d.detail.clone()))
+                .collect::<Vec<_>>()
+        };
+        assert_eq!(
+            reverted(vec![short(&["net:c", "net:d"], [2250, 50, 2350, 150])]),
+            vec![(
+                0,
+                "backoff_route",
+                "new DRC marker at (2.300, 0.100) um, 0.000 um away".to_string()
+            )]
+        );
+        assert!(reverted(vec![start_short.clone()]).is_empty());
     }
 
     // Every line of a rebuilt tree carries the estimate of the whole tree.

@@ -9,7 +9,7 @@ use std::path::{Path, PathBuf};
 use std::process::{Command, Stdio};
 use std::time::{Duration, Instant};
 
-use crate::backoff::{self, Context, LineInfo, RouteIssues};
+use crate::backoff::{self, Context, LineInfo, Marker, RouteIssues};
 use crate::batch::{self, Candidate, Outcome as BatchOutcome, Timer, Touched, Tracker};
 use crate::buffers::{self, Groups};
 use crate::changes::{self, ChangeList, Header};
@@ -197,7 +197,7 @@ fn fingerprint(settings: &Settings, folder: &Path) -> Result<String> {
 
 // Words of a Tcl list as eco.tcl writes them, braces, quotes and
 // backslashes undone, so that escaped net names come back whole.
-fn tcl_words(text: &str) -> std::result::Result<Vec<String>, String> {
+pub(crate) fn tcl_words(text: &str) -> std::result::Result<Vec<String>, String> {
     let mut words = Vec::new();
     let mut chars = text.chars().peekable();
     let unescape = |c: char| match c {
@@ -336,30 +336,6 @@ impl Eco {
     }
 }
 
-// Centres of the markers of a detailed-route DRC report, DBU.
-fn markers(path: &Path, dbu: i64) -> Vec<(i64, i64)> {
-    let Ok(text) = fs::read_to_string(path) else {
-        return Vec::new();
-    };
-    let mut found = Vec::new();
-    for line in text.lines() {
-        let Some(rest) = line.trim().strip_prefix("bbox =") else {
-            continue;
-        };
-        let numbers: Vec<f64> = rest
-            .split(|c: char| !(c.is_ascii_digit() || c == '.' || c == '-'))
-            .filter(|t| !t.is_empty() && *t != "-")
-            .filter_map(|t| t.parse().ok())
-            .collect();
-        if numbers.len() >= 4 {
-            let x = (numbers[0] + numbers[2]) / 2.0 * dbu as f64;
-            let y = (numbers[1] + numbers[3]) / 2.0 * dbu as f64;
-            found.push((x.round() as i64, y.round() as i64));
-        }
-    }
-    found
-}
-
 fn protected_file(folder: &Path, design: &Design, protection: &Protection) -> Result<PathBuf> {
     let path = folder.join("protected_nets.txt");
     let mut text = String::new();
@@ -381,7 +357,6 @@ fn eco(
     out: &Path,
     no_edits: bool,
     protected: Option<&Path>,
-    dbu: i64,
 ) -> Result<Eco> {
     make_dir(out)?;
     let mut libs: Vec<String> = settings
@@ -509,6 +484,20 @@ fn eco(
         }
     }
 
+    let done = read_eco(out)?;
+    for file in ["design.odb", "slow.spef", "fast.spef"] {
+        if !out.join(file).is_file() {
+            return Err(Failure::session(format!(
+                "the ECO session wrote no {}",
+                out.join(file).display()
+            )));
+        }
+    }
+    Ok(done)
+}
+
+// The report of an ECO session (eco.tsv) and the routing issues it names
+fn read_eco(out: &Path) -> Result<Eco> {
     let report_path = out.join("eco.tsv");
     let text = fs::read_to_string(&report_path).map_err(|e| io_error(&report_path, e))?;
     let mut report = HashMap::new();
@@ -553,19 +542,41 @@ fn eco(
     }
     blocked.sort();
     blocked.dedup();
+
+    // markers, which must agree with their count
+    let count: usize = report["route_violations"].parse().map_err(|_| {
+        Failure::session(format!(
+            "{}: route_violations '{}' is not a count",
+            report_path.display(),
+            report["route_violations"]
+        ))
+    })?;
+    let violations = match report.get("drc_markers") {
+        Some(text) => backoff::parse_markers(text).map_err(|m| {
+            Failure::session(format!("{}: drc_markers: {}", report_path.display(), m))
+        })?,
+        None if count == 0 => Vec::new(),
+        None => {
+            return Err(Failure::session(format!(
+                "{} has {} route_violations and no drc_markers",
+                report_path.display(),
+                count
+            )))
+        }
+    };
+    if violations.len() != count {
+        return Err(Failure::session(format!(
+            "{} lists {} DRC markers where route_violations is {}",
+            report_path.display(),
+            violations.len(),
+            count
+        )));
+    }
     let issues = RouteIssues {
-        start_violations: 0,
-        violations: markers(&out.join("drc.rpt"), dbu),
+        start_markers: Vec::new(),
+        violations,
         blocked,
     };
-    for file in ["design.odb", "slow.spef", "fast.spef"] {
-        if !out.join(file).is_file() {
-            return Err(Failure::session(format!(
-                "the ECO session wrote no {}",
-                out.join(file).display()
-            )));
-        }
-    }
     Ok(Eco {
         out: out.to_path_buf(),
         report,
@@ -877,35 +888,35 @@ impl Verdict {
     }
 }
 
-// DRC violations of the start, from a session that writes the start again
+// DRC markers of the start, from a session that writes the start again
 // with no edit and checks it as it checks a round. It runs only once a
-// routed list shows violations, and once a run.
+// routed list shows a marker, and once a run.
 struct StartRoute {
     dir: PathBuf,
-    dbu: i64,
     header: Header,
-    violations: Option<usize>,
+    markers: Option<Vec<Marker>>,
 }
 
 impl StartRoute {
-    fn violations(&mut self, settings: &Settings, times: &mut Times) -> Result<usize> {
-        if let Some(count) = self.violations {
-            return Ok(count);
+    fn markers(&mut self, settings: &Settings, times: &mut Times) -> Result<&[Marker]> {
+        if self.markers.is_none() {
+            make_dir(&self.dir)?;
+            let path = self.dir.join("changes.tsv");
+            changes::write(&path, &ChangeList::new(self.header.clone(), Vec::new()))?;
+            let done = eco(settings, &path, &self.dir.join("eco"), true, None)?;
+            times.routing += done.routing_seconds();
+            times.extraction += done.number("seconds_extract");
+            eprintln!(
+                "reclaim: the start has {} DRC markers",
+                done.issues.violations.len()
+            );
+            self.markers = Some(done.issues.violations);
         }
-        make_dir(&self.dir)?;
-        let path = self.dir.join("changes.tsv");
-        changes::write(&path, &ChangeList::new(self.header.clone(), Vec::new()))?;
-        let done = eco(settings, &path, &self.dir.join("eco"), true, None, self.dbu)?;
-        times.routing += done.routing_seconds();
-        times.extraction += done.number("seconds_extract");
-        let count = done.number("route_violations") as usize;
-        eprintln!("reclaim: the start has {} DRC violations", count);
-        self.violations = Some(count);
-        Ok(count)
+        Ok(self.markers.as_deref().unwrap_or_default())
     }
 
-    // A routed result's routing issues, with the start's count where the
-    // result has any violation to compare
+    // A routed result's routing issues, with the start's markers where the
+    // result has any marker to compare
     fn issues(
         &mut self,
         settings: &Settings,
@@ -913,16 +924,16 @@ impl StartRoute {
         times: &mut Times,
     ) -> Result<RouteIssues> {
         let mut issues = eco_run.issues.clone();
-        if eco_run.number("route_violations") > 0.0 || !issues.violations.is_empty() {
-            issues.start_violations = self.violations(settings, times)?;
+        if !issues.violations.is_empty() {
+            issues.start_markers = self.markers(settings, times)?.to_vec();
         }
         Ok(issues)
     }
 }
 
-// Violations, opens aside, that a routed result has beyond the start's
-fn new_violations(eco_run: &Eco, issues: &RouteIssues) -> usize {
-    (eco_run.number("route_violations") as usize).saturating_sub(issues.start_violations)
+// DRC markers of a routed result that are not the start's
+fn new_violations(issues: &RouteIssues) -> usize {
+    backoff::new_markers(&issues.violations, &issues.start_markers).len()
 }
 
 // What a reroute with no edit may move in each scene: one endpoint's setup
@@ -2775,9 +2786,8 @@ fn run_into(settings: &Settings) -> Result<Outcome> {
     let protected = protected_file(&folder, &start.design, &protection)?;
     let mut start_route = StartRoute {
         dir: folder.join("start").join("drc"),
-        dbu: start.design.dbu,
         header: header.clone(),
-        violations: None,
+        markers: None,
     };
 
     // A run whose guard proves smaller than the noise measured after its
@@ -3097,7 +3107,6 @@ fn recover(
                 &dir.join("eco"),
                 false,
                 Some(protected),
-                state.start.dbu,
             )
         };
         let (round_eco, round_noise) = if beside {
@@ -3142,7 +3151,7 @@ fn recover(
             &blame,
         );
         let round_issues = start_route.issues(settings, &round_eco, times)?;
-        verdict.route = new_violations(&round_eco, &round_issues);
+        verdict.route = new_violations(&round_issues);
         verdict.protected_changed = round_eco.protected_changed();
         verdict.route += round_eco.placement_fault();
         eprintln!(
@@ -3240,7 +3249,7 @@ fn recover(
                 timing,
                 &setup_allowance(&state.floors, noise),
             );
-            verdict.route = new_violations(eco_run, issues) + eco_run.placement_fault();
+            verdict.route = new_violations(issues) + eco_run.placement_fault();
             verdict.protected_changed = eco_run.protected_changed();
             verdict
         };
@@ -3449,7 +3458,7 @@ fn measure_noise(
     make_dir(dir)?;
     let path = dir.join("changes.tsv");
     changes::write(&path, list)?;
-    let mut done = eco(settings, &path, &dir.join("eco"), true, None, list.header.dbu)?;
+    let mut done = eco(settings, &path, &dir.join("eco"), true, None)?;
     times.routing += done.routing_seconds();
     times.extraction += done.number("seconds_extract");
     if done.number("repair_failed") > 0.0 {
@@ -3457,7 +3466,7 @@ fn measure_noise(
         let first = dir.join("eco.failed");
         let _ = fs::remove_dir_all(&first);
         fs::rename(dir.join("eco"), &first).map_err(|e| io_error(&first, e))?;
-        done = eco(settings, &path, &dir.join("eco"), true, None, list.header.dbu)?;
+        done = eco(settings, &path, &dir.join("eco"), true, None)?;
         times.routing += done.routing_seconds();
         times.extraction += done.number("seconds_extract");
     }
@@ -3474,7 +3483,7 @@ fn measure_noise(
     if done.number("repair_failed") > 0.0 {
         eprintln!(
             "reclaim: the no-edit session's repair failed again; the noise is measured on a database with {} markers",
-            done.number("route_violations")
+            done.issues.violations.len()
         );
     }
     Ok(noise)
@@ -3485,7 +3494,7 @@ fn measure_noise(
 fn noise_json(noise: &Noise, done: &Eco) -> String {
     let mut value: serde_json::Value = serde_json::from_str(&noise.to_json()).unwrap_or_default();
     if let Some(object) = value.as_object_mut() {
-        object.insert("markers".into(), (done.number("route_violations") as u64).into());
+        object.insert("markers".into(), (done.issues.violations.len() as u64).into());
         object.insert("repair_failed".into(), (done.number("repair_failed") > 0.0).into());
     }
     serde_json::to_string_pretty(&value).unwrap_or_default() + "\n"
@@ -3571,7 +3580,6 @@ fn replay_eco(
         &dir.join("eco"),
         false,
         Some(protected),
-        start.dbu,
     )?;
     times.routing += done.routing_seconds();
     times.extraction += done.number("seconds_extract");
@@ -3772,8 +3780,6 @@ fn replay_into(
     output: &Path,
     no_edits: bool,
 ) -> Result<Outcome> {
-    let dbu = list.header.dbu;
-
     // A list may replay under other settings, so a changed settings hash is
     // reported and not refused.
     if list.header.settings != settings.hash {
@@ -3783,11 +3789,11 @@ fn replay_into(
         );
     }
     if !no_edits {
-        let done = eco(settings, changes_path, output, false, None, dbu)?;
+        let done = eco(settings, changes_path, output, false, None)?;
         eprintln!(
             "reclaim: replayed {} lines: {} DRC markers, {} protected nets changed",
             list.lines.len(),
-            done.number("route_violations"),
+            done.issues.violations.len(),
             done.protected_changed()
         );
         return Ok(Outcome::Passed);
@@ -3795,7 +3801,7 @@ fn replay_into(
 
     // reroute the list's nets with no edit, then compare every scene's
     // endpoints with the start's
-    let done = eco(settings, changes_path, output, true, None, dbu)?;
+    let done = eco(settings, changes_path, output, true, None)?;
     let work = output.join("timing");
     let (start, pool) = open_start(settings, &work)?;
     pool.quit()?;
@@ -3847,18 +3853,58 @@ mod tests {
     }
 
     #[test]
-    fn drc_markers_are_centred() {
-        let file =
-            std::env::temp_dir().join(format!("reclaim-flow-drc-{}.rpt", std::process::id()));
-        fs::write(
-            &file,
-            "violation type: Short\n    srcs: net1 net2\n    bbox = ( 1.5, 2 ) - ( 2.5, 3 ) on Layer M2\n\
-             violation type: Metal Spacing\n    bbox = ( 0, 0 ) - ( 0.1, 0.1 ) on Layer M3\n",
+    fn drc_markers_must_agree_with_their_count() {
+        let folder = std::env::temp_dir().join(format!("reclaim-flow-eco-{}", std::process::id()));
+        fs::create_dir_all(&folder).unwrap();
+        let read = |rows: &str| {
+            fs::write(
+                folder.join("eco.tsv"),
+                format!("key\tvalue\nprotected_changed\t0\n{}", rows),
+            )
+            .unwrap();
+            read_eco(&folder)
+        };
+
+        let done = read(
+            "route_violations\t2\n\
+             drc_markers\t{Short M2 1500 2000 2500 3000 {net:net773 net:net819}} {EOL M3 0 0 100 100 {}}\n",
         )
         .unwrap();
-        let found = markers(&file, 1000);
-        fs::remove_file(&file).ok();
-        assert_eq!(found, vec![(2000, 2500), (50, 50)]);
+        let centres: Vec<(i64, i64)> = done.issues.violations.iter().map(Marker::centre).collect();
+        assert_eq!(centres, vec![(2000, 2500), (50, 50)]);
+        assert_eq!(
+            done.issues.violations[0].sources,
+            vec!["net:net773", "net:net819"]
+        );
+        assert!(read("route_violations\t0\n")
+            .unwrap()
+            .issues
+            .violations
+            .is_empty());
+        assert!(read("route_violations\t0\ndrc_markers\t\n")
+            .unwrap()
+            .issues
+            .violations
+            .is_empty());
+
+        // a missing, unread or miscounted list fails the session
+        for rows in [
+            "route_violations\t1\n",
+            "route_violations\t2\ndrc_markers\t{Short M2 0 0 1 1 {net:a}}\n",
+            "route_violations\t0\ndrc_markers\t{Short M2 0 0 1 1 {net:a}}\n",
+            "route_violations\t1\ndrc_markers\t{Short M2 0 0 1 {net:a}}\n",
+            "route_violations\t1\ndrc_markers\t{Short M2 0 0 1 1 {net:a}\n",
+            "route_violations\tmany\n",
+            "drc_markers\t\n",
+        ] {
+            match read(rows) {
+                Ok(_) => panic!("read: {:?}", rows),
+                Err(failure) => {
+                    assert_eq!(failure.code, crate::EXIT_SESSION, "{}", failure.message)
+                }
+            }
+        }
+        fs::remove_dir_all(&folder).ok();
     }
 
     #[test]

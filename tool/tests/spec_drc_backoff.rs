@@ -1,12 +1,12 @@
 // ----------------------------------------------------------------------------
-// spec_drc_backoff.rs : new DRC violations back off edits and fail replays
+// spec_drc_backoff.rs : new DRC markers back off edits and fail replays
 // ----------------------------------------------------------------------------
 
 mod common;
 
 use std::collections::HashMap;
 
-use reclaim::backoff::{self, Context, LineInfo, RouteIssues};
+use reclaim::backoff::{self, Context, LineInfo, Marker, RouteIssues};
 use reclaim::changes::{self, ChangeList};
 use reclaim::floors::{Floors, Guards};
 use reclaim::graph::Graph;
@@ -51,7 +51,17 @@ fn places(start: &Design, list: &ChangeList) -> Vec<LineInfo> {
         .collect()
 }
 
-fn route_plan(start_violations: usize, markers: Vec<(i64, i64)>) -> (ChangeList, Vec<(String, &'static str)>, ChangeList) {
+// A short on M2, 0.1 um square about its centre (DBU)
+fn short(sources: &[&str], (x, y): (i64, i64)) -> Marker {
+    Marker {
+        kind: "Short".into(),
+        layer: "M2".into(),
+        bbox: [x - 50, y - 50, x + 50, y + 50],
+        sources: sources.iter().map(|source| source.to_string()).collect(),
+    }
+}
+
+fn route_plan(start_markers: Vec<Marker>, markers: Vec<Marker>) -> (ChangeList, Vec<(String, &'static str)>, ChangeList) {
     let (start, library) = hold_path();
     let list = changes::read(&common::case("spec_drc_backoff/changes.tsv"))
         .unwrap_or_else(|failure| panic!("{}", failure.message));
@@ -76,7 +86,7 @@ fn route_plan(start_violations: usize, markers: Vec<(i64, i64)>) -> (ChangeList,
 
     let patterns = Patterns::default();
     let issues = RouteIssues {
-        start_violations,
+        start_markers,
         violations: markers,
         blocked: Vec::new(),
     };
@@ -106,7 +116,7 @@ fn route_plan(start_violations: usize, markers: Vec<(i64, i64)>) -> (ChangeList,
 // removed h1 lies 2.2 um away.
 #[test]
 fn short_beside_an_inserted_buffer_reverts_that_edit() {
-    let (list, reverted, revised) = route_plan(0, vec![(8700, 1400)]);
+    let (list, reverted, revised) = route_plan(Vec::new(), vec![short(&["net:n2", "net:rn1"], (8700, 1400))]);
     assert_eq!(reverted, vec![("rb1".to_string(), "backoff_route")]);
     let kept: Vec<EditLine> = list
         .lines
@@ -119,12 +129,27 @@ fn short_beside_an_inserted_buffer_reverts_that_edit() {
     changes::dry_replay(&start, &library, &revised).unwrap_or_else(|failure| panic!("{}", failure.message));
 }
 
-// The same short where the start already had one violation is no more
-// than the start's count, so nothing goes back.
+// The start's own short, reported again at the same place, reverts nothing.
 #[test]
-fn violations_no_more_than_the_start_revert_nothing() {
-    let (_, reverted, _) = route_plan(1, vec![(8700, 1400)]);
+fn the_start_short_reverts_nothing() {
+    let start = vec![short(&["net:n2", "net:rn1"], (8720, 1420))];
+    let (_, reverted, _) = route_plan(start, vec![short(&["net:rn1", "net:n2"], (8700, 1400))]);
     assert!(reverted.is_empty(), "{:?}", reverted);
+}
+
+// The start has one short between two other nets elsewhere. The counts are
+// equal, which once let the result through, but its short is new and rb1
+// goes back.
+#[test]
+fn a_short_between_other_nets_is_new_with_equal_counts() {
+    let start = vec![short(&["net:net773", "net:net819"], (30000, 30000))];
+    let (_, reverted, _) = route_plan(start, vec![short(&["net:n2", "net:rn1"], (8700, 1400))]);
+    assert_eq!(reverted, vec![("rb1".to_string(), "backoff_route")]);
+
+    // the same nets at another place are new too
+    let start = vec![short(&["net:n2", "net:rn1"], (30000, 30000))];
+    let (_, reverted, _) = route_plan(start, vec![short(&["net:n2", "net:rn1"], (8700, 1400))]);
+    assert_eq!(reverted, vec![("rb1".to_string(), "backoff_route")]);
 }
 
 // ============================================================================
@@ -132,10 +157,10 @@ fn violations_no_more_than_the_start_revert_nothing() {
 // ============================================================================
 
 // Round 1 backs off u3, so u0 and u1 go to the final replay, which leaves
-// one DRC violation where the start and the no-edit reroute have none. The
+// one DRC marker where the start and the no-edit reroute have none. The
 // list of u0 and u1 must not be delivered as passing.
 #[test]
-fn replay_with_more_violations_than_the_start_fails_its_checks() {
+fn replay_with_a_new_marker_fails_its_checks() {
     let bench = Bench::new("drc_final_replay", "spec_drc_backoff/replay", 1, "[guard]\nsetup = 10\nhold  = 5\n");
     let exit = bench.run();
     assert!(exit.code == 0 || exit.code == 1, "{}", exit.text());
@@ -151,10 +176,10 @@ fn replay_with_more_violations_than_the_start_fails_its_checks() {
 }
 
 // The repair backs the routing miss off as a round does: the edit nearest
-// the violation, measured from its cells, is u1, whose cell the short
-// touches, and u0 alone then replays without it.
+// the marker, measured from its cells, is u1, whose cell the short touches,
+// and u0 alone then replays without it.
 #[test]
-fn repair_reverts_the_edit_nearest_the_new_violation() {
+fn repair_reverts_the_edit_nearest_the_new_marker() {
     let bench = Bench::new("drc_final_nearest", "spec_drc_backoff/replay", 1, "[guard]\nsetup = 10\nhold  = 5\n");
     let exit = bench.run();
     let declined = bench.declined();

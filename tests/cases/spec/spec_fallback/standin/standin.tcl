@@ -343,6 +343,17 @@ proc serve {} {
 # ECO session
 # ============================================================================
 
+proc header {} {
+  set rows [dict create]
+  foreach line [lrange [split [read_file [file join $::design dump header.tsv]] "\n"] 1 end] {
+    if {$line ne ""} {
+      lassign [split $line "\t"] key value
+      dict set rows $key $value
+    }
+  }
+  return $rows
+}
+
 proc eco {} {
   set out $::env(RECLAIM_OUT)
   file mkdir $out
@@ -371,12 +382,17 @@ proc eco {} {
     }
   }
   set report ""
+  set listed {}
+  if {[llength $markers] > 0} {
+    set dbu [dict get [header] dbu]
+  }
   foreach marker $markers {
     lassign $marker x y
+    set box [list [expr {$x - 0.05}] [expr {$y - 0.05}] [expr {$x + 0.05}] [expr {$y + 0.05}]]
     append report "violation type: Short\n"
     append report "    srcs: net:stand_in\n"
-    append report [format "    bbox = ( %.3f, %.3f ) - ( %.3f, %.3f ) on Layer M2\n" \
-      [expr {$x - 0.05}] [expr {$y - 0.05}] [expr {$x + 0.05}] [expr {$y + 0.05}]]
+    append report [format "    bbox = ( %.3f, %.3f ) - ( %.3f, %.3f ) on Layer M2\n" {*}$box]
+    lappend listed [list Short M2 {*}[lmap value $box {expr {round($value * $dbu)}}] {net:stand_in}]
   }
   write_file [file join $out drc.rpt] $report
 
@@ -397,7 +413,7 @@ proc eco {} {
     [list mode $mode] [list lines [llength $lines]] [list check_placement ok] \
     [list nets_rerouted [llength $nets]] [list rerouted_nets $nets] [list nets_held 0] \
     [list access_retries 0] [list nets_rerouted_extra {}] [list nets_ripped {}] \
-    [list route_violations [llength $markers]] [list nets_unrouted {}] \
+    [list route_violations [llength $markers]] [list drc_markers $listed] [list nets_unrouted {}] \
     [list protected_nets 0] [list protected_changed 0] [list protected_changed_nets {}]]
   set text "key\tvalue\n"
   foreach row $rows {
