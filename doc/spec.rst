@@ -306,7 +306,10 @@ clocks, ``-`` where unconstrained), ``arrival_max``, ``arrival_min``,
 wire capacitance, and the number of its instance inputs and output ports.
 The limits are those of the timer's own slew, capacitance and fanout
 checks, so Liberty attributes, library defaults and SDC limits all count.
-Times carry three decimals and capacitances four.
+OpenSTA prints a figure of exactly -1 as blanks, as the slack of a driver
+one load past its fanout limit, so a row of these checks is read from its
+pin and limit, and a row that does not read fails the request. Times carry
+three decimals and capacitances four.
 
 ``dump_pins FILE LIST`` writes the same columns for part of the design.
 ``LIST`` holds one object a line, ``pin NAME`` or ``net NAME``, with names
@@ -315,8 +318,8 @@ in the worker at the time of the request, so the pins of an inserted buffer
 can be asked for by its nets. A name that the timer does not know, such as
 a pin of a removed buffer, gives no row, and a pin asked for twice gives one.
 The limits come from the timer's checks of the nets of the listed pins only
-and are the same as those of ``dump_timing`` (checked on OpenROAD 26Q2,
-every pin of the reduced image pipeline giving the same row in both).
+and are the same as those of ``dump_timing``, since both read the same
+checks.
 
 5.3 Endpoint dump
 -----------------

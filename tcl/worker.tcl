@@ -95,24 +95,32 @@ proc worker::direction {io_type} {
 }
 
 # Limits of a check report, by pin. A long pin name may stand on a line of
-# its own, with its figures on the next.
+# its own, with its figures on the next. OpenSTA leaves a figure blank where
+# it is exactly -1, as the slack of a fanout one load past its limit, so a
+# row is read from its pin and limit alone, and a row that does not read
+# stops the dump.
 proc worker::limit_rows {text} {
   set rows [dict create]
   set pending ""
   foreach line [split $text "\n"] {
     set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] == 1} {
-      set pending [lindex $words 0]
+    if {[lindex $words end] ni {(MET) (VIOLATED)}} {
+      set pending [expr {[llength $words] == 1 ? [lindex $words 0] : ""}]
       continue
     }
-    if {$pending ne "" && [llength $words] == 4} {
-      set words [linsert $words 0 $pending]
+    if {[string is space [string index $line 0]]} {
+      set pin $pending
+    } else {
+      set pin [lindex $words 0]
+      set words [lrange $words 1 end]
     }
     set pending ""
-    if {[llength $words] == 5 && [lindex $words 4] in {(MET) (VIOLATED)}
-        && [string is double -strict [lindex $words 1]]} {
-      dict set rows [lindex $words 0] [lindex $words 1]
+    set figures [lrange $words 0 end-1]
+    if {$pin eq "" || [llength $figures] ni {2 3}
+        || ![string is double -strict [lindex $figures 0]]} {
+      error "limit check row not read: '$line'"
     }
+    dict set rows $pin [lindex $figures 0]
   }
   return $rows
 }
