@@ -1523,13 +1523,18 @@ hold         endpoint below its hold bar floor             the edits that made i
 electrical   pin above its slew, capacitance or fanout     the structural edit on its net                backoff_electric
              bar ceiling
 routing      illegal placement, a DRC marker that is not   the edit nearest each new marker or           backoff_route
-             the start's (section 7.4), more opens than    violation, measured from its cells and
-             the start, or a protected wire moved          changed wires
+             the start's (section 7.4), a rerouted net     violation, measured from its cells and
+             left without a wire, or a protected wire      changed wires
+             moved
 blocked pin  a pin that the router cannot reach without    the edit whose legalized cell blocks it       backoff_route
              moving a protected wire
 ===========  ============================================  ============================================  ================
 
 A routing miss that the next round still shows reverts the next nearest edit.
+An open, a rerouted net left without a wire (``nets_unrouted``), reverts
+every structural edit on that net, and a tree's edits go back as a group.
+Every row that ``eco.tsv`` always holds must be present and read, and a
+report that lacks one fails the session.
 
 16.1 Dependent edits
 --------------------
@@ -1567,8 +1572,8 @@ setup       in every scene, all endpoints are at or above their setup bar floors
             the scene's WNS and TNS are within the noise allowance of section 17.1
 hold        all endpoints are at or above their hold bar floors in all scenes
 electrical  no pin is above its bar ceiling
-routing     placement is legal, every DRC marker is the start's (section 7.4), opens are no
-            more than the start's, and the protected wires are unchanged
+routing     placement is legal, every DRC marker is the start's (section 7.4), no rerouted
+            net is left without a wire, and the protected wires are unchanged
 area        the total standard-cell area is no larger than the start's
 ==========  ==============================================================================
 

@@ -278,20 +278,74 @@ pub(crate) fn tcl_words(text: &str) -> std::result::Result<Vec<String>, String> 
     }
 }
 
+// Rows of eco.tsv that every session writes
+const COUNT_ROWS: [&str; 21] = [
+    "lines",
+    "instances_before",
+    "cells_before",
+    "instances_after",
+    "cells_after",
+    "protected_nets",
+    "access_retries",
+    "nets_rerouted",
+    "nets_held",
+    "pin_access_copied",
+    "pin_access_cleared",
+    "router_violations",
+    "markers_before_repair",
+    "repair_markers",
+    "repair_failed",
+    "repair_taken",
+    "repair_pass_limit",
+    "repair_passes",
+    "repair_access_retries",
+    "route_violations",
+    "protected_changed",
+];
+const LIST_ROWS: [&str; 7] = [
+    "rerouted_nets",
+    "nets_rerouted_extra",
+    "nets_ripped",
+    "blocked_pins",
+    "nets_unrouted",
+    "protected_changed_nets",
+    "repair_nets",
+];
+
+// Session phases that count as routing. Extraction is timed apart, and
+// eco.tcl runs it only with RECLAIM_RULES set, which the tool always sets,
+// so its time is required as well.
+const ROUTING_PHASES: [&str; 5] = ["read", "edit", "route", "write", "check"];
+
+// Rows that eco.tcl writes only where their step ran, so an absent one is
+// read as the step not run: legalization (a new or resized cell left in
+// place), moves off held wires (held wires too), a checked repair pass.
+// Where present they must parse.
+const SOMETIMES_COUNTS: [&str; 4] = [
+    "fillers_cleared",
+    "cells_moved",
+    "cells_off_held",
+    "repair_markers_after",
+];
+const SOMETIMES_LISTS: [&str; 1] = ["cells_on_held"];
+const SOMETIMES_PHASES: [&str; 2] = ["legalize", "repair"];
+
+#[derive(Default)]
 struct Eco {
     out: PathBuf,
     report: HashMap<String, String>,
     issues: RouteIssues,
+    no_edits: bool,
+    // rerouted nets that the session left without a wire
+    unrouted: Vec<String>,
+    protected_changed: usize,
+    placement_legal: bool,
+    repair_failed: usize,
+    routing_seconds: f64,
+    extract_seconds: f64,
 }
 
 impl Eco {
-    fn number(&self, key: &str) -> f64 {
-        self.report
-            .get(key)
-            .and_then(|v| v.parse().ok())
-            .unwrap_or(0.0)
-    }
-
     // Net names of a report row; a missing or unreadable row is an error
     fn names(&self, key: &str) -> Result<Vec<String>> {
         let path = self.out.join("eco.tsv");
@@ -315,24 +369,18 @@ impl Eco {
     }
 
     fn protected_changed(&self) -> usize {
-        self.number("protected_changed") as usize
+        self.protected_changed
     }
 
     // 1 when the session found the placement illegal
     fn placement_fault(&self) -> usize {
-        match self.report.get("check_placement") {
-            Some(text) if text != "ok" => 1,
-            _ => 0,
-        }
+        usize::from(!self.placement_legal)
     }
 
     // The repair is a detailed route in a session of its own, which extracts
     // its result as well, so it counts as routing.
     fn routing_seconds(&self) -> f64 {
-        ["read", "edit", "legalize", "route", "write", "check", "repair"]
-            .iter()
-            .map(|p| self.number(&format!("seconds_{}", p)))
-            .sum()
+        self.routing_seconds
     }
 }
 
@@ -485,6 +533,14 @@ fn eco(
     }
 
     let done = read_eco(out)?;
+    if done.no_edits != no_edits {
+        return Err(Failure::session(format!(
+            "{}: mode {} for a session run {}",
+            out.join("eco.tsv").display(),
+            if done.no_edits { "no_edits" } else { "edits" },
+            if no_edits { "without edits" } else { "with edits" }
+        )));
+    }
     for file in ["design.odb", "slow.spef", "fast.spef"] {
         if !out.join(file).is_file() {
             return Err(Failure::session(format!(
@@ -496,91 +552,132 @@ fn eco(
     Ok(done)
 }
 
-// The report of an ECO session (eco.tsv) and the routing issues it names
+// The report of an ECO session (eco.tsv) and the routing issues it names.
+// Every row that the session always writes must be there and parse.
 fn read_eco(out: &Path) -> Result<Eco> {
     let report_path = out.join("eco.tsv");
     let text = fs::read_to_string(&report_path).map_err(|e| io_error(&report_path, e))?;
+    let fault = |message: String| Failure::session(format!("{}: {}", report_path.display(), message));
+
+    // rows
+    let mut lines = text.lines();
+    if lines.next() != Some("key\tvalue") {
+        return Err(fault("the first line is not the key and value header".into()));
+    }
     let mut report = HashMap::new();
-    for line in text.lines().skip(1) {
-        if let Some((k, v)) = line.split_once('\t') {
-            report.insert(k.to_string(), v.to_string());
+    for (n, line) in lines.enumerate() {
+        let Some((key, value)) = line.split_once('\t') else {
+            return Err(fault(format!("line {} is not a key and value row: '{}'", n + 2, line)));
+        };
+        if report.insert(key.to_string(), value.to_string()).is_some() {
+            return Err(fault(format!("line {} gives {} a second time", n + 2, key)));
         }
     }
-    for needed in ["route_violations", "protected_changed"] {
-        if !report.contains_key(needed) {
-            return Err(Failure::session(format!(
-                "{} has no {}",
-                report_path.display(),
-                needed
-            )));
-        }
-    }
-    let words = |key: &str| -> Result<Vec<String>> {
-        match report.get(key) {
-            Some(value) => tcl_words(value)
-                .map_err(|m| Failure::session(format!("{}: {}: {}", report_path.display(), key, m))),
-            None => Ok(Vec::new()),
+
+    // values by kind
+    let value = |key: &str| -> Result<&String> {
+        report
+            .get(key)
+            .ok_or_else(|| Failure::session(format!("{} has no {}", report_path.display(), key)))
+    };
+    let count = |key: &str| -> Result<usize> {
+        let text = value(key)?;
+        text.parse()
+            .map_err(|_| fault(format!("{} '{}' is not a count", key, text)))
+    };
+    let list = |key: &str| -> Result<Vec<String>> {
+        tcl_words(value(key)?).map_err(|m| fault(format!("{}: {}", key, m)))
+    };
+    let seconds = |phase: &str| -> Result<f64> {
+        let key = format!("seconds_{}", phase);
+        let text = value(&key)?;
+        match text.parse::<f64>() {
+            Ok(s) if s.is_finite() && s >= 0.0 => Ok(s),
+            _ => Err(fault(format!("{} '{}' is not a time", key, text))),
         }
     };
-    let mut blocked = words("nets_rerouted_extra")?;
+    let present = |key: &str| report.contains_key(key);
+
+    for key in COUNT_ROWS.iter().chain(SOMETIMES_COUNTS.iter().filter(|k| present(k))) {
+        count(key)?;
+    }
+    for key in LIST_ROWS.iter().chain(SOMETIMES_LISTS.iter().filter(|k| present(k))) {
+        list(key)?;
+    }
+    let no_edits = match value("mode")?.as_str() {
+        "edits" => false,
+        "no_edits" => true,
+        other => return Err(fault(format!("mode '{}' is neither edits nor no_edits", other))),
+    };
+    let placement_legal = match value("check_placement")?.as_str() {
+        "ok" => true,
+        text if text.starts_with("fail:") => false,
+        text => return Err(fault(format!("check_placement '{}' is neither ok nor fail:", text))),
+    };
+    let mut routing_seconds = 0.0;
+    for phase in ROUTING_PHASES {
+        routing_seconds += seconds(phase)?;
+    }
+    for phase in SOMETIMES_PHASES {
+        if present(&format!("seconds_{}", phase)) {
+            routing_seconds += seconds(phase)?;
+        }
+    }
+    let extract_seconds = seconds("extract")?;
+
+    // protected wires
+    let protected_changed = count("protected_changed")?;
+    let changed_nets = list("protected_changed_nets")?;
+    if changed_nets.len() != protected_changed {
+        return Err(fault(format!(
+            "protected_changed is {} and protected_changed_nets names {}",
+            protected_changed,
+            changed_nets.len()
+        )));
+    }
 
     // A pin of a new or resized cell under held metal of another net: the
     // pin's own net is blamed, so the edit that put the cell there reverts.
-    for entry in words("blocked_pins")? {
-        let fields = tcl_words(&entry)
-            .map_err(|m| Failure::session(format!("{}: blocked_pins: {}", report_path.display(), m)))?;
+    let mut blocked = list("nets_rerouted_extra")?;
+    for entry in list("blocked_pins")? {
+        let fields = tcl_words(&entry).map_err(|m| fault(format!("blocked_pins: {}", m)))?;
         match fields.get(1) {
             Some(net) if fields.len() >= 3 => blocked.push(net.clone()),
-            _ => {
-                return Err(Failure::session(format!(
-                    "{}: blocked_pins entry without its net: {}",
-                    report_path.display(),
-                    entry
-                )))
-            }
+            _ => return Err(fault(format!("blocked_pins entry without its net: {}", entry))),
         }
     }
     blocked.sort();
     blocked.dedup();
 
     // markers, which must agree with their count
-    let count: usize = report["route_violations"].parse().map_err(|_| {
-        Failure::session(format!(
-            "{}: route_violations '{}' is not a count",
-            report_path.display(),
-            report["route_violations"]
-        ))
-    })?;
-    let violations = match report.get("drc_markers") {
-        Some(text) => backoff::parse_markers(text).map_err(|m| {
-            Failure::session(format!("{}: drc_markers: {}", report_path.display(), m))
-        })?,
-        None if count == 0 => Vec::new(),
-        None => {
-            return Err(Failure::session(format!(
-                "{} has {} route_violations and no drc_markers",
-                report_path.display(),
-                count
-            )))
-        }
-    };
-    if violations.len() != count {
-        return Err(Failure::session(format!(
-            "{} lists {} DRC markers where route_violations is {}",
-            report_path.display(),
+    let markers = count("route_violations")?;
+    let violations = backoff::parse_markers(value("drc_markers")?)
+        .map_err(|m| fault(format!("drc_markers: {}", m)))?;
+    if violations.len() != markers {
+        return Err(fault(format!(
+            "lists {} DRC markers where route_violations is {}",
             violations.len(),
-            count
+            markers
         )));
     }
-    let issues = RouteIssues {
-        start_markers: Vec::new(),
-        violations,
-        blocked,
-    };
+
+    let unrouted = list("nets_unrouted")?;
+    let repair_failed = count("repair_failed")?;
     Ok(Eco {
         out: out.to_path_buf(),
+        issues: RouteIssues {
+            start_markers: Vec::new(),
+            violations,
+            blocked,
+        },
+        no_edits,
+        unrouted,
+        protected_changed,
+        placement_legal,
+        repair_failed,
+        routing_seconds,
+        extract_seconds,
         report,
-        issues,
     })
 }
 
@@ -847,6 +944,8 @@ struct Verdict {
     forgiven: usize,
     accepted: Vec<Miss>,
     route: usize,
+    // rerouted nets left without a wire
+    unrouted: usize,
     protected_changed: usize,
 }
 
@@ -855,6 +954,7 @@ impl Verdict {
         self.misses.is_empty()
             && self.electric.is_empty()
             && self.route == 0
+            && self.unrouted == 0
             && self.protected_changed == 0
     }
 
@@ -881,6 +981,9 @@ impl Verdict {
         if self.route > 0 {
             parts.push(format!("{} routing or placement faults", self.route));
         }
+        if self.unrouted > 0 {
+            parts.push(format!("{} rerouted nets left without a wire", self.unrouted));
+        }
         if self.protected_changed > 0 {
             parts.push(format!("{} protected nets changed", self.protected_changed));
         }
@@ -905,7 +1008,7 @@ impl StartRoute {
             changes::write(&path, &ChangeList::new(self.header.clone(), Vec::new()))?;
             let done = eco(settings, &path, &self.dir.join("eco"), true, None)?;
             times.routing += done.routing_seconds();
-            times.extraction += done.number("seconds_extract");
+            times.extraction += done.extract_seconds;
             eprintln!(
                 "reclaim: the start has {} DRC markers",
                 done.issues.violations.len()
@@ -2526,6 +2629,77 @@ struct Backed {
     info: Vec<LineInfo>,
 }
 
+// Nets that an edit line changes, from the line and its estimate, in the
+// design as the list leaves it
+fn line_nets(design: &Design, line: &EditLine, info: Option<&LineInfo>) -> Vec<String> {
+    let mut nets: Vec<String> = match &line.edit {
+        Edit::Swap { .. } => Vec::new(),
+        Edit::Resize { inst, .. } => design
+            .inst(inst)
+            .map(|i| {
+                graph::signal_pins(design, i)
+                    .map(|p| design.nets[design.pin_net[p]].name.clone())
+                    .collect()
+            })
+            .unwrap_or_default(),
+        Edit::RemoveBuffer {
+            kept_net,
+            removed_net,
+            ..
+        } => vec![kept_net.clone(), removed_net.clone()],
+        Edit::InsertBuffer {
+            driving_net,
+            new_net,
+            ..
+        } => vec![driving_net.clone(), new_net.clone()],
+        Edit::Reroute { net } => vec![net.clone()],
+    };
+    nets.extend(info.into_iter().flat_map(|i| i.nets.iter().cloned()));
+    nets.sort();
+    nets.dedup();
+    nets
+}
+
+// A rerouted net that the round left without a wire reverts the structural
+// edit on it as a routing miss. The reroute line of a rebuilt tree stands
+// for its group, which goes back whole.
+fn revert_unrouted(
+    plan: &mut backoff::Plan,
+    design: &Design,
+    list: &ChangeList,
+    info: &[LineInfo],
+    unrouted: &[String],
+) {
+    for (k, line) in list.lines.iter().enumerate() {
+        let structural = match line.edit {
+            Edit::Swap { .. } => false,
+            Edit::Reroute { .. } => line.group != 0,
+            _ => true,
+        };
+        if !structural {
+            continue;
+        }
+        let planned = plan.revert.iter().any(|(j, _)| {
+            *j == k || (line.group != 0 && list.lines[*j].group == line.group)
+        });
+        if planned {
+            continue;
+        }
+        let nets = line_nets(design, line, info.get(k));
+        if let Some(net) = unrouted.iter().find(|net| nets.contains(net)) {
+            plan.revert.push((
+                k,
+                Decline::new(
+                    &backoff::line_object(line),
+                    &backoff::line_option(line),
+                    "backoff_route",
+                )
+                .at("-", format!("net {} left without a wire", net)),
+            ));
+        }
+    }
+}
+
 // Backs off what the reroute broke and checks the result in every scene,
 // with the tool's parasitics on the nets that the back-off changes.
 #[allow(clippy::too_many_arguments)]
@@ -2533,6 +2707,7 @@ fn back_off(
     state: &mut State,
     pool: &mut Pool,
     route: &RouteIssues,
+    unrouted: &[String],
     list: &ChangeList,
     info: &[LineInfo],
     timing: Vec<SceneTiming>,
@@ -2593,7 +2768,10 @@ fn back_off(
             radius,
             accepted,
         };
-        let plan = backoff::plan(&ctx, &current, &current_info, &timing);
+        let mut plan = backoff::plan(&ctx, &current, &current_info, &timing);
+        if attempt == 0 {
+            revert_unrouted(&mut plan, &after, &current, &current_info, unrouted);
+        }
         drop(est);
         if plan.is_empty() {
             break;
@@ -3132,14 +3310,14 @@ fn recover(
             Ok((noise, noise_times)) => {
                 times.routing += (noise_times.routing - round_eco.routing_seconds()).max(0.0);
                 times.extraction +=
-                    (noise_times.extraction - round_eco.number("seconds_extract")).max(0.0);
+                    (noise_times.extraction - round_eco.extract_seconds).max(0.0);
                 Some(noise)
             }
             Err(failure) if beside => return Err(failure),
             Err(_) => None,
         };
         times.routing += round_eco.routing_seconds();
-        times.extraction += round_eco.number("seconds_extract");
+        times.extraction += round_eco.extract_seconds;
         last_round = Some(round_eco.out.clone());
         let mut round_pool = timers_on_eco(settings, &round_eco, &dir)?;
         let timing = read_timings(&mut round_pool, &dir, "eco")?;
@@ -3151,9 +3329,9 @@ fn recover(
             &blame,
         );
         let round_issues = start_route.issues(settings, &round_eco, times)?;
-        verdict.route = new_violations(&round_issues);
+        verdict.route = new_violations(&round_issues) + round_eco.placement_fault();
+        verdict.unrouted = round_eco.unrouted.len();
         verdict.protected_changed = round_eco.protected_changed();
-        verdict.route += round_eco.placement_fault();
         eprintln!(
             "reclaim: round {}: {} lines, {}",
             rounds,
@@ -3176,6 +3354,7 @@ fn recover(
             &mut state,
             &mut round_pool,
             &round_issues,
+            &round_eco.unrouted,
             &list,
             &info,
             timing.clone(),
@@ -3250,6 +3429,7 @@ fn recover(
                 &setup_allowance(&state.floors, noise),
             );
             verdict.route = new_violations(issues) + eco_run.placement_fault();
+            verdict.unrouted = eco_run.unrouted.len();
             verdict.protected_changed = eco_run.protected_changed();
             verdict
         };
@@ -3275,6 +3455,7 @@ fn recover(
             &mut state,
             &mut repair_pool,
             &final_issues,
+            &final_eco.unrouted,
             &delivered,
             &info,
             final_timing.clone(),
@@ -3373,12 +3554,7 @@ fn recover(
                     )?;
                     let t = read_timings(&mut pool, &final_dir, "fallback")?;
                     pool.quit()?;
-                    let report = Eco {
-                        out: out.clone(),
-                        report: HashMap::new(),
-                        issues: RouteIssues::default(),
-                    };
-                    (l, report, t)
+                    (l, read_eco(&out)?, t)
                 }
                 _ => replay_and_time(
                     settings,
@@ -3460,16 +3636,17 @@ fn measure_noise(
     changes::write(&path, list)?;
     let mut done = eco(settings, &path, &dir.join("eco"), true, None)?;
     times.routing += done.routing_seconds();
-    times.extraction += done.number("seconds_extract");
-    if done.number("repair_failed") > 0.0 {
+    times.extraction += done.extract_seconds;
+    if done.repair_failed > 0 {
         eprintln!("reclaim: the no-edit session's repair failed; running the session again");
         let first = dir.join("eco.failed");
         let _ = fs::remove_dir_all(&first);
         fs::rename(dir.join("eco"), &first).map_err(|e| io_error(&first, e))?;
         done = eco(settings, &path, &dir.join("eco"), true, None)?;
         times.routing += done.routing_seconds();
-        times.extraction += done.number("seconds_extract");
+        times.extraction += done.extract_seconds;
     }
+    no_edit_routed(&done)?;
     let mut pool = timers_on_eco(settings, &done, dir)?;
     let after = read_timings(&mut pool, dir, "noise")?;
     pool.quit()?;
@@ -3480,7 +3657,7 @@ fn measure_noise(
     noise.nets = nets;
     write_file(&dir.join("noise.json"), &noise_json(&noise, &done))?;
     write_file(&dir.join("noise_endpoints.tsv"), &noise.endpoints_tsv())?;
-    if done.number("repair_failed") > 0.0 {
+    if done.repair_failed > 0 {
         eprintln!(
             "reclaim: the no-edit session's repair failed again; the noise is measured on a database with {} markers",
             done.issues.violations.len()
@@ -3489,13 +3666,26 @@ fn measure_noise(
     Ok(noise)
 }
 
+// A no-edit reroute that leaves a net open has no noise to measure
+fn no_edit_routed(done: &Eco) -> Result<()> {
+    if done.unrouted.is_empty() {
+        return Ok(());
+    }
+    Err(Failure::session(format!(
+        "the no-edit reroute in {} left {} nets without a wire: {}",
+        done.out.display(),
+        done.unrouted.len(),
+        done.unrouted.join(" ")
+    )))
+}
+
 // noise.json with the markers that the no-edit database kept and whether
 // its repair failed
 fn noise_json(noise: &Noise, done: &Eco) -> String {
     let mut value: serde_json::Value = serde_json::from_str(&noise.to_json()).unwrap_or_default();
     if let Some(object) = value.as_object_mut() {
         object.insert("markers".into(), (done.issues.violations.len() as u64).into());
-        object.insert("repair_failed".into(), (done.number("repair_failed") > 0.0).into());
+        object.insert("repair_failed".into(), (done.repair_failed > 0).into());
     }
     serde_json::to_string_pretty(&value).unwrap_or_default() + "\n"
 }
@@ -3582,7 +3772,7 @@ fn replay_eco(
         Some(protected),
     )?;
     times.routing += done.routing_seconds();
-    times.extraction += done.number("seconds_extract");
+    times.extraction += done.extract_seconds;
     Ok(done)
 }
 
@@ -3791,9 +3981,10 @@ fn replay_into(
     if !no_edits {
         let done = eco(settings, changes_path, output, false, None)?;
         eprintln!(
-            "reclaim: replayed {} lines: {} DRC markers, {} protected nets changed",
+            "reclaim: replayed {} lines: {} DRC markers, {} rerouted nets without a wire, {} protected nets changed",
             list.lines.len(),
             done.issues.violations.len(),
+            done.unrouted.len(),
             done.protected_changed()
         );
         return Ok(Outcome::Passed);
@@ -3802,6 +3993,7 @@ fn replay_into(
     // reroute the list's nets with no edit, then compare every scene's
     // endpoints with the start's
     let done = eco(settings, changes_path, output, true, None)?;
+    no_edit_routed(&done)?;
     let work = output.join("timing");
     let (start, pool) = open_start(settings, &work)?;
     pool.quit()?;
@@ -3852,23 +4044,96 @@ mod tests {
         assert!(access_terms("[ERROR DRT-0053] no pin\n").is_empty());
     }
 
+    // eco.tsv as eco.tcl writes it for a session with one removal, no
+    // marker and no legalization; each change replaces a row's value, adds
+    // the row, or with None leaves it out.
+    fn eco_report(changes: &[(&str, Option<&str>)]) -> String {
+        let rows = [
+            ("mode", "edits"),
+            ("instances_before", "730"),
+            ("cells_before", "412"),
+            ("lines", "1"),
+            ("protected_nets", "6"),
+            ("check_placement", "ok"),
+            ("instances_after", "729"),
+            ("cells_after", "411"),
+            ("access_retries", "0"),
+            ("nets_rerouted_extra", ""),
+            ("nets_rerouted", "1"),
+            ("rerouted_nets", "_164_"),
+            ("nets_ripped", ""),
+            ("nets_held", "6"),
+            ("blocked_pins", ""),
+            ("pin_access_copied", "0"),
+            ("pin_access_cleared", "0"),
+            ("router_violations", "0"),
+            ("nets_unrouted", ""),
+            ("protected_changed", "0"),
+            ("protected_changed_nets", ""),
+            ("markers_before_repair", "0"),
+            ("repair_markers", "0"),
+            ("repair_nets", ""),
+            ("repair_failed", "0"),
+            ("repair_taken", "0"),
+            ("repair_pass_limit", "2"),
+            ("repair_passes", "0"),
+            ("repair_access_retries", "0"),
+            ("route_violations", "0"),
+            ("drc_markers", ""),
+            ("seconds_read", "1.2"),
+            ("seconds_edit", "0.3"),
+            ("seconds_route", "14.0"),
+            ("seconds_write", "0.8"),
+            ("seconds_check", "5.1"),
+            ("seconds_extract", "2.0"),
+        ];
+        let mut text = String::from("key\tvalue\n");
+        for (key, value) in rows {
+            match changes.iter().find(|(k, _)| *k == key) {
+                Some((_, Some(changed))) => text.push_str(&format!("{}\t{}\n", key, changed)),
+                Some((_, None)) => {}
+                None => text.push_str(&format!("{}\t{}\n", key, value)),
+            }
+        }
+        for (key, value) in changes {
+            if let (false, Some(value)) = (rows.iter().any(|(k, _)| k == key), value) {
+                text.push_str(&format!("{}\t{}\n", key, value));
+            }
+        }
+        text
+    }
+
+    // Reads a report from a folder of its own
+    fn read_report(name: &str, text: &str) -> Result<Eco> {
+        let folder = std::env::temp_dir().join(format!("reclaim-flow-{}-{}", name, std::process::id()));
+        fs::create_dir_all(&folder).unwrap();
+        fs::write(folder.join("eco.tsv"), text).unwrap();
+        let done = read_eco(&folder);
+        fs::remove_dir_all(&folder).ok();
+        done
+    }
+
+    fn session_failure(done: Result<Eco>, what: &str) -> Failure {
+        match done {
+            Ok(_) => panic!("read: {}", what),
+            Err(failure) => {
+                assert_eq!(failure.code, crate::EXIT_SESSION, "{}: {}", what, failure.message);
+                failure
+            }
+        }
+    }
+
     #[test]
     fn drc_markers_must_agree_with_their_count() {
-        let folder = std::env::temp_dir().join(format!("reclaim-flow-eco-{}", std::process::id()));
-        fs::create_dir_all(&folder).unwrap();
-        let read = |rows: &str| {
-            fs::write(
-                folder.join("eco.tsv"),
-                format!("key\tvalue\nprotected_changed\t0\n{}", rows),
-            )
-            .unwrap();
-            read_eco(&folder)
-        };
+        let read = |rows: &[(&str, Option<&str>)]| read_report("markers", &eco_report(rows));
 
-        let done = read(
-            "route_violations\t2\n\
-             drc_markers\t{Short M2 1500 2000 2500 3000 {net:net773 net:net819}} {EOL M3 0 0 100 100 {}}\n",
-        )
+        let done = read(&[
+            ("route_violations", Some("2")),
+            (
+                "drc_markers",
+                Some("{Short M2 1500 2000 2500 3000 {net:net773 net:net819}} {EOL M3 0 0 100 100 {}}"),
+            ),
+        ])
         .unwrap();
         let centres: Vec<(i64, i64)> = done.issues.violations.iter().map(Marker::centre).collect();
         assert_eq!(centres, vec![(2000, 2500), (50, 50)]);
@@ -3876,35 +4141,250 @@ mod tests {
             done.issues.violations[0].sources,
             vec!["net:net773", "net:net819"]
         );
-        assert!(read("route_violations\t0\n")
-            .unwrap()
-            .issues
-            .violations
-            .is_empty());
-        assert!(read("route_violations\t0\ndrc_markers\t\n")
-            .unwrap()
-            .issues
-            .violations
-            .is_empty());
+        assert!(read(&[]).unwrap().issues.violations.is_empty());
 
         // a missing, unread or miscounted list fails the session
         for rows in [
-            "route_violations\t1\n",
-            "route_violations\t2\ndrc_markers\t{Short M2 0 0 1 1 {net:a}}\n",
-            "route_violations\t0\ndrc_markers\t{Short M2 0 0 1 1 {net:a}}\n",
-            "route_violations\t1\ndrc_markers\t{Short M2 0 0 1 {net:a}}\n",
-            "route_violations\t1\ndrc_markers\t{Short M2 0 0 1 1 {net:a}\n",
-            "route_violations\tmany\n",
-            "drc_markers\t\n",
+            vec![("route_violations", Some("1"))],
+            vec![("route_violations", Some("1")), ("drc_markers", None)],
+            vec![("drc_markers", None)],
+            vec![("route_violations", Some("2")), ("drc_markers", Some("{Short M2 0 0 1 1 {net:a}}"))],
+            vec![("drc_markers", Some("{Short M2 0 0 1 1 {net:a}}"))],
+            vec![("route_violations", Some("1")), ("drc_markers", Some("{Short M2 0 0 1 {net:a}}"))],
+            vec![("route_violations", Some("1")), ("drc_markers", Some("{Short M2 0 0 1 1 {net:a}"))],
+            vec![("route_violations", Some("many"))],
+            vec![("route_violations", None)],
         ] {
-            match read(rows) {
-                Ok(_) => panic!("read: {:?}", rows),
-                Err(failure) => {
-                    assert_eq!(failure.code, crate::EXIT_SESSION, "{}", failure.message)
-                }
-            }
+            session_failure(read(&rows), &format!("{:?}", rows));
         }
-        fs::remove_dir_all(&folder).ok();
+    }
+
+    #[test]
+    fn every_row_written_by_each_session_is_required() {
+        let done = read_report("full", &eco_report(&[])).unwrap();
+        assert_eq!(done.protected_changed(), 0);
+        assert_eq!(done.placement_fault(), 0);
+        assert!(done.unrouted.is_empty() && !done.no_edits);
+        assert_eq!(done.repair_failed, 0);
+        assert!((done.routing_seconds() - 21.4).abs() < 1e-9);
+        assert!((done.extract_seconds - 2.0).abs() < 1e-9);
+
+        let full = eco_report(&[]);
+        for line in full.lines().skip(1) {
+            let key = line.split('\t').next().unwrap();
+            let failure = session_failure(read_report("row", &eco_report(&[(key, None)])), key);
+            assert!(
+                failure.message.contains("eco.tsv") && failure.message.contains(key),
+                "{}: {}",
+                key,
+                failure.message
+            );
+        }
+
+        // counts, times, the mode and the placement check must parse
+        for (key, value) in [
+            ("lines", ""),
+            ("repair_failed", "no"),
+            ("repair_taken", "-1"),
+            ("nets_held", "2.5"),
+            ("seconds_route", ""),
+            ("seconds_check", "fast"),
+            ("seconds_extract", "-1"),
+            ("mode", "edit"),
+            ("check_placement", ""),
+            ("nets_unrouted", "{open"),
+            ("blocked_pins", "{u1/A}"),
+        ] {
+            let failure = session_failure(read_report("value", &eco_report(&[(key, Some(value))])), key);
+            assert!(failure.message.contains(key), "{}: {}", key, failure.message);
+        }
+
+        // a header or row that does not parse
+        for text in [
+            full.replacen("key\tvalue\n", "", 1),
+            full.replacen("lines\t1\n", "lines 1\n", 1),
+            format!("{}lines\t1\n", full),
+            format!("{}\n", full),
+        ] {
+            session_failure(read_report("rows", &text), &text);
+        }
+
+        // rows written only where their step ran
+        let done = read_report(
+            "sometimes",
+            &eco_report(&[
+                ("fillers_cleared", Some("14")),
+                ("cells_moved", Some("1")),
+                ("cells_off_held", Some("0")),
+                ("cells_on_held", Some("")),
+                ("repair_markers_after", Some("0")),
+                ("seconds_legalize", Some("0.5")),
+                ("seconds_repair", Some("3.0")),
+            ]),
+        )
+        .unwrap();
+        assert!((done.routing_seconds() - 24.9).abs() < 1e-9);
+        for (key, value) in [
+            ("cells_moved", "one"),
+            ("cells_on_held", "{u1"),
+            ("repair_markers_after", ""),
+            ("seconds_legalize", "x"),
+            ("seconds_repair", ""),
+        ] {
+            session_failure(read_report("sometimes", &eco_report(&[(key, Some(value))])), key);
+        }
+    }
+
+    #[test]
+    fn protected_changed_must_be_a_count() {
+        for value in ["", "two", "1.5"] {
+            let failure = session_failure(
+                read_report("protected", &eco_report(&[("protected_changed", Some(value))])),
+                value,
+            );
+            assert!(failure.message.contains("protected_changed"), "{}", failure.message);
+        }
+        session_failure(
+            read_report("protected", &eco_report(&[("protected_changed", None)])),
+            "no protected_changed",
+        );
+
+        // the count agrees with the names
+        let done = read_report(
+            "protected",
+            &eco_report(&[
+                ("protected_changed", Some("2")),
+                ("protected_changed_nets", Some("clknet_0_clk {ram0.d\\[3\\]}")),
+            ]),
+        )
+        .unwrap();
+        assert_eq!(done.protected_changed(), 2);
+        session_failure(
+            read_report("protected", &eco_report(&[("protected_changed", Some("1"))])),
+            "a count without its net",
+        );
+    }
+
+    #[test]
+    fn placement_check_must_be_reported() {
+        session_failure(
+            read_report("placement", &eco_report(&[("check_placement", None)])),
+            "no check_placement",
+        );
+        session_failure(
+            read_report("placement", &eco_report(&[("check_placement", Some("maybe"))])),
+            "check_placement maybe",
+        );
+        let done = read_report(
+            "placement",
+            &eco_report(&[("check_placement", Some("fail: [ERROR DPL-0036] Detailed placement failed."))]),
+        )
+        .unwrap();
+        assert_eq!(done.placement_fault(), 1);
+    }
+
+    #[test]
+    fn unrouted_nets_fail_routing_and_revert_their_edit() {
+        use crate::estimate::testlib;
+
+        let done = read_report("open", &eco_report(&[("nets_unrouted", Some("n3 {dpath.a\\[3\\]}"))])).unwrap();
+        assert_eq!(done.unrouted, vec!["n3", "dpath.a\\[3\\]"]);
+
+        let verdict = Verdict {
+            unrouted: done.unrouted.len(),
+            ..Default::default()
+        };
+        assert!(!verdict.passes());
+        assert!(verdict.text().contains("2 rerouted nets left without a wire"), "{}", verdict.text());
+
+        // r0 -n0- u0 -n1- u1 -n2- u2 -n3- r1
+        let design = testlib::chain(&["BUFx4_SL", "BUFx4_SL", "BUFx4_SL"]);
+        let line = |edit: Edit, group: u32| EditLine { group, edit };
+        let list = ChangeList::new(
+            Header {
+                start: "0".repeat(64),
+                settings: "0".repeat(64),
+                dbu: 1000,
+            },
+            vec![
+                line(
+                    Edit::Swap {
+                        inst: "u0".into(),
+                        old: "BUFx4_SL".into(),
+                        new: "BUFx4_L".into(),
+                    },
+                    0,
+                ),
+                line(
+                    Edit::RemoveBuffer {
+                        inst: "u1".into(),
+                        master: "BUFx4_SL".into(),
+                        kept_net: "n1".into(),
+                        removed_net: "n2".into(),
+                    },
+                    0,
+                ),
+                line(
+                    Edit::Resize {
+                        inst: "u2".into(),
+                        old: "BUFx4_SL".into(),
+                        new: "BUFx2_SL".into(),
+                        x: 3000,
+                        y: 0,
+                        orient: "R0".into(),
+                    },
+                    0,
+                ),
+            ],
+        );
+        let info = vec![LineInfo::default(); 3];
+        let reverted = |unrouted: &[&str], plan: backoff::Plan| {
+            let mut plan = plan;
+            let names: Vec<String> = unrouted.iter().map(|n| n.to_string()).collect();
+            revert_unrouted(&mut plan, &design, &list, &info, &names);
+            plan.revert
+                .iter()
+                .map(|(k, decline)| (*k, decline.reason, decline.detail.clone()))
+                .collect::<Vec<_>>()
+        };
+
+        // the structural edit on the open net, and no swap on it
+        assert_eq!(
+            reverted(&["n3"], Default::default()),
+            vec![(2, "backoff_route", "net n3 left without a wire".to_string())]
+        );
+        assert_eq!(
+            reverted(&["n1"], Default::default()),
+            vec![(1, "backoff_route", "net n1 left without a wire".to_string())]
+        );
+        assert!(reverted(&["n0"], Default::default()).is_empty());
+        assert!(reverted(&[], Default::default()).is_empty());
+
+        // an edit already planned is not reverted twice
+        let planned = backoff::Plan {
+            revert: vec![(2, Decline::new("u2", "resize BUFx2_SL", "backoff_setup"))],
+            ..Default::default()
+        };
+        assert_eq!(reverted(&["n3"], planned).len(), 1);
+
+        // the estimate's nets count as the line's own
+        let mut wide = info.clone();
+        wide[1].nets = vec!["n7".into()];
+        let mut plan = backoff::Plan::default();
+        revert_unrouted(&mut plan, &design, &list, &wide, &["n7".to_string()]);
+        assert_eq!(plan.revert.iter().map(|(k, _)| *k).collect::<Vec<_>>(), vec![1]);
+
+        // a tree's reroute line takes its group back once, a lone one nothing
+        let mut tree = list.clone();
+        tree.lines[1].group = 4;
+        tree.lines.push(line(Edit::Reroute { net: "n9".into() }, 4));
+        tree.lines.push(line(Edit::Reroute { net: "n9".into() }, 4));
+        tree.lines.push(line(Edit::Reroute { net: "n8".into() }, 0));
+        let tree_info = vec![LineInfo::default(); tree.lines.len()];
+        let mut plan = backoff::Plan::default();
+        let open = ["n9".to_string(), "n8".to_string()];
+        revert_unrouted(&mut plan, &design, &tree, &tree_info, &open);
+        assert_eq!(plan.revert.iter().map(|(k, _)| *k).collect::<Vec<_>>(), vec![3]);
     }
 
     #[test]
@@ -3922,7 +4402,7 @@ mod tests {
                 .iter()
                 .map(|(k, v)| (k.to_string(), v.to_string()))
                 .collect(),
-            issues: RouteIssues::default(),
+            ..Default::default()
         };
         let done = row(&[
             ("rerouted_nets", r"net133 {dpath.a\[3\]}"),

@@ -414,12 +414,21 @@ proc eco {} {
     }
   }
   set report ""
+  set listed {}
+  set dbu 1000
+  foreach line [split [read_file [file join $::design dump header.tsv]] "\n"] {
+    lassign [split $line "\t"] key value
+    if {$key eq "dbu"} {
+      set dbu $value
+    }
+  }
   foreach marker $markers {
     lassign $marker x y
+    set box [list [expr {$x - 0.05}] [expr {$y - 0.05}] [expr {$x + 0.05}] [expr {$y + 0.05}]]
     append report "violation type: Short\n"
     append report "    srcs: net:stand_in\n"
-    append report [format "    bbox = ( %.3f, %.3f ) - ( %.3f, %.3f ) on Layer M2\n" \
-      [expr {$x - 0.05}] [expr {$y - 0.05}] [expr {$x + 0.05}] [expr {$y + 0.05}]]
+    append report [format "    bbox = ( %.3f, %.3f ) - ( %.3f, %.3f ) on Layer M2\n" {*}$box]
+    lappend listed [list Short M2 {*}[lmap value $box {expr {round($value * $dbu)}}] {net:stand_in}]
   }
   write_file [file join $out drc.rpt] $report
 
@@ -435,12 +444,37 @@ proc eco {} {
   }
   write_file [file join $out design.def] ""
   write_file [file join $out design.v] ""
+  # the rows that eco.tcl writes in every session
+  set before [expr {[llength [split [string trim [read_file [file join $::design dump instances.tsv]]] "\n"]] - 1}]
+  set after $before
+  if {!$no_edits} {
+    foreach fields $lines {
+      switch -- [lindex $fields 0] {
+        remove_buffer { incr after -1 }
+        insert_buffer { incr after }
+      }
+    }
+  }
+  set pass_limit 2
+  if {[info exists ::env(RECLAIM_REPAIR_PASSES)]} {
+    set pass_limit $::env(RECLAIM_REPAIR_PASSES)
+  }
   set rows [list \
-    [list mode $mode] [list lines [llength $lines]] [list check_placement ok] \
-    [list nets_rerouted [llength $nets]] [list rerouted_nets $nets] [list nets_held 0] \
-    [list access_retries $attempt] [list nets_rerouted_extra [access_nets $access_pins]] [list nets_ripped {}] \
-    [list route_violations [llength $markers]] [list nets_unrouted {}] \
-    [list protected_nets 0] [list protected_changed 0] [list protected_changed_nets {}]]
+    [list mode $mode] [list instances_before $before] [list cells_before $before] \
+    [list lines [llength $lines]] [list protected_nets 0] [list check_placement ok] \
+    [list instances_after $after] [list cells_after $after] \
+    [list access_retries $attempt] [list nets_rerouted_extra [access_nets $access_pins]] \
+    [list nets_rerouted [llength $nets]] [list rerouted_nets $nets] [list nets_ripped {}] \
+    [list nets_held 0] [list blocked_pins {}] [list pin_access_copied 0] [list pin_access_cleared 0] \
+    [list router_violations [llength $markers]] [list nets_unrouted {}] \
+    [list protected_changed 0] [list protected_changed_nets {}] \
+    [list markers_before_repair [llength $markers]] [list repair_markers 0] [list repair_nets {}] \
+    [list repair_failed 0] [list repair_taken 0] [list repair_pass_limit $pass_limit] \
+    [list repair_passes 0] [list repair_access_retries 0] \
+    [list route_violations [llength $markers]] [list drc_markers $listed]]
+  foreach phase {read edit route write check extract} {
+    lappend rows [list seconds_$phase 0.1]
+  }
   set text "key\tvalue\n"
   foreach row $rows {
     append text "[lindex $row 0]\t[lindex $row 1]\n"

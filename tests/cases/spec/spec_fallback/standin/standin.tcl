@@ -133,6 +133,7 @@ proc holds {when} {
 
 # effect  SESSION WHEN SCENE PIN FIELD DELTA
 # drc     SESSION WHEN X Y            (marker centre in um)
+# open    SESSION WHEN NET ...        (each NET rerouted and left without a wire)
 # SESSION is a glob on start, round_N, final, noise, repair, repair_noise,
 # fallback
 proc rules {} {
@@ -375,10 +376,20 @@ proc eco {} {
   }
 
   set markers {}
+  set unrouted {}
   foreach rule [rules] {
-    lassign $rule kind rule_session when x y
-    if {$kind eq "drc" && [string match $rule_session $session] && [holds $when]} {
-      lappend markers [list $x $y]
+    set names [lassign $rule kind rule_session when]
+    if {![string match $rule_session $session] || ![holds $when]} {
+      continue
+    }
+    switch -- $kind {
+      drc  { lappend markers $names }
+      open { lappend unrouted {*}$names }
+    }
+  }
+  foreach name $unrouted {
+    if {$name ni $nets} {
+      lappend nets $name
     }
   }
   set report ""
@@ -408,13 +419,38 @@ proc eco {} {
   }
   write_file [file join $out design.def] ""
   write_file [file join $out design.v] ""
+  # the rows that eco.tcl writes in every session
   set mode [expr {$no_edits ? "no_edits" : "edits"}]
+  set before [expr {[llength [split [string trim [read_file [file join $::design dump instances.tsv]]] "\n"]] - 1}]
+  set after $before
+  if {!$no_edits} {
+    foreach fields $lines {
+      switch -- [lindex $fields 0] {
+        remove_buffer { incr after -1 }
+        insert_buffer { incr after }
+      }
+    }
+  }
+  set pass_limit 2
+  if {[info exists ::env(RECLAIM_REPAIR_PASSES)]} {
+    set pass_limit $::env(RECLAIM_REPAIR_PASSES)
+  }
   set rows [list \
-    [list mode $mode] [list lines [llength $lines]] [list check_placement ok] \
-    [list nets_rerouted [llength $nets]] [list rerouted_nets $nets] [list nets_held 0] \
-    [list access_retries 0] [list nets_rerouted_extra {}] [list nets_ripped {}] \
-    [list route_violations [llength $markers]] [list drc_markers $listed] [list nets_unrouted {}] \
-    [list protected_nets 0] [list protected_changed 0] [list protected_changed_nets {}]]
+    [list mode $mode] [list instances_before $before] [list cells_before $before] \
+    [list lines [llength $lines]] [list protected_nets 0] [list check_placement ok] \
+    [list instances_after $after] [list cells_after $after] \
+    [list access_retries 0] [list nets_rerouted_extra {}] \
+    [list nets_rerouted [llength $nets]] [list rerouted_nets $nets] [list nets_ripped {}] \
+    [list nets_held 0] [list blocked_pins {}] [list pin_access_copied 0] [list pin_access_cleared 0] \
+    [list router_violations [llength $markers]] [list nets_unrouted $unrouted] \
+    [list protected_changed 0] [list protected_changed_nets {}] \
+    [list markers_before_repair [llength $markers]] [list repair_markers 0] [list repair_nets {}] \
+    [list repair_failed 0] [list repair_taken 0] [list repair_pass_limit $pass_limit] \
+    [list repair_passes 0] [list repair_access_retries 0] \
+    [list route_violations [llength $markers]] [list drc_markers $listed]]
+  foreach phase {read edit route write check extract} {
+    lappend rows [list seconds_$phase 0.1]
+  }
   set text "key\tvalue\n"
   foreach row $rows {
     append text "[lindex $row 0]\t[lindex $row 1]\n"
