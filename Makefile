@@ -76,6 +76,24 @@ check-frozen-entropy:
 	scripts/frozen.sh check entropy
 
 # ============================================================================
+# Four-stage image pipeline: stock flow and sign-off
+# ============================================================================
+
+.PHONY: start-imgpipe4 signoff-start-imgpipe4 freeze-imgpipe4 check-frozen-imgpipe4
+
+start-imgpipe4:
+	scripts/block_start.sh flow/imgpipe4/config.mk designs/imgpipe4.json
+
+signoff-start-imgpipe4: start-imgpipe4
+	signoff run signoff/imgpipe4.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/imgpipe4-start
+
+freeze-imgpipe4:
+	scripts/frozen.sh write imgpipe4
+
+check-frozen-imgpipe4:
+	scripts/frozen.sh check imgpipe4
+
+# ============================================================================
 # Image pipeline: reclaim at full size
 # ============================================================================
 
@@ -259,6 +277,7 @@ ci-frozen:
 	status=0; \
 	scripts/frozen.sh check || status=1; \
 	scripts/frozen.sh check entropy || status=1; \
+	scripts/frozen.sh check imgpipe4 || status=1; \
 	exit $$status
 
 # Unit and specification tests of the crate, OpenROAD ones included

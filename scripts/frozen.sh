@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-usage="usage: frozen.sh write|check [imgpipe|entropy]"
+usage="usage: frozen.sh write|check [imgpipe|imgpipe4|entropy]"
 action=${1:-check}
 block=${2:-imgpipe}
 case $block in
@@ -15,6 +15,12 @@ case $block in
     manifest=${IMGPIPE_MANIFEST:-flow/imgpipe/frozen.sha256}
     designs="designs/imgpipe.json designs/imgpipe_ci.json"
     builders="scripts/start.sh scripts/stage_hash.py"
+    ;;
+  imgpipe4)
+    manifest=${IMGPIPE4_MANIFEST:-flow/imgpipe4/frozen.sha256}
+    designs="designs/imgpipe4.json"
+    builders="scripts/block_start.sh scripts/stage_hash.py"
+    folders="flow/imgpipe4 flow/imgpipe"
     ;;
   entropy)
     manifest=${ENTROPY_MANIFEST:-flow/entropy/frozen.sha256}
@@ -27,12 +33,18 @@ case $block in
     ;;
 esac
 
+# The four-stage block's config includes the image pipeline's, whose hooks
+# and SDC it uses.
+folders=${folders:-flow/$block}
+
 listing() {
-  local files
+  local files folder
   # shellcheck disable=SC2086
   files=$( { jq -r '.files[]' $designs
              echo $designs
-             ls flow/$block/*.sdc flow/$block/*.mk flow/$block/*.tcl
+             for folder in $folders; do
+               find "$folder" -maxdepth 1 \( -name '*.sdc' -o -name '*.mk' -o -name '*.tcl' \)
+             done
              echo $builders; } | tr ' ' '\n' | sort -u)
   # shellcheck disable=SC2086
   sha256sum $files
