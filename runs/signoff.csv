@@ -55,16 +55,16 @@ imgpipe4-start,setup_slack_ns,0.046304
 imgpipe4-start,synth_cells,85415
 imgpipe4-start,wire_length_um,280396
 imgpipe_ci-start,bench_cycles,1300
-imgpipe_ci-start,cell_area_um2,1190.17
-imgpipe_ci-start,core_area_um2,2735.21
-imgpipe_ci-start,die_area_um2,3205.97
+imgpipe_ci-start,cell_area_um2,1201.17
+imgpipe_ci-start,core_area_um2,2764.37
+imgpipe_ci-start,die_area_um2,3237.46
 imgpipe_ci-start,excepted_endpoints,556
 imgpipe_ci-start,exceptions,14
-imgpipe_ci-start,hold_slack_ns,0.008934
+imgpipe_ci-start,hold_slack_ns,0.008555
 imgpipe_ci-start,max_delays_ns,3.4
 imgpipe_ci-start,period_ns,2.4
-imgpipe_ci-start,power_mw,11.0885
-imgpipe_ci-start,setup_slack_ns,0.062464
-imgpipe_ci-start,synth_cells,8911
+imgpipe_ci-start,power_mw,11.1503
+imgpipe_ci-start,setup_slack_ns,0.112231
+imgpipe_ci-start,synth_cells,9088
 imgpipe_ci-start,timed_endpoints,3182
-imgpipe_ci-start,wire_length_um,23833.7
+imgpipe_ci-start,wire_length_um,23840.9
