@@ -99,10 +99,10 @@ no ``guard.endpoint_noise``, so every endpoint has the common guards of
 12 ps for setup and 5 ps for hold.
 
 The figures of the end-to-end run vary by commit, with the passes and with
-the ECO routes. Those of six clean clones are listed in the table below,
+the ECO routes. Those of seven clean clones are listed in the table below,
 by the tool's summary, with a dash where the record gives no figure. The
-start held 28,862.4 nW at TT wherever the record gives it, and the start
-rebuilt for e8a5a9d 29,878.2 nW.
+start held 28,862.4 nW at TT wherever the record gives it, the start
+rebuilt for e8a5a9d 29,878.2 nW and that of 7933692 32,455.2 nW.
 
 =======  ==========  ================  =========  =============  ==================================
 Commit   Lines kept  TT leakage after  Reduction  Noise, setup   Record
@@ -114,6 +114,7 @@ d0846f8  1,267       14,472.2          49.9%      -              ``runs/2026-12-
 c8e7551  1,268       14,473.6          49.9%      -              ``runs/2026-12-24-ci-c8e7551.md``
 3be1843  -           -                 51.1%      -              ``runs/2026-12-24-ci-3be1843.md``
 e8a5a9d  1,237       15,647.2          47.6%      4.573, 3.415   ``runs/2026-12-25-ci-e8a5a9d.md``
+7933692  1,007       21,070.8          35.1%      4.743, 2.788   ``runs/2026-12-25-ci-7933692.md``
 =======  ==========  ================  =========  =============  ==================================
 
 Every one of these runs passed with exit code 0, and signoff found a new
