@@ -399,11 +399,11 @@ Quantity                   Full                   Reduced
 SRAMs                      12, two rows of six    2, one row of two
 Width of an SRAM row       104.16 um              34.72 um
 Blocked area               5,646 um2              1,000 um2
-Cell area (synthesis)      6,875 um2              1,138 um2
-Core                       127.39 x 127.44 um     50.98 x 54.00 um
-Die                        131.71 x 131.76 um     55.30 x 58.32 um
-Core area outside SRAMs    10,588 um2             1,753 um2
-Utilization                64.9%                  64.9%
+Cell area (synthesis)      6,851 um2              1,145 um2
+Core                       127.28 x 127.44 um     51.19 x 54.00 um
+Die                        131.60 x 131.76 um     55.51 x 58.32 um
+Core area outside SRAMs    10,574 um2             1,765 um2
+Utilization                64.8%                  64.9%
 =========================  =====================  ====================
 
 The reduced core is set by the height of its SRAM row and 10 um of rows below

@@ -53,7 +53,7 @@ Cycles through the stages      37                       49
 Output FIFO round trip         about 39 ns, 17 words    about 49 ns, 21 words
 Cells (buffers, ties aside)    48,373                   80,747
 Registers                      7,054                    8,807
-Cell area at synthesis         6,875 um2                10,377 um2
+Cell area at synthesis         6,851 um2                10,350 um2
 =============================  =======================  =======================
 
 A word spends 12 processing cycles in each stage and one to enter, so the
@@ -164,24 +164,24 @@ with ``n = 8``, ``w = 8.36 um``, ``H = 42.00 um`` and ``h = 2 um``:
 
    row width = 8 x 8.36 + 4 x 18                      = 138.88 um
    A_row     = (8 x 8.36 + 9 x 2) x (42 + 2)          = 3,734.7 um2
-   A_core    = 10,377.2 / 0.65 + 2 x 3,734.7          = 23,434 um2
+   A_core    = 10,350.1 / 0.65 + 2 x 3,734.7          = 23,393 um2
 
-The square core of 153.08 um is rounded to whole sites and rows. The
+The square core of 152.95 um is rounded to whole sites and rows. The
 results are given in the table below.
 
 =========================  ====================
 Quantity                   imgpipe4
 =========================  ====================
 Blocked area               7,469 um2
-Cell area (synthesis)      10,377 um2
-Core                       153.09 x 153.09 um
-Die                        157.41 x 157.41 um
-Core area outside SRAMs    15,967 um2
-Utilization                65.0%
+Cell area (synthesis)      10,350 um2
+Core                       152.98 x 153.09 um
+Die                        157.30 x 157.41 um
+Core area outside SRAMs    15,951 um2
+Utilization                64.9%
 =========================  ====================
 
-The SRAM row fits the core with 13.7 um to spare at the right-hand end,
-where the back of the last SRAM faces 11.7 um of rows beyond its halo. Between
+The SRAM row fits the core with 14.1 um to spare at the right-hand end,
+where the back of the last SRAM faces 12.1 um of rows beyond its halo. Between
 the two SRAM rows lie 64.6 um of full-width rows.
 
 5 Settings

@@ -28,19 +28,19 @@ imgpipe-reclaim,synth_cells,51494
 imgpipe-reclaim,timed_endpoints,17664
 imgpipe-reclaim,wire_length_um,189331
 imgpipe-start,bench_cycles,2541
-imgpipe-start,cell_area_um2,7468.26
-imgpipe-start,core_area_um2,16234.1
-imgpipe-start,die_area_um2,17353.6
+imgpipe-start,cell_area_um2,7473.07
+imgpipe-start,core_area_um2,16220.3
+imgpipe-start,die_area_um2,17339.4
 imgpipe-start,excepted_endpoints,2210
 imgpipe-start,exceptions,14
-imgpipe-start,hold_slack_ns,0.005526
+imgpipe-start,hold_slack_ns,0.007773
 imgpipe-start,max_delays_ns,3.4
 imgpipe-start,period_ns,2.4
-imgpipe-start,power_mw,68.3397
-imgpipe-start,setup_slack_ns,0.039036
-imgpipe-start,synth_cells,51692
+imgpipe-start,power_mw,68.2606
+imgpipe-start,setup_slack_ns,0.085741
+imgpipe-start,synth_cells,51376
 imgpipe-start,timed_endpoints,17664
-imgpipe-start,wire_length_um,189526
+imgpipe-start,wire_length_um,191035
 imgpipe4-start,bench_cycles,3021
 imgpipe4-start,cell_area_um2,10649
 imgpipe4-start,core_area_um2,23436.5
