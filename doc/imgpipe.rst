@@ -335,7 +335,7 @@ REG_EVERY    2         2        adder tree levels between pipeline registers
 IN_ADDR_W    3         3        log2 of the input FIFO depth (at least 2)
 OUT_ADDR_W   5         3        log2 of the output FIFO depth (at least 2)
 SRAMs        12        2        ``fakeram7_256x32`` instances
-Cells        48,373    8,582    standard cells after synthesis, buffers and ties aside
+Cells        48,055    8,667    standard cells after synthesis, buffers and ties aside
 ===========  ========  =======  ===============================================================
 
 9 Floorplan

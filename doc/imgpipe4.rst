@@ -51,7 +51,7 @@ Coefficient addresses          0x20 to 0x78             0x20 to 0x98
 Coefficient read               75-way priority chain    100-way mux tree
 Cycles through the stages      37                       49
 Output FIFO round trip         about 39 ns, 17 words    about 49 ns, 21 words
-Cells (buffers, ties aside)    48,373                   80,747
+Cells (buffers, ties aside)    48,055                   80,451
 Registers                      7,054                    8,807
 Cell area at synthesis         6,851 um2                10,350 um2
 =============================  =======================  =======================
@@ -79,7 +79,7 @@ default (section 5). The synthesis runs of the choice, each timed on its
 floorplan database at the slow corner with ideal clocks and no wires, are
 given in the table below. They were made before the first block's present
 resets (*imgpipe: image pipeline block*, section 6), and the adopted settings
-now give the 80,747 cells of section 2.
+now give the 80,451 cells of section 2.
 
 ===============================================  =======  ==========  ===============
 Synthesis                                        Cells    Area (um2)  proc_clk slack
@@ -95,7 +95,7 @@ The adder cells map half adders to a cell of the dont_use list and miss the
 period, and the other two grow the block. ORFS's wrapped operators, the only
 setting that moved the multipliers toward area mapping (69,199 cells), keep
 140 adder modules as hierarchy that every later stage must then take, and
-were not adopted. The 80,747 cells of the present synthesis are 1.35 times
+were not adopted. The 80,451 cells of the present synthesis are 1.34 times
 the plan, because the multipliers keep their speed mapping.
 
 3 Register read
@@ -237,9 +237,11 @@ judged by signoff like any other.
 6 Expected timing
 =================
 
-The processing clock stays at 800 ps, and slow-corner worst setup slack is
-expected within 5 to 10% of the period (40 to 80 ps), near the 49.9 ps of the
-first block's start. Most paths on the processing clock lie inside a stage
+The processing clock stays at 800 ps. The requirements' window for
+slow-corner worst setup slack is 5 to 10% of the period (40 to 80 ps). With
+the setup repair after power recovery that both blocks share, the routed
+start ends at 92.2 ps and the first block's at 85.7 ps, both above the
+window. Most paths on the processing clock lie inside a stage
 (shadow kernel registers into the multipliers, the SRAM capture and the adder
 tree), and the fourth stage repeats that logic under the same setup margin
 and power recovery. The paths that span the block (the input FIFO's read

@@ -42,18 +42,19 @@ imgpipe-start,synth_cells,51376
 imgpipe-start,timed_endpoints,17664
 imgpipe-start,wire_length_um,191035
 imgpipe4-start,bench_cycles,3021
-imgpipe4-start,cell_area_um2,10649
-imgpipe4-start,core_area_um2,23436.5
-imgpipe4-start,die_area_um2,24777.9
+imgpipe4-start,cell_area_um2,10614.4
+imgpipe4-start,core_area_um2,23420
+imgpipe4-start,die_area_um2,24760.9
 imgpipe4-start,excepted_endpoints,2812
 imgpipe4-start,exceptions,14
-imgpipe4-start,hold_slack_ns,0.003028
+imgpipe4-start,hold_slack_ns,-0.000423
 imgpipe4-start,max_delays_ns,3.4
 imgpipe4-start,period_ns,2.4
-imgpipe4-start,power_mw,88.5815
-imgpipe4-start,setup_slack_ns,0.046304
-imgpipe4-start,synth_cells,85415
-imgpipe4-start,wire_length_um,280396
+imgpipe4-start,power_mw,89.2204
+imgpipe4-start,setup_slack_ns,0.092223
+imgpipe4-start,synth_cells,85142
+imgpipe4-start,timed_endpoints,22168
+imgpipe4-start,wire_length_um,280436
 imgpipe_ci-start,bench_cycles,1300
 imgpipe_ci-start,cell_area_um2,1201.17
 imgpipe_ci-start,core_area_um2,2764.37

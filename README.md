@@ -28,16 +28,20 @@ its commit and start. reclaim is judged on what signoff finds in a fresh
 process. This revision's figures were made between commits 354e64d and
 the commit that added this text.
 
-The image pipeline's RTL (the SHORT status rule, and a pixel reset that
-reaches each clock domain only as a synchronous clear) and both test blocks'
-fanout limit changed after the release run, and every start was built
-again from them by the stock flow, from the inputs of the frozen manifests
-of commit 52ae187 (`runs/2026-12-25-starts-rebuild.md`). reclaim has not run
-on the new starts yet. Every full-size reclaim figure below, of the release
+The image pipeline's RTL (the SHORT status rule, a pixel reset that
+reaches each clock domain only as a synchronous clear, and stream ports
+that close at once when `pix_rst_n` falls), its flow (a second setup
+repair after the stock power recovery) and both test blocks' fanout limit
+changed after the release run. The three image pipeline starts were built
+again by the stock flow from the inputs of the frozen manifests of commit
+ae981c3, which are those of 404b0d1 (`runs/2026-12-25-ports-rebuild.md`),
+and the entropy coder's from those of 52ae187
+(`runs/2026-12-25-starts-rebuild.md`). reclaim has not run on the new
+full-size start yet. Every full-size reclaim figure below, of the release
 run and of the earlier runs, comes from the earlier image pipeline start,
 built from the frozen inputs of commit 410c405 (the release run's build at
-5c445dd), and every reduced-block figure from the CI records named with it
-but that of e8a5a9d, which ran on the new reduced start.
+5c445dd). Every reduced-block figure comes from the CI records named with
+it, and each of those records names the start it ran on.
 
 The release run of `make results` at commit 5c445dd, from a clean clone
 with an empty build folder, has made its start and reclaim parts
@@ -68,13 +72,13 @@ The state of each part is given in the table below.
 | Hold cells, hold pads, one cell options queue with a resize floor | built, tested |
 | Setup pads (endpoints near their bar floor raised by faster swaps) | built, tested (`tool/tests/spec_setup_pad.rs`); at full size 26 endpoint and scene pairs reached their 2.5 ps pad with 9 swaps adding 11.4 nW (`runs/2026-12-24-full-eleventh-run.md`) |
 | Verification batches with annotated touched nets | built, tested. The revert loop times touched pins only, doubles its reverts for a repeated miss and blames registers on shared clock nets. The eleventh run's passes took 21.5 minutes (1,292 s) and kept 9,971 lines (`runs/2026-12-24-full-eleventh-run.md`) |
-| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built, exercised on gcd, the reduced image pipeline and at full size. Held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`), and the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
+| ECO rounds with held protected wires, DRC check after the route, back-off by kind | built, exercised on gcd, the reduced image pipeline and at full size. A routed list's DRC marker is compared with the start's own check by type, layer, sources and place, so any new marker reverts the edit nearest it, and a rerouted net left without a wire reverts the edits on it (`tool/tests/spec_start_markers.rs`, `spec_opens.rs`). Held clock segments keep their spacing rule by blockages during the route (`runs/2026-12-24-clock-keepout.md`), and the marker repair runs up to `route.repair_passes` passes (`runs/2026-12-24-full-tenth-run.md`) |
 | DRT-1231 retried in a fresh session; markers beside held vias repaired in a fresh session, with its own DRT-1231 retry | built. At full size the delivered replay's two repair passes took 41 markers to 0 (`runs/2026-12-24-full-eleventh-run.md`) |
 | Final replay beside the no-edit reroute, noise rule, one repair, fall-back, `replay --no-edits` | built, tested against a scripted timer; each scene's WNS and TNS may fall by the size of their own no-edit move and each endpoint by the size of its own (datasheet, section 17.1); the no-edit session runs after the replay's route where memory requires; exercised on gcd, the reduced block and at full size |
 | Guards per endpoint, `reclaim noise` | built, tested. At full size the eleventh run's guards came from a no-edit reroute of 54,223 nets by `make noise-start-full` (`runs/2026-12-24-full-eleventh-run.md`) |
-| Image pipeline RTL, bench, flow, sign-off configuration | built; the pixel reset reaches each domain as a synchronous clear, and a reset-domain check of every test block's RTL runs in CI (`runs/2026-12-25-reset-check.md`, known issue 26) |
-| Reduced image pipeline start (CI) | rebuilt from the inputs of 52ae187; signoff passes every check but frozen, which the pending list holds (`runs/2026-12-25-starts-rebuild.md`) |
-| Full-size image pipeline start | rebuilt from the inputs of 52ae187 and frozen; signoff passes 26 checks with no slew, capacitance or fanout pin over its limit, 166,752 nW of standard-cell leakage at TT and func/SS setup 39.0 ps, 1.0 ps under the setup window (known issue 28, `runs/2026-12-25-starts-rebuild.md`). The earlier start, on which every full-size reclaim figure was made, is in `runs/2026-12-21-imgpipe-start.md` and `runs/2026-12-24-start-rebuild.md` |
+| Image pipeline RTL, bench, flow, sign-off configuration | built; the pixel reset reaches each domain as a synchronous clear and closes `s_ready` and `m_valid` at once (bench test `pix_reset_ports`), and a reset-domain check of every test block's RTL runs in CI (`runs/2026-12-25-reset-check.md`, `runs/2026-12-25-ports-rebuild.md`, known issue 26) |
+| Reduced image pipeline start (CI) | rebuilt from the inputs of 404b0d1; signoff passes every check but frozen, which the pending list holds; func/SS setup 112.2 ps and 23,347 nW of standard-cell leakage at TT (`runs/2026-12-25-ports-rebuild.md`) |
+| Full-size image pipeline start | rebuilt from the inputs of 404b0d1 and frozen; signoff passes 27 checks with no slew, capacitance or fanout pin over its limit, 174,520 nW of standard-cell leakage at TT and func/SS setup 85.7 ps, 5.7 ps above the setup window (known issue 28, `runs/2026-12-25-ports-rebuild.md`). The earlier start, on which every full-size reclaim figure was made, is in `runs/2026-12-21-imgpipe-start.md` and `runs/2026-12-24-start-rebuild.md` |
 | Order of Vt flavors | RVT first leaks least on the reduced block (`runs/2026-12-21-vt-order.md`) and at full size, where LVT first leaks 0.5% more and SLVT first 88% more and misses the setup window; the starts stay RVT first (`runs/2026-12-23-vt-order-full.md`) |
 | Full-size baseline (stock post-route recovery) | built on the earlier start and judged: -3.4% leakage, 30 ps of setup WNS lost at SS, 489 slew misses (`runs/2026-12-21-imgpipe-start.md`) |
 | Full-size reclaim run | The release run at 5c445dd delivered 9,626 lines with exit code 0 in 2 h 41 min; round 1 failed on the same three func/SS endpoints as the eleventh run and on 25 markers, its second repair pass killed for memory, and the back-off and final replay passed (`runs/2026-12-25-release-run.md`). The eleventh run, with setup pads and two repair passes, delivered in 2 h 47 min with exit code 0 (`runs/2026-12-24-full-eleventh-run.md`). The fifth delivered too, and the sixth to tenth did not (known issue 1) |
@@ -83,13 +87,17 @@ The state of each part is given in the table below.
 | Whole-die DRC by the flow's deck | built (`make drc-die-full`); all 265 statements finished on the full-size start in 79 minutes, 54,733 markers (known issue 20, `runs/2026-12-24-drc-die.md`). On the eleventh run's result it was stopped after 86 minutes with the latch-up statements unfinished, so no result has been compared with the start (`runs/2026-12-24-full-eleventh-run.md`) |
 | User guide | [*reclaim user guide*](doc/user_guide.rst) |
 | Entropy coder start | rebuilt with the fanout limit from the inputs of 52ae187 and frozen; signoff passes every check but frozen, which the pending list holds: func/SS setup 67.8 ps (7.1%), 58,439 nW at TT (`runs/2026-12-25-starts-rebuild.md`); baseline judged on the earlier start (`runs/2026-12-23-entropy-start.md`); reclaim not run on it (known issue 17) |
-| Image pipeline with a fourth stage | written, benches pass; routed from the inputs of 52ae187 with its test clock branches balanced after the tree; signoff passes every check but frozen, test-mode port skew 20.5 ps against 100, func/SS setup 46.3 ps (5.8%), 80,747 cells at synthesis; no frozen manifest yet (`runs/2026-12-25-starts-rebuild.md`, known issue 17) |
+| Image pipeline with a fourth stage | written, benches pass; routed from the inputs of 404b0d1 with its test clock branches balanced after the tree and frozen in `flow/imgpipe4/frozen.sha256`, which CI checks; signoff passes every check but frozen and a removal miss of 0.4 ps at the fast corner, both held by the pending list; test-mode port skew 10.1 ps against 100, func/SS setup 92.2 ps (11.5%), 80,451 cells at synthesis (`runs/2026-12-25-ports-rebuild.md`, known issue 17) |
 
-On the reduced start rebuilt from the inputs of 52ae187, CI's third clean
-clone of e8a5a9d cut standard-cell leakage at TT by 47.6% by the tool's own
-figure (29,878.2 to 15,647.2 nW) with every scene's setup WNS above the
-start's, and signoff found a new short and a new fanout pin in its result,
-which the pending list holds (known issue 29, `runs/2026-12-25-ci-e8a5a9d.md`).
+On the reduced start rebuilt from the inputs of 404b0d1, CI's clean clone
+of 7933692 cut standard-cell leakage at TT by 35.1% by the tool's own
+figure (32,455.2 to 21,070.8 nW) with every scene's setup WNS above the
+start's, and signoff passed its result's timing, placement, routing,
+equivalence and frozen checks with no pending row
+(`runs/2026-12-25-ci-7933692.md`). On the reduced start of 52ae187, CI of
+e8a5a9d cut 47.6% by the tool's figure, and signoff found a new short and
+a new fanout pin in its result, whose causes known issue 29 gives
+(`runs/2026-12-25-ci-e8a5a9d.md`).
 On the earlier reduced start, CI's clean-clone run of commit 3be1843, with
 `guard.setup_pad = 2.5`, padded 8 endpoint and scene pairs with 5 faster
 swaps (7.2 nW) and cut standard-cell leakage at TT by 51.1% by the tool's
@@ -108,8 +116,9 @@ The test command is
     make ci
 
 which `.ci/run` calls on a clean clone. It checks the full-size start's
-inputs against `flow/imgpipe/frozen.sha256` and the entropy coder's
-against `flow/entropy/frozen.sha256`, builds the crate, runs its
+inputs against `flow/imgpipe/frozen.sha256`, the four-stage block's
+against `flow/imgpipe4/frozen.sha256` and the entropy coder's against
+`flow/entropy/frozen.sha256`, builds the crate, runs its
 unit and specification tests, the tests of the bars table
 (`scripts/ci/bars_spec_test.sh`), the Tcl tests on a routed gcd fixture and
 a reset-domain check of every test block's RTL (`scripts/rdc_check.py`),
@@ -184,8 +193,8 @@ Gray-pointer FIFOs, built by `flow/entropy`. Both go through the stock flow with
 `scripts/block_start.sh`. The entropy coder's start is built and frozen.
 The four-stage block's start, routed with a hook that balances the test
 clock's branches after the tree (*imgpipe4: image pipeline with four
-processing stages*, section 5.1), passes signoff but has no frozen manifest
-yet (known issue 17).
+processing stages*, section 5.1), is built and frozen too, and signoff
+passes it but for a removal miss of its own (known issue 17).
 
 ## Known issues
 
@@ -292,7 +301,6 @@ Each open item below is listed with its reason.
    canonical dump, so no such net was seen.
 10. **Back-off gaps.** The back-off has these gaps:
 
-    - Opens are not counted in the routing check.
     - Illegal placement and a moved protected wire fail a round but get no
       nearest-edit back-off.
     - A wire's place is taken as the box of its net's cells.
@@ -312,17 +320,20 @@ Each open item below is listed with its reason.
     reduced block an input-port endpoint at the scene's WNS moved 0.003 ps
     in the final list's no-edit reroute and 0.107 ps in its replay, which
     fails the replay (known issue 24).
-13. **CI time.** The aim is 20 minutes. On the rebuilt reduced start, CI of
-    e8a5a9d passed its end-to-end part in 2,872 s beside a four-stage
-    sign-off run, because every round's repair passes work on a
-    marker they cannot remove (known issue 29); two earlier clean clones,
-    of 52ae187 and e8a5a9d, failed that part when the ECO session passed
-    its 1,800 s time-out beside three and then two full-size flows and
-    sign-off runs (`runs/2026-12-25-ci-e8a5a9d.md`). On the earlier start a
-    clean clone of 29ee4ee passed every part in 18.6 minutes beside a
-    signoff run (`runs/2026-12-25-ci-29ee4ee.md`) and an idle machine took
-    20.2 minutes at b25997a (`runs/2026-12-23-ci-b25997a.md`). The earlier
-    clean clones are recorded in `runs/2026-12-23-ci-2619362.md`,
+13. **CI time.** The aim is 20 minutes. On the reduced start of 404b0d1
+    a clean clone of 7933692 passed every part in 81 minutes beside the
+    full-size and four-stage stock flows and two full-size sign-off runs,
+    the end-to-end part taking 3,892 s because round 1's repair passes work
+    on shorts they cannot remove (known issue 29); an earlier clone, of
+    ef7d36f, passed the 1,800 s session time-out that CI's settings then
+    set, which is now the tool's default of 3,600 s
+    (`runs/2026-12-25-ci-7933692.md`). On the start of 52ae187 CI of e8a5a9d
+    passed in 65.8 minutes beside a sign-off run
+    (`runs/2026-12-25-ci-e8a5a9d.md`). On the earlier start a clean clone
+    of 29ee4ee passed every part in 18.6 minutes beside a signoff run
+    (`runs/2026-12-25-ci-29ee4ee.md`) and an idle machine took 20.2 minutes
+    at b25997a (`runs/2026-12-23-ci-b25997a.md`). The earlier clean clones
+    are recorded in `runs/2026-12-23-ci-2619362.md`,
     `runs/2026-12-23-ci-841e34f.md`, `runs/2026-12-23-ci-d0846f8.md`,
     `runs/2026-12-24-ci-c8e7551.md`, `runs/2026-12-24-ci-9a9d3cb.md`,
     `runs/2026-12-24-ci-3be1843.md` and `runs/2026-12-24-start-rebuild.md`.
@@ -351,18 +362,18 @@ Each open item below is listed with its reason.
     The frozen start stays. The margin to LVT first is small, and the
     LVT-first start has none of the frozen start's 4 slew pins, which the
     choice rule does not weigh.
-16. **Bench mutants.** Signoff's mutants check passes on the rebuilt full
-    start with 27 of 30 mutants caught and 15 of 20 in control logic (75%
-    against 70%), and on the reduced start with 29 of 30 and 18 of 20. The
-    survivors are reset and constant faults in control registers: a
-    synchronizer or the update handshake never reset, `u_rst_proc_link`
-    stuck out of reset, a bit of the CMD address or of the frame count
-    (`runs/2026-12-25-starts-rebuild.md`). Mutants of the new reset
-    synchronizers survive in the full and four-stage builds (`pix_link_up`
-    stuck at 1, `u_rst_proc_link.meta` stuck at 1), so the bench's
-    pixel-reset test does not catch every fault of them. The entropy coder's
-    start lets three survive, one of them its stream link synchronizer
-    stuck out of reset.
+16. **Bench mutants.** Signoff's mutants check passes on the full start
+    of 404b0d1 with 27 of 30 mutants caught and 14 of 20 in control logic,
+    which is the bar of 70%, and on the reduced start with 29 of 30 and 18
+    of 20 (`runs/2026-12-25-ports-rebuild.md`). The survivors are reset and
+    constant faults in control registers: a synchronizer or the update
+    handshake never reset, `u_rst_proc_link.meta` stuck at 1, a bit of the
+    CMD address or of the frame count. A new survivor, `u_sync_pix_link`
+    stuck at 1 in the `!pix_clear` term of `m_valid`, is hidden by the link
+    reset that now lowers the port too. The bench's pixel-reset tests
+    therefore do not catch every fault of the reset synchronizers. The
+    entropy coder's start lets three survive, one of them its stream link
+    synchronizer stuck out of reset.
 17. **Entropy coder and the image pipeline with one more stage.** The
     entropy coder's start was rebuilt with the fanout limit, judged by
     signoff in a fresh process (26 checks pass, frozen held by the pending
@@ -371,17 +382,21 @@ Each open item below is listed with its reason.
     (`runs/2026-12-25-starts-rebuild.md`). Its stock baseline was judged on
     the earlier start only (3.2% saved, func/SS left at 19.6 ps, 387 slew
     misses, `runs/2026-12-23-entropy-start.md`). reclaim has not run on it.
-    The four-stage image pipeline synthesizes to 80,747 cells with Yosys's
-    Brent-Kung carry network (1.35 times the plan, within signoff's size
-    limit), and its first start routed with the hook that balances the test
-    clock's branches after the tree passes every sign-off check but frozen,
-    clocks included (test-mode port skew 20.5 ps against 100 ps; func/SS
-    setup 46.3 ps, 250,191 nW at TT). Its inputs have no frozen manifest and
-    CI does not check them, and reclaim has not run on it
-    (`runs/2026-12-24-imgpipe4-map.md`, `runs/2026-12-24-imgpipe4-start.md`,
-    `runs/2026-12-25-starts-rebuild.md`). The entropy coder's rate rule
-    gives runs of 0xFF as their own case, and its bench checks the rule
-    (design review, section 1.1).
+    The four-stage image pipeline synthesizes to 80,451 cells with Yosys's
+    Brent-Kung carry network (1.34 times the plan, within signoff's size
+    limit). Its start, routed with the hook that balances the test clock's
+    branches after the tree and rebuilt from the inputs of 404b0d1, passes
+    every sign-off check, clocks included (test-mode port skew 10.1
+    ps against 100 ps; func/SS setup 92.2 ps, above the setup window as
+    known issue 28 gives for the first block; 268,638 nW at TT), but frozen
+    and one removal check: `u_rst_proc_core`'s output reaches
+    `u_fifo_in.empty`'s set pin 0.4 ps early at the fast corner, which the
+    stock flow's hold repair does not treat. The pending list holds both.
+    Its inputs are frozen in `flow/imgpipe4/frozen.sha256`, which CI
+    checks, and reclaim has not run on it (`runs/2026-12-24-imgpipe4-map.md`,
+    `runs/2026-12-24-imgpipe4-start.md`, `runs/2026-12-25-ports-rebuild.md`).
+    The entropy coder's rate rule gives runs of 0xFF as their own case, and
+    its bench checks the rule (design review, section 1.1).
 18. **Guards and the measured noise.** Each endpoint's guards are the
     larger of the common guards (12 and 5 ps) and its own move in a no-edit
     reroute of every net that a run may reroute (`reclaim noise`,
@@ -496,9 +511,12 @@ Each open item below is listed with its reason.
     is seen running again) was not taken, because the second case has no
     synchronous mend and needs the rule in any case. The least low time that
     passed in those runs was 4.0 ns at the full configuration's clocks,
-    against the rule's 12 ns. The bench's `pix_reset` test covers one phase
-    with the processing clock the faster, and no test covers the least low
-    time, a stopped clock or a pixel reset overlapping another reset. The
+    against the rule's 12 ns. Those runs were made before `s_ready` and
+    `m_valid` came to close at once with `pix_rst_n`, and were not made
+    again. The bench's `pix_reset` and `pix_reset_ports` tests cover falls
+    at five phases of `pix_clk` with the processing clock the faster, and no
+    test covers the least low time, a stopped clock or a pixel reset
+    overlapping another reset. The
     reset-domain check (`scripts/rdc_check.py`) is structural and times no
     synchronizer.
 27. **Entropy coder's rate at a block start.** The rate rule's bound of 5
@@ -510,30 +528,39 @@ Each open item below is listed with its reason.
     derivation. With the output side full when a flush starts, falls of up
     to 14 cycles were seen, growing with the bytes still pending in a lane.
     The bench's rate run does not check the 5-cycle bound.
-28. **Full-size start below its setup window.** The requirements ask the
-    start to close with worst setup slack at the slow corner within 5 to
-    10% of the period. The rebuilt full-size start ends func/SS at 39.0 ps,
-    4.9% of the 0.8 ns processing period and 1.0 ps under the window, with
-    the settings that gave the earlier start 49.9 ps: repair at global
-    route stopped at 53.5 ps against its 80 ps margin, the stock power
-    recovery left 26.9 ps on global-route estimates, and detailed routing
-    and extraction ended at 39.0 ps (`runs/2026-12-25-starts-rebuild.md`).
-    The next build of the start must raise the repair's margin or ease the
-    power recovery's share and be judged again; it takes three hours on a
-    loaded machine and was not made.
-29. **reclaim on the rebuilt reduced start.** CI's end-to-end run on the
-    reduced start of 52ae187 cut standard-cell leakage at TT by 47.6% by the
-    tool's figure with every scene's setup WNS above the start's, but
-    signoff judges its result with two misses that the tool did not see,
-    which `signoff/pending` holds with their reasons so that CI's sign-off
-    part ends OPEN (`runs/2026-12-25-ci-e8a5a9d.md`). The ECO route shorts
-    `_00906_` to a `proc_clock` leaf net on M2, two repair passes did not
-    remove it, and the round passed because the start's own no-edit
-    reroute also left one short elsewhere (`net773` to `net819`), while
-    signoff judges the start by its stock route, which has none. And
-    `place705/Y` drives 36 sinks against the new fanout limit of 35, where
-    the tool's own timing of the result counted no fanout violation; the
-    cause is not traced. Both are misses of the bars of no new DRC violation
-    and no new fanout violation on the reduced block. The repair passes on
-    that marker also make round 1 take about 40 minutes on a loaded machine
-    against about 8 before.
+28. **Full-size start outside its setup window.** The requirements ask
+    the start to close with worst setup slack at the slow corner within 5
+    to 10% of the period (40 to 80 ps at the 0.8 ns processing period). Two
+    builds have missed it, one on either side. The start of 52ae187 ended
+    func/SS at 39.0 ps: repair at global route stopped at 53.5 ps, the stock
+    power recovery, which takes no setup margin, left 26.9 ps, and the
+    route added 12.1 ps (`runs/2026-12-25-starts-rebuild.md`). The present
+    start repairs setup again after the power recovery (`grt_post.tcl`),
+    towards the same 80 ps margin: it reached 68.1 ps on global-route
+    estimates, the route added 17.6 ps, and it ends at 85.7 ps, 10.7% of
+    the period and 5.7 ps above the window
+    (`runs/2026-12-25-ports-rebuild.md`). The third build should give the
+    second repair a margin of its own near 55 ps. It takes three hours of
+    the machine and was not made, and the start stays frozen as built.
+29. **M2 pins beside held clock wires.** On the reduced start of 404b0d1,
+    round 1 resizes XOR2x2 cells to XOR2x1, whose signal pin is on M2, under
+    held `proc_clock` leaf wires on M2. The ECO route then leaves three
+    shorts that two repair passes cannot remove, and 11 more resizes lose
+    their pin access beside held wires. The back-off takes all 14 back and
+    the final replay passes, but the two futile repair passes make round 1
+    take 43 minutes on a loaded machine (`runs/2026-12-25-ci-7933692.md`).
+    Nothing refuses such a resize before it is routed. The result of
+    e8a5a9d on the earlier reduced start had two sign-off misses that the
+    tool passed: a short that a count of markers let through, and a fanout
+    pin one load past its limit, whose row of the timer's check the worker
+    did not read, since OpenSTA prints a slack of -1 as blanks
+    (`runs/2026-12-25-ci-e8a5a9d.md`). Markers are now compared by type,
+    layer, sources and place (datasheet, section 7.4), the worker reads
+    such a row from its pin and limit (section 5.2), and the result of
+    7933692 passed signoff with no pending row.
+30. **Buffer trees and the fanout limit.** The buffer-tree programme checks
+    each solution's load and slew but not the number of pins a buffer or
+    the driver drives, so it can propose a tree with a driver over its
+    fanout limit. The verification batch then finds the pin over its
+    ceiling and reverts the tree, and a declined tree is not solved again
+    (datasheet, section 14.1), so its saving is lost.
